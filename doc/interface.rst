@@ -1,0 +1,740 @@
+Horsforth-BRX interface
+=======================
+
+Horsforth-BRX receives the samples of eight upstream channels and their burst
+descriptors on one sample bus, demodulates every burst, and sends the payload
+bits and a status record of each burst on a byte-wide output bus. Registers and
+the equalizer tap tables are reached over SPI. This note gives what is seen at
+the chip pins, at the pins of the demodulator partition ``brx_demod``, and in
+the registers, with the outcome wherever two requests can meet on one address
+or resource.
+
+Chip ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 130 MHz (7.692 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_rst_n``
+     - in
+     - 1
+     - async
+     - sample-bus reset, active low
+   * - ``smp_clk``
+     - in
+     - 1
+     -
+     - forwarded sample clock, 81.92 MHz (12.207 ns)
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 10, 10
+     - ``smp_clk``
+     - complex sample of the slot, two's complement
+   * - ``smp_frame``
+     - in
+     - 1
+     - ``smp_clk``
+     - high in slot 0 of every frame
+   * - ``smp_desc``
+     - in
+     - 1
+     - ``smp_clk``
+     - serial descriptor lane, idles low
+   * - ``out_clk``
+     - out
+     - 1
+     -
+     - forwarded output clock, ``core_clk`` / 2 (65 MHz)
+   * - ``out_data``
+     - out
+     - 8
+     - ``out_clk``
+     - segment bytes, most significant byte of each word first
+   * - ``out_frame``
+     - out
+     - 1
+     - ``out_clk``
+     - high on the first byte of a segment
+   * - ``spi_sclk``
+     - in
+     - 1
+     -
+     - SPI clock, 25 MHz at most
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - ``spi_sclk``
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - 1
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - 1
+     - ``spi_sclk``
+     - SPI data out
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test clocking and reset bypass
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``core_clk``
+     - scan chains
+   * - ``bist_en``
+     - in
+     - 1
+     - static
+     - start of memory BIST
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - ``core_clk``
+     - memory BIST result
+
+The test inputs are static in ``func``. The south pad row holds, from west to
+east, ``smp_clk``, ``smp_i[9:0]``, ``smp_q[9:0]``, ``smp_frame``, ``smp_desc``,
+one ``IOVDD`` and ``IOVSS`` pair, ``out_clk``, ``out_data[7:0]`` and
+``out_frame``.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - budget
+   * - ``smp_i``, ``smp_q``, ``smp_frame``, ``smp_desc``
+     - rising ``smp_clk`` at the pin
+     - input delay 1.0 ns min, 5.5 ns max
+   * - ``out_data``, ``out_frame``
+     - rising ``out_clk`` at the pin
+     - output delay 6.2 ns max, 0 ns min, 10 pF load
+   * - ``spi_mosi``, ``spi_cs_n``
+     - rising ``spi_sclk`` at the pin
+     - input delay 18 ns max, 0 ns min
+   * - ``spi_miso``
+     - rising ``spi_sclk`` at the pin
+     - output delay 18 ns max, 0 ns min
+
+Output data is launched on a rising edge of ``out_clk`` and is sampled by the
+receiver on the next rising edge. SPI uses full-cycle timing in mode 0:
+``spi_mosi`` and ``spi_cs_n`` are sampled on the rising edge, and ``spi_miso``
+changes after the rising edge and is sampled by the master on the next one.
+
+Resets
+------
+
+Each pad reset is asserted asynchronously and released through a two-stage
+synchronizer in each clock domain that it clears. A domain in reset accepts no
+transfer at any of its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - other domains see
+   * - ``core_rst_n``
+     - 200 ns with ``core_clk`` and ``smp_clk`` running
+     - all ``core_clk`` and ``out_div_clk`` logic, the four partitions, the
+       core side of the sample FIFOs, the SPI holding register and its toggle
+     - the sample domain drops samples and descriptors while the core side is
+       in reset, and keeps its timestamp
+   * - ``smp_rst_n``
+     - 200 ns with ``core_clk`` and ``smp_clk`` running
+     - all ``smp_clk`` logic, the timestamp and the descriptor framing
+     - the core flushes the descriptor queue, aborts every burst in the
+       partitions with a status segment, and clears its side of the FIFOs
+   * - ``spi_cs_n`` high
+     - 40 ns
+     - the SPI bit counter and shift register
+     - nothing
+
+200 ns covers 16 ``smp_clk`` and 26 ``core_clk`` cycles, which is more than the
+two-stage synchronizers, the one-cycle synchronous clear of each foreign side,
+the output clock divider and the longest internal handshake (8 cycles) need.
+The output bus sends idle bytes while the core is in reset, and ``out_clk``
+keeps running, because it is driven by the divider as soon as ``core_clk`` runs.
+
+A reset from the other domain never clears a FIFO pointer asynchronously. Each
+side of a sample FIFO is cleared asynchronously only by its own domain's reset.
+The other domain's reset reaches it through a synchronizer in its own clock,
+which first blocks transfers and then clears the pointers synchronously. Neither
+side transfers until its synchronizer shows that the other side has left reset.
+
+Timestamp zero
+~~~~~~~~~~~~~~
+
+After ``smp_rst_n`` is released, the sample domain waits for the first
+``smp_frame`` pulse. The frame that it starts is timestamp 0, and every later
+``smp_frame`` advances the timestamp by one. The front end must hold
+``smp_frame`` low from before the release until at least 16 ``smp_clk`` cycles
+after it, and must number its frames from the first pulse that it then sends.
+Samples and descriptors before that first pulse are ignored. The timestamp is 24
+bits and wraps. Start times are compared modulo 2^24 within a window of 2^23
+frames.
+
+SPI against core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI word holding register and its request toggle are reset by
+``core_rst_n`` and released through a two-stage synchronizer on ``spi_sclk``.
+A transaction is taken only if that synchronizer was already released at its
+first bit. Because ``spi_sclk`` runs only during transactions, the first
+transaction after the release of ``core_rst_n`` is always ignored. Software
+sends one dummy read after each core reset.
+
+Sample bus
+----------
+
+Each ``smp_clk`` cycle carries one complex sample. Eight cycles form a frame,
+and slot k of the frame belongs to channel k. ``smp_frame`` is high in slot 0.
+A channel at its full rate has 10.24 Msample/s, two samples per symbol at
+5.12 Msym/s.
+
+A channel with rate step k (register ``RATE_STEP``, k = 0 to 5) runs at
+5.12/2^k Msym/s. Its slot carries a sample only in frames whose timestamp is a
+multiple of 2^k, and the slot is ignored in other frames. Sample n of such a
+channel is the one of timestamp n x 2^k. A rate step may be changed only while
+the channel has no descriptor queued or in progress.
+
+When ``smp_frame`` is seen in a slot other than 0, the slot counter restarts at
+0 there and the frame is counted. This is counted in ``FRAME_ERRORS``.
+
+Descriptor lane
+~~~~~~~~~~~~~~~
+
+``smp_desc`` carries one bit per ``smp_clk`` and idles low. A descriptor is a
+start bit (1) followed by 64 bits, most significant bit first. It may start in
+any slot, so the lane carries at most one descriptor per 65 ``smp_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:61
+     - channel
+     - 0 to 7
+   * - 60:54
+     - modem
+     - tap-table entry, 0 to 127
+   * - 53:30
+     - start
+     - timestamp of the burst's first preamble sample
+   * - 29:18
+     - length
+     - payload symbols, 1 to 4095
+   * - 17:16
+     - modulation
+     - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 reserved
+   * - 15:14
+     - profile
+     - burst profile 0 to 3
+   * - 13:6
+     - tag
+     - returned in the status segment
+   * - 5:0
+     - crc
+     - CRC-6 of bits 63:6
+
+The CRC has the polynomial x^6 + x + 1, an initial value of zero, no
+reflection and no final inversion, and is computed over bits 63 to 6 in order.
+A descriptor whose CRC fails is dropped and counted in ``CRC_ERRORS``. A
+descriptor with a length of 0 or modulation 3 is dropped and counted in
+``MALFORMED``.
+
+Framing is found again after a reset and after every CRC failure in the same
+way. The deserializer accepts a start bit only after it has seen 65
+consecutive low bits. A valid descriptor stream never holds such a run, since
+every descriptor has a one in its length field, so the run proves that the lane
+is idle. After a CRC failure the descriptors that follow it without a gap of 65
+idle cycles are lost. After the release of ``smp_rst_n`` the front end must keep
+the lane low for at least 65 cycles after its first ``smp_frame`` pulse.
+
+At full load on all eight channels, a burst with its preamble and the gap
+before the next burst must average at least 33 symbols, because 8 descriptors
+take 520 cycles, the time of 32.5 symbols.
+
+Descriptor order and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors of one channel must arrive in the order of their start times, and
+a descriptor must arrive at least 64 symbols before its start time. Channels
+are independent, so descriptors of different channels may arrive in any order.
+Each channel has a queue of 32 descriptors. A descriptor that finds its
+channel's queue full is dropped and counted in ``QUEUE_OVERFLOWS``.
+
+The scheduler passes each channel's oldest descriptor to its partition as soon
+as the partition has a free slot for that channel. A descriptor whose search
+window has already opened when it is passed on (timestamp later than its start
+less 8 x 2^k) is marked late. A late descriptor produces only a status segment
+with the late flag, and is counted in ``LATE_COUNT``.
+
+A partition holds up to three descriptors per channel: one being equalized,
+one being acquired and one waiting. Bursts of one channel must not overlap, and
+the preamble of the next burst may start right after the last payload symbol
+of the previous one. The shortest spacing that is always carried is given in
+the specification's acquisition budget.
+
+Output bus
+----------
+
+Results leave in segments. A segment is a header word and one to four payload
+words, each sent as four bytes, most significant byte first. ``out_frame`` is
+high on the first byte of the header. Between segments the bus carries at least
+one idle byte, 0x00 with ``out_frame`` low. A segment is started only when all
+its words are in the output FIFO, so its bytes follow each other without a gap.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - kind
+     - 0 data, 1 status, 2 and 3 unused
+   * - 29:27
+     - channel
+     - 0 to 7
+   * - 26:19
+     - tag
+     - the descriptor's tag
+   * - 18:3
+     - sequence
+     - segment number within the burst, from 0, the status segment last
+   * - 2:0
+     - count
+     - payload words, 1 to 4
+
+Payload bits fill data segments in the order in which they were sent, starting
+with bit 31 of the first payload word. A symbol gives 2, 4 or 6 bits. The last
+word of a burst is filled with zeros, and its last segment may be shorter than
+four words. A burst of L symbols with b bits a symbol gives ceil(L x b / 32)
+payload words.
+
+Every descriptor that is accepted into a queue ends in exactly one status
+segment, which follows the burst's last data segment. Its four payload words
+are these.
+
+.. list-table:: Status segment
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 31
+     - late: the search window had opened before the descriptor reached its partition
+   * - 0
+     - 30
+     - aborted by ``smp_rst_n``
+   * - 0
+     - 29
+     - not found: no correlation peak above ``DETECT_THRESHOLD``
+   * - 0
+     - 28
+     - overrun: the burst's first sample was overwritten before equalization
+   * - 0
+     - 27:26
+     - modulation
+   * - 0
+     - 25:24
+     - profile
+   * - 0
+     - 23:17
+     - modem
+   * - 0
+     - 16:12
+     - zero
+   * - 0
+     - 11:0
+     - length
+   * - 1
+     - 31:16
+     - timing offset of the burst against its start time, signed, 1/256 sample
+   * - 1
+     - 15:0
+     - carrier frequency offset, signed, 2^-20 cycle per symbol
+   * - 2
+     - 31:16
+     - preamble amplitude (RMS of I and Q together), unsigned, 1/16 input LSB
+   * - 2
+     - 15:0
+     - carrier phase at the first preamble symbol, 2^-16 cycle
+   * - 3
+     - 31:16
+     - mean squared error of the payload symbols, unsigned, grid LSB^2 / 16, saturating
+   * - 3
+     - 15:0
+     - payload symbols delivered
+
+A burst with late, aborted, not found or overrun set has no data segments, and
+its estimate fields are zero. An aborted burst that had already sent data
+segments ends with its status segment at once. The status segment of a burst
+comes after all its data segments. The order between channels is free: the
+arbiter takes the four partitions in turn, one whole segment at a time, and
+each partition takes its two channels in turn.
+
+The measured fields of a decoded burst are held to these tolerances by the
+testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
+symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle.
+
+Registers
+---------
+
+SPI transactions
+~~~~~~~~~~~~~~~~
+
+A transaction is 48 bits with ``spi_cs_n`` low, most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - 1 write, 0 read
+   * - 46:32
+     - register address
+   * - 31:0
+     - write data, ignored by a read
+
+A write takes effect within 40 ``core_clk`` cycles of the last bit. A read is
+carried out after the last bit, and its data is shifted out on ``spi_miso``
+during bits 31:0 of the next transaction. ``spi_miso`` is low during bits 47:32.
+The next transaction must start at least 1 us after a read, which is more than
+the longest register access. A transaction cut short by ``spi_cs_n`` does
+nothing.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x42525801
+     - design and revision
+   * - 0x0001
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 BIST done, bit 1 BIST failed, bit 2 sample domain out of reset,
+       bit 3 timestamp running
+   * - 0x0002
+     - ``TIMESTAMP``
+     - R
+     - 0
+     - bits 23:0 the latest timestamp seen by the core
+   * - 0x0003
+     - ``CRC_ERRORS``
+     - R, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x0004
+     - ``MALFORMED``
+     - R, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x0005
+     - ``QUEUE_OVERFLOWS``
+     - R, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x0006
+     - ``LATE_COUNT``
+     - R, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x0007
+     - ``FRAME_ERRORS``
+     - R, write clears
+     - 0
+     - bits 15:0, saturating
+   * - 0x0008 + c
+     - ``RATE_STEP`` c
+     - RW
+     - 0
+     - bits 2:0, rate step k of channel c, 0 to 5 (6 and 7 read as 5)
+   * - 0x0010 + 8p + w
+     - ``PREAMBLE`` p, word w
+     - RW
+     - 0
+     - w = 0 to 3: preamble symbols 16w to 16w + 15 of profile p, two bits a
+       symbol, symbol 16w in bits 31:30. The upper bit is the sign of I and the
+       lower bit the sign of Q (1 negative).
+   * - 0x0014 + 8p
+     - ``PREAMBLE_LENGTH`` p
+     - RW
+     - 64
+     - bits 6:0, preamble symbols of profile p, 32 to 64 (others read as the nearest)
+   * - 0x0015 + 8p
+     - ``SEED`` p
+     - RW
+     - 0x7FFF
+     - bits 14:0, derandomizer seed of profile p, nonzero
+   * - 0x0030 + c
+     - ``BURSTS`` c
+     - R, write clears
+     - 0
+     - bits 15:0, status segments sent for channel c, wrapping
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Partition N (``u_demodN``, channels 2N and 2N+1) has the addresses 0x4000 +
+0x1000 x N to 0x4FFF + 0x1000 x N. Offsets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000 + 8m + t
+     - ``TAP`` m, t
+     - RW
+     - unknown
+     - tap t of modem m, bits 31:16 I and bits 15:0 Q, signed, 0x4000 is 1.0
+   * - 0x800
+     - ``EQ_STEP``
+     - RW
+     - 0x74
+     - bits 3:0 training step, bits 7:4 tracking step, each as a right shift
+   * - 0x801
+     - ``DETECT_THRESHOLD``
+     - RW
+     - 0x0100
+     - bits 15:0, least correlation amplitude of a preamble, 1/16 input LSB
+   * - 0x802
+     - ``DEMOD_STATUS``
+     - R
+     - 0
+     - bit 0 BIST done, bit 1 BIST failed, bits 3:2 channel busy
+
+An unmapped address reads 0 and ignores writes.
+
+The tap table is not reset and must be loaded over SPI before a burst uses
+its entry. An entry for a flat channel has tap 3 at 0x40000000 (I = 1.0) and
+the other taps zero.
+
+Tap-table access order
+~~~~~~~~~~~~~~~~~~~~~~
+
+A burst reads its modem's eight taps when its equalization starts and writes
+its adapted taps back to the entry when its last symbol is equalized. Each of
+these is one indivisible access of four table words. An SPI access to a tap
+waits while such an access is in progress, and is otherwise served in order.
+
+- A burst seeds from the entry as it stands at its start: the last completed
+  write-back or SPI write.
+- A burst never waits for another burst of the same modem. Two bursts that use
+  one entry at the same time both seed from the entry as it stood at their own
+  start, and the one that finishes last sets the entry.
+- An SPI write to an entry during a burst of that modem is overwritten by the
+  burst's write-back. An SPI read during the burst returns the table, not the
+  adapting taps.
+- Both channels of a partition share one table, so these rules hold across the
+  two channels too.
+
+Partition ports
+---------------
+
+``brx_demod`` is synchronous to ``core_clk``, and every port is registered
+inside it. Its ports lie on its north edge, in its own frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset from ``u_clkrst``, synchronized again inside the partition
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+   * - ``smp_valid``
+     - in
+     - 1
+     - a sample this cycle
+   * - ``smp_chan``
+     - in
+     - 1
+     - 0 for channel 2N, 1 for channel 2N+1
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 10, 10
+     - the sample
+   * - ``smp_ts``
+     - in
+     - 24
+     - the sample's timestamp
+   * - ``smp_step``
+     - in
+     - 3
+     - the channel's rate step
+   * - ``dsc_valid``
+     - in
+     - 1
+     - a descriptor this cycle
+   * - ``dsc_chan``
+     - in
+     - 1
+     - its channel within the partition
+   * - ``dsc_modem``, ``dsc_start``, ``dsc_length``
+     - in
+     - 7, 24, 12
+     - descriptor fields
+   * - ``dsc_mod``, ``dsc_profile``, ``dsc_tag``
+     - in
+     - 2, 2, 8
+     - descriptor fields
+   * - ``dsc_step``
+     - in
+     - 3
+     - the channel's rate step
+   * - ``dsc_plen``, ``dsc_seed``
+     - in
+     - 7, 15
+     - the profile's preamble length and derandomizer seed
+   * - ``dsc_late``
+     - in
+     - 1
+     - the descriptor is late
+   * - ``dsc_ready``
+     - out
+     - 2
+     - per channel: a descriptor can be taken
+   * - ``dsc_done``
+     - out
+     - 2
+     - per channel: one-cycle pulse when a status segment is queued
+   * - ``dsc_abort``
+     - in
+     - 1
+     - one-cycle pulse: abort every burst
+   * - ``prm_addr``
+     - out
+     - 8
+     - preamble lookup: profile in bits 7:6, symbol in bits 5:0
+   * - ``prm_sym``
+     - in
+     - 2
+     - preamble symbol, I sign in bit 1 and Q sign in bit 0
+   * - ``res_req``
+     - out
+     - 1
+     - a whole segment is ready
+   * - ``res_ready``
+     - in
+     - 1
+     - one-cycle grant of one segment
+   * - ``res_valid``, ``res_last``
+     - out
+     - 1, 1
+     - segment word this cycle, last word of the segment
+   * - ``res_data``
+     - out
+     - 32
+     - segment word
+   * - ``cfg_req``, ``cfg_we``
+     - in
+     - 1, 1
+     - one-cycle register request, write
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 12, 32
+     - register offset, write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - one-cycle end of the request
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid with ``cfg_ack``
+   * - ``bist_start``
+     - in
+     - 1
+     - level: BIST runs while high
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - BIST result, held while ``bist_start`` is high
+
+Handshakes
+~~~~~~~~~~
+
+All times are in ``core_clk`` cycles at the partition pins.
+
+- Samples are pushed with ``smp_valid`` and are never refused. Samples of one
+  channel come in timestamp order, at most one every 8 cycles a channel.
+- A descriptor is sent with ``dsc_valid`` while ``dsc_ready`` of its channel is
+  high. After sending one, the top ignores that channel's ``dsc_ready`` for 4
+  cycles, since the partition lowers it two cycles after the ``dsc_valid``
+  cycle. ``dsc_abort`` empties every slot. ``dsc_ready`` is low while the
+  partition is in reset.
+- ``prm_sym`` answers ``prm_addr`` with a latency of two cycles: the symbol of
+  the address that the partition drives in cycle t is at ``prm_sym`` in cycle
+  t + 2.
+- The top grants a segment with a one-cycle ``res_ready`` while ``res_req`` is
+  high and its FIFO has room for five words. The partition then sends the
+  segment's words in consecutive cycles with ``res_valid``, starting two to
+  four cycles after the grant, with ``res_last`` on the final word. The top
+  grants that partition again only after ``res_last``.
+- The top sends one ``cfg_req`` and waits for ``cfg_ack`` before the next. A
+  tap access is answered within 24 cycles and a register within 4.
+- BIST runs while ``bist_start`` is high and the partition's traffic is idle.

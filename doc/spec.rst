@@ -1,0 +1,406 @@
+Horsforth-BRX specification
+===========================
+
+Horsforth-BRX is an eight-channel upstream burst QAM receiver in IHP SG13G2.
+A front-end device channelizes eight upstream channels and sends their complex
+samples, two per symbol, with the burst descriptors on one sample bus. The chip
+finds each burst, estimates its timing, carrier frequency, phase and gain,
+equalizes and slices it, removes the randomization and sends the bits with a
+status segment on a byte-wide output bus. The core runs at 130 MHz.
+
+The chip is four copies of one hardened demodulator partition ``brx_demod``
+and a top level ``brx_chip`` with the pad ring, the sample capture, the
+descriptor queue and scheduler, the result arbiter and output FIFO, SPI and the
+register file. The pins, formats and registers are given in the interface
+document. This note gives the plan behind them: the units and their cycle
+budgets, memories, clocks, resets, floorplan, power and test.
+
+Data flow
+---------
+
+Samples and descriptors are captured in the ``smp_clk`` domain and cross to
+``core_clk`` in asynchronous FIFOs. The scheduler keeps one ring of 32
+descriptors for each channel and hands each channel's oldest descriptor to the
+partition serving it. Each partition writes its two channels' samples into one
+ring buffer per channel, acquires each burst from the ring, and equalizes it
+from the ring at up to 1.41 times real time. Results come back as segments of
+at most four payload words, which the arbiter takes from the four partitions in
+turn into the output FIFO.
+
+.. list-table:: Main rates
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core cycles per sample at 10.24 Msample/s
+     - 12.7
+   * - core cycles per symbol at 5.12 Msym/s
+     - 25.4
+   * - equalizer loop per symbol and channel (``LANES`` = 2)
+     - 18 cycles
+   * - lane cycles per symbol, 2 x ceil(8 / ``LANES``)
+     - 8
+   * - payload at peak load, 8 x 5.12 Msym/s x 6 bits
+     - 246 Mbit/s
+   * - output bus
+     - 520 Mbit/s
+
+Signal levels
+-------------
+
+The front end delivers each burst matched-filtered, so the samples at the
+symbol instants are free of pulse-shape interference and only the channel's
+multipath and noise remain. Samples are 10-bit two's complement in I and Q.
+
+After gain correction every constellation has a complex RMS amplitude of 512
+grid units. The grid levels per axis are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - bits per axis
+     - levels (grid units)
+   * - QPSK
+     - 1
+     - -362, 362
+   * - 16-QAM
+     - 2
+     - -486, -162, 162, 486
+   * - 64-QAM
+     - 3
+     - -553, -395, -237, -79, 79, 237, 395, 553
+
+The preamble is QPSK at the same power as the payload, so its symbols lie at
+plus or minus 362 in each axis whatever the payload modulation. This keeps the
+equalizer's adaptation speed the same for every modulation.
+
+Symbol bits
+~~~~~~~~~~~
+
+On each axis the level index L counts from 0 at the most negative level. The
+axis carries the Gray code of L (L xor L >> 1), most significant bit first. A
+symbol's bits are the I bits followed by the Q bits. The payload bits are
+randomized by the transmitter and derandomized after slicing.
+
+Derandomizer
+~~~~~~~~~~~~
+
+The derandomizer is a Fibonacci LFSR of 15 stages s1 to s15 with the
+polynomial x^15 + x^14 + 1. The profile's seed loads s15 to s1 from seed bits
+14 to 0 at the burst's first payload symbol. For every payload bit the
+feedback r = s14 xor s15 is computed, the output bit is the sliced bit xor r,
+and the register shifts with r entering s1. The seed must be nonzero.
+
+Partition
+---------
+
+Each unit is time-shared between the two channels and keeps a context per
+channel. A descriptor passes through three slots per channel: waiting,
+acquiring and equalizing.
+
+Ring buffers
+~~~~~~~~~~~~
+
+The sample of timestamp t of channel c is written to ring c at address
+(t >> k) mod 256, with I in bits 19:10 and Q in bits 9:0 (bits 31:20 zero),
+where k is the channel's rate step. We call n = t >> k the sample index. The
+ring holds the last 256 samples of the channel, 128 symbols at any rate. The
+newest index written, n_w, is kept per channel. The burst's first preamble
+sample has the index s0 = start >> k.
+
+Each ring has one port. Writes take priority and come at most once every 8
+cycles. Reads of the correlator and the interpolator share the remaining
+cycles.
+
+Acquisition
+~~~~~~~~~~~
+
+One correlator and estimator serve both channels, one burst at a time in the
+order in which bursts become ready.
+
+- Search window: the 8 offsets d = -4 to +3 samples around s0.
+- Part of the preamble used: its first 32 symbols (a profile's preamble has 32
+  to 64 symbols).
+- A burst is ready when n_w >= s0 + 65, that is when every sample of the window
+  has been written.
+- Correlation: C_d = sum over n = 0..31 of conj(p_n) x r(s0 + d + 2n), where
+  p_n = (sI + j sQ) with signs from the preamble pattern. This needs only
+  additions.
+- Four accumulators: two passes of four offsets each, each pass reading the 66
+  consecutive samples from s0 + d0 to s0 + d0 + 65. Every sample feeds the two
+  accumulators of its parity.
+- The metric is |C_d|^2. The best offset d* is the largest metric. A peak
+  inside the window is refined by a parabola through its neighbours to a
+  fraction mu_t between -1/2 and 1/2. A peak at the window's edge keeps mu_t = 0.
+- A further pass at d* reads 32 samples and forms the half sums C1 (symbols 0
+  to 15) and C2 (16 to 31).
+- A CORDIC in vectoring mode gives the angles and magnitudes. The frequency
+  offset is f = (angle(C2) - angle(C1)) / 16 per symbol. The carrier phase at
+  the first symbol is angle(C) - 15.5 f. The amplitude is
+  A = |C| / (32 sqrt 2), the complex RMS amplitude of the burst in input LSBs.
+- The burst is found when A is at least ``DETECT_THRESHOLD``.
+- Gain: K = 512 / A, by a sequential divider, as a 12-bit mantissa and a shift.
+
+.. list-table:: Acquisition cycle budget, one burst
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - two passes of 66 reads
+     - 132
+   * - half-sum pass
+     - 32
+   * - three CORDIC runs of 18 iterations
+     - 54
+   * - parabola, divider and control
+     - 46
+   * - ring writes taking the port, one in 8
+     - 33
+   * - total
+     - about 300
+
+The architecture's bound is that a burst's first sample is at most 224 samples
+old when its equalization starts, with both channels acquiring at once. The
+last window sample is 65 samples after s0. The other channel's acquisition can
+come first, so acquisition ends at most 2 x 300 cycles later, which is 47
+samples. The equalizer starts at most 112 samples after s0 when it is idle. When
+it is still busy with the channel's previous burst it is ahead of that burst's
+real time by 7.4 cycles a symbol, so it is free by then too. The bound is met
+with 112 samples to spare. Bursts of a channel may follow each other with no
+gap. The lane limits the average burst with its gap to 33 symbols at full load
+on all channels.
+
+Interpolator and derotator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol n of a burst (n = 0 is the first preamble symbol) lies at the sample
+position tau_n = s0 + d* + mu_t + 2n. With b = floor(tau_n) and mu = tau_n - b in
+units of 1/256, the cubic Lagrange interpolator reads x(b-1), x(b), x(b+1) and
+x(b+2) from the ring and computes, in Farrow form,
+
+- c0 = x(b)
+- c1 = -x(b-1)/3 - x(b)/2 + x(b+1) - x(b+2)/6
+- c2 = x(b-1)/2 - x(b) + x(b+1)/2
+- c3 = -x(b-1)/6 + x(b)/2 - x(b+1)/2 + x(b+2)/6
+- y = ((c3 mu + c2) mu + c1) mu + c0
+
+The derotator then multiplies y by K e^(-j phi_n), with phi_n = phase + n f. The
+NCO keeps phi in 24 bits of a cycle, and the sine and cosine come from a
+quarter-wave table addressed by 10 bits. We interpolate first and then rotate,
+because that takes one rotation a symbol in place of four. The result z_n is
+12 bits signed in I and Q, saturated, in grid units.
+
+A symbol waits while x(b+2) has not been written. When x(b-1) has already been
+overwritten (n_w - (b-1) > 255), the burst is stopped with the overrun flag.
+
+Equalizer
+~~~~~~~~~
+
+The equalizer has 8 symbol-spaced complex taps w_0 to w_7 with the main tap
+w_3.
+
+- Filter: y_n = sum over k of w_k z(n + 3 - k), with the taps' upper 16 bits
+  (2.14 format) and a 12-bit saturated result.
+- Reference: d_n is the preamble symbol (plus or minus 362 on each axis) for
+  n below the preamble length, and the slicer's decision after it.
+- Error: e_n = d_n - y_n.
+- Update: w_k = w_k + (e_n conj(z(n + 3 - k))) >> s, in 2.18 format, where s is
+  the training step for preamble symbols and the tracking step after them
+  (``EQ_STEP``). With a complex RMS of 512 the update gain is 2^-s a tap.
+- Seed: the modem's table entry, read in four table words when the burst's
+  equalization starts. Write-back: the taps rounded to 16 bits, in four words,
+  after the burst's last symbol.
+
+``LANES`` complex multiply-accumulate lanes are shared by the filter and the
+update. A symbol takes 2 x ceil(8 / ``LANES``) lane cycles. At ``LANES`` = 2 the
+two channels use the lanes in a fixed interleave, and each channel's loop is
+this.
+
+.. list-table:: Equalizer loop at ``LANES`` = 2
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - 1
+     - tap and delay-line read, operands registered
+   * - 2 to 5
+     - filter, two taps a cycle
+   * - 6 to 7
+     - sum, round and saturate
+   * - 8 to 9
+     - slice and error
+   * - 10 to 13
+     - update, two taps a cycle
+   * - 14 to 15
+     - tap write-back to the registers
+   * - 16 to 18
+     - bits to the derandomizer, next symbol's operands
+
+While one channel is in its filter steps the other is in its update steps, so
+each lane is busy 16 of every 18 cycles. Each channel then completes a symbol
+every 18 cycles, 25.4 / 18 = 1.41 times real time at 5.12 Msym/s. The multiply-
+accumulate and update paths are pipelined so that each register-to-register
+path holds one multiplier at most.
+
+Slicer and results
+~~~~~~~~~~~~~~~~~~
+
+The slicer takes the nearest grid level on each axis, clipped to the outer
+levels, and gives the Gray-coded bits and the error. The mean squared error of
+the status segment is the sum of |e_n|^2 over the payload symbols divided by
+their number. ``u_pack`` gathers the derandomized bits of each channel into
+words, and holds one segment of up to four payload words for each channel. A
+channel's equalizer waits while its segment buffer is full.
+
+Partition internal interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The acquisition side (rings, correlator, estimator, interpolator, derotator)
+and the equalization side (context control, equalizer, slicer, derandomizer,
+packer) meet at these signals, all in ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - function
+   * - ``acq_start[1:0]``, ``acq_s0[23:0]``, ``acq_profile[1:0]``
+     - control
+     - one-cycle request to acquire a burst of channel c at sample index s0
+   * - ``acq_busy[1:0]``
+     - acquisition
+     - a request of channel c is pending or running
+   * - ``acq_done[1:0]``, ``acq_found``, ``acq_overrun``
+     - acquisition
+     - one-cycle result of channel c
+   * - ``acq_timing[15:0]``, ``acq_freq[15:0]``, ``acq_amp[15:0]``, ``acq_phase[15:0]``
+     - acquisition
+     - estimates in the status segment's units, valid with ``acq_done``
+   * - ``eq_start[1:0]``
+     - control
+     - one-cycle: the acquired burst of channel c becomes the equalized one
+   * - ``sym_req[1:0]``
+     - equalizer
+     - one-cycle request for the next symbol of channel c
+   * - ``sym_valid[1:0]``, ``sym_i[11:0]``, ``sym_q[11:0]``
+     - acquisition
+     - one-cycle symbol of channel c, in request order
+   * - ``sym_overrun[1:0]``
+     - acquisition
+     - one-cycle: the next symbol's samples were overwritten
+   * - ``acq_abort``
+     - control
+     - one-cycle: drop every request and every active burst
+   * - ``prm_slot``
+     - control
+     - toggles every cycle
+   * - ``prm_front_addr[7:0]``, ``prm_back_addr[7:0]``
+     - both
+     - lookup address, taken in the cycle whose ``prm_slot`` is 0 (front) or 1 (back)
+   * - ``prm_lookup[1:0]``
+     - control
+     - the symbol of the address taken four cycles earlier
+
+The acquisition side holds, per channel, the estimates of the acquired burst
+and of the burst being equalized. ``acq_start`` may come while the channel's
+previous burst is still equalized. Each channel has at most one symbol request
+outstanding beyond the one being served, and symbols come back within 40 cycles
+of their request when their samples are present.
+
+Tap table
+~~~~~~~~~
+
+The 512x64 table holds modem m's taps 2i and 2i+1 at word 4m + i, tap 2i in
+bits 63:32. SPI reaches each tap as one 32-bit register, written with the
+half-word mask. The access order is given in the interface document.
+
+Partition area budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition is 1335 x 570 um with three macros, and at 64% its free area
+holds about 320,000 um^2 of cells. Less 4% decap, 1% spares and about 10% for
+hold and repair buffers, about 270,000 um^2 is left for synthesized cells with
+scan, about 2,400 flops at 63.5 um^2 each when half the area is flops. We keep
+the profiles' preamble patterns once in the top and serve single symbols over
+the ``prm_`` lookup, and cut segments to four payload words, to keep state out
+of the partitions. The flop count and area of the first synthesis are recorded
+in the runs table.
+
+.. list-table:: Flop allowance per partition
+   :header-rows: 1
+
+   * - unit
+     - flops
+   * - port registers
+     - 300
+   * - descriptor contexts, 6 of about 80 bits
+     - 480
+   * - rings, write and read control
+     - 90
+   * - correlator and estimator
+     - 300
+   * - interpolator and derotator, with two estimate sets a channel
+     - 400
+   * - equalizer taps, 2 x 8 x 40 bits
+     - 640
+   * - equalizer delay lines, 2 x 8 x 24 bits
+     - 384
+   * - lanes, slicer, derandomizer
+     - 200
+   * - segment buffers and packer
+     - 320
+   * - tap-table read register, BIST, register bus
+     - 200
+   * - total
+     - 3,314
+
+The named state alone exceeds the plan's 2,400 flops. We keep ``LANES`` = 2,
+since ``LANES`` = 1 reaches only about 4 Msym/s and does not carry the full
+rate, and measure the partition at its first synthesis.
+
+Chip top
+--------
+
+The top units are those of the architecture. Their behaviour at the pins is
+in the interface document.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - 7.692 ns
+     - pad
+   * - ``smp_clk``
+     - 12.207 ns
+     - pad, asynchronous to ``core_clk``
+   * - ``out_div_clk``
+     - 15.384 ns
+     - ``core_clk`` divided by 2 in ``u_clkrst``
+   * - ``out_clk``
+     - 15.384 ns
+     - generated on the ``out_clk`` port
+   * - ``spi_sclk``
+     - 40 ns
+     - pad, asynchronous
+
+In ``shift`` and in scan capture every domain runs on ``core_clk`` through the
+test clock muxes at 40 ns. In ``bist`` the memories run at speed on
+``core_clk``.
+
+Test
+----
+
+Every flop is a scan flop. The chip has eight chains at the pins, each through
+the top's flops and two partition chains. Clock gates are ``sg13g2_slgcp_1``
+with their test enable on ``test_mode``. ``bist_en`` starts all five BIST
+engines, which run March C- with LFSR data backgrounds through the macros' own
+BIST ports. No memory operation falls in the cycle before or after
+``A_BIST_EN`` changes.
