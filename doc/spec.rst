@@ -309,6 +309,56 @@ previous burst is still equalized. Each channel has at most one symbol request
 outstanding beyond the one being served, and symbols come back within 40 cycles
 of their request when their samples are present.
 
+Partition hierarchy
+~~~~~~~~~~~~~~~~~~~
+
+``brx_demod`` holds the control ``u_ctl``, the acquisition side ``u_acq``
+(with ``u_ring0``, ``u_ring1``, ``u_corr``, ``u_est``, ``u_interp`` and
+``u_derot``), the equalizer ``u_eq`` (with the tap table and ``u_slicer``),
+the derandomizer ``u_descr``, the packer ``u_pack`` and the BIST engine
+``u_bist``. The acquisition units sit one level down because they share the
+rings and the estimate store, and the slicer sits inside the equalizer's loop.
+
+.. list-table:: Equalizer boundary (``u_eq``)
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - function
+   * - ``start[1:0]``
+     - in
+     - one-cycle: channel c starts equalizing its acquired burst
+   * - ``start_modem[6:0]``, ``start_mod[1:0]``, ``start_plen[6:0]``, ``start_profile[1:0]``, ``start_length[11:0]``
+     - in
+     - the burst's descriptor fields, valid with ``start``
+   * - ``busy[1:0]``, ``done[1:0]``, ``done_overrun``
+     - out
+     - burst in progress; one-cycle end after the write-back, or after an overrun without one
+   * - ``abort``
+     - in
+     - one-cycle: drop every burst without write-back
+   * - ``sym_req``, ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_overrun``
+     - out, in
+     - symbol stream of the acquisition side
+   * - ``prm_addr[7:0]``, ``prm_slot``, ``prm_lookup[1:0]``
+     - out, in
+     - training references over the preamble lookup, back slot
+   * - ``bit_valid``, ``bit_chan``, ``bit_data[5:0]``, ``bit_count[2:0]``, ``bit_last``, ``bit_err2[23:0]``
+     - out
+     - one payload symbol: bits first in bit 5, their number, last symbol of the burst, |e|^2
+   * - ``bit_stall[1:0]``
+     - in
+     - channel c may not give another symbol
+   * - ``step_train[3:0]``, ``step_track[3:0]``
+     - in
+     - ``EQ_STEP``
+   * - ``tap_req``, ``tap_we``, ``tap_addr[9:0]``, ``tap_wdata[31:0]``, ``tap_ack``, ``tap_rdata[31:0]``
+     - in, out
+     - register access to one tap
+   * - ``bist_*``
+     - in, out
+     - the tap table's BIST port, passed to the macro
+
 Tap table
 ~~~~~~~~~
 
