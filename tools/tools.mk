@@ -1,0 +1,15 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# LAYOUT
+# The router takes OpenROAD's command line and scripts. Its threads stay pinned, since the machine is shared.
+PNR_THREADS ?= 4
+PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# PICTURES
+# The router draws no pictures, so the open viewer reads the DEF instead.
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
