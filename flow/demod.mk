@@ -1,0 +1,166 @@
+DEMOD = build/demod
+DEMOD_STAMPS = $(DEMOD)/stamps
+DEMOD_SCRIPTS = flow/demod
+DEMOD_TOP = brx_demod
+
+# KIT
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STD_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export STD_LIB_DIR = $(PLATFORM_DIR)/lib
+export SRAM_DIR
+export DEMOD_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# SOURCES
+# The design file list wins where it exists; otherwise the common wrappers come before the partition.
+DEMOD_JSON = designs/brx_demod.json
+DEMOD_RTL = $(if $(wildcard $(DEMOD_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DEMOD_JSON)),$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/demod/*.sv)))
+DEMOD_FUNC_SDC = constraints/brx_demod_func.sdc
+DEMOD_SDCS = $(DEMOD_FUNC_SDC) constraints/brx_demod_shift.sdc constraints/brx_demod_bist.sdc
+
+# SYNTHESIS SETTINGS
+DEMOD_SYNTH_SETTINGS = SYNTH_DONT_USE SYNTH_KEEP_MODULES SYNTH_EFFORT
+export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SYNTH_KEEP_MODULES = brx_sync* brx_clk_gate*
+
+# FLOORPLAN SETTINGS
+# The outline is the architecture's partition frame. Core rows stop one row short of the north and south edges.
+DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_LAYER PIN_WINDOW_MARGIN \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
+    PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
+export DIE_AREA = 0 0 1335 570
+export CORE_MARGIN_X = 2.88
+export CORE_MARGIN_Y = 3.78
+export MACRO_HALO = 20
+export PIN_LAYER = Metal2
+export PIN_WINDOW_MARGIN = 20
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_RAIL_WIDTH = 0.44
+export PDN_TM1_WIDTH = 5.0
+export PDN_TM1_PITCH = 60.0
+export PDN_SRAM_M5_WIDTH = 3.0
+export PDN_SRAM_M5_PITCH = 20.0
+
+# SCAN SETTINGS
+DEMOD_SCAN_SETTINGS = SCAN_CHAINS SCAN_FLOPS
+export SCAN_CHAINS = 4
+export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+    sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# PLACEMENT SETTINGS
+DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export PLACE_DENSITY = 0.70
+export PLACE_SEED = 1
+
+# REPAIR SETTINGS
+DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SETUP_SLACK_MARGIN = 0.0
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
+
+# CONTENT STAMPS
+# Each input's stamp changes only when its content does, so a stage is redone only where an input really changed.
+demod_stamp = $(addprefix $(DEMOD_STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(DEMOD_STAMPS)/%.md5: % demod-force
+	@mkdir -p $(dir $@)
+	@md5sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The settings of a stage are stamped like a file.
+define demod_settings
+$(DEMOD)/settings/$(1).txt: demod-force
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $$(foreach name,$(2),"$$(name)=$$($$(name))") > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call demod_settings,synth,$(DEMOD_SYNTH_SETTINGS)))
+$(eval $(call demod_settings,floorplan,$(DEMOD_FLOORPLAN_SETTINGS)))
+$(eval $(call demod_settings,scan,$(DEMOD_SCAN_SETTINGS)))
+$(eval $(call demod_settings,place,$(DEMOD_PLACE_SETTINGS)))
+$(eval $(call demod_settings,repair,$(DEMOD_REPAIR_SETTINGS)))
+
+.PHONY: demod-force
+demod-force: ;
+
+# STAGES
+export DEMOD_BUILD = $(DEMOD)
+export DEMOD_NETLIST = $(DEMOD)/synth/$(DEMOD_TOP).v
+export DEMOD_SDC = $(DEMOD_FUNC_SDC)
+DEMOD_LIBRARIES = $(DEMOD_SCRIPTS)/libraries.tcl
+
+$(DEMOD_NETLIST): $(call demod_stamp,$(DEMOD_RTL) $(DEMOD_FUNC_SDC) tools/synth.tcl $(DEMOD)/settings/synth.txt)
+	@mkdir -p $(DEMOD)/synth $(DEMOD)/logs
+	SYNTH_TOP=$(DEMOD_TOP) SYNTH_OUT=$@ SYNTH_REPORTS=$(DEMOD)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_STD_LIB=$(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SYNTH_MACRO_LIBS="$(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STD_LEF=$(STD_LEF) \
+	SYNTH_MACRO_LEFS="$(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lef/$(m).lef)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(DEMOD_RTL)" SYNTH_SDC=$(DEMOD_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(DEMOD)/logs/1_synth.log 2>&1 || (tail -20 $(DEMOD)/logs/1_synth.log; exit 1)
+
+demod_stage_inputs = $(call demod_stamp,$(1) $(DEMOD_LIBRARIES) $(DEMOD_FUNC_SDC)) $(addprefix $(DEMOD)/settings/,$(addsuffix .txt,$(2)))
+
+define demod_run
+	@mkdir -p $(DEMOD)/logs $(DEMOD)/reports
+	$(3) $(PNR_RUN) -log $(DEMOD)/logs/$(1).log $(DEMOD_SCRIPTS)/$(2) > /dev/null 2>&1 \
+	    || (tail -30 $(DEMOD)/logs/$(1).log; exit 1)
+endef
+
+$(DEMOD)/2_floorplan.odb: $(call demod_stage_inputs,$(DEMOD_NETLIST) $(addprefix $(DEMOD_SCRIPTS)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl),floorplan)
+	$(call demod_run,2_floorplan,floorplan.tcl)
+
+$(DEMOD)/3_scan_swap.odb: $(call demod_stage_inputs,$(DEMOD)/2_floorplan.odb $(DEMOD_SCRIPTS)/scan_swap.tcl,scan)
+	$(call demod_run,3_scan_swap,scan_swap.tcl)
+
+$(DEMOD)/4_global_place.odb: $(call demod_stage_inputs,$(DEMOD)/3_scan_swap.odb $(DEMOD_SCRIPTS)/global_place.tcl,place)
+	$(call demod_run,4_global_place,global_place.tcl)
+
+$(DEMOD)/5_scan_stitch.odb: $(call demod_stage_inputs,$(DEMOD)/4_global_place.odb $(DEMOD_NETLIST) $(DEMOD_SCRIPTS)/scan_stitch.tcl,scan)
+	$(call demod_run,5_scan_stitch,scan_stitch.tcl)
+
+$(DEMOD)/6_repair.odb: $(call demod_stage_inputs,$(DEMOD)/5_scan_stitch.odb $(DEMOD_SCRIPTS)/repair.tcl,repair)
+	$(call demod_run,6_repair,repair.tcl)
+
+$(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_SCRIPTS)/detail_place.tcl,place)
+	$(call demod_run,7_placed,detail_place.tcl)
+
+$(DEMOD)/7_placed.def: $(DEMOD)/7_placed.odb
+
+$(DEMOD)/7_placed.png: $(call demod_stamp,$(DEMOD)/7_placed.def $(DEMOD_SCRIPTS)/picture.tcl)
+	DEMOD_DEF=$(DEMOD)/7_placed.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/7_picture.log \
+	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/7_picture.log; exit 1)
+
+# VIEWS
+# Each timing view is written in a session with only its own corner loaded.
+DEMOD_VIEWS = $(DEMOD)/views
+DEMOD_VIEW_SOURCE = $(DEMOD)/7_placed.odb
+
+$(DEMOD_VIEWS)/$(DEMOD_TOP).sdc: $(call demod_stamp,$(DEMOD_FUNC_SDC))
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $(DEMOD_FUNC_SDC) > $@
+
+$(DEMOD_VIEWS)/$(DEMOD_TOP).lef: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_SCRIPTS)/abstract.tcl,)
+	@mkdir -p $(dir $@)
+	$(call demod_run,8_abstract,abstract.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_LEF_OUT=$@)
+
+$(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc $(DEMOD_SCRIPTS)/timing_view.tcl,)
+	@mkdir -p $(dir $@)
+	$(call demod_run,8_timing_view_$*,timing_view.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_CORNERS=$* \
+	    DEMOD_VIEW_SDC=$(DEMOD_VIEWS)/$(DEMOD_TOP).sdc DEMOD_LIB_OUT=$@)
+
+# CHECKS
+$(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
+
+.PHONY: demod-synth demod-floorplan demod-place demod-views demod-check
+demod-synth: $(DEMOD_NETLIST)
+demod-floorplan: $(DEMOD)/2_floorplan.odb
+demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
+demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
+
+demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt
+	python3 flow/check_floorplan.py --def $(DEMOD)/7_placed.def --start-def $(DEMOD)/3_scan_swap.def \
+	    --netlist $(DEMOD_NETLIST) --settings $(DEMOD)/settings/floorplan.txt --settings $(DEMOD)/settings/scan.txt \
+	    --lef $(TECH_LEF) --lef $(STD_LEF) $(foreach m,$(DEMOD_MACROS),--lef $(SRAM_DIR)/lef/$(m).lef)

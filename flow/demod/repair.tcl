@@ -1,0 +1,25 @@
+source flow/demod/libraries.tcl
+read_db $::env(DEMOD_BUILD)/5_scan_stitch.odb
+read_sdc $::env(DEMOD_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ELECTRICAL REPAIR
+# The fanout limit also gives scan_en and the synchronized reset their buffer trees.
+estimate_parasitics -placement
+repair_design -max_utilization 85
+
+# SETUP REPAIR
+# Hold waits for the clock tree, since the clocks are still ideal here.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# RESULTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $::env(DEMOD_BUILD)/6_repair.odb

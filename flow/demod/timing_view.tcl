@@ -1,0 +1,8 @@
+source flow/demod/libraries.tcl
+read_db $::env(DEMOD_VIEW_DB)
+read_sdc $::env(DEMOD_VIEW_SDC)
+
+# TIMING VIEW
+# One corner is loaded in this session, so the view's clock-to-output times are that corner's own.
+estimate_parasitics -placement
+write_timing_model -library_name brx_demod_$::env(DEMOD_CORNERS) -cell_name brx_demod $::env(DEMOD_LIB_OUT)
