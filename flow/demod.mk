@@ -60,6 +60,17 @@ DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_
 export SETUP_SLACK_MARGIN = 0.0
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
 
+# CLOCK TREE SETTINGS
+# Hold into the SRAMs' inputs needs a tenth of a nanosecond in hand at sign-off.
+DEMOD_CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN DONT_USE_CELLS
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.15
+export HOLD_SLACK_MARGIN = 0.1
+
 # CONTENT STAMPS
 # Each input's stamp changes only when its content does, so a stage is redone only where an input really changed.
 demod_stamp = $(addprefix $(DEMOD_STAMPS)/,$(addsuffix .md5,$(1)))
@@ -81,6 +92,7 @@ $(eval $(call demod_settings,floorplan,$(DEMOD_FLOORPLAN_SETTINGS)))
 $(eval $(call demod_settings,scan,$(DEMOD_SCAN_SETTINGS)))
 $(eval $(call demod_settings,place,$(DEMOD_PLACE_SETTINGS)))
 $(eval $(call demod_settings,repair,$(DEMOD_REPAIR_SETTINGS)))
+$(eval $(call demod_settings,cts,$(DEMOD_CTS_SETTINGS)))
 
 .PHONY: demod-force
 demod-force: ;
@@ -129,14 +141,20 @@ $(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_S
 
 $(DEMOD)/7_placed.def: $(DEMOD)/7_placed.odb
 
+$(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRIPTS)/cts.tcl,cts)
+	$(call demod_run,8_cts,cts.tcl,DEMOD_CORNERS="slow fast")
+
+$(DEMOD)/8_cts.def: $(DEMOD)/8_cts.odb
+
 $(DEMOD)/7_placed.png: $(call demod_stamp,$(DEMOD)/7_placed.def $(DEMOD_SCRIPTS)/picture.tcl)
 	DEMOD_DEF=$(DEMOD)/7_placed.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/7_picture.log \
 	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/7_picture.log; exit 1)
 
 # VIEWS
-# Each timing view is written in a session with only its own corner loaded.
+# The views come from the database with the clock tree, so they carry its latency. Each timing view is written
+# in a session with only its own corner loaded.
 DEMOD_VIEWS = $(DEMOD)/views
-DEMOD_VIEW_SOURCE = $(DEMOD)/7_placed.odb
+DEMOD_VIEW_SOURCE = $(DEMOD)/8_cts.odb
 
 $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc: $(call demod_stamp,$(DEMOD_FUNC_SDC))
 	@mkdir -p $(dir $@)
@@ -154,10 +172,11 @@ $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE
 # CHECKS
 $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
 
-.PHONY: demod-synth demod-floorplan demod-place demod-views demod-check
+.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-views demod-check
 demod-synth: $(DEMOD_NETLIST)
 demod-floorplan: $(DEMOD)/2_floorplan.odb
 demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
+demod-cts: $(DEMOD)/8_cts.def
 demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
 
 demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt

@@ -1,6 +1,8 @@
 source flow/demod/libraries.tcl
 read_db $::env(DEMOD_VIEW_DB)
+set ::clock_tree_built 1
 read_sdc $::env(DEMOD_VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 # One corner is loaded in this session, so the view's clock-to-output times are that corner's own.
