@@ -71,6 +71,10 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 
+# ROUTING SETTINGS
+DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
 # CONTENT STAMPS
 # Each input's stamp changes only when its content does, so a stage is redone only where an input really changed.
 demod_stamp = $(addprefix $(DEMOD_STAMPS)/,$(addsuffix .md5,$(1)))
@@ -93,6 +97,7 @@ $(eval $(call demod_settings,scan,$(DEMOD_SCAN_SETTINGS)))
 $(eval $(call demod_settings,place,$(DEMOD_PLACE_SETTINGS)))
 $(eval $(call demod_settings,repair,$(DEMOD_REPAIR_SETTINGS)))
 $(eval $(call demod_settings,cts,$(DEMOD_CTS_SETTINGS)))
+$(eval $(call demod_settings,route,$(DEMOD_ROUTE_SETTINGS)))
 
 .PHONY: demod-force
 demod-force: ;
@@ -146,6 +151,9 @@ $(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRI
 
 $(DEMOD)/8_cts.def: $(DEMOD)/8_cts.odb
 
+$(DEMOD)/9_global_route.odb: $(call demod_stage_inputs,$(DEMOD)/8_cts.odb $(DEMOD_SCRIPTS)/global_route.tcl,route)
+	$(call demod_run,9_global_route,global_route.tcl,DEMOD_CORNERS="slow fast")
+
 $(DEMOD)/7_placed.png: $(call demod_stamp,$(DEMOD)/7_placed.def $(DEMOD_SCRIPTS)/picture.tcl)
 	DEMOD_DEF=$(DEMOD)/7_placed.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/7_picture.log \
 	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/7_picture.log; exit 1)
@@ -172,11 +180,12 @@ $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE
 # CHECKS
 $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
 
-.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-views demod-check
+.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-views demod-check
 demod-synth: $(DEMOD_NETLIST)
 demod-floorplan: $(DEMOD)/2_floorplan.odb
 demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
 demod-cts: $(DEMOD)/8_cts.def
+demod-route: $(DEMOD)/9_global_route.odb
 demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
 
 demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt

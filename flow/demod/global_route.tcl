@@ -1,0 +1,23 @@
+source flow/demod/libraries.tcl
+read_db $::env(DEMOD_BUILD)/8_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(DEMOD_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# GLOBAL ROUTING
+# Metal2 and Metal3 carry most of the cells' pin access, so they keep more tracks in reserve for the router.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $::env(DEMOD_BUILD)/reports
+global_route -congestion_report_file $reports/9_congestion.rpt -verbose
+
+# RESULTS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(DEMOD_BUILD)/9_global_route.odb
