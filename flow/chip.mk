@@ -1,0 +1,165 @@
+CHIP = build/chip
+CHIP_STAMPS = $(CHIP)/stamps
+CHIP_SCRIPTS = flow/chip
+CHIP_TOP = brx_chip
+
+# KIT
+CHIP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHIP_STD_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+CHIP_IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+CHIP_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+CHIP_SRAM_LEF = $(CHIP_SRAM_DIR)/lef/$(CHIP_SRAM).lef
+
+# PARTITION VIEWS
+# The partition flow writes the abstract. Before it exists, a local outline in
+# the scratch folder can stand in for floorplan work.
+CHIP_PARTITION_VIEWS ?= $(if $(wildcard build/demod/views/brx_demod.lef),build/demod/views,$(if $(wildcard $(CHIP)/scratch/brx_demod.lef),$(CHIP)/scratch,build/demod/views))
+CHIP_PARTITION_LEF = $(CHIP_PARTITION_VIEWS)/brx_demod.lef
+CHIP_PARTITION_LIB = $(CHIP_PARTITION_VIEWS)/brx_demod_$(1).lib
+
+# LIBERTY BY CORNER
+# The kit's SRAM and pad views are characterized at their own temperatures and
+# I/O voltages beside the cells' corners.
+CHIP_LIBS_SLOW = $(CHIP_STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib \
+    $(call CHIP_PARTITION_LIB,slow)
+CHIP_LIBS_FAST = $(CHIP_STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(CHIP_IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_fast_1p32V_m55C.lib \
+    $(call CHIP_PARTITION_LIB,fast)
+
+# SOURCES
+# The design's file list wins where it exists. The partition is synthesized on
+# its own and enters the top as a black box of its abstract, so its sources
+# stay out of the top's synthesis.
+CHIP_JSON = designs/brx_chip.json
+CHIP_DESIGN_FILES = $(if $(wildcard $(CHIP_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHIP_JSON)),$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chip/*.sv)))
+CHIP_RTL = $(filter-out rtl/demod/%,$(CHIP_DESIGN_FILES))
+CHIP_FUNC_SDC = constraints/brx_chip_func.sdc
+CHIP_SDCS = $(CHIP_FUNC_SDC) constraints/brx_chip_shift.sdc constraints/brx_chip_bist.sdc
+
+# SYNTHESIS SETTINGS
+CHIP_SYNTH_SETTINGS = CHIP_DONT_USE CHIP_KEEP_MODULES SYNTH_EFFORT
+CHIP_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+CHIP_KEEP_MODULES = brx_sync* brx_clk_gate* brx_clk_mux*
+
+# SCAN SETTINGS
+CHIP_SCAN_SETTINGS = CHIP_SCAN_FLOPS
+CHIP_SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+    sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# PLACEMENT SETTINGS
+CHIP_PLACE_SETTINGS = CHIP_PLACE_DENSITY CHIP_PLACE_SEED CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
+CHIP_PLACE_DENSITY = 0.60
+CHIP_PLACE_SEED = 1
+CHIP_PLACE_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
+CHIP_ROUTING_LAYERS = Metal2-TopMetal1
+
+# REPAIR SETTINGS
+CHIP_REPAIR_SETTINGS = CHIP_SETUP_MARGIN CHIP_MAX_UTILIZATION CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
+CHIP_SETUP_MARGIN = 0.0
+CHIP_MAX_UTILIZATION = 95
+
+# CONTENT STAMPS
+# A stamp changes only when its file's content does, so a stage is redone only
+# where an input really changed, whatever the file dates say.
+chip_stamp = $(addprefix $(CHIP_STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(CHIP_STAMPS)/%.md5: % chip-force
+	@mkdir -p $(dir $@)
+	@md5sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define chip_settings
+$(CHIP)/settings/$(1).txt: chip-force
+	@mkdir -p $$(dir $$@)
+	@printf '%s\n' $$(foreach name,$(2),"$$(name)=$$($$(name))") > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call chip_settings,synth,$(CHIP_SYNTH_SETTINGS)))
+$(eval $(call chip_settings,scan,$(CHIP_SCAN_SETTINGS)))
+$(eval $(call chip_settings,place,$(CHIP_PLACE_SETTINGS)))
+$(eval $(call chip_settings,repair,$(CHIP_REPAIR_SETTINGS)))
+
+.PHONY: chip-force
+chip-force: ;
+
+# SYNTHESIS
+CHIP_NETLIST = $(CHIP)/synth/$(CHIP_TOP).v
+CHIP_SYNTH_MACRO_LIBS = $(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib $(call CHIP_PARTITION_LIB,slow)
+CHIP_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef $(CHIP_SRAM_LEF) $(CHIP_PARTITION_LEF)
+
+$(CHIP_NETLIST): $(call chip_stamp,$(CHIP_RTL) $(CHIP_FUNC_SDC) tools/synth.tcl $(call CHIP_PARTITION_LIB,slow) $(CHIP_PARTITION_LEF)) \
+    $(CHIP)/settings/synth.txt
+	@mkdir -p $(CHIP)/synth $(CHIP)/logs
+	SYNTH_TOP=$(CHIP_TOP) SYNTH_OUT=$@ SYNTH_REPORTS=$(CHIP)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_STD_LIB=$(CHIP_STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SYNTH_MACRO_LIBS="$(CHIP_SYNTH_MACRO_LIBS)" \
+	SYNTH_TECH_LEF=$(CHIP_PLATFORM)/lef/sg13g2_tech.lef SYNTH_STD_LEF=$(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	SYNTH_MACRO_LEFS="$(CHIP_LEFS)" SYNTH_DONT_USE="$(CHIP_DONT_USE)" SYNTH_KEEP_MODULES="$(CHIP_KEEP_MODULES)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(CHIP_RTL)" SYNTH_SDC=$(CHIP_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(CHIP)/logs/1_synth.log 2>&1 || (tail -20 $(CHIP)/logs/1_synth.log; exit 1)
+
+# LAYOUT STAGES
+# Every stage reads the libraries and the functional constraints, and saves
+# its own database; stages that the open viewer or sign-off read also leave
+# a DEF.
+CHIP_LOAD = $(CHIP_SCRIPTS)/load.tcl
+chip_inputs = $(call chip_stamp,$(1) $(CHIP_LOAD) $(CHIP_FUNC_SDC) $(CHIP_PARTITION_LEF) \
+    $(call CHIP_PARTITION_LIB,slow) $(call CHIP_PARTITION_LIB,fast)) $(addprefix $(CHIP)/settings/,$(addsuffix .txt,$(2)))
+
+CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
+    PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_SRAM_LEF=$(CHIP_SRAM_LEF) CHIP_PARTITION_LEF=$(CHIP_PARTITION_LEF) \
+    CHIP_LIBS_SLOW="$(CHIP_LIBS_SLOW)" CHIP_LIBS_FAST="$(CHIP_LIBS_FAST)" \
+    CHIP_SCAN_FLOPS="$(CHIP_SCAN_FLOPS)" CHIP_PLACE_DENSITY=$(CHIP_PLACE_DENSITY) CHIP_PLACE_SEED=$(CHIP_PLACE_SEED) \
+    CHIP_DONT_USE="$(CHIP_PLACE_DONT_USE)" CHIP_ROUTING_LAYERS=$(CHIP_ROUTING_LAYERS) \
+    CHIP_SETUP_MARGIN=$(CHIP_SETUP_MARGIN) CHIP_MAX_UTILIZATION=$(CHIP_MAX_UTILIZATION)
+
+define chip_run
+	@mkdir -p $(CHIP)/logs $(CHIP)/reports
+	$(CHIP_ENV) $(PNR_RUN) -log $(CHIP)/logs/$(1).log $(CHIP_SCRIPTS)/$(2) > /dev/null 2>&1 \
+	    || (tail -30 $(CHIP)/logs/$(1).log; exit 1)
+endef
+
+$(CHIP)/2_floorplan.odb: $(call chip_inputs,$(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,floorplan.tcl pad_ring.tcl macros.tcl power_grid.tcl))
+	$(call chip_run,2_floorplan,floorplan.tcl)
+
+$(CHIP)/3_scan_swap.odb: $(call chip_inputs,$(CHIP)/2_floorplan.odb $(CHIP_SCRIPTS)/scan_swap.tcl,scan)
+	$(call chip_run,3_scan_swap,scan_swap.tcl)
+
+$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(CHIP_SCRIPTS)/global_place.tcl,place)
+	$(call chip_run,4_global_place,global_place.tcl)
+
+$(CHIP)/5_scan_stitch.odb: $(call chip_inputs,$(CHIP)/4_global_place.odb $(CHIP_NETLIST) $(CHIP_SCRIPTS)/scan_stitch.tcl,scan)
+	$(call chip_run,5_scan_stitch,scan_stitch.tcl)
+
+$(CHIP)/6_repair.odb: $(call chip_inputs,$(CHIP)/5_scan_stitch.odb $(CHIP_SCRIPTS)/repair.tcl,place repair)
+	$(call chip_run,6_repair,repair.tcl)
+
+$(CHIP)/7_placed.odb: $(call chip_inputs,$(CHIP)/6_repair.odb $(CHIP_SCRIPTS)/detail_place.tcl,place)
+	$(call chip_run,7_placed,detail_place.tcl)
+
+$(CHIP)/2_floorplan.def: $(CHIP)/2_floorplan.odb
+$(CHIP)/7_placed.def: $(CHIP)/7_placed.odb
+$(CHIP)/reports/scan_chains.txt: $(CHIP)/5_scan_stitch.odb
+
+CHIP_VIEW_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef $(CHIP_LEFS)
+
+$(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
+	CHIP_VIEW_LEFS="$(CHIP_VIEW_LEFS)" CHIP_PICTURE_DEF=$(CHIP)/$*.def CHIP_PICTURE=$@ \
+	$(VIEW_RUN) -log $(CHIP)/logs/$*_picture.log $(CHIP_SCRIPTS)/picture.tcl > /dev/null 2>&1 \
+	    || (tail -20 $(CHIP)/logs/$*_picture.log; exit 1)
+
+# CHECKS
+chip_check_inputs = $(CHIP)/$(1).def $(CHIP)/reports/scan_chains.txt
+
+.PHONY: chip-synth chip-floorplan chip-place chip-check
+chip-synth: $(CHIP_NETLIST)
+chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
+chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
+chip-check: $(CHIP)/7_placed.def $(CHIP)/reports/scan_chains.txt
+	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --chains $(CHIP)/reports/scan_chains.txt \
+	    $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

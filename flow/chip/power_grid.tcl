@@ -1,0 +1,42 @@
+# SUPPLY CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE RING AND CORE GRID
+# The ring fills the 20 um between the pad ring and the core rows and takes
+# the pads' core supply rails. TopMetal1 pairs are 75.82 um apart, so that one
+# pair lands in each side corridor and in both channels; over the partitions
+# they give way to the partitions' own TopMetal1. TopMetal2 crosses the whole
+# core.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 7 -spacings 2 -core_offsets 2 \
+  -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 4 -spacing 4 -pitch 75.82 -offset 8.88 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10 -spacing 10 -pitch 40 -offset 10 \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITIONS
+# A partition brings its grid up to TopMetal1 pins; the core grid's TopMetal2
+# straps land on them.
+define_pdn_grid -macro -name partitions -cells brx_demod
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# SPINE SRAMS
+# The SRAM supply pins run upright on Metal4. Metal5 pairs cross them and
+# reach the core grid's TopMetal1; VDD! ends 38.8 um up the macro and
+# VDDARRAY! starts at 45.5 um, and every VDD strap outside that gap lands on one.
+define_pdn_grid -macro -name srams -cells RM_IHPSG13_1P_256x32_c2_bm_bist
+add_pdn_stripe -grid srams -layer Metal5 -width 1.6 -spacing 4.4 -pitch 20 -offset 4
+add_pdn_connect -grid srams -layers {Metal4 Metal5}
+add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+
+pdngen

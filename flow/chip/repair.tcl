@@ -1,0 +1,37 @@
+source $::env(CHIP_FLOW)/load.tcl
+read_db $::env(CHIP_RESULTS)/5_scan_stitch.odb
+read_sdc $::env(CHIP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(CHIP_DONT_USE)
+set_routing_layers -signal $::env(CHIP_ROUTING_LAYERS)
+
+# PAD NETS
+# Each port meets its pad cell directly, with no buffer between them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {![$net isSpecial]} {
+        set_dont_touch [$net getName]
+    }
+}
+
+# TIMING-DRIVEN PLACEMENT
+# The stitched chains move the flops a little, so placement goes on from
+# where the first one left them.
+global_placement -incremental -timing_driven -density $::env(CHIP_PLACE_DENSITY) \
+    -random_seed $::env(CHIP_PLACE_SEED)
+
+# ELECTRICAL REPAIR
+# The test inputs stand under case analysis in the functional constraints, and
+# still need their buffer trees for shift.
+estimate_parasitics -placement
+repair_design -max_utilization $::env(CHIP_MAX_UTILIZATION) -case_ports
+
+# SETUP REPAIR
+# Hold waits for the clock tree, since the clocks are still ideal here.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN)
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $::env(CHIP_RESULTS)/6_repair.odb
