@@ -1,0 +1,2 @@
+tb/brx_tb_pkg.sv
+tb/brx_chip_tb.sv
