@@ -72,7 +72,8 @@ export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING SETTINGS
-DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
+DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # CONTENT STAMPS
@@ -152,7 +153,12 @@ $(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRI
 $(DEMOD)/8_cts.def: $(DEMOD)/8_cts.odb
 
 $(DEMOD)/9_global_route.odb: $(call demod_stage_inputs,$(DEMOD)/8_cts.odb $(DEMOD_SCRIPTS)/global_route.tcl,route)
-	$(call demod_run,9_global_route,global_route.tcl,DEMOD_CORNERS="slow fast")
+	$(call demod_run,9_global_route,global_route.tcl,DEMOD_CORNERS="slow typ fast")
+
+$(DEMOD)/10_route.odb: $(call demod_stage_inputs,$(DEMOD)/9_global_route.odb $(DEMOD_SCRIPTS)/detail_route.tcl,route)
+	$(call demod_run,10_route,detail_route.tcl,DEMOD_CORNERS="slow fast")
+
+$(DEMOD)/10_route.def: $(DEMOD)/10_route.odb
 
 $(DEMOD)/7_placed.png: $(call demod_stamp,$(DEMOD)/7_placed.def $(DEMOD_SCRIPTS)/picture.tcl)
 	DEMOD_DEF=$(DEMOD)/7_placed.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/7_picture.log \
@@ -185,7 +191,7 @@ demod-synth: $(DEMOD_NETLIST)
 demod-floorplan: $(DEMOD)/2_floorplan.odb
 demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
 demod-cts: $(DEMOD)/8_cts.def
-demod-route: $(DEMOD)/9_global_route.odb
+demod-route: $(DEMOD)/10_route.def
 demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
 
 demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt

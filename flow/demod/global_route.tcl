@@ -15,6 +15,16 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 set reports $::env(DEMOD_BUILD)/reports
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
+# TIMING REPAIR
+# Hold into the SRAMs moves with the routes, and the typical corner binds there as well as the fast one, so hold
+# is repaired again on the global routes at all three corners.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # RESULTS
 estimate_parasitics -global_routing
 report_worst_slack -max
