@@ -154,12 +154,10 @@ $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 	    || (tail -20 $(CHIP)/logs/$*_picture.log; exit 1)
 
 # CHECKS
-chip_check_inputs = $(CHIP)/$(1).def $(CHIP)/reports/scan_chains.txt
-
 .PHONY: chip-synth chip-floorplan chip-place chip-check
 chip-synth: $(CHIP_NETLIST)
 chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
 chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
-chip-check: $(CHIP)/7_placed.def $(CHIP)/reports/scan_chains.txt
-	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --chains $(CHIP)/reports/scan_chains.txt \
-	    $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
+chip-check: $(CHIP)/7_placed.def
+	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) \
+	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

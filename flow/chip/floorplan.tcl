@@ -7,7 +7,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # DIE AND CORE
 # The core edges sit on the site and row grid nearest to 340 um, so that
 # cells, partition pins and tracks share one grid.
-initialize_floorplan -die_area {0 0 3440 2030} -core_area {340.32 340.2 3099.84 1689.66} -site CoreSite
+initialize_floorplan -die_area {0 0 3440 2030} -core_area {340.32 340.2 3099.36 1689.66} -site CoreSite
 
 # TRACKS
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
