@@ -39,8 +39,10 @@ export PIN_WINDOW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_RAIL_WIDTH = 0.44
-export PDN_TM1_WIDTH = 5.0
-export PDN_TM1_PITCH = 60.0
+# The TopMetal1 straps of each net stand 30 um apart, so that no rail ends more than 30 um beyond a via stack
+# where the rows stop at a macro halo; at 60 um those rail ends dropped 41 mV in a trial.
+export PDN_TM1_WIDTH = 4.0
+export PDN_TM1_PITCH = 30.0
 export PDN_SRAM_M5_WIDTH = 3.0
 export PDN_SRAM_M5_PITCH = 20.0
 
