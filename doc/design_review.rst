@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second reading of
+the plan and the requirements found the cases S1 to S6. The table keeps each
+failing case, its severity, the fix now in the specification or the reason for
+none, and the test or run that covers it. Run names are those of the testbench
+(the verification plan, Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 4095-symbol 64-QAM burst gives 768 result words over 800 us. Kept
+       whole, it blocks every other channel for longer than a ring holds.
+     - serious
+     - Results leave in segments of a header and at most four payload words.
+       Each partition holds one segment a channel, and the arbiter and
+       serializer keep only segments whole.
+     - ``workload``, with 4095-symbol bursts aligned on all channels
+   * - R2
+     - Four partitions of 0.96 mm2 do not fit in the core rows of a 7 mm2
+       die whose width the south pad row sets.
+     - serious
+     - The partition is 1335 x 570 um and its area is a budget of about
+       270,000 um2 of synthesized cells. ``LANES`` is the largest value that
+       carries the full rate and fits.
+     - first synthesis of ``brx_demod`` and the utilization check at placement
+   * - R3
+     - At 2.56 Msym/s every slot is still filled at 10.24 Msample/s with no
+       valid bit, and a 64-symbol preamble fills the whole ring.
+     - serious
+     - A rate step k per channel. A slot carries a sample only in frames whose
+       timestamp is a multiple of 2^k, and the ring is addressed by the
+       timestamp shifted right by k.
+     - ``rates``
+   * - R4
+     - A reset of one side alone sends a Gray pointer through several codes at
+       once, and the other side sees stale entries.
+     - serious
+     - Each pad reset clears both sides of every sample FIFO. A side is cleared
+       asynchronously only by its own reset, and by the other side's reset
+       through a synchronizer that first blocks transfers (S3). Neither side
+       transfers before it has seen the other leave reset.
+     - ``core_reset``, ``smp_reset``, ``resets``
+   * - R5
+     - After ``smp_rst_n`` the timestamp restarts at zero, and descriptors
+       queued in the old timebase block the queue.
+     - serious
+     - The synchronized ``smp_rst_n`` flushes the descriptor queue and aborts
+       every burst in the partitions with a status segment.
+     - ``smp_reset``
+   * - R6
+     - A random start state writes a random register after ``core_rst_n``,
+       since nothing resets the SPI holding register and its toggle.
+     - serious
+     - A holding register and toggle cleared by ``core_rst_n`` and released
+       through a synchronizer on ``spi_sclk`` (S6). ``spi_cs_n`` clears only
+       the bit counter and the shift register.
+     - ``core_reset``, ``resets``
+   * - R7
+     - A hand-off that waits for "burst done" makes the next burst on the
+       channel late by 124 to 152 samples.
+     - serious
+     - A partition holds three descriptors a channel (equalizing, acquiring,
+       waiting), and the scheduler never waits for "done".
+     - ``workload`` at the shortest spacing
+   * - R8
+     - With a start bit only in slot 0 a descriptor takes 72 cycles, too few
+       for short back-to-back bursts.
+     - moderate
+     - A descriptor may start in any slot (65 cycles). At full load a burst
+       with its gap averages at least 33 symbols.
+     - ``workload``
+   * - R9
+     - One FIFO queue holds a far-future descriptor of one channel ahead of a
+       near one of another.
+     - moderate
+     - Eight per-channel rings of 32, each head released on its own.
+     - ``descriptors``
+   * - R10
+     - A 15-bit derandomizer seed per burst does not fit in the descriptor.
+     - moderate
+     - The 2-bit profile field selects one of four profiles with preamble and
+       seed.
+     - ``modulations``
+   * - R11
+     - After a reset in mid-descriptor the deserializer locks on a payload bit,
+       and nothing detects a false frame.
+     - moderate
+     - A CRC-6, and framing found again only after 65 idle bits.
+     - ``descriptors``, ``smp_reset``
+   * - R12
+     - A window of plus or minus 32 samples and 800 cycles of estimation leave
+       the first sample 263 samples old, and a per-offset correlator takes 40%
+       of the area.
+     - moderate
+     - A window of 8 offsets, the first 32 preamble symbols, four accumulators
+       in two passes, about 300 cycles a burst. The first sample is at most
+       112 samples old at equalizer start.
+     - ``workload``, with both channels of a partition starting together
+   * - R13
+     - The spine centre fits two SRAMs, not three, without blocking partition
+       pins.
+     - moderate
+     - The descriptor-queue memories take the centre slots and the output FIFO
+       the east end of the spine.
+     - chip floorplan run and its global-route congestion
+   * - R14
+     - A dense payload word leaves no bit for the end of a record in the FIFO.
+     - moderate
+     - The header carries the word count.
+     - the bench's output parser, every run
+   * - R15
+     - Late and overflowed descriptors produce no output.
+     - low
+     - A late descriptor goes to its partition and produces a status segment.
+       Overflows are counted.
+     - ``descriptors``
+   * - R16
+     - The equalizer drain rate was overstated.
+     - low
+     - Corrected to 25.4 / 18 = 1.41 times real time and used in the
+       acquisition budget.
+     - the specification's budget
+   * - R17
+     - The order of tap-table accesses by bursts and SPI is undefined, and the
+       table is random after power-up.
+     - low
+     - The interface's access order (S4). The table is loaded over SPI before
+       use.
+     - ``spi_taps``
+   * - S1
+     - Timestamp zero is tied to an asynchronous reset release, so the front
+       end and the chip can number frames one apart, and a channel with k = 1
+       then stores only empty slots.
+     - serious
+     - Timestamp zero is the frame of the first ``smp_frame`` pulse after
+       release. The front end holds ``smp_frame`` low until 16 cycles after the
+       release.
+     - ``smp_reset``, ``resets`` with a rate step of 1
+   * - S2
+     - Scan capture between domains is timed in no mode, so a hold miss
+       between the sample FIFO and the core shows only on silicon.
+     - serious
+     - Capture is timed as its own case: the test-clock constraints set only
+       ``test_mode``, leave ``scan_en`` free and keep no asynchronous
+       exception between the domains that then share ``core_clk``.
+     - the ``shift`` constraints at sign-off
+   * - S3
+     - A foreign reset clears FIFO pointers asynchronously in a running
+       domain, whose flops may sample the glitching empty flag.
+     - serious
+     - A foreign reset is synchronized into the local clock, blocks transfers,
+       and then clears that side's pointers synchronously.
+     - ``core_reset``, ``smp_reset``
+   * - S4
+     - Two overlapping bursts of one modem either lose the second burst or
+       leave the entry undefined.
+     - moderate
+     - A burst never waits. It seeds from the entry as it stands at its start,
+       and the burst that finishes last sets the entry. Four-word reads and
+       writes are indivisible.
+     - ``spi_taps``
+   * - S5
+     - The state that the plan names already exceeds the 2,400-flop budget.
+     - moderate
+     - The preamble patterns are held once in the top and served a symbol at
+       a time, and segments carry at most four payload words. The remaining
+       excess is measured at the first synthesis.
+     - first synthesis of ``brx_demod``
+   * - S6
+     - Releasing ``core_rst_n`` during an SPI word can load a mixed word into
+       the holding register.
+     - serious
+     - The holding register and toggle are released through a synchronizer on
+       ``spi_sclk``, and a word is taken only if that synchronizer was
+       released at its first bit.
+     - ``core_reset``
