@@ -1,0 +1,198 @@
+// Burst scheduler: hands each channel's oldest descriptor to its partition.
+module brx_sched (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             smp_alive,
+
+  // QUEUE
+  input  logic [7:0]       nonempty,
+  output logic             rd_req,
+  output logic [2:0]       rd_chan,
+  input  logic             rd_grant,
+  input  logic [54:0]      rd_data,       // head entry, descriptor bits 60:6
+  output logic             pop,
+  output logic [2:0]       pop_chan,
+
+  // SETTINGS
+  input  logic [23:0]      timestamp,
+  input  logic [7:0][2:0]  rate_step,
+  input  logic [3:0][6:0]  profile_plen,
+  input  logic [3:0][14:0] profile_seed,
+
+  // PARTITION PORTS
+  input  logic [3:0][1:0]  dsc_ready,
+  output logic [3:0]       dsc_valid,
+  output logic             dsc_chan,
+  output logic [6:0]       dsc_modem,
+  output logic [23:0]      dsc_start,
+  output logic [11:0]      dsc_length,
+  output logic [1:0]       dsc_mod,
+  output logic [1:0]       dsc_profile,
+  output logic [7:0]       dsc_tag,
+  output logic [2:0]       dsc_step,
+  output logic [6:0]       dsc_plen,
+  output logic [14:0]      dsc_seed,
+  output logic             dsc_late,
+  output logic             dsc_abort,
+
+  output logic             late_event
+);
+
+  typedef enum logic [1:0] {
+    PICK,
+    FETCH,
+    SEND
+  } state_t;
+
+  // The partition lowers dsc_ready two cycles after dsc_valid, and the copy
+  // here is one register later, so readiness is ignored for five cycles.
+  localparam logic [2:0] HOLD_OFF = 3'd5;
+
+  state_t     state;
+  logic [1:0] wait_count;
+  logic [2:0] channel;
+  logic [2:0] last_pick;
+  logic [2:0] hold_off;
+  logic [7:0] ready;
+  logic       alive_prev;
+
+  // READY COPY
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready <= '0;
+    end else begin
+      ready <= dsc_ready;
+    end
+  end
+
+  // ROUND-ROBIN PICK
+  logic [7:0] eligible;
+  logic [2:0] pick;
+
+  assign eligible = (state == PICK) && (hold_off == 3'd0) && smp_alive ? nonempty & ready : 8'd0;
+
+  always_comb begin
+    pick = last_pick;
+    for (int offset = 8; offset >= 1; offset--) begin
+      if (eligible[3'(last_pick + 3'(offset))]) begin
+        pick = 3'(last_pick + 3'(offset));
+      end
+    end
+  end
+
+  assign rd_req  = |eligible;
+  assign rd_chan = pick;
+
+  // LATE CHECK
+  // Late when the timestamp is past start - 8 x 2^k, within half the
+  // timestamp's range.
+  logic [23:0] entry_start;
+  logic [23:0] window;
+  logic [23:0] past;
+  logic        late;
+  logic        send;
+
+  assign entry_start = rd_data[47:24];
+  assign window      = 24'd8 << rate_step[channel];
+  assign past        = timestamp - entry_start + window;
+  assign late        = (past != 24'd0) && !past[23];
+  assign send        = (state == SEND) && smp_alive && ready[channel];
+  assign pop         = send;
+  assign pop_chan    = channel;
+
+  // SEQUENCE
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state      <= PICK;
+      wait_count <= '0;
+      channel    <= '0;
+      last_pick  <= '0;
+      hold_off   <= '0;
+    end else if (!smp_alive) begin
+      state    <= PICK;
+      hold_off <= '0;
+    end else begin
+      if (hold_off != 3'd0) begin
+        hold_off <= hold_off - 3'd1;
+      end
+      case (state)
+        PICK: begin
+          wait_count <= '0;
+          if (rd_req && rd_grant) begin
+            state     <= FETCH;
+            channel   <= pick;
+            last_pick <= pick;
+          end
+        end
+        FETCH: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            state <= SEND;
+          end
+        end
+        SEND: begin
+          state <= PICK;
+          if (send) begin
+            hold_off <= HOLD_OFF;
+          end
+        end
+        default: begin
+          state <= PICK;
+        end
+      endcase
+    end
+  end
+
+  // PARTITION PORT REGISTERS
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dsc_valid <= '0;
+    end else if (send) begin
+      dsc_valid <= 4'b0001 << channel[2:1];
+    end else begin
+      dsc_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dsc_chan    <= 1'b0;
+      dsc_modem   <= '0;
+      dsc_start   <= '0;
+      dsc_length  <= '0;
+      dsc_mod     <= '0;
+      dsc_profile <= '0;
+      dsc_tag     <= '0;
+      dsc_step    <= '0;
+      dsc_plen    <= '0;
+      dsc_seed    <= '0;
+      dsc_late    <= 1'b0;
+    end else if (send) begin
+      dsc_chan    <= channel[0];
+      dsc_modem   <= rd_data[54:48];
+      dsc_start   <= entry_start;
+      dsc_length  <= rd_data[23:12];
+      dsc_mod     <= rd_data[11:10];
+      dsc_profile <= rd_data[9:8];
+      dsc_tag     <= rd_data[7:0];
+      dsc_step    <= rate_step[channel];
+      dsc_plen    <= profile_plen[rd_data[9:8]];
+      dsc_seed    <= profile_seed[rd_data[9:8]];
+      dsc_late    <= late;
+    end
+  end
+
+  // ABORT AND LATE EVENT
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      alive_prev <= 1'b0;
+      dsc_abort  <= 1'b0;
+      late_event <= 1'b0;
+    end else begin
+      alive_prev <= smp_alive;
+      dsc_abort  <= alive_prev && !smp_alive;
+      late_event <= send && late;
+    end
+  end
+
+endmodule

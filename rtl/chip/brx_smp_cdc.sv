@@ -1,0 +1,117 @@
+// Sample, descriptor and error-event crossings from smp_clk to core_clk.
+module brx_smp_cdc (
+  // SAMPLE DOMAIN
+  input  logic        smp_clk,
+  input  logic        smp_rst_n,
+  input  logic        core_alive,
+  input  logic        sample_push,
+  input  logic [46:0] sample_word,
+  input  logic        dsc_push,
+  input  logic [57:0] dsc_word,
+  input  logic        crc_error,
+  input  logic        malformed,
+  input  logic        frame_error,
+
+  // CORE DOMAIN
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        smp_alive,
+  output logic        sample_valid,
+  output logic [46:0] sample_data,
+  output logic        dsc_valid,
+  output logic [57:0] dsc_data,
+  input  logic        dsc_pop,
+  output logic        crc_event,
+  output logic        malformed_event,
+  output logic        frame_event
+);
+
+  // The sample FIFO drops a sample only when full, which the core's steady
+  // draining at one word a cycle never lets happen.
+  logic unused_sample_full;
+  logic unused_dsc_full;
+
+  // SAMPLE FIFO
+  // Sixteen entries cover the pointer round trip of about seven sample clocks.
+  brx_async_fifo #(
+    .WIDTH     (47),
+    .ADDR_BITS (4)
+  ) u_sample_fifo (
+    .wr_clk        (smp_clk),
+    .wr_rst_n      (smp_rst_n),
+    .wr_peer_alive (core_alive),
+    .wr_push       (sample_push),
+    .wr_data       (sample_word),
+    .wr_full       (unused_sample_full),
+    .rd_clk        (core_clk),
+    .rd_rst_n      (core_rst_n),
+    .rd_peer_alive (smp_alive),
+    .rd_valid      (sample_valid),
+    .rd_data       (sample_data),
+    .rd_pop        (1'b1)
+  );
+
+  // DESCRIPTOR FIFO
+  // Descriptors come at most once every 65 sample clocks, so two entries serve.
+  brx_async_fifo #(
+    .WIDTH     (58),
+    .ADDR_BITS (1)
+  ) u_dsc_fifo (
+    .wr_clk        (smp_clk),
+    .wr_rst_n      (smp_rst_n),
+    .wr_peer_alive (core_alive),
+    .wr_push       (dsc_push),
+    .wr_data       (dsc_word),
+    .wr_full       (unused_dsc_full),
+    .rd_clk        (core_clk),
+    .rd_rst_n      (core_rst_n),
+    .rd_peer_alive (smp_alive),
+    .rd_valid      (dsc_valid),
+    .rd_data       (dsc_data),
+    .rd_pop        (dsc_pop)
+  );
+
+  // ERROR EVENTS
+  // One toggle per event kind. A toggle can change every sample clock, and
+  // each of its levels lasts longer than a core clock, so no change is missed.
+  // The toggles follow the FIFO pointers' reset rules: cleared while the core
+  // is in reset, and read one register after their synchronizer.
+  logic [2:0] event_toggle;
+  logic [2:0] event_sync;
+  logic [2:0] event_seen;
+  logic [2:0] event_prev;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      event_toggle <= '0;
+    end else if (!core_alive) begin
+      event_toggle <= '0;
+    end else begin
+      event_toggle <= event_toggle ^ {frame_error, malformed, crc_error};
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_event_sync
+    brx_sync u_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (event_toggle[k]),
+      .q     (event_sync[k])
+    );
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_seen <= '0;
+      event_prev <= '0;
+    end else begin
+      event_seen <= event_sync;
+      event_prev <= event_seen;
+    end
+  end
+
+  assign crc_event       = smp_alive && (event_seen[0] != event_prev[0]);
+  assign malformed_event = smp_alive && (event_seen[1] != event_prev[1]);
+  assign frame_event     = smp_alive && (event_seen[2] != event_prev[2]);
+
+endmodule
