@@ -66,9 +66,12 @@ module brx_async_fifo #(
   end
 
   // STORAGE
+  // The words are cleared by the read side's reset. A reset of the write side
+  // then keeps the words that the read side may still take before it sees
+  // that reset, and no write is enabled while the read side's reset releases.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
+    always_ff @(posedge wr_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
         mem[e] <= '0;
       end else if (wr_accept && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(e))) begin
         mem[e] <= wr_data;
