@@ -1,0 +1,70 @@
+import argparse
+import fnmatch
+import re
+import sys
+
+
+def pending_keys(path):
+    keys = []
+    with open(path) as rows:
+        for row in rows:
+            row = row.strip()
+            if row and not row.startswith("#"):
+                keys.append(row.split()[0])
+    return keys
+
+
+def listed(key, keys):
+    return any(fnmatch.fnmatchcase(key, pattern) for pattern in keys)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--pending", required=True)
+    args = parser.parse_args()
+
+    with open(args.log) as log:
+        text = log.read()
+    figures = {}
+    with open(args.report) as report:
+        for line in report:
+            match = re.fullmatch(r"(\w+) (-?[0-9.]+)\s*", line)
+            if not match:
+                sys.exit(f"unparsed line in {args.report}: {line.strip()}")
+            figures[match[1]] = float(match[2])
+    if "setup_slack_ns" not in figures:
+        sys.exit(f"no setup slack in {args.report}")
+
+    # FINDINGS
+    findings = []
+    unmatched = re.findall(r"\[WARNING STA-\d+\] (?:port|pin|net|instance|clock|cell)s? '[^']*' not found", text)
+    if unmatched:
+        findings.append(("unmatched", f"{len(unmatched)} constraint objects match nothing, first: {unmatched[0]}"))
+    for pattern, name in [(r"There (?:are|is) (\d+) unconstrained endpoints?", "unconstrained"),
+                          (r"There (?:are|is) (\d+) unclocked register", "unclocked"),
+                          (r"There (?:are|is) (\d+) input ports? missing", "input_delay"),
+                          (r"There (?:are|is) (\d+) combinational loops?", "loops")]:
+        match = re.search(pattern, text)
+        if match:
+            findings.append((name, match[0]))
+    if figures["setup_slack_ns"] < 0:
+        findings.append(("setup", f"worst setup slack {figures['setup_slack_ns']:.3f} ns, TNS {figures.get('setup_tns_ns', 0):.3f} ns"))
+
+    # VERDICT
+    keys = pending_keys(args.pending)
+    failed = False
+    for name, text in findings:
+        key = f"gate-{args.level}-{args.stage}-{name}"
+        state = "pending" if listed(key, keys) else "FAIL"
+        failed |= state == "FAIL"
+        print(f"{state} {key}: {text}")
+    print(f"{args.level} {args.stage} setup slack {figures['setup_slack_ns']:.3f} ns, {len(findings)} findings")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

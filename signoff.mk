@@ -1,0 +1,42 @@
+# SIGN-OFF AND CI
+PYTHON ?= python3
+LEVELS = brx_demod brx_chip
+SIGNOFF_QUICK = lock,design,bench
+
+.PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan signoff
+
+# The model's own tests
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+
+# Bench on the RTL at each level, with its own output folder
+ci-bench:
+	status=0; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) --out build/signoff/$$level-quick || status=1; \
+	done; exit $$status
+
+# Full-size flow as far as each level goes today
+ci-flow: demod-place chip-place
+
+# Placed timing against the pending list
+GATE = build/gate
+demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/7_placed.odb GATE_SDC=$(DEMOD_FUNC_SDC)
+chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/7_placed.odb GATE_SDC=$(CHIP_FUNC_SDC)
+
+ci-gate: ci-flow
+	@mkdir -p $(GATE)
+	$(demod_gate_env) GATE_REPORT=$(GATE)/brx_demod.txt $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_demod.log 2>&1
+	$(chip_gate_env) GATE_REPORT=$(GATE)/brx_chip.txt $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_chip.log 2>&1
+	status=0; for level in $(LEVELS); do \
+	    python3 flow/check_gate.py --level $$level --stage place --log $(GATE)/$$level.log \
+	        --report $(GATE)/$$level.txt --pending signoff/pending || status=1; \
+	done; exit $$status
+
+# Constraints and taps of each placed level
+ci-early: ci-flow
+	signoff run signoff/brx_demod.toml --early $(DEMOD)/7_placed.def --out build/signoff/brx_demod-early
+	signoff run signoff/brx_chip.toml --early $(CHIP)/7_placed.def --out build/signoff/brx_chip-early
+
+ci-floorplan: demod-check chip-check
+
+ci: ci-model ci-bench ci-gate ci-early ci-floorplan
