@@ -65,11 +65,13 @@ module brx_spi (
 
   // A transaction is taken only if the core's reset had already been released
   // at its first bit, so the first one after a core reset is always ignored.
+  // A core reset during the transaction holds the synchronizer low for at
+  // least one edge, which drops the transaction too.
   always_ff @(posedge spi_clk or negedge spi_cs_rst_n) begin
     if (!spi_cs_rst_n) begin
       take <= 1'b0;
-    end else if (bit_count == 6'd0) begin
-      take <= spi_core_ready;
+    end else begin
+      take <= spi_core_ready && ((bit_count == 6'd0) || take);
     end
   end
 
