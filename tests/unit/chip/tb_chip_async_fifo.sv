@@ -8,8 +8,8 @@ module tb_chip_async_fifo;
 
   logic core_clk = 1'b0;
   logic smp_clk_pad = 1'b0;
-  logic core_rst_pad = 1'b0;
-  logic smp_rst_pad = 1'b0;
+  logic core_rst_pad = 1'b1;
+  logic smp_rst_pad = 1'b1;
   bit   pop_always = 1'b1;
   int   passed = 0;
   int   failed = 0;
@@ -101,7 +101,11 @@ module tb_chip_async_fifo;
 
   int drops_before;
 
+  // Resets fall just after time zero, so that every reset input sees an edge.
   initial begin
+    #(1.0);
+    core_rst_pad = 1'b0;
+    smp_rst_pad = 1'b0;
     #(100.0);
     core_rst_pad = 1'b1;
     #(37.0);

@@ -1,0 +1,8 @@
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/common/brx_sync.sv
+rtl/common/brx_clk_mux.sv
+rtl/chip/brx_clkrst.sv
+rtl/chip/brx_spi.sv
+rtl/chip/brx_regs.sv
+tests/unit/chip/tb_chip_spi_regs.sv
