@@ -35,8 +35,8 @@ SIDE_OF_PORT = {
 SUPPLY_MASTERS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS",
                   "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
 
-# Which partitions each chain crosses, in order.
-CHAIN_PARTITIONS = {chain: (["u_demod0", "u_demod1"] if chain < 4 else ["u_demod2", "u_demod3"])
+# Chip chain j crosses partition chains 2(j%2) and 2(j%2)+1 of partition j/2, in order.
+CHAIN_PARTITIONS = {chain: [(f"u_demod{chain // 2}", f"scan_out[{2 * (chain % 2) + step}]") for step in (0, 1)]
                     for chain in range(8)}
 
 failures = []
@@ -92,7 +92,8 @@ def read_def(path):
             elif stripped.startswith("END ") and stripped.split()[1] == section:
                 section = None
             elif section:
-                statement += " " + stripped
+                # Names lose the escapes that DEF puts before brackets.
+                statement += " " + stripped.replace("\\", "")
                 if stripped.endswith(";"):
                     parse_statement(design, section, statement.strip())
                     statement = ""
@@ -349,10 +350,9 @@ def check_chains(design, netlist):
             fail(f"chain {chain} does not reach scan_in[{chain}]")
             continue
         path.reverse()
-        partitions = [inst for inst, pin in path if inst in PARTITIONS]
-        bits = {pin for inst, pin in path if inst in PARTITIONS}
-        if partitions != CHAIN_PARTITIONS[chain] or bits != {f"scan_out[{chain % 4}]"}:
-            fail(f"chain {chain} crosses {partitions} at {sorted(bits)}")
+        crossed = [(inst, pin) for inst, pin in path if inst in PARTITIONS]
+        if crossed != CHAIN_PARTITIONS[chain]:
+            fail(f"chain {chain} crosses {crossed}, the plan has {CHAIN_PARTITIONS[chain]}")
         top = [inst for inst, pin in path if inst in flops]
         for index, inst in enumerate(top):
             if inst in first_stages:

@@ -43,7 +43,7 @@ CHIP_SDCS = $(CHIP_FUNC_SDC) constraints/brx_chip_shift.sdc constraints/brx_chip
 # SYNTHESIS SETTINGS
 CHIP_SYNTH_SETTINGS = CHIP_DONT_USE CHIP_KEEP_MODULES SYNTH_EFFORT
 CHIP_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-CHIP_KEEP_MODULES = brx_sync* brx_clk_gate* brx_clk_mux*
+CHIP_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # SCAN SETTINGS
 CHIP_SCAN_SETTINGS = CHIP_SCAN_FLOPS
@@ -83,6 +83,17 @@ $(eval $(call chip_settings,scan,$(CHIP_SCAN_SETTINGS)))
 $(eval $(call chip_settings,place,$(CHIP_PLACE_SETTINGS)))
 $(eval $(call chip_settings,repair,$(CHIP_REPAIR_SETTINGS)))
 
+# The partition's views are stamped where they lie, without a rule that would
+# rerun the partition flow from here. make demod-views writes them.
+CHIP_VIEW_STAMPS = $(addprefix $(CHIP_STAMPS)/views/,brx_demod.lef brx_demod_slow.lib brx_demod_fast.lib)
+
+$(CHIP_STAMPS)/views/%: chip-force
+	@mkdir -p $(dir $@)
+	@test -f $(CHIP_PARTITION_VIEWS)/$* || (echo "no partition view $(CHIP_PARTITION_VIEWS)/$*: make demod-views"; exit 1)
+	@md5sum < $(CHIP_PARTITION_VIEWS)/$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(CHIP_STAMPS)/%.md5 $(CHIP_STAMPS)/views/%
 .PHONY: chip-force
 chip-force: ;
 
@@ -92,7 +103,7 @@ CHIP_SYNTH_MACRO_LIBS = $(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib $(call CHIP_PARTITION_LIB,slow)
 CHIP_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef $(CHIP_SRAM_LEF) $(CHIP_PARTITION_LEF)
 
-$(CHIP_NETLIST): $(call chip_stamp,$(CHIP_RTL) $(CHIP_FUNC_SDC) tools/synth.tcl $(call CHIP_PARTITION_LIB,slow) $(CHIP_PARTITION_LEF)) \
+$(CHIP_NETLIST): $(call chip_stamp,$(CHIP_RTL) $(CHIP_FUNC_SDC) tools/synth.tcl) $(CHIP_VIEW_STAMPS) \
     $(CHIP)/settings/synth.txt
 	@mkdir -p $(CHIP)/synth $(CHIP)/logs
 	SYNTH_TOP=$(CHIP_TOP) SYNTH_OUT=$@ SYNTH_REPORTS=$(CHIP)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -108,8 +119,8 @@ $(CHIP_NETLIST): $(call chip_stamp,$(CHIP_RTL) $(CHIP_FUNC_SDC) tools/synth.tcl 
 # its own database; stages that the open viewer or sign-off read also leave
 # a DEF.
 CHIP_LOAD = $(CHIP_SCRIPTS)/load.tcl
-chip_inputs = $(call chip_stamp,$(1) $(CHIP_LOAD) $(CHIP_FUNC_SDC) $(CHIP_PARTITION_LEF) \
-    $(call CHIP_PARTITION_LIB,slow) $(call CHIP_PARTITION_LIB,fast)) $(addprefix $(CHIP)/settings/,$(addsuffix .txt,$(2)))
+chip_inputs = $(call chip_stamp,$(1) $(CHIP_LOAD) $(CHIP_FUNC_SDC)) $(CHIP_VIEW_STAMPS) \
+    $(addprefix $(CHIP)/settings/,$(addsuffix .txt,$(2)))
 
 CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
     PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_SRAM_LEF=$(CHIP_SRAM_LEF) CHIP_PARTITION_LEF=$(CHIP_PARTITION_LEF) \

@@ -53,16 +53,29 @@ proc output_net {iterm name} {
 }
 
 # PARTITION CHAINS
-# Chains 0 to 3 cross the lower row from west to east and chains 4 to 7 the
-# upper row, each through the same chain number of both partitions.
-set partitions [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "brx_demod"} {
-        dict set partitions [string index [$inst getName] end] $inst
+# The RTL joins each chip chain through partition chains. Each chain is traced
+# back from its scan_out pad to its scan_in pad to find them, in order.
+set partition_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set start [[[pad_of scan_in\[$chain\]] findITerm p2c] getNet]
+    set net [[[pad_of scan_out\[$chain\]] findITerm c2p] getNet]
+    set crossed {}
+    while {$net ne $start} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        set name [expr {$driver eq "" ? "" : [[$driver getMTerm] getName]}]
+        if {![regexp {^scan_out\[(\d+)\]$} $name -> bit] || [[[$driver getInst] getMaster] getName] ne "brx_demod"} {
+            error "scan stitch: chain $chain meets [$net getName] on its way back, not a partition chain"
+        }
+        set crossed [linsert $crossed 0 [list [$driver getInst] $bit]]
+        set net [[[$driver getInst] findITerm scan_in\[$bit\]] getNet]
     }
-}
-if {[lsort [dict keys $partitions]] ne {0 1 2 3}} {
-    error "scan stitch: partitions found: [dict keys $partitions]"
+    if {![llength $crossed]} {
+        error "scan stitch: chain $chain crosses no partition"
+    }
+    lappend partition_chains $crossed
 }
 
 # TOP FLOPS
@@ -76,11 +89,12 @@ foreach inst [$block getInsts] {
 # SHIFT RUNS
 # A flop whose output feeds only the data input of one other flop on the same
 # clock goes right before it, so that the scan path reuses the functional wire.
-# Synchronizer stages always form such a run, first stage first.
+# Synchronizer stages always form such a run, first stage first. Scan inputs
+# still hold their own flop's output here and do not count as loads.
 proc only_load {flop} {
     set loads {}
     foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} { lappend loads $iterm }
     }
     if {[llength $loads] != 1} { return "" }
     set load [lindex $loads 0]
@@ -120,7 +134,10 @@ foreach start [concat [lmap flop $flops { expr {[dict exists $has_prev $flop] ? 
 set netlist [read [open $::env(CHIP_NETLIST)]]
 set first_stages [dict create]
 foreach {line prefix} [regexp -all -inline -line {^\s*brx_sync\S*\s+\\?(\S+)\s*\(} $netlist] {
-    set members [lmap flop $flops { expr {[string match $prefix/* [$flop getName]] ? $flop : [continue]} }]
+    # The database keeps the escapes of bracketed names, the netlist's instance names do not.
+    set members [lmap flop $flops {
+        expr {[string first $prefix/ [string map {\\ {}} [$flop getName]]] == 0 ? $flop : [continue]}
+    }]
     set driven [lmap flop $members { [$flop findITerm Q] getNet }]
     set first [lmap flop $members { expr {[[$flop findITerm D] getNet] in $driven ? [continue] : $flop} }]
     if {[llength $members] < 2 || [llength $first] != 1} {
@@ -162,37 +179,71 @@ proc split_by_count {items index parts} {
 lassign [split_by_count $located 1 2] lower upper
 set groups [concat [split_by_count $lower 0 4] [split_by_count $upper 0 4]]
 
+# Chains take the groups in the same order, sorted by where their first
+# partition lies: lower row first, then from west to east.
+set chain_order [lsort -command {apply {{a b} {
+    upvar partition_chains partition_chains
+    lassign [centre [[lindex $partition_chains $a 0 0] getBBox]] ax ay
+    lassign [centre [[lindex $partition_chains $b 0 0] getBBox]] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax != $bx ? ($ax < $bx ? -1 : 1) : $a - $b)}
+}}} {0 1 2 3 4 5 6 7}]
+set group_of [dict create]
+foreach chain $chain_order group $groups {
+    dict set group_of $chain $group
+}
+
 # ORDER WITHIN A CHAIN
-# Flops of one clock stay together, and each clock's flops follow the nearest
-# neighbour from the scan input pad onwards.
+# Each clock's flops stay together and follow the nearest neighbour from the
+# scan input pad onwards. The core clock's flops are cut into pieces that stand
+# between the other clocks' runs, so that every change of clock along a chain
+# is a crossing to or from core_clk, which the constraints already bound.
+proc nearest_order {items position} {
+    set order {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance inf
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            set gap [distance $position [lrange [lindex $items $i] 0 1]]
+            if {$gap < $best_distance} {
+                set best $i
+                set best_distance $gap
+            }
+        }
+        lappend order [lindex $items $best]
+        set position [lrange [lindex $items $best] 0 1]
+        set items [lreplace $items $best $best]
+    }
+    return $order
+}
+
+set clock_count [dict create]
+foreach flop $flops {
+    dict incr clock_count [[$flop findITerm CLK] getNet]
+}
+set core_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_count] 0]
+
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set position [centre [[pad_of scan_in\[$chain\]] getBBox]]
     set by_clock [dict create]
-    foreach item [lindex $groups $chain] {
-        set clock [[[lindex $item 2 0] findITerm CLK] getNet]
-        dict lappend by_clock $clock $item
+    foreach item [dict get $group_of $chain] {
+        dict lappend by_clock [[[lindex $item 2 0] findITerm CLK] getNet] $item
     }
+    set others [lsort [lmap clock [dict keys $by_clock] { expr {$clock eq $core_clock ? [continue] : $clock} }]]
+    set core_items [expr {[dict exists $by_clock $core_clock] ? [nearest_order [dict get $by_clock $core_clock] $position] : {}}]
+    set pieces [expr {[llength $others] + 1}]
+    set size [expr {([llength $core_items] + $pieces - 1) / $pieces}]
     set order {}
-    foreach clock [lsort -command {apply {{a b} {
-        upvar by_clock by_clock
-        expr {[llength [dict get $by_clock $b]] - [llength [dict get $by_clock $a]]}
-    }}} [dict keys $by_clock]] {
-        set left [dict get $by_clock $clock]
-        while {[llength $left]} {
-            set best 0
-            set best_distance inf
-            for {set i 0} {$i < [llength $left]} {incr i} {
-                set gap [distance $position [lrange [lindex $left $i] 0 1]]
-                if {$gap < $best_distance} {
-                    set best $i
-                    set best_distance $gap
-                }
-            }
-            set item [lindex $left $best]
-            set left [lreplace $left $best $best]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+        set run [lrange $core_items [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+        if {$piece > 0} {
+            set run [concat [nearest_order [dict get $by_clock [lindex $others $piece-1]] $position] $run]
+        }
+        foreach item $run {
             lappend order {*}[lindex $item 2]
-            set position [centre [[lindex $item 2 end] getBBox]]
+        }
+        if {[llength $order]} {
+            set position [centre [[lindex $order end] getBBox]]
         }
     }
     lappend chains $order
@@ -216,18 +267,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set previous [output_net [$flop findITerm Q] [$flop getName]_q]
         puts $report "  flop [$flop getName]"
     }
-    set bit [expr {$chain % 4}]
-    foreach number [expr {$chain < 4 ? {0 1} : {2 3}}] {
-        set partition [dict get $partitions $number]
-        set scan_input [$partition findITerm scan_in\[$bit\]]
-        detach $scan_input
-        $scan_input connect $previous
-        set previous [output_net [$partition findITerm scan_out\[$bit\]] [$partition getName]_scan_out_$bit]
+    lassign [lindex $partition_chains $chain 0] partition bit
+    set scan_input [$partition findITerm scan_in\[$bit\]]
+    $scan_input disconnect
+    $scan_input connect $previous
+    foreach crossing [lindex $partition_chains $chain] {
+        lassign $crossing partition bit
         puts $report "  partition [$partition getName] scan_in\[$bit\] scan_out\[$bit\]"
     }
-    set scan_output [[pad_of scan_out\[$chain\]] findITerm c2p]
-    detach $scan_output
-    $scan_output connect $previous
     puts $report "  port scan_out\[$chain\]"
 }
 close $report
