@@ -1,0 +1,623 @@
+import numpy as np
+
+from . import bus, coding, receiver
+from .coding import QPSK, QAM16, QAM64
+from .scenario import (ABORTED, DECODED, LATE, NOT_FOUND, PATTERN_SEQUENCES, TOP_PREAMBLE_LENGTH,
+                       Case, partition_of, pattern_codes, tap_address)
+from .transmitter import Profile
+
+ID_VALUE = 0x42525801
+REGISTER_ID = 0x0000
+REGISTER_STATUS = 0x0001
+REGISTER_TIMESTAMP = 0x0002
+REGISTER_CRC_ERRORS = 0x0003
+REGISTER_MALFORMED = 0x0004
+REGISTER_QUEUE_OVERFLOWS = 0x0005
+REGISTER_LATE_COUNT = 0x0006
+REGISTER_FRAME_ERRORS = 0x0007
+REGISTER_RATE_STEP = 0x0008
+REGISTER_BURSTS = 0x0030
+ECHO = 0.1  # -20 dB, one symbol late
+FIRST_SPI = 24
+
+
+def profile(number, length, seed):
+    return Profile(pattern_codes(PATTERN_SEQUENCES[number]), length, seed)
+
+
+class Tags:
+    def __init__(self):
+        self.next = [1] * 8
+
+    def __call__(self, channel):
+        tag = self.next[channel]
+        self.next[channel] += 1
+        return tag
+
+
+def open_case(name, seed, profiles, rate_steps=None, first=FIRST_SPI):
+    """Dummy read, ID and status checks, rate steps and profiles. Returns the case and the
+    cycle from which descriptors may be sent."""
+    case = Case(name, seed, 0)
+    case.tags = Tags()
+    case.after_core_reset(first)
+    case.script.read(REGISTER_ID, ID_VALUE)
+    case.script.read(REGISTER_STATUS, 0xC, 0xC)
+    ready = 0
+    for channel, step in (rate_steps or {}).items():
+        ready = case.set_rate_step(channel, step)
+    for number, settings in profiles.items():
+        ready = max(ready, case.set_profile(number, settings))
+    return case, ready
+
+
+def load_entries(case, entries, not_before=0):
+    ready = not_before
+    for partition, modem in entries:
+        ready = case.load_entry(partition, modem, not_before=not_before)
+    return ready
+
+
+def timestamp_after(case, cycle, step=0, segment=-1):
+    """First timestamp, a multiple of 2^step, whose frame starts after the cycle."""
+    first = case.segments[segment].timestamp(cycle) + 1
+    return -(-first // (1 << step)) << step
+
+
+def burst_samples(case, burst):
+    return 2 * (case.profiles[burst.profile].length + burst.length)
+
+
+def next_start(case, burst, gap_symbols=4):
+    return burst.start + ((burst_samples(case, burst) + 2 * gap_symbols) << burst.rate_step)
+
+
+def read_counters(case, expected, not_before):
+    for address, value in expected:
+        case.script.read(address, value, 0xFFFF, not_before)
+
+
+def burst_counts(case):
+    counts = [0] * 8
+    for burst in case.bursts:
+        if case.outcomes[burst] in (DECODED, LATE, ABORTED, NOT_FOUND):
+            counts[burst.channel] += 1
+    return counts
+
+
+def read_burst_counters(case, not_before, channels=range(8)):
+    counts = burst_counts(case)
+    read_counters(case, [(REGISTER_BURSTS + channel, counts[channel]) for channel in channels],
+                  not_before)
+
+
+def end_reads_cycle(case):
+    return case.drain_cycle() - bus.cycles_of_us(20)
+
+
+# RUNS
+
+def modulations():
+    profiles = {0: profile(0, 64, 0x7FFF), 1: profile(1, 48, 0x1D2B),
+                2: profile(2, 40, 0x0001), 3: profile(3, 56, 0x5A5A)}
+    case, ready = open_case("modulations", 101, profiles)
+    echoes = {0: (5, ECHO), 1: (6, -ECHO)}
+    loaded = load_entries(case, [(0, 5), (0, 6)])
+
+    plan = [
+        (0, [(QPSK, 0, 120), (QAM16, 1, 200), (QAM64, 2, 300), (QAM64, 3, 160), (QPSK, 1, 90)]),
+        (1, [(QAM64, 3, 260), (QPSK, 2, 150), (QAM16, 0, 180), (QAM64, 1, 220), (QAM16, 3, 60)]),
+    ]
+    start = timestamp_after(case, loaded) + 16
+    for channel, bursts in plan:
+        modem, echo = echoes[channel]
+        timestamp = start + 24 * channel
+        for modulation, number, length in bursts:
+            burst = case.new_burst(channel, modem, timestamp, length, modulation, number,
+                                   case.tags(channel), echo=echo)
+            case.send(burst, ready)
+            timestamp = next_start(case, burst, gap_symbols=6)
+
+    read_burst_counters(case, end_reads_cycle(case), channels=(0, 1))
+    case.finish()
+    return case
+
+
+def send_in_order(case, bursts, ready, lookahead=None):
+    """Descriptors in the order of their starts. With a lookahead in frames none goes out
+    earlier than that before its start, so the lane runs at the rate the bursts need."""
+    for burst in sorted(bursts, key=lambda burst: (burst.start, burst.channel)):
+        not_before = ready
+        if lookahead is not None:
+            lead = lookahead << burst.rate_step
+            not_before = max(ready, case.segments[burst.segment].cycle(burst.start - lead))
+        case.send(burst, not_before)
+
+
+def workload():
+    profiles = {0: profile(0, 32, 0x2F1D), 1: profile(1, 64, 0x4A6B)}
+    case, ready = open_case("workload", 1, profiles)
+    short_loaded = load_entries(case, [(partition, 1) for partition in range(4)])
+    load_entries(case, [(partition, 2) for partition in range(4)])
+
+    # back-to-back bursts of 32 preamble and 1 payload symbols
+    short_count = 16
+    first = timestamp_after(case, short_loaded) + 8
+    bursts = []
+    for channel in range(8):
+        offset = (channel % 6) - 3
+        for index in range(short_count):
+            start = first + 66 * index
+            bursts.append(case.new_burst(channel, 1, start, 1, QAM64, 0, case.tags(channel),
+                                         offset=offset, fraction=0.0))
+
+    # the longest bursts, aligned on every channel
+    long_start = first + 66 * short_count + 16
+    for channel in range(8):
+        echo = ECHO if channel % 2 == 0 else -ECHO
+        bursts.append(case.new_burst(channel, 2, long_start, 4095, QAM64, 1, case.tags(channel),
+                                     echo=echo))
+    send_in_order(case, bursts, ready, lookahead=128 + 256)
+
+    reads = end_reads_cycle(case)
+    read_burst_counters(case, reads)
+    read_counters(case, [(REGISTER_CRC_ERRORS, 0), (REGISTER_MALFORMED, 0),
+                         (REGISTER_QUEUE_OVERFLOWS, 0), (REGISTER_LATE_COUNT, 0),
+                         (REGISTER_FRAME_ERRORS, 0)], reads)
+    case.finish()
+    return case
+
+
+def rates():
+    steps = {5: 5, 1: 1, 2: 2, 3: 3, 4: 4, 6: 1}
+    profiles = {1: profile(1, 32, 0x0F0F), 0: profile(0, 64, 0x3A17)}
+    case = Case("rates", 202, 0)
+    case.tags = Tags()
+    case.after_core_reset(FIRST_SPI)
+    case.script.read(REGISTER_ID, ID_VALUE)
+
+    # the slowest channel first, since its descriptor leads its start by 400 us
+    ready = case.set_rate_step(5, 5, register=7)
+    ready = max(ready, case.set_profile(1, profiles[1]))
+    slowest = case.new_burst(5, 3, 0, 1, QPSK, 1, case.tags(5), fraction=0.0, echo=-ECHO)
+    slowest.start = timestamp_after(case, ready + bus.DESCRIPTOR_CYCLES, 5) + (2 * 64 << 5)
+    case.send(slowest, ready)
+    case.script.read(REGISTER_RATE_STEP + 5, 5, 0x7)
+
+    for channel, step in steps.items():
+        if channel != 5:
+            ready = max(ready, case.set_rate_step(channel, step))
+    ready = max(ready, case.set_profile(0, profiles[0]))
+    loaded = load_entries(case, [(partition, 3) for partition in range(4)])
+
+    # each channel carries bursts for about 400 us at its own rate
+    plans = {
+        0: [(QAM64, 300), (QAM16, 400), (QPSK, 250), (QAM64, 600)],
+        1: [(QAM64, 200), (QPSK, 150), (QAM16, 300)],
+        2: [(QAM16, 150), (QAM64, 200)],
+        3: [(QAM64, 60), (QPSK, 40)],
+        4: [(QAM16, 40)],
+        6: [(QAM16, 250), (QAM64, 300)],
+        7: [(QPSK, 300), (QAM64, 500), (QAM16, 350), (QAM64, 400)],
+    }
+    bursts = []
+    for channel, plan in plans.items():
+        step = case.rate_steps[channel]
+        echo = ECHO if partition_of(channel) % 2 == 0 else -ECHO
+        lead = bus.SLOTS * (2 * bus.LEAD_SYMBOLS << step) + 2 * bus.DESCRIPTOR_CYCLES
+        start = timestamp_after(case, max(loaded, ready + lead), step) + (8 << step)
+        for modulation, length in plan:
+            burst = case.new_burst(channel, 3, start, length, modulation, 0, case.tags(channel),
+                                   echo=echo)
+            bursts.append(burst)
+            start = next_start(case, burst, gap_symbols=5)
+    send_in_order(case, bursts, ready)
+
+    read_burst_counters(case, end_reads_cycle(case))
+    case.finish()
+    return case
+
+
+def descriptors():
+    profiles = {0: profile(2, 40, 0x6B35), 1: profile(3, 32, 0x0413)}
+    case, ready = open_case("descriptors", 303, profiles)
+    loaded = load_entries(case, [(0, 7), (1, 7), (2, 7), (3, 7)])
+    now = timestamp_after(case, loaded)
+
+    # a descriptor whose start has already passed
+    late = case.new_burst(2, 7, now - 300, 50, QAM16, 0, case.tags(2), transmitted=False,
+                          outcome=LATE)
+    case.send(late, loaded, lead=False)
+
+    # far ahead on one channel, then near ones on others, which must not wait behind it
+    far = case.new_burst(5, 7, now + 2200, 120, QAM64, 0, case.tags(5), echo=ECHO)
+    case.send(far, loaded + bus.SPI_SPACING)
+    near = []
+    start = now + 300
+    for channel, modulation in ((0, QAM64), (1, QAM16), (2, QPSK)):
+        burst = case.new_burst(channel, 7, start + 6 * channel, 150, modulation, 0,
+                               case.tags(channel), echo=-ECHO)
+        case.send(burst, far.descriptor_cycle + bus.DESCRIPTOR_CYCLES)
+        near.append(burst)
+
+    # a corrupted descriptor, one lost behind it, then framing found again
+    cycle = near[-1].descriptor_cycle + bus.DESCRIPTOR_CYCLES + 200
+    corrupted = case.new_burst(0, 7, near[0].start + 600, 80, QAM64, 0, case.tags(0),
+                               transmitted=False, outcome="dropped")
+    word = case.descriptor_word(corrupted) ^ (1 << 40)
+    case.send(corrupted, cycle, word=word, framed=True)
+    lost = case.new_burst(0, 7, near[0].start + 600, 80, QAM64, 0, case.tags(0),
+                          outcome="dropped")
+    case.send(lost, corrupted.descriptor_cycle + bus.DESCRIPTOR_CYCLES, framed=False)
+    found = case.new_burst(1, 7, near[1].start + 500, 90, QAM64, 0, case.tags(1), echo=-ECHO)
+    case.send(found, lost.descriptor_cycle + 2 * bus.DESCRIPTOR_CYCLES + 8)
+    crc_only = case.new_burst(1, 7, found.start + 500, 60, QPSK, 0, case.tags(1),
+                              transmitted=False, outcome="dropped")
+    case.send(crc_only, found.descriptor_cycle + bus.DESCRIPTOR_CYCLES + 100,
+              word=case.descriptor_word(crc_only) ^ 0x01)
+
+    # malformed descriptors with good CRCs, framing kept
+    gap_after = crc_only.descriptor_cycle + 2 * bus.DESCRIPTOR_CYCLES + 8
+    zero_length = coding.pack_descriptor(0, 7, near[0].start + 900, 0, QAM16, 0, 200)
+    reserved = coding.pack_descriptor(3, 7, near[2].start + 900, 20, 3, 0, 201)
+    first = case.send_word(zero_length, gap_after)
+    case.send_word(reserved, first + bus.DESCRIPTOR_CYCLES, at=first + bus.DESCRIPTOR_CYCLES)
+    kept = case.new_burst(2, 7, near[2].start + 700, 70, QAM64, 0, case.tags(2), echo=-ECHO)
+    case.send(kept, first + 2 * bus.DESCRIPTOR_CYCLES, at=first + 2 * bus.DESCRIPTOR_CYCLES)
+
+    # one channel beyond its queue: three in the partition, 32 queued, three dropped
+    flood_start = timestamp_after(case, kept.descriptor_cycle) + 1000
+    cycle = kept.descriptor_cycle + bus.DESCRIPTOR_CYCLES
+    for index in range(38):
+        outcome = DECODED if index < 35 else "dropped"
+        transmitted = index < 35 and index % 7 != 3
+        if not transmitted and outcome == DECODED:
+            outcome = NOT_FOUND
+        burst = case.new_burst(7, 7, flood_start + 66 * index, 1, QPSK, 1, case.tags(7),
+                               offset=-1, fraction=0.0, transmitted=transmitted, outcome=outcome)
+        case.send(burst, cycle, at=cycle)
+        cycle += bus.DESCRIPTOR_CYCLES
+
+    reads = end_reads_cycle(case)
+    read_counters(case, [(REGISTER_CRC_ERRORS, 2), (REGISTER_MALFORMED, 2),
+                         (REGISTER_QUEUE_OVERFLOWS, 3), (REGISTER_LATE_COUNT, 1),
+                         (REGISTER_FRAME_ERRORS, 0)], reads)
+    read_burst_counters(case, reads)
+    case.finish()
+    return case
+
+
+def finished_by(case, burst):
+    start = case.equalizer_window(burst, (0, 0))
+    return case.end_window(burst, start)
+
+
+def frames_of_us(us):
+    return bus.cycles_of_us(us) // bus.SLOTS
+
+
+def tap_value(entry, tap):
+    real = (entry[tap] >> 16) & 0xFFFF
+    return (real - ((real & 0x8000) << 1)) / receiver.TAP_ONE
+
+
+def spi_taps():
+    profiles = {0: profile(1, 64, 0x1357)}
+    case, ready = open_case("spi_taps", 404, profiles)
+    partition, modem = 1, 9
+    loaded = load_entries(case, [(partition, modem)])
+    echoes = {2: 0.2, 3: -0.2}
+    tap4 = tap_address(partition, modem, 4)
+    tap3 = tap_address(partition, modem, 3)
+    checks = []
+
+    # a long burst on one channel, an SPI write and reads of its entry in its middle,
+    # and a shorter burst of the same modem on the other channel inside it
+    first = case.new_burst(2, modem, timestamp_after(case, loaded) + 16, 900, QAM16, 0,
+                           case.tags(2), echo=echoes[2])
+    case.send(first, ready)
+    written = case.script.write(tap4, 0x1C000000, case.ready_cycle(first) + bus.cycles_of_us(30))
+    case.entry_event(partition, modem, written + bus.SPI_WRITE_DONE, ("tap", 4, 0x1C000000))
+    case.script.read(tap4, 0x1C000000)
+    case.script.read(tap3, 0x40000000)
+    inner = case.new_burst(3, modem, case.segments[0].timestamp(written) + frames_of_us(20), 400,
+                           QAM16, 0, case.tags(3), echo=echoes[3])
+    case.send(inner, ready)
+    inner_done, first_done = finished_by(case, inner), finished_by(case, first)
+    if inner_done[1] + bus.cycles_of_us(20) > first_done[0]:
+        raise ValueError("spi_taps: the inner burst does not end clearly first")
+    case.script.read(tap4, 0x00000000, 0xF0000000, inner_done[1] + bus.cycles_of_us(5))
+    checks.append((inner, 0.03, 0.22))
+    case.script.read(tap4, 0xF0000000, 0xF0000000, first_done[1] + bus.cycles_of_us(5))
+    checks.append((first, -0.22, -0.03))
+
+    # the same with the channels swapped
+    outer = case.new_burst(3, modem, case.segments[0].timestamp(first_done[1]) + frames_of_us(15),
+                           800, QPSK, 0, case.tags(3), echo=echoes[3])
+    case.send(outer, ready)
+    short = case.new_burst(2, modem, outer.start + frames_of_us(40), 250, QAM16, 0, case.tags(2),
+                           echo=echoes[2])
+    case.send(short, ready)
+    short_done, outer_done = finished_by(case, short), finished_by(case, outer)
+    if short_done[1] + bus.cycles_of_us(20) > outer_done[0]:
+        raise ValueError("spi_taps: the short burst does not end clearly first")
+    case.script.read(tap4, 0xF0000000, 0xF0000000, short_done[1] + bus.cycles_of_us(5))
+    checks.append((short, -0.22, -0.03))
+    case.script.read(tap4, 0x00000000, 0xF0000000, outer_done[1] + bus.cycles_of_us(5))
+    checks.append((outer, 0.03, 0.22))
+    case.script.read(tap3, 0x00000000, 0x80000000)
+
+    case.finish()
+    for burst, low, high in checks:
+        value = tap_value(burst.decoded.taps, 4)
+        if not low <= value <= high:
+            raise ValueError(f"spi_taps: tap 4 of channel {burst.channel} tag {burst.tag} "
+                             f"adapts to {value:.3f}, outside {low} to {high}")
+    return case
+
+
+def configure(case, rate_steps, profiles, entries, not_before=0):
+    """Rate steps, profiles and tap entries. Returns the cycles from which descriptors may be
+    sent and from which bursts may be equalized."""
+    ready = not_before
+    for channel, step in rate_steps.items():
+        ready = max(ready, case.set_rate_step(channel, step, not_before))
+    for number, settings in profiles.items():
+        ready = max(ready, case.set_profile(number, settings, not_before))
+    return ready, load_entries(case, entries, not_before)
+
+
+def lose_at_core_reset(case, reset):
+    """Bursts still open at a core reset are lost without a status segment."""
+    for burst in case.bursts:
+        if case.outcomes[burst] != DECODED or burst.descriptor_cycle >= reset:
+            continue
+        low, high = finished_by(case, burst)
+        if high + bus.cycles_of_us(15) < reset:
+            continue
+        if low <= reset:
+            raise ValueError(f"{case.name}: channel {burst.channel} tag {burst.tag} may or may "
+                             f"not finish before the core reset at {reset}")
+        case.outcomes[burst] = "lost"
+
+
+def traffic(case, plan, first_start, ready, modem, profile_number):
+    """Bursts of each channel one after another from a timestamp on."""
+    bursts = []
+    for channel, (offset, items) in plan.items():
+        step = case.rate_steps[channel]
+        start = -(-(first_start + offset) // (1 << step)) << step
+        for modulation, length in items:
+            echo = ECHO if channel % 2 else -ECHO
+            burst = case.new_burst(channel, modem, start, length, modulation, profile_number,
+                                   case.tags(channel), echo=echo)
+            bursts.append(burst)
+            start = next_start(case, burst, gap_symbols=5)
+    send_in_order(case, bursts, ready)
+    return bursts
+
+
+def core_reset():
+    rate_steps = {1: 1}
+    profiles = {0: profile(0, 48, 0x2222)}
+    entries = [(0, 4)]
+    case = Case("core_reset", 505, 0)
+    case.tags = Tags()
+    case.after_core_reset(FIRST_SPI)
+    case.script.read(REGISTER_ID, ID_VALUE)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    plan = {0: (0, [(QAM64, 150), (QAM16, 300)]), 1: (12, [(QAM64, 30), (QPSK, 100)])}
+    bursts = traffic(case, plan, timestamp_after(case, loaded) + 8, ready, 4, 0)
+
+    # alone in mid-burst, with a descriptor ending inside the reset and an SPI write in the
+    # first cycle after it
+    reset = case.segments[0].cycle(bursts[1].start + 300)
+    cut = case.new_burst(0, 4, bursts[1].start + 2000, 40, QPSK, 0, case.tags(0),
+                         transmitted=False, outcome="dropped")
+    case.send(cut, 0, at=reset + bus.RESET_CYCLES // 2 - bus.DESCRIPTOR_CYCLES + 1)
+    lose_at_core_reset(case, reset)
+    after = case.core_reset(reset)
+    case.script.spi_free = after
+    case.script.write(TOP_PREAMBLE_LENGTH, 40, after, ignored=True)
+    case.script.dummy_read()
+    case.script.read(TOP_PREAMBLE_LENGTH, 64)
+    case.script.read(REGISTER_RATE_STEP + 1, 0)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    bursts = traffic(case, plan, timestamp_after(case, loaded) + 8, ready, 4, 0)
+
+    # alone in the middle of an SPI write, which must not take effect
+    reset = case.segments[0].cycle(bursts[1].start + 350)
+    case.script.write(REGISTER_RATE_STEP + 7, 3, reset - 60, ignored=True)
+    lose_at_core_reset(case, reset)
+    after = case.core_reset(reset)
+    case.after_core_reset(after)
+    case.script.read(REGISTER_RATE_STEP + 7, 0)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    last_reset = reset
+    plan = {0: (0, [(QAM64, 200)]), 1: (12, [(QAM16, 120)])}
+    traffic(case, plan, timestamp_after(case, loaded) + 8, ready, 4, 0)
+
+    counts = [0] * 8
+    for burst in case.bursts:
+        if burst.descriptor_cycle > last_reset and case.outcomes[burst] == DECODED:
+            counts[burst.channel] += 1
+    read_counters(case, [(REGISTER_BURSTS, counts[0]), (REGISTER_BURSTS + 1, counts[1]),
+                         (REGISTER_CRC_ERRORS, 0), (REGISTER_LATE_COUNT, 0)],
+                  end_reads_cycle(case))
+    case.finish()
+    return case
+
+
+def abort_at_smp_reset(case, reset):
+    """Accepted bursts still open at an smp reset end aborted."""
+    for burst in case.bursts:
+        if case.outcomes[burst] != DECODED or burst.descriptor_cycle >= reset:
+            continue
+        if burst.descriptor_cycle + bus.DESCRIPTOR_CYCLES + bus.cycles_of_us(5) > reset:
+            raise ValueError(f"{case.name}: descriptor of tag {burst.tag} too close to the reset")
+        low, high = finished_by(case, burst)
+        if high + bus.cycles_of_us(15) < reset:
+            continue
+        if low <= reset:
+            raise ValueError(f"{case.name}: channel {burst.channel} tag {burst.tag} may or may "
+                             f"not finish before the smp reset at {reset}")
+        case.outcomes[burst] = ABORTED
+        if case.sample_cycle(burst, burst.first_sample) >= reset:
+            burst.transmitted = False
+
+
+def smp_reset():
+    rate_steps = {1: 1}
+    profiles = {0: profile(2, 48, 0x0BAD)}
+    entries = [(0, 4), (1, 4)]
+    case = Case("smp_reset", 606, 0)
+    case.tags = Tags()
+    case.after_core_reset(FIRST_SPI)
+    case.script.read(REGISTER_ID, ID_VALUE)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+
+    # finished, in progress and queued bursts when the reset comes
+    plan = {0: (0, [(QAM64, 120), (QAM16, 700), (QAM64, 200)]), 1: (10, [(QAM16, 300)]),
+            2: (20, [(QPSK, 150), (QAM64, 100)])}
+    first = timestamp_after(case, loaded) + 8
+    bursts = traffic(case, plan, first, ready, 4, 0)
+    queued = [burst for burst in bursts if burst.channel == 2][1]
+    queued.start += 2400
+    queued.draw["offset"] = None
+    reset = case.segments[0].cycle(bursts[1].start + 600, 3)
+
+    # a descriptor cut by the reset, whose tail runs on until the first frame pulse
+    cut = case.new_burst(2, 4, queued.start + 400, 30, QPSK, 0, case.tags(2), transmitted=False,
+                         outcome="dropped")
+    case.send(cut, 0, at=reset - 30, framed=False)
+    abort_at_smp_reset(case, reset)
+    case.smp_reset(reset)
+
+    # the new timebase
+    case.script.read(REGISTER_STATUS, 0xC, 0xC, reset + bus.cycles_of_us(3))
+    plan = {0: (0, [(QAM64, 150)]), 1: (10, [(QAM64, 80)]), 2: (20, [(QAM16, 120)])}
+    first = timestamp_after(case, case.segments[-1].first_pulse) + 300
+    traffic(case, plan, first, 0, 4, 0)
+
+    read_burst_counters(case, end_reads_cycle(case), channels=(0, 1, 2))
+    case.finish()
+    return case
+
+
+def resets():
+    rate_steps = {1: 1}
+    profiles = {0: profile(3, 40, 0x4C4C)}
+    entries = [(0, 2)]
+    case = Case("resets", 707, 0)
+    case.tags = Tags()
+    case.after_core_reset(FIRST_SPI)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    plan = {0: (0, [(QAM64, 100), (QAM16, 250)]), 1: (6, [(QAM64, 20), (QPSK, 150)])}
+
+    def both(reset):
+        lose_at_core_reset(case, reset)
+        after = case.core_reset(reset)
+        case.smp_reset(reset)
+        return after
+
+    # in mid-burst and mid-descriptor
+    bursts = traffic(case, plan, timestamp_after(case, loaded) + 64, ready, 2, 0)
+    reset = case.segments[-1].cycle(bursts[1].start + 450, 1)
+    cut = case.new_burst(0, 2, bursts[1].start + 1200, 30, QPSK, 0, case.tags(0),
+                         transmitted=False, outcome="dropped")
+    case.send(cut, 0, at=reset - 40, framed=False)
+    after = both(reset)
+
+    # in the middle of an SPI write, which must not take effect
+    case.after_core_reset(after)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    bursts = traffic(case, plan, timestamp_after(case, max(loaded, case.segments[-1].first_pulse)
+                                                  + bus.cycles_of_us(1)) + 64, ready, 2, 0)
+    reset = case.segments[-1].cycle(bursts[1].start + 450, 4)
+    case.script.write(REGISTER_RATE_STEP + 6, 2, reset - 70, ignored=True)
+    after = both(reset)
+
+    # again 3 us after the release, while the lane is still idle
+    case.after_core_reset(after)
+    after = both(after + bus.cycles_of_us(3) + 6)
+
+    # right after a descriptor has crossed
+    case.after_core_reset(after)
+    case.script.read(REGISTER_RATE_STEP + 6, 0)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    start = timestamp_after(case, loaded) + 400
+    waiting = case.new_burst(0, 2, start, 100, QAM16, 0, case.tags(0), transmitted=False)
+    case.send(waiting, loaded)
+    after = both(waiting.descriptor_cycle + bus.DESCRIPTOR_CYCLES + 5)
+
+    case.after_core_reset(after)
+    ready, loaded = configure(case, rate_steps, profiles, entries)
+    bursts = traffic(case, plan, timestamp_after(case, max(loaded, case.segments[-1].first_pulse)
+                                                  + bus.cycles_of_us(1)) + 64, ready, 2, 0)
+    read_counters(case, [(REGISTER_BURSTS, 2), (REGISTER_BURSTS + 1, 2),
+                         (REGISTER_RATE_STEP + 1, 1)], end_reads_cycle(case))
+    case.finish()
+    return case
+
+
+BIST_ALLOWANCE_US = 700
+REGISTER_DEMOD_STATUS = 0x802
+
+
+def bist():
+    profiles = {0: profile(0, 64, 0x7FFF)}
+    case, ready = open_case("bist", 808, profiles)
+    loaded = load_entries(case, [(0, 1)])
+    burst = case.new_burst(0, 1, timestamp_after(case, loaded) + 8, 200, QAM64, 0, case.tags(0),
+                           echo=ECHO)
+    case.send(burst, ready)
+
+    begin = finished_by(case, burst)[1] + bus.cycles_of_us(20)
+    case.script.add(begin - 1, "expect_bist 0 0")
+    case.script.add(begin, "bist_en 1")
+    done = begin + bus.cycles_of_us(BIST_ALLOWANCE_US)
+    case.script.add(done, "expect_bist 1 0")
+    case.script.read(REGISTER_STATUS, 0x1, 0x3, done)
+    for partition in range(4):
+        case.script.read(0x4000 + 0x1000 * partition + REGISTER_DEMOD_STATUS, 0x1, 0x3)
+    release = case.script.spi_free
+    case.script.add(release, "bist_en 0")
+    case.script.read(REGISTER_ID, ID_VALUE, not_before=release + 8)
+    case.finish()
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "rates": rates,
+    "descriptors": descriptors,
+    "spi_taps": spi_taps,
+    "core_reset": core_reset,
+    "smp_reset": smp_reset,
+    "resets": resets,
+    "modulations": modulations,
+    "bist": bist,
+}
+
+
+# SUMMARY
+
+def summary(case, seconds):
+    outcomes = {}
+    for burst in case.bursts:
+        outcomes[case.outcomes[burst]] = outcomes.get(case.outcomes[burst], 0) + 1
+    decoded = [burst for burst in case.bursts if case.outcomes[burst] == DECODED]
+    shares = {name: 0.0 for name in ("timing", "frequency", "amplitude", "phase")}
+    mse = []
+    for burst in decoded:
+        for name, value in case.screen(burst).items():
+            shares[name] = max(shares[name], value)
+        mse.append(burst.decoded.mse_units)
+    text = (f"{case.name}: {case.cycles} cycles ({case.cycles * bus.SMP_PERIOD_NS / 1e6:.3f} ms), "
+            + ", ".join(f"{count} {name}" for name, count in sorted(outcomes.items()))
+            + f", {case.redraws} redrawn, {seconds:.1f} s")
+    if mse:
+        text += ("\n    worst share of tolerance: "
+                 + ", ".join(f"{name} {value:.2f}" for name, value in shares.items())
+                 + f"\n    payload MSE (1/16 grid LSB^2): mean {np.mean(mse):.0f}, max {np.max(mse):.0f}")
+    return text
