@@ -1,0 +1,126 @@
+import numpy as np
+import pytest
+
+from model import bus, coding, runs, vectors
+from model.coding import QAM64
+from model.scenario import DECODED
+
+
+def lane_with(entries, length=900, first_pulse=10):
+    desc = np.zeros(length, dtype=int)
+    frame = np.zeros(length, dtype=int)
+    frame[first_pulse::8] = 1
+    for cycle, word in entries:
+        desc[cycle:cycle + 65] = bus.descriptor_bits(word)
+    return desc, frame
+
+
+def words(count):
+    return [coding.pack_descriptor(n, 1, 1000 + n, 10, 0, 0, n) for n in range(count)]
+
+
+def test_lane_drops_what_follows_a_crc_failure():
+    good, after, later = words(3)
+    bad = good ^ (1 << 20)
+    desc, frame = lane_with([(100, good), (200, bad), (265, after), (265 + 65 + 70, later)])
+    received = bus.received_descriptors(desc, frame, [])
+    assert [(word, ok) for _, word, ok in received] == [(good, True), (bad, False), (later, True)]
+
+
+def test_lane_waits_for_65_idle_cycles_after_the_first_pulse():
+    early, late = words(2)
+    desc, frame = lane_with([(40, early), (200, late)], first_pulse=10)
+    desc[:10] = 1
+    received = bus.received_descriptors(desc, frame, [])
+    assert [word for _, word, _ in received] == [late]
+
+
+def test_lane_reset_in_mid_descriptor():
+    cut, after = words(2)
+    desc, frame = lane_with([(100, cut), (400, after)], first_pulse=10)
+    frame[130:300] = 0
+    frame[300::8] = 1
+    received = bus.received_descriptors(desc, frame, [130])
+    assert [word for _, word, _ in received] == [after]
+
+
+def one_burst_case(amplitude=(160, 200)):
+    case, ready = runs.open_case("single", 9, {0: runs.profile(0, 64, 0x1234)})
+    loaded = runs.load_entries(case, [(0, 1)])
+    burst = case.new_burst(0, 1, runs.timestamp_after(case, loaded) + 8, 150, QAM64, 0, 1,
+                           echo=runs.ECHO, amplitude=amplitude)
+    case.send(burst, ready)
+    return case, burst
+
+
+def test_reference_decodes_and_estimates():
+    case, burst = one_burst_case()
+    case.finish()
+    assert case.outcomes[burst] == DECODED
+    assert np.array_equal(burst.decoded.bits, burst.data)
+    assert case.within_screen(burst)
+    assert len(case.received) == 1
+
+
+def test_generation_fails_on_a_wrong_payload():
+    case, burst = one_burst_case()
+    case.cycles = case.drain_cycle()
+    case.build_streams()
+    burst.data[17] ^= 1
+    with pytest.raises(ValueError, match="bit errors"):
+        case.decode_all()
+
+
+def test_generation_fails_on_clipping():
+    case, _ = one_burst_case(amplitude=(420, 430))
+    with pytest.raises(ValueError, match="clip"):
+        case.finish()
+
+
+def test_generation_fails_on_an_unloaded_entry():
+    case, ready = runs.open_case("unloaded", 9, {0: runs.profile(0, 64, 0x1234)})
+    burst = case.new_burst(0, 1, runs.timestamp_after(case, ready) + 300, 40, QAM64, 0, 1)
+    case.send(burst, ready)
+    with pytest.raises(ValueError, match="not loaded"):
+        case.finish()
+
+
+def test_generation_fails_on_a_transaction_into_a_core_reset():
+    case, burst = one_burst_case()
+    reset = case.script.spi_free + 2000
+    case.script.write(runs.REGISTER_RATE_STEP, 1, reset - 50)
+    case.core_reset(reset)
+    with pytest.raises(ValueError, match="meets the core reset"):
+        case.script.check_core_resets()
+
+
+def test_cases_are_reproducible(tmp_path):
+    for folder in ("first", "second"):
+        vectors.main(["--out", str(tmp_path / folder), "--only", "smp_reset"])
+    for name in ("samples.hex", "script.txt", "expect.txt"):
+        first = (tmp_path / "first" / "smp_reset" / name).read_text()
+        assert first == (tmp_path / "second" / "smp_reset" / name).read_text()
+
+
+def test_written_case_is_consistent(tmp_path):
+    vectors.main(["--out", str(tmp_path), "--only", "smp_reset"])
+    folder = tmp_path / "smp_reset"
+    samples = (folder / "samples.hex").read_text().split()
+    script = [line.split() for line in (folder / "script.txt").read_text().splitlines()
+              if not line.startswith("#")]
+    assert script[-1][1] == "end" and int(script[-1][0]) == len(samples)
+    assert [int(line[0]) for line in script] == sorted(int(line[0]) for line in script)
+    assert all(len(sample) == 6 and int(sample, 16) < 1 << 22 for sample in samples)
+
+    lines = [line for line in (folder / "expect.txt").read_text().splitlines()
+             if not line.startswith("#")]
+    position = 0
+    while position < len(lines):
+        fields = lines[position].split()
+        assert fields[0] == "burst" and len(fields) == 10
+        status = int(fields[4], 16)
+        length = status & 0xFFF
+        bits = 2 * ((status >> 26 & 3) + 1)
+        if status >> 28 == 0:
+            assert int(fields[3]) == -(-length * bits // 32)
+        position += 1 + int(fields[3])
