@@ -22,3 +22,10 @@ source $::env(CHIP_FLOW)/placement_report.tcl
 write_db $::env(CHIP_RESULTS)/7_placed.odb
 write_def $::env(CHIP_RESULTS)/7_placed.def
 write_verilog $::env(CHIP_RESULTS)/7_placed.v
+
+# CONGESTION
+# A trial global route of the placed cells shows where the spine and the
+# channels run short of tracks. It is not saved: routing starts afresh after
+# the clock tree.
+set_routing_layers -signal $::env(CHIP_ROUTING_LAYERS)
+global_route -allow_congestion -congestion_report_file $reports/7_placed_congestion.rpt

@@ -4,7 +4,8 @@ foreach lef $::env(CHIP_VIEW_LEFS) {
 read_def $::env(CHIP_PICTURE_DEF)
 
 if {[info exists ::env(CHIP_PICTURE_AREA)]} {
-    save_image -area $::env(CHIP_PICTURE_AREA) -resolution 0.1 $::env(CHIP_PICTURE)
+    lassign $::env(CHIP_PICTURE_AREA) x0 y0 x1 y1
+    save_image -area $::env(CHIP_PICTURE_AREA) -resolution [expr {($x1 - $x0) / 2000.0}] $::env(CHIP_PICTURE)
 } else {
     save_image -resolution 2.0 $::env(CHIP_PICTURE)
 }
