@@ -9,13 +9,84 @@ them on the sample bus with their descriptors, writes the SPI script that
 configures the chip, and decodes every burst with the algorithms of the
 specification before it writes what the chip must send. A case is written
 only when that decoding gives every payload bit right, so every vector is
-decodable by the specified receiver. The model does not follow the RTL.
+decodable by the specified receiver. The model follows the specification,
+not the RTL.
 
 The cases are regenerated, deterministically, by::
 
     python3 -m model.vectors --out tests/cases
 
-and the model's own tests run with ``python3 -m pytest tests/model``.
+which takes about 12 s, and the model's own tests run in about a second with
+``python3 -m pytest tests/model``.
+
+Reference model
+---------------
+
+Transmitter and channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each burst is a QPSK preamble from its profile's pattern and a payload of
+random bits, randomized with the profile's seed and mapped with the
+specification's Gray mapping. Preamble and payload have the same power. The
+symbols are shaped with a raised cosine of roll-off 0.25 at two samples per
+symbol, so the samples at the symbol instants carry no interference from the
+pulse. The channel then applies, per burst:
+
+- a timing offset of the first preamble symbol against the descriptor's start,
+  a whole number of samples from -3 to +2 plus a fraction of at most 1/4
+  sample, on a grid of 1/256 sample,
+- a carrier frequency offset of 700 to 1500 x 2^-20 cycle per symbol with
+  either sign (3.4 to 7.3 kHz at 5.12 Msym/s),
+- a carrier phase and a complex RMS amplitude of 140 to 215 input LSB for
+  64-QAM and 140 to 250 LSB otherwise, which never clip the 10-bit samples,
+- an echo one symbol late with a real coefficient, fixed per modem, of
+  -20 dB in most runs, -14 dB in ``spi_taps`` and none on the back-to-back
+  bursts of ``workload``,
+- white Gaussian noise of 0.3 LSB RMS per axis, then rounding to integers.
+
+With the rounding noise this is a signal-to-noise ratio of 46 to 50 dB.
+Lower rates use the same description in the channel's own samples, placed in
+the frames whose timestamp is a multiple of 2^k. Slots that a channel does not
+use, and every slot outside a timebase, carry random values that the chip must
+ignore.
+
+The preamble patterns repeat a 16-symbol sequence whose periodic
+autocorrelation is zero at lags 1 to 7, with every symbol +(1+j) or -(1+j).
+The interference that a fractional timing offset or a real echo adds to the
+two half sums then lies in phase with the burst and leaves the frequency
+estimate unbiased, and the equalizer's training input is white over the
+eight taps.
+
+Receiver
+~~~~~~~~
+
+The reference receiver is the specification's, in floating point: the
+correlation over the window -4 to +3 with the first 32 preamble symbols, the
+parabola on the squared magnitudes (fraction rounded to 1/256), the half sums
+and their angles, the gain to a complex RMS of 512, the cubic Farrow
+interpolator, the derotator, the 8-tap LMS equalizer with steps 2^-4 and
+2^-7 (taps read with 14 fraction bits, 12-bit saturated input and output),
+the slicer and the derandomizer. The specification does not say what the
+delay line holds before the first and after the last symbol of a burst, so
+every burst is decoded twice, once with zeros there and once with the ring's
+samples, and both must be error-free.
+
+The receiver also follows each tap-table entry through SPI writes and
+write-backs. Where the chip's timing could put another write-back or SPI
+write before a burst's start, the burst is decoded from every entry it could
+see. The windows come from the specification's acquisition budget: a burst
+starts equalizing 65 to 130 samples after its start, and ends between its
+last sample and its start plus 18 cycles a symbol.
+
+Screening
+~~~~~~~~~
+
+Estimates are compared with the applied values. A burst whose reference
+estimates use more than 3/4 of the timing tolerance, 4/5 of the frequency or
+amplitude tolerance, or half the phase tolerance is drawn again with new
+offsets, gain and noise. No burst of the present cases needed it. The margin
+left is for the chip's fixed-point arithmetic, which we expect to stay within
+a few units of the reference in every field.
 
 Case files
 ----------
@@ -146,7 +217,10 @@ the order sent, packed from bit 31 of the first word and zero-filled.
 
 Estimates are the true values applied by the channel, and the bench compares
 them with the interface's tolerances. ``mse_max`` is twice the largest mean
-squared error that the reference receiver gives for the burst plus 64.
+squared error that the reference receiver gives for the burst, plus 64. We
+read the unit "grid LSB^2 / 16" as a field value of 16 times the mean squared
+error in grid units, like the amplitude's 1/16 LSB. For an aborted burst the
+bound uses the largest running mean over its payload.
 
 A burst that ends flagged has zero estimates in its block. A late or not found
 burst has no payload words and must send no data segment. An aborted burst
@@ -155,3 +229,188 @@ and the bench checks whatever part arrives. Bursts lost without a status
 segment (those in progress at a core reset) and dropped descriptors (CRC
 failure, malformed, queue overflow, lost framing) have no block, so any status
 segment with their tag is an error.
+
+Runs
+----
+
+Every run starts with both resets, a dummy read, a read of ``ID`` and the
+configuration it needs. Most end with reads of the ``BURSTS`` counters, and
+some with reads of the error counters, all with exact values. The tap entries of the modems a
+run uses are loaded with the flat entry. Times are sample-bus time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - length
+     - bursts
+     - content
+   * - ``workload``
+     - 1.12 ms
+     - 136 decoded
+     - All eight channels at 5.12 Msym/s in 64-QAM. 16 back-to-back bursts a
+       channel of 32 preamble symbols and one payload symbol, the shortest
+       spacing allowed, with the lane at 65 to 73 cycles a descriptor. Then a
+       4095-symbol burst on every channel, all with the same start, with a
+       -20 dB echo. The second tap entry of each partition is loaded over SPI
+       while the first bursts run.
+   * - ``rates``
+     - 0.92 ms
+     - 19 decoded
+     - Rate steps 0, 1, 2, 3, 4, 5, 1, 0 on channels 0 to 7, so each
+       partition but the last mixes two rates. A 64-symbol preamble at k = 1
+       to 4. ``RATE_STEP`` written as 7 reads as 5. The descriptor of the
+       k = 5 burst leads it by 64 of its symbols (400 us), which sets the
+       length.
+   * - ``core_reset``
+     - 0.41 ms
+     - 6 decoded, 4 lost
+     - ``core_rst_n`` alone for 200 ns, twice, with bursts in progress on
+       channels 0 and 1 (k = 1). The first comes with a descriptor that ends
+       inside it, and with an SPI write of ``PREAMBLE_LENGTH`` in the first
+       cycle after it, which must be ignored. The second cuts an SPI write of
+       ``RATE_STEP``, which must not take effect. Configuration and entries
+       are loaded again after each.
+   * - ``smp_reset``
+     - 0.29 ms
+     - 5 decoded, 4 aborted
+     - ``smp_rst_n`` alone in the middle of two bursts and of a descriptor,
+       with two more descriptors queued whose starts lie far beyond those of
+       the new timebase. The tail of the cut descriptor runs on until the
+       first frame pulse. Three bursts follow in the new timebase.
+   * - ``resets``
+     - 0.50 ms
+     - 8 decoded, 5 lost
+     - Both resets together for 200 ns, four times: in mid-burst and
+       mid-descriptor, in the middle of an SPI write, 3 us after the previous
+       release, and a few cycles after a descriptor has completed. Each falls
+       in a different slot of the frame, and channel 1 runs at k = 1.
+   * - ``descriptors``
+     - 0.55 ms
+     - 36 decoded, 1 late, 5 not found
+     - A late descriptor, a far-future descriptor ahead of near ones on other
+       channels, two CRC failures (one in the CRC field), a descriptor lost
+       behind a CRC failure, two malformed ones followed without a gap by a
+       good one, and 38 descriptors on one channel, of which the last three
+       overflow its queue. Some of those bursts are left out of the samples
+       and end not found.
+   * - ``spi_taps``
+     - 0.47 ms
+     - 4 decoded
+     - One modem on both channels of partition 1, each channel with its own
+       -14 dB echo. An SPI write and reads of the entry in the middle of a
+       burst, then a shorter burst of the same modem on the other channel
+       inside the first. Reads of tap 4 after each burst ends show whose
+       write-back holds the entry. The pair is repeated with the channels
+       swapped.
+   * - ``modulations``
+     - 0.40 ms
+     - 10 decoded
+     - QPSK, 16-QAM and 64-QAM on all four profiles, with preambles of 64,
+       48, 40 and 56 symbols and four seeds, on two channels with echoes of
+       opposite sign.
+   * - ``bist``
+     - 0.84 ms
+     - 1 decoded
+     - One burst, then ``bist_en`` high. ``bist_done`` is checked low before,
+       and done without fail 700 us later, with ``STATUS`` and each
+       partition's ``DEMOD_STATUS``. ``ID`` is read after ``bist_en`` falls.
+
+All runs together are 5.5 ms of sample-bus time and 3.2 MB of files.
+
+Review findings
+~~~~~~~~~~~~~~~
+
+Each serious finding of the design review has a run that fails without its
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - run
+     - how it fails without the fix
+   * - R1 whole-burst records
+     - ``workload``
+     - Eight aligned 4095-symbol bursts each give 768 words. Kept whole, the
+       first blocks the others for 800 us and their rings are overwritten.
+   * - R2 partition area
+     - ``workload``
+     - The area itself is checked at synthesis. The run shows that the
+       ``LANES`` chosen to fit still carries 5.12 Msym/s on every channel,
+       through the figure ``channel_ksym_s``.
+   * - R3 fixed slots at lower rates
+     - ``rates``
+     - With every slot taken, the unused slots' random values enter the ring
+       and a 64-symbol preamble at k = 1 is overwritten.
+   * - R4 one-sided reset of the FIFOs
+     - ``core_reset``, ``smp_reset``, ``resets``
+     - Stale or repeated samples break the first bursts after the reset, and
+       a stale descriptor gives a status that no block expects.
+   * - R5 old descriptors after an smp reset
+     - ``smp_reset``
+     - The queued descriptors in the old timebase hold the new ones back, so
+       these come out late, and the expected aborted statuses are missing.
+   * - R6 SPI across a core reset
+     - ``core_reset``, ``resets``
+     - The write cut by the reset or sent in the first cycle after it takes
+       effect, and the read-back of ``RATE_STEP`` or ``PREAMBLE_LENGTH``
+       fails.
+   * - R7 hand-off waiting for done
+     - ``workload``
+     - The back-to-back 33-symbol bursts come out late.
+
+Readings and limits of the specification
+----------------------------------------
+
+The interface's tolerances and the specification's estimators do not fit
+every channel, so the vectors keep to channels on which the specified
+receiver meets the tolerances:
+
+- The frequency tolerance is 4 x 2^-20 cycle a symbol plus 5%. With 32
+  preamble symbols at 35 dB the half-sum estimate has a standard deviation of
+  about 46 x 2^-20, so we add noise for 46 to 50 dB and keep offsets at 700 or
+  more.
+- The amplitude is measured at the whole-sample offset d*. At a fraction of
+  1/2 sample it reads 11% low against a tolerance of 6%, so fractions stay
+  within 1/4 sample.
+- The half sums take in the symbols before the burst and after symbol 31.
+  With a fractional offset or an echo, the previous burst's payload or the
+  payload after a 32-symbol preamble moves the frequency estimate by up to
+  three times its tolerance. Back-to-back bursts and 32-symbol preambles
+  therefore have whole-sample offsets and no echo, and other bursts have a
+  gap of at least four symbols before them.
+- A complex echo adds a bias through the first preamble symbol, so echoes
+  are real.
+
+Where the documents leave a choice, we read them as follows:
+
+- A descriptor leads its start by 64 symbols of its own channel's rate.
+- The descriptors that an smp reset flushes from the queue end with aborted
+  status segments, since every accepted descriptor ends in one.
+- Word 0 of every status segment carries the descriptor's modulation,
+  profile, modem and length, flagged or not.
+- ``CRC_ERRORS`` counts the framed descriptors that fail, not those lost
+  behind them.
+- A channel accepts 35 descriptors at once: 32 in its queue and three in its
+  partition.
+- The tap table keeps its contents over a core reset, but the runs load it
+  again.
+- BIST takes less than 700 us. The specification gives no figure.
+
+Weaknesses
+----------
+
+- The noise is white at the sample rate, not shaped by the front end's
+  filter.
+- The chip's equalizer start and end times are bounded from the budget, not
+  simulated. A burst within 15 us of a reset on either side of its end is
+  refused by the generator rather than given an uncertain outcome.
+- No run provokes the overrun flag, a misplaced ``smp_frame``
+  (``FRAME_ERRORS``), or other values of ``EQ_STEP`` and
+  ``DETECT_THRESHOLD``.
+- Screening keeps only channels on which the reference meets the tolerances
+  with margin. It has redrawn no burst so far, but a change of seeds can make
+  it redraw some.
+- ``rates`` and ``bist`` are longer than the others, because of the lead of
+  a k = 5 descriptor and the assumed BIST time.

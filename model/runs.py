@@ -539,7 +539,7 @@ def resets():
 
     # again 3 us after the release, while the lane is still idle
     case.after_core_reset(after)
-    after = both(after + bus.cycles_of_us(3) + 6)
+    after = both(after + bus.cycles_of_us(3) + 8)
 
     # right after a descriptor has crossed
     case.after_core_reset(after)
@@ -548,7 +548,9 @@ def resets():
     start = timestamp_after(case, loaded) + 400
     waiting = case.new_burst(0, 2, start, 100, QAM16, 0, case.tags(0), transmitted=False)
     case.send(waiting, loaded)
-    after = both(waiting.descriptor_cycle + bus.DESCRIPTOR_CYCLES + 5)
+    reset = waiting.descriptor_cycle + bus.DESCRIPTOR_CYCLES + 5
+    reset += (3 - (reset - case.segments[-1].first_pulse)) % bus.SLOTS
+    after = both(reset)
 
     case.after_core_reset(after)
     ready, loaded = configure(case, rate_steps, profiles, entries)
