@@ -136,7 +136,7 @@ def pack_words(bits):
 # PREAMBLE PATTERNS
 
 def preamble_symbols(pattern_bits, length):
-    """Unit-magnitude symbols from two sign bits a symbol, 1 meaning negative."""
+    """Symbols +-1 +-j from two sign bits a symbol, 1 meaning negative."""
     signs = np.asarray(pattern_bits[:length], dtype=int).reshape(-1)
     sign_i = 1 - 2 * (signs >> 1 & 1)
     sign_q = 1 - 2 * (signs & 1)

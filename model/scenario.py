@@ -1,9 +1,7 @@
-from dataclasses import dataclass, field
-
 import numpy as np
 
 from . import bus, coding, receiver
-from .transmitter import Burst, Profile, burst_waveform
+from .transmitter import Burst, burst_waveform
 
 NOISE_SIGMA = 0.3  # input LSB per axis
 FULL_SCALE = 511
@@ -48,15 +46,6 @@ def pattern_codes(sequence):
 PATTERN_SEQUENCES = (1259, 1721, 2231, 3793)
 
 
-@dataclass
-class Expectation:
-    burst: Burst
-    outcome: str
-    decoded: object = None
-    mse_max: int = 0
-    words: list = field(default_factory=list)
-
-
 class Case:
     def __init__(self, name, seed, cycles):
         self.name = name
@@ -71,13 +60,11 @@ class Case:
         self.outcomes = {}
         self.entry_events = {}
         self.redraws = 0
-        self.expectations = []
         self.streams = {}
         self.script.add(0, f"core_reset {bus.RESET_NS}")
         self.script.add(0, f"smp_reset {bus.RESET_NS}")
         self.core_epoch = 0
         self.epoch_of_cycle = [(0, 0)]
-        self.notes = []
 
     # CONFIGURATION OVER SPI
 
@@ -136,9 +123,6 @@ class Case:
     def sample_cycle(self, burst, sample_index):
         segment = self.segments[burst.segment]
         return segment.cycle(int(sample_index) << burst.rate_step, burst.channel)
-
-    def timestamp_now(self, segment, cycle):
-        return self.segments[segment].timestamp(cycle)
 
     def ready_cycle(self, burst):
         return self.sample_cycle(burst, burst.first_sample + READY_SAMPLES)
@@ -246,11 +230,11 @@ class Case:
             raise ValueError(f"channel {channel} changes its rate step within segment {segment}")
         return steps.pop() if steps else self.rate_steps[channel]
 
-    def add_waveform(self, burst, target=None):
+    def add_waveform(self, burst):
         stream = self.streams[burst.segment, burst.channel]
         if stream["step"] != burst.rate_step:
             raise ValueError("burst rate step differs from its channel's")
-        clean = stream["clean"] if target is None else target
+        clean = stream["clean"]
         first, values = burst_waveform(burst, self.profiles[burst.profile])
         low, high = max(first, 0), min(first + len(values), len(clean))
         clean[low:high] += values[low - first:high - first]
@@ -440,8 +424,9 @@ class Case:
                 last = max(last, finished + bus.cycles_of_us(40))
         return last
 
-    def check_spacing(self):
-        """Bursts of one channel never overlap, and every accepted descriptor leads its start."""
+    def check_traffic(self):
+        """Bursts of one channel never overlap, and its accepted descriptors come in the order
+        of their starts."""
         for segment in range(len(self.segments)):
             for channel in range(8):
                 own = sorted((burst for burst in self.bursts if burst.transmitted
@@ -453,9 +438,15 @@ class Case:
                     if after.first_sample + after.offset < end:
                         raise ValueError(f"{self.name}: bursts {before.tag} and {after.tag} of "
                                          f"channel {channel} overlap")
+                accepted = sorted((burst for burst in self.bursts if self.outcomes[burst] in FLAGS
+                                   and burst.segment == segment and burst.channel == channel),
+                                  key=lambda burst: burst.descriptor_cycle)
+                starts = [burst.start for burst in accepted]
+                if starts != sorted(starts):
+                    raise ValueError(f"{self.name}: descriptors of channel {channel} out of order")
 
     def finish(self, end=None):
-        self.check_spacing()
+        self.check_traffic()
         self.script.check_core_resets()
         self.cycles = max(end or 0, self.drain_cycle())
         self.script.add(self.cycles, "end")

@@ -124,3 +124,11 @@ def test_written_case_is_consistent(tmp_path):
         if status >> 28 == 0:
             assert int(fields[3]) == -(-length * bits // 32)
         position += 1 + int(fields[3])
+
+
+def test_generation_fails_on_descriptors_out_of_order():
+    case, first = one_burst_case()
+    earlier = case.new_burst(0, 1, first.start - 400, 20, QAM64, 0, 2)
+    case.send(earlier, first.descriptor_cycle + 65, lead=False)
+    with pytest.raises(ValueError, match="out of order"):
+        case.check_traffic()
