@@ -1,0 +1,821 @@
+// Two-channel 8-tap complex LMS equalizer with its tap table and slicer.
+module brx_eq #(
+  parameter int LANES = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // BURSTS
+  input  logic [1:0]         start,
+  input  logic [6:0]         start_modem,
+  input  logic [1:0]         start_mod,
+  input  logic [6:0]         start_plen,
+  input  logic [1:0]         start_profile,
+  input  logic [11:0]        start_length,
+  output logic [1:0]         busy,
+  output logic [1:0]         done,
+  output logic               done_overrun,
+  input  logic               abort,
+
+  // SYMBOLS
+  output logic [1:0]         sym_req,
+  input  logic [1:0]         sym_valid,
+  input  logic signed [11:0] sym_i,
+  input  logic signed [11:0] sym_q,
+  input  logic [1:0]         sym_overrun,
+
+  // PREAMBLE LOOKUP
+  output logic [7:0]         prm_addr,
+  input  logic               prm_slot,
+  input  logic [1:0]         prm_lookup,
+
+  // PAYLOAD SYMBOLS
+  output logic               bit_valid,
+  output logic               bit_chan,
+  output logic [5:0]         bit_data,
+  output logic [2:0]         bit_count,
+  output logic               bit_last,
+  output logic [23:0]        bit_err2,
+  input  logic [1:0]         bit_stall,
+
+  // STEPS
+  input  logic [3:0]         step_train,
+  input  logic [3:0]         step_track,
+
+  // TAP REGISTERS
+  input  logic               tap_req,
+  input  logic               tap_we,
+  input  logic [9:0]         tap_addr,
+  input  logic [31:0]        tap_wdata,
+  output logic               tap_ack,
+  output logic [31:0]        tap_rdata,
+
+  // TABLE BIST PORT
+  input  logic               bist_en,
+  input  logic               bist_enable,
+  input  logic               bist_write,
+  input  logic [8:0]         bist_addr,
+  input  logic [63:0]        bist_wdata,
+  input  logic [63:0]        bist_wmask,
+  output logic [63:0]        bist_rdata
+);
+
+  // SCHEDULE
+  // A frame has a filter pass of each channel, a square of channel 0's error,
+  // channel 0's update, a square of channel 1's error and channel 1's update,
+  // each pass PAIRS lane cycles long.
+  localparam int PAIRS = (8 + LANES - 1) / LANES;
+  localparam int FRAME = 4 * PAIRS + 2;
+
+  typedef logic [5:0] cycle_t;
+
+  // Channel 1 slices only after channel 0's update has read the error register
+  // they share, and each channel's lookup address stands three and four cycles
+  // before its go.
+  localparam cycle_t LAST_CYCLE = cycle_t'(FRAME - 1);
+  localparam cycle_t GO_0       = LAST_CYCLE;
+  localparam cycle_t GO_1       = cycle_t'(PAIRS - 1);
+  localparam cycle_t SLICE_0    = cycle_t'(PAIRS + 1);
+  localparam cycle_t SLICE_1    = cycle_t'(3 * PAIRS);
+  localparam cycle_t OUT_0      = cycle_t'(2 * PAIRS + 1);
+  localparam cycle_t OUT_1      = cycle_t'(3 * PAIRS + 2);
+  localparam cycle_t ANSWER_0   = cycle_t'(0);
+  localparam cycle_t ANSWER_1   = cycle_t'(PAIRS);
+  localparam cycle_t LOOKUP_1      = cycle_t'((PAIRS + FRAME - 4) % FRAME);
+  localparam cycle_t LOOKUP_1_NEXT = cycle_t'((PAIRS + FRAME - 3) % FRAME);
+
+  typedef struct packed {
+    logic       filter;
+    logic       square;
+    logic       update;
+    logic       chan;
+    logic [2:0] pair;
+  } lane_op_t;
+
+  function automatic lane_op_t schedule(input cycle_t f);
+    lane_op_t op;
+    int       n;
+    n  = int'(f);
+    op = '0;
+    if (n < PAIRS) begin
+      op.filter = 1'b1;
+      op.pair   = 3'(n);
+    end else if (n < 2 * PAIRS) begin
+      op.filter = 1'b1;
+      op.chan   = 1'b1;
+      op.pair   = 3'(n - PAIRS);
+    end else if (n == 2 * PAIRS) begin
+      op.square = 1'b1;
+    end else if (n <= 3 * PAIRS) begin
+      op.update = 1'b1;
+      op.pair   = 3'(n - 2 * PAIRS - 1);
+    end else if (n == 3 * PAIRS + 1) begin
+      op.square = 1'b1;
+      op.chan   = 1'b1;
+    end else begin
+      op.update = 1'b1;
+      op.chan   = 1'b1;
+      op.pair   = 3'(n - 3 * PAIRS - 2);
+    end
+    return op;
+  endfunction
+
+  localparam lane_op_t FIRST_OP = schedule(cycle_t'(0));
+
+  // ARITHMETIC
+  function automatic logic signed [11:0] filter_output(input logic signed [23:0] sum);
+    logic signed [23:0] whole;
+    logic signed [11:0] result;
+    whole = sum >>> 6;
+    if (whole > 24'sd2047) begin
+      result = 12'sd2047;
+    end else if (whole < -24'sd2048) begin
+      result = -12'sd2048;
+    end else begin
+      result = 12'(whole);
+    end
+    return result;
+  endfunction
+
+  function automatic logic signed [19:0] updated_tap(input logic signed [19:0] tap,
+                                                     input logic signed [24:0] gradient,
+                                                     input logic [3:0]         step);
+    logic signed [25:0] scaled;
+    logic signed [26:0] round_bit;
+    logic signed [26:0] sum;
+    logic signed [19:0] result;
+    scaled    = {gradient, 1'b0};
+    scaled    = scaled >>> step;
+    round_bit = {26'd0, scaled[0]};
+    sum       = 27'(tap) + 27'(scaled >>> 1) + round_bit;
+    if (sum > 27'sd524287) begin
+      result = 20'sd524287;
+    end else if (sum < -27'sd524288) begin
+      result = -20'sd524288;
+    end else begin
+      result = 20'(sum);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [15:0] table_value(input logic signed [19:0] tap);
+    logic signed [20:0] rounded;
+    logic [15:0]        result;
+    rounded = (21'(tap) + 21'sd8) >>> 4;
+    if (rounded > 21'sd32767) begin
+      result = 16'h7fff;
+    end else begin
+      result = 16'(rounded);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] bits_per_symbol(input logic [1:0] m);
+    logic [2:0] n;
+    case (m)
+      2'd0:    n = 3'd2;
+      2'd1:    n = 3'd4;
+      default: n = 3'd6;
+    endcase
+    return n;
+  endfunction
+
+  // CHANNEL STATE
+  typedef enum logic [2:0] {
+    IDLE,
+    SEED,
+    RUN,
+    LAST,
+    STORE,
+    FINISH
+  } state_t;
+
+  state_t             state [2];
+  logic [6:0]         modem [2];
+  logic [1:0]         mod [2];
+  logic [6:0]         plen [2];
+  logic [1:0]         profile [2];
+  logic [6:0]         index [2];       // next preamble symbol
+  logic [11:0]        left [2];        // payload symbols not yet started
+  logic [1:0]         fill [2];        // symbols shifted in ahead of the first loop
+  logic [1:0]         held [2];        // symbols waiting in ahead
+  logic [1:0]         asked [2];       // requests not yet answered
+  logic [1:0]         run;             // the loop started at the last go is live
+  logic [1:0]         train;
+  logic [1:0]         last;
+  logic [1:0]         overrun;
+  logic [1:0]         ref_sign [2];
+
+  logic signed [11:0] ahead_i [2][2];
+  logic signed [11:0] ahead_q [2][2];
+  logic signed [11:0] line_i [2][8];   // position k holds z(n + 3 - k)
+  logic signed [11:0] line_q [2][8];
+  logic [7:0]         line_valid [2];  // the position holds a symbol of the burst
+  logic signed [19:0] tap_i [2][8];
+  logic signed [19:0] tap_q [2][8];
+
+  logic [12:0]        to_loop [2];
+  logic [12:0]        want [2];
+  logic [2:0]         in_flight [2];
+  logic [1:0]         streaming;
+  logic [1:0]         ask;
+  logic [1:0]         arrive;
+  logic [1:0]         lost;
+  logic [1:0]         kill;
+  logic [1:0]         payload_next;
+  logic [1:0]         ready;
+  logic [1:0]         go;
+  logic [1:0]         prime;
+  logic [1:0]         shift;
+  logic [1:0]         slot_after [2];
+  logic [1:0]         loop_end;
+  logic [1:0]         seeded;
+  logic [1:0]         stored;
+  logic [1:0]         finish_grant;
+  logic [1:0]         out_now;
+  logic [1:0]         accept;
+  cycle_t             go_cycle [2];
+  cycle_t             out_cycle [2];
+  cycle_t             answer_cycle [2];
+
+  // LANE PIPELINE
+  cycle_t             cycle;
+  lane_op_t           op;              // lanes multiply this cycle
+  lane_op_t           s2;              // their products combine this cycle
+
+  logic signed [15:0] lane_a_i [LANES];
+  logic signed [15:0] lane_a_q [LANES];
+  logic signed [11:0] lane_z_i [LANES];
+  logic signed [11:0] lane_z_q [LANES];
+  logic signed [24:0] lane_re [LANES];
+  logic signed [24:0] lane_im [LANES];
+  logic signed [19:0] lane_tap_i [LANES];
+  logic signed [19:0] lane_tap_q [LANES];
+  logic signed [19:0] lane_new_i [LANES];
+  logic signed [19:0] lane_new_q [LANES];
+  logic [3:0]         step;
+
+  logic signed [23:0] acc_i;
+  logic signed [23:0] acc_q;
+  logic signed [23:0] acc_next_i;
+  logic signed [23:0] acc_next_q;
+  logic signed [11:0] y_i;
+  logic signed [11:0] y_q;
+  logic signed [11:0] err_i;
+  logic signed [11:0] err_q;
+  logic               slice_load;
+  logic               slice_chan;
+
+  // TABLE PORT
+  logic [1:0]         seed_pending;
+  logic [1:0]         seed_pending_next;
+  logic [1:0]         store_pending;
+  logic               spi_pending;
+  logic [1:0]         spi_behind;      // seeds that came before the waiting access
+  logic               seq_active;
+  logic               seq_store;       // write-back, else seed
+  logic               seq_chan;
+  logic [1:0]         seq_word;
+  logic               port_free;
+  logic [1:0]         seed_ok;
+  logic               spi_ok;
+  logic [1:0]         grant_seed;
+  logic [1:0]         grant_store;
+  logic               grant_spi;
+  logic               spi_go;
+  logic               spi_wait;
+  logic               tail1_valid;
+  logic               tail1_chan;
+  logic [1:0]         tail1_word;
+  logic               tail2_valid;
+  logic               tail2_chan;
+  logic [1:0]         tail2_word;
+  logic [63:0]        table_word;      // read data, registered at the macro
+  logic [63:0]        store_word;
+
+  logic               ram_enable;
+  logic               ram_write;
+  logic [8:0]         ram_addr;
+  logic [63:0]        ram_wdata;
+  logic [63:0]        ram_wmask;
+  logic [63:0]        ram_rdata;
+
+  assign go_cycle[0]     = GO_0;
+  assign go_cycle[1]     = GO_1;
+  assign out_cycle[0]    = OUT_0;
+  assign out_cycle[1]    = OUT_1;
+  assign answer_cycle[0] = ANSWER_0;
+  assign answer_cycle[1] = ANSWER_1;
+
+  // SYMBOL FLOW
+  // A loop starts at its channel's go cycle when the next symbol is in ahead.
+  // Requests keep at most two symbols asked or held beyond the delay line.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      streaming[c]    = state[c] == SEED || state[c] == RUN;
+      to_loop[c]      = 13'(plen[c] - index[c]) + 13'(left[c]);
+      want[c]         = to_loop[c] + 13'(2'd3 - fill[c]);
+      in_flight[c]    = 3'(held[c]) + 3'(asked[c]);
+      arrive[c]       = sym_valid[c] && streaming[c] && asked[c] != 2'd0;
+      lost[c]         = sym_overrun[c] && streaming[c] && asked[c] != 2'd0;
+      kill[c]         = abort || lost[c];
+      ask[c]          = streaming[c] && !kill[c] && in_flight[c] < 3'd2 && want[c] > 13'(in_flight[c]);
+      payload_next[c] = index[c] >= plen[c];
+      ready[c]        = state[c] == RUN && fill[c] == 2'd3 && held[c] != 2'd0 && to_loop[c] != 13'd0
+                        && !(payload_next[c] && bit_stall[c]);
+      go[c]           = ready[c] && !kill[c] && cycle == go_cycle[c];
+      prime[c]        = streaming[c] && !kill[c] && fill[c] != 2'd3 && held[c] != 2'd0;
+      shift[c]        = go[c] || prime[c];
+      slot_after[c]   = held[c] - 2'(shift[c]);
+      accept[c]       = state[c] == IDLE && start[c] && !abort;
+      loop_end[c]     = s2.update && s2.chan == c[0] && s2.pair == 3'(PAIRS - 1) && run[c];
+      seeded[c]       = tail2_valid && tail2_chan == c[0] && tail2_word == 2'd3;
+      stored[c]       = seq_active && seq_store && seq_chan == c[0] && seq_word == 2'd3;
+      out_now[c]      = cycle == out_cycle[c] && run[c] && !train[c] && !kill[c];
+    end
+  end
+
+  assign finish_grant[0] = state[0] == FINISH;
+  assign finish_grant[1] = state[1] == FINISH && state[0] != FINISH;
+
+  // CHANNEL CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        state[c]    <= IDLE;
+        modem[c]    <= '0;
+        mod[c]      <= '0;
+        plen[c]     <= '0;
+        profile[c]  <= '0;
+        index[c]    <= '0;
+        left[c]     <= '0;
+        fill[c]     <= '0;
+        held[c]     <= '0;
+        asked[c]    <= '0;
+        ref_sign[c] <= '0;
+      end
+      run          <= '0;
+      train        <= '0;
+      last         <= '0;
+      overrun      <= '0;
+      sym_req      <= '0;
+      done         <= '0;
+      done_overrun <= 1'b0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        case (state[c])
+          IDLE: begin
+            if (accept[c]) begin
+              state[c] <= SEED;
+            end
+          end
+          SEED: begin
+            if (seeded[c]) begin
+              state[c] <= RUN;
+            end
+          end
+          RUN: begin
+            if (go[c] && to_loop[c] == 13'd1) begin
+              state[c] <= LAST;
+            end
+          end
+          LAST: begin
+            if (loop_end[c]) begin
+              state[c] <= STORE;
+            end
+          end
+          STORE: begin
+            if (stored[c]) begin
+              state[c] <= FINISH;
+            end
+          end
+          default: begin
+            if (finish_grant[c]) begin
+              state[c] <= IDLE;
+            end
+          end
+        endcase
+
+        if (abort) begin
+          state[c] <= IDLE;
+        end else if (lost[c]) begin
+          state[c] <= FINISH;
+        end
+
+        // Descriptor fields
+        if (accept[c]) begin
+          modem[c]   <= start_modem;
+          mod[c]     <= start_mod;
+          plen[c]    <= start_plen;
+          profile[c] <= start_profile;
+          overrun[c] <= 1'b0;
+        end else if (lost[c]) begin
+          overrun[c] <= 1'b1;
+        end
+
+        // Symbol counts
+        if (accept[c]) begin
+          index[c] <= '0;
+          left[c]  <= start_length;
+        end else if (go[c] && payload_next[c]) begin
+          left[c] <= left[c] - 12'd1;
+        end else if (go[c]) begin
+          index[c] <= index[c] + 7'd1;
+        end
+
+        if (go[c]) begin
+          train[c] <= !payload_next[c];
+          last[c]  <= to_loop[c] == 13'd1;
+        end
+
+        if (kill[c]) begin
+          run[c] <= 1'b0;
+        end else if (cycle == go_cycle[c]) begin
+          run[c] <= go[c];
+        end
+
+        // Requests and arrivals
+        if (accept[c]) begin
+          fill[c]  <= '0;
+          held[c]  <= '0;
+          asked[c] <= '0;
+        end else begin
+          if (prime[c]) begin
+            fill[c] <= fill[c] + 2'd1;
+          end
+          held[c]  <= held[c] + 2'(arrive[c]) - 2'(shift[c]);
+          asked[c] <= asked[c] + 2'(ask[c]) - 2'(arrive[c]);
+        end
+        sym_req[c] <= ask[c];
+
+        // Training reference, four cycles after its address
+        if ((cycle == answer_cycle[c] || cycle == answer_cycle[c] + 6'd1) && prm_slot) begin
+          ref_sign[c] <= prm_lookup;
+        end
+
+        done[c] <= finish_grant[c] && !abort;
+      end
+      done_overrun <= !abort && ((finish_grant[0] && overrun[0]) || (finish_grant[1] && overrun[1]));
+    end
+  end
+
+  assign busy[0] = state[0] != IDLE;
+  assign busy[1] = state[1] != IDLE;
+
+  // The back slot of the lookup takes the address in one of two cycles, so each
+  // channel holds its own for two.
+  assign prm_addr = (cycle == LOOKUP_1 || cycle == LOOKUP_1_NEXT) ? {profile[1], index[1][5:0]}
+                                                            : {profile[0], index[0][5:0]};
+
+  // SYMBOLS AHEAD AND DELAY LINES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int h = 0; h < 2; h++) begin
+          ahead_i[c][h] <= '0;
+          ahead_q[c][h] <= '0;
+        end
+        for (int k = 0; k < 8; k++) begin
+          line_i[c][k] <= '0;
+          line_q[c][k] <= '0;
+        end
+        line_valid[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (accept[c]) begin
+          line_valid[c] <= '0;
+        end else if (shift[c]) begin
+          line_valid[c] <= {line_valid[c][6:0], 1'b1};
+        end
+
+        if (shift[c] && held[c] == 2'd2) begin
+          ahead_i[c][0] <= ahead_i[c][1];
+          ahead_q[c][0] <= ahead_q[c][1];
+        end else if (arrive[c] && slot_after[c] == 2'd0) begin
+          ahead_i[c][0] <= sym_i;
+          ahead_q[c][0] <= sym_q;
+        end
+        if (arrive[c] && slot_after[c] == 2'd1) begin
+          ahead_i[c][1] <= sym_i;
+          ahead_q[c][1] <= sym_q;
+        end
+
+        if (shift[c]) begin
+          line_i[c][0] <= ahead_i[c][0];
+          line_q[c][0] <= ahead_q[c][0];
+          for (int k = 1; k < 8; k++) begin
+            line_i[c][k] <= line_i[c][k - 1];
+            line_q[c][k] <= line_q[c][k - 1];
+          end
+        end
+      end
+    end
+  end
+
+  // FRAME
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= '0;
+      op    <= FIRST_OP;
+      s2    <= '0;
+    end else begin
+      if (cycle == LAST_CYCLE) begin
+        cycle <= '0;
+        op    <= schedule(cycle_t'(0));
+      end else begin
+        cycle <= cycle + 6'd1;
+        op    <= schedule(cycle + 6'd1);
+      end
+      s2 <= op;
+    end
+  end
+
+  // LANE OPERANDS
+  // Positions that still hold symbols from before the burst, and a lane slot
+  // past tap 7, give a zero operand.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] slot;
+      logic       live;
+      slot = 4'(op.pair) * 4'(LANES) + 4'(l);
+      live = slot < 4'd8 && line_valid[op.chan][slot[2:0]];
+      if (op.filter) begin
+        lane_a_i[l] = tap_i[op.chan][slot[2:0]][19:4];
+        lane_a_q[l] = tap_q[op.chan][slot[2:0]][19:4];
+      end else begin
+        lane_a_i[l] = {err_i, 4'b0000};
+        lane_a_q[l] = {err_q, 4'b0000};
+      end
+      if (op.square) begin
+        lane_z_i[l] = err_i;
+        lane_z_q[l] = err_q;
+      end else begin
+        lane_z_i[l] = live ? line_i[op.chan][slot[2:0]] : 12'sd0;
+        lane_z_q[l] = live ? line_q[op.chan][slot[2:0]] : 12'sd0;
+      end
+    end
+  end
+
+  // LANES
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    brx_eq_lane u_lane (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .a_i   (lane_a_i[l]),
+      .a_q   (lane_a_q[l]),
+      .z_i   (lane_z_i[l]),
+      .z_q   (lane_z_q[l]),
+      .conj  (!s2.filter),
+      .re    (lane_re[l]),
+      .im    (lane_im[l])
+    );
+  end
+
+  // FILTER SUM
+  // The sum starts from half an output step, so that the slice cycle only
+  // truncates it.
+  always_comb begin
+    acc_next_i = (s2.pair == 3'd0) ? 24'sd32 : acc_i;
+    acc_next_q = (s2.pair == 3'd0) ? 24'sd32 : acc_q;
+    for (int l = 0; l < LANES; l++) begin
+      acc_next_i = acc_next_i + 24'(lane_re[l] >>> 4);
+      acc_next_q = acc_next_q + 24'(lane_im[l] >>> 4);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i    <= '0;
+      acc_q    <= '0;
+      bit_err2 <= '0;
+    end else begin
+      if (s2.filter) begin
+        acc_i <= acc_next_i;
+        acc_q <= acc_next_q;
+      end
+      if (s2.square) begin
+        bit_err2 <= lane_re[0][23:0];
+      end
+    end
+  end
+
+  // SLICER
+  assign y_i        = filter_output(acc_i);
+  assign y_q        = filter_output(acc_q);
+  assign slice_load = cycle == SLICE_0 || cycle == SLICE_1;
+  assign slice_chan = cycle == SLICE_1;
+
+  brx_slicer u_slicer (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .load     (slice_load),
+    .mod      (mod[slice_chan]),
+    .train    (train[slice_chan]),
+    .ref_sign (ref_sign[slice_chan]),
+    .y_i      (y_i),
+    .y_q      (y_q),
+    .err_i    (err_i),
+    .err_q    (err_q),
+    .bits     (bit_data)
+  );
+
+  // TAP UPDATE
+  assign step = train[s2.chan] ? step_train : step_track;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [2:0] position;
+      position      = 3'(4'(s2.pair) * 4'(LANES) + 4'(l));
+      lane_tap_i[l] = tap_i[s2.chan][position];
+      lane_tap_q[l] = tap_q[s2.chan][position];
+      lane_new_i[l] = updated_tap(lane_tap_i[l], lane_re[l], step);
+      lane_new_q[l] = updated_tap(lane_tap_q[l], lane_im[l], step);
+    end
+  end
+
+  // TAPS
+  // Tap 2i takes the upper half of seed word i and tap 2i + 1 the lower, with
+  // the guard bits cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 8; k++) begin
+          tap_i[c][k] <= '0;
+          tap_q[c][k] <= '0;
+        end
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (tail2_valid && tail2_chan == c[0] && tail2_word == 2'(k / 2)) begin
+            tap_i[c][k] <= (k % 2 == 0) ? {table_word[63:48], 4'b0000} : {table_word[31:16], 4'b0000};
+            tap_q[c][k] <= (k % 2 == 0) ? {table_word[47:32], 4'b0000} : {table_word[15:0], 4'b0000};
+          end else if (s2.update && run[c] && s2.chan == c[0] && s2.pair == 3'(k / LANES)) begin
+            tap_i[c][k] <= lane_new_i[k % LANES];
+            tap_q[c][k] <= lane_new_q[k % LANES];
+          end
+        end
+      end
+    end
+  end
+
+  // PAYLOAD OUTPUT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_valid <= 1'b0;
+      bit_chan  <= 1'b0;
+      bit_count <= '0;
+      bit_last  <= 1'b0;
+    end else begin
+      bit_valid <= out_now[0] || out_now[1];
+      if (out_now[0] || out_now[1]) begin
+        bit_chan  <= out_now[1];
+        bit_count <= bits_per_symbol(mod[out_now[1]]);
+        bit_last  <= last[out_now[1]];
+      end
+    end
+  end
+
+  // TABLE ARBITER
+  // A seed goes before a tap access that came after its start, a tap access
+  // before any write-back, so that a write during a burst is overwritten.
+  assign port_free = !seq_active || seq_word == 2'd3;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      seed_ok[c]           = seed_pending[c] && !kill[c] && (!spi_pending || spi_behind[c]);
+      seed_pending_next[c] = accept[c] || (seed_pending[c] && !kill[c] && !grant_seed[c]);
+    end
+  end
+
+  assign spi_ok         = spi_pending && (spi_behind & seed_pending) == 2'b00;
+  assign grant_seed[0]  = port_free && seed_ok[0];
+  assign grant_seed[1]  = port_free && seed_ok[1] && !seed_ok[0];
+  assign grant_spi      = port_free && seed_ok == 2'b00 && spi_ok;
+  assign grant_store[0] = port_free && seed_ok == 2'b00 && !spi_pending && store_pending[0];
+  assign grant_store[1] = port_free && seed_ok == 2'b00 && !spi_pending && store_pending[1] && !store_pending[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_pending  <= '0;
+      store_pending <= '0;
+      spi_pending   <= 1'b0;
+      spi_behind    <= '0;
+      seq_active    <= 1'b0;
+      seq_store     <= 1'b0;
+      seq_chan      <= 1'b0;
+      seq_word      <= '0;
+      spi_go        <= 1'b0;
+      spi_wait      <= 1'b0;
+      tap_ack       <= 1'b0;
+      tail1_valid   <= 1'b0;
+      tail1_chan    <= 1'b0;
+      tail1_word    <= '0;
+      tail2_valid   <= 1'b0;
+      tail2_chan    <= 1'b0;
+      tail2_word    <= '0;
+    end else begin
+      seed_pending <= seed_pending_next;
+
+      for (int c = 0; c < 2; c++) begin
+        if (state[c] == LAST && loop_end[c] && !abort) begin
+          store_pending[c] <= 1'b1;
+        end else if (grant_store[c] || abort) begin
+          store_pending[c] <= 1'b0;
+        end
+
+        if (tap_req) begin
+          spi_behind[c] <= seed_pending_next[c];
+        end else if (grant_seed[c]) begin
+          spi_behind[c] <= 1'b0;
+        end
+      end
+
+      if (tap_req) begin
+        spi_pending <= 1'b1;
+      end else if (grant_spi) begin
+        spi_pending <= 1'b0;
+      end
+
+      // Four-word sequences
+      if (grant_seed != 2'b00 || grant_store != 2'b00) begin
+        seq_active <= 1'b1;
+        seq_store  <= grant_store != 2'b00;
+        seq_chan   <= grant_seed[1] || grant_store[1];
+        seq_word   <= '0;
+      end else if (seq_active) begin
+        if (seq_word == 2'd3 || (!seq_store && kill[seq_chan])) begin
+          seq_active <= 1'b0;
+        end
+        seq_word <= seq_word + 2'd1;
+      end
+
+      // Seed words reach the taps two cycles after their address
+      tail1_valid <= seq_active && !seq_store && !kill[seq_chan];
+      tail1_chan  <= seq_chan;
+      tail1_word  <= seq_word;
+      tail2_valid <= tail1_valid && !kill[tail1_chan];
+      tail2_chan  <= tail1_chan;
+      tail2_word  <= tail1_word;
+
+      // Tap access, answered two cycles after its address
+      spi_go   <= grant_spi;
+      spi_wait <= spi_go;
+      tap_ack  <= spi_wait;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_word <= '0;
+    end else begin
+      table_word <= ram_rdata;
+    end
+  end
+
+  assign tap_rdata = tap_addr[0] ? table_word[31:0] : table_word[63:32];
+
+  // TABLE WORDS
+  always_comb begin
+    store_word[63:48] = table_value(tap_i[seq_chan][{seq_word, 1'b0}]);
+    store_word[47:32] = table_value(tap_q[seq_chan][{seq_word, 1'b0}]);
+    store_word[31:16] = table_value(tap_i[seq_chan][{seq_word, 1'b1}]);
+    store_word[15:0]  = table_value(tap_q[seq_chan][{seq_word, 1'b1}]);
+  end
+
+  assign ram_enable = seq_active || spi_go;
+  assign ram_write  = seq_active ? seq_store : tap_we;
+  assign ram_addr   = seq_active ? {modem[seq_chan], seq_word} : tap_addr[9:1];
+  assign ram_wdata  = seq_active ? store_word : {tap_wdata, tap_wdata};
+
+  // A tap access writes its half of the word
+  always_comb begin
+    if (seq_active) begin
+      ram_wmask = {64{1'b1}};
+    end else if (tap_addr[0]) begin
+      ram_wmask = {32'h0000_0000, 32'hffff_ffff};
+    end else begin
+      ram_wmask = {32'hffff_ffff, 32'h0000_0000};
+    end
+  end
+
+  brx_sram_512x64 u_table (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .write       (ram_write),
+    .addr        (ram_addr),
+    .wdata       (ram_wdata),
+    .wmask       (ram_wmask),
+    .rdata       (ram_rdata),
+    .bist_en     (bist_en),
+    .bist_enable (bist_enable),
+    .bist_write  (bist_write),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata),
+    .bist_wmask  (bist_wmask)
+  );
+
+  assign bist_rdata = ram_rdata;
+
+endmodule
