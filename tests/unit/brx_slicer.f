@@ -1,0 +1,2 @@
+rtl/demod/brx_slicer.sv
+tests/unit/tb_brx_slicer.sv
