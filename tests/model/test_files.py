@@ -1,0 +1,87 @@
+import pathlib
+
+import numpy as np
+import pytest
+
+from model import bus, coding, receiver
+from model.transmitter import Burst, Profile
+
+CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
+RUNS = sorted(folder.name for folder in CASES.iterdir() if folder.is_dir())
+
+
+def read_case(name):
+    folder = CASES / name
+    samples = np.array([int(line, 16) for line in (folder / "samples.hex").read_text().split()])
+    script = [line.split() for line in (folder / "script.txt").read_text().splitlines()
+              if line and not line.startswith("#")]
+    blocks = []
+    lines = [line for line in (folder / "expect.txt").read_text().splitlines()
+             if line and not line.startswith("#")]
+    position = 0
+    while position < len(lines):
+        fields = lines[position].split()
+        count = int(fields[3])
+        words = [int(word, 16) for word in lines[position + 1:position + 1 + count]]
+        blocks.append(dict(channel=int(fields[1]), tag=int(fields[2]), status=int(fields[4], 16),
+                           words=words))
+        position += 1 + count
+    return samples, script, blocks
+
+
+def registers_written(script):
+    values = {}
+    for line in script:
+        if line[1] == "spi_write":
+            values[int(line[2], 16)] = int(line[3], 16)
+    return values
+
+
+def signed10(values):
+    return values - ((values & 0x200) << 1)
+
+
+@pytest.mark.parametrize("name", RUNS)
+def test_case_files_decode_on_their_own(name):
+    """Rebuild each burst from the written files alone and decode it with a flat entry."""
+    samples, script, blocks = read_case(name)
+    desc, frame = samples >> 21 & 1, samples >> 20 & 1
+    complex_samples = signed10(samples >> 10 & 0x3FF) + 1j * signed10(samples & 0x3FF)
+    resets = [int(line[0]) for line in script if line[1] == "smp_reset" and int(line[0]) > 0]
+    registers = registers_written(script)
+
+    # descriptors and the timebase each one arrived in
+    received = bus.received_descriptors(desc, frame, resets)
+    pulses = np.flatnonzero(frame)
+    boundaries = [0] + resets
+    descriptors = {}
+    for cycle, word, good in received:
+        fields = coding.unpack_descriptor(word)
+        if good and fields["length"] and fields["modulation"] != 3:
+            since = max(boundary for boundary in boundaries if boundary <= cycle)
+            first_pulse = pulses[pulses >= since][0]
+            descriptors[fields["channel"], fields["tag"]] = (fields, first_pulse)
+
+    checked = 0
+    for block in blocks:
+        fields, first_pulse = descriptors[block["channel"], block["tag"]]
+        assert block["status"] & 0xFFF == fields["length"]
+        if block["status"] >> 28 or fields["length"] > 1000:
+            continue
+        number = fields["profile"]
+        pattern = []
+        for w in range(4):
+            word = registers.get(0x0010 + 8 * number + w, 0)
+            pattern += [word >> (30 - 2 * k) & 3 for k in range(16)]
+        profile = Profile(pattern, registers.get(0x0014 + 8 * number, 64),
+                          registers.get(0x0015 + 8 * number, 0x7FFF))
+        step = min(registers.get(0x0008 + fields["channel"], 0), 5)
+        burst = Burst(fields["channel"], fields["modem"], fields["start"], fields["length"],
+                      fields["modulation"], number, fields["tag"], rate_step=step)
+        count = (len(samples) - first_pulse) // (8 << step)
+        cycles = first_pulse + (np.arange(count) << step) * 8 + fields["channel"]
+        stream = complex_samples[cycles[cycles < len(samples)]]
+        decoded = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY)
+        assert coding.pack_words(decoded.bits) == block["words"], f"tag {block['tag']}"
+        checked += 1
+    assert checked > 0
