@@ -16,8 +16,14 @@ The cases are regenerated, deterministically, by::
 
     python3 -m model.vectors --out tests/cases
 
-which takes about 12 s, and the model's own tests run in about a second with
-``python3 -m pytest tests/model``.
+which takes about 12 s. The model's own tests run in a few seconds with
+``python3 -m pytest tests/model``. Besides the CRC (against polynomial
+division), the derandomizer (against the stage-by-stage wording of the
+specification), the Gray mapping and the lane's framing rules, they show that
+the generator stops on a payload error, clipping, an unloaded tap entry, an
+SPI transaction that runs into a core reset and descriptors out of order. One
+test decodes every committed case from its three files alone, which checks
+the writer, the framing and the placement of the lower rates' samples.
 
 Reference model
 ---------------
@@ -44,7 +50,7 @@ pulse. The channel then applies, per burst:
   bursts of ``workload``,
 - white Gaussian noise of 0.3 LSB RMS per axis, then rounding to integers.
 
-With the rounding noise this is a signal-to-noise ratio of 46 to 50 dB.
+With the rounding noise this is a signal-to-noise ratio of 47 to 53 dB.
 Lower rates use the same description in the channel's own samples, placed in
 the frames whose timestamp is a multiple of 2^k. Slots that a channel does not
 use, and every slot outside a timebase, carry random values that the chip must
@@ -76,7 +82,7 @@ write-backs. Where the chip's timing could put another write-back or SPI
 write before a burst's start, the burst is decoded from every entry it could
 see. The windows come from the specification's acquisition budget: a burst
 starts equalizing 65 to 130 samples after its start, and ends between its
-last sample and its start plus 18 cycles a symbol.
+last sample and the latest start plus 18 core cycles a symbol.
 
 Screening
 ~~~~~~~~~
