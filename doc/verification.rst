@@ -170,7 +170,8 @@ one cycle start together.
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
 The model spaces them at least 256 cycles (3.125 us) apart, which covers a
-48-bit transaction at 25 MHz and the gap, so they normally start on their
+48-bit transaction at 25 MHz and the gap, and leaves 512 cycles after a read
+for the transaction that collects its data, so they normally start on their
 cycle. The first transaction after every release of ``core_rst_n`` is ignored
 by the chip, so the script sends a read of ``ID`` with a zero mask first after
 each core reset, the initial one included. When no scripted transaction is due
@@ -252,7 +253,7 @@ run uses are loaded with the flat entry. Times are sample-bus time.
      - bursts
      - content
    * - ``workload``
-     - 1.12 ms
+     - 1.14 ms
      - 136 decoded
      - All eight channels at 5.12 Msym/s in 64-QAM. 16 back-to-back bursts a
        channel of 32 preamble symbols and one payload symbol, the shortest
@@ -261,7 +262,7 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        -20 dB echo. The second tap entry of each partition is loaded over SPI
        while the first bursts run.
    * - ``rates``
-     - 0.92 ms
+     - 0.95 ms
      - 19 decoded
      - Rate steps 0, 1, 2, 3, 4, 5, 1, 0 on channels 0 to 7, so each
        partition but the last mixes two rates. A 64-symbol preamble at k = 1
@@ -269,7 +270,7 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        k = 5 burst leads it by 64 of its symbols (400 us), which sets the
        length.
    * - ``core_reset``
-     - 0.41 ms
+     - 0.44 ms
      - 6 decoded, 4 lost
      - ``core_rst_n`` alone for 200 ns, twice, with bursts in progress on
        channels 0 and 1 (k = 1). The first comes with a descriptor that ends
@@ -278,21 +279,21 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        ``RATE_STEP``, which must not take effect. Configuration and entries
        are loaded again after each.
    * - ``smp_reset``
-     - 0.29 ms
+     - 0.30 ms
      - 5 decoded, 4 aborted
      - ``smp_rst_n`` alone in the middle of two bursts and of a descriptor,
        with two more descriptors queued whose starts lie far beyond those of
        the new timebase. The tail of the cut descriptor runs on until the
        first frame pulse. Three bursts follow in the new timebase.
    * - ``resets``
-     - 0.50 ms
+     - 0.53 ms
      - 8 decoded, 5 lost
      - Both resets together for 200 ns, four times: in mid-burst and
        mid-descriptor, in the middle of an SPI write, 3 us after the previous
        release, and a few cycles after a descriptor has completed. Each falls
        in a different slot of the frame, and channel 1 runs at k = 1.
    * - ``descriptors``
-     - 0.55 ms
+     - 0.60 ms
      - 36 decoded, 1 late, 5 not found
      - A late descriptor, a far-future descriptor ahead of near ones on other
        channels, two CRC failures (one in the CRC field), a descriptor lost
@@ -301,7 +302,7 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        overflow its queue. Some of those bursts are left out of the samples
        and end not found.
    * - ``spi_taps``
-     - 0.47 ms
+     - 0.48 ms
      - 4 decoded
      - One modem on both channels of partition 1, each channel with its own
        -14 dB echo. An SPI write and reads of the entry in the middle of a
@@ -310,19 +311,19 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        write-back holds the entry. The pair is repeated with the channels
        swapped.
    * - ``modulations``
-     - 0.40 ms
+     - 0.41 ms
      - 10 decoded
      - QPSK, 16-QAM and 64-QAM on all four profiles, with preambles of 64,
        48, 40 and 56 symbols and four seeds, on two channels with echoes of
        opposite sign.
    * - ``bist``
-     - 0.84 ms
+     - 0.87 ms
      - 1 decoded
      - One burst, then ``bist_en`` high. ``bist_done`` is checked low before,
        and done without fail 700 us later, with ``STATUS`` and each
        partition's ``DEMOD_STATUS``. ``ID`` is read after ``bist_en`` falls.
 
-All runs together are 5.5 ms of sample-bus time and 3.2 MB of files.
+All runs together are 5.7 ms of sample-bus time and 3.4 MB of files.
 
 Review findings
 ~~~~~~~~~~~~~~~

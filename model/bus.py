@@ -65,22 +65,24 @@ class Script:
         self.actions.append(Action(cycle, text, self.counter))
         self.counter += 1
 
-    def spi(self, text, not_before=0, ignored=False):
+    def spi(self, text, not_before=0, ignored=False, slots=1):
         cycle = max(not_before, self.spi_free)
         if ignored:
             self.ignored.add(self.counter)
         self.add(cycle, text)
-        self.spi_free = cycle + SPI_SPACING
+        self.spi_free = cycle + slots * SPI_SPACING
         return cycle
 
     def write(self, address, data, not_before=0, ignored=False):
         return self.spi(f"spi_write {address:04x} {data:08x}", not_before, ignored)
 
+    # A read's data comes back in the next transaction, which the bench sends itself when
+    # no scripted one is due, so every read keeps two slots.
     def read(self, address, expected=0, mask=0xFFFFFFFF, not_before=0):
-        return self.spi(f"spi_read {address:04x} {expected:08x} {mask:08x}", not_before)
+        return self.spi(f"spi_read {address:04x} {expected:08x} {mask:08x}", not_before, slots=2)
 
     def dummy_read(self, not_before=0):
-        return self.spi("spi_read 0000 00000000 00000000", not_before, ignored=True)
+        return self.spi("spi_read 0000 00000000 00000000", not_before, ignored=True, slots=2)
 
     def check_core_resets(self):
         """Only transactions meant to be lost meet a core reset, and one of them comes first
@@ -91,7 +93,8 @@ class Script:
         for reset in resets:
             release = reset + RESET_CYCLES
             touching = [action for action in transactions
-                        if reset - SPI_WRITE_DONE < action.cycle < release]
+                        if reset - SPI_WRITE_DONE - (SPI_SPACING if "read" in action.text else 0)
+                        < action.cycle < release]
             following = [action for action in transactions if action.cycle >= release][:1]
             for action in touching + following:
                 if action.order not in self.ignored:

@@ -158,11 +158,12 @@ def workload():
                                      echo=echo))
     send_in_order(case, bursts, ready, lookahead=128 + 256)
 
-    reads = end_reads_cycle(case)
-    read_burst_counters(case, reads)
+    # error counters once every descriptor is in, burst counters at the end
+    last_descriptor = max(burst.descriptor_cycle for burst in bursts) + bus.DESCRIPTOR_CYCLES
     read_counters(case, [(REGISTER_CRC_ERRORS, 0), (REGISTER_MALFORMED, 0),
                          (REGISTER_QUEUE_OVERFLOWS, 0), (REGISTER_LATE_COUNT, 0),
-                         (REGISTER_FRAME_ERRORS, 0)], reads)
+                         (REGISTER_FRAME_ERRORS, 0)], last_descriptor + bus.cycles_of_us(20))
+    read_burst_counters(case, end_reads_cycle(case))
     case.finish()
     return case
 
