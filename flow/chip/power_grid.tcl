@@ -32,10 +32,12 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # SPINE SRAMS
 # The SRAM supply pins run upright on Metal4. Metal5 pairs cross them and
-# reach the core grid's TopMetal1; VDD! ends 38.8 um up the macro and
-# VDDARRAY! starts at 45.5 um, and every VDD strap outside that gap lands on one.
+# reach the core grid's TopMetal1. VDD! ends 38.8 um up the macro and
+# VDDARRAY! starts at 45.5 um, so the VDD straps at 14, 54 and 94 um land on
+# one each. Three pairs are enough for one memory, and every Metal5 track
+# left over the SRAMs carries spine traffic past them.
 define_pdn_grid -macro -name srams -cells RM_IHPSG13_1P_256x32_c2_bm_bist
-add_pdn_stripe -grid srams -layer Metal5 -width 1.6 -spacing 4.4 -pitch 20 -offset 4
+add_pdn_stripe -grid srams -layer Metal5 -width 1.6 -spacing 4.4 -pitch 40 -offset 14
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
