@@ -394,7 +394,7 @@ are these.
      - carrier phase at the first preamble symbol, 2^-16 cycle
    * - 3
      - 31:16
-     - mean squared error of the payload symbols, unsigned, grid LSB^2 / 16, saturating
+     - 16 times the mean squared error of the payload symbols in grid LSB^2, unsigned, saturating
    * - 3
      - 15:0
      - payload symbols delivered
