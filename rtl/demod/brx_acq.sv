@@ -1,0 +1,283 @@
+// Acquisition side of the partition: the two sample rings, correlator, estimator, interpolator and derotator.
+module brx_acq (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        smp_valid,
+  input  logic        smp_chan,
+  input  logic [9:0]  smp_i,
+  input  logic [9:0]  smp_q,
+  input  logic [23:0] smp_ts,
+  input  logic [2:0]  smp_step,
+
+  input  logic [15:0] detect_threshold,
+
+  input  logic [1:0]  acq_start,
+  input  logic [23:0] acq_s0,
+  input  logic [1:0]  acq_profile,
+  output logic [1:0]  acq_busy,
+  output logic [1:0]  acq_done,
+  output logic        acq_found,
+  output logic        acq_overrun,
+  output logic [15:0] acq_timing,
+  output logic [15:0] acq_freq,
+  output logic [15:0] acq_amp,
+  output logic [15:0] acq_phase,
+  input  logic        acq_abort,
+
+  input  logic [1:0]  eq_start,
+  input  logic [1:0]  sym_req,
+  output logic [1:0]  sym_valid,
+  output logic [11:0] sym_i,
+  output logic [11:0] sym_q,
+  output logic [1:0]  sym_overrun,
+
+  input  logic        prm_slot,
+  output logic [7:0]  prm_front_addr,
+  input  logic [1:0]  prm_lookup,
+
+  input  logic        bist_en,
+  input  logic        ring0_bist_enable,
+  input  logic        ring0_bist_write,
+  input  logic [7:0]  ring0_bist_addr,
+  input  logic [31:0] ring0_bist_wdata,
+  input  logic [31:0] ring0_bist_wmask,
+  output logic [31:0] ring0_bist_rdata,
+  input  logic        ring1_bist_enable,
+  input  logic        ring1_bist_write,
+  input  logic [7:0]  ring1_bist_addr,
+  input  logic [31:0] ring1_bist_wdata,
+  input  logic [31:0] ring1_bist_wmask,
+  output logic [31:0] ring1_bist_rdata
+);
+
+  logic [1:0]        ring_write;
+  logic [1:0]        ring_read;
+  logic [1:0][7:0]   ring_addr;
+  logic [1:0][19:0]  ring_data;
+  logic [1:0][23:0]  newest;
+  logic [1:0][2:0]   step;
+
+  logic              corr_read;
+  logic [7:0]        corr_addr;
+  logic              corr_grant;
+  logic              corr_chan;
+  logic              interp_read;
+  logic              interp_chan;
+  logic [7:0]        interp_addr;
+  logic              interp_grant;
+
+  // RING PORTS
+  // The sample write comes first, then the interpolator, then the correlator.
+  assign ring_write[0] = smp_valid & ~smp_chan;
+  assign ring_write[1] = smp_valid & smp_chan;
+
+  assign interp_grant = interp_read & ~ring_write[interp_chan];
+  assign corr_grant   = corr_read & ~ring_write[corr_chan] & ~(interp_read & (interp_chan == corr_chan));
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      ring_read[c] = (interp_grant & (interp_chan == 1'(c))) | (corr_grant & (corr_chan == 1'(c)));
+      ring_addr[c] = (interp_read & (interp_chan == 1'(c))) ? interp_addr : corr_addr;
+    end
+  end
+
+  brx_ring u_ring0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (ring_write[0]),
+    .write_ts    (smp_ts),
+    .write_step  (smp_step),
+    .write_i     (smp_i),
+    .write_q     (smp_q),
+    .read        (ring_read[0]),
+    .read_addr   (ring_addr[0]),
+    .read_data   (ring_data[0]),
+    .newest      (newest[0]),
+    .step        (step[0]),
+    .bist_en     (bist_en),
+    .bist_enable (ring0_bist_enable),
+    .bist_write  (ring0_bist_write),
+    .bist_addr   (ring0_bist_addr),
+    .bist_wdata  (ring0_bist_wdata),
+    .bist_wmask  (ring0_bist_wmask),
+    .bist_rdata  (ring0_bist_rdata)
+  );
+
+  brx_ring u_ring1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (ring_write[1]),
+    .write_ts    (smp_ts),
+    .write_step  (smp_step),
+    .write_i     (smp_i),
+    .write_q     (smp_q),
+    .read        (ring_read[1]),
+    .read_addr   (ring_addr[1]),
+    .read_data   (ring_data[1]),
+    .newest      (newest[1]),
+    .step        (step[1]),
+    .bist_en     (bist_en),
+    .bist_enable (ring1_bist_enable),
+    .bist_write  (ring1_bist_write),
+    .bist_addr   (ring1_bist_addr),
+    .bist_wdata  (ring1_bist_wdata),
+    .bist_wmask  (ring1_bist_wmask),
+    .bist_rdata  (ring1_bist_rdata)
+  );
+
+  // ACQUISITION
+  logic               est_clear;
+  logic               metric_valid;
+  logic [17:0]        metric;
+  logic [2:0]         best_offset;
+  logic               halves_valid;
+  logic signed [16:0] half1_i;
+  logic signed [16:0] half1_q;
+  logic signed [16:0] half2_i;
+  logic signed [16:0] half2_q;
+  logic               est_done;
+  logic               est_found;
+  logic [15:0]        amplitude;
+  logic [1:0][15:0]   start;
+  logic [1:0][11:0]   timing;
+  logic [1:0][11:0]   gain_mant;
+  logic [1:0][3:0]    gain_shift;
+  logic [1:0][15:0]   phase;
+  logic [1:0][19:0]   freq;
+
+  brx_corr u_corr (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .acq_start      (acq_start),
+    .acq_s0         (acq_s0),
+    .acq_profile    (acq_profile),
+    .acq_abort      (acq_abort),
+    .acq_busy       (acq_busy),
+    .acq_done       (acq_done),
+    .acq_found      (acq_found),
+    .acq_overrun    (acq_overrun),
+    .chan           (corr_chan),
+    .start0         (start[0]),
+    .start1         (start[1]),
+    .newest0        (newest[0]),
+    .newest1        (newest[1]),
+    .step0          (step[0]),
+    .step1          (step[1]),
+    .data0          (ring_data[0]),
+    .data1          (ring_data[1]),
+    .read           (corr_read),
+    .read_addr      (corr_addr),
+    .read_grant     (corr_grant),
+    .prm_slot       (prm_slot),
+    .prm_front_addr (prm_front_addr),
+    .prm_lookup     (prm_lookup),
+    .est_clear      (est_clear),
+    .metric_valid   (metric_valid),
+    .metric         (metric),
+    .best_offset    (best_offset),
+    .halves_valid   (halves_valid),
+    .half1_i        (half1_i),
+    .half1_q        (half1_q),
+    .half2_i        (half2_i),
+    .half2_q        (half2_q),
+    .est_done       (est_done),
+    .est_found      (est_found)
+  );
+
+  brx_est u_est (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (est_clear),
+    .chan             (corr_chan),
+    .metric_valid     (metric_valid),
+    .metric           (metric),
+    .best_offset      (best_offset),
+    .halves_valid     (halves_valid),
+    .half1_i          (half1_i),
+    .half1_q          (half1_q),
+    .half2_i          (half2_i),
+    .half2_q          (half2_q),
+    .detect_threshold (detect_threshold),
+    .done             (est_done),
+    .found            (est_found),
+    .amplitude        (amplitude),
+    .timing0          (timing[0]),
+    .timing1          (timing[1]),
+    .gain_mant0       (gain_mant[0]),
+    .gain_mant1       (gain_mant[1]),
+    .gain_shift0      (gain_shift[0]),
+    .gain_shift1      (gain_shift[1]),
+    .phase0           (phase[0]),
+    .phase1           (phase[1]),
+    .freq0            (freq[0]),
+    .freq1            (freq[1])
+  );
+
+  // RESULTS
+  // The estimates of the channel just acquired, in the status segment's units.
+  assign acq_timing = 16'(signed'(timing[corr_chan]));
+  assign acq_freq   = 16'((freq[corr_chan] + 20'd8) >> 4);
+  assign acq_amp    = amplitude;
+  assign acq_phase  = phase[corr_chan];
+
+  // SYMBOLS
+  logic [1:0]         horner_step;
+  logic               y_valid;
+  logic               y_chan;
+  logic signed [13:0] y_i;
+  logic signed [13:0] y_q;
+  logic               derot_busy;
+
+  brx_interp u_interp (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .abort       (acq_abort),
+    .eq_start    (eq_start),
+    .start0      (start[0]),
+    .start1      (start[1]),
+    .timing0     (timing[0]),
+    .timing1     (timing[1]),
+    .sym_req     (sym_req),
+    .sym_overrun (sym_overrun),
+    .newest0     (newest[0][15:0]),
+    .newest1     (newest[1][15:0]),
+    .data0       (ring_data[0]),
+    .data1       (ring_data[1]),
+    .read        (interp_read),
+    .read_chan   (interp_chan),
+    .read_addr   (interp_addr),
+    .read_grant  (interp_grant),
+    .horner_step (horner_step),
+    .y_valid     (y_valid),
+    .y_chan      (y_chan),
+    .y_i         (y_i),
+    .y_q         (y_q),
+    .derot_busy  (derot_busy)
+  );
+
+  brx_derot u_derot (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .abort       (acq_abort),
+    .eq_start    (eq_start),
+    .gain_mant0  (gain_mant[0]),
+    .gain_mant1  (gain_mant[1]),
+    .gain_shift0 (gain_shift[0]),
+    .gain_shift1 (gain_shift[1]),
+    .phase0      (phase[0]),
+    .phase1      (phase[1]),
+    .freq0       (freq[0]),
+    .freq1       (freq[1]),
+    .horner_step (horner_step),
+    .y_valid     (y_valid),
+    .y_chan      (y_chan),
+    .y_i         (y_i),
+    .y_q         (y_q),
+    .busy        (derot_busy),
+    .sym_valid   (sym_valid),
+    .sym_i       (sym_i),
+    .sym_q       (sym_q)
+  );
+
+endmodule

@@ -1,0 +1,450 @@
+// Preamble correlator: acquisition requests, two window passes and the half-sum pass over the ring.
+module brx_corr (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic [1:0]         acq_start,
+  input  logic [23:0]        acq_s0,
+  input  logic [1:0]         acq_profile,
+  input  logic               acq_abort,
+  output logic [1:0]         acq_busy,
+  output logic [1:0]         acq_done,
+  output logic               acq_found,
+  output logic               acq_overrun,
+  output logic               chan,
+  output logic [15:0]        start0,
+  output logic [15:0]        start1,
+
+  input  logic [23:0]        newest0,
+  input  logic [23:0]        newest1,
+  input  logic [2:0]         step0,
+  input  logic [2:0]         step1,
+  input  logic [19:0]        data0,
+  input  logic [19:0]        data1,
+  output logic               read,
+  output logic [7:0]         read_addr,
+  input  logic               read_grant,
+
+  input  logic               prm_slot,
+  output logic [7:0]         prm_front_addr,
+  input  logic [1:0]         prm_lookup,
+
+  output logic               est_clear,
+  output logic               metric_valid,
+  output logic [17:0]        metric,            // |C|^2 / 2^14
+  input  logic [2:0]         best_offset,
+  output logic               halves_valid,
+  output logic signed [16:0] half1_i,
+  output logic signed [16:0] half1_q,
+  output logic signed [16:0] half2_i,
+  output logic signed [16:0] half2_q,
+  input  logic               est_done,
+  input  logic               est_found
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PASS,
+    METRIC,
+    HALF_SETUP,
+    HALF,
+    ESTIMATE
+  } state_t;
+
+  state_t state;
+
+  logic [1:0]        pending;
+  logic [1:0][23:0]  start_index;        // s0 per channel
+  logic [1:0][1:0]   profile;
+  logic [1:0]        ready;
+  logic              check_chan;
+  logic              first;              // channel that became ready first
+
+  logic              pass;
+  logic [6:0]        read_count;
+  logic [7:0]        read_start;
+  logic [5:0]        fetch_index;
+  logic [3:0][1:0]   fifo;
+  logic [2:0]        fifo_count;
+  logic [3:0]        lookup;             // lookups in flight, by age
+  logic [2:0]        metric_step;        // offset, then I or Q
+
+  logic              tag1_valid;
+  logic              tag1_parity;
+  logic              tag1_pop;
+  logic              tag2_valid;
+  logic              tag2_parity;
+  logic              tag2_pop;
+
+  logic [1:0]        current;
+  logic              current_valid;
+  logic [1:0]        previous;
+  logic              previous_valid;
+
+  logic signed [16:0] acc_i [4];
+  logic signed [16:0] acc_q [4];
+
+  // Sign of an index difference, taken at the top bit of the channel's index width (24 - k).
+  function automatic logic index_negative(input logic [23:0] difference, input logic [2:0] step);
+    return difference[5'd23 - {2'd0, step}];
+  endfunction
+
+  // One term of conj(p) x r: additions only, since p is (+-1 +-j).
+  function automatic logic signed [11:0] term_real(input logic [1:0] symbol, input logic [19:0] sample);
+    logic signed [11:0] sample_i;
+    logic signed [11:0] sample_q;
+    sample_i = 12'(signed'(sample[19:10]));
+    sample_q = 12'(signed'(sample[9:0]));
+    return (symbol[1] ? -sample_i : sample_i) + (symbol[0] ? -sample_q : sample_q);
+  endfunction
+
+  function automatic logic signed [11:0] term_imag(input logic [1:0] symbol, input logic [19:0] sample);
+    logic signed [11:0] sample_i;
+    logic signed [11:0] sample_q;
+    sample_i = 12'(signed'(sample[19:10]));
+    sample_q = 12'(signed'(sample[9:0]));
+    return (symbol[1] ? -sample_q : sample_q) + (symbol[0] ? sample_i : -sample_i);
+  endfunction
+
+  // READINESS AND AGE
+  // One adder serves both: the age of a pass's first read while that read waits, and otherwise
+  // the readiness of each channel in turn (n_w >= s0 + 65, every window sample written).
+  logic        half_mode;
+  logic        age_check;
+  logic        check;
+  logic [23:0] first_offset;
+  logic [23:0] check_margin;
+  logic        check_negative;
+  logic        overrun_stop;
+  logic        ready_next;
+  logic        pick;
+  logic        take;
+
+  assign half_mode = (state == HALF);
+  assign age_check = (state == PASS | half_mode) & (read_count == 7'd0);
+  assign check     = age_check ? chan : check_chan;
+
+  always_comb begin
+    if (half_mode) begin
+      first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd4);
+    end else if (pass) begin
+      first_offset = 24'd0;
+    end else begin
+      first_offset = -24'd4;
+    end
+  end
+
+  assign check_margin   = age_check ? first_offset + 24'd256 : 24'd65;
+  assign check_negative = index_negative((check ? newest1 : newest0) - start_index[check] - check_margin,
+                                         check ? step1 : step0);
+  assign overrun_stop   = age_check & ~check_negative;
+  assign ready_next     = pending[check_chan] & ~((state != IDLE) & (chan == check_chan)) & ~check_negative;
+
+  assign pick = (ready == 2'b11) ? first : ready[1];
+  assign take = (state == IDLE) & (ready != 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready      <= '0;
+      check_chan <= 1'b0;
+      first      <= 1'b0;
+    end else if (acq_abort) begin
+      ready <= '0;
+    end else begin
+      if (~age_check) begin
+        check_chan        <= ~check_chan;
+        ready[check_chan] <= ready_next;
+        if (ready_next & ~ready[0] & ~ready[1]) begin
+          first <= check_chan;
+        end
+      end
+      if (take) begin
+        ready[pick] <= 1'b0;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (acq_start[c]) begin
+          ready[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // READ ISSUE
+  logic       reads_left;
+  logic       needs_pop;
+  logic [1:0] pops_pending;
+  logic       symbol_ready;
+  logic       pass_end;
+
+  assign reads_left   = half_mode ? (read_count != 7'd32) : (read_count != 7'd66);
+  assign needs_pop    = half_mode | (~read_count[0] & (read_count <= 7'd62));
+  assign pops_pending = {1'b0, tag1_valid & tag1_pop} + {1'b0, tag2_valid & tag2_pop};
+  assign symbol_ready = ~needs_pop | (fifo_count > {1'b0, pops_pending});
+  assign read         = (state == PASS | half_mode) & reads_left & symbol_ready & ~overrun_stop;
+  assign read_addr    = read_start + (half_mode ? {read_count, 1'b0} : {1'b0, read_count});
+  assign pass_end     = (state == PASS | half_mode) & ~reads_left & ~tag1_valid & ~tag2_valid;
+
+  // PREAMBLE LOOKUP
+  logic [2:0] in_flight;
+  logic       fetch_active;
+  logic       lookup_issue;
+  logic       push;
+  logic       pop;
+  logic [1:0] head;
+
+  assign in_flight      = 3'(lookup[0]) + 3'(lookup[1]) + 3'(lookup[2]) + 3'(lookup[3]);
+  assign fetch_active   = (state == PASS | state == METRIC | state == HALF_SETUP | half_mode) & ~fetch_index[5];
+  assign lookup_issue   = ~prm_slot & fetch_active & (fifo_count + in_flight < 3'd4);
+  assign prm_front_addr = {profile[chan], fetch_index};
+  assign push           = lookup[3];
+  assign pop            = tag2_valid & tag2_pop;
+  assign head           = fifo[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup     <= '0;
+      fifo       <= '0;
+      fifo_count <= '0;
+    end else if (take | acq_abort) begin
+      lookup     <= '0;
+      fifo_count <= '0;
+    end else begin
+      lookup <= {lookup[2:0], lookup_issue};
+      if (pop) begin
+        fifo[0] <= fifo[1];
+        fifo[1] <= fifo[2];
+        fifo[2] <= fifo[3];
+      end
+      if (push) begin
+        fifo[2'(fifo_count - 3'(pop))] <= prm_lookup;
+      end
+      fifo_count <= fifo_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // SAMPLE TERMS
+  // Sample i of a window pass feeds the accumulator of its parity with p(i/2) and the one two
+  // offsets later with p(i/2 - 1). The half-sum pass feeds one accumulator per half.
+  logic [19:0]        sample;
+  logic               shift;
+  logic [1:0]         current_next;
+  logic               current_next_valid;
+  logic [1:0]         previous_next;
+  logic               previous_next_valid;
+  logic signed [11:0] near_i;
+  logic signed [11:0] near_q;
+  logic signed [11:0] far_i;
+  logic signed [11:0] far_q;
+
+  assign sample              = chan ? data1 : data0;
+  assign shift               = half_mode | ~tag2_parity;
+  assign current_next        = shift ? head : current;
+  assign current_next_valid  = shift ? tag2_pop : current_valid;
+  assign previous_next       = shift ? current : previous;
+  assign previous_next_valid = ~half_mode & (shift ? current_valid : previous_valid);
+
+  assign near_i = current_next_valid ? term_real(current_next, sample) : 12'sd0;
+  assign near_q = current_next_valid ? term_imag(current_next, sample) : 12'sd0;
+  assign far_i  = previous_next_valid ? term_real(previous_next, sample) : 12'sd0;
+  assign far_q  = previous_next_valid ? term_imag(previous_next, sample) : 12'sd0;
+
+  // METRIC
+  // One squarer: I^2 first, parked in the I accumulator, then I^2 + Q^2 to the estimator.
+  logic [1:0]         metric_offset;
+  logic signed [16:0] square_input;
+  logic signed [33:0] square;
+  logic [16:0]        square_scaled;
+
+  assign metric_offset = metric_step[2:1];
+  assign square_input  = metric_step[0] ? acc_q[metric_offset] : acc_i[metric_offset];
+  assign square        = square_input * square_input;
+  assign square_scaled = 17'(unsigned'(square) >> 14);
+  assign metric        = {1'b0, unsigned'(acc_i[metric_offset])} + {1'b0, square_scaled};
+  assign metric_valid  = (state == METRIC) & metric_step[0];
+
+  assign half1_i      = acc_i[0];
+  assign half1_q      = acc_q[0];
+  assign half2_i      = acc_i[1];
+  assign half2_q      = acc_q[1];
+  assign halves_valid = (state == ESTIMATE);
+  assign est_clear    = take | acq_abort | overrun_stop;
+
+  // ACCUMULATORS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        acc_i[k] <= '0;
+        acc_q[k] <= '0;
+      end
+    end else if (take) begin
+      for (int k = 0; k < 4; k++) begin
+        acc_i[k] <= '0;
+        acc_q[k] <= '0;
+      end
+    end else if (state == METRIC) begin
+      if (metric_step[0]) begin
+        acc_i[metric_offset] <= '0;
+        acc_q[metric_offset] <= '0;
+      end else begin
+        acc_i[metric_offset] <= signed'(square_scaled);
+      end
+    end else if (tag2_valid) begin
+      acc_i[{1'b0, tag2_parity}] <= acc_i[{1'b0, tag2_parity}] + 17'(near_i);
+      acc_q[{1'b0, tag2_parity}] <= acc_q[{1'b0, tag2_parity}] + 17'(near_q);
+      acc_i[{1'b1, tag2_parity}] <= acc_i[{1'b1, tag2_parity}] + 17'(far_i);
+      acc_q[{1'b1, tag2_parity}] <= acc_q[{1'b1, tag2_parity}] + 17'(far_q);
+    end
+  end
+
+  // READ PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1_valid     <= 1'b0;
+      tag1_parity    <= 1'b0;
+      tag1_pop       <= 1'b0;
+      tag2_valid     <= 1'b0;
+      tag2_parity    <= 1'b0;
+      tag2_pop       <= 1'b0;
+      current        <= '0;
+      current_valid  <= 1'b0;
+      previous       <= '0;
+      previous_valid <= 1'b0;
+    end else if (acq_abort) begin
+      tag1_valid <= 1'b0;
+      tag2_valid <= 1'b0;
+    end else begin
+      tag1_valid  <= read & read_grant;
+      tag1_parity <= half_mode ? read_count[4] : read_count[0];
+      tag1_pop    <= needs_pop;
+      tag2_valid  <= tag1_valid;
+      tag2_parity <= tag1_parity;
+      tag2_pop    <= tag1_pop;
+      if (state != PASS) begin
+        current_valid  <= 1'b0;
+        previous_valid <= 1'b0;
+      end else if (tag2_valid) begin
+        current        <= current_next;
+        current_valid  <= current_next_valid;
+        previous       <= previous_next;
+        previous_valid <= previous_next_valid;
+      end
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      chan        <= 1'b0;
+      pass        <= 1'b0;
+      read_count  <= '0;
+      read_start  <= '0;
+      fetch_index <= '0;
+      metric_step <= '0;
+    end else if (acq_abort) begin
+      state <= IDLE;
+    end else begin
+      if (lookup_issue) begin
+        fetch_index <= fetch_index + 6'd1;
+      end
+      if (read & read_grant) begin
+        read_count <= read_count + 7'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (take) begin
+            state       <= PASS;
+            chan        <= pick;
+            pass        <= 1'b0;
+            read_count  <= '0;
+            read_start  <= start_index[pick][7:0] - 8'd4;
+            fetch_index <= '0;
+          end
+        end
+        PASS: begin
+          if (overrun_stop) begin
+            state <= IDLE;
+          end else if (pass_end) begin
+            state       <= METRIC;
+            metric_step <= '0;
+            fetch_index <= '0;
+          end
+        end
+        METRIC: begin
+          metric_step <= metric_step + 3'd1;
+          if (metric_step == 3'd7) begin
+            if (pass) begin
+              state <= HALF_SETUP;
+            end else begin
+              state      <= PASS;
+              pass       <= 1'b1;
+              read_count <= '0;
+              read_start <= start_index[chan][7:0];
+            end
+          end
+        end
+        HALF_SETUP: begin
+          state      <= HALF;
+          read_count <= '0;
+          read_start <= start_index[chan][7:0] + {5'd0, best_offset} - 8'd4;
+        end
+        HALF: begin
+          if (overrun_stop) begin
+            state <= IDLE;
+          end else if (pass_end) begin
+            state <= ESTIMATE;
+          end
+        end
+        ESTIMATE: begin
+          if (est_done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // REQUESTS AND RESULTS
+  logic finish;
+
+  assign finish = overrun_stop | ((state == ESTIMATE) & est_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending     <= '0;
+      start_index <= '0;
+      profile     <= '0;
+      acq_done    <= '0;
+      acq_found   <= 1'b0;
+      acq_overrun <= 1'b0;
+    end else begin
+      acq_done    <= '0;
+      acq_found   <= 1'b0;
+      acq_overrun <= 1'b0;
+      if (acq_abort) begin
+        pending <= '0;
+      end else if (finish) begin
+        pending[chan]  <= 1'b0;
+        acq_done[chan] <= 1'b1;
+        acq_found      <= ~overrun_stop & est_found;
+        acq_overrun    <= overrun_stop;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (acq_start[c]) begin
+          pending[c]     <= 1'b1;
+          start_index[c] <= acq_s0;
+          profile[c]     <= acq_profile;
+        end
+      end
+    end
+  end
+
+  assign acq_busy = pending;
+  assign start0   = start_index[0][15:0];
+  assign start1   = start_index[1][15:0];
+
+endmodule

@@ -1,0 +1,343 @@
+// Acquisition estimator: peak search, parabola, CORDIC angles and magnitude, gain division and the acquired estimates.
+module brx_est (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               clear,
+  input  logic               chan,
+  input  logic               metric_valid,
+  input  logic [17:0]        metric,
+  output logic [2:0]         best_offset,       // d* + 4
+  input  logic               halves_valid,
+  input  logic signed [16:0] half1_i,
+  input  logic signed [16:0] half1_q,
+  input  logic signed [16:0] half2_i,
+  input  logic signed [16:0] half2_q,
+  input  logic [15:0]        detect_threshold,
+
+  output logic               done,
+  output logic               found,
+  output logic [15:0]        amplitude,         // 1/16 input LSB
+
+  output logic [11:0]        timing0,           // d* + mu_t, 1/256 sample
+  output logic [11:0]        timing1,
+  output logic [11:0]        gain_mant0,
+  output logic [11:0]        gain_mant1,
+  output logic [3:0]         gain_shift0,
+  output logic [3:0]         gain_shift1,
+  output logic [15:0]        phase0,            // 2^-16 cycle
+  output logic [15:0]        phase1,
+  output logic [19:0]        freq0,             // 2^-24 cycle per symbol
+  output logic [19:0]        freq1
+);
+
+  // K = 512 / A as a mantissa over 2^shift: the mantissa is this dividend over |C| normalized to
+  // [2^19, 2^20), and it holds the derotator's scale (6 y, sine amplitude 2047) and the CORDIC gain.
+  localparam logic [30:0] GAIN_DIVIDEND     = 31'd1667884973;
+  localparam logic [11:0] GAIN_DIVIDEND_LOW = GAIN_DIVIDEND[11:0];
+
+  typedef enum logic [3:0] {
+    TRACK,
+    PARABOLA_SETUP,
+    PARABOLA,
+    PARABOLA_END,
+    WAIT_HALVES,
+    CORDIC_INIT,
+    CORDIC_STEP,
+    NORMALIZE,
+    SCALE,
+    AMPLITUDE,
+    DIVIDE
+  } state_t;
+
+  state_t state;
+
+  // Working registers: best, left, right and previous metric in the search, then remainder,
+  // divisor and quotient of the parabola, then x, y and z of the CORDIC, and last the gain
+  // divisor, remainder and amplitude.
+  logic [19:0] work0;
+  logic [19:0] work1;
+  logic [19:0] work2;
+  logic [19:0] work3;
+
+  logic [4:0]  count;
+  logic [1:0]  run;
+  logic        right_pending;
+  logic        negative;
+
+  logic [1:0][11:0] timing;
+  logic [1:0][11:0] gain_mant;
+  logic [1:0][3:0]  gain_shift;
+  logic [1:0][15:0] phase;
+  logic [1:0][19:0] freq;
+
+  // atan(2^-i) in 2^-20 cycle
+  function automatic logic [19:0] arctangent(input logic [4:0] iteration);
+    case (iteration)
+      5'd0:    return 20'd131072;
+      5'd1:    return 20'd77376;
+      5'd2:    return 20'd40884;
+      5'd3:    return 20'd20753;
+      5'd4:    return 20'd10417;
+      5'd5:    return 20'd5213;
+      5'd6:    return 20'd2607;
+      5'd7:    return 20'd1304;
+      5'd8:    return 20'd652;
+      5'd9:    return 20'd326;
+      5'd10:   return 20'd163;
+      5'd11:   return 20'd81;
+      5'd12:   return 20'd41;
+      5'd13:   return 20'd20;
+      5'd14:   return 20'd10;
+      5'd15:   return 20'd5;
+      5'd16:   return 20'd3;
+      5'd17:   return 20'd1;
+      default: return 20'd0;
+    endcase
+  endfunction
+
+  // Left shifts that bring bit 19 to one.
+  function automatic logic [4:0] leading_zeros(input logic [19:0] value);
+    logic [4:0] zeros;
+    zeros = 5'd20;
+    for (int b = 0; b < 20; b++) begin
+      if (value[b]) begin
+        zeros = 5'(19 - b);
+      end
+    end
+    return zeros;
+  endfunction
+
+  // CORDIC INPUT
+  // Turned into the right half plane, with three guard bits: |C| <= 2^15 keeps x below 2^19.
+  logic signed [16:0] input_i;
+  logic signed [16:0] input_q;
+  logic               flip;
+  logic signed [16:0] turned_i;
+  logic signed [16:0] turned_q;
+
+  always_comb begin
+    case (run)
+      2'd0: begin
+        input_i = half1_i;
+        input_q = half1_q;
+      end
+      2'd1: begin
+        input_i = half2_i;
+        input_q = half2_q;
+      end
+      default: begin
+        input_i = half1_i + half2_i;
+        input_q = half1_q + half2_q;
+      end
+    endcase
+  end
+
+  assign flip     = input_i[16];
+  assign turned_i = flip ? -input_i : input_i;
+  assign turned_q = flip ? -input_q : input_q;
+
+  // CORDIC STEP
+  logic [19:0]        x_shifted;
+  logic signed [19:0] y_shifted;
+  logic               rotate_down;
+  logic [19:0]        z_next;
+
+  assign x_shifted   = work0 >> count;
+  assign y_shifted   = signed'(work1) >>> count;
+  assign rotate_down = ~work1[19];
+  assign z_next      = rotate_down ? work2 + arctangent(count) : work2 - arctangent(count);
+
+  // Phase at symbol 0 is angle(C) - 15.5 f, with f = delta / 16, formed in 2^-24 cycle.
+  logic [19:0] delta;
+  logic [15:0] phase_next;
+
+  assign delta      = chan ? freq[1] : freq[0];
+  assign phase_next = 16'(({z_next - delta, 4'd0} + 24'(signed'(delta) >>> 1) + 24'd128) >> 8);
+
+  // GAIN AND AMPLITUDE
+  // x = 8 G |C|; the gain shift is 14 less the normalizing shift, never below zero (|C| < 3).
+  // Two steps of x - x / 8 and x - x / 64 bring x / 32 within 0.4% of A in 1/16 LSB.
+  logic [4:0]  zeros;
+  logic [3:0]  gain_exponent;
+  logic [20:0] trial;
+  logic        gain_bit;
+  logic        parabola_bit;
+
+  assign zeros         = leading_zeros(work0);
+  assign gain_exponent = (zeros > 5'd14) ? 4'd0 : 4'(5'd14 - zeros);
+  assign trial         = {work2, GAIN_DIVIDEND_LOW[4'd11 - count[3:0]]};
+  assign gain_bit      = trial >= {1'b0, work1};
+  assign parabola_bit  = work1 >= work2;
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= TRACK;
+      work0         <= '0;
+      work1         <= '0;
+      work2         <= '0;
+      work3         <= '0;
+      count         <= '0;
+      run           <= '0;
+      best_offset   <= '0;
+      right_pending <= 1'b0;
+      negative      <= 1'b0;
+      done          <= 1'b0;
+      found         <= 1'b0;
+      timing        <= '0;
+      gain_mant     <= '0;
+      gain_shift    <= '0;
+      phase         <= '0;
+      freq          <= '0;
+    end else if (clear) begin
+      state         <= TRACK;
+      count         <= '0;
+      right_pending <= 1'b0;
+      done          <= 1'b0;
+      found         <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        TRACK: begin
+          if (metric_valid) begin
+            if ((count == 5'd0) | ({2'd0, metric} > work0)) begin
+              work0         <= {2'd0, metric};
+              work1         <= work3;
+              best_offset   <= count[2:0];
+              right_pending <= 1'b1;
+            end else if (right_pending) begin
+              work2         <= {2'd0, metric};
+              right_pending <= 1'b0;
+            end
+            work3 <= {2'd0, metric};
+            count <= count + 5'd1;
+            if (count == 5'd7) begin
+              state <= PARABOLA_SETUP;
+            end
+          end
+        end
+
+        // mu_t = (right - left) / (2 (2 best - left - right)), in 1/256 sample.
+        PARABOLA_SETUP: begin
+          if ((best_offset == 3'd0) | (best_offset == 3'd7)) begin
+            timing[chan] <= {1'b0, best_offset, 8'd0} - 12'd1024;
+            state        <= WAIT_HALVES;
+          end else begin
+            work1    <= (work2 >= work1) ? work2 - work1 : work1 - work2;
+            work2    <= {work0[18:0], 1'b0} - work1 - work2;
+            work3    <= '0;
+            negative <= work2 < work1;
+            count    <= '0;
+            state    <= PARABOLA;
+          end
+        end
+        PARABOLA: begin
+          work1 <= (parabola_bit ? work1 - work2 : work1) << 1;
+          work3 <= {work3[18:0], parabola_bit};
+          count <= count + 5'd1;
+          if (count == 5'd7) begin
+            state <= PARABOLA_END;
+          end
+        end
+        PARABOLA_END: begin
+          timing[chan] <= {1'b0, best_offset, 8'd0} - 12'd1024
+                          + (negative ? -{4'd0, work3[7:0]} : {4'd0, work3[7:0]});
+          state        <= WAIT_HALVES;
+        end
+
+        WAIT_HALVES: begin
+          if (halves_valid) begin
+            run   <= 2'd0;
+            state <= CORDIC_INIT;
+          end
+        end
+
+        // Vectoring: 18 micro-rotations take y to zero, z gathers the angle.
+        CORDIC_INIT: begin
+          work0 <= 20'(unsigned'(turned_i)) << 3;
+          work1 <= 20'(turned_q) << 3;
+          work2 <= flip ? 20'h80000 : 20'h00000;
+          count <= '0;
+          state <= CORDIC_STEP;
+        end
+        CORDIC_STEP: begin
+          work0 <= rotate_down ? work0 + unsigned'(y_shifted) : work0 - unsigned'(y_shifted);
+          work1 <= rotate_down ? work1 - x_shifted : work1 + x_shifted;
+          work2 <= z_next;
+          count <= count + 5'd1;
+          if (count == 5'd17) begin
+            run <= run + 2'd1;
+            case (run)
+              2'd0: begin
+                freq[chan] <= z_next;
+                state      <= CORDIC_INIT;
+              end
+              2'd1: begin
+                freq[chan] <= z_next - delta;
+                state      <= CORDIC_INIT;
+              end
+              default: begin
+                phase[chan] <= phase_next;
+                state       <= NORMALIZE;
+              end
+            endcase
+          end
+        end
+
+        NORMALIZE: begin
+          work1            <= work0 << zeros;
+          gain_shift[chan] <= gain_exponent;
+          count            <= 5'd3;
+          state            <= SCALE;
+        end
+        SCALE: begin
+          work0 <= work0 - x_shifted;
+          count <= 5'd6;
+          if (count == 5'd6) begin
+            count <= 5'd5;
+            state <= AMPLITUDE;
+          end
+        end
+        AMPLITUDE: begin
+          work3 <= x_shifted;
+          work2 <= 20'(GAIN_DIVIDEND >> 12);
+          count <= '0;
+          if (x_shifted[15:0] >= detect_threshold) begin
+            found <= 1'b1;
+            state <= DIVIDE;
+          end else begin
+            done  <= 1'b1;
+            state <= TRACK;
+          end
+        end
+        DIVIDE: begin
+          work2           <= gain_bit ? 20'(trial - {1'b0, work1}) : trial[19:0];
+          gain_mant[chan] <= {gain_mant[chan][10:0], gain_bit};
+          count           <= count + 5'd1;
+          if (count == 5'd11) begin
+            done  <= 1'b1;
+            state <= TRACK;
+          end
+        end
+
+        default: begin
+          state <= TRACK;
+        end
+      endcase
+    end
+  end
+
+  assign amplitude   = work3[15:0];
+  assign timing0     = timing[0];
+  assign timing1     = timing[1];
+  assign gain_mant0  = gain_mant[0];
+  assign gain_mant1  = gain_mant[1];
+  assign gain_shift0 = gain_shift[0];
+  assign gain_shift1 = gain_shift[1];
+  assign phase0      = phase[0];
+  assign phase1      = phase[1];
+  assign freq0       = freq[0];
+  assign freq1       = freq[1];
+
+endmodule

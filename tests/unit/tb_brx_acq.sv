@@ -1,0 +1,671 @@
+// Unit test of the acquisition side: synthetic bursts through the rings, estimates and symbols.
+module tb_brx_acq;
+
+  localparam int  FRAME_CYCLES = 13;          // a sample frame is 12.7 core cycles
+  localparam int  SAMPLES      = 1100;        // per channel
+  localparam int  PREAMBLE     = 64;
+  localparam real PI           = 3.14159265358979;
+  localparam real ROLL_OFF     = 0.25;
+  localparam int  LATENCY      = 40;
+
+  logic        clk;
+  logic        rst_n;
+
+  logic        smp_valid;
+  logic        smp_chan;
+  logic [9:0]  smp_i;
+  logic [9:0]  smp_q;
+  logic [23:0] smp_ts;
+  logic [2:0]  smp_step;
+  logic [15:0] detect_threshold;
+
+  logic [1:0]  acq_start;
+  logic [23:0] acq_s0;
+  logic [1:0]  acq_profile;
+  logic [1:0]  acq_busy;
+  logic [1:0]  acq_done;
+  logic        acq_found;
+  logic        acq_overrun;
+  logic [15:0] acq_timing;
+  logic [15:0] acq_freq;
+  logic [15:0] acq_amp;
+  logic [15:0] acq_phase;
+  logic        acq_abort;
+
+  logic [1:0]  eq_start;
+  logic [1:0]  sym_req;
+  logic [1:0]  sym_valid;
+  logic [11:0] sym_i;
+  logic [11:0] sym_q;
+  logic [1:0]  sym_overrun;
+
+  logic        prm_slot;
+  logic [7:0]  prm_front_addr;
+  logic [1:0]  prm_lookup;
+
+  logic [31:0] ring0_bist_rdata;
+  logic [31:0] ring1_bist_rdata;
+
+  brx_acq dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .smp_valid         (smp_valid),
+    .smp_chan          (smp_chan),
+    .smp_i             (smp_i),
+    .smp_q             (smp_q),
+    .smp_ts            (smp_ts),
+    .smp_step          (smp_step),
+    .detect_threshold  (detect_threshold),
+    .acq_start         (acq_start),
+    .acq_s0            (acq_s0),
+    .acq_profile       (acq_profile),
+    .acq_busy          (acq_busy),
+    .acq_done          (acq_done),
+    .acq_found         (acq_found),
+    .acq_overrun       (acq_overrun),
+    .acq_timing        (acq_timing),
+    .acq_freq          (acq_freq),
+    .acq_amp           (acq_amp),
+    .acq_phase         (acq_phase),
+    .acq_abort         (acq_abort),
+    .eq_start          (eq_start),
+    .sym_req           (sym_req),
+    .sym_valid         (sym_valid),
+    .sym_i             (sym_i),
+    .sym_q             (sym_q),
+    .sym_overrun       (sym_overrun),
+    .prm_slot          (prm_slot),
+    .prm_front_addr    (prm_front_addr),
+    .prm_lookup        (prm_lookup),
+    .bist_en           (1'b0),
+    .ring0_bist_enable (1'b0),
+    .ring0_bist_write  (1'b0),
+    .ring0_bist_addr   (8'd0),
+    .ring0_bist_wdata  (32'd0),
+    .ring0_bist_wmask  (32'd0),
+    .ring0_bist_rdata  (ring0_bist_rdata),
+    .ring1_bist_enable (1'b0),
+    .ring1_bist_write  (1'b0),
+    .ring1_bist_addr   (8'd0),
+    .ring1_bist_wdata  (32'd0),
+    .ring1_bist_wmask  (32'd0),
+    .ring1_bist_rdata  (ring1_bist_rdata)
+  );
+
+  // CHECKS
+  int passed;
+  int failed;
+  int cycle;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    forever #3.846 clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // PREAMBLE LOOKUP
+  // The address of each front slot comes back four cycles later.
+  logic [1:0] pattern [4][PREAMBLE];
+  logic [7:0] lookup_address [4];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prm_slot <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        lookup_address[k] <= '0;
+      end
+    end else begin
+      prm_slot          <= ~prm_slot;
+      lookup_address[0] <= prm_slot ? 8'h00 : prm_front_addr;
+      for (int k = 1; k < 4; k++) begin
+        lookup_address[k] <= lookup_address[k - 1];
+      end
+    end
+  end
+
+  assign prm_lookup = pattern[lookup_address[3][7:6]][lookup_address[3][5:0]];
+
+  // BURSTS
+  typedef struct {
+    int  chan;
+    int  s0;           // sample index of the first preamble sample
+    real offset;       // symbol 0 against s0, samples
+    real freq;         // cycles per symbol
+    real phase;        // cycles at symbol 0
+    real amplitude;    // complex RMS, input LSB
+    int  symbols;
+    int  profile;
+  } burst_t;
+
+  burst_t     bursts [6];
+  logic [1:0] codes [6][256];
+  real        wave_re [2][SAMPLES];
+  real        wave_im [2][SAMPLES];
+  logic [9:0] ring_i [2][SAMPLES];
+  logic [9:0] ring_q [2][SAMPLES];
+  int         write_cycle [2][SAMPLES];
+  int         steps [2];
+  real        noise_sigma;
+
+  function automatic real raised_cosine(input real t);
+    real x;
+    x = 2.0 * ROLL_OFF * t;
+    if (t == 0.0) begin
+      return 1.0;
+    end
+    if ((x > 0.999999) && (x < 1.000001) || (x < -0.999999) && (x > -1.000001)) begin
+      return PI / 4.0 * $sin(PI / (2.0 * ROLL_OFF)) / (PI / (2.0 * ROLL_OFF));
+    end
+    return $sin(PI * t) / (PI * t) * $cos(PI * ROLL_OFF * t) / (1.0 - x * x);
+  endfunction
+
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = (real'($urandom_range(1000000, 1)) ) / 1000001.0;
+    u2 = (real'($urandom_range(1000000, 0)) ) / 1000001.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
+  endfunction
+
+  function automatic real symbol_i(input logic [1:0] code);
+    return code[1] ? -0.70710678 : 0.70710678;
+  endfunction
+
+  function automatic real symbol_q(input logic [1:0] code);
+    return code[0] ? -0.70710678 : 0.70710678;
+  endfunction
+
+  task automatic add_burst(input int b);
+    int  c;
+    real center;
+    real t;
+    real pulse;
+    real base_re;
+    real base_im;
+    real turn;
+    c = bursts[b].chan;
+    for (int n = 0; n < bursts[b].symbols; n++) begin
+      codes[b][n] = (n < PREAMBLE) ? pattern[bursts[b].profile][n] : 2'($urandom_range(3, 0));
+    end
+    center = real'(bursts[b].s0) + bursts[b].offset;
+    for (int index = 0; index < SAMPLES; index++) begin
+      t = (real'(index) - center) / 2.0;
+      if ((t > -20.0) && (t < real'(bursts[b].symbols) + 20.0)) begin
+        base_re = 0.0;
+        base_im = 0.0;
+        for (int k = 0; k < bursts[b].symbols; k++) begin
+          if ((real'(k) > t - 18.0) && (real'(k) < t + 18.0)) begin
+            pulse   = raised_cosine(t - real'(k));
+            base_re = base_re + pulse * symbol_i(codes[b][k]);
+            base_im = base_im + pulse * symbol_q(codes[b][k]);
+          end
+        end
+        turn = 2.0 * PI * (bursts[b].phase + bursts[b].freq * t);
+        wave_re[c][index] += bursts[b].amplitude * (base_re * $cos(turn) - base_im * $sin(turn));
+        wave_im[c][index] += bursts[b].amplitude * (base_re * $sin(turn) + base_im * $cos(turn));
+      end
+    end
+  endtask
+
+  function automatic logic [9:0] quantize(input real value);
+    int level;
+    level = int'(value + noise_sigma * gaussian());
+    if (level > 511) begin
+      level = 511;
+    end else if (level < -512) begin
+      level = -512;
+    end
+    return 10'(level);
+  endfunction
+
+  // SAMPLE BUS
+  // A frame has one slot per channel; a channel at rate step k is sent in frames that are
+  // multiples of 2^k, and its sample index is the timestamp over 2^k.
+  int  frame;
+  int  frame_cycle;
+  int  newest [2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame       <= 0;
+      frame_cycle <= 0;
+      smp_valid   <= 1'b0;
+      smp_chan    <= 1'b0;
+      smp_i       <= '0;
+      smp_q       <= '0;
+      smp_ts      <= '0;
+      smp_step    <= '0;
+      newest      <= '{-1, -1};
+    end else begin
+      smp_valid <= 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        if ((frame_cycle == 1 + 6 * c) && (frame % (1 << steps[c]) == 0) && ((frame >> steps[c]) < SAMPLES)) begin
+          smp_valid                          <= 1'b1;
+          smp_chan                           <= 1'(c);
+          smp_i                              <= ring_i[c][frame >> steps[c]];
+          smp_q                              <= ring_q[c][frame >> steps[c]];
+          smp_ts                             <= 24'(frame);
+          smp_step                           <= 3'(steps[c]);
+          write_cycle[c][frame >> steps[c]] <= cycle + 1;
+          newest[c]                          <= frame >> steps[c];
+        end
+      end
+      if (frame_cycle == FRAME_CYCLES - 1) begin
+        frame_cycle <= 0;
+        frame       <= frame + 1;
+      end else begin
+        frame_cycle <= frame_cycle + 1;
+      end
+    end
+  end
+
+  // RESULT MONITORS
+  typedef struct {
+    bit found;
+    bit overrun;
+    int timing;
+    int freq;
+    int amp;
+    int phase;
+  } result_t;
+
+  typedef struct {
+    int cycle;
+    bit overrun;
+    int z_i;
+    int z_q;
+  } symbol_t;
+
+  result_t results [2][$];
+  symbol_t symbols [2][$];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (acq_done[c]) begin
+        results[c].push_back('{acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq)),
+                               int'(acq_amp), int'(acq_phase)});
+      end
+      if (sym_valid[c]) begin
+        symbols[c].push_back('{cycle, 1'b0, int'(signed'(sym_i)), int'(signed'(sym_q))});
+      end
+      if (sym_overrun[c]) begin
+        symbols[c].push_back('{cycle, 1'b1, 0, 0});
+      end
+    end
+    if (acq_done != 2'b00) begin
+      check(acq_done != 2'b11, "one result a cycle");
+      check(!(acq_found && acq_overrun), "not found together with overrun");
+    end
+  end
+
+  // START CONDITIONS
+  // Seen inside the unit: an acquisition starts only when its whole window is written, and a
+  // symbol only when x(b+2) is written.
+  int requested_s0 [2];
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_corr.take) begin
+      check(newest[dut.u_corr.pick] >= requested_s0[dut.u_corr.pick] + 65,
+            $sformatf("channel %0d acquired with sample %0d of %0d written", dut.u_corr.pick,
+                      newest[dut.u_corr.pick], requested_s0[dut.u_corr.pick] + 65));
+    end
+    if (rst_n && dut.u_interp.begin_symbol) begin
+      check(16'(newest[dut.u_interp.select] - 2) - dut.u_interp.position[dut.u_interp.select] < 16'h8000,
+            $sformatf("channel %0d symbol started before x(b+2) was written", dut.u_interp.select));
+    end
+  end
+
+  // REQUEST PORTS
+  // acq_s0 and acq_profile are shared, so one request is sent a cycle.
+  bit port_busy;
+  logic start_bit [2];
+  logic eq_bit [2];
+  logic req_bit [2];
+
+  assign acq_start = {start_bit[1], start_bit[0]};
+  assign eq_start  = {eq_bit[1], eq_bit[0]};
+  assign sym_req   = {req_bit[1], req_bit[0]};
+
+  task automatic request_acquisition(input int c, input int s0, input int profile);
+    while (port_busy) begin
+      @(negedge clk);
+    end
+    port_busy = 1'b1;
+    @(negedge clk);
+    start_bit[c] = 1'b1;
+    requested_s0[c] = s0;
+    acq_s0       = 24'(s0);
+    acq_profile  = 2'(profile);
+    @(negedge clk);
+    start_bit[c] = 1'b0;
+    port_busy    = 1'b0;
+  endtask
+
+  task automatic wait_result(input int c, output result_t result);
+    while (results[c].size() == 0) begin
+      @(negedge clk);
+    end
+    result = results[c].pop_front();
+  endtask
+
+  task automatic wait_sample(input int c, input int index);
+    while (newest[c] < index) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic int wrap16(input int value);
+    int w;
+    w = value % 65536;
+    if (w >= 32768) begin
+      w -= 65536;
+    end else if (w < -32768) begin
+      w += 65536;
+    end
+    return w;
+  endfunction
+
+  // ESTIMATES
+  task automatic check_estimates(input int b, input result_t r);
+    int  timing;
+    int  freq;
+    int  amp;
+    int  phase;
+    real freq_limit;
+    timing = int'($floor(bursts[b].offset * 256.0 + 0.5));
+    freq   = int'($floor(bursts[b].freq * 1048576.0 + 0.5));
+    amp    = int'($floor(bursts[b].amplitude * 16.0 + 0.5));
+    phase  = int'($floor(bursts[b].phase * 65536.0 + 0.5));
+    freq_limit = 4.0 + 0.05 * real'((freq < 0) ? -freq : freq);
+    $display("burst %0d: timing %0d (%0d), freq %0d (%0d), amp %0d (%0d), phase %0d (%0d)", b,
+             r.timing, timing, r.freq, freq, r.amp, amp, r.phase, phase & 32'hFFFF);
+    check(r.found && !r.overrun, $sformatf("burst %0d found", b));
+    check((r.timing - timing <= 64) && (timing - r.timing <= 64), $sformatf("burst %0d timing", b));
+    check(real'((r.freq > freq) ? r.freq - freq : freq - r.freq) <= freq_limit, $sformatf("burst %0d frequency", b));
+    check(real'((r.amp > amp) ? r.amp - amp : amp - r.amp) <= 0.06 * real'(amp), $sformatf("burst %0d amplitude", b));
+    check((wrap16(r.phase - phase) <= 1200) && (wrap16(r.phase - phase) >= -1200), $sformatf("burst %0d phase", b));
+  endtask
+
+  // SYMBOLS
+  // The specified interpolation and derotation in floating point, from the written samples and
+  // the reported estimates.
+  function automatic real sample_value(input int c, input int index, input bit imaginary);
+    return real'(signed'(imaginary ? ring_q[c][index] : ring_i[c][index]));
+  endfunction
+
+  task automatic model_symbol(input int b, input int n, input result_t r, output real z_re, output real z_im);
+    int  c;
+    real position;
+    int  base;
+    real mu;
+    real x [2][4];
+    real y [2];
+    real turn;
+    real gain;
+    c        = bursts[b].chan;
+    position = real'(bursts[b].s0) + real'(r.timing) / 256.0 + 2.0 * real'(n);
+    base     = int'($floor(position));
+    mu       = position - real'(base);
+    for (int part = 0; part < 2; part++) begin
+      for (int k = 0; k < 4; k++) begin
+        x[part][k] = sample_value(c, base - 1 + k, 1'(part));
+      end
+      y[part] = x[part][1]
+              + mu * (-x[part][0] / 3.0 - x[part][1] / 2.0 + x[part][2] - x[part][3] / 6.0)
+              + mu * mu * (x[part][0] / 2.0 - x[part][1] + x[part][2] / 2.0)
+              + mu * mu * mu * (-x[part][0] / 6.0 + x[part][1] / 2.0 - x[part][2] / 2.0 + x[part][3] / 6.0);
+    end
+    turn = 2.0 * PI * (real'(r.phase) / 65536.0 + real'(r.freq) / 1048576.0 * real'(n));
+    gain = 512.0 / (real'(r.amp) / 16.0);
+    z_re = gain * (y[0] * $cos(turn) + y[1] * $sin(turn));
+    z_im = gain * (y[1] * $cos(turn) - y[0] * $sin(turn));
+  endtask
+
+  // Requests follow the equalizer's pace, with at most two outstanding. Each symbol is held to
+  // the model within 1.5% and 4 grid units, to the ideal QPSK point (+-362 +-362j) as loosely as
+  // the noise and the interpolation allow, and to 40 cycles from its request or from the write
+  // of its last sample, whichever is later.
+  task automatic run_symbols(input int b, input int count, input int pace, input result_t r);
+    int  c;
+    int  sent;
+    int  received;
+    int  request_cycle [$];
+    int  base;
+    int  ready;
+    int  latency;
+    int  worst;
+    real error;
+    real sum;
+    real peak;
+    real noise;
+    real model_re;
+    real model_im;
+    real model_sum;
+    real worst_model;
+    real limit;
+    symbol_t s;
+    c        = bursts[b].chan;
+    sent     = 0;
+    received = 0;
+    worst    = 0;
+    sum      = 0.0;
+    peak     = 0.0;
+    model_sum   = 0.0;
+    worst_model = 0.0;
+    base     = bursts[b].s0 + (r.timing >>> 8);
+    while (received < count) begin
+      @(negedge clk);
+      req_bit[c] = 1'b0;
+      if ((sent < count) && (sent - received < 2) && ($urandom_range(pace, 0) == 0)) begin
+        req_bit[c] = 1'b1;
+        request_cycle.push_back(cycle + 1);
+        sent++;
+      end
+      while (symbols[c].size() > 0) begin
+        s = symbols[c].pop_front();
+        check(!s.overrun, $sformatf("burst %0d symbol %0d not overrun", b, received));
+        error = $sqrt(real'((s.z_i - (codes[b][received][1] ? -362 : 362)) ** 2
+                          + (s.z_q - (codes[b][received][0] ? -362 : 362)) ** 2));
+        sum  += error * error;
+        peak  = (error > peak) ? error : peak;
+        model_symbol(b, received, r, model_re, model_im);
+        model_sum += (model_re - (codes[b][received][1] ? -362.0 : 362.0)) ** 2
+                   + (model_im - (codes[b][received][0] ? -362.0 : 362.0)) ** 2;
+        limit = 4.0 + 0.015 * $sqrt(model_re * model_re + model_im * model_im);
+        error = $sqrt((real'(s.z_i) - model_re) ** 2 + (real'(s.z_q) - model_im) ** 2);
+        worst_model = (error > worst_model) ? error : worst_model;
+        check(error <= limit, $sformatf("burst %0d symbol %0d: %0d %0d against the model's %0.1f %0.1f", b, received,
+                                        s.z_i, s.z_q, model_re, model_im));
+        ready = write_cycle[c][base + 2 * received + 2];
+        latency = s.cycle - ((request_cycle[0] > ready) ? request_cycle[0] : ready);
+        worst = (latency > worst) ? latency : worst;
+        void'(request_cycle.pop_front());
+        received++;
+      end
+    end
+    req_bit[c] = 1'b0;
+    // The model's own error RMS is that of the noise (sqrt(2) sigma 512 / A) with the cubic
+    // interpolation's on a raised cosine at two samples a symbol.
+    noise = 1.41421 * noise_sigma * 512.0 / bursts[b].amplitude;
+    $display("burst %0d: %0d symbols, error RMS %0.1f (model %0.1f, noise %0.1f), peak %0.1f, from model %0.1f grid units, latency %0d cycles",
+             b, count, $sqrt(sum / real'(count)), $sqrt(model_sum / real'(count)), noise, peak, worst_model, worst);
+    check($sqrt(sum / real'(count)) < 1.05 * $sqrt(model_sum / real'(count)) + 2.0, $sformatf("burst %0d symbol error RMS", b));
+    check(peak < 181.0, $sformatf("burst %0d symbol error peak", b));
+    check(worst <= LATENCY, $sformatf("burst %0d symbol latency %0d", b, worst));
+  endtask
+
+  task automatic pulse_eq_start(input int c);
+    @(negedge clk);
+    eq_bit[c] = 1'b1;
+    @(negedge clk);
+    eq_bit[c] = 1'b0;
+  endtask
+
+  // SCENARIO
+  // Channel 0 at the full rate, channel 1 at half rate; bursts 0 and 2 become ready together.
+  // The frequency tolerance (4 units and 5%) is near the estimator's own noise: with 0.5 LSB of
+  // noise and the input rounding its standard deviation is about 2100 / A units, so the weakest
+  // burst has the largest offset.
+  bit channel0_finished;
+
+  initial begin
+    bursts[0] = '{0, 300, 1.30, 0.0021, 0.30, 200.0, 180, 0};
+    bursts[1] = '{0, 680, -0.80, -0.0016, -0.20, 150.0, 72, 2};
+    bursts[2] = '{1, 118, -2.00, -0.0035, -0.15, 120.0, 120, 1};
+    bursts[3] = '{1, 560, 0.20, 0.0030, 0.45, 60.0, 72, 3};
+    if ($test$plusargs("half_sample")) begin
+      bursts[3].offset = 0.45;
+    end
+  end
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    noise_sigma      = 0.5;
+    steps            = '{0, 1};
+    passed           = 0;
+    failed           = 0;
+    cycle            = 0;
+    port_busy        = 1'b0;
+    start_bit        = '{1'b0, 1'b0};
+    eq_bit           = '{1'b0, 1'b0};
+    req_bit          = '{1'b0, 1'b0};
+    acq_s0           = '0;
+    acq_profile      = '0;
+    acq_abort        = 1'b0;
+    detect_threshold = 16'h0100;
+    channel0_finished = 1'b0;
+
+    // Profile 1 has all four symbols and serves the burst at a whole-sample offset. The others
+    // have +-(1+j) only: the interference that a fractional offset adds to the half sums is then
+    // in phase with the burst and leaves the frequency estimate unbiased.
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < PREAMBLE; n++) begin
+        pattern[p][n] = (p == 1) ? 2'($urandom_range(3, 0)) : {2{1'($urandom_range(1, 0))}};
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      for (int index = 0; index < SAMPLES; index++) begin
+        wave_re[c][index] = 0.0;
+        wave_im[c][index] = 0.0;
+        write_cycle[c][index] = 0;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      add_burst(b);
+    end
+    for (int c = 0; c < 2; c++) begin
+      for (int index = 0; index < SAMPLES; index++) begin
+        ring_i[c][index] = quantize(wave_re[c][index]);
+        ring_q[c][index] = quantize(wave_im[c][index]);
+      end
+    end
+
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    fork
+      channel0();
+      channel1();
+    join
+
+    $display("tb_brx_acq: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL: timeout");
+    $display("tb_brx_acq: %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+  task automatic channel0();
+    result_t r;
+    int      b1_base;
+    // Burst 0, equalized behind real time so that burst 1 is acquired from the same ring meanwhile.
+    request_acquisition(0, bursts[0].s0, bursts[0].profile);
+    wait_result(0, r);
+    check_estimates(0, r);
+    repeat (1200) @(negedge clk);
+    pulse_eq_start(0);
+    fork
+      run_symbols(0, bursts[0].symbols, 20, r);
+      begin
+        request_acquisition(0, bursts[1].s0, bursts[1].profile);
+        check(acq_busy[0], "busy after a request");
+      end
+    join
+    wait_result(0, r);
+    check_estimates(1, r);
+
+    // Burst 1 is left until x(b-1) of its first symbol is overwritten.
+    b1_base = bursts[1].s0 + (r.timing >>> 8);
+    wait_sample(0, b1_base - 1 + 256);
+    pulse_eq_start(0);
+    @(negedge clk);
+    req_bit[0] = 1'b1;
+    @(negedge clk);
+    req_bit[0] = 1'b0;
+    repeat (50) @(negedge clk);
+    check((symbols[0].size() == 1) && symbols[0][0].overrun, "symbol overrun reported");
+    symbols[0].delete();
+
+    // A window whose first sample is already overwritten.
+    request_acquisition(0, newest[0] - 300, 0);
+    wait_result(0, r);
+    check(!r.found && r.overrun, "acquisition overrun");
+
+    // Noise only.
+    request_acquisition(0, 960, 0);
+    wait_result(0, r);
+    check(!r.found && !r.overrun, "noise not found");
+    check(acq_busy == 2'b00, "idle after the last result");
+    channel0_finished = 1'b1;
+  endtask
+
+  task automatic channel1();
+    result_t r;
+    request_acquisition(1, bursts[2].s0, bursts[2].profile);
+    wait_result(1, r);
+    check_estimates(2, r);
+    pulse_eq_start(1);
+    run_symbols(2, bursts[2].symbols, 6, r);
+
+    // An abort in mid-acquisition drops the request; the same request then succeeds.
+    while (!channel0_finished) begin
+      @(negedge clk);
+    end
+    request_acquisition(1, bursts[3].s0, bursts[3].profile);
+    wait_sample(1, bursts[3].s0 + 66);
+    repeat (60) @(negedge clk);
+    acq_abort = 1'b1;
+    @(negedge clk);
+    acq_abort = 1'b0;
+    check(acq_busy == 2'b00, "idle after abort");
+    repeat (400) @(negedge clk);
+    check(results[1].size() == 0, "no result after abort");
+    request_acquisition(1, bursts[3].s0, bursts[3].profile);
+    wait_result(1, r);
+    check_estimates(3, r);
+    pulse_eq_start(1);
+    run_symbols(3, bursts[3].symbols, 2, r);
+  endtask
+
+endmodule
