@@ -210,9 +210,8 @@ def check_srams(design, sizes, lef_pins, partitions):
         west, east = sorted((placed_box(design, sizes, n) for n in queue), key=lambda b: b[0])
         if not near(west[2], partitions["u_demod0"][2]) or not near(east[0], partitions["u_demod1"][0]):
             fail("the queue SRAMs do not flank the channel mouth")
-        row_right = max(r[0] / design["units"] + r[2] * r[3] / design["units"] for r in design["rows"])
-        if not near(placed_box(design, sizes, fifo[0])[2], row_right):
-            fail("the output-FIFO SRAM does not close the east end of the spine")
+        if not near(placed_box(design, sizes, fifo[0])[2], partitions["u_demod1"][2]):
+            fail("the output-FIFO SRAM does not end the spine in line with the east partitions")
 
 
 def pad_of_port(design):

@@ -40,7 +40,6 @@ set sram_height [ord::dbu_to_microns [$sram getHeight]]
 # 3.78 um rows, so that partition pins land on the top's vertical tracks.
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 
 proc on_grid {value origin pitch rounding} {
   expr {$origin + $pitch * [tcl::mathfunc::$rounding [expr {($value - $origin) / $pitch + 1e-9}]]}
@@ -67,13 +66,15 @@ foreach name $partitions {
 # SPINE SRAMS
 # Each SRAM sits against the top edge of the spine with its pins facing down
 # into the logic strip. The queue SRAMs fill the slots between the upper
-# partitions' port windows and the channel mouth. The FIFO closes the east end.
+# partitions' port windows and the channel mouth. The FIFO closes the east end
+# of the spine in line with the partitions' east edges, which keeps the east
+# corridor open from the south strip to the north strip for the pad nets.
 set sram_y [expr {$spine_top - $sram_height}]
 place_macro -macro_name [lindex $queue_srams 0] \
   -location [list [expr {$west_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
 place_macro -macro_name [lindex $queue_srams 1] -location [list $east_x $sram_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifo_srams 0] \
-  -location [list [on_grid [expr {$core_right - $sram_width}] 0 0.48 floor] $sram_y] -orientation R0 -exact
+  -location [list [expr {$east_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
 
 foreach name [concat $partitions $queue_srams $fifo_srams] {
   [$block findInst $name] setPlacementStatus FIRM
