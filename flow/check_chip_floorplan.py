@@ -191,8 +191,8 @@ def check_srams(design, sizes, lef_pins, partitions):
             x0 = partitions[name][0]
             xs = [x0 + (p[1] + p[3]) / 2 for p in lef_pins["brx_demod"] if p[0] not in ("VDD", "VSS")]
             window.append((min(xs), max(xs)))
-    spine_top = min((b[1] for n, b in partitions.items() if b[4] == "FS"), default=SPINE[1])
-    spine_bottom = max((b[3] for n, b in partitions.items() if b[4] == "N"), default=SPINE[0])
+    spine_top = min((partitions[n][1] for n in ("u_demod2", "u_demod3") if n in partitions), default=SPINE[1])
+    spine_bottom = max((partitions[n][3] for n in ("u_demod0", "u_demod1") if n in partitions), default=SPINE[0])
     for name in srams:
         box = placed_box(design, sizes, name)
         if box[4] != "N":
