@@ -131,6 +131,7 @@ module brx_acq (
   logic               metric_valid;
   logic [17:0]        metric;
   logic [2:0]         best_offset;
+  logic               half1_valid;
   logic               halves_valid;
   logic signed [16:0] half1_i;
   logic signed [16:0] half1_q;
@@ -176,6 +177,7 @@ module brx_acq (
     .metric_valid   (metric_valid),
     .metric         (metric),
     .best_offset    (best_offset),
+    .half1_valid    (half1_valid),
     .halves_valid   (halves_valid),
     .half1_i        (half1_i),
     .half1_q        (half1_q),
@@ -193,6 +195,7 @@ module brx_acq (
     .metric_valid     (metric_valid),
     .metric           (metric),
     .best_offset      (best_offset),
+    .half1_valid      (half1_valid),
     .halves_valid     (halves_valid),
     .half1_i          (half1_i),
     .half1_q          (half1_q),

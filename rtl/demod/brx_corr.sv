@@ -33,6 +33,7 @@ module brx_corr (
   output logic               metric_valid,
   output logic [17:0]        metric,            // |C|^2 / 2^14
   input  logic [2:0]         best_offset,
+  output logic               half1_valid,
   output logic               halves_valid,
   output logic signed [16:0] half1_i,
   output logic signed [16:0] half1_q,
@@ -267,6 +268,8 @@ module brx_corr (
   assign half2_i      = acc_i[1];
   assign half2_q      = acc_q[1];
   assign halves_valid = (state == ESTIMATE);
+  assign half1_valid  = halves_valid | (half_mode & (read_count >= 7'd16) & ~(tag1_valid & ~tag1_parity)
+                                        & ~(tag2_valid & ~tag2_parity));
   assign est_clear    = take | acq_abort | overrun_stop;
 
   // ACCUMULATORS

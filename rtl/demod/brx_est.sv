@@ -8,6 +8,7 @@ module brx_est (
   input  logic               metric_valid,
   input  logic [17:0]        metric,
   output logic [2:0]         best_offset,       // d* + 4
+  input  logic               half1_valid,
   input  logic               halves_valid,
   input  logic signed [16:0] half1_i,
   input  logic signed [16:0] half1_q,
@@ -41,9 +42,9 @@ module brx_est (
     PARABOLA_SETUP,
     PARABOLA,
     PARABOLA_END,
-    WAIT_HALVES,
     CORDIC_INIT,
     CORDIC_STEP,
+    CORDIC_END,
     NORMALIZE,
     SCALE,
     AMPLITUDE,
@@ -153,7 +154,7 @@ module brx_est (
   logic [15:0] phase_next;
 
   assign delta      = chan ? freq[1] : freq[0];
-  assign phase_next = 16'(({z_next - delta, 4'd0} + 24'(signed'(delta) >>> 1) + 24'd128) >> 8);
+  assign phase_next = 16'(({work2 - delta, 4'd0} + 24'(signed'(delta) >>> 1) + 24'd128) >> 8);
 
   // GAIN AND AMPLITUDE
   // x = 8 G |C|; the gain shift is 14 less the normalizing shift, never below zero (|C| < 3).
@@ -222,7 +223,8 @@ module brx_est (
         PARABOLA_SETUP: begin
           if ((best_offset == 3'd0) | (best_offset == 3'd7)) begin
             timing[chan] <= {1'b0, best_offset, 8'd0} - 12'd1024;
-            state        <= WAIT_HALVES;
+            run          <= 2'd0;
+            state        <= CORDIC_INIT;
           end else begin
             work1    <= (work2 >= work1) ? work2 - work1 : work1 - work2;
             work2    <= {work0[18:0], 1'b0} - work1 - work2;
@@ -243,23 +245,20 @@ module brx_est (
         PARABOLA_END: begin
           timing[chan] <= {1'b0, best_offset, 8'd0} - 12'd1024
                           + (negative ? -{4'd0, work3[7:0]} : {4'd0, work3[7:0]});
-          state        <= WAIT_HALVES;
+          run          <= 2'd0;
+          state        <= CORDIC_INIT;
         end
 
-        WAIT_HALVES: begin
-          if (halves_valid) begin
-            run   <= 2'd0;
-            state <= CORDIC_INIT;
-          end
-        end
-
-        // Vectoring: 18 micro-rotations take y to zero, z gathers the angle.
+        // Vectoring: 18 micro-rotations take y to zero, z gathers the angle. C1 is turned while
+        // the half-sum pass still gathers C2.
         CORDIC_INIT: begin
-          work0 <= 20'(unsigned'(turned_i)) << 3;
-          work1 <= 20'(turned_q) << 3;
-          work2 <= flip ? 20'h80000 : 20'h00000;
-          count <= '0;
-          state <= CORDIC_STEP;
+          if ((run == 2'd0) ? half1_valid : halves_valid) begin
+            work0 <= 20'(unsigned'(turned_i)) << 3;
+            work1 <= 20'(turned_q) << 3;
+            work2 <= flip ? 20'h80000 : 20'h00000;
+            count <= '0;
+            state <= CORDIC_STEP;
+          end
         end
         CORDIC_STEP: begin
           work0 <= rotate_down ? work0 + unsigned'(y_shifted) : work0 - unsigned'(y_shifted);
@@ -267,22 +266,25 @@ module brx_est (
           work2 <= z_next;
           count <= count + 5'd1;
           if (count == 5'd17) begin
-            run <= run + 2'd1;
-            case (run)
-              2'd0: begin
-                freq[chan] <= z_next;
-                state      <= CORDIC_INIT;
-              end
-              2'd1: begin
-                freq[chan] <= z_next - delta;
-                state      <= CORDIC_INIT;
-              end
-              default: begin
-                phase[chan] <= phase_next;
-                state       <= NORMALIZE;
-              end
-            endcase
+            state <= CORDIC_END;
           end
+        end
+        CORDIC_END: begin
+          run <= run + 2'd1;
+          case (run)
+            2'd0: begin
+              freq[chan] <= work2;
+              state      <= CORDIC_INIT;
+            end
+            2'd1: begin
+              freq[chan] <= work2 - delta;
+              state      <= CORDIC_INIT;
+            end
+            default: begin
+              phase[chan] <= phase_next;
+              state       <= NORMALIZE;
+            end
+          endcase
         end
 
         NORMALIZE: begin

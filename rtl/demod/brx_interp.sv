@@ -18,7 +18,7 @@ module brx_interp (
   input  logic [19:0]        data0,
   input  logic [19:0]        data1,
   output logic               read,
-  output logic               read_chan,
+  output logic               read_chan,         // also the channel served last
   output logic [7:0]         read_addr,
   input  logic               read_grant,
 
@@ -34,7 +34,6 @@ module brx_interp (
   logic [1:0][7:0]  frac;            // mu, 1/256 sample
   logic [1:0][1:0]  pending;
   logic [1:0]       in_flight;
-  logic             last;
 
   logic             active;
   logic [1:0]       read_count;
@@ -83,7 +82,7 @@ module brx_interp (
     end
   end
 
-  assign select         = (candidate == 2'b11) ? ~last : candidate[1];
+  assign select         = (candidate == 2'b11) ? ~read_chan : candidate[1];
   assign serve          = ~active & ~tag1_valid & ~tag2_valid & (candidate != 2'b00)
                           & ~(overwritten[select] & derot_busy);
   assign begin_symbol   = serve & ~overwritten[select];
@@ -95,7 +94,6 @@ module brx_interp (
       frac        <= '0;
       pending     <= '0;
       in_flight   <= '0;
-      last        <= 1'b0;
       sym_overrun <= '0;
     end else if (abort) begin
       pending     <= '0;
@@ -118,7 +116,6 @@ module brx_interp (
       if (begin_symbol) begin
         position[select]  <= position[select] + 16'd2;
         in_flight[select] <= 1'b1;
-        last              <= select;
       end
       if (report_overrun) begin
         sym_overrun[select] <= 1'b1;

@@ -274,6 +274,7 @@ module tb_brx_acq;
 
   // RESULT MONITORS
   typedef struct {
+    int cycle;
     bit found;
     bit overrun;
     int timing;
@@ -295,7 +296,7 @@ module tb_brx_acq;
   always @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (acq_done[c]) begin
-        results[c].push_back('{acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq)),
+        results[c].push_back('{cycle, acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq)),
                                int'(acq_amp), int'(acq_phase)});
       end
       if (sym_valid[c]) begin
@@ -315,6 +316,7 @@ module tb_brx_acq;
   // Seen inside the unit: an acquisition starts only when its whole window is written, and a
   // symbol only when x(b+2) is written.
   int requested_s0 [2];
+  int requested_cycle [2];
 
   always @(posedge clk) begin
     if (rst_n && dut.u_corr.take) begin
@@ -347,6 +349,7 @@ module tb_brx_acq;
     @(negedge clk);
     start_bit[c] = 1'b1;
     requested_s0[c] = s0;
+    requested_cycle[c] = cycle;
     acq_s0       = 24'(s0);
     acq_profile  = 2'(profile);
     @(negedge clk);
@@ -379,7 +382,11 @@ module tb_brx_acq;
   endfunction
 
   // ESTIMATES
+  // A result comes within two acquisitions of the later of the request and the last window
+  // sample, since both channels may become ready together; 350 cycles an acquisition leaves room
+  // for ring reads of a symbol stream.
   task automatic check_estimates(input int b, input result_t r);
+    int delay;
     int  timing;
     int  freq;
     int  amp;
@@ -390,6 +397,12 @@ module tb_brx_acq;
     amp    = int'($floor(bursts[b].amplitude * 16.0 + 0.5));
     phase  = int'($floor(bursts[b].phase * 65536.0 + 0.5));
     freq_limit = 4.0 + 0.05 * real'((freq < 0) ? -freq : freq);
+    delay      = r.cycle - write_cycle[bursts[b].chan][bursts[b].s0 + 65];
+    if (requested_cycle[bursts[b].chan] > write_cycle[bursts[b].chan][bursts[b].s0 + 65]) begin
+      delay = r.cycle - requested_cycle[bursts[b].chan];
+    end
+    $display("burst %0d: result %0d cycles after the request and the last window sample", b, delay);
+    check(delay <= 700, $sformatf("burst %0d result in %0d cycles", b, delay));
     $display("burst %0d: timing %0d (%0d), freq %0d (%0d), amp %0d (%0d), phase %0d (%0d)", b,
              r.timing, timing, r.freq, freq, r.amp, amp, r.phase, phase & 32'hFFFF);
     check(r.found && !r.overrun, $sformatf("burst %0d found", b));
