@@ -5,8 +5,10 @@ read_sdc $::env(CHIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # DIE AND CORE
-# The core edges sit on the site and row grid nearest to 340 um, so that
-# cells, partition pins and tracks share one grid.
+# The core's edges sit on the site and row grid near 340 um from the die edge,
+# so that cells, partition pins and tracks share one grid. The east edge stays
+# one site short of 3100 um, which keeps both corridors and both channels
+# under 30 um beside partitions of 1335 um.
 initialize_floorplan -die_area {0 0 3440 2030} -core_area {340.32 340.2 3099.36 1689.66} -site CoreSite
 
 # TRACKS

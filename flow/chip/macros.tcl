@@ -5,19 +5,19 @@ set block [ord::get_db_block]
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
 proc instances_of {master {pattern *}} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-      lappend names [$inst getName]
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+        }
     }
-  }
-  return [lsort -dictionary $names]
+    return [lsort -dictionary $names]
 }
 
 proc expect {what names count} {
-  if {[llength $names] != $count} {
-    error "floorplan: expected $count $what, found [llength $names]: $names"
-  }
+    if {[llength $names] != $count} {
+        error "floorplan: expected $count $what, found [llength $names]: $names"
+    }
 }
 
 set partitions [instances_of brx_demod *u_demod?]
@@ -42,7 +42,7 @@ set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 
 proc on_grid {value origin pitch rounding} {
-  expr {$origin + $pitch * [tcl::mathfunc::$rounding [expr {($value - $origin) / $pitch + 1e-9}]]}
+    expr {$origin + $pitch * [tcl::mathfunc::$rounding [expr {($value - $origin) / $pitch + 1e-9}]]}
 }
 
 # PARTITIONS
@@ -54,13 +54,13 @@ set west_x [on_grid 370 0 0.48 round]
 set east_x [on_grid [expr {$west_x + $demod_width + 30}] 0 0.48 floor]
 
 foreach name $partitions {
-  set number [string index $name end]
-  set x [expr {$number % 2 ? $east_x : $west_x}]
-  if {$number < 2} {
-    place_macro -macro_name $name -location [list $x [expr {$spine_bottom - $demod_height}]] -orientation R0 -exact
-  } else {
-    place_macro -macro_name $name -location [list $x $spine_top] -orientation MX -exact
-  }
+    set number [string index $name end]
+    set x [expr {$number % 2 ? $east_x : $west_x}]
+    if {$number < 2} {
+        place_macro -macro_name $name -location [list $x [expr {$spine_bottom - $demod_height}]] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $name -location [list $x $spine_top] -orientation MX -exact
+    }
 }
 
 # SPINE SRAMS
@@ -71,13 +71,13 @@ foreach name $partitions {
 # corridor open from the south strip to the north strip for the pad nets.
 set sram_y [expr {$spine_top - $sram_height}]
 place_macro -macro_name [lindex $queue_srams 0] \
-  -location [list [expr {$west_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
+    -location [list [expr {$west_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
 place_macro -macro_name [lindex $queue_srams 1] -location [list $east_x $sram_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifo_srams 0] \
-  -location [list [expr {$east_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
+    -location [list [expr {$east_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
 
 foreach name [concat $partitions $queue_srams $fifo_srams] {
-  [$block findInst $name] setPlacementStatus FIRM
+    [$block findInst $name] setPlacementStatus FIRM
 }
 
 # ROWS

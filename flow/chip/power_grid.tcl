@@ -15,12 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 7 -spacings 2 -core_offsets 2 \
-  -connect_to_pads
+    -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4 -spacing 4 -pitch 75.82 -offset 8.88 \
-  -extend_to_core_ring
+    -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10 -spacing 10 -pitch 40 -offset 10 \
-  -extend_to_core_ring
+    -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
