@@ -21,10 +21,14 @@ global_placement -incremental -timing_driven -density $::env(CHIP_PLACE_DENSITY)
     -random_seed $::env(CHIP_PLACE_SEED)
 
 # ELECTRICAL REPAIR
-# The test inputs stand under case analysis in the functional constraints, and
-# still need their buffer trees for shift.
+# The test inputs are constant under the functional constraints, which would
+# leave their nets unbuffered. They are freed for this repair, so that scan
+# enable and test mode get the buffer trees that shift needs.
+set test_inputs [get_ports {test_mode scan_en bist_en}]
+unset_case_analysis $test_inputs
 estimate_parasitics -placement
-repair_design -max_utilization $::env(CHIP_MAX_UTILIZATION) -case_ports
+repair_design -max_utilization $::env(CHIP_MAX_UTILIZATION)
+set_case_analysis 0 $test_inputs
 
 # SETUP REPAIR
 # Hold waits for the clock tree, since the clocks are still ideal here.
