@@ -161,6 +161,7 @@ module brx_acq (
     .chan           (corr_chan),
     .start0         (start[0]),
     .start1         (start[1]),
+    .written        (ring_write),
     .newest0        (newest[0]),
     .newest1        (newest[1]),
     .step0          (step[0]),

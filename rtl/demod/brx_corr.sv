@@ -15,6 +15,7 @@ module brx_corr (
   output logic [15:0]        start0,
   output logic [15:0]        start1,
 
+  input  logic [1:0]         written,
   input  logic [23:0]        newest0,
   input  logic [23:0]        newest1,
   input  logic [2:0]         step0,
@@ -58,6 +59,7 @@ module brx_corr (
   logic [1:0][23:0]  start_index;        // s0 per channel
   logic [1:0][1:0]   profile;
   logic [1:0]        ready;
+  logic [1:0]        fresh;              // a sample written since the request
   logic              check_chan;
   logic              first;              // channel that became ready first
 
@@ -109,7 +111,9 @@ module brx_corr (
 
   // READINESS AND AGE
   // One adder serves both: the age of a pass's first read while that read waits, and otherwise
-  // the readiness of each channel in turn (n_w >= s0 + 65, every window sample written).
+  // the readiness of each channel in turn (n_w >= s0 + 65, every window sample written). A
+  // request is compared only with a sample written after it, since n_w is not an index of the
+  // request's timebase after a reset or a change of rate step.
   logic        half_mode;
   logic        age_check;
   logic        check;
@@ -139,7 +143,8 @@ module brx_corr (
   assign check_negative = index_negative((check ? newest1 : newest0) - start_index[check] - check_margin,
                                          check ? step1 : step0);
   assign overrun_stop   = age_check & ~check_negative;
-  assign ready_next     = pending[check_chan] & ~((state != IDLE) & (chan == check_chan)) & ~check_negative;
+  assign ready_next     = pending[check_chan] & fresh[check_chan] & ~((state != IDLE) & (chan == check_chan))
+                          & ~check_negative;
 
   assign pick = (ready == 2'b11) ? first : ready[1];
   assign take = (state == IDLE) & (ready != 2'b00);
@@ -147,11 +152,13 @@ module brx_corr (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready      <= '0;
+      fresh      <= '0;
       check_chan <= 1'b0;
       first      <= 1'b0;
     end else if (acq_abort) begin
       ready <= '0;
     end else begin
+      fresh <= (fresh | written) & ~acq_start;
       if (~age_check) begin
         check_chan        <= ~check_chan;
         ready[check_chan] <= ready_next;

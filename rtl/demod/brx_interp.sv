@@ -205,20 +205,20 @@ module brx_interp (
   // HORNER STEPS
   // y = ((c3 mu + c2) mu + c1) mu + c0: c3 is loaded as x(b+2) arrives, then one product by mu a
   // cycle, so that the multipliers only see registers.
-  logic signed [13:0] top_i;
-  logic signed [13:0] top_q;
+  logic signed [9:0]  last_i;
+  logic signed [9:0]  last_q;
   logic [1:0]         order;
-  logic signed [13:0] addend_i;
-  logic signed [13:0] addend_q;
+  logic signed [13:0] coef_i;
+  logic signed [13:0] coef_q;
   logic signed [8:0]  mu;
   logic signed [22:0] scaled_i;
   logic signed [22:0] scaled_q;
 
-  assign top_i    = farrow(2'd3, slot_i[0], slot_i[1], slot_i[2], signed'(sample[19:10]));
-  assign top_q    = farrow(2'd3, slot_q[0], slot_q[1], slot_q[2], signed'(sample[9:0]));
-  assign order    = 2'd3 - horner_step;
-  assign addend_i = farrow(order, slot_i[0], slot_i[1], slot_i[2], slot_i[3]);
-  assign addend_q = farrow(order, slot_q[0], slot_q[1], slot_q[2], slot_q[3]);
+  assign last_i   = last_sample ? signed'(sample[19:10]) : slot_i[3];
+  assign last_q   = last_sample ? signed'(sample[9:0]) : slot_q[3];
+  assign order    = last_sample ? 2'd3 : 2'd3 - horner_step;
+  assign coef_i   = farrow(order, slot_i[0], slot_i[1], slot_i[2], last_i);
+  assign coef_q   = farrow(order, slot_q[0], slot_q[1], slot_q[2], last_q);
   assign mu       = signed'({1'b0, frac[y_chan]});
   assign scaled_i = y_i * mu + 23'sd128;
   assign scaled_q = y_q * mu + 23'sd128;
@@ -238,12 +238,12 @@ module brx_interp (
       if (last_sample) begin
         horner_step <= 2'd1;
         y_chan      <= tag2_chan;
-        y_i         <= top_i;
-        y_q         <= top_q;
+        y_i         <= coef_i;
+        y_q         <= coef_q;
       end else if (horner_step != 2'd0) begin
         horner_step <= horner_step + 2'd1;
-        y_i         <= addend_i + 14'(scaled_i >>> 8);
-        y_q         <= addend_q + 14'(scaled_q >>> 8);
+        y_i         <= coef_i + 14'(scaled_i >>> 8);
+        y_q         <= coef_q + 14'(scaled_q >>> 8);
       end
       if (horner_step == 2'd3) begin
         y_valid <= 1'b1;

@@ -7,6 +7,7 @@ module tb_brx_acq;
   localparam real PI           = 3.14159265358979;
   localparam real ROLL_OFF     = 0.25;
   localparam int  LATENCY      = 40;
+  localparam int  TS_BASE      = 16777216 - 600;  // the timestamp wraps in mid-test
 
   logic        clk;
   logic        rst_n;
@@ -233,7 +234,8 @@ module tb_brx_acq;
 
   // SAMPLE BUS
   // A frame has one slot per channel; a channel at rate step k is sent in frames that are
-  // multiples of 2^k, and its sample index is the timestamp over 2^k.
+  // multiples of 2^k, and its sample index is the timestamp over 2^k. Sample n of the test is
+  // index (TS_BASE >> k) + n of the unit, modulo 2^(24 - k).
   int  frame;
   int  frame_cycle;
   int  newest [2];
@@ -257,7 +259,7 @@ module tb_brx_acq;
           smp_chan                           <= 1'(c);
           smp_i                              <= ring_i[c][frame >> steps[c]];
           smp_q                              <= ring_q[c][frame >> steps[c]];
-          smp_ts                             <= 24'(frame);
+          smp_ts                             <= 24'(TS_BASE + frame);
           smp_step                           <= 3'(steps[c]);
           write_cycle[c][frame >> steps[c]] <= cycle + 1;
           newest[c]                          <= frame >> steps[c];
@@ -325,7 +327,8 @@ module tb_brx_acq;
                       newest[dut.u_corr.pick], requested_s0[dut.u_corr.pick] + 65));
     end
     if (rst_n && dut.u_interp.begin_symbol) begin
-      check(16'(newest[dut.u_interp.select] - 2) - dut.u_interp.position[dut.u_interp.select] < 16'h8000,
+      check(16'((TS_BASE >> steps[dut.u_interp.select]) + newest[dut.u_interp.select] - 2)
+            - dut.u_interp.position[dut.u_interp.select] < 16'h8000,
             $sformatf("channel %0d symbol started before x(b+2) was written", dut.u_interp.select));
     end
   end
@@ -350,7 +353,7 @@ module tb_brx_acq;
     start_bit[c] = 1'b1;
     requested_s0[c] = s0;
     requested_cycle[c] = cycle;
-    acq_s0       = 24'(s0);
+    acq_s0       = 24'(((TS_BASE >> steps[c]) + s0) % (1 << (24 - steps[c])));
     acq_profile  = 2'(profile);
     @(negedge clk);
     start_bit[c] = 1'b0;
