@@ -7,7 +7,7 @@ module tb_brx_acq;
   localparam real PI           = 3.14159265358979;
   localparam real ROLL_OFF     = 0.25;
   localparam int  LATENCY      = 40;
-  localparam int  TS_BASE      = 16777216 - 600;  // the timestamp wraps in mid-test
+  localparam int  TS_BASE      = 16777216 - 300;  // the timestamp wraps inside the first windows
 
   logic        clk;
   logic        rst_n;
@@ -385,11 +385,73 @@ module tb_brx_acq;
   endfunction
 
   // ESTIMATES
-  // A result comes within two acquisitions of the later of the request and the last window
-  // sample, since both channels may become ready together; 350 cycles an acquisition leaves room
-  // for ring reads of a symbol stream.
+  // The specified estimator in floating point, from the written samples.
+  function automatic real angle_of(input real re, input real im);
+    return $atan2(im, re) / (2.0 * PI);
+  endfunction
+
+  task automatic correlate(input int b, input int offset, input int first, input int count,
+                           output real re, output real im);
+    int  c;
+    int  index;
+    real p_i;
+    real p_q;
+    c  = bursts[b].chan;
+    re = 0.0;
+    im = 0.0;
+    for (int n = first; n < first + count; n++) begin
+      index = bursts[b].s0 + offset + 2 * n;
+      p_i   = pattern[bursts[b].profile][n][1] ? -1.0 : 1.0;
+      p_q   = pattern[bursts[b].profile][n][0] ? -1.0 : 1.0;
+      re   += p_i * sample_value(c, index, 1'b0) + p_q * sample_value(c, index, 1'b1);
+      im   += p_i * sample_value(c, index, 1'b1) - p_q * sample_value(c, index, 1'b0);
+    end
+  endtask
+
+  task automatic model_estimates(input int b, output result_t m);
+    real metric [8];
+    real re;
+    real im;
+    real half1_re;
+    real half1_im;
+    real half2_re;
+    real half2_im;
+    real fraction;
+    real turn;
+    real freq;
+    int  best;
+    best = 0;
+    for (int k = 0; k < 8; k++) begin
+      correlate(b, k - 4, 0, 32, re, im);
+      metric[k] = re * re + im * im;
+      best = (metric[k] > metric[best]) ? k : best;
+    end
+    fraction = 0.0;
+    if ((best > 0) && (best < 7)) begin
+      fraction = (metric[best + 1] - metric[best - 1])
+               / (2.0 * (2.0 * metric[best] - metric[best - 1] - metric[best + 1]));
+    end
+    correlate(b, best - 4, 0, 16, half1_re, half1_im);
+    correlate(b, best - 4, 16, 16, half2_re, half2_im);
+    turn = angle_of(half2_re, half2_im) - angle_of(half1_re, half1_im);
+    turn = turn - $floor(turn + 0.5);
+    freq = turn / 16.0;
+    re   = half1_re + half2_re;
+    im   = half1_im + half2_im;
+    m.timing = int'($floor(256.0 * (real'(best - 4) + fraction) + 0.5));
+    m.freq   = int'($floor(freq * 1048576.0 + 0.5));
+    m.amp    = int'($floor($sqrt(re * re + im * im) / (32.0 * 1.41421356) * 16.0 + 0.5));
+    m.phase  = int'($floor((angle_of(re, im) - 15.5 * freq) * 65536.0 + 0.5));
+  endtask
+
+  // Each estimate is held to the interface tolerance against the burst as sent, and closely to
+  // the model: timing within 4/256 sample, frequency within 2, amplitude within 0.5% and 2,
+  // phase within 6 units. A result comes within two acquisitions of the later of the request and
+  // the last window sample, since both channels may become ready together; 350 cycles an
+  // acquisition leaves room for ring reads of a symbol stream.
   task automatic check_estimates(input int b, input result_t r);
-    int delay;
+    int      delay;
+    result_t m;
     int  timing;
     int  freq;
     int  amp;
@@ -413,6 +475,14 @@ module tb_brx_acq;
     check(real'((r.freq > freq) ? r.freq - freq : freq - r.freq) <= freq_limit, $sformatf("burst %0d frequency", b));
     check(real'((r.amp > amp) ? r.amp - amp : amp - r.amp) <= 0.06 * real'(amp), $sformatf("burst %0d amplitude", b));
     check((wrap16(r.phase - phase) <= 1200) && (wrap16(r.phase - phase) >= -1200), $sformatf("burst %0d phase", b));
+
+    model_estimates(b, m);
+    $display("burst %0d: model timing %0d, freq %0d, amp %0d, phase %0d", b, m.timing, m.freq, m.amp, m.phase & 32'hFFFF);
+    check((r.timing - m.timing <= 4) && (m.timing - r.timing <= 4), $sformatf("burst %0d timing against the model", b));
+    check((r.freq - m.freq <= 2) && (m.freq - r.freq <= 2), $sformatf("burst %0d frequency against the model", b));
+    check(real'((r.amp > m.amp) ? r.amp - m.amp : m.amp - r.amp) <= 2.0 + 0.005 * real'(m.amp),
+          $sformatf("burst %0d amplitude against the model", b));
+    check((wrap16(r.phase - m.phase) <= 6) && (wrap16(r.phase - m.phase) >= -6), $sformatf("burst %0d phase against the model", b));
   endtask
 
   // SYMBOLS
@@ -532,6 +602,7 @@ module tb_brx_acq;
 
   // SCENARIO
   // Channel 0 at the full rate, channel 1 at half rate; bursts 0 and 2 become ready together.
+  // Burst 1 peaks at the window's edge, burst 3 has a negative fraction.
   // The frequency tolerance (4 units and 5%) is near the estimator's own noise: with 0.5 LSB of
   // noise and the input rounding its standard deviation is about 2100 / A units, so the weakest
   // burst has the largest offset.
@@ -539,9 +610,9 @@ module tb_brx_acq;
 
   initial begin
     bursts[0] = '{0, 300, 1.30, 0.0021, 0.30, 200.0, 180, 0};
-    bursts[1] = '{0, 680, -0.80, -0.0016, -0.20, 150.0, 72, 2};
+    bursts[1] = '{0, 680, 3.10, -0.0016, -0.20, 150.0, 72, 2};
     bursts[2] = '{1, 118, -2.00, -0.0035, -0.15, 120.0, 120, 1};
-    bursts[3] = '{1, 560, 0.20, 0.0030, 0.45, 60.0, 72, 3};
+    bursts[3] = '{1, 560, -0.20, 0.0030, 0.45, 60.0, 72, 3};
     if ($test$plusargs("half_sample")) begin
       bursts[3].offset = 0.45;
     end
