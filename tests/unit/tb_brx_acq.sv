@@ -390,7 +390,7 @@ module tb_brx_acq;
     return $atan2(im, re) / (2.0 * PI);
   endfunction
 
-  task automatic correlate(input int b, input int offset, input int first, input int count,
+  function automatic void correlate(input int b, input int offset, input int first, input int count,
                            output real re, output real im);
     int  c;
     int  index;
@@ -406,9 +406,9 @@ module tb_brx_acq;
       re   += p_i * sample_value(c, index, 1'b0) + p_q * sample_value(c, index, 1'b1);
       im   += p_i * sample_value(c, index, 1'b1) - p_q * sample_value(c, index, 1'b0);
     end
-  endtask
+  endfunction
 
-  task automatic model_estimates(input int b, output result_t m);
+  function automatic void model_estimates(input int b, output result_t m);
     real metric [8];
     real re;
     real im;
@@ -442,7 +442,7 @@ module tb_brx_acq;
     m.freq   = int'($floor(freq * 1048576.0 + 0.5));
     m.amp    = int'($floor($sqrt(re * re + im * im) / (32.0 * 1.41421356) * 16.0 + 0.5));
     m.phase  = int'($floor((angle_of(re, im) - 15.5 * freq) * 65536.0 + 0.5));
-  endtask
+  endfunction
 
   // Each estimate is held to the interface tolerance against the burst as sent, and closely to
   // the model: timing within 4/256 sample, frequency within 2, amplitude within 0.5% and 2,
@@ -492,7 +492,7 @@ module tb_brx_acq;
     return real'(signed'(imaginary ? ring_q[c][index] : ring_i[c][index]));
   endfunction
 
-  task automatic model_symbol(input int b, input int n, input result_t r, output real z_re, output real z_im);
+  function automatic void model_symbol(input int b, input int n, input result_t r, output real z_re, output real z_im);
     int  c;
     real position;
     int  base;
@@ -518,7 +518,7 @@ module tb_brx_acq;
     gain = 512.0 / (real'(r.amp) / 16.0);
     z_re = gain * (y[0] * $cos(turn) + y[1] * $sin(turn));
     z_im = gain * (y[1] * $cos(turn) - y[0] * $sin(turn));
-  endtask
+  endfunction
 
   // Requests follow the equalizer's pace, with at most two outstanding. Each symbol is held to
   // the model within 1.5% and 4 grid units, to the ideal QPSK point (+-362 +-362j) as loosely as
@@ -606,7 +606,9 @@ module tb_brx_acq;
   // The frequency tolerance (4 units and 5%) is near the estimator's own noise: with 0.5 LSB of
   // noise and the input rounding its standard deviation is about 2100 / A units, so the weakest
   // burst has the largest offset.
+  bit started;
   bit channel0_finished;
+  bit channel1_finished;
 
   initial begin
     bursts[0] = '{0, 300, 1.30, 0.0021, 0.30, 200.0, 180, 0};
@@ -637,6 +639,8 @@ module tb_brx_acq;
     acq_abort        = 1'b0;
     detect_threshold = 16'h0100;
     channel0_finished = 1'b0;
+    channel1_finished = 1'b0;
+    started           = 1'b0;
 
     // Profile 1 has all four symbols and serves the burst at a whole-sample offset. The others
     // have +-(1+j) only: the interference that a fractional offset adds to the half sums is then
@@ -665,15 +669,23 @@ module tb_brx_acq;
 
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
-    rst_n = 1'b1;
+    rst_n   = 1'b1;
+    started = 1'b1;
 
-    fork
-      channel0();
-      channel1();
-    join
-
+    wait (channel0_finished && channel1_finished);
     $display("tb_brx_acq: %0d passed, %0d failed", passed, failed);
     $finish;
+  end
+
+  initial begin
+    wait (started);
+    channel0();
+  end
+
+  initial begin
+    wait (started);
+    channel1();
+    channel1_finished = 1'b1;
   end
 
   initial begin
