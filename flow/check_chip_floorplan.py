@@ -309,12 +309,26 @@ def check_chains(design, netlist):
             loads[net].append((inst, pin))
     net_of = {(inst, pin): net for net, terms in design["nets"].items() for inst, pin in terms}
     flops = {n for n, c in design["components"].items() if c["master"].startswith("sg13g2_sdf")}
+
+    def source(net):
+        """The net behind any repair buffers that drive this one."""
+        for _ in range(100):
+            repeaters = [i for i, p in loads.get(net, ()) if p in ("X", "Y") and
+                         re.match(r"sg13g2_(buf|inv|dlygate)", design["components"].get(i, {}).get("master", ""))]
+            if len(repeaters) != 1:
+                return net
+            net = net_of.get((repeaters[0], "A"))
+        return net
+
     first_stages = {}
     if netlist:
         for prefix in re.findall(r"^\s*brx_sync\S*\s+\\?(\S+)\s*\(", open(netlist).read(), re.M):
             members = sorted(n for n in flops if n.startswith(prefix + "/"))
             outputs = {net_of.get((n, "Q")) for n in members}
-            first = [n for n in members if net_of.get((n, "D")) not in outputs]
+            first = [n for n in members if source(net_of.get((n, "D"))) not in outputs]
+            buffered = [n for n in members if net_of.get((n, "D")) not in outputs and source(net_of.get((n, "D"))) in outputs]
+            if buffered:
+                fail(f"synchronizer {prefix} has a buffer between its stages")
             if len(first) == 1:
                 first_stages[first[0]] = prefix
             else:

@@ -144,13 +144,13 @@ $(CHIP)/3_scan_swap.odb: $(call chip_inputs,$(CHIP)/2_floorplan.odb $(CHIP_SCRIP
 $(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(CHIP_SCRIPTS)/global_place.tcl,place)
 	$(call chip_run,4_global_place,global_place.tcl)
 
-$(CHIP)/5_scan_stitch.odb: $(call chip_inputs,$(CHIP)/4_global_place.odb $(CHIP_NETLIST) $(CHIP_SCRIPTS)/scan_stitch.tcl,scan)
+$(CHIP)/5_scan_stitch.odb: $(call chip_inputs,$(CHIP)/4_global_place.odb $(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,scan_stitch.tcl synchronizers.tcl),scan)
 	$(call chip_run,5_scan_stitch,scan_stitch.tcl)
 
-$(CHIP)/6_repair.odb: $(call chip_inputs,$(CHIP)/5_scan_stitch.odb $(CHIP_SCRIPTS)/repair.tcl,place repair)
+$(CHIP)/6_repair.odb: $(call chip_inputs,$(CHIP)/5_scan_stitch.odb $(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,repair.tcl synchronizers.tcl),place repair)
 	$(call chip_run,6_repair,repair.tcl)
 
-$(CHIP)/7_placed.odb: $(call chip_inputs,$(CHIP)/6_repair.odb $(CHIP_SCRIPTS)/detail_place.tcl,place)
+$(CHIP)/7_placed.odb: $(call chip_inputs,$(CHIP)/6_repair.odb $(addprefix $(CHIP_SCRIPTS)/,detail_place.tcl placement_report.tcl),place)
 	$(call chip_run,7_placed,detail_place.tcl)
 
 $(CHIP)/2_floorplan.def: $(CHIP)/2_floorplan.odb

@@ -14,6 +14,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# SYNCHRONIZERS
+# The wire between two synchronizer stages keeps no buffer, so that a
+# metastable first stage has the whole period to settle.
+source $::env(CHIP_FLOW)/synchronizers.tcl
+set flops [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst findITerm SCD] eq "NULL" ? [continue] : $inst} }]
+dict for {prefix order} [synchronizer_stages $::env(CHIP_NETLIST) $flops] {
+    foreach flop [lrange $order 0 end-1] {
+        [[$flop findITerm Q] getNet] setDoNotTouch 1
+    }
+}
+
 # TIMING-DRIVEN PLACEMENT
 # The stitched chains move the flops a little, so placement goes on from
 # where the first one left them.
@@ -29,6 +40,12 @@ unset_case_analysis $test_inputs
 estimate_parasitics -placement
 repair_design -max_utilization $::env(CHIP_MAX_UTILIZATION)
 set_case_analysis 0 $test_inputs
+
+# LEGALIZATION
+# Setup is repaired on legal places. Legalizing after the repair moved some of
+# its cells by over 300 um out of crowded spine bins, which undid its work on
+# those paths.
+detailed_placement
 
 # SETUP REPAIR
 # Hold waits for the clock tree, since the clocks are still ideal here.

@@ -129,21 +129,12 @@ foreach start [concat [lmap flop $flops { expr {[dict exists $has_prev $flop] ? 
 }
 
 # SYNCHRONIZERS
-# The wrapper stays a module through synthesis, so its flops carry the
-# instance name as prefix. A chain must never end on its first stage.
-set netlist [read [open $::env(CHIP_NETLIST)]]
+# A chain must never end on a synchronizer's first stage. The shift runs above
+# already keep each synchronizer's stages together, first stage first.
+source $::env(CHIP_FLOW)/synchronizers.tcl
 set first_stages [dict create]
-foreach {line prefix} [regexp -all -inline -line {^\s*brx_sync\S*\s+\\?(\S+)\s*\(} $netlist] {
-    # The database keeps the escapes of bracketed names, the netlist's instance names do not.
-    set members [lmap flop $flops {
-        expr {[string first $prefix/ [string map {\\ {}} [$flop getName]]] == 0 ? $flop : [continue]}
-    }]
-    set driven [lmap flop $members { [$flop findITerm Q] getNet }]
-    set first [lmap flop $members { expr {[[$flop findITerm D] getNet] in $driven ? [continue] : $flop} }]
-    if {[llength $members] < 2 || [llength $first] != 1} {
-        error "scan stitch: synchronizer $prefix has stages [lmap f $members { $f getName }]"
-    }
-    dict set first_stages [lindex $first 0] $prefix
+dict for {prefix order} [synchronizer_stages $::env(CHIP_NETLIST) $flops] {
+    dict set first_stages [lindex $order 0] $prefix
 }
 puts "scan stitch: [dict size $first_stages] synchronizers"
 
