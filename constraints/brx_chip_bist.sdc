@@ -71,7 +71,7 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # once the engines stop, so the whole period is inside the chip.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.30 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 

@@ -72,7 +72,7 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # inside the chip. Their tester budgets hold in the shift mode.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.30 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 
