@@ -33,3 +33,41 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops join the scan chains after the first global placement"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "bist_done"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "bist_fail"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [4, 60]
+output_pct = [0, 60]
