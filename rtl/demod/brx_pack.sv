@@ -1,0 +1,345 @@
+// Payload bits and burst status of both channels into result segments.
+module brx_pack (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // PAYLOAD BITS
+  input  logic        bit_valid,
+  input  logic        bit_chan,
+  input  logic [5:0]  bit_data,
+  input  logic [2:0]  bit_count,
+  input  logic        bit_last,
+  input  logic [23:0] bit_err2,
+  output logic [1:0]  bit_stall,
+
+  // CONTROL
+  input  logic [1:0]  burst_start,
+  input  logic        burst_abort,
+  input  logic [7:0]  tag [2],
+  input  logic [1:0]  status_req,
+  input  logic [1:0]  status_flagged,
+  input  logic [31:0] status_word0 [2],
+  input  logic [31:0] status_word1 [2],
+  input  logic [31:0] status_word2 [2],
+  output logic [1:0]  status_sent,
+  output logic        busy,
+
+  // RESULT PORT
+  output logic        res_req,         // values for the port registers
+  input  logic        res_ready,       // from the port register
+  output logic        res_valid,
+  output logic        res_last,
+  output logic [31:0] res_data
+);
+
+  // SEGMENT BUFFERS
+  // Bits enter acc at its low end, so the oldest of its fill bits is acc[fill-1].
+  logic [31:0] words [2][3];
+  logic [41:0] acc [2];
+  logic [5:0]  fill [2];
+  logic [1:0]  stored [2];             // complete words in words[c]
+  logic [1:0]  seg_ready;
+  logic [1:0]  accepting;
+  logic [1:0]  last_seen;
+  logic [7:0]  segment_number [2];
+  logic [23:0] error_sum [2];
+  logic [11:0] symbols [2];
+
+  // SENDER
+  logic        sending;
+  logic        send_chan;
+  logic        send_status;
+  logic [2:0]  send_index;             // 0 header, then payload words
+  logic [2:0]  send_count;
+  logic        turn;
+
+  // STATUS AND DIVIDER
+  logic        st_busy;
+  logic        st_ready;
+  logic        st_chan;
+  logic [4:0]  st_steps;
+  logic [11:0] remainder;
+  logic [15:0] quotient;
+
+  // BIT INTAKE
+  logic [1:0]  take_bits;
+  logic [1:0]  pad;
+  logic [2:0]  shift_n [2];
+  logic [5:0]  shift_data [2];
+  logic [41:0] acc_shifted [2];
+  logic [31:0] acc_word [2];
+  logic [1:0]  full;
+  logic [1:0]  move;
+  logic [1:0]  sending_data;
+  logic [1:0]  data_end;
+  logic [1:0]  status_end;
+  logic [1:0]  data_done;
+  logic [1:0]  final_short;
+  logic [1:0]  status_can_start;
+  logic [1:0]  status_start;
+  logic [1:0]  drop;
+  logic [24:0] sum_next [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      take_bits[c] = bit_valid && (bit_chan == c[0]) && accepting[c];
+      pad[c]       = last_seen[c] && (fill[c] != 6'd0) && (fill[c] < 6'd32);
+
+      if (take_bits[c]) begin
+        shift_n[c]    = bit_count;
+        shift_data[c] = bit_data;
+      end else if (pad[c]) begin
+        shift_n[c]    = (fill[c] > 6'd26) ? 3'(6'd32 - fill[c]) : 3'd6;
+        shift_data[c] = 6'd0;
+      end else begin
+        shift_n[c]    = 3'd0;
+        shift_data[c] = 6'd0;
+      end
+
+      case (shift_n[c])
+        3'd2:    acc_shifted[c] = {acc[c][39:0], shift_data[c][5:4]};
+        3'd4:    acc_shifted[c] = {acc[c][37:0], shift_data[c][5:2]};
+        3'd6:    acc_shifted[c] = {acc[c][35:0], shift_data[c][5:0]};
+        default: acc_shifted[c] = acc[c];
+      endcase
+
+      case (fill[c])
+        6'd34:   acc_word[c] = acc[c][33:2];
+        6'd36:   acc_word[c] = acc[c][35:4];
+        6'd38:   acc_word[c] = acc[c][37:6];
+        6'd40:   acc_word[c] = acc[c][39:8];
+        6'd42:   acc_word[c] = acc[c][41:10];
+        default: acc_word[c] = acc[c][31:0];
+      endcase
+
+      full[c]         = (stored[c] == 2'd3) && (fill[c] >= 6'd32);
+      move[c]         = (stored[c] != 2'd3) && (fill[c] >= 6'd32);
+      sending_data[c] = sending && !send_status && (send_chan == c[0]);
+      data_end[c]     = sending_data[c] && (send_index == send_count);
+      status_end[c]   = sending && send_status && (send_chan == c[0]) && (send_index == send_count);
+      data_done[c]    = last_seen[c] && (fill[c] == 6'd0) && (stored[c] == 2'd0) && !seg_ready[c] && !sending_data[c];
+      final_short[c]  = last_seen[c] && (fill[c] == 6'd0) && (stored[c] != 2'd0);
+      sum_next[c]     = {1'b0, error_sum[c]} + {1'b0, bit_err2};
+
+      // A flagged burst drops its partial data, but never a segment that may already be granted.
+      status_can_start[c] = status_req[c] && !st_busy
+                            && (status_flagged[c] ? (!seg_ready[c] && !sending_data[c]) : data_done[c]);
+    end
+  end
+
+  assign status_start[0] = status_can_start[0];
+  assign status_start[1] = status_can_start[1] && !status_can_start[0];
+  assign drop            = status_start & status_flagged;
+  assign bit_stall       = full;
+
+  // GRANT
+  logic [1:0] has_data;
+  logic [1:0] has_status;
+  logic       grant;
+  logic       grant_chan;
+  logic       grant_status;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      has_data[c]   = seg_ready[c];
+      has_status[c] = st_ready && (st_chan == c[0]);
+    end
+    if (has_data[turn] || has_status[turn]) begin
+      grant_chan = turn;
+    end else begin
+      grant_chan = !turn;
+    end
+    grant        = res_ready && !sending && (|has_data || |has_status);
+    grant_status = !has_data[grant_chan];
+  end
+
+  // BUFFERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_ready <= '0;
+      accepting <= '0;
+      last_seen <= '0;
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          words[c][k] <= '0;
+        end
+        acc[c]       <= '0;
+        fill[c]      <= '0;
+        stored[c]    <= '0;
+        segment_number[c] <= '0;
+        error_sum[c] <= '0;
+        symbols[c]   <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        // Intake
+        if (burst_start[c]) begin
+          accepting[c] <= 1'b1;
+        end else if (burst_abort || drop[c] || (take_bits[c] && bit_last)) begin
+          accepting[c] <= 1'b0;
+        end
+
+        if (take_bits[c] && bit_last) begin
+          last_seen[c] <= 1'b1;
+        end else if (drop[c] || status_end[c]) begin
+          last_seen[c] <= 1'b0;
+        end
+
+        acc[c] <= acc_shifted[c];
+
+        if (drop[c]) begin
+          fill[c] <= 6'd0;
+        end else if (move[c] || (data_end[c] && (send_count == 3'd4))) begin
+          fill[c] <= fill[c] + 6'(shift_n[c]) - 6'd32;
+        end else begin
+          fill[c] <= fill[c] + 6'(shift_n[c]);
+        end
+
+        // Words
+        for (int k = 0; k < 3; k++) begin
+          if (move[c] && (stored[c] == 2'(k))) begin
+            words[c][k] <= acc_word[c];
+          end
+        end
+
+        if (drop[c] || data_end[c]) begin
+          stored[c] <= 2'd0;
+        end else if (move[c]) begin
+          stored[c] <= stored[c] + 2'd1;
+        end
+
+        if (grant && (grant_chan == c[0]) && !grant_status) begin
+          seg_ready[c] <= 1'b0;
+        end else if ((full[c] || final_short[c]) && !sending_data[c]) begin
+          seg_ready[c] <= 1'b1;
+        end
+
+        // Header and status fields
+        if (status_end[c]) begin
+          segment_number[c] <= '0;
+        end else if (data_end[c]) begin
+          segment_number[c] <= segment_number[c] + 8'd1;
+        end
+
+        if (status_end[c]) begin
+          error_sum[c] <= '0;
+          symbols[c]   <= '0;
+        end else if (take_bits[c]) begin
+          error_sum[c] <= sum_next[c][24] ? 24'hFFFFFF : sum_next[c][23:0];
+          symbols[c]   <= symbols[c] + 12'd1;
+        end
+      end
+    end
+  end
+
+  // MEAN SQUARED ERROR
+  // 16 x sum / symbols, saturating; sum >= 4096 x symbols is exactly the case of a quotient past 16 bits.
+  logic [11:0] st_sum_high;
+  logic [11:0] st_sum_low;
+  logic [11:0] st_symbols;
+  logic [12:0] trial;
+  logic        trial_fits;
+
+  assign st_sum_high = status_start[1] ? error_sum[1][23:12] : error_sum[0][23:12];
+  assign st_sum_low  = status_start[1] ? error_sum[1][11:0] : error_sum[0][11:0];
+  assign st_symbols  = symbols[st_chan];
+  assign trial       = {remainder, quotient[15]};
+  assign trial_fits  = (trial >= {1'b0, st_symbols});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_busy   <= 1'b0;
+      st_ready  <= 1'b0;
+      st_chan   <= 1'b0;
+      st_steps  <= '0;
+      remainder <= '0;
+      quotient  <= '0;
+    end else begin
+      if (|status_start) begin
+        st_busy <= 1'b1;
+        st_chan <= status_start[1];
+        if (status_flagged[status_start[1]] || (symbols[status_start[1]] == 12'd0)) begin
+          quotient <= 16'd0;
+          st_ready <= 1'b1;
+        end else if (st_sum_high >= symbols[status_start[1]]) begin
+          quotient <= 16'hFFFF;
+          st_ready <= 1'b1;
+        end else begin
+          remainder <= st_sum_high;
+          quotient  <= {st_sum_low, 4'b0000};
+          st_steps  <= 5'd16;
+        end
+      end else if (st_steps != 5'd0) begin
+        remainder <= trial_fits ? 12'(trial - {1'b0, st_symbols}) : trial[11:0];
+        quotient  <= {quotient[14:0], trial_fits};
+        st_steps  <= st_steps - 5'd1;
+        if (st_steps == 5'd1) begin
+          st_ready <= 1'b1;
+        end
+      end else if (grant && grant_status) begin
+        st_ready <= 1'b0;
+      end else if (|status_end) begin
+        st_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign status_sent = status_end;
+
+  // SENDER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending     <= 1'b0;
+      send_chan   <= 1'b0;
+      send_status <= 1'b0;
+      send_index  <= '0;
+      send_count  <= '0;
+      turn        <= 1'b0;
+    end else begin
+      if (grant) begin
+        sending     <= 1'b1;
+        send_chan   <= grant_chan;
+        send_status <= grant_status;
+        send_index  <= '0;
+        send_count  <= (grant_status || full[grant_chan]) ? 3'd4 : {1'b0, stored[grant_chan]};
+        turn        <= !grant_chan;
+      end else if (sending) begin
+        send_index <= send_index + 3'd1;
+        if (send_index == send_count) begin
+          sending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // WORDS OUT
+  logic [31:0] header;
+  logic [31:0] payload;
+
+  assign header = {1'b0, send_status, 2'b00, send_chan, tag[send_chan], 8'h00, segment_number[send_chan], send_count};
+
+  always_comb begin
+    if (send_status) begin
+      case (send_index)
+        3'd1:    payload = status_word0[send_chan];
+        3'd2:    payload = status_word1[send_chan];
+        3'd3:    payload = status_word2[send_chan];
+        default: payload = status_flagged[send_chan] ? 32'd0 : {quotient, 4'b0000, symbols[send_chan]};
+      endcase
+    end else begin
+      case (send_index)
+        3'd1:    payload = words[send_chan][0];
+        3'd2:    payload = words[send_chan][1];
+        3'd3:    payload = words[send_chan][2];
+        default: payload = acc_word[send_chan];
+      endcase
+    end
+  end
+
+  assign res_valid = sending;
+  assign res_last  = sending && (send_index == send_count);
+  assign res_data  = (send_index == 3'd0) ? header : payload;
+  assign res_req   = (|seg_ready || st_ready) && !grant;
+  assign busy      = sending || st_busy;
+
+endmodule
