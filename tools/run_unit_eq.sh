@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/eq/unit
+out=${EQ_UNIT_OUT:-build/eq/unit}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
