@@ -66,6 +66,7 @@ module brx_eq #(
   // each pass PAIRS lane cycles long.
   localparam int PAIRS = (8 + LANES - 1) / LANES;
   localparam int FRAME = 4 * PAIRS + 2;
+  localparam int LAST_STEP = 8 - (PAIRS - 1) * LANES;
 
   typedef logic [5:0] cycle_t;
 
@@ -211,8 +212,16 @@ module brx_eq #(
   logic signed [11:0] line_i [2][8];   // position k holds z(n + 3 - k)
   logic signed [11:0] line_q [2][8];
   logic [7:0]         line_valid [2];  // the position holds a symbol of the burst
-  logic signed [19:0] tap_i [2][8];
+  logic signed [19:0] tap_i [2][8];    // position k holds tap k between passes
   logic signed [19:0] tap_q [2][8];
+  logic [1:0]         turn_lane;
+  logic [1:0]         turn_last;
+  logic [1:0]         turn_table;
+  logic [1:0]         seeding;
+  logic signed [19:0] enter_i [2][LANES];
+  logic signed [19:0] enter_q [2][LANES];
+  logic signed [19:0] seed_i [2];
+  logic signed [19:0] seed_q [2];
 
   logic [12:0]        to_loop [2];
   logic [12:0]        want [2];
@@ -541,8 +550,8 @@ module brx_eq #(
       slot = 4'(op.pair) * 4'(LANES) + 4'(l);
       live = slot < 4'd8 && line_valid[op.chan][slot[2:0]];
       if (op.filter) begin
-        lane_a_i[l] = tap_i[op.chan][slot[2:0]][19:4];
-        lane_a_q[l] = tap_q[op.chan][slot[2:0]][19:4];
+        lane_a_i[l] = tap_i[op.chan][l][19:4];
+        lane_a_q[l] = tap_q[op.chan][l][19:4];
       end else begin
         lane_a_i[l] = {err_i, 4'b0000};
         lane_a_q[l] = {err_q, 4'b0000};
@@ -566,7 +575,7 @@ module brx_eq #(
       .a_q   (lane_a_q[l]),
       .z_i   (lane_z_i[l]),
       .z_q   (lane_z_q[l]),
-      .conj  (!s2.filter),
+      .conj  (!op.filter),
       .re    (lane_re[l]),
       .im    (lane_im[l])
     );
@@ -625,18 +634,42 @@ module brx_eq #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [2:0] position;
-      position      = 3'(4'(s2.pair) * 4'(LANES) + 4'(l));
-      lane_tap_i[l] = tap_i[s2.chan][position];
-      lane_tap_q[l] = tap_q[s2.chan][position];
+      lane_tap_i[l] = tap_i[s2.chan][l];
+      lane_tap_q[l] = tap_q[s2.chan][l];
       lane_new_i[l] = updated_tap(lane_tap_i[l], lane_re[l], step);
       lane_new_q[l] = updated_tap(lane_tap_q[l], lane_im[l], step);
     end
   end
 
   // TAPS
-  // Tap 2i takes the upper half of seed word i and tap 2i + 1 the lower, with
-  // the guard bits cleared.
+  // A channel's taps turn through their positions: a filter or update pass
+  // takes the front ones to the lanes and puts them, or their updates, back
+  // at the end, so that after a whole pass tap k is again at position k. Seed
+  // and write-back words turn them two at a time, tap 2i taking the upper half
+  // of seed word i and tap 2i + 1 the lower, with the guard bits cleared.
+  assign seed_i[0] = {table_word[63:48], 4'b0000};
+  assign seed_q[0] = {table_word[47:32], 4'b0000};
+  assign seed_i[1] = {table_word[31:16], 4'b0000};
+  assign seed_q[1] = {table_word[15:0], 4'b0000};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      turn_lane[c]  = run[c] && ((op.filter && op.chan == c[0]) || (s2.update && s2.chan == c[0]));
+      turn_last[c]  = (op.filter && op.chan == c[0]) ? op.pair == 3'(PAIRS - 1) : s2.pair == 3'(PAIRS - 1);
+      seeding[c]    = tail2_valid && tail2_chan == c[0];
+      turn_table[c] = seeding[c] || (seq_active && seq_store && seq_chan == c[0]);
+      for (int l = 0; l < LANES; l++) begin
+        if (s2.update && s2.chan == c[0]) begin
+          enter_i[c][l] = lane_new_i[l];
+          enter_q[c][l] = lane_new_q[l];
+        end else begin
+          enter_i[c][l] = tap_i[c][l];
+          enter_q[c][l] = tap_q[c][l];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
@@ -647,13 +680,34 @@ module brx_eq #(
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        for (int k = 0; k < 8; k++) begin
-          if (tail2_valid && tail2_chan == c[0] && tail2_word == 2'(k / 2)) begin
-            tap_i[c][k] <= (k % 2 == 0) ? {table_word[63:48], 4'b0000} : {table_word[31:16], 4'b0000};
-            tap_q[c][k] <= (k % 2 == 0) ? {table_word[47:32], 4'b0000} : {table_word[15:0], 4'b0000};
-          end else if (s2.update && run[c] && s2.chan == c[0] && s2.pair == 3'(k / LANES)) begin
-            tap_i[c][k] <= lane_new_i[k % LANES];
-            tap_q[c][k] <= lane_new_q[k % LANES];
+        if (turn_table[c]) begin
+          for (int k = 0; k < 6; k++) begin
+            tap_i[c][k] <= tap_i[c][k + 2];
+            tap_q[c][k] <= tap_q[c][k + 2];
+          end
+          for (int k = 6; k < 8; k++) begin
+            tap_i[c][k] <= seeding[c] ? seed_i[k - 6] : tap_i[c][k - 6];
+            tap_q[c][k] <= seeding[c] ? seed_q[k - 6] : tap_q[c][k - 6];
+          end
+        end else if (turn_lane[c] && turn_last[c]) begin
+          for (int k = 0; k < 8; k++) begin
+            if (k < 8 - LAST_STEP) begin
+              tap_i[c][k] <= tap_i[c][k + LAST_STEP];
+              tap_q[c][k] <= tap_q[c][k + LAST_STEP];
+            end else begin
+              tap_i[c][k] <= enter_i[c][k - 8 + LAST_STEP];
+              tap_q[c][k] <= enter_q[c][k - 8 + LAST_STEP];
+            end
+          end
+        end else if (turn_lane[c]) begin
+          for (int k = 0; k < 8; k++) begin
+            if (k < 8 - LANES) begin
+              tap_i[c][k] <= tap_i[c][k + LANES];
+              tap_q[c][k] <= tap_q[c][k + LANES];
+            end else begin
+              tap_i[c][k] <= enter_i[c][k - 8 + LANES];
+              tap_q[c][k] <= enter_q[c][k - 8 + LANES];
+            end
           end
         end
       end
@@ -778,10 +832,10 @@ module brx_eq #(
 
   // TABLE WORDS
   always_comb begin
-    store_word[63:48] = table_value(tap_i[seq_chan][{seq_word, 1'b0}]);
-    store_word[47:32] = table_value(tap_q[seq_chan][{seq_word, 1'b0}]);
-    store_word[31:16] = table_value(tap_i[seq_chan][{seq_word, 1'b1}]);
-    store_word[15:0]  = table_value(tap_q[seq_chan][{seq_word, 1'b1}]);
+    store_word[63:48] = table_value(tap_i[seq_chan][0]);
+    store_word[47:32] = table_value(tap_q[seq_chan][0]);
+    store_word[31:16] = table_value(tap_i[seq_chan][1]);
+    store_word[15:0]  = table_value(tap_q[seq_chan][1]);
   end
 
   assign ram_enable = seq_active || spi_go;

@@ -17,6 +17,8 @@ module brx_slicer (
 
   logic [2:0]         index_i;
   logic [2:0]         index_q;
+  logic signed [11:0] level_i;
+  logic signed [11:0] level_q;
   logic [2:0]         gray_i;
   logic [2:0]         gray_q;
   logic [5:0]         symbol_bits;
@@ -60,9 +62,39 @@ module brx_slicer (
     return n;
   endfunction
 
+  // REFERENCE LEVEL
+  function automatic logic signed [11:0] reference(input logic [1:0] m,
+                                                   input logic       t,
+                                                   input logic       negative,
+                                                   input logic [2:0] n);
+    logic signed [11:0] d;
+    if (t) begin
+      d = negative ? -PREAMBLE_LEVEL : PREAMBLE_LEVEL;
+    end else if (m == 2'd0) begin
+      d = n[0] ? 12'sd362 : -12'sd362;
+    end else if (m == 2'd1) begin
+      case (n[1:0])
+        2'd0:    d = -12'sd486;
+        2'd1:    d = -12'sd162;
+        2'd2:    d = 12'sd162;
+        default: d = 12'sd486;
+      endcase
+    end else begin
+      case (n)
+        3'd0:    d = -12'sd553;
+        3'd1:    d = -12'sd395;
+        3'd2:    d = -12'sd237;
+        3'd3:    d = -12'sd79;
+        3'd4:    d = 12'sd79;
+        3'd5:    d = 12'sd237;
+        3'd6:    d = 12'sd395;
+        default: d = 12'sd553;
+      endcase
+    end
+    return d;
+  endfunction
+
   // ERROR
-  // The error against every level of the modulation is formed beside the
-  // decision and then selected, to keep the subtraction off the comparisons.
   function automatic logic signed [11:0] saturated_error(input logic signed [11:0] d, input logic signed [11:0] y);
     logic signed [12:0] diff;
     logic signed [11:0] result;
@@ -77,41 +109,11 @@ module brx_slicer (
     return result;
   endfunction
 
-  function automatic logic signed [11:0] level_error(input logic [1:0]         m,
-                                                     input logic               t,
-                                                     input logic               negative,
-                                                     input logic [2:0]         n,
-                                                     input logic signed [11:0] y);
-    logic signed [11:0] e;
-    if (t) begin
-      e = negative ? saturated_error(-PREAMBLE_LEVEL, y) : saturated_error(PREAMBLE_LEVEL, y);
-    end else if (m == 2'd0) begin
-      e = n[0] ? saturated_error(12'sd362, y) : saturated_error(-12'sd362, y);
-    end else if (m == 2'd1) begin
-      case (n[1:0])
-        2'd0:    e = saturated_error(-12'sd486, y);
-        2'd1:    e = saturated_error(-12'sd162, y);
-        2'd2:    e = saturated_error(12'sd162, y);
-        default: e = saturated_error(12'sd486, y);
-      endcase
-    end else begin
-      case (n)
-        3'd0:    e = saturated_error(-12'sd553, y);
-        3'd1:    e = saturated_error(-12'sd395, y);
-        3'd2:    e = saturated_error(-12'sd237, y);
-        3'd3:    e = saturated_error(-12'sd79, y);
-        3'd4:    e = saturated_error(12'sd79, y);
-        3'd5:    e = saturated_error(12'sd237, y);
-        3'd6:    e = saturated_error(12'sd395, y);
-        default: e = saturated_error(12'sd553, y);
-      endcase
-    end
-    return e;
-  endfunction
-
   // DECISIONS
   assign index_i = level_index(mod, y_i);
   assign index_q = level_index(mod, y_q);
+  assign level_i = reference(mod, train, ref_sign[1], index_i);
+  assign level_q = reference(mod, train, ref_sign[0], index_q);
 
   // SYMBOL BITS
   assign gray_i = index_i ^ (index_i >> 1);
@@ -132,8 +134,8 @@ module brx_slicer (
       err_q <= '0;
       bits  <= '0;
     end else if (load) begin
-      err_i <= level_error(mod, train, ref_sign[1], index_i, y_i);
-      err_q <= level_error(mod, train, ref_sign[0], index_q, y_q);
+      err_i <= saturated_error(level_i, y_i);
+      err_q <= saturated_error(level_q, y_q);
       bits  <= symbol_bits;
     end
   end
