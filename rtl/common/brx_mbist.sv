@@ -8,6 +8,7 @@ module brx_mbist #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start,
+  output logic                  busy,
   output logic                  done,
   output logic                  fail,
   output logic                  bist_en,
@@ -212,6 +213,7 @@ module brx_mbist #(
     end
   end
 
+  assign busy = (state != IDLE);
   assign done = (state == FINISHED);
   assign fail = fail_flag;
 

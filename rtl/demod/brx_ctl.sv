@@ -26,6 +26,7 @@ module brx_ctl (
   output logic [1:0]  acq_start,
   output logic [23:0] acq_s0,
   output logic [1:0]  acq_profile,
+  input  logic [1:0]  acq_busy,
   input  logic [1:0]  acq_done,
   input  logic        acq_found,
   input  logic        acq_overrun,
@@ -119,7 +120,7 @@ module brx_ctl (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      want_acquire[c]  = w_valid[c] && !a_valid[c] && !w_late[c] && !w_aborted[c] && !dsc_abort;
+      want_acquire[c]  = w_valid[c] && !a_valid[c] && !w_late[c] && !w_aborted[c] && !acq_busy[c] && !dsc_abort;
       want_skip[c]     = w_valid[c] && !a_valid[c] && (w_late[c] || w_aborted[c]) && !dsc_abort;
       want_equalize[c] = a_valid[c] && (a_state[c] == FOUND) && !e_valid[c] && !dsc_abort;
       want_finish[c]   = a_valid[c] && (a_state[c] == FINISHED) && !e_valid[c] && !dsc_abort;

@@ -74,6 +74,7 @@ module tb_brx_ctl;
   logic [23:0] acq_s0;
   logic [1:0]  acq_profile;
   logic [1:0]  acq_done = '0;
+  logic [1:0]  acq_busy;
   logic        acq_found = 1'b0;
   logic        acq_overrun = 1'b0;
   logic [15:0] acq_timing = '0;
@@ -103,7 +104,7 @@ module tb_brx_ctl;
     .dsc_start(f_start), .dsc_length(f_length), .dsc_mod(f_mod), .dsc_profile(f_profile), .dsc_tag(f_tag),
     .dsc_step(f_step), .dsc_plen({1'b1, f_plen}), .dsc_seed({f_tag, f_modem}), .dsc_late(dsc_late),
     .dsc_abort(dsc_abort), .dsc_ready(dsc_ready), .dsc_done(dsc_done), .hold(hold), .busy(busy),
-    .acq_start(acq_start), .acq_s0(acq_s0), .acq_profile(acq_profile), .acq_done(acq_done),
+    .acq_start(acq_start), .acq_s0(acq_s0), .acq_profile(acq_profile), .acq_busy(acq_busy), .acq_done(acq_done),
     .acq_found(acq_found), .acq_overrun(acq_overrun), .acq_timing(acq_timing), .acq_freq(acq_freq),
     .acq_amp(acq_amp), .acq_phase(acq_phase), .burst_abort(burst_abort), .eq_start(eq_start),
     .eq_modem(eq_modem), .eq_mod(eq_mod), .eq_plen(eq_plen), .eq_profile(eq_profile), .eq_length(eq_length),
@@ -188,6 +189,10 @@ module tb_brx_ctl;
     end
     acq_done <= acq_now;
     eq_done  <= eq_now;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) acq_busy[c] = (acquiring[c] >= 0);
   end
 
   // PACKER MODEL

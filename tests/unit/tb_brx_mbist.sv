@@ -27,7 +27,7 @@ module tb_brx_mbist;
   logic [31:0] dout0;
   logic [31:0] rdata0;
   brx_mbist #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .BACKGROUNDS(BACKGROUNDS)) u_engine0 (
-    .clk(clk), .rst_n(rst_n), .start(start), .done(done[0]), .fail(fail[0]), .bist_en(bist_en[0]),
+    .clk(clk), .rst_n(rst_n), .start(start), .busy(), .done(done[0]), .fail(fail[0]), .bist_en(bist_en[0]),
     .mem_enable(enable[0]), .mem_write(write[0]), .mem_addr(addr0), .mem_wdata(wdata0), .mem_rdata(rdata0)
   );
   brx_sram_256x32 u_sram0 (
@@ -42,7 +42,7 @@ module tb_brx_mbist;
   logic [63:0] dout1;
   logic [63:0] rdata1;
   brx_mbist #(.ADDR_WIDTH(9), .DATA_WIDTH(64), .BACKGROUNDS(BACKGROUNDS)) u_engine1 (
-    .clk(clk), .rst_n(rst_n), .start(start), .done(done[1]), .fail(fail[1]), .bist_en(bist_en[1]),
+    .clk(clk), .rst_n(rst_n), .start(start), .busy(), .done(done[1]), .fail(fail[1]), .bist_en(bist_en[1]),
     .mem_enable(enable[1]), .mem_write(write[1]), .mem_addr(addr1), .mem_wdata(wdata1), .mem_rdata(rdata1)
   );
   brx_sram_512x64 u_sram1 (
@@ -57,7 +57,7 @@ module tb_brx_mbist;
   logic [31:0] wdata2;
   logic [31:0] rdata2;
   brx_mbist #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .BACKGROUNDS(BACKGROUNDS)) u_engine2 (
-    .clk(clk), .rst_n(rst_n), .start(start), .done(done[2]), .fail(fail[2]), .bist_en(bist_en[2]),
+    .clk(clk), .rst_n(rst_n), .start(start), .busy(), .done(done[2]), .fail(fail[2]), .bist_en(bist_en[2]),
     .mem_enable(enable[2]), .mem_write(write[2]), .mem_addr(addr2), .mem_wdata(wdata2), .mem_rdata(rdata2)
   );
   tb_fault_mem #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .FAULT(1), .VICTIM(37), .BIT(5)) u_mem2 (
@@ -69,7 +69,7 @@ module tb_brx_mbist;
   logic [63:0] wdata3;
   logic [63:0] rdata3;
   brx_mbist #(.ADDR_WIDTH(9), .DATA_WIDTH(64), .BACKGROUNDS(BACKGROUNDS)) u_engine3 (
-    .clk(clk), .rst_n(rst_n), .start(start), .done(done[3]), .fail(fail[3]), .bist_en(bist_en[3]),
+    .clk(clk), .rst_n(rst_n), .start(start), .busy(), .done(done[3]), .fail(fail[3]), .bist_en(bist_en[3]),
     .mem_enable(enable[3]), .mem_write(write[3]), .mem_addr(addr3), .mem_wdata(wdata3), .mem_rdata(rdata3)
   );
   tb_fault_mem #(.ADDR_WIDTH(9), .DATA_WIDTH(64), .FAULT(2), .VICTIM(511), .BIT(63)) u_mem3 (
@@ -81,7 +81,7 @@ module tb_brx_mbist;
   logic [31:0] wdata4;
   logic [31:0] rdata4;
   brx_mbist #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .BACKGROUNDS(BACKGROUNDS)) u_engine4 (
-    .clk(clk), .rst_n(rst_n), .start(start), .done(done[4]), .fail(fail[4]), .bist_en(bist_en[4]),
+    .clk(clk), .rst_n(rst_n), .start(start), .busy(), .done(done[4]), .fail(fail[4]), .bist_en(bist_en[4]),
     .mem_enable(enable[4]), .mem_write(write[4]), .mem_addr(addr4), .mem_wdata(wdata4), .mem_rdata(rdata4)
   );
   tb_fault_mem #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .FAULT(3), .VICTIM(37), .AGGRESSOR(200), .BIT(9)) u_mem4 (
@@ -93,7 +93,7 @@ module tb_brx_mbist;
   logic [31:0] wdata5;
   logic [31:0] rdata5;
   brx_mbist #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .BACKGROUNDS(BACKGROUNDS)) u_engine5 (
-    .clk(clk), .rst_n(rst_n), .start(start), .done(done[5]), .fail(fail[5]), .bist_en(bist_en[5]),
+    .clk(clk), .rst_n(rst_n), .start(start), .busy(), .done(done[5]), .fail(fail[5]), .bist_en(bist_en[5]),
     .mem_enable(enable[5]), .mem_write(write[5]), .mem_addr(addr5), .mem_wdata(wdata5), .mem_rdata(rdata5)
   );
   tb_fault_mem #(.ADDR_WIDTH(8), .DATA_WIDTH(32), .FAULT(4), .VICTIM(90), .BIT(20)) u_mem5 (
