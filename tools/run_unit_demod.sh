@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the partition's unit testbenches in the simulator, one log each.
+# Lints the partition and runs its unit testbenches in the simulator, one log each.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,9 +9,10 @@ mkdir -p "$out"
 if [ "$#" -gt 0 ]; then
   names=("$@")
 else
-  names=()
+  names=(lint)
   for list in tests/unit/*.f; do
-    names+=("$(basename "$list" .f)")
+    name="$(basename "$list" .f)"
+    [ -f "tests/unit/tb_$name.sv" ] && names+=("$name")
   done
 fi
 
@@ -19,8 +20,16 @@ passed=0
 failed=0
 for name in "${names[@]}"; do
   log="$out/$name.log"
-  if poppy sim -f "tests/unit/$name.f" --top "tb_$name" --seed 1 > "$log" 2>&1 \
-     && grep -q "^tb_$name: [0-9]* passed, 0 failed" "$log"; then
+  if [ "$name" = lint ]; then
+    verilator --lint-only -Wall --top-module brx_demod tests/unit/brx_demod_lint.vlt \
+      -f tests/unit/brx_demod_rtl.f > "$log" 2>&1
+    status=$?
+  else
+    poppy sim -f "tests/unit/$name.f" --top "tb_$name" --seed 1 > "$log" 2>&1 \
+      && grep -q "^tb_$name: [0-9]* passed, 0 failed" "$log"
+    status=$?
+  fi
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "PASS $name"
   else
