@@ -302,8 +302,14 @@ module brx_chip_tb;
   // Nothing is judged before the first release of core_rst_n. After a core
   // reset asserts, the byte launched before it is still let through once.
   int reset_grace = 0;
+  bit trace_bytes = 1'b0;
+
+  initial
+    trace_bytes = $test$plusargs("trace_bytes");
 
   always @(posedge out_clk) begin
+    if (trace_bytes)
+      $display("BYTE %0.3f ns: out_frame %b out_data %h", $realtime, out_frame, out_data);
     if (core_rst_n === 1'b1)
       output_armed = 1'b1;
     if (output_armed) begin
