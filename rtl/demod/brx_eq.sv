@@ -69,6 +69,7 @@ module brx_eq #(
   localparam int LAST_STEP = 8 - (PAIRS - 1) * LANES;
 
   typedef logic [5:0] cycle_t;
+  typedef logic signed [17:0] tap_t;   // 2.16, the filter takes the upper 12 bits
 
   // Channel 1 slices only after channel 0's update has read the error register
   // they share, and each channel's lookup address stands three and four cycles
@@ -138,32 +139,34 @@ module brx_eq #(
     return result;
   endfunction
 
-  function automatic logic signed [19:0] updated_tap(input logic signed [19:0] tap,
-                                                     input logic signed [24:0] gradient,
-                                                     input logic [3:0]         step);
-    logic signed [25:0] scaled;
-    logic signed [26:0] round_bit;
-    logic signed [26:0] sum;
-    logic signed [19:0] result;
-    scaled    = {gradient, 1'b0};
+  // The step-scaled gradient counts in units of 2^-18 and is rounded to the
+  // taps' 2^-16.
+  function automatic tap_t updated_tap(input tap_t               tap,
+                                       input logic signed [24:0] gradient,
+                                       input logic [3:0]         step);
+    logic signed [23:0] scaled;
+    logic signed [25:0] round_bit;
+    logic signed [25:0] sum;
+    tap_t               result;
+    scaled    = 24'(gradient >>> 1);
     scaled    = scaled >>> step;
-    round_bit = {26'd0, scaled[0]};
-    sum       = 27'(tap) + 27'(scaled >>> 1) + round_bit;
-    if (sum > 27'sd524287) begin
-      result = 20'sd524287;
-    end else if (sum < -27'sd524288) begin
-      result = -20'sd524288;
+    round_bit = {25'd0, scaled[0]};
+    sum       = 26'(tap) + 26'(scaled >>> 1) + round_bit;
+    if (sum > 26'sd131071) begin
+      result = 18'sd131071;
+    end else if (sum < -26'sd131072) begin
+      result = -18'sd131072;
     end else begin
-      result = 20'(sum);
+      result = 18'(sum);
     end
     return result;
   endfunction
 
-  function automatic logic [15:0] table_value(input logic signed [19:0] tap);
-    logic signed [20:0] rounded;
+  function automatic logic [15:0] table_value(input tap_t tap);
+    logic signed [18:0] rounded;
     logic [15:0]        result;
-    rounded = (21'(tap) + 21'sd8) >>> 4;
-    if (rounded > 21'sd32767) begin
+    rounded = (19'(tap) + 19'sd2) >>> 2;
+    if (rounded > 19'sd32767) begin
       result = 16'h7fff;
     end else begin
       result = 16'(rounded);
@@ -212,16 +215,16 @@ module brx_eq #(
   logic signed [11:0] line_i [2][8];   // position k holds z(n + 3 - k)
   logic signed [11:0] line_q [2][8];
   logic [7:0]         line_valid [2];  // the position holds a symbol of the burst
-  logic signed [19:0] tap_i [2][8];    // position k holds tap k between passes
-  logic signed [19:0] tap_q [2][8];
+  tap_t               tap_i [2][8];    // position k holds tap k between passes
+  tap_t               tap_q [2][8];
   logic [1:0]         turn_lane;
   logic [1:0]         turn_last;
   logic [1:0]         turn_table;
   logic [1:0]         seeding;
-  logic signed [19:0] enter_i [2][LANES];
-  logic signed [19:0] enter_q [2][LANES];
-  logic signed [19:0] seed_i [2];
-  logic signed [19:0] seed_q [2];
+  tap_t               enter_i [2][LANES];
+  tap_t               enter_q [2][LANES];
+  tap_t               seed_i [2];
+  tap_t               seed_q [2];
 
   logic [12:0]        to_loop [2];
   logic [12:0]        want [2];
@@ -252,16 +255,16 @@ module brx_eq #(
   lane_op_t           op;              // lanes multiply this cycle
   lane_op_t           s2;              // their products combine this cycle
 
-  logic signed [15:0] lane_a_i [LANES];
-  logic signed [15:0] lane_a_q [LANES];
+  logic signed [11:0] lane_a_i [LANES];
+  logic signed [11:0] lane_a_q [LANES];
   logic signed [11:0] lane_z_i [LANES];
   logic signed [11:0] lane_z_q [LANES];
   logic signed [24:0] lane_re [LANES];
   logic signed [24:0] lane_im [LANES];
-  logic signed [19:0] lane_tap_i [LANES];
-  logic signed [19:0] lane_tap_q [LANES];
-  logic signed [19:0] lane_new_i [LANES];
-  logic signed [19:0] lane_new_q [LANES];
+  tap_t               lane_tap_i [LANES];
+  tap_t               lane_tap_q [LANES];
+  tap_t               lane_new_i [LANES];
+  tap_t               lane_new_q [LANES];
   logic [3:0]         step;
 
   logic signed [23:0] acc_i;
@@ -270,8 +273,8 @@ module brx_eq #(
   logic signed [23:0] acc_next_q;
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
-  logic signed [11:0] err_i;
-  logic signed [11:0] err_q;
+  logic signed [11:0] conj_err_i;
+  logic signed [11:0] conj_err_q;
   logic               slice_load;
   logic               slice_chan;
 
@@ -541,8 +544,10 @@ module brx_eq #(
   end
 
   // LANE OPERANDS
-  // Positions that still hold symbols from before the burst, and a lane slot
-  // past tap 7, give a zero operand.
+  // Every lane product is a * z. The update takes conj(e) * z, the conjugate
+  // of its gradient, and the error power is the imaginary part of conj(e) *
+  // j e. Positions that still hold symbols from before the burst, and a
+  // lane slot past tap 7, give a zero operand.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] slot;
@@ -550,15 +555,15 @@ module brx_eq #(
       slot = 4'(op.pair) * 4'(LANES) + 4'(l);
       live = slot < 4'd8 && line_valid[op.chan][slot[2:0]];
       if (op.filter) begin
-        lane_a_i[l] = tap_i[op.chan][l][19:4];
-        lane_a_q[l] = tap_q[op.chan][l][19:4];
+        lane_a_i[l] = tap_i[op.chan][l][17:6];
+        lane_a_q[l] = tap_q[op.chan][l][17:6];
       end else begin
-        lane_a_i[l] = {err_i, 4'b0000};
-        lane_a_q[l] = {err_q, 4'b0000};
+        lane_a_i[l] = conj_err_i;
+        lane_a_q[l] = conj_err_q;
       end
       if (op.square) begin
-        lane_z_i[l] = err_i;
-        lane_z_q[l] = err_q;
+        lane_z_i[l] = conj_err_q;
+        lane_z_q[l] = conj_err_i;
       end else begin
         lane_z_i[l] = live ? line_i[op.chan][slot[2:0]] : 12'sd0;
         lane_z_q[l] = live ? line_q[op.chan][slot[2:0]] : 12'sd0;
@@ -575,7 +580,6 @@ module brx_eq #(
       .a_q   (lane_a_q[l]),
       .z_i   (lane_z_i[l]),
       .z_q   (lane_z_q[l]),
-      .conj  (!op.filter),
       .re    (lane_re[l]),
       .im    (lane_im[l])
     );
@@ -604,7 +608,7 @@ module brx_eq #(
         acc_q <= acc_next_q;
       end
       if (s2.square) begin
-        bit_err2 <= lane_re[0][23:0];
+        bit_err2 <= lane_im[0][23:0];
       end
     end
   end
@@ -616,20 +620,21 @@ module brx_eq #(
   assign slice_chan = cycle == SLICE_1;
 
   brx_slicer u_slicer (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .load     (slice_load),
-    .mod      (mod[slice_chan]),
-    .train    (train[slice_chan]),
-    .ref_sign (ref_sign[slice_chan]),
-    .y_i      (y_i),
-    .y_q      (y_q),
-    .err_i    (err_i),
-    .err_q    (err_q),
-    .bits     (bit_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (slice_load),
+    .mod        (mod[slice_chan]),
+    .train      (train[slice_chan]),
+    .ref_sign   (ref_sign[slice_chan]),
+    .y_i        (y_i),
+    .y_q        (y_q),
+    .conj_err_i (conj_err_i),
+    .conj_err_q (conj_err_q),
+    .bits       (bit_data)
   );
 
   // TAP UPDATE
+  // The lanes give the gradient's conjugate.
   assign step = train[s2.chan] ? step_train : step_track;
 
   always_comb begin
@@ -637,7 +642,7 @@ module brx_eq #(
       lane_tap_i[l] = tap_i[s2.chan][l];
       lane_tap_q[l] = tap_q[s2.chan][l];
       lane_new_i[l] = updated_tap(lane_tap_i[l], lane_re[l], step);
-      lane_new_q[l] = updated_tap(lane_tap_q[l], lane_im[l], step);
+      lane_new_q[l] = updated_tap(lane_tap_q[l], -lane_im[l], step);
     end
   end
 
@@ -647,10 +652,10 @@ module brx_eq #(
   // at the end, so that after a whole pass tap k is again at position k. Seed
   // and write-back words turn them two at a time, tap 2i taking the upper half
   // of seed word i and tap 2i + 1 the lower, with the guard bits cleared.
-  assign seed_i[0] = {table_word[63:48], 4'b0000};
-  assign seed_q[0] = {table_word[47:32], 4'b0000};
-  assign seed_i[1] = {table_word[31:16], 4'b0000};
-  assign seed_q[1] = {table_word[15:0], 4'b0000};
+  assign seed_i[0] = {table_word[63:48], 2'b00};
+  assign seed_q[0] = {table_word[47:32], 2'b00};
+  assign seed_i[1] = {table_word[31:16], 2'b00};
+  assign seed_q[1] = {table_word[15:0], 2'b00};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin

@@ -8,8 +8,8 @@ module brx_slicer (
   input  logic [1:0]         ref_sign,  // I sign in bit 1, Q sign in bit 0, 1 negative
   input  logic signed [11:0] y_i,
   input  logic signed [11:0] y_q,
-  output logic signed [11:0] err_i,
-  output logic signed [11:0] err_q,
+  output logic signed [11:0] conj_err_i,  // conjugate of the error
+  output logic signed [11:0] conj_err_q,
   output logic [5:0]         bits       // first bit in bit 5
 );
 
@@ -95,14 +95,16 @@ module brx_slicer (
   endfunction
 
   // ERROR
-  function automatic logic signed [11:0] saturated_error(input logic signed [11:0] d, input logic signed [11:0] y);
+  // The error saturates at plus or minus 2047, so that its conjugate is
+  // saturated alike.
+  function automatic logic signed [11:0] saturated_difference(input logic signed [11:0] a, input logic signed [11:0] b);
     logic signed [12:0] diff;
     logic signed [11:0] result;
-    diff = 13'(d) - 13'(y);
+    diff = 13'(a) - 13'(b);
     if (diff > 13'sd2047) begin
       result = 12'sd2047;
-    end else if (diff < -13'sd2048) begin
-      result = -12'sd2048;
+    end else if (diff < -13'sd2047) begin
+      result = -12'sd2047;
     end else begin
       result = 12'(diff);
     end
@@ -130,13 +132,13 @@ module brx_slicer (
   // RESULT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_i <= '0;
-      err_q <= '0;
-      bits  <= '0;
+      conj_err_i <= '0;
+      conj_err_q <= '0;
+      bits       <= '0;
     end else if (load) begin
-      err_i <= saturated_error(level_i, y_i);
-      err_q <= saturated_error(level_q, y_q);
-      bits  <= symbol_bits;
+      conj_err_i <= saturated_difference(level_i, y_i);
+      conj_err_q <= saturated_difference(y_q, level_q);
+      bits       <= symbol_bits;
     end
   end
 

@@ -199,7 +199,10 @@ module tb_brx_eq #(
   // LOOP MODEL
   // The loop's arithmetic as the specification and the RTL define its
   // rounding, run over a whole burst at its start: the error power of every
-  // payload symbol and the entry written back.
+  // payload symbol and the entry written back. Taps are kept in 2.16 and
+  // filter with their upper 12 bits (2.10), each product exact and its sum
+  // truncated by four bits. The error saturates at plus or minus 2047, and the
+  // update rounds its gradient to the taps' 2^-16.
   logic [31:0] shadow [128][8];
   int          model_err2 [2][$];
   logic [31:0] model_entry [2][8];
@@ -208,6 +211,12 @@ module tb_brx_eq #(
   function automatic longint saturate(input longint v, input longint most);
     if (v > most) return most;
     if (v < -most - 1) return -most - 1;
+    return v;
+  endfunction
+
+  function automatic longint saturate_error(input longint v);
+    if (v > 2047) return 2047;
+    if (v < -2047) return -2047;
     return v;
   endfunction
 
@@ -227,7 +236,7 @@ module tb_brx_eq #(
   endfunction
 
   function automatic logic [15:0] model_table(input longint w);
-    return 16'(saturate((w + 8) >>> 4, 32767));
+    return 16'(saturate((w + 2) >>> 2, 32767));
   endfunction
 
   task automatic run_model(input int c, input int modem, input int m, input int plen, input int length,
@@ -235,8 +244,8 @@ module tb_brx_eq #(
     longint wi [8];
     longint wq [8];
     for (int k = 0; k < 8; k++) begin
-      wi[k] = longint'($signed(shadow[modem][k][31:16])) * 16;
-      wq[k] = longint'($signed(shadow[modem][k][15:0])) * 16;
+      wi[k] = longint'($signed(shadow[modem][k][31:16])) * 4;
+      wq[k] = longint'($signed(shadow[modem][k][15:0])) * 4;
     end
     model_err2[c].delete();
     model_modem[c] = modem;
@@ -259,10 +268,10 @@ module tb_brx_eq #(
         longint aq;
         zi[k] = (n + 3 - k >= 0) ? longint'(stream_i[c][n + 3 - k]) : 0;
         zq[k] = (n + 3 - k >= 0) ? longint'(stream_q[c][n + 3 - k]) : 0;
-        ai    = wi[k] >>> 4;
-        aq    = wq[k] >>> 4;
-        acc_i += (((ai * zi[k]) >>> 4) - ((aq * zq[k]) >>> 4)) >>> 4;
-        acc_q += (((ai * zq[k]) >>> 4) + ((aq * zi[k]) >>> 4)) >>> 4;
+        ai    = wi[k] >>> 6;
+        aq    = wq[k] >>> 6;
+        acc_i += (ai * zi[k] - aq * zq[k]) >>> 4;
+        acc_q += (ai * zq[k] + aq * zi[k]) >>> 4;
       end
       yi = saturate((acc_i + 32) >>> 6, 2047);
       yq = saturate((acc_q + 32) >>> 6, 2047);
@@ -273,8 +282,8 @@ module tb_brx_eq #(
         di = slice_level(m, yi);
         dq = slice_level(m, yq);
       end
-      ei = saturate(di - yi, 2047);
-      eq = saturate(dq - yq, 2047);
+      ei = saturate_error(di - yi);
+      eq = saturate_error(dq - yq);
       if (n >= plen) begin
         model_err2[c].push_back(int'(ei * ei + eq * eq));
       end
@@ -282,10 +291,10 @@ module tb_brx_eq #(
       for (int k = 0; k < 8; k++) begin
         longint si;
         longint sq;
-        si    = ((ei * zi[k] + eq * zq[k]) * 2) >>> step;
-        sq    = ((eq * zi[k] - ei * zq[k]) * 2) >>> step;
-        wi[k] = saturate(wi[k] + (si >>> 1) + (si & 1), 524287);
-        wq[k] = saturate(wq[k] + (sq >>> 1) + (sq & 1), 524287);
+        si    = ((ei * zi[k] + eq * zq[k]) * 2) >>> (step + 2);
+        sq    = ((eq * zi[k] - ei * zq[k]) * 2) >>> (step + 2);
+        wi[k] = saturate(wi[k] + (si >>> 1) + (si & 1), 131071);
+        wq[k] = saturate(wq[k] + (sq >>> 1) + (sq & 1), 131071);
       end
     end
     for (int k = 0; k < 8; k++) begin

@@ -15,13 +15,13 @@ module tb_brx_slicer;
   logic [1:0]         ref_sign = '0;
   logic signed [11:0] y_i = '0;
   logic signed [11:0] y_q = '0;
-  logic signed [11:0] err_i;
-  logic signed [11:0] err_q;
+  logic signed [11:0] conj_err_i;
+  logic signed [11:0] conj_err_q;
   logic [5:0]         bits;
 
   brx_slicer dut (
     .clk (clk), .rst_n (rst_n), .load (load), .mod (mod), .train (train), .ref_sign (ref_sign),
-    .y_i (y_i), .y_q (y_q), .err_i (err_i), .err_q (err_q), .bits (bits)
+    .y_i (y_i), .y_q (y_q), .conj_err_i (conj_err_i), .conj_err_q (conj_err_q), .bits (bits)
   );
 
   task automatic check(input bit ok, input string what);
@@ -61,9 +61,10 @@ module tb_brx_slicer;
     return best;
   endfunction
 
+  // The error saturates at plus or minus 2047.
   function automatic int clip(input int v);
     if (v > 2047) return 2047;
-    if (v < -2048) return -2048;
+    if (v < -2047) return -2047;
     return v;
   endfunction
 
@@ -103,7 +104,7 @@ module tb_brx_slicer;
         @(negedge clk);
         ni = nearest(k, y);
         nq = nearest(k, q);
-        if (err_i != 12'(clip(levels(k, ni) - y)) || err_q != 12'(clip(levels(k, nq) - q))
+        if (conj_err_i != 12'(clip(levels(k, ni) - y)) || conj_err_q != 12'(-clip(levels(k, nq) - q))
             || bits != expect_bits(k, ni, nq)) begin
           misses[m]++;
         end
@@ -132,7 +133,8 @@ module tb_brx_slicer;
       @(posedge clk);
       load <= 1'b0;
       @(negedge clk);
-      if (err_i != 12'(clip((s[1] ? -362 : 362) - a)) || err_q != 12'(clip((s[0] ? -362 : 362) - b))) begin
+      if (conj_err_i != 12'(clip((s[1] ? -362 : 362) - a))
+          || conj_err_q != 12'(-clip((s[0] ? -362 : 362) - b))) begin
         train_misses++;
       end
     end
@@ -141,12 +143,12 @@ module tb_brx_slicer;
     // Results hold without a load
     begin
       logic signed [11:0] kept;
-      kept = err_i;
+      kept = conj_err_i;
       @(posedge clk);
       y_i <= y_i + 12'sd100;
       repeat (3) @(posedge clk);
       @(negedge clk);
-      check(err_i == kept, "results hold without a load");
+      check(conj_err_i == kept, "results hold without a load");
     end
 
     $display("tb_brx_slicer: %0d passed, %0d failed", passed, failed);
