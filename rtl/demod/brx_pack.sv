@@ -42,7 +42,14 @@ module brx_pack (
   logic [1:0]  accepting;
   logic [1:0]  last_seen;
   logic [7:0]  segment_number [2];
-  logic [23:0] error_sum [2];
+  logic [11:0] sum_low [2];
+  logic [11:0] sum_high [2];
+  logic [1:0]  sum_full;               // the sum passed 24 bits and reads as all ones
+  logic        high_valid;
+  logic        high_chan;
+  logic        high_carry;
+  logic [11:0] high_addend;
+  logic [12:0] high_next;
   logic [11:0] symbols [2];
 
   // SENDER
@@ -55,6 +62,7 @@ module brx_pack (
 
   // STATUS AND DIVIDER
   logic        st_busy;
+  logic        st_load;
   logic        st_ready;
   logic        st_chan;
   logic [4:0]  st_steps;
@@ -78,7 +86,8 @@ module brx_pack (
   logic [1:0]  status_can_start;
   logic [1:0]  status_start;
   logic [1:0]  drop;
-  logic [24:0] sum_next [2];
+  logic [12:0] low_next [2];
+  logic [23:0] error_sum [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -119,10 +128,11 @@ module brx_pack (
       status_end[c]   = sending && send_status && (send_chan == c[0]) && (send_index == send_count);
       data_done[c]    = last_seen[c] && (fill[c] == 6'd0) && (stored[c] == 2'd0) && !seg_ready[c] && !sending_data[c];
       final_short[c]  = last_seen[c] && (fill[c] == 6'd0) && (stored[c] != 2'd0);
-      sum_next[c]     = {1'b0, error_sum[c]} + {1'b0, bit_err2};
+      low_next[c]     = {1'b0, sum_low[c]} + {1'b0, bit_err2[11:0]};
+      error_sum[c]    = sum_full[c] ? 24'hFFFFFF : {sum_high[c], sum_low[c]};
 
       // A flagged burst drops its partial data, but never a segment that may already be granted.
-      status_can_start[c] = status_req[c] && !st_busy
+      status_can_start[c] = status_req[c] && !st_busy && !high_valid
                             && (status_flagged[c] ? (!seg_ready[c] && !sending_data[c]) : data_done[c]);
     end
   end
@@ -159,6 +169,7 @@ module brx_pack (
       seg_ready <= '0;
       accepting <= '0;
       last_seen <= '0;
+      sum_full  <= '0;
       for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < 3; k++) begin
           words[c][k] <= '0;
@@ -167,7 +178,8 @@ module brx_pack (
         fill[c]      <= '0;
         stored[c]    <= '0;
         segment_number[c] <= '0;
-        error_sum[c] <= '0;
+        sum_low[c]   <= '0;
+        sum_high[c]  <= '0;
         symbols[c]   <= '0;
       end
     end else begin
@@ -222,26 +234,53 @@ module brx_pack (
         end
 
         if (status_end[c]) begin
-          error_sum[c] <= '0;
-          symbols[c]   <= '0;
+          sum_low[c] <= '0;
+          symbols[c] <= '0;
         end else if (take_bits[c]) begin
-          error_sum[c] <= sum_next[c][24] ? 24'hFFFFFF : sum_next[c][23:0];
-          symbols[c]   <= symbols[c] + 12'd1;
+          sum_low[c] <= low_next[c][11:0];
+          symbols[c] <= symbols[c] + 12'd1;
+        end
+
+        if (status_end[c]) begin
+          sum_high[c] <= '0;
+          sum_full[c] <= 1'b0;
+        end else if (high_valid && (high_chan == c[0])) begin
+          sum_high[c] <= high_next[11:0];
+          sum_full[c] <= sum_full[c] | high_next[12];
         end
       end
     end
   end
 
+  // UPPER HALF OF THE ERROR SUM
+  // The sum is added in two halves on consecutive cycles, as one 24-bit carry chain is too slow.
+  assign high_next = {1'b0, sum_high[high_chan]} + {1'b0, high_addend} + {12'd0, high_carry};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_valid  <= 1'b0;
+      high_chan   <= 1'b0;
+      high_carry  <= 1'b0;
+      high_addend <= '0;
+    end else begin
+      high_valid  <= |take_bits;
+      high_chan   <= take_bits[1];
+      high_carry  <= take_bits[1] ? low_next[1][12] : low_next[0][12];
+      high_addend <= bit_err2[23:12];
+    end
+  end
+
   // MEAN SQUARED ERROR
   // 16 x sum / symbols, saturating; sum >= 4096 x symbols is exactly the case of a quotient past 16 bits.
+  // The divider loads one cycle after the status starts, so the start decision stays off its path.
   logic [11:0] st_sum_high;
   logic [11:0] st_sum_low;
   logic [11:0] st_symbols;
   logic [12:0] trial;
   logic        trial_fits;
 
-  assign st_sum_high = status_start[1] ? error_sum[1][23:12] : error_sum[0][23:12];
-  assign st_sum_low  = status_start[1] ? error_sum[1][11:0] : error_sum[0][11:0];
+  assign st_sum_high = error_sum[st_chan][23:12];
+  assign st_sum_low  = error_sum[st_chan][11:0];
   assign st_symbols  = symbols[st_chan];
   assign trial       = {remainder, quotient[15]};
   assign trial_fits  = (trial >= {1'b0, st_symbols});
@@ -249,6 +288,7 @@ module brx_pack (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_busy   <= 1'b0;
+      st_load   <= 1'b0;
       st_ready  <= 1'b0;
       st_chan   <= 1'b0;
       st_steps  <= '0;
@@ -257,11 +297,14 @@ module brx_pack (
     end else begin
       if (|status_start) begin
         st_busy <= 1'b1;
+        st_load <= 1'b1;
         st_chan <= status_start[1];
-        if (status_flagged[status_start[1]] || (symbols[status_start[1]] == 12'd0)) begin
+      end else if (st_load) begin
+        st_load <= 1'b0;
+        if (status_flagged[st_chan] || (st_symbols == 12'd0)) begin
           quotient <= 16'd0;
           st_ready <= 1'b1;
-        end else if (st_sum_high >= symbols[status_start[1]]) begin
+        end else if (st_sum_high >= st_symbols) begin
           quotient <= 16'hFFFF;
           st_ready <= 1'b1;
         end else begin
