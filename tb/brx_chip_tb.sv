@@ -275,15 +275,28 @@ module brx_chip_tb;
 
   // RESETS
 
+  int out_clk_edges = 0;
+
+  always @(posedge out_clk)
+    out_clk_edges++;
+
   // Both resets are low from time zero, and the first scripted pulse of each
-  // releases it. An overlapping pulse extends the one in progress.
+  // releases it. An overlapping pulse extends the one in progress. out_clk
+  // must keep running in a core reset, so a pulse must see all but two of
+  // its edges.
   task automatic pulse_core_reset(real length_ns);
+    automatic int edges_before = out_clk_edges;
+    automatic int edges_due    = int'($floor(length_ns / (2.0 * core_period_ns))) - 2;
+
     if ($realtime + length_ns > core_reset_until)
       core_reset_until = $realtime + length_ns;
     core_rst_n = 1'b0;
     core_resets++;
     scoreboard.core_reset_begins();
     #(length_ns);
+    if (out_clk_edges - edges_before < edges_due)
+      report_failure($sformatf("out_clk rose %0d times in a %0.0f ns core reset, expected at least %0d",
+                               out_clk_edges - edges_before, length_ns, edges_due));
     if ($realtime >= core_reset_until)
       core_rst_n = 1'b1;
   endtask
