@@ -54,7 +54,8 @@ module brx_demod #(
 );
 
   // RESET
-  // Scan drives the flops' reset straight from the pin, past the synchronizer.
+  // Scan drives the flops' reset straight from the pin, past the synchronizer. The bypass is one
+  // multiplexer cell, because a select built of gates can pulse the reset as its inputs turn.
   logic sync_rst_n;
   logic rst_n;
 
@@ -65,7 +66,12 @@ module brx_demod #(
     .q     (sync_rst_n)
   );
 
-  assign rst_n = test_mode ? core_rst_n : sync_rst_n;
+  brx_clk_mux u_rst_mux (
+    .clk0    (sync_rst_n),
+    .clk1    (core_rst_n),
+    .select  (test_mode),
+    .clk_out (rst_n)
+  );
 
   // Chains are stitched in layout.
   assign scan_out = '0;

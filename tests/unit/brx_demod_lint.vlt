@@ -1,7 +1,6 @@
 `verilator_config
-// The kit's memory models are not the project's.
-lint_off -rule DECLFILENAME -file "*/sg13g2_sram/verilog/*"
-lint_off -rule UNUSEDSIGNAL -file "*/sg13g2_sram/verilog/*"
-lint_off -rule EOFNEWLINE -file "*/sg13g2_sram/verilog/*"
+// The kit's cell and memory models are not the project's; their timing blocks are read before any file rule applies.
+lint_off -file "*/ihp-sg13g2/libs.ref/*"
+lint_off -rule SPECIFYIGN
 // Scan chains are stitched in layout, so the RTL reads neither scan input.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/demod/brx_demod.sv" -match "*scan_*"
