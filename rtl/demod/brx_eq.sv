@@ -66,7 +66,6 @@ module brx_eq #(
   // each pass PAIRS lane cycles long.
   localparam int PAIRS = (8 + LANES - 1) / LANES;
   localparam int FRAME = 4 * PAIRS + 2;
-  localparam int LAST_STEP = 8 - (PAIRS - 1) * LANES;
 
   typedef logic [5:0] cycle_t;
   typedef logic signed [17:0] tap_t;   // 2.16, the filter takes the upper 12 bits
@@ -184,6 +183,12 @@ module brx_eq #(
     return n;
   endfunction
 
+  // Position of lane l's tap in pass step p, as the taps turn two positions a
+  // cycle and the lanes take LANES taps a step
+  function automatic logic [2:0] read_position(input logic [2:0] p, input logic [2:0] l);
+    return 3'(LANES - 2) * p + l;
+  endfunction
+
   // CHANNEL STATE
   typedef enum logic [2:0] {
     IDLE,
@@ -215,14 +220,12 @@ module brx_eq #(
   logic signed [11:0] line_i [2][8];   // position k holds z(n + 3 - k)
   logic signed [11:0] line_q [2][8];
   logic [7:0]         line_valid [2];  // the position holds a symbol of the burst
-  tap_t               tap_i [2][8];    // position k holds tap k between passes
+  logic [1:0]         turn;            // position k holds tap 2 * turn + k
+  tap_t               tap_i [2][8];
   tap_t               tap_q [2][8];
-  logic [1:0]         turn_lane;
-  logic [1:0]         turn_last;
-  logic [1:0]         turn_table;
   logic [1:0]         seeding;
-  tap_t               enter_i [2][LANES];
-  tap_t               enter_q [2][LANES];
+  tap_t               renew_i [2][8];
+  tap_t               renew_q [2][8];
   tap_t               seed_i [2];
   tap_t               seed_q [2];
 
@@ -304,6 +307,7 @@ module brx_eq #(
   logic [1:0]         tail2_word;
   logic [63:0]        table_word;      // read data, registered at the macro
   logic [63:0]        store_word;
+  logic [1:0]         table_pair;      // word of the taps at the front as the access reaches them
 
   logic               ram_enable;
   logic               ram_write;
@@ -551,12 +555,14 @@ module brx_eq #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] slot;
+      logic [2:0] number;
       logic       live;
-      slot = 4'(op.pair) * 4'(LANES) + 4'(l);
-      live = slot < 4'd8 && line_valid[op.chan][slot[2:0]];
+      slot   = 4'(op.pair) * 4'(LANES) + 4'(l);
+      number = {turn, 1'b0} + read_position(op.pair, 3'(l));
+      live   = slot < 4'd8 && line_valid[op.chan][number];
       if (op.filter) begin
-        lane_a_i[l] = tap_i[op.chan][l][17:6];
-        lane_a_q[l] = tap_q[op.chan][l][17:6];
+        lane_a_i[l] = tap_i[op.chan][read_position(op.pair, 3'(l))][17:6];
+        lane_a_q[l] = tap_q[op.chan][read_position(op.pair, 3'(l))][17:6];
       end else begin
         lane_a_i[l] = conj_err_i;
         lane_a_q[l] = conj_err_q;
@@ -565,8 +571,8 @@ module brx_eq #(
         lane_z_i[l] = conj_err_q;
         lane_z_q[l] = conj_err_i;
       end else begin
-        lane_z_i[l] = live ? line_i[op.chan][slot[2:0]] : 12'sd0;
-        lane_z_q[l] = live ? line_q[op.chan][slot[2:0]] : 12'sd0;
+        lane_z_i[l] = live ? line_i[op.chan][number] : 12'sd0;
+        lane_z_q[l] = live ? line_q[op.chan][number] : 12'sd0;
       end
     end
   end
@@ -634,24 +640,26 @@ module brx_eq #(
   );
 
   // TAP UPDATE
-  // The lanes give the gradient's conjugate.
+  // The lanes give the gradient's conjugate, a cycle after they took the tap,
+  // which has turned two positions on since.
   assign step = train[s2.chan] ? step_train : step_track;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_tap_i[l] = tap_i[s2.chan][l];
-      lane_tap_q[l] = tap_q[s2.chan][l];
+      lane_tap_i[l] = tap_i[s2.chan][3'(read_position(s2.pair, 3'(l)) - 3'd2)];
+      lane_tap_q[l] = tap_q[s2.chan][3'(read_position(s2.pair, 3'(l)) - 3'd2)];
       lane_new_i[l] = updated_tap(lane_tap_i[l], lane_re[l], step);
       lane_new_q[l] = updated_tap(lane_tap_q[l], -lane_im[l], step);
     end
   end
 
   // TAPS
-  // A channel's taps turn through their positions: a filter or update pass
-  // takes the front ones to the lanes and puts them, or their updates, back
-  // at the end, so that after a whole pass tap k is again at position k. Seed
-  // and write-back words turn them two at a time, tap 2i taking the upper half
-  // of seed word i and tap 2i + 1 the lower, with the guard bits cleared.
+  // Each channel's taps turn by two positions every cycle, so that no tap
+  // register holds. A lane takes its tap where the pass finds it, and the
+  // update puts it back two positions on. A seed word replaces the two taps
+  // that leave the front, tap 2i taking the upper half of word i and tap
+  // 2i + 1 the lower, with the guard bits cleared; a write-back word takes
+  // them as they leave.
   assign seed_i[0] = {table_word[63:48], 2'b00};
   assign seed_q[0] = {table_word[47:32], 2'b00};
   assign seed_i[1] = {table_word[31:16], 2'b00};
@@ -659,17 +667,17 @@ module brx_eq #(
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      turn_lane[c]  = run[c] && ((op.filter && op.chan == c[0]) || (s2.update && s2.chan == c[0]));
-      turn_last[c]  = (op.filter && op.chan == c[0]) ? op.pair == 3'(PAIRS - 1) : s2.pair == 3'(PAIRS - 1);
-      seeding[c]    = tail2_valid && tail2_chan == c[0];
-      turn_table[c] = seeding[c] || (seq_active && seq_store && seq_chan == c[0]);
+      seeding[c] = tail2_valid && tail2_chan == c[0];
+      for (int k = 0; k < 8; k++) begin
+        renew_i[c][k] = tap_i[c][(k + 2) % 8];
+        renew_q[c][k] = tap_q[c][(k + 2) % 8];
+      end
       for (int l = 0; l < LANES; l++) begin
-        if (s2.update && s2.chan == c[0]) begin
-          enter_i[c][l] = lane_new_i[l];
-          enter_q[c][l] = lane_new_q[l];
-        end else begin
-          enter_i[c][l] = tap_i[c][l];
-          enter_q[c][l] = tap_q[c][l];
+        logic [2:0] position;
+        position = read_position(s2.pair, 3'(l)) - 3'd4;
+        if (s2.update && s2.chan == c[0] && run[c] && 4'(s2.pair) * 4'(LANES) + 4'(l) < 4'd8) begin
+          renew_i[c][position] = lane_new_i[l];
+          renew_q[c][position] = lane_new_q[l];
         end
       end
     end
@@ -677,6 +685,7 @@ module brx_eq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      turn <= '0;
       for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < 8; k++) begin
           tap_i[c][k] <= '0;
@@ -684,35 +693,19 @@ module brx_eq #(
         end
       end
     end else begin
+      turn <= turn + 2'd1;
       for (int c = 0; c < 2; c++) begin
-        if (turn_table[c]) begin
-          for (int k = 0; k < 6; k++) begin
-            tap_i[c][k] <= tap_i[c][k + 2];
-            tap_q[c][k] <= tap_q[c][k + 2];
-          end
-          for (int k = 6; k < 8; k++) begin
-            tap_i[c][k] <= seeding[c] ? seed_i[k - 6] : tap_i[c][k - 6];
-            tap_q[c][k] <= seeding[c] ? seed_q[k - 6] : tap_q[c][k - 6];
-          end
-        end else if (turn_lane[c] && turn_last[c]) begin
-          for (int k = 0; k < 8; k++) begin
-            if (k < 8 - LAST_STEP) begin
-              tap_i[c][k] <= tap_i[c][k + LAST_STEP];
-              tap_q[c][k] <= tap_q[c][k + LAST_STEP];
-            end else begin
-              tap_i[c][k] <= enter_i[c][k - 8 + LAST_STEP];
-              tap_q[c][k] <= enter_q[c][k - 8 + LAST_STEP];
-            end
-          end
-        end else if (turn_lane[c]) begin
-          for (int k = 0; k < 8; k++) begin
-            if (k < 8 - LANES) begin
-              tap_i[c][k] <= tap_i[c][k + LANES];
-              tap_q[c][k] <= tap_q[c][k + LANES];
-            end else begin
-              tap_i[c][k] <= enter_i[c][k - 8 + LANES];
-              tap_q[c][k] <= enter_q[c][k - 8 + LANES];
-            end
+        for (int k = 0; k < 6; k++) begin
+          tap_i[c][k] <= renew_i[c][k];
+          tap_q[c][k] <= renew_q[c][k];
+        end
+        for (int k = 6; k < 8; k++) begin
+          if (seeding[c]) begin
+            tap_i[c][k] <= seed_i[k - 6];
+            tap_q[c][k] <= seed_q[k - 6];
+          end else begin
+            tap_i[c][k] <= renew_i[c][k];
+            tap_q[c][k] <= renew_q[c][k];
           end
         end
       end
@@ -836,6 +829,8 @@ module brx_eq #(
   assign tap_rdata = tap_addr[0] ? table_word[31:0] : table_word[63:32];
 
   // TABLE WORDS
+  // A write-back word takes the two taps at the front. A seed word is read two
+  // cycles before it reaches the taps, when they have turned two words on.
   always_comb begin
     store_word[63:48] = table_value(tap_i[seq_chan][0]);
     store_word[47:32] = table_value(tap_q[seq_chan][0]);
@@ -845,7 +840,8 @@ module brx_eq #(
 
   assign ram_enable = seq_active || spi_go;
   assign ram_write  = seq_active ? seq_store : tap_we;
-  assign ram_addr   = seq_active ? {modem[seq_chan], seq_word} : tap_addr[9:1];
+  assign table_pair = seq_store ? turn : turn + 2'd2;
+  assign ram_addr   = seq_active ? {modem[seq_chan], table_pair} : tap_addr[9:1];
   assign ram_wdata  = seq_active ? store_word : {tap_wdata, tap_wdata};
 
   // A tap access writes its half of the word
