@@ -178,7 +178,7 @@ module tb_brx_demod;
   // Channel 0 carries the burst, channel 1 a small constant, one sample of each a frame.
   initial begin
     wait (rst_n);
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
     for (int n = 0; n < SAMPLES; n++) begin
       real re;
       real im;
@@ -197,13 +197,13 @@ module tb_brx_demod;
       smp_i     <= sample_value(re);
       smp_q     <= sample_value(im);
       smp_ts    <= 24'(n);
-      @(posedge clk);
+      @(negedge clk);
       smp_chan  <= 1'b1;
       smp_i     <= 10'd3;
       smp_q     <= -10'sd2;
-      @(posedge clk);
+      @(negedge clk);
       smp_valid <= 1'b0;
-      repeat (FRAME_CYCLES - 2) @(posedge clk);
+      repeat (FRAME_CYCLES - 2) @(negedge clk);
     end
   end
 
@@ -214,13 +214,13 @@ module tb_brx_demod;
     cfg_we    <= write;
     cfg_addr  <= 12'(address);
     cfg_wdata <= data;
-    @(posedge clk);
+    @(negedge clk);
     cfg_req   <= 1'b0;
     cfg_addr  <= 12'hFFF;
     cfg_wdata <= '1;
     cycles = 0;
     do begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end while (!cfg_ack && cycles < 40);
     rdata = cfg_rdata;
@@ -246,10 +246,10 @@ module tb_brx_demod;
   initial begin
     worst_tap = 0;
     worst_register = 0;
-    repeat (30) @(posedge clk);
+    repeat (30) @(negedge clk);
     check(dsc_ready == 2'b00 && res_req == 1'b0 && cfg_ack == 1'b0, "outputs quiet in reset");
     rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
 
     // Registers and the modem's flat taps
     cfg_access(0, 12'h800, 0, rdata, cycles);
@@ -277,12 +277,11 @@ module tb_brx_demod;
 
     // Descriptor, long before the start
     wait (dsc_ready[0]);
-    @(posedge clk);
+    @(negedge clk);
     dsc_valid <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     dsc_valid <= 1'b0;
-    @(posedge clk);
-    @(posedge clk);
+    @(negedge clk);
     check(dsc_ready[0] == 1'b0, "dsc_ready falls two cycles after the descriptor");
     cfg_access(0, 12'h802, 0, rdata, cycles);
     check(rdata[3:2] == 2'b01, $sformatf("channel 0 busy in DEMOD_STATUS (%08x)", rdata));
@@ -322,7 +321,7 @@ module tb_brx_demod;
       end
       check(mismatches == 0, $sformatf("payload bits as sent (%0d wrong)", mismatches));
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     cfg_access(0, 12'h802, 0, rdata, cycles);
     check(rdata[3:2] == 2'b00, "channel idle after its status");
 

@@ -31,7 +31,8 @@ module tb_res_sink #(
     delay     = 0;
   end
 
-  always @(posedge clk) begin
+  // Pins are read and res_ready is driven at the falling edge, away from the partition's registers.
+  always @(negedge clk) begin
     res_ready <= 1'b0;
     if (!rst_n) begin
       waiting <= 1'b0;
@@ -44,7 +45,7 @@ module tb_res_sink #(
         if (delay == 0) begin
           res_ready   <= 1'b1;
           waiting     <= 1'b1;
-          since_grant <= 0;
+          since_grant <= 1;
           words       <= 0;
           delay       <= $urandom_range(GRANT_DELAY, 0);
         end else begin
