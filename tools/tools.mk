@@ -8,6 +8,11 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_THREADS ?= 4
 PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# Hooks hold the router's own commands, which the stage scripts source where these variables are set.
+export FLOW_HOOK_WIRES = tools/hooks/wires.tcl
+export FLOW_HOOK_CONSTRAINTS = tools/hooks/constraints.tcl
+FLOW_HOOKS = $(FLOW_HOOK_WIRES) $(FLOW_HOOK_CONSTRAINTS)
+
 # PICTURES
 # The router draws no pictures, so the open viewer reads the DEF instead.
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
