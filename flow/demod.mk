@@ -121,7 +121,7 @@ $(DEMOD_NETLIST): $(call demod_stamp,$(DEMOD_RTL) $(DEMOD_FUNC_SDC) tools/synth.
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(DEMOD_RTL)" SYNTH_SDC=$(DEMOD_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_RUN) > $(DEMOD)/logs/1_synth.log 2>&1 || (tail -20 $(DEMOD)/logs/1_synth.log; exit 1)
 
-demod_stage_inputs = $(call demod_stamp,$(1) $(DEMOD_LIBRARIES) $(DEMOD_FUNC_SDC)) $(addprefix $(DEMOD)/settings/,$(addsuffix .txt,$(2)))
+demod_stage_inputs = $(call demod_stamp,$(1) $(DEMOD_LIBRARIES) $(DEMOD_FUNC_SDC) $(FLOW_HOOKS)) $(addprefix $(DEMOD)/settings/,$(addsuffix .txt,$(2)))
 
 define demod_run
 	@mkdir -p $(DEMOD)/logs $(DEMOD)/reports

@@ -3,6 +3,9 @@ source flow/demod/libraries.tcl
 read_verilog $::env(DEMOD_NETLIST)
 link_design brx_demod
 read_sdc $::env(DEMOD_SDC)
+if {[info exists ::env(FLOW_HOOK_CONSTRAINTS)]} {
+    source $::env(FLOW_HOOK_CONSTRAINTS)
+}
 
 # OUTLINE
 lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1

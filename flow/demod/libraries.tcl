@@ -23,3 +23,6 @@ foreach corner $corners {
 
 # WIRES
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(FLOW_HOOK_WIRES)]} {
+    source $::env(FLOW_HOOK_WIRES)
+}
