@@ -167,8 +167,9 @@ $(DEMOD)/7_placed.png: $(call demod_stamp,$(DEMOD)/7_placed.def $(DEMOD_SCRIPTS)
 	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/7_picture.log; exit 1)
 
 # VIEWS
-# The views come from the database with the clock tree, so they carry its latency. Each timing view is written
-# in a session with only its own corner loaded.
+# The abstract needs only the outline, pins and grid, so it comes from the floorplan. The timing views come from
+# the database with the clock tree, so they carry its latency, and each is written in a session with only its own
+# corner loaded.
 DEMOD_VIEWS = $(DEMOD)/views
 DEMOD_VIEW_SOURCE = $(DEMOD)/8_cts.odb
 
@@ -176,9 +177,9 @@ $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc: $(call demod_stamp,$(DEMOD_FUNC_SDC))
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $(DEMOD_FUNC_SDC) > $@
 
-$(DEMOD_VIEWS)/$(DEMOD_TOP).lef: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_SCRIPTS)/abstract.tcl,)
+$(DEMOD_VIEWS)/$(DEMOD_TOP).lef: $(call demod_stage_inputs,$(DEMOD)/2_floorplan.odb $(DEMOD_SCRIPTS)/abstract.tcl,)
 	@mkdir -p $(dir $@)
-	$(call demod_run,8_abstract,abstract.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_LEF_OUT=$@)
+	$(call demod_run,8_abstract,abstract.tcl,DEMOD_VIEW_DB=$(DEMOD)/2_floorplan.odb DEMOD_LEF_OUT=$@)
 
 $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc $(DEMOD_SCRIPTS)/timing_view.tcl,)
 	@mkdir -p $(dir $@)
