@@ -257,6 +257,11 @@ module brx_eq #(
   cycle_t             cycle;
   lane_op_t           op;              // lanes multiply this cycle
   lane_op_t           s2;              // their products combine this cycle
+  cycle_t             cycle_next;
+  lane_op_t           op_next;
+  logic [7:0]         valid_next [2];
+  logic [LANES-1:0]   live_next;
+  logic [LANES-1:0]   live;            // the lane's symbol is one of the burst
 
   logic signed [11:0] lane_a_i [LANES];
   logic signed [11:0] lane_a_q [LANES];
@@ -268,7 +273,7 @@ module brx_eq #(
   tap_t               lane_tap_q [LANES];
   tap_t               lane_new_i [LANES];
   tap_t               lane_new_q [LANES];
-  logic [3:0]         step;
+  logic [3:0]         step;            // of the update whose products combine
 
   logic signed [23:0] acc_i;
   logic signed [23:0] acc_q;
@@ -499,11 +504,7 @@ module brx_eq #(
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (accept[c]) begin
-          line_valid[c] <= '0;
-        end else if (shift[c]) begin
-          line_valid[c] <= {line_valid[c][6:0], 1'b1};
-        end
+        line_valid[c] <= valid_next[c];
 
         if (shift[c] && held[c] == 2'd2) begin
           ahead_i[c][0] <= ahead_i[c][1];
@@ -530,20 +531,46 @@ module brx_eq #(
   end
 
   // FRAME
+  // The lanes' symbol selects, the slicer's load and the update's step are
+  // registered a cycle ahead.
+  always_comb begin
+    cycle_next = (cycle == LAST_CYCLE) ? cycle_t'(0) : cycle + 6'd1;
+    op_next    = schedule(cycle_next);
+    for (int c = 0; c < 2; c++) begin
+      if (accept[c]) begin
+        valid_next[c] = '0;
+      end else if (shift[c]) begin
+        valid_next[c] = {line_valid[c][6:0], 1'b1};
+      end else begin
+        valid_next[c] = line_valid[c];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] slot;
+      logic [2:0] number;
+      slot         = 4'(op_next.pair) * 4'(LANES) + 4'(l);
+      number       = {turn + 2'd1, 1'b0} + read_position(op_next.pair, 3'(l));
+      live_next[l] = slot < 4'd8 && valid_next[op_next.chan][number];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle <= '0;
-      op    <= FIRST_OP;
-      s2    <= '0;
+      cycle      <= '0;
+      op         <= FIRST_OP;
+      s2         <= '0;
+      live       <= '0;
+      slice_load <= 1'b0;
+      slice_chan <= 1'b0;
+      step       <= '0;
     end else begin
-      if (cycle == LAST_CYCLE) begin
-        cycle <= '0;
-        op    <= schedule(cycle_t'(0));
-      end else begin
-        cycle <= cycle + 6'd1;
-        op    <= schedule(cycle + 6'd1);
-      end
-      s2 <= op;
+      cycle      <= cycle_next;
+      op         <= op_next;
+      s2         <= op;
+      live       <= live_next;
+      slice_load <= cycle_next == SLICE_0 || cycle_next == SLICE_1;
+      slice_chan <= cycle_next == SLICE_1;
+      step       <= train[op.chan] ? step_train : step_track;
     end
   end
 
@@ -554,12 +581,8 @@ module brx_eq #(
   // lane slot past tap 7, give a zero operand.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [3:0] slot;
       logic [2:0] number;
-      logic       live;
-      slot   = 4'(op.pair) * 4'(LANES) + 4'(l);
       number = {turn, 1'b0} + read_position(op.pair, 3'(l));
-      live   = slot < 4'd8 && line_valid[op.chan][number];
       if (op.filter) begin
         lane_a_i[l] = tap_i[op.chan][read_position(op.pair, 3'(l))][17:6];
         lane_a_q[l] = tap_q[op.chan][read_position(op.pair, 3'(l))][17:6];
@@ -571,8 +594,8 @@ module brx_eq #(
         lane_z_i[l] = conj_err_q;
         lane_z_q[l] = conj_err_i;
       end else begin
-        lane_z_i[l] = live ? line_i[op.chan][number] : 12'sd0;
-        lane_z_q[l] = live ? line_q[op.chan][number] : 12'sd0;
+        lane_z_i[l] = live[l] ? line_i[op.chan][number] : 12'sd0;
+        lane_z_q[l] = live[l] ? line_q[op.chan][number] : 12'sd0;
       end
     end
   end
@@ -622,8 +645,6 @@ module brx_eq #(
   // SLICER
   assign y_i        = filter_output(acc_i);
   assign y_q        = filter_output(acc_q);
-  assign slice_load = cycle == SLICE_0 || cycle == SLICE_1;
-  assign slice_chan = cycle == SLICE_1;
 
   brx_slicer u_slicer (
     .clk        (clk),
@@ -642,7 +663,6 @@ module brx_eq #(
   // TAP UPDATE
   // The lanes give the gradient's conjugate, a cycle after they took the tap,
   // which has turned two positions on since.
-  assign step = train[s2.chan] ? step_train : step_track;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
