@@ -18,6 +18,7 @@ module brx_ctl (
   input  logic        dsc_late,
   input  logic        dsc_abort,
   output logic [1:0]  dsc_ready,       // value for the port register
+  input  logic [1:0]  ready_shown,     // the port register
   output logic [1:0]  dsc_done,
   input  logic        hold,
   output logic [1:0]  busy,
@@ -105,35 +106,69 @@ module brx_ctl (
   logic [7:0]  e_tag [2];
   logic [63:0] e_estimates [2];
 
+  // PARKED DESCRIPTOR
+  // While no burst is equalized, the equalizing slot's registers hold a second waiting descriptor,
+  // with its start fields where the estimates go, so that a channel takes three descriptors at any time.
+  logic [1:0]  p_valid;
+  logic [23:0] s0_in;
+
+  assign s0_in = dsc_start >> dsc_step;
+
   // MOVES
   // One channel at a time starts an acquisition or an equalization, since the field buses are shared.
-  logic [1:0] want_acquire;
-  logic [1:0] want_skip;
+  // A enters E's registers only while no descriptor can be on its way to them.
+  logic [1:0] load;
+  logic [1:0] load_w;
+  logic [1:0] load_p;
+  logic [1:0] a_waits;
   logic [1:0] want_equalize;
-  logic [1:0] want_finish;
+  logic [1:0] eq_grant;
+  logic [1:0] a_ready;
+  logic [1:0] skip;
+  logic [1:0] w_ready;
+  logic [1:0] want_acquire;
   logic [1:0] move_wa;
   logic [1:0] move_ae;
-  logic [1:0] load;
   logic [1:0] w_next;
+  logic [1:0] p_next;
+  logic [1:0] e_next;
 
   assign burst_abort = dsc_abort;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      want_acquire[c]  = w_valid[c] && !a_valid[c] && !w_late[c] && !w_aborted[c] && !acq_busy[c] && !dsc_abort;
-      want_skip[c]     = w_valid[c] && !a_valid[c] && (w_late[c] || w_aborted[c]) && !dsc_abort;
-      want_equalize[c] = a_valid[c] && (a_state[c] == FOUND) && !e_valid[c] && !dsc_abort;
-      want_finish[c]   = a_valid[c] && (a_state[c] == FINISHED) && !e_valid[c] && !dsc_abort;
       load[c]          = dsc_valid && (dsc_chan == c[0]);
+      a_waits[c]       = a_valid[c] && (a_state[c] != ACQUIRE) && !e_valid[c];
+      want_equalize[c] = a_waits[c] && (a_state[c] == FOUND) && !ready_shown[c] && !load[c] && !dsc_abort;
+    end
+  end
+
+  assign eq_grant[0] = want_equalize[0];
+  assign eq_grant[1] = want_equalize[1] && !want_equalize[0];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      a_ready[c]      = a_waits[c] && !ready_shown[c] && !load[c] && !dsc_abort
+                        && ((a_state[c] == FINISHED) || eq_grant[c]);
+      skip[c]         = w_late[c] || w_aborted[c];
+      w_ready[c]      = w_valid[c] && (!a_valid[c] || a_ready[c]) && !dsc_abort;
+      want_acquire[c] = w_ready[c] && !skip[c] && !acq_busy[c];
     end
   end
 
   assign acq_start[0] = want_acquire[0];
   assign acq_start[1] = want_acquire[1] && !want_acquire[0];
-  assign eq_start[0]  = want_equalize[0];
-  assign eq_start[1]  = want_equalize[1] && !want_equalize[0];
-  assign move_wa      = acq_start | want_skip;
-  assign move_ae      = eq_start | want_finish;
+
+  // A parked descriptor leaves E's registers for W as A enters them.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      move_wa[c]  = w_ready[c] && (skip[c] || acq_start[c]);
+      move_ae[c]  = a_ready[c] && (!p_valid[c] || move_wa[c]);
+      eq_start[c] = move_ae[c] && (a_state[c] == FOUND);
+      load_w[c]   = load[c] && (!w_valid[c] || move_wa[c]) && !p_valid[c];
+      load_p[c]   = load[c] && !load_w[c];
+    end
+  end
 
   assign acq_s0      = acq_start[1] ? w_s0[1] : w_s0[0];
   assign acq_profile = acq_start[1] ? w_profile[1] : w_profile[0];
@@ -146,13 +181,16 @@ module brx_ctl (
   assign eq_seed    = eq_start[1] ? a_seed[1] : a_seed[0];
 
   // READY AND DONE
-  // The port register then shows a taken slot two cycles after the descriptor at the pins.
+  // Ready falls in the cycle after each descriptor, and while A waits for E's registers so that it gets them.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      w_next[c]     = load[c] || (w_valid[c] && !move_wa[c]);
-      dsc_ready[c]  = !w_next[c] && !hold;
       dsc_done[c]   = e_valid[c] && e_status[c] && status_sent[c];
-      busy[c]       = w_valid[c] || a_valid[c] || e_valid[c];
+      w_next[c]     = load_w[c] || (w_valid[c] && !move_wa[c]) || (p_valid[c] && move_wa[c]);
+      p_next[c]     = load_p[c] || (p_valid[c] && !move_wa[c]);
+      e_next[c]     = (e_valid[c] && !dsc_done[c]) || move_ae[c];
+      dsc_ready[c]  = !hold && !load[c] && !(a_waits[c] && !move_ae[c])
+                      && (!w_next[c] || (!p_next[c] && !e_next[c]));
+      busy[c]       = w_valid[c] || a_valid[c] || e_valid[c] || p_valid[c];
       status_req[c] = e_valid[c] && e_status[c];
       tag[c]        = e_tag[c];
     end
@@ -167,6 +205,7 @@ module brx_ctl (
       a_valid   <= '0;
       e_valid   <= '0;
       e_status  <= '0;
+      p_valid   <= '0;
       for (int c = 0; c < 2; c++) begin
         w_s0[c]        <= '0;
         w_modem[c]     <= '0;
@@ -197,11 +236,11 @@ module brx_ctl (
     end else begin
       for (int c = 0; c < 2; c++) begin
         // Waiting
-        if (load[c]) begin
+        if (load_w[c]) begin
           w_valid[c]   <= 1'b1;
           w_late[c]    <= dsc_late;
           w_aborted[c] <= 1'b0;
-          w_s0[c]      <= dsc_start >> dsc_step;
+          w_s0[c]      <= s0_in;
           w_modem[c]   <= dsc_modem;
           w_length[c]  <= dsc_length;
           w_mod[c]     <= dsc_mod;
@@ -209,6 +248,17 @@ module brx_ctl (
           w_tag[c]     <= dsc_tag;
           w_plen[c]    <= dsc_plen;
           w_seed[c]    <= dsc_seed;
+        end else if (p_valid[c] && move_wa[c]) begin
+          w_late[c]    <= e_flags[c][LATE];
+          w_aborted[c] <= e_flags[c][ABORTED];
+          w_s0[c]      <= e_estimates[c][63:40];
+          w_modem[c]   <= e_modem[c];
+          w_length[c]  <= e_length[c];
+          w_mod[c]     <= e_mod[c];
+          w_profile[c] <= e_profile[c];
+          w_tag[c]     <= e_tag[c];
+          w_plen[c]    <= e_estimates[c][39:33];
+          w_seed[c]    <= e_estimates[c][32:18];
         end else if (move_wa[c]) begin
           w_valid[c] <= 1'b0;
         end else if (dsc_abort && w_valid[c]) begin
@@ -217,18 +267,18 @@ module brx_ctl (
 
         // Acquiring
         if (move_wa[c]) begin
-          a_valid[c]   <= 1'b1;
-          a_state[c]   <= acq_start[c] ? ACQUIRE : FINISHED;
+          a_valid[c]          <= 1'b1;
+          a_state[c]          <= acq_start[c] ? ACQUIRE : FINISHED;
           a_flags[c]          <= '0;
           a_flags[c][LATE]    <= w_late[c];
           a_flags[c][ABORTED] <= w_aborted[c];
-          a_modem[c]   <= w_modem[c];
-          a_length[c]  <= w_length[c];
-          a_mod[c]     <= w_mod[c];
-          a_profile[c] <= w_profile[c];
-          a_tag[c]     <= w_tag[c];
-          a_plen[c]    <= w_plen[c];
-          a_seed[c]    <= w_seed[c];
+          a_modem[c]          <= w_modem[c];
+          a_length[c]         <= w_length[c];
+          a_mod[c]            <= w_mod[c];
+          a_profile[c]        <= w_profile[c];
+          a_tag[c]            <= w_tag[c];
+          a_plen[c]           <= w_plen[c];
+          a_seed[c]           <= w_seed[c];
         end else if (move_ae[c]) begin
           a_valid[c] <= 1'b0;
         end else if (dsc_abort && a_valid[c]) begin
@@ -241,10 +291,11 @@ module brx_ctl (
           a_estimates[c]       <= {acq_timing, acq_freq, acq_amp, acq_phase};
         end
 
-        // Equalizing
+        // Equalizing, or a parked descriptor
         if (move_ae[c]) begin
           e_valid[c]     <= 1'b1;
           e_status[c]    <= !eq_start[c];
+          p_valid[c]     <= 1'b0;
           e_flags[c]     <= a_flags[c];
           e_modem[c]     <= a_modem[c];
           e_length[c]    <= a_length[c];
@@ -252,6 +303,20 @@ module brx_ctl (
           e_profile[c]   <= a_profile[c];
           e_tag[c]       <= a_tag[c];
           e_estimates[c] <= a_estimates[c];
+        end else if (load_p[c]) begin
+          p_valid[c]       <= 1'b1;
+          e_flags[c]       <= '0;
+          e_flags[c][LATE] <= dsc_late;
+          e_modem[c]       <= dsc_modem;
+          e_length[c]      <= dsc_length;
+          e_mod[c]         <= dsc_mod;
+          e_profile[c]     <= dsc_profile;
+          e_tag[c]         <= dsc_tag;
+          e_estimates[c]   <= {s0_in, dsc_plen, dsc_seed, 18'd0};
+        end else if (p_valid[c] && move_wa[c]) begin
+          p_valid[c] <= 1'b0;
+        end else if (dsc_abort && p_valid[c]) begin
+          e_flags[c][ABORTED] <= 1'b1;
         end else if (dsc_done[c]) begin
           e_valid[c]  <= 1'b0;
           e_status[c] <= 1'b0;

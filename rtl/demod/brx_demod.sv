@@ -190,6 +190,7 @@ module brx_demod #(
   logic [63:0] table_bist_rdata;
 
   logic [1:0]  ctl_ready;
+  logic [1:0]  dsc_ready_q;
   logic [1:0]  ctl_done;
   logic [1:0]  ctl_busy;
   logic [1:0]  acq_start;
@@ -342,6 +343,7 @@ module brx_demod #(
     .dsc_late        (dsc_late_q),
     .dsc_abort       (dsc_abort_q),
     .dsc_ready       (ctl_ready),
+    .ready_shown     (dsc_ready_q),
     .dsc_done        (ctl_done),
     .hold            (bist_hold),
     .busy            (ctl_busy),
@@ -550,7 +552,6 @@ module brx_demod #(
   );
 
   // OUTPUT REGISTERS
-  logic [1:0]  dsc_ready_q;
   logic [1:0]  dsc_done_q;
   logic        res_req_q;
   logic        res_valid_q;

@@ -103,7 +103,7 @@ module tb_brx_ctl;
     .clk(clk), .rst_n(rst_n), .dsc_valid(dsc_valid), .dsc_chan(dsc_chan), .dsc_modem(f_modem),
     .dsc_start(f_start), .dsc_length(f_length), .dsc_mod(f_mod), .dsc_profile(f_profile), .dsc_tag(f_tag),
     .dsc_step(f_step), .dsc_plen({1'b1, f_plen}), .dsc_seed({f_tag, f_modem}), .dsc_late(dsc_late),
-    .dsc_abort(dsc_abort), .dsc_ready(dsc_ready), .dsc_done(dsc_done), .hold(hold), .busy(busy),
+    .dsc_abort(dsc_abort), .dsc_ready(dsc_ready), .ready_shown(pin_ready), .dsc_done(dsc_done), .hold(hold), .busy(busy),
     .acq_start(acq_start), .acq_s0(acq_s0), .acq_profile(acq_profile), .acq_busy(acq_busy), .acq_done(acq_done),
     .acq_found(acq_found), .acq_overrun(acq_overrun), .acq_timing(acq_timing), .acq_freq(acq_freq),
     .acq_amp(acq_amp), .acq_phase(acq_phase), .burst_abort(burst_abort), .eq_start(eq_start),
@@ -133,6 +133,7 @@ module tb_brx_ctl;
   int     statuses [2];
   int     dones [2];
   int     acq_starts;
+  bit     acq_hold = 1'b0;
 
   function automatic logic [63:0] estimates(input logic [63:0] f);
     return {f[31:0], ~f[31:0]};
@@ -159,7 +160,7 @@ module tb_brx_ctl;
         acquiring[c] = 1;
         acq_burst[c] = b;
         acq_time[c]  = cycle + $urandom_range(300, 20);
-      end else if (acquiring[c] >= 0 && cycle == acq_time[c] && acq_now == 2'b00) begin
+      end else if (acquiring[c] >= 0 && cycle == acq_time[c] && acq_now == 2'b00 && !acq_hold) begin
         burst_t b;
         b = acq_burst[c];
         acq_now[c] = 1'b1;
@@ -345,6 +346,36 @@ module tb_brx_ctl;
     hold <= 1'b0;
     repeat (3) @(posedge clk);
     check(pin_ready == 2'b11, "dsc_ready high again");
+
+    // Three descriptors taken while the first is still acquired, a fourth refused
+    acq_hold = 1'b1;
+    send(1, 0, 0);
+    send(1, 0, 0);
+    send(1, 1, 0);
+    repeat (20) @(posedge clk);
+    check(pin_ready[1] == 1'b0 && equalizing[1] < 0, "three held with none equalized, and no fourth taken");
+    acq_hold = 1'b0;
+    fork
+      wait (statuses[1] == 11);
+      repeat (5000) @(posedge clk);
+    join_any
+    check(statuses[1] == 11, "the three end in order");
+
+    // A third descriptor on its way while the first one's acquisition ends
+    for (int gap = 0; gap < 4; gap++) begin
+      acq_hold = 1'b1;
+      send(0, 0, 0);
+      send(0, 0, 0);
+      while (!(pin_ready[0] && cycle >= ignore_until[0])) @(posedge clk);
+      acq_hold = 1'b0;
+      repeat (gap) @(posedge clk);
+      send(0, 0, 0);
+      fork
+        wait (statuses[0] == 13 + 3 * gap);
+        repeat (5000) @(posedge clk);
+      join_any
+      check(statuses[0] == 13 + 3 * gap, $sformatf("three end in order with an acquisition ending %0d cycles ahead", gap));
+    end
 
     check(ready_errors == 0, "dsc_ready low two cycles after each descriptor");
     $display("tb_brx_ctl: %0d passed, %0d failed", passed, failed);
