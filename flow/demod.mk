@@ -82,6 +82,7 @@ export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # Each input's stamp changes only when its content does, so a stage is redone only where an input really changed.
 demod_stamp = $(addprefix $(DEMOD_STAMPS)/,$(addsuffix .md5,$(1)))
 
+.PRECIOUS: $(DEMOD_STAMPS)/%.md5
 $(DEMOD_STAMPS)/%.md5: % demod-force
 	@mkdir -p $(dir $@)
 	@md5sum < $< > $@.new
@@ -162,9 +163,11 @@ $(DEMOD)/10_route.odb: $(call demod_stage_inputs,$(DEMOD)/9_global_route.odb $(D
 
 $(DEMOD)/10_route.def: $(DEMOD)/10_route.odb
 
-$(DEMOD)/7_placed.png: $(call demod_stamp,$(DEMOD)/7_placed.def $(DEMOD_SCRIPTS)/picture.tcl)
-	DEMOD_DEF=$(DEMOD)/7_placed.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/7_picture.log \
-	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/7_picture.log; exit 1)
+$(DEMOD)/2_floorplan.def: $(DEMOD)/2_floorplan.odb
+
+$(DEMOD)/%.png: $(DEMOD_STAMPS)/$(DEMOD)/%.def.md5 $(call demod_stamp,$(DEMOD_SCRIPTS)/picture.tcl)
+	DEMOD_DEF=$(DEMOD)/$*.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/$*_picture.log \
+	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/$*_picture.log; exit 1)
 
 # VIEWS
 # The abstract needs only the outline, pins and grid, so it comes from the floorplan. The timing views come from
@@ -191,7 +194,7 @@ $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
 
 .PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-views demod-check
 demod-synth: $(DEMOD_NETLIST)
-demod-floorplan: $(DEMOD)/2_floorplan.odb
+demod-floorplan: $(DEMOD)/2_floorplan.odb $(DEMOD)/2_floorplan.png
 demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
 demod-cts: $(DEMOD)/8_cts.def
 demod-route: $(DEMOD)/10_route.def

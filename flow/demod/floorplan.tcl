@@ -29,3 +29,4 @@ source flow/demod/pdn.tcl
 # RESULTS
 report_design_area
 write_db $::env(DEMOD_BUILD)/2_floorplan.odb
+write_def $::env(DEMOD_BUILD)/2_floorplan.def

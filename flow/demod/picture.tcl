@@ -14,4 +14,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Pin Markers" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.5 $::env(DEMOD_PICTURE)
+save_image -resolution 0.8 $::env(DEMOD_PICTURE)
