@@ -4,17 +4,12 @@ Partition placement
 Placement in the partition's outline
 ------------------------------------
 
-``make demod-place`` on the RTL at commit 7ee5050 stops in global
-placement. The floorplan, macros, pins and grid are built, and the scan swap
-turns all 4,077 flops into scan flops, but the cells do not fit the rows:
-
-::
-
-    [INFO GPL-0018] Movable instances area:     571418.088 um^2
-    [INFO GPL-0019] Utilization:                   135.313 %
-    [ERROR GPL-0301] Utilization 135.313 % exceeds 100% in region top-level.
-
-The rows outside the macro halos hold 422,294 um2. The RTL must lose about
+``make demod-place`` on the RTL of the working tree after commit 7ee5050,
+with ``u_pack`` being edited, stops in global placement. The floorplan,
+macros, pins and grid are built, and the scan swap turns all 4,077 flops into
+scan flops, but the 571,418 um2 of movable cells fill the rows to 135%: the
+rows outside the macro halos hold 422,294 um2. The log lines stand in
+``tools/logs/demod_place.txt``. The RTL must lose about
 half of its area before the partition can be placed at the starting
 utilization of 64%, as the synthesis record shows unit by unit. No flow
 setting closes a gap of this size: a synthesis at high effort came out 0.3%

@@ -33,8 +33,8 @@ every register as the RTL names it, so the flop count is the RTL's own.
 
 The SRAMs add 249,079 um2. Scan flops add 14.5 um2 to each flop, so the
 scan swap of the floorplan stage brings the cells to 581,595 um2. Global
-placement then stops (GPL-0301): the rows outside the macro halos offer
-422,294 um2 for 571,418 um2 of movable cells, 135%.
+placement then stops, since the rows outside the macro halos offer 422,294
+um2 for 571,418 um2 of movable cells, 135% (the placement record).
 
 Synthesis estimates that ``core_clk`` is met with 0.04 ns to spare. Timed
 without wires, the latest path runs for 8.30 ns from
