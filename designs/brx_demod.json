@@ -11,6 +11,8 @@
     "rtl/demod/brx_acq.sv",
     "rtl/demod/brx_corr.sv",
     "rtl/demod/brx_ctl.sv",
+    "rtl/demod/brx_demod.sv",
+    "rtl/demod/brx_demod_bist.sv",
     "rtl/demod/brx_derot.sv",
     "rtl/demod/brx_descr.sv",
     "rtl/demod/brx_eq.sv",
