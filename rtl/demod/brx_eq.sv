@@ -547,10 +547,10 @@ module brx_eq #(
     end
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] slot;
-      logic [2:0] number;
+      logic [2:0] tap_number;
       slot         = 4'(op_next.pair) * 4'(LANES) + 4'(l);
-      number       = {turn + 2'd1, 1'b0} + read_position(op_next.pair, 3'(l));
-      live_next[l] = slot < 4'd8 && valid_next[op_next.chan][number];
+      tap_number   = {turn + 2'd1, 1'b0} + read_position(op_next.pair, 3'(l));
+      live_next[l] = slot < 4'd8 && valid_next[op_next.chan][tap_number];
     end
   end
 
@@ -581,8 +581,8 @@ module brx_eq #(
   // lane slot past tap 7, give a zero operand.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [2:0] number;
-      number = {turn, 1'b0} + read_position(op.pair, 3'(l));
+      logic [2:0] tap_number;
+      tap_number = {turn, 1'b0} + read_position(op.pair, 3'(l));
       if (op.filter) begin
         lane_a_i[l] = tap_i[op.chan][read_position(op.pair, 3'(l))][17:6];
         lane_a_q[l] = tap_q[op.chan][read_position(op.pair, 3'(l))][17:6];
@@ -594,8 +594,8 @@ module brx_eq #(
         lane_z_i[l] = conj_err_q;
         lane_z_q[l] = conj_err_i;
       end else begin
-        lane_z_i[l] = live[l] ? line_i[op.chan][number] : 12'sd0;
-        lane_z_q[l] = live[l] ? line_q[op.chan][number] : 12'sd0;
+        lane_z_i[l] = live[l] ? line_i[op.chan][tap_number] : 12'sd0;
+        lane_z_q[l] = live[l] ? line_q[op.chan][tap_number] : 12'sd0;
       end
     end
   end
