@@ -1,6 +1,6 @@
 include tools/tools.mk
 include flow/demod.mk
--include flow/chip.mk
+include flow/chip.mk
 include signoff.mk
 
 .PHONY: all
