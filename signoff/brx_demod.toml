@@ -3,7 +3,7 @@ design = "designs/brx_demod.json"
 
 [files]
 synth = "build/demod/synth/brx_demod.v"
-def = "build/demod/final/brx_demod.def"
+def = "build/demod/10_route.def"
 gds = "build/demod/final/brx_demod.gds"
 
 [[macro]]
@@ -29,3 +29,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.3, 4.615]
+output_ns = [0.0, 4.615]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.3, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "prm_addr*"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.769]
+against = "mean"
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.384]
+against = "mean"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.384]
+against = "mean"
+
+[[timing.port]]
+name = "dsc_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.384]
+against = "mean"
