@@ -67,7 +67,8 @@ module brx_eq #(
   localparam int PAIRS = (8 + LANES - 1) / LANES;
   localparam int FRAME = 4 * PAIRS + 2;
 
-  typedef logic [5:0] cycle_t;
+  typedef logic [$clog2(FRAME)-1:0] cycle_t;
+  typedef logic [$clog2(PAIRS)-1:0] pair_t;
   typedef logic signed [17:0] tap_t;   // 2.16, the filter takes the upper 12 bits
 
   // Channel 1 slices only after channel 0's update has read the error register
@@ -90,7 +91,7 @@ module brx_eq #(
     logic       square;
     logic       update;
     logic       chan;
-    logic [2:0] pair;
+    pair_t      pair;
   } lane_op_t;
 
   function automatic lane_op_t schedule(input cycle_t f);
@@ -100,23 +101,23 @@ module brx_eq #(
     op = '0;
     if (n < PAIRS) begin
       op.filter = 1'b1;
-      op.pair   = 3'(n);
+      op.pair   = pair_t'(n);
     end else if (n < 2 * PAIRS) begin
       op.filter = 1'b1;
       op.chan   = 1'b1;
-      op.pair   = 3'(n - PAIRS);
+      op.pair   = pair_t'(n - PAIRS);
     end else if (n == 2 * PAIRS) begin
       op.square = 1'b1;
     end else if (n <= 3 * PAIRS) begin
       op.update = 1'b1;
-      op.pair   = 3'(n - 2 * PAIRS - 1);
+      op.pair   = pair_t'(n - 2 * PAIRS - 1);
     end else if (n == 3 * PAIRS + 1) begin
       op.square = 1'b1;
       op.chan   = 1'b1;
     end else begin
       op.update = 1'b1;
       op.chan   = 1'b1;
-      op.pair   = 3'(n - 3 * PAIRS - 2);
+      op.pair   = pair_t'(n - 3 * PAIRS - 2);
     end
     return op;
   endfunction
@@ -138,19 +139,34 @@ module brx_eq #(
     return result;
   endfunction
 
-  // The step-scaled gradient counts in units of 2^-18 and is rounded to the
-  // taps' 2^-16.
+  // The step-scaled gradient counts in units of 2^-18 and is rounded half up
+  // to the taps' 2^-16. The lanes give its conjugate, so the imaginary part is
+  // subtracted, rounded half down: a half rounds up only with further bits set
+  // below it.
   function automatic tap_t updated_tap(input tap_t               tap,
                                        input logic signed [24:0] gradient,
-                                       input logic [3:0]         step);
+                                       input logic [3:0]         step,
+                                       input logic               negated);
     logic signed [23:0] scaled;
-    logic signed [25:0] round_bit;
+    logic               remainder;
+    logic               round_bit;
     logic signed [25:0] sum;
     tap_t               result;
     scaled    = 24'(gradient >>> 1);
     scaled    = scaled >>> step;
-    round_bit = {25'd0, scaled[0]};
-    sum       = 26'(tap) + 26'(scaled >>> 1) + round_bit;
+    remainder = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      if (4'(b) <= step) begin
+        remainder = remainder | gradient[b];
+      end
+    end
+    if (negated) begin
+      round_bit = scaled[0] && remainder;
+      sum       = 26'(tap) - 26'(scaled >>> 1) - 26'(round_bit);
+    end else begin
+      round_bit = scaled[0];
+      sum       = 26'(tap) + 26'(scaled >>> 1) + 26'(round_bit);
+    end
     if (sum > 26'sd131071) begin
       result = 18'sd131071;
     end else if (sum < -26'sd131072) begin
@@ -185,8 +201,8 @@ module brx_eq #(
 
   // Position of lane l's tap in pass step p, as the taps turn two positions a
   // cycle and the lanes take LANES taps a step
-  function automatic logic [2:0] read_position(input logic [2:0] p, input logic [2:0] l);
-    return 3'(LANES - 2) * p + l;
+  function automatic logic [2:0] read_position(input pair_t p, input logic [2:0] l);
+    return 3'(LANES - 2) * 3'(p) + l;
   endfunction
 
   // CHANNEL STATE
@@ -349,7 +365,7 @@ module brx_eq #(
       shift[c]        = go[c] || prime[c];
       slot_after[c]   = held[c] - 2'(shift[c]);
       accept[c]       = state[c] == IDLE && start[c] && !abort;
-      loop_end[c]     = s2.update && s2.chan == c[0] && s2.pair == 3'(PAIRS - 1) && run[c];
+      loop_end[c]     = s2.update && s2.chan == c[0] && s2.pair == pair_t'(PAIRS - 1) && run[c];
       seeded[c]       = tail2_valid && tail2_chan == c[0] && tail2_word == 2'd3;
       stored[c]       = seq_active && seq_store && seq_chan == c[0] && seq_word == 2'd3;
       out_now[c]      = cycle == out_cycle[c] && run[c] && !train[c] && !kill[c];
@@ -470,7 +486,7 @@ module brx_eq #(
         sym_req[c] <= ask[c];
 
         // Training reference, four cycles after its address
-        if ((cycle == answer_cycle[c] || cycle == answer_cycle[c] + 6'd1) && prm_slot) begin
+        if ((cycle == answer_cycle[c] || cycle == answer_cycle[c] + cycle_t'(1)) && prm_slot) begin
           ref_sign[c] <= prm_lookup;
         end
 
@@ -534,7 +550,7 @@ module brx_eq #(
   // The lanes' symbol selects, the slicer's load and the update's step are
   // registered a cycle ahead.
   always_comb begin
-    cycle_next = (cycle == LAST_CYCLE) ? cycle_t'(0) : cycle + 6'd1;
+    cycle_next = (cycle == LAST_CYCLE) ? cycle_t'(0) : cycle + cycle_t'(1);
     op_next    = schedule(cycle_next);
     for (int c = 0; c < 2; c++) begin
       if (accept[c]) begin
@@ -618,8 +634,8 @@ module brx_eq #(
   // The sum starts from half an output step, so that the slice cycle only
   // truncates it.
   always_comb begin
-    acc_next_i = (s2.pair == 3'd0) ? 24'sd32 : acc_i;
-    acc_next_q = (s2.pair == 3'd0) ? 24'sd32 : acc_q;
+    acc_next_i = (s2.pair == pair_t'(0)) ? 24'sd32 : acc_i;
+    acc_next_q = (s2.pair == pair_t'(0)) ? 24'sd32 : acc_q;
     for (int l = 0; l < LANES; l++) begin
       acc_next_i = acc_next_i + 24'(lane_re[l] >>> 4);
       acc_next_q = acc_next_q + 24'(lane_im[l] >>> 4);
@@ -663,13 +679,12 @@ module brx_eq #(
   // TAP UPDATE
   // The lanes give the gradient's conjugate, a cycle after they took the tap,
   // which has turned two positions on since.
-
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_tap_i[l] = tap_i[s2.chan][3'(read_position(s2.pair, 3'(l)) - 3'd2)];
       lane_tap_q[l] = tap_q[s2.chan][3'(read_position(s2.pair, 3'(l)) - 3'd2)];
-      lane_new_i[l] = updated_tap(lane_tap_i[l], lane_re[l], step);
-      lane_new_q[l] = updated_tap(lane_tap_q[l], -lane_im[l], step);
+      lane_new_i[l] = updated_tap(lane_tap_i[l], lane_re[l], step, 1'b0);
+      lane_new_q[l] = updated_tap(lane_tap_q[l], lane_im[l], step, 1'b1);
     end
   end
 
