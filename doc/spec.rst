@@ -149,8 +149,8 @@ order in which bursts become ready.
      - cycles
    * - two passes of 66 reads
      - 132
-   * - half-sum pass
-     - 32
+   * - half-sum pass, one preamble symbol every 2 cycles
+     - 64
    * - three CORDIC runs of 18 iterations
      - 54
    * - parabola, divider and control
@@ -158,7 +158,8 @@ order in which bursts become ready.
    * - ring writes taking the port, one in 8
      - 33
    * - total
-     - about 300
+     - about 300 (291 to 308 measured in the unit test, 354 while the
+       interpolator shares the ring)
 
 The architecture's bound is that a burst's first sample is at most 224 samples
 old when its equalization starts, with both channels acquiring at once. The
@@ -200,17 +201,25 @@ Equalizer
 The equalizer has 8 symbol-spaced complex taps w_0 to w_7 with the main tap
 w_3.
 
-- Filter: y_n = sum over k of w_k z(n + 3 - k), with the taps' upper 16 bits
-  (2.14 format) and a 12-bit saturated result.
+- Taps: 18 bits a component in 2.16 format, saturating. The filter uses their
+  upper 12 bits (2.10).
+- Filter: y_n = sum over k of w_k z(n + 3 - k). Each complex product is exact.
+  The sum starts at 32 and adds each product's real and imaginary parts
+  divided by 16 (floor), and y_n is the sum divided by 64 (floor), saturated to
+  12 bits.
 - Reference: d_n is the preamble symbol (plus or minus 362 on each axis) for
   n below the preamble length, and the slicer's decision after it.
-- Error: e_n = d_n - y_n.
-- Update: w_k = w_k + (e_n conj(z(n + 3 - k))) >> s, in 2.18 format, where s is
-  the training step for preamble symbols and the tracking step after them
-  (``EQ_STEP``). With a complex RMS of 512 the update gain is 2^-s a tap.
+- Error: e_n = d_n - y_n, saturated to plus or minus 2047. The error power of
+  the status segment is the exact |e_n|^2.
+- Update: w_k = w_k + e_n conj(z(n + 3 - k)) / 2^(s + 2), rounded half up to
+  2^-16 and saturated, where s is the training step for preamble symbols and
+  the tracking step after them (``EQ_STEP``). With a complex RMS of 512 the
+  update gain is about 2^-s a tap.
 - Seed: the modem's table entry, read in four table words when the burst's
-  equalization starts. Write-back: the taps rounded to 16 bits, in four words,
-  after the burst's last symbol.
+  equalization starts, each 16-bit value extended by two zero bits.
+  Write-back: floor((w + 2) / 4) of each tap, saturated to 16 bits, in four
+  words after the burst's last symbol. The four words are read and written in
+  the order in which the turning tap registers meet them.
 
 ``LANES`` complex multiply-accumulate lanes are shared by the filter and the
 update. A symbol takes 2 x ceil(8 / ``LANES``) lane cycles. At ``LANES`` = 2 the
@@ -393,8 +402,8 @@ in the runs table.
      - 300
    * - interpolator and derotator, with two estimate sets a channel
      - 400
-   * - equalizer taps, 2 x 8 x 40 bits
-     - 640
+   * - equalizer taps, 2 x 8 x 36 bits
+     - 576
    * - equalizer delay lines, 2 x 8 x 24 bits
      - 384
    * - lanes, slicer, derandomizer
@@ -404,7 +413,7 @@ in the runs table.
    * - tap-table read register, BIST, register bus
      - 200
    * - total
-     - 3,314
+     - 3,250
 
 The named state alone exceeds the plan's 2,400 flops. We keep ``LANES`` = 2,
 since ``LANES`` = 1 reaches only about 4 Msym/s and does not carry the full
