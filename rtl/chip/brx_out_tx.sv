@@ -17,29 +17,50 @@ module brx_out_tx (
   logic [1:0]  bytes_left;   // bytes of the current word still to send
   logic [2:0]  words_left;   // payload words after the current one
   logic [23:0] rest;
+  logic        next_valid;
+  logic [31:0] next_word;
   logic        word_end;
-  logic        load_header;
-  logic        load_payload;
+  logic        start;
+  logic        advance;
+  logic        take;
 
-  // The header's count field tells how many payload words follow it.
-  assign word_end     = bytes_left == 2'd0;
-  assign load_header  = !in_segment && word_valid;
-  assign load_payload = in_segment && word_end && (words_left != 3'd0) && word_valid;
+  // A word waits in next_word while the one before it is sent, because the
+  // FIFO's memory port may be busy with a whole segment's writes when the
+  // serializer asks for the following word. A segment starts only once its
+  // first payload word is also at hand.
+  assign word_end = bytes_left == 2'd0;
+  assign start    = !in_segment && next_valid && (word_valid || (next_word[2:0] == 3'd0));
+  assign advance  = in_segment && word_end && (words_left != 3'd0) && next_valid;
+  assign take     = word_valid && (!next_valid || start || advance);
 
-  // SEGMENT STATE
+  // WORD BUFFER
   always_ff @(posedge out_div_clk or negedge out_rst_n) begin
     if (!out_rst_n) begin
-      in_segment  <= 1'b0;
-      bytes_left  <= '0;
-      words_left  <= '0;
-      rest        <= '0;
+      next_valid  <= 1'b0;
+      next_word   <= '0;
       take_toggle <= 1'b0;
-    end else if (load_header || load_payload) begin
-      in_segment  <= 1'b1;
-      bytes_left  <= 2'd3;
-      words_left  <= load_header ? word[2:0] : words_left - 3'd1;
-      rest        <= word[23:0];
+    end else if (take) begin
+      next_valid  <= 1'b1;
+      next_word   <= word;
       take_toggle <= ~take_toggle;
+    end else if (start || advance) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  // SEGMENT STATE
+  // The header's count field tells how many payload words follow it.
+  always_ff @(posedge out_div_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
+      in_segment <= 1'b0;
+      bytes_left <= '0;
+      words_left <= '0;
+      rest       <= '0;
+    end else if (start || advance) begin
+      in_segment <= 1'b1;
+      bytes_left <= 2'd3;
+      words_left <= start ? next_word[2:0] : words_left - 3'd1;
+      rest       <= next_word[23:0];
     end else if (in_segment && !word_end) begin
       bytes_left <= bytes_left - 2'd1;
       rest       <= {rest[15:0], 8'd0};
@@ -50,14 +71,14 @@ module brx_out_tx (
 
   // OUTPUT REGISTERS
   // The bus gets an idle byte after the last byte of each segment, and while
-  // a word is missing, which the FIFO's read-ahead never lets happen.
+  // a word is missing, which the word buffer never lets happen.
   always_ff @(posedge out_div_clk or negedge out_rst_n) begin
     if (!out_rst_n) begin
       out_data  <= '0;
       out_frame <= 1'b0;
-    end else if (load_header || load_payload) begin
-      out_data  <= word[31:24];
-      out_frame <= load_header;
+    end else if (start || advance) begin
+      out_data  <= next_word[31:24];
+      out_frame <= start;
     end else if (in_segment && !word_end) begin
       out_data  <= rest[23:16];
       out_frame <= 1'b0;
