@@ -24,9 +24,9 @@ module brx_chip_bist (
 );
 
   logic       run;
+  logic [2:0] engine_busy;
   logic [2:0] engine_done;
   logic [2:0] engine_fail;
-  logic       hold_prev;
 
   brx_sync u_start_sync (
     .clk   (core_clk),
@@ -45,6 +45,7 @@ module brx_chip_bist (
       .clk        (core_clk),
       .rst_n      (core_rst_n),
       .start      (run),
+      .busy       (engine_busy[m]),
       .done       (engine_done[m]),
       .fail       (engine_fail[m]),
       .bist_en    (mem_bist_en[m]),
@@ -57,17 +58,10 @@ module brx_chip_bist (
   end
 
   // FUNCTIONAL HOLD
-  // Functional accesses stop while BIST runs and one cycle longer, so that
-  // none falls next to a change of a macro's BIST enable.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      hold_prev <= 1'b0;
-    end else begin
-      hold_prev <= run || (mem_bist_en != 3'd0);
-    end
-  end
-
-  assign mem_hold = run || (mem_bist_en != 3'd0) || hold_prev;
+  // Functional accesses stop from the first cycle of a run until every engine
+  // is idle again, which keeps them two cycles clear of each change of a
+  // macro's BIST enable.
+  assign mem_hold = run || (engine_busy != 3'd0);
 
   // RESULT
   always_ff @(posedge core_clk or negedge core_rst_n) begin
