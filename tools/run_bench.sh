@@ -1,21 +1,33 @@
 #!/usr/bin/env bash
 # Runs the chip testbench in poppy, four-state, one log a run.
-# Usage: tools/run_bench.sh [-s SEED] [-c CASE_ROOT] [TEST...]; the default is every case.
+# Usage: tools/run_bench.sh [-s SEED] [-c CASE_ROOT] [-r REVISION] [TEST...]; the default is every
+# case, on the RTL of the work tree, or with -r on that commit's RTL.
 set -u
 cd "$(dirname "$0")/.."
 
 seed=1
 cases=tests/cases
+revision=""
 while [ "$#" -gt 1 ]; do
   case "$1" in
     -s) seed=$2; shift 2 ;;
     -c) cases=$2; shift 2 ;;
+    -r) revision=$2; shift 2 ;;
     *) break ;;
   esac
 done
 
 out=build/bench/poppy
 mkdir -p "$out"
+
+# A commit's RTL is unpacked beside the logs, so edits in progress stay out.
+rtl=rtl
+if [ -n "$revision" ]; then
+  rtl=$out/rtl_$(git rev-parse --short "$revision") || exit 1
+  rm -rf "$rtl"
+  mkdir -p "$rtl"
+  git archive "$revision" rtl | tar -x -C "$rtl" --strip-components=1 || exit 1
+fi
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 list=$out/files.f
@@ -26,8 +38,8 @@ list=$out/files.f
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-  ls rtl/common/*_pkg.sv rtl/demod/*_pkg.sv rtl/chip/*_pkg.sv 2>/dev/null
-  ls rtl/common/*.sv rtl/demod/*.sv rtl/chip/*.sv | grep -v '_pkg\.sv$'
+  ls "$rtl"/common/*_pkg.sv "$rtl"/demod/*_pkg.sv "$rtl"/chip/*_pkg.sv 2>/dev/null
+  ls "$rtl"/common/*.sv "$rtl"/demod/*.sv "$rtl"/chip/*.sv | grep -v '_pkg\.sv$'
   cat tb/bench.f
 } > "$list"
 
