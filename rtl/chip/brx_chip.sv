@@ -145,8 +145,6 @@ module brx_chip (
   logic        malformed;
   logic        frame_error;
 
-  // The rate steps change only while their channel is idle, so the sample
-  // domain reads them as static values.
   brx_smp_rx u_smp_rx (
     .smp_clk     (smp_clk_int),
     .smp_rst_n   (smp_rst_n_int),

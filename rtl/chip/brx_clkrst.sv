@@ -104,13 +104,49 @@ module brx_clkrst (
     .q     (spi_rst_sync)
   );
 
+  // TEST RESET MUXES
   // Test mode hands every reset straight to its pad, so that scan controls
-  // each one directly.
-  assign core_rst_n     = test_mode ? core_rst_n_in : core_rst_sync;
-  assign out_rst_n      = test_mode ? core_rst_n_in : out_rst_sync;
-  assign smp_rst_n      = test_mode ? smp_rst_n_in : smp_rst_sync;
-  assign spi_core_rst_n = test_mode ? core_rst_n_in : spi_rst_sync;
-  assign spi_cs_rst_n   = test_mode ? core_rst_n_in : ~spi_cs_n_in;
+  // each one directly. Each bypass is one mux cell, so that nothing before a
+  // reset pin can glitch and the case analysis on test_mode cuts its arc.
+  logic spi_cs_clear_n;
+
+  assign spi_cs_clear_n = ~spi_cs_n_in;
+
+  brx_clk_mux u_core_rst_mux (
+    .clk0    (core_rst_sync),
+    .clk1    (core_rst_n_in),
+    .select  (test_mode),
+    .clk_out (core_rst_n)
+  );
+
+  brx_clk_mux u_out_rst_mux (
+    .clk0    (out_rst_sync),
+    .clk1    (core_rst_n_in),
+    .select  (test_mode),
+    .clk_out (out_rst_n)
+  );
+
+  brx_clk_mux u_smp_rst_mux (
+    .clk0    (smp_rst_sync),
+    .clk1    (smp_rst_n_in),
+    .select  (test_mode),
+    .clk_out (smp_rst_n)
+  );
+
+  brx_clk_mux u_spi_rst_mux (
+    .clk0    (spi_rst_sync),
+    .clk1    (core_rst_n_in),
+    .select  (test_mode),
+    .clk_out (spi_core_rst_n)
+  );
+
+  brx_clk_mux u_spi_cs_rst_mux (
+    .clk0    (spi_cs_clear_n),
+    .clk1    (core_rst_n_in),
+    .select  (test_mode),
+    .clk_out (spi_cs_rst_n)
+  );
+
   assign spi_core_ready = spi_rst_sync;
 
   // RESET STATE ACROSS DOMAINS

@@ -30,19 +30,46 @@ module brx_dsc_queue (
 
   logic [7:0][5:0] head;
   logic [7:0][5:0] tail;
-  logic [2:0]      in_chan;
-  logic            in_full;
+  logic            pending;       // a descriptor waits in mem_wdata for its ring
+  logic [2:0]      entry_chan;
+  logic            entry_full;
   logic            write;
+  logic [54:0]     mem_wdata;
+
+  // INTAKE
+  // A descriptor is registered here first, then written to its ring or
+  // dropped as an overflow in the next cycle. A ring is full when its
+  // pointers differ in the wrap bit alone.
+  assign in_pop     = in_valid && !pending && !flush && !mem_hold;
+  assign entry_full = (tail[entry_chan] ^ head[entry_chan]) == 6'b100000;
+  assign write      = pending && !entry_full && !flush && !mem_hold;
+  assign overflow   = pending && entry_full && !flush && !mem_hold;
+  assign rd_grant   = rd_req && !write && !flush && !mem_hold;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pending    <= 1'b0;
+      entry_chan <= '0;
+    end else if (flush) begin
+      pending <= 1'b0;
+    end else if (in_pop) begin
+      pending    <= 1'b1;
+      entry_chan <= in_data[57:55];
+    end else if (write || overflow) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // An entry holds the descriptor without its channel, which the ring gives.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mem_wdata <= '0;
+    end else if (in_pop) begin
+      mem_wdata <= in_data[54:0];
+    end
+  end
 
   // RING POINTERS
-  // A ring is full when its pointers differ in the wrap bit alone.
-  assign in_chan  = in_data[57:55];
-  assign in_full  = (tail[in_chan] ^ head[in_chan]) == 6'b100000;
-  assign write    = in_valid && !in_full && !flush && !mem_hold;
-  assign in_pop   = in_valid && !flush && !mem_hold;
-  assign overflow = in_pop && in_full;
-  assign rd_grant = rd_req && !write && !flush && !mem_hold;
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head <= '0;
@@ -52,7 +79,7 @@ module brx_dsc_queue (
       tail <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (write && (in_chan == 3'(c))) begin
+        if (write && (entry_chan == 3'(c))) begin
           tail[c] <= tail[c] + 6'd1;
         end
         if (pop && (pop_chan == 3'(c))) begin
@@ -67,11 +94,9 @@ module brx_dsc_queue (
   end
 
   // MEMORY COMMAND
-  // An entry holds the descriptor without its channel, which the ring gives.
-  logic        mem_enable;
-  logic        mem_write;
-  logic [7:0]  mem_addr;
-  logic [54:0] mem_wdata;
+  logic       mem_enable;
+  logic       mem_write;
+  logic [7:0] mem_addr;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -81,15 +106,7 @@ module brx_dsc_queue (
     end else begin
       mem_enable <= write || rd_grant;
       mem_write  <= write;
-      mem_addr   <= write ? {in_chan, tail[in_chan][4:0]} : {rd_chan, head[rd_chan][4:0]};
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      mem_wdata <= '0;
-    end else if (write) begin
-      mem_wdata <= in_data[54:0];
+      mem_addr   <= write ? {entry_chan, tail[entry_chan][4:0]} : {rd_chan, head[rd_chan][4:0]};
     end
   end
 

@@ -40,6 +40,7 @@ module brx_sched (
 
   typedef enum logic [1:0] {
     PICK,
+    REQUEST,
     FETCH,
     SEND
   } state_t;
@@ -51,6 +52,8 @@ module brx_sched (
   state_t     state;
   logic [1:0] wait_count;
   logic [2:0] channel;
+  logic [2:0] step;            // the channel's rate step, taken with the channel
+  logic [8:0] window;          // 8 x 2^step
   logic [2:0] last_pick;
   logic [2:0] hold_off;
   logic [7:0] ready;
@@ -69,7 +72,9 @@ module brx_sched (
   logic [7:0] eligible;
   logic [2:0] pick;
 
-  assign eligible = (state == PICK) && (hold_off == 3'd0) && smp_alive ? nonempty & ready : 8'd0;
+  // The pick looks at the sample domain's state a cycle late, which only
+  // delays it, since the send itself checks it again.
+  assign eligible = (state == PICK) && (hold_off == 3'd0) && alive_prev ? nonempty & ready : 8'd0;
 
   always_comb begin
     pick = last_pick;
@@ -80,21 +85,21 @@ module brx_sched (
     end
   end
 
-  assign rd_req  = |eligible;
-  assign rd_chan = pick;
+  assign rd_req  = state == REQUEST;
+  assign rd_chan = channel;
 
   // LATE CHECK
   // Late when the timestamp is past start - 8 x 2^k, within half the
-  // timestamp's range.
+  // timestamp's range. The check is registered, a cycle before the send, on
+  // the entry that the queue holds from then on.
   logic [23:0] entry_start;
-  logic [23:0] window;
   logic [23:0] past;
   logic        late;
+  logic        late_q;
   logic        send;
 
   assign entry_start = rd_data[47:24];
-  assign window      = 24'd8 << rate_step[channel];
-  assign past        = timestamp - entry_start + window;
+  assign past        = timestamp - entry_start + {15'd0, window};
   assign late        = (past != 24'd0) && !past[23];
   assign send        = (state == SEND) && smp_alive && ready[channel];
   assign pop         = send;
@@ -106,6 +111,8 @@ module brx_sched (
       state      <= PICK;
       wait_count <= '0;
       channel    <= '0;
+      step       <= '0;
+      window     <= '0;
       last_pick  <= '0;
       hold_off   <= '0;
     end else if (!smp_alive) begin
@@ -118,15 +125,22 @@ module brx_sched (
       case (state)
         PICK: begin
           wait_count <= '0;
-          if (rd_req && rd_grant) begin
-            state     <= FETCH;
+          if (eligible != 8'd0) begin
+            state     <= REQUEST;
             channel   <= pick;
             last_pick <= pick;
           end
         end
+        REQUEST: begin
+          step   <= rate_step[channel];
+          window <= 9'd8 << rate_step[channel];
+          if (rd_grant) begin
+            state <= FETCH;
+          end
+        end
         FETCH: begin
           wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
+          if (wait_count == 2'd2) begin
             state <= SEND;
           end
         end
@@ -175,23 +189,25 @@ module brx_sched (
       dsc_mod     <= rd_data[11:10];
       dsc_profile <= rd_data[9:8];
       dsc_tag     <= rd_data[7:0];
-      dsc_step    <= rate_step[channel];
+      dsc_step    <= step;
       dsc_plen    <= profile_plen[rd_data[9:8]];
       dsc_seed    <= profile_seed[rd_data[9:8]];
-      dsc_late    <= late;
+      dsc_late    <= late_q;
     end
   end
 
   // ABORT AND LATE EVENT
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      late_q     <= 1'b0;
       alive_prev <= 1'b0;
       dsc_abort  <= 1'b0;
       late_event <= 1'b0;
     end else begin
+      late_q     <= late;
       alive_prev <= smp_alive;
       dsc_abort  <= alive_prev && !smp_alive;
-      late_event <= send && late;
+      late_event <= send && late_q;
     end
   end
 

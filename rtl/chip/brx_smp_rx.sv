@@ -88,10 +88,22 @@ module brx_smp_rx (
   end
 
   // RATE STEP GATING
-  logic [2:0] step;
-  logic [4:0] step_mask;
+  // The rate steps change only while their channel is idle. They are taken
+  // into this domain by a plain register, so that the path from the core's
+  // register ends at one flop.
+  logic [7:0][2:0] step_copy;
+  logic [2:0]      step;
+  logic [4:0]      step_mask;
 
-  assign step = rate_step[slot];
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      step_copy <= '0;
+    end else begin
+      step_copy <= rate_step;
+    end
+  end
+
+  assign step = step_copy[slot];
 
   always_comb begin
     case (step)
