@@ -45,21 +45,19 @@ module brx_sched (
     SEND
   } state_t;
 
-  // The partition lowers dsc_ready two cycles after dsc_valid, and the copy
-  // here is one register later, so readiness is ignored for five cycles.
-  localparam logic [2:0] HOLD_OFF = 3'd5;
-
   state_t     state;
   logic [1:0] wait_count;
   logic [2:0] channel;
   logic [2:0] step;            // the channel's rate step, taken with the channel
   logic [8:0] window;          // 8 x 2^step
   logic [2:0] last_pick;
-  logic [2:0] hold_off;
   logic [7:0] ready;
   logic       alive_prev;
 
   // READY COPY
+  // A send decides on this copy at least six cycles after the previous send,
+  // later than the two cycles in which the partition lowers dsc_ready, so the
+  // copy never shows a slot that the previous send has taken.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ready <= '0;
@@ -73,8 +71,8 @@ module brx_sched (
   logic [2:0] pick;
 
   // The pick looks at the sample domain's state a cycle late, which only
-  // delays it, since the send itself checks it again.
-  assign eligible = (state == PICK) && (hold_off == 3'd0) && alive_prev ? nonempty & ready : 8'd0;
+  // delays it, since the send checks it again.
+  assign eligible = (state == PICK) && alive_prev ? nonempty & ready : 8'd0;
 
   always_comb begin
     pick = last_pick;
@@ -114,14 +112,9 @@ module brx_sched (
       step       <= '0;
       window     <= '0;
       last_pick  <= '0;
-      hold_off   <= '0;
     end else if (!smp_alive) begin
-      state    <= PICK;
-      hold_off <= '0;
+      state <= PICK;
     end else begin
-      if (hold_off != 3'd0) begin
-        hold_off <= hold_off - 3'd1;
-      end
       case (state)
         PICK: begin
           wait_count <= '0;
@@ -146,9 +139,6 @@ module brx_sched (
         end
         SEND: begin
           state <= PICK;
-          if (send) begin
-            hold_off <= HOLD_OFF;
-          end
         end
         default: begin
           state <= PICK;
