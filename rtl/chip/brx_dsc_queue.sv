@@ -16,7 +16,7 @@ module brx_dsc_queue (
   input  logic            rd_req,
   input  logic [2:0]      rd_chan,
   output logic            rd_grant,
-  output logic [63:0]     rd_data,        // head entry, three cycles after rd_grant
+  output logic [63:0]     rd_data,        // head entry, from three cycles after rd_grant
   input  logic            pop,
   input  logic [2:0]      pop_chan,
 

@@ -88,16 +88,17 @@ module brx_sched (
 
   // LATE CHECK
   // Late when the timestamp is past start - 8 x 2^k, within half the
-  // timestamp's range. The check is registered, a cycle before the send, on
-  // the entry that the queue holds from then on.
+  // timestamp's range. The check takes the two cycles before the send, on the
+  // entry that the queue holds from its arrival on.
   logic [23:0] entry_start;
+  logic [23:0] elapsed;       // timestamp - start, a cycle before the send
   logic [23:0] past;
   logic        late;
   logic        late_q;
   logic        send;
 
   assign entry_start = rd_data[47:24];
-  assign past        = timestamp - entry_start + {15'd0, window};
+  assign past        = elapsed + {15'd0, window};
   assign late        = (past != 24'd0) && !past[23];
   assign send        = (state == SEND) && smp_alive && ready[channel];
   assign pop         = send;
@@ -133,7 +134,7 @@ module brx_sched (
         end
         FETCH: begin
           wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd2) begin
+          if (wait_count == 2'd3) begin
             state <= SEND;
           end
         end
@@ -148,6 +149,8 @@ module brx_sched (
   end
 
   // PARTITION PORT REGISTERS
+  // The fields load in every SEND cycle, and only dsc_valid says whether they
+  // were sent, which keeps the ready check off the fields' enables.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dsc_valid <= '0;
@@ -171,7 +174,7 @@ module brx_sched (
       dsc_plen    <= '0;
       dsc_seed    <= '0;
       dsc_late    <= 1'b0;
-    end else if (send) begin
+    end else if (state == SEND) begin
       dsc_chan    <= channel[0];
       dsc_modem   <= rd_data[54:48];
       dsc_start   <= entry_start;
@@ -189,11 +192,13 @@ module brx_sched (
   // ABORT AND LATE EVENT
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      elapsed    <= '0;
       late_q     <= 1'b0;
       alive_prev <= 1'b0;
       dsc_abort  <= 1'b0;
       late_event <= 1'b0;
     end else begin
+      elapsed    <= timestamp - entry_start;
       late_q     <= late;
       alive_prev <= smp_alive;
       dsc_abort  <= alive_prev && !smp_alive;
