@@ -286,24 +286,19 @@ module tb_chip_spi_regs;
     expect_read(15'h0035, 32'h00000004, "BURSTS 5");
     expect_read(15'h0034, 32'h00000000, "BURSTS 4 untouched");
 
-    // Preamble lookup: two cycles from address to symbol
+    // Preamble lookup: two cycles from address to symbol. The address changes
+    // and the symbol is read at falling edges.
     write(15'h0021, 32'h1B000000);
-    @(posedge clk);
-    prm_addr[2] <= {2'd2, 6'd16};
-    @(posedge clk);
-    prm_addr[2] <= {2'd2, 6'd17};
-    @(posedge clk);
-    prm_addr[2] <= {2'd2, 6'd18};
-    check(prm_sym[2] == 2'd0, "prm_sym is not yet the symbol one cycle after its address");
-    @(posedge clk);
-    prm_addr[2] <= {2'd2, 6'd19};
-    check(prm_sym[2] == 2'd0, "preamble 2 symbol 16 is 0 two cycles after its address");
-    @(posedge clk);
-    check(prm_sym[2] == 2'd1, "preamble 2 symbol 17 is 1");
-    @(posedge clk);
-    check(prm_sym[2] == 2'd2, "preamble 2 symbol 18 is 2");
-    @(posedge clk);
-    check(prm_sym[2] == 2'd3, "preamble 2 symbol 19 is 3");
+    for (int k = 0; k < 6; k++) begin
+      @(negedge clk);
+      if (k >= 2) begin
+        check(prm_sym[2] == 2'(k - 2), $sformatf("preamble 2 symbol %0d two cycles after its address", 14 + k));
+      end
+      if (k == 1) begin
+        check(prm_sym[2] == 2'd0, "prm_sym is not yet the symbol one cycle after its address");
+      end
+      prm_addr[2] = {2'd2, 6'(16 + k)};
+    end
 
     // Partition registers over the register bus
     write(15'h6123, 32'h55AA55AA);
