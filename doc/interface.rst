@@ -343,8 +343,9 @@ word of a burst is filled with zeros, and its last segment may be shorter than
 four words. A burst of L symbols with b bits a symbol gives ceil(L x b / 32)
 payload words.
 
-Every descriptor that is accepted into a queue ends in exactly one status
-segment, which follows the burst's last data segment. Its four payload words
+Every descriptor that reaches its partition ends in exactly one status
+segment, which follows the burst's last data segment. Descriptors still in the
+top's queue when ``smp_rst_n`` flushes it produce no segment. Its four payload words
 are these.
 
 .. list-table:: Status segment
@@ -399,12 +400,13 @@ are these.
      - 15:0
      - payload symbols delivered
 
-A burst with late, aborted, not found or overrun set has no data segments, and
-its estimate fields are zero. An aborted burst that had already sent data
-segments ends with its status segment at once. The status segment of a burst
-comes after all its data segments. The order between channels is free: the
-arbiter takes the four partitions in turn, one whole segment at a time, and
-each partition takes its two channels in turn.
+A burst that is late or not found has no data segments. A burst that is
+aborted or overruns after it has sent data segments keeps them, and ends with
+its status segment at once. A flagged burst has zero in status words 1 to 3.
+The status segment of a burst comes after all its data segments. Segments of
+different bursts are told apart by channel and tag, and their order is free:
+the arbiter takes the four partitions in turn, one whole segment at a time,
+and each partition takes its two channels in turn.
 
 The measured fields of a decoded burst are held to these tolerances by the
 testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
