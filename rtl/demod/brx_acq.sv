@@ -226,12 +226,23 @@ module brx_acq (
   assign acq_phase  = phase[corr_chan];
 
   // SYMBOLS
-  logic [1:0]         horner_step;
-  logic               y_valid;
-  logic               y_chan;
-  logic signed [13:0] y_i;
-  logic signed [13:0] y_q;
-  logic               derot_busy;
+  logic               lookup_chan;
+  logic               cos_lookup;
+  logic               sin_lookup;
+  logic               load;
+  logic [5:0]         stage;
+  logic               stage_chan;
+  logic [7:0]         mu;
+  logic signed [14:0] coef_i;
+  logic signed [14:0] coef_q;
+  logic [1:0][15:0]   nco_step;
+
+  // The NCO steps by the frequency in the status segment's units.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      nco_step[c] = 16'((freq[c] + 20'd8) >> 4);
+    end
+  end
 
   brx_interp u_interp (
     .clk         (clk),
@@ -252,13 +263,17 @@ module brx_acq (
     .read_chan   (interp_chan),
     .read_addr   (interp_addr),
     .read_grant  (interp_grant),
-    .horner_step (horner_step),
-    .y_valid     (y_valid),
-    .y_chan      (y_chan),
-    .y_i         (y_i),
-    .y_q         (y_q),
-    .derot_busy  (derot_busy)
+    .cos_lookup  (cos_lookup),
+    .sin_lookup  (sin_lookup),
+    .load        (load),
+    .stage       (stage),
+    .stage_chan  (stage_chan),
+    .mu          (mu),
+    .coef_i      (coef_i),
+    .coef_q      (coef_q)
   );
+
+  assign lookup_chan = interp_chan;
 
   brx_derot u_derot (
     .clk         (clk),
@@ -271,14 +286,17 @@ module brx_acq (
     .gain_shift1 (gain_shift[1]),
     .phase0      (phase[0]),
     .phase1      (phase[1]),
-    .freq0       (freq[0]),
-    .freq1       (freq[1]),
-    .horner_step (horner_step),
-    .y_valid     (y_valid),
-    .y_chan      (y_chan),
-    .y_i         (y_i),
-    .y_q         (y_q),
-    .busy        (derot_busy),
+    .freq0       (nco_step[0]),
+    .freq1       (nco_step[1]),
+    .lookup_chan (lookup_chan),
+    .cos_lookup  (cos_lookup),
+    .sin_lookup  (sin_lookup),
+    .load        (load),
+    .stage       (stage),
+    .stage_chan  (stage_chan),
+    .mu          (mu),
+    .coef_i      (coef_i),
+    .coef_q      (coef_q),
     .sym_valid   (sym_valid),
     .sym_i       (sym_i),
     .sym_q       (sym_q)

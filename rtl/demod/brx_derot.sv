@@ -1,4 +1,4 @@
-// Derotator: NCO and gain of the equalized burst, z = K e^(-j phi) y on one multiplier.
+// Derotator: NCO and gain of the equalized burst, and the two multiplier lanes of the Horner steps and z = K e^(-j phi) y.
 module brx_derot (
   input  logic               clk,
   input  logic               rst_n,
@@ -9,17 +9,20 @@ module brx_derot (
   input  logic [11:0]        gain_mant1,
   input  logic [3:0]         gain_shift0,
   input  logic [3:0]         gain_shift1,
-  input  logic [15:0]        phase0,
+  input  logic [15:0]        phase0,            // 2^-16 cycle
   input  logic [15:0]        phase1,
-  input  logic [19:0]        freq0,
-  input  logic [19:0]        freq1,
+  input  logic [15:0]        freq0,             // 2^-20 cycle per symbol
+  input  logic [15:0]        freq1,
 
-  input  logic [1:0]         horner_step,       // y follows the third step
-  input  logic               y_valid,
-  input  logic               y_chan,
-  input  logic signed [13:0] y_i,
-  input  logic signed [13:0] y_q,
-  output logic               busy,
+  input  logic               lookup_chan,
+  input  logic               cos_lookup,
+  input  logic               sin_lookup,
+  input  logic               load,
+  input  logic [5:0]         stage,             // one-hot: Horner steps by mu + 1, mu - 1 and mu, then rotation
+  input  logic               stage_chan,
+  input  logic [7:0]         mu,
+  input  logic signed [14:0] coef_i,
+  input  logic signed [14:0] coef_q,
 
   output logic [1:0]         sym_valid,
   output logic signed [11:0] sym_i,
@@ -28,17 +31,13 @@ module brx_derot (
 
   logic [1:0][11:0]   mant;
   logic [1:0][3:0]    shift;
-  logic [1:0][23:0]   phi;           // NCO phase, 2^-24 cycle
-  logic [1:0][19:0]   step;          // f, 2^-24 cycle per symbol
+  logic [1:0][19:0]   phi;           // NCO phase, 2^-20 cycle
+  logic [1:0][15:0]   step;          // f, 2^-20 cycle per symbol
 
-  logic               chan;
-  logic [10:0]        trig;          // table value, cosine then sine
-  logic               trig_negative;
-  logic [11:0]        gain_cos;      // |K cos phi|, mantissa scale
-  logic               cos_negative;
-  logic [11:0]        gain_sin;
-  logic               sin_negative;
-  logic [1:0]         stage;         // rotation products still to come after the first
+  logic signed [10:0] gain_cos;      // the table's cosine, then K cos phi in the mantissa's scale
+  logic signed [10:0] gain_sin;
+  logic signed [14:0] horner_i;      // the gain mantissa, then 6 y in input LSB
+  logic signed [14:0] horner_q;
   logic signed [14:0] z_i;           // 1/2 grid unit
   logic signed [14:0] z_q;
 
@@ -46,7 +45,7 @@ module brx_derot (
   logic [1:0][11:0] mant_start;
   logic [1:0][3:0]  shift_start;
   logic [1:0][15:0] phase_start;
-  logic [1:0][19:0] freq_start;
+  logic [1:0][15:0] freq_start;
 
   assign mant_start  = {gain_mant1, gain_mant0};
   assign shift_start = {gain_shift1, gain_shift0};
@@ -64,73 +63,87 @@ module brx_derot (
         if (eq_start[c]) begin
           mant[c]  <= mant_start[c];
           shift[c] <= shift_start[c];
-          phi[c]   <= {phase_start[c], 8'd0};
+          phi[c]   <= {phase_start[c], 4'd0};
           step[c]  <= freq_start[c];
         end
       end
       if (sin_lookup) begin
-        phi[chan] <= phi[chan] + 24'(signed'(step[chan]));
+        phi[lookup_chan] <= phi[lookup_chan] + 20'(signed'(step[lookup_chan]));
       end
     end
   end
 
   // SINE AND COSINE
-  // The cosine is looked up in the first Horner step and the sine in the second, so that the
-  // multiplier only sees registers.
-  logic        cos_lookup;
-  logic        sin_lookup;
-  logic        cos_start;
-  logic        sin_start;
-  logic        trig_chan;
-  logic [1:0]  quadrant;
-  logic [9:0]  step_in_quadrant;
-  logic        direct;
-  logic [10:0] table_value;
+  logic [1:0]         quadrant;
+  logic [7:0]         step_in_quadrant;
+  logic               direct;
+  logic               negative;
+  logic [9:0]         table_value;
+  logic signed [10:0] trig;
 
-  assign cos_lookup       = (horner_step == 2'd1);
-  assign sin_lookup       = (horner_step == 2'd2);
-  assign cos_start        = (horner_step == 2'd2);
-  assign sin_start        = (horner_step == 2'd3);
-  assign trig_chan        = cos_lookup ? y_chan : chan;
-  assign quadrant         = phi[trig_chan][23:22];
-  assign step_in_quadrant = phi[trig_chan][21:12];
+  assign quadrant         = phi[lookup_chan][19:18];
+  assign step_in_quadrant = phi[lookup_chan][17:10];
   assign direct           = cos_lookup ? quadrant[0] : ~quadrant[0];
+  assign negative         = cos_lookup ? quadrant[1] ^ quadrant[0] : quadrant[1];
+  assign trig             = negative ? -signed'({1'b0, table_value}) : signed'({1'b0, table_value});
 
   brx_sincos u_sincos (
     .address (direct ? step_in_quadrant : ~step_in_quadrant),
     .value   (table_value)
   );
 
-  // PRODUCTS
-  // First |K cos| and |K sin| while the interpolator ends its Horner steps, then
-  // z_i = y_i K cos, z_q = y_q K cos, z_i += y_q K sin, z_q -= y_i K sin.
-  logic               gain_step;
-  logic               use_sin;
-  logic               use_q;
-  logic signed [13:0] operand_a;
-  logic signed [12:0] operand_b;
-  logic signed [26:0] product;
-  logic signed [13:0] term;
-  logic               subtract;
-  logic signed [14:0] base;
-  logic signed [14:0] total;
+  // LANES
+  // Lane I and lane Q each take one product a cycle: K cos and K sin in the load, the Horner
+  // steps, then z_i = y_i K cos + y_q K sin and z_q = y_q K cos + y_i (-K sin). Both operands
+  // of each product come straight from registers: the mantissa waits in the Horner registers
+  // and each factor is registered in the cycle before its product, and the two products of a
+  // rotation add up in one tree.
+  logic signed [10:0] mu_factor;
+  logic signed [10:0] factor_i;
+  logic signed [10:0] factor_q;
+  logic signed [25:0] product_i;
+  logic signed [25:0] product_q;
 
-  assign gain_step = cos_start | sin_start;
-  assign use_sin   = (stage == 2'd2) | (stage == 2'd1);
-  assign use_q     = (stage == 2'd3) | (stage == 2'd2);
-  assign operand_a = gain_step ? signed'({2'b00, mant[chan]}) : (use_q ? y_q : y_i);
-  assign operand_b = gain_step ? signed'({2'b00, trig})
-                               : signed'({1'b0, use_sin ? gain_sin : gain_cos});
-  assign product   = operand_a * operand_b;
+  assign mu_factor    = signed'({stage[0], stage[0], load | stage[0], mu});
+  assign product_i    = horner_i * factor_i;
+  assign product_q    = horner_q * factor_q;
 
-  function automatic logic signed [13:0] saturate14(input logic signed [26:0] value);
-    if (value > 27'sd8191) begin
-      return 14'sd8191;
-    end else if (value < -27'sd8191) begin
-      return -14'sd8191;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_i <= '0;
+      factor_q <= '0;
+    end else if (sin_lookup) begin
+      factor_i <= gain_cos;
+      factor_q <= trig;
+    end else if (load | stage[0] | stage[1]) begin
+      factor_i <= mu_factor;
+      factor_q <= mu_factor;
+    end else if (stage[2]) begin
+      factor_i <= gain_cos;
+      factor_q <= gain_sin;
+    end else begin
+      factor_i <= -gain_sin;
+      factor_q <= gain_cos;
     end
-    return value[13:0];
-  endfunction
+  end
+
+  // ROTATION
+  // The sum of the two products is registered before its shift by the gain's exponent.
+  logic signed [26:0] rotated;
+  logic signed [26:0] scaled;
+  logic signed [14:0] z_next;
+
+  assign scaled = rotated >>> shift[stage_chan];
+
+  always_comb begin
+    if (scaled > 27'sd16383) begin
+      z_next = 15'sd16383;
+    end else if (scaled < -27'sd16383) begin
+      z_next = -15'sd16383;
+    end else begin
+      z_next = scaled[14:0];
+    end
+  end
 
   function automatic logic signed [11:0] output_level(input logic signed [14:0] value);
     logic signed [14:0] rounded;
@@ -143,62 +156,51 @@ module brx_derot (
     return rounded[11:0];
   endfunction
 
-  assign term     = saturate14(product >>> shift[chan]);
-  assign subtract = use_sin ? (sin_negative ^ (stage == 2'd1)) : cos_negative;
-  assign base     = use_sin ? (use_q ? z_i : z_q) : 15'sd0;
-  assign total    = subtract ? base - 15'(term) : base + 15'(term);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chan          <= 1'b0;
-      trig          <= '0;
-      trig_negative <= 1'b0;
-      gain_cos      <= '0;
-      cos_negative  <= 1'b0;
-      gain_sin      <= '0;
-      sin_negative  <= 1'b0;
-      stage         <= '0;
-      z_i           <= '0;
-      z_q           <= '0;
-      sym_valid     <= '0;
+      gain_cos  <= '0;
+      gain_sin  <= '0;
+      rotated   <= '0;
+      horner_i  <= '0;
+      horner_q  <= '0;
+      z_i       <= '0;
+      z_q       <= '0;
+      sym_valid <= '0;
     end else if (abort) begin
-      stage     <= '0;
       sym_valid <= '0;
     end else begin
       sym_valid <= '0;
-      if (cos_lookup | sin_lookup) begin
-        trig          <= table_value;
-        trig_negative <= cos_lookup ? quadrant[1] ^ quadrant[0] : quadrant[1];
-      end
       if (cos_lookup) begin
-        chan <= y_chan;
+        gain_cos <= trig;
       end
-      if (cos_start) begin
-        gain_cos     <= 12'(product >> 11);
-        cos_negative <= trig_negative;
+      if (sin_lookup) begin
+        gain_sin <= trig;
+        horner_i <= signed'({3'b000, mant[lookup_chan]});
+        horner_q <= signed'({3'b000, mant[lookup_chan]});
       end
-      if (sin_start) begin
-        gain_sin     <= 12'(product >> 11);
-        sin_negative <= trig_negative;
+      if (load) begin
+        gain_cos <= 11'((product_i + 26'sd2048) >>> 12);
+        gain_sin <= 11'((product_q + 26'sd2048) >>> 12);
+        horner_i <= coef_i;
+        horner_q <= coef_q;
       end
-      if (y_valid) begin
-        stage <= 2'd3;
-      end else if (stage != 2'd0) begin
-        stage <= stage - 2'd1;
+      if (stage[0] | stage[1] | stage[2]) begin
+        horner_i <= coef_i + 15'((product_i + 26'sd128) >>> 8);
+        horner_q <= coef_q + 15'((product_q + 26'sd128) >>> 8);
       end
-      if (y_valid | (stage == 2'd2)) begin
-        z_i <= total;
+      if (stage[3] | stage[4]) begin
+        rotated <= 27'(product_i) + 27'(product_q);
       end
-      if ((stage == 2'd3) | (stage == 2'd1)) begin
-        z_q <= total;
+      if (stage[4]) begin
+        z_i <= z_next;
       end
-      if (stage == 2'd1) begin
-        sym_valid[chan] <= 1'b1;
+      if (stage[5]) begin
+        z_q                   <= z_next;
+        sym_valid[stage_chan] <= 1'b1;
       end
     end
   end
 
-  assign busy  = (stage != 2'd0) | y_valid;
   assign sym_i = output_level(z_i);
   assign sym_q = output_level(z_q);
 

@@ -33,8 +33,8 @@ module brx_est (
 );
 
   // K = 512 / A as a mantissa over 2^shift: the mantissa is this dividend over |C| normalized to
-  // [2^19, 2^20), and it holds the derotator's scale (6 y, sine amplitude 2047) and the CORDIC gain.
-  localparam logic [30:0] GAIN_DIVIDEND     = 31'd1667884973;
+  // [2^19, 2^20), and it holds the derotator's scale (6 y, sine amplitude 1023 over 4096) and the CORDIC gain.
+  localparam logic [30:0] GAIN_DIVIDEND     = 31'd1668700166;
   localparam logic [11:0] GAIN_DIVIDEND_LOW = GAIN_DIVIDEND[11:0];
 
   typedef enum logic [3:0] {
@@ -166,7 +166,7 @@ module brx_est (
   logic        parabola_bit;
 
   assign zeros         = leading_zeros(work0);
-  assign gain_exponent = (zeros > 5'd14) ? 4'd0 : 4'(5'd14 - zeros);
+  assign gain_exponent = (zeros > 5'd12) ? 4'd0 : 4'(5'd12 - zeros);
   assign trial         = {work2, GAIN_DIVIDEND_LOW[4'd11 - count[3:0]]};
   assign gain_bit      = trial >= {1'b0, work1};
   assign parabola_bit  = work1 >= work2;

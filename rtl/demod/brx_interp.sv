@@ -1,4 +1,4 @@
-// Cubic Lagrange interpolator in Farrow form: symbol requests, ring reads and the Horner steps.
+// Cubic Lagrange interpolator in Newton form: symbol requests, ring reads, divided differences and the step sequence.
 module brx_interp (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,22 +18,23 @@ module brx_interp (
   input  logic [19:0]        data0,
   input  logic [19:0]        data1,
   output logic               read,
-  output logic               read_chan,         // also the channel served last
+  output logic               read_chan,         // also the channel of the NCO lookups
   output logic [7:0]         read_addr,
   input  logic               read_grant,
 
-  output logic [1:0]         horner_step,
-  output logic               y_valid,
-  output logic               y_chan,
-  output logic signed [13:0] y_i,               // 6 y, input LSB
-  output logic signed [13:0] y_q,
-  input  logic               derot_busy
+  output logic               cos_lookup,        // two cycles before the load
+  output logic               sin_lookup,        // one cycle before the load
+  output logic               load,              // the third difference into the Horner registers
+  output logic [5:0]         stage,             // one-hot: three Horner steps, two rotation products, the last sum
+  output logic               stage_chan,
+  output logic [7:0]         mu,                // of the next Horner step
+  output logic signed [14:0] coef_i,            // 6 times the Newton coefficient, input LSB
+  output logic signed [14:0] coef_q
 );
 
   logic [1:0][15:0] position;        // b of the channel's next symbol
   logic [1:0][7:0]  frac;            // mu, 1/256 sample
   logic [1:0][1:0]  pending;
-  logic [1:0]       in_flight;
 
   logic             active;
   logic [1:0]       read_count;
@@ -45,22 +46,16 @@ module brx_interp (
   logic [1:0]       tag2_slot;
   logic             tag2_chan;
 
-  logic signed [9:0] slot_i [4];     // x(b-1) to x(b+2)
-  logic signed [9:0] slot_q [4];
-
-
   // SCHEDULE
-  // A symbol starts when x(b+2) is written, and reports an overrun instead when x(b-1) is
-  // overwritten. A channel has one symbol in the interpolator at a time.
-  // The next symbol starts three cycles after the last read of this one: its first sample then
-  // lands after the last Horner step that reads the slot, and its Horner steps begin after the
-  // derotator's last use of y. An overrun waits until the derotator is empty.
+  // A symbol starts when x(b+2) is written (n_w - b >= 2), and reports an overrun instead when
+  // x(b-1) is overwritten (n_w - b >= 255). The next symbol starts in the cycle after the last
+  // sample lands: its first sample then lands after the last Horner step that reads the
+  // differences, and its lookups after the last rotation product. An overrun waits until the
+  // steps are done, to keep the channel's order.
   logic [1:0][15:0] newest;
   logic [1:0][15:0] start;
   logic [1:0][11:0] timing;
   logic [1:0][15:0] age;
-  logic [1:0][15:0] present_margin;
-  logic [1:0][15:0] overrun_margin;
   logic [1:0]       overwritten;
   logic [1:0]       candidate;
   logic             select;
@@ -74,17 +69,15 @@ module brx_interp (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      age[c]            = newest[c] - position[c];
-      present_margin[c] = age[c] - 16'd2;
-      overrun_margin[c] = age[c] - 16'd255;
-      overwritten[c]    = ~overrun_margin[c][15];
-      candidate[c]      = (pending[c] != 2'd0) & ~in_flight[c] & ~present_margin[c][15];
+      age[c]         = newest[c] - position[c];
+      overwritten[c] = ~age[c][15] & ((age[c][14:8] != 7'd0) | (age[c][7:0] == 8'd255));
+      candidate[c]   = (pending[c] != 2'd0) & ~age[c][15] & (age[c][14:1] != 14'd0);
     end
   end
 
   assign select         = (candidate == 2'b11) ? ~read_chan : candidate[1];
   assign serve          = ~active & ~tag1_valid & ~tag2_valid & (candidate != 2'b00)
-                          & ~(overwritten[select] & derot_busy);
+                          & ~(overwritten[select] & (stage != 6'd0));
   assign begin_symbol   = serve & ~overwritten[select];
   assign report_overrun = serve & overwritten[select];
 
@@ -93,11 +86,9 @@ module brx_interp (
       position    <= '0;
       frac        <= '0;
       pending     <= '0;
-      in_flight   <= '0;
       sym_overrun <= '0;
     end else if (abort) begin
       pending     <= '0;
-      in_flight   <= '0;
       sym_overrun <= '0;
     end else begin
       sym_overrun <= '0;
@@ -109,13 +100,9 @@ module brx_interp (
         end else begin
           pending[c] <= pending[c] + 2'(sym_req[c]) - 2'(serve & (select == 1'(c)));
         end
-        if (y_valid & (y_chan == 1'(c))) begin
-          in_flight[c] <= 1'b0;
-        end
       end
       if (begin_symbol) begin
-        position[select]  <= position[select] + 16'd2;
-        in_flight[select] <= 1'b1;
+        position[select] <= position[select] + 16'd2;
       end
       if (report_overrun) begin
         sym_overrun[select] <= 1'b1;
@@ -124,8 +111,10 @@ module brx_interp (
   end
 
   // READS
-  assign read      = active;
-  assign read_addr = position[read_chan][7:0] - 8'd3 + {6'd0, read_count};
+  assign read       = active;
+  assign read_addr  = position[read_chan][7:0] - 8'd3 + {6'd0, read_count};
+  assign cos_lookup = read & read_grant & (read_count == 2'd3);
+  assign sin_lookup = tag1_valid & (tag1_slot == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,94 +151,88 @@ module brx_interp (
     end
   end
 
-  // SAMPLE SLOTS
-  logic [19:0] sample;
-  logic        last_sample;
-
-  assign sample      = tag2_chan ? data1 : data0;
-  assign last_sample = tag2_valid & (tag2_slot == 2'd3);
-
+  // STEP SEQUENCE
+  // The load is the cycle in which x(b+2) lands, after its lookup of the sine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        slot_i[k] <= '0;
-        slot_q[k] <= '0;
-      end
-    end else if (tag2_valid) begin
-      slot_i[tag2_slot] <= signed'(sample[19:10]);
-      slot_q[tag2_slot] <= signed'(sample[9:0]);
-    end
-  end
-
-  // FARROW COEFFICIENTS
-  // Each coefficient is kept times 6, so that all are integer sums of the samples.
-  function automatic logic signed [13:0] farrow(input logic [1:0] order, input logic signed [9:0] a,
-                                                input logic signed [9:0] b, input logic signed [9:0] c,
-                                                input logic signed [9:0] d);
-    logic signed [13:0] wa;
-    logic signed [13:0] wb;
-    logic signed [13:0] wc;
-    logic signed [13:0] wd;
-    wa = 14'(a);
-    wb = 14'(b);
-    wc = 14'(c);
-    wd = 14'(d);
-    case (order)
-      2'd3:    return wd - wa + 14'sd3 * (wb - wc);
-      2'd2:    return 14'sd3 * (wa + wc) - 14'sd6 * wb;
-      2'd1:    return 14'sd6 * wc - 14'sd2 * wa - 14'sd3 * wb - wd;
-      default: return 14'sd6 * wb;
-    endcase
-  endfunction
-
-  // HORNER STEPS
-  // y = ((c3 mu + c2) mu + c1) mu + c0: c3 is loaded as x(b+2) arrives, then one product by mu a
-  // cycle, so that the multipliers only see registers.
-  logic signed [9:0]  last_i;
-  logic signed [9:0]  last_q;
-  logic [1:0]         order;
-  logic signed [13:0] coef_i;
-  logic signed [13:0] coef_q;
-  logic signed [8:0]  mu;
-  logic signed [22:0] scaled_i;
-  logic signed [22:0] scaled_q;
-
-  assign last_i   = last_sample ? signed'(sample[19:10]) : slot_i[3];
-  assign last_q   = last_sample ? signed'(sample[9:0]) : slot_q[3];
-  assign order    = last_sample ? 2'd3 : 2'd3 - horner_step;
-  assign coef_i   = farrow(order, slot_i[0], slot_i[1], slot_i[2], last_i);
-  assign coef_q   = farrow(order, slot_q[0], slot_q[1], slot_q[2], last_q);
-  assign mu       = signed'({1'b0, frac[y_chan]});
-  assign scaled_i = y_i * mu + 23'sd128;
-  assign scaled_q = y_q * mu + 23'sd128;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      horner_step <= '0;
-      y_i         <= '0;
-      y_q         <= '0;
-      y_valid     <= 1'b0;
-      y_chan      <= 1'b0;
+      load       <= 1'b0;
+      stage      <= '0;
+      stage_chan <= 1'b0;
     end else if (abort) begin
-      horner_step <= '0;
-      y_valid     <= 1'b0;
+      load  <= 1'b0;
+      stage <= '0;
     end else begin
-      y_valid <= 1'b0;
-      if (last_sample) begin
-        horner_step <= 2'd1;
-        y_chan      <= tag2_chan;
-        y_i         <= coef_i;
-        y_q         <= coef_q;
-      end else if (horner_step != 2'd0) begin
-        horner_step <= horner_step + 2'd1;
-        y_i         <= coef_i + 14'(scaled_i >>> 8);
-        y_q         <= coef_q + 14'(scaled_q >>> 8);
-      end
-      if (horner_step == 2'd3) begin
-        y_valid <= 1'b1;
+      load  <= sin_lookup;
+      stage <= {stage[4:0], load};
+      if (load) begin
+        stage_chan <= tag2_chan;
       end
     end
   end
 
+  assign mu        = frac[load ? tag2_chan : stage_chan];
+
+  // DIVIDED DIFFERENCES
+  // With x0 to x3 for x(b-1) to x(b+2), a = x2 - x1, d2 = x2 - 2 x1 + x0 and d3 the third
+  // difference, 6 y = 6 x1 + mu (6 a + (mu - 1) (3 d2 + (mu + 1) d3)). The samples arrive in
+  // order and leave x1, a, d2 and q = 3 x2 - 3 x1 + x0 in the registers, so that d3 = x3 - q
+  // takes one subtraction in the load.
+  logic [19:0]        sample;
+  logic [1:0][9:0]    x;
+  logic signed [9:0]  x1 [2];
+  logic signed [10:0] a [2];
+  logic signed [11:0] d2 [2];
+  logic signed [12:0] q [2];
+  logic signed [11:0] triple [2];
+  logic signed [13:0] first [2];
+  logic signed [11:0] second [2];
+  logic signed [11:0] term [2];
+  logic signed [14:0] coef [2];
+
+  assign sample = tag2_chan ? data1 : data0;
+  assign x      = {sample[19:10], sample[9:0]};
+
+  // Lane 1 is I and lane 0 is Q. Slot 1 leaves x1 - x0 in a.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      triple[l] = 12'(signed'(x[l])) + (12'(signed'(x[l])) <<< 1);
+      first[l]  = 14'(signed'(x[l])) - ((tag2_slot == 2'd2) ? 14'(x1[l]) : 14'(q[l]));
+      second[l] = 12'(first[l]) - 12'(a[l]);
+      if (stage[0]) begin
+        term[l] = d2[l];
+      end else if (stage[1]) begin
+        term[l] = 12'(a[l]) <<< 1;
+      end else begin
+        term[l] = 12'(x1[l]) <<< 1;
+      end
+      coef[l] = load ? 15'(first[l]) : 15'(term[l]) + (15'(term[l]) <<< 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x1 <= '{default: '0};
+      a  <= '{default: '0};
+      d2 <= '{default: '0};
+      q  <= '{default: '0};
+    end else if (tag2_valid) begin
+      for (int l = 0; l < 2; l++) begin
+        if (tag2_slot == 2'd0) begin
+          q[l] <= 13'(signed'(x[l]));
+        end else if (tag2_slot == 2'd1) begin
+          x1[l] <= signed'(x[l]);
+          a[l]  <= 11'(first[l]);
+          q[l]  <= q[l] - 13'(triple[l]);
+        end else if (tag2_slot == 2'd2) begin
+          a[l]  <= 11'(first[l]);
+          d2[l] <= second[l];
+          q[l]  <= q[l] + 13'(triple[l]);
+        end
+      end
+    end
+  end
+
+  assign coef_i = coef[1];
+  assign coef_q = coef[0];
 
 endmodule
