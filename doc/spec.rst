@@ -425,6 +425,73 @@ Chip top
 The top units are those of the architecture. Their behaviour at the pins is
 in the interface document.
 
+Floorplan
+---------
+
+The south pad row sets the die width. It holds 35 pads of 80 um, two corners
+of 180 um and, on each side, 140 um for the seal ring and the 70 um bond pads,
+so the die is 3440 um wide. The 7 mm2 ceiling then allows 2034 um of height,
+and we take 3440 x 2030 um (6.98 mm2). The pad cells are 180 um deep, so the
+core rows lie inside 2760 x 1350 um (x 340 to 3100, y 340 to 1690).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - south routing strip
+     - 340 to 3100
+     - 340 to 360
+   * - ``u_demod0``, ``u_demod1`` (R0)
+     - 370 to 1705, 1735 to 3070
+     - 360 to 930
+   * - spine
+     - 340 to 3100
+     - 930 to 1100
+   * - ``u_demod2``, ``u_demod3`` (MX)
+     - 370 to 1705, 1735 to 3070
+     - 1100 to 1670
+   * - side corridors
+     - 340 to 370, 3070 to 3100
+     - 360 to 1670
+
+Partition positions are snapped to the 0.48 um track grid, which leaves the
+channels between 29.6 and 29.8 um wide, within the 30 um limit.
+
+Each partition is 1335 x 570 um. Its two ring buffers (416.64 x 118.78 um) sit
+at its north corners with their pins facing the interior, and the tap table
+(784.48 x 191.34 um) is centred on its south edge, mirrored so that its pins
+face up. The ports lie on the north edge in the 501.7 um between the ring
+buffers, so the lower row's ports face the spine directly and the upper row,
+mirrored, faces it too. The data path runs from the rings down to the
+equalizer beside the tap table and back up to the result ports.
+
+The spine is 170 um tall. Its two centre slots, one each side of the lower
+channel's mouth, hold the descriptor-queue memories with their pins facing
+down into a 51 um strip of logic (12 rows). The output FIFO sits at the east
+end of the spine. The sample capture and FIFO write side sit at the lower
+channel's mouth, and the scheduler and result arbiter along the strip beside
+them. Beside an SRAM slot the spine offers 496 free horizontal tracks (121 on
+Metal3 and 375 on Metal5), 475 where a TopMetal1 strap's vias cross, and 808
+elsewhere. The first placements put 493 to 665 nets across the busiest cut,
+most of them the top's own, which is why the top's area is held down.
+
+Power
+-----
+
+Static drop is limited to 2% per rail at 1.25 times the peak workload's power,
+so at the workload's power the two levels share 1.6%: 1.0% for the top and
+0.6% inside a partition. Partitions have Metal1 rails, Metal5 straps over the
+SRAMs' Metal4 supply pins and TopMetal1 straps, which are also their supply
+pins. The top has a core ring inside the pad ring and TopMetal2 straps across
+the whole core that join the partitions' TopMetal1 pins, with its own
+TopMetal1 and Metal5 straps in the spine and the corridors. Five VDD and five
+VSS pads feed the core from the north, east and west edges. Decap is at least
+4% of the standard-cell area at each level and in every 100 um square of logic,
+and spare-cell clusters hold at least 1% of the instances, one within 200 um of
+any logic.
+
 Clocks and modes
 ----------------
 
