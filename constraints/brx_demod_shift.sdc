@@ -13,9 +13,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Scan shift holds both test controls high, so the clock gates pass the clock and every flop takes its scan input.
+# Test mode holds test_mode high, so the clock gates pass the clock and the resets come straight from core_rst_n.
+# scan_en is left free, so that shift (scan inputs) and capture (functional inputs) are both timed at the test period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # PORT LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -35,7 +35,7 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 set_input_delay {*}$outside -max 0.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
-# core_rst_n only clears and releases the partition's own reset synchronizer, so it is bounded to one
-# functional period instead of being timed against the clock, and its removal is left to that synchronizer.
+# In test mode core_rst_n reaches every flop's reset through the bypass multiplexer. It stays inactive through
+# shift and capture, so it is bounded to one functional period, as in functional operation, without a hold check.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
