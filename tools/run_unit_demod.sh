@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Lints the partition and runs its unit testbenches in the simulator, one log each.
+# UNIT_LOG_DIR moves the logs, so that runs side by side keep their own.
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/demod_rtl/unit
+out=${UNIT_LOG_DIR:-build/demod_rtl/unit}
 mkdir -p "$out"
 
 if [ "$#" -gt 0 ]; then
