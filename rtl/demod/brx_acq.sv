@@ -140,12 +140,14 @@ module brx_acq (
   logic               est_done;
   logic               est_found;
   logic [15:0]        amplitude;
-  logic [1:0][15:0]   start;
-  logic [1:0][11:0]   timing;
+  logic [1:0][23:0]   position;
+  logic [11:0]        timing;
+  logic signed [16:0] whole_i;
+  logic signed [16:0] whole_q;
   logic [1:0][11:0]   gain_mant;
   logic [1:0][3:0]    gain_shift;
   logic [1:0][15:0]   phase;
-  logic [1:0][19:0]   freq;
+  logic [1:0][15:0]   freq;
 
   brx_corr u_corr (
     .clk            (clk),
@@ -159,8 +161,8 @@ module brx_acq (
     .acq_found      (acq_found),
     .acq_overrun    (acq_overrun),
     .chan           (corr_chan),
-    .start0         (start[0]),
-    .start1         (start[1]),
+    .position0      (position[0]),
+    .position1      (position[1]),
     .written        (ring_write),
     .newest0        (newest[0]),
     .newest1        (newest[1]),
@@ -184,6 +186,9 @@ module brx_acq (
     .half1_q        (half1_q),
     .half2_i        (half2_i),
     .half2_q        (half2_q),
+    .whole_i        (whole_i),
+    .whole_q        (whole_q),
+    .timing         (timing),
     .est_done       (est_done),
     .est_found      (est_found)
   );
@@ -202,12 +207,13 @@ module brx_acq (
     .half1_q          (half1_q),
     .half2_i          (half2_i),
     .half2_q          (half2_q),
+    .whole_i          (whole_i),
+    .whole_q          (whole_q),
     .detect_threshold (detect_threshold),
     .done             (est_done),
     .found            (est_found),
     .amplitude        (amplitude),
-    .timing0          (timing[0]),
-    .timing1          (timing[1]),
+    .timing           (timing),
     .gain_mant0       (gain_mant[0]),
     .gain_mant1       (gain_mant[1]),
     .gain_shift0      (gain_shift[0]),
@@ -220,8 +226,8 @@ module brx_acq (
 
   // RESULTS
   // The estimates of the channel just acquired, in the status segment's units.
-  assign acq_timing = 16'(signed'(timing[corr_chan]));
-  assign acq_freq   = 16'((freq[corr_chan] + 20'd8) >> 4);
+  assign acq_timing = 16'(signed'(timing));
+  assign acq_freq   = freq[corr_chan];
   assign acq_amp    = amplitude;
   assign acq_phase  = phase[corr_chan];
 
@@ -235,24 +241,13 @@ module brx_acq (
   logic [7:0]         mu;
   logic signed [14:0] coef_i;
   logic signed [14:0] coef_q;
-  logic [1:0][15:0]   nco_step;
-
-  // The NCO steps by the frequency in the status segment's units.
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      nco_step[c] = 16'((freq[c] + 20'd8) >> 4);
-    end
-  end
-
   brx_interp u_interp (
     .clk         (clk),
     .rst_n       (rst_n),
     .abort       (acq_abort),
     .eq_start    (eq_start),
-    .start0      (start[0]),
-    .start1      (start[1]),
-    .timing0     (timing[0]),
-    .timing1     (timing[1]),
+    .position0   (position[0]),
+    .position1   (position[1]),
     .sym_req     (sym_req),
     .sym_overrun (sym_overrun),
     .newest0     (newest[0][15:0]),
@@ -286,8 +281,8 @@ module brx_acq (
     .gain_shift1 (gain_shift[1]),
     .phase0      (phase[0]),
     .phase1      (phase[1]),
-    .freq0       (nco_step[0]),
-    .freq1       (nco_step[1]),
+    .freq0       (freq[0]),
+    .freq1       (freq[1]),
     .lookup_chan (lookup_chan),
     .cos_lookup  (cos_lookup),
     .sin_lookup  (sin_lookup),

@@ -12,8 +12,8 @@ module brx_corr (
   output logic               acq_found,
   output logic               acq_overrun,
   output logic               chan,
-  output logic [15:0]        start0,
-  output logic [15:0]        start1,
+  output logic [23:0]        position0,         // s0 + d* + mu_t once acquired, 1/256 sample
+  output logic [23:0]        position1,
 
   input  logic [1:0]         written,
   input  logic [23:0]        newest0,
@@ -40,6 +40,9 @@ module brx_corr (
   output logic signed [16:0] half1_q,
   output logic signed [16:0] half2_i,
   output logic signed [16:0] half2_q,
+  output logic signed [16:0] whole_i,
+  output logic signed [16:0] whole_q,
+  input  logic [11:0]        timing,            // d* + mu_t, 1/256 sample
   input  logic               est_done,
   input  logic               est_found
 );
@@ -56,7 +59,7 @@ module brx_corr (
   state_t state;
 
   logic [1:0]        pending;
-  logic [1:0][23:0]  start_index;        // s0 per channel
+  logic [1:0][23:0]  start_index;        // s0 per channel, then the acquired burst's position
   logic [1:0][1:0]   profile;
   logic [1:0]        ready;
   logic [1:0]        fresh;              // a sample written since the request
@@ -84,6 +87,8 @@ module brx_corr (
   logic [1:0]        previous;
   logic              previous_valid;
 
+  // Accumulators by position: the near and far sums of the current sample's parity in 0 and 2,
+  // those of the other parity in 1 and 3.
   logic signed [16:0] acc_i [4];
   logic signed [16:0] acc_q [4];
 
@@ -232,7 +237,7 @@ module brx_corr (
 
   // SAMPLE TERMS
   // Sample i of a window pass feeds the accumulator of its parity with p(i/2) and the one two
-  // offsets later with p(i/2 - 1). The half-sum pass feeds one accumulator per half.
+  // offsets later with p(i/2 - 1). The half-sum pass feeds one accumulator per half and one for C.
   logic [19:0]        sample;
   logic               shift;
   logic [1:0]         current_next;
@@ -257,29 +262,49 @@ module brx_corr (
   assign far_q  = previous_next_valid ? term_imag(previous_next, sample) : 12'sd0;
 
   // METRIC
-  // One squarer: I^2 first, parked in the I accumulator, then I^2 + Q^2 to the estimator.
-  logic [1:0]         metric_offset;
+  // One squarer on position 0: I^2 first, parked in its I sum, then I^2 + Q^2 to the estimator,
+  // and the accumulators move down by one position.
   logic signed [16:0] square_input;
   logic signed [33:0] square;
   logic [16:0]        square_scaled;
 
-  assign metric_offset = metric_step[2:1];
-  assign square_input  = metric_step[0] ? acc_q[metric_offset] : acc_i[metric_offset];
+  assign square_input  = metric_step[0] ? acc_q[0] : acc_i[0];
   assign square        = square_input * square_input;
   assign square_scaled = 17'(unsigned'(square) >> 14);
-  assign metric        = {1'b0, unsigned'(acc_i[metric_offset])} + {1'b0, square_scaled};
+  assign metric        = {1'b0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
   assign metric_valid  = (state == METRIC) & metric_step[0];
 
   assign half1_i      = acc_i[0];
   assign half1_q      = acc_q[0];
   assign half2_i      = acc_i[1];
   assign half2_q      = acc_q[1];
+  assign whole_i      = acc_i[2];
+  assign whole_q      = acc_q[2];
   assign halves_valid = (state == ESTIMATE);
   assign half1_valid  = halves_valid | (half_mode & (read_count >= 7'd16) & ~(tag1_valid & ~tag1_parity)
                                         & ~(tag2_valid & ~tag2_parity));
   assign est_clear    = take | acq_abort | overrun_stop;
 
   // ACCUMULATORS
+  // A window sample adds its near term to position 0 and its far term to position 2, and the
+  // parities change places. A half-sum sample adds to position 0 or 1 by its half, and to
+  // position 2 for C.
+  logic               second_half;
+  logic signed [16:0] near_base_i;
+  logic signed [16:0] near_base_q;
+  logic signed [16:0] near_sum_i;
+  logic signed [16:0] near_sum_q;
+  logic signed [16:0] far_sum_i;
+  logic signed [16:0] far_sum_q;
+
+  assign second_half = half_mode & tag2_parity;
+  assign near_base_i = second_half ? acc_i[1] : acc_i[0];
+  assign near_base_q = second_half ? acc_q[1] : acc_q[0];
+  assign near_sum_i  = near_base_i + 17'(near_i);
+  assign near_sum_q  = near_base_q + 17'(near_q);
+  assign far_sum_i   = acc_i[2] + 17'(half_mode ? near_i : far_i);
+  assign far_sum_q   = acc_q[2] + 17'(half_mode ? near_q : far_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -293,16 +318,34 @@ module brx_corr (
       end
     end else if (state == METRIC) begin
       if (metric_step[0]) begin
-        acc_i[metric_offset] <= '0;
-        acc_q[metric_offset] <= '0;
+        for (int k = 0; k < 3; k++) begin
+          acc_i[k] <= acc_i[k + 1];
+          acc_q[k] <= acc_q[k + 1];
+        end
+        acc_i[3] <= '0;
+        acc_q[3] <= '0;
       end else begin
-        acc_i[metric_offset] <= signed'(square_scaled);
+        acc_i[0] <= signed'(square_scaled);
       end
+    end else if (tag2_valid & half_mode) begin
+      if (second_half) begin
+        acc_i[1] <= near_sum_i;
+        acc_q[1] <= near_sum_q;
+      end else begin
+        acc_i[0] <= near_sum_i;
+        acc_q[0] <= near_sum_q;
+      end
+      acc_i[2] <= far_sum_i;
+      acc_q[2] <= far_sum_q;
     end else if (tag2_valid) begin
-      acc_i[{1'b0, tag2_parity}] <= acc_i[{1'b0, tag2_parity}] + 17'(near_i);
-      acc_q[{1'b0, tag2_parity}] <= acc_q[{1'b0, tag2_parity}] + 17'(near_q);
-      acc_i[{1'b1, tag2_parity}] <= acc_i[{1'b1, tag2_parity}] + 17'(far_i);
-      acc_q[{1'b1, tag2_parity}] <= acc_q[{1'b1, tag2_parity}] + 17'(far_q);
+      acc_i[0] <= acc_i[1];
+      acc_q[0] <= acc_q[1];
+      acc_i[1] <= near_sum_i;
+      acc_q[1] <= near_sum_q;
+      acc_i[2] <= acc_i[3];
+      acc_q[2] <= acc_q[3];
+      acc_i[3] <= far_sum_i;
+      acc_q[3] <= far_sum_q;
     end
   end
 
@@ -438,10 +481,11 @@ module brx_corr (
       if (acq_abort) begin
         pending <= '0;
       end else if (finish) begin
-        pending[chan]  <= 1'b0;
-        acq_done[chan] <= 1'b1;
-        acq_found      <= ~overrun_stop & est_found;
-        acq_overrun    <= overrun_stop;
+        pending[chan]     <= 1'b0;
+        acq_done[chan]    <= 1'b1;
+        acq_found         <= ~overrun_stop & est_found;
+        acq_overrun       <= overrun_stop;
+        start_index[chan] <= {start_index[chan][15:0] + 16'(signed'(timing[11:8])), timing[7:0]};
       end
       for (int c = 0; c < 2; c++) begin
         if (acq_start[c]) begin
@@ -453,8 +497,8 @@ module brx_corr (
     end
   end
 
-  assign acq_busy = pending;
-  assign start0   = start_index[0][15:0];
-  assign start1   = start_index[1][15:0];
+  assign acq_busy  = pending;
+  assign position0 = start_index[0];
+  assign position1 = start_index[1];
 
 endmodule

@@ -14,37 +14,42 @@ module brx_est (
   input  logic signed [16:0] half1_q,
   input  logic signed [16:0] half2_i,
   input  logic signed [16:0] half2_q,
+  input  logic signed [16:0] whole_i,
+  input  logic signed [16:0] whole_q,
   input  logic [15:0]        detect_threshold,
 
   output logic               done,
   output logic               found,
   output logic [15:0]        amplitude,         // 1/16 input LSB
 
-  output logic [11:0]        timing0,           // d* + mu_t, 1/256 sample
-  output logic [11:0]        timing1,
+  output logic [11:0]        timing,            // d* + mu_t, 1/256 sample, of the last acquisition
   output logic [11:0]        gain_mant0,
   output logic [11:0]        gain_mant1,
   output logic [3:0]         gain_shift0,
   output logic [3:0]         gain_shift1,
   output logic [15:0]        phase0,            // 2^-16 cycle
   output logic [15:0]        phase1,
-  output logic [19:0]        freq0,             // 2^-24 cycle per symbol
-  output logic [19:0]        freq1
+  output logic [15:0]        freq0,             // 2^-20 cycle per symbol
+  output logic [15:0]        freq1
 );
 
   // K = 512 / A as a mantissa over 2^shift: the mantissa is this dividend over |C| normalized to
-  // [2^19, 2^20), and it holds the derotator's scale (6 y, sine amplitude 1023 over 4096) and the CORDIC gain.
+  // [2^19, 2^20), and it holds the derotator's scale (6 y, sine amplitude 1023 over 4096) and the
+  // CORDIC gain.
   localparam logic [30:0] GAIN_DIVIDEND     = 31'd1668700166;
   localparam logic [11:0] GAIN_DIVIDEND_LOW = GAIN_DIVIDEND[11:0];
 
   typedef enum logic [3:0] {
     TRACK,
+    SPREAD_LEFT,
+    SPREAD_RIGHT,
     PARABOLA_SETUP,
     PARABOLA,
     PARABOLA_END,
     CORDIC_INIT,
     CORDIC_STEP,
     CORDIC_END,
+    PHASE,
     NORMALIZE,
     SCALE,
     AMPLITUDE,
@@ -53,9 +58,9 @@ module brx_est (
 
   state_t state;
 
-  // Working registers: best, left, right and previous metric in the search, then remainder,
-  // divisor and quotient of the parabola, then x, y and z of the CORDIC, and last the gain
-  // divisor, remainder and amplitude.
+  // Working registers: best, left, right and previous metric in the search; x, y and z of the
+  // CORDIC; the divisor in work1 and the remainder in work2 of both divisions, the parabola's
+  // quotient, angle(C1) and then the frequency in work3, and last the amplitude.
   logic [19:0] work0;
   logic [19:0] work1;
   logic [19:0] work2;
@@ -66,11 +71,10 @@ module brx_est (
   logic        right_pending;
   logic        negative;
 
-  logic [1:0][11:0] timing;
   logic [1:0][11:0] gain_mant;
   logic [1:0][3:0]  gain_shift;
   logic [1:0][15:0] phase;
-  logic [1:0][19:0] freq;
+  logic [1:0][15:0] freq;
 
   // atan(2^-i) in 2^-20 cycle
   function automatic logic [19:0] arctangent(input logic [4:0] iteration);
@@ -97,18 +101,6 @@ module brx_est (
     endcase
   endfunction
 
-  // Left shifts that bring bit 19 to one.
-  function automatic logic [4:0] leading_zeros(input logic [19:0] value);
-    logic [4:0] zeros;
-    zeros = 5'd20;
-    for (int b = 0; b < 20; b++) begin
-      if (value[b]) begin
-        zeros = 5'(19 - b);
-      end
-    end
-    return zeros;
-  endfunction
-
   // CORDIC INPUT
   // Turned into the right half plane, with three guard bits: |C| <= 2^15 keeps x below 2^19.
   logic signed [16:0] input_i;
@@ -128,8 +120,8 @@ module brx_est (
         input_q = half2_q;
       end
       default: begin
-        input_i = half1_i + half2_i;
-        input_q = half1_q + half2_q;
+        input_i = whole_i;
+        input_q = whole_q;
       end
     endcase
   end
@@ -142,34 +134,32 @@ module brx_est (
   logic [19:0]        x_shifted;
   logic signed [19:0] y_shifted;
   logic               rotate_down;
-  logic [19:0]        z_next;
 
   assign x_shifted   = work0 >> count;
   assign y_shifted   = signed'(work1) >>> count;
   assign rotate_down = ~work1[19];
-  assign z_next      = rotate_down ? work2 + arctangent(count) : work2 - arctangent(count);
 
-  // Phase at symbol 0 is angle(C) - 15.5 f, with f = delta / 16, formed in 2^-24 cycle.
-  logic [19:0] delta;
-  logic [15:0] phase_next;
+  // DIVISION STEP
+  // Both divisions shift the remainder up by one, bring in the dividend's next bit and subtract
+  // the divisor where it fits. The parabola's divisor is 2 (2 best - left - right), so that its
+  // first bit is mu_t >= 1/2.
+  logic        dividend_bit;
+  logic [20:0] trial;
+  logic [20:0] difference;
+  logic        fits;
 
-  assign delta      = chan ? freq[1] : freq[0];
-  assign phase_next = 16'(({work2 - delta, 4'd0} + 24'(signed'(delta) >>> 1) + 24'd128) >> 8);
+  assign dividend_bit = (state == DIVIDE) & GAIN_DIVIDEND_LOW[4'd11 - count[3:0]];
+  assign trial        = {work2, dividend_bit};
+  assign difference   = trial - {1'b0, work1};
+  assign fits         = ~difference[20];
 
   // GAIN AND AMPLITUDE
-  // x = 8 G |C|; the gain shift is 14 less the normalizing shift, never below zero (|C| < 3).
-  // Two steps of x - x / 8 and x - x / 64 bring x / 32 within 0.4% of A in 1/16 LSB.
-  logic [4:0]  zeros;
-  logic [3:0]  gain_exponent;
-  logic [20:0] trial;
-  logic        gain_bit;
-  logic        parabola_bit;
+  // x = 8 G |C| is shifted up until its top bit is set; the gain shift is 12 less that shift,
+  // never below zero (|C| < 19). Two steps of x - x / 8 and x - x / 64 bring x / 32 within 0.4%
+  // of A in 1/16 LSB.
+  logic [3:0] gain_exponent;
 
-  assign zeros         = leading_zeros(work0);
-  assign gain_exponent = (zeros > 5'd12) ? 4'd0 : 4'(5'd12 - zeros);
-  assign trial         = {work2, GAIN_DIVIDEND_LOW[4'd11 - count[3:0]]};
-  assign gain_bit      = trial >= {1'b0, work1};
-  assign parabola_bit  = work1 >= work2;
+  assign gain_exponent = (count > 5'd12) ? 4'd0 : 4'(5'd12 - count);
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,37 +204,46 @@ module brx_est (
             work3 <= {2'd0, metric};
             count <= count + 5'd1;
             if (count == 5'd7) begin
-              state <= PARABOLA_SETUP;
+              state <= SPREAD_LEFT;
             end
           end
         end
 
-        // mu_t = (right - left) / (2 (2 best - left - right)), in 1/256 sample.
-        PARABOLA_SETUP: begin
+        // mu_t = (right - left) / (2 (2 best - left - right)), in 1/256 sample, from the spreads
+        // best - left and best - right.
+        SPREAD_LEFT: begin
           if ((best_offset == 3'd0) | (best_offset == 3'd7)) begin
-            timing[chan] <= {1'b0, best_offset, 8'd0} - 12'd1024;
-            run          <= 2'd0;
-            state        <= CORDIC_INIT;
+            timing <= {1'b0, best_offset, 8'd0} - 12'd1024;
+            run    <= 2'd0;
+            state  <= CORDIC_INIT;
           end else begin
-            work1    <= (work2 >= work1) ? work2 - work1 : work1 - work2;
-            work2    <= {work0[18:0], 1'b0} - work1 - work2;
-            work3    <= '0;
+            work1    <= work0 - work1;
             negative <= work2 < work1;
-            count    <= '0;
-            state    <= PARABOLA;
+            state    <= SPREAD_RIGHT;
           end
         end
+        SPREAD_RIGHT: begin
+          work2 <= work0 - work2;
+          state <= PARABOLA_SETUP;
+        end
+        PARABOLA_SETUP: begin
+          work1 <= (work1 + work2) << 1;
+          work2 <= negative ? work2 - work1 : work1 - work2;
+          work3 <= '0;
+          count <= '0;
+          state <= PARABOLA;
+        end
         PARABOLA: begin
-          work1 <= (parabola_bit ? work1 - work2 : work1) << 1;
-          work3 <= {work3[18:0], parabola_bit};
+          work2 <= fits ? difference[19:0] : trial[19:0];
+          work3 <= {work3[18:0], fits};
           count <= count + 5'd1;
           if (count == 5'd7) begin
             state <= PARABOLA_END;
           end
         end
         PARABOLA_END: begin
-          timing[chan] <= {1'b0, best_offset, 8'd0} - 12'd1024
-                          + (negative ? -{4'd0, work3[7:0]} : {4'd0, work3[7:0]});
+          timing <= {1'b0, best_offset, 8'd0} - 12'd1024
+                    + (negative ? -{4'd0, work3[7:0]} : {4'd0, work3[7:0]});
           run          <= 2'd0;
           state        <= CORDIC_INIT;
         end
@@ -263,35 +262,49 @@ module brx_est (
         CORDIC_STEP: begin
           work0 <= rotate_down ? work0 + unsigned'(y_shifted) : work0 - unsigned'(y_shifted);
           work1 <= rotate_down ? work1 - x_shifted : work1 + x_shifted;
-          work2 <= z_next;
+          work2 <= rotate_down ? work2 + arctangent(count) : work2 - arctangent(count);
           count <= count + 5'd1;
           if (count == 5'd17) begin
             state <= CORDIC_END;
           end
         end
+
+        // The frequency is delta / 16 with delta = angle(C2) - angle(C1), and the phase at symbol 0
+        // is angle(C) - 15.5 f = angle(C) - delta + delta / 32.
         CORDIC_END: begin
           run <= run + 2'd1;
           case (run)
             2'd0: begin
-              freq[chan] <= work2;
-              state      <= CORDIC_INIT;
+              work3 <= work2;
+              state <= CORDIC_INIT;
             end
             2'd1: begin
-              freq[chan] <= work2 - delta;
-              state      <= CORDIC_INIT;
+              work3 <= work2 - work3;
+              state <= CORDIC_INIT;
             end
             default: begin
-              phase[chan] <= phase_next;
-              state       <= NORMALIZE;
+              work1      <= work0;
+              work2      <= work2 - work3;
+              freq[chan] <= 16'((work3 + 20'd8) >> 4);
+              state      <= PHASE;
             end
           endcase
         end
+        PHASE: begin
+          phase[chan] <= 16'((work2 + 20'(signed'(work3) >>> 5) + 20'd8) >> 4);
+          count       <= '0;
+          state       <= NORMALIZE;
+        end
 
         NORMALIZE: begin
-          work1            <= work0 << zeros;
-          gain_shift[chan] <= gain_exponent;
-          count            <= 5'd3;
-          state            <= SCALE;
+          if (work1[19] | (count == 5'd19)) begin
+            gain_shift[chan] <= gain_exponent;
+            count            <= 5'd3;
+            state            <= SCALE;
+          end else begin
+            work1 <= work1 << 1;
+            count <= count + 5'd1;
+          end
         end
         SCALE: begin
           work0 <= work0 - x_shifted;
@@ -314,8 +327,8 @@ module brx_est (
           end
         end
         DIVIDE: begin
-          work2           <= gain_bit ? 20'(trial - {1'b0, work1}) : trial[19:0];
-          gain_mant[chan] <= {gain_mant[chan][10:0], gain_bit};
+          work2           <= fits ? difference[19:0] : trial[19:0];
+          gain_mant[chan] <= {gain_mant[chan][10:0], fits};
           count           <= count + 5'd1;
           if (count == 5'd11) begin
             done  <= 1'b1;
@@ -331,8 +344,6 @@ module brx_est (
   end
 
   assign amplitude   = work3[15:0];
-  assign timing0     = timing[0];
-  assign timing1     = timing[1];
   assign gain_mant0  = gain_mant[0];
   assign gain_mant1  = gain_mant[1];
   assign gain_shift0 = gain_shift[0];

@@ -5,10 +5,8 @@ module brx_interp (
   input  logic               abort,
 
   input  logic [1:0]         eq_start,
-  input  logic [15:0]        start0,
-  input  logic [15:0]        start1,
-  input  logic [11:0]        timing0,
-  input  logic [11:0]        timing1,
+  input  logic [23:0]        position0,         // s0 + d* + mu_t, 1/256 sample
+  input  logic [23:0]        position1,
 
   input  logic [1:0]         sym_req,
   output logic [1:0]         sym_overrun,
@@ -53,8 +51,7 @@ module brx_interp (
   // differences, and its lookups after the last rotation product. An overrun waits until the
   // steps are done, to keep the channel's order.
   logic [1:0][15:0] newest;
-  logic [1:0][15:0] start;
-  logic [1:0][11:0] timing;
+  logic [1:0][23:0] start;
   logic [1:0][15:0] age;
   logic [1:0]       overwritten;
   logic [1:0]       candidate;
@@ -64,8 +61,7 @@ module brx_interp (
   logic             report_overrun;
 
   assign newest = {newest1, newest0};
-  assign start  = {start1, start0};
-  assign timing = {timing1, timing0};
+  assign start  = {position1, position0};
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -94,8 +90,8 @@ module brx_interp (
       sym_overrun <= '0;
       for (int c = 0; c < 2; c++) begin
         if (eq_start[c]) begin
-          position[c] <= start[c] + 16'(signed'(timing[c][11:8]));
-          frac[c]     <= timing[c][7:0];
+          position[c] <= start[c][23:8];
+          frac[c]     <= start[c][7:0];
           pending[c]  <= 2'(sym_req[c]);
         end else begin
           pending[c] <= pending[c] + 2'(sym_req[c]) - 2'(serve & (select == 1'(c)));
