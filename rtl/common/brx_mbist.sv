@@ -1,6 +1,6 @@
 // March C- self-test of one single-port memory through its BIST port.
 module brx_mbist #(
-  parameter int ADDR_WIDTH   = 8,  // at least 4, since the background step counts on the address
+  parameter int ADDR_WIDTH   = 8,
   parameter int DATA_WIDTH   = 32,
   parameter int READ_LATENCY = 2,  // cycles from a read at the outputs to its data at mem_rdata
   parameter int BACKGROUNDS  = 4
@@ -37,7 +37,6 @@ module brx_mbist #(
   logic                    phase;       // 0 read, 1 write
   logic [ADDR_WIDTH-1:0]   addr;
   logic [PASS_WIDTH-1:0]   pass;
-  logic [14:0]             lfsr;
   logic [READ_LATENCY-1:0] pipe_valid;
   logic [READ_LATENCY-1:0] pipe_invert;
   logic                    fail_flag;
@@ -64,12 +63,29 @@ module brx_mbist #(
   assign addr_next    = descending ? addr - ADDR_WIDTH'(1) : addr + ADDR_WIDTH'(1);
 
   // BACKGROUND
-  // Fibonacci LFSR x^15 + x^14 + 1, repeated across the word.
+  // Pass p takes the state of the Fibonacci LFSR x^15 + x^14 + 1 at 15 p steps from the seed, repeated across
+  // the word. The states are constants, so no register steps through them.
+  function automatic logic [14:0] lfsr_state(input int steps);
+    logic [14:0] value;
+    value = SEED;
+    for (int i = 0; i < steps; i++) begin
+      value = {value[13:0], value[14] ^ value[13]};
+    end
+    return value;
+  endfunction
+
+  logic [14:0]           pattern;
   logic [DATA_WIDTH-1:0] background;
 
   always_comb begin
+    pattern = SEED;
+    for (int p = 1; p < BACKGROUNDS; p++) begin
+      if (pass == PASS_WIDTH'(p)) begin
+        pattern = lfsr_state(15 * p);
+      end
+    end
     for (int i = 0; i < DATA_WIDTH; i++) begin
-      background[i] = lfsr[i % 15];
+      background[i] = pattern[i % 15];
     end
   end
 
@@ -89,7 +105,6 @@ module brx_mbist #(
       phase        <= 1'b1;
       addr         <= '0;
       pass         <= '0;
-      lfsr         <= SEED;
       bist_en_flag <= 1'b0;
     end else begin
       case (state)
@@ -99,7 +114,6 @@ module brx_mbist #(
           phase   <= 1'b1;
           addr    <= '0;
           pass    <= '0;
-          lfsr    <= SEED;
           if (start) begin
             state <= RISE;
           end
@@ -149,15 +163,10 @@ module brx_mbist #(
             guard <= '0;
             state <= FALL;
           end else if (!pipe_busy) begin
-            lfsr <= {lfsr[13:0], lfsr[14] ^ lfsr[13]};
-            addr <= addr + ADDR_WIDTH'(1);
-            if (addr == ADDR_WIDTH'(14)) begin
-              addr    <= '0;
-              element <= '0;
-              phase   <= 1'b1;
-              pass    <= pass + PASS_WIDTH'(1);
-              state   <= MARCH;
-            end
+            element <= '0;
+            phase   <= 1'b1;
+            pass    <= pass + PASS_WIDTH'(1);
+            state   <= MARCH;
           end
         end
 

@@ -1,4 +1,4 @@
-// Memory self-test of the partition: both rings in turn beside the tap table.
+// Memory self-test of the partition: the two rings and the tap table as one memory of 512 words.
 module brx_demod_bist (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,60 +30,43 @@ module brx_demod_bist (
   input  logic [63:0] table_rdata
 );
 
-  // Samples can still reach a ring a few cycles after they are stopped, so the engines wait this long.
+  // Samples can still reach a ring a few cycles after they are stopped, so the engine waits this long.
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT_IDLE,
     SETTLE,
-    RING0,
-    RING_GAP,
-    RING1,
-    RINGS_DONE,
-    FINISHED,
+    RUN,
     STOP
   } state_t;
 
   state_t      state;
   logic [2:0]  settle;
-  logic        ring_sel;
-  logic        ring_fail;
+  logic        ring_sel;               // ring of the read that the macros take this cycle
   logic [31:0] ring_rdata_q;           // read captures at the macros
   logic [63:0] table_rdata_q;
 
-  logic ring_start;
-  logic ring_busy;
-  logic ring_done;
-  logic ring_engine_fail;
-  logic ring_enable;
-  logic table_start;
-  logic table_busy;
-  logic table_done;
-  logic table_engine_fail;
-
-  assign ring_start  = (state == RING0) || (state == RING1);
-  assign table_start = (state == RING0) || (state == RING_GAP) || (state == RING1)
-                       || (state == RINGS_DONE) || (state == FINISHED);
+  logic        engine_busy;
+  logic        engine_done;
+  logic        engine_fail;
+  logic        engine_bist_en;
+  logic        engine_enable;
+  logic        engine_write;
+  logic [8:0]  engine_addr;
+  logic [95:0] engine_wdata;
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      settle    <= '0;
-      ring_sel  <= 1'b0;
-      ring_fail <= 1'b0;
+      state  <= IDLE;
+      settle <= '0;
     end else if (!bist_start && (state != IDLE)) begin
-      state <= STOP;
-      if (!ring_busy && !table_busy) begin
-        state <= IDLE;
-      end
+      state <= engine_busy ? STOP : IDLE;
     end else begin
       case (state)
         IDLE: begin
-          settle    <= '0;
-          ring_sel  <= 1'b0;
-          ring_fail <= 1'b0;
+          settle <= '0;
           if (bist_start) begin
             state <= WAIT_IDLE;
           end
@@ -98,44 +81,17 @@ module brx_demod_bist (
         SETTLE: begin
           settle <= settle + 3'd1;
           if (settle == SETTLE_CYCLES) begin
-            state <= RING0;
-          end
-        end
-
-        RING0: begin
-          if (ring_done) begin
-            ring_fail <= ring_engine_fail;
-            state     <= RING_GAP;
-          end
-        end
-
-        RING_GAP: begin
-          if (!ring_busy) begin
-            ring_sel <= 1'b1;
-            state    <= RING1;
-          end
-        end
-
-        RING1: begin
-          if (ring_done) begin
-            ring_fail <= ring_fail | ring_engine_fail;
-            state     <= RINGS_DONE;
-          end
-        end
-
-        RINGS_DONE: begin
-          if (table_done && !ring_busy) begin
-            state <= FINISHED;
+            state <= RUN;
           end
         end
 
         // Results hold until bist_start falls
-        FINISHED: begin
-          state <= FINISHED;
+        RUN: begin
+          state <= RUN;
         end
 
         STOP: begin
-          if (!ring_busy && !table_busy) begin
+          if (!engine_busy) begin
             state <= IDLE;
           end
         end
@@ -149,59 +105,53 @@ module brx_demod_bist (
 
   assign hold      = (state != IDLE);
   assign active    = (state != IDLE) && (state != WAIT_IDLE);
-  assign bist_done = (state == FINISHED);
-  assign bist_fail = (state == FINISHED) && (ring_fail || table_engine_fail);
+  assign bist_done = engine_done && (state == RUN);
+  assign bist_fail = bist_done && engine_fail;
+
+  // ENGINE
+  // Words 0 to 255 are ring 0 and words 256 to 511 ring 1, each beside the table word of the same address.
+  brx_mbist #(
+    .ADDR_WIDTH (9),
+    .DATA_WIDTH (96)
+  ) u_mbist (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (state == RUN),
+    .busy       (engine_busy),
+    .done       (engine_done),
+    .fail       (engine_fail),
+    .bist_en    (engine_bist_en),
+    .mem_enable (engine_enable),
+    .mem_write  (engine_write),
+    .mem_addr   (engine_addr),
+    .mem_wdata  (engine_wdata),
+    .mem_rdata  ({ring_rdata_q, table_rdata_q})
+  );
+
+  assign ring_bist_en  = engine_bist_en;
+  assign ring0_enable  = engine_enable && !engine_addr[8];
+  assign ring1_enable  = engine_enable && engine_addr[8];
+  assign ring_write    = engine_write;
+  assign ring_addr     = engine_addr[7:0];
+  assign ring_wdata    = engine_wdata[95:64];
+  assign table_bist_en = engine_bist_en;
+  assign table_enable  = engine_enable;
+  assign table_write   = engine_write;
+  assign table_addr    = engine_addr;
+  assign table_wdata   = engine_wdata[63:0];
 
   // READ CAPTURES
   // Both are filled every cycle from the macro pins; only the ring capture has a select in front.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ring_sel      <= 1'b0;
       ring_rdata_q  <= '0;
       table_rdata_q <= '0;
     end else begin
+      ring_sel      <= engine_addr[8];
       ring_rdata_q  <= ring_sel ? ring1_rdata : ring0_rdata;
       table_rdata_q <= table_rdata;
     end
   end
-
-  // ENGINES
-  brx_mbist #(
-    .ADDR_WIDTH (8),
-    .DATA_WIDTH (32)
-  ) u_ring_mbist (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (ring_start),
-    .busy       (ring_busy),
-    .done       (ring_done),
-    .fail       (ring_engine_fail),
-    .bist_en    (ring_bist_en),
-    .mem_enable (ring_enable),
-    .mem_write  (ring_write),
-    .mem_addr   (ring_addr),
-    .mem_wdata  (ring_wdata),
-    .mem_rdata  (ring_rdata_q)
-  );
-
-  assign ring0_enable = ring_enable && !ring_sel;
-  assign ring1_enable = ring_enable && ring_sel;
-
-  brx_mbist #(
-    .ADDR_WIDTH (9),
-    .DATA_WIDTH (64)
-  ) u_table_mbist (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (table_start),
-    .busy       (table_busy),
-    .done       (table_done),
-    .fail       (table_engine_fail),
-    .bist_en    (table_bist_en),
-    .mem_enable (table_enable),
-    .mem_write  (table_write),
-    .mem_addr   (table_addr),
-    .mem_wdata  (table_wdata),
-    .mem_rdata  (table_rdata_q)
-  );
 
 endmodule
