@@ -2,6 +2,7 @@
 module brx_ctl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // DESCRIPTORS
   input  logic        dsc_valid,
@@ -53,7 +54,7 @@ module brx_ctl (
   output logic [1:0]  status_req,
   output logic [1:0]  status_flagged,  // late, aborted, not found or overrun
   output logic [31:0] status_word0 [2],
-  output logic [31:0] status_word1 [2],
+  output logic [31:0] status_word1 [2], // estimates as held, which the packer sends as zero when flagged
   output logic [31:0] status_word2 [2],
   input  logic [1:0]  status_sent
 );
@@ -69,50 +70,91 @@ module brx_ctl (
     FINISHED
   } acq_state_t;
 
+  // Fields that a burst keeps until its status segment
+  typedef struct packed {
+    logic [6:0]  modem;
+    logic [11:0] length;
+    logic [1:0]  mod;
+    logic [1:0]  profile;
+    logic [7:0]  tag;
+  } fields_t;
+
+  // Fields used up by the starts of acquisition and equalization
+  typedef struct packed {
+    logic [23:0] s0;
+    logic [6:0]  plen;
+    logic [14:0] seed;
+  } start_t;
+
+  // The window and the amplitude's range leave timing 12 and amplitude 14 significant bits.
+  typedef struct packed {
+    logic [11:0] timing;
+    logic [15:0] freq;
+    logic [13:0] amp;
+    logic [15:0] phase;
+  } estimates_t;
+
+  localparam int START_BITS = $bits(start_t);
+  localparam int SPARE_BITS = $bits(estimates_t) - START_BITS;
+
   // WAITING SLOT
   logic [1:0]  w_valid;
   logic [1:0]  w_late;
   logic [1:0]  w_aborted;
-  logic [23:0] w_s0 [2];
-  logic [6:0]  w_modem [2];
-  logic [11:0] w_length [2];
-  logic [1:0]  w_mod [2];
-  logic [1:0]  w_profile [2];
-  logic [7:0]  w_tag [2];
-  logic [6:0]  w_plen [2];
-  logic [14:0] w_seed [2];
+  fields_t     w_fields [2];
+  start_t      w_start [2];
 
   // ACQUIRING SLOT
   logic [1:0]  a_valid;
   acq_state_t  a_state [2];
   logic [3:0]  a_flags [2];
-  logic [6:0]  a_modem [2];
-  logic [11:0] a_length [2];
-  logic [1:0]  a_mod [2];
-  logic [1:0]  a_profile [2];
-  logic [7:0]  a_tag [2];
+  fields_t     a_fields [2];
   logic [6:0]  a_plen [2];
   logic [14:0] a_seed [2];
-  logic [63:0] a_estimates [2];        // timing, frequency, amplitude, phase
+  estimates_t  a_estimates [2];
 
   // EQUALIZING SLOT
   logic [1:0]  e_valid;
   logic [1:0]  e_status;               // equalizer finished, status segment pending
   logic [3:0]  e_flags [2];
-  logic [6:0]  e_modem [2];
-  logic [11:0] e_length [2];
-  logic [1:0]  e_mod [2];
-  logic [1:0]  e_profile [2];
-  logic [7:0]  e_tag [2];
-  logic [63:0] e_estimates [2];
+  fields_t     e_fields [2];
+  estimates_t  e_estimates [2];
 
   // PARKED DESCRIPTOR
   // While no burst is equalized, the equalizing slot's registers hold a second waiting descriptor,
   // with its start fields where the estimates go, so that a channel takes three descriptors at any time.
   logic [1:0]  p_valid;
-  logic [23:0] s0_in;
+  start_t      p_start [2];
 
-  assign s0_in = dsc_start >> dsc_step;
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      p_start[c] = e_estimates[c][$bits(estimates_t)-1:SPARE_BITS];
+    end
+  end
+
+  // INCOMING DESCRIPTOR
+  fields_t     in_fields;
+  start_t      in_start;
+  estimates_t  in_estimates;
+
+  assign in_fields.modem   = dsc_modem;
+  assign in_fields.length  = dsc_length;
+  assign in_fields.mod     = dsc_mod;
+  assign in_fields.profile = dsc_profile;
+  assign in_fields.tag     = dsc_tag;
+  assign in_start.s0       = dsc_start >> dsc_step;
+  assign in_start.plen     = dsc_plen;
+  assign in_start.seed     = dsc_seed;
+
+  // Timing and amplitude saturate at the edges of their fields rather than wrap.
+  logic timing_fits;
+
+  assign timing_fits = (acq_timing[15:11] == 5'b00000) || (acq_timing[15:11] == 5'b11111);
+
+  assign in_estimates.timing = timing_fits ? acq_timing[11:0] : {acq_timing[15], {11{!acq_timing[15]}}};
+  assign in_estimates.freq   = acq_freq;
+  assign in_estimates.amp    = (acq_amp[15:14] != 2'b00) ? '1 : acq_amp[13:0];
+  assign in_estimates.phase  = acq_phase;
 
   // MOVES
   // One channel at a time starts an acquisition or an equalization, since the field buses are shared.
@@ -129,6 +171,7 @@ module brx_ctl (
   logic [1:0] want_acquire;
   logic [1:0] move_wa;
   logic [1:0] move_ae;
+  logic [1:0] unpark;
   logic [1:0] w_next;
   logic [1:0] p_next;
   logic [1:0] e_next;
@@ -164,20 +207,21 @@ module brx_ctl (
     for (int c = 0; c < 2; c++) begin
       move_wa[c]  = w_ready[c] && (skip[c] || acq_start[c]);
       move_ae[c]  = a_ready[c] && (!p_valid[c] || move_wa[c]);
+      unpark[c]   = p_valid[c] && move_wa[c];
       eq_start[c] = move_ae[c] && (a_state[c] == FOUND);
       load_w[c]   = load[c] && (!w_valid[c] || move_wa[c]) && !p_valid[c];
       load_p[c]   = load[c] && !load_w[c];
     end
   end
 
-  assign acq_s0      = acq_start[1] ? w_s0[1] : w_s0[0];
-  assign acq_profile = acq_start[1] ? w_profile[1] : w_profile[0];
+  assign acq_s0      = acq_start[1] ? w_start[1].s0 : w_start[0].s0;
+  assign acq_profile = acq_start[1] ? w_fields[1].profile : w_fields[0].profile;
 
-  assign eq_modem   = eq_start[1] ? a_modem[1] : a_modem[0];
-  assign eq_mod     = eq_start[1] ? a_mod[1] : a_mod[0];
+  assign eq_modem   = eq_start[1] ? a_fields[1].modem : a_fields[0].modem;
+  assign eq_mod     = eq_start[1] ? a_fields[1].mod : a_fields[0].mod;
   assign eq_plen    = eq_start[1] ? a_plen[1] : a_plen[0];
-  assign eq_profile = eq_start[1] ? a_profile[1] : a_profile[0];
-  assign eq_length  = eq_start[1] ? a_length[1] : a_length[0];
+  assign eq_profile = eq_start[1] ? a_fields[1].profile : a_fields[0].profile;
+  assign eq_length  = eq_start[1] ? a_fields[1].length : a_fields[0].length;
   assign eq_seed    = eq_start[1] ? a_seed[1] : a_seed[0];
 
   // READY AND DONE
@@ -185,18 +229,18 @@ module brx_ctl (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       dsc_done[c]   = e_valid[c] && e_status[c] && status_sent[c];
-      w_next[c]     = load_w[c] || (w_valid[c] && !move_wa[c]) || (p_valid[c] && move_wa[c]);
+      w_next[c]     = load_w[c] || (w_valid[c] && !move_wa[c]) || unpark[c];
       p_next[c]     = load_p[c] || (p_valid[c] && !move_wa[c]);
       e_next[c]     = (e_valid[c] && !dsc_done[c]) || move_ae[c];
       dsc_ready[c]  = !hold && !load[c] && !(a_waits[c] && !move_ae[c])
                       && (!w_next[c] || (!p_next[c] && !e_next[c]));
       busy[c]       = w_valid[c] || a_valid[c] || e_valid[c] || p_valid[c];
       status_req[c] = e_valid[c] && e_status[c];
-      tag[c]        = e_tag[c];
+      tag[c]        = e_fields[c].tag;
     end
   end
 
-  // SLOTS
+  // SLOT STATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid   <= '0;
@@ -207,31 +251,9 @@ module brx_ctl (
       e_status  <= '0;
       p_valid   <= '0;
       for (int c = 0; c < 2; c++) begin
-        w_s0[c]        <= '0;
-        w_modem[c]     <= '0;
-        w_length[c]    <= '0;
-        w_mod[c]       <= '0;
-        w_profile[c]   <= '0;
-        w_tag[c]       <= '0;
-        w_plen[c]      <= '0;
-        w_seed[c]      <= '0;
-        a_state[c]     <= ACQUIRE;
-        a_flags[c]     <= '0;
-        a_modem[c]     <= '0;
-        a_length[c]    <= '0;
-        a_mod[c]       <= '0;
-        a_profile[c]   <= '0;
-        a_tag[c]       <= '0;
-        a_plen[c]      <= '0;
-        a_seed[c]      <= '0;
-        a_estimates[c] <= '0;
-        e_flags[c]     <= '0;
-        e_modem[c]     <= '0;
-        e_length[c]    <= '0;
-        e_mod[c]       <= '0;
-        e_profile[c]   <= '0;
-        e_tag[c]       <= '0;
-        e_estimates[c] <= '0;
+        a_state[c] <= ACQUIRE;
+        a_flags[c] <= '0;
+        e_flags[c] <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -240,25 +262,9 @@ module brx_ctl (
           w_valid[c]   <= 1'b1;
           w_late[c]    <= dsc_late;
           w_aborted[c] <= 1'b0;
-          w_s0[c]      <= s0_in;
-          w_modem[c]   <= dsc_modem;
-          w_length[c]  <= dsc_length;
-          w_mod[c]     <= dsc_mod;
-          w_profile[c] <= dsc_profile;
-          w_tag[c]     <= dsc_tag;
-          w_plen[c]    <= dsc_plen;
-          w_seed[c]    <= dsc_seed;
-        end else if (p_valid[c] && move_wa[c]) begin
+        end else if (unpark[c]) begin
           w_late[c]    <= e_flags[c][LATE];
           w_aborted[c] <= e_flags[c][ABORTED];
-          w_s0[c]      <= e_estimates[c][63:40];
-          w_modem[c]   <= e_modem[c];
-          w_length[c]  <= e_length[c];
-          w_mod[c]     <= e_mod[c];
-          w_profile[c] <= e_profile[c];
-          w_tag[c]     <= e_tag[c];
-          w_plen[c]    <= e_estimates[c][39:33];
-          w_seed[c]    <= e_estimates[c][32:18];
         end else if (move_wa[c]) begin
           w_valid[c] <= 1'b0;
         end else if (dsc_abort && w_valid[c]) begin
@@ -272,13 +278,6 @@ module brx_ctl (
           a_flags[c]          <= '0;
           a_flags[c][LATE]    <= w_late[c];
           a_flags[c][ABORTED] <= w_aborted[c];
-          a_modem[c]          <= w_modem[c];
-          a_length[c]         <= w_length[c];
-          a_mod[c]            <= w_mod[c];
-          a_profile[c]        <= w_profile[c];
-          a_tag[c]            <= w_tag[c];
-          a_plen[c]           <= w_plen[c];
-          a_seed[c]           <= w_seed[c];
         end else if (move_ae[c]) begin
           a_valid[c] <= 1'b0;
         end else if (dsc_abort && a_valid[c]) begin
@@ -288,32 +287,19 @@ module brx_ctl (
           a_state[c]           <= (acq_found && !acq_overrun) ? FOUND : FINISHED;
           a_flags[c][NOTFOUND] <= !acq_found;
           a_flags[c][OVERRUN]  <= acq_overrun;
-          a_estimates[c]       <= {acq_timing, acq_freq, acq_amp, acq_phase};
         end
 
         // Equalizing, or a parked descriptor
         if (move_ae[c]) begin
-          e_valid[c]     <= 1'b1;
-          e_status[c]    <= !eq_start[c];
-          p_valid[c]     <= 1'b0;
-          e_flags[c]     <= a_flags[c];
-          e_modem[c]     <= a_modem[c];
-          e_length[c]    <= a_length[c];
-          e_mod[c]       <= a_mod[c];
-          e_profile[c]   <= a_profile[c];
-          e_tag[c]       <= a_tag[c];
-          e_estimates[c] <= a_estimates[c];
+          e_valid[c]  <= 1'b1;
+          e_status[c] <= !eq_start[c];
+          p_valid[c]  <= 1'b0;
+          e_flags[c]  <= a_flags[c];
         end else if (load_p[c]) begin
           p_valid[c]       <= 1'b1;
           e_flags[c]       <= '0;
           e_flags[c][LATE] <= dsc_late;
-          e_modem[c]       <= dsc_modem;
-          e_length[c]      <= dsc_length;
-          e_mod[c]         <= dsc_mod;
-          e_profile[c]     <= dsc_profile;
-          e_tag[c]         <= dsc_tag;
-          e_estimates[c]   <= {s0_in, dsc_plen, dsc_seed, 18'd0};
-        end else if (p_valid[c] && move_wa[c]) begin
+        end else if (unpark[c]) begin
           p_valid[c] <= 1'b0;
         end else if (dsc_abort && p_valid[c]) begin
           e_flags[c][ABORTED] <= 1'b1;
@@ -331,13 +317,119 @@ module brx_ctl (
     end
   end
 
+  // SLOT FIELDS
+  // Each group loads only as a descriptor enters its slot, so it runs on a gated clock and holds without a multiplexer.
+  for (genvar c = 0; c < 2; c++) begin : g_chan
+    logic w_clk;
+    logic a_clk;
+    logic estimates_clk;
+    logic e_clk;
+
+    brx_clk_gate u_w_gate (
+      .clk       (clk),
+      .enable    (load_w[c] || unpark[c]),
+      .test_mode (test_mode),
+      .gated_clk (w_clk)
+    );
+
+    brx_clk_gate u_a_gate (
+      .clk       (clk),
+      .enable    (move_wa[c]),
+      .test_mode (test_mode),
+      .gated_clk (a_clk)
+    );
+
+    brx_clk_gate u_estimates_gate (
+      .clk       (clk),
+      .enable    (acq_done[c]),
+      .test_mode (test_mode),
+      .gated_clk (estimates_clk)
+    );
+
+    brx_clk_gate u_e_gate (
+      .clk       (clk),
+      .enable    (move_ae[c] || load_p[c]),
+      .test_mode (test_mode),
+      .gated_clk (e_clk)
+    );
+
+    fields_t     w_fields_q;
+    start_t      w_start_q;
+    fields_t     a_fields_q;
+    logic [6:0]  a_plen_q;
+    logic [14:0] a_seed_q;
+    estimates_t  a_estimates_q;
+    fields_t     e_fields_q;
+    estimates_t  e_estimates_q;
+
+    // Waiting, from the port or from the parked descriptor
+    always_ff @(posedge w_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w_fields_q <= '0;
+        w_start_q  <= '0;
+      end else if (load_w[c]) begin
+        w_fields_q <= in_fields;
+        w_start_q  <= in_start;
+      end else begin
+        w_fields_q <= e_fields[c];
+        w_start_q  <= p_start[c];
+      end
+    end
+
+    // Acquiring, from waiting
+    always_ff @(posedge a_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a_fields_q <= '0;
+        a_plen_q   <= '0;
+        a_seed_q   <= '0;
+      end else begin
+        a_fields_q <= w_fields[c];
+        a_plen_q   <= w_start[c].plen;
+        a_seed_q   <= w_start[c].seed;
+      end
+    end
+
+    // Every result of the channel belongs to the burst in A, so each one is kept.
+    always_ff @(posedge estimates_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a_estimates_q <= '0;
+      end else begin
+        a_estimates_q <= in_estimates;
+      end
+    end
+
+    // Equalizing from acquiring, or parked from the port
+    always_ff @(posedge e_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        e_fields_q    <= '0;
+        e_estimates_q <= '0;
+      end else if (move_ae[c]) begin
+        e_fields_q    <= a_fields[c];
+        e_estimates_q <= a_estimates[c];
+      end else begin
+        e_fields_q    <= in_fields;
+        e_estimates_q <= {in_start, a_estimates[c][SPARE_BITS-1:0]};
+      end
+    end
+
+    assign w_fields[c]    = w_fields_q;
+    assign w_start[c]     = w_start_q;
+    assign a_fields[c]    = a_fields_q;
+    assign a_plen[c]      = a_plen_q;
+    assign a_seed[c]      = a_seed_q;
+    assign a_estimates[c] = a_estimates_q;
+    assign e_fields[c]    = e_fields_q;
+    assign e_estimates[c] = e_estimates_q;
+  end
+
   // STATUS WORDS
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       status_flagged[c] = |e_flags[c];
-      status_word0[c]   = {e_flags[c], e_mod[c], e_profile[c], e_modem[c], 5'b00000, e_length[c]};
-      status_word1[c]   = status_flagged[c] ? 32'd0 : e_estimates[c][63:32];
-      status_word2[c]   = status_flagged[c] ? 32'd0 : e_estimates[c][31:0];
+      status_word0[c]   = {e_flags[c], e_fields[c].mod, e_fields[c].profile, e_fields[c].modem, 5'b00000,
+                           e_fields[c].length};
+      status_word1[c]   = {{4{e_estimates[c].timing[11]}}, e_estimates[c].timing, e_estimates[c].freq};
+      status_word2[c]   = {2'b00, e_estimates[c].amp, e_estimates[c].phase};
     end
   end
 

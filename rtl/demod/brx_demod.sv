@@ -329,6 +329,7 @@ module brx_demod #(
   brx_ctl u_ctl (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .dsc_valid       (dsc_valid_q),
     .dsc_chan        (dsc_chan_q),
     .dsc_modem       (dsc_modem_q),
@@ -496,6 +497,7 @@ module brx_demod #(
   brx_pack u_pack (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .bit_valid      (bit_valid),
     .bit_chan       (bit_chan),
     .bit_data       (bit_data),

@@ -2,6 +2,7 @@
 module brx_pack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // PAYLOAD BITS
   input  logic        bit_valid,
@@ -13,6 +14,7 @@ module brx_pack (
   output logic [1:0]  bit_stall,
 
   // CONTROL
+  // Status word 0 carries the burst's length, which an unflagged burst has delivered whole.
   input  logic [1:0]  burst_start,
   input  logic        burst_abort,
   input  logic [7:0]  tag [2],
@@ -50,7 +52,6 @@ module brx_pack (
   logic        high_carry;
   logic [11:0] high_addend;
   logic [12:0] high_next;
-  logic [11:0] symbols [2];
 
   // SENDER
   logic        sending;
@@ -105,11 +106,11 @@ module brx_pack (
         shift_data[c] = 6'd0;
       end
 
+      // acc only clocks while it shifts, so a shift of nothing needs no arm.
       case (shift_n[c])
         3'd2:    acc_shifted[c] = {acc[c][39:0], shift_data[c][5:4]};
         3'd4:    acc_shifted[c] = {acc[c][37:0], shift_data[c][5:2]};
-        3'd6:    acc_shifted[c] = {acc[c][35:0], shift_data[c][5:0]};
-        default: acc_shifted[c] = acc[c];
+        default: acc_shifted[c] = {acc[c][35:0], shift_data[c][5:0]};
       endcase
 
       case (fill[c])
@@ -163,28 +164,19 @@ module brx_pack (
     grant_status = !has_data[grant_chan];
   end
 
-  // BUFFERS
+  // BUFFER STATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_ready <= '0;
       accepting <= '0;
       last_seen <= '0;
-      sum_full  <= '0;
       for (int c = 0; c < 2; c++) begin
-        for (int k = 0; k < 3; k++) begin
-          words[c][k] <= '0;
-        end
-        acc[c]       <= '0;
-        fill[c]      <= '0;
-        stored[c]    <= '0;
+        fill[c]           <= '0;
+        stored[c]         <= '0;
         segment_number[c] <= '0;
-        sum_low[c]   <= '0;
-        sum_high[c]  <= '0;
-        symbols[c]   <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        // Intake
         if (burst_start[c]) begin
           accepting[c] <= 1'b1;
         end else if (burst_abort || drop[c] || (take_bits[c] && bit_last)) begin
@@ -197,21 +189,12 @@ module brx_pack (
           last_seen[c] <= 1'b0;
         end
 
-        acc[c] <= acc_shifted[c];
-
         if (drop[c]) begin
           fill[c] <= 6'd0;
         end else if (move[c] || (data_end[c] && (send_count == 3'd4))) begin
           fill[c] <= fill[c] + 6'(shift_n[c]) - 6'd32;
         end else begin
           fill[c] <= fill[c] + 6'(shift_n[c]);
-        end
-
-        // Words
-        for (int k = 0; k < 3; k++) begin
-          if (move[c] && (stored[c] == 2'(k))) begin
-            words[c][k] <= acc_word[c];
-          end
         end
 
         if (drop[c] || data_end[c]) begin
@@ -226,34 +209,108 @@ module brx_pack (
           seg_ready[c] <= 1'b1;
         end
 
-        // Header and status fields
         if (status_end[c]) begin
           segment_number[c] <= '0;
         end else if (data_end[c]) begin
           segment_number[c] <= segment_number[c] + 8'd1;
         end
-
-        if (status_end[c]) begin
-          sum_low[c] <= '0;
-          symbols[c] <= '0;
-        end else if (take_bits[c]) begin
-          sum_low[c] <= low_next[c][11:0];
-          symbols[c] <= symbols[c] + 12'd1;
-        end
-
-        if (status_end[c]) begin
-          sum_high[c] <= '0;
-          sum_full[c] <= 1'b0;
-        end else if (high_valid && (high_chan == c[0])) begin
-          sum_high[c] <= high_next[11:0];
-          sum_full[c] <= sum_full[c] | high_next[12];
-        end
       end
     end
   end
 
+  // BUFFER CONTENTS AND ERROR SUMS
+  // These registers load only now and then, so each group runs on a gated clock and holds without a multiplexer.
+  for (genvar c = 0; c < 2; c++) begin : g_chan
+    logic        acc_clk;
+    logic        low_clk;
+    logic        high_clk;
+    logic [41:0] acc_q;
+    logic [11:0] low_q;
+    logic [11:0] high_q;
+    logic        full_q;
+
+    brx_clk_gate u_acc_gate (
+      .clk       (clk),
+      .enable    (take_bits[c] || pad[c]),
+      .test_mode (test_mode),
+      .gated_clk (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_q <= '0;
+      end else begin
+        acc_q <= acc_shifted[c];
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_word
+      logic        word_clk;
+      logic [31:0] word_q;
+
+      brx_clk_gate u_word_gate (
+        .clk       (clk),
+        .enable    (move[c] && (stored[c] == 2'(k))),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_q <= '0;
+        end else begin
+          word_q <= acc_word[c];
+        end
+      end
+
+      assign words[c][k] = word_q;
+    end
+
+    // The sum is added in two halves on consecutive cycles, as one 24-bit carry chain is too slow.
+    brx_clk_gate u_low_gate (
+      .clk       (clk),
+      .enable    (take_bits[c] || status_end[c]),
+      .test_mode (test_mode),
+      .gated_clk (low_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_q <= '0;
+      end else if (status_end[c]) begin
+        low_q <= '0;
+      end else begin
+        low_q <= low_next[c][11:0];
+      end
+    end
+
+    brx_clk_gate u_high_gate (
+      .clk       (clk),
+      .enable    ((high_valid && (high_chan == c[0])) || status_end[c]),
+      .test_mode (test_mode),
+      .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_q <= '0;
+        full_q <= 1'b0;
+      end else if (status_end[c]) begin
+        high_q <= '0;
+        full_q <= 1'b0;
+      end else begin
+        high_q <= high_next[11:0];
+        full_q <= full_q | high_next[12];
+      end
+    end
+
+    assign acc[c]      = acc_q;
+    assign sum_low[c]  = low_q;
+    assign sum_high[c] = high_q;
+    assign sum_full[c] = full_q;
+  end
+
   // UPPER HALF OF THE ERROR SUM
-  // The sum is added in two halves on consecutive cycles, as one 24-bit carry chain is too slow.
   assign high_next = {1'b0, sum_high[high_chan]} + {1'b0, high_addend} + {12'd0, high_carry};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,29 +328,35 @@ module brx_pack (
   end
 
   // MEAN SQUARED ERROR
-  // 16 x sum / symbols, saturating; sum >= 4096 x symbols is exactly the case of a quotient past 16 bits.
+  // 16 x sum / length, saturating; sum >= 4096 x length is exactly the case of a quotient past 16 bits.
   // The divider loads one cycle after the status starts, so the start decision stays off its path.
+  // A flagged burst's status sends zero, so it skips the division.
   logic [11:0] st_sum_high;
   logic [11:0] st_sum_low;
-  logic [11:0] st_symbols;
+  logic [11:0] st_length;
   logic [12:0] trial;
+  logic [12:0] difference;
   logic        trial_fits;
+  logic        st_skip;
+  logic        divider_clk;
 
   assign st_sum_high = error_sum[st_chan][23:12];
   assign st_sum_low  = error_sum[st_chan][11:0];
-  assign st_symbols  = symbols[st_chan];
+  assign st_length   = status_word0[st_chan][11:0];
   assign trial       = {remainder, quotient[15]};
-  assign trial_fits  = (trial >= {1'b0, st_symbols});
+  // The remainder stays below the length, so the trial is below twice the length and bit 12 of the
+  // difference is its sign.
+  assign difference  = trial - {1'b0, st_length};
+  assign trial_fits  = !difference[12];
+  assign st_skip     = status_flagged[st_chan] || (st_sum_high >= st_length);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      st_busy   <= 1'b0;
-      st_load   <= 1'b0;
-      st_ready  <= 1'b0;
-      st_chan   <= 1'b0;
-      st_steps  <= '0;
-      remainder <= '0;
-      quotient  <= '0;
+      st_busy  <= 1'b0;
+      st_load  <= 1'b0;
+      st_ready <= 1'b0;
+      st_chan  <= 1'b0;
+      st_steps <= '0;
     end else begin
       if (|status_start) begin
         st_busy <= 1'b1;
@@ -301,21 +364,13 @@ module brx_pack (
         st_chan <= status_start[1];
       end else if (st_load) begin
         st_load <= 1'b0;
-        if (status_flagged[st_chan] || (st_symbols == 12'd0)) begin
-          quotient <= 16'd0;
-          st_ready <= 1'b1;
-        end else if (st_sum_high >= st_symbols) begin
-          quotient <= 16'hFFFF;
+        if (st_skip) begin
           st_ready <= 1'b1;
         end else begin
-          remainder <= st_sum_high;
-          quotient  <= {st_sum_low, 4'b0000};
-          st_steps  <= 5'd16;
+          st_steps <= 5'd16;
         end
       end else if (st_steps != 5'd0) begin
-        remainder <= trial_fits ? 12'(trial - {1'b0, st_symbols}) : trial[11:0];
-        quotient  <= {quotient[14:0], trial_fits};
-        st_steps  <= st_steps - 5'd1;
+        st_steps <= st_steps - 5'd1;
         if (st_steps == 5'd1) begin
           st_ready <= 1'b1;
         end
@@ -324,6 +379,26 @@ module brx_pack (
       end else if (|status_end) begin
         st_busy <= 1'b0;
       end
+    end
+  end
+
+  brx_clk_gate u_divider_gate (
+    .clk       (clk),
+    .enable    (st_load || (st_steps != 5'd0)),
+    .test_mode (test_mode),
+    .gated_clk (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      quotient  <= '0;
+    end else if (st_load) begin
+      remainder <= st_sum_high;
+      quotient  <= st_skip ? 16'hFFFF : {st_sum_low, 4'b0000};
+    end else begin
+      remainder <= trial_fits ? difference[11:0] : trial[11:0];
+      quotient  <= {quotient[14:0], trial_fits};
     end
   end
 
@@ -356,10 +431,13 @@ module brx_pack (
   end
 
   // WORDS OUT
+  // A flagged burst sends zero for its estimates and its error and count.
   logic [31:0] header;
   logic [31:0] payload;
+  logic        zero;
 
   assign header = {1'b0, send_status, 2'b00, send_chan, tag[send_chan], 8'h00, segment_number[send_chan], send_count};
+  assign zero   = send_status && status_flagged[send_chan] && (send_index >= 3'd2);
 
   always_comb begin
     if (send_status) begin
@@ -367,7 +445,7 @@ module brx_pack (
         3'd1:    payload = status_word0[send_chan];
         3'd2:    payload = status_word1[send_chan];
         3'd3:    payload = status_word2[send_chan];
-        default: payload = status_flagged[send_chan] ? 32'd0 : {quotient, 4'b0000, symbols[send_chan]};
+        default: payload = {quotient, 4'b0000, status_word0[send_chan][11:0]};
       endcase
     end else begin
       case (send_index)
@@ -381,7 +459,7 @@ module brx_pack (
 
   assign res_valid = sending;
   assign res_last  = sending && (send_index == send_count);
-  assign res_data  = (send_index == 3'd0) ? header : payload;
+  assign res_data  = (send_index == 3'd0) ? header : (zero ? 32'd0 : payload);
   assign res_req   = (|seg_ready || st_ready) && !grant;
   assign busy      = sending || st_busy;
 

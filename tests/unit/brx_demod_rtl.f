@@ -6,6 +6,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bis
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 rtl/common/brx_sync.sv
 rtl/common/brx_clk_mux.sv
+rtl/common/brx_clk_gate.sv
 rtl/common/brx_sram_256x32.sv
 rtl/common/brx_sram_512x64.sv
 rtl/common/brx_mbist.sv

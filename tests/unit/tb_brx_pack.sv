@@ -18,6 +18,7 @@ module tb_brx_pack;
   logic        bit_last = 1'b0;
   logic [23:0] bit_err2 = '0;
   logic [1:0]  bit_stall;
+  logic        test_mode = 1'b0;
   logic [1:0]  burst_start = '0;
   logic        burst_abort = 1'b0;
   logic [7:0]  tag [2];
@@ -112,7 +113,7 @@ module tb_brx_pack;
         remaining[c]    = current[c].length;
         next_time[c]    = cycle + 3;
         tag[c]         <= 8'(current[c].tag);
-        status_word0[c] <= $urandom();
+        status_word0[c] <= {20'($urandom()), 12'(current[c].length)};
         status_word1[c] <= $urandom();
         status_word2[c] <= $urandom();
         burst_start[c] <= 1'b1;
@@ -202,10 +203,11 @@ module tb_brx_pack;
       end
     end
     if (n != 0) expected.push_back(word);
-    check(s.payload[0] == status_word0[c] && s.payload[1] == status_word1[c] && s.payload[2] == status_word2[c],
-          $sformatf("channel %0d status words 0 to 2 as given", c));
+    check(s.payload[0] == status_word0[c], $sformatf("channel %0d status word 0 as given", c));
     if (aborted[c] != 0) begin
       bit prefix;
+      check(s.payload[1] == 32'd0 && s.payload[2] == 32'd0,
+            $sformatf("channel %0d aborted status words 1 and 2 are zero", c));
       prefix = (got_words[c].size() <= expected.size()) && (got_words[c].size() % 4 == 0);
       for (int i = 0; i < got_words[c].size(); i++) begin
         if (i < expected.size() && got_words[c][i] != expected[i]) prefix = 0;
@@ -213,6 +215,8 @@ module tb_brx_pack;
       check(prefix, $sformatf("channel %0d aborted burst sent whole segments of its data only", c));
       check(s.payload[3] == 32'd0, $sformatf("channel %0d aborted status word 3 is zero", c));
     end else begin
+      check(s.payload[1] == status_word1[c] && s.payload[2] == status_word2[c],
+            $sformatf("channel %0d status words 1 and 2 as given", c));
       mse = (err_sum[c] * 16) / symbols_sent[c];
       if (mse > 65535) mse = 65535;
       if (got_words[c] != expected) begin
