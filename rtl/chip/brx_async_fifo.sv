@@ -6,6 +6,7 @@ module brx_async_fifo #(
   // WRITE SIDE
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             test_mode,
   input  logic             wr_peer_alive,  // read side out of reset, in wr_clk
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
@@ -68,15 +69,31 @@ module brx_async_fifo #(
   // STORAGE
   // The words are cleared by the read side's reset. A reset of the write side
   // then keeps the words that the read side may still take before it sees
-  // that reset, and no write is enabled while the read side's reset releases.
+  // that reset. Each word's clock runs only for the write that fills it, so no
+  // edge reaches a word while the read side's reset releases.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    always_ff @(posedge wr_clk or negedge rd_rst_n) begin
+    logic             word_write;
+    logic             word_clk;
+    logic [WIDTH-1:0] word;
+
+    assign word_write = wr_accept && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(e));
+
+    brx_clk_gate u_gate (
+      .clk       (wr_clk),
+      .enable    (word_write),
+      .test_mode (test_mode),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
-        mem[e] <= '0;
-      end else if (wr_accept && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(e))) begin
-        mem[e] <= wr_data;
+        word <= '0;
+      end else begin
+        word <= wr_data;
       end
     end
+
+    assign mem[e] = word;
   end
 
   // READ POINTER

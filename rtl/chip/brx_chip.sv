@@ -138,7 +138,8 @@ module brx_chip (
 
   // SAMPLE CAPTURE
   logic        sample_push;
-  logic [46:0] sample_word;
+  logic [28:0] sample_word;
+  logic [23:0] sample_ts;
   logic        rx_dsc_push;
   logic [57:0] rx_dsc_word;
   logic        crc_error;
@@ -155,6 +156,7 @@ module brx_chip (
     .rate_step   (rate_step),
     .sample_push (sample_push),
     .sample_word (sample_word),
+    .sample_ts   (sample_ts),
     .dsc_push    (rx_dsc_push),
     .dsc_word    (rx_dsc_word),
     .crc_error   (crc_error),
@@ -164,7 +166,8 @@ module brx_chip (
 
   // SAMPLE DOMAIN CROSSING
   logic        sample_valid;
-  logic [46:0] sample_data;
+  logic [28:0] sample_data;
+  logic [23:0] sample_base;
   logic        fifo_dsc_valid;
   logic [57:0] fifo_dsc_data;
   logic        fifo_dsc_pop;
@@ -175,9 +178,11 @@ module brx_chip (
   brx_smp_cdc u_smp_cdc (
     .smp_clk         (smp_clk_int),
     .smp_rst_n       (smp_rst_n_int),
+    .test_mode       (test_mode_p2c),
     .core_alive      (core_alive),
     .sample_push     (sample_push),
     .sample_word     (sample_word),
+    .sample_ts       (sample_ts),
     .dsc_push        (rx_dsc_push),
     .dsc_word        (rx_dsc_word),
     .crc_error       (crc_error),
@@ -188,6 +193,7 @@ module brx_chip (
     .smp_alive       (smp_alive),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
+    .sample_base     (sample_base),
     .dsc_valid       (fifo_dsc_valid),
     .dsc_data        (fifo_dsc_data),
     .dsc_pop         (fifo_dsc_pop),
@@ -212,6 +218,7 @@ module brx_chip (
     .smp_alive    (smp_alive),
     .sample_valid (sample_valid),
     .sample_data  (sample_data),
+    .sample_base  (sample_base),
     .rate_step    (rate_step),
     .smp_valid    (smp_valid),
     .smp_chan     (smp_chan),

@@ -3,9 +3,11 @@ module brx_smp_cdc (
   // SAMPLE DOMAIN
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        test_mode,
   input  logic        core_alive,
   input  logic        sample_push,
-  input  logic [46:0] sample_word,
+  input  logic [28:0] sample_word,   // channel, I, Q, timestamp bits 5:0
+  input  logic [23:0] sample_ts,
   input  logic        dsc_push,
   input  logic [57:0] dsc_word,
   input  logic        crc_error,
@@ -17,7 +19,8 @@ module brx_smp_cdc (
   input  logic        core_rst_n,
   input  logic        smp_alive,
   output logic        sample_valid,
-  output logic [46:0] sample_data,
+  output logic [28:0] sample_data,
+  output logic [23:0] sample_base,   // timestamp of the first sample since the FIFO restarted
   output logic        dsc_valid,
   output logic [57:0] dsc_data,
   input  logic        dsc_pop,
@@ -28,21 +31,26 @@ module brx_smp_cdc (
 
   // The sample FIFO drops a sample only when full, which the core's steady
   // draining at one word a cycle never lets happen.
-  logic unused_sample_full;
+  logic sample_full;
   logic unused_dsc_full;
 
   // SAMPLE FIFO
-  // Sixteen entries cover the pointer round trip of about seven sample clocks.
+  // A word written in one sample clock is read by the core within four core
+  // clocks, and its read pointer is back in the sample domain two or three
+  // sample clocks later, about 75 ns in the worst case. Writing every sample
+  // clock, the writer therefore sees at most seven words in use, so eight
+  // entries never fill.
   brx_async_fifo #(
-    .WIDTH     (47),
-    .ADDR_BITS (4)
+    .WIDTH     (29),
+    .ADDR_BITS (3)
   ) u_sample_fifo (
     .wr_clk        (smp_clk),
     .wr_rst_n      (smp_rst_n),
+    .test_mode     (test_mode),
     .wr_peer_alive (core_alive),
     .wr_push       (sample_push),
     .wr_data       (sample_word),
-    .wr_full       (unused_sample_full),
+    .wr_full       (sample_full),
     .rd_clk        (core_clk),
     .rd_rst_n      (core_rst_n),
     .rd_peer_alive (smp_alive),
@@ -50,6 +58,44 @@ module brx_smp_cdc (
     .rd_data       (sample_data),
     .rd_pop        (1'b1)
   );
+
+  // TIMESTAMP BASE
+  // A sample word carries only the low six bits of its timestamp. Pushes are
+  // at most 32 frames apart, since slot 0 pushes in every frame whose
+  // timestamp is a multiple of 32, so the core counts on from these bits. The
+  // full timestamp of the first word after the FIFO restarts is held here, and
+  // the core reads it with that word. It is loaded and cleared under the same
+  // rules as the FIFO words.
+  logic base_loaded;
+  logic base_load;
+  logic base_clk;
+
+  assign base_load = sample_push && core_alive && !sample_full && !base_loaded;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      base_loaded <= 1'b0;
+    end else if (!core_alive) begin
+      base_loaded <= 1'b0;
+    end else if (base_load) begin
+      base_loaded <= 1'b1;
+    end
+  end
+
+  brx_clk_gate u_base_gate (
+    .clk       (smp_clk),
+    .enable    (base_load),
+    .test_mode (test_mode),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_base <= '0;
+    end else begin
+      sample_base <= sample_ts;
+    end
+  end
 
   // DESCRIPTOR FIFO
   // Descriptors come at most once every 65 sample clocks, so two entries serve.
@@ -59,6 +105,7 @@ module brx_smp_cdc (
   ) u_dsc_fifo (
     .wr_clk        (smp_clk),
     .wr_rst_n      (smp_rst_n),
+    .test_mode     (test_mode),
     .wr_peer_alive (core_alive),
     .wr_push       (dsc_push),
     .wr_data       (dsc_word),

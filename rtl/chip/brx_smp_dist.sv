@@ -4,7 +4,8 @@ module brx_smp_dist (
   input  logic            core_rst_n,
   input  logic            smp_alive,
   input  logic            sample_valid,
-  input  logic [46:0]     sample_data,   // channel, I, Q, timestamp
+  input  logic [28:0]     sample_data,   // channel, I, Q, timestamp bits 5:0
+  input  logic [23:0]     sample_base,   // full timestamp of the first sample
   input  logic [7:0][2:0] rate_step,
 
   // PARTITION PORTS
@@ -22,7 +23,7 @@ module brx_smp_dist (
 
   logic [2:0] channel;
 
-  assign channel = sample_data[46:44];
+  assign channel = sample_data[28:26];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -42,13 +43,23 @@ module brx_smp_dist (
       smp_step <= '0;
     end else if (sample_valid) begin
       smp_chan <= channel[0];
-      smp_i    <= sample_data[43:34];
-      smp_q    <= sample_data[33:24];
+      smp_i    <= sample_data[25:16];
+      smp_q    <= sample_data[15:6];
       smp_step <= rate_step[channel];
     end
   end
 
+  // TIMESTAMP
+  // The first sample after the FIFO restarts brings its full timestamp. Later
+  // samples bring the low six bits, at most 32 frames on from the one before,
+  // so a smaller value means the upper bits have counted on by one.
   // The timestamp register of the ports is also the TIMESTAMP register.
+  logic [5:0] ts_low;
+  logic       ts_carry;
+
+  assign ts_low   = sample_data[5:0];
+  assign ts_carry = ts_low < smp_ts[5:0];
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       smp_ts     <= '0;
@@ -56,9 +67,11 @@ module brx_smp_dist (
     end else if (!smp_alive) begin
       smp_ts     <= '0;
       ts_running <= 1'b0;
-    end else if (sample_valid) begin
-      smp_ts     <= sample_data[23:0];
+    end else if (sample_valid && !ts_running) begin
+      smp_ts     <= sample_base;
       ts_running <= 1'b1;
+    end else if (sample_valid) begin
+      smp_ts <= {smp_ts[23:6] + {17'd0, ts_carry}, ts_low};
     end
   end
 

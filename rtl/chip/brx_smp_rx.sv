@@ -10,7 +10,8 @@ module brx_smp_rx (
 
   // SAMPLES
   output logic            sample_push,
-  output logic [46:0]     sample_word,  // channel, I, Q, timestamp
+  output logic [28:0]     sample_word,  // channel, I, Q, timestamp bits 5:0
+  output logic [23:0]     sample_ts,
 
   // DESCRIPTORS
   output logic            dsc_push,
@@ -117,7 +118,8 @@ module brx_smp_rx (
   end
 
   assign sample_push = sample_live && ((timestamp[4:0] & step_mask) == 5'd0);
-  assign sample_word = {slot, sample_i, sample_q, timestamp};
+  assign sample_word = {slot, sample_i, sample_q, timestamp[5:0]};
+  assign sample_ts   = timestamp;
 
   // DESCRIPTOR DESERIALIZER
   // A start bit is taken only after 65 idle bits, counted from the first frame

@@ -58,7 +58,7 @@ module tb_chip_async_fifo;
   );
 
   // FIFOS AS IN THE SAMPLE CROSSING
-  tb_fifo_lane #(.ADDR_BITS(4), .PUSH_GAP(1)) u_sample (
+  tb_fifo_lane #(.ADDR_BITS(3), .PUSH_GAP(1)) u_sample (
     .wr_clk (smp_clk), .wr_rst_n (smp_rst_n), .wr_peer_alive (core_alive),
     .rd_clk (core_clk), .rd_rst_n (core_rst_n), .rd_peer_alive (smp_alive),
     .core_rst_pad (core_rst_pad), .smp_rst_pad (smp_rst_pad), .pop_always (pop_always)

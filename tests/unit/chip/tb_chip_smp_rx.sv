@@ -12,7 +12,8 @@ module tb_chip_smp_rx;
   logic            smp_desc = 1'b0;
   logic [7:0][2:0] rate_step;
   logic            sample_push;
-  logic [46:0]     sample_word;
+  logic [28:0]     sample_word;
+  logic [23:0]     sample_ts;
   logic            dsc_push;
   logic [57:0]     dsc_word;
   logic            crc_error;
@@ -33,6 +34,7 @@ module tb_chip_smp_rx;
     .rate_step   (rate_step),
     .sample_push (sample_push),
     .sample_word (sample_word),
+    .sample_ts   (sample_ts),
     .dsc_push    (dsc_push),
     .dsc_word    (dsc_word),
     .crc_error   (crc_error),
@@ -138,11 +140,12 @@ module tb_chip_smp_rx;
 
   always @(posedge smp_clk) begin
     if (sample_push) begin
-      automatic logic [2:0]  channel = sample_word[46:44];
-      automatic logic [9:0]  i = sample_word[43:34];
-      automatic logic [23:0] ts = sample_word[23:0];
+      automatic logic [2:0]  channel = sample_word[28:26];
+      automatic logic [9:0]  i = sample_word[25:16];
+      automatic logic [23:0] ts = sample_ts;
       samples++;
-      if ((i[2:0] != channel) || (sample_word[33:24] != ~i) || (ts[6:0] != i[9:3])) sample_errors++;
+      if ((i[2:0] != channel) || (sample_word[15:6] != ~i) || (ts[6:0] != i[9:3])) sample_errors++;
+      if (sample_word[5:0] != ts[5:0]) sample_errors++;
       if ((ts & ((24'd1 << rate_step[channel]) - 24'd1)) != 24'd0) sample_errors++;
     end
   end

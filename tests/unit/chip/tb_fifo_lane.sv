@@ -30,6 +30,7 @@ module tb_fifo_lane #(
   ) u_fifo (
     .wr_clk        (wr_clk),
     .wr_rst_n      (wr_rst_n),
+    .test_mode     (1'b0),
     .wr_peer_alive (wr_peer_alive),
     .wr_push       (push),
     .wr_data       (wdata),
