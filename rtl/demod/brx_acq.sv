@@ -236,7 +236,7 @@ module brx_acq (
   logic               cos_lookup;
   logic               sin_lookup;
   logic               load;
-  logic [5:0]         stage;
+  logic [3:0]         stage;
   logic               stage_chan;
   logic [7:0]         mu;
   logic signed [14:0] coef_i;

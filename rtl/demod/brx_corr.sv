@@ -32,7 +32,7 @@ module brx_corr (
 
   output logic               est_clear,
   output logic               metric_valid,
-  output logic [17:0]        metric,            // |C|^2 / 2^14
+  output logic [17:0]        metric,            // |C|^2 / 2^14, below 2^17
   input  logic [2:0]         best_offset,
   output logic               half1_valid,
   output logic               halves_valid,
@@ -97,21 +97,23 @@ module brx_corr (
     return difference[5'd23 - {2'd0, step}];
   endfunction
 
-  // One term of conj(p) x r: additions only, since p is (+-1 +-j).
-  function automatic logic signed [11:0] term_real(input logic [1:0] symbol, input logic [19:0] sample);
-    logic signed [11:0] sample_i;
-    logic signed [11:0] sample_q;
-    sample_i = 12'(signed'(sample[19:10]));
-    sample_q = 12'(signed'(sample[9:0]));
-    return (symbol[1] ? -sample_i : sample_i) + (symbol[0] ? -sample_q : sample_q);
-  endfunction
-
-  function automatic logic signed [11:0] term_imag(input logic [1:0] symbol, input logic [19:0] sample);
-    logic signed [11:0] sample_i;
-    logic signed [11:0] sample_q;
-    sample_i = 12'(signed'(sample[19:10]));
-    sample_q = 12'(signed'(sample[9:0]));
-    return (symbol[1] ? -sample_q : sample_q) + (symbol[0] ? sample_i : -sample_i);
+  // One sum with one term of conj(p) x r: with S = I + Q and D = I - Q, the real term of p is
+  // +-S or +-D, and the imaginary term the other of the two.
+  function automatic logic signed [16:0] accumulate(input logic signed [16:0] base, input logic [1:0] symbol,
+                                                    input logic imaginary, input logic valid,
+                                                    input logic signed [10:0] sum, input logic signed [10:0] difference);
+    logic               use_sum;
+    logic               subtract;
+    logic signed [16:0] term;
+    use_sum  = (symbol[1] ^ symbol[0]) == imaginary;
+    subtract = imaginary ? ~symbol[0] : symbol[1];
+    term     = 17'(use_sum ? sum : difference);
+    if (!valid) begin
+      return base;
+    end else if (subtract) begin
+      return base - term;
+    end
+    return base + term;
   endfunction
 
   // READINESS AND AGE
@@ -244,10 +246,10 @@ module brx_corr (
   logic               current_next_valid;
   logic [1:0]         previous_next;
   logic               previous_next_valid;
-  logic signed [11:0] near_i;
-  logic signed [11:0] near_q;
-  logic signed [11:0] far_i;
-  logic signed [11:0] far_q;
+  logic signed [10:0] sample_sum;
+  logic signed [10:0] sample_difference;
+  logic [1:0]         far_symbol;
+  logic               far_valid;
 
   assign sample              = chan ? data1 : data0;
   assign shift               = half_mode | ~tag2_parity;
@@ -256,23 +258,25 @@ module brx_corr (
   assign previous_next       = shift ? current : previous;
   assign previous_next_valid = ~half_mode & (shift ? current_valid : previous_valid);
 
-  assign near_i = current_next_valid ? term_real(current_next, sample) : 12'sd0;
-  assign near_q = current_next_valid ? term_imag(current_next, sample) : 12'sd0;
-  assign far_i  = previous_next_valid ? term_real(previous_next, sample) : 12'sd0;
-  assign far_q  = previous_next_valid ? term_imag(previous_next, sample) : 12'sd0;
+  assign sample_sum        = 11'(signed'(sample[19:10])) + 11'(signed'(sample[9:0]));
+  assign sample_difference = 11'(signed'(sample[19:10])) - 11'(signed'(sample[9:0]));
+  assign far_symbol        = half_mode ? current_next : previous_next;
+  assign far_valid         = half_mode ? current_next_valid : previous_next_valid;
 
   // METRIC
-  // One squarer on position 0: I^2 first, parked in its I sum, then I^2 + Q^2 to the estimator,
-  // and the accumulators move down by one position.
+  // One squarer on position 0: I^2 first, parked in its I sum, then I^2 + Q^2 into the free
+  // position 3 as the accumulators move down by one, and from there to the estimator. The sums
+  // are cleared after the last metric.
   logic signed [16:0] square_input;
   logic signed [33:0] square;
   logic [16:0]        square_scaled;
+  logic [17:0]        metric_sum;
 
   assign square_input  = metric_step[0] ? acc_q[0] : acc_i[0];
   assign square        = square_input * square_input;
   assign square_scaled = 17'(unsigned'(square) >> 14);
-  assign metric        = {1'b0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
-  assign metric_valid  = (state == METRIC) & metric_step[0];
+  assign metric_sum    = {1'b0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
+  assign metric        = {1'b0, unsigned'(acc_i[3])};
 
   assign half1_i      = acc_i[0];
   assign half1_q      = acc_q[0];
@@ -300,10 +304,10 @@ module brx_corr (
   assign second_half = half_mode & tag2_parity;
   assign near_base_i = second_half ? acc_i[1] : acc_i[0];
   assign near_base_q = second_half ? acc_q[1] : acc_q[0];
-  assign near_sum_i  = near_base_i + 17'(near_i);
-  assign near_sum_q  = near_base_q + 17'(near_q);
-  assign far_sum_i   = acc_i[2] + 17'(half_mode ? near_i : far_i);
-  assign far_sum_q   = acc_q[2] + 17'(half_mode ? near_q : far_q);
+  assign near_sum_i  = accumulate(near_base_i, current_next, 1'b0, current_next_valid, sample_sum, sample_difference);
+  assign near_sum_q  = accumulate(near_base_q, current_next, 1'b1, current_next_valid, sample_sum, sample_difference);
+  assign far_sum_i   = accumulate(acc_i[2], far_symbol, 1'b0, far_valid, sample_sum, sample_difference);
+  assign far_sum_q   = accumulate(acc_q[2], far_symbol, 1'b1, far_valid, sample_sum, sample_difference);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,7 +315,7 @@ module brx_corr (
         acc_i[k] <= '0;
         acc_q[k] <= '0;
       end
-    end else if (take) begin
+    end else if (take | (metric_valid & (state != METRIC))) begin
       for (int k = 0; k < 4; k++) begin
         acc_i[k] <= '0;
         acc_q[k] <= '0;
@@ -322,7 +326,7 @@ module brx_corr (
           acc_i[k] <= acc_i[k + 1];
           acc_q[k] <= acc_q[k + 1];
         end
-        acc_i[3] <= '0;
+        acc_i[3] <= (metric_sum[17] == 1'b1) ? 17'h1ffff : signed'(metric_sum[16:0]);
         acc_q[3] <= '0;
       end else begin
         acc_i[0] <= signed'(square_scaled);
@@ -358,20 +362,23 @@ module brx_corr (
       tag2_valid     <= 1'b0;
       tag2_parity    <= 1'b0;
       tag2_pop       <= 1'b0;
+      metric_valid   <= 1'b0;
       current        <= '0;
       current_valid  <= 1'b0;
       previous       <= '0;
       previous_valid <= 1'b0;
     end else if (acq_abort) begin
-      tag1_valid <= 1'b0;
-      tag2_valid <= 1'b0;
+      tag1_valid   <= 1'b0;
+      tag2_valid   <= 1'b0;
+      metric_valid <= 1'b0;
     end else begin
-      tag1_valid  <= read & read_grant;
-      tag1_parity <= half_mode ? read_count[4] : read_count[0];
-      tag1_pop    <= needs_pop;
-      tag2_valid  <= tag1_valid;
-      tag2_parity <= tag1_parity;
-      tag2_pop    <= tag1_pop;
+      metric_valid <= (state == METRIC) & metric_step[0];
+      tag1_valid   <= read & read_grant;
+      tag1_parity  <= half_mode ? read_count[4] : read_count[0];
+      tag1_pop     <= needs_pop;
+      tag2_valid   <= tag1_valid;
+      tag2_parity  <= tag1_parity;
+      tag2_pop     <= tag1_pop;
       if (state != PASS) begin
         current_valid  <= 1'b0;
         previous_valid <= 1'b0;
@@ -437,10 +444,13 @@ module brx_corr (
             end
           end
         end
+        // The estimator takes the last metric in the first cycle here, and d* in the next.
         HALF_SETUP: begin
-          state      <= HALF;
-          read_count <= '0;
-          read_start <= start_index[chan][7:0] + {5'd0, best_offset} - 8'd4;
+          if (!metric_valid) begin
+            state      <= HALF;
+            read_count <= '0;
+            read_start <= start_index[chan][7:0] + {5'd0, best_offset} - 8'd4;
+          end
         end
         HALF: begin
           if (overrun_stop) begin

@@ -18,7 +18,7 @@ module brx_derot (
   input  logic               cos_lookup,
   input  logic               sin_lookup,
   input  logic               load,
-  input  logic [5:0]         stage,             // one-hot: Horner steps by mu + 1, mu - 1 and mu, then rotation
+  input  logic [3:0]         stage,             // one-hot: Horner steps by mu + 1, mu - 1 and mu, last rotation sum
   input  logic               stage_chan,
   input  logic [7:0]         mu,
   input  logic signed [14:0] coef_i,
@@ -38,8 +38,6 @@ module brx_derot (
   logic signed [10:0] gain_sin;
   logic signed [14:0] horner_i;      // the gain mantissa, then 6 y in input LSB
   logic signed [14:0] horner_q;
-  logic signed [14:0] z_i;           // 1/2 grid unit
-  logic signed [14:0] z_q;
 
   // ESTIMATES OF THE EQUALIZED BURST
   logic [1:0][11:0] mant_start;
@@ -128,43 +126,44 @@ module brx_derot (
   end
 
   // ROTATION
-  // The sum of the two products is registered before its shift by the gain's exponent.
+  // The sum of the two products is registered before its shift by the gain's exponent, and the
+  // output level of z_i then z_q passes through the two output registers.
   logic signed [26:0] rotated;
-  logic signed [26:0] scaled;
-  logic signed [14:0] z_next;
+  logic signed [26:0] scaled;         // 1/2 grid unit
+  logic signed [11:0] z_next;
+  logic signed [11:0] z_i;
+  logic signed [11:0] z_q;
 
   assign scaled = rotated >>> shift[stage_chan];
 
   always_comb begin
-    if (scaled > 27'sd16383) begin
-      z_next = 15'sd16383;
-    end else if (scaled < -27'sd16383) begin
-      z_next = -15'sd16383;
+    if (scaled > 27'sd4094) begin
+      z_next = 12'sd2047;
+    end else if (scaled < -27'sd4096) begin
+      z_next = -12'sd2048;
     end else begin
-      z_next = scaled[14:0];
+      z_next = 12'((scaled + 27'sd1) >>> 1);
     end
   end
 
-  function automatic logic signed [11:0] output_level(input logic signed [14:0] value);
-    logic signed [14:0] rounded;
-    rounded = 15'((16'(value) + 16'sd1) >>> 1);
-    if (rounded > 15'sd2047) begin
-      return 12'sd2047;
-    end else if (rounded < -15'sd2048) begin
-      return -12'sd2048;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated <= '0;
+      z_i     <= '0;
+      z_q     <= '0;
+    end else begin
+      rotated <= 27'(product_i) + 27'(product_q);
+      z_i     <= z_q;
+      z_q     <= z_next;
     end
-    return rounded[11:0];
-  endfunction
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_cos  <= '0;
       gain_sin  <= '0;
-      rotated   <= '0;
       horner_i  <= '0;
       horner_q  <= '0;
-      z_i       <= '0;
-      z_q       <= '0;
       sym_valid <= '0;
     end else if (abort) begin
       sym_valid <= '0;
@@ -188,20 +187,13 @@ module brx_derot (
         horner_i <= coef_i + 15'((product_i + 26'sd128) >>> 8);
         horner_q <= coef_q + 15'((product_q + 26'sd128) >>> 8);
       end
-      if (stage[3] | stage[4]) begin
-        rotated <= 27'(product_i) + 27'(product_q);
-      end
-      if (stage[4]) begin
-        z_i <= z_next;
-      end
-      if (stage[5]) begin
-        z_q                   <= z_next;
+      if (stage[3]) begin
         sym_valid[stage_chan] <= 1'b1;
       end
     end
   end
 
-  assign sym_i = output_level(z_i);
-  assign sym_q = output_level(z_q);
+  assign sym_i = z_i;
+  assign sym_q = z_q;
 
 endmodule

@@ -23,7 +23,7 @@ module brx_interp (
   output logic               cos_lookup,        // two cycles before the load
   output logic               sin_lookup,        // one cycle before the load
   output logic               load,              // the third difference into the Horner registers
-  output logic [5:0]         stage,             // one-hot: three Horner steps, two rotation products, the last sum
+  output logic [3:0]         stage,             // one-hot: three Horner steps, then the last rotation sum
   output logic               stage_chan,
   output logic [7:0]         mu,                // of the next Horner step
   output logic signed [14:0] coef_i,            // 6 times the Newton coefficient, input LSB
@@ -73,7 +73,7 @@ module brx_interp (
 
   assign select         = (candidate == 2'b11) ? ~read_chan : candidate[1];
   assign serve          = ~active & ~tag1_valid & ~tag2_valid & (candidate != 2'b00)
-                          & ~(overwritten[select] & (stage != 6'd0));
+                          & ~(overwritten[select] & (steps != 6'd0));
   assign begin_symbol   = serve & ~overwritten[select];
   assign report_overrun = serve & overwritten[select];
 
@@ -148,24 +148,28 @@ module brx_interp (
   end
 
   // STEP SEQUENCE
-  // The load is the cycle in which x(b+2) lands, after its lookup of the sine.
+  // The load is the cycle in which x(b+2) lands, after its lookup of the sine. One-hot steps:
+  // three Horner steps, the two rotation products and the last rotation sum.
+  logic [5:0] steps;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load       <= 1'b0;
-      stage      <= '0;
+      steps      <= '0;
       stage_chan <= 1'b0;
     end else if (abort) begin
       load  <= 1'b0;
-      stage <= '0;
+      steps <= '0;
     end else begin
       load  <= sin_lookup;
-      stage <= {stage[4:0], load};
+      steps <= {steps[4:0], load};
       if (load) begin
         stage_chan <= tag2_chan;
       end
     end
   end
 
+  assign stage     = {steps[5], steps[2:0]};
   assign mu        = frac[load ? tag2_chan : stage_chan];
 
   // DIVIDED DIFFERENCES
