@@ -132,9 +132,10 @@ module brx_chip (
   );
 
   // REGISTER SETTINGS
-  logic [7:0][2:0]  rate_step;
-  logic [3:0][6:0]  profile_plen;
-  logic [3:0][14:0] profile_seed;
+  logic [7:0][2:0] rate_step;
+  logic [1:0]      lookup_profile;
+  logic [6:0]      lookup_plen;
+  logic [14:0]     lookup_seed;
 
   // SAMPLE CAPTURE
   logic        sample_push;
@@ -295,6 +296,7 @@ module brx_chip (
   brx_sched u_sched (
     .core_clk     (clk),
     .core_rst_n   (rst_n),
+    .test_mode    (test_mode_p2c),
     .smp_alive    (smp_alive),
     .nonempty     (queue_nonempty),
     .rd_req       (queue_rd_req),
@@ -305,8 +307,9 @@ module brx_chip (
     .pop_chan     (queue_pop_chan),
     .timestamp    (timestamp),
     .rate_step    (rate_step),
-    .profile_plen (profile_plen),
-    .profile_seed (profile_seed),
+    .profile      (lookup_profile),
+    .profile_plen (lookup_plen),
+    .profile_seed (lookup_seed),
     .dsc_ready    (dsc_ready),
     .dsc_valid    (dsc_valid),
     .dsc_chan     (dsc_chan),
@@ -420,6 +423,7 @@ module brx_chip (
   brx_regs u_regs (
     .core_clk        (clk),
     .core_rst_n      (rst_n),
+    .test_mode       (test_mode_p2c),
     .hold_word       (hold_word),
     .hold_toggle     (hold_toggle),
     .read_data       (read_data),
@@ -445,8 +449,9 @@ module brx_chip (
     .burst_event     (burst_event),
     .burst_chan      (burst_chan),
     .rate_step       (rate_step),
-    .profile_plen    (profile_plen),
-    .profile_seed    (profile_seed)
+    .lookup_profile  (lookup_profile),
+    .lookup_plen     (lookup_plen),
+    .lookup_seed     (lookup_seed)
   );
 
   // MEMORY BIST

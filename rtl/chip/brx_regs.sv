@@ -2,6 +2,7 @@
 module brx_regs (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_mode,
 
   // SPI
   input  logic [47:0]      hold_word,       // spi_clk, stable after hold_toggle flips
@@ -37,8 +38,9 @@ module brx_regs (
 
   // SETTINGS
   output logic [7:0][2:0]  rate_step,
-  output logic [3:0][6:0]  profile_plen,
-  output logic [3:0][14:0] profile_seed
+  input  logic [1:0]       lookup_profile,
+  output logic [6:0]       lookup_plen,     // of lookup_profile
+  output logic [14:0]      lookup_seed
 );
 
   localparam logic [31:0] ID = 32'h42525801;
@@ -68,15 +70,28 @@ module brx_regs (
     if (!core_rst_n) begin
       toggle_prev <= 1'b0;
       cmd_valid   <= 1'b0;
-      cmd_we      <= 1'b0;
-      cmd_addr    <= '0;
     end else begin
       toggle_prev <= toggle_sync;
       cmd_valid   <= request;
-      if (request) begin
-        cmd_we   <= hold_word[47];
-        cmd_addr <= hold_word[46:32];
-      end
+    end
+  end
+
+  logic cmd_clk;
+
+  brx_clk_gate u_cmd_gate (
+    .clk       (core_clk),
+    .enable    (request),
+    .test_mode (test_mode),
+    .gated_clk (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cmd_we   <= 1'b0;
+      cmd_addr <= '0;
+    end else begin
+      cmd_we   <= hold_word[47];
+      cmd_addr <= hold_word[46:32];
     end
   end
 
@@ -95,39 +110,78 @@ module brx_regs (
 
   // EVENT COUNTERS
   // A write clears a counter, and an event in the same cycle is kept as one.
+  // Each counter has its own clock gate, open only when it changes.
   logic [4:0]       count_event;
   logic [4:0][15:0] count;
 
   assign count_event = {frame_event, late_event, overflow_event, malformed_event, crc_event};
 
   for (genvar n = 0; n < 5; n++) begin : g_counter
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    logic        clear;
+    logic        change;
+    logic        count_clk;
+    logic [15:0] value;
+
+    assign clear  = top_write && (reg_addr == 6'(n + 3));
+    assign change = clear || (count_event[n] && (value != 16'hFFFF));
+
+    brx_clk_gate u_gate (
+      .clk       (core_clk),
+      .enable    (change),
+      .test_mode (test_mode),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        count[n] <= '0;
-      end else if (top_write && (reg_addr == 6'(n + 3))) begin
-        count[n] <= {15'd0, count_event[n]};
-      end else if (count_event[n] && (count[n] != 16'hFFFF)) begin
-        count[n] <= count[n] + 16'd1;
+        value <= '0;
+      end else if (clear) begin
+        value <= {15'd0, count_event[n]};
+      end else begin
+        value <= value + 16'd1;
       end
     end
+
+    assign count[n] = value;
   end
 
+  // BURST COUNTERS
+  // At most one status segment is counted a cycle, so the eight counters share
+  // one incrementer.
   logic [7:0][15:0] bursts;
+  logic [15:0]      burst_next;
+
+  assign burst_next = bursts[burst_chan] + 16'd1;
 
   for (genvar c = 0; c < 8; c++) begin : g_bursts
-    logic hit;
+    logic        hit;
+    logic        clear;
+    logic        change;
+    logic        burst_clk;
+    logic [15:0] value;
 
-    assign hit = burst_event && (burst_chan == 3'(c));
+    assign hit    = burst_event && (burst_chan == 3'(c));
+    assign clear  = top_write && (reg_addr == 6'(8'h30 + c));
+    assign change = hit || clear;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    brx_clk_gate u_gate (
+      .clk       (core_clk),
+      .enable    (change),
+      .test_mode (test_mode),
+      .gated_clk (burst_clk)
+    );
+
+    always_ff @(posedge burst_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        bursts[c] <= '0;
-      end else if (top_write && (reg_addr == 6'(8'h30 + c))) begin
-        bursts[c] <= {15'd0, hit};
-      end else if (hit) begin
-        bursts[c] <= bursts[c] + 16'd1;
+        value <= '0;
+      end else if (clear) begin
+        value <= {15'd0, hit};
+      end else begin
+        value <= burst_next;
       end
     end
+
+    assign bursts[c] = value;
   end
 
   // RATE STEPS
@@ -165,32 +219,84 @@ module brx_regs (
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_profile
-    logic write;
+  logic [3:0][6:0]  profile_plen;
+  logic [3:0][14:0] profile_seed;
 
-    assign write = profile_access && (profile == 2'(p));
+  for (genvar p = 0; p < 4; p++) begin : g_profile
+    logic        write;
+    logic        plen_write;
+    logic        seed_write;
+    logic        plen_clk;
+    logic        seed_clk;
+    logic [6:0]  plen;
+    logic [14:0] seed;
+
+    assign write      = profile_access && (profile == 2'(p));
+    assign plen_write = write && (reg_addr[2:0] == 3'd4);
+    assign seed_write = write && (reg_addr[2:0] == 3'd5);
 
     for (genvar w = 0; w < 4; w++) begin : g_word
-      always_ff @(posedge core_clk or negedge core_rst_n) begin
+      logic        word_write;
+      logic        word_clk;
+      logic [31:0] word;
+
+      assign word_write = write && (reg_addr[2:0] == 3'(w));
+
+      brx_clk_gate u_gate (
+        .clk       (core_clk),
+        .enable    (word_write),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-          preamble[p][w] <= '0;
-        end else if (write && (reg_addr[2:0] == 3'(w))) begin
-          preamble[p][w] <= cmd_wdata;
+          word <= '0;
+        end else begin
+          word <= cmd_wdata;
         end
+      end
+
+      assign preamble[p][w] = word;
+    end
+
+    brx_clk_gate u_plen_gate (
+      .clk       (core_clk),
+      .enable    (plen_write),
+      .test_mode (test_mode),
+      .gated_clk (plen_clk)
+    );
+
+    always_ff @(posedge plen_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        plen <= 7'd64;
+      end else begin
+        plen <= plen_value;
       end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    brx_clk_gate u_seed_gate (
+      .clk       (core_clk),
+      .enable    (seed_write),
+      .test_mode (test_mode),
+      .gated_clk (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        profile_plen[p] <= 7'd64;
-        profile_seed[p] <= 15'h7FFF;
-      end else if (write && (reg_addr[2:0] == 3'd4)) begin
-        profile_plen[p] <= plen_value;
-      end else if (write && (reg_addr[2:0] == 3'd5)) begin
-        profile_seed[p] <= cmd_wdata[14:0];
+        seed <= 15'h7FFF;
+      end else begin
+        seed <= cmd_wdata[14:0];
       end
     end
+
+    assign profile_plen[p] = plen;
+    assign profile_seed[p] = seed;
   end
+
+  // The scheduler takes the length and seed of one profile at a time.
+  assign lookup_plen = profile_plen[lookup_profile];
+  assign lookup_seed = profile_seed[lookup_profile];
 
   // TOP READ
   logic [31:0] top_rdata;
@@ -230,49 +336,75 @@ module brx_regs (
   // PARTITION ACCESS
   logic       cfg_wait;
   logic [1:0] cfg_part;
+  logic       cfg_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_req   <= '0;
-      cfg_we    <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_wdata <= '0;
-      cfg_wait  <= 1'b0;
-      cfg_part  <= '0;
+      cfg_req  <= '0;
+      cfg_wait <= 1'b0;
     end else begin
       cfg_req <= '0;
       if (part_access) begin
         cfg_req[part] <= 1'b1;
-        cfg_we        <= cmd_we;
-        cfg_addr      <= cmd_addr[11:0];
-        cfg_wdata     <= cmd_wdata;
         cfg_wait      <= 1'b1;
-        cfg_part      <= part;
       end else if (cfg_wait && cfg_ack[cfg_part]) begin
         cfg_wait <= 1'b0;
       end
     end
   end
 
+  brx_clk_gate u_cfg_gate (
+    .clk       (core_clk),
+    .enable    (part_access),
+    .test_mode (test_mode),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_we    <= 1'b0;
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+      cfg_part  <= '0;
+    end else begin
+      cfg_we    <= cmd_we;
+      cfg_addr  <= cmd_addr[11:0];
+      cfg_wdata <= cmd_wdata;
+      cfg_part  <= part;
+    end
+  end
+
   // READ RESULT
   // Unmapped top addresses read as zero, and their writes are ignored.
   logic unmapped_read;
+  logic part_read;
+  logic read_load;
+  logic read_clk;
 
   assign unmapped_read = cmd_valid && !cmd_we && !cmd_addr[14] && (cmd_addr[13:6] != 8'd0);
+  assign part_read     = cfg_wait && cfg_ack[cfg_part] && !cfg_we;
+  assign read_load     = (top_access && !cmd_we) || unmapped_read || part_read;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  brx_clk_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (read_load),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_data   <= '0;
       read_toggle <= 1'b0;
-    end else if (top_access && !cmd_we) begin
-      read_data   <= top_rdata;
+    end else begin
       read_toggle <= ~read_toggle;
-    end else if (unmapped_read) begin
-      read_data   <= '0;
-      read_toggle <= ~read_toggle;
-    end else if (cfg_wait && cfg_ack[cfg_part] && !cfg_we) begin
-      read_data   <= cfg_rdata[cfg_part];
-      read_toggle <= ~read_toggle;
+      if (top_access && !cmd_we) begin
+        read_data <= top_rdata;
+      end else if (unmapped_read) begin
+        read_data <= '0;
+      end else begin
+        read_data <= cfg_rdata[cfg_part];
+      end
     end
   end
 

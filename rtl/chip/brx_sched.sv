@@ -2,6 +2,7 @@
 module brx_sched (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             smp_alive,
 
   // QUEUE
@@ -16,8 +17,9 @@ module brx_sched (
   // SETTINGS
   input  logic [23:0]      timestamp,
   input  logic [7:0][2:0]  rate_step,
-  input  logic [3:0][6:0]  profile_plen,
-  input  logic [3:0][14:0] profile_seed,
+  output logic [1:0]       profile,       // of the head entry
+  input  logic [6:0]       profile_plen,  // of that profile
+  input  logic [14:0]      profile_seed,
 
   // PARTITION PORTS
   input  logic [3:0][1:0]  dsc_ready,
@@ -150,7 +152,13 @@ module brx_sched (
 
   // PARTITION PORT REGISTERS
   // The fields load in every SEND cycle, and only dsc_valid says whether they
-  // were sent, which keeps the ready check off the fields' enables.
+  // were sent, which keeps the ready check off the fields' clock gate.
+  logic fields_load;
+  logic fields_clk;
+
+  assign profile     = rd_data[9:8];
+  assign fields_load = state == SEND;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dsc_valid <= '0;
@@ -161,7 +169,14 @@ module brx_sched (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  brx_clk_gate u_fields_gate (
+    .clk       (core_clk),
+    .enable    (fields_load),
+    .test_mode (test_mode),
+    .gated_clk (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dsc_chan    <= 1'b0;
       dsc_modem   <= '0;
@@ -174,17 +189,17 @@ module brx_sched (
       dsc_plen    <= '0;
       dsc_seed    <= '0;
       dsc_late    <= 1'b0;
-    end else if (state == SEND) begin
+    end else begin
       dsc_chan    <= channel[0];
       dsc_modem   <= rd_data[54:48];
       dsc_start   <= entry_start;
       dsc_length  <= rd_data[23:12];
       dsc_mod     <= rd_data[11:10];
-      dsc_profile <= rd_data[9:8];
+      dsc_profile <= profile;
       dsc_tag     <= rd_data[7:0];
       dsc_step    <= step;
-      dsc_plen    <= profile_plen[rd_data[9:8]];
-      dsc_seed    <= profile_seed[rd_data[9:8]];
+      dsc_plen    <= profile_plen;
+      dsc_seed    <= profile_seed;
       dsc_late    <= late_q;
     end
   end

@@ -54,11 +54,13 @@ module brx_smp_dist (
   // samples bring the low six bits, at most 32 frames on from the one before,
   // so a smaller value means the upper bits have counted on by one.
   // The timestamp register of the ports is also the TIMESTAMP register.
-  logic [5:0] ts_low;
-  logic       ts_carry;
+  logic [5:0]  ts_low;
+  logic        ts_carry;
+  logic [17:0] ts_high_next;
 
-  assign ts_low   = sample_data[5:0];
-  assign ts_carry = ts_low < smp_ts[5:0];
+  assign ts_low       = sample_data[5:0];
+  assign ts_carry     = ts_low < smp_ts[5:0];
+  assign ts_high_next = smp_ts[23:6] + 18'd1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -71,7 +73,7 @@ module brx_smp_dist (
       smp_ts     <= sample_base;
       ts_running <= 1'b1;
     end else if (sample_valid) begin
-      smp_ts <= {smp_ts[23:6] + {17'd0, ts_carry}, ts_low};
+      smp_ts <= {ts_carry ? ts_high_next : smp_ts[23:6], ts_low};
     end
   end
 

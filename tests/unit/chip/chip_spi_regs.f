@@ -2,6 +2,7 @@
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/common/brx_sync.sv
+rtl/common/brx_clk_gate.sv
 rtl/common/brx_clk_mux.sv
 rtl/chip/brx_clkrst.sv
 rtl/chip/brx_spi.sv

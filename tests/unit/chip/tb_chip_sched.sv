@@ -28,6 +28,7 @@ module tb_chip_sched;
   logic [7:0][2:0]  rate_step;
   logic [3:0][6:0]  profile_plen;
   logic [3:0][14:0] profile_seed;
+  logic [1:0]       profile;
   logic [3:0][1:0]  dsc_ready;
   logic [3:0]       dsc_valid;
   logic             dsc_chan;
@@ -70,6 +71,7 @@ module tb_chip_sched;
   brx_sched u_sched (
     .core_clk     (clk),
     .core_rst_n   (rst_n),
+    .test_mode    (1'b0),
     .smp_alive    (smp_alive),
     .nonempty     (nonempty),
     .rd_req       (rd_req),
@@ -80,8 +82,9 @@ module tb_chip_sched;
     .pop_chan     (pop_chan),
     .timestamp    (timestamp),
     .rate_step    (rate_step),
-    .profile_plen (profile_plen),
-    .profile_seed (profile_seed),
+    .profile      (profile),
+    .profile_plen (profile_plen[profile]),
+    .profile_seed (profile_seed[profile]),
     .dsc_ready    (dsc_ready),
     .dsc_valid    (dsc_valid),
     .dsc_chan     (dsc_chan),

@@ -74,8 +74,9 @@ module tb_chip_spi_regs;
   logic             burst_event = 1'b0;
   logic [2:0]       burst_chan = '0;
   logic [7:0][2:0]  rate_step;
-  logic [3:0][6:0]  profile_plen;
-  logic [3:0][14:0] profile_seed;
+  logic [1:0]       lookup_profile = 2'd1;
+  logic [6:0]       lookup_plen;
+  logic [14:0]      lookup_seed;
 
   brx_spi u_spi (
     .spi_clk        (spi_clk),
@@ -93,6 +94,7 @@ module tb_chip_spi_regs;
   brx_regs u_regs (
     .core_clk        (clk),
     .core_rst_n      (rst_n),
+    .test_mode       (1'b0),
     .hold_word       (hold_word),
     .hold_toggle     (hold_toggle),
     .read_data       (read_data),
@@ -118,8 +120,9 @@ module tb_chip_spi_regs;
     .burst_event     (burst_event),
     .burst_chan      (burst_chan),
     .rate_step       (rate_step),
-    .profile_plen    (profile_plen),
-    .profile_seed    (profile_seed)
+    .lookup_profile  (lookup_profile),
+    .lookup_plen     (lookup_plen),
+    .lookup_seed     (lookup_seed)
   );
 
   // PARTITION REGISTER MODELS
@@ -265,10 +268,10 @@ module tb_chip_spi_regs;
     write(15'h001C, 32'h00000064);
     expect_read(15'h001C, 32'h00000040, "PREAMBLE_LENGTH 1 above 64 reads as 64");
     write(15'h001C, 32'h00000030);
-    check(profile_plen[1] == 7'd48, "PREAMBLE_LENGTH 1 reaches the scheduler");
+    check(lookup_plen == 7'd48, "PREAMBLE_LENGTH 1 reaches the scheduler");
     write(15'h001D, 32'h00001234);
     expect_read(15'h001D, 32'h00001234, "SEED 1");
-    check(profile_seed[1] == 15'h1234, "SEED 1 reaches the scheduler");
+    check(lookup_seed == 15'h1234, "SEED 1 reaches the scheduler");
     expect_read(15'h0016, 32'h00000000, "unmapped 0x0016");
     expect_read(15'h0100, 32'h00000000, "unmapped 0x0100");
     write(15'h0000, 32'hFFFFFFFF);
