@@ -21,9 +21,13 @@ which takes about 12 s. The model's own tests run in a few seconds with
 division), the derandomizer (against the stage-by-stage wording of the
 specification), the Gray mapping and the lane's framing rules, they show that
 the generator stops on a payload error, clipping, an unloaded tap entry, an
-SPI transaction that runs into a core reset and descriptors out of order. One
-test decodes every committed case from its three files alone, which checks
-the writer, the framing and the placement of the lower rates' samples.
+SPI transaction that runs into a core reset, descriptors out of order, a
+burst changed after its descriptor went out and a burst that may or may not
+have ended at an smp reset. They also check how an smp reset divides
+a channel's open descriptors between aborted and flushed. One test decodes
+every committed case from its three files alone, which checks the writer, the
+framing and the placement of the lower rates' samples, and another checks
+from the files that every aborted burst was still in flight at its reset.
 
 Reference model
 ---------------
@@ -226,16 +230,17 @@ Estimates are the true values applied by the channel, and the bench compares
 them with the interface's tolerances. ``mse_max`` is twice the largest mean
 squared error that the reference receiver gives for the burst, plus 64. We
 read the unit "grid LSB^2 / 16" as a field value of 16 times the mean squared
-error in grid units, like the amplitude's 1/16 LSB. For an aborted burst the
-bound uses the largest running mean over its payload.
+error in grid units, like the amplitude's 1/16 LSB. Flagged bursts have zero
+in status words 1 to 3, so their ``mse_max`` is 0.
 
 A burst that ends flagged has zero estimates in its block. A late or not found
 burst has no payload words and must send no data segment. An aborted burst
 lists its whole payload, because it may have sent part of it before the reset,
 and the bench checks whatever part arrives. Bursts lost without a status
-segment (those in progress at a core reset) and dropped descriptors (CRC
-failure, malformed, queue overflow, lost framing) have no block, so any status
-segment with their tag is an error.
+segment (those in progress at a core reset), descriptors flushed from the
+top's queue by an smp reset and dropped descriptors (CRC failure, malformed,
+queue overflow, lost framing) have no block, so any status segment with their
+tag is an error.
 
 Runs
 ----
@@ -280,11 +285,14 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        are loaded again after each.
    * - ``smp_reset``
      - 0.30 ms
-     - 5 decoded, 4 aborted
-     - ``smp_rst_n`` alone in the middle of two bursts and of a descriptor,
-       with two more descriptors queued whose starts lie far beyond those of
-       the new timebase. The tail of the cut descriptor runs on until the
-       first frame pulse. Three bursts follow in the new timebase.
+     - 5 decoded, 5 aborted, 3 flushed
+     - ``smp_rst_n`` alone in the middle of three bursts (one at k = 1) and
+       of a descriptor. Channel 0 has five more descriptors whose starts lie
+       far beyond those of the new timebase: two wait in its partition and
+       end aborted, three are still in the top's queue and are flushed
+       without a status segment. The tail of the cut descriptor runs on until
+       the first frame pulse. Three bursts follow in the new timebase, the
+       first of each channel after the release.
    * - ``resets``
      - 0.53 ms
      - 8 decoded, 5 lost
@@ -356,8 +364,10 @@ fix.
        a stale descriptor gives a status that no block expects.
    * - R5 old descriptors after an smp reset
      - ``smp_reset``
-     - The queued descriptors in the old timebase hold the new ones back, so
-       these come out late, and the expected aborted statuses are missing.
+     - The three queued descriptors of channel 0 in the old timebase fill its
+       partition again and hold the new one back, so it comes out late or not
+       at all, and the expected aborted statuses of the partition's bursts are
+       missing.
    * - R6 SPI across a core reset
      - ``core_reset``, ``resets``
      - The write cut by the reset or sent in the first cycle after it takes
@@ -393,8 +403,14 @@ receiver meets the tolerances:
 Where the documents leave a choice, we read them as follows:
 
 - A descriptor leads its start by 64 symbols of its own channel's rate.
-- The descriptors that an smp reset flushes from the queue end with aborted
-  status segments, since every accepted descriptor ends in one.
+- At an smp reset, the partition holds a channel's three oldest descriptors
+  that have not yet ended, and the others are in the top's queue. The model
+  cannot tell the exact cycle at which a burst ends and frees its slot, so
+  the generator refuses an smp reset that falls between the earliest possible
+  end of an accepted burst and 15 us after its latest, or less than 5 us
+  after a descriptor has crossed the lane, and the split is then exact. In ``smp_reset`` the channel with more than three
+  open descriptors has its previous burst ended well before the reset, so
+  its in-flight burst and the next two are in the partition.
 - Word 0 of every status segment carries the descriptor's modulation,
   profile, modem and length, flagged or not.
 - ``CRC_ERRORS`` counts the framed descriptors that fail, not those lost
@@ -412,7 +428,9 @@ Weaknesses
   filter.
 - The chip's equalizer start and end times are bounded from the budget, not
   simulated. A burst within 15 us of a reset on either side of its end is
-  refused by the generator rather than given an uncertain outcome.
+  refused by the generator rather than given an uncertain outcome, and so is
+  the split of an smp reset's open descriptors between partition and queue
+  that depends on it.
 - No run provokes the overrun flag, a misplaced ``smp_frame``
   (``FRAME_ERRORS``), or other values of ``EQ_STEP`` and
   ``DETECT_THRESHOLD``.

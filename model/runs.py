@@ -2,8 +2,9 @@ import numpy as np
 
 from . import bus, coding, receiver
 from .coding import QPSK, QAM16, QAM64
-from .scenario import (ABORTED, DECODED, LATE, NOT_FOUND, PATTERN_SEQUENCES, TOP_PREAMBLE_LENGTH,
-                       Case, partition_of, pattern_codes, tap_address)
+from .scenario import (ABORTED, DECODED, DROPPED, FLAGS, FLUSHED, LATE, LOST, NOT_FOUND,
+                       PARTITION_SLOTS, PATTERN_SEQUENCES, TOP_PREAMBLE_LENGTH, Case, partition_of,
+                       pattern_codes, tap_address)
 from .transmitter import Profile
 
 ID_VALUE = 0x42525801
@@ -243,16 +244,16 @@ def descriptors():
     # a corrupted descriptor, one lost behind it, then framing found again
     cycle = near[-1].descriptor_cycle + bus.DESCRIPTOR_CYCLES + 200
     corrupted = case.new_burst(0, 7, near[0].start + 600, 80, QAM64, 0, case.tags(0),
-                               transmitted=False, outcome="dropped")
+                               transmitted=False, outcome=DROPPED)
     word = case.descriptor_word(corrupted) ^ (1 << 40)
     case.send(corrupted, cycle, word=word, framed=True)
     lost = case.new_burst(0, 7, near[0].start + 600, 80, QAM64, 0, case.tags(0),
-                          outcome="dropped")
+                          outcome=DROPPED)
     case.send(lost, corrupted.descriptor_cycle + bus.DESCRIPTOR_CYCLES, framed=False)
     found = case.new_burst(1, 7, near[1].start + 500, 90, QAM64, 0, case.tags(1), echo=-ECHO)
     case.send(found, lost.descriptor_cycle + 2 * bus.DESCRIPTOR_CYCLES + 8)
     crc_only = case.new_burst(1, 7, found.start + 500, 60, QPSK, 0, case.tags(1),
-                              transmitted=False, outcome="dropped")
+                              transmitted=False, outcome=DROPPED)
     case.send(crc_only, found.descriptor_cycle + bus.DESCRIPTOR_CYCLES + 100,
               word=case.descriptor_word(crc_only) ^ 0x01)
 
@@ -269,7 +270,7 @@ def descriptors():
     flood_start = timestamp_after(case, kept.descriptor_cycle) + 1000
     cycle = kept.descriptor_cycle + bus.DESCRIPTOR_CYCLES
     for index in range(38):
-        outcome = DECODED if index < 35 else "dropped"
+        outcome = DECODED if index < 35 else DROPPED
         transmitted = index < 35 and index % 7 != 3
         if not transmitted and outcome == DECODED:
             outcome = NOT_FOUND
@@ -378,10 +379,10 @@ def lose_at_core_reset(case, reset):
         if low <= reset:
             raise ValueError(f"{case.name}: channel {burst.channel} tag {burst.tag} may or may "
                              f"not finish before the core reset at {reset}")
-        case.outcomes[burst] = "lost"
+        case.outcomes[burst] = LOST
 
 
-def traffic(case, plan, first_start, ready, modem, profile_number):
+def plan_traffic(case, plan, first_start, modem, profile_number):
     """Bursts of each channel one after another from a timestamp on."""
     bursts = []
     for channel, (offset, items) in plan.items():
@@ -393,6 +394,11 @@ def traffic(case, plan, first_start, ready, modem, profile_number):
                                    case.tags(channel), echo=echo)
             bursts.append(burst)
             start = next_start(case, burst, gap_symbols=5)
+    return bursts
+
+
+def traffic(case, plan, first_start, ready, modem, profile_number):
+    bursts = plan_traffic(case, plan, first_start, modem, profile_number)
     send_in_order(case, bursts, ready)
     return bursts
 
@@ -413,7 +419,7 @@ def core_reset():
     # first cycle after it
     reset = case.segments[0].cycle(bursts[1].start + 300)
     cut = case.new_burst(0, 4, bursts[1].start + 2000, 40, QPSK, 0, case.tags(0),
-                         transmitted=False, outcome="dropped")
+                         transmitted=False, outcome=DROPPED)
     case.send(cut, 0, at=reset + bus.RESET_CYCLES // 2 - bus.DESCRIPTOR_CYCLES + 1)
     lose_at_core_reset(case, reset)
     after = case.core_reset(reset)
@@ -448,22 +454,39 @@ def core_reset():
     return case
 
 
+def open_window(case, burst):
+    """Cycles between which a burst can end and free its partition slot."""
+    outcome = case.outcomes[burst]
+    if outcome == DECODED:
+        return finished_by(case, burst)
+    if outcome == NOT_FOUND:
+        return case.ready_cycle(burst), case.equalizer_window(burst, (0, 0))[1]
+    raise ValueError(f"{case.name}: no end window for a {outcome} burst")
+
+
 def abort_at_smp_reset(case, reset):
-    """Accepted bursts still open at an smp reset end aborted."""
-    for burst in case.bursts:
-        if case.outcomes[burst] != DECODED or burst.descriptor_cycle >= reset:
-            continue
-        if burst.descriptor_cycle + bus.DESCRIPTOR_CYCLES + bus.cycles_of_us(5) > reset:
-            raise ValueError(f"{case.name}: descriptor of tag {burst.tag} too close to the reset")
-        low, high = finished_by(case, burst)
-        if high + bus.cycles_of_us(15) < reset:
-            continue
-        if low <= reset:
-            raise ValueError(f"{case.name}: channel {burst.channel} tag {burst.tag} may or may "
-                             f"not finish before the smp reset at {reset}")
-        case.outcomes[burst] = ABORTED
-        if case.sample_cycle(burst, burst.first_sample) >= reset:
-            burst.transmitted = False
+    """Descriptors still open at an smp reset: the oldest three of a channel are in its
+    partition and end aborted, the others are still in the top's queue and are flushed."""
+    for channel in range(8):
+        accepted = sorted((burst for burst in case.bursts if burst.channel == channel
+                           and case.outcomes[burst] in FLAGS
+                           and burst.descriptor_cycle < reset),
+                          key=lambda burst: burst.descriptor_cycle)
+        still_open = []
+        for burst in accepted:
+            if burst.descriptor_cycle + bus.DESCRIPTOR_CYCLES + bus.cycles_of_us(5) > reset:
+                raise ValueError(f"{case.name}: descriptor of tag {burst.tag} too close to the reset")
+            low, high = open_window(case, burst)
+            if high + bus.cycles_of_us(15) < reset:
+                continue
+            if low <= reset:
+                raise ValueError(f"{case.name}: channel {burst.channel} tag {burst.tag} may or may "
+                                 f"not finish before the smp reset at {reset}")
+            still_open.append(burst)
+        for position, burst in enumerate(still_open):
+            case.outcomes[burst] = ABORTED if position < PARTITION_SLOTS else FLUSHED
+            if case.sample_cycle(burst, burst.first_sample) >= reset:
+                burst.transmitted = False
 
 
 def smp_reset():
@@ -476,21 +499,33 @@ def smp_reset():
     case.script.read(REGISTER_ID, ID_VALUE)
     ready, loaded = configure(case, rate_steps, profiles, entries)
 
-    # finished, in progress and queued bursts when the reset comes
-    plan = {0: (0, [(QAM64, 120), (QAM16, 700), (QAM64, 200)]), 1: (10, [(QAM16, 300)]),
-            2: (20, [(QPSK, 150), (QAM64, 100)])}
+    # finished and in-flight bursts when the reset comes
     first = timestamp_after(case, loaded) + 8
-    bursts = traffic(case, plan, first, ready, 4, 0)
-    queued = [burst for burst in bursts if burst.channel == 2][1]
-    queued.start += 2400
-    queued.draw["offset"] = None
-    reset = case.segments[0].cycle(bursts[1].start + 600, 3)
+    plan = {0: (0, [(QAM64, 120), (QAM16, 700)]), 1: (10, [(QAM16, 300)]),
+            2: (20, [(QPSK, 150), (QAM64, 300)])}
+    bursts = plan_traffic(case, plan, first, 4, 0)
+    in_flight = bursts[1]
+    reset_timestamp = in_flight.start + 600
+
+    # five more on channel 0, far beyond the new timebase's starts: two fill its partition
+    # and three stay in the top's queue
+    start = reset_timestamp + 1200
+    for modulation, length in ((QAM64, 200), (QAM16, 100), (QPSK, 80), (QAM64, 60), (QAM16, 40)):
+        burst = case.new_burst(0, 4, start, length, modulation, 0, case.tags(0))
+        bursts.append(burst)
+        start = next_start(case, burst, gap_symbols=5)
+    send_in_order(case, bursts, ready)
+    reset = case.segments[0].cycle(reset_timestamp, 3)
 
     # a descriptor cut by the reset, whose tail runs on until the first frame pulse
-    cut = case.new_burst(2, 4, queued.start + 400, 30, QPSK, 0, case.tags(2), transmitted=False,
-                         outcome="dropped")
+    cut = case.new_burst(2, 4, start + 400, 30, QPSK, 0, case.tags(2), transmitted=False,
+                         outcome=DROPPED)
     case.send(cut, 0, at=reset - 30, framed=False)
     abort_at_smp_reset(case, reset)
+    flushed = [burst for burst in bursts if case.outcomes[burst] == FLUSHED]
+    cut_short = [burst for burst in bursts if case.outcomes[burst] == ABORTED and burst.transmitted]
+    if len(flushed) != 3 or len(cut_short) != 3:
+        raise ValueError("smp_reset: the reset does not meet the bursts as planned")
     case.smp_reset(reset)
 
     # the new timebase
@@ -524,7 +559,7 @@ def resets():
     bursts = traffic(case, plan, timestamp_after(case, loaded) + 64, ready, 2, 0)
     reset = case.segments[-1].cycle(bursts[1].start + 450, 1)
     cut = case.new_burst(0, 2, bursts[1].start + 1200, 30, QPSK, 0, case.tags(0),
-                         transmitted=False, outcome="dropped")
+                         transmitted=False, outcome=DROPPED)
     case.send(cut, 0, at=reset - 40, framed=False)
     after = both(reset)
 

@@ -18,6 +18,9 @@ PHASE_SHARE = 0.5
 
 DECODED, LATE, ABORTED, NOT_FOUND = "decoded", "late", "aborted", "not found"
 FLAGS = {DECODED: 0, LATE: 1 << 31, ABORTED: 1 << 30, NOT_FOUND: 1 << 29}
+LOST, FLUSHED, DROPPED = "lost", "flushed", "dropped"
+ACCEPTED = (*FLAGS, LOST, FLUSHED)
+PARTITION_SLOTS = 3
 
 TOP_RATE_STEP = 0x0008
 TOP_PREAMBLE = 0x0010
@@ -176,8 +179,10 @@ class Case:
             deadline = segment.cycle(burst.start - symbols) - bus.DESCRIPTOR_CYCLES
             if latest is not None:
                 deadline = min(deadline, latest)
+        burst.own_word = word is None
         if word is None:
             word = self.descriptor_word(burst)
+        burst.sent_word = word
         burst.descriptor_cycle = self.send_word(word, not_before, deadline, framed, at,
                                                 f"channel {burst.channel} tag {burst.tag}",
                                                 burst.segment)
@@ -377,13 +382,9 @@ class Case:
     # EXPECTED OUTPUT
 
     def mse_bound(self, burst):
-        worst = 0.0
-        for decoded in burst.decodes:
-            errors = decoded.payload_errors
-            if self.outcomes[burst] == ABORTED:
-                worst = max(worst, 16 * float(np.max(np.cumsum(errors) / np.arange(1, len(errors) + 1))))
-            else:
-                worst = max(worst, decoded.mse_units)
+        if self.outcomes[burst] != DECODED:
+            return 0
+        worst = max(decoded.mse_units for decoded in burst.decodes)
         return min(65535, int(np.ceil(2 * worst + 64)))
 
     def status_word(self, burst):
@@ -438,14 +439,22 @@ class Case:
                     if after.first_sample + after.offset < end:
                         raise ValueError(f"{self.name}: bursts {before.tag} and {after.tag} of "
                                          f"channel {channel} overlap")
-                accepted = sorted((burst for burst in self.bursts if self.outcomes[burst] in FLAGS
+                accepted = sorted((burst for burst in self.bursts if self.outcomes[burst] in ACCEPTED
                                    and burst.segment == segment and burst.channel == channel),
                                   key=lambda burst: burst.descriptor_cycle)
                 starts = [burst.start for burst in accepted]
                 if starts != sorted(starts):
                     raise ValueError(f"{self.name}: descriptors of channel {channel} out of order")
 
+    def check_descriptors(self):
+        """Every burst still matches the descriptor that went out for it."""
+        for burst in self.bursts:
+            if getattr(burst, "own_word", False) and self.descriptor_word(burst) != burst.sent_word:
+                raise ValueError(f"{self.name}: channel {burst.channel} tag {burst.tag} changed "
+                                 f"after its descriptor was sent")
+
     def finish(self, end=None):
+        self.check_descriptors()
         self.check_traffic()
         self.script.check_core_resets()
         self.cycles = max(end or 0, self.drain_cycle())

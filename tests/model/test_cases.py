@@ -3,7 +3,7 @@ import pytest
 
 from model import bus, coding, runs, vectors
 from model.coding import QAM64
-from model.scenario import DECODED
+from model.scenario import ABORTED, DECODED, FLUSHED
 
 
 def lane_with(entries, length=900, first_pulse=10):
@@ -132,3 +132,46 @@ def test_generation_fails_on_descriptors_out_of_order():
     case.send(earlier, first.descriptor_cycle + 65, lead=False)
     with pytest.raises(ValueError, match="out of order"):
         case.check_traffic()
+
+
+def test_generation_fails_on_a_burst_changed_after_its_descriptor():
+    case, burst = one_burst_case()
+    burst.start += 2400
+    with pytest.raises(ValueError, match="changed after its descriptor"):
+        case.finish()
+
+
+def reset_case(far_count):
+    """A long burst in flight on channel 0 at an smp reset, with far ones queued behind it."""
+    case, ready = runs.open_case("flush", 11, {0: runs.profile(0, 64, 0x1234)})
+    loaded = runs.load_entries(case, [(0, 1)])
+    in_flight = case.new_burst(0, 1, runs.timestamp_after(case, loaded) + 8, 600, QAM64, 0,
+                               case.tags(0))
+    bursts = [in_flight]
+    start = in_flight.start + 3000
+    for _ in range(far_count):
+        bursts.append(case.new_burst(0, 1, start, 40, QAM64, 0, case.tags(0)))
+        start = runs.next_start(case, bursts[-1])
+    runs.send_in_order(case, bursts, ready)
+    reset = case.segments[0].cycle(in_flight.start + 500)
+    return case, bursts, reset
+
+
+def test_smp_reset_aborts_the_partition_and_flushes_the_queue():
+    case, bursts, reset = reset_case(5)
+    runs.abort_at_smp_reset(case, reset)
+    case.smp_reset(reset)
+    outcomes = [case.outcomes[burst] for burst in bursts]
+    assert outcomes == [ABORTED] * 3 + [FLUSHED] * 3
+    assert not any(burst.transmitted for burst in bursts[1:])
+    case.finish()
+    tags = [burst.tag for burst, *_ in case.expected_blocks()]
+    assert tags == [burst.tag for burst in bursts[:3]]
+    assert runs.burst_counts(case)[0] == 3
+
+
+def test_smp_reset_refuses_a_burst_that_may_have_ended():
+    case, bursts, _ = reset_case(1)
+    low, _ = runs.finished_by(case, bursts[0])
+    with pytest.raises(ValueError, match="may or may not finish"):
+        runs.abort_at_smp_reset(case, low + 10)

@@ -10,8 +10,8 @@ CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
 RUNS = sorted(folder.name for folder in CASES.iterdir() if folder.is_dir())
 
 
-def read_case(name):
-    folder = CASES / name
+def read_case(name, root=CASES):
+    folder = root / name
     samples = np.array([int(line, 16) for line in (folder / "samples.hex").read_text().split()])
     script = [line.split() for line in (folder / "script.txt").read_text().splitlines()
               if line and not line.startswith("#")]
@@ -41,14 +41,11 @@ def signed10(values):
     return values - ((values & 0x200) << 1)
 
 
-@pytest.mark.parametrize("name", RUNS)
-def test_case_files_decode_on_their_own(name):
-    """Rebuild each burst from the written files alone and decode it with a flat entry."""
-    samples, script, blocks = read_case(name)
+def case_bursts(samples, script, blocks, registers):
+    """Each block with its descriptor, profile, sample stream and the timebase's end."""
     desc, frame = samples >> 21 & 1, samples >> 20 & 1
     complex_samples = signed10(samples >> 10 & 0x3FF) + 1j * signed10(samples & 0x3FF)
     resets = [int(line[0]) for line in script if line[1] == "smp_reset" and int(line[0]) > 0]
-    registers = registers_written(script)
 
     # descriptors and the timebase each one arrived in
     received = bus.received_descriptors(desc, frame, resets)
@@ -60,14 +57,11 @@ def test_case_files_decode_on_their_own(name):
         if good and fields["length"] and fields["modulation"] != 3:
             since = max(boundary for boundary in boundaries if boundary <= cycle)
             first_pulse = pulses[pulses >= since][0]
-            descriptors[fields["channel"], fields["tag"]] = (fields, first_pulse)
+            end = min([reset for reset in resets if reset > cycle] + [len(samples)])
+            descriptors[fields["channel"], fields["tag"]] = (fields, first_pulse, end)
 
-    checked = 0
     for block in blocks:
-        fields, first_pulse = descriptors[block["channel"], block["tag"]]
-        assert block["status"] & 0xFFF == fields["length"]
-        if block["status"] >> 28 or fields["length"] > 1000:
-            continue
+        fields, first_pulse, end = descriptors[block["channel"], block["tag"]]
         number = fields["profile"]
         pattern = []
         for w in range(4):
@@ -81,7 +75,48 @@ def test_case_files_decode_on_their_own(name):
         count = (len(samples) - first_pulse) // (8 << step)
         cycles = first_pulse + (np.arange(count) << step) * 8 + fields["channel"]
         stream = complex_samples[cycles[cycles < len(samples)]]
+        yield block, fields, burst, profile, stream, cycles, end
+
+
+@pytest.mark.parametrize("name", RUNS)
+def test_case_files_decode_on_their_own(name):
+    """Rebuild each burst from the written files alone and decode it with a flat entry."""
+    samples, script, blocks = read_case(name)
+    registers = registers_written(script)
+    checked = 0
+    for block, fields, burst, profile, stream, _, _ in case_bursts(samples, script, blocks,
+                                                                    registers):
+        assert block["status"] & 0xFFF == fields["length"]
+        if block["status"] >> 28 or fields["length"] > 1000:
+            continue
         decoded = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY)
         assert coding.pack_words(decoded.bits) == block["words"], f"tag {block['tag']}"
         checked += 1
     assert checked > 0
+
+
+def aborted_bursts_in_flight(root, name):
+    """An aborted burst was still open at its smp reset: its last sample comes after the
+    reset, and if it had begun, its preamble is in the samples."""
+    samples, script, blocks = read_case(name, root)
+    registers = registers_written(script)
+    aborted = 0
+    for block, fields, burst, profile, stream, cycles, end in case_bursts(samples, script, blocks,
+                                                                          registers):
+        if not block["status"] >> 30 & 1:
+            continue
+        aborted += 1
+        tag = f"channel {block['channel']} tag {block['tag']}"
+        def cycle(index):
+            return cycles[0] + (index << burst.rate_step) * 8
+
+        last = burst.first_sample + 2 * (profile.length + burst.length) + 4
+        assert cycle(last) >= end, f"{tag} ends before the reset"
+        if cycle(burst.first_sample + 65) < end:
+            assert receiver.acquire(stream, burst.first_sample, profile.symbols()).found, \
+                f"{tag} has no preamble"
+    return aborted
+
+
+def test_aborted_bursts_are_in_flight():
+    assert aborted_bursts_in_flight(CASES, "smp_reset") >= 3
