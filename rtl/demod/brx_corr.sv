@@ -36,12 +36,12 @@ module brx_corr (
   input  logic [2:0]         best_offset,
   output logic               half1_valid,
   output logic               halves_valid,
-  output logic signed [16:0] half1_i,
-  output logic signed [16:0] half1_q,
-  output logic signed [16:0] half2_i,
-  output logic signed [16:0] half2_q,
-  output logic signed [16:0] whole_i,
-  output logic signed [16:0] whole_q,
+  output logic signed [15:0] half1_i,
+  output logic signed [15:0] half1_q,
+  output logic signed [15:0] half2_i,
+  output logic signed [15:0] half2_q,
+  output logic signed [15:0] whole_i,
+  output logic signed [15:0] whole_q,
   input  logic [11:0]        timing,            // d* + mu_t, 1/256 sample
   input  logic               est_done,
   input  logic               est_found
@@ -88,9 +88,10 @@ module brx_corr (
   logic              previous_valid;
 
   // Accumulators by position: the near and far sums of the current sample's parity in 0 and 2,
-  // those of the other parity in 1 and 3.
-  logic signed [16:0] acc_i [4];
-  logic signed [16:0] acc_q [4];
+  // those of the other parity in 1 and 3. A sum of 32 terms lies within +-2^15, and only +2^15,
+  // from 32 full-scale terms, wraps to -2^15, with the same square.
+  logic signed [15:0] acc_i [4];
+  logic signed [15:0] acc_q [4];
 
   // Sign of an index difference, taken at the top bit of the channel's index width (24 - k).
   function automatic logic index_negative(input logic [23:0] difference, input logic [2:0] step);
@@ -99,15 +100,15 @@ module brx_corr (
 
   // One sum with one term of conj(p) x r: with S = I + Q and D = I - Q, the real term of p is
   // +-S or +-D, and the imaginary term the other of the two.
-  function automatic logic signed [16:0] accumulate(input logic signed [16:0] base, input logic [1:0] symbol,
+  function automatic logic signed [15:0] accumulate(input logic signed [15:0] base, input logic [1:0] symbol,
                                                     input logic imaginary, input logic valid,
                                                     input logic signed [10:0] sum, input logic signed [10:0] difference);
     logic               use_sum;
     logic               subtract;
-    logic signed [16:0] term;
+    logic signed [15:0] term;
     use_sum  = (symbol[1] ^ symbol[0]) == imaginary;
     subtract = imaginary ? ~symbol[0] : symbol[1];
-    term     = 17'(use_sum ? sum : difference);
+    term     = 16'(use_sum ? sum : difference);
     if (!valid) begin
       return base;
     end else if (subtract) begin
@@ -265,18 +266,18 @@ module brx_corr (
 
   // METRIC
   // One squarer on position 0: I^2 first, parked in its I sum, then I^2 + Q^2 into the free
-  // position 3 as the accumulators move down by one, and from there to the estimator. The sums
-  // are cleared after the last metric.
-  logic signed [16:0] square_input;
-  logic signed [33:0] square;
+  // position 3 (its top bit in the Q sum) as the accumulators move down by one, and from there to
+  // the estimator. The sums are cleared after the last metric.
+  logic signed [15:0] square_input;
+  logic signed [31:0] square;
   logic [16:0]        square_scaled;
   logic [17:0]        metric_sum;
 
   assign square_input  = metric_step[0] ? acc_q[0] : acc_i[0];
   assign square        = square_input * square_input;
   assign square_scaled = 17'(unsigned'(square) >> 14);
-  assign metric_sum    = {1'b0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
-  assign metric        = {1'b0, unsigned'(acc_i[3])};
+  assign metric_sum    = {2'd0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
+  assign metric        = {1'b0, acc_q[3][0], unsigned'(acc_i[3])};
 
   assign half1_i      = acc_i[0];
   assign half1_q      = acc_q[0];
@@ -294,12 +295,12 @@ module brx_corr (
   // parities change places. A half-sum sample adds to position 0 or 1 by its half, and to
   // position 2 for C.
   logic               second_half;
-  logic signed [16:0] near_base_i;
-  logic signed [16:0] near_base_q;
-  logic signed [16:0] near_sum_i;
-  logic signed [16:0] near_sum_q;
-  logic signed [16:0] far_sum_i;
-  logic signed [16:0] far_sum_q;
+  logic signed [15:0] near_base_i;
+  logic signed [15:0] near_base_q;
+  logic signed [15:0] near_sum_i;
+  logic signed [15:0] near_sum_q;
+  logic signed [15:0] far_sum_i;
+  logic signed [15:0] far_sum_q;
 
   assign second_half = half_mode & tag2_parity;
   assign near_base_i = second_half ? acc_i[1] : acc_i[0];
@@ -326,10 +327,10 @@ module brx_corr (
           acc_i[k] <= acc_i[k + 1];
           acc_q[k] <= acc_q[k + 1];
         end
-        acc_i[3] <= (metric_sum[17] == 1'b1) ? 17'h1ffff : signed'(metric_sum[16:0]);
-        acc_q[3] <= '0;
+        acc_i[3] <= (metric_sum[17] == 1'b1) ? 16'hffff : signed'(metric_sum[15:0]);
+        acc_q[3] <= (metric_sum[17] == 1'b1) ? 16'h0001 : 16'(metric_sum[16]);
       end else begin
-        acc_i[0] <= signed'(square_scaled);
+        acc_i[0] <= (square_scaled[16] == 1'b1) ? 16'hffff : signed'(square_scaled[15:0]);
       end
     end else if (tag2_valid & half_mode) begin
       if (second_half) begin

@@ -10,12 +10,12 @@ module brx_est (
   output logic [2:0]         best_offset,       // d* + 4
   input  logic               half1_valid,
   input  logic               halves_valid,
-  input  logic signed [16:0] half1_i,
-  input  logic signed [16:0] half1_q,
-  input  logic signed [16:0] half2_i,
-  input  logic signed [16:0] half2_q,
-  input  logic signed [16:0] whole_i,
-  input  logic signed [16:0] whole_q,
+  input  logic signed [15:0] half1_i,
+  input  logic signed [15:0] half1_q,
+  input  logic signed [15:0] half2_i,
+  input  logic signed [15:0] half2_q,
+  input  logic signed [15:0] whole_i,
+  input  logic signed [15:0] whole_q,
   input  logic [15:0]        detect_threshold,
 
   output logic               done,
@@ -112,16 +112,16 @@ module brx_est (
   always_comb begin
     case (run)
       2'd0: begin
-        input_i = half1_i;
-        input_q = half1_q;
+        input_i = 17'(half1_i);
+        input_q = 17'(half1_q);
       end
       2'd1: begin
-        input_i = half2_i;
-        input_q = half2_q;
+        input_i = 17'(half2_i);
+        input_q = 17'(half2_q);
       end
       default: begin
-        input_i = whole_i;
-        input_q = whole_q;
+        input_i = 17'(whole_i);
+        input_q = 17'(whole_q);
       end
     endcase
   end
