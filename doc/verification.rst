@@ -19,12 +19,14 @@ The cases are regenerated, deterministically, by::
 which takes about 12 s. The model's own tests run in a few seconds with
 ``python3 -m pytest tests/model``. Besides the CRC (against polynomial
 division), the derandomizer (against the stage-by-stage wording of the
-specification), the Gray mapping and the lane's framing rules, they show that
-the generator stops on a payload error, clipping, an unloaded tap entry, an
-SPI transaction that runs into a core reset, descriptors out of order, a
-burst changed after its descriptor went out and a burst that may or may not
-have ended at an smp reset. They also check how an smp reset divides
-a channel's open descriptors between aborted and flushed. One test decodes
+specification), the equalizer (against a tap-by-tap reading of the
+specification's arithmetic), the Gray mapping and the lane's framing rules,
+they show that the generator stops on a payload error, clipping, an unloaded
+tap entry, an SPI transaction that runs into a core reset, descriptors out of
+order, a burst changed after its descriptor went out and a burst that may or
+may not have ended at an smp reset. They also check how an smp reset divides
+a channel's open descriptors between aborted and flushed, and that the MSE
+bound of a one-symbol burst covers the allowed deviation. One test decodes
 every committed case from its three files alone, which checks the writer, the
 framing and the placement of the lower rates' samples, and another checks
 from the files that every aborted burst was still in flight at its reset.
@@ -70,16 +72,21 @@ eight taps.
 Receiver
 ~~~~~~~~
 
-The reference receiver is the specification's, in floating point: the
-correlation over the window -4 to +3 with the first 32 preamble symbols, the
-parabola on the squared magnitudes (fraction rounded to 1/256), the half sums
-and their angles, the gain to a complex RMS of 512, the cubic Farrow
-interpolator, the derotator, the 8-tap LMS equalizer with steps 2^-4 and
-2^-7 (taps read with 14 fraction bits, 12-bit saturated input and output),
-the slicer and the derandomizer. The specification does not say what the
-delay line holds before the first and after the last symbol of a burst, so
-every burst is decoded twice, once with zeros there and once with the ring's
-samples, and both must be error-free.
+The reference receiver is the specification's. Up to the equalizer it works
+in floating point: the correlation over the window -4 to +3 with the first 32
+preamble symbols, the parabola on the squared magnitudes (fraction rounded to
+1/256), the half sums and their angles, the gain to a complex RMS of 512, the
+cubic Farrow interpolator and the derotator, whose result is rounded and
+saturated to 12 bits. The specification does not fix the arithmetic of these
+units, so the chip's symbols may differ from the reference's by a few units.
+The equalizer is the specification's fixed-point loop, bit for bit: 18-bit
+taps in 2.16 format seeded from the table word, the filter with the taps'
+upper 12 bits and its rounded sum, the error saturated to plus or minus 2047,
+the update rounded half up to 2^-16 with steps 2^-4 and 2^-7, and the rounded
+write-back. The slicer and the derandomizer follow. The specification does
+not say what the delay line holds before the first and after the last symbol
+of a burst, so every burst is decoded twice, once with zeros there and once
+with the ring's samples, and both must be error-free.
 
 The receiver also follows each tap-table entry through SPI writes and
 write-backs. Where the chip's timing could put another write-back or SPI
@@ -223,15 +230,31 @@ the order sent, packed from bit 31 of the first word and zero-filled.
      - 2^-16 cycle
      - the applied carrier phase at the first preamble symbol, 0 to 65535
    * - ``mse_max``
-     - grid LSB^2 / 16
+     - 1/16 grid LSB^2
      - upper bound on word 3's mean squared error
 
 Estimates are the true values applied by the channel, and the bench compares
-them with the interface's tolerances. ``mse_max`` is twice the largest mean
-squared error that the reference receiver gives for the burst, plus 64. We
-read the unit "grid LSB^2 / 16" as a field value of 16 times the mean squared
-error in grid units, like the amplitude's 1/16 LSB. Flagged bursts have zero
-in status words 1 to 3, so their ``mse_max`` is 0.
+them with the interface's tolerances. ``mse_max`` is in the unit of status
+word 3, 16 times the mean squared error in grid LSB^2. It must hold for the
+chip, whose symbols z_n differ from the reference's by the arithmetic that
+the specification leaves open. We allow each symbol's equalizer output a
+deviation of up to D = 4 grid units from the reference's. The derotator's
+sine table, addressed by 10 bits of phase, alone leaves up to 2^-11 cycle of
+phase error, which is 2.4 grid units at the largest 64-QAM point; the
+rounding of z_n and the last units of the estimates make up the rest. For
+each decoding of the burst, with M the mean of ``|e_n|^2`` over its N payload
+symbols and R the mean of ``|e_n|``, the bound in grid LSB^2 is::
+
+    M + max(M + 4, (2 D R + D^2) / sqrt(N))
+
+and ``mse_max`` is 16 times the largest of these, rounded up and saturated to
+65535. For long bursts the first term rules, twice the reference's mean plus
+4, as the chip's deviations average out over many symbols. For short bursts
+the second rules: with N = 1 it is ``(|e| + D)^2``, the worst that one symbol
+deviating by D can give, and it falls with the root of N as independent
+deviations average. The equalizer itself adds no margin, since the reference
+computes it as the chip must. Flagged bursts have zero in status words 1 to 3,
+so their ``mse_max`` is 0.
 
 A burst that ends flagged has zero estimates in its block. A late or not found
 burst has no payload words and must send no data segment. An aborted burst
@@ -431,6 +454,10 @@ Weaknesses
   refused by the generator rather than given an uncertain outcome, and so is
   the split of an smp reset's open descriptors between partition and queue
   that depends on it.
+- The deviation D of the MSE bound comes from the sine table's resolution and
+  a few units of rounding, not from a bit-exact model of the estimator,
+  interpolator and derotator. The bound is loose on short bursts, several
+  times the reference's error.
 - No run provokes the overrun flag, a misplaced ``smp_frame``
   (``FRAME_ERRORS``), or other values of ``EQ_STEP`` and
   ``DETECT_THRESHOLD``.

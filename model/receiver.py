@@ -9,7 +9,6 @@ CORRELATED_SYMBOLS = 32
 TAPS = 8
 MAIN_TAP = 3
 TAP_ONE = 2**14
-UPDATE_ONE = 2**18
 Z_LIMIT = 2047
 DEFAULT_THRESHOLD = 0x100
 TRAINING_STEP = 4
@@ -51,26 +50,6 @@ class Decoded:
     mse_units: float
     taps: tuple
     payload_errors: np.ndarray  # |e|^2 a payload symbol, grid units
-
-
-def entry_to_taps(entry):
-    taps = np.zeros(TAPS, dtype=complex)
-    for tap, word in enumerate(entry):
-        real = (word >> 16) & 0xFFFF
-        imaginary = word & 0xFFFF
-        real -= (real & 0x8000) << 1
-        imaginary -= (imaginary & 0x8000) << 1
-        taps[tap] = (real + 1j * imaginary) / TAP_ONE
-    return taps
-
-
-def taps_to_entry(taps):
-    words = []
-    for tap in taps:
-        real = int(np.clip(np.round(tap.real * TAP_ONE), -32768, 32767)) & 0xFFFF
-        imaginary = int(np.clip(np.round(tap.imag * TAP_ONE), -32768, 32767)) & 0xFFFF
-        words.append((real << 16) | imaginary)
-    return tuple(words)
 
 
 def angle_cycles(value):
@@ -139,30 +118,76 @@ def symbol_samples(stream, first_sample, acquisition, indices):
 
 # EQUALIZER
 
-def equalize(inputs, preamble, modulation, taps, training_step, tracking_step):
-    """inputs holds z(-4) to z(N+2), so z(n) is inputs[n + 4]."""
+TAP_LIMIT = 2**17  # 18-bit taps, 2^-16 units
+FILTER_SHIFT = 6  # upper 12 bits, 2^-10 units
+PRODUCT_SHIFT = 4
+SUM_SHIFT = 6
+ERROR_LIMIT = 2047
+
+
+def entry_to_taps(entry):
+    """Table words to 18-bit taps in 2^-16 units, real and imaginary parts."""
+    taps = np.zeros((2, TAPS), dtype=np.int64)
+    for tap, word in enumerate(entry):
+        for part, value in enumerate(((word >> 16) & 0xFFFF, word & 0xFFFF)):
+            taps[part, tap] = (value - ((value & 0x8000) << 1)) << 2
+    return taps
+
+
+def taps_to_entry(taps):
+    words = []
+    for tap in range(TAPS):
+        parts = [int(np.clip((taps[part, tap] + 2) >> 2, -32768, 32767)) & 0xFFFF
+                 for part in range(2)]
+        words.append((parts[0] << 16) | parts[1])
+    return tuple(words)
+
+
+def equalize(inputs, preamble, modulation, entry, training_step, tracking_step):
+    """The specification's fixed-point loop. inputs holds z(-4) to z(N+2), integers, so
+    z(n) is inputs[n + 4]."""
     count = len(inputs) - 7
-    taps = np.array(taps, dtype=complex)
+    z_real = np.real(inputs).astype(np.int64)
+    z_imag = np.imag(inputs).astype(np.int64)
+    w_real, w_imag = entry_to_taps(entry)
+    reference_real = np.real(preamble).astype(np.int64)
+    reference_imag = np.imag(preamble).astype(np.int64)
     decided_bits = []
     payload_errors = []
     for n in range(count):
-        window = inputs[n + 7 - np.arange(TAPS)]
-        filter_taps = np.floor(taps.real * TAP_ONE) / TAP_ONE + 1j * np.floor(taps.imag * TAP_ONE) / TAP_ONE
-        output = saturate(np.array([np.dot(filter_taps, window)]))[0]
+        window = n + 7 - np.arange(TAPS)
+        x_real, x_imag = z_real[window], z_imag[window]
+
+        # filter with the taps' upper 12 bits
+        a_real, a_imag = w_real >> FILTER_SHIFT, w_imag >> FILTER_SHIFT
+        sum_real = 32 + int(np.sum((a_real * x_real - a_imag * x_imag) >> PRODUCT_SHIFT))
+        sum_imag = 32 + int(np.sum((a_real * x_imag + a_imag * x_real) >> PRODUCT_SHIFT))
+        y_real = min(max(sum_real >> SUM_SHIFT, -2048), 2047)
+        y_imag = min(max(sum_imag >> SUM_SHIFT, -2048), 2047)
+
+        # reference and error
         if n < len(preamble):
-            reference = preamble[n]
+            d_real, d_imag = int(reference_real[n]), int(reference_imag[n])
             step = training_step
         else:
-            decision, bits = coding.slice_symbols(np.array([output]), modulation)
-            reference = decision[0]
+            decision, bits = coding.slice_symbols(np.array([y_real + 1j * y_imag]), modulation)
+            d_real, d_imag = int(decision[0].real), int(decision[0].imag)
             decided_bits.append(bits)
             step = tracking_step
-        error = reference - output
+        e_real = min(max(d_real - y_real, -ERROR_LIMIT), ERROR_LIMIT)
+        e_imag = min(max(d_imag - y_imag, -ERROR_LIMIT), ERROR_LIMIT)
         if n >= len(preamble):
-            payload_errors.append(abs(error) ** 2)
-        taps = taps + error * np.conj(window) / 2**step / UPDATE_ONE
+            payload_errors.append(e_real * e_real + e_imag * e_imag)
+
+        # update, rounded half up to 2^-16
+        shift = step + 2
+        half = 1 << (shift - 1)
+        u_real = e_real * x_real + e_imag * x_imag
+        u_imag = e_imag * x_real - e_real * x_imag
+        w_real = np.clip(w_real + ((u_real + half) >> shift), -TAP_LIMIT, TAP_LIMIT - 1)
+        w_imag = np.clip(w_imag + ((u_imag + half) >> shift), -TAP_LIMIT, TAP_LIMIT - 1)
     bits = np.concatenate(decided_bits) if decided_bits else np.zeros(0, dtype=int)
-    return bits, np.array(payload_errors), taps
+    return bits, np.array(payload_errors, dtype=float), taps_to_entry(np.array([w_real, w_imag]))
 
 
 # WHOLE BURST
@@ -181,7 +206,7 @@ def decode(stream, burst, profile, entry, edges="zero", steps=(TRAINING_STEP, TR
         inputs[:4] = 0
         inputs[-3:] = 0
     preamble = pattern * coding.PREAMBLE_LEVEL
-    sliced, errors, taps = equalize(inputs, preamble, burst.modulation, entry_to_taps(entry), *steps)
+    sliced, errors, taps = equalize(inputs, preamble, burst.modulation, entry, *steps)
     bits = sliced.astype(np.uint8) ^ coding.lfsr_sequence(profile.seed, len(sliced))
     mse_units = 16 * float(np.mean(errors))
-    return Decoded(acquisition, bits, mse_units, taps_to_entry(taps), errors)
+    return Decoded(acquisition, bits, mse_units, taps, errors)

@@ -22,6 +22,10 @@ LOST, FLUSHED, DROPPED = "lost", "flushed", "dropped"
 ACCEPTED = (*FLAGS, LOST, FLUSHED)
 PARTITION_SLOTS = 3
 
+# MEAN SQUARED ERROR BOUND, GRID UNITS
+SYMBOL_DEVIATION = 4
+LONG_BURST_MARGIN = 4
+
 TOP_RATE_STEP = 0x0008
 TOP_PREAMBLE = 0x0010
 TOP_PREAMBLE_LENGTH = 0x0014
@@ -382,10 +386,18 @@ class Case:
     # EXPECTED OUTPUT
 
     def mse_bound(self, burst):
+        """Twice the reference's mean plus a margin, or for short bursts the mean of
+        (|e| + D)^2 shrunk by the root of the symbol count, whichever is larger."""
         if self.outcomes[burst] != DECODED:
             return 0
-        worst = max(decoded.mse_units for decoded in burst.decodes)
-        return min(65535, int(np.ceil(2 * worst + 64)))
+        worst = 0.0
+        for decoded in burst.decodes:
+            power = decoded.payload_errors
+            mean = float(np.mean(power))
+            magnitude = float(np.mean(np.sqrt(power)))
+            spread = (2 * SYMBOL_DEVIATION * magnitude + SYMBOL_DEVIATION**2) / np.sqrt(len(power))
+            worst = max(worst, mean + max(mean + LONG_BURST_MARGIN, spread))
+        return min(65535, int(np.ceil(16 * worst)))
 
     def status_word(self, burst):
         outcome = self.outcomes[burst]

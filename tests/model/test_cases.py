@@ -1,7 +1,7 @@
 import numpy as np
 import pytest
 
-from model import bus, coding, runs, vectors
+from model import bus, coding, receiver, runs, scenario, vectors
 from model.coding import QAM64
 from model.scenario import ABORTED, DECODED, FLUSHED
 
@@ -175,3 +175,75 @@ def test_smp_reset_refuses_a_burst_that_may_have_ended():
     low, _ = runs.finished_by(case, bursts[0])
     with pytest.raises(ValueError, match="may or may not finish"):
         runs.abort_at_smp_reset(case, low + 10)
+
+
+def scalar_equalizer(inputs, preamble, modulation, entry, training, tracking):
+    """The specification's equalizer, one tap and one part at a time."""
+    def signed(value, bits):
+        return value - ((value >> (bits - 1) & 1) << bits)
+
+    def clip(value, low, high):
+        return min(max(value, low), high)
+
+    taps = [[signed(word >> 16 & 0xFFFF, 16) * 4, signed(word & 0xFFFF, 16) * 4] for word in entry]
+    z = [(int(value.real), int(value.imag)) for value in inputs]
+    errors = []
+    for n in range(len(inputs) - 7):
+        sums = [32, 32]
+        for k in range(8):
+            zr, zi = z[n + 7 - k]
+            wr, wi = taps[k][0] // 64, taps[k][1] // 64
+            sums[0] += (wr * zr - wi * zi) // 16
+            sums[1] += (wr * zi + wi * zr) // 16
+        y = [clip(total // 64, -2048, 2047) for total in sums]
+        if n < len(preamble):
+            d = [int(preamble[n].real), int(preamble[n].imag)]
+            step = training
+        else:
+            decision, _ = coding.slice_symbols(np.array([y[0] + 1j * y[1]]), modulation)
+            d = [int(decision[0].real), int(decision[0].imag)]
+            step = tracking
+        e = [clip(d[0] - y[0], -2047, 2047), clip(d[1] - y[1], -2047, 2047)]
+        if n >= len(preamble):
+            errors.append(e[0] ** 2 + e[1] ** 2)
+        for k in range(8):
+            zr, zi = z[n + 7 - k]
+            update = (e[0] * zr + e[1] * zi, e[1] * zr - e[0] * zi)
+            for part in range(2):
+                exact = taps[k][part] * 2 ** (step + 2) + update[part]
+                rounded = (2 * exact + 2 ** (step + 2)) // 2 ** (step + 3)
+                taps[k][part] = clip(rounded, -2**17, 2**17 - 1)
+    written = []
+    for real, imaginary in taps:
+        parts = [clip((value + 2) // 4, -32768, 32767) & 0xFFFF for value in (real, imaginary)]
+        written.append(parts[0] << 16 | parts[1])
+    return errors, tuple(written)
+
+
+def test_equalizer_follows_the_specification():
+    rng = np.random.default_rng(5)
+    pattern = runs.profile(1, 32, 0x1234).symbols()
+    preamble = pattern * coding.PREAMBLE_LEVEL
+    data = rng.integers(0, 2, 60 * 6)
+    symbols = np.concatenate([preamble, coding.symbol_bits_to_levels(data, QAM64)])
+    channel = np.convolve(symbols, [1.05 * np.exp(0.3j), 0.12])[:len(symbols)]
+    noisy = channel + rng.normal(0, 3, len(channel)) + 1j * rng.normal(0, 3, len(channel))
+    inputs = np.concatenate([np.zeros(4), np.round(noisy), np.zeros(3)])
+    entry = (0, 0xFFF00010, 0x00200000, 0x40000000, 0x0003FFFD, 0, 0, 0x7FFF8000)
+    bits, errors, taps = receiver.equalize(inputs, preamble, QAM64, entry, 4, 7)
+    expected_errors, expected_taps = scalar_equalizer(inputs, preamble, QAM64, entry, 4, 7)
+    assert list(errors) == expected_errors
+    assert taps == expected_taps
+    assert taps != entry
+
+
+def test_mse_bound_covers_a_deviation_on_one_symbol():
+    case, ready = runs.open_case("short", 9, {0: runs.profile(0, 32, 0x1234)})
+    loaded = runs.load_entries(case, [(0, 1)])
+    burst = case.new_burst(0, 1, runs.timestamp_after(case, loaded) + 8, 1, QAM64, 0, 1,
+                           offset=0, fraction=0.0)
+    case.send(burst, ready)
+    case.finish()
+    for decoded in burst.decodes:
+        error = np.sqrt(decoded.payload_errors[0])
+        assert case.mse_bound(burst) >= 16 * (error + scenario.SYMBOL_DEVIATION) ** 2
