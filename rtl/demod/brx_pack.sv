@@ -35,9 +35,13 @@ module brx_pack (
 );
 
   // SEGMENT BUFFERS
-  // Bits enter acc at its low end, so the oldest of its fill bits is acc[fill-1].
+  // Bits enter acc at its low end, so the oldest of its fill bits is acc[fill-1]. A symbol that comes
+  // after the stall, while acc holds the fourth word, waits aside until that word is sent.
   logic [31:0] words [2][3];
-  logic [41:0] acc [2];
+  logic [35:0] acc [2];
+  logic [1:0]  late_valid;
+  logic [5:0]  late_data [2];
+  logic [1:0]  late_pairs [2];          // bits of the late symbol, in pairs
   logic [5:0]  fill [2];
   logic [1:0]  stored [2];             // complete words in words[c]
   logic [1:0]  seg_ready;
@@ -72,10 +76,12 @@ module brx_pack (
 
   // BIT INTAKE
   logic [1:0]  take_bits;
+  logic [1:0]  to_late;
+  logic [1:0]  release_late;
   logic [1:0]  pad;
   logic [2:0]  shift_n [2];
   logic [5:0]  shift_data [2];
-  logic [41:0] acc_shifted [2];
+  logic [35:0] acc_shifted [2];
   logic [31:0] acc_word [2];
   logic [1:0]  full;
   logic [1:0]  move;
@@ -92,12 +98,21 @@ module brx_pack (
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      take_bits[c] = bit_valid && (bit_chan == c[0]) && accepting[c];
-      pad[c]       = last_seen[c] && (fill[c] != 6'd0) && (fill[c] < 6'd32);
+      take_bits[c]    = bit_valid && (bit_chan == c[0]) && accepting[c];
+      full[c]         = (stored[c] == 2'd3) && (fill[c] >= 6'd32);
+      move[c]         = (stored[c] != 2'd3) && (fill[c] >= 6'd32);
+      sending_data[c] = sending && !send_status && (send_chan == c[0]);
+      data_end[c]     = sending_data[c] && (send_index == send_count);
+      to_late[c]      = take_bits[c] && full[c] && !data_end[c];
+      release_late[c] = late_valid[c] && data_end[c];
+      pad[c]          = last_seen[c] && (fill[c] != 6'd0) && (fill[c] < 6'd32);
 
-      if (take_bits[c]) begin
+      if (take_bits[c] && !to_late[c]) begin
         shift_n[c]    = bit_count;
         shift_data[c] = bit_data;
+      end else if (release_late[c]) begin
+        shift_n[c]    = {late_pairs[c], 1'b0};
+        shift_data[c] = late_data[c];
       end else if (pad[c]) begin
         shift_n[c]    = (fill[c] > 6'd26) ? 3'(6'd32 - fill[c]) : 3'd6;
         shift_data[c] = 6'd0;
@@ -108,24 +123,18 @@ module brx_pack (
 
       // acc only clocks while it shifts, so a shift of nothing needs no arm.
       case (shift_n[c])
-        3'd2:    acc_shifted[c] = {acc[c][39:0], shift_data[c][5:4]};
-        3'd4:    acc_shifted[c] = {acc[c][37:0], shift_data[c][5:2]};
-        default: acc_shifted[c] = {acc[c][35:0], shift_data[c][5:0]};
+        3'd2:    acc_shifted[c] = {acc[c][33:0], shift_data[c][5:4]};
+        3'd4:    acc_shifted[c] = {acc[c][31:0], shift_data[c][5:2]};
+        default: acc_shifted[c] = {acc[c][29:0], shift_data[c][5:0]};
       endcase
 
+      // A word is complete from 32 bits, and acc takes no symbol beyond 36.
       case (fill[c])
         6'd34:   acc_word[c] = acc[c][33:2];
         6'd36:   acc_word[c] = acc[c][35:4];
-        6'd38:   acc_word[c] = acc[c][37:6];
-        6'd40:   acc_word[c] = acc[c][39:8];
-        6'd42:   acc_word[c] = acc[c][41:10];
         default: acc_word[c] = acc[c][31:0];
       endcase
 
-      full[c]         = (stored[c] == 2'd3) && (fill[c] >= 6'd32);
-      move[c]         = (stored[c] != 2'd3) && (fill[c] >= 6'd32);
-      sending_data[c] = sending && !send_status && (send_chan == c[0]);
-      data_end[c]     = sending_data[c] && (send_index == send_count);
       status_end[c]   = sending && send_status && (send_chan == c[0]) && (send_index == send_count);
       data_done[c]    = last_seen[c] && (fill[c] == 6'd0) && (stored[c] == 2'd0) && !seg_ready[c] && !sending_data[c];
       final_short[c]  = last_seen[c] && (fill[c] == 6'd0) && (stored[c] != 2'd0);
@@ -167,13 +176,16 @@ module brx_pack (
   // BUFFER STATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_ready <= '0;
-      accepting <= '0;
-      last_seen <= '0;
+      seg_ready  <= '0;
+      accepting  <= '0;
+      last_seen  <= '0;
+      late_valid <= '0;
       for (int c = 0; c < 2; c++) begin
         fill[c]           <= '0;
         stored[c]         <= '0;
         segment_number[c] <= '0;
+        late_data[c]      <= '0;
+        late_pairs[c]     <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -187,6 +199,14 @@ module brx_pack (
           last_seen[c] <= 1'b1;
         end else if (drop[c] || status_end[c]) begin
           last_seen[c] <= 1'b0;
+        end
+
+        if (to_late[c]) begin
+          late_valid[c] <= 1'b1;
+          late_data[c]  <= bit_data;
+          late_pairs[c] <= bit_count[2:1];
+        end else if (drop[c] || release_late[c]) begin
+          late_valid[c] <= 1'b0;
         end
 
         if (drop[c]) begin
@@ -224,14 +244,14 @@ module brx_pack (
     logic        acc_clk;
     logic        low_clk;
     logic        high_clk;
-    logic [41:0] acc_q;
+    logic [35:0] acc_q;
     logic [11:0] low_q;
     logic [11:0] high_q;
     logic        full_q;
 
     brx_clk_gate u_acc_gate (
       .clk       (clk),
-      .enable    (take_bits[c] || pad[c]),
+      .enable    ((take_bits[c] && !to_late[c]) || release_late[c] || pad[c]),
       .test_mode (test_mode),
       .gated_clk (acc_clk)
     );
@@ -334,10 +354,12 @@ module brx_pack (
   logic [11:0] st_sum_high;
   logic [11:0] st_sum_low;
   logic [11:0] st_length;
+  logic [11:0] divisor;
   logic [12:0] trial;
   logic [12:0] difference;
   logic        trial_fits;
   logic        st_skip;
+  logic        divisor_clk;
   logic        divider_clk;
 
   assign st_sum_high = error_sum[st_chan][23:12];
@@ -346,7 +368,7 @@ module brx_pack (
   assign trial       = {remainder, quotient[15]};
   // The remainder stays below the length, so the trial is below twice the length and bit 12 of the
   // difference is its sign.
-  assign difference  = trial - {1'b0, st_length};
+  assign difference  = trial - {1'b0, divisor};
   assign trial_fits  = !difference[12];
   assign st_skip     = status_flagged[st_chan] || (st_sum_high >= st_length);
 
@@ -379,6 +401,22 @@ module brx_pack (
       end else if (|status_end) begin
         st_busy <= 1'b0;
       end
+    end
+  end
+
+  // The divisor is taken once, which keeps the channel select off the division steps.
+  brx_clk_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (st_load),
+    .test_mode (test_mode),
+    .gated_clk (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor <= '0;
+    end else begin
+      divisor <= st_length;
     end
   end
 
