@@ -198,6 +198,20 @@ module tb_brx_demod_bist;
     release u_demod.u_acq.u_ring1.u_sram.u_macro.A_DOUT[29];
     repeat (10) @(posedge clk);
 
+    // A bit of ring 0 stuck at the other value
+    force u_demod.u_acq.u_ring0.u_sram.u_macro.A_DOUT[3] = 1'b0;
+    run_bist(done, fail, cycles);
+    check(done && fail, "a stuck bit in ring 0 fails");
+    bist_start <= 1'b0;
+    release u_demod.u_acq.u_ring0.u_sram.u_macro.A_DOUT[3];
+    repeat (10) @(posedge clk);
+
+    // A clean run after the faults
+    run_bist(done, fail, cycles);
+    check(done && !fail, "clean memories pass again");
+    bist_start <= 1'b0;
+    repeat (10) @(posedge clk);
+
     // A stuck bit in the tap table, with a run cut short first
     bist_start <= 1'b1;
     repeat (5000) @(posedge clk);
