@@ -150,6 +150,7 @@ module brx_chip (
   brx_smp_rx u_smp_rx (
     .smp_clk     (smp_clk_int),
     .smp_rst_n   (smp_rst_n_int),
+    .test_mode   (test_mode_p2c),
     .smp_i       (smp_i_p2c),
     .smp_q       (smp_q_p2c),
     .smp_frame   (smp_frame_p2c),
@@ -216,6 +217,7 @@ module brx_chip (
   brx_smp_dist u_smp_dist (
     .core_clk     (clk),
     .core_rst_n   (rst_n),
+    .test_mode    (test_mode_p2c),
     .smp_alive    (smp_alive),
     .sample_valid (sample_valid),
     .sample_data  (sample_data),
@@ -253,6 +255,7 @@ module brx_chip (
   brx_dsc_queue u_dsc_queue (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
+    .test_mode   (test_mode_p2c),
     .flush       (!smp_alive),
     .mem_hold    (mem_hold),
     .in_valid    (fifo_dsc_valid),
@@ -385,6 +388,7 @@ module brx_chip (
   brx_out_tx u_out_tx (
     .out_div_clk (out_div_clk),
     .out_rst_n   (out_rst_n),
+    .test_mode   (test_mode_p2c),
     .word_valid  (out_word_valid),
     .word        (out_word),
     .take_toggle (take_toggle),
@@ -400,6 +404,7 @@ module brx_chip (
 
   brx_spi u_spi (
     .spi_clk        (spi_clk),
+    .test_mode      (test_mode_p2c),
     .spi_cs_rst_n   (spi_cs_rst_n),
     .spi_core_rst_n (spi_core_rst_n),
     .spi_core_ready (spi_core_ready),

@@ -2,6 +2,7 @@
 module brx_dsc_queue (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            test_mode,
   input  logic            flush,          // sample domain in reset
   input  logic            mem_hold,       // memory BIST owns the macros
 
@@ -61,15 +62,33 @@ module brx_dsc_queue (
   end
 
   // An entry holds the descriptor without its channel, which the ring gives.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // It may wait here through a BIST run, so it has a clock gate of its own.
+  logic wdata_clk;
+
+  brx_clk_gate u_wdata_gate (
+    .clk       (core_clk),
+    .enable    (in_pop),
+    .test_mode (test_mode),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mem_wdata <= '0;
-    end else if (in_pop) begin
+    end else begin
       mem_wdata <= in_data[54:0];
     end
   end
 
   // RING POINTERS
+  // One ring is written and one read a cycle at most, so the eight rings share
+  // one incrementer for each pointer.
+  logic [5:0] tail_next;
+  logic [5:0] head_next;
+
+  assign tail_next = tail[entry_chan] + 6'd1;
+  assign head_next = head[pop_chan] + 6'd1;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head <= '0;
@@ -80,10 +99,10 @@ module brx_dsc_queue (
     end else begin
       for (int c = 0; c < 8; c++) begin
         if (write && (entry_chan == 3'(c))) begin
-          tail[c] <= tail[c] + 6'd1;
+          tail[c] <= tail_next;
         end
         if (pop && (pop_chan == 3'(c))) begin
-          head[c] <= head[c] + 6'd1;
+          head[c] <= head_next;
         end
       end
     end

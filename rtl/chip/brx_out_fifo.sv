@@ -107,10 +107,12 @@ module brx_out_fifo (
     end
   end
 
+  // The data is written only in the cycle after word_valid, so it needs no
+  // enable of its own.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mem_wdata <= '0;
-    end else if (word_valid) begin
+    end else begin
       mem_wdata <= word;
     end
   end

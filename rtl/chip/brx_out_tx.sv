@@ -2,6 +2,7 @@
 module brx_out_tx (
   input  logic        out_div_clk,
   input  logic        out_rst_n,
+  input  logic        test_mode,
 
   // FROM THE OUTPUT FIFO
   input  logic        word_valid,
@@ -34,38 +35,72 @@ module brx_out_tx (
   assign take     = word_valid && (!next_valid || start || advance);
 
   // WORD BUFFER
+  logic word_clk;
+
   always_ff @(posedge out_div_clk or negedge out_rst_n) begin
     if (!out_rst_n) begin
-      next_valid  <= 1'b0;
-      next_word   <= '0;
-      take_toggle <= 1'b0;
+      next_valid <= 1'b0;
     end else if (take) begin
-      next_valid  <= 1'b1;
-      next_word   <= word;
-      take_toggle <= ~take_toggle;
+      next_valid <= 1'b1;
     end else if (start || advance) begin
       next_valid <= 1'b0;
     end
   end
 
+  brx_clk_gate u_word_gate (
+    .clk       (out_div_clk),
+    .enable    (take),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
+      next_word   <= '0;
+      take_toggle <= 1'b0;
+    end else begin
+      next_word   <= word;
+      take_toggle <= ~take_toggle;
+    end
+  end
+
   // SEGMENT STATE
   // The header's count field tells how many payload words follow it.
+  logic rest_shift;
+  logic rest_clk;
+
+  assign rest_shift = in_segment && !word_end;
+
   always_ff @(posedge out_div_clk or negedge out_rst_n) begin
     if (!out_rst_n) begin
       in_segment <= 1'b0;
       bytes_left <= '0;
       words_left <= '0;
-      rest       <= '0;
     end else if (start || advance) begin
       in_segment <= 1'b1;
       bytes_left <= 2'd3;
       words_left <= start ? next_word[2:0] : words_left - 3'd1;
-      rest       <= next_word[23:0];
-    end else if (in_segment && !word_end) begin
+    end else if (rest_shift) begin
       bytes_left <= bytes_left - 2'd1;
-      rest       <= {rest[15:0], 8'd0};
     end else if (in_segment && (words_left == 3'd0)) begin
       in_segment <= 1'b0;
+    end
+  end
+
+  brx_clk_gate u_rest_gate (
+    .clk       (out_div_clk),
+    .enable    (start || advance || rest_shift),
+    .test_mode (test_mode),
+    .gated_clk (rest_clk)
+  );
+
+  always_ff @(posedge rest_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
+      rest <= '0;
+    end else if (rest_shift) begin
+      rest <= {rest[15:0], 8'd0};
+    end else begin
+      rest <= next_word[23:0];
     end
   end
 

@@ -2,6 +2,7 @@
 module brx_smp_dist (
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            test_mode,
   input  logic            smp_alive,
   input  logic            sample_valid,
   input  logic [28:0]     sample_data,   // channel, I, Q, timestamp bits 5:0
@@ -35,13 +36,22 @@ module brx_smp_dist (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic sample_clk;
+
+  brx_clk_gate u_sample_gate (
+    .clk       (core_clk),
+    .enable    (sample_valid),
+    .test_mode (test_mode),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       smp_chan <= 1'b0;
       smp_i    <= '0;
       smp_q    <= '0;
       smp_step <= '0;
-    end else if (sample_valid) begin
+    end else begin
       smp_chan <= channel[0];
       smp_i    <= sample_data[25:16];
       smp_q    <= sample_data[15:6];
@@ -62,17 +72,26 @@ module brx_smp_dist (
   assign ts_carry     = ts_low < smp_ts[5:0];
   assign ts_high_next = smp_ts[23:6] + 18'd1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic ts_clk;
+
+  brx_clk_gate u_ts_gate (
+    .clk       (core_clk),
+    .enable    (sample_valid || !smp_alive),
+    .test_mode (test_mode),
+    .gated_clk (ts_clk)
+  );
+
+  always_ff @(posedge ts_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       smp_ts     <= '0;
       ts_running <= 1'b0;
     end else if (!smp_alive) begin
       smp_ts     <= '0;
       ts_running <= 1'b0;
-    end else if (sample_valid && !ts_running) begin
+    end else if (!ts_running) begin
       smp_ts     <= sample_base;
       ts_running <= 1'b1;
-    end else if (sample_valid) begin
+    end else begin
       smp_ts <= {ts_carry ? ts_high_next : smp_ts[23:6], ts_low};
     end
   end

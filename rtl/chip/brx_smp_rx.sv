@@ -2,6 +2,7 @@
 module brx_smp_rx (
   input  logic            smp_clk,
   input  logic            smp_rst_n,
+  input  logic            test_mode,
   input  logic [9:0]      smp_i,
   input  logic [9:0]      smp_q,
   input  logic            smp_frame,
@@ -60,19 +61,34 @@ module brx_smp_rx (
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      running     <= 1'b0;
       slot        <= '0;
-      timestamp   <= '0;
       frame_error <= 1'b0;
     end else begin
       frame_error <= running && cap_frame && (slot != 3'd7);
       if (cap_frame) begin
-        running   <= 1'b1;
-        slot      <= '0;
-        timestamp <= running ? timestamp + 24'd1 : '0;
+        slot <= '0;
       end else begin
         slot <= slot + 3'd1;
       end
+    end
+  end
+
+  logic frame_clk;
+
+  brx_clk_gate u_frame_gate (
+    .clk       (smp_clk),
+    .enable    (cap_frame),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      running   <= 1'b0;
+      timestamp <= '0;
+    end else begin
+      running   <= 1'b1;
+      timestamp <= running ? timestamp + 24'd1 : '0;
     end
   end
 
@@ -168,10 +184,19 @@ module brx_smp_rx (
     end
   end
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  logic shift_clk;
+
+  brx_clk_gate u_shift_gate (
+    .clk       (smp_clk),
+    .enable    (receiving && (bit_index < 6'd58)),
+    .test_mode (test_mode),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       shift <= '0;
-    end else if (receiving && (bit_index < 6'd58)) begin
+    end else begin
       shift <= {shift[56:0], cap_desc};
     end
   end

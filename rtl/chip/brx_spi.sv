@@ -1,6 +1,7 @@
 // SPI mode 0 slave: 48-bit transactions into a holding register handed to the core by a toggle.
 module brx_spi (
   input  logic        spi_clk,
+  input  logic        test_mode,
   input  logic        spi_cs_rst_n,    // spi_cs_n high: bit counter and shift register only
   input  logic        spi_core_rst_n,  // core_rst_n released in spi_clk
   input  logic        spi_core_ready,  // the same release, as data
@@ -47,11 +48,20 @@ module brx_spi (
   // BIT COUNTER AND SHIFT REGISTER
   // The read result enters the upper 32 bits after the 16th edge, so
   // spi_miso carries it during bits 31:0 while the received bits move up.
-  always_ff @(posedge spi_clk or negedge spi_cs_rst_n) begin
+  logic shift_clk;
+
+  brx_clk_gate u_shift_gate (
+    .clk       (spi_clk),
+    .enable    (bit_count <= LAST_BIT),
+    .test_mode (test_mode),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge spi_cs_rst_n) begin
     if (!spi_cs_rst_n) begin
       bit_count <= '0;
       shift     <= '0;
-    end else if (bit_count <= LAST_BIT) begin
+    end else begin
       bit_count <= bit_count + 6'd1;
       if (bit_count == READ_LOAD) begin
         shift <= {read_fresh ? read_data : 32'd0, shift[14:0], spi_mosi};
@@ -76,11 +86,23 @@ module brx_spi (
   end
 
   // HOLDING REGISTER
-  always_ff @(posedge spi_clk or negedge spi_core_rst_n) begin
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = (bit_count == LAST_BIT) && take;
+
+  brx_clk_gate u_hold_gate (
+    .clk       (spi_clk),
+    .enable    (hold_load),
+    .test_mode (test_mode),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge spi_core_rst_n) begin
     if (!spi_core_rst_n) begin
       hold_word   <= '0;
       hold_toggle <= 1'b0;
-    end else if ((bit_count == LAST_BIT) && take) begin
+    end else begin
       hold_word   <= {shift[46:0], spi_mosi};
       hold_toggle <= ~hold_toggle;
     end

@@ -106,6 +106,7 @@ module tb_chip_out_tx;
 
   brx_out_tx u_out_tx (
     .out_div_clk (out_div_clk),
+    .test_mode   (1'b0),
     .out_rst_n   (out_rst_n),
     .word_valid  (out_valid),
     .word        (out_word),

@@ -48,6 +48,7 @@ module tb_chip_sched;
   brx_dsc_queue u_dsc_queue (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
+    .test_mode   (1'b0),
     .flush       (!smp_alive),
     .mem_hold    (1'b0),
     .in_valid    (in_valid),

@@ -89,6 +89,7 @@ module tb_chip_smp_cdc;
   brx_smp_rx u_smp_rx (
     .smp_clk     (smp_clk),
     .smp_rst_n   (smp_rst_n),
+    .test_mode   (1'b0),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
     .smp_frame   (smp_frame),
@@ -134,6 +135,7 @@ module tb_chip_smp_cdc;
   brx_smp_dist u_smp_dist (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .test_mode    (1'b0),
     .smp_alive    (smp_alive),
     .sample_valid (sample_valid),
     .sample_data  (sample_data),

@@ -27,6 +27,7 @@ module tb_chip_smp_rx;
   brx_smp_rx u_smp_rx (
     .smp_clk     (smp_clk),
     .smp_rst_n   (smp_rst_n),
+    .test_mode   (1'b0),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
     .smp_frame   (smp_frame),

@@ -80,6 +80,7 @@ module tb_chip_spi_regs;
 
   brx_spi u_spi (
     .spi_clk        (spi_clk),
+    .test_mode      (1'b0),
     .spi_cs_rst_n   (spi_cs_rst_n),
     .spi_core_rst_n (spi_core_rst_n),
     .spi_core_ready (spi_core_ready),
