@@ -34,9 +34,16 @@ CHIP_LIBS_FAST = $(CHIP_STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # The design's file list wins where it exists. The partition is synthesized on
 # its own and enters the top as a black box of its abstract, so its sources
 # stay out of the top's synthesis.
-CHIP_JSON = designs/brx_chip.json
+# With CHIP_RTL_COMMIT set, the RTL and the file list come from that commit,
+# unpacked under the build folder, so that edits in progress in the work tree
+# stay out of the run.
+CHIP_RTL_ROOT = $(if $(CHIP_RTL_COMMIT),$(CHIP)/rtl/$(CHIP_RTL_COMMIT),.)
+ifneq ($(CHIP_RTL_COMMIT),)
+$(shell test -d $(CHIP_RTL_ROOT) || (mkdir -p $(CHIP_RTL_ROOT) && git archive $(CHIP_RTL_COMMIT) rtl designs | tar -x -C $(CHIP_RTL_ROOT)))
+endif
+CHIP_JSON = $(CHIP_RTL_ROOT)/designs/brx_chip.json
 CHIP_DESIGN_FILES = $(if $(wildcard $(CHIP_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHIP_JSON)),$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chip/*.sv)))
-CHIP_RTL = $(filter-out rtl/demod/%,$(CHIP_DESIGN_FILES))
+CHIP_RTL = $(patsubst ./%,%,$(addprefix $(CHIP_RTL_ROOT)/,$(filter-out rtl/demod/%,$(CHIP_DESIGN_FILES))))
 CHIP_FUNC_SDC = constraints/brx_chip_func.sdc
 CHIP_SDCS = $(CHIP_FUNC_SDC) constraints/brx_chip_shift.sdc constraints/brx_chip_bist.sdc
 
@@ -141,7 +148,7 @@ $(CHIP)/2_floorplan.odb: $(call chip_inputs,$(CHIP_NETLIST) $(addprefix $(CHIP_S
 $(CHIP)/3_scan_swap.odb: $(call chip_inputs,$(CHIP)/2_floorplan.odb $(CHIP_SCRIPTS)/scan_swap.tcl,scan)
 	$(call chip_run,3_scan_swap,scan_swap.tcl)
 
-$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(CHIP_SCRIPTS)/global_place.tcl,place)
+$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(addprefix $(CHIP_SCRIPTS)/,global_place.tcl regions.tcl),place)
 	$(call chip_run,4_global_place,global_place.tcl)
 
 $(CHIP)/5_scan_stitch.odb: $(call chip_inputs,$(CHIP)/4_global_place.odb $(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,scan_stitch.tcl synchronizers.tcl),scan)
