@@ -148,7 +148,7 @@ $(CHIP)/2_floorplan.odb: $(call chip_inputs,$(CHIP_NETLIST) $(addprefix $(CHIP_S
 $(CHIP)/3_scan_swap.odb: $(call chip_inputs,$(CHIP)/2_floorplan.odb $(CHIP_SCRIPTS)/scan_swap.tcl,scan)
 	$(call chip_run,3_scan_swap,scan_swap.tcl)
 
-$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(addprefix $(CHIP_SCRIPTS)/,global_place.tcl regions.tcl),place)
+$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(CHIP_SCRIPTS)/global_place.tcl,place)
 	$(call chip_run,4_global_place,global_place.tcl)
 
 $(CHIP)/5_scan_stitch.odb: $(call chip_inputs,$(CHIP)/4_global_place.odb $(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,scan_stitch.tcl synchronizers.tcl),scan)
