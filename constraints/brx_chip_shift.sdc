@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
-# SHIFT CLOCK
-# Scan shift runs every domain on core_clk through the test clock muxes.
+# TEST CLOCK
+# Scan shift and capture run every domain on core_clk through the test clock
+# muxes.
 set period 40.0
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
@@ -23,11 +24,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift holds test_mode and scan_en high: the clock muxes select core_clk, the
-# resets come straight from their pads and every flop takes its scan input.
+# Test mode holds test_mode high: the clock muxes select core_clk and the
+# resets come straight from their pads. scan_en stays free, so that both the
+# shift paths and the capture paths are timed, the capture paths between the
+# functional domains included, which now share core_clk. bist_en stays free
+# too and is timed as a tester input.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 0 [get_ports bist_en]
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -38,7 +40,7 @@ set_max_fanout 8 [current_design]
 # The tester drives and samples every pin against core_clk with 60% of the
 # shift period outside the chip.
 set outside [at_mean_arrival core_clk]
-set inputs [get_ports {smp_i[*] smp_q[*] smp_frame smp_desc spi_mosi spi_cs_n scan_in[*]}]
+set inputs [get_ports {smp_i[*] smp_q[*] smp_frame smp_desc spi_mosi spi_cs_n scan_in[*] scan_en bist_en}]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
 set_input_delay {*}$outside -min 0.30 $inputs
 set outputs [get_ports {out_data[*] out_frame spi_miso scan_out[*] bist_done bist_fail}]
@@ -46,9 +48,9 @@ set_output_delay {*}$outside -max [expr {0.60 * $period}] $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # RESETS
-# The pad resets reach the flops directly in test mode. They stay inactive
-# through shift, so each is bounded to one functional core period, as in the
-# functional mode, without a hold check.
+# The pad resets reach the flops directly in test mode. The tester holds them
+# inactive through shift and capture, so each is bounded to one functional
+# core period, as in the functional mode, without a hold check.
 set_input_delay {*}$outside 0.0 [get_ports {core_rst_n smp_rst_n}]
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
