@@ -51,6 +51,7 @@ module brx_acq (
   output logic [31:0] ring1_bist_rdata
 );
 
+  logic [23:0]       write_index;
   logic [1:0]        ring_write;
   logic [1:0]        ring_read;
   logic [1:0][7:0]   ring_addr;
@@ -69,6 +70,7 @@ module brx_acq (
 
   // RING PORTS
   // The sample write comes first, then the interpolator, then the correlator.
+  assign write_index  = smp_ts >> smp_step;
   assign ring_write[0] = smp_valid & ~smp_chan;
   assign ring_write[1] = smp_valid & smp_chan;
 
@@ -86,7 +88,7 @@ module brx_acq (
     .clk         (clk),
     .rst_n       (rst_n),
     .write       (ring_write[0]),
-    .write_ts    (smp_ts),
+    .write_index (write_index),
     .write_step  (smp_step),
     .write_i     (smp_i),
     .write_q     (smp_q),
@@ -108,7 +110,7 @@ module brx_acq (
     .clk         (clk),
     .rst_n       (rst_n),
     .write       (ring_write[1]),
-    .write_ts    (smp_ts),
+    .write_index (write_index),
     .write_step  (smp_step),
     .write_i     (smp_i),
     .write_q     (smp_q),

@@ -4,7 +4,7 @@ module brx_ring (
   input  logic        rst_n,
 
   input  logic        write,
-  input  logic [23:0] write_ts,
+  input  logic [23:0] write_index,       // t >> k
   input  logic [2:0]  write_step,
   input  logic [9:0]  write_i,
   input  logic [9:0]  write_q,
@@ -25,10 +25,7 @@ module brx_ring (
   output logic [31:0] bist_rdata
 );
 
-  logic [23:0] write_index;
   logic [31:0] macro_rdata;
-
-  assign write_index = write_ts >> write_step;
 
   // MACRO
   brx_sram_256x32 u_sram (

@@ -520,11 +520,16 @@ module tb_brx_acq;
     z_im = gain * (y[1] * $cos(turn) - y[0] * $sin(turn));
   endfunction
 
-  // Requests follow the equalizer's pace, with at most two outstanding. Each symbol is held to
-  // the model within 1.5% and 4 grid units, to the ideal QPSK point (+-362 +-362j) as loosely as
-  // the noise and the interpolation allow, and to 40 cycles from its request or from the write
-  // of its last sample, whichever is later.
-  task automatic run_symbols(input int b, input int count, input int pace, input result_t r);
+  // Requests follow the equalizer's pace, with at most two outstanding: the first symbols as
+  // soon as they may be requested, the others at random intervals. Each symbol is held to the
+  // model within 1.5% and 4 grid units, to the ideal QPSK point (+-362 +-362j) as loosely as the
+  // noise and the interpolation allow, and to 40 cycles from its request or from the write of
+  // its last sample, whichever is later. Of the first symbols, those whose samples are written
+  // before their request must come at least one per 18 cycles, the equalizer's own rate.
+  int rate_first [2];
+  int rate_last [2];
+
+  task automatic run_symbols(input int b, input int count, input int fast, input int pace, input result_t r);
     int  c;
     int  sent;
     int  received;
@@ -542,8 +547,16 @@ module tb_brx_acq;
     real model_sum;
     real worst_model;
     real limit;
+    int  fast_count;
+    int  fast_first;
+    int  fast_last;
+    bit  fast_done;
     symbol_t s;
     c        = bursts[b].chan;
+    fast_count = 0;
+    fast_first = 0;
+    fast_last  = 0;
+    fast_done  = 1'b0;
     sent     = 0;
     received = 0;
     worst    = 0;
@@ -555,7 +568,7 @@ module tb_brx_acq;
     while (received < count) begin
       @(negedge clk);
       req_bit[c] = 1'b0;
-      if ((sent < count) && (sent - received < 2) && ($urandom_range(pace, 0) == 0)) begin
+      if ((sent < count) && (sent - received < 2) && ((sent < fast) || ($urandom_range(pace, 0) == 0))) begin
         req_bit[c] = 1'b1;
         request_cycle.push_back(cycle + 1);
         sent++;
@@ -577,6 +590,13 @@ module tb_brx_acq;
                                         s.z_i, s.z_q, model_re, model_im));
         ready = write_cycle[c][base + 2 * received + 2];
         latency = s.cycle - ((request_cycle[0] > ready) ? request_cycle[0] : ready);
+        if ((received < fast) && (request_cycle[0] >= ready) && !fast_done) begin
+          fast_first = (fast_count == 0) ? s.cycle : fast_first;
+          fast_last  = s.cycle;
+          fast_count++;
+        end else if (fast_count > 0) begin
+          fast_done = 1'b1;
+        end
         worst = (latency > worst) ? latency : worst;
         void'(request_cycle.pop_front());
         received++;
@@ -591,6 +611,13 @@ module tb_brx_acq;
     check($sqrt(sum / real'(count)) < 1.05 * $sqrt(model_sum / real'(count)) + 2.0, $sformatf("burst %0d symbol error RMS", b));
     check(peak < 181.0, $sformatf("burst %0d symbol error peak", b));
     check(worst <= LATENCY, $sformatf("burst %0d symbol latency %0d", b, worst));
+    if (fast > 0) begin
+      $display("burst %0d: %0d symbols at the full rate in %0d cycles", b, fast_count, fast_last - fast_first);
+      rate_first[c] = fast_first;
+      rate_last[c]  = fast_last;
+    end
+    check((fast == 0) || ((fast_count >= 20) && (fast_last - fast_first <= 18 * (fast_count - 1))),
+          $sformatf("burst %0d symbol rate", b));
   endtask
 
   task automatic pulse_eq_start(input int c);
@@ -601,7 +628,8 @@ module tb_brx_acq;
   endtask
 
   // SCENARIO
-  // Channel 0 at the full rate, channel 1 at half rate; bursts 0 and 2 become ready together.
+  // Channel 0 at the full rate, channel 1 at half rate; bursts 0 and 2 become ready together,
+  // and both are equalized behind real time at the same time, with requests at pace 0.
   // Burst 1 peaks at the window's edge, burst 3 has a negative fraction. Fractions stay within
   // a quarter sample: beyond it the half sums, taken at a whole sample, lose more than the
   // amplitude tolerance (6%) to the pulse shape (+half_sample shows this on burst 3).
@@ -642,6 +670,8 @@ module tb_brx_acq;
     detect_threshold = 16'h0100;
     channel0_finished = 1'b0;
     channel1_finished = 1'b0;
+    burst1_due        = 1'b0;
+    burst1_requested  = 1'b0;
     started           = 1'b0;
 
     // Profile 1 has all four symbols and serves the burst at a whole-sample offset. The others
@@ -675,6 +705,9 @@ module tb_brx_acq;
     started = 1'b1;
 
     wait (channel0_finished && channel1_finished);
+    check(((rate_last[0] < rate_last[1]) ? rate_last[0] : rate_last[1])
+          - ((rate_first[0] > rate_first[1]) ? rate_first[0] : rate_first[1]) >= 360,
+          "both channels at the full rate together");
     $display("tb_brx_acq: %0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -682,6 +715,17 @@ module tb_brx_acq;
   initial begin
     wait (started);
     channel0();
+  end
+
+  // Burst 1's request goes in while burst 0's symbols stream.
+  bit burst1_due;
+  bit burst1_requested;
+
+  initial begin
+    wait (burst1_due);
+    request_acquisition(0, bursts[1].s0, bursts[1].profile);
+    check(acq_busy[0], "busy after a request");
+    burst1_requested = 1'b1;
   end
 
   initial begin
@@ -700,19 +744,16 @@ module tb_brx_acq;
   task automatic channel0();
     result_t r;
     int      b1_base;
-    // Burst 0, equalized behind real time so that burst 1 is acquired from the same ring meanwhile.
+    // Burst 0, equalized behind real time, its first 90 symbols at the full rate and the others
+    // slower, so that burst 1 is acquired from the same ring meanwhile.
     request_acquisition(0, bursts[0].s0, bursts[0].profile);
     wait_result(0, r);
     check_estimates(0, r);
     repeat (1200) @(negedge clk);
     pulse_eq_start(0);
-    fork
-      run_symbols(0, bursts[0].symbols, 20, r);
-      begin
-        request_acquisition(0, bursts[1].s0, bursts[1].profile);
-        check(acq_busy[0], "busy after a request");
-      end
-    join
+    burst1_due = 1'b1;
+    run_symbols(0, bursts[0].symbols, 90, 30, r);
+    wait (burst1_requested);
     wait_result(0, r);
     check_estimates(1, r);
 
@@ -746,8 +787,9 @@ module tb_brx_acq;
     request_acquisition(1, bursts[2].s0, bursts[2].profile);
     wait_result(1, r);
     check_estimates(2, r);
+    repeat (900) @(negedge clk);
     pulse_eq_start(1);
-    run_symbols(2, bursts[2].symbols, 6, r);
+    run_symbols(2, bursts[2].symbols, bursts[2].symbols, 0, r);
 
     // An abort in mid-acquisition drops the request; the same request then succeeds.
     while (!channel0_finished) begin
@@ -766,7 +808,7 @@ module tb_brx_acq;
     wait_result(1, r);
     check_estimates(3, r);
     pulse_eq_start(1);
-    run_symbols(3, bursts[3].symbols, 2, r);
+    run_symbols(3, bursts[3].symbols, 0, 2, r);
   endtask
 
 endmodule
