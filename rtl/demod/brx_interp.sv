@@ -175,17 +175,15 @@ module brx_interp (
   // DIVIDED DIFFERENCES
   // With x0 to x3 for x(b-1) to x(b+2), a = x2 - x1, d2 = x2 - 2 x1 + x0 and d3 the third
   // difference, 6 y = 6 x1 + mu (6 a + (mu - 1) (3 d2 + (mu + 1) d3)). The samples arrive in
-  // order and leave x1, a, d2 and q = 3 x2 - 3 x1 + x0 in the registers, so that d3 = x3 - q
-  // takes one subtraction in the load.
+  // order and leave x1, a and d2 in the registers, and d3 = x3 - x1 - 2 a - d2 in the load.
   logic [19:0]        sample;
   logic [1:0][9:0]    x;
   logic signed [9:0]  x1 [2];
   logic signed [10:0] a [2];
   logic signed [11:0] d2 [2];
-  logic signed [12:0] q [2];
-  logic signed [11:0] triple [2];
-  logic signed [13:0] first [2];
-  logic signed [11:0] second [2];
+  logic signed [10:0] first [2];
+  logic signed [12:0] second [2];
+  logic signed [13:0] third [2];
   logic signed [11:0] term [2];
   logic signed [14:0] coef [2];
 
@@ -195,9 +193,9 @@ module brx_interp (
   // Lane 1 is I and lane 0 is Q. Slot 1 leaves x1 - x0 in a.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      triple[l] = 12'(signed'(x[l])) + (12'(signed'(x[l])) <<< 1);
-      first[l]  = 14'(signed'(x[l])) - ((tag2_slot == 2'd2) ? 14'(x1[l]) : 14'(q[l]));
-      second[l] = 12'(first[l]) - 12'(a[l]);
+      first[l]  = 11'(signed'(x[l])) - 11'(x1[l]);
+      second[l] = 13'(first[l]) - (load ? 13'(a[l]) <<< 1 : 13'(a[l]));
+      third[l]  = 14'(second[l]) - 14'(d2[l]);
       if (stage[0]) begin
         term[l] = d2[l];
       end else if (stage[1]) begin
@@ -205,7 +203,7 @@ module brx_interp (
       end else begin
         term[l] = 12'(x1[l]) <<< 1;
       end
-      coef[l] = load ? 15'(first[l]) : 15'(term[l]) + (15'(term[l]) <<< 1);
+      coef[l] = load ? 15'(third[l]) : 15'(term[l]) + (15'(term[l]) <<< 1);
     end
   end
 
@@ -214,19 +212,16 @@ module brx_interp (
       x1 <= '{default: '0};
       a  <= '{default: '0};
       d2 <= '{default: '0};
-      q  <= '{default: '0};
     end else if (tag2_valid) begin
       for (int l = 0; l < 2; l++) begin
-        if (tag2_slot == 2'd0) begin
-          q[l] <= 13'(signed'(x[l]));
-        end else if (tag2_slot == 2'd1) begin
+        if (tag2_slot <= 2'd1) begin
           x1[l] <= signed'(x[l]);
-          a[l]  <= 11'(first[l]);
-          q[l]  <= q[l] - 13'(triple[l]);
-        end else if (tag2_slot == 2'd2) begin
-          a[l]  <= 11'(first[l]);
-          d2[l] <= second[l];
-          q[l]  <= q[l] + 13'(triple[l]);
+        end
+        if ((tag2_slot == 2'd1) | (tag2_slot == 2'd2)) begin
+          a[l] <= first[l];
+        end
+        if (tag2_slot == 2'd2) begin
+          d2[l] <= 12'(second[l]);
         end
       end
     end
