@@ -13,8 +13,4 @@ export FLOW_HOOK_WIRES = tools/hooks/wires.tcl
 export FLOW_HOOK_CONSTRAINTS = tools/hooks/constraints.tcl
 FLOW_HOOKS = $(FLOW_HOOK_WIRES) $(FLOW_HOOK_CONSTRAINTS)
 
-# PICTURES
-# The router draws no pictures, so the open viewer reads the DEF instead.
-VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
-
-TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
+TOOL_VERSIONS = gatesyn --version; laypnr -version; klayout -v
