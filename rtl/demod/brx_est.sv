@@ -139,19 +139,41 @@ module brx_est (
   assign y_shifted   = signed'(work1) >>> count;
   assign rotate_down = ~work1[19];
 
-  // DIVISION STEP
-  // Both divisions shift the remainder up by one, bring in the dividend's next bit and subtract
-  // the divisor where it fits. The parabola's divisor is 2 (2 best - left - right), so that its
-  // first bit is mu_t >= 1/2.
+  // Z ADDER
+  // One adder on work2: the angle steps, the angle differences and the phase, and the division
+  // step. Both divisions shift the remainder up by one, bring in the dividend's next bit and
+  // subtract the divisor where it fits. The parabola's divisor is 2 (2 best - left - right), so
+  // that its first bit is mu_t >= 1/2.
+  logic        divide;
   logic        dividend_bit;
   logic [20:0] trial;
-  logic [20:0] difference;
+  logic [20:0] z_operand;
+  logic        z_subtract;
+  logic [20:0] z_sum;
   logic        fits;
 
+  assign divide       = (state == PARABOLA) | (state == DIVIDE);
   assign dividend_bit = (state == DIVIDE) & GAIN_DIVIDEND_LOW[4'd11 - count[3:0]];
-  assign trial        = {work2, dividend_bit};
-  assign difference   = trial - {1'b0, work1};
-  assign fits         = ~difference[20];
+  assign trial        = divide ? {work2, dividend_bit} : {work2[19], work2};
+
+  always_comb begin
+    if (divide) begin
+      z_operand  = {1'b0, work1};
+      z_subtract = 1'b1;
+    end else if (state == CORDIC_STEP) begin
+      z_operand  = {1'b0, arctangent(count)};
+      z_subtract = ~rotate_down;
+    end else if (state == PHASE) begin
+      z_operand  = 21'(signed'(work3) >>> 5);
+      z_subtract = 1'b0;
+    end else begin
+      z_operand  = {work3[19], work3};
+      z_subtract = 1'b1;
+    end
+  end
+
+  assign z_sum = z_subtract ? trial - z_operand : trial + z_operand;
+  assign fits  = ~z_sum[20];
 
   // GAIN AND AMPLITUDE
   // x = 8 G |C| is shifted up until its top bit is set; the gain shift is 12 less that shift,
@@ -234,7 +256,7 @@ module brx_est (
           state <= PARABOLA;
         end
         PARABOLA: begin
-          work2 <= fits ? difference[19:0] : trial[19:0];
+          work2 <= fits ? z_sum[19:0] : trial[19:0];
           work3 <= {work3[18:0], fits};
           count <= count + 5'd1;
           if (count == 5'd7) begin
@@ -249,12 +271,12 @@ module brx_est (
         end
 
         // Vectoring: 18 micro-rotations take y to zero, z gathers the angle. C1 is turned while
-        // the half-sum pass still gathers C2.
+        // the half-sum pass still gathers C2. The angle of C starts at the phase's rounding.
         CORDIC_INIT: begin
           if ((run == 2'd0) ? half1_valid : halves_valid) begin
             work0 <= 20'(unsigned'(turned_i)) << 3;
             work1 <= 20'(turned_q) << 3;
-            work2 <= flip ? 20'h80000 : 20'h00000;
+            work2 <= {flip, 15'd0, run[1], 3'd0};
             count <= '0;
             state <= CORDIC_STEP;
           end
@@ -262,7 +284,7 @@ module brx_est (
         CORDIC_STEP: begin
           work0 <= rotate_down ? work0 + unsigned'(y_shifted) : work0 - unsigned'(y_shifted);
           work1 <= rotate_down ? work1 - x_shifted : work1 + x_shifted;
-          work2 <= rotate_down ? work2 + arctangent(count) : work2 - arctangent(count);
+          work2 <= z_sum[19:0];
           count <= count + 5'd1;
           if (count == 5'd17) begin
             state <= CORDIC_END;
@@ -279,19 +301,19 @@ module brx_est (
               state <= CORDIC_INIT;
             end
             2'd1: begin
-              work3 <= work2 - work3;
+              work3 <= z_sum[19:0];
               state <= CORDIC_INIT;
             end
             default: begin
               work1      <= work0;
-              work2      <= work2 - work3;
+              work2      <= z_sum[19:0];
               freq[chan] <= 16'((work3 + 20'd8) >> 4);
               state      <= PHASE;
             end
           endcase
         end
         PHASE: begin
-          phase[chan] <= 16'((work2 + 20'(signed'(work3) >>> 5) + 20'd8) >> 4);
+          phase[chan] <= z_sum[19:4];
           count       <= '0;
           state       <= NORMALIZE;
         end
@@ -327,7 +349,7 @@ module brx_est (
           end
         end
         DIVIDE: begin
-          work2           <= fits ? difference[19:0] : trial[19:0];
+          work2           <= fits ? z_sum[19:0] : trial[19:0];
           gain_mant[chan] <= {gain_mant[chan][10:0], fits};
           count           <= count + 5'd1;
           if (count == 5'd11) begin
