@@ -101,6 +101,16 @@ module brx_sched (
 
   assign entry_start = rd_data[47:24];
   assign past        = elapsed + {15'd0, window};
+
+  // The difference is taken in halves, with the upper half formed for either
+  // borrow of the lower, so that it settles within the cycle.
+  logic [12:0] elapsed_low;
+  logic [11:0] elapsed_high;
+  logic [11:0] elapsed_high_borrow;
+
+  assign elapsed_low         = {1'b0, timestamp[11:0]} - {1'b0, entry_start[11:0]};
+  assign elapsed_high        = timestamp[23:12] - entry_start[23:12];
+  assign elapsed_high_borrow = timestamp[23:12] + ~entry_start[23:12];
   assign late        = (past != 24'd0) && !past[23];
   assign send        = (state == SEND) && smp_alive && ready[channel];
   assign pop         = send;
@@ -213,7 +223,7 @@ module brx_sched (
       dsc_abort  <= 1'b0;
       late_event <= 1'b0;
     end else begin
-      elapsed    <= timestamp - entry_start;
+      elapsed    <= {elapsed_low[12] ? elapsed_high_borrow : elapsed_high, elapsed_low[11:0]};
       late_q     <= late;
       alive_prev <= smp_alive;
       dsc_abort  <= alive_prev && !smp_alive;
