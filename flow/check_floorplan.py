@@ -7,7 +7,10 @@ import sys
 # The architecture's partition frame, floorplan and scan plan, and the specification's routing layers.
 DIE_UM = (0.0, 0.0, 1335.0, 570.0)
 START_UTILIZATION = 0.64
-HALO_RANGE_UM = (20.0, 40.0)
+# The routed trials put the SRAM pins' fan-out within 8 um of the pin edge, and cells need 2 um beside a macro wall.
+HALO_PINS_RANGE_UM = (8.0, 40.0)
+HALO_SIDE_RANGE_UM = (2.0, 40.0)
+PIN_BAND_MIN_UM = 10.0
 PIN_LAYERS = {"Metal2", "Metal3"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -18,6 +21,11 @@ CHAINS = 4
 CHAIN_SPREAD = 2
 MAX_FANOUT = 8
 CLOCK_CENTRE_TOLERANCE = 0.05
+DECAP_SHARE = 0.04
+DECAP_SQUARE_UM = 100.0
+SPARE_SHARE = 0.01
+SPARE_REACH_UM = 200.0
+SPARE = re.compile(r"^spare_")
 PORT_GROUPS = ["scan_in", "scan_en", "test_mode", "bist_", "dsc_", "smp_", "core_clk", "core_rst_n",
                "prm_", "res_", "cfg_", "scan_out"]
 
@@ -249,11 +257,16 @@ def check_macros(check, design, sizes):
 
 
 def check_keepouts(check, design, sizes, settings):
-    halo = float(settings.get("MACRO_HALO", "nan"))
-    check.item("halo setting", HALO_RANGE_UM[0] <= halo <= HALO_RANGE_UM[1],
-               f"MACRO_HALO = {halo} um, target {HALO_RANGE_UM[0]:.0f} to {HALO_RANGE_UM[1]:.0f}")
+    side = float(settings.get("MACRO_HALO_SIDE", "nan"))
+    pins = float(settings.get("MACRO_HALO_PINS", "nan"))
+    band = float(settings.get("MACRO_PIN_BAND", "nan"))
+    check.item("halo setting", HALO_SIDE_RANGE_UM[0] <= side <= HALO_SIDE_RANGE_UM[1]
+               and HALO_PINS_RANGE_UM[0] <= pins <= HALO_PINS_RANGE_UM[1] and band >= PIN_BAND_MIN_UM,
+               f"MACRO_HALO_SIDE = {side}, MACRO_HALO_PINS = {pins}, MACRO_PIN_BAND = {band} um, target sides "
+               f"{HALO_SIDE_RANGE_UM[0]:.0f} to {HALO_SIDE_RANGE_UM[1]:.0f}, pin edge {HALO_PINS_RANGE_UM[0]:.0f} to "
+               f"{HALO_PINS_RANGE_UM[1]:.0f}, band at least {PIN_BAND_MIN_UM:.0f}")
     macros = macros_of(design, sizes)
-    zones = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in (box_of(m, sizes) for m in macros.values())]
+    zones = [(b[0] - side, b[1] - pins, b[2] + side, b[3] + pins) for b in (box_of(m, sizes) for m in macros.values())]
     intruders = [name for name, component in design["components"].items()
                  if name not in macros and component["x"] is not None
                  and any(overlaps(box_of(component, sizes), zone) for zone in zones)]
@@ -265,8 +278,8 @@ def check_keepouts(check, design, sizes, settings):
     for component in macros.values():
         box = box_of(component, sizes)
         front_y = box[3] if component["master"] == TABLE_MASTER else box[1]
-        if any(b[0] <= box[0] + 1 and b[2] >= box[2] - 1 and min(abs(b[1] - front_y), abs(b[3] - front_y)) <= halo + 1
-               for b in design["blockages"]):
+        if any(b[0] <= box[0] + 1 and b[2] >= box[2] - 1 and min(abs(b[1] - front_y), abs(b[3] - front_y)) <= pins + 1
+               and b[3] - b[1] >= band - 1 for b in design["blockages"]):
             fronts += 1
     check.item("pin-front blockages", fronts == len(macros), f"{fronts} of {len(macros)} macros have a placement blockage before their pins")
 
@@ -322,8 +335,9 @@ def check_scan(check, design, settings, prefixes):
     components = design["components"]
     chains = int(settings.get("SCAN_CHAINS", "0"))
     check.item("chain setting", chains == CHAINS, f"SCAN_CHAINS = {chains}, target {CHAINS}")
-    plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"])]
-    scan = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
+    # Spare flops join a chain only when an ECO uses them.
+    plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"]) and not SPARE.match(name)]
+    scan = {name for name, c in components.items() if SCAN_FLOP.match(c["master"]) and not SPARE.match(name)}
     check.item("full scan", not plain and scan, f"{len(scan)} scan flops, {len(plain)} flops without scan"
                + (f", such as {plain[0]}" if plain else ""))
 
@@ -411,6 +425,63 @@ def check_scan(check, design, settings, prefixes):
                f"scan_en reaches {len(sinks)} scan enables through buffers, {len(wide)} nets over a fanout of {MAX_FANOUT}")
 
 
+def check_decap_and_spares(check, design, sizes):
+    logic, decaps, spares = [], [], []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master in (RING_MASTER, TABLE_MASTER) or master.startswith("sg13g2_fill"):
+            continue
+        width, height = sizes[master]
+        centre = (component["x"] + width / 2, component["y"] + height / 2, width * height)
+        if master.startswith("sg13g2_decap"):
+            decaps.append(centre)
+        elif SPARE.match(name):
+            if not master.startswith("sg13g2_tie"):
+                spares.append(centre)
+        else:
+            logic.append(centre)
+    logic_area = sum(cell[2] for cell in logic)
+    decap_area = sum(cell[2] for cell in decaps)
+    check.item("decap share", decap_area >= DECAP_SHARE * logic_area,
+               f"{decap_area:.0f} um2 of decap, {100 * decap_area / logic_area:.2f}% of {logic_area:.0f} um2 of cells, "
+               f"target at least {100 * DECAP_SHARE:.0f}%")
+
+    # Squares on a grid of half their side, in which cells take at least half of the area, each need a decap cell.
+    step = DECAP_SQUARE_UM / 2
+
+    def tiles(cells):
+        found = {}
+        for x, y, area in cells:
+            key = (int(x // step), int(y // step))
+            found[key] = found.get(key, 0.0) + area
+        return found
+
+    logic_tiles, decap_tiles = tiles(logic), tiles(decaps)
+    squares, lacking = 0, []
+    for (i, j) in logic_tiles:
+        keys = [(i + a, j + b) for a in (0, 1) for b in (0, 1)]
+        if sum(logic_tiles.get(key, 0.0) for key in keys) < 0.5 * DECAP_SQUARE_UM ** 2:
+            continue
+        squares += 1
+        if not any(key in decap_tiles for key in keys):
+            lacking.append((i * step, j * step))
+    check.item("decap spread", not lacking, f"{len(lacking)} of {squares} squares of {DECAP_SQUARE_UM:.0f} um full of "
+               f"logic have no decap" + (f", such as at ({lacking[0][0]:.0f}, {lacking[0][1]:.0f})" if lacking else ""))
+
+    instances = len(logic) + len(spares)
+    check.item("spare share", len(spares) >= SPARE_SHARE * instances,
+               f"{len(spares)} spare cells, {100 * len(spares) / instances:.2f}% of {instances} instances, "
+               f"target at least {100 * SPARE_SHARE:.0f}%")
+    far = 0
+    worst = 0.0
+    for x, y, _ in logic:
+        reach = min(((x - sx) ** 2 + (y - sy) ** 2) ** 0.5 for sx, sy, _ in spares) if spares else float("inf")
+        worst = max(worst, reach)
+        far += reach > SPARE_REACH_UM
+    check.item("spare reach", bool(spares) and not far, f"{far} cells lie over {SPARE_REACH_UM:.0f} um from a spare "
+               f"cell, the farthest {worst:.0f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -418,6 +489,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--final-def")
     args = parser.parse_args()
 
     check = Checker()
@@ -434,6 +506,8 @@ def main():
         check_pins(check, placed, sizes, settings)
         check_layers(check, placed, settings)
         check_scan(check, placed, settings, prefixes)
+        if args.final_def:
+            check_decap_and_spares(check, read_def(args.final_def), sizes)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL floorplan check could not run: {error!r}")
         return 1

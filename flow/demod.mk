@@ -14,9 +14,15 @@ export SRAM_DIR
 export DEMOD_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # SOURCES
-# The design file list wins where it exists; otherwise the common wrappers come before the partition.
-DEMOD_JSON = designs/brx_demod.json
-DEMOD_RTL = $(if $(wildcard $(DEMOD_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DEMOD_JSON)),$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/demod/*.sv)))
+# DEMOD_COMMIT=REV takes the RTL of that commit, unpacked under the build folder, so that edits in progress
+# stay out of a run. The design file list wins where it exists; otherwise the common wrappers come before the
+# partition.
+DEMOD_SOURCE = $(if $(DEMOD_COMMIT),$(DEMOD)/source/$(DEMOD_COMMIT)/)
+ifneq ($(DEMOD_COMMIT),)
+$(shell mkdir -p $(DEMOD_SOURCE) && git archive $(DEMOD_COMMIT) rtl designs | tar -x -C $(DEMOD_SOURCE))
+endif
+DEMOD_JSON = $(DEMOD_SOURCE)designs/brx_demod.json
+DEMOD_RTL = $(if $(wildcard $(DEMOD_JSON)),$(addprefix $(DEMOD_SOURCE),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DEMOD_JSON))),$(sort $(wildcard $(DEMOD_SOURCE)rtl/common/*.sv)) $(sort $(wildcard $(DEMOD_SOURCE)rtl/demod/*.sv)))
 DEMOD_FUNC_SDC = constraints/brx_demod_func.sdc
 DEMOD_SDCS = $(DEMOD_FUNC_SDC) constraints/brx_demod_shift.sdc constraints/brx_demod_bist.sdc
 
@@ -27,13 +33,18 @@ export SYNTH_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
 # The outline is the architecture's partition frame. Core rows stop one row short of the north and south edges.
-DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_LAYER PIN_WINDOW_MARGIN \
+DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_SIDE MACRO_HALO_PINS MACRO_PIN_BAND \
+    PIN_LAYER PIN_WINDOW_MARGIN \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
     PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
 export DIE_AREA = 0 0 1335 570
 export CORE_MARGIN_X = 2.88
 export CORE_MARGIN_Y = 3.78
-export MACRO_HALO = 20
+# The SRAM pins' routes spread on Metal3 and Metal5 within 8 um of the pin edge, so the rows stop 8 um short of
+# it, and a band of 10 um beyond stays half empty. The sides carry no pins and keep 5 um.
+export MACRO_HALO_SIDE = 5
+export MACRO_HALO_PINS = 8
+export MACRO_PIN_BAND = 10
 export PIN_LAYER = Metal2
 export PIN_WINDOW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
@@ -53,9 +64,13 @@ export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 
 # PLACEMENT SETTINGS
-DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
+# A grid of 190 um leaves every point of the core within 188 um of a cluster's centre, under the 200 um that
+# the specification allows. Clock and hold buffers come later, so the clusters take 1.2% of the instances here.
+export SPARE_PITCH = 190
+export SPARE_SHARE = 0.012
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -75,8 +90,13 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING SETTINGS
 DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
-    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DECAP_TILE DECAP_SHARE ANTENNA_MARGIN
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Every 100 um square holds a whole tile of 50 um, so the share in each tile holds in every square. The share
+# stands above the specification's 4% by what later repairs may move.
+export DECAP_TILE = 50
+export DECAP_SHARE = 0.05
+export ANTENNA_MARGIN = 30
 
 # CONTENT STAMPS
 # Each input's stamp changes only when its content does, so a stage is redone only where an input really changed.
@@ -165,42 +185,69 @@ $(DEMOD)/10_route.def: $(DEMOD)/10_route.odb
 
 $(DEMOD)/2_floorplan.def: $(DEMOD)/2_floorplan.odb
 
-$(DEMOD)/%.png: $(DEMOD_STAMPS)/$(DEMOD)/%.def.md5 $(call demod_stamp,$(DEMOD_SCRIPTS)/picture.tcl)
-	DEMOD_DEF=$(DEMOD)/$*.def DEMOD_PICTURE=$@ $(VIEW_RUN) -log $(DEMOD)/logs/$*_picture.log \
-	    $(DEMOD_SCRIPTS)/picture.tcl > /dev/null 2>&1 || (tail -20 $(DEMOD)/logs/$*_picture.log; exit 1)
+# FINAL
+# The final database gets its fill, and the GDS is streamed from its DEF with the kit's layer map and the cells'
+# own layouts.
+export DEMOD_FINAL = $(DEMOD)/final
+DEMOD_FINAL_DEF = $(DEMOD_FINAL)/$(DEMOD_TOP).def
+DEMOD_GDS = $(DEMOD_FINAL)/$(DEMOD_TOP).gds
+DEMOD_CELL_GDS = $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(DEMOD)/11_final.odb: $(call demod_stage_inputs,$(DEMOD)/10_route.odb $(DEMOD_SCRIPTS)/final.tcl,)
+	@mkdir -p $(DEMOD_FINAL)
+	$(call demod_run,11_final,final.tcl)
+
+$(DEMOD_FINAL_DEF): $(DEMOD)/11_final.odb
+
+$(DEMOD_GDS): $(call demod_stamp,$(DEMOD_FINAL_DEF) $(DEMOD_SCRIPTS)/stream.py)
+	klayout -zz -r $(DEMOD_SCRIPTS)/stream.py -rd design=$(DEMOD_FINAL_DEF) -rd out=$@ \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(DEMOD_LEFS)" \
+	    -rd cells="$(DEMOD_CELL_GDS)" > $(DEMOD)/logs/12_stream.log 2>&1 || (tail -20 $(DEMOD)/logs/12_stream.log; exit 1)
+
+# PICTURES
+# The open viewer draws a DEF with the cells' LEF outlines; a routed picture 800 pixels wide stays under 300 kB.
+DEMOD_LEFS = $(TECH_LEF) $(STD_LEF) $(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+DEMOD_PICTURE_WIDTH = 800
+
+$(DEMOD)/%.png: $(DEMOD_STAMPS)/$(DEMOD)/%.def.md5 $(call demod_stamp,$(DEMOD_SCRIPTS)/picture.py)
+	klayout -zz -r $(DEMOD_SCRIPTS)/picture.py -rd design=$(DEMOD)/$*.def -rd lefs="$(DEMOD_LEFS)" -rd out=$@ \
+	    -rd width=$(DEMOD_PICTURE_WIDTH) > $(DEMOD)/logs/$*_picture.log 2>&1 || (tail -20 $(DEMOD)/logs/$*_picture.log; exit 1)
 
 # VIEWS
-# The abstract needs only the outline, pins and grid, so it comes from the floorplan. The timing views come from
-# the database with the clock tree, so they carry its latency, and each is written in a session with only its own
-# corner loaded.
+# The abstract and the timing views come from the final database, so they carry its pins, grid, tree latency and
+# extracted wires. Each timing view is written in a session with only its own corner loaded.
 DEMOD_VIEWS = $(DEMOD)/views
-DEMOD_VIEW_SOURCE = $(DEMOD)/8_cts.odb
+DEMOD_VIEW_SOURCE = $(DEMOD)/11_final.odb
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc: $(call demod_stamp,$(DEMOD_FUNC_SDC))
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $(DEMOD_FUNC_SDC) > $@
 
-$(DEMOD_VIEWS)/$(DEMOD_TOP).lef: $(call demod_stage_inputs,$(DEMOD)/2_floorplan.odb $(DEMOD_SCRIPTS)/abstract.tcl,)
+$(DEMOD_VIEWS)/$(DEMOD_TOP).lef: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_SCRIPTS)/abstract.tcl,)
 	@mkdir -p $(dir $@)
-	$(call demod_run,8_abstract,abstract.tcl,DEMOD_VIEW_DB=$(DEMOD)/2_floorplan.odb DEMOD_LEF_OUT=$@)
+	$(call demod_run,13_abstract,abstract.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_LEF_OUT=$@)
 
 $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc $(DEMOD_SCRIPTS)/timing_view.tcl,)
 	@mkdir -p $(dir $@)
-	$(call demod_run,8_timing_view_$*,timing_view.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_CORNERS=$* \
+	$(call demod_run,13_timing_view_$*,timing_view.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_CORNERS=$* \
 	    DEMOD_VIEW_SDC=$(DEMOD_VIEWS)/$(DEMOD_TOP).sdc DEMOD_LIB_OUT=$@)
 
 # CHECKS
 $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
 
-.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-views demod-check
+.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-final demod-views demod-check
 demod-synth: $(DEMOD_NETLIST)
 demod-floorplan: $(DEMOD)/2_floorplan.odb $(DEMOD)/2_floorplan.png
 demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
 demod-cts: $(DEMOD)/8_cts.def
-demod-route: $(DEMOD)/10_route.def
+demod-route: $(DEMOD)/10_route.def $(DEMOD)/10_route.png
+demod-final: $(DEMOD_FINAL_DEF) $(DEMOD_GDS)
 demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
 
-demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt
+demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD_FINAL_DEF) $(DEMOD)/settings/floorplan.txt \
+    $(DEMOD)/settings/scan.txt
 	python3 flow/check_floorplan.py --def $(DEMOD)/7_placed.def --start-def $(DEMOD)/3_scan_swap.def \
+	    --final-def $(DEMOD_FINAL_DEF) \
 	    --netlist $(DEMOD_NETLIST) --settings $(DEMOD)/settings/floorplan.txt --settings $(DEMOD)/settings/scan.txt \
 	    --lef $(TECH_LEF) --lef $(STD_LEF) $(foreach m,$(DEMOD_MACROS),--lef $(SRAM_DIR)/lef/$(m).lef)

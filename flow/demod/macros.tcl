@@ -5,7 +5,6 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set halo $::env(MACRO_HALO)
 
 # FIND MACROS
 # The ring buffers and the tap table are found by their masters, whatever the RTL calls their wrappers.
@@ -52,14 +51,19 @@ foreach inst [concat $rings $table] {
 }
 
 # KEEP-OUTS
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Each macro's pins lie on its one long edge, and the other long edge lies on the core edge, so the vertical halo
+# only keeps the rows off the pins. The sides need room only for the cells' pin access beside the macro wall.
+set halo_side $::env(MACRO_HALO_SIDE)
+set halo_pins $::env(MACRO_HALO_PINS)
+cut_rows -halo_width_x $halo_side -halo_width_y $halo_pins
 
-# The band in front of each macro's pins is kept half empty for the hold buffers on its inputs and for the routes into its pins.
-set band 30
+# The band in front of each macro's pins is kept half empty for the hold buffers on its inputs and for the routes
+# into its pins.
+set band $::env(MACRO_PIN_BAND)
 foreach inst [concat $rings $table] {
     set box [$inst getBBox]
-    set margin [expr {round($halo * $dbu)}]
-    set depth [expr {round(($halo + $band) * $dbu)}]
+    set margin [expr {round($halo_pins * $dbu)}]
+    set depth [expr {round(($halo_pins + $band) * $dbu)}]
     if {$inst eq $table} {
         set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMax] + $margin}] [$box xMax] [expr {[$box yMax] + $depth}]]
     } else {
@@ -67,3 +71,18 @@ foreach inst [concat $rings $table] {
     }
     $blockage setMaxDensity 50
 }
+
+# ROW AREA
+# The placeable area counts the rows outside the halos, with the bands at half.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + ([$box dx] / double($dbu)) * ([$box dy] / double($dbu))}]
+}
+set band_area 0.0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set band_area [expr {$band_area + ([$box dx] / double($dbu)) * ([$box dy] / double($dbu))}]
+}
+puts [format "rows %.0f um2 outside the halos, %.0f um2 placeable with the bands at half density" \
+    $row_area [expr {$row_area - $band_area / 2}]]

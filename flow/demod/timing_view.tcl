@@ -6,5 +6,5 @@ set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 # One corner is loaded in this session, so the view's clock-to-output times are that corner's own.
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name brx_demod_$::env(DEMOD_CORNERS) -cell_name brx_demod $::env(DEMOD_LIB_OUT)
