@@ -139,6 +139,42 @@ module brx_est (
   assign y_shifted   = signed'(work1) >>> count;
   assign rotate_down = ~work1[19];
 
+  // X AND Y ADDERS
+  // One adder on work0: the spreads from the best metric, the CORDIC's x and the scaling; one on
+  // work1: the parabola's divisor and the CORDIC's y.
+  logic [19:0] x_operand;
+  logic        x_subtract;
+  logic [19:0] x_sum;
+  logic [19:0] y_operand;
+  logic        y_subtract;
+  logic [19:0] y_sum;
+
+  always_comb begin
+    if (state == SPREAD_LEFT) begin
+      x_operand  = work1;
+      x_subtract = 1'b1;
+    end else if (state == SPREAD_RIGHT) begin
+      x_operand  = work2;
+      x_subtract = 1'b1;
+    end else if (state == CORDIC_STEP) begin
+      x_operand  = unsigned'(y_shifted);
+      x_subtract = ~rotate_down;
+    end else begin
+      x_operand  = x_shifted;
+      x_subtract = 1'b1;
+    end
+    if (state == CORDIC_STEP) begin
+      y_operand  = x_shifted;
+      y_subtract = rotate_down;
+    end else begin
+      y_operand  = work2;
+      y_subtract = 1'b0;
+    end
+  end
+
+  assign x_sum = x_subtract ? work0 - x_operand : work0 + x_operand;
+  assign y_sum = y_subtract ? work1 - y_operand : work1 + y_operand;
+
   // Z ADDER
   // One adder on work2: the angle steps, the angle differences and the phase, and the division
   // step. Both divisions shift the remainder up by one, bring in the dividend's next bit and
@@ -239,17 +275,17 @@ module brx_est (
             run    <= 2'd0;
             state  <= CORDIC_INIT;
           end else begin
-            work1    <= work0 - work1;
+            work1    <= x_sum;
             negative <= work2 < work1;
             state    <= SPREAD_RIGHT;
           end
         end
         SPREAD_RIGHT: begin
-          work2 <= work0 - work2;
+          work2 <= x_sum;
           state <= PARABOLA_SETUP;
         end
         PARABOLA_SETUP: begin
-          work1 <= (work1 + work2) << 1;
+          work1 <= y_sum << 1;
           work2 <= negative ? work2 - work1 : work1 - work2;
           work3 <= '0;
           count <= '0;
@@ -271,19 +307,20 @@ module brx_est (
         end
 
         // Vectoring: 18 micro-rotations take y to zero, z gathers the angle. C1 is turned while
-        // the half-sum pass still gathers C2. The angle of C starts at the phase's rounding.
+        // the half-sum pass still gathers C2. The angle of C2 starts at the frequency's rounding,
+        // 8, and that of C at twice it, since the phase takes away the difference.
         CORDIC_INIT: begin
           if ((run == 2'd0) ? half1_valid : halves_valid) begin
             work0 <= 20'(unsigned'(turned_i)) << 3;
             work1 <= 20'(turned_q) << 3;
-            work2 <= {flip, 15'd0, run[1], 3'd0};
+            work2 <= {flip, 14'd0, run, 3'd0};
             count <= '0;
             state <= CORDIC_STEP;
           end
         end
         CORDIC_STEP: begin
-          work0 <= rotate_down ? work0 + unsigned'(y_shifted) : work0 - unsigned'(y_shifted);
-          work1 <= rotate_down ? work1 - x_shifted : work1 + x_shifted;
+          work0 <= x_sum;
+          work1 <= y_sum;
           work2 <= z_sum[19:0];
           count <= count + 5'd1;
           if (count == 5'd17) begin
@@ -307,7 +344,7 @@ module brx_est (
             default: begin
               work1      <= work0;
               work2      <= z_sum[19:0];
-              freq[chan] <= 16'((work3 + 20'd8) >> 4);
+              freq[chan] <= work3[19:4];
               state      <= PHASE;
             end
           endcase
@@ -329,7 +366,7 @@ module brx_est (
           end
         end
         SCALE: begin
-          work0 <= work0 - x_shifted;
+          work0 <= x_sum;
           count <= 5'd6;
           if (count == 5'd6) begin
             count <= 5'd5;
