@@ -69,6 +69,28 @@ CHIP_REPAIR_SETTINGS = CHIP_SETUP_MARGIN CHIP_MAX_UTILIZATION CHIP_PLACE_DONT_US
 CHIP_SETUP_MARGIN = 0.0
 CHIP_MAX_UTILIZATION = 95
 
+# CLOCK TREE SETTINGS
+CHIP_CTS_SETTINGS = CHIP_CTS_ROOT_BUFFER CHIP_CTS_BUFFERS CHIP_CTS_CLUSTER_SIZE CHIP_CTS_CLUSTER_DIAMETER \
+    CHIP_CTS_MAX_SKEW CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
+CHIP_CTS_ROOT_BUFFER = sg13g2_buf_16
+CHIP_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CHIP_CTS_CLUSTER_SIZE = 8
+CHIP_CTS_CLUSTER_DIAMETER = 60
+CHIP_CTS_MAX_SKEW = 0.15
+# Hold into the SRAMs' inputs needs this margin at the fast corner.
+CHIP_HOLD_MARGIN = 0.1
+
+# ROUTING SETTINGS
+CHIP_ROUTE_SETTINGS = CHIP_GRT_ADJUSTMENTS CHIP_DECAP_TILE CHIP_DECAP_SHARE CHIP_SPARE_REACH CHIP_SPARE_SHARE \
+    CHIP_ANTENNA_MARGIN CHIP_FILL_CELLS CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
+CHIP_GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.1
+CHIP_DECAP_TILE = 50
+CHIP_DECAP_SHARE = 0.05
+CHIP_SPARE_REACH = 150
+CHIP_SPARE_SHARE = 0.012
+CHIP_ANTENNA_MARGIN = 30
+CHIP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 # CONTENT STAMPS
 # A stamp changes only when its file's content does, so a stage is redone only
 # where an input really changed, whatever the file dates say.
@@ -89,6 +111,8 @@ $(eval $(call chip_settings,synth,$(CHIP_SYNTH_SETTINGS)))
 $(eval $(call chip_settings,scan,$(CHIP_SCAN_SETTINGS)))
 $(eval $(call chip_settings,place,$(CHIP_PLACE_SETTINGS)))
 $(eval $(call chip_settings,repair,$(CHIP_REPAIR_SETTINGS)))
+$(eval $(call chip_settings,cts,$(CHIP_CTS_SETTINGS)))
+$(eval $(call chip_settings,route,$(CHIP_ROUTE_SETTINGS)))
 
 # The partition's views are stamped where they lie, without a rule that would
 # rerun the partition flow from here. make demod-views writes them.
@@ -134,7 +158,13 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_NETLIST=$(CHIP_NE
     CHIP_LIBS_SLOW="$(CHIP_LIBS_SLOW)" CHIP_LIBS_FAST="$(CHIP_LIBS_FAST)" \
     CHIP_SCAN_FLOPS="$(CHIP_SCAN_FLOPS)" CHIP_PLACE_DENSITY=$(CHIP_PLACE_DENSITY) CHIP_PLACE_SEED=$(CHIP_PLACE_SEED) \
     CHIP_DONT_USE="$(CHIP_PLACE_DONT_USE)" CHIP_ROUTING_LAYERS=$(CHIP_ROUTING_LAYERS) \
-    CHIP_SETUP_MARGIN=$(CHIP_SETUP_MARGIN) CHIP_MAX_UTILIZATION=$(CHIP_MAX_UTILIZATION)
+    CHIP_SETUP_MARGIN=$(CHIP_SETUP_MARGIN) CHIP_MAX_UTILIZATION=$(CHIP_MAX_UTILIZATION) \
+    CHIP_CTS_ROOT_BUFFER=$(CHIP_CTS_ROOT_BUFFER) CHIP_CTS_BUFFERS="$(CHIP_CTS_BUFFERS)" \
+    CHIP_CTS_CLUSTER_SIZE=$(CHIP_CTS_CLUSTER_SIZE) CHIP_CTS_CLUSTER_DIAMETER=$(CHIP_CTS_CLUSTER_DIAMETER) \
+    CHIP_CTS_MAX_SKEW=$(CHIP_CTS_MAX_SKEW) CHIP_HOLD_MARGIN=$(CHIP_HOLD_MARGIN) \
+    CHIP_GRT_ADJUSTMENTS="$(CHIP_GRT_ADJUSTMENTS)" CHIP_DECAP_TILE=$(CHIP_DECAP_TILE) \
+    CHIP_DECAP_SHARE=$(CHIP_DECAP_SHARE) CHIP_SPARE_REACH=$(CHIP_SPARE_REACH) CHIP_SPARE_SHARE=$(CHIP_SPARE_SHARE) \
+    CHIP_ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) CHIP_FILL_CELLS="$(CHIP_FILL_CELLS)"
 
 define chip_run
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports
@@ -160,8 +190,19 @@ $(CHIP)/6_repair.odb: $(call chip_inputs,$(CHIP)/5_scan_stitch.odb $(CHIP_NETLIS
 $(CHIP)/7_placed.odb: $(call chip_inputs,$(CHIP)/6_repair.odb $(addprefix $(CHIP_SCRIPTS)/,detail_place.tcl placement_report.tcl),place)
 	$(call chip_run,7_placed,detail_place.tcl)
 
+$(CHIP)/8_cts.odb: $(call chip_inputs,$(CHIP)/7_placed.odb $(CHIP_SCRIPTS)/cts.tcl,cts)
+	$(call chip_run,8_cts,cts.tcl)
+
+$(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)/global_route.tcl,route)
+	$(call chip_run,9_global_route,global_route.tcl)
+
+$(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIPTS)/detail_route.tcl,route)
+	$(call chip_run,10_route,detail_route.tcl)
+
 $(CHIP)/2_floorplan.def: $(CHIP)/2_floorplan.odb
 $(CHIP)/7_placed.def: $(CHIP)/7_placed.odb
+$(CHIP)/8_cts.def: $(CHIP)/8_cts.odb
+$(CHIP)/10_route.def: $(CHIP)/10_route.odb
 $(CHIP)/reports/scan_chains.txt: $(CHIP)/5_scan_stitch.odb
 
 CHIP_VIEW_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef $(CHIP_LEFS)
@@ -172,10 +213,13 @@ $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 	    || (tail -20 $(CHIP)/logs/$*_picture.log; exit 1)
 
 # CHECKS
-.PHONY: chip-synth chip-floorplan chip-place chip-check
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-check
 chip-synth: $(CHIP_NETLIST)
 chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
 chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
+chip-cts: $(CHIP)/8_cts.def
+chip-global-route: $(CHIP)/9_global_route.odb
+chip-route: $(CHIP)/10_route.def
 chip-check: $(CHIP)/7_placed.def
 	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
