@@ -11,6 +11,7 @@ detailed_route -output_drc $reports/10_route_drc.rpt -bottom_routing_layer Metal
 
 # RESULTS
 check_placement
+report_design_area
 check_antennas -report_file $reports/10_route_antennas.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
