@@ -126,35 +126,41 @@ module brx_derot (
   end
 
   // ROTATION
-  // The sum of the two products is registered before its shift by the gain's exponent, and the
-  // output level of z_i then z_q passes through the two output registers.
-  logic signed [26:0] rotated;
-  logic signed [26:0] scaled;         // 1/2 grid unit
+  // The sum of the two products is registered in two halves, the carry between them added in
+  // the next cycle before the shift by the gain's exponent, and the output level of z_i then z_q
+  // passes through the two output registers.
+  logic [13:0]        rotated_low;
+  logic signed [12:0] rotated_high;
+  logic signed [25:0] rotated;
+  logic signed [25:0] scaled;         // 1/2 grid unit
   logic signed [11:0] z_next;
   logic signed [11:0] z_i;
   logic signed [11:0] z_q;
 
-  assign scaled = rotated >>> shift[stage_chan];
+  assign rotated = {rotated_high + 13'(rotated_low[13]), rotated_low[12:0]};
+  assign scaled  = rotated >>> shift[stage_chan];
 
   always_comb begin
-    if (scaled > 27'sd4094) begin
+    if (scaled > 26'sd4094) begin
       z_next = 12'sd2047;
-    end else if (scaled < -27'sd4096) begin
+    end else if (scaled < -26'sd4096) begin
       z_next = -12'sd2048;
     end else begin
-      z_next = 12'((scaled + 27'sd1) >>> 1);
+      z_next = 12'((scaled + 26'sd1) >>> 1);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotated <= '0;
-      z_i     <= '0;
-      z_q     <= '0;
+      rotated_low  <= '0;
+      rotated_high <= '0;
+      z_i          <= '0;
+      z_q          <= '0;
     end else begin
-      rotated <= 27'(product_i) + 27'(product_q);
-      z_i     <= z_q;
-      z_q     <= z_next;
+      rotated_low  <= {1'b0, product_i[12:0]} + {1'b0, product_q[12:0]};
+      rotated_high <= product_i[25:13] + product_q[25:13];
+      z_i          <= z_q;
+      z_q          <= z_next;
     end
   end
 
