@@ -256,7 +256,8 @@ module tb_brx_ctl;
   task automatic send(input int c, input bit late, input int outcome);
     logic [63:0] f;
     burst_t      b;
-    while (!(pin_ready[c] && cycle >= ignore_until[c]) || pins_busy) @(posedge clk);
+    @(negedge clk);
+    while (!(pin_ready[c] && cycle >= ignore_until[c]) || pins_busy) @(negedge clk);
     pins_busy = 1'b1;
     f = {$urandom(), $urandom()};
     f[8:6] = 3'($urandom_range(5, 0));
@@ -272,11 +273,10 @@ module tb_brx_ctl;
     pin_late   <= late;
     ignore_until[c] = cycle + 5;
     sent[c].push_back(b);
-    @(posedge clk);
+    @(negedge clk);
     pin_valid <= 1'b0;
     pins_busy = 1'b0;
-    @(posedge clk);
-    @(posedge clk);
+    @(negedge clk);
     if (pin_ready[c] !== 1'b0) ready_errors++;
   endtask
 
@@ -289,7 +289,8 @@ module tb_brx_ctl;
     $finish;
   end
 
-  // The channel's slot is taken at the pins two cycles after the descriptor.
+  // The channel's slot is taken at the pins two cycles after the descriptor. Pins change at falling edges,
+  // away from the rising edge at which the port registers and the models sample.
   initial begin
     acquiring    = '{-1, -1};
     equalizing   = '{-1, -1};
@@ -297,7 +298,7 @@ module tb_brx_ctl;
     statuses     = '{0, 0};
     dones        = '{0, 0};
     acq_starts   = 0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     check(pin_ready == 2'b00, "dsc_ready low in reset");
     rst_n <= 1'b1;
 
@@ -322,10 +323,10 @@ module tb_brx_ctl;
     join
     fork
       wait (statuses[0] == 7 && statuses[1] == 5);
-      repeat (20000) @(posedge clk);
+      repeat (20000) @(negedge clk);
     join_any
     check(statuses[0] == 7 && statuses[1] == 5, "every descriptor ends in one status, in order");
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     check(dones[0] == 7 && dones[1] == 5, "dsc_done once a status");
     check(busy == 2'b00, "channels idle");
 
@@ -336,11 +337,11 @@ module tb_brx_ctl;
     send(1, 0, 0);
     send(1, 1, 0);
     wait (equalizing[0] >= 0);
-    @(posedge clk);
+    @(negedge clk);
     pin_abort <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     pin_abort <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
     for (int c = 0; c < 2; c++) begin
       for (int i = 0; i < sent[c].size(); i++) sent[c][i].aborted = 1'b1;
     end
@@ -348,7 +349,7 @@ module tb_brx_ctl;
     acquiring  = '{-1, -1};
     fork
       wait (statuses[0] == 10 && statuses[1] == 7);
-      repeat (2000) @(posedge clk);
+      repeat (2000) @(negedge clk);
     join_any
     check(statuses[0] == 10 && statuses[1] == 7, "an abort ends every slot with a status");
 
@@ -356,16 +357,16 @@ module tb_brx_ctl;
     send(1, 0, 0);
     fork
       wait (statuses[1] == 8);
-      repeat (5000) @(posedge clk);
+      repeat (5000) @(negedge clk);
     join_any
     check(statuses[1] == 8, "a burst after the abort completes");
 
     // Hold keeps dsc_ready low
     hold <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     check(pin_ready == 2'b00, "dsc_ready low while held");
     hold <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     check(pin_ready == 2'b11, "dsc_ready high again");
 
     // Three descriptors taken while the first is still acquired, a fourth refused
@@ -373,12 +374,12 @@ module tb_brx_ctl;
     send(1, 0, 0);
     send(1, 0, 0);
     send(1, 1, 0);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     check(pin_ready[1] == 1'b0 && equalizing[1] < 0, "three held with none equalized, and no fourth taken");
     acq_hold = 1'b0;
     fork
       wait (statuses[1] == 11);
-      repeat (5000) @(posedge clk);
+      repeat (5000) @(negedge clk);
     join_any
     check(statuses[1] == 11, "the three end in order");
 
@@ -387,13 +388,13 @@ module tb_brx_ctl;
       acq_hold = 1'b1;
       send(0, 0, 0);
       send(0, 0, 0);
-      while (!(pin_ready[0] && cycle >= ignore_until[0])) @(posedge clk);
+      while (!(pin_ready[0] && cycle >= ignore_until[0])) @(negedge clk);
       acq_hold = 1'b0;
-      repeat (gap) @(posedge clk);
+      repeat (gap) @(negedge clk);
       send(0, 0, 0);
       fork
         wait (statuses[0] == 13 + 3 * gap);
-        repeat (5000) @(posedge clk);
+        repeat (5000) @(negedge clk);
       join_any
       check(statuses[0] == 13 + 3 * gap, $sformatf("three end in order with an acquisition ending %0d cycles ahead", gap));
     end
