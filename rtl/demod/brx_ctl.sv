@@ -70,7 +70,7 @@ module brx_ctl (
     FINISHED
   } acq_state_t;
 
-  // Fields that a burst keeps until its status segment
+  // Fields kept until the status
   typedef struct packed {
     logic [6:0]  modem;
     logic [11:0] length;
@@ -79,14 +79,14 @@ module brx_ctl (
     logic [7:0]  tag;
   } fields_t;
 
-  // Fields used up by the starts of acquisition and equalization
+  // Fields for the two starts
   typedef struct packed {
     logic [23:0] s0;
     logic [6:0]  plen;
     logic [14:0] seed;
   } start_t;
 
-  // The window and the amplitude's range leave timing 12 and amplitude 14 significant bits.
+  // The search window leaves the timing 12 significant bits, and the input range the amplitude 14.
   typedef struct packed {
     logic [11:0] timing;
     logic [15:0] freq;
@@ -362,7 +362,7 @@ module brx_ctl (
     fields_t     e_fields_q;
     estimates_t  e_estimates_q;
 
-    // Waiting, from the port or from the parked descriptor
+    // Waiting, from port or parked
     always_ff @(posedge w_clk or negedge rst_n) begin
       if (!rst_n) begin
         w_fields_q <= '0;
@@ -398,7 +398,7 @@ module brx_ctl (
       end
     end
 
-    // Equalizing from acquiring, or parked from the port
+    // Equalizing, or parked
     always_ff @(posedge e_clk or negedge rst_n) begin
       if (!rst_n) begin
         e_fields_q    <= '0;
