@@ -67,13 +67,12 @@ module brx_corr (
   logic              first;              // channel that became ready first
 
   logic              pass;
-  logic [6:0]        read_count;
-  logic [7:0]        read_start;
+  logic [6:0]        read_count;         // reads of a pass, then steps of its metrics
+  logic [2:0]        metric_step;        // offset, then I or Q
   logic [5:0]        fetch_index;
   logic [3:0][1:0]   fifo;
   logic [2:0]        fifo_count;
   logic [3:0]        lookup;             // lookups in flight, by age
-  logic [2:0]        metric_step;        // offset, then I or Q
 
   logic              tag1_valid;
   logic              tag1_parity;
@@ -197,7 +196,8 @@ module brx_corr (
   assign pops_pending = {1'b0, tag1_valid & tag1_pop} + {1'b0, tag2_valid & tag2_pop};
   assign symbol_ready = ~needs_pop | (fifo_count > {1'b0, pops_pending});
   assign read         = (state == PASS | half_mode) & reads_left & symbol_ready & ~overrun_stop;
-  assign read_addr    = read_start + (half_mode ? {read_count, 1'b0} : {1'b0, read_count});
+  assign read_addr    = start_index[chan][7:0] + first_offset[7:0]
+                        + (half_mode ? {read_count, 1'b0} : {1'b0, read_count});
   assign pass_end     = (state == PASS | half_mode) & ~reads_left & ~tag1_valid & ~tag2_valid;
 
   // PREAMBLE LOOKUP
@@ -273,6 +273,7 @@ module brx_corr (
   logic [16:0]        square_scaled;
   logic [17:0]        metric_sum;
 
+  assign metric_step   = read_count[2:0];
   assign square_input  = metric_step[0] ? acc_q[0] : acc_i[0];
   assign square        = square_input * square_input;
   assign square_scaled = 17'(unsigned'(square) >> 14);
@@ -399,9 +400,7 @@ module brx_corr (
       chan        <= 1'b0;
       pass        <= 1'b0;
       read_count  <= '0;
-      read_start  <= '0;
       fetch_index <= '0;
-      metric_step <= '0;
     end else if (acq_abort) begin
       state <= IDLE;
     end else begin
@@ -419,7 +418,6 @@ module brx_corr (
             chan        <= pick;
             pass        <= 1'b0;
             read_count  <= '0;
-            read_start  <= start_index[pick][7:0] - 8'd4;
             fetch_index <= '0;
           end
         end
@@ -428,29 +426,26 @@ module brx_corr (
             state <= IDLE;
           end else if (pass_end) begin
             state       <= METRIC;
-            metric_step <= '0;
+            read_count  <= '0;
             fetch_index <= '0;
           end
         end
         METRIC: begin
-          metric_step <= metric_step + 3'd1;
+          read_count <= read_count + 7'd1;
           if (metric_step == 3'd7) begin
+            read_count <= '0;
             if (pass) begin
               state <= HALF_SETUP;
             end else begin
-              state      <= PASS;
-              pass       <= 1'b1;
-              read_count <= '0;
-              read_start <= start_index[chan][7:0];
+              state <= PASS;
+              pass  <= 1'b1;
             end
           end
         end
         // The estimator takes the last metric in the first cycle here, and d* in the next.
         HALF_SETUP: begin
           if (!metric_valid) begin
-            state      <= HALF;
-            read_count <= '0;
-            read_start <= start_index[chan][7:0] + {5'd0, best_offset} - 8'd4;
+            state <= HALF;
           end
         end
         HALF: begin
