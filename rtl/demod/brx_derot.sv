@@ -94,17 +94,38 @@ module brx_derot (
   // Lane I and lane Q each take one product a cycle: K cos and K sin in the load, the Horner
   // steps, then z_i = y_i K cos + y_q K sin and z_q = y_q K cos + y_i (-K sin). Both operands
   // of each product come straight from registers: the mantissa waits in the Horner registers
-  // and each factor is registered in the cycle before its product, and the two products of a
-  // rotation add up in one tree.
+  // and each factor is registered in the cycle before its product. Each lane adds to its product
+  // the gain's rounding, the Horner coefficient with its rounding, or in lane I lane Q's product
+  // for the rotation.
   logic signed [10:0] mu_factor;
   logic signed [10:0] factor_i;
   logic signed [10:0] factor_q;
-  logic signed [25:0] product_i;
+  logic               horner;
   logic signed [25:0] product_q;
+  logic signed [25:0] addend_i;
+  logic signed [25:0] addend_q;
+  logic signed [25:0] lane_i;
+  logic signed [25:0] lane_q;
 
-  assign mu_factor    = signed'({stage[0], stage[0], load | stage[0], mu});
-  assign product_i    = horner_i * factor_i;
-  assign product_q    = horner_q * factor_q;
+  assign mu_factor = signed'({stage[0], stage[0], load | stage[0], mu});
+  assign horner    = stage[0] | stage[1] | stage[2];
+  assign product_q = horner_q * factor_q;
+
+  always_comb begin
+    if (load) begin
+      addend_i = 26'sd2048;
+      addend_q = 26'sd2048;
+    end else if (horner) begin
+      addend_i = 26'(signed'({coef_i, 8'd128}));
+      addend_q = 26'(signed'({coef_q, 8'd128}));
+    end else begin
+      addend_i = product_q;
+      addend_q = 26'sd0;
+    end
+  end
+
+  assign lane_i = horner_i * factor_i + addend_i;
+  assign lane_q = product_q + addend_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,19 +147,15 @@ module brx_derot (
   end
 
   // ROTATION
-  // The sum of the two products is registered in two halves, the carry between them added in
-  // the next cycle before the shift by the gain's exponent, and the output level of z_i then z_q
-  // passes through the two output registers.
-  logic [13:0]        rotated_low;
-  logic signed [12:0] rotated_high;
+  // Lane I's sum is registered before its shift by the gain's exponent, and the output level of
+  // z_i then z_q passes through the two output registers.
   logic signed [25:0] rotated;
   logic signed [25:0] scaled;         // 1/2 grid unit
   logic signed [11:0] z_next;
   logic signed [11:0] z_i;
   logic signed [11:0] z_q;
 
-  assign rotated = {rotated_high + 13'(rotated_low[13]), rotated_low[12:0]};
-  assign scaled  = rotated >>> shift[stage_chan];
+  assign scaled = rotated >>> shift[stage_chan];
 
   always_comb begin
     if (scaled > 26'sd4094) begin
@@ -152,15 +169,13 @@ module brx_derot (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotated_low  <= '0;
-      rotated_high <= '0;
-      z_i          <= '0;
-      z_q          <= '0;
+      rotated <= '0;
+      z_i     <= '0;
+      z_q     <= '0;
     end else begin
-      rotated_low  <= {1'b0, product_i[12:0]} + {1'b0, product_q[12:0]};
-      rotated_high <= product_i[25:13] + product_q[25:13];
-      z_i          <= z_q;
-      z_q          <= z_next;
+      rotated <= lane_i;
+      z_i     <= z_q;
+      z_q     <= z_next;
     end
   end
 
@@ -184,14 +199,14 @@ module brx_derot (
         horner_q <= signed'({3'b000, mant[lookup_chan]});
       end
       if (load) begin
-        gain_cos <= 11'((product_i + 26'sd2048) >>> 12);
-        gain_sin <= 11'((product_q + 26'sd2048) >>> 12);
+        gain_cos <= 11'(lane_i >>> 12);
+        gain_sin <= 11'(lane_q >>> 12);
         horner_i <= coef_i;
         horner_q <= coef_q;
       end
-      if (stage[0] | stage[1] | stage[2]) begin
-        horner_i <= coef_i + 15'((product_i + 26'sd128) >>> 8);
-        horner_q <= coef_q + 15'((product_q + 26'sd128) >>> 8);
+      if (horner) begin
+        horner_i <= 15'(lane_i >>> 8);
+        horner_q <= 15'(lane_q >>> 8);
       end
       if (stage[3]) begin
         sym_valid[stage_chan] <= 1'b1;
