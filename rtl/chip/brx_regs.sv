@@ -146,12 +146,7 @@ module brx_regs (
   end
 
   // BURST COUNTERS
-  // At most one status segment is counted a cycle, so the eight counters share
-  // one incrementer.
   logic [7:0][15:0] bursts;
-  logic [15:0]      burst_next;
-
-  assign burst_next = bursts[burst_chan] + 16'd1;
 
   for (genvar c = 0; c < 8; c++) begin : g_bursts
     logic        hit;
@@ -177,7 +172,7 @@ module brx_regs (
       end else if (clear) begin
         value <= {15'd0, hit};
       end else begin
-        value <= burst_next;
+        value <= value + 16'd1;
       end
     end
 
@@ -226,7 +221,6 @@ module brx_regs (
     logic        write;
     logic        plen_write;
     logic        seed_write;
-    logic        plen_clk;
     logic        seed_clk;
     logic [6:0]  plen;
     logic [14:0] seed;
@@ -260,17 +254,11 @@ module brx_regs (
       assign preamble[p][w] = word;
     end
 
-    brx_clk_gate u_plen_gate (
-      .clk       (core_clk),
-      .enable    (plen_write),
-      .test_mode (test_mode),
-      .gated_clk (plen_clk)
-    );
-
-    always_ff @(posedge plen_clk or negedge core_rst_n) begin
+    // Seven bits are too few to pay for a clock gate.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         plen <= 7'd64;
-      end else begin
+      end else if (plen_write) begin
         plen <= plen_value;
       end
     end
