@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Runs the chip top's unit testbenches in the simulator, one log each.
+# UNIT_LOG_DIR moves the logs, so that runs side by side keep their own.
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/chip_rtl/unit
+out=${UNIT_LOG_DIR:-build/chip_rtl/unit}
 mkdir -p "$out"
 
 if [ "$#" -gt 0 ]; then
