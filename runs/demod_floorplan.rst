@@ -16,12 +16,13 @@ cells. The supply pins run upright on Metal4 over the whole macro, and the
 grid crosses them with Metal5 straps inside the macro's own outline, so they
 need no room outside it.
 
-We measured the signal wires of a routed trial in the enlarged outline of
-1335 x 880 um (Partition placement, Diagnostic placement in an enlarged
-outline), with the old keep-outs, in strips of 2 um in front of each pin
-edge. The pins leave on Metal2 at 10 to 18% of its
-tracks, straight through the halo. Metal3 and Metal5 carry the sideways
-fan-out, and only close to the edge:
+We routed the RTL of commit ad81751 in the enlarged outline of 1335 x 880 um
+(Partition placement, Diagnostic placement in an enlarged outline), once with
+the old keep-outs and once with the new ones, with the flow of commit
+e3569e7. In the run with the old keep-outs we measured the signal wires in
+strips of 2 um in front of each pin edge. The pins leave on Metal2 at 10 to
+18% of its tracks, straight through the halo. Metal3 and Metal5 carry the
+sideways fan-out, and only close to the edge:
 
 .. list-table::
    :header-rows: 1
@@ -32,36 +33,36 @@ fan-out, and only close to the edge:
      - Metal3, tap table
      - Metal5, ring west
    * - 0 to 2 um
-     - 41.6%
-     - 27.9%
-     - 36.5%
-     - 44.7%
+     - 43.7%
+     - 32.3%
+     - 36.6%
+     - 41.7%
    * - 2 to 4 um
-     - 32.4%
-     - 28.1%
-     - 27.4%
-     - 14.0%
+     - 53.0%
+     - 50.1%
+     - 26.9%
+     - 37.2%
    * - 4 to 6 um
-     - 42.2%
-     - 12.7%
-     - 0.2%
-     - 15.5%
+     - 30.2%
+     - 12.8%
+     - 10.6%
+     - 13.4%
    * - 6 to 8 um
-     - 22.0%
-     - 3.0%
+     - 11.9%
+     - 16.8%
      - 13.5%
-     - 1.7%
+     - 0.3%
    * - 8 to 10 um
-     - 1.1%
+     - 5.3%
+     - 3.6%
+     - 11.3%
      - 0.0%
-     - 3.7%
-     - 14.3%
 
-Beyond 8 um the strips carry only the through traffic that the rows beyond
-carry too. The placer left the 30 um band empty at that density, and put the
-hold buffers of the SRAM inputs 50 to 80 um from the pins. Beside the short
-sides the halo carried only upright wires passing the macro, which the rows
-can carry as well.
+From 10 to 20 um the strips average 4 to 11% on Metal3 and 6 to 16% on
+Metal5, the through traffic that the rows beyond carry too. The placer left
+the 30 um band empty at that density, and put the hold buffers of the SRAM
+inputs 50 to 80 um from the pins. Beside the short sides the halo carried
+only upright wires passing the macro, which the rows can carry as well.
 
 Keep-outs
 ---------
@@ -84,19 +85,23 @@ settings to at least 8, 10 and 2 um.
    * - placeable, bands at half (um2)
      - 422,488
      - 467,716
-   * - trial: global-route overflow over the adjusted capacity
-     - 163 tracks on 147 edges
-     - 128 tracks on 117 edges
-   * - trial: setup WNS after routing, flow estimate (ns)
-     - -0.09
-     - 0.18
+   * - trial: global-route overflow over the adjusted capacity, after repair
+     - 139 tracks on 130 edges
+     - 118 tracks on 110 edges
+   * - trial: setup WNS and TNS after routing, flow estimate (ns)
+     - -0.32, -1.39
+     - 0.23, 0.00
+   * - trial: hold WNS after routing, flow estimate (ns)
+     - 0.10
+     - 0.10
    * - trial: router DRC violations
      - 0
      - 0
 
-The row areas are those of the real outline. The two trials ran the RTL of
-commit ad81751 in the enlarged outline, with the keep-out scripts of commit
-19a42fa but before its spare, decap and antenna steps. Both routed clean, and the overflow is counted against the
-capacity that the layer adjustments leave, with free tracks on every such
-edge. The real outline's own placement and routing confirm these keep-outs in
-the runs table, once the RTL fits.
+The row areas are those of the real outline. Both trials routed clean. The
+overflow is counted against the capacity that the layer adjustments leave,
+with free tracks on every such edge. Each setup figure comes from one draw of
+the placement, so we take from it only that the smaller keep-outs cost no
+timing. The real outline's own
+placement and routing confirm these keep-outs in the runs table, once the
+RTL fits.
