@@ -177,11 +177,14 @@ module brx_est (
 
   // Z ADDER
   // One adder on work2: the angle steps, the angle differences and the phase, and the division
-  // step. Both divisions shift the remainder up by one, bring in the dividend's next bit and
-  // subtract the divisor where it fits. The parabola's divisor is 2 (2 best - left - right), so
-  // that its first bit is mu_t >= 1/2.
+  // step. Both divisions are non-restoring: the remainder, whose sign waits in its own register,
+  // is shifted up by one with the dividend's next bit, and the divisor is subtracted from a
+  // remainder of 0 or more and added to a negative one; the quotient bit is 1 where the new
+  // remainder is 0 or more. The remainder lies within +-2^20, so 21 bits carry the step. The parabola's divisor is 2 (2 best - left - right), so that its first
+  // bit is mu_t >= 1/2.
   logic        divide;
   logic        dividend_bit;
+  logic        remainder_negative;
   logic [20:0] trial;
   logic [20:0] z_operand;
   logic        z_subtract;
@@ -190,12 +193,12 @@ module brx_est (
 
   assign divide       = (state == PARABOLA) | (state == DIVIDE);
   assign dividend_bit = (state == DIVIDE) & GAIN_DIVIDEND_LOW[4'd11 - count[3:0]];
-  assign trial        = divide ? {work2, dividend_bit} : {work2[19], work2};
+  assign trial        = divide ? {work2, dividend_bit} : 21'(signed'(work2));
 
   always_comb begin
     if (divide) begin
       z_operand  = {1'b0, work1};
-      z_subtract = 1'b1;
+      z_subtract = ~remainder_negative;
     end else if (state == CORDIC_STEP) begin
       z_operand  = {1'b0, arctangent(count)};
       z_subtract = ~rotate_down;
@@ -203,7 +206,7 @@ module brx_est (
       z_operand  = 21'(signed'(work3) >>> 5);
       z_subtract = 1'b0;
     end else begin
-      z_operand  = {work3[19], work3};
+      z_operand  = 21'(signed'(work3));
       z_subtract = 1'b1;
     end
   end
@@ -222,23 +225,24 @@ module brx_est (
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= TRACK;
-      work0         <= '0;
-      work1         <= '0;
-      work2         <= '0;
-      work3         <= '0;
-      count         <= '0;
-      run           <= '0;
-      best_offset   <= '0;
-      right_pending <= 1'b0;
-      negative      <= 1'b0;
-      done          <= 1'b0;
-      found         <= 1'b0;
-      timing        <= '0;
-      gain_mant     <= '0;
-      gain_shift    <= '0;
-      phase         <= '0;
-      freq          <= '0;
+      state              <= TRACK;
+      work0              <= '0;
+      work1              <= '0;
+      work2              <= '0;
+      work3              <= '0;
+      count              <= '0;
+      run                <= '0;
+      best_offset        <= '0;
+      right_pending      <= 1'b0;
+      negative           <= 1'b0;
+      remainder_negative <= 1'b0;
+      done               <= 1'b0;
+      found              <= 1'b0;
+      timing             <= '0;
+      gain_mant          <= '0;
+      gain_shift         <= '0;
+      phase              <= '0;
+      freq               <= '0;
     end else if (clear) begin
       state         <= TRACK;
       count         <= '0;
@@ -285,15 +289,17 @@ module brx_est (
           state <= PARABOLA_SETUP;
         end
         PARABOLA_SETUP: begin
-          work1 <= y_sum << 1;
-          work2 <= negative ? work2 - work1 : work1 - work2;
-          work3 <= '0;
-          count <= '0;
-          state <= PARABOLA;
+          work1              <= y_sum << 1;
+          work2              <= negative ? work2 - work1 : work1 - work2;
+          remainder_negative <= 1'b0;
+          work3              <= '0;
+          count              <= '0;
+          state              <= PARABOLA;
         end
         PARABOLA: begin
-          work2 <= fits ? z_sum[19:0] : trial[19:0];
-          work3 <= {work3[18:0], fits};
+          work2              <= z_sum[19:0];
+          remainder_negative <= z_sum[20];
+          work3              <= {work3[18:0], fits};
           count <= count + 5'd1;
           if (count == 5'd7) begin
             state <= PARABOLA_END;
@@ -374,9 +380,10 @@ module brx_est (
           end
         end
         AMPLITUDE: begin
-          work3 <= x_shifted;
-          work2 <= 20'(GAIN_DIVIDEND >> 12);
-          count <= '0;
+          work3              <= x_shifted;
+          work2              <= 20'(GAIN_DIVIDEND >> 12);
+          remainder_negative <= 1'b0;
+          count              <= '0;
           if (x_shifted[15:0] >= detect_threshold) begin
             found <= 1'b1;
             state <= DIVIDE;
@@ -386,8 +393,9 @@ module brx_est (
           end
         end
         DIVIDE: begin
-          work2           <= fits ? z_sum[19:0] : trial[19:0];
-          gain_mant[chan] <= {gain_mant[chan][10:0], fits};
+          work2              <= z_sum[19:0];
+          remainder_negative <= z_sum[20];
+          gain_mant[chan]    <= {gain_mant[chan][10:0], fits};
           count           <= count + 5'd1;
           if (count == 5'd11) begin
             done  <= 1'b1;
