@@ -46,13 +46,17 @@ module brx_interp (
 
   // SCHEDULE
   // A symbol starts when x(b+2) is written (n_w - b >= 2), and reports an overrun instead when
-  // x(b-1) is overwritten (n_w - b >= 255). The next symbol starts in the cycle after the last
-  // sample lands: its first sample then lands after the last Horner step that reads the
-  // differences, and its lookups after the last rotation product. An overrun waits until the
-  // steps are done, to keep the channel's order.
+  // x(b-1) is the oldest sample of the ring or overwritten (n_w - b >= 254), since a write may
+  // come before its read. One subtraction registers both tests for each channel in turn, a cycle
+  // or two old: a write every 8 cycles at most keeps them safe. The next symbol starts in the
+  // cycle after the last sample lands: its first sample then lands after the last Horner step
+  // that reads the differences, and its lookups after the last rotation product. An overrun
+  // waits until the steps are done, to keep the channel's order.
   logic [1:0][15:0] newest;
   logic [1:0][23:0] start;
-  logic [1:0][15:0] age;
+  logic             age_chan;
+  logic [14:0]      age;             // n_w - b in pairs of samples
+  logic [1:0]       present;
   logic [1:0]       overwritten;
   logic [1:0]       candidate;
   logic             select;
@@ -63,11 +67,28 @@ module brx_interp (
   assign newest = {newest1, newest0};
   assign start  = {position1, position0};
 
+  assign age = 15'((newest[age_chan] - position[age_chan]) >> 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_chan    <= 1'b0;
+      present     <= '0;
+      overwritten <= '0;
+    end else begin
+      age_chan              <= ~age_chan;
+      present[age_chan]     <= ~age[14] & (age[13:0] != 14'd0);
+      overwritten[age_chan] <= ~age[14] & ((age[13:7] != 7'd0) | (age[6:0] == 7'h7f));
+      for (int c = 0; c < 2; c++) begin
+        if (eq_start[c]) begin
+          present[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      age[c]         = newest[c] - position[c];
-      overwritten[c] = ~age[c][15] & ((age[c][14:8] != 7'd0) | (age[c][7:0] == 8'd255));
-      candidate[c]   = (pending[c] != 2'd0) & ~age[c][15] & (age[c][14:1] != 14'd0);
+      candidate[c] = (pending[c] != 2'd0) & present[c];
     end
   end
 
