@@ -7,10 +7,34 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# GLOBAL ROUTING
+# Metal2 and Metal3 carry most of the cells' pin access, so they keep more tracks in reserve for the router.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $::env(DEMOD_BUILD)/reports
+global_route -congestion_report_file $reports/9_congestion.rpt -verbose
+
+# TIMING REPAIR
+# Hold into the SRAMs moves with the routes, and the typical corner binds there as well as the fast one, so hold
+# is repaired again on the global routes at all three corners.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+# The diodes keep a margin under the ratio limits, since the detailed routes differ from the global ones.
+repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement
+
 # DECAP
 # Decap cells go into the gaps of each tile of rows until they hold DECAP_SHARE of the tile's logic area, so
-# that no 100 um square of logic lacks them. They go in before routing, where they keep rule M1.b clean. The
-# bands in front of the SRAM pins stay as they are, and the narrow decap cell fits the gaps of full rows.
+# that no 100 um square of logic lacks them. They go in once the repairs and diodes have taken their places,
+# since the placer counts them as fill, and before detailed routing, where they keep rule M1.b clean. The bands in front
+# of the SRAM pins stay as they are, and the narrow decap cell fits the gaps of full rows.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,29 +106,6 @@ dict for {key area} $logic_area {
 }
 global_connect
 puts [format "decap cells: %d, %.0f um2; %d more were wanted where the rows are full" $placed [expr {$placed * $decap_area}] $short]
-check_placement
-
-# GLOBAL ROUTING
-# Metal2 and Metal3 carry most of the cells' pin access, so they keep more tracks in reserve for the router.
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set reports $::env(DEMOD_BUILD)/reports
-global_route -congestion_report_file $reports/9_congestion.rpt -verbose
-
-# TIMING REPAIR
-# Hold into the SRAMs moves with the routes, and the typical corner binds there as well as the fast one, so hold
-# is repaired again on the global routes at all three corners.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# ANTENNAS
-# The diodes keep a margin under the ratio limits, since the detailed routes differ from the global ones.
-repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement
 
 # RESULTS
