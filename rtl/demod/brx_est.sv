@@ -140,8 +140,8 @@ module brx_est (
   assign rotate_down = ~work1[19];
 
   // X AND Y ADDERS
-  // One adder on work0: the spreads from the best metric, the CORDIC's x and the scaling; one on
-  // work1: the parabola's divisor and the CORDIC's y.
+  // One adder on work0: the search's comparison, the spreads from the best metric, the CORDIC's x
+  // and the scaling; one on work1: the parabola's divisor and the CORDIC's y.
   logic [19:0] x_operand;
   logic        x_subtract;
   logic [19:0] x_sum;
@@ -150,7 +150,10 @@ module brx_est (
   logic [19:0] y_sum;
 
   always_comb begin
-    if (state == SPREAD_LEFT) begin
+    if (state == TRACK) begin
+      x_operand  = {2'd0, metric};
+      x_subtract = 1'b1;
+    end else if (state == SPREAD_LEFT) begin
       x_operand  = work1;
       x_subtract = 1'b1;
     end else if (state == SPREAD_RIGHT) begin
@@ -254,7 +257,7 @@ module brx_est (
       case (state)
         TRACK: begin
           if (metric_valid) begin
-            if ((count == 5'd0) | ({2'd0, metric} > work0)) begin
+            if ((count == 5'd0) | x_sum[19]) begin
               work0         <= {2'd0, metric};
               work1         <= work3;
               best_offset   <= count[2:0];
