@@ -62,7 +62,7 @@ module brx_est (
   // CORDIC; the divisor in work1 and the remainder in work2 of both divisions, the parabola's
   // quotient, angle(C1) and then the frequency in work3, and last the amplitude.
   logic [19:0] work0;
-  logic [19:0] work1;
+  logic [21:0] work1;
   logic [19:0] work2;
   logic [19:0] work3;
 
@@ -131,13 +131,23 @@ module brx_est (
   assign turned_q = flip ? -input_q : input_q;
 
   // CORDIC STEP
-  logic [19:0]        x_shifted;
-  logic signed [19:0] y_shifted;
-  logic               rotate_down;
+  // work1 holds y 2^k in step k, within +-2^21: y is then exact, takes no shift, and the next one
+  // is 2 (y 2^k -+ x). x takes y 2^k >> 2k, nothing past step 10.
+  logic [19:0] y_shifted;
+  logic        rotate_down;
+  logic [19:0] x_scaled;
 
-  assign x_shifted   = work0 >> count;
-  assign y_shifted   = signed'(work1) >>> count;
-  assign rotate_down = ~work1[19];
+  assign y_shifted   = (count > 5'd10) ? {20{work1[21]}} : 20'(signed'(work1) >>> {count, 1'b0});
+  assign rotate_down = ~work1[21];
+
+  // x / 8 and x / 64 for the scaling, x / 32 for the amplitude
+  always_comb begin
+    case (count[1:0])
+      2'd3:    x_scaled = work0 >> 3;
+      2'd2:    x_scaled = work0 >> 6;
+      default: x_scaled = work0 >> 5;
+    endcase
+  end
 
   // X AND Y ADDERS
   // One adder on work0: the search's comparison, the spreads from the best metric, the CORDIC's x
@@ -145,32 +155,32 @@ module brx_est (
   logic [19:0] x_operand;
   logic        x_subtract;
   logic [19:0] x_sum;
-  logic [19:0] y_operand;
+  logic [21:0] y_operand;
   logic        y_subtract;
-  logic [19:0] y_sum;
+  logic [21:0] y_sum;
 
   always_comb begin
     if (state == TRACK) begin
       x_operand  = {2'd0, metric};
       x_subtract = 1'b1;
     end else if (state == SPREAD_LEFT) begin
-      x_operand  = work1;
+      x_operand  = work1[19:0];
       x_subtract = 1'b1;
     end else if (state == SPREAD_RIGHT) begin
       x_operand  = work2;
       x_subtract = 1'b1;
     end else if (state == CORDIC_STEP) begin
-      x_operand  = unsigned'(y_shifted);
+      x_operand  = y_shifted;
       x_subtract = ~rotate_down;
     end else begin
-      x_operand  = x_shifted;
+      x_operand  = x_scaled;
       x_subtract = 1'b1;
     end
     if (state == CORDIC_STEP) begin
-      y_operand  = x_shifted;
+      y_operand  = {2'b00, work0};
       y_subtract = rotate_down;
     end else begin
-      y_operand  = work2;
+      y_operand  = {2'b00, work2};
       y_subtract = 1'b0;
     end
   end
@@ -200,7 +210,7 @@ module brx_est (
 
   always_comb begin
     if (divide) begin
-      z_operand  = {1'b0, work1};
+      z_operand  = {1'b0, work1[19:0]};
       z_subtract = ~remainder_negative;
     end else if (state == CORDIC_STEP) begin
       z_operand  = {1'b0, arctangent(count)};
@@ -259,7 +269,7 @@ module brx_est (
           if (metric_valid) begin
             if ((count == 5'd0) | x_sum[19]) begin
               work0         <= {2'd0, metric};
-              work1         <= work3;
+              work1         <= {2'b00, work3};
               best_offset   <= count[2:0];
               right_pending <= 1'b1;
             end else if (right_pending) begin
@@ -282,8 +292,8 @@ module brx_est (
             run    <= 2'd0;
             state  <= CORDIC_INIT;
           end else begin
-            work1    <= x_sum;
-            negative <= work2 < work1;
+            work1    <= {2'b00, x_sum};
+            negative <= work2 < work1[19:0];
             state    <= SPREAD_RIGHT;
           end
         end
@@ -293,7 +303,7 @@ module brx_est (
         end
         PARABOLA_SETUP: begin
           work1              <= y_sum << 1;
-          work2              <= negative ? work2 - work1 : work1 - work2;
+          work2              <= negative ? work2 - work1[19:0] : work1[19:0] - work2;
           remainder_negative <= 1'b0;
           work3              <= '0;
           count              <= '0;
@@ -321,7 +331,7 @@ module brx_est (
         CORDIC_INIT: begin
           if ((run == 2'd0) ? half1_valid : halves_valid) begin
             work0 <= 20'(unsigned'(turned_i)) << 3;
-            work1 <= 20'(turned_q) << 3;
+            work1 <= 22'(turned_q) << 3;
             work2 <= {flip, 14'd0, run, 3'd0};
             count <= '0;
             state <= CORDIC_STEP;
@@ -329,7 +339,7 @@ module brx_est (
         end
         CORDIC_STEP: begin
           work0 <= x_sum;
-          work1 <= y_sum;
+          work1 <= y_sum << 1;
           work2 <= z_sum[19:0];
           count <= count + 5'd1;
           if (count == 5'd17) begin
@@ -351,7 +361,7 @@ module brx_est (
               state <= CORDIC_INIT;
             end
             default: begin
-              work1      <= work0;
+              work1      <= {2'b00, work0};
               work2      <= z_sum[19:0];
               freq[chan] <= work3[19:4];
               state      <= PHASE;
@@ -370,7 +380,7 @@ module brx_est (
             count            <= 5'd3;
             state            <= SCALE;
           end else begin
-            work1 <= work1 << 1;
+            work1 <= {2'b00, work1[18:0], 1'b0};
             count <= count + 5'd1;
           end
         end
@@ -383,11 +393,11 @@ module brx_est (
           end
         end
         AMPLITUDE: begin
-          work3              <= x_shifted;
+          work3              <= x_scaled;
           work2              <= 20'(GAIN_DIVIDEND >> 12);
           remainder_negative <= 1'b0;
           count              <= '0;
-          if (x_shifted[15:0] >= detect_threshold) begin
+          if (x_scaled[15:0] >= detect_threshold) begin
             found <= 1'b1;
             state <= DIVIDE;
           end else begin
