@@ -102,7 +102,7 @@ module brx_est (
   endfunction
 
   // CORDIC INPUT
-  // Turned into the right half plane, with three guard bits: |C| <= 2^15 keeps x below 2^19.
+  // Turned into the right half plane, with three guard bits: |C| <= 2^15 sqrt 2 keeps x below 2^20.
   logic signed [16:0] input_i;
   logic signed [16:0] input_q;
   logic               flip;
