@@ -32,7 +32,7 @@ module brx_corr (
 
   output logic               est_clear,
   output logic               metric_valid,
-  output logic [17:0]        metric,            // |C|^2 / 2^14, below 2^17
+  output logic [17:0]        metric,            // |C|^2 / 2^14
   input  logic [2:0]         best_offset,
   output logic               half1_valid,
   output logic               halves_valid,
@@ -266,7 +266,7 @@ module brx_corr (
 
   // METRIC
   // One squarer on position 0: I^2 first, parked in its I sum, then I^2 + Q^2 into the free
-  // position 3 (its top bit in the Q sum) as the accumulators move down by one, and from there to
+  // position 3 (its top bits in the Q sum) as the accumulators move down by one, and from there to
   // the estimator. The sums are cleared after the last metric.
   logic signed [15:0] square_input;
   logic signed [31:0] square;
@@ -278,7 +278,7 @@ module brx_corr (
   assign square        = square_input * square_input;
   assign square_scaled = 17'(unsigned'(square) >> 14);
   assign metric_sum    = {2'd0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
-  assign metric        = {1'b0, acc_q[3][0], unsigned'(acc_i[3])};
+  assign metric        = {acc_q[3][1:0], unsigned'(acc_i[3])};
 
   assign half1_i      = acc_i[0];
   assign half1_q      = acc_q[0];
@@ -328,8 +328,8 @@ module brx_corr (
           acc_i[k] <= acc_i[k + 1];
           acc_q[k] <= acc_q[k + 1];
         end
-        acc_i[3] <= (metric_sum[17] == 1'b1) ? 16'hffff : signed'(metric_sum[15:0]);
-        acc_q[3] <= (metric_sum[17] == 1'b1) ? 16'h0001 : 16'(metric_sum[16]);
+        acc_i[3] <= signed'(metric_sum[15:0]);
+        acc_q[3] <= 16'(metric_sum[17:16]);
       end else begin
         acc_i[0] <= (square_scaled[16] == 1'b1) ? 16'hffff : signed'(square_scaled[15:0]);
       end
