@@ -186,14 +186,22 @@ x(b+2) from the ring and computes, in Farrow form,
 - c3 = -x(b-1)/6 + x(b)/2 - x(b+1)/2 + x(b+2)/6
 - y = ((c3 mu + c2) mu + c1) mu + c0
 
+The hardware evaluates the same polynomial in Newton form on two shared
+multiplier lanes, as 6y = 6 x(b) + mu (6 a + (mu - 1)(3 d2 + (mu + 1) d3)), where a
+is x(b+1) - x(b) and d2 and d3 are the second and third differences of the four
+samples.
+
 The derotator then multiplies y by K e^(-j phi_n), with phi_n = phase + n f. The
-NCO keeps phi in 24 bits of a cycle, and the sine and cosine come from a
-quarter-wave table addressed by 10 bits. We interpolate first and then rotate,
+NCO keeps phi in 20 bits of a cycle and steps by the frequency estimate
+rounded to that unit. The sine and cosine come from a quarter-wave table of
+256 entries holding 1023 sin at the centre of each step, and K cos and K sin are
+formed as 11-bit signed products. We interpolate first and then rotate,
 because that takes one rotation a symbol in place of four. The result z_n is
 12 bits signed in I and Q, saturated, in grid units.
 
-A symbol waits while x(b+2) has not been written. When x(b-1) has already been
-overwritten (n_w - (b-1) > 255), the burst is stopped with the overrun flag.
+A symbol waits while x(b+2) has not been written. When x(b-1) is the oldest
+sample in the ring or older (n_w - b >= 254), the burst is stopped with the
+overrun flag, so that no sample write can overtake the read.
 
 Equalizer
 ~~~~~~~~~
