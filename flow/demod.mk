@@ -64,13 +64,18 @@ export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 
 # PLACEMENT SETTINGS
-DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE
+DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE \
+    DECAP_TILE DECAP_SHARE
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
 # A grid of 190 um leaves every point of the core within 188 um of a cluster's centre, under the 200 um that
 # the specification allows. Clock and hold buffers come later, so the clusters take 1.2% of the instances here.
 export SPARE_PITCH = 190
 export SPARE_SHARE = 0.012
+# Every 100 um square holds a whole tile of 50 um, so the share in each tile holds in every square. The share
+# stands above the specification's 4% by the buffers that the tree and repairs add later.
+export DECAP_TILE = 50
+export DECAP_SHARE = 0.05
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -90,12 +95,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING SETTINGS
 DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \
-    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DECAP_TILE DECAP_SHARE ANTENNA_MARGIN
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ANTENNA_MARGIN
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-# Every 100 um square holds a whole tile of 50 um, so the share in each tile holds in every square. The share
-# stands above the specification's 4% by what later repairs may move.
-export DECAP_TILE = 50
-export DECAP_SHARE = 0.05
 export ANTENNA_MARGIN = 30
 
 # CONTENT STAMPS
