@@ -6,8 +6,8 @@ One row for each run of the partition's flow that decided something. Setup
 marked as sign-off's. Overflow counts the tracks over the global router's
 adjusted capacity after repair. Area is the standard-cell area at the last
 stage, without the SRAMs, and utilization is that area over the core beside
-the SRAMs (494,483 um2 in the partition's outline, 906,458 um2 in the enlarged
-trial outline). Commits name the RTL and, where it differs, the flow.
+the SRAMs (494,483 um2 in the partition's outline, 906,458 um2 in the trial
+outline of 880 um and 660,278 um2 in that of 695 um). Commits name the RTL and, where it differs, the flow.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,26 @@ trial outline). Commits name the RTL and, where it differs, the flow.
      -
      - 472,150
      - 101.2% of the rows
+   * - 695 um trial, decap after the repairs
+     - b7dc7ce, flow 74b7f15
+     - fill
+     - 0.11
+     - 0.00
+     - 0.10
+     - 76
+     - 0
+     - 532,812
+     - 80.7%
+   * - 695 um trial, decap at detailed placement
+     - b7dc7ce, flow 494c4f5
+     - fill
+     - 0.05
+     - 0.00
+     - 0.10
+     - 42
+     - 0
+     - 534,245
+     - 80.9%
 
-The records behind the rows are Partition synthesis, Partition placement and
-Partition floorplan capacity.
+The records behind the rows are Partition synthesis, Partition placement,
+Partition floorplan capacity and Partition closing steps.
