@@ -18,11 +18,13 @@ set logic [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlo
 set sets [expr {int(ceil($::env(SPARE_SHARE) * $logic / ($columns * $lines * [llength $spare_set])))}]
 set clock [[$block findBTerm core_clk] getNet]
 
+# A cluster starts at least 20 um short of its row's end, so that its cells find room in that row.
 proc nearest_row {block x y} {
     set best {}
+    set room [expr {20 * [$block getDbUnitsPerMicron]}]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 20000)}]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $room)}]
         set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
         if {$best eq {} || $distance < [lindex $best 0]} {
             set best [list $distance $row_x [$box yMin] [$row getOrient]]
@@ -120,7 +122,7 @@ foreach inst [$block getInsts] {
 }
 set bands [lmap blockage [$block getBlockages] { $blockage getBBox }]
 
-# Free slots of one decap width in every gap of every row, by tile
+# Free slots by tile
 set slots [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -148,7 +150,7 @@ foreach row [$block getRows] {
     }
 }
 
-# Evenly spread over the free slots of each tile
+# Spread over each tile
 set placed 0
 set short 0
 dict for {key area} $logic_area {
