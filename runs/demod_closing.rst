@@ -67,8 +67,19 @@ hold slack 0.130 ns. The floorplan check's new items failed, as they must,
 on a DEF without decap and spares, with halos that cells had entered, and
 with a pin-edge halo of 6 um.
 
+GDS
+---
+
+The GDS is streamed by KLayout from the final DEF, with the platform's layer
+map and the cells' and SRAMs' own layouts, so the pins carry their labels on
+the text layers. The kit's DRC deck, without its extra and density rules,
+ran on the 695 um trial's GDS in ten minutes on four cores. Its only
+violated rule is metal1_pin_Offgrid, with 1,536 markers, all in the cell
+coordinates of the 512x64 SRAM's own layout from the kit, so nothing that the
+flow draws breaks a rule, M1.b among them.
+
 Not done
 --------
 
-The kit's DRC and LVS decks have not run on the streamed GDS, and the trials'
-outlines are not the partition's.
+The kit's LVS deck has not run on the streamed GDS, and the trials' outlines
+are not the partition's.
