@@ -212,14 +212,52 @@ $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 	$(VIEW_RUN) -log $(CHIP)/logs/$*_picture.log $(CHIP_SCRIPTS)/picture.tcl > /dev/null 2>&1 \
 	    || (tail -20 $(CHIP)/logs/$*_picture.log; exit 1)
 
+# GDS
+# The router's DEF is streamed with the cells', pads', SRAMs' and the
+# partition's own layouts, the kit's seal ring is placed around the die, and
+# fill is added in the top cell. Until the partition's GDS exists, the
+# partition stays an empty cell and the GDS is incomplete. The final folder
+# also keeps the synthesized netlist that the layout was made from.
+CHIP_FINAL ?= $(CHIP)/final
+CHIP_PARTITION_GDS = build/demod/final/brx_demod.gds
+CHIP_GDS_FILES = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
+    $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_DIR)/gds/$(CHIP_SRAM).gds $(wildcard $(CHIP_PARTITION_GDS))
+CHIP_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+CHIP_FILL_KEEP_OUT = brx_demod RM_IHPSG13 sg13g2_IOPad sg13g2_Corner sg13g2_Filler bondpad
+
+# The seal ring's PCell takes the die's height as its width.
+$(CHIP)/gds/sealring.gds: $(CHIP)/10_route.def
+	@mkdir -p $(dir $@)
+	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	    $$(awk '/^DIEAREA/ {printf "-rd width=%g -rd height=%g", ($$8 - $$4) / 1000, ($$7 - $$3) / 1000}' $<) \
+	    -rd output=$(abspath $@) > $(CHIP)/logs/11_sealring.log 2>&1 || (tail -20 $(CHIP)/logs/11_sealring.log; exit 1)
+
+$(CHIP)/gds/brx_chip_unfilled.gds: $(CHIP)/10_route.def $(CHIP)/gds/sealring.gds $(call chip_stamp,$(CHIP_SCRIPTS)/stream.py) \
+    $(CHIP_GDS_FILES)
+	CHIP_STREAM_DEF=$< CHIP_STREAM_LEFS="$(abspath $(CHIP_VIEW_LEFS))" CHIP_STREAM_GDS="$(CHIP_GDS_FILES)" \
+	CHIP_STREAM_MAP=$(CHIP_PLATFORM)/sg13g2.map CHIP_SEAL_RING=$(CHIP)/gds/sealring.gds CHIP_STREAM_OUT=$@ \
+	CHIP_STREAM_ABSENT="$(if $(wildcard $(CHIP_PARTITION_GDS)),,brx_demod)" \
+	klayout -zz -r $(CHIP_SCRIPTS)/stream.py > $(CHIP)/logs/11_stream.log 2>&1 || (tail -20 $(CHIP)/logs/11_stream.log; exit 1)
+
+$(CHIP_FINAL)/brx_chip.gds: $(CHIP)/gds/brx_chip_unfilled.gds $(call chip_stamp,$(CHIP_SCRIPTS)/fill.py)
+	@mkdir -p $(dir $@)
+	CHIP_FILL_IN=$< CHIP_FILL_OUT=$@ CHIP_FILL_KEEP_OUT="$(CHIP_FILL_KEEP_OUT)" \
+	klayout -zz -r $(CHIP_SCRIPTS)/fill.py > $(CHIP)/logs/12_fill.log 2>&1 || (tail -20 $(CHIP)/logs/12_fill.log; exit 1)
+
+$(CHIP_FINAL)/brx_chip.def: $(CHIP)/10_route.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+	cp $(CHIP_NETLIST) $(CHIP_FINAL)/brx_chip.v
+
 # CHECKS
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-check
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-check
 chip-synth: $(CHIP_NETLIST)
 chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
 chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
 chip-cts: $(CHIP)/8_cts.def
 chip-global-route: $(CHIP)/9_global_route.odb
 chip-route: $(CHIP)/10_route.def
+chip-gds: $(CHIP_FINAL)/brx_chip.def $(CHIP_FINAL)/brx_chip.gds
 chip-check: $(CHIP)/7_placed.def
 	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
