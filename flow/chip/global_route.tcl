@@ -106,15 +106,28 @@ proc nearest_clock {x y} {
     return $best
 }
 
+# Each tie cell drives at most the fanout limit of 8 inputs.
+proc spare_tie {cluster level x y} {
+    global tie_net tie_loads tie_count
+    if {![info exists tie_net($level)] || $tie_loads($level) >= 8} {
+        set master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set name spare_${cluster}_tie[incr tie_count]
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        [[add_cell $master $name $x $y] findITerm [expr {$level ? "L_HI" : "L_LO"}]] connect $net
+        set tie_net($level) $net
+        set tie_loads($level) 0
+    }
+    incr tie_loads($level)
+    return $tie_net($level)
+}
+
 set spare_count 0
 set number 0
 foreach centre $clusters {
     lassign $centre x y
     incr number
-    set low [odb::dbNet_create $block spare_${number}_low]
-    set high [odb::dbNet_create $block spare_${number}_high]
-    [[add_cell sg13g2_tielo spare_${number}_tielo $x $y] findITerm L_LO] connect $low
-    [[add_cell sg13g2_tiehi spare_${number}_tiehi $x $y] findITerm L_HI] connect $high
+    array unset tie_net
+    set tie_count 0
     for {set copy 0} {$copy < $sets} {incr copy} {
         foreach master $spare_set {
             set spare [add_cell $master spare_${number}_${copy}_[string range $master 7 end] $x $y]
@@ -122,8 +135,8 @@ foreach centre $clusters {
                 if {![$iterm isInputSignal]} continue
                 switch [[$iterm getMTerm] getName] {
                     CLK { $iterm connect [nearest_clock $x $y] }
-                    RESET_B { $iterm connect $high }
-                    default { $iterm connect $low }
+                    RESET_B { $iterm connect [spare_tie $number 1 $x $y] }
+                    default { $iterm connect [spare_tie $number 0 $x $y] }
                 }
             }
             # A spare flop under dont_touch stops the later clock repairs, so
@@ -134,8 +147,11 @@ foreach centre $clusters {
             incr spare_count
         }
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_tie* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
 }
 puts [format "spare cells: %d in %d clusters, %.2f%% of %d instances" $spare_count [llength $clusters] \
     [expr {100.0 * $spare_count / [llength $logic]}] [llength $logic]]
@@ -211,28 +227,67 @@ proc fill_tile {key wanted} {
     return $added
 }
 
-# Dense tiles fall short of their share. What they lack goes into the tiles
-# with logic that have room left, so that the whole still reaches the share.
 set decap_count 0
 set decap_area 0.0
 set short_tiles 0
+set decap_tiles [dict create]
 dict for {key area} $logic_area {
     set wanted [expr {$::env(CHIP_DECAP_SHARE) * $area}]
     set added [fill_tile $key $wanted]
     set decap_area [expr {$decap_area + $added}]
+    if {$added > 0} {
+        dict set decap_tiles $key 1
+    }
     if {$added < 0.5 * $wanted} {
         incr short_tiles
     }
 }
+# Dense tiles fall short of their share. What they lack goes into the tiles
+# with logic that have room left, so that the whole still reaches the share.
 set total_logic [tcl::mathop::+ {*}[dict values $logic_area]]
 dict for {key area} $logic_area {
     set missing [expr {$::env(CHIP_DECAP_SHARE) * $total_logic - $decap_area}]
     if {$missing <= 0} break
-    set decap_area [expr {$decap_area + [fill_tile $key [expr {min($missing, $::env(CHIP_DECAP_SHARE) * $area)}]]}]
+    set added [fill_tile $key [expr {min($missing, $::env(CHIP_DECAP_SHARE) * $area)}]]
+    set decap_area [expr {$decap_area + $added}]
+    if {$added > 0} {
+        dict set decap_tiles $key 1
+    }
 }
-puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic, %d tiles under half their share" \
+
+# A tile whose rows have no gap wide enough still gets one narrow decap cell
+# at its centre, and the legalizer makes room for it.
+set crowded 0
+set rows [$block getRows]
+foreach key [dict keys $logic_area] {
+    if {[dict exists $decap_tiles $key]} continue
+    lassign $key column line
+    set x [expr {($column * $tile + $tile / 2)}]
+    set y [expr {($line * $tile + $tile / 2)}]
+    set best ""
+    set best_distance inf
+    foreach row $rows {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax] || [$box yMin] / $tile != $line} continue
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    set box [$best getBBox]
+    set x [expr {$x - ($x - [$box xMin]) % $site_width}]
+    add_cell sg13g2_decap_4 decap_$decap_count $x [$box yMin] [$best getOrient]
+    set decap_area [expr {$decap_area + double([[lindex $decap_masters end] getWidth]) * [[lindex $decap_masters end] getHeight]}]
+    incr decap_count
+    incr crowded
+}
+detailed_placement
+
+puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic, %d tiles under half their share, %d given one cell" \
     $decap_count [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $total_logic}] \
-    [expr {$total_logic / $dbu / $dbu}] $short_tiles]
+    [expr {$total_logic / $dbu / $dbu}] $short_tiles $crowded]
 
 global_connect
 check_placement -verbose
