@@ -75,7 +75,9 @@ CHIP_CTS_SETTINGS = CHIP_CTS_ROOT_BUFFER CHIP_CTS_BUFFERS CHIP_CTS_CLUSTER_SIZE 
 CHIP_CTS_ROOT_BUFFER = sg13g2_buf_16
 CHIP_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CHIP_CTS_CLUSTER_SIZE = 8
-CHIP_CTS_CLUSTER_DIAMETER = 60
+# The top's registers are spread thinly along the spine, so a 60 um cluster
+# held about three sinks and the tree took over 1,000 buffers.
+CHIP_CTS_CLUSTER_DIAMETER = 100
 CHIP_CTS_MAX_SKEW = 0.15
 # Hold into the SRAMs' inputs needs this margin at the fast corner.
 CHIP_HOLD_MARGIN = 0.1

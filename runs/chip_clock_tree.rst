@@ -1,0 +1,66 @@
+Chip clock tree
+===============
+
+We built the clock trees on the placement of RTL commit db913ce with the flow
+of commit ec4a9a2 (``make chip-cts CHIP_RTL_COMMIT=db913ce``). ``core_clk``
+enters at its north pad and is buffered down the upper channel and along the
+spine to 2,425 sinks: the top's registers, 61 clock gates, the three SRAMs and
+the four partition clock pins. The test clock muxes join the sample and SPI
+domains to the same tree below their muxes. Leaf clusters hold at most 8
+sinks. The partition views give the partition's own insertion delay, 0.89 ns
+at the slow corner, and the tree reaches the partition pins that much earlier
+than the top's registers (1.37 ns at ``u_demod3``, against 1.5 to 2.6 ns at
+the registers).
+
+Divider scan hold
+-----------------
+
+The first tree missed hold at one end and the repair did not mend it::
+
+    u_out_fifo.arrived$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)    2.26    1.67   -0.59 (VIOLATED)
+    [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+
+The tree clocks the output clock divider 0.8 ns early, to make up for the
+divided clock's own tree, and the divider's output also feeds the scan input
+of the next flop in its chain. Hold repair padded the divider's output net,
+which delays ``out_div_clk`` too, so the setup checks on that clock failed
+and the repair was taken back. The flow now puts a buffer in front of that
+scan input before the repair, which then pads the new net alone.
+
+Cluster size
+------------
+
+With a cluster diameter of 60 um the tree took 1,076 buffers, about three
+sinks a leaf, because the top's registers are spread along the spine. At
+100 um it takes 816, and timing is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock buffers
+     - top cell area (um2)
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - first tree
+     - 1,076
+     - not measured
+     - +0.19
+     - -0.59
+   * - divider scan input buffered
+     - 1,076
+     - 263,103
+     - +0.19
+     - +0.10
+   * - clusters of 100 um
+     - 816
+     - 257,736
+     - +0.18
+     - +0.10
+
+Hold is repaired with a margin of 0.1 ns everywhere, which the SRAM inputs
+need. The trees of ``smp_clk`` and ``spi_sclk`` are the stretches from their
+pads to the test clock muxes (two and one buffers). ``out_div_clk`` gets a
+tree of its own, rooted at the output clock mux behind the divider. The slacks rest on the partition's
+estimated views and on estimated wires, since the layout has not been
+routed.

@@ -1,0 +1,99 @@
+Chip congestion
+===============
+
+The chip's global route overflows in the spine beside the two
+descriptor-queue memories, and the router's detours then spill over the
+partitions, whose abstract blocks every layer up to TopMetal1. We placed the
+RTL of commit db913ce (184,174 um2 of cells in synthesis, 2,413 flops) with
+the flow of commit ec4a9a2 (``make chip-place CHIP_RTL_COMMIT=db913ce``) and
+judged each change at the trial global route that ends the placement.
+
+Baseline
+--------
+
+The top's cells come to 236,151 um2 after scan and repair, 49.6% of all rows
+and 78% of the spine's 301,000 um2 of rows. Setup slack at placement is
++0.28 ns. The report lines::
+
+    busiest x 1410.32 um: 503 nets on 121 Metal3 and 357 Metal5 tracks, 105.2%
+    8% of the die asks for more than detailed routing can fill, up to 463% near (1670.4, 1094.4) um.
+    With 44719 tracks over 115% and 20173 gcell edges short of free tracks
+
+A map of the congestion report shows the overflow around both queue
+memories and in the strip under them, with horizontal detours over the four
+partitions on each side of the channel mouths. The corridors and channels
+stay nearly clear.
+
+Cause
+-----
+
+A cut through a queue memory offers 496 horizontal tracks: 121 on Metal3 in
+the 51 um strip under the memory and 375 on Metal5 over it. Between the two
+partition port windows (x 1265 to 2174 um) every such cut must carry all
+nets that join one side's partitions to the other side or to the top's
+logic. The partitions' pins take 347 nets on the west side and 342 on the
+east. Of these, about 180 are broadcast to all four partitions (descriptor,
+sample and register bus) and cross once each, and each partition has about
+95 pins of its own (results, read data, preamble lookup, hand-shakes), of
+which two partitions' worth, about 190, cross to the unit that serves them.
+The crossing that no placement avoids is therefore about 370 nets, 75% of
+the tracks, before any of the top's own wiring, pin access or the clock tree.
+With three memories in the spine and only two slots at its ends free of
+partition pins, one memory at least stands between the windows, so moving
+the memories does not raise the narrowest cut.
+
+Changes tried
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - busiest cut (nets)
+     - die over capacity
+     - tracks over 115%
+   * - baseline
+     - 503
+     - 8%
+     - 44,719
+   * - registers and their logic held in three zones (west: sample units;
+       centre: queue, scheduler, BIST; east: registers, SPI, output path)
+       for the first placement
+     - 566
+     - 11%
+     - 58,398
+   * - strip under the queue memories held to 40% density
+     - 411
+     - 12%
+     - 66,719
+   * - channels closed to cells
+     - 693
+     - 9%
+     - 47,341
+   * - channels, corridors and pad-ring strips closed to cells
+     - 673
+     - 10%
+     - 54,726
+   * - TopMetal1 straps at twice the pitch
+     - 522
+     - 8%
+     - 45,787
+
+The zones move the registers where the data flow puts them, but the logic
+between them cannot follow into a region of which it is no member, and the
+placer then wires it across the centre. Emptying the strip under the memories
+lowers the busiest cut, but the displaced cells go to the channels and
+corridors and their nets overflow there. Closing the channels, corridors and
+strips keeps every cell in the spine at 78% and leaves setup at -0.89 ns.
+Halving the TopMetal1 straps, whose via stacks cut the Metal3 and Metal5
+tracks at each rail, leaves the overflow as it was. None of these is kept.
+
+What is needed
+--------------
+
+The floorplan cannot bring the crossing under the tracks. The crossing nets
+must become fewer, for example by combining each side's two read-data buses
+and result streams before they cross the centre, which takes about 70 nets
+off the narrowest cut, or the partition's abstract must leave tracks over
+the partitions to the top. Until then the flow stops at global routing, and
+no later stage of the chip has run on a routed layout.
