@@ -225,7 +225,7 @@ CHIP_PARTITION_GDS = build/demod/final/brx_demod.gds
 CHIP_GDS_FILES = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
     $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_DIR)/gds/$(CHIP_SRAM).gds $(wildcard $(CHIP_PARTITION_GDS))
 CHIP_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
-CHIP_FILL_KEEP_OUT = brx_demod RM_IHPSG13 sg13g2_IOPad sg13g2_Corner sg13g2_Filler bondpad
+CHIP_FILL_KEEP_OUT = brx_demod RM_IHPSG13 sg13g2_IOPad sg13g2_Corner bondpad
 
 # The seal ring's PCell takes the die's height as its width.
 $(CHIP)/gds/sealring.gds: $(CHIP)/10_route.def

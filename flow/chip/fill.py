@@ -48,8 +48,9 @@ EDGE_SEAL = (39, 0)
 # FILL AREA
 # Fill goes inside the seal ring. Cells that bring their own fill or must
 # not be filled over stay out on every layer: the partitions, the SRAMs, the
-# pad cells and the bond pads. Standard cells keep Activ and GatPoly fill out
-# by their outlines, since their wells and diffusions fill them already.
+# pad cells and the bond pads, as the make file names them. Other cells, the
+# pad ring's fillers among them, keep Activ and GatPoly fill out by their
+# outlines, and metal fill by their shapes.
 seal = pya.Region(top.begin_shapes_rec(layer(*EDGE_SEAL)))
 if seal.is_empty():
     inside = pya.Region(top.bbox())
