@@ -22,7 +22,11 @@ and 78% of the spine's 301,000 um2 of rows. Setup slack at placement is
 A map of the congestion report shows the overflow around both queue
 memories and in the strip under them, with horizontal detours over the four
 partitions on each side of the channel mouths. The corridors and channels
-stay nearly clear.
+stay nearly clear. The tightest spot is the upper channel's mouth, a 30 um gap
+between the two queue memories through which the cells that the placer puts
+in the upper channel reach the spine. With no track reserve on any layer the
+global route still leaves 8% of the die over capacity (20,816 tracks of
+overflow in all), so the overflow is not the router's reserve.
 
 Cause
 -----

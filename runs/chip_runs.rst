@@ -53,6 +53,16 @@ violations are counted.
      - not routed
      - 263,103
      - 55.3%
+   * - area-cut RTL, clock tree with 100 um clusters
+     - db913ce / cdeee71
+     - clock tree
+     - +0.18
+     - 0
+     - +0.10
+     - not routed
+     - not routed
+     - 257,736
+     - 54.1%
    * - area-cut RTL, global route
      - db913ce / ab8c988
      - global route, stopped on overflow
