@@ -10,6 +10,15 @@ set reports $::env(CHIP_RESULTS)/reports
 detailed_route -output_drc $reports/10_route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer [lindex [split $::env(CHIP_ROUTING_LAYERS) -] end] -verbose 1
 
+# ANTENNAS
+# The router cures what it can. Antennas left on the detailed routes get
+# diodes and one more routing pass.
+if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin $::env(CHIP_ANTENNA_MARGIN)
+    detailed_route -output_drc $reports/10_route_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer [lindex [split $::env(CHIP_ROUTING_LAYERS) -] end] -verbose 1
+}
+
 # FILL
 # Plain filler cells only, since decap cells as fill break rule M1.b.
 filler_placement $::env(CHIP_FILL_CELLS)
