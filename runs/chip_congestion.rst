@@ -92,12 +92,51 @@ strips keeps every cell in the spine at 78% and leaves setup at -0.89 ns.
 Halving the TopMetal1 straps, whose via stacks cut the Metal3 and Metal5
 tracks at each rail, leaves the overflow as it was. None of these is kept.
 
+Nets taken out
+--------------
+
+To weigh the two sources of demand, we disconnected nets in copies of the
+placed database and ran the same trial global route on what remained. These
+are measurements only, not layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - nets taken out
+     - die over capacity
+     - tracks over 115%
+   * - baseline
+     - none
+     - 8%
+     - 44,719
+   * - baseline
+     - result and read-data nets of ``u_demod2`` and ``u_demod3`` (134),
+       about what combining each side's two buses would save
+     - 7%
+     - 38,952
+   * - baseline
+     - every net on a partition pin but the clock (717)
+     - 4%
+     - 14,399
+   * - channels closed to cells
+     - every net on a partition pin but the clock (728)
+     - 3%
+     - 11,382
+
+Combining each side's buses alone leaves most of the overflow. With no
+partition net at all, the top's own wiring still overflows the strip under
+the queue memories, where the queue's and the scheduler's logic meets the
+memories' pins at 78% of the spine's rows. Both the partition traffic and the
+density of the top's logic in the spine must come down.
+
 What is needed
 --------------
 
-The floorplan cannot bring the crossing under the tracks. The crossing nets
-must become fewer, for example by combining each side's two read-data buses
-and result streams before they cross the centre, which takes about 70 nets
-off the narrowest cut, or the partition's abstract must leave tracks over
-the partitions to the top. Until then the flow stops at global routing, and
-no later stage of the chip has run on a routed layout.
+The floorplan cannot bring the crossing under the tracks. The top's logic
+must take a smaller share of the spine, and the nets across the centre must
+become fewer, for example by combining each side's two read-data buses and
+result streams before they cross it. Otherwise the spine must grow, which
+takes height from the partitions, or the partition's abstract must leave
+tracks over the partitions to the top. Until then the flow stops at global
+routing, and no later stage of the chip has run on a routed layout.
