@@ -78,6 +78,10 @@ Changes tried
      - 673
      - 10%
      - 54,726
+   * - channels closed and the strip under the queue memories held to 50%
+     - 779
+     - 15%
+     - 70,372
    * - TopMetal1 straps at twice the pitch
      - 522
      - 8%
