@@ -91,12 +91,14 @@ foreach inst [$block getInsts] {
         lappend registers [list {*}[$inst getLocation] [$clock getNet]]
     }
 }
+# A clock net that drives the fanout limit of 8 already takes no spare flop.
 proc nearest_clock {x y} {
     global registers
     set best ""
     set best_distance inf
     foreach register $registers {
         lassign $register register_x register_y net
+        if {[$net getITermCount] > 8} continue
         set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
         if {$distance < $best_distance} {
             set best $net
