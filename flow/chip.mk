@@ -166,7 +166,7 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_NETLIST=$(CHIP_NE
     CHIP_CTS_MAX_SKEW=$(CHIP_CTS_MAX_SKEW) CHIP_HOLD_MARGIN=$(CHIP_HOLD_MARGIN) \
     CHIP_GRT_ADJUSTMENTS="$(CHIP_GRT_ADJUSTMENTS)" CHIP_DECAP_TILE=$(CHIP_DECAP_TILE) \
     CHIP_DECAP_SHARE=$(CHIP_DECAP_SHARE) CHIP_SPARE_REACH=$(CHIP_SPARE_REACH) CHIP_SPARE_SHARE=$(CHIP_SPARE_SHARE) \
-    CHIP_ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) CHIP_FILL_CELLS="$(CHIP_FILL_CELLS)"
+    CHIP_ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) CHIP_FILL_CELLS="$(CHIP_FILL_CELLS)" CHIP_MODE_SDCS="$(CHIP_SDCS)"
 
 define chip_run
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports
@@ -192,13 +192,16 @@ $(CHIP)/6_repair.odb: $(call chip_inputs,$(CHIP)/5_scan_stitch.odb $(CHIP_NETLIS
 $(CHIP)/7_placed.odb: $(call chip_inputs,$(CHIP)/6_repair.odb $(addprefix $(CHIP_SCRIPTS)/,detail_place.tcl placement_report.tcl),place)
 	$(call chip_run,7_placed,detail_place.tcl)
 
-$(CHIP)/8_cts.odb: $(call chip_inputs,$(CHIP)/7_placed.odb $(CHIP_SCRIPTS)/cts.tcl,cts)
+# From the clock tree on, each stage also reports every mode.
+CHIP_MODE_INPUTS = $(CHIP_SCRIPTS)/modes.tcl $(CHIP_SDCS)
+
+$(CHIP)/8_cts.odb: $(call chip_inputs,$(CHIP)/7_placed.odb $(CHIP_SCRIPTS)/cts.tcl $(CHIP_MODE_INPUTS),cts)
 	$(call chip_run,8_cts,cts.tcl)
 
-$(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)/global_route.tcl,route)
+$(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)/global_route.tcl $(CHIP_MODE_INPUTS),route)
 	$(call chip_run,9_global_route,global_route.tcl)
 
-$(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIPTS)/detail_route.tcl,route)
+$(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIPTS)/detail_route.tcl $(CHIP_MODE_INPUTS),route)
 	$(call chip_run,10_route,detail_route.tcl)
 
 $(CHIP)/2_floorplan.def: $(CHIP)/2_floorplan.odb

@@ -58,6 +58,28 @@ sinks a leaf, because the top's registers are spread along the spine. At
      - +0.18
      - +0.10
 
+Modes
+-----
+
+The flow repairs on the functional constraints alone and, from the clock tree
+on, reports every mode. Read with all three modes for the repair, the same
+tree came out at -2.37 ns setup: hold repair in the shift mode padded the
+paths to the scan outputs, which the BIST mode bounds to the core period::
+
+    scan_out[4] (output)                    7.46    9.83   -2.37 (VIOLATED)
+
+With the functional repair the modes read as follows (flow commit after
+ce01858, report ``8_cts_modes.txt``)::
+
+    func   setup 0.178 ns hold 0.101 ns
+    shift  setup 7.791 ns hold 0.083 ns
+    bist   setup 0.178 ns hold 0.101 ns
+
+The shift mode first missed setup by 2.0 ns, since its constraints bounded
+the pad resets, which reach every flop through the reset tree in test mode,
+to one functional period. They are now bounded to one shift period, since the
+tester changes them only between test cycles.
+
 Hold is repaired with a margin of 0.1 ns everywhere, which the SRAM inputs
 need. The trees of ``smp_clk`` and ``spi_sclk`` are the stretches from their
 pads to the test clock muxes (two and one buffers). ``out_div_clk`` gets a

@@ -53,3 +53,7 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/8_cts_
 report_clock_latency -include_internal_latency > $reports/8_cts_latency.txt
 write_db $::env(CHIP_RESULTS)/8_cts.odb
 write_def $::env(CHIP_RESULTS)/8_cts.def
+
+# MODES
+source $::env(CHIP_FLOW)/modes.tcl
+report_modes $reports/8_cts_modes.txt -placement

@@ -35,3 +35,7 @@ report_design_area
 write_db $::env(CHIP_RESULTS)/10_route.odb
 write_def $::env(CHIP_RESULTS)/10_route.def
 write_verilog $::env(CHIP_RESULTS)/10_route.v
+
+# MODES
+source $::env(CHIP_FLOW)/modes.tcl
+report_modes $reports/10_route_modes.txt -global_routing

@@ -323,3 +323,7 @@ report_worst_slack -min
 report_tns
 report_design_area
 write_db $::env(CHIP_RESULTS)/9_global_route.odb
+
+# MODES
+source $::env(CHIP_FLOW)/modes.tcl
+report_modes $reports/9_global_route_modes.txt -global_routing
