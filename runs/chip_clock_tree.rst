@@ -68,8 +68,8 @@ paths to the scan outputs, which the BIST mode bounds to the core period::
 
     scan_out[4] (output)                    7.46    9.83   -2.37 (VIOLATED)
 
-With the functional repair the modes read as follows (flow commit after
-ce01858, report ``8_cts_modes.txt``)::
+With the functional repair the modes read as follows (RTL db913ce, flow
+909d5e5, report ``8_cts_modes.txt``)::
 
     func   setup 0.178 ns hold 0.101 ns
     shift  setup 7.791 ns hold 0.083 ns
