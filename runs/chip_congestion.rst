@@ -134,6 +134,42 @@ the queue memories, where the queue's and the scheduler's logic meets the
 memories' pins at 78% of the spine's rows. Both the partition traffic and the
 density of the top's logic in the spine must come down.
 
+Spine height
+------------
+
+To find the spine that the present top needs, we placed the same netlist with
+the partitions' abstract cut down in height, its pins kept on the spine edge,
+and the rows moved apart to match (a change to the floorplan for this
+measurement only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition height (um)
+     - spine (um)
+     - busiest cut
+     - global route
+   * - 570, as planned
+     - 170
+     - 503 nets, 105% of 496 tracks
+     - 8% of the die over capacity
+   * - 550
+     - 210
+     - 551 nets, 86% of 640 tracks
+     - 4% over, 12,717 tracks over 115%
+   * - 540
+     - 230
+     - 563 nets, 76% of 739 tracks
+     - no overflow
+   * - 520
+     - 270
+     - 607 nets, 67% of 907 tracks
+     - no overflow
+
+The present top routes in a spine of 230 um, 60 um more than planned, which
+the partitions would have to give up in height, or which the top's RTL would
+have to save in area and wiring.
+
 What is needed
 --------------
 
