@@ -47,9 +47,11 @@ module brx_out_tx (
     end
   end
 
+  // The gate also opens in reset, since a reset that is low from the start
+  // has no falling edge to clear take_toggle.
   brx_clk_gate u_word_gate (
     .clk       (out_div_clk),
-    .enable    (take),
+    .enable    (take || !out_rst_n),
     .test_mode (test_mode),
     .gated_clk (word_clk)
   );

@@ -95,6 +95,13 @@ module brx_regs (
     end
   end
 
+  // RESET OF THE GATED BANKS
+  // Banks that can be read before their first load also clock in reset, since
+  // a reset that is low from the start has no falling edge to apply it.
+  logic in_reset;
+
+  assign in_reset = !core_rst_n;
+
   // ADDRESS DECODE
   logic       top_access;
   logic       part_access;
@@ -110,7 +117,7 @@ module brx_regs (
 
   // EVENT COUNTERS
   // A write clears a counter, and an event in the same cycle is kept as one.
-  // Each counter has its own clock gate, open only when it changes.
+  // Each counter has its own clock gate, open only when it changes or in reset.
   logic [4:0]       count_event;
   logic [4:0][15:0] count;
 
@@ -127,7 +134,7 @@ module brx_regs (
 
     brx_clk_gate u_gate (
       .clk       (core_clk),
-      .enable    (change),
+      .enable    (change || in_reset),
       .test_mode (test_mode),
       .gated_clk (count_clk)
     );
@@ -161,7 +168,7 @@ module brx_regs (
 
     brx_clk_gate u_gate (
       .clk       (core_clk),
-      .enable    (change),
+      .enable    (change || in_reset),
       .test_mode (test_mode),
       .gated_clk (burst_clk)
     );
@@ -238,7 +245,7 @@ module brx_regs (
 
       brx_clk_gate u_gate (
         .clk       (core_clk),
-        .enable    (word_write),
+        .enable    (word_write || in_reset),
         .test_mode (test_mode),
         .gated_clk (word_clk)
       );
@@ -265,7 +272,7 @@ module brx_regs (
 
     brx_clk_gate u_seed_gate (
       .clk       (core_clk),
-      .enable    (seed_write),
+      .enable    (seed_write || in_reset),
       .test_mode (test_mode),
       .gated_clk (seed_clk)
     );
@@ -375,7 +382,7 @@ module brx_regs (
 
   brx_clk_gate u_read_gate (
     .clk       (core_clk),
-    .enable    (read_load),
+    .enable    (read_load || in_reset),
     .test_mode (test_mode),
     .gated_clk (read_clk)
   );

@@ -73,11 +73,13 @@ module brx_smp_rx (
     end
   end
 
+  // The gate also opens in reset, since a reset that is low from the start
+  // has no falling edge to clear running.
   logic frame_clk;
 
   brx_clk_gate u_frame_gate (
     .clk       (smp_clk),
-    .enable    (cap_frame),
+    .enable    (cap_frame || !smp_rst_n),
     .test_mode (test_mode),
     .gated_clk (frame_clk)
   );
