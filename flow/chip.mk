@@ -86,9 +86,9 @@ CHIP_HOLD_MARGIN = 0.1
 CHIP_ROUTE_SETTINGS = CHIP_GRT_ADJUSTMENTS CHIP_DECAP_TILE CHIP_DECAP_SHARE CHIP_SPARE_REACH CHIP_SPARE_SHARE \
     CHIP_ANTENNA_MARGIN CHIP_FILL_CELLS CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
 CHIP_GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.1
-CHIP_DECAP_TILE = 50
+CHIP_DECAP_TILE = 25
 CHIP_DECAP_SHARE = 0.05
-CHIP_SPARE_REACH = 150
+CHIP_SPARE_REACH = 120
 CHIP_SPARE_SHARE = 0.012
 CHIP_ANTENNA_MARGIN = 30
 CHIP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -255,7 +255,7 @@ $(CHIP_FINAL)/brx_chip.def: $(CHIP)/10_route.def
 	cp $(CHIP_NETLIST) $(CHIP_FINAL)/brx_chip.v
 
 # CHECKS
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-check
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-check chip-check-route
 chip-synth: $(CHIP_NETLIST)
 chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
 chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
@@ -265,4 +265,9 @@ chip-route: $(CHIP)/10_route.def
 chip-gds: $(CHIP_FINAL)/brx_chip.def $(CHIP_FINAL)/brx_chip.gds
 chip-check: $(CHIP)/7_placed.def
 	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) \
+	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
+
+# The routed layout is also held to its decap, spare cells and row fill.
+chip-check-route: $(CHIP_FINAL)/brx_chip.def
+	python3 flow/check_chip_floorplan.py --def $< --netlist $(CHIP_NETLIST) --routed \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

@@ -58,50 +58,54 @@ detailed_placement
 # has one within the reach, taken greedily over the cells from west to east.
 # Each cluster holds whole sets, enough for the share of all instances. The
 # inputs are tied low, the flop's reset is tied high and its clock is that of
-# the nearest register.
+# the nearest register. Cells that the timing repair adds later get clusters
+# of their own where they lie beyond the reach.
 set spare_set {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
 set reach [expr {$::env(CHIP_SPARE_REACH) * $dbu}]
-set logic {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
-    if {[string match sg13g2_decap* [$master getName]] || [string match sg13g2_antenna* [$master getName]]} continue
-    lappend logic [list {*}[$inst getLocation] $inst]
-}
 set clusters {}
-foreach cell [lsort -integer -index 0 $logic] {
-    lassign $cell x y
-    set covered 0
-    foreach centre $clusters {
-        if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $reach} {
-            set covered 1
-            break
+
+proc logic_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
+        if {[string match sg13g2_decap* [$master getName]] || [string match sg13g2_antenna* [$master getName]]} continue
+        lappend cells [$inst getLocation]
+    }
+    return $cells
+}
+
+proc uncovered {cells} {
+    global clusters reach
+    set centres {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x y
+        set covered 0
+        foreach centre [concat $clusters $centres] {
+            if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend centres [list $x $y]
         }
     }
-    if {!$covered} {
-        lappend clusters [list $x $y]
-    }
+    return $centres
 }
-set sets [expr {int(ceil($::env(CHIP_SPARE_SHARE) * [llength $logic] / double([llength $clusters] * [llength $spare_set])))}]
 
-set registers {}
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {[[$inst getMaster] isSequential] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
-        lappend registers [list {*}[$inst getLocation] [$clock getNet]]
-    }
-}
 # A clock net that drives the fanout limit of 8 already takes no spare flop.
 proc nearest_clock {x y} {
-    global registers
     set best ""
     set best_distance inf
-    foreach register $registers {
-        lassign $register register_x register_y net
-        if {[$net getITermCount] > 8} continue
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[[$clock getNet] getITermCount] > 8} continue
+        lassign [$inst getLocation] register_x register_y
         set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best [$clock getNet]
             set best_distance $distance
         }
     }
@@ -123,38 +127,47 @@ proc spare_tie {cluster level x y} {
     return $tie_net($level)
 }
 
-set spare_count 0
-set number 0
-foreach centre $clusters {
-    lassign $centre x y
-    incr number
-    array unset tie_net
-    set tie_count 0
-    for {set copy 0} {$copy < $sets} {incr copy} {
-        foreach master $spare_set {
-            set spare [add_cell $master spare_${number}_${copy}_[string range $master 7 end] $x $y]
-            foreach iterm [$spare getITerms] {
-                if {![$iterm isInputSignal]} continue
-                switch [[$iterm getMTerm] getName] {
-                    CLK { $iterm connect [nearest_clock $x $y] }
-                    RESET_B { $iterm connect [spare_tie $number 1 $x $y] }
-                    default { $iterm connect [spare_tie $number 0 $x $y] }
+proc add_spares {centres sets} {
+    global clusters spare_set tie_net tie_count
+    set count 0
+    foreach centre $centres {
+        lassign $centre x y
+        lappend clusters $centre
+        set number [llength $clusters]
+        array unset tie_net
+        set tie_count 0
+        for {set copy 0} {$copy < $sets} {incr copy} {
+            foreach master $spare_set {
+                set spare [add_cell $master spare_${number}_${copy}_[string range $master 7 end] $x $y]
+                foreach iterm [$spare getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    switch [[$iterm getMTerm] getName] {
+                        CLK { $iterm connect [nearest_clock $x $y] }
+                        RESET_B { $iterm connect [spare_tie $number 1 $x $y] }
+                        default { $iterm connect [spare_tie $number 0 $x $y] }
+                    }
                 }
+                # A spare flop under dont_touch stops the later clock repairs,
+                # so only the gates are held.
+                if {![[$spare getMaster] isSequential]} {
+                    $spare setDoNotTouch 1
+                }
+                incr count
             }
-            # A spare flop under dont_touch stops the later clock repairs, so
-            # only the gates are held.
-            if {![[$spare getMaster] isSequential]} {
-                $spare setDoNotTouch 1
-            }
-            incr spare_count
         }
     }
-}
-foreach net [$block getNets] {
-    if {[string match spare_*_tie* [$net getName]]} {
-        $net setDoNotTouch 1
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match spare_*_tie* [$net getName]]} {
+            $net setDoNotTouch 1
+        }
     }
+    return $count
 }
+
+set logic [logic_cells]
+set centres [uncovered $logic]
+set sets [expr {int(ceil($::env(CHIP_SPARE_SHARE) * [llength $logic] / double([llength $centres] * [llength $spare_set])))}]
+set spare_count [add_spares $centres $sets]
 puts [format "spare cells: %d in %d clusters, %.2f%% of %d instances" $spare_count [llength $clusters] \
     [expr {100.0 * $spare_count / [llength $logic]}] [llength $logic]]
 
@@ -162,13 +175,16 @@ global_connect
 detailed_placement
 
 # DECAP
-# The core is cut into tiles of half the 100 um square, so that every such
-# square holds a whole tile. Each tile with logic gets decap cells in its free
-# sites until they reach the share of its logic area; the wide cell goes
-# first and the narrow one fills the short gaps. They go in before routing,
-# where they keep rule M1.b clean.
+# The core is cut into tiles of a quarter of the 100 um square, so that every
+# such square on their grid is made of whole tiles. Each tile with logic gets
+# decap cells in its free sites until they reach the share of its logic area,
+# the wide cell first and the narrow one in the short gaps. What a full tile
+# still lacks goes in as narrow cells over its rows, and the legalizer makes
+# room for them. They go in before routing, where they keep rule M1.b clean.
 set tile [expr {round($::env(CHIP_DECAP_TILE) * $dbu)}]
 set decap_masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} { $db findMaster $name }]
+set narrow [lindex $decap_masters end]
+set narrow_area [expr {double([$narrow getWidth]) * [$narrow getHeight]}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 set logic_area [dict create]
@@ -183,11 +199,15 @@ foreach inst [$block getInsts] {
         + double([$box dx]) * [$box dy]}]
 }
 
-# Free gaps of each row, cut at tile edges
+# Free gaps and rows of each tile
 set gaps [dict create]
+set tile_rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y [$box yMin]
+    for {set column [expr {[$box xMin] / $tile}]} {$column * $tile < [$box xMax]} {incr column} {
+        dict lappend tile_rows [list $column [expr {$y / $tile}]] $row
+    }
     set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
     lappend spans [list [$box xMax] [$box xMax]]
     set x [$box xMin]
@@ -206,10 +226,12 @@ foreach row [$block getRows] {
     }
 }
 
-proc fill_tile {key wanted} {
-    global gaps decap_masters decap_count
+set decap_count 0
+set decap_area 0.0
+set pushed 0
+dict for {key area} $logic_area {
+    set wanted [expr {$::env(CHIP_DECAP_SHARE) * $area}]
     set added 0.0
-    set left {}
     foreach gap [expr {[dict exists $gaps $key] ? [dict get $gaps $key] : {}}] {
         lassign $gap x end y orient
         foreach master $decap_masters {
@@ -221,75 +243,27 @@ proc fill_tile {key wanted} {
                 incr decap_count
             }
         }
-        if {$x < $end} {
-            lappend left [list $x $end $y $orient]
-        }
     }
-    dict set gaps $key $left
-    return $added
-}
-
-set decap_count 0
-set decap_area 0.0
-set short_tiles 0
-set decap_tiles [dict create]
-dict for {key area} $logic_area {
-    set wanted [expr {$::env(CHIP_DECAP_SHARE) * $area}]
-    set added [fill_tile $key $wanted]
-    set decap_area [expr {$decap_area + $added}]
-    if {$added > 0} {
-        dict set decap_tiles $key 1
-    }
-    if {$added < 0.5 * $wanted} {
-        incr short_tiles
-    }
-}
-# Dense tiles fall short of their share. What they lack goes into the tiles
-# with logic that have room left, so that the whole still reaches the share.
-set total_logic [tcl::mathop::+ {*}[dict values $logic_area]]
-dict for {key area} $logic_area {
-    set missing [expr {$::env(CHIP_DECAP_SHARE) * $total_logic - $decap_area}]
-    if {$missing <= 0} break
-    set added [fill_tile $key [expr {min($missing, $::env(CHIP_DECAP_SHARE) * $area)}]]
-    set decap_area [expr {$decap_area + $added}]
-    if {$added > 0} {
-        dict set decap_tiles $key 1
-    }
-}
-
-# A tile whose rows have no gap wide enough still gets one narrow decap cell
-# at its centre, and the legalizer makes room for it.
-set crowded 0
-set rows [$block getRows]
-foreach key [dict keys $logic_area] {
-    if {[dict exists $decap_tiles $key]} continue
-    lassign $key column line
-    set x [expr {($column * $tile + $tile / 2)}]
-    set y [expr {($line * $tile + $tile / 2)}]
-    set best ""
-    set best_distance inf
-    foreach row $rows {
+    set rows [expr {[dict exists $tile_rows $key] ? [dict get $tile_rows $key] : {}}]
+    set missing [expr {int(ceil(($wanted - $added) / $narrow_area))}]
+    for {set index 0} {$index < $missing && [llength $rows]} {incr index} {
+        set row [lindex $rows [expr {$index % [llength $rows]}]]
         set box [$row getBBox]
-        if {$x < [$box xMin] || $x >= [$box xMax] || [$box yMin] / $tile != $line} continue
-        set distance [expr {abs([$box yMin] - $y)}]
-        if {$distance < $best_distance} {
-            set best $row
-            set best_distance $distance
-        }
+        set x [expr {max([$box xMin], [lindex $key 0] * $tile) + ($index * 7919 % $tile)}]
+        set x [expr {min($x, [$box xMax] - [$narrow getWidth])}]
+        set x [expr {$x - ($x - [$box xMin]) % $site_width}]
+        add_cell [$narrow getName] decap_$decap_count $x [$box yMin] [$row getOrient]
+        set added [expr {$added + $narrow_area}]
+        incr decap_count
+        incr pushed
     }
-    if {$best eq ""} continue
-    set box [$best getBBox]
-    set x [expr {$x - ($x - [$box xMin]) % $site_width}]
-    add_cell sg13g2_decap_4 decap_$decap_count $x [$box yMin] [$best getOrient]
-    set decap_area [expr {$decap_area + double([[lindex $decap_masters end] getWidth]) * [[lindex $decap_masters end] getHeight]}]
-    incr decap_count
-    incr crowded
+    set decap_area [expr {$decap_area + $added}]
 }
 detailed_placement
-
-puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic, %d tiles under half their share, %d given one cell" \
+set total_logic [tcl::mathop::+ {*}[dict values $logic_area]]
+puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic, %d pushed into full tiles" \
     $decap_count [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $total_logic}] \
-    [expr {$total_logic / $dbu / $dbu}] $short_tiles $crowded]
+    [expr {$total_logic / $dbu / $dbu}] $pushed]
 
 global_connect
 check_placement -verbose
@@ -307,6 +281,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
 global_route -start_incremental
+set late_spares [add_spares [uncovered [logic_cells]] 1]
+puts "spare cells for repair cells beyond the reach: $late_spares"
+global_connect
 detailed_placement
 global_route -end_incremental
 
