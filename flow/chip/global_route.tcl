@@ -280,6 +280,18 @@ global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
+
+# TEST MODE HOLD
+# In test mode all domains run on core_clk, so the capture paths between them
+# are timed for hold there, which the functional constraints leave out. Hold
+# is repaired once more on the test mode's constraints, and the functional
+# ones are read again for the reports. Repairing all modes at once padded the
+# scan outputs and broke the BIST mode's setup.
+read_sdc $::env(CHIP_SHIFT_SDC)
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
+read_sdc $::env(CHIP_SDC)
+estimate_parasitics -global_routing
 global_route -start_incremental
 set late_spares [add_spares [uncovered [logic_cells]] 1]
 puts "spare cells for repair cells beyond the reach: $late_spares"
