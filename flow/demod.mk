@@ -218,7 +218,8 @@ $(DEMOD)/%.png: $(DEMOD_STAMPS)/$(DEMOD)/%.def.md5 $(call demod_stamp,$(DEMOD_SC
 # The abstract and the timing views come from the final database, so they carry its pins, grid, tree latency and
 # extracted wires. Each timing view is written in a session with only its own corner loaded.
 DEMOD_VIEWS = $(DEMOD)/views
-DEMOD_VIEW_SOURCE = $(DEMOD)/11_final.odb
+DEMOD_VIEW_SOURCE ?= $(DEMOD)/11_final.odb
+DEMOD_VIEW_ESTIMATE ?= 0
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc: $(call demod_stamp,$(DEMOD_FUNC_SDC))
@@ -232,7 +233,7 @@ $(DEMOD_VIEWS)/$(DEMOD_TOP).lef: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) 
 $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_VIEWS)/$(DEMOD_TOP).sdc $(DEMOD_SCRIPTS)/timing_view.tcl,)
 	@mkdir -p $(dir $@)
 	$(call demod_run,13_timing_view_$*,timing_view.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_CORNERS=$* \
-	    DEMOD_VIEW_SDC=$(DEMOD_VIEWS)/$(DEMOD_TOP).sdc DEMOD_LIB_OUT=$@)
+	    DEMOD_VIEW_SDC=$(DEMOD_VIEWS)/$(DEMOD_TOP).sdc DEMOD_LIB_OUT=$@ DEMOD_VIEW_ESTIMATE=$(DEMOD_VIEW_ESTIMATE))
 
 # CHECKS
 $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
