@@ -211,11 +211,13 @@ $(CHIP)/8_cts.def: $(CHIP)/8_cts.odb
 $(CHIP)/10_route.def: $(CHIP)/10_route.odb
 $(CHIP)/reports/scan_chains.txt: $(CHIP)/5_scan_stitch.odb
 
+# The router draws no pictures, so the open viewer reads the DEF instead.
+CHIP_VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
 CHIP_VIEW_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef $(CHIP_LEFS)
 
 $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 	CHIP_VIEW_LEFS="$(CHIP_VIEW_LEFS)" CHIP_PICTURE_DEF=$(CHIP)/$*.def CHIP_PICTURE=$@ \
-	$(VIEW_RUN) -log $(CHIP)/logs/$*_picture.log $(CHIP_SCRIPTS)/picture.tcl > /dev/null 2>&1 \
+	$(CHIP_VIEW_RUN) -log $(CHIP)/logs/$*_picture.log $(CHIP_SCRIPTS)/picture.tcl > /dev/null 2>&1 \
 	    || (tail -20 $(CHIP)/logs/$*_picture.log; exit 1)
 
 # GDS
