@@ -112,6 +112,62 @@ proc nearest_clock {x y} {
     return $best
 }
 
+# Spare cells take the free sites nearest their cluster's centre, so that
+# the legalizer has nothing to push aside.
+proc free_spot {x y width} {
+    global occupied
+    set block [ord::get_db_block]
+    set best ""
+    set best_distance inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set distance_y [expr {abs([$box yMin] - $y)}]
+        if {$distance_y >= $best_distance || $x < [$box xMin] - $best_distance || $x > [$box xMax] + $best_distance} continue
+        set site [[$row getSite] getWidth]
+        set spans [lsort -integer -index 0 [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]]
+        set start [$box xMin]
+        foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span taken_start taken_end
+            set end [expr {min($taken_start, [$box xMax])}]
+            if {$end - $start >= $width} {
+                set spot [expr {min(max($x, $start), $end - $width)}]
+                set spot [expr {$spot - ($spot - [$box xMin]) % $site}]
+                if {$spot < $start} { incr spot $site }
+                set distance [expr {$distance_y + abs($spot - $x)}]
+                if {$spot + $width <= $end && $distance < $best_distance} {
+                    set best [list $spot [$box yMin] [$row getOrient]]
+                    set best_distance $distance
+                }
+            }
+            set start [expr {max($start, $taken_end)}]
+        }
+    }
+    if {$best ne ""} {
+        lassign $best spot row_y
+        dict lappend occupied $row_y [list $spot [expr {$spot + $width}]]
+    }
+    return $best
+}
+
+proc take_sites {} {
+    global occupied
+    set occupied [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc add_spare_cell {master name x y} {
+    set spot [free_spot $x $y [[[ord::get_db] findMaster $master] getWidth]]
+    if {$spot eq ""} {
+        return [add_cell $master $name $x $y]
+    }
+    return [add_cell $master $name {*}$spot]
+}
+
 # Each tie cell drives at most the fanout limit of 8 inputs.
 proc spare_tie {cluster level x y} {
     global tie_net tie_loads tie_count
@@ -119,7 +175,7 @@ proc spare_tie {cluster level x y} {
         set master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]
         set name spare_${cluster}_tie[incr tie_count]
         set net [odb::dbNet_create [ord::get_db_block] $name]
-        [[add_cell $master $name $x $y] findITerm [expr {$level ? "L_HI" : "L_LO"}]] connect $net
+        [[add_spare_cell $master $name $x $y] findITerm [expr {$level ? "L_HI" : "L_LO"}]] connect $net
         set tie_net($level) $net
         set tie_loads($level) 0
     }
@@ -138,7 +194,7 @@ proc add_spares {centres sets} {
         set tie_count 0
         for {set copy 0} {$copy < $sets} {incr copy} {
             foreach master $spare_set {
-                set spare [add_cell $master spare_${number}_${copy}_[string range $master 7 end] $x $y]
+                set spare [add_spare_cell $master spare_${number}_${copy}_[string range $master 7 end] $x $y]
                 foreach iterm [$spare getITerms] {
                     if {![$iterm isInputSignal]} continue
                     switch [[$iterm getMTerm] getName] {
@@ -164,6 +220,7 @@ proc add_spares {centres sets} {
     return $count
 }
 
+take_sites
 set logic [logic_cells]
 set centres [uncovered $logic]
 set sets [expr {int(ceil($::env(CHIP_SPARE_SHARE) * [llength $logic] / double([llength $centres] * [llength $spare_set])))}]
@@ -265,6 +322,12 @@ puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic, %d pushed 
     $decap_count [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $total_logic}] \
     [expr {$total_logic / $dbu / $dbu}] $pushed]
 
+# The cells that made room for decap moved, some far, so their nets are
+# repaired again for slew and load.
+estimate_parasitics -placement
+repair_design -max_utilization $::env(CHIP_MAX_UTILIZATION)
+detailed_placement
+
 global_connect
 check_placement -verbose
 
@@ -277,22 +340,26 @@ foreach {layer adjustment} $::env(CHIP_GRT_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
 # TIMING REPAIR
+# Setup keeps a margin here, since long wires across the spine's centre read
+# slower on the detailed routes than on the global ones.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
 
 # TEST MODE HOLD
 # In test mode all domains run on core_clk, so the capture paths between them
 # are timed for hold there, which the functional constraints leave out. Hold
-# is repaired once more on the test mode's constraints, and the functional
-# ones are read again for the reports. Repairing all modes at once padded the
+# is repaired once more on the test mode's constraints, and setup once more on
+# the functional ones. Repairing all modes at once padded the
 # scan outputs and broke the BIST mode's setup.
 read_sdc $::env(CHIP_SHIFT_SDC)
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CHIP_TEST_HOLD_MARGIN)
 read_sdc $::env(CHIP_SDC)
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 global_route -start_incremental
+take_sites
 set late_spares [add_spares [uncovered [logic_cells]] 1]
 puts "spare cells for repair cells beyond the reach: $late_spares"
 global_connect

@@ -19,7 +19,7 @@ output = os.environ["CHIP_STREAM_OUT"]
 # GDS is incomplete.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
-config.map_files = [map_file]
+config.map_file = map_file
 config.lef_files = lef_files
 config.read_lef_with_def = False
 config.macro_layout_files = gds_files
@@ -78,6 +78,23 @@ if seal_ring:
     ring_cell = layout.create_cell(ring_top.name)
     ring_cell.copy_tree(ring_top)
     top.insert(pya.CellInstArray(ring_cell.cell_index(), pya.Trans()))
+
+# Every layer of the routing and its vias must come from the map. A layer
+# that the reader numbered on its own means that the map was not applied.
+mapped = set()
+for line in open(map_file):
+    words = line.split()
+    if len(words) >= 4 and not line.startswith("#") and words[-2].isdigit() and words[-1].isdigit():
+        mapped.add((int(words[-2]), int(words[-1])))
+routing = [top] + [layout.cell(index) for index in top.each_child_cell() if layout.cell(index).name.startswith("VIA")]
+stray = set()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if (info.layer, info.datatype) not in mapped and any(not cell.shapes(index).is_empty() for cell in routing):
+        stray.add((info.layer, info.datatype))
+if stray:
+    print(f"stream: the routing lies on layers that the map does not give: {sorted(stray)}")
+    sys.exit(1)
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
