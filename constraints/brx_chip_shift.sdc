@@ -51,7 +51,8 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # The pad resets reach every flop directly in test mode, through the reset
 # tree that the synchronizers drive in functional operation. The tester holds
 # them inactive through shift and capture and changes them only between test
-# cycles, so each is bounded to one shift period, without a hold check.
+# cycles, so there is no hold check. The bound stays the specification's
+# longest crossing delay of 7.692 ns in every mode.
 set_input_delay {*}$outside 0.0 [get_ports {core_rst_n smp_rst_n}]
-set_max_delay $period -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
