@@ -170,6 +170,39 @@ The present top routes in a spine of 230 um, 60 um more than planned, which
 the partitions would have to give up in height, or which the top's RTL would
 have to save in area and wiring.
 
+We carried the 230 um spine through the rest of the flow, with the flow of
+commit bcad269, to see the later stages work on a layout without overflow
+(``make chip-route`` and ``make chip-gds`` with a copy of the scripts whose
+only change is the spine's edges). The partitions remain empty cells in its
+GDS, since the partition has no GDS yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - figures
+   * - clock tree
+     - +0.21
+     - +0.10
+     - 261,685 um2 of top cells
+   * - global route
+     - +0.47
+     - +0.08
+     - 1,104 partition-edge diodes, 420 spare cells in 70 clusters, decap
+       5.1% of 277,601 um2
+   * - detailed route
+     - +0.49
+     - +0.07
+     - 0 router violations, 0 antenna violations, 1,560,939 um of wire,
+       12 minutes from synthesis
+
+The detailed route reports the shift mode's hold at -0.028 ns, which the
+functional repair does not see. Its decap fell short of 4% in 460 squares of
+100 um, since that version of the flow only filled free sites; the present
+one also pushes decap into full tiles.
+
 What is needed
 --------------
 

@@ -1,0 +1,85 @@
+Runs
+====
+
+The table has one row for each run that decided something, at either level.
+The detailed records are the partition's runs table and the chip's runs
+table beside this file, with the records of synthesis, placement, floorplan
+capacity, closing steps, congestion and clock tree. Slacks are the flow's
+estimates unless marked as sign-off's. Area is the standard-cell area at the
+last stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - partition, first synthesis
+     - 7ee5050
+     - synthesis
+     - 0.04, synthesis estimate
+     -
+     -
+     -
+     -
+     - 521,700
+   * - partition, real outline, new keep-outs
+     - e6ebf07
+     - stopped in global placement (101% of the rows)
+     -
+     -
+     -
+     -
+     -
+     - 472,150 with scan flops
+   * - partition, 1335 x 695 um trial
+     - b7dc7ce, flow 494c4f5
+     - fill
+     - 0.05
+     - 0.00
+     - 0.10
+     - 42
+     - 0
+     - 534,245
+   * - partition, CI synthesis
+     - 7c6a554
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 419,000 (3,901 flops)
+   * - chip, first top RTL
+     - 77601d4
+     - placement
+     - +0.29
+     - 0
+     -
+     - 10% of the die
+     -
+     - 315,851
+   * - chip, 230 um spine trial
+     - bcad269
+     - detailed routing
+     - +0.49
+     -
+     - +0.07
+     - none
+     - 0
+     - 277,601
+   * - chip, CI placement, 170 um spine
+     - 7c6a554
+     - placement
+     - +1.33, against estimate partition views
+     -
+     -
+     - not routed
+     -
+     - 235,515

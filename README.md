@@ -9,39 +9,67 @@ sends the bits and a status segment on a byte-wide output bus. The core runs
 at 130 MHz. The chip is four copies of the hardened demodulator partition
 `brx_demod` and the top level `brx_chip` with the pad ring, 15 SRAMs in all.
 
-![placed partition](runs/brx_demod_placed.png)
+![routed chip trial](runs/brx_chip_routed.png)
+
+The picture is the chip trial routed with a 230 um spine and empty partition
+cells (Chip congestion record), not the planned floorplan.
+
+The design is not signed off. No whole sign-off run has been made yet.
 
 ## Targets and results
 
-Figures are not signed off. Each names the commit and run that made it.
+Figures come from commit 7c6a554 and the CI flow run on it (`make ci` on a
+clean checkout), unless the run record named in the last column says
+otherwise.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| setup, slow corner, `func` | slack >= 0 | not yet measured | |
-| die area | <= 7 mm2 | 6.98 mm2 (3440 x 2030 um) | floorplan |
-| partition utilization at start | 64% | not yet measured | |
-| channel between partitions | <= 30 um | 30 um | floorplan |
-| throughput per channel | 5120 ksym/s | not yet measured | |
+| throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, RTL, workload run | `signoff run --only bench`, both levels |
+| bench runs on the RTL | all pass | 9 of 9 pass, 13 s in all | same |
+| die area | <= 7 mm2 | 6.98 mm2 (3440 x 2030 um) | chip floorplan |
+| channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
+| partition cells at synthesis | about 270,000 um2 with scan | 419,000 um2 before scan, 3,901 flops | runs/demod_synth.rst, CI synthesis |
+| partition utilization at start | 64% | does not place: 101% of the rows | runs/demod_runs.rst |
+| partition setup, placed, slow corner | within 5% of the period | not measured at the real outline; +0.05 ns after routing in a 1335 x 695 um trial | runs/demod_runs.rst |
+| top cells at synthesis | planned 30,000 cells | 9,365 cells, 182,000 um2 of standard cells | CI synthesis |
+| top placed utilization | 64% | 49.5% of all rows, 78% of the spine's rows | CI placement |
+| top setup, placed, slow corner | within 5% of the period | +1.33 ns against estimate partition views | CI gate |
+| top global route | no overflow | 8% of the die over capacity with the 170 um spine | runs/chip_congestion.rst |
 
 ## Status
 
-Open and closed items are listed in `signoff/pending` and `tb/pending`, and the
-runs in `runs/`.
+Closed:
+- specification, interface, design review and verification plan in `doc/`
+- RTL of both levels, the reference model with its vectors, and the chip
+  testbench, which passes all nine runs on the RTL at both levels
+- synthesis of both levels, the chip floorplan with its pad ring and its
+  placement, the partition floorplan at its real outline
+
+Open (see `signoff/pending`):
+- The partition holds about 1.6 times the planned cell area and does not
+  place in its 1335 x 570 um outline. Its flow has been carried to a routed and
+  filled layout only in a taller trial outline.
+- The chip's spine overflows in global routing at its planned 170 um.
+- Placed-timing gate: 9 unconstrained endpoints at the top in func.
+- Mutants, coverage, gate-level simulation, equivalence and every layout,
+  timing and deck check of sign-off have not been run yet.
 
 ## Using it
 
 The project needs the machine's sign-off command `signoff`, the synthesis,
-place-and-route, simulation and equivalence tools listed in `tools/README.rst`,
-OpenROAD, Verilator, KLayout and Python 3 with numpy and pytest.
+place-and-route, simulation and equivalence tools listed in
+`tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3 with numpy and
+pytest.
 
 The test command, which CI runs, is
 
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench` at both
-levels, the full-size flow of both levels through placement, the placed-timing
-gate against `signoff/pending`, `signoff run --early` on each placed level and
-the floorplan checks.
+levels, the flow of each level as far as it goes today (the partition to its
+floorplan, the top through placement against estimate views of the
+partition), the placed-timing gate against `signoff/pending`,
+`signoff run --early` on each level and the chip's floorplan check.
 
 ## Documents
 
@@ -49,4 +77,5 @@ the floorplan checks.
 - `doc/interface.rst`: ports, formats, registers and access order
 - `doc/design_review.rst`: the review's findings and their fixes
 - `doc/verification.rst`: the test plan and the case formats
+- `runs/`: run records and tables of both levels
 - `tools/README.rst`: the tools and which step each runs
