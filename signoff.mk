@@ -1,7 +1,8 @@
 # SIGN-OFF AND CI
 PYTHON ?= python3
 LEVELS = brx_demod brx_chip
-SIGNOFF_QUICK = lock,design,bench
+SIGNOFF_QUICK = lock,design,bench,mutants
+SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan signoff
 
@@ -12,7 +13,7 @@ ci-model:
 # Bench on the RTL at each level, with its own output folder
 ci-bench:
 	status=0; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) --out build/signoff/$$level-quick || status=1; \
+	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) -j $(SIGNOFF_CORES) --out build/signoff/$$level-quick || status=1; \
 	done; exit $$status
 
 # Full-size flow as far as each level goes today. The partition does not yet fit its outline, so it stops at the
