@@ -26,6 +26,7 @@ otherwise.
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, RTL, workload run | `signoff run --only bench`, both levels |
 | bench runs on the RTL | all pass | 9 of 9 pass, 13 s in all | same |
+| mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (21), control passes, both levels | `signoff run --only mutants` |
 | die area | <= 7 mm2 | 6.98 mm2 (3440 x 2030 um) | chip floorplan |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
 | partition cells at synthesis | about 270,000 um2 with scan | 419,000 um2 before scan, 3,901 flops | runs/demod_synth.rst, CI synthesis |
@@ -51,8 +52,10 @@ Open (see `signoff/pending`):
   filled layout only in a taller trial outline.
 - The chip's spine overflows in global routing at its planned 170 um.
 - Placed-timing gate: 9 unconstrained endpoints at the top in func.
-- Mutants, coverage, gate-level simulation, equivalence and every layout,
-  timing and deck check of sign-off have not been run yet.
+- Mutants run in CI: 21 of 30 caught at each level against a bar of 85%
+  (control mutants pass); the survivors need better tests (`tb/pending`).
+- Coverage, gate-level simulation, equivalence and every layout, timing and
+  deck check of sign-off have not been run yet.
 
 ## Using it
 
@@ -65,8 +68,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench` at both
-levels, the flow of each level as far as it goes today (the partition to its
+It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
+both levels, the flow of each level as far as it goes today (the partition to its
 floorplan, the top through placement against estimate views of the
 partition), the placed-timing gate against `signoff/pending`,
 `signoff run --early` on each level and the chip's floorplan check.
