@@ -87,8 +87,9 @@ CHIP_ROUTE_SETTINGS = CHIP_GRT_ADJUSTMENTS CHIP_ROUTE_SETUP_MARGIN CHIP_TEST_HOL
     CHIP_ANTENNA_MARGIN CHIP_FILL_CELLS CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
 CHIP_GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.1
 # A read-data path from a west partition to the register file lost 0.15 ns
-# from global to detailed routes.
-CHIP_ROUTE_SETUP_MARGIN = 0.15
+# from global to detailed routes, but a margin of 0.15 ns at global routing
+# took enough cells into the spine's centre that detailed routing failed.
+CHIP_ROUTE_SETUP_MARGIN = 0.0
 # The test mode's capture paths need no margin for the SRAMs, and the full one
 # took 700 buffers into the spine's centre, where routing then failed.
 CHIP_TEST_HOLD_MARGIN = 0.03

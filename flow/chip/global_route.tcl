@@ -340,8 +340,6 @@ foreach {layer adjustment} $::env(CHIP_GRT_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
 # TIMING REPAIR
-# Setup keeps a margin here, since long wires across the spine's centre read
-# slower on the detailed routes than on the global ones.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
