@@ -170,38 +170,67 @@ The present top routes in a spine of 230 um, 60 um more than planned, which
 the partitions would have to give up in height, or which the top's RTL would
 have to save in area and wiring.
 
-We carried the 230 um spine through the rest of the flow, with the flow of
-commit bcad269, to see the later stages work on a layout without overflow
-(``make chip-route`` and ``make chip-gds`` with a copy of the scripts whose
-only change is the spine's edges). The partitions remain empty cells in its
-GDS, since the partition has no GDS yet.
+Later stages on a taller spine
+------------------------------
+
+Since no layout of the planned floorplan gets past global routing, we tried
+the later stages on the 230 um spine, with a copy of the flow whose only
+change is the spine's edges, RTL db913ce and the clock tree of flow bcad269.
+The partitions remain empty cells in its GDS, since the partition has no GDS
+yet. Each row changes one thing against the row above it.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - trial
+     - router violations
+     - antenna nets
      - setup WNS (ns)
      - hold WNS (ns)
-     - figures
-   * - clock tree
-     - +0.21
-     - +0.10
-     - 261,685 um2 of top cells
-   * - global route
-     - +0.47
-     - +0.08
-     - 1,104 partition-edge diodes, 420 spare cells in 70 clusters, decap
-       5.1% of 277,601 um2
-   * - detailed route
+   * - flow bcad269
+     - 0
+     - 0
      - +0.49
-     - +0.07
-     - 0 router violations, 0 antenna violations, 1,560,939 um of wire,
-       12 minutes from synthesis
+     - +0.07, shift -0.03
+   * - hold repaired in the shift mode at 0.1 ns, decap pushed into full
+       tiles (flow 273d57c)
+     - 610, not closed
+     - 13
+     - +0.36
+     - +0.06
+   * - shift hold margin 0.03 ns
+     - 0
+     - 0
+     - -0.67
+     - +0.10, shift +0.05
+   * - spares in free sites, nets that decap moved repaired, setup repaired
+       after the shift hold
+     - 0
+     - 0
+     - -0.15
+     - +0.10, shift +0.04
+   * - setup margin of 0.15 ns at global routing (flow e85c6a8)
+     - 804, not closed
+     - not checked
+     - not routed
+     - not routed
 
-The detailed route reports the shift mode's hold at -0.028 ns, which the
-functional repair does not see. Its decap fell short of 4% in 460 squares of
-100 um, since that version of the flow only filled free sites; the present
-one also pushes decap into full tiles.
+The shift hold repair at 0.1 ns added 700 buffers and the router could no
+longer close the centre, so the test mode keeps a margin of 0.03 ns. The miss
+of -0.67 ns came from a repair buffer that the decap legalization moved by
+200 um; the nets of moved cells are now repaired before routing. The last
+miss, -0.15 ns, is a read-data path from ``u_demod0`` to the register file,
+on weak cells along the crossing of the centre; the setup margin meant to
+cover it tipped the route over, and it stays open. Between trials the router
+reports the same cause: wires over the queue memories, where only Metal5 is
+free.
+
+The first trial's GDS showed that the stream had written the router's wires
+and vias on layers of its own numbering, since the option that names the
+layer map was misspelled: the kit's deck then found millions of passivation
+and via markers. The stream now names the map correctly and stops when any
+wire of the routing lies on a layer that the map does not give; it stopped on
+that first trial's DEF with the old option and passes with the new one.
 
 What is needed
 --------------
