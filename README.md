@@ -53,7 +53,7 @@ Open (see `signoff/pending`):
 - The chip's spine overflows in global routing at its planned 170 um.
 - Placed-timing gate: 9 unconstrained endpoints at the top in func.
 - Mutants run in CI: 21 of 30 caught at each level against a bar of 85%
-  (control mutants pass); the survivors need better tests (`tb/pending`).
+  (control mutants pass); the survivors need better tests (`signoff/pending`).
 - Coverage, gate-level simulation, equivalence and every layout, timing and
   deck check of sign-off have not been run yet.
 
