@@ -105,3 +105,14 @@ the placement, so we take from it only that the smaller keep-outs cost no
 timing. The real outline's own
 placement and routing confirm these keep-outs in the runs table, once the
 RTL fits.
+
+What fits
+---------
+
+In the 695 um trial (Partition closing steps) the cells filled 74% of the
+placeable rows at global placement and routed clean, with 0.05 ns of setup in
+hand, after the tree, repairs, decap and spares had brought them to 81% of the
+core beside the SRAMs. At the same share the partition's 467,716 um2 of rows
+take about 346,000 um2 of cells at global placement, scan flops and port
+buffers included. This is an estimate from one trial; the RTL of commit
+e6ebf07 brought 472,150 um2.
