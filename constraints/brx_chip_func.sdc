@@ -80,7 +80,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*] bist_done bist_fai
 # Both pad resets only clear and release synchronizers, so each is bounded to
 # one core period instead of being timed against a clock, and its release is
 # left to the synchronizers.
-set_input_delay {*}$outside 0.0 [get_ports {core_rst_n smp_rst_n}]
+# The bound counts from the pad, so the resets arrive there with no clock
+# latency.
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n smp_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
 

@@ -53,6 +53,8 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # them inactive through shift and capture and changes them only between test
 # cycles, so there is no hold check. The bound stays the specification's
 # longest crossing delay of 7.692 ns in every mode.
-set_input_delay {*}$outside 0.0 [get_ports {core_rst_n smp_rst_n}]
+# The bound counts from the pad, so the resets arrive there with no clock
+# latency.
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n smp_rst_n}]
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]

@@ -344,18 +344,22 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
 
-# TEST MODE HOLD
+# TEST MODE
 # In test mode all domains run on core_clk, so the capture paths between them
-# are timed for hold there, which the functional constraints leave out. Hold
-# is repaired once more on the test mode's constraints, and setup once more on
-# the functional ones. Repairing all modes at once padded the
-# scan outputs and broke the BIST mode's setup.
+# are timed for hold, and the pad resets reach every flop straight through
+# the reset tree, within the specification's longest crossing delay. The
+# functional constraints ask neither, so setup and hold are repaired on the
+# test mode's constraints, and then once more on the functional ones.
+# Repairing all modes at once padded the scan outputs and broke the BIST
+# mode's setup.
 read_sdc $::env(CHIP_SHIFT_SDC)
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_TEST_HOLD_MARGIN)
 read_sdc $::env(CHIP_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
 global_route -start_incremental
 take_sites
 set late_spares [add_spares [uncovered [logic_cells]] 1]
