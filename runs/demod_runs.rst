@@ -112,6 +112,16 @@ outline of 880 um and 660,278 um2 in that of 695 um). Commits name the RTL and, 
      - 0
      - 534,245
      - 80.9%
+   * - partition outline, closing steps in the flow
+     - b7dc7ce, flow 13cff10
+     - stopped in global placement
+     -
+     -
+     -
+     -
+     -
+     - 469,521
+     - 100.6% of the rows
 
 The records behind the rows are Partition synthesis, Partition placement,
 Partition floorplan capacity and Partition closing steps.
