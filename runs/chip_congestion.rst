@@ -214,6 +214,17 @@ yet. Each row changes one thing against the row above it.
      - not checked
      - not routed
      - not routed
+   * - no setup margin (flow 1787d39)
+     - 0
+     - 0
+     - +0.39
+     - +0.09, shift +0.04
+   * - reset bound counted from the pad, setup and hold repaired in the
+       test mode (flow 40fe695)
+     - 976, not closed
+     - 11
+     - +0.57
+     - +0.10, shift +0.06
 
 The shift hold repair at 0.1 ns added 700 buffers and the router could no
 longer close the centre, so the test mode keeps a margin of 0.03 ns. The miss
@@ -224,6 +235,24 @@ on weak cells along the crossing of the centre; the setup margin meant to
 cover it tipped the route over, and it stays open. Between trials the router
 reports the same cause: wires over the queue memories, where only Metal5 is
 free.
+
+The trial of flow 1787d39 missed the test mode's reset bound by 5.1 ns: in
+test mode the pad resets reach every flop through the reset tree, which the
+specification's crossing bound of 7.692 ns then covers, and the bound counted
+from the mean clock arrival. The resets' bound now counts from the pad, and
+setup is repaired on the test mode's constraints too, which left 4.2 ns in
+hand on the last trial. That trial's route did not close, while the one
+before it, with the same placement, did: on this spine the centre stays at
+the edge of what the router can close.
+
+The kit's deck on the GDS of flow 1787d39 (main rules, without the extra
+ones and density) marks 288 Metal5 and 156 TopMetal1 spacings (M5.b, TM1.b)
+and 3 on Metal4 (M4.b), all on the router's wires over and beside the queue
+memories, where the router saw none; 632 off-grid Metal1 pins inside the
+kit's clamp cells of the output pads; and Pad.fR between the kit's bond pads
+and pad cells. Density fails on every layer but the top metals, since the
+empty partitions hold 41% of the die: outside them the top reaches 40% Activ
+and 33% Metal2, so the partition's own fill decides the totals.
 
 The first trial's GDS showed that the stream had written the router's wires
 and vias on layers of its own numbering, since the option that names the
@@ -241,4 +270,4 @@ become fewer, for example by combining each side's two read-data buses and
 result streams before they cross it. Otherwise the spine must grow, which
 takes height from the partitions, or the partition's abstract must leave
 tracks over the partitions to the top. Until then the flow stops at global
-routing, and no later stage of the chip has run on a routed layout.
+routing on the planned floorplan.

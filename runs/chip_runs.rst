@@ -73,6 +73,38 @@ violations are counted.
      - not routed
      - 277,462 with decap, spares and diodes
      - 58.3%
+   * - latest RTL, placement
+     - 8cd21e3 / 40fe695
+     - placement
+     - +0.27
+     - 0
+     - not timed
+     - 10% (global route)
+     - not routed
+     - 234,094
+     - 49.2%
+   * - latest RTL, clock tree
+     - 8cd21e3 / 40fe695
+     - clock tree
+     - +0.19 (shift -0.02)
+     - 0
+     - +0.10
+     - not routed
+     - not routed
+     - 259,677
+     - 54.6%
+   * - latest RTL, global route
+     - 8cd21e3 / 40fe695
+     - global route, stopped on overflow
+     - not timed
+     - not timed
+     - not timed
+     - 10%
+     - not routed
+     - 278,140 with decap, spares and diodes
+     - 58.4%
 
-The records behind the rows: chip congestion (the overflow and what was tried
-against it), chip clock tree and chip synthesis.
+The records behind the rows: chip congestion (the overflow, what was tried
+against it, and trials of the later stages on a taller spine, which are no
+rows here since their floorplan is not the design's), chip clock tree and
+chip synthesis.
