@@ -75,10 +75,13 @@ With the functional repair the modes read as follows (RTL db913ce, flow
     shift  setup 7.791 ns hold 0.083 ns
     bist   setup 0.178 ns hold 0.101 ns
 
-The shift mode first missed setup by 2.0 ns, since its constraints bounded
-the pad resets, which reach every flop through the reset tree in test mode,
-to one functional period. They are now bounded to one shift period, since the
-tester changes them only between test cycles.
+The shift mode first missed setup by 2.0 ns on the pad resets, which reach
+every flop through the reset tree in test mode, within the specification's
+crossing bound of 7.692 ns. That bound now counts from the pad rather than
+from the mean clock arrival, and the global routing stage repairs setup on
+the test mode's constraints (chip congestion, later stages on a taller
+spine). At the clock tree of RTL 8cd21e3 the shift mode reads -0.02 ns
+before that repair.
 
 Hold is repaired with a margin of 0.1 ns everywhere, which the SRAM inputs
 need. The trees of ``smp_clk`` and ``spi_sclk`` are the stretches from their

@@ -250,8 +250,8 @@ ones and density) marks 288 Metal5 and 156 TopMetal1 spacings (M5.b, TM1.b)
 and 3 on Metal4 (M4.b), all on the router's wires over and beside the queue
 memories, where the router saw none; 632 off-grid Metal1 pins inside the
 kit's clamp cells of the output pads; and Pad.fR between the kit's bond pads
-and pad cells. Density fails on every layer but the top metals, since the
-empty partitions hold 41% of the die: outside them the top reaches 40% Activ
+and pad cells. Density, on the GDS of the trial before it, fails on every
+layer but the top metals, since the empty partitions hold 41% of the die: outside them the top reaches 40% Activ
 and 33% Metal2, so the partition's own fill decides the totals.
 
 The first trial's GDS showed that the stream had written the router's wires
