@@ -1,3 +1,5 @@
+import re
+
 import pya
 
 # INPUTS
@@ -32,6 +34,14 @@ masters = {layout.cell(inst.cell_index).name for inst in top.each_inst()}
 missing = sorted(name for name in masters - drawn if not name.startswith("VIA_"))
 if missing:
     raise RuntimeError("masters without a layout: " + " ".join(missing))
+
+# The reader drops a wire whose layer the map does not give, so every routed layer of the DEF must have come out.
+routed = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (\w+) ", open(design).read()))
+drawn_layers = {layout.get_info(index).name.split(".")[0] for index in layout.layer_indexes()
+                if ".NET" in layout.get_info(index).name and layout.get_info(index).layer >= 0}
+unmapped = sorted(routed - drawn_layers)
+if unmapped:
+    raise RuntimeError("routed layers missing from the layer map: " + " ".join(unmapped))
 
 layout.write(out)
 print(f"wrote {out}: top {top.name}, {top.child_instances()} instances of {len(masters)} masters")
