@@ -72,7 +72,10 @@ GDS
 
 The GDS is streamed by KLayout from the final DEF, with the platform's layer
 map and the cells' and SRAMs' own layouts, so the pins carry their labels on
-the text layers. The kit's DRC deck, without its extra and density rules,
+the text layers. The reader drops without an error the wires of a layer that
+the map does not give, so the stream stops when a routed layer of the DEF is
+missing from its output; it stopped so on a copy of the map without Metal3.
+The kit's DRC deck, without its extra and density rules,
 ran on the 695 um trial's GDS in ten minutes on four cores. Its only
 violated rule is metal1_pin_Offgrid, with 1,536 markers, all in the cell
 coordinates of the 512x64 SRAM's own layout from the kit, so nothing that the
