@@ -52,6 +52,12 @@ CHIP_SYNTH_SETTINGS = CHIP_DONT_USE CHIP_KEEP_MODULES SYNTH_EFFORT
 CHIP_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 CHIP_KEEP_MODULES = brx_sync* brx_clk_gate*
 
+# FLOORPLAN SETTINGS
+# The spine is the architecture's 170 um. The die's height follows from it and
+# from the partition's abstract.
+CHIP_FLOORPLAN_SETTINGS = CHIP_SPINE_HEIGHT
+CHIP_SPINE_HEIGHT = 170
+
 # SCAN SETTINGS
 CHIP_SCAN_SETTINGS = CHIP_SCAN_FLOPS
 CHIP_SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
@@ -116,6 +122,7 @@ $(CHIP)/settings/$(1).txt: chip-force
 	@printf '%s\n' $$(foreach name,$(2),"$$(name)=$$($$(name))") > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+$(eval $(call chip_settings,floorplan,$(CHIP_FLOORPLAN_SETTINGS)))
 $(eval $(call chip_settings,synth,$(CHIP_SYNTH_SETTINGS)))
 $(eval $(call chip_settings,scan,$(CHIP_SCAN_SETTINGS)))
 $(eval $(call chip_settings,place,$(CHIP_PLACE_SETTINGS)))
@@ -162,7 +169,7 @@ CHIP_LOAD = $(CHIP_SCRIPTS)/load.tcl
 chip_inputs = $(call chip_stamp,$(1) $(CHIP_LOAD) $(CHIP_FUNC_SDC)) $(CHIP_VIEW_STAMPS) \
     $(addprefix $(CHIP)/settings/,$(addsuffix .txt,$(2)))
 
-CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
+CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CHIP_SPINE_HEIGHT) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
     PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_SRAM_LEF=$(CHIP_SRAM_LEF) CHIP_PARTITION_LEF=$(CHIP_PARTITION_LEF) \
     CHIP_LIBS_SLOW="$(CHIP_LIBS_SLOW)" CHIP_LIBS_FAST="$(CHIP_LIBS_FAST)" \
     CHIP_SCAN_FLOPS="$(CHIP_SCAN_FLOPS)" CHIP_PLACE_DENSITY=$(CHIP_PLACE_DENSITY) CHIP_PLACE_SEED=$(CHIP_PLACE_SEED) \
@@ -183,7 +190,7 @@ define chip_run
 	    || (tail -30 $(CHIP)/logs/$(1).log; exit 1)
 endef
 
-$(CHIP)/2_floorplan.odb: $(call chip_inputs,$(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,floorplan.tcl pad_ring.tcl macros.tcl power_grid.tcl))
+$(CHIP)/2_floorplan.odb: $(call chip_inputs,$(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,floorplan.tcl pad_ring.tcl macros.tcl power_grid.tcl),floorplan)
 	$(call chip_run,2_floorplan,floorplan.tcl)
 
 $(CHIP)/3_scan_swap.odb: $(call chip_inputs,$(CHIP)/2_floorplan.odb $(CHIP_SCRIPTS)/scan_swap.tcl,scan)

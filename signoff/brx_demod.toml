@@ -3,7 +3,7 @@ design = "designs/brx_demod.json"
 
 [files]
 synth = "build/demod/synth/brx_demod.v"
-def = "build/demod/10_route.def"
+def = "build/demod/final/brx_demod.def"
 gds = "build/demod/final/brx_demod.gds"
 
 [[macro]]

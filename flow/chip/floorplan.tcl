@@ -9,7 +9,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # so that cells, partition pins and tracks share one grid. The east edge stays
 # one site short of 3100 um, which keeps both corridors and both channels
 # under 30 um beside partitions of 1335 um.
-initialize_floorplan -die_area {0 0 3440 2030} -core_area {340.32 340.2 3099.36 1689.66} -site CoreSite
+# The core holds the south and north strips of 20 um, two partition rows and
+# the spine, so its height follows the partition's abstract. Partitions of
+# 570 um and a spine of 170 um give the planned die of 3440 x 2030 um.
+set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster brx_demod] getHeight]]
+set core_rows [expr {round((40.0 + 2 * $partition_height + $::env(CHIP_SPINE_HEIGHT)) / 3.78)}]
+set core_top [expr {340.2 + 3.78 * $core_rows}]
+set die_height [expr {round($core_top + 340.34)}]
+initialize_floorplan -die_area [list 0 0 3440 $die_height] -core_area [list 340.32 340.2 3099.36 $core_top] -site CoreSite
 
 # TRACKS
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

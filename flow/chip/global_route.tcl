@@ -168,13 +168,14 @@ proc add_spare_cell {master name x y} {
     return [add_cell $master $name {*}$spot]
 }
 
-# Each tie cell drives at most the fanout limit of 8 inputs.
+# Each tie cell drives at most the fanout limit of 8 inputs. Its net is not
+# named like the cell, since a netlist reader refuses a cell and a wire of one name.
 proc spare_tie {cluster level x y} {
     global tie_net tie_loads tie_count
     if {![info exists tie_net($level)] || $tie_loads($level) >= 8} {
         set master [expr {$level ? "sg13g2_tiehi" : "sg13g2_tielo"}]
         set name spare_${cluster}_tie[incr tie_count]
-        set net [odb::dbNet_create [ord::get_db_block] $name]
+        set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
         [[add_spare_cell $master $name $x $y] findITerm [expr {$level ? "L_HI" : "L_LO"}]] connect $net
         set tie_net($level) $net
         set tie_loads($level) 0

@@ -48,8 +48,8 @@ proc on_grid {value origin pitch rounding} {
 # PARTITIONS
 # Lower row at R0 and upper row at MX, so that every partition's port edge
 # faces the spine. The channel between the two of a row stays under 30 um.
-set spine_bottom [on_grid 930 $core_bottom 3.78 round]
-set spine_top [on_grid 1100 $core_bottom 3.78 round]
+set spine_bottom [on_grid [expr {$core_bottom + 20 + $demod_height}] $core_bottom 3.78 round]
+set spine_top [on_grid [expr {$spine_bottom + $::env(CHIP_SPINE_HEIGHT)}] $core_bottom 3.78 round]
 set west_x [on_grid 370 0 0.48 round]
 set east_x [on_grid [expr {$west_x + $demod_width + 30}] 0 0.48 floor]
 

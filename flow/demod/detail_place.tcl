@@ -33,7 +33,8 @@ proc nearest_row {block x y} {
     return [lrange $best 1 end]
 }
 
-# Each tie cell drives at most eight inputs, the fanout limit.
+# Each tie cell drives at most eight inputs, the fanout limit. Its net is not
+# named like the cell, since a netlist reader refuses a cell and a wire of one name.
 proc spare_tie {block db name level} {
     global tie_of tie_loads tie_count spare_spot held
     if {![info exists tie_of($level)] || $tie_loads($level) >= 8} {
@@ -43,7 +44,7 @@ proc spare_tie {block db name level} {
         $tie setLocation {*}[lrange $spare_spot 0 1]
         $tie setOrient [lindex $spare_spot 2]
         $tie setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_tie$tie_count]
+        set net [odb::dbNet_create $block ${name}_tie${tie_count}_out]
         [$tie findITerm [expr {$level ? "L_HI" : "L_LO"}]] connect $net
         lappend held $tie $net
         set tie_of($level) $net
