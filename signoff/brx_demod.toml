@@ -84,3 +84,17 @@ name = "dsc_*"
 modes = ["func", "bist"]
 output_ns = [0.0, 5.384]
 against = "mean"
+
+# In shift the reset mux passes core_rst_n straight to every flop, so that the tester holds the reset, and
+# the tester keeps it still while it shifts.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the pad reset for every flop; the tester holds core_rst_n high through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_sync.meta", "u_rst_sync.q"]
+reason = "asynchronous assert, release through the two-stage reset synchronizer"
