@@ -479,9 +479,12 @@ def main():
     sub.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    check = Checker(f"layout check of the {args.level}")
+    titles = {"partition": "layout targets of the partition", "top": "layout targets of the top",
+              "ir": "static drop of both levels"}
+    check = Checker(titles[args.level])
     try:
         if args.level == "ir":
+            check.lines += [f"partition report {args.partition_report}", f"top report {args.top_report}"]
             check_ir(check, args.partition_report, args.top_report)
         else:
             masters, sites = read_lefs(args.lef)

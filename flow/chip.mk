@@ -278,6 +278,22 @@ chip-check: $(CHIP)/7_placed.def
 	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
 
+# The layout's own targets are read from whatever DEF and sign-off reports lie there, so that the check never
+# starts a flow stage. The drop of both levels is summed for each rail.
+CHIP_LAYOUT_DEF ?= $(CHIP_FINAL)/brx_chip.def
+CHIP_IR_PARTITION ?= build/signoff/brx_demod/report.json
+CHIP_IR_TOP ?= build/signoff/brx_chip/report.json
+
+.PHONY: chip-check-layout
+chip-check-layout:
+	@mkdir -p $(CHIP)/reports
+	status=0; \
+	python3 flow/check_layout.py top --def $(CHIP_LAYOUT_DEF) --report $(CHIP)/reports/layout_targets.txt \
+	    $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef)) || status=1; \
+	python3 flow/check_layout.py ir --partition-report $(CHIP_IR_PARTITION) --top-report $(CHIP_IR_TOP) \
+	    --report $(CHIP)/reports/ir_split.txt || status=1; \
+	exit $$status
+
 # The routed layout is also held to its decap, spare cells and row fill.
 chip-check-route: $(CHIP_FINAL)/brx_chip.def
 	python3 flow/check_chip_floorplan.py --def $< --netlist $(CHIP_NETLIST) --routed \

@@ -247,6 +247,16 @@ demod-route: $(DEMOD)/10_route.def $(DEMOD)/10_route.png
 demod-final: $(DEMOD_FINAL_DEF) $(DEMOD_GDS)
 demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
 
+# The layout's own targets are read from whatever DEFs lie there, so that the check never starts a flow stage.
+DEMOD_LAYOUT_DEF ?= $(DEMOD_FINAL_DEF)
+DEMOD_START_DEF ?= $(DEMOD)/3_scan_swap.def
+
+.PHONY: demod-check-layout
+demod-check-layout:
+	@mkdir -p $(DEMOD)/reports
+	python3 flow/check_layout.py partition --def $(DEMOD_LAYOUT_DEF) --start-def $(DEMOD_START_DEF) \
+	    --scan-flops "$(SCAN_FLOPS)" --report $(DEMOD)/reports/layout_targets.txt $(foreach lef,$(DEMOD_LEFS),--lef $(lef))
+
 demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD_FINAL_DEF) $(DEMOD)/settings/floorplan.txt \
     $(DEMOD)/settings/scan.txt
 	python3 flow/check_floorplan.py --def $(DEMOD)/7_placed.def --start-def $(DEMOD)/3_scan_swap.def \
