@@ -4,11 +4,15 @@ LEVELS = brx_demod brx_chip
 SIGNOFF_QUICK = lock,design,bench,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan signoff
+.PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan ci-layout-cases signoff
 
 # The model's own tests
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
+
+# The layout check on small layouts and reports that are built to pass or to miss one target each
+ci-layout-cases:
+	$(PYTHON) -m pytest -q tests/layout
 
 # Bench on the RTL at each level, with its own output folder
 ci-bench:
@@ -41,4 +45,4 @@ ci-early: ci-flow
 
 ci-floorplan: chip-check
 
-ci: ci-model ci-bench ci-gate ci-early ci-floorplan
+ci: ci-model ci-layout-cases ci-bench ci-gate ci-early ci-floorplan
