@@ -323,11 +323,14 @@ def check_decap(check, design):
     check.item("decap in every window", not lacking.any(),
                f"{int(lacking.sum())} of {int(holding.sum())} windows of {DECAP_WINDOW_UM:.0f} um on a "
                f"{DECAP_STEP_UM:.0f} um step hold logic and no decap, target none; the worst at ({x:.0f}, {y:.0f}) um "
-               f"holds {int(logic_count[worst])} logic cells of {logic_area[worst]:.0f} um2 and "
-               f"{int(decap_count[worst])} decap cells ({100 * ratio[worst]:.2f}%)")
-    check.item("decap share by window", None,
-               f"{int((holding & (ratio < DECAP_SHARE)).sum())} of {int(holding.sum())} windows hold under "
-               f"{100 * DECAP_SHARE:.0f}% of their logic area in decap, recorded only")
+               f"holds {logic_area[worst]:.0f} um2 in {int(logic_count[worst])} logic cells and "
+               f"{int(decap_count[worst])} decap cells")
+    lowest = numpy.unravel_index(numpy.lexsort((-logic_area.ravel(), ratio.ravel()))[0], ratio.shape)
+    short = int((holding & (ratio < DECAP_SHARE)).sum())
+    check.item("decap share by window", short == 0,
+               f"{short} of {int(holding.sum())} windows with logic hold under {100 * DECAP_SHARE:.0f}% of its area "
+               f"in decap, target none; the lowest, {100 * ratio[lowest]:.2f}%, at "
+               f"({core[0] + lowest[0] * DECAP_STEP_UM:.0f}, {core[1] + lowest[1] * DECAP_STEP_UM:.0f}) um")
 
 
 def check_spares(check, design):
@@ -492,6 +495,8 @@ def main():
             check.lines.insert(1, f"layout {args.final}")
             if args.level == "partition":
                 start = read_def(args.start_def, masters, sites, placed=False)
+                if start["die"] != design["die"]:
+                    raise CheckError(f"the start of placement has the die {start['die']}, the layout {design['die']}")
                 check.lines.insert(2, f"start of placement {args.start_def}")
                 check_start_utilization(check, start, read_scan_flops(args.scan_flops), masters)
             else:

@@ -48,14 +48,14 @@ def snap(y):
     return round(y / ROW_HEIGHT) * ROW_HEIGHT
 
 
-def partition_cells(decap=True, spares=True, decap_hole=None):
+def partition_cells(decap=True, spares=True, decap_hole=None, decap_pitch=1):
     """Logic every 10 um over 300 x 300 um, with decap beside each cell and four spare clusters."""
     cells = []
     for i in range(30):
         for j in range(30):
             x, y = 5 + 10 * i, snap(5 + 10 * j)
             cells.append((f"u_logic_{i}_{j}", "sg13g2_nand2_2", x, y))
-            if decap and not (decap_hole and x < decap_hole and y < decap_hole):
+            if decap and not (decap_hole and x < decap_hole and y < decap_hole) and i % decap_pitch == j % decap_pitch == 0:
                 cells.append((f"DECAP_{i}_{j}", "sg13g2_decap_4", x + 4.8, y))
     if spares:
         for column in range(2):
@@ -115,6 +115,13 @@ def test_decap_missing_in_one_corner(partition):
     assert code == 1
     assert line_of(output, "decap share").startswith("PASS")
     assert line_of(output, "decap in every window").startswith("FAIL")
+
+
+def test_decap_thin_in_every_window(partition):
+    code, output = partition(partition_cells(decap_pitch=5))
+    assert code == 1
+    assert line_of(output, "decap in every window").startswith("PASS")
+    assert line_of(output, "decap share by window").startswith("FAIL")
 
 
 def test_spares_removed(partition):
