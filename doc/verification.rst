@@ -400,6 +400,97 @@ fix.
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
 
+Layout targets
+--------------
+
+Sign-off does not measure the floorplan's utilization, channel, decap and
+spare-cell targets, and it judges each level's static drop only against that
+level's own share. ``flow/check_layout.py`` measures these targets on each
+level's final DEF, with the cells' sizes and classes from their LEFs, and sums
+the drop of both levels from the two sign-off reports. ``make
+demod-check-layout`` and ``make chip-check-layout`` run it, and
+``DEMOD_LAYOUT_DEF``, ``DEMOD_START_DEF``, ``CHIP_LAYOUT_DEF``,
+``CHIP_IR_PARTITION`` and ``CHIP_IR_TOP`` name other inputs than the flow's
+final files. Each figure is printed with its target and written to
+``layout_targets.txt`` (and ``ir_split.txt`` at the top) in the level's
+``reports`` folder. A missing file, report section or figure, or a row or
+component statement that the script cannot read, fails the check.
+
+The flow's names and the LEF classes give the kind of each cell:
+
+- decap cells are ``sg13g2_decap_*``, and the other spacer cells are fill,
+- diodes (antenna cells) and fill are neither logic nor decap,
+- spare cells are named ``spare_<cluster>_<copy>_<cell>`` and their tie cells
+  ``spare_<cluster>_tie<n>``, so the name gives the cluster,
+- macros are the LEF's blocks, the partitions among them,
+- every other core cell is logic, clock tree and repair buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - measure
+     - target
+   * - starting utilization
+     - partition
+     - area of the cells at the start of placement, each flop counted at its
+       scan flop's size, over the area of the core rows
+     - at most 64%
+   * - final utilization
+     - both
+     - area of all standard cells but fill over the rows
+     - recorded
+   * - channel
+     - top
+     - gap between the outlines of two facing partitions, or between a
+       partition and the core edge, where no macro lies in the gap
+     - at most 30 um
+   * - decap share
+     - both
+     - decap area over the area of the other standard cells without fill
+     - at least 4%
+   * - decap in every window
+     - both
+     - windows of 100 x 100 um on a 10 um step over the core, each cell in
+       the window that holds its centre, count of windows with logic and no
+       decap
+     - none
+   * - decap share by window
+     - both
+     - decap area over logic area in each window with logic
+     - at least 4%
+   * - spare share
+     - both
+     - spare cells, without their ties, over logic and spare cells
+     - at least 1%
+   * - spare reach
+     - both
+     - distance along x and y from each logic cell to the centre of the
+       nearest cluster
+     - at most 200 um
+   * - static drop
+     - both together
+     - 1.25 times the sum of both levels' drop on each rail, from the
+       ``drop/<rail>`` items of the ``ir`` check in each sign-off report
+     - at most 2%
+
+The spine between the lower and upper partitions holds SRAMs, so it is
+reported as no plain channel. The top's DEF holds the partitions as blocks,
+so at the top the decap and spare checks see only the top's own cells, and a
+window that crosses a partition's edge is judged on the top's cells in it.
+The drop figures are the workload's, so the factor 1.25 scales them to the
+target's power. Sign-off holds each level to its own share (0.6% and 1.0%).
+
+``make ci-layout-cases`` runs the script on small generated layouts and
+hand-written sign-off reports in ``tests/layout``. One case of each level
+passes, and each other case misses exactly the target it is made for:
+starting utilization over 64%, decap taken out of one corner, decap too thin
+in every window, spares taken out, spares in one corner only, a channel
+widened to 40 um, a top drop that takes VDD to 2.1%, a report whose ``ir``
+check measured nothing, a missing report, a missing DEF and an unreadable
+component line.
+
 Readings and limits of the specification
 ----------------------------------------
 

@@ -4,7 +4,7 @@ Runs
 The table has one row for each run that decided something, at either level.
 The detailed records are the partition's runs table and the chip's runs
 table beside this file, with the records of synthesis, placement, floorplan
-capacity, closing steps, congestion and clock tree. Slacks are the flow's
+capacity, closing steps, congestion, clock tree and the layout targets. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
