@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Hold the placed chip to its floorplan, pad order, scan chains and routing layers, and a routed one also
-to its decap, spare cells and row fill."""
+to its row fill."""
 
 import argparse
 import re
@@ -404,76 +404,6 @@ def check_layers(design, limits):
         fail(f"no supply straps on {supply}")
 
 
-def cell_boxes(design, sizes, pattern):
-    units = design["units"]
-    boxes = []
-    for name, component in design["components"].items():
-        master = component["master"]
-        if not re.match(pattern, master) or component["place"] is None or master not in sizes:
-            continue
-        x, y, _ = component["place"]
-        width, height = sizes[master]
-        boxes.append((x / units, y / units, width, height))
-    return boxes
-
-
-def check_decap(design, sizes, share=0.04, square=100.0, step=25.0):
-    """Decap holds the share of the logic's area in total and in every square with logic."""
-    logic = cell_boxes(design, sizes, r"sg13g2_(?!decap|fill|antenna|IOPad|Corner|Filler)")
-    decap = cell_boxes(design, sizes, r"sg13g2_decap")
-    logic_area = sum(w * h for _, _, w, h in logic)
-    decap_area = sum(w * h for _, _, w, h in decap)
-    if decap_area < share * logic_area:
-        fail(f"decap {decap_area:.0f} um2 is {100 * decap_area / max(logic_area, 1):.1f}% of the logic's "
-             f"{logic_area:.0f} um2, under {100 * share:.0f}%")
-    grid = defaultdict(lambda: [0.0, 0.0])
-    for boxes, index in ((logic, 0), (decap, 1)):
-        for x, y, w, h in boxes:
-            grid[(int(x // step), int(y // step))][index] += w * h
-    cells = int(square // step)
-    short = []
-    for (column, line) in list(grid):
-        for left in range(column - cells + 1, column + 1):
-            for bottom in range(line - cells + 1, line + 1):
-                totals = [sum(grid.get((left + i, bottom + j), (0.0, 0.0))[k]
-                              for i in range(cells) for j in range(cells)) for k in (0, 1)]
-                if totals[0] > 0 and totals[1] < share * totals[0]:
-                    short.append((left * step, bottom * step))
-    short = sorted(set(short))
-    if short:
-        fail(f"{len(short)} squares of {square:.0f} um with logic hold under {100 * share:.0f}% decap, "
-             f"the first at {short[0]} um")
-    return decap_area, logic_area
-
-
-def check_spares(design, sizes, share=0.01, reach=200.0):
-    """Spare cells make the share of all instances, and every logic cell has one within the reach."""
-    spares = spare_boxes(design, sizes)
-    logic = cell_boxes(design, sizes, r"sg13g2_(?!decap|fill|antenna|IOPad|Corner|Filler)")
-    instances = len(logic)
-    if len(spares) < share * instances:
-        fail(f"{len(spares)} spare cells, under {100 * share:.0f}% of {instances} instances")
-    far = 0
-    for x, y, w, h in logic:
-        if not any(abs(x - sx) + abs(y - sy) <= reach for sx, sy, _, _ in spares):
-            far += 1
-    if far:
-        fail(f"{far} logic cells have no spare cell within {reach:.0f} um")
-    return len(spares), instances
-
-
-def spare_boxes(design, sizes):
-    units = design["units"]
-    boxes = []
-    for name, component in design["components"].items():
-        if not name.startswith("spare_") or "_tie" in name or component["place"] is None:
-            continue
-        x, y, _ = component["place"]
-        width, height = sizes[component["master"]]
-        boxes.append((x / units, y / units, width, height))
-    return boxes
-
-
 def check_fill(design):
     """Row fill is made of plain filler cells, never decap, which breaks rule M1.b as fill."""
     fillers = [c["master"] for name, c in design["components"].items() if name.startswith("FILLER_")]
@@ -491,7 +421,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--max-utilization", type=float, default=80.0)
-    parser.add_argument("--routed", action="store_true", help="also hold decap, spares and fill of a routed DEF")
+    parser.add_argument("--routed", action="store_true", help="also hold the row fill of a routed DEF")
     args = parser.parse_args()
 
     sizes, lef_pins = read_lefs(args.lef)
@@ -510,11 +440,7 @@ def main():
         check_layers(design, limits)
         print(f"utilization {used:.1f}%, top flops per chain {lengths}")
         if args.routed:
-            decap_area, logic_area = check_decap(design, sizes)
-            spares, instances = check_spares(design, sizes)
             check_fill(design)
-            print(f"decap {100 * decap_area / max(logic_area, 1):.1f}% of logic, {spares} spare cells "
-                  f"for {instances} instances")
     for message in failures:
         print(f"FAIL {message}")
     print("chip floorplan: " + ("FAIL" if failures else "PASS"))

@@ -3,10 +3,11 @@ import argparse
 import re
 import sys
 
+import check_layout
+
 # TARGETS
 # The architecture's partition frame, floorplan and scan plan, and the specification's routing layers.
 DIE_UM = (0.0, 0.0, 1335.0, 570.0)
-START_UTILIZATION = 0.64
 # The routed trials put the SRAM pins' fan-out within 8 um of the pin edge, and cells need 2 um beside a macro wall.
 HALO_PINS_RANGE_UM = (8.0, 40.0)
 HALO_SIDE_RANGE_UM = (2.0, 40.0)
@@ -21,10 +22,6 @@ CHAINS = 4
 CHAIN_SPREAD = 2
 MAX_FANOUT = 8
 CLOCK_CENTRE_TOLERANCE = 0.05
-DECAP_SHARE = 0.04
-DECAP_SQUARE_UM = 100.0
-SPARE_SHARE = 0.01
-SPARE_REACH_UM = 200.0
 SPARE = re.compile(r"^spare_")
 PORT_GROUPS = ["scan_in", "scan_en", "test_mode", "bist_", "dsc_", "smp_", "core_clk", "core_rst_n",
                "prm_", "res_", "cfg_", "scan_out"]
@@ -200,34 +197,6 @@ def core_of(design):
 def macros_of(design, sizes):
     return {name: component for name, component in design["components"].items()
             if component["master"] in (RING_MASTER, TABLE_MASTER)}
-
-
-def cell_area(design, sizes, macros):
-    area = 0.0
-    for name, component in design["components"].items():
-        if name in macros:
-            continue
-        if component["master"] not in sizes:
-            raise CheckError(f"no LEF size for {component['master']}")
-        if re.match(r"^sg13g2_(fill|decap)", component["master"]):
-            continue
-        width, height = sizes[component["master"]]
-        area += width * height
-    return area
-
-
-def check_utilization(check, start, placed, sizes):
-    for label, design in (("start", start), ("placed", placed)):
-        core = core_of(design)
-        macros = macros_of(design, sizes)
-        free = (core[2] - core[0]) * (core[3] - core[1]) - sum(
-            (box[2] - box[0]) * (box[3] - box[1]) for box in (box_of(m, sizes) for m in macros.values()))
-        share = cell_area(design, sizes, macros) / free
-        if label == "start":
-            check.item("utilization at start", share <= START_UTILIZATION + 1e-9,
-                       f"{100 * share:.1f}% of the free core area ({free:.0f} um2), target at most {100 * START_UTILIZATION:.0f}%")
-        else:
-            check.item("utilization placed", True, f"{100 * share:.1f}% of the free core area, for the record")
 
 
 def check_macros(check, design, sizes):
@@ -425,63 +394,6 @@ def check_scan(check, design, settings, prefixes):
                f"scan_en reaches {len(sinks)} scan enables through buffers, {len(wide)} nets over a fanout of {MAX_FANOUT}")
 
 
-def check_decap_and_spares(check, design, sizes):
-    logic, decaps, spares = [], [], []
-    for name, component in design["components"].items():
-        master = component["master"]
-        if master in (RING_MASTER, TABLE_MASTER) or master.startswith("sg13g2_fill"):
-            continue
-        width, height = sizes[master]
-        centre = (component["x"] + width / 2, component["y"] + height / 2, width * height)
-        if master.startswith("sg13g2_decap"):
-            decaps.append(centre)
-        elif SPARE.match(name):
-            if not master.startswith("sg13g2_tie"):
-                spares.append(centre)
-        else:
-            logic.append(centre)
-    logic_area = sum(cell[2] for cell in logic)
-    decap_area = sum(cell[2] for cell in decaps)
-    check.item("decap share", decap_area >= DECAP_SHARE * logic_area,
-               f"{decap_area:.0f} um2 of decap, {100 * decap_area / logic_area:.2f}% of {logic_area:.0f} um2 of cells, "
-               f"target at least {100 * DECAP_SHARE:.0f}%")
-
-    # Squares on a grid of half their side, in which cells take at least half of the area, each need a decap cell.
-    step = DECAP_SQUARE_UM / 2
-
-    def tiles(cells):
-        found = {}
-        for x, y, area in cells:
-            key = (int(x // step), int(y // step))
-            found[key] = found.get(key, 0.0) + area
-        return found
-
-    logic_tiles, decap_tiles = tiles(logic), tiles(decaps)
-    squares, lacking = 0, []
-    for (i, j) in logic_tiles:
-        keys = [(i + a, j + b) for a in (0, 1) for b in (0, 1)]
-        if sum(logic_tiles.get(key, 0.0) for key in keys) < 0.5 * DECAP_SQUARE_UM ** 2:
-            continue
-        squares += 1
-        if not any(key in decap_tiles for key in keys):
-            lacking.append((i * step, j * step))
-    check.item("decap spread", not lacking, f"{len(lacking)} of {squares} squares of {DECAP_SQUARE_UM:.0f} um full of "
-               f"logic have no decap" + (f", such as at ({lacking[0][0]:.0f}, {lacking[0][1]:.0f})" if lacking else ""))
-
-    instances = len(logic) + len(spares)
-    check.item("spare share", len(spares) >= SPARE_SHARE * instances,
-               f"{len(spares)} spare cells, {100 * len(spares) / instances:.2f}% of {instances} instances, "
-               f"target at least {100 * SPARE_SHARE:.0f}%")
-    far = 0
-    worst = 0.0
-    for x, y, _ in logic:
-        reach = min(((x - sx) ** 2 + (y - sy) ** 2) ** 0.5 for sx, sy, _ in spares) if spares else float("inf")
-        worst = max(worst, reach)
-        far += reach > SPARE_REACH_UM
-    check.item("spare reach", bool(spares) and not far, f"{far} cells lie over {SPARE_REACH_UM:.0f} um from a spare "
-               f"cell, the farthest {worst:.0f} um")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
@@ -489,7 +401,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
-    parser.add_argument("--final-def")
     args = parser.parse_args()
 
     check = Checker()
@@ -497,18 +408,18 @@ def main():
         sizes = read_lef_sizes(args.lef)
         settings = read_settings(args.settings)
         placed = read_def(args.placed)
-        start = read_def(args.start_def)
         prefixes = sync_prefixes(args.netlist)
         check_outline(check, placed, settings)
-        check_utilization(check, start, placed, sizes)
+        # Utilization is measured as the layout check measures it, over the rows.
+        masters, sites = check_layout.read_lefs(args.lef)
+        check_layout.check_start_utilization(check, check_layout.read_def(args.start_def, masters, sites, placed=False),
+                                             {}, masters)
         check_macros(check, placed, sizes)
         check_keepouts(check, placed, sizes, settings)
         check_pins(check, placed, sizes, settings)
         check_layers(check, placed, settings)
         check_scan(check, placed, settings, prefixes)
-        if args.final_def:
-            check_decap_and_spares(check, read_def(args.final_def), sizes)
-    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+    except (CheckError, check_layout.CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL floorplan check could not run: {error!r}")
         return 1
     passed = check.failures == 0

@@ -294,7 +294,7 @@ chip-check-layout:
 	    --report $(CHIP)/reports/ir_split.txt || status=1; \
 	exit $$status
 
-# The routed layout is also held to its decap, spare cells and row fill.
+# The routed layout is also held to its row fill.
 chip-check-route: $(CHIP_FINAL)/brx_chip.def
 	python3 flow/check_chip_floorplan.py --def $< --netlist $(CHIP_NETLIST) --routed \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

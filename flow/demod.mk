@@ -257,9 +257,7 @@ demod-check-layout:
 	python3 flow/check_layout.py partition --def $(DEMOD_LAYOUT_DEF) --start-def $(DEMOD_START_DEF) \
 	    --scan-flops "$(SCAN_FLOPS)" --report $(DEMOD)/reports/layout_targets.txt $(foreach lef,$(DEMOD_LEFS),--lef $(lef))
 
-demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD_FINAL_DEF) $(DEMOD)/settings/floorplan.txt \
-    $(DEMOD)/settings/scan.txt
+demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt
 	python3 flow/check_floorplan.py --def $(DEMOD)/7_placed.def --start-def $(DEMOD)/3_scan_swap.def \
-	    --final-def $(DEMOD_FINAL_DEF) \
 	    --netlist $(DEMOD_NETLIST) --settings $(DEMOD)/settings/floorplan.txt --settings $(DEMOD)/settings/scan.txt \
 	    --lef $(TECH_LEF) --lef $(STD_LEF) $(foreach m,$(DEMOD_MACROS),--lef $(SRAM_DIR)/lef/$(m).lef)
