@@ -58,9 +58,12 @@ so these figures describe trials, not the design.
 The 695 um trial is RTL b7dc7ce with the flow of commit 494c4f5 and decap at
 detailed placement (Partition closing steps), read from its final DEF and
 its DEF after the scan swap. The 880 um trial is the routed trial in the
-shared build's ``demod/trial`` folder, from a flow before the closing steps.
+main build folder's ``demod/trial``, from a flow before the closing steps.
 The placed top is the planned floorplan with 570 um partitions, read with
-that build's own abstract; its commit is not recorded beside it. The 230 um
+the abstract it was placed against; its commit is not recorded beside it. A
+later placement in the same folder, with 695 um partitions and a 230 um
+spine, has the same channel widths (19.42 um to the core's south and north
+edges), 35.0% final utilization and no decap or spare cells yet. The 230 um
 spine is the last trial of Chip congestion, Later stages on a taller spine
 (RTL db913ce, flow 40fe695), read with its own 540 um abstract.
 

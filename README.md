@@ -68,11 +68,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
+It runs the model's tests, the layout check's own cases,
+`signoff run --only lock,design,bench,mutants` at
 both levels, the flow of each level as far as it goes today (the partition to its
 floorplan, the top through placement against estimate views of the
 partition), the placed-timing gate against `signoff/pending`,
 `signoff run --early` on each level and the chip's floorplan check.
+
+`make demod-check-layout` and `make chip-check-layout` hold each level's final
+DEF to the utilization, channel, decap and spare-cell targets, and sum both
+levels' static drop from their sign-off reports (verification plan, Layout
+targets).
 
 ## Documents
 
