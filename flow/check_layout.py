@@ -196,7 +196,7 @@ def kind_of(name, component):
         return "decap"
     if lef_class == "CORE SPACER":
         return "fill"
-    if lef_class in ("CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP"):
+    if lef_class in ("CORE WELLTAP", "CORE ANTENNACELL"):
         return "physical"
     if name.startswith(SPARE_PREFIX):
         return "spare tie" if spare_cluster(name)[1] else "spare"
