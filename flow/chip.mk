@@ -240,7 +240,9 @@ $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 # partition's own layouts, the kit's seal ring is placed around the die, and
 # fill is added in the top cell. Until the partition's GDS exists, the
 # partition stays an empty cell and the GDS is incomplete. The final folder
-# also keeps the synthesized netlist that the layout was made from.
+# also keeps the synthesized netlist that the layout was made from. The cell
+# layouts go by absolute paths, because the DEF reader looks for relative ones
+# beside the DEF and leaves a macro empty where it finds none.
 CHIP_FINAL ?= $(CHIP)/final
 CHIP_PARTITION_GDS = build/demod/final/brx_demod.gds
 CHIP_GDS_FILES = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
@@ -257,7 +259,7 @@ $(CHIP)/gds/sealring.gds: $(CHIP)/10_route.def
 
 $(CHIP)/gds/brx_chip_unfilled.gds: $(CHIP)/10_route.def $(CHIP)/gds/sealring.gds $(call chip_stamp,$(CHIP_SCRIPTS)/stream.py) \
     $(CHIP_GDS_FILES)
-	CHIP_STREAM_DEF=$< CHIP_STREAM_LEFS="$(abspath $(CHIP_VIEW_LEFS))" CHIP_STREAM_GDS="$(CHIP_GDS_FILES)" \
+	CHIP_STREAM_DEF=$< CHIP_STREAM_LEFS="$(abspath $(CHIP_VIEW_LEFS))" CHIP_STREAM_GDS="$(abspath $(CHIP_GDS_FILES))" \
 	CHIP_STREAM_MAP=$(CHIP_PLATFORM)/sg13g2.map CHIP_SEAL_RING=$(CHIP)/gds/sealring.gds CHIP_STREAM_OUT=$@ \
 	CHIP_STREAM_ABSENT="$(if $(wildcard $(CHIP_PARTITION_GDS)),,brx_demod)" \
 	klayout -zz -r $(CHIP_SCRIPTS)/stream.py > $(CHIP)/logs/11_stream.log 2>&1 || (tail -20 $(CHIP)/logs/11_stream.log; exit 1)
