@@ -27,7 +27,7 @@ module brx_demod_bist (
   output logic        table_write,
   output logic [8:0]  table_addr,
   output logic [63:0] table_wdata,
-  input  logic [63:0] table_rdata
+  input  logic [63:0] table_rdata      // the equalizer's read capture
 );
 
   // Samples can still reach a ring a few cycles after they are stopped, so the engine waits this long.
@@ -44,8 +44,7 @@ module brx_demod_bist (
   state_t      state;
   logic [2:0]  settle;
   logic        ring_sel;               // ring of the read that the macros take this cycle
-  logic [31:0] ring_rdata_q;           // read captures at the macros
-  logic [63:0] table_rdata_q;
+  logic [31:0] ring_rdata_q;           // read capture at the ring macros
 
   logic        engine_busy;
   logic        engine_done;
@@ -125,7 +124,7 @@ module brx_demod_bist (
     .mem_write  (engine_write),
     .mem_addr   (engine_addr),
     .mem_wdata  (engine_wdata),
-    .mem_rdata  ({ring_rdata_q, table_rdata_q})
+    .mem_rdata  ({ring_rdata_q, table_rdata})
   );
 
   assign ring_bist_en  = engine_bist_en;
@@ -140,17 +139,17 @@ module brx_demod_bist (
   assign table_addr    = engine_addr;
   assign table_wdata   = engine_wdata[63:0];
 
-  // READ CAPTURES
-  // Both are filled every cycle from the macro pins; only the ring capture has a select in front.
+  // READ CAPTURE
+  // The ring capture loads every cycle from the selected macro. The table's
+  // capture is the equalizer's own register, which also loads every cycle, so
+  // both words line up.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_sel      <= 1'b0;
-      ring_rdata_q  <= '0;
-      table_rdata_q <= '0;
+      ring_sel     <= 1'b0;
+      ring_rdata_q <= '0;
     end else begin
-      ring_sel      <= engine_addr[8];
-      ring_rdata_q  <= ring_sel ? ring1_rdata : ring0_rdata;
-      table_rdata_q <= table_rdata;
+      ring_sel     <= engine_addr[8];
+      ring_rdata_q <= ring_sel ? ring1_rdata : ring0_rdata;
     end
   end
 

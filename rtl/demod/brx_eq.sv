@@ -57,7 +57,7 @@ module brx_eq #(
   input  logic [8:0]         bist_addr,
   input  logic [63:0]        bist_wdata,
   input  logic [63:0]        bist_wmask,
-  output logic [63:0]        bist_rdata
+  output logic [63:0]        bist_rdata     // read capture, a cycle after the macro
 );
 
   // SCHEDULE
@@ -906,6 +906,8 @@ module brx_eq #(
     .bist_wmask  (bist_wmask)
   );
 
-  assign bist_rdata = ram_rdata;
+  // The BIST engine compares from the table's read capture, which loads every
+  // cycle, rather than keeping a second register at the macro.
+  assign bist_rdata = table_word;
 
 endmodule
