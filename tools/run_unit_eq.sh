@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 out=${EQ_UNIT_OUT:-build/eq/unit}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 passed=0
 failed=0
@@ -25,8 +26,9 @@ result() {
 for lanes in 1 2 3 4; do
   log="$out/lint_lanes$lanes.log"
   verilator --lint-only -Wall -DFUNCTIONAL -GLANES="$lanes" --top-module brx_eq \
-    tests/unit/brx_eq_lint.vlt "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" rtl/common/brx_sram_512x64.sv \
+    tests/unit/brx_eq_lint.vlt "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    rtl/common/brx_clk_gate.sv rtl/common/brx_sram_512x64.sv \
     rtl/demod/brx_eq_lane.sv rtl/demod/brx_slicer.sv rtl/demod/brx_eq.sv > "$log" 2>&1
   result $? "lint brx_eq LANES=$lanes" "$log"
 done
