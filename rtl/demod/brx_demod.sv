@@ -431,6 +431,7 @@ module brx_demod #(
   ) u_eq (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .start         (eq_start),
     .start_modem   (eq_modem),
     .start_mod     (eq_mod),

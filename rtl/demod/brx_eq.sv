@@ -4,6 +4,7 @@ module brx_eq #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // BURSTS
   input  logic [1:0]         start,
@@ -231,8 +232,6 @@ module brx_eq #(
   logic [1:0]         overrun;
   logic [1:0]         ref_sign [2];
 
-  logic signed [11:0] ahead_i [2][2];
-  logic signed [11:0] ahead_q [2][2];
   logic signed [11:0] line_i [2][8];   // position k holds z(n + 3 - k)
   logic signed [11:0] line_q [2][8];
   logic [7:0]         line_valid [2];  // the position holds a symbol of the burst
@@ -295,6 +294,8 @@ module brx_eq #(
   logic signed [23:0] acc_q;
   logic signed [23:0] acc_next_i;
   logic signed [23:0] acc_next_q;
+  logic               sum_clk;
+  logic               power_clk;
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
   logic signed [11:0] conj_err_i;
@@ -380,10 +381,6 @@ module brx_eq #(
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         state[c]    <= IDLE;
-        modem[c]    <= '0;
-        mod[c]      <= '0;
-        plen[c]     <= '0;
-        profile[c]  <= '0;
         index[c]    <= '0;
         left[c]     <= '0;
         fill[c]     <= '0;
@@ -439,12 +436,7 @@ module brx_eq #(
           state[c] <= FINISH;
         end
 
-        // Descriptor fields
         if (accept[c]) begin
-          modem[c]   <= start_modem;
-          mod[c]     <= start_mod;
-          plen[c]    <= start_plen;
-          profile[c] <= start_profile;
           overrun[c] <= 1'b0;
         end else if (lost[c]) begin
           overrun[c] <= 1'b1;
@@ -496,6 +488,42 @@ module brx_eq #(
     end
   end
 
+  // DESCRIPTOR FIELDS
+  for (genvar c = 0; c < 2; c++) begin : g_descriptor
+    logic descriptor_clk;
+
+    brx_clk_gate u_descriptor_gate (
+      .clk       (clk),
+      .enable    (accept[c]),
+      .test_mode (test_mode),
+      .gated_clk (descriptor_clk)
+    );
+
+    logic [6:0] modem_q;
+    logic [1:0] mod_q;
+    logic [6:0] plen_q;
+    logic [1:0] profile_q;
+
+    always_ff @(posedge descriptor_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        modem_q   <= '0;
+        mod_q     <= '0;
+        plen_q    <= '0;
+        profile_q <= '0;
+      end else begin
+        modem_q   <= start_modem;
+        mod_q     <= start_mod;
+        plen_q    <= start_plen;
+        profile_q <= start_profile;
+      end
+    end
+
+    assign modem[c]   = modem_q;
+    assign mod[c]     = mod_q;
+    assign plen[c]    = plen_q;
+    assign profile[c] = profile_q;
+  end
+
   assign busy[0] = state[0] != IDLE;
   assign busy[1] = state[1] != IDLE;
 
@@ -505,43 +533,96 @@ module brx_eq #(
                                                             : {profile[0], index[0][5:0]};
 
   // SYMBOLS AHEAD AND DELAY LINES
+  // Each group loads only when its symbols move, so it runs on a gated clock
+  // and holds without a multiplexer.
+  for (genvar c = 0; c < 2; c++) begin : g_line
+    logic front_load;                  // ahead slot 0
+    logic back_load;                   // ahead slot 1
+    logic front_clk;
+    logic back_clk;
+    logic line_clk;
+    logic signed [11:0] front_i;
+    logic signed [11:0] front_q;
+    logic signed [11:0] back_i;
+    logic signed [11:0] back_q;
+    logic signed [11:0] delay_i [8];
+    logic signed [11:0] delay_q [8];
+
+    assign front_load = (shift[c] && held[c] == 2'd2) || (arrive[c] && slot_after[c] == 2'd0);
+    assign back_load  = arrive[c] && slot_after[c] == 2'd1;
+
+    brx_clk_gate u_front_gate (
+      .clk       (clk),
+      .enable    (front_load),
+      .test_mode (test_mode),
+      .gated_clk (front_clk)
+    );
+
+    brx_clk_gate u_back_gate (
+      .clk       (clk),
+      .enable    (back_load),
+      .test_mode (test_mode),
+      .gated_clk (back_clk)
+    );
+
+    brx_clk_gate u_line_gate (
+      .clk       (clk),
+      .enable    (shift[c]),
+      .test_mode (test_mode),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge front_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        front_i <= '0;
+        front_q <= '0;
+      end else if (shift[c] && held[c] == 2'd2) begin
+        front_i <= back_i;
+        front_q <= back_q;
+      end else begin
+        front_i <= sym_i;
+        front_q <= sym_q;
+      end
+    end
+
+    always_ff @(posedge back_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        back_i <= '0;
+        back_q <= '0;
+      end else begin
+        back_i <= sym_i;
+        back_q <= sym_q;
+      end
+    end
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < 8; k++) begin
+          delay_i[k] <= '0;
+          delay_q[k] <= '0;
+        end
+      end else begin
+        delay_i[0] <= front_i;
+        delay_q[0] <= front_q;
+        for (int k = 1; k < 8; k++) begin
+          delay_i[k] <= delay_i[k - 1];
+          delay_q[k] <= delay_q[k - 1];
+        end
+      end
+    end
+
+    assign line_i[c]     = delay_i;
+    assign line_q[c]     = delay_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
-        for (int h = 0; h < 2; h++) begin
-          ahead_i[c][h] <= '0;
-          ahead_q[c][h] <= '0;
-        end
-        for (int k = 0; k < 8; k++) begin
-          line_i[c][k] <= '0;
-          line_q[c][k] <= '0;
-        end
         line_valid[c] <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
         line_valid[c] <= valid_next[c];
-
-        if (shift[c] && held[c] == 2'd2) begin
-          ahead_i[c][0] <= ahead_i[c][1];
-          ahead_q[c][0] <= ahead_q[c][1];
-        end else if (arrive[c] && slot_after[c] == 2'd0) begin
-          ahead_i[c][0] <= sym_i;
-          ahead_q[c][0] <= sym_q;
-        end
-        if (arrive[c] && slot_after[c] == 2'd1) begin
-          ahead_i[c][1] <= sym_i;
-          ahead_q[c][1] <= sym_q;
-        end
-
-        if (shift[c]) begin
-          line_i[c][0] <= ahead_i[c][0];
-          line_q[c][0] <= ahead_q[c][0];
-          for (int k = 1; k < 8; k++) begin
-            line_i[c][k] <= line_i[c][k - 1];
-            line_q[c][k] <= line_q[c][k - 1];
-          end
-        end
       end
     end
   end
@@ -642,19 +723,35 @@ module brx_eq #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clk_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (s2.filter),
+    .test_mode (test_mode),
+    .gated_clk (sum_clk)
+  );
+
+  brx_clk_gate u_power_gate (
+    .clk       (clk),
+    .enable    (s2.square),
+    .test_mode (test_mode),
+    .gated_clk (power_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_i    <= '0;
-      acc_q    <= '0;
+      acc_i <= '0;
+      acc_q <= '0;
+    end else begin
+      acc_i <= acc_next_i;
+      acc_q <= acc_next_q;
+    end
+  end
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bit_err2 <= '0;
     end else begin
-      if (s2.filter) begin
-        acc_i <= acc_next_i;
-        acc_q <= acc_next_q;
-      end
-      if (s2.square) begin
-        bit_err2 <= lane_im[0][23:0];
-      end
+      bit_err2 <= lane_im[0][23:0];
     end
   end
 

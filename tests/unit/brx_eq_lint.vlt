@@ -1,5 +1,7 @@
 `verilator_config
-// The kit's memory model is not the project's.
+// The kit's cell and memory models are not the project's.
+lint_off -file "*/ihp-sg13g2/libs.ref/*"
+lint_off -rule SPECIFYIGN
 lint_off -rule DECLFILENAME -file "*/sg13g2_sram/verilog/*"
 lint_off -rule UNUSEDSIGNAL -file "*/sg13g2_sram/verilog/*"
 // The specification names this port.

@@ -61,7 +61,7 @@ module tb_brx_eq #(
   logic [23:0]        out_err2;
 
   brx_eq #(.LANES(LANES)) dut (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
     .start (start), .start_modem (start_modem), .start_mod (start_mod), .start_plen (start_plen),
     .start_profile (start_profile), .start_length (start_length),
     .busy (busy), .done (done), .done_overrun (done_overrun), .abort (abort),
