@@ -762,6 +762,7 @@ module brx_eq #(
   brx_slicer u_slicer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .load       (slice_load),
     .mod        (mod[slice_chan]),
     .train      (train[slice_chan]),

@@ -2,6 +2,7 @@
 module brx_slicer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               load,
   input  logic [1:0]         mod,       // 0 QPSK, 1 16-QAM, else 64-QAM
   input  logic               train,     // the reference is the preamble symbol
@@ -22,6 +23,7 @@ module brx_slicer (
   logic [2:0]         gray_i;
   logic [2:0]         gray_q;
   logic [5:0]         symbol_bits;
+  logic               result_clk;
 
   // LEVEL INDEX
   // Index 0 is the most negative level, and a value on a threshold takes the
@@ -130,12 +132,21 @@ module brx_slicer (
   end
 
   // RESULT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The results load once a symbol, so they run on a gated clock and hold
+  // without a multiplexer.
+  brx_clk_gate u_result_gate (
+    .clk       (clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       conj_err_i <= '0;
       conj_err_q <= '0;
       bits       <= '0;
-    end else if (load) begin
+    end else begin
       conj_err_i <= saturated_difference(level_i, y_i);
       conj_err_q <= saturated_difference(y_q, level_q);
       bits       <= symbol_bits;

@@ -20,7 +20,7 @@ module tb_brx_slicer;
   logic [5:0]         bits;
 
   brx_slicer dut (
-    .clk (clk), .rst_n (rst_n), .load (load), .mod (mod), .train (train), .ref_sign (ref_sign),
+    .clk (clk), .rst_n (rst_n), .test_mode (1'b0), .load (load), .mod (mod), .train (train), .ref_sign (ref_sign),
     .y_i (y_i), .y_q (y_q), .conj_err_i (conj_err_i), .conj_err_q (conj_err_q), .bits (bits)
   );
 
