@@ -260,6 +260,15 @@ every 18 cycles, 25.4 / 18 = 1.41 times real time at 5.12 Msym/s. The multiply-
 accumulate and update paths are pipelined so that each register-to-register
 path holds one multiplier at most.
 
+Each channel's taps turn by two positions every cycle, so every lane reads and
+writes fixed tap positions and no tap register needs a hold multiplexer. The
+delay lines, the two symbols waiting ahead of each line, the filter sums, the
+error power, the slicer's results and the burst's descriptor fields load only
+on their own events. Each of these groups runs on a clock gate
+(``brx_clk_gate``) enabled by its event, so it holds without a multiplexer.
+The tap table's read data goes straight into one 64-bit capture
+(``table_word``), which loads every cycle and also serves the table's BIST.
+
 Slicer and results
 ~~~~~~~~~~~~~~~~~~
 
@@ -538,3 +547,9 @@ with their test enable on ``test_mode``. ``bist_en`` starts all five BIST
 engines, which run March C- with LFSR data backgrounds through the macros' own
 BIST ports. No memory operation falls in the cycle before or after
 ``A_BIST_EN`` changes.
+
+The partition's BIST engine (``u_bist``) tests the two rings and the tap table
+as one memory of 512 words of 96 bits. It compares the table's half of each
+word from the equalizer's read capture, which loads from the macro every
+cycle, and keeps no table capture of its own. The ring half comes from the
+engine's own capture, which selects the ring addressed a cycle earlier.
