@@ -720,6 +720,24 @@ module tb_brx_eq #(
     check(residual(0, entry_d) < 0.003 && entry_is_model(entry_d, 0), "the entry after the abort");
     check(double_done == 0, "done of both channels never in one cycle");
 
+    // Seeds while the other channel adapts, at several phases of its loop:
+    // the seed words must reach only their own channel's taps.
+    start_burst(1, 9, 1, 48, 600, 2);
+    while (received[1] < 20) begin
+      @(posedge clk);
+    end
+    for (int k = 0; k < 6; k++) begin
+      repeat (3 * k) @(posedge clk);
+      start_burst(0, 3, 2, 32, 16, 1);
+      wait_idle(0, 20000);
+      check_burst(0, 16, $sformatf("burst %0d seeded while the other channel adapts", k));
+    end
+    check(busy[1], "the other channel adapted through every seed");
+    wait_idle(1, 40000);
+    check_burst(1, 600, "adaptation through the other channel's seeds");
+    read_entry(9, entry_d);
+    check(entry_is_model(entry_d, 1), "write-back after seeds during the other channel's updates");
+
     $display("tb_brx_eq: loop %0d cycles, slowest tap access %0d cycles, residual %f and %f",
              FRAME, slowest_ack, residual(0, entry_a), residual(1, entry_b));
     $display("tb_brx_eq: %0d passed, %0d failed", passed, failed);
