@@ -20,12 +20,13 @@ module brx_acq (
   output logic        acq_found,
   output logic        acq_overrun,
   output logic [15:0] acq_timing,
-  output logic [15:0] acq_freq,
+  output logic [1:0][15:0] acq_freq,   // per channel, held until its next acquisition
   output logic [15:0] acq_amp,
-  output logic [15:0] acq_phase,
+  output logic [1:0][15:0] acq_phase,
   input  logic        acq_abort,
 
   input  logic [1:0]  eq_start,
+  input  logic [1:0][15:0] burst_freq, // of the burst each channel equalizes
   input  logic [1:0]  sym_req,
   output logic [1:0]  sym_valid,
   output logic [11:0] sym_i,
@@ -227,11 +228,11 @@ module brx_acq (
   );
 
   // RESULTS
-  // The estimates of the channel just acquired, in the status segment's units.
+  // The timing and amplitude of the channel just acquired, in the status segment's units.
   assign acq_timing = 16'(signed'(timing));
-  assign acq_freq   = freq[corr_chan];
+  assign acq_freq   = freq;
   assign acq_amp    = amplitude;
-  assign acq_phase  = phase[corr_chan];
+  assign acq_phase  = phase;
 
   // SYMBOLS
   logic               lookup_chan;
@@ -283,8 +284,8 @@ module brx_acq (
     .gain_shift1 (gain_shift[1]),
     .phase0      (phase[0]),
     .phase1      (phase[1]),
-    .freq0       (freq[0]),
-    .freq1       (freq[1]),
+    .step0       (burst_freq[0]),
+    .step1       (burst_freq[1]),
     .lookup_chan (lookup_chan),
     .cos_lookup  (cos_lookup),
     .sin_lookup  (sin_lookup),

@@ -33,10 +33,11 @@ module brx_ctl (
   input  logic        acq_found,
   input  logic        acq_overrun,
   input  logic [15:0] acq_timing,
-  input  logic [15:0] acq_freq,
+  input  logic [1:0][15:0] acq_freq,   // per channel, held until its next acquisition
   input  logic [15:0] acq_amp,
-  input  logic [15:0] acq_phase,
+  input  logic [1:0][15:0] acq_phase,
   output logic        burst_abort,
+  output logic [1:0][15:0] burst_freq, // of the burst each channel equalizes
 
   // EQUALIZER AND DERANDOMIZER
   output logic [1:0]  eq_start,
@@ -94,6 +95,13 @@ module brx_ctl (
     logic [15:0] phase;
   } estimates_t;
 
+  // The acquisition holds each channel's frequency and phase until that channel's next request,
+  // which comes only as A empties, so A keeps just the timing and the amplitude.
+  typedef struct packed {
+    logic [11:0] timing;
+    logic [13:0] amp;
+  } measures_t;
+
   localparam int START_BITS = $bits(start_t);
   localparam int SPARE_BITS = $bits(estimates_t) - START_BITS;
 
@@ -111,7 +119,7 @@ module brx_ctl (
   fields_t     a_fields [2];
   logic [6:0]  a_plen [2];
   logic [14:0] a_seed [2];
-  estimates_t  a_estimates [2];
+  measures_t   a_measures [2];
 
   // EQUALIZING SLOT
   logic [1:0]  e_valid;
@@ -135,7 +143,7 @@ module brx_ctl (
   // INCOMING DESCRIPTOR
   fields_t     in_fields;
   start_t      in_start;
-  estimates_t  in_estimates;
+  measures_t   in_measures;
 
   assign in_fields.modem   = dsc_modem;
   assign in_fields.length  = dsc_length;
@@ -151,10 +159,8 @@ module brx_ctl (
 
   assign timing_fits = (acq_timing[15:11] == 5'b00000) || (acq_timing[15:11] == 5'b11111);
 
-  assign in_estimates.timing = timing_fits ? acq_timing[11:0] : {acq_timing[15], {11{!acq_timing[15]}}};
-  assign in_estimates.freq   = acq_freq;
-  assign in_estimates.amp    = (acq_amp[15:14] != 2'b00) ? '1 : acq_amp[13:0];
-  assign in_estimates.phase  = acq_phase;
+  assign in_measures.timing = timing_fits ? acq_timing[11:0] : {acq_timing[15], {11{!acq_timing[15]}}};
+  assign in_measures.amp    = (acq_amp[15:14] != 2'b00) ? '1 : acq_amp[13:0];
 
   // MOVES
   // One channel at a time starts an acquisition or an equalization, since the field buses are shared.
@@ -237,6 +243,7 @@ module brx_ctl (
       busy[c]       = w_valid[c] || a_valid[c] || e_valid[c] || p_valid[c];
       status_req[c] = e_valid[c] && e_status[c];
       tag[c]        = e_fields[c].tag;
+      burst_freq[c] = e_estimates[c].freq;
     end
   end
 
@@ -358,7 +365,7 @@ module brx_ctl (
     fields_t     a_fields_q;
     logic [6:0]  a_plen_q;
     logic [14:0] a_seed_q;
-    estimates_t  a_estimates_q;
+    measures_t   a_measures_q;
     fields_t     e_fields_q;
     estimates_t  e_estimates_q;
 
@@ -392,9 +399,9 @@ module brx_ctl (
     // Every result of the channel belongs to the burst in A, so each one is kept.
     always_ff @(posedge estimates_clk or negedge rst_n) begin
       if (!rst_n) begin
-        a_estimates_q <= '0;
+        a_measures_q <= '0;
       end else begin
-        a_estimates_q <= in_estimates;
+        a_measures_q <= in_measures;
       end
     end
 
@@ -405,10 +412,10 @@ module brx_ctl (
         e_estimates_q <= '0;
       end else if (move_ae[c]) begin
         e_fields_q    <= a_fields[c];
-        e_estimates_q <= a_estimates[c];
+        e_estimates_q <= {a_measures[c].timing, acq_freq[c], a_measures[c].amp, acq_phase[c]};
       end else begin
         e_fields_q    <= in_fields;
-        e_estimates_q <= {in_start, a_estimates[c][SPARE_BITS-1:0]};
+        e_estimates_q <= {in_start, acq_phase[c][SPARE_BITS-1:0]};
       end
     end
 
@@ -417,7 +424,7 @@ module brx_ctl (
     assign a_fields[c]    = a_fields_q;
     assign a_plen[c]      = a_plen_q;
     assign a_seed[c]      = a_seed_q;
-    assign a_estimates[c] = a_estimates_q;
+    assign a_measures[c]  = a_measures_q;
     assign e_fields[c]    = e_fields_q;
     assign e_estimates[c] = e_estimates_q;
   end

@@ -201,10 +201,11 @@ module brx_demod #(
   logic        acq_found;
   logic        acq_overrun;
   logic [15:0] acq_timing;
-  logic [15:0] acq_freq;
+  logic [1:0][15:0] acq_freq;
   logic [15:0] acq_amp;
-  logic [15:0] acq_phase;
+  logic [1:0][15:0] acq_phase;
   logic        burst_abort;
+  logic [1:0][15:0] burst_freq;
   logic [1:0]  eq_start;
   logic [6:0]  eq_modem;
   logic [1:0]  eq_mod;
@@ -360,6 +361,7 @@ module brx_demod #(
     .acq_amp         (acq_amp),
     .acq_phase       (acq_phase),
     .burst_abort     (burst_abort),
+    .burst_freq      (burst_freq),
     .eq_start        (eq_start),
     .eq_modem        (eq_modem),
     .eq_mod          (eq_mod),
@@ -402,6 +404,7 @@ module brx_demod #(
     .acq_phase         (acq_phase),
     .acq_abort         (burst_abort),
     .eq_start          (eq_start),
+    .burst_freq        (burst_freq),
     .sym_req           (sym_req),
     .sym_valid         (sym_valid),
     .sym_i             (sym_i),

@@ -11,8 +11,8 @@ module brx_derot (
   input  logic [3:0]         gain_shift1,
   input  logic [15:0]        phase0,            // 2^-16 cycle
   input  logic [15:0]        phase1,
-  input  logic [15:0]        freq0,             // 2^-20 cycle per symbol
-  input  logic [15:0]        freq1,
+  input  logic [15:0]        step0,             // f of the equalized burst, 2^-20 cycle per symbol
+  input  logic [15:0]        step1,
 
   input  logic               lookup_chan,
   input  logic               cos_lookup,
@@ -32,7 +32,7 @@ module brx_derot (
   logic [1:0][11:0]   mant;
   logic [1:0][3:0]    shift;
   logic [1:0][19:0]   phi;           // NCO phase, 2^-20 cycle
-  logic [1:0][15:0]   step;          // f, 2^-20 cycle per symbol
+  logic [1:0][15:0]   step;
 
   logic signed [10:0] gain_cos;      // the table's cosine, then K cos phi in the mantissa's scale
   logic signed [10:0] gain_sin;
@@ -43,26 +43,23 @@ module brx_derot (
   logic [1:0][11:0] mant_start;
   logic [1:0][3:0]  shift_start;
   logic [1:0][15:0] phase_start;
-  logic [1:0][15:0] freq_start;
 
   assign mant_start  = {gain_mant1, gain_mant0};
   assign shift_start = {gain_shift1, gain_shift0};
   assign phase_start = {phase1, phase0};
-  assign freq_start  = {freq1, freq0};
+  assign step        = {step1, step0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mant  <= '0;
       shift <= '0;
       phi   <= '0;
-      step  <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (eq_start[c]) begin
           mant[c]  <= mant_start[c];
           shift[c] <= shift_start[c];
           phi[c]   <= {phase_start[c], 4'd0};
-          step[c]  <= freq_start[c];
         end
       end
       if (sin_lookup) begin

@@ -28,12 +28,13 @@ module tb_brx_acq;
   logic        acq_found;
   logic        acq_overrun;
   logic [15:0] acq_timing;
-  logic [15:0] acq_freq;
+  logic [1:0][15:0] acq_freq;
   logic [15:0] acq_amp;
-  logic [15:0] acq_phase;
+  logic [1:0][15:0] acq_phase;
   logic        acq_abort;
 
   logic [1:0]  eq_start;
+  logic [1:0][15:0] burst_freq = '0;
   logic [1:0]  sym_req;
   logic [1:0]  sym_valid;
   logic [11:0] sym_i;
@@ -70,6 +71,7 @@ module tb_brx_acq;
     .acq_phase         (acq_phase),
     .acq_abort         (acq_abort),
     .eq_start          (eq_start),
+    .burst_freq        (burst_freq),
     .sym_req           (sym_req),
     .sym_valid         (sym_valid),
     .sym_i             (sym_i),
@@ -292,14 +294,23 @@ module tb_brx_acq;
     int z_q;
   } symbol_t;
 
+  // The control's copy of the frequency, taken as the burst starts its equalization.
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (eq_start[c]) begin
+        burst_freq[c] <= acq_freq[c];
+      end
+    end
+  end
+
   result_t results [2][$];
   symbol_t symbols [2][$];
 
   always @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (acq_done[c]) begin
-        results[c].push_back('{cycle, acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq)),
-                               int'(acq_amp), int'(acq_phase)});
+        results[c].push_back('{cycle, acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq[c])),
+                               int'(acq_amp), int'(acq_phase[c])});
       end
       if (sym_valid[c]) begin
         symbols[c].push_back('{cycle, 1'b0, int'(signed'(sym_i)), int'(signed'(sym_q))});

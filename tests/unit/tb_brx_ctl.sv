@@ -78,9 +78,10 @@ module tb_brx_ctl;
   logic        acq_found = 1'b0;
   logic        acq_overrun = 1'b0;
   logic [15:0] acq_timing = '0;
-  logic [15:0] acq_freq = '0;
+  logic [1:0][15:0] acq_freq = '0;
   logic [15:0] acq_amp = '0;
-  logic [15:0] acq_phase = '0;
+  logic [1:0][15:0] acq_phase = '0;
+  logic [1:0][15:0] burst_freq;
   logic        burst_abort;
   logic [1:0]  eq_start;
   logic [6:0]  eq_modem;
@@ -106,7 +107,8 @@ module tb_brx_ctl;
     .dsc_abort(dsc_abort), .dsc_ready(dsc_ready), .ready_shown(pin_ready), .dsc_done(dsc_done), .hold(hold), .busy(busy),
     .acq_start(acq_start), .acq_s0(acq_s0), .acq_profile(acq_profile), .acq_busy(acq_busy), .acq_done(acq_done),
     .acq_found(acq_found), .acq_overrun(acq_overrun), .acq_timing(acq_timing), .acq_freq(acq_freq),
-    .acq_amp(acq_amp), .acq_phase(acq_phase), .burst_abort(burst_abort), .eq_start(eq_start),
+    .acq_amp(acq_amp), .acq_phase(acq_phase), .burst_abort(burst_abort),
+    .burst_freq(burst_freq), .eq_start(eq_start),
     .eq_modem(eq_modem), .eq_mod(eq_mod), .eq_plen(eq_plen), .eq_profile(eq_profile), .eq_length(eq_length),
     .eq_seed(eq_seed), .eq_done(eq_done), .eq_done_overrun(eq_done_overrun), .tag(tag), .status_req(status_req),
     .status_flagged(status_flagged), .status_word0(status_word0), .status_word1(status_word1),
@@ -185,7 +187,7 @@ module tb_brx_ctl;
         acq_now[c] = 1'b1;
         acq_found   <= (b.outcome != 1);
         acq_overrun <= (b.outcome == 2);
-        {acq_timing, acq_freq, acq_amp, acq_phase} <= estimates(b.fields);
+        {acq_timing, acq_freq[c], acq_amp, acq_phase[c]} <= estimates(b.fields);
         acquiring[c] = -1;
       end else if (acquiring[c] >= 0 && cycle >= acq_time[c]) begin
         acq_time[c] = cycle + 1;
@@ -204,6 +206,8 @@ module tb_brx_ctl;
       end else if (equalizing[c] >= 0 && cycle >= eq_time[c] && eq_now == 2'b00) begin
         eq_now[c] = 1'b1;
         eq_done_overrun <= (sent[c][0].outcome == 3);
+        check(burst_freq[c] == estimates(sent[c][0].fields)[47:32],
+              $sformatf("channel %0d frequency %04x of the equalized burst", c, burst_freq[c]));
         equalizing[c] = -1;
       end
     end
