@@ -2,6 +2,7 @@
 module brx_acq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        smp_valid,
   input  logic        smp_chan,
@@ -88,6 +89,7 @@ module brx_acq (
   brx_ring u_ring0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .write       (ring_write[0]),
     .write_index (write_index),
     .write_step  (smp_step),
@@ -110,6 +112,7 @@ module brx_acq (
   brx_ring u_ring1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .write       (ring_write[1]),
     .write_index (write_index),
     .write_step  (smp_step),
@@ -199,6 +202,7 @@ module brx_acq (
   brx_est u_est (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .clear            (est_clear),
     .chan             (corr_chan),
     .metric_valid     (metric_valid),
@@ -247,6 +251,7 @@ module brx_acq (
   brx_interp u_interp (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .abort       (acq_abort),
     .eq_start    (eq_start),
     .position0   (position[0]),
@@ -276,6 +281,7 @@ module brx_acq (
   brx_derot u_derot (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .abort       (acq_abort),
     .eq_start    (eq_start),
     .gain_mant0  (gain_mant[0]),

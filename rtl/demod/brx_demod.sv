@@ -156,13 +156,23 @@ module brx_demod #(
     end
   end
 
-  // The equalizer's tap port needs these steady until its answer, so they load only with a request.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // The equalizer's tap port needs these steady until its answer, so they load only with a
+  // request, on a gated clock.
+  logic cfg_clk;
+
+  brx_clk_gate u_cfg_gate (
+    .clk       (core_clk),
+    .enable    (cfg_req),
+    .test_mode (test_mode),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_we_q    <= 1'b0;
       cfg_addr_q  <= '0;
       cfg_wdata_q <= '0;
-    end else if (cfg_req) begin
+    end else begin
       cfg_we_q    <= cfg_we;
       cfg_addr_q  <= cfg_addr;
       cfg_wdata_q <= cfg_wdata;
@@ -384,6 +394,7 @@ module brx_demod #(
   brx_acq u_acq (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .smp_valid         (smp_valid_q && !bist_active),
     .smp_chan          (smp_chan_q),
     .smp_i             (smp_i_q),

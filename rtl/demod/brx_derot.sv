@@ -2,6 +2,7 @@
 module brx_derot (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               abort,
 
   input  logic [1:0]         eq_start,
@@ -49,17 +50,40 @@ module brx_derot (
   assign phase_start = {phase1, phase0};
   assign step        = {step1, step0};
 
+  // The gain loads only as a burst starts, on a gated clock.
+  for (genvar c = 0; c < 2; c++) begin : g_gain
+    logic        gain_clk;
+    logic [11:0] mant_q;
+    logic [3:0]  shift_q;
+
+    brx_clk_gate u_gain_gate (
+      .clk       (clk),
+      .enable    (eq_start[c]),
+      .test_mode (test_mode),
+      .gated_clk (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mant_q  <= '0;
+        shift_q <= '0;
+      end else begin
+        mant_q  <= mant_start[c];
+        shift_q <= shift_start[c];
+      end
+    end
+
+    assign mant[c]  = mant_q;
+    assign shift[c] = shift_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mant  <= '0;
-      shift <= '0;
-      phi   <= '0;
+      phi <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (eq_start[c]) begin
-          mant[c]  <= mant_start[c];
-          shift[c] <= shift_start[c];
-          phi[c]   <= {phase_start[c], 4'd0};
+          phi[c] <= {phase_start[c], 4'd0};
         end
       end
       if (sin_lookup) begin

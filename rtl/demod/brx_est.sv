@@ -2,6 +2,7 @@
 module brx_est (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               clear,
   input  logic               chan,
@@ -252,10 +253,6 @@ module brx_est (
       done               <= 1'b0;
       found              <= 1'b0;
       timing             <= '0;
-      gain_mant          <= '0;
-      gain_shift         <= '0;
-      phase              <= '0;
-      freq               <= '0;
     end else if (clear) begin
       state         <= TRACK;
       count         <= '0;
@@ -361,24 +358,21 @@ module brx_est (
               state <= CORDIC_INIT;
             end
             default: begin
-              work1      <= {2'b00, work0};
-              work2      <= z_sum[19:0];
-              freq[chan] <= work3[19:4];
-              state      <= PHASE;
+              work1 <= {2'b00, work0};
+              work2 <= z_sum[19:0];
+              state <= PHASE;
             end
           endcase
         end
         PHASE: begin
-          phase[chan] <= z_sum[19:4];
-          count       <= '0;
-          state       <= NORMALIZE;
+          count <= '0;
+          state <= NORMALIZE;
         end
 
         NORMALIZE: begin
           if (work1[19] | (count == 5'd19)) begin
-            gain_shift[chan] <= gain_exponent;
-            count            <= 5'd3;
-            state            <= SCALE;
+            count <= 5'd3;
+            state <= SCALE;
           end else begin
             work1 <= {2'b00, work1[18:0], 1'b0};
             count <= count + 5'd1;
@@ -408,8 +402,7 @@ module brx_est (
         DIVIDE: begin
           work2              <= z_sum[19:0];
           remainder_negative <= z_sum[20];
-          gain_mant[chan]    <= {gain_mant[chan][10:0], fits};
-          count           <= count + 5'd1;
+          count              <= count + 5'd1;
           if (count == 5'd11) begin
             done  <= 1'b1;
             state <= TRACK;
@@ -421,6 +414,85 @@ module brx_est (
         end
       endcase
     end
+  end
+
+  // RESULTS
+  // Each channel's results load on gated clocks, so that they hold without a multiplexer. The
+  // angles also load in the cycle before the phase, in which work3 already holds the frequency
+  // and the phase is not yet read, so one gate serves both.
+  logic [1:0] angles_load;
+  logic [1:0] shift_load;
+  logic [1:0] mant_load;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      angles_load[c] = ~clear & (chan == 1'(c)) & (((state == CORDIC_END) & run[1]) | (state == PHASE));
+      shift_load[c]  = ~clear & (chan == 1'(c)) & (state == NORMALIZE) & (work1[19] | (count == 5'd19));
+      mant_load[c]   = ~clear & (chan == 1'(c)) & (state == DIVIDE);
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_results
+    logic angles_clk;
+    logic shift_clk;
+    logic mant_clk;
+
+    brx_clk_gate u_angles_gate (
+      .clk       (clk),
+      .enable    (angles_load[c]),
+      .test_mode (test_mode),
+      .gated_clk (angles_clk)
+    );
+
+    brx_clk_gate u_shift_gate (
+      .clk       (clk),
+      .enable    (shift_load[c]),
+      .test_mode (test_mode),
+      .gated_clk (shift_clk)
+    );
+
+    brx_clk_gate u_mant_gate (
+      .clk       (clk),
+      .enable    (mant_load[c]),
+      .test_mode (test_mode),
+      .gated_clk (mant_clk)
+    );
+
+    logic [15:0] freq_q;
+    logic [15:0] phase_q;
+    logic [3:0]  gain_shift_q;
+    logic [11:0] gain_mant_q;
+
+    always_ff @(posedge angles_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        freq_q  <= '0;
+        phase_q <= '0;
+      end else begin
+        freq_q  <= work3[19:4];
+        phase_q <= z_sum[19:4];
+      end
+    end
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_shift_q <= '0;
+      end else begin
+        gain_shift_q <= gain_exponent;
+      end
+    end
+
+    always_ff @(posedge mant_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_mant_q <= '0;
+      end else begin
+        gain_mant_q <= {gain_mant_q[10:0], fits};
+      end
+    end
+
+    assign freq[c]       = freq_q;
+    assign phase[c]      = phase_q;
+    assign gain_shift[c] = gain_shift_q;
+    assign gain_mant[c]  = gain_mant_q;
   end
 
   assign amplitude   = work3[15:0];

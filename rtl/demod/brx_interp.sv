@@ -2,6 +2,7 @@
 module brx_interp (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               abort,
 
   input  logic [1:0]         eq_start,
@@ -98,10 +99,32 @@ module brx_interp (
   assign begin_symbol   = serve & ~overwritten[select];
   assign report_overrun = serve & overwritten[select];
 
+  // The fraction loads only as a burst starts, on a gated clock.
+  for (genvar c = 0; c < 2; c++) begin : g_frac
+    logic       frac_clk;
+    logic [7:0] frac_q;
+
+    brx_clk_gate u_frac_gate (
+      .clk       (clk),
+      .enable    (eq_start[c] & ~abort),
+      .test_mode (test_mode),
+      .gated_clk (frac_clk)
+    );
+
+    always_ff @(posedge frac_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frac_q <= '0;
+      end else begin
+        frac_q <= start[c][7:0];
+      end
+    end
+
+    assign frac[c] = frac_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position    <= '0;
-      frac        <= '0;
       pending     <= '0;
       sym_overrun <= '0;
     end else if (abort) begin
@@ -112,7 +135,6 @@ module brx_interp (
       for (int c = 0; c < 2; c++) begin
         if (eq_start[c]) begin
           position[c] <= start[c][23:8];
-          frac[c]     <= start[c][7:0];
           pending[c]  <= 2'(sym_req[c]);
         end else begin
           pending[c] <= pending[c] + 2'(sym_req[c]) - 2'(serve & (select == 1'(c)));
@@ -228,22 +250,58 @@ module brx_interp (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each difference register loads only in its slots, on a gated clock.
+  logic x1_clk;
+  logic a_clk;
+  logic d2_clk;
+
+  brx_clk_gate u_x1_gate (
+    .clk       (clk),
+    .enable    (tag2_valid & (tag2_slot <= 2'd1)),
+    .test_mode (test_mode),
+    .gated_clk (x1_clk)
+  );
+
+  brx_clk_gate u_a_gate (
+    .clk       (clk),
+    .enable    (tag2_valid & ((tag2_slot == 2'd1) | (tag2_slot == 2'd2))),
+    .test_mode (test_mode),
+    .gated_clk (a_clk)
+  );
+
+  brx_clk_gate u_d2_gate (
+    .clk       (clk),
+    .enable    (tag2_valid & (tag2_slot == 2'd2)),
+    .test_mode (test_mode),
+    .gated_clk (d2_clk)
+  );
+
+  always_ff @(posedge x1_clk or negedge rst_n) begin
     if (!rst_n) begin
       x1 <= '{default: '0};
-      a  <= '{default: '0};
-      d2 <= '{default: '0};
-    end else if (tag2_valid) begin
+    end else begin
       for (int l = 0; l < 2; l++) begin
-        if (tag2_slot <= 2'd1) begin
-          x1[l] <= signed'(x[l]);
-        end
-        if ((tag2_slot == 2'd1) | (tag2_slot == 2'd2)) begin
-          a[l] <= first[l];
-        end
-        if (tag2_slot == 2'd2) begin
-          d2[l] <= 12'(second[l]);
-        end
+        x1[l] <= signed'(x[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a <= '{default: '0};
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        a[l] <= first[l];
+      end
+    end
+  end
+
+  always_ff @(posedge d2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d2 <= '{default: '0};
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        d2[l] <= 12'(second[l]);
       end
     end
   end

@@ -2,6 +2,7 @@
 module brx_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        write,
   input  logic [23:0] write_index,       // t >> k
@@ -57,11 +58,20 @@ module brx_ring (
   end
 
   // NEWEST INDEX
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_clk;
+
+  brx_clk_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest <= '0;
       step   <= '0;
-    end else if (write) begin
+    end else begin
       newest <= write_index;
       step   <= write_step;
     end

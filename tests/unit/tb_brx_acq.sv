@@ -51,6 +51,7 @@ module tb_brx_acq;
   brx_acq dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (1'b0),
     .smp_valid         (smp_valid),
     .smp_chan          (smp_chan),
     .smp_i             (smp_i),
