@@ -158,6 +158,7 @@ module brx_acq (
   brx_corr u_corr (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .acq_start      (acq_start),
     .acq_s0         (acq_s0),
     .acq_profile    (acq_profile),

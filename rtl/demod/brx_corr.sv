@@ -2,6 +2,7 @@
 module brx_corr (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic [1:0]         acq_start,
   input  logic [23:0]        acq_s0,
@@ -472,10 +473,38 @@ module brx_corr (
 
   assign finish = overrun_stop | ((state == ESTIMATE) & est_done);
 
+  // The start index loads s0 with a request and the position with the result, on a gated clock.
+  logic [23:0] acquired_position;
+
+  assign acquired_position = {start_index[chan][15:0] + 16'(signed'(timing[11:8])), timing[7:0]};
+
+  for (genvar c = 0; c < 2; c++) begin : g_start
+    logic        start_clk;
+    logic [23:0] start_index_q;
+
+    brx_clk_gate u_start_gate (
+      .clk       (clk),
+      .enable    (acq_start[c] | (~acq_abort & finish & (chan == 1'(c)))),
+      .test_mode (test_mode),
+      .gated_clk (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_index_q <= '0;
+      end else if (acq_start[c]) begin
+        start_index_q <= acq_s0;
+      end else begin
+        start_index_q <= acquired_position;
+      end
+    end
+
+    assign start_index[c] = start_index_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending     <= '0;
-      start_index <= '0;
       profile     <= '0;
       acq_done    <= '0;
       acq_found   <= 1'b0;
@@ -491,13 +520,11 @@ module brx_corr (
         acq_done[chan]    <= 1'b1;
         acq_found         <= ~overrun_stop & est_found;
         acq_overrun       <= overrun_stop;
-        start_index[chan] <= {start_index[chan][15:0] + 16'(signed'(timing[11:8])), timing[7:0]};
       end
       for (int c = 0; c < 2; c++) begin
         if (acq_start[c]) begin
-          pending[c]     <= 1'b1;
-          start_index[c] <= acq_s0;
-          profile[c]     <= acq_profile;
+          pending[c] <= 1'b1;
+          profile[c] <= acq_profile;
         end
       end
     end

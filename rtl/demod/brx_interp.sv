@@ -122,9 +122,40 @@ module brx_interp (
     assign frac[c] = frac_q;
   end
 
+  // The position loads as a burst starts or a symbol begins, on a gated clock.
+  logic [15:0] next_position;
+
+  assign next_position = position[select] + 16'd2;
+
+  for (genvar c = 0; c < 2; c++) begin : g_position
+    logic        advance;
+    logic        position_clk;
+    logic [15:0] position_q;
+
+    assign advance = begin_symbol & (select == 1'(c));
+
+    brx_clk_gate u_position_gate (
+      .clk       (clk),
+      .enable    (~abort & (eq_start[c] | advance)),
+      .test_mode (test_mode),
+      .gated_clk (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        position_q <= '0;
+      end else if (advance) begin
+        position_q <= next_position;
+      end else begin
+        position_q <= start[c][23:8];
+      end
+    end
+
+    assign position[c] = position_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position    <= '0;
       pending     <= '0;
       sym_overrun <= '0;
     end else if (abort) begin
@@ -134,14 +165,10 @@ module brx_interp (
       sym_overrun <= '0;
       for (int c = 0; c < 2; c++) begin
         if (eq_start[c]) begin
-          position[c] <= start[c][23:8];
-          pending[c]  <= 2'(sym_req[c]);
+          pending[c] <= 2'(sym_req[c]);
         end else begin
           pending[c] <= pending[c] + 2'(sym_req[c]) - 2'(serve & (select == 1'(c)));
         end
-      end
-      if (begin_symbol) begin
-        position[select] <= position[select] + 16'd2;
       end
       if (report_overrun) begin
         sym_overrun[select] <= 1'b1;
