@@ -200,36 +200,75 @@ module brx_derot (
     end
   end
 
+  // OPERAND REGISTERS
+  // Each group loads only in its steps, on a gated clock, and an abort stops all of them.
+  logic cos_clk;
+  logic sin_clk;
+  logic horner_clk;
+
+  brx_clk_gate u_cos_gate (
+    .clk       (clk),
+    .enable    (~abort & (cos_lookup | load)),
+    .test_mode (test_mode),
+    .gated_clk (cos_clk)
+  );
+
+  brx_clk_gate u_sin_gate (
+    .clk       (clk),
+    .enable    (~abort & (sin_lookup | load)),
+    .test_mode (test_mode),
+    .gated_clk (sin_clk)
+  );
+
+  brx_clk_gate u_horner_gate (
+    .clk       (clk),
+    .enable    (~abort & (sin_lookup | load | horner)),
+    .test_mode (test_mode),
+    .gated_clk (horner_clk)
+  );
+
+  always_ff @(posedge cos_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_cos <= '0;
+    end else if (load) begin
+      gain_cos <= 11'(lane_i >>> 12);
+    end else begin
+      gain_cos <= trig;
+    end
+  end
+
+  always_ff @(posedge sin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_sin <= '0;
+    end else if (load) begin
+      gain_sin <= 11'(lane_q >>> 12);
+    end else begin
+      gain_sin <= trig;
+    end
+  end
+
+  always_ff @(posedge horner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horner_i <= '0;
+      horner_q <= '0;
+    end else if (horner) begin
+      horner_i <= 15'(lane_i >>> 8);
+      horner_q <= 15'(lane_q >>> 8);
+    end else if (load) begin
+      horner_i <= coef_i;
+      horner_q <= coef_q;
+    end else begin
+      horner_i <= signed'({3'b000, mant[lookup_chan]});
+      horner_q <= signed'({3'b000, mant[lookup_chan]});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_cos  <= '0;
-      gain_sin  <= '0;
-      horner_i  <= '0;
-      horner_q  <= '0;
-      sym_valid <= '0;
-    end else if (abort) begin
       sym_valid <= '0;
     end else begin
       sym_valid <= '0;
-      if (cos_lookup) begin
-        gain_cos <= trig;
-      end
-      if (sin_lookup) begin
-        gain_sin <= trig;
-        horner_i <= signed'({3'b000, mant[lookup_chan]});
-        horner_q <= signed'({3'b000, mant[lookup_chan]});
-      end
-      if (load) begin
-        gain_cos <= 11'(lane_i >>> 12);
-        gain_sin <= 11'(lane_q >>> 12);
-        horner_i <= coef_i;
-        horner_q <= coef_q;
-      end
-      if (horner) begin
-        horner_i <= 15'(lane_i >>> 8);
-        horner_q <= 15'(lane_q >>> 8);
-      end
-      if (stage[3]) begin
+      if (~abort & stage[3]) begin
         sym_valid[stage_chan] <= 1'b1;
       end
     end
