@@ -292,9 +292,16 @@ packer) meet at these signals, all in ``core_clk``.
    * - ``acq_done[1:0]``, ``acq_found``, ``acq_overrun``
      - acquisition
      - one-cycle result of channel c
-   * - ``acq_timing[15:0]``, ``acq_freq[15:0]``, ``acq_amp[15:0]``, ``acq_phase[15:0]``
+   * - ``acq_timing[15:0]``, ``acq_amp[15:0]``
      - acquisition
-     - estimates in the status segment's units, valid with ``acq_done``
+     - timing and amplitude in the status segment's units, valid with ``acq_done``
+   * - ``acq_freq[1:0][15:0]``, ``acq_phase[1:0][15:0]``
+     - acquisition
+     - frequency and phase of channel c's acquired burst, held from its result
+       until the channel's next request
+   * - ``burst_freq[1:0][15:0]``
+     - control
+     - frequency of the burst that channel c equalizes, the derotator's phase step
    * - ``eq_start[1:0]``
      - control
      - one-cycle: the acquired burst of channel c becomes the equalized one
@@ -320,9 +327,16 @@ packer) meet at these signals, all in ``core_clk``.
      - control
      - the symbol of the address taken four cycles earlier
 
-The acquisition side holds, per channel, the estimates of the acquired burst
-and of the burst being equalized. ``acq_start`` may come while the channel's
-previous burst is still equalized. Each channel has at most one symbol request
+Each channel needs two sets of estimates at once, those of the acquired burst
+and those of the burst being equalized, and each value is held once in each
+set. The estimator keeps the frequency, phase and gain of each channel's
+acquired burst until that channel's next request. The control sends that
+request only as the acquired burst leaves the acquiring slot, so the slot
+itself keeps only the timing and amplitude. When the burst starts its
+equalization, the equalizing slot takes all four status estimates, and the
+derotator takes the gain and the starting phase. The derotator's NCO steps by
+the equalizing slot's frequency, so it keeps no step of its own.
+``acq_start`` may come while the channel's previous burst is still equalized. Each channel has at most one symbol request
 outstanding beyond the one being served, and symbols come back within 40 cycles
 of their request when their samples are present.
 
@@ -335,6 +349,14 @@ Partition hierarchy
 the derandomizer ``u_descr``, the packer ``u_pack`` and the BIST engine
 ``u_bist``. The acquisition units sit one level down because they share the
 rings and the estimate store, and the slicer sits inside the equalizer's loop.
+
+Register groups that load only in known steps run on clock gates
+(``brx_clk_gate``) instead of hold multiplexers. These are the slots' fields,
+the estimator's results, the burst positions, the derotator's gain and operand
+registers, the rings' newest index and the register bus's request fields. The
+gated registers reset to zero. A two-state simulation that starts in reset
+sees no reset edge, and a gated register then keeps its initial value until
+its first load, so a nonzero reset value would not be reached there.
 
 .. list-table:: Equalizer boundary (``u_eq``)
    :header-rows: 1
