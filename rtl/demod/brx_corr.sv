@@ -312,49 +312,128 @@ module brx_corr (
   assign far_sum_i   = accumulate(acc_i[2], far_symbol, 1'b0, far_valid, sample_sum, sample_difference);
   assign far_sum_q   = accumulate(acc_q[2], far_symbol, 1'b1, far_valid, sample_sum, sample_difference);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        acc_i[k] <= '0;
-        acc_q[k] <= '0;
-      end
-    end else if (take | (metric_valid & (state != METRIC))) begin
-      for (int k = 0; k < 4; k++) begin
-        acc_i[k] <= '0;
-        acc_q[k] <= '0;
-      end
+  // Each position loads on its own gated clock, in the steps that write it.
+  logic        acc_clear;
+  logic        metric_shift;
+  logic        sample_step;
+  logic [4:0]  acc_load;             // I0, Q0, 1, 2, 3
+  logic [4:0]  acc_clk;
+  logic signed [15:0] acc_i0_next;
+  logic signed [15:0] acc_q0_next;
+  logic signed [15:0] acc_i1_next;
+  logic signed [15:0] acc_q1_next;
+  logic signed [15:0] acc_i2_next;
+  logic signed [15:0] acc_q2_next;
+  logic signed [15:0] acc_i3_next;
+  logic signed [15:0] acc_q3_next;
+
+  assign acc_clear    = take | (metric_valid & (state != METRIC));
+  assign metric_shift = (state == METRIC) & metric_step[0];
+  assign sample_step  = (state != METRIC) & tag2_valid;
+
+  assign acc_load[0] = acc_clear | (state == METRIC) | (sample_step & ~second_half);
+  assign acc_load[1] = acc_clear | metric_shift | (sample_step & ~second_half);
+  assign acc_load[2] = acc_clear | metric_shift | (sample_step & (~half_mode | second_half));
+  assign acc_load[3] = acc_clear | metric_shift | sample_step;
+  assign acc_load[4] = acc_clear | metric_shift | (sample_step & ~half_mode);
+
+  always_comb begin
+    if (acc_clear) begin
+      acc_i0_next = '0;
+      acc_q0_next = '0;
+      acc_i1_next = '0;
+      acc_q1_next = '0;
+      acc_i2_next = '0;
+      acc_q2_next = '0;
+      acc_i3_next = '0;
+      acc_q3_next = '0;
     end else if (state == METRIC) begin
-      if (metric_step[0]) begin
-        for (int k = 0; k < 3; k++) begin
-          acc_i[k] <= acc_i[k + 1];
-          acc_q[k] <= acc_q[k + 1];
-        end
-        acc_i[3] <= signed'(metric_sum[15:0]);
-        acc_q[3] <= 16'(metric_sum[17:16]);
-      end else begin
-        acc_i[0] <= (square_scaled[16] == 1'b1) ? 16'hffff : signed'(square_scaled[15:0]);
-      end
-    end else if (tag2_valid & half_mode) begin
-      if (second_half) begin
-        acc_i[1] <= near_sum_i;
-        acc_q[1] <= near_sum_q;
-      end else begin
-        acc_i[0] <= near_sum_i;
-        acc_q[0] <= near_sum_q;
-      end
-      acc_i[2] <= far_sum_i;
-      acc_q[2] <= far_sum_q;
-    end else if (tag2_valid) begin
-      acc_i[0] <= acc_i[1];
-      acc_q[0] <= acc_q[1];
-      acc_i[1] <= near_sum_i;
-      acc_q[1] <= near_sum_q;
-      acc_i[2] <= acc_i[3];
-      acc_q[2] <= acc_q[3];
-      acc_i[3] <= far_sum_i;
-      acc_q[3] <= far_sum_q;
+      acc_i0_next = metric_step[0] ? acc_i[1] : ((square_scaled[16] == 1'b1) ? 16'hffff : signed'(square_scaled[15:0]));
+      acc_q0_next = acc_q[1];
+      acc_i1_next = acc_i[2];
+      acc_q1_next = acc_q[2];
+      acc_i2_next = acc_i[3];
+      acc_q2_next = acc_q[3];
+      acc_i3_next = signed'(metric_sum[15:0]);
+      acc_q3_next = 16'(metric_sum[17:16]);
+    end else begin
+      acc_i0_next = half_mode ? near_sum_i : acc_i[1];
+      acc_q0_next = half_mode ? near_sum_q : acc_q[1];
+      acc_i1_next = near_sum_i;
+      acc_q1_next = near_sum_q;
+      acc_i2_next = half_mode ? far_sum_i : acc_i[3];
+      acc_q2_next = half_mode ? far_sum_q : acc_q[3];
+      acc_i3_next = far_sum_i;
+      acc_q3_next = far_sum_q;
     end
   end
+
+  for (genvar g = 0; g < 5; g++) begin : g_acc_gate
+    brx_clk_gate u_gate (
+      .clk       (clk),
+      .enable    (acc_load[g]),
+      .test_mode (test_mode),
+      .gated_clk (acc_clk[g])
+    );
+  end
+
+  logic signed [15:0] acc_i0_q;
+  logic signed [15:0] acc_q0_q;
+  logic signed [15:0] acc_i1_q;
+  logic signed [15:0] acc_q1_q;
+  logic signed [15:0] acc_i2_q;
+  logic signed [15:0] acc_q2_q;
+  logic signed [15:0] acc_i3_q;
+  logic signed [15:0] acc_q3_q;
+
+  always_ff @(posedge acc_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i0_q <= '0;
+    end else begin
+      acc_i0_q <= acc_i0_next;
+    end
+  end
+
+  always_ff @(posedge acc_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_q0_q <= '0;
+    end else begin
+      acc_q0_q <= acc_q0_next;
+    end
+  end
+
+  always_ff @(posedge acc_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i1_q <= '0;
+      acc_q1_q <= '0;
+    end else begin
+      acc_i1_q <= acc_i1_next;
+      acc_q1_q <= acc_q1_next;
+    end
+  end
+
+  always_ff @(posedge acc_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i2_q <= '0;
+      acc_q2_q <= '0;
+    end else begin
+      acc_i2_q <= acc_i2_next;
+      acc_q2_q <= acc_q2_next;
+    end
+  end
+
+  always_ff @(posedge acc_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i3_q <= '0;
+      acc_q3_q <= '0;
+    end else begin
+      acc_i3_q <= acc_i3_next;
+      acc_q3_q <= acc_q3_next;
+    end
+  end
+
+  assign acc_i = '{acc_i0_q, acc_i1_q, acc_i2_q, acc_i3_q};
+  assign acc_q = '{acc_q0_q, acc_q1_q, acc_q2_q, acc_q3_q};
 
   // READ PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
