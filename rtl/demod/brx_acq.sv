@@ -233,7 +233,8 @@ module brx_acq (
   );
 
   // RESULTS
-  // The timing and amplitude of the channel just acquired, in the status segment's units.
+  // In the status segment's units: the timing and amplitude of the channel just acquired, and
+  // each channel's frequency and phase as the estimator holds them.
   assign acq_timing = 16'(signed'(timing));
   assign acq_freq   = freq;
   assign acq_amp    = amplitude;
