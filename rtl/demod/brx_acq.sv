@@ -2,6 +2,7 @@
 module brx_acq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        smp_valid,
   input  logic        smp_chan,
@@ -20,12 +21,13 @@ module brx_acq (
   output logic        acq_found,
   output logic        acq_overrun,
   output logic [15:0] acq_timing,
-  output logic [15:0] acq_freq,
+  output logic [1:0][15:0] acq_freq,   // per channel, held until its next acquisition
   output logic [15:0] acq_amp,
-  output logic [15:0] acq_phase,
+  output logic [1:0][15:0] acq_phase,
   input  logic        acq_abort,
 
   input  logic [1:0]  eq_start,
+  input  logic [1:0][15:0] burst_freq, // of the burst each channel equalizes
   input  logic [1:0]  sym_req,
   output logic [1:0]  sym_valid,
   output logic [11:0] sym_i,
@@ -87,6 +89,7 @@ module brx_acq (
   brx_ring u_ring0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .write       (ring_write[0]),
     .write_index (write_index),
     .write_step  (smp_step),
@@ -109,6 +112,7 @@ module brx_acq (
   brx_ring u_ring1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .write       (ring_write[1]),
     .write_index (write_index),
     .write_step  (smp_step),
@@ -154,6 +158,7 @@ module brx_acq (
   brx_corr u_corr (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .acq_start      (acq_start),
     .acq_s0         (acq_s0),
     .acq_profile    (acq_profile),
@@ -198,6 +203,7 @@ module brx_acq (
   brx_est u_est (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .clear            (est_clear),
     .chan             (corr_chan),
     .metric_valid     (metric_valid),
@@ -227,11 +233,12 @@ module brx_acq (
   );
 
   // RESULTS
-  // The estimates of the channel just acquired, in the status segment's units.
+  // In the status segment's units: the timing and amplitude of the channel just acquired, and
+  // each channel's frequency and phase as the estimator holds them.
   assign acq_timing = 16'(signed'(timing));
-  assign acq_freq   = freq[corr_chan];
+  assign acq_freq   = freq;
   assign acq_amp    = amplitude;
-  assign acq_phase  = phase[corr_chan];
+  assign acq_phase  = phase;
 
   // SYMBOLS
   logic               lookup_chan;
@@ -246,6 +253,7 @@ module brx_acq (
   brx_interp u_interp (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .abort       (acq_abort),
     .eq_start    (eq_start),
     .position0   (position[0]),
@@ -275,6 +283,7 @@ module brx_acq (
   brx_derot u_derot (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .abort       (acq_abort),
     .eq_start    (eq_start),
     .gain_mant0  (gain_mant[0]),
@@ -283,8 +292,8 @@ module brx_acq (
     .gain_shift1 (gain_shift[1]),
     .phase0      (phase[0]),
     .phase1      (phase[1]),
-    .freq0       (freq[0]),
-    .freq1       (freq[1]),
+    .step0       (burst_freq[0]),
+    .step1       (burst_freq[1]),
     .lookup_chan (lookup_chan),
     .cos_lookup  (cos_lookup),
     .sin_lookup  (sin_lookup),

@@ -2,6 +2,7 @@
 module brx_derot (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               abort,
 
   input  logic [1:0]         eq_start,
@@ -11,8 +12,8 @@ module brx_derot (
   input  logic [3:0]         gain_shift1,
   input  logic [15:0]        phase0,            // 2^-16 cycle
   input  logic [15:0]        phase1,
-  input  logic [15:0]        freq0,             // 2^-20 cycle per symbol
-  input  logic [15:0]        freq1,
+  input  logic [15:0]        step0,             // f of the equalized burst, 2^-20 cycle per symbol
+  input  logic [15:0]        step1,
 
   input  logic               lookup_chan,
   input  logic               cos_lookup,
@@ -32,7 +33,7 @@ module brx_derot (
   logic [1:0][11:0]   mant;
   logic [1:0][3:0]    shift;
   logic [1:0][19:0]   phi;           // NCO phase, 2^-20 cycle
-  logic [1:0][15:0]   step;          // f, 2^-20 cycle per symbol
+  logic [1:0][15:0]   step;
 
   logic signed [10:0] gain_cos;      // the table's cosine, then K cos phi in the mantissa's scale
   logic signed [10:0] gain_sin;
@@ -43,26 +44,46 @@ module brx_derot (
   logic [1:0][11:0] mant_start;
   logic [1:0][3:0]  shift_start;
   logic [1:0][15:0] phase_start;
-  logic [1:0][15:0] freq_start;
 
   assign mant_start  = {gain_mant1, gain_mant0};
   assign shift_start = {gain_shift1, gain_shift0};
   assign phase_start = {phase1, phase0};
-  assign freq_start  = {freq1, freq0};
+  assign step        = {step1, step0};
+
+  // The gain loads only as a burst starts, on a gated clock.
+  for (genvar c = 0; c < 2; c++) begin : g_gain
+    logic        gain_clk;
+    logic [11:0] mant_q;
+    logic [3:0]  shift_q;
+
+    brx_clk_gate u_gain_gate (
+      .clk       (clk),
+      .enable    (eq_start[c]),
+      .test_mode (test_mode),
+      .gated_clk (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mant_q  <= '0;
+        shift_q <= '0;
+      end else begin
+        mant_q  <= mant_start[c];
+        shift_q <= shift_start[c];
+      end
+    end
+
+    assign mant[c]  = mant_q;
+    assign shift[c] = shift_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mant  <= '0;
-      shift <= '0;
-      phi   <= '0;
-      step  <= '0;
+      phi <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (eq_start[c]) begin
-          mant[c]  <= mant_start[c];
-          shift[c] <= shift_start[c];
-          phi[c]   <= {phase_start[c], 4'd0};
-          step[c]  <= freq_start[c];
+          phi[c] <= {phase_start[c], 4'd0};
         end
       end
       if (sin_lookup) begin
@@ -179,36 +200,75 @@ module brx_derot (
     end
   end
 
+  // OPERAND REGISTERS
+  // Each group loads only in its steps, on a gated clock, and an abort stops all of them.
+  logic cos_clk;
+  logic sin_clk;
+  logic horner_clk;
+
+  brx_clk_gate u_cos_gate (
+    .clk       (clk),
+    .enable    (~abort & (cos_lookup | load)),
+    .test_mode (test_mode),
+    .gated_clk (cos_clk)
+  );
+
+  brx_clk_gate u_sin_gate (
+    .clk       (clk),
+    .enable    (~abort & (sin_lookup | load)),
+    .test_mode (test_mode),
+    .gated_clk (sin_clk)
+  );
+
+  brx_clk_gate u_horner_gate (
+    .clk       (clk),
+    .enable    (~abort & (sin_lookup | load | horner)),
+    .test_mode (test_mode),
+    .gated_clk (horner_clk)
+  );
+
+  always_ff @(posedge cos_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_cos <= '0;
+    end else if (load) begin
+      gain_cos <= 11'(lane_i >>> 12);
+    end else begin
+      gain_cos <= trig;
+    end
+  end
+
+  always_ff @(posedge sin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_sin <= '0;
+    end else if (load) begin
+      gain_sin <= 11'(lane_q >>> 12);
+    end else begin
+      gain_sin <= trig;
+    end
+  end
+
+  always_ff @(posedge horner_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horner_i <= '0;
+      horner_q <= '0;
+    end else if (horner) begin
+      horner_i <= 15'(lane_i >>> 8);
+      horner_q <= 15'(lane_q >>> 8);
+    end else if (load) begin
+      horner_i <= coef_i;
+      horner_q <= coef_q;
+    end else begin
+      horner_i <= signed'({3'b000, mant[lookup_chan]});
+      horner_q <= signed'({3'b000, mant[lookup_chan]});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_cos  <= '0;
-      gain_sin  <= '0;
-      horner_i  <= '0;
-      horner_q  <= '0;
-      sym_valid <= '0;
-    end else if (abort) begin
       sym_valid <= '0;
     end else begin
       sym_valid <= '0;
-      if (cos_lookup) begin
-        gain_cos <= trig;
-      end
-      if (sin_lookup) begin
-        gain_sin <= trig;
-        horner_i <= signed'({3'b000, mant[lookup_chan]});
-        horner_q <= signed'({3'b000, mant[lookup_chan]});
-      end
-      if (load) begin
-        gain_cos <= 11'(lane_i >>> 12);
-        gain_sin <= 11'(lane_q >>> 12);
-        horner_i <= coef_i;
-        horner_q <= coef_q;
-      end
-      if (horner) begin
-        horner_i <= 15'(lane_i >>> 8);
-        horner_q <= 15'(lane_q >>> 8);
-      end
-      if (stage[3]) begin
+      if (~abort & stage[3]) begin
         sym_valid[stage_chan] <= 1'b1;
       end
     end
