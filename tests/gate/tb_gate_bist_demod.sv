@@ -1,0 +1,107 @@
+// Memory BIST of the partition at speed, on the RTL or on a netlist.
+module tb_gate_bist_demod;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic bist_start = 1'b0;
+  logic bist_done;
+  logic bist_fail;
+  int   passed = 0;
+  int   failed = 0;
+
+  // Core clock of 7.692 ns
+  always #3.846 clk = ~clk;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("%s", what);
+    end
+  endtask
+
+  // DUT
+  brx_demod u_demod (
+    .core_clk    (clk),
+    .core_rst_n  (rst_n),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (),
+    .smp_valid   (1'b0),
+    .smp_chan    (1'b0),
+    .smp_i       (10'd0),
+    .smp_q       (10'd0),
+    .smp_ts      (24'd0),
+    .smp_step    (3'd0),
+    .dsc_valid   (1'b0),
+    .dsc_chan    (1'b0),
+    .dsc_modem   (7'd0),
+    .dsc_start   (24'd0),
+    .dsc_length  (12'd0),
+    .dsc_mod     (2'd0),
+    .dsc_profile (2'd0),
+    .dsc_tag     (8'd0),
+    .dsc_step    (3'd0),
+    .dsc_plen    (7'd0),
+    .dsc_seed    (15'd0),
+    .dsc_late    (1'b0),
+    .dsc_ready   (),
+    .dsc_done    (),
+    .dsc_abort   (1'b0),
+    .prm_addr    (),
+    .prm_sym     (2'd0),
+    .res_req     (),
+    .res_ready   (1'b0),
+    .res_valid   (),
+    .res_last    (),
+    .res_data    (),
+    .cfg_req     (1'b0),
+    .cfg_we      (1'b0),
+    .cfg_addr    (12'd0),
+    .cfg_wdata   (32'd0),
+    .cfg_ack     (),
+    .cfg_rdata   (),
+    .bist_start  (bist_start),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
+  );
+
+  // RUN
+  // The specification sets no BIST time. The verification plan allows 700 us at the pins, and the partition is held
+  // to the same bound.
+  real limit_us = 700.0;
+  int  cycles;
+
+  initial begin
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #200ns;
+    rst_n <= 1'b1;
+    repeat (20) @(negedge clk);
+    check(bist_done === 1'b0 && bist_fail === 1'b0,
+          $sformatf("tb_gate_bist_demod: result %b%b before the run, not 00", bist_done, bist_fail));
+
+    bist_start <= 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (bist_done !== 1'b1 && cycles * 7.692 < limit_us * 1000.0);
+    $display("tb_gate_bist_demod: done %b fail %b after %0d cycles (%0.1f us)", bist_done, bist_fail, cycles,
+             cycles * 7.692 / 1000.0);
+    check(bist_done === 1'b1, $sformatf("tb_gate_bist_demod: no bist_done within %0.0f us", limit_us));
+    check(bist_fail === 1'b0, $sformatf("tb_gate_bist_demod: bist_fail is %b", bist_fail));
+
+    repeat (100) @(negedge clk);
+    check(bist_done === 1'b1 && bist_fail === 1'b0, "tb_gate_bist_demod: result held while bist_start is high");
+    bist_start <= 1'b0;
+    repeat (10) @(negedge clk);
+    check(bist_done === 1'b0 && bist_fail === 1'b0, "tb_gate_bist_demod: result cleared after bist_start falls");
+
+    $display("tb_gate_bist_demod: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $error("tb_gate_bist_demod failed");
+    $finish;
+  end
+
+endmodule
