@@ -1,0 +1,127 @@
+#!/usr/bin/env bash
+# Shows that each gate-level check fails on a scratch copy of its input with one fault.
+# Takes the same GATE_* variables as tools/run_gate.sh and writes the copies under GATE_OUT/faults.
+set -u
+cd "$(dirname "$0")/.."
+
+demod_netlist=${GATE_DEMOD_NETLIST:-build/demod/final/brx_demod.v}
+chip_netlist=${GATE_CHIP_NETLIST:-build/chip/final/brx_chip.v}
+demod_chains=${GATE_DEMOD_CHAINS:-build/demod/reports/scan_chains.txt}
+chip_chains=${GATE_CHIP_CHAINS:-build/chip/reports/scan_chains.txt}
+scratch=${GATE_OUT:-build/gate}/faults
+mkdir -p "$scratch"
+
+caught=0
+missed=0
+
+# Runs one check on a faulty input. It must end on failed checks of its own, not on a missing file or a crash, and
+# one of its errors must name the fault.
+expect_fail() {
+  local label=$1
+  local sign=$2
+  shift 2
+  local output
+  output=$(env GATE_OUT="$scratch/$label" "$@" 2>&1)
+  local status=$?
+  echo "$output" | sed 's/^/    /'
+  if [ "$status" -ne 0 ] && echo "$output" | grep -qE "^FAIL .*: [0-9]+ passed, [1-9][0-9]* failed" \
+     && echo "$output" | grep -qE "ERROR: .*$sign"; then
+    caught=$((caught + 1))
+    echo "CAUGHT $label"
+  else
+    missed=$((missed + 1))
+    echo "MISSED $label (exit $status)"
+  fi
+}
+
+make_fault() {
+  python3 tests/gate/make_fault.py "$@" | sed 's/^/    /'
+  [ "${PIPESTATUS[0]}" -eq 0 ]
+}
+
+# A flop's name from a stitch report, as the netlist spells it.
+chain_member() {
+  local report=$1 chain=$2 index=$3
+  awk -v chain="$chain" -v index_="$index" '
+    /^chain / { current = $2; count = 0; next }
+    current == chain && /^  / && $1 != "port" && $1 != "partition" {
+      if (++count == index_) { name = ($1 == "flop") ? $2 : $1; gsub(/\\/, "", name); print name; exit }
+    }' "$report"
+}
+
+# BROKEN SCAN CHAINS
+flop=$(chain_member "$demod_chains" 2 500)
+if [ -n "$flop" ] && make_fault "$demod_netlist" "$scratch/demod_chain.v" --tie "$flop" SCD 0; then
+  expect_fail scan-demod-broken "chain 2 gives" env GATE_DEMOD_NETLIST="$scratch/demod_chain.v" \
+    tools/run_gate.sh scan demod
+else
+  missed=$((missed + 1))
+  echo "MISSED scan-demod-broken: no scratch netlist"
+fi
+
+flop=$(chain_member "$chip_chains" 5 100)
+if [ -n "$flop" ] && make_fault "$chip_netlist" "$scratch/chip_chain.v" --tie "$flop" SCD 0; then
+  expect_fail scan-chip-broken "chain 5 gives" env GATE_CHIP_NETLIST="$scratch/chip_chain.v" \
+    tools/run_gate.sh scan chip
+else
+  missed=$((missed + 1))
+  echo "MISSED scan-chip-broken: no scratch netlist"
+fi
+
+# STUCK MEMORY OUTPUTS
+if make_fault "$demod_netlist" "$scratch/demod_memory.v" --stuck u_acq.u_ring1.u_sram.u_macro A_DOUT 29 1; then
+  expect_fail bist-demod-stuck "bist_fail is 1" env GATE_DEMOD_NETLIST="$scratch/demod_memory.v" \
+    tools/run_gate.sh bist demod
+else
+  missed=$((missed + 1))
+  echo "MISSED bist-demod-stuck: no scratch netlist"
+fi
+
+if make_fault "$chip_netlist" "$scratch/chip_memory.v" --stuck u_out_fifo.u_sram.u_macro A_DOUT 5 0; then
+  expect_fail bist-chip-stuck "bist_fail is 1" env GATE_CHIP_NETLIST="$scratch/chip_memory.v" \
+    tools/run_gate.sh bist chip
+else
+  missed=$((missed + 1))
+  echo "MISSED bist-chip-stuck: no scratch netlist"
+fi
+
+# CONTROL REGISTERS WITHOUT RESET
+# The packer's sender drives res_valid and res_last. The SPI shift register drives spi_miso, and its clock stands
+# still while SPI is idle, so nothing but its reset makes it known.
+if make_fault "$demod_netlist" "$scratch/demod_reset.v" --tie 'u_pack.send*' RESET_B 1 --every; then
+  expect_fail reset-demod-netlist "res_valid unknown" env GATE_DEMOD_NETLIST="$scratch/demod_reset.v" \
+    tools/run_gate.sh reset demod
+else
+  missed=$((missed + 1))
+  echo "MISSED reset-demod-netlist: no scratch netlist"
+fi
+
+if make_fault "$chip_netlist" "$scratch/chip_reset.v" --tie 'u_spi.shift[47]$*' RESET_B 1; then
+  expect_fail reset-chip-netlist "spi_miso unknown" env GATE_CHIP_NETLIST="$scratch/chip_reset.v" \
+    tools/run_gate.sh reset chip
+else
+  missed=$((missed + 1))
+  echo "MISSED reset-chip-netlist: no scratch netlist"
+fi
+
+rm -rf "$scratch/rtl"
+cp -r rtl "$scratch/rtl"
+if make_fault rtl/demod/brx_pack.sv "$scratch/rtl/demod/brx_pack.sv" \
+     --replace '      sending     <= 1'"'"'b0;\n      send_chan' '      send_chan'; then
+  expect_fail reset-demod-rtl "res_valid unknown" env GATE_RTL_DIR="$scratch/rtl" tools/run_gate.sh reset demod rtl
+else
+  missed=$((missed + 1))
+  echo "MISSED reset-demod-rtl: no scratch RTL"
+fi
+cp rtl/demod/brx_pack.sv "$scratch/rtl/demod/brx_pack.sv"
+
+if make_fault rtl/chip/brx_spi.sv "$scratch/rtl/chip/brx_spi.sv" \
+     --replace '      bit_count <= '"'"'0;\n      shift     <= '"'"'0;' '      bit_count <= '"'"'0;'; then
+  expect_fail reset-chip-rtl "spi_miso unknown" env GATE_RTL_DIR="$scratch/rtl" tools/run_gate.sh reset chip rtl
+else
+  missed=$((missed + 1))
+  echo "MISSED reset-chip-rtl: no scratch RTL"
+fi
+
+echo "gate faults: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
