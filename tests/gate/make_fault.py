@@ -6,17 +6,22 @@ import re
 import sys
 
 
-def find_instance(text, name):
+def find_instances(text, name):
     # A netlist names an instance either plainly or escaped, with a space before the connections. A star in the
     # name stands for any run of characters, such as the suffix that synthesis gives a flop.
     body = re.escape(name).replace(r"\*", r"\S*?")
     pattern = re.compile(r"^\s*\S+\s+(?:\\" + body + r" |" + body + r")\s*\(", re.M)
-    matches = list(pattern.finditer(text))
-    if len(matches) != 1:
-        sys.exit(f"make_fault: {len(matches)} instances named {name}")
-    start = matches[0].start()
-    end = text.index(");", start) + 2
-    return start, end
+    spans = [(match.start(), text.index(");", match.start()) + 2) for match in pattern.finditer(text)]
+    if not spans:
+        sys.exit(f"make_fault: no instance named {name}")
+    return spans
+
+
+def find_instance(text, name):
+    spans = find_instances(text, name)
+    if len(spans) != 1:
+        sys.exit(f"make_fault: {len(spans)} instances named {name}")
+    return spans[0]
 
 
 def find_pin(statement, pin):
@@ -34,12 +39,15 @@ def find_pin(statement, pin):
     return match.end(), position - 1
 
 
-def tie(text, name, pin, value):
-    start, end = find_instance(text, name)
-    statement = text[start:end]
-    left, right = find_pin(statement, pin)
-    print(f"make_fault: {name} pin {pin} was {statement[left:right].strip()}, now 1'b{value}")
-    return text[:start] + statement[:left] + f"1'b{value}" + statement[right:] + text[end:]
+def tie(text, name, pin, value, every):
+    spans = find_instances(text, name) if every else [find_instance(text, name)]
+    # Later instances first, so that the earlier spans stay where they are.
+    for start, end in reversed(spans):
+        statement = text[start:end]
+        left, right = find_pin(statement, pin)
+        text = text[:start] + statement[:left] + f"1'b{value}" + statement[right:] + text[end:]
+    print(f"make_fault: {pin} of {len(spans)} instances named {name} now 1'b{value}")
+    return text
 
 
 def stick(text, name, pin, bit, value):
@@ -81,6 +89,7 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--tie", nargs=3, metavar=("INSTANCE", "PIN", "VALUE"),
                         help="connect one pin of an instance to a constant")
+    parser.add_argument("--every", action="store_true", help="let --tie take every instance that matches")
     parser.add_argument("--stuck", nargs=4, metavar=("INSTANCE", "PIN", "BIT", "VALUE"),
                         help="hold one bit of an output bus at a constant")
     parser.add_argument("--replace", nargs=2, metavar=("OLD", "NEW"),
@@ -91,7 +100,7 @@ def main():
         text = handle.read()
     if args.tie:
         instance, pin, value = args.tie
-        text = tie(text, instance, pin, int(value))
+        text = tie(text, instance, pin, int(value), args.every)
     elif args.stuck:
         instance, pin, bit, value = args.stuck
         text = stick(text, instance, pin, int(bit), int(value))
