@@ -400,6 +400,158 @@ fix.
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
 
+Gate-level checks
+-----------------
+
+Three short testbenches in ``tests/gate/`` run on the netlists that the flow
+writes after the scan chains are stitched, at each level. The chip's netlist
+holds the four partitions as instances of ``brx_demod``, so the partition's
+netlist is simulated beside it. Cells, pads and SRAMs run from the kit's own
+Verilog models, four-state, without timing, and every register and memory
+word starts unknown. ``tools/`` holds the runner and says why these models
+were chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs on
+     - checks
+   * - ``gate-scan-demod``, ``gate-scan-chip``
+     - netlist
+     - In shift mode (``test_mode`` and ``scan_en`` high, resets released,
+       40 ns clock) every chain is flushed with zeros, then takes a marker, a
+       walking zero, a ``0011`` pattern, an alternating pattern and a random
+       stream, each as long as the longest chain plus 64 bits. The marker must
+       come out after exactly the chain's length in the stitch report, and
+       every bit out must equal the bit in one length earlier and be known.
+       The chains shift side by side with different patterns, so a short
+       between two of them is seen.
+   * - ``gate-bist-demod``, ``gate-bist-chip``
+     - netlist
+     - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``
+       (chip) goes high. ``bist_done`` must rise within 700 us with
+       ``bist_fail`` low, both must hold for 100 cycles, and both must clear
+       after the enable falls.
+   * - ``gate-reset-demod``, ``gate-reset-chip``
+     - RTL and netlist
+     - From an unknown start, with the clocks running and every other input
+       idle, the core reset (and at the chip the sample reset) is held low for
+       the specification's minimum of 200 ns. On both phases of each of the
+       256 core cycles after the release, every control output must be 0 or
+       1. At the partition these are ``dsc_ready``, ``dsc_done``,
+       ``res_req``, ``res_valid``, ``res_last``, ``cfg_ack``, ``bist_done``
+       and ``bist_fail``. At the chip they are ``out_clk``, ``out_frame``,
+       ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail``.
+   * - ``gate-faults``
+     - scratch copies
+     - Each check above is run once on a copy with one fault and must fail on
+       it, as listed below.
+
+The netlists are make variables: ``GATE_DEMOD_NETLIST`` (default
+``build/demod/final/brx_demod.v``, written by the partition's final stage),
+``GATE_CHIP_NETLIST`` (default ``build/chip/final/brx_chip.v``), and the
+stitch reports ``GATE_DEMOD_CHAINS`` and ``GATE_CHIP_CHAINS`` (default
+``reports/scan_chains.txt`` of each build). A chip chain's length is the
+top's flops in its report plus the two partition chains that it crosses.
+Note that the chip's final stage copies the synthesized netlist into
+``final/brx_chip.v``, which has neither scan flops nor chains, so the chip
+targets must be given ``GATE_CHIP_NETLIST=build/chip/10_route.v`` (or the
+placed ``7_placed.v``) until the final folder holds a netlist from after
+stitching. The SPI clock stands still in the reset check, and scan capture
+(``scan_en`` low) is not simulated.
+
+The BIST time is checked against 700 us because the specification gives no
+figure (see the readings below). The RTL reset check inherits the RTL's
+optimistic treatment of X in ``if`` conditions, so a register whose unknown
+value only reaches a condition can pass there. The netlist check is the
+stricter one.
+
+Results
+~~~~~~~
+
+These are the runs of the testbenches at commit ``0a687a2`` on the placed
+partition of the trial outline, from an older RTL (netlist md5 ``608df6b5``),
+and on the placed chip (md5 ``d5c4fac9``), with each other's netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - chip
+   * - scan chains
+     - 4 x 1006 flops, all correct
+     - 2313, 2308, 2311, 2310, 2311, 2310, 2311, 2310 flops, all correct
+   * - BIST
+     - done without fail after 20,622 cycles (158.6 us), RTL 20,512
+     - done without fail after 20,626 cycles (158.7 us), RTL 20,516
+   * - reset, RTL
+     - every control output known
+     - every control output known
+   * - reset, netlist
+     - every control output known
+     - ``out_clk`` unknown on all 512 samples, the rest known
+   * - run time
+     - under 3 s each
+     - scan 104 s, BIST 11 s, reset 1 s
+
+``out_clk`` stays unknown in the chip's netlist because the output clock
+divider has a reset only in test mode. Its next state is the inverse of its
+own output, which a four-state simulation never resolves, while the RTL's
+``if`` form does. In silicon the divider simply starts in one of its two
+phases, but in a netlist simulation every ``out_div_clk`` register sees an
+unknown clock, so nothing behind it is checked there. This check is listed
+as open.
+
+In the partition's netlist ``scan_out[1]`` and ``scan_out[2]`` are unknown
+after reset, because chains 1 and 2 end on registers of the tap table's read
+data, which follow the unwritten memory. These are data, not control
+outputs. No chain at either level ends on a synchronizer's first stage, and
+every synchronizer's stages follow each other in the chains. The trial
+partition has no clock gates, so the partition's gates in shift mode were
+exercised only through the chip's 57 top-level gates.
+
+The faults that ``gate-faults`` puts in, all eight of which were caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - seen as
+   * - scan, partition
+     - the scan input of the 500th flop of chain 2 tied low
+     - chain 2 gives no marker back
+   * - scan, chip
+     - the scan input of the 100th top flop of chain 5 tied low
+     - chain 5 gives no marker back
+   * - BIST, partition
+     - bit 29 of ring buffer 1's read data held high
+     - ``bist_fail`` high
+   * - BIST, chip
+     - bit 5 of the output FIFO's read data held low
+     - ``bist_fail`` high
+   * - reset, partition netlist
+     - the packer's sender registers lose their reset
+     - ``res_req``, ``res_valid`` and ``res_last`` unknown
+   * - reset, chip netlist
+     - bit 47 of the SPI shift register loses its reset
+     - ``spi_miso`` unknown
+   * - reset, partition RTL
+     - the packer's ``sending`` flag loses its reset
+     - ``res_valid`` and ``res_last`` unknown
+   * - reset, chip RTL
+     - the SPI shift register loses its reset
+     - ``spi_miso`` unknown
+
+A reset removed from the packer's ``sending`` flag alone in the netlist was
+not seen, because the netlist clears it in the first cycle from the reset
+index and count beside it. A reset removed from the serializer's segment flag
+was not seen at either level, because no segment starts while the word buffer
+is empty. Neither check can see such a fault, so the list above uses
+registers that hold their value.
+
 Readings and limits of the specification
 ----------------------------------------
 
