@@ -470,31 +470,41 @@ stricter one.
 Results
 ~~~~~~~
 
-These are the runs of the testbenches at commit ``0a687a2`` on the placed
-partition of the trial outline, from an older RTL (netlist md5 ``608df6b5``),
-and on the placed chip (md5 ``d5c4fac9``), with each other's netlists.
+These are the runs of the testbenches at commit ``0a687a2`` on three placed
+netlists: the partition in the trial outline from an older RTL (A, md5
+``608df6b5``, no clock gates), the partition of a later placement (B, md5
+``ecd9d8a5``, 22 clock gates) and the chip (md5 ``d5c4fac9``, 57 clock gates
+in the top), which was run with each partition.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - partition
+     - partition A
+     - partition B
      - chip
    * - scan chains
      - 4 x 1006 flops, all correct
-     - 2313, 2308, 2311, 2310, 2311, 2310, 2311, 2310 flops, all correct
+     - 975, 975, 976, 975 flops, all correct
+     - with A 2313, 2308, 2311, 2310, 2311, 2310, 2311, 2310 flops, with B
+       2251, 2247 and six of 2249, all correct
    * - BIST
-     - done without fail after 20,622 cycles (158.6 us), RTL 20,512
-     - done without fail after 20,626 cycles (158.7 us), RTL 20,516
+     - done without fail after 20,622 cycles (158.6 us)
+     - 20,512 cycles (157.8 us), as the RTL
+     - with A 20,626 cycles (158.7 us), with B 20,516 (157.8 us), as the RTL
    * - reset, RTL
+     - every control output known
      - every control output known
      - every control output known
    * - reset, netlist
      - every control output known
-     - ``out_clk`` unknown on all 512 samples, the rest known
+     - every control output known
+     - ``out_clk`` unknown on all 512 samples with either partition, the
+       rest known
    * - run time
      - under 3 s each
-     - scan 104 s, BIST 11 s, reset 1 s
+     - under 3 s each
+     - scan 91 to 104 s, BIST 11 to 13 s, reset 1 s
 
 ``out_clk`` stays unknown in the chip's netlist because the output clock
 divider has a reset only in test mode. Its next state is the inverse of its
@@ -504,15 +514,14 @@ phases, but in a netlist simulation every ``out_div_clk`` register sees an
 unknown clock, so nothing behind it is checked there. This check is listed
 as open.
 
-In the partition's netlist ``scan_out[1]`` and ``scan_out[2]`` are unknown
-after reset, because chains 1 and 2 end on registers of the tap table's read
-data, which follow the unwritten memory. These are data, not control
-outputs. No chain at either level ends on a synchronizer's first stage, and
-every synchronizer's stages follow each other in the chains. The trial
-partition has no clock gates, so the partition's gates in shift mode were
-exercised only through the chip's 57 top-level gates.
+In both partition netlists ``scan_out[1]`` and ``scan_out[2]`` are unknown
+after reset, because those chains end on registers that follow the tap
+table's unwritten read data. These are data, not control outputs. No chain
+at either level ends on a synchronizer's first stage, and every
+synchronizer's stages follow each other in the chains.
 
-The faults that ``gate-faults`` puts in, all eight of which were caught:
+The faults that ``gate-faults`` puts in, all eight of which were caught with
+either partition:
 
 .. list-table::
    :header-rows: 1

@@ -54,8 +54,13 @@ Open (see `signoff/pending`):
 - Placed-timing gate: 9 unconstrained endpoints at the top in func.
 - Mutants run in CI: 21 of 30 caught at each level against a bar of 85%
   (control mutants pass); the survivors need better tests (`signoff/pending`).
-- Coverage, gate-level simulation, equivalence and every layout, timing and
-  deck check of sign-off have not been run yet.
+- Gate-level simulation: the scan shift, BIST and four-state reset checks
+  pass on the placed netlists of both levels, except that `out_clk` stays
+  unknown after reset in the chip's netlist (`doc/verification.rst`,
+  Gate-level checks). The flow's final chip netlist is still the synthesized
+  one, so these checks are not yet on a final netlist.
+- Coverage, equivalence and every layout, timing and deck check of sign-off
+  have not been run yet.
 
 ## Using it
 
@@ -73,6 +78,11 @@ both levels, the flow of each level as far as it goes today (the partition to it
 floorplan, the top through placement against estimate views of the
 partition), the placed-timing gate against `signoff/pending`,
 `signoff run --early` on each level and the chip's floorplan check.
+
+The gate-level checks run outside CI, since CI makes no netlist after scan
+stitching: `make gate-demod gate-chip` on the final netlists, or with
+`GATE_DEMOD_NETLIST`, `GATE_CHIP_NETLIST` and the stitch reports given, and
+`make gate-faults` to see each check fail on a fault (`tools/README.rst`).
 
 ## Documents
 
