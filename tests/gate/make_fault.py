@@ -50,6 +50,16 @@ def tie(text, name, pin, value, every):
     return text
 
 
+def short(text, name, pin, other):
+    start, end = find_instance(text, name)
+    statement = text[start:end]
+    left, right = find_pin(statement, other)
+    net = statement[left:right].strip()
+    left, right = find_pin(statement, pin)
+    print(f"make_fault: {name} pin {pin} was {statement[left:right].strip()}, now {net} of pin {other}")
+    return text[:start] + statement[:left] + net + statement[right:] + text[end:]
+
+
 def stick(text, name, pin, bit, value):
     # The bus is connected as a concatenation, most significant element first. The chosen element is moved to a
     # new net, and the old net is driven with the constant instead.
@@ -90,6 +100,8 @@ def main():
     parser.add_argument("--tie", nargs=3, metavar=("INSTANCE", "PIN", "VALUE"),
                         help="connect one pin of an instance to a constant")
     parser.add_argument("--every", action="store_true", help="let --tie take every instance that matches")
+    parser.add_argument("--short", nargs=3, metavar=("INSTANCE", "PIN", "OTHER"),
+                        help="connect one pin of an instance to the net of another of its pins")
     parser.add_argument("--stuck", nargs=4, metavar=("INSTANCE", "PIN", "BIT", "VALUE"),
                         help="hold one bit of an output bus at a constant")
     parser.add_argument("--replace", nargs=2, metavar=("OLD", "NEW"),
@@ -101,6 +113,8 @@ def main():
     if args.tie:
         instance, pin, value = args.tie
         text = tie(text, instance, pin, int(value), args.every)
+    elif args.short:
+        text = short(text, *args.short)
     elif args.stuck:
         instance, pin, bit, value = args.stuck
         text = stick(text, instance, pin, int(bit), int(value))

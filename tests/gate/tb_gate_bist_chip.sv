@@ -50,6 +50,115 @@ module tb_gate_bist_chip;
     .bist_fail  (bist_fail)
   );
 
+  // GUARDS AT THE MACROS
+  // The three top memories first, then the ring buffers and tap table of each partition. The netlists keep the
+  // RTL's instance paths as escaped names of one flat module each.
+  localparam int MACROS = 15;
+  logic [MACROS-1:0] macro_bist_en;
+  logic [MACROS-1:0] macro_operation;
+  logic              watch = 1'b0;
+
+`ifdef GATE_NETLIST
+  assign macro_bist_en[0] = u_chip.\u_dsc_queue.u_sram_low.u_macro .A_BIST_EN;
+  assign macro_bist_en[1] = u_chip.\u_dsc_queue.u_sram_high.u_macro .A_BIST_EN;
+  assign macro_bist_en[2] = u_chip.\u_out_fifo.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[3] = u_chip.u_demod0.\u_acq.u_ring0.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[4] = u_chip.u_demod0.\u_acq.u_ring1.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[5] = u_chip.u_demod0.\u_eq.u_table.u_macro .A_BIST_EN;
+  assign macro_bist_en[6] = u_chip.u_demod1.\u_acq.u_ring0.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[7] = u_chip.u_demod1.\u_acq.u_ring1.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[8] = u_chip.u_demod1.\u_eq.u_table.u_macro .A_BIST_EN;
+  assign macro_bist_en[9] = u_chip.u_demod2.\u_acq.u_ring0.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[10] = u_chip.u_demod2.\u_acq.u_ring1.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[11] = u_chip.u_demod2.\u_eq.u_table.u_macro .A_BIST_EN;
+  assign macro_bist_en[12] = u_chip.u_demod3.\u_acq.u_ring0.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[13] = u_chip.u_demod3.\u_acq.u_ring1.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[14] = u_chip.u_demod3.\u_eq.u_table.u_macro .A_BIST_EN;
+  assign macro_operation[0] = u_chip.\u_dsc_queue.u_sram_low.u_macro .A_MEN
+                            | u_chip.\u_dsc_queue.u_sram_low.u_macro .A_BIST_MEN;
+  assign macro_operation[1] = u_chip.\u_dsc_queue.u_sram_high.u_macro .A_MEN
+                            | u_chip.\u_dsc_queue.u_sram_high.u_macro .A_BIST_MEN;
+  assign macro_operation[2] = u_chip.\u_out_fifo.u_sram.u_macro .A_MEN | u_chip.\u_out_fifo.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[3] = u_chip.u_demod0.\u_acq.u_ring0.u_sram.u_macro .A_MEN
+                            | u_chip.u_demod0.\u_acq.u_ring0.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[4] = u_chip.u_demod0.\u_acq.u_ring1.u_sram.u_macro .A_MEN
+                            | u_chip.u_demod0.\u_acq.u_ring1.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[5] = u_chip.u_demod0.\u_eq.u_table.u_macro .A_MEN
+                            | u_chip.u_demod0.\u_eq.u_table.u_macro .A_BIST_MEN;
+  assign macro_operation[6] = u_chip.u_demod1.\u_acq.u_ring0.u_sram.u_macro .A_MEN
+                            | u_chip.u_demod1.\u_acq.u_ring0.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[7] = u_chip.u_demod1.\u_acq.u_ring1.u_sram.u_macro .A_MEN
+                            | u_chip.u_demod1.\u_acq.u_ring1.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[8] = u_chip.u_demod1.\u_eq.u_table.u_macro .A_MEN
+                            | u_chip.u_demod1.\u_eq.u_table.u_macro .A_BIST_MEN;
+  assign macro_operation[9] = u_chip.u_demod2.\u_acq.u_ring0.u_sram.u_macro .A_MEN
+                            | u_chip.u_demod2.\u_acq.u_ring0.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[10] = u_chip.u_demod2.\u_acq.u_ring1.u_sram.u_macro .A_MEN
+                             | u_chip.u_demod2.\u_acq.u_ring1.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[11] = u_chip.u_demod2.\u_eq.u_table.u_macro .A_MEN
+                             | u_chip.u_demod2.\u_eq.u_table.u_macro .A_BIST_MEN;
+  assign macro_operation[12] = u_chip.u_demod3.\u_acq.u_ring0.u_sram.u_macro .A_MEN
+                             | u_chip.u_demod3.\u_acq.u_ring0.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[13] = u_chip.u_demod3.\u_acq.u_ring1.u_sram.u_macro .A_MEN
+                             | u_chip.u_demod3.\u_acq.u_ring1.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[14] = u_chip.u_demod3.\u_eq.u_table.u_macro .A_MEN
+                             | u_chip.u_demod3.\u_eq.u_table.u_macro .A_BIST_MEN;
+`else
+  assign macro_bist_en[0] = u_chip.u_dsc_queue.u_sram_low.u_macro.A_BIST_EN;
+  assign macro_bist_en[1] = u_chip.u_dsc_queue.u_sram_high.u_macro.A_BIST_EN;
+  assign macro_bist_en[2] = u_chip.u_out_fifo.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[3] = u_chip.u_demod0.u_acq.u_ring0.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[4] = u_chip.u_demod0.u_acq.u_ring1.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[5] = u_chip.u_demod0.u_eq.u_table.u_macro.A_BIST_EN;
+  assign macro_bist_en[6] = u_chip.u_demod1.u_acq.u_ring0.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[7] = u_chip.u_demod1.u_acq.u_ring1.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[8] = u_chip.u_demod1.u_eq.u_table.u_macro.A_BIST_EN;
+  assign macro_bist_en[9] = u_chip.u_demod2.u_acq.u_ring0.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[10] = u_chip.u_demod2.u_acq.u_ring1.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[11] = u_chip.u_demod2.u_eq.u_table.u_macro.A_BIST_EN;
+  assign macro_bist_en[12] = u_chip.u_demod3.u_acq.u_ring0.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[13] = u_chip.u_demod3.u_acq.u_ring1.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[14] = u_chip.u_demod3.u_eq.u_table.u_macro.A_BIST_EN;
+  assign macro_operation[0] = u_chip.u_dsc_queue.u_sram_low.u_macro.A_MEN
+                            | u_chip.u_dsc_queue.u_sram_low.u_macro.A_BIST_MEN;
+  assign macro_operation[1] = u_chip.u_dsc_queue.u_sram_high.u_macro.A_MEN
+                            | u_chip.u_dsc_queue.u_sram_high.u_macro.A_BIST_MEN;
+  assign macro_operation[2] = u_chip.u_out_fifo.u_sram.u_macro.A_MEN | u_chip.u_out_fifo.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[3] = u_chip.u_demod0.u_acq.u_ring0.u_sram.u_macro.A_MEN
+                            | u_chip.u_demod0.u_acq.u_ring0.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[4] = u_chip.u_demod0.u_acq.u_ring1.u_sram.u_macro.A_MEN
+                            | u_chip.u_demod0.u_acq.u_ring1.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[5] = u_chip.u_demod0.u_eq.u_table.u_macro.A_MEN
+                            | u_chip.u_demod0.u_eq.u_table.u_macro.A_BIST_MEN;
+  assign macro_operation[6] = u_chip.u_demod1.u_acq.u_ring0.u_sram.u_macro.A_MEN
+                            | u_chip.u_demod1.u_acq.u_ring0.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[7] = u_chip.u_demod1.u_acq.u_ring1.u_sram.u_macro.A_MEN
+                            | u_chip.u_demod1.u_acq.u_ring1.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[8] = u_chip.u_demod1.u_eq.u_table.u_macro.A_MEN
+                            | u_chip.u_demod1.u_eq.u_table.u_macro.A_BIST_MEN;
+  assign macro_operation[9] = u_chip.u_demod2.u_acq.u_ring0.u_sram.u_macro.A_MEN
+                            | u_chip.u_demod2.u_acq.u_ring0.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[10] = u_chip.u_demod2.u_acq.u_ring1.u_sram.u_macro.A_MEN
+                             | u_chip.u_demod2.u_acq.u_ring1.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[11] = u_chip.u_demod2.u_eq.u_table.u_macro.A_MEN
+                             | u_chip.u_demod2.u_eq.u_table.u_macro.A_BIST_MEN;
+  assign macro_operation[12] = u_chip.u_demod3.u_acq.u_ring0.u_sram.u_macro.A_MEN
+                             | u_chip.u_demod3.u_acq.u_ring0.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[13] = u_chip.u_demod3.u_acq.u_ring1.u_sram.u_macro.A_MEN
+                             | u_chip.u_demod3.u_acq.u_ring1.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[14] = u_chip.u_demod3.u_eq.u_table.u_macro.A_MEN
+                             | u_chip.u_demod3.u_eq.u_table.u_macro.A_BIST_MEN;
+`endif
+
+  gate_bist_guard #(
+    .MACROS (MACROS)
+  ) u_guard (
+    .clk       (core_clk),
+    .watch     (watch),
+    .bist_en   (macro_bist_en),
+    .operation (macro_operation)
+  );
+
   // RUN
   // The specification sets no BIST time, and the verification plan allows 700 us from bist_en to the result.
   real limit_us = 700.0;
@@ -61,6 +170,7 @@ module tb_gate_bist_chip;
     core_rst_n <= 1'b1;
     smp_rst_n  <= 1'b1;
     repeat (40) @(negedge core_clk);
+    watch <= 1'b1;
     check(bist_done === 1'b0 && bist_fail === 1'b0,
           $sformatf("tb_gate_bist_chip: result %b%b before the run, not 00", bist_done, bist_fail));
 
@@ -80,6 +190,14 @@ module tb_gate_bist_chip;
     bist_en <= 1'b0;
     repeat (20) @(negedge core_clk);
     check(bist_done === 1'b0 && bist_fail === 1'b0, "tb_gate_bist_chip: result cleared after bist_en falls");
+    repeat (10) @(negedge core_clk);
+    check(u_guard.unknowns == 0,
+          $sformatf("tb_gate_bist_chip: macro controls unknown on %0d cycles", u_guard.unknowns));
+    check(u_guard.changes == 2 * MACROS,
+          $sformatf("tb_gate_bist_chip: %0d changes of the macros' BIST enables, not %0d", u_guard.changes,
+                    2 * MACROS));
+    check(u_guard.violations == 0,
+          $sformatf("tb_gate_bist_chip: %0d memory operations next to a change of a BIST enable", u_guard.violations));
 
     $display("tb_gate_bist_chip: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $error("tb_gate_bist_chip failed");

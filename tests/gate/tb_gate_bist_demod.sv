@@ -68,6 +68,41 @@ module tb_gate_bist_demod;
     .bist_fail   (bist_fail)
   );
 
+  // GUARDS AT THE MACROS
+  // The netlist keeps the RTL's instance paths as escaped names of one flat module.
+  logic [2:0] macro_bist_en;
+  logic [2:0] macro_operation;
+  logic       watch = 1'b0;
+
+`ifdef GATE_NETLIST
+  assign macro_bist_en[0]   = u_demod.\u_acq.u_ring0.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[1]   = u_demod.\u_acq.u_ring1.u_sram.u_macro .A_BIST_EN;
+  assign macro_bist_en[2]   = u_demod.\u_eq.u_table.u_macro .A_BIST_EN;
+  assign macro_operation[0] = u_demod.\u_acq.u_ring0.u_sram.u_macro .A_MEN
+                              | u_demod.\u_acq.u_ring0.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[1] = u_demod.\u_acq.u_ring1.u_sram.u_macro .A_MEN
+                              | u_demod.\u_acq.u_ring1.u_sram.u_macro .A_BIST_MEN;
+  assign macro_operation[2] = u_demod.\u_eq.u_table.u_macro .A_MEN | u_demod.\u_eq.u_table.u_macro .A_BIST_MEN;
+`else
+  assign macro_bist_en[0]   = u_demod.u_acq.u_ring0.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[1]   = u_demod.u_acq.u_ring1.u_sram.u_macro.A_BIST_EN;
+  assign macro_bist_en[2]   = u_demod.u_eq.u_table.u_macro.A_BIST_EN;
+  assign macro_operation[0] = u_demod.u_acq.u_ring0.u_sram.u_macro.A_MEN
+                              | u_demod.u_acq.u_ring0.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[1] = u_demod.u_acq.u_ring1.u_sram.u_macro.A_MEN
+                              | u_demod.u_acq.u_ring1.u_sram.u_macro.A_BIST_MEN;
+  assign macro_operation[2] = u_demod.u_eq.u_table.u_macro.A_MEN | u_demod.u_eq.u_table.u_macro.A_BIST_MEN;
+`endif
+
+  gate_bist_guard #(
+    .MACROS (3)
+  ) u_guard (
+    .clk       (clk),
+    .watch     (watch),
+    .bist_en   (macro_bist_en),
+    .operation (macro_operation)
+  );
+
   // RUN
   // The specification sets no BIST time. The verification plan allows 700 us at the pins, and the partition is held
   // to the same bound.
@@ -79,6 +114,7 @@ module tb_gate_bist_demod;
     #200ns;
     rst_n <= 1'b1;
     repeat (20) @(negedge clk);
+    watch <= 1'b1;
     check(bist_done === 1'b0 && bist_fail === 1'b0,
           $sformatf("tb_gate_bist_demod: result %b%b before the run, not 00", bist_done, bist_fail));
 
@@ -98,6 +134,13 @@ module tb_gate_bist_demod;
     bist_start <= 1'b0;
     repeat (10) @(negedge clk);
     check(bist_done === 1'b0 && bist_fail === 1'b0, "tb_gate_bist_demod: result cleared after bist_start falls");
+    repeat (10) @(negedge clk);
+    check(u_guard.unknowns == 0,
+          $sformatf("tb_gate_bist_demod: macro controls unknown on %0d cycles", u_guard.unknowns));
+    check(u_guard.changes == 6,
+          $sformatf("tb_gate_bist_demod: %0d changes of the macros' BIST enables, not 6", u_guard.changes));
+    check(u_guard.violations == 0,
+          $sformatf("tb_gate_bist_demod: %0d memory operations next to a change of a BIST enable", u_guard.violations));
 
     $display("tb_gate_bist_demod: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $error("tb_gate_bist_demod failed");
