@@ -60,6 +60,7 @@ if [ "$source" = rtl ]; then
   done >> "$list"
   need $(grep '\.sv$' "$list" | grep -v "^$kit")
 else
+  echo "+define+GATE_NETLIST" >> "$list"
   need "$demod_netlist"
   echo "$demod_netlist" >> "$list"
   if [ "$level" = chip ]; then
@@ -69,6 +70,7 @@ else
 fi
 [ "$level" = chip ] && echo tests/gate/gate_bondpad.sv >> "$list"
 [ "$check" = scan ] && echo tests/gate/gate_scan_driver.sv >> "$list"
+[ "$check" = bist ] && echo tests/gate/gate_bist_guard.sv >> "$list"
 echo "tests/gate/$top.sv" >> "$list"
 
 # CHAIN LENGTHS

@@ -85,6 +85,15 @@ else
   echo "MISSED bist-chip-stuck: no scratch netlist"
 fi
 
+# A BIST ENABLE THAT MOVES WITH THE MEMORY'S OPERATIONS
+if make_fault "$demod_netlist" "$scratch/demod_enable.v" --short u_acq.u_ring0.u_sram.u_macro A_BIST_EN A_BIST_MEN; then
+  expect_fail bist-demod-enable "operations next to a change" env GATE_DEMOD_NETLIST="$scratch/demod_enable.v" \
+    tools/run_gate.sh bist demod
+else
+  missed=$((missed + 1))
+  echo "MISSED bist-demod-enable: no scratch netlist"
+fi
+
 # CONTROL REGISTERS WITHOUT RESET
 # The packer's sender drives res_valid and res_last. The SPI shift register drives spi_miso, and its clock stands
 # still while SPI is idle, so nothing but its reset makes it known.
