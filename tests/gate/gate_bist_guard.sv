@@ -10,7 +10,7 @@ module gate_bist_guard #(
 
   int violations = 0;
   int unknowns = 0;
-  int changes = 0;
+  int changes [MACROS] = '{default: 0};
 
   logic [MACROS-1:0] bist_en_last;
   logic [MACROS-1:0] operation_last;
@@ -25,8 +25,8 @@ module gate_bist_guard #(
       if ($isunknown({bist_en, operation})) begin
         unknowns <= unknowns + 1;
       end else begin
-        changes <= changes + $countones(changed);
         for (int macro = 0; macro < MACROS; macro++) begin
+          if (changed[macro]) changes[macro] <= changes[macro] + 1;
           if ((changed[macro] && (operation[macro] || operation_last[macro]))
               || (changed_last[macro] && operation[macro])) begin
             violations <= violations + 1;
@@ -39,5 +39,20 @@ module gate_bist_guard #(
     operation_last <= operation;
     changed_last   <= watch ? changed : '0;
   end
+
+  // Every enable must have risen and fallen, so that the guard has watched each macro through a whole run.
+  function automatic int unfinished();
+    int count = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (changes[macro] < 2 || changes[macro] % 2 != 0) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string change_counts();
+    string text = "";
+    for (int macro = 0; macro < MACROS; macro++) text = {text, $sformatf(" %0d", changes[macro])};
+    return text;
+  endfunction
 
 endmodule

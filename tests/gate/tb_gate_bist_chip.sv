@@ -193,9 +193,9 @@ module tb_gate_bist_chip;
     repeat (10) @(negedge core_clk);
     check(u_guard.unknowns == 0,
           $sformatf("tb_gate_bist_chip: macro controls unknown on %0d cycles", u_guard.unknowns));
-    check(u_guard.changes == 2 * MACROS,
-          $sformatf("tb_gate_bist_chip: %0d changes of the macros' BIST enables, not %0d", u_guard.changes,
-                    2 * MACROS));
+    $display("tb_gate_bist_chip: BIST enable changes per macro:%s", u_guard.change_counts());
+    check(u_guard.unfinished() == 0,
+          $sformatf("tb_gate_bist_chip: %0d macros' BIST enables did not rise and fall", u_guard.unfinished()));
     check(u_guard.violations == 0,
           $sformatf("tb_gate_bist_chip: %0d memory operations next to a change of a BIST enable", u_guard.violations));
 

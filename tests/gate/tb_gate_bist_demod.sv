@@ -137,8 +137,9 @@ module tb_gate_bist_demod;
     repeat (10) @(negedge clk);
     check(u_guard.unknowns == 0,
           $sformatf("tb_gate_bist_demod: macro controls unknown on %0d cycles", u_guard.unknowns));
-    check(u_guard.changes == 6,
-          $sformatf("tb_gate_bist_demod: %0d changes of the macros' BIST enables, not 6", u_guard.changes));
+    $display("tb_gate_bist_demod: BIST enable changes per macro:%s", u_guard.change_counts());
+    check(u_guard.unfinished() == 0,
+          $sformatf("tb_gate_bist_demod: %0d macros' BIST enables did not rise and fall", u_guard.unfinished()));
     check(u_guard.violations == 0,
           $sformatf("tb_gate_bist_demod: %0d memory operations next to a change of a BIST enable", u_guard.violations));
 
