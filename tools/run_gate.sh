@@ -113,7 +113,7 @@ timeout "${GATE_TIMEOUT:-900}" poppy sim -f "$list" --top "$top" -nospecify --se
   "${args[@]}" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E "^$top: (chain|done|data|scan_out)" "$log"
+grep -E "^$top: (chain|done|data|scan_out|BIST enable)" "$log"
 [ "$status" -eq 124 ] && fail "no end within ${GATE_TIMEOUT:-900} s (see $log)"
 summary=$(grep -E "^$top: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
 [ -n "$summary" ] || fail "no result line, exit $status (see $log)"
