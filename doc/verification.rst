@@ -432,7 +432,10 @@ were chosen.
      - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``
        (chip) goes high. ``bist_done`` must rise within 700 us with
        ``bist_fail`` low, both must hold for 100 cycles, and both must clear
-       after the enable falls.
+       after the enable falls. At every macro (3 in the partition, 15 in the
+       chip) the BIST enable must rise and fall, its controls must stay known
+       from 20 cycles after the reset, and no memory operation may fall in
+       the cycle before, of or after a change of the enable.
    * - ``gate-reset-demod``, ``gate-reset-chip``
      - RTL and netlist
      - From an unknown start, with the clocks running and every other input
@@ -470,7 +473,7 @@ stricter one.
 Results
 ~~~~~~~
 
-These are the runs of the testbenches at commit ``0a687a2`` on three placed
+These are the runs of the testbenches at commit ``1b7744e`` on three placed
 netlists: the partition in the trial outline from an older RTL (A, md5
 ``608df6b5``, no clock gates), the partition of a later placement (B, md5
 ``ecd9d8a5``, 22 clock gates) and the chip (md5 ``d5c4fac9``, 57 clock gates
@@ -489,9 +492,14 @@ in the top), which was run with each partition.
      - with A 2313, 2308, 2311, 2310, 2311, 2310, 2311, 2310 flops, with B
        2251, 2247 and six of 2249, all correct
    * - BIST
-     - done without fail after 20,622 cycles (158.6 us)
+     - done without fail after 20,622 cycles (158.6 us), ring buffers enabled
+       twice
      - 20,512 cycles (157.8 us), as the RTL
      - with A 20,626 cycles (158.7 us), with B 20,516 (157.8 us), as the RTL
+   * - BIST enables
+     - no operation next to a change
+     - no operation next to a change
+     - no operation next to a change at any of the 15 macros
    * - reset, RTL
      - every control output known
      - every control output known
@@ -504,7 +512,7 @@ in the top), which was run with each partition.
    * - run time
      - under 3 s each
      - under 3 s each
-     - scan 91 to 104 s, BIST 11 to 13 s, reset 1 s
+     - scan 79 to 104 s, BIST 7 to 13 s, reset 1 s
 
 ``out_clk`` stays unknown in the chip's netlist because the output clock
 divider has a reset only in test mode. Its next state is the inverse of its
@@ -520,7 +528,7 @@ table's unwritten read data. These are data, not control outputs. No chain
 at either level ends on a synchronizer's first stage, and every
 synchronizer's stages follow each other in the chains.
 
-The faults that ``gate-faults`` puts in, all eight of which were caught with
+The faults that ``gate-faults`` puts in, all of which were caught with
 either partition:
 
 .. list-table::
@@ -541,6 +549,9 @@ either partition:
    * - BIST, chip
      - bit 5 of the output FIFO's read data held low
      - ``bist_fail`` high
+   * - BIST, partition
+     - ring buffer 0's BIST enable wired to its BIST memory enable
+     - memory operations next to a change of the enable
    * - reset, partition netlist
      - the packer's sender registers lose their reset
      - ``res_req``, ``res_valid`` and ``res_last`` unknown
