@@ -287,9 +287,10 @@ module brx_pack (
     end
 
     // The sum is added in two halves on consecutive cycles, as one 24-bit carry chain is too slow.
+    // Both gates also open in reset, since a reset that is low from the start has no falling edge to clear the sum.
     brx_clk_gate u_low_gate (
       .clk       (clk),
-      .enable    (take_bits[c] || status_end[c]),
+      .enable    (take_bits[c] || status_end[c] || !rst_n),
       .test_mode (test_mode),
       .gated_clk (low_clk)
     );
@@ -306,7 +307,7 @@ module brx_pack (
 
     brx_clk_gate u_high_gate (
       .clk       (clk),
-      .enable    ((high_valid && (high_chan == c[0])) || status_end[c]),
+      .enable    ((high_valid && (high_chan == c[0])) || status_end[c] || !rst_n),
       .test_mode (test_mode),
       .gated_clk (high_clk)
     );
