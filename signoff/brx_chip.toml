@@ -6,6 +6,13 @@ synth = "build/chip/synth/brx_chip.v"
 def = "build/chip/final/brx_chip.def"
 gds = "build/chip/final/brx_chip.gds"
 
+# The pad ring's I/O cells and bond pads come with the flow's views of the kit, beside the cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

@@ -119,5 +119,31 @@ set pad_cells [lmap inst [$block getInsts] {
     $inst getName
 }]
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
-place_io_terminals */pad
+
+# PORT PINS
+# Each signal port gets a single pin on TopMetal1 over its pad cell's pad pin, whose
+# shape is the same on every layer. TopMetal1 is the top's highest signal
+# layer, and a port pin on each of the pad's layers and on the bond pad would
+# give the router several pins for one port. The bond pads' own pins on
+# TopMetal2 go for the same reason.
+set top_signal_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pad_pin ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq ""} {
+        error "pad ring: port [$bterm getName] has no pad"
+    }
+    foreach old_pin [$bterm getBPins] {
+        odb::dbBPin_destroy $old_pin
+    }
+    set box [$pad_pin getBBox]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $top_signal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+}
 remove_io_rows
