@@ -29,7 +29,8 @@ set_keep_hierarchy $::env(SYNTH_KEEP_MODULES)
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence proof of this netlist and of its later layouts, and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 # RESULTS
 report_results > $reports/synth_results.txt

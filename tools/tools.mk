@@ -14,3 +14,38 @@ export FLOW_HOOK_CONSTRAINTS = tools/hooks/constraints.tcl
 FLOW_HOOKS = $(FLOW_HOOK_WIRES) $(FLOW_HOOK_CONSTRAINTS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; klayout -v
+
+# EQUIVALENCE
+# Each level's last netlist is proved against its RTL from the stages that synthesis keeps. Scan is held off and
+# its outputs are taken off both sides.
+EQ = build/eq
+EQ_BUDGET_S ?= 900
+EQ_THREADS ?= 3
+EQ_RUN = tools/eq/prove.sh
+EQ_STD_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQ_SCAN = EQ_SCAN_PORTS=scan_out EQ_HOLD_LOW=scan_en EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS)
+
+# The partition's flow in CI writes no netlist after synthesis.
+EQ_DEMOD_NETLIST ?= $(DEMOD_NETLIST)
+EQ_CHIP_NETLIST ?= $(CHIP)/7_placed.v
+
+# The partition's RTL stays in the chip's list, since it declares the black box that stands for it.
+EQ_CHIP_RTL = $(patsubst ./%,%,$(addprefix $(CHIP_RTL_ROOT)/,$(CHIP_DESIGN_FILES)))
+
+.PHONY: eq-demod eq-chip
+eq-demod: demod-synth
+	$(EQ_SCAN) EQ_TOP=$(DEMOD_TOP) EQ_DESIGN=$(DEMOD_JSON) EQ_RTL="$(DEMOD_RTL)" EQ_NETLIST=$(EQ_DEMOD_NETLIST) \
+	EQ_STAGES=$(DEMOD)/synth/stages EQ_OUT=$(EQ)/$(DEMOD_TOP) \
+	EQ_LIBS="$(EQ_STD_LIB) $(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
+	$(EQ_RUN)
+
+# The pads are read as the buffers that their Liberty functions describe, and the bond pads, pad fillers, corners
+# and supply pads, which carry no logic, are left out of the netlist's copy.
+eq-chip: chip-place
+	$(EQ_SCAN) EQ_TOP=$(CHIP_TOP) EQ_DESIGN=$(CHIP_JSON) EQ_RTL="$(EQ_CHIP_RTL)" EQ_NETLIST=$(EQ_CHIP_NETLIST) \
+	EQ_STAGES=$(CHIP)/synth/stages EQ_OUT=$(EQ)/$(CHIP_TOP) \
+	EQ_LIBS="$(EQ_STD_LIB) $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib" \
+	EQ_BOXES=$(DEMOD_TOP) EQ_BOX_SCAN_PINS=$(DEMOD_TOP)/scan_in \
+	EQ_PAD_LIB=$(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib EQ_PAD_CELLS='sg13g2_IOPad\w*' \
+	EQ_DROP_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_IOPad*Vdd sg13g2_IOPad*Vss" \
+	$(EQ_RUN)
