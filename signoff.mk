@@ -1,16 +1,16 @@
 # SIGN-OFF AND CI
 PYTHON ?= python3
 LEVELS = brx_demod brx_chip
-SIGNOFF_QUICK = lock,design,bench,mutants
+SIGNOFF_QUICK = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan signoff
+.PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan ci-equiv signoff
 
 # The model's own tests
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
-# Bench on the RTL at each level, with its own output folder
+# Bench and its coverage on the RTL at each level, with its own output folder
 ci-bench:
 	status=0; for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) -j $(SIGNOFF_CORES) --out build/signoff/$$level-quick || status=1; \
@@ -41,4 +41,17 @@ ci-early: ci-flow
 
 ci-floorplan: chip-check
 
-ci: ci-model ci-bench ci-gate ci-early ci-floorplan
+# Equivalence of each level's last netlist in CI with its RTL. A proof that does not end equivalent fails unless
+# the pending list names it, and a listed proof that passes fails too, so that its row is removed.
+EQ_LEVELS = demod:brx_demod chip:brx_chip
+
+ci-equiv: ci-flow
+	status=0; for pair in $(EQ_LEVELS); do \
+	    target=eq-$${pair%%:*}; key=eq-$${pair#*:}; \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        if grep -q "^$$key[[:space:]]" signoff/pending; then echo "FAIL $$key passes, so its pending row must go"; status=1; fi; \
+	    elif grep -q "^$$key[[:space:]]" signoff/pending; then echo "pending $$key"; \
+	    else echo "FAIL $$key"; status=1; fi; \
+	done; exit $$status
+
+ci: ci-model ci-bench ci-gate ci-early ci-floorplan ci-equiv
