@@ -67,8 +67,8 @@ libraries=$(for lib in $EQ_LIBS; do printf "'%s', " "$lib"; done)
   echo "liberty_files: [${libraries%, }]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
-  # Registers that reset high hold their complement, since the kit has no flip-flop with a set, and the pulse
-  # rule wants a partner of the same polarity for each of them.
+  # Registers that reset high hold their complement, since the kit's only flip-flop with a set is a scan cell
+  # that synthesis may not use, and the pulse rule wants a partner of the same polarity for each of them.
   echo "control_rule: off"
   echo "coarse_cells: true"
   echo "clock: [$clocks]"
