@@ -400,6 +400,65 @@ fix.
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
 
+Coverage
+--------
+
+CI runs the sign-off coverage check with the bench at both levels, and fails
+on a miss that the pending list does not name. The bar is 90% of the RTL's
+lines and of its branches over all runs together. The partition is measured
+where it stands in the chip testbench, with its four instances counted as
+one. On the RTL of commit aa3e96a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``brx_demod``
+     - 96.4% (1,691 of 1,754)
+     - 94.6% (686 of 725)
+   * - ``brx_chip``
+     - 96.9% (2,272 of 2,344)
+     - 95.5% (922 of 965)
+
+Both levels meet the bar. The largest parts that no run reaches are:
+
+- the BIST engine's restart and mismatch paths (``brx_mbist.sv`` lines
+  124-126, 135-137, 162-164 and 219-220) and the partition BIST's stop state
+  (``brx_demod_bist.sv`` lines 93-100), since no run stops BIST early or
+  sees a memory fault,
+- the overrun stop of the correlator (``brx_corr.sv`` lines 425-426 and
+  452-453) and the interpolator's overrun report (``brx_interp.sv`` line
+  124),
+- the saturation arms of the equalizer (``brx_eq.sv`` lines 132-135, 170-173
+  and 184) and of the slicer (``brx_slicer.sv`` lines 104-107),
+- the late release in the packer (``brx_pack.sv`` lines 113-115 and
+  204-207), the control's unpark and abort of a parked descriptor
+  (``brx_ctl.sv`` lines 302-305) and the equalizer's lost-lane arms
+  (``brx_eq.sv`` lines 430-450),
+- reads and writes of ``EQ_STEP`` and ``DETECT_THRESHOLD`` (``brx_demod.sv``
+  lines 292-293 and 317-322), and the counter clears and unmapped reads of
+  the register file (``brx_regs.sv`` lines 145, 179 and 398).
+
+Equivalence
+-----------
+
+CI also proves the last netlist of each level's flow equal to its RTL
+(``ci-equiv``), after the flow. For the partition this is the synthesized
+netlist, because its flow in CI stops at the floorplan and writes no later
+netlist. For the chip it is the placed netlist with stitched scan chains, in
+which the partitions and SRAMs are black boxes compared at their pins. The
+proof holds ``scan_en`` low and takes the scan outputs off both sides, and
+in the chip also the partitions' scan inputs, which the stitching feeds from
+other flops than the RTL does. A proof that does not end equivalent fails CI
+unless the pending list names it.
+
+On commit af9fe3a both proofs ended equivalent, the partition's in 10 s and
+the chip's in 2 s. Each failed on a copy of its netlist with one AND gate
+changed to an OR. The proof's settings and the assumptions under which it
+holds are given in Tools, section Equivalence.
+
 Readings and limits of the specification
 ----------------------------------------
 
@@ -447,6 +506,9 @@ Where the documents leave a choice, we read them as follows:
 Weaknesses
 ----------
 
+- The equivalence proofs do not look for glitches on clocks and resets, and
+  with ``scan_en`` held low they say nothing of the scan path. The
+  partition's scan swap and all its later stages are not proved in CI.
 - The noise is white at the sample rate, not shaped by the front end's
   filter.
 - The chip's equalizer start and end times are bounded from the budget, not
