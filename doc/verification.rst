@@ -422,7 +422,13 @@ one. On the RTL of commit aa3e96a:
      - 96.9% (2,272 of 2,344)
      - 95.5% (922 of 965)
 
-Both levels meet the bar. The largest parts that no run reaches are:
+Both levels meet the bar. Run beside the bench with three jobs, the check
+took the bench target from 22 to 41 s for the partition and from 24 to 43 s
+for the chip (commit b748ba0). With a bench of the single ``bist`` run, the
+partition's coverage fell to 90.0% of lines and 85.1% of branches and the
+target failed.
+
+The largest parts that no run reaches are:
 
 - the BIST engine's restart and mismatch paths (``brx_mbist.sv`` lines
   124-126, 135-137, 162-164 and 219-220) and the partition BIST's stop state
@@ -455,7 +461,9 @@ other flops than the RTL does. A proof that does not end equivalent fails CI
 unless the pending list names it.
 
 On commit af9fe3a both proofs ended equivalent, the partition's in 10 s and
-the chip's in 2 s. Each failed on a copy of its netlist with one AND gate
+the chip's in 2 s, so ``ci-equiv`` adds about 20 s to CI with its make calls.
+The partition's netlist after the scan swap, which CI does not build yet,
+also proved equivalent, in 9 s. Each failed on a copy of its netlist with one AND gate
 changed to an OR. The proof's settings and the assumptions under which it
 holds are given in Tools, section Equivalence.
 
