@@ -463,7 +463,12 @@ unless the pending list names it.
 On commit af9fe3a both proofs ended equivalent, the partition's in 10 s and
 the chip's in 2 s, so ``ci-equiv`` adds about 20 s to CI with its make calls.
 The partition's netlist after the scan swap, which CI does not build yet,
-also proved equivalent, in 9 s. Each failed on a copy of its netlist with one AND gate
+also proved equivalent, in 9 s.
+
+From an empty build folder, ``make ci`` on commit c66f8bb passed in 31 min
+with three jobs for sign-off and three threads for the flow, on a shared
+and loaded machine. The mutant runs took 30 min of it (543 s and 1,215 s),
+coverage ran beside the bench, and the proofs took 14 s. Each failed on a copy of its netlist with one AND gate
 changed to an OR. The proof's settings and the assumptions under which it
 holds are given in Tools, section Equivalence.
 
