@@ -46,9 +46,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports prm_addr*]
 set_input_delay {*}$outside -max $plain_in [get_ports prm_sym*]
 set_input_delay {*}$outside -min $hold_in [get_ports prm_sym*]
 
-# Result stream: the arbiter grants from res_req and steers res_data into the output FIFO, so outputs leave 70%.
-set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {res_req res_valid res_last res_data*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {res_req res_valid res_last res_data*}]
+# Result stream: the collector checks the slot room of res_chan and steers res_data into the output memory, so
+# outputs leave 70%.
+set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {res_valid res_last res_chan res_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_last res_chan res_data*}]
 set_input_delay {*}$outside -max $plain_in [get_ports res_ready]
 set_input_delay {*}$outside -min $hold_in [get_ports res_ready]
 

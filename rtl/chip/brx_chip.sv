@@ -331,14 +331,15 @@ module brx_chip (
   );
 
   // RESULTS
-  logic [3:0]       res_req;
   logic [3:0]       res_ready;
   logic [3:0]       res_valid;
   logic [3:0]       res_last;
+  logic [3:0]       res_chan;
   logic [3:0][31:0] res_data;
-  logic             fifo_room;
+  logic [7:0]       slot_room;
   logic             word_valid;
   logic             word_last;
+  logic [2:0]       word_chan;
   logic [31:0]      word;
   logic             burst_event;
   logic [2:0]       burst_chan;
@@ -346,14 +347,15 @@ module brx_chip (
   brx_res_arb u_res_arb (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
-    .res_req     (res_req),
-    .res_ready   (res_ready),
     .res_valid   (res_valid),
     .res_last    (res_last),
+    .res_chan    (res_chan),
     .res_data    (res_data),
-    .room        (fifo_room),
+    .res_ready   (res_ready),
+    .room        (slot_room),
     .word_valid  (word_valid),
     .word_last   (word_last),
+    .word_chan   (word_chan),
     .word        (word),
     .burst_event (burst_event),
     .burst_chan  (burst_chan)
@@ -370,8 +372,9 @@ module brx_chip (
     .out_phase   (out_phase),
     .word_valid  (word_valid),
     .word_last   (word_last),
+    .word_chan   (word_chan),
     .word        (word),
-    .room        (fifo_room),
+    .room        (slot_room),
     .out_valid   (out_word_valid),
     .out_word    (out_word),
     .take_toggle (take_toggle),
@@ -532,10 +535,10 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[0]),
     .prm_sym     (prm_sym[0]),
-    .res_req     (res_req[0]),
     .res_ready   (res_ready[0]),
     .res_valid   (res_valid[0]),
     .res_last    (res_last[0]),
+    .res_chan    (res_chan[0]),
     .res_data    (res_data[0]),
     .cfg_req     (cfg_req[0]),
     .cfg_we      (cfg_we),
@@ -578,10 +581,10 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[1]),
     .prm_sym     (prm_sym[1]),
-    .res_req     (res_req[1]),
     .res_ready   (res_ready[1]),
     .res_valid   (res_valid[1]),
     .res_last    (res_last[1]),
+    .res_chan    (res_chan[1]),
     .res_data    (res_data[1]),
     .cfg_req     (cfg_req[1]),
     .cfg_we      (cfg_we),
@@ -624,10 +627,10 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[2]),
     .prm_sym     (prm_sym[2]),
-    .res_req     (res_req[2]),
     .res_ready   (res_ready[2]),
     .res_valid   (res_valid[2]),
     .res_last    (res_last[2]),
+    .res_chan    (res_chan[2]),
     .res_data    (res_data[2]),
     .cfg_req     (cfg_req[2]),
     .cfg_we      (cfg_we),
@@ -670,10 +673,10 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[3]),
     .prm_sym     (prm_sym[3]),
-    .res_req     (res_req[3]),
     .res_ready   (res_ready[3]),
     .res_valid   (res_valid[3]),
     .res_last    (res_last[3]),
+    .res_chan    (res_chan[3]),
     .res_data    (res_data[3]),
     .cfg_req     (cfg_req[3]),
     .cfg_we      (cfg_we),

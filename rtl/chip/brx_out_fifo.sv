@@ -1,15 +1,16 @@
-// Output FIFO of segment words in one 256x32 memory, released a whole segment at a time.
+// Output memory of segment slots, four a channel in one 256x32 macro, read out a whole segment at a time.
 module brx_out_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        mem_hold,      // memory BIST owns the macro
   input  logic        out_phase,     // the next core_clk edge is not an out_div_clk edge
 
-  // FROM THE ARBITER
+  // FROM THE COLLECTOR
   input  logic        word_valid,
-  input  logic        word_last,
+  input  logic        word_last,     // header, which closes the segment
+  input  logic [2:0]  word_chan,
   input  logic [31:0] word,
-  output logic        room,
+  output logic [7:0]  room,
 
   // TO THE SERIALIZER
   output logic        out_valid,
@@ -24,41 +25,106 @@ module brx_out_fifo (
   input  logic [31:0] bist_wdata
 );
 
-  localparam logic [8:0] ROOM_LIMIT = 9'd251;
+  // SLOT POINTERS
+  // A segment's slot is eight words at {channel, slot, index}: the header at index 0 and the payload
+  // words after it. Payload words are written as they come and the header last, which commits the
+  // slot, so the reader only sees whole segments. A header of no words drops the open slot's words.
+  logic [2:0] wr_slot [8];           // with a wrap bit
+  logic [2:0] rd_slot [8];
+  logic [2:0] index [8];             // payload words in the open slot
+  logic [7:0] pending;
+  logic       commit;
+  logic       forget;
+  logic [7:0] wr_addr;
 
-  logic [8:0] wr_ptr;
-  logic [8:0] commit_ptr;
-  logic [8:0] rd_ptr;
-  logic [8:0] used;
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      room[c]    = !mem_hold && (wr_slot[c] != {!rd_slot[c][2], rd_slot[c][1:0]});
+      pending[c] = wr_slot[c] != rd_slot[c];
+    end
+  end
+
+  assign commit  = word_valid && word_last && (word[2:0] != 3'd0);
+  assign forget  = word_valid && word_last && (word[2:0] == 3'd0);
+  assign wr_addr = {word_chan, wr_slot[word_chan][1:0], word_last ? 3'd0 : (index[word_chan] + 3'd1)};
+
+  // READER
+  // Channels are read in turn, partitions first, so that order i holds partition i[1:0] and channel i[2].
   logic       take_seen;
   logic       take;
   logic [1:0] read_flight;
   logic       read_issue;
+  logic       read_end;
   logic       arrived;
   logic       arrived_next;
+  logic       rd_active;
+  logic [2:0] rd_chan;
+  logic [2:0] rd_index;
+  logic [2:0] rd_count;
+  logic [2:0] count_now;
+  logic [2:0] turn;
+  logic [2:0] pick;
+  logic       pick_valid;
 
-  // POINTERS
-  // The reader sees words only up to the last segment end, so a segment
-  // starts on the bus only when all its words are stored.
-  assign used       = wr_ptr - rd_ptr;
-  assign room       = !mem_hold && (used <= ROOM_LIMIT);
-  assign take       = take_toggle != take_seen;
-  assign read_issue = !word_valid && !mem_hold && !out_valid && !arrived && (read_flight == 2'd0) && (commit_ptr != rd_ptr);
+  always_comb begin
+    pick       = turn;
+    pick_valid = 1'b0;
+    for (int offset = 7; offset >= 0; offset--) begin
+      logic [2:0] order;
+      order = turn + 3'(offset);
+      if (pending[{order[1:0], order[2]}]) begin
+        pick       = order;
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  // The header is in out_word when its first payload word is read, since the macro holds its output.
+  assign count_now  = (rd_index == 3'd1) ? out_word[2:0] : rd_count;
+  assign read_issue = rd_active && !word_valid && !mem_hold && !out_valid && !arrived && (read_flight == 2'd0)
+                      && ((rd_index == 3'd0) || (rd_index <= count_now));
+  assign read_end   = read_issue && (rd_index != 3'd0) && (rd_index == count_now);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      wr_ptr     <= '0;
-      commit_ptr <= '0;
-      rd_ptr     <= '0;
+      rd_active <= 1'b0;
+      rd_chan   <= '0;
+      rd_index  <= '0;
+      rd_count  <= '0;
+      turn      <= '0;
+      for (int c = 0; c < 8; c++) begin
+        wr_slot[c] <= '0;
+        rd_slot[c] <= '0;
+        index[c]   <= '0;
+      end
     end else begin
       if (word_valid) begin
-        wr_ptr <= wr_ptr + 9'd1;
         if (word_last) begin
-          commit_ptr <= wr_ptr + 9'd1;
+          index[word_chan] <= '0;
+        end else begin
+          index[word_chan] <= index[word_chan] + 3'd1;
         end
       end
-      if (read_issue) begin
-        rd_ptr <= rd_ptr + 9'd1;
+      if (commit) begin
+        wr_slot[word_chan] <= wr_slot[word_chan] + 3'd1;
+      end
+
+      if (!rd_active) begin
+        if (pick_valid) begin
+          rd_active <= 1'b1;
+          rd_chan   <= {pick[1:0], pick[2]};
+          rd_index  <= '0;
+          turn      <= pick + 3'd1;
+        end
+      end else if (read_issue) begin
+        rd_index <= rd_index + 3'd1;
+        if (rd_index == 3'd1) begin
+          rd_count <= out_word[2:0];
+        end
+        if (read_end) begin
+          rd_active        <= 1'b0;
+          rd_slot[rd_chan] <= rd_slot[rd_chan] + 3'd1;
+        end
       end
     end
   end
@@ -68,6 +134,7 @@ module brx_out_fifo (
   // without a synchronizer, and each flip is seen exactly once.
   // A new word is shown only on an edge between two out_div_clk edges, so
   // the serializer samples it a whole core cycle after it changed.
+  assign take         = take_toggle != take_seen;
   assign arrived_next = read_flight[1] || arrived;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -101,9 +168,9 @@ module brx_out_fifo (
       mem_write  <= 1'b0;
       mem_addr   <= '0;
     end else begin
-      mem_enable <= (word_valid && !mem_hold) || read_issue;
+      mem_enable <= (word_valid && !forget && !mem_hold) || read_issue;
       mem_write  <= word_valid;
-      mem_addr   <= word_valid ? wr_ptr[7:0] : rd_ptr[7:0];
+      mem_addr   <= word_valid ? wr_addr : {rd_chan, rd_slot[rd_chan][1:0], rd_index};
     end
   end
 

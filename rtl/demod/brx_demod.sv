@@ -35,10 +35,10 @@ module brx_demod #(
   output logic [7:0]  prm_addr,
   input  logic [1:0]  prm_sym,
 
-  output logic        res_req,
   input  logic        res_ready,
   output logic        res_valid,
   output logic        res_last,
+  output logic        res_chan,
   output logic [31:0] res_data,
 
   input  logic        cfg_req,
@@ -248,10 +248,6 @@ module brx_demod #(
   logic [31:0] status_word2 [2];
   logic [1:0]  status_sent;
   logic        pack_busy;
-  logic        pack_res_req;
-  logic        pack_res_valid;
-  logic        pack_res_last;
-  logic [31:0] pack_res_data;
 
   logic        tap_req;
   logic        tap_ack;
@@ -515,11 +511,11 @@ module brx_demod #(
     .status_word2   (status_word2),
     .status_sent    (status_sent),
     .busy           (pack_busy),
-    .res_req        (pack_res_req),
     .res_ready      (res_ready_q),
-    .res_valid      (pack_res_valid),
-    .res_last       (pack_res_last),
-    .res_data       (pack_res_data)
+    .res_valid      (res_valid),
+    .res_last       (res_last),
+    .res_chan       (res_chan),
+    .res_data       (res_data)
   );
 
   // BIST
@@ -555,10 +551,6 @@ module brx_demod #(
 
   // OUTPUT REGISTERS
   logic [1:0]  dsc_done_q;
-  logic        res_req_q;
-  logic        res_valid_q;
-  logic        res_last_q;
-  logic [31:0] res_data_q;
   logic        bist_done_q;
   logic        bist_fail_q;
 
@@ -566,19 +558,11 @@ module brx_demod #(
     if (!rst_n) begin
       dsc_ready_q <= '0;
       dsc_done_q  <= '0;
-      res_req_q   <= 1'b0;
-      res_valid_q <= 1'b0;
-      res_last_q  <= 1'b0;
-      res_data_q  <= '0;
       bist_done_q <= 1'b0;
       bist_fail_q <= 1'b0;
     end else begin
       dsc_ready_q <= ctl_ready;
       dsc_done_q  <= ctl_done;
-      res_req_q   <= pack_res_req;
-      res_valid_q <= pack_res_valid;
-      res_last_q  <= pack_res_last;
-      res_data_q  <= pack_res_data;
       bist_done_q <= bist_done_int;
       bist_fail_q <= bist_fail_int;
     end
@@ -587,10 +571,6 @@ module brx_demod #(
   assign dsc_ready = dsc_ready_q;
   assign dsc_done  = dsc_done_q;
   assign prm_addr  = prm_addr_q;
-  assign res_req   = res_req_q;
-  assign res_valid = res_valid_q;
-  assign res_last  = res_last_q;
-  assign res_data  = res_data_q;
   assign cfg_ack   = cfg_ack_q;
   assign cfg_rdata = cfg_rdata_q;
   assign bist_done = bist_done_q;

@@ -1,4 +1,4 @@
-// Payload bits and burst status of both channels into result segments.
+// Payload bits and burst status of both channels into result words, one at a time on the port.
 module brx_pack (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,43 +27,34 @@ module brx_pack (
   output logic        busy,
 
   // RESULT PORT
-  output logic        res_req,         // values for the port registers
-  input  logic        res_ready,       // from the port register
+  input  logic        res_ready,       // the top took the port's word, from the input register
   output logic        res_valid,
   output logic        res_last,
+  output logic        res_chan,
   output logic [31:0] res_data
 );
 
-  // SEGMENT BUFFERS
+  // CHANNEL STATE
   // Bits enter acc at its low end, so the oldest of its fill bits is acc[fill-1]. A symbol that comes
-  // after the stall, while acc holds the fourth word, waits aside until that word is sent.
-  logic [31:0] words [2][3];
+  // after the stall, while acc holds a word that waits for the port, is kept aside until that word leaves.
   logic [35:0] acc [2];
   logic [1:0]  late_valid;
   logic [5:0]  late_data [2];
   logic [1:0]  late_pairs [2];          // bits of the late symbol, in pairs
   logic [5:0]  fill [2];
-  logic [1:0]  stored [2];             // complete words in words[c]
-  logic [1:0]  seg_ready;
+  logic [2:0]  words_sent [2];          // payload words of the open segment already on the port
+  logic [1:0]  discard;                 // the top must drop the open segment
   logic [1:0]  accepting;
   logic [1:0]  last_seen;
   logic [7:0]  segment_number [2];
   logic [11:0] sum_low [2];
   logic [11:0] sum_high [2];
-  logic [1:0]  sum_full;               // the sum passed 24 bits and reads as all ones
+  logic [1:0]  sum_full;                // the sum passed 24 bits and reads as all ones
   logic        high_valid;
   logic        high_chan;
   logic        high_carry;
   logic [11:0] high_addend;
   logic [12:0] high_next;
-
-  // SENDER
-  logic        sending;
-  logic        send_chan;
-  logic        send_status;
-  logic [2:0]  send_index;             // 0 header, then payload words
-  logic [2:0]  send_count;
-  logic        turn;
 
   // STATUS AND DIVIDER
   logic        st_busy;
@@ -71,8 +62,20 @@ module brx_pack (
   logic        st_ready;
   logic        st_chan;
   logic [4:0]  st_steps;
+  logic [2:0]  st_index;                // status words 0 to 3, then the header
   logic [11:0] remainder;
   logic [15:0] quotient;
+
+  // PORT
+  logic        res_valid_q;
+  logic        res_last_q;
+  logic        res_chan_q;
+  logic [31:0] res_data_q;
+  logic        port_free;
+  logic        load;
+  logic        pick;
+  logic        turn;
+  logic        status_load;
 
   // BIT INTAKE
   logic [1:0]  take_bits;
@@ -84,27 +87,52 @@ module brx_pack (
   logic [35:0] acc_shifted [2];
   logic [31:0] acc_word [2];
   logic [1:0]  full;
-  logic [1:0]  move;
-  logic [1:0]  sending_data;
-  logic [1:0]  data_end;
+  logic [1:0]  closing;
+  logic [1:0]  segment_done;
+  logic [1:0]  word_ready;
+  logic [1:0]  header_ready;
+  logic [1:0]  status_item;
+  logic [1:0]  has_item;
+  logic [1:0]  word_load;
+  logic [1:0]  header_load;
+  logic [1:0]  discard_load;
   logic [1:0]  status_end;
   logic [1:0]  data_done;
-  logic [1:0]  final_short;
   logic [1:0]  status_can_start;
   logic [1:0]  status_start;
   logic [1:0]  drop;
   logic [12:0] low_next [2];
   logic [23:0] error_sum [2];
 
+  assign port_free = !res_valid_q || res_ready;
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       take_bits[c]    = bit_valid && (bit_chan == c[0]) && accepting[c];
-      full[c]         = (stored[c] == 2'd3) && (fill[c] >= 6'd32);
-      move[c]         = (stored[c] != 2'd3) && (fill[c] >= 6'd32);
-      sending_data[c] = sending && !send_status && (send_chan == c[0]);
-      data_end[c]     = sending_data[c] && (send_index == send_count);
-      to_late[c]      = take_bits[c] && full[c] && !data_end[c];
-      release_late[c] = late_valid[c] && data_end[c];
+      full[c]         = fill[c] >= 6'd32;
+      closing[c]      = st_busy && (st_chan == c[0]);
+      segment_done[c] = (words_sent[c] == 3'd4) || (last_seen[c] && (fill[c] == 6'd0) && (words_sent[c] != 3'd0));
+
+      // A channel's next burst waits while its status is sent, so that no word enters the status segment.
+      word_ready[c]   = full[c] && (words_sent[c] != 3'd4) && !closing[c];
+      header_ready[c] = segment_done[c] && !closing[c];
+      status_item[c]  = st_ready && (st_chan == c[0]) && !discard[c];
+      has_item[c]     = word_ready[c] || header_ready[c] || discard[c] || status_item[c];
+    end
+
+    pick = has_item[turn] ? turn : !turn;
+    load = port_free && (has_item != 2'b00);
+
+    for (int c = 0; c < 2; c++) begin
+      discard_load[c] = load && (pick == c[0]) && discard[c];
+      header_load[c]  = load && (pick == c[0]) && !discard[c] && header_ready[c];
+      word_load[c]    = load && (pick == c[0]) && !discard[c] && !header_ready[c] && word_ready[c];
+    end
+    status_load = load && status_item[pick];
+
+    for (int c = 0; c < 2; c++) begin
+      to_late[c]      = take_bits[c] && full[c] && !word_load[c];
+      release_late[c] = late_valid[c] && word_load[c];
       pad[c]          = last_seen[c] && (fill[c] != 6'd0) && (fill[c] < 6'd32);
 
       if (take_bits[c] && !to_late[c]) begin
@@ -135,15 +163,14 @@ module brx_pack (
         default: acc_word[c] = acc[c][31:0];
       endcase
 
-      status_end[c]   = sending && send_status && (send_chan == c[0]) && (send_index == send_count);
-      data_done[c]    = last_seen[c] && (fill[c] == 6'd0) && (stored[c] == 2'd0) && !seg_ready[c] && !sending_data[c];
-      final_short[c]  = last_seen[c] && (fill[c] == 6'd0) && (stored[c] != 2'd0);
+      status_end[c]   = status_load && (st_chan == c[0]) && (st_index == 3'd4);
+      data_done[c]    = last_seen[c] && (fill[c] == 6'd0) && (words_sent[c] == 3'd0);
       low_next[c]     = {1'b0, sum_low[c]} + {1'b0, bit_err2[11:0]};
       error_sum[c]    = sum_full[c] ? 24'hFFFFFF : {sum_high[c], sum_low[c]};
 
-      // A flagged burst drops its partial data, but never a segment that may already be granted.
+      // A flagged burst drops the words of its open segment, but never a complete segment.
       status_can_start[c] = status_req[c] && !st_busy && !high_valid
-                            && (status_flagged[c] ? (!seg_ready[c] && !sending_data[c]) : data_done[c]);
+                            && (status_flagged[c] ? !segment_done[c] : data_done[c]);
     end
   end
 
@@ -152,37 +179,16 @@ module brx_pack (
   assign drop            = status_start & status_flagged;
   assign bit_stall       = full;
 
-  // GRANT
-  logic [1:0] has_data;
-  logic [1:0] has_status;
-  logic       grant;
-  logic       grant_chan;
-  logic       grant_status;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      has_data[c]   = seg_ready[c];
-      has_status[c] = st_ready && (st_chan == c[0]);
-    end
-    if (has_data[turn] || has_status[turn]) begin
-      grant_chan = turn;
-    end else begin
-      grant_chan = !turn;
-    end
-    grant        = res_ready && !sending && (|has_data || |has_status);
-    grant_status = !has_data[grant_chan];
-  end
-
-  // BUFFER STATES
+  // CHANNEL STATES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seg_ready  <= '0;
       accepting  <= '0;
       last_seen  <= '0;
       late_valid <= '0;
+      discard    <= '0;
       for (int c = 0; c < 2; c++) begin
         fill[c]           <= '0;
-        stored[c]         <= '0;
+        words_sent[c]     <= '0;
         segment_number[c] <= '0;
         late_data[c]      <= '0;
         late_pairs[c]     <= '0;
@@ -211,34 +217,34 @@ module brx_pack (
 
         if (drop[c]) begin
           fill[c] <= 6'd0;
-        end else if (move[c] || (data_end[c] && (send_count == 3'd4))) begin
+        end else if (word_load[c]) begin
           fill[c] <= fill[c] + 6'(shift_n[c]) - 6'd32;
         end else begin
           fill[c] <= fill[c] + 6'(shift_n[c]);
         end
 
-        if (drop[c] || data_end[c]) begin
-          stored[c] <= 2'd0;
-        end else if (move[c]) begin
-          stored[c] <= stored[c] + 2'd1;
+        if (drop[c] || header_load[c]) begin
+          words_sent[c] <= 3'd0;
+        end else if (word_load[c]) begin
+          words_sent[c] <= words_sent[c] + 3'd1;
         end
 
-        if (grant && (grant_chan == c[0]) && !grant_status) begin
-          seg_ready[c] <= 1'b0;
-        end else if ((full[c] || final_short[c]) && !sending_data[c]) begin
-          seg_ready[c] <= 1'b1;
+        if (drop[c]) begin
+          discard[c] <= 1'b1;
+        end else if (discard_load[c]) begin
+          discard[c] <= 1'b0;
         end
 
         if (status_end[c]) begin
           segment_number[c] <= '0;
-        end else if (data_end[c]) begin
+        end else if (header_load[c]) begin
           segment_number[c] <= segment_number[c] + 8'd1;
         end
       end
     end
   end
 
-  // BUFFER CONTENTS AND ERROR SUMS
+  // ACCUMULATORS AND ERROR SUMS
   // These registers load only now and then, so each group runs on a gated clock and holds without a multiplexer.
   for (genvar c = 0; c < 2; c++) begin : g_chan
     logic        acc_clk;
@@ -262,28 +268,6 @@ module brx_pack (
       end else begin
         acc_q <= acc_shifted[c];
       end
-    end
-
-    for (genvar k = 0; k < 3; k++) begin : g_word
-      logic        word_clk;
-      logic [31:0] word_q;
-
-      brx_clk_gate u_word_gate (
-        .clk       (clk),
-        .enable    (move[c] && (stored[c] == 2'(k))),
-        .test_mode (test_mode),
-        .gated_clk (word_clk)
-      );
-
-      always_ff @(posedge word_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          word_q <= '0;
-        end else begin
-          word_q <= acc_word[c];
-        end
-      end
-
-      assign words[c][k] = word_q;
     end
 
     // The sum is added in two halves on consecutive cycles, as one 24-bit carry chain is too slow.
@@ -379,11 +363,13 @@ module brx_pack (
       st_ready <= 1'b0;
       st_chan  <= 1'b0;
       st_steps <= '0;
+      st_index <= '0;
     end else begin
       if (|status_start) begin
-        st_busy <= 1'b1;
-        st_load <= 1'b1;
-        st_chan <= status_start[1];
+        st_busy  <= 1'b1;
+        st_load  <= 1'b1;
+        st_chan  <= status_start[1];
+        st_index <= '0;
       end else if (st_load) begin
         st_load <= 1'b0;
         if (st_skip) begin
@@ -396,10 +382,11 @@ module brx_pack (
         if (st_steps == 5'd1) begin
           st_ready <= 1'b1;
         end
-      end else if (grant && grant_status) begin
-        st_ready <= 1'b0;
       end else if (|status_end) begin
-        st_busy <= 1'b0;
+        st_ready <= 1'b0;
+        st_busy  <= 1'b0;
+      end else if (status_load) begin
+        st_index <= st_index + 3'd1;
       end
     end
   end
@@ -442,63 +429,79 @@ module brx_pack (
 
   assign status_sent = status_end;
 
-  // SENDER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sending     <= 1'b0;
-      send_chan   <= 1'b0;
-      send_status <= 1'b0;
-      send_index  <= '0;
-      send_count  <= '0;
-      turn        <= 1'b0;
-    end else begin
-      if (grant) begin
-        sending     <= 1'b1;
-        send_chan   <= grant_chan;
-        send_status <= grant_status;
-        send_index  <= '0;
-        send_count  <= (grant_status || full[grant_chan]) ? 3'd4 : {1'b0, stored[grant_chan]};
-        turn        <= !grant_chan;
-      end else if (sending) begin
-        send_index <= send_index + 3'd1;
-        if (send_index == send_count) begin
-          sending <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // WORDS OUT
+  // NEXT WORD
+  // Every header closes its segment at the top. A data header of no words is sent after a flagged
+  // burst's drop, and tells the top to forget the words of the open segment.
   // A flagged burst sends zero for its estimates and its error and count.
+  logic        next_status;
+  logic        next_last;
+  logic [2:0]  next_count;
   logic [31:0] header;
-  logic [31:0] payload;
-  logic        zero;
+  logic [31:0] status_word;
+  logic [31:0] next_data;
 
-  assign header = {1'b0, send_status, 2'b00, send_chan, tag[send_chan], 8'h00, segment_number[send_chan], send_count};
-  assign zero   = send_status && status_flagged[send_chan] && (send_index >= 3'd2);
+  assign next_status = status_item[pick];
+  assign next_count  = next_status ? 3'd4 : words_sent[pick];
+  assign next_last   = next_status ? (st_index == 3'd4) : (discard[pick] || header_ready[pick]);
+  assign header      = {1'b0, next_status, 2'b00, pick, tag[pick], 8'h00, segment_number[pick], next_count};
 
   always_comb begin
-    if (send_status) begin
-      case (send_index)
-        3'd1:    payload = status_word0[send_chan];
-        3'd2:    payload = status_word1[send_chan];
-        3'd3:    payload = status_word2[send_chan];
-        default: payload = {quotient, 4'b0000, status_word0[send_chan][11:0]};
-      endcase
+    case (st_index)
+      3'd0:    status_word = status_word0[st_chan];
+      3'd1:    status_word = status_word1[st_chan];
+      3'd2:    status_word = status_word2[st_chan];
+      default: status_word = {quotient, 4'b0000, status_word0[st_chan][11:0]};
+    endcase
+    if (next_last) begin
+      next_data = header;
+    end else if (!next_status) begin
+      next_data = acc_word[pick];
+    end else if (status_flagged[st_chan] && (st_index != 3'd0)) begin
+      next_data = 32'd0;
     end else begin
-      case (send_index)
-        3'd1:    payload = words[send_chan][0];
-        3'd2:    payload = words[send_chan][1];
-        3'd3:    payload = words[send_chan][2];
-        default: payload = acc_word[send_chan];
-      endcase
+      next_data = status_word;
     end
   end
 
-  assign res_valid = sending;
-  assign res_last  = sending && (send_index == send_count);
-  assign res_data  = (send_index == 3'd0) ? header : (zero ? 32'd0 : payload);
-  assign res_req   = (|seg_ready || st_ready) && !grant;
-  assign busy      = sending || st_busy;
+  // PORT REGISTERS
+  // A word stays on the port until the top takes it.
+  logic port_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+      res_last_q  <= 1'b0;
+      res_chan_q  <= 1'b0;
+      turn        <= 1'b0;
+    end else if (load) begin
+      res_valid_q <= 1'b1;
+      res_last_q  <= next_last;
+      res_chan_q  <= pick;
+      turn        <= !pick;
+    end else if (res_ready) begin
+      res_valid_q <= 1'b0;
+    end
+  end
+
+  brx_clk_gate u_port_gate (
+    .clk       (clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data_q <= '0;
+    end else begin
+      res_data_q <= next_data;
+    end
+  end
+
+  assign res_valid = res_valid_q;
+  assign res_last  = res_last_q;
+  assign res_chan  = res_chan_q;
+  assign res_data  = res_data_q;
+  assign busy      = st_busy || res_valid_q || (discard != 2'b00);
 
 endmodule

@@ -43,10 +43,10 @@ module tb_brx_demod;
   logic [1:0]  dsc_done;
   logic [7:0]  prm_addr;
   logic [1:0]  prm_sym;
-  logic        res_req;
   logic        res_ready;
   logic        res_valid;
   logic        res_last;
+  logic        res_chan;
   logic [31:0] res_data;
   logic        cfg_req = 1'b0;
   logic        cfg_we = 1'b0;
@@ -88,10 +88,10 @@ module tb_brx_demod;
     .dsc_abort   (1'b0),
     .prm_addr    (prm_addr),
     .prm_sym     (prm_sym),
-    .res_req     (res_req),
     .res_ready   (res_ready),
     .res_valid   (res_valid),
     .res_last    (res_last),
+    .res_chan    (res_chan),
     .res_data    (res_data),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),
@@ -107,9 +107,9 @@ module tb_brx_demod;
   int sink_errors;
   int sink_segments;
 
-  tb_res_sink #(.GRANT_DELAY(3)) u_sink (
-    .clk(clk), .rst_n(rst_n), .res_req(res_req), .res_ready(res_ready), .res_valid(res_valid),
-    .res_last(res_last), .res_data(res_data), .errors(sink_errors), .segments(sink_segments)
+  tb_res_sink #(.TAKE_DELAY(3)) u_sink (
+    .clk(clk), .rst_n(rst_n), .res_ready(res_ready), .res_valid(res_valid), .res_last(res_last),
+    .res_chan(res_chan), .res_data(res_data), .errors(sink_errors), .segments(sink_segments)
   );
 
   // PREAMBLE LOOKUP
@@ -247,7 +247,7 @@ module tb_brx_demod;
     worst_tap = 0;
     worst_register = 0;
     repeat (30) @(negedge clk);
-    check(dsc_ready == 2'b00 && res_req == 1'b0 && cfg_ack == 1'b0, "outputs quiet in reset");
+    check(dsc_ready == 2'b00 && res_valid == 1'b0 && cfg_ack == 1'b0, "outputs quiet in reset");
     rst_n <= 1'b1;
     repeat (4) @(negedge clk);
 

@@ -24,9 +24,9 @@ module tb_brx_demod_bist;
   logic [1:0]  dsc_ready;
   logic [1:0]  dsc_done;
   logic [7:0]  prm_addr;
-  logic        res_req;
   logic        res_valid;
   logic        res_last;
+  logic        res_chan;
   logic [31:0] res_data;
   logic        cfg_req = 1'b0;
   logic        cfg_we = 1'b0;
@@ -69,10 +69,10 @@ module tb_brx_demod_bist;
     .dsc_abort   (1'b0),
     .prm_addr    (prm_addr),
     .prm_sym     (2'd0),
-    .res_req     (res_req),
     .res_ready   (1'b0),
     .res_valid   (res_valid),
     .res_last    (res_last),
+    .res_chan    (res_chan),
     .res_data    (res_data),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),

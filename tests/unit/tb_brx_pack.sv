@@ -29,42 +29,31 @@ module tb_brx_pack;
   logic [31:0] status_word2 [2];
   logic [1:0]  status_sent;
   logic        busy;
-  logic        res_req;
   logic        res_valid;
   logic        res_last;
+  logic        res_chan;
   logic [31:0] res_data;
 
-  // PORT REGISTERS
+  // PORT
+  // The partition's input register delays the take by one cycle.
   logic        res_ready_pin;
   logic        res_ready_q;
-  logic        res_req_pin;
-  logic        res_valid_pin;
-  logic        res_last_pin;
-  logic [31:0] res_data_pin;
   int          sink_errors;
   int          sink_segments;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_ready_q   <= 1'b0;
-      res_req_pin   <= 1'b0;
-      res_valid_pin <= 1'b0;
-      res_last_pin  <= 1'b0;
-      res_data_pin  <= '0;
+      res_ready_q <= 1'b0;
     end else begin
-      res_ready_q   <= res_ready_pin;
-      res_req_pin   <= res_req;
-      res_valid_pin <= res_valid;
-      res_last_pin  <= res_last;
-      res_data_pin  <= res_data;
+      res_ready_q <= res_ready_pin;
     end
   end
 
   brx_pack u_pack (.*, .res_ready(res_ready_q));
 
-  tb_res_sink #(.GRANT_DELAY(12)) u_sink (
-    .clk(clk), .rst_n(rst_n), .res_req(res_req_pin), .res_ready(res_ready_pin), .res_valid(res_valid_pin),
-    .res_last(res_last_pin), .res_data(res_data_pin), .errors(sink_errors), .segments(sink_segments)
+  tb_res_sink #(.TAKE_DELAY(12)) u_sink (
+    .clk(clk), .rst_n(rst_n), .res_ready(res_ready_pin), .res_valid(res_valid), .res_last(res_last),
+    .res_chan(res_chan), .res_data(res_data), .errors(sink_errors), .segments(sink_segments)
   );
 
   // BURSTS
@@ -292,7 +281,7 @@ module tb_brx_pack;
           bursts_done[0], bursts_done[1]));
     check(sink_errors == 0, "result port timing and format");
     check(stall_cycles[0] > 0 && stall_cycles[1] > 0, "both channels were stalled at least once");
-    check(!busy && res_req == 1'b0, "packer idle at the end");
+    check(!busy && res_valid == 1'b0, "packer idle at the end");
     check(late_symbols > 0, $sformatf("symbols given after the stall rose were taken (%0d)", late_symbols));
     $display("tb_brx_pack: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $error("tb_brx_pack failed");

@@ -1,13 +1,13 @@
-// The top's side of the result port: grants segments and checks their timing and format.
+// The top's side of the result port: takes words, rebuilds segments per channel and checks the handshake.
 module tb_res_sink #(
-  parameter int GRANT_DELAY = 3     // longest random wait before a grant
+  parameter int TAKE_DELAY = 3      // longest random wait beyond the shortest take spacing
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        res_req,
   output logic        res_ready,
   input  logic        res_valid,
   input  logic        res_last,
+  input  logic        res_chan,
   input  logic [31:0] res_data,
   output int          errors,
   output int          segments
@@ -17,78 +17,81 @@ module tb_res_sink #(
 
   segment_t queue [$];
 
-  logic        waiting;
-  int          since_grant;
-  int          words;
-  int          delay;
-  logic [31:0] buffer [5];
+  int          wait_cycles;
+  int          words [2];
+  logic [31:0] buffer [2][4];
+  logic        held;
+  logic        held_last;
+  logic        held_chan;
+  logic [31:0] held_data;
 
   initial begin
-    errors    = 0;
-    segments  = 0;
-    res_ready = 1'b0;
-    waiting   = 1'b0;
-    delay     = 0;
+    errors      = 0;
+    segments    = 0;
+    res_ready   = 1'b0;
+    wait_cycles = 0;
+    words       = '{0, 0};
+    held        = 1'b0;
   end
 
   // Pins are read and res_ready is driven at the falling edge, away from the partition's registers.
+  // After a take the port shows the old word for two more cycles, so the next look is three cycles on.
   always @(negedge clk) begin
     res_ready <= 1'b0;
     if (!rst_n) begin
-      waiting <= 1'b0;
-    end else if (!waiting) begin
-      if (res_valid) begin
-        errors <= errors + 1;
-        $error("result word without a grant");
-      end
-      if (res_req) begin
-        if (delay == 0) begin
-          res_ready   <= 1'b1;
-          waiting     <= 1'b1;
-          since_grant <= 1;
-          words       <= 0;
-          delay       <= $urandom_range(GRANT_DELAY, 0);
-        end else begin
-          delay <= delay - 1;
-        end
-      end
+      wait_cycles <= 0;
+      words       <= '{0, 0};
+      held        <= 1'b0;
+    end else if (wait_cycles != 0) begin
+      wait_cycles <= wait_cycles - 1;
     end else begin
-      since_grant <= since_grant + 1;
+      if (held && !(res_valid && res_last == held_last && res_chan == held_chan && res_data == held_data)) begin
+        errors <= errors + 1;
+        $error("a word left the port before it was taken");
+      end
+      held <= 1'b0;
       if (res_valid) begin
-        if (words == 0 && (since_grant < 2 || since_grant > 4)) begin
-          errors <= errors + 1;
-          $error("first word %0d cycles after the grant", since_grant);
-        end
-        if (words > 4) begin
-          errors <= errors + 1;
-          $error("segment longer than five words");
+        if ($urandom_range(TAKE_DELAY, 0) != 0) begin
+          held      <= 1'b1;
+          held_last <= res_last;
+          held_chan <= res_chan;
+          held_data <= res_data;
         end else begin
-          buffer[words] = res_data;
-        end
-        words <= words + 1;
-        if (res_last) begin
-          segment_t s;
-          s.kind    = int'(buffer[0][31:30]);
-          s.channel = int'(buffer[0][29:27]);
-          s.tag     = int'(buffer[0][26:19]);
-          s.number  = int'(buffer[0][18:3]);
-          s.count   = int'(buffer[0][2:0]);
-          for (int k = 0; k < 4; k++) s.payload[k] = (k < words) ? buffer[k+1] : 32'd0;
-          if (s.count != words || s.count < 1 || s.count > 4) begin
-            errors <= errors + 1;
-            $error("segment count %0d against %0d payload words", s.count, words);
+          int c;
+          c = int'(res_chan);
+          res_ready   <= 1'b1;
+          wait_cycles <= 2;
+          if (!res_last) begin
+            if (words[c] == 4) begin
+              errors <= errors + 1;
+              $error("channel %0d: a fifth payload word", c);
+            end else begin
+              buffer[c][words[c]] = res_data;
+              words[c] <= words[c] + 1;
+            end
+          end else if (res_data[2:0] == 3'd0) begin
+            words[c] <= 0;
+          end else begin
+            segment_t s;
+            s.kind    = int'(res_data[31:30]);
+            s.channel = int'(res_data[29:27]);
+            s.tag     = int'(res_data[26:19]);
+            s.number  = int'(res_data[18:3]);
+            s.count   = int'(res_data[2:0]);
+            for (int k = 0; k < 4; k++) s.payload[k] = (k < words[c]) ? buffer[c][k] : 32'd0;
+            if (s.count != words[c] || s.count > 4) begin
+              errors <= errors + 1;
+              $error("channel %0d: segment count %0d against %0d payload words", c, s.count, words[c]);
+            end
+            if (res_data[27] != res_chan) begin
+              errors <= errors + 1;
+              $error("header channel bit against res_chan");
+            end
+            queue.push_back(s);
+            segments <= segments + 1;
+            words[c] <= 0;
           end
-          queue.push_back(s);
-          segments <= segments + 1;
-          waiting  <= 1'b0;
         end
-      end else if (words != 0) begin
-        errors <= errors + 1;
-        $error("gap inside a segment");
-      end else if (since_grant > 4) begin
-        errors <= errors + 1;
-        $error("no word four cycles after the grant");
-        waiting <= 1'b0;
       end
     end
   end

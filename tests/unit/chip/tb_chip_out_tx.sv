@@ -1,4 +1,4 @@
-// Unit test of the result arbiter, output FIFO and byte serializer on the output bus.
+// Unit test of the result collector, output memory and byte serializer on the output bus.
 `timescale 1ns/1ps
 module tb_chip_out_tx;
 
@@ -52,14 +52,15 @@ module tb_chip_out_tx;
   );
 
   // DESIGN UNDER TEST
-  logic [3:0]       res_req = '0;
   logic [3:0]       res_ready;
   logic [3:0]       res_valid = '0;
   logic [3:0]       res_last = '0;
+  logic [3:0]       res_chan = '0;
   logic [3:0][31:0] res_data = '0;
-  logic             room;
+  logic [7:0]       room;
   logic             word_valid;
   logic             word_last;
+  logic [2:0]       word_chan;
   logic [31:0]      word;
   logic             burst_event;
   logic [2:0]       burst_chan;
@@ -72,14 +73,15 @@ module tb_chip_out_tx;
   brx_res_arb u_res_arb (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
-    .res_req     (res_req),
-    .res_ready   (res_ready),
     .res_valid   (res_valid),
     .res_last    (res_last),
+    .res_chan    (res_chan),
     .res_data    (res_data),
+    .res_ready   (res_ready),
     .room        (room),
     .word_valid  (word_valid),
     .word_last   (word_last),
+    .word_chan   (word_chan),
     .word        (word),
     .burst_event (burst_event),
     .burst_chan  (burst_chan)
@@ -92,6 +94,7 @@ module tb_chip_out_tx;
     .out_phase   (out_phase),
     .word_valid  (word_valid),
     .word_last   (word_last),
+    .word_chan   (word_chan),
     .word        (word),
     .room        (room),
     .out_valid   (out_valid),
@@ -125,54 +128,90 @@ module tb_chip_out_tx;
   endtask
 
   // PARTITION MODELS
-  // Each partition offers random segments: a header with kind, local channel
-  // and count, then 1 to 4 payload words, sent two to four cycles after the
-  // grant. The expected words, with the partition number in header bits
-  // 29:28, queue up per partition.
-  logic [31:0] expected [4][$];
+  // Each partition offers random segments of its two channels, word by word with the channels
+  // interleaved: the payload words, then the header with kind, local channel and count. Some
+  // segments end in a header of no words instead, which drops their words. A word stays on the
+  // port until the take has passed the partition's input register. The expected words, with the
+  // partition number in header bits 29:28, queue up per channel.
+  typedef struct {
+    logic        last;
+    logic        chan;
+    logic [31:0] data;
+  } item_t;
+
+  logic [31:0] expected [8][$];
+  item_t       items [4][$];
   int          status_sent [8];
+  int          kept_segments = 0;
   int          segments_sent [4];
   int          protocol_errors = 0;
+  logic [3:0]  ready_q = '0;
+  int          since_take [4];
 
-  for (genvar n = 0; n < 4; n++) begin : g_part
-    initial begin
-      segments_sent[n] = 0;
-      @(posedge rst_n);
+  initial begin
+    for (int n = 0; n < 4; n++) begin
+      item_t lane [2][$];
       for (int s = 0; s < SEGMENTS; s++) begin
         automatic int          count = $urandom_range(1, 4);
         automatic logic        kind = ($urandom_range(0, 3) == 0);
         automatic logic        local_chan = $urandom_range(0, 1);
-        automatic logic [31:0] words [5];
+        automatic logic        dropped = ($urandom_range(0, 9) == 0) && (count < 4);
+        automatic logic [31:0] header;
+        automatic logic [31:0] payload [4];
 
-        words[0] = {1'b0, kind, 2'b00, local_chan, 8'(s), 16'(s * 4 + n), 3'(count)};
-        for (int w = 1; w <= count; w++) words[w] = $urandom();
-        expected[n].push_back(words[0] | {2'b00, 2'(n), 28'd0});
-        for (int w = 1; w <= count; w++) expected[n].push_back(words[w]);
-        if (kind) status_sent[{2'(n), local_chan}]++;
-
-        repeat ($urandom_range(0, 30)) @(posedge clk);
-        res_req[n] <= 1'b1;
-        do @(posedge clk); while (!res_ready[n]);
-        res_req[n] <= 1'b0;
-        repeat ($urandom_range(1, 3)) @(posedge clk);
-        for (int w = 0; w <= count; w++) begin
-          res_valid[n] <= 1'b1;
-          res_last[n]  <= (w == count);
-          res_data[n]  <= words[w];
-          @(posedge clk);
-          if (res_ready[n]) protocol_errors++;
+        header = {1'b0, kind, 2'b00, local_chan, 8'(s), 16'(s * 4 + n), 3'(count)};
+        for (int w = 0; w < count; w++) begin
+          payload[w] = $urandom();
+          lane[local_chan].push_back('{1'b0, local_chan, payload[w]});
         end
-        res_valid[n] <= 1'b0;
-        res_last[n]  <= 1'b0;
-        res_data[n]  <= '0;
-        segments_sent[n]++;
+        if (dropped) begin
+          lane[local_chan].push_back('{1'b1, local_chan, {4'b0000, local_chan, 24'($urandom()), 3'd0}});
+        end else begin
+          lane[local_chan].push_back('{1'b1, local_chan, header});
+          expected[{2'(n), local_chan}].push_back(header | {2'b00, 2'(n), 28'd0});
+          kept_segments++;
+          for (int w = 0; w < count; w++) expected[{2'(n), local_chan}].push_back(payload[w]);
+          if (kind) status_sent[{2'(n), local_chan}]++;
+        end
+      end
+      while (lane[0].size() + lane[1].size() != 0) begin
+        automatic int c = (lane[0].size() == 0) ? 1 : (lane[1].size() == 0) ? 0 : $urandom_range(0, 1);
+        items[n].push_back(lane[c].pop_front());
       end
     end
   end
 
-  // The arbiter grants one segment at a time.
-  always @(posedge clk) begin
-    if ($countones(res_ready) > 1) protocol_errors++;
+  for (genvar n = 0; n < 4; n++) begin : g_part
+    int delay = 0;
+
+    always @(posedge clk) begin
+      ready_q[n] <= res_ready[n];
+      if (!rst_n) begin
+        res_valid[n]  <= 1'b0;
+        since_take[n] <= 8;
+      end else begin
+        since_take[n] <= since_take[n] + 1;
+        if (res_ready[n]) begin
+          if (!res_valid[n] || since_take[n] < 3) protocol_errors++;
+          since_take[n] <= 1;
+        end
+        if (!res_valid[n] || ready_q[n]) begin
+          if (items[n].size() != 0 && delay == 0) begin
+            item_t next;
+            next = items[n].pop_front();
+            res_valid[n] <= 1'b1;
+            res_last[n]  <= next.last;
+            res_chan[n]  <= next.chan;
+            res_data[n]  <= next.data;
+            if (next.last) segments_sent[n]++;
+            delay = ($urandom_range(0, 7) == 0) ? $urandom_range(1, 40) : 0;
+          end else begin
+            res_valid[n] <= 1'b0;
+            if (delay != 0) delay--;
+          end
+        end
+      end
+    end
   end
 
   // OUTPUT BUS PARSER
@@ -212,15 +251,15 @@ module tb_chip_out_tx;
         bytes_left--;
         if (bytes_left == 0) begin
           if (words_left < 0) begin
-            owner = assembled[29:28];
+            owner = assembled[29:27];
             words_left = assembled[2:0];
           end else begin
             words_left--;
           end
           if (expected[owner].size() == 0) begin
-            bus_error($sformatf("word 0x%08x from partition %0d, none expected", assembled, owner));
+            bus_error($sformatf("word 0x%08x of channel %0d, none expected", assembled, owner));
           end else if (assembled != expected[owner][0]) begin
-            bus_error($sformatf("word 0x%08x from partition %0d, expected 0x%08x", assembled, owner, expected[owner][0]));
+            bus_error($sformatf("word 0x%08x of channel %0d, expected 0x%08x", assembled, owner, expected[owner][0]));
             void'(expected[owner].pop_front());
           end else begin
             void'(expected[owner].pop_front());
@@ -236,20 +275,25 @@ module tb_chip_out_tx;
     end
   end
 
-  // A segment starts only with its whole segment stored: the header and the
-  // first payload word are already read, the rest is committed.
+  // A segment starts only from a committed slot, whose header the collector wrote last.
   always @(posedge out_div_clk) begin
-    if (u_out_tx.start && (9'(u_out_fifo.commit_ptr - u_out_fifo.rd_ptr) + 9'd1 < 9'(u_out_tx.next_word[2:0]))) commit_errors++;
+    if (u_out_tx.start && !(u_out_fifo.rd_active && u_out_fifo.pending[u_out_fifo.rd_chan])) commit_errors++;
   end
 
   int room_low_cycles = 0;
 
   always @(posedge clk) begin
     if (burst_event) bursts[burst_chan]++;
-    if (rst_n && !room) room_low_cycles++;
+    if (rst_n && room != 8'hFF) room_low_cycles++;
   end
 
   int idle_bytes;
+
+  function automatic int left_behind();
+    int total = 0;
+    for (int c = 0; c < 8; c++) total += expected[c].size();
+    return total;
+  endfunction
 
   initial begin
     #(2.0e6);
@@ -264,14 +308,15 @@ module tb_chip_out_tx;
     #(200.0);
     core_rst_pad = 1'b1;
 
-    wait (segments_sent[0] + segments_sent[1] + segments_sent[2] + segments_sent[3] == 4 * SEGMENTS);
+    wait (items[0].size() + items[1].size() + items[2].size() + items[3].size() == 0 && res_valid == 4'd0);
     repeat (20000) @(posedge clk);
-    check(segments_seen == 4 * SEGMENTS, $sformatf("all %0d segments leave on the bus, %0d seen", 4 * SEGMENTS, segments_seen));
-    check(bus_errors == 0, "every word in order per partition, MSB first, framed, with an idle byte between segments");
-    check(expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size() == 0, "no word is left behind");
-    check(protocol_errors == 0, "one grant at a time, never during a segment's words");
+    check(segments_sent[0] + segments_sent[1] + segments_sent[2] + segments_sent[3] == 4 * SEGMENTS, "every segment offered");
+    check(segments_seen == kept_segments, $sformatf("all kept segments leave on the bus, %0d seen", segments_seen));
+    check(bus_errors == 0, "every word in order per channel, MSB first, framed, with an idle byte between segments");
+    check(left_behind() == 0, "no word is left behind");
+    check(protocol_errors == 0, "a take only for a word on the port, at most one every three cycles");
     check(commit_errors == 0, "a segment starts only when all its words are stored");
-    check(room_low_cycles > 0, "the FIFO fills up, so the arbiter waits for room");
+    check(room_low_cycles > 0, "slots fill up, so the collector waits for room");
     for (int c = 0; c < 8; c++) begin
       check(bursts[c] == status_sent[c], $sformatf("status segments of channel %0d counted", c));
     end
