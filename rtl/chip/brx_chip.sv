@@ -337,6 +337,7 @@ module brx_chip (
   logic [3:0]       res_chan;
   logic [3:0][31:0] res_data;
   logic [7:0]       slot_room;
+  logic             write_turn;
   logic             word_valid;
   logic             word_last;
   logic [2:0]       word_chan;
@@ -353,6 +354,7 @@ module brx_chip (
     .res_data    (res_data),
     .res_ready   (res_ready),
     .room        (slot_room),
+    .write_turn  (write_turn),
     .word_valid  (word_valid),
     .word_last   (word_last),
     .word_chan   (word_chan),
@@ -370,6 +372,7 @@ module brx_chip (
     .core_rst_n  (rst_n),
     .mem_hold    (mem_hold),
     .out_phase   (out_phase),
+    .write_turn  (write_turn),
     .word_valid  (word_valid),
     .word_last   (word_last),
     .word_chan   (word_chan),

@@ -6,6 +6,7 @@ module brx_out_fifo (
   input  logic        out_phase,     // the next core_clk edge is not an out_div_clk edge
 
   // FROM THE COLLECTOR
+  input  logic        write_turn,    // reads wait for the other cycles
   input  logic        word_valid,
   input  logic        word_last,     // header, which closes the segment
   input  logic [2:0]  word_chan,
@@ -81,7 +82,7 @@ module brx_out_fifo (
 
   // The header is in out_word when its first payload word is read, since the macro holds its output.
   assign count_now  = (rd_index == 3'd1) ? out_word[2:0] : rd_count;
-  assign read_issue = rd_active && !word_valid && !mem_hold && !out_valid && !arrived && (read_flight == 2'd0)
+  assign read_issue = rd_active && !write_turn && !mem_hold && !out_valid && !arrived && (read_flight == 2'd0)
                       && ((rd_index == 3'd0) || (rd_index <= count_now));
   assign read_end   = read_issue && (rd_index != 3'd0) && (rd_index == count_now);
 

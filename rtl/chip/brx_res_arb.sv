@@ -12,6 +12,7 @@ module brx_res_arb (
 
   // OUTPUT MEMORY
   input  logic [7:0]       room,         // per channel: its open segment has a slot
+  output logic             write_turn,   // a word may come this cycle
   output logic             word_valid,
   output logic             word_last,
   output logic [2:0]       word_chan,
@@ -29,8 +30,9 @@ module brx_res_arb (
   logic [1:0] part;
 
   assign part       = phase[2:1];
+  assign write_turn = !phase[0];
   assign word_chan  = {part, res_chan[part]};
-  assign word_valid = !phase[0] && res_valid[part] && room[word_chan];
+  assign word_valid = write_turn && res_valid[part] && room[word_chan];
   assign word_last  = res_last[part];
 
   // The partition sends its local channel in header bit 27, and its own

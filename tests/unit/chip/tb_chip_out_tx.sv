@@ -58,6 +58,7 @@ module tb_chip_out_tx;
   logic [3:0]       res_chan = '0;
   logic [3:0][31:0] res_data = '0;
   logic [7:0]       room;
+  logic             write_turn;
   logic             word_valid;
   logic             word_last;
   logic [2:0]       word_chan;
@@ -79,6 +80,7 @@ module tb_chip_out_tx;
     .res_data    (res_data),
     .res_ready   (res_ready),
     .room        (room),
+    .write_turn  (write_turn),
     .word_valid  (word_valid),
     .word_last   (word_last),
     .word_chan   (word_chan),
@@ -92,6 +94,7 @@ module tb_chip_out_tx;
     .core_rst_n  (rst_n),
     .mem_hold    (1'b0),
     .out_phase   (out_phase),
+    .write_turn  (write_turn),
     .word_valid  (word_valid),
     .word_last   (word_last),
     .word_chan   (word_chan),
