@@ -313,7 +313,7 @@ Results leave in segments. A segment is a header word and one to four payload
 words, each sent as four bytes, most significant byte first. ``out_frame`` is
 high on the first byte of the header. Between segments the bus carries at least
 one idle byte, 0x00 with ``out_frame`` low. A segment is started only when all
-its words are in the output FIFO, so its bytes follow each other without a gap.
+its words are in the output memory, so its bytes follow each other without a gap.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -404,9 +404,10 @@ A burst that is late or not found has no data segments. A burst that is
 aborted or overruns after it has sent data segments keeps them, and ends with
 its status segment at once. A flagged burst has zero in status words 1 to 3.
 The status segment of a burst comes after all its data segments. Segments of
-different bursts are told apart by channel and tag, and their order is free:
-the arbiter takes the four partitions in turn, one whole segment at a time,
-and each partition takes its two channels in turn.
+different bursts are told apart by channel and tag, and their order is free.
+A channel's segments leave in the order in which its partition completed them,
+and the top sends one whole segment at a time, taking the channels with a
+complete segment in turn, partitions first (channels 0, 2, 4, 6, 1, 3, 5, 7).
 
 The measured fields of a decoded burst are held to these tolerances by the
 testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
@@ -676,22 +677,26 @@ inside it. Its ports lie on its north edge, in its own frame.
      - in
      - 2
      - preamble symbol, I sign in bit 1 and Q sign in bit 0
-   * - ``res_req``
-     - out
-     - 1
-     - a whole segment is ready
    * - ``res_ready``
      - in
      - 1
-     - one-cycle grant of one segment
-   * - ``res_valid``, ``res_last``
+     - one-cycle take of the word on the port
+   * - ``res_valid``
      - out
-     - 1, 1
-     - segment word this cycle, last word of the segment
+     - 1
+     - a result word is on the port
+   * - ``res_last``
+     - out
+     - 1
+     - the word is a header, which closes its channel's segment
+   * - ``res_chan``
+     - out
+     - 1
+     - local channel of the word
    * - ``res_data``
      - out
      - 32
-     - segment word
+     - payload word or header
    * - ``cfg_req``, ``cfg_we``
      - in
      - 1, 1
@@ -732,11 +737,20 @@ All times are in ``core_clk`` cycles at the partition pins.
 - ``prm_sym`` answers ``prm_addr`` with a latency of two cycles: the symbol of
   the address that the partition drives in cycle t is at ``prm_sym`` in cycle
   t + 2.
-- The top grants a segment with a one-cycle ``res_ready`` while ``res_req`` is
-  high and its FIFO has room for five words. The partition then sends the
-  segment's words in consecutive cycles with ``res_valid``, starting two to
-  four cycles after the grant, with ``res_last`` on the final word. The top
-  grants that partition again only after ``res_last``.
+- Result words leave one at a time, each held on the port with ``res_valid``
+  until the top takes it with a one-cycle ``res_ready``. The port shows the
+  next word, or drops ``res_valid``, three cycles after the take, and the top
+  looks at the port again no earlier than that (it looks once in eight
+  cycles). The top takes a word only while the segment slot of its channel is
+  free, which stalls that channel's bits in the partition when the output
+  memory is full. Nothing is dropped at the port.
+- A channel's payload words come in bus order, and its header follows the
+  last of them with ``res_last``. Header bits 29:28 are zero. A header with a
+  count of zero carries no segment and tells the top to drop the payload words
+  taken since the channel's last header. The partition sends one after a
+  flagged burst's drop, before its status segment. The two channels' words may
+  interleave, but a channel's next burst sends nothing until its status header
+  has left.
 - The top sends one ``cfg_req`` and waits for ``cfg_ack`` before the next. A
   tap access is answered within 24 cycles and a register within 4.
 - BIST runs while ``bist_start`` is high and the partition's traffic is idle.

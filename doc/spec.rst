@@ -10,8 +10,8 @@ status segment on a byte-wide output bus. The core runs at 130 MHz.
 
 The chip is four copies of one hardened demodulator partition ``brx_demod``
 and a top level ``brx_chip`` with the pad ring, the sample capture, the
-descriptor queue and scheduler, the result arbiter and output FIFO, SPI and the
-register file. The pins, formats and registers are given in the interface
+descriptor queue and scheduler, the result collector and output memory, SPI and
+the register file. The pins, formats and registers are given in the interface
 document. This note gives the plan behind them: the units and their cycle
 budgets, memories, clocks, resets, floorplan, power and test.
 
@@ -23,9 +23,10 @@ Samples and descriptors are captured in the ``smp_clk`` domain and cross to
 descriptors for each channel and hands each channel's oldest descriptor to the
 partition serving it. Each partition writes its two channels' samples into one
 ring buffer per channel, acquires each burst from the ring, and equalizes it
-from the ring at up to 1.41 times real time. Results come back as segments of
-at most four payload words, which the arbiter takes from the four partitions in
-turn into the output FIFO.
+from the ring at up to 1.41 times real time. Results come back one word at a
+time. The top takes them from the four partitions in turn, builds segments of
+at most four payload words in the output memory and sends whole segments on
+the output bus.
 
 .. list-table:: Main rates
    :header-rows: 1
@@ -267,8 +268,12 @@ The slicer takes the nearest grid level on each axis, clipped to the outer
 levels, and gives the Gray-coded bits and the error. The mean squared error of
 the status segment is the sum of |e_n|^2 over the payload symbols divided by
 their number. ``u_pack`` gathers the derandomized bits of each channel into
-words, and holds one segment of up to four payload words for each channel. A
-channel's equalizer waits while its segment buffer is full.
+words and puts each complete word on the result port. A segment's header
+follows its last payload word, with the count of words sent. The port register
+is the packer's only word buffer, so a channel's equalizer waits while that
+channel's next word is complete but the port still holds a word. The stall
+reaches the equalizer one symbol late, and that symbol is kept aside until the
+word leaves. The two channels take the port in turn.
 
 Partition internal interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +421,7 @@ in the runs table.
      - 384
    * - lanes, slicer, derandomizer
      - 200
-   * - segment buffers and packer
+   * - packer and result port
      - 320
    * - tap-table read register, BIST, register bus
      - 200
@@ -432,6 +437,58 @@ Chip top
 
 The top units are those of the architecture. Their behaviour at the pins is
 in the interface document.
+
+Output path
+~~~~~~~~~~~
+
+Segments are assembled in the top, so that no partition holds a segment
+buffer. ``u_res_arb`` looks at one partition's result port on every even
+cycle, each partition once in eight cycles, and takes the word there if the
+word's channel has a free slot. The partition shows its next word three cycles
+after a take, so the five cycles left over keep each look exact. The odd
+cycles leave the memory port to the reader.
+
+``u_out_fifo`` divides its 256 x 32 memory into four slots of eight words for
+each of the eight channels (address channel, slot, index). Payload words are
+written at index 1 to 4 of the channel's open slot as they come, and the
+header at index 0. The header commits the slot, and a header of no words
+resets the open slot instead. The reader takes the channels with committed
+slots in turn, reads the header first and then as many payload words as its
+count gives, and frees the slot after the last read. The serializer
+``u_out_tx`` is unchanged, and it still sees a segment only when every word of
+it is stored.
+
+.. list-table:: Output path rates
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - result words of the chip at 5.12 Msym/s and 6 bits a symbol
+     - 7.7 Mword/s
+   * - takes per partition at one in eight cycles
+     - 16.25 Mword/s
+   * - output bus at two core cycles a byte
+     - 16.25 Mword/s
+   * - reads at one in two cycles
+     - 65 Mword/s
+
+The following cases were considered for this division of work.
+
+- A core reset clears the partitions and the top together, so a segment cut
+  off in the middle leaves no stale slot. The serializer stops at once and
+  sends idle bytes, as before.
+- All eight channels can complete a segment in the same cycle. Each channel
+  has its own slot, and the collector takes one word per cycle, so they queue
+  in the partitions' port registers and take at most two looks each.
+- With four committed slots a channel gets no take. Its word stays on the
+  port, which stalls that channel's bits and the partition's other channel
+  too, since they share the port. Nothing is lost, and the reader frees a
+  slot within eight segments. Slots give each channel 4 of the memory's 51
+  segments, but the bus drains twice the peak rate, so a channel fills its
+  slots only when the bus is held.
+- Memory BIST holds every take and read while it runs, and it overwrites the
+  memory. It must run with the result traffic idle, as before, or stored and
+  open segments are corrupted.
 
 Floorplan
 ---------
@@ -477,9 +534,9 @@ equalizer beside the tap table and back up to the result ports.
 
 The spine is 170 um tall. Its two centre slots, one each side of the lower
 channel's mouth, hold the descriptor-queue memories with their pins facing
-down into a 51 um strip of logic (12 rows). The output FIFO sits at the east
+down into a 51 um strip of logic (12 rows). The output memory sits at the east
 end of the spine. The sample capture and FIFO write side sit at the lower
-channel's mouth, and the scheduler and result arbiter along the strip beside
+channel's mouth, and the scheduler and result collector along the strip beside
 them. Beside an SRAM slot the spine offers 496 free horizontal tracks (121 on
 Metal3 and 375 on Metal5), 475 where a TopMetal1 strap's vias cross, and 808
 elsewhere. The first placements put 493 to 665 nets across the busiest cut,
