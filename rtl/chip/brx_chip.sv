@@ -353,6 +353,7 @@ module brx_chip (
     .res_chan    (res_chan),
     .res_data    (res_data),
     .res_ready   (res_ready),
+    .mem_hold    (mem_hold),
     .room        (slot_room),
     .write_turn  (write_turn),
     .word_valid  (word_valid),

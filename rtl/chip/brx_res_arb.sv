@@ -11,6 +11,7 @@ module brx_res_arb (
   output logic [3:0]       res_ready,
 
   // OUTPUT MEMORY
+  input  logic             mem_hold,     // memory BIST owns the macro
   input  logic [7:0]       room,         // per channel: its open segment has a slot
   output logic             write_turn,   // a word may come this cycle
   output logic             word_valid,
@@ -26,14 +27,23 @@ module brx_res_arb (
   // PARTITION TURNS
   // Each partition is looked at on one even cycle in eight. Its port shows the taken word until
   // the third cycle after the take, and the odd cycles leave the memory free for reads.
+  // The port and its slot room are checked one cycle ahead, to keep the take off the room
+  // multiplexer. A word seen then is still there, and its slot can only have been freed since.
   logic [2:0] phase;
   logic [1:0] part;
+  logic [1:0] next_part;
+  logic [2:0] next_chan;
+  logic       look_valid;
+  logic       look_last;
+  logic [2:0] look_chan;
 
   assign part       = phase[2:1];
+  assign next_part  = part + 2'd1;
+  assign next_chan  = {next_part, res_chan[next_part]};
   assign write_turn = !phase[0];
-  assign word_chan  = {part, res_chan[part]};
-  assign word_valid = write_turn && res_valid[part] && room[word_chan];
-  assign word_last  = res_last[part];
+  assign word_chan  = look_chan;
+  assign word_valid = write_turn && look_valid && !mem_hold;
+  assign word_last  = look_last;
 
   // The partition sends its local channel in header bit 27, and its own
   // number completes the channel in bits 29:28.
@@ -42,11 +52,17 @@ module brx_res_arb (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase       <= '0;
+      look_valid  <= 1'b0;
+      look_last   <= 1'b0;
+      look_chan   <= '0;
       res_ready   <= '0;
       burst_event <= 1'b0;
       burst_chan  <= '0;
     end else begin
       phase       <= phase + 3'd1;
+      look_valid  <= phase[0] && res_valid[next_part] && room[next_chan];
+      look_last   <= res_last[next_part];
+      look_chan   <= next_chan;
       res_ready   <= '0;
       if (word_valid) begin
         res_ready[part] <= 1'b1;

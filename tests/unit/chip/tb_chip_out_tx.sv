@@ -79,6 +79,7 @@ module tb_chip_out_tx;
     .res_chan    (res_chan),
     .res_data    (res_data),
     .res_ready   (res_ready),
+    .mem_hold    (1'b0),
     .room        (room),
     .write_turn  (write_turn),
     .word_valid  (word_valid),
