@@ -483,9 +483,9 @@ The following cases were considered for this division of work.
 - With four committed slots a channel gets no take. Its word stays on the
   port, which stalls that channel's bits and the partition's other channel
   too, since they share the port. Nothing is lost, and the reader frees a
-  slot within eight segments. Slots give each channel 4 of the memory's 51
-  segments, but the bus drains twice the peak rate, so a channel fills its
-  slots only when the bus is held.
+  slot within eight segments. The slots hold 32 segments where a FIFO of the
+  same memory held 51, but the bus drains twice the peak rate, so a channel
+  fills its slots only in a long run of short segments.
 - Memory BIST holds every take and read while it runs, and it overwrites the
   memory. It must run with the result traffic idle, as before, or stored and
   open segments are corrupted.
