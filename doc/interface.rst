@@ -745,12 +745,14 @@ All times are in ``core_clk`` cycles at the partition pins.
   free, which stalls that channel's bits in the partition when the output
   memory is full. Nothing is dropped at the port.
 - A channel's payload words come in bus order, and its header follows the
-  last of them with ``res_last``. Header bits 29:28 are zero. A header with a
-  count of zero carries no segment and tells the top to drop the payload words
-  taken since the channel's last header. The partition sends one after a
-  flagged burst's drop, before its status segment. The two channels' words may
-  interleave, but a channel's next burst sends nothing until its status header
-  has left.
+  last of them with ``res_last``. The header's bits 29:28 and its sequence
+  field are zero, since the top adds the partition number and numbers each
+  channel's segments from 0, starting again after a status segment. A header
+  with a count of zero carries no segment and tells the top to drop the
+  payload words taken since the channel's last header. The partition sends one
+  after a flagged burst's drop, before its status segment. The two channels'
+  words may interleave, but a channel's next burst sends nothing until its
+  status header has left.
 - The top sends one ``cfg_req`` and waits for ``cfg_ack`` before the next. A
   tap access is answered within 24 cycles and a register within 4.
 - BIST runs while ``bist_start`` is high and the partition's traffic is idle.

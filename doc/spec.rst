@@ -451,7 +451,8 @@ cycles leave the memory port to the reader.
 ``u_out_fifo`` divides its 256 x 32 memory into four slots of eight words for
 each of the eight channels (address channel, slot, index). Payload words are
 written at index 1 to 4 of the channel's open slot as they come, and the
-header at index 0. The header commits the slot, and a header of no words
+header at index 0, with the channel's segment number, which the top keeps
+for each channel. The header commits the slot, and a header of no words
 resets the open slot instead. The reader takes the channels with committed
 slots in turn, reads the header first and then as many payload words as its
 count gives, and frees the slot after the last read. The serializer

@@ -30,9 +30,11 @@ module brx_out_fifo (
   // A segment's slot is eight words at {channel, slot, index}: the header at index 0 and the payload
   // words after it. Payload words are written as they come and the header last, which commits the
   // slot, so the reader only sees whole segments. A header of no words drops the open slot's words.
+  // The partitions leave the segment number to be filled in here, and a status segment ends the burst.
   logic [2:0] wr_slot [8];           // with a wrap bit
   logic [2:0] rd_slot [8];
   logic [2:0] index [8];             // payload words in the open slot
+  logic [7:0] number [8];            // next segment number of the burst
   logic [7:0] pending;
   logic       commit;
   logic       forget;
@@ -97,6 +99,7 @@ module brx_out_fifo (
         wr_slot[c] <= '0;
         rd_slot[c] <= '0;
         index[c]   <= '0;
+        number[c]  <= '0;
       end
     end else begin
       if (word_valid) begin
@@ -108,6 +111,11 @@ module brx_out_fifo (
       end
       if (commit) begin
         wr_slot[word_chan] <= wr_slot[word_chan] + 3'd1;
+        if (word[30]) begin
+          number[word_chan] <= '0;
+        end else begin
+          number[word_chan] <= number[word_chan] + 8'd1;
+        end
       end
 
       if (!rd_active) begin
@@ -176,12 +184,12 @@ module brx_out_fifo (
   end
 
   // The data is written only in the cycle after word_valid, so it needs no
-  // enable of its own.
+  // enable of its own. A header takes its segment number on the way.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mem_wdata <= '0;
     end else begin
-      mem_wdata <= word;
+      mem_wdata <= word_last ? (word | {21'd0, number[word_chan], 3'd0}) : word;
     end
   end
 

@@ -46,7 +46,6 @@ module brx_pack (
   logic [1:0]  discard;                 // the top must drop the open segment
   logic [1:0]  accepting;
   logic [1:0]  last_seen;
-  logic [7:0]  segment_number [2];
   logic [11:0] sum_low [2];
   logic [11:0] sum_high [2];
   logic [1:0]  sum_full;                // the sum passed 24 bits and reads as all ones
@@ -187,11 +186,10 @@ module brx_pack (
       late_valid <= '0;
       discard    <= '0;
       for (int c = 0; c < 2; c++) begin
-        fill[c]           <= '0;
-        words_sent[c]     <= '0;
-        segment_number[c] <= '0;
-        late_data[c]      <= '0;
-        late_pairs[c]     <= '0;
+        fill[c]       <= '0;
+        words_sent[c] <= '0;
+        late_data[c]  <= '0;
+        late_pairs[c] <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -233,12 +231,6 @@ module brx_pack (
           discard[c] <= 1'b1;
         end else if (discard_load[c]) begin
           discard[c] <= 1'b0;
-        end
-
-        if (status_end[c]) begin
-          segment_number[c] <= '0;
-        end else if (header_load[c]) begin
-          segment_number[c] <= segment_number[c] + 8'd1;
         end
       end
     end
@@ -430,8 +422,8 @@ module brx_pack (
   assign status_sent = status_end;
 
   // NEXT WORD
-  // Every header closes its segment at the top. A data header of no words is sent after a flagged
-  // burst's drop, and tells the top to forget the words of the open segment.
+  // Every header closes its segment at the top, which also numbers it. A data header of no words is
+  // sent after a flagged burst's drop, and tells the top to forget the words of the open segment.
   // A flagged burst sends zero for its estimates and its error and count.
   logic        next_status;
   logic        next_last;
@@ -443,7 +435,7 @@ module brx_pack (
   assign next_status = status_item[pick];
   assign next_count  = next_status ? 3'd4 : words_sent[pick];
   assign next_last   = next_status ? (st_index == 3'd4) : (discard[pick] || header_ready[pick]);
-  assign header      = {1'b0, next_status, 2'b00, pick, tag[pick], 8'h00, segment_number[pick], next_count};
+  assign header      = {1'b0, next_status, 2'b00, pick, tag[pick], 16'h0000, next_count};
 
   always_comb begin
     case (st_index)

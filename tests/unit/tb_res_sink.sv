@@ -19,6 +19,7 @@ module tb_res_sink #(
 
   int          wait_cycles;
   int          words [2];
+  int          numbers [2];               // the top's segment numbers
   logic [31:0] buffer [2][4];
   logic        held;
   logic        held_last;
@@ -31,6 +32,7 @@ module tb_res_sink #(
     res_ready   = 1'b0;
     wait_cycles = 0;
     words       = '{0, 0};
+    numbers     = '{0, 0};
     held        = 1'b0;
   end
 
@@ -41,6 +43,7 @@ module tb_res_sink #(
     if (!rst_n) begin
       wait_cycles <= 0;
       words       <= '{0, 0};
+      numbers     <= '{0, 0};
       held        <= 1'b0;
     end else if (wait_cycles != 0) begin
       wait_cycles <= wait_cycles - 1;
@@ -76,13 +79,18 @@ module tb_res_sink #(
             s.kind    = int'(res_data[31:30]);
             s.channel = int'(res_data[29:27]);
             s.tag     = int'(res_data[26:19]);
-            s.number  = int'(res_data[18:3]);
+            s.number  = numbers[c];
             s.count   = int'(res_data[2:0]);
             for (int k = 0; k < 4; k++) s.payload[k] = (k < words[c]) ? buffer[c][k] : 32'd0;
             if (s.count != words[c] || s.count > 4) begin
               errors <= errors + 1;
               $error("channel %0d: segment count %0d against %0d payload words", c, s.count, words[c]);
             end
+            if (res_data[18:3] != 16'd0) begin
+              errors <= errors + 1;
+              $error("channel %0d: the partition set the segment number", c);
+            end
+            numbers[c] <= (s.kind == 1) ? 0 : numbers[c] + 1;
             if (res_data[27] != res_chan) begin
               errors <= errors + 1;
               $error("header channel bit against res_chan");

@@ -136,7 +136,7 @@ module tb_chip_out_tx;
   // interleaved: the payload words, then the header with kind, local channel and count. Some
   // segments end in a header of no words instead, which drops their words. A word stays on the
   // port until the take has passed the partition's input register. The expected words, with the
-  // partition number in header bits 29:28, queue up per channel.
+  // partition number in header bits 29:28 and the top's segment number, queue up per channel.
   typedef struct {
     logic        last;
     logic        chan;
@@ -154,7 +154,8 @@ module tb_chip_out_tx;
 
   initial begin
     for (int n = 0; n < 4; n++) begin
-      item_t lane [2][$];
+      automatic item_t lane [2][$];
+      automatic int    number [2] = '{0, 0};
       for (int s = 0; s < SEGMENTS; s++) begin
         automatic int          count = $urandom_range(1, 4);
         automatic logic        kind = ($urandom_range(0, 3) == 0);
@@ -163,7 +164,7 @@ module tb_chip_out_tx;
         automatic logic [31:0] header;
         automatic logic [31:0] payload [4];
 
-        header = {1'b0, kind, 2'b00, local_chan, 8'(s), 16'(s * 4 + n), 3'(count)};
+        header = {1'b0, kind, 2'b00, local_chan, 8'(s), 16'd0, 3'(count)};
         for (int w = 0; w < count; w++) begin
           payload[w] = $urandom();
           lane[local_chan].push_back('{1'b0, local_chan, payload[w]});
@@ -172,7 +173,8 @@ module tb_chip_out_tx;
           lane[local_chan].push_back('{1'b1, local_chan, {4'b0000, local_chan, 24'($urandom()), 3'd0}});
         end else begin
           lane[local_chan].push_back('{1'b1, local_chan, header});
-          expected[{2'(n), local_chan}].push_back(header | {2'b00, 2'(n), 28'd0});
+          expected[{2'(n), local_chan}].push_back(header | {2'b00, 2'(n), 28'd0} | {21'd0, 8'(number[local_chan]), 3'd0});
+          number[local_chan] = kind ? 0 : number[local_chan] + 1;
           kept_segments++;
           for (int w = 0; w < count; w++) expected[{2'(n), local_chan}].push_back(payload[w]);
           if (kind) status_sent[{2'(n), local_chan}]++;
