@@ -738,10 +738,10 @@ All times are in ``core_clk`` cycles at the partition pins.
   the address that the partition drives in cycle t is at ``prm_sym`` in cycle
   t + 2.
 - Result words leave one at a time, each held on the port with ``res_valid``
-  until the top takes it with a one-cycle ``res_ready``. The port shows the
-  next word, or drops ``res_valid``, three cycles after the take, and the top
-  looks at the port again no earlier than that (it looks once in eight
-  cycles). The top takes a word only while the segment slot of its channel is
+  until the top takes it with a one-cycle ``res_ready``. When ``res_ready`` is
+  high in cycle t, the port shows the next word, or drops ``res_valid``, from
+  cycle t + 2, and the top looks at the port again no earlier than that (it
+  looks once in eight cycles). The top takes a word only while the segment slot of its channel is
   free, which stalls that channel's bits in the partition when the output
   memory is full. Nothing is dropped at the port.
 - A channel's payload words come in bus order, and its header follows the
