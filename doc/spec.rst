@@ -489,7 +489,8 @@ The following cases were considered for this division of work.
   fills its slots only in a long run of short segments.
 - Memory BIST holds every take and read while it runs, and it overwrites the
   memory. It must run with the result traffic idle, as before, or stored and
-  open segments are corrupted.
+  open segments are corrupted, and a segment being read out gets idle bytes
+  inside it.
 
 Floorplan
 ---------

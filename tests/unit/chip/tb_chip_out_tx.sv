@@ -58,6 +58,7 @@ module tb_chip_out_tx;
   logic [3:0]       res_chan = '0;
   logic [3:0][31:0] res_data = '0;
   logic [7:0]       room;
+  logic             mem_hold = 1'b0;
   logic             write_turn;
   logic             word_valid;
   logic             word_last;
@@ -79,7 +80,7 @@ module tb_chip_out_tx;
     .res_chan    (res_chan),
     .res_data    (res_data),
     .res_ready   (res_ready),
-    .mem_hold    (1'b0),
+    .mem_hold    (mem_hold),
     .room        (room),
     .write_turn  (write_turn),
     .word_valid  (word_valid),
@@ -93,7 +94,7 @@ module tb_chip_out_tx;
   brx_out_fifo u_out_fifo (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
-    .mem_hold    (1'b0),
+    .mem_hold    (mem_hold),
     .out_phase   (out_phase),
     .write_turn  (write_turn),
     .word_valid  (word_valid),
@@ -220,6 +221,30 @@ module tb_chip_out_tx;
     end
   end
 
+  // MEMORY HOLD
+  // Short holds, as a BIST run would give without its memory traffic, come now and then. No word
+  // may be taken and no memory access made while one lasts. A hold only starts between segments
+  // on the bus, since one that stops the reads of a segment in progress breaks it up.
+  int hold_cycles = 0;
+  int hold_errors = 0;
+  int hold_left = 0;
+
+  always @(posedge clk) begin
+    if (hold_left != 0) begin
+      hold_left <= hold_left - 1;
+      mem_hold  <= (hold_left != 1);
+    end else if (rst_n && $urandom_range(0, 99) == 0 && !u_out_fifo.rd_active && !out_valid
+                 && !u_out_fifo.arrived && (u_out_fifo.read_flight == 2'd0)
+                 && !u_out_tx.in_segment && !u_out_tx.next_valid) begin
+      hold_left <= $urandom_range(30, 2);
+      mem_hold  <= 1'b1;
+    end
+    if (mem_hold) begin
+      hold_cycles++;
+      if (word_valid || u_out_fifo.read_issue) hold_errors++;
+    end
+  end
+
   // OUTPUT BUS PARSER
   // The byte launched at one edge is sampled at the next.
   int   bus_errors = 0;
@@ -322,6 +347,7 @@ module tb_chip_out_tx;
     check(left_behind() == 0, "no word is left behind");
     check(protocol_errors == 0, "a take only for a word on the port, at most one every three cycles");
     check(commit_errors == 0, "a segment starts only when all its words are stored");
+    check(hold_cycles > 0 && hold_errors == 0, $sformatf("no take or memory access in %0d held cycles", hold_cycles));
     check(room_low_cycles > 0, "slots fill up, so the collector waits for room");
     for (int c = 0; c < 8; c++) begin
       check(bursts[c] == status_sent[c], $sformatf("status segments of channel %0d counted", c));
