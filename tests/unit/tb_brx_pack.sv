@@ -242,6 +242,22 @@ module tb_brx_pack;
     end
   end
 
+  // PORT TURNS
+  // When both channels have a word or header ready, the port goes to the one it did not serve last.
+  int turn_errors = 0;
+  int both_ready = 0;
+  int last_served = 1;
+
+  always @(posedge clk) begin
+    if (rst_n && u_pack.load) begin
+      if (u_pack.has_item == 2'b11) begin
+        both_ready++;
+        if (int'(u_pack.pick) == last_served) turn_errors++;
+      end
+      last_served = int'(u_pack.pick);
+    end
+  end
+
   // SCENARIO
   initial begin
     running      = '{0, 0};
@@ -282,6 +298,8 @@ module tb_brx_pack;
     check(sink_errors == 0, "result port timing and format");
     check(stall_cycles[0] > 0 && stall_cycles[1] > 0, "both channels were stalled at least once");
     check(!busy && res_valid == 1'b0, "packer idle at the end");
+    check(both_ready > 0 && turn_errors == 0,
+          $sformatf("the channels take the port in turn (%0d loads with both ready)", both_ready));
     check(late_symbols > 0, $sformatf("symbols given after the stall rose were taken (%0d)", late_symbols));
     $display("tb_brx_pack: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $error("tb_brx_pack failed");
