@@ -89,7 +89,8 @@
       "+test=descriptors",
       "+test=spi_taps",
       "+test=modulations",
-      "+test=bist"
+      "+test=bist",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -73,7 +73,8 @@
       "+test=descriptors",
       "+test=spi_taps",
       "+test=modulations",
-      "+test=bist"
+      "+test=bist",
+      "+test=edges"
     ],
     "instance": "dut.u_demod0"
   },

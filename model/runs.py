@@ -2,9 +2,9 @@ import numpy as np
 
 from . import bus, coding, receiver
 from .coding import QPSK, QAM16, QAM64
-from .scenario import (ABORTED, DECODED, DROPPED, FLAGS, FLUSHED, LATE, LOST, NOT_FOUND,
+from .scenario import (ABORTED, DECODED, DROPPED, EQ_STEP, FLAGS, FLUSHED, LATE, LOST, NOT_FOUND,
                        PARTITION_SLOTS, PATTERN_SEQUENCES, TOP_PREAMBLE_LENGTH, Case, partition_of,
-                       pattern_codes, tap_address)
+                       partition_register, pattern_codes, tap_address)
 from .transmitter import Profile
 
 ID_VALUE = 0x42525801
@@ -624,6 +624,76 @@ def bist():
     return case
 
 
+EQ_STEP_RESET = 0x74
+FROZEN_STEPS = 0xFF
+LATE_FIRST_PULSE = 200
+EARLY_DESCRIPTOR_CYCLE = 100
+WEAK = (40, 50)  # input LSB, below the gain's exponent 8
+SPI_TAP_VALUE = 0x1C000000
+
+
+def edges():
+    profiles = {0: profile(0, 64, 0x3C5A)}
+    case = Case("edges", 909, 0, first_pulse=LATE_FIRST_PULSE)
+    case.tags = Tags()
+    case.quiet_channels = {0, 2, 4, 6}
+
+    # a good descriptor between the release of smp_rst_n and the first frame pulse
+    early = coding.pack_descriptor(3, 1, 0xFFFF00, 10, QPSK, 0, 250)
+    case.lane.place_at(bus.descriptor_bits(early), EARLY_DESCRIPTOR_CYCLE, "before the first pulse")
+
+    case.after_core_reset(FIRST_SPI)
+    case.script.read(REGISTER_ID, ID_VALUE)
+    case.script.read(REGISTER_STATUS, 0xC, 0xC)
+
+    # EQ_STEP from reset, then steps that hold every tap at its seed
+    for partition in range(4):
+        case.script.read(partition_register(partition, EQ_STEP), EQ_STEP_RESET, 0xFF)
+    ready = 0
+    for partition in range(4):
+        ready = case.set_eq_step(partition, FROZEN_STEPS)
+        case.script.read(partition_register(partition, EQ_STEP), FROZEN_STEPS, 0xFF)
+    ready = max(ready, case.set_profile(0, profiles[0]))
+    loaded = load_entries(case, [(partition, 1) for partition in range(4)] + [(0, 2)])
+    first = timestamp_after(case, loaded) + 16
+
+    # Silent payloads at the window's edges: with the taps held and no noise, the equalizer gives
+    # exactly zero, which the slicer must take to the upper level.
+    silent = {}
+    for channel, offset in ((0, 3), (2, -4), (4, 3), (6, -4)):
+        burst = case.new_burst(channel, 1, first + 3 * channel, 48, QPSK, 0, case.tags(channel),
+                               offset=offset, fraction=0.0)
+        burst.silent_from = 8
+        case.send(burst, ready)
+        silent[channel] = burst
+
+    # weak bursts on partition 0, one on an entry that an SPI write changes in its middle
+    weak = case.new_burst(0, 2, next_start(case, silent[0], gap_symbols=6), 300, QAM16, 0,
+                          case.tags(0), amplitude=WEAK, frequency=(1300, 1500))
+    case.send(weak, ready)
+    tap4 = tap_address(0, 2, 4)
+    written = case.script.write(tap4, SPI_TAP_VALUE, case.ready_cycle(weak) + bus.cycles_of_us(30))
+    case.entry_event(0, 2, written + bus.SPI_WRITE_DONE, ("tap", 4, SPI_TAP_VALUE))
+    case.script.read(tap4, 0x00000000, 0xF000F000, finished_by(case, weak)[1] + bus.cycles_of_us(5))
+    last = case.new_burst(0, 1, next_start(case, weak, gap_symbols=6), 100, QPSK, 0, case.tags(0),
+                          amplitude=WEAK, frequency=(1300, 1500))
+    case.send(last, ready)
+
+    start = first + 40
+    for offset, modulation, length in ((-4, QPSK, 120), (None, QAM16, 150)):
+        burst = case.new_burst(1, 1, start, length, modulation, 0, case.tags(1), offset=offset,
+                               fraction=0.0 if offset is not None else 0.25, amplitude=WEAK,
+                               frequency=(1300, 1500))
+        case.send(burst, ready)
+        start = next_start(case, burst, gap_symbols=6)
+
+    read_burst_counters(case, end_reads_cycle(case))
+    case.finish()
+    if weak.decoded.taps[4] & 0xF000F000:
+        raise ValueError(f"edges: the write-back of tap 4 is 0x{weak.decoded.taps[4]:08x}")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "rates": rates,
@@ -634,6 +704,7 @@ RUNS = {
     "resets": resets,
     "modulations": modulations,
     "bist": bist,
+    "edges": edges,
 }
 
 

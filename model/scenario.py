@@ -30,10 +30,16 @@ TOP_RATE_STEP = 0x0008
 TOP_PREAMBLE = 0x0010
 TOP_PREAMBLE_LENGTH = 0x0014
 TOP_SEED = 0x0015
+EQ_STEP = 0x800
+DEFAULT_STEPS = (receiver.TRAINING_STEP, receiver.TRACKING_STEP)
 
 
 def tap_address(partition, modem, tap):
     return 0x4000 + 0x1000 * partition + 8 * modem + tap
+
+
+def partition_register(partition, offset):
+    return 0x4000 + 0x1000 * partition + offset
 
 
 def partition_of(channel):
@@ -54,13 +60,13 @@ PATTERN_SEQUENCES = (1259, 1721, 2231, 3793)
 
 
 class Case:
-    def __init__(self, name, seed, cycles):
+    def __init__(self, name, seed, cycles, first_pulse=48):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.cycles = cycles
         self.script = bus.Script()
         self.lane = bus.Lane()
-        self.segments = [bus.Segment(first_pulse=48)]
+        self.segments = [bus.Segment(first_pulse=first_pulse)]
         self.profiles = {}
         self.rate_steps = [0] * 8
         self.bursts = []
@@ -68,6 +74,8 @@ class Case:
         self.entry_events = {}
         self.redraws = 0
         self.streams = {}
+        self.eq_steps = [DEFAULT_STEPS] * 4
+        self.quiet_channels = set()  # channels whose samples carry no noise
         self.script.add(0, f"core_reset {bus.RESET_NS}")
         self.script.add(0, f"smp_reset {bus.RESET_NS}")
         self.core_epoch = 0
@@ -97,6 +105,11 @@ class Case:
         self.rate_steps[channel] = step
         value = step if register is None else register
         return self.script.write(TOP_RATE_STEP + channel, value, not_before) + bus.SPI_WRITE_DONE
+
+    def set_eq_step(self, partition, value, not_before=0):
+        self.eq_steps[partition] = (value & 0xF, value >> 4 & 0xF)
+        written = self.script.write(partition_register(partition, EQ_STEP), value, not_before)
+        return written + bus.SPI_WRITE_DONE
 
     def load_entry(self, partition, modem, entry=receiver.FLAT_ENTRY, not_before=0):
         last = not_before
@@ -149,6 +162,7 @@ class Case:
         burst = Burst(channel, modem, start, length, modulation, profile, tag, rate_step=step)
         burst.segment = len(self.segments) - 1 if segment is None else segment
         burst.transmitted = transmitted
+        burst.steps = self.eq_steps[partition_of(channel)]
         if amplitude is None:
             amplitude = (140, 215) if modulation == coding.QAM64 else (140, 250)
         burst.draw = dict(offset=offset, fraction=fraction, frequency=frequency,
@@ -224,6 +238,8 @@ class Case:
                         count = max(count, burst.first_sample + 2 * total + 96)
                 noise = NOISE_SIGMA * (self.rng.standard_normal(count)
                                        + 1j * self.rng.standard_normal(count))
+                if channel in self.quiet_channels:
+                    noise[:] = 0
                 self.streams[index, channel] = dict(step=step, clean=np.zeros(count, dtype=complex),
                                                     noise=noise)
         for burst in self.bursts:
@@ -334,16 +350,27 @@ class Case:
             nominal, candidates = self.seed_candidates(key, start)
             stream = self.streams[burst.segment, burst.channel]["samples"]
             profile = self.profiles[burst.profile]
+            known = len(burst.data)
+            if burst.silent_from is not None:
+                known = burst.silent_from * coding.bits_per_symbol(burst.modulation)
             results = []
             for seed in candidates:
                 for edges in ("zero", "ring"):
-                    decoded = receiver.decode(stream, burst, profile, seed, edges)
-                    if decoded.bits is None or np.any(decoded.bits != burst.data):
+                    decoded = receiver.decode(stream, burst, profile, seed, edges, burst.steps)
+                    if decoded.bits is None or np.any(decoded.bits[:known] != burst.data[:known]):
                         errors = "not found" if decoded.bits is None else \
-                            f"{int(np.sum(decoded.bits != burst.data))} bit errors"
+                            f"{int(np.sum(decoded.bits[:known] != burst.data[:known]))} bit errors"
                         raise ValueError(f"{self.name}: channel {burst.channel} tag {burst.tag}: "
                                          f"reference receiver gives {errors}")
                     results.append((seed == nominal and edges == "zero", decoded))
+
+            # Silent symbols have no sent bits, so they expect what every decoding slices.
+            if known < len(burst.data):
+                tails = {tuple(decoded.bits[known:]) for _, decoded in results}
+                if len(tails) > 1:
+                    raise ValueError(f"{self.name}: channel {burst.channel} tag {burst.tag}: "
+                                     f"silent symbols slice differently between decodings")
+                burst.data[known:] = results[0][1].bits[known:]
             burst.decoded = next(decoded for is_nominal, decoded in results if is_nominal)
             burst.decodes = [decoded for _, decoded in results]
             end = self.end_window(burst, start)

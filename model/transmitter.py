@@ -36,6 +36,7 @@ class Burst:
     data: np.ndarray = field(default=None, repr=False)
     transmitted: bool = True
     segment: int = 0
+    silent_from: int = None  # payload symbols from this one on are sent as zero
 
     @property
     def first_sample(self):
@@ -58,6 +59,8 @@ def burst_symbols(burst, profile):
     preamble = profile.symbols() * coding.PREAMBLE_LEVEL / coding.GRID_RMS
     sent = coding.randomize(burst.data, profile.seed)
     payload = coding.symbol_bits_to_levels(sent, burst.modulation) / coding.GRID_RMS
+    if burst.silent_from is not None:
+        payload[burst.silent_from:] = 0
     return np.concatenate([preamble, payload])
 
 

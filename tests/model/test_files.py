@@ -89,7 +89,9 @@ def test_case_files_decode_on_their_own(name):
         assert block["status"] & 0xFFF == fields["length"]
         if block["status"] >> 28 or fields["length"] > 1000:
             continue
-        decoded = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY)
+        steps = registers.get(0x4800 + 0x1000 * (burst.channel // 2), 0x74)
+        decoded = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY,
+                                  steps=(steps & 0xF, steps >> 4 & 0xF))
         assert coding.pack_words(decoded.bits) == block["words"], f"tag {block['tag']}"
         checked += 1
     assert checked > 0
