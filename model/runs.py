@@ -630,6 +630,26 @@ LATE_FIRST_PULSE = 200
 EARLY_DESCRIPTOR_CYCLE = 100
 WEAK = (40, 50)  # input LSB, below the gain's exponent 8
 SPI_TAP_VALUE = 0x1C000000
+SPOKEN_SYMBOLS = 8
+LEAD_OUT = (0, 0, 1, 1, 0, 0, 1, 1)  # sent bits of the last four symbols before the silence
+
+
+def fall_silent(case, burst):
+    """Silence after the first symbols. The last four symbols before it alternate between
+    -(1+j) and +(1+j), so that the taps' first updates in the silence take the equalizer's output
+    to exactly -1 in both axes at the second silent symbol, next to the slicer's zero threshold."""
+    burst.silent_from = SPOKEN_SYMBOLS
+    end = 2 * SPOKEN_SYMBOLS
+    lfsr = coding.lfsr_sequence(case.profiles[burst.profile].seed, end)
+    burst.data[end - len(LEAD_OUT):end] = np.array(LEAD_OUT, dtype=np.uint8) ^ lfsr[end - len(LEAD_OUT):]
+
+
+def check_silence(case, burst):
+    sliced = coding.randomize(burst.data, case.profiles[burst.profile].seed)
+    second = sliced[2 * SPOKEN_SYMBOLS + 2:2 * SPOKEN_SYMBOLS + 4]
+    if list(second) != [0, 0]:
+        raise ValueError(f"edges: channel {burst.channel} tag {burst.tag} slices its second silent "
+                         f"symbol to bits {list(second)}, not below zero")
 
 
 def edges():
@@ -663,7 +683,7 @@ def edges():
     for channel, offset in ((0, 3), (2, -4), (4, 3), (6, -4)):
         burst = case.new_burst(channel, 1, first + 3 * channel, 48, QPSK, 0, case.tags(channel),
                                offset=offset, fraction=0.0)
-        burst.silent_from = 8
+        fall_silent(case, burst)
         case.send(burst, ready)
         silent[channel] = burst
 
@@ -689,6 +709,8 @@ def edges():
 
     read_burst_counters(case, end_reads_cycle(case))
     case.finish()
+    for burst in silent.values():
+        check_silence(case, burst)
     if weak.decoded.taps[4] & 0xF000F000:
         raise ValueError(f"edges: the write-back of tap 4 is 0x{weak.decoded.taps[4]:08x}")
     return case
