@@ -27,8 +27,9 @@ order, a burst changed after its descriptor went out and a burst that may or
 may not have ended at an smp reset. They also check how an smp reset divides
 a channel's open descriptors between aborted and flushed, and that the MSE
 bound of a one-symbol burst covers the allowed deviation. One test decodes
-every committed case from its three files alone, which checks the writer, the
-framing and the placement of the lower rates' samples, and another checks
+every committed case from its three files alone, with the steps that its
+script writes to ``EQ_STEP``, which checks the writer, the framing and the
+placement of the lower rates' samples, and another checks
 from the files that every aborted burst was still in flight at its reset.
 
 Reference model
@@ -57,6 +58,12 @@ pulse. The channel then applies, per burst:
 - white Gaussian noise of 0.3 LSB RMS per axis, then rounding to integers.
 
 With the rounding noise this is a signal-to-noise ratio of 47 to 53 dB.
+
+The ``edges`` run departs from this where it tests a limit: some of its
+bursts sit at the window's edge (-4 or +3 samples, no fraction), are as weak
+as 40 to 50 LSB (about 38 dB), or lie on channels without noise, and their
+payload may fall silent after its first symbols.
+
 Lower rates use the same description in the channel's own samples, placed in
 the frames whose timestamp is a multiple of 2^k. Slots that a channel does not
 use, and every slot outside a timebase, carry random values that the chip must
@@ -353,8 +360,24 @@ run uses are loaded with the flat entry. Times are sample-bus time.
      - One burst, then ``bist_en`` high. ``bist_done`` is checked low before,
        and done without fail 700 us later, with ``STATUS`` and each
        partition's ``DEMOD_STATUS``. ``ID`` is read after ``bist_en`` falls.
+   * - ``edges``
+     - 0.43 ms
+     - 8 decoded
+     - A good descriptor between the release of ``smp_rst_n`` and the first
+       frame pulse, which must be ignored. ``EQ_STEP`` read at its reset
+       value in every partition, then written to 0xFF and read back, which
+       holds every tap at its seed. One QPSK burst a partition on channels
+       0, 2, 4 and 6 with its peak at the window's edge (offset -4 or +3),
+       no noise and a payload that is silent from its ninth symbol. The
+       equalizer then gives exactly zero, and at the second silent symbol
+       exactly -1, which the symbols before the silence set up through the
+       taps' first updates. Four bursts at 40 to 50 LSB on
+       partition 0, one of them at the window's edge, and an SPI write to
+       tap 4 of a weak burst's entry in its middle with no other access to
+       the partition until its write-back, after which the tap must read
+       as the write-back.
 
-All runs together are 5.7 ms of sample-bus time and 3.4 MB of files.
+All runs together are 6.1 ms of sample-bus time and 3.6 MB of files.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -400,6 +423,74 @@ fix.
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants from all the RTL and
+20 from its control logic at each level, and a mutant counts as caught when
+a run fails. The partition's draw lies inside ``brx_demod``, tested where it
+stands in the chip. The ``edges`` run was added for the survivors of the first
+runs, and each of its checks was first seen to fail on a hand-made copy of
+the RTL with the survivor's change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (commit 7c6a554)
+     - after (commit 343deaf)
+     - bar
+   * - ``brx_demod``, all
+     - 21 of 30 (70%)
+     - 24 of 30 (80%)
+     - 85%
+   * - ``brx_chip``, all
+     - 21 of 30 (70%)
+     - 24 of 30 (80%)
+     - 85%
+
+The control draws passed before and after. The survivors left are these.
+We found no stimulus within the documents that shows them at the pins.
+
+- Chip, serializer's take without the advance term: the next word is then
+  taken a cycle later, still before it is needed. The byte stream of
+  ``workload`` and ``descriptors`` was identical, byte for byte and edge for
+  edge, on a copy with this change.
+- Chip, packer's full flag with ``fill[3]`` forced high in ``fill >= 32``:
+  for a 6-bit count the comparison depends on bit 5 alone, so the mutant is
+  equivalent. The proof did not finish at the chip's size.
+- Chip, partition BIST settle counter not cleared in its idle state: it is
+  cleared when ``bist_start`` rises, before it is used, so the mutant is
+  equivalent.
+- Chip, first stage of a partition's reset synchronizer stuck high: that
+  partition leaves reset one core cycle before the others, which no
+  handshake at the pins can see.
+- Chip (a ring) and partition (the tap table), a macro reading through on
+  writes (``A_REN`` high on a write): only the macro output in the cycle after a
+  write changes, which no read capture uses. At the partition's pins this
+  reaches ``cfg_rdata`` only with the acknowledgement of a tap write, which
+  the interface does not define.
+- Chip, descriptor register of the queue cleared while BIST holds the
+  memories: it differs only for a descriptor that arrives in the cycle
+  before a BIST run starts, which the documents do not define.
+- Partition, bit 3 of lane 0's real product: the filter drops the four low
+  bits of every product, so the bit reaches only the rounding of a tap
+  update, by two units of 2^-16 at most. The chip's symbols differ from the reference's
+  by a few units, so no read-back or error figure resolves it.
+- Partition, lowest bit of one entry of the sine table: at most half a grid
+  unit on the symbols whose phase falls in that step.
+- Partition, bit 5 of the whole preamble sum's Q part forced low: a complex
+  error of 32 LSB in C, which moves phase and gain by at most 1.6% at the
+  40 to 50 LSB bursts of ``edges``. Weaker bursts bring the spread of
+  the frequency estimate close to its tolerance. A copy with this
+  change kept every estimate and error figure within its bound.
+- Partition, the test-mode input of the reset mux stuck high: it acts only
+  with ``test_mode`` high, which no run applies, since the documents define
+  test mode for scan alone and the RTL has no chains.
+- Partition, lane 0 taking delay-line positions from before the burst: the
+  specification leaves their content open, and the reference decodes with
+  both readings.
+
 Readings and limits of the specification
 ----------------------------------------
 
@@ -443,6 +534,11 @@ Where the documents leave a choice, we read them as follows:
 - The tap table keeps its contents over a core reset, but the runs load it
   again.
 - BIST takes less than 700 us. The specification gives no figure.
+- A value exactly on a slicer threshold takes the level above it, as in the
+  model's rounding. The specification only asks for the nearest level.
+- A silent payload symbol has no sent bits. The case expects what every
+  decoding of the reference slices, and the generator stops if two
+  decodings differ.
 
 Weaknesses
 ----------
@@ -459,8 +555,8 @@ Weaknesses
   interpolator and derotator. The bound is loose on short bursts, several
   times the reference's error.
 - No run provokes the overrun flag, a misplaced ``smp_frame``
-  (``FRAME_ERRORS``), or other values of ``EQ_STEP`` and
-  ``DETECT_THRESHOLD``.
+  (``FRAME_ERRORS``), values of ``EQ_STEP`` other than the reset value and
+  0xFF, or other values of ``DETECT_THRESHOLD``.
 - Screening keeps only channels on which the reference meets the tolerances
   with margin. It has redrawn no burst so far, but a change of seeds can make
   it redraw some.

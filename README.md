@@ -25,8 +25,8 @@ otherwise.
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, RTL, workload run | `signoff run --only bench`, both levels |
-| bench runs on the RTL | all pass | 9 of 9 pass, 13 s in all | same |
-| mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (21), control passes, both levels | `signoff run --only mutants` |
+| bench runs on the RTL | all pass | 10 of 10 pass, 13 to 16 s in all (343deaf) | same |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 80% of 30 (24), top 80% of 30 (24), control passes at both levels (343deaf) | `signoff run --only mutants` |
 | die area | <= 7 mm2 | 6.98 mm2 (3440 x 2030 um) | chip floorplan |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
 | partition cells at synthesis | about 270,000 um2 with scan | 419,000 um2 before scan, 3,901 flops | runs/demod_synth.rst, CI synthesis |
@@ -42,7 +42,7 @@ otherwise.
 Closed:
 - specification, interface, design review and verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, and the chip
-  testbench, which passes all nine runs on the RTL at both levels
+  testbench, which passes all ten runs on the RTL at both levels
 - synthesis of both levels, the chip floorplan with its pad ring and its
   placement, the partition floorplan at its real outline
 
@@ -52,8 +52,9 @@ Open (see `signoff/pending`):
   filled layout only in a taller trial outline.
 - The chip's spine overflows in global routing at its planned 170 um.
 - Placed-timing gate: 9 unconstrained endpoints at the top in func.
-- Mutants run in CI: 21 of 30 caught at each level against a bar of 85%
-  (control mutants pass); the survivors need better tests (`signoff/pending`).
+- Mutants run in CI: 24 of 30 caught at the partition and 24 of 30 at the
+  top, against a bar of 85% (control mutants pass). The survivors left show
+  nothing at the pins that the documents define (verification plan, Mutants).
 - Coverage, gate-level simulation, equivalence and every layout, timing and
   deck check of sign-off have not been run yet.
 
