@@ -467,7 +467,9 @@ We found no stimulus within the documents that shows them at the pins.
   handshake at the pins can see.
 - Chip (a ring) and partition (the tap table), a macro reading through on
   writes (``A_REN`` high on a write): only the macro output in the cycle after a
-  write changes, which no read capture uses. At the partition's pins this
+  write changes, which no read capture uses. With every ring reading
+  through on a copy, the byte streams of ``workload``, ``descriptors`` and
+  ``rates`` were identical. At the partition's pins this
   reaches ``cfg_rdata`` only with the acknowledgement of a tap write, which
   the interface does not define.
 - Chip, descriptor register of the queue cleared while BIST holds the
