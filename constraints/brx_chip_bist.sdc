@@ -69,11 +69,10 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # TEST AND BIST PINS
 # The scan pins are static here, and the tester reads bist_done and bist_fail
 # once the engines stop, so the whole period is inside the chip.
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 0.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
+set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
 
 # RESETS
 # Both pad resets only clear and release synchronizers, so each is bounded to

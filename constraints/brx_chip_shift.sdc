@@ -37,15 +37,14 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
-# The tester drives and samples every pin against core_clk with 60% of the
+# The tester drives and samples every pin against core_clk at the pin, with 60% of the
 # shift period outside the chip.
-set outside [at_mean_arrival core_clk]
 set inputs [get_ports {smp_i[*] smp_q[*] smp_frame smp_desc spi_mosi spi_cs_n scan_in[*] scan_en bist_en}]
-set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
-set_input_delay {*}$outside -min 0.30 $inputs
+set_input_delay -clock core_clk -max [expr {0.60 * $period}] $inputs
+set_input_delay -clock core_clk -min 0.30 $inputs
 set outputs [get_ports {out_data[*] out_frame spi_miso scan_out[*] bist_done bist_fail}]
-set_output_delay {*}$outside -max [expr {0.60 * $period}] $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+set_output_delay -clock core_clk -max [expr {0.60 * $period}] $outputs
+set_output_delay -clock core_clk -min 0.0 $outputs
 
 # RESETS
 # The pad resets reach every flop directly in test mode, through the reset

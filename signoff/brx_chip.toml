@@ -41,7 +41,7 @@ sdc = ["constraints/brx_chip_bist.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_demod*/scan_in*"]
 stage = "layout"
 reason = "the top's flops join the scan chains after the first global placement"
 
@@ -82,3 +82,9 @@ name = "*"
 modes = ["shift"]
 input_pct = [4, 60]
 output_pct = [0, 60]
+
+# The board's 10 pF load on every output lies above the output pads' Liberty limits of slew and capacitance,
+# though within the range of their delay tables, so those pins are held to the constraints' own limits.
+[[timing.macro_pin]]
+name = ["u_pads.u_pad_*/pad"]
+reason = "the board load of the specification exceeds the pad cells' own limits, inside their characterized tables"
