@@ -94,24 +94,6 @@ proc uncovered {cells} {
     return $centres
 }
 
-# A clock net that drives the fanout limit of 8 already takes no spare flop.
-proc nearest_clock {x y} {
-    set best ""
-    set best_distance inf
-    foreach inst [[ord::get_db_block] getInsts] {
-        set clock [$inst findITerm CLK]
-        if {![[$inst getMaster] isSequential] || $clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-        if {[[$clock getNet] getITermCount] > 8} continue
-        lassign [$inst getLocation] register_x register_y
-        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-        if {$distance < $best_distance} {
-            set best [$clock getNet]
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 # Spare cells take the free sites nearest their cluster's centre, so that
 # the legalizer has nothing to push aside.
 proc free_spot {x y width} {
@@ -199,11 +181,13 @@ proc add_spares {centres sets} {
                 foreach iterm [$spare getITerms] {
                     if {![$iterm isInputSignal]} continue
                     switch [[$iterm getMTerm] getName] {
-                        CLK { $iterm connect [nearest_clock $x $y] }
+                        CLK { $iterm connect [spare_tie $number 0 $x $y] }
                         RESET_B { $iterm connect [spare_tie $number 1 $x $y] }
                         default { $iterm connect [spare_tie $number 0 $x $y] }
                     }
                 }
+                # A spare flop's clock stays tied low until an ECO uses it. On a leaf of
+                # the built tree it slowed that leaf's clock edges past the limit.
                 # A spare flop under dont_touch stops the later clock repairs,
                 # so only the gates are held.
                 if {![[$spare getMaster] isSequential]} {
