@@ -88,3 +88,87 @@ output_pct = [0, 60]
 [[timing.macro_pin]]
 name = ["u_pads.u_pad_*/pad"]
 reason = "the board load of the specification exceeds the pad cells' own limits, inside their characterized tables"
+
+# RESETS
+# In test mode the reset muxes pass both pads straight to every flop, and all domains run on core_clk.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "smp_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the pad resets for every flop and core_clk for every domain. The tester holds core_rst_n and smp_rst_n high through shift and capture, and the clock gates' test enable keeps every gate open whatever its enable."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clkrst.u_core_rst_sync.meta", "u_clkrst.u_core_rst_sync.q", "u_clkrst.u_out_rst_sync.meta", "u_clkrst.u_out_rst_sync.q",
+      "u_clkrst.u_spi_rst_sync.meta", "u_clkrst.u_spi_rst_sync.q"]
+modes = ["func", "bist"]
+reason = "asynchronous assert, release through a two-stage synchronizer in each domain that core_rst_n clears, which are core_clk, out_div_clk and the SPI clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_clkrst.u_smp_rst_sync.meta", "u_clkrst.u_smp_rst_sync.q"]
+modes = ["func", "bist"]
+reason = "asynchronous assert, release through the two-stage synchronizer in smp_clk"
+
+# Each side learns from the other side's synchronized reset, taken as data, that the other has left reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.u_core_rst_sync.q", "u_clkrst.u_smp_rst_sync.q"]
+to = ["u_clkrst.u_core_alive_sync.meta", "u_clkrst.u_smp_alive_sync.meta"]
+reason = "the other domain's synchronized reset, taken as data into a two-stage synchronizer as core_alive in smp_clk and as smp_alive in core_clk"
+
+# SAMPLE AND DESCRIPTOR FIFOS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_cdc.u_sample_fifo.wr_gray", "u_smp_cdc.u_sample_fifo.rd_gray", "u_smp_cdc.u_dsc_fifo.wr_gray", "u_smp_cdc.u_dsc_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_cdc.event_toggle"]
+reason = "CRC, malformed and frame error toggles, each into a two-stage synchronizer. A toggle changes at most once per smp_clk cycle, which is longer than a core_clk cycle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_cdc.u_sample_fifo.g_entry[*].word", "u_smp_cdc.sample_base"]
+to = ["u_smp_dist.*"]
+reason = "sample FIFO words and the timestamp base are loaded on the edge that advances the write pointer, and the core takes them only while sample_valid, which follows from that pointer after its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_cdc.u_dsc_fifo.g_entry[*].word"]
+to = ["u_dsc_queue.*"]
+reason = "descriptor FIFO words are loaded on the edge that advances the write pointer, and the queue takes them only while dsc_valid, which follows from that pointer after its two-stage synchronizer"
+
+# SPI AND REGISTERS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi.hold_toggle", "u_regs.read_toggle"]
+reason = "request toggle into core_clk and read toggle into the SPI clock, each through a two-stage synchronizer and flipping at most once per transaction"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.hold_word"]
+reason = "holding register loaded on the last SPI edge together with its toggle, and read by the core only once the toggle has passed u_regs.u_req_sync. It then holds for at least the whole next transaction."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_spi.shift"]
+reason = "read result loaded together with its toggle, and taken into the shift register at bit 16 only when the toggle seen through u_spi.u_read_sync has changed"
+
+# RATE STEPS
+[[crossing]]
+scheme = "static"
+from = ["u_regs.rate_step"]
+to = ["u_smp_rx.step_copy"]
+reason = "RATE_STEP may be written only while its channel has no descriptor queued or in progress, so a copy taken during a write can mistime only the slots of an idle channel. The copy is a single register without a synchronizer or qualifier, because the sample domain reads it in every frame."
+
+# SCAN
+[[crossing]]
+scheme = "other"
+from = ["u_spi.read_seen", "u_smp_rx.sample_i[9]"]
+to = ["u_demod0.scan_in", "u_demod1.scan_in"]
+reason = "scan chain links into the partitions' scan_in, which reach only the scan data pin of the first flop inside and are selected only with scan_en high, in shift, where every domain runs on core_clk"
