@@ -169,6 +169,6 @@ reason = "RATE_STEP may be written only while its channel has no descriptor queu
 # SCAN
 [[crossing]]
 scheme = "other"
-from = ["u_spi.read_seen", "u_smp_rx.sample_i[9]"]
-to = ["u_demod0.scan_in", "u_demod1.scan_in"]
-reason = "scan chain links into the partitions' scan_in, which reach only the scan data pin of the first flop inside and are selected only with scan_en high, in shift, where every domain runs on core_clk"
+from = ["*"]
+to = ["u_demod*.scan_in"]
+reason = "links of the scan chains into the partitions' scan_in, whose order follows placement. Each scan_in reaches only the scan data pin of the first flop inside and is selected only with scan_en high, in shift, where every domain runs on core_clk"
