@@ -64,15 +64,15 @@ EQ_RUN = tools/eq/prove.sh
 EQ_STD_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_SCAN = EQ_SCAN_PORTS=scan_out EQ_HOLD_LOW=scan_en EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS)
 
-# The partition's flow in CI writes no netlist after synthesis.
-EQ_DEMOD_NETLIST ?= $(DEMOD_NETLIST)
-EQ_CHIP_NETLIST ?= $(CHIP)/7_placed.v
+# CI takes both levels through detailed routing, so the routed netlists are the last ones.
+EQ_DEMOD_NETLIST ?= $(DEMOD_FINAL)/$(DEMOD_TOP).v
+EQ_CHIP_NETLIST ?= $(CHIP)/10_route.v
 
 # The partition's RTL stays in the chip's list, since it declares the black box that stands for it.
 EQ_CHIP_RTL = $(patsubst ./%,%,$(addprefix $(CHIP_RTL_ROOT)/,$(CHIP_DESIGN_FILES)))
 
 .PHONY: eq-demod eq-chip
-eq-demod: demod-synth
+eq-demod: demod-final
 	$(EQ_SCAN) EQ_TOP=$(DEMOD_TOP) EQ_DESIGN=$(DEMOD_JSON) EQ_RTL="$(DEMOD_RTL)" EQ_NETLIST=$(EQ_DEMOD_NETLIST) \
 	EQ_STAGES=$(DEMOD)/synth/stages EQ_OUT=$(EQ)/$(DEMOD_TOP) \
 	EQ_LIBS="$(EQ_STD_LIB) $(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
@@ -80,7 +80,7 @@ eq-demod: demod-synth
 
 # The pads are read as the buffers that their Liberty functions describe, and the bond pads, pad fillers, corners
 # and supply pads, which carry no logic, are left out of the netlist's copy.
-eq-chip: chip-place
+eq-chip: chip-route
 	$(EQ_SCAN) EQ_TOP=$(CHIP_TOP) EQ_DESIGN=$(CHIP_JSON) EQ_RTL="$(EQ_CHIP_RTL)" EQ_NETLIST=$(EQ_CHIP_NETLIST) \
 	EQ_STAGES=$(CHIP)/synth/stages EQ_OUT=$(EQ)/$(CHIP_TOP) \
 	EQ_LIBS="$(EQ_STD_LIB) $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib" \
