@@ -53,10 +53,11 @@ CHIP_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_si
 CHIP_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
-# The spine is the architecture's 170 um. The die's height follows from it and
-# from the partition's abstract.
+# The die's height follows from the spine and the partition's abstract. The
+# architecture's spine of 170 um overflowed in global routing, and 260 um
+# routed with the partitions' abstracts (chip congestion record).
 CHIP_FLOORPLAN_SETTINGS = CHIP_SPINE_HEIGHT
-CHIP_SPINE_HEIGHT = 170
+CHIP_SPINE_HEIGHT = 260
 
 # SCAN SETTINGS
 CHIP_SCAN_SETTINGS = CHIP_SCAN_FLOPS
@@ -284,7 +285,7 @@ chip-global-route: $(CHIP)/9_global_route.odb
 chip-route: $(CHIP)/10_route.def
 chip-gds: $(CHIP_FINAL)/brx_chip.def $(CHIP_FINAL)/brx_chip.gds
 chip-check: $(CHIP)/7_placed.def
-	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) \
+	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) --spine-height $(CHIP_SPINE_HEIGHT) --pending signoff/pending \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
 
 # The layout's own targets are read from whatever DEF and sign-off reports lie there, so that the check never
@@ -305,5 +306,5 @@ chip-check-layout:
 
 # The routed layout is also held to its row fill.
 chip-check-route: $(CHIP_FINAL)/brx_chip.def
-	python3 flow/check_chip_floorplan.py --def $< --netlist $(CHIP_NETLIST) --routed \
+	python3 flow/check_chip_floorplan.py --def $< --netlist $(CHIP_NETLIST) --spine-height $(CHIP_SPINE_HEIGHT) --pending signoff/pending --routed \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

@@ -32,12 +32,14 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 s
 export SYNTH_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
-# The outline is the architecture's partition frame. Core rows stop one row short of the north and south edges.
+# The outline keeps the architecture's 1335 um width. Its height of 640 um is the least in which the RTL's cells
+# pass repair under 85% of the rows and route (the partition floorplan record); the architecture's 570 um held
+# 92% of the rows before any buffer. Core rows stop one row short of the north and south edges.
 DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_SIDE MACRO_HALO_PINS MACRO_PIN_BAND \
     PIN_LAYER PIN_WINDOW_MARGIN \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
     PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
-export DIE_AREA = 0 0 1335 570
+export DIE_AREA = 0 0 1335 640
 export CORE_MARGIN_X = 2.88
 export CORE_MARGIN_Y = 3.78
 # The SRAM pins' routes spread on Metal3 and Metal5 within 8 um of the pin edge, so the rows stop 8 um short of
@@ -260,4 +262,5 @@ demod-check-layout:
 demod-check: $(DEMOD)/7_placed.def $(DEMOD)/3_scan_swap.def $(DEMOD)/settings/floorplan.txt $(DEMOD)/settings/scan.txt
 	python3 flow/check_floorplan.py --def $(DEMOD)/7_placed.def --start-def $(DEMOD)/3_scan_swap.def \
 	    --netlist $(DEMOD_NETLIST) --settings $(DEMOD)/settings/floorplan.txt --settings $(DEMOD)/settings/scan.txt \
+	    --pending signoff/pending \
 	    --lef $(TECH_LEF) --lef $(STD_LEF) $(foreach m,$(DEMOD_MACROS),--lef $(SRAM_DIR)/lef/$(m).lef)
