@@ -20,30 +20,35 @@ ci-bench:
 	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) -j $(SIGNOFF_CORES) --out build/signoff/$$level-quick || status=1; \
 	done; exit $$status
 
-# Full-size flow as far as each level goes today. The partition does not yet fit its outline, so it stops at the
-# floorplan, and the top is placed against estimate views written from that floorplan.
+# Full-size flow of both levels through detailed routing. The top takes the partition's views from its routed
+# and filled database.
 ci-flow:
-	$(MAKE) demod-floorplan
-	$(MAKE) demod-views DEMOD_VIEW_SOURCE=$(DEMOD)/2_floorplan.odb DEMOD_VIEW_ESTIMATE=1
-	$(MAKE) chip-place
+	$(MAKE) demod-route demod-final demod-views
+	$(MAKE) chip-route
 
-# Placed timing against the pending list
+# Routed timing and the router's violations against the pending list
 GATE = build/gate
-demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/7_placed.odb GATE_SDC=$(DEMOD_FUNC_SDC)
-chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/7_placed.odb GATE_SDC=$(CHIP_FUNC_SDC)
+demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/10_route.odb GATE_SDC=$(DEMOD_FUNC_SDC)
+chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb GATE_SDC=$(CHIP_FUNC_SDC)
 
 ci-gate: ci-flow
 	@mkdir -p $(GATE)
+	$(demod_gate_env) GATE_REPORT=$(GATE)/brx_demod.txt $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_demod.log 2>&1
 	$(chip_gate_env) GATE_REPORT=$(GATE)/brx_chip.txt $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_chip.log 2>&1
-	python3 flow/check_gate.py --level brx_chip --stage place --log $(GATE)/brx_chip.log \
-	    --report $(GATE)/brx_chip.txt --pending signoff/pending
+	status=0; \
+	python3 flow/check_gate.py --level brx_demod --stage route --log $(GATE)/brx_demod.log \
+	    --route-log $(DEMOD)/logs/10_route.log --report $(GATE)/brx_demod.txt --pending signoff/pending || status=1; \
+	python3 flow/check_gate.py --level brx_chip --stage route --log $(GATE)/brx_chip.log \
+	    --route-log $(CHIP)/logs/10_route.log --report $(GATE)/brx_chip.txt --pending signoff/pending || status=1; \
+	exit $$status
 
 # Constraints and taps of each placed level
 ci-early: ci-flow
-	signoff run signoff/brx_demod.toml --early $(DEMOD_NETLIST) --out build/signoff/brx_demod-early
+	signoff run signoff/brx_demod.toml --early $(DEMOD)/7_placed.def --out build/signoff/brx_demod-early
 	signoff run signoff/brx_chip.toml --early $(CHIP)/7_placed.def --out build/signoff/brx_chip-early
 
-ci-floorplan: chip-check
+ci-floorplan: ci-flow
+	$(MAKE) demod-check chip-check
 
 # Equivalence of each level's last netlist in CI with its RTL. A proof that does not end equivalent fails unless
 # the pending list names it, and a listed proof that passes fails too, so that its row is removed.

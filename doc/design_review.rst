@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -185,3 +185,14 @@ none, and the test or run that covers it. Run names are those of the testbench
        ``spi_sclk``, and a word is taken only if that synchronizer was
        released at its first bit.
      - ``core_reset``
+   * - S7
+     - Segment assembly moved from the partitions into per-channel slots of
+       the top's output memory. The move saves 18,103 um^2 of each partition's
+       cells with scan flops, but the partition still needs 68.9% of its
+       planned free area after decap, spares and hold buffers, against the
+       64% start, about 38,700 um^2 short.
+     - moderate
+     - The specification states that the move alone does not restore the fit.
+       The partition's outline is derived from the measured cells (Floorplan),
+       and the die then exceeds its 7 mm^2, which stays listed as open.
+     - partition synthesis, result path record

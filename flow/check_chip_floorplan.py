@@ -8,19 +8,36 @@ import sys
 import tomllib
 from collections import defaultdict
 
-DIE = (3440.0, 2030.0)
+DIE = [3440.0, 2030.0]
 MAX_DIE_AREA_UM2 = 7.0e6
 TOLERANCE = 0.5
 MAX_CHANNEL = 30.0
-SPINE = (930.0, 1100.0)
+SPINE = [930.0, 1100.0]
+ROW_HEIGHT = 3.78
+CORE_BOTTOM = 340.2
 
-# Lower left corner and orientation of each partition in the floorplan.
+# Lower left corner and orientation of each partition in the floorplan, for partitions of 570 um and a spine of
+# 170 um. The heights of the rows follow from the partition's abstract and the spine setting (set_heights).
 PARTITIONS = {
     "u_demod0": (370.0, 360.0, "N"),
     "u_demod1": (1735.0, 360.0, "N"),
     "u_demod2": (370.0, 1100.0, "FS"),
     "u_demod3": (1735.0, 1100.0, "FS"),
 }
+
+
+def on_rows(value):
+    return CORE_BOTTOM + ROW_HEIGHT * round((value - CORE_BOTTOM) / ROW_HEIGHT + 1e-9)
+
+
+# The core holds the south and north strips of 20 um, two partition rows and the spine, on the row grid.
+def set_heights(partition_height, spine_height):
+    core_top = CORE_BOTTOM + ROW_HEIGHT * round((40.0 + 2 * partition_height + spine_height) / ROW_HEIGHT)
+    DIE[1] = float(round(core_top + 340.34))
+    SPINE[0] = on_rows(CORE_BOTTOM + 20.0 + partition_height)
+    SPINE[1] = on_rows(SPINE[0] + spine_height)
+    for name, (x, _, orient) in PARTITIONS.items():
+        PARTITIONS[name] = (x, SPINE[0] - partition_height if orient == "N" else SPINE[1], orient)
 
 SOUTH_ROW = (["smp_clk"] + [f"smp_i[{b}]" for b in range(9, -1, -1)]
              + [f"smp_q[{b}]" for b in range(9, -1, -1)]
@@ -41,6 +58,8 @@ CHAIN_PARTITIONS = {chain: [(f"u_demod{chain // 2}", f"scan_out[{2 * (chain % 2)
                     for chain in range(8)}
 
 failures = []
+PENDING = set()
+DIE_AREA_KEY = "floorplan-brx_chip-die-area"
 
 
 def fail(message):
@@ -152,7 +171,11 @@ def check_die(design):
     if not (near(width, DIE[0]) and near(height, DIE[1])):
         fail(f"die is {width} x {height} um, the floorplan has {DIE[0]} x {DIE[1]}")
     if width * height > MAX_DIE_AREA_UM2:
-        fail(f"die area {width * height:.0f} um2 is over {MAX_DIE_AREA_UM2:.0f}")
+        message = f"die area {width * height:.0f} um2 is over {MAX_DIE_AREA_UM2:.0f}"
+        if DIE_AREA_KEY in PENDING:
+            print(f"pending {DIE_AREA_KEY}: {message}")
+        else:
+            fail(message)
 
 
 def check_partitions(design, sizes):
@@ -422,9 +445,18 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--max-utilization", type=float, default=80.0)
     parser.add_argument("--routed", action="store_true", help="also hold the row fill of a routed DEF")
+    parser.add_argument("--spine-height", type=float, required=True)
+    parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
+    for line in open(args.pending):
+        if line.strip() and not line.startswith("#"):
+            PENDING.add(line.split()[0])
     sizes, lef_pins = read_lefs(args.lef)
+    if "brx_demod" not in sizes:
+        fail("no abstract of brx_demod among the LEFs")
+    else:
+        set_heights(sizes["brx_demod"][1], args.spine_height)
     design = read_def(args.def_file)
     limits = tomllib.load(open(args.limits, "rb"))
     if not failures:

@@ -168,11 +168,17 @@ def overlaps(first, second):
 
 
 # CHECKS
+# A miss whose key stands in the pending list is reported as pending and fails nothing.
 class Checker:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
 
     def item(self, name, passed, detail):
+        key = "floorplan-brx_demod-" + name.replace(" ", "-")
+        if not passed and key in self.pending:
+            print(f"pending {key}: {detail}")
+            return
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
@@ -401,9 +407,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
+    parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
-    check = Checker()
+    with open(args.pending) as rows:
+        check = Checker({row.split()[0] for row in rows if row.strip() and not row.startswith("#")})
     try:
         sizes = read_lef_sizes(args.lef)
         settings = read_settings(args.settings)

@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--route-log", help="the detailed router's log, whose last count of violations is judged")
     args = parser.parse_args()
 
     with open(args.log) as log:
@@ -51,6 +52,13 @@ def main():
         match = re.search(pattern, text)
         if match:
             findings.append((name, match[0]))
+    if args.route_log:
+        with open(args.route_log) as log:
+            counts = re.findall(r"Number of violations = (\d+)", log.read())
+        if not counts:
+            sys.exit(f"no count of router violations in {args.route_log}")
+        if int(counts[-1]):
+            findings.append(("drc", f"{counts[-1]} router violations after detailed routing"))
     if figures["setup_slack_ns"] < 0:
         findings.append(("setup", f"worst setup slack {figures['setup_slack_ns']:.3f} ns, TNS {figures.get('setup_tns_ns', 0):.3f} ns"))
 

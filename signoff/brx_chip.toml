@@ -41,7 +41,7 @@ sdc = ["constraints/brx_chip_bist.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*", "u_demod*/scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops join the scan chains after the first global placement"
 
