@@ -4,7 +4,7 @@ LEVELS = brx_demod brx_chip
 SIGNOFF_QUICK = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
+.PHONY: signoff-demod signoff-chip ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
 
 # The model's own tests
 ci-model:
@@ -64,3 +64,28 @@ ci-equiv: ci-flow
 	done; exit $$status
 
 ci: ci-model ci-layout-cases ci-bench ci-gate ci-early ci-floorplan ci-equiv
+
+# SIGN-OFF
+# Both levels from a clean checkout to their GDS, the whole sign-off run of each and the project's own checks.
+# Every check runs even after a failure, and the target fails at the end if any did.
+signoff: signoff-demod signoff-chip
+
+signoff-demod:
+	$(MAKE) demod-route demod-final demod-views
+	status=0; \
+	signoff run signoff/brx_demod.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) demod-check || status=1; \
+	$(MAKE) demod-check-layout || status=1; \
+	$(MAKE) gate-demod || status=1; \
+	$(MAKE) eq-demod || status=1; \
+	exit $$status
+
+signoff-chip: signoff-demod
+	$(MAKE) chip-route chip-gds
+	status=0; \
+	signoff run signoff/brx_chip.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) chip-check-route || status=1; \
+	$(MAKE) chip-check-layout || status=1; \
+	$(MAKE) gate-chip || status=1; \
+	$(MAKE) eq-chip || status=1; \
+	exit $$status

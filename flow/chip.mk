@@ -241,7 +241,7 @@ $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 # partition's own layouts, the kit's seal ring is placed around the die, and
 # fill is added in the top cell. Until the partition's GDS exists, the
 # partition stays an empty cell and the GDS is incomplete. The final folder
-# also keeps the synthesized netlist that the layout was made from. The cell
+# also keeps the routed netlist, with its scan chains and buffers. The cell
 # layouts go by absolute paths, because the DEF reader looks for relative ones
 # beside the DEF and leaves a macro empty where it finds none.
 CHIP_FINAL ?= $(CHIP)/final
@@ -273,7 +273,7 @@ $(CHIP_FINAL)/brx_chip.gds: $(CHIP)/gds/brx_chip_unfilled.gds $(call chip_stamp,
 $(CHIP_FINAL)/brx_chip.def: $(CHIP)/10_route.def
 	@mkdir -p $(dir $@)
 	cp $< $@
-	cp $(CHIP_NETLIST) $(CHIP_FINAL)/brx_chip.v
+	cp $(CHIP)/10_route.v $(CHIP_FINAL)/brx_chip.v
 
 # CHECKS
 .PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-check chip-check-route
