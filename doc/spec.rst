@@ -435,33 +435,63 @@ in the runs table.
    :header-rows: 1
 
    * - unit
-     - flops
+     - plan
+     - synthesis
    * - port registers
      - 300
-   * - descriptor contexts, 6 of about 80 bits
+     - 258
+   * - descriptor contexts
      - 480
+     - 524
    * - rings, write and read control
      - 90
+     - 94
    * - correlator and estimator
      - 300
-   * - interpolator and derotator, with two estimate sets a channel
+     - 447
+   * - interpolator and derotator
      - 400
+     - 343
    * - equalizer taps, 2 x 8 x 36 bits
      - 576
-   * - equalizer delay lines, 2 x 8 x 24 bits
+     - 576
+   * - equalizer delay lines and symbols ahead
      - 384
+     - 480
+   * - equalizer control, sums and tap-table read register
+     - 200
+     - 347
    * - lanes, slicer, derandomizer
      - 200
+     - 128
    * - packer and result port
      - 320
-   * - tap-table read register, BIST, register bus
-     - 200
+     - 267
+   * - BIST engines
+     - (in the row above the lanes)
+     - 65
    * - total
      - 3,250
+     - 3,529
 
-The named state alone exceeds the plan's 2,400 flops. We keep ``LANES`` = 2,
-since ``LANES`` = 1 reaches only about 4 Msym/s and does not carry the full
-rate, and measure the partition at its first synthesis.
+The synthesis column is that of commit ccda83e, after the equalizer, acquisition
+and result-path area passes. The named state alone exceeds the plan's 2,400
+flops. We keep ``LANES`` = 2, since ``LANES`` = 1 reaches only about
+4 Msym/s and does not carry the full rate.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition holds 380,000 um^2 of synthesized cells, 431,000 um^2 with scan
+flops. In the architecture's 1335 x 570 um outline the rows offer
+467,716 um^2, so the cells take 92% of them before the tree, repair, decap and
+spare cells, and the flow cannot place them. We keep the width of 1335 um and
+take the least height in which the cells pass repair under 85% of the rows and
+route. Outlines of 610 and 625 um stopped in repair at 88% and 86%, and 640 um
+routed with no violation at 88% final utilization, so the partition is
+1335 x 640 um. Its rows then hold 571,262 um^2, and the cells start at 75.5%
+of them, against the 64% of the requirements. At 64% the partition would need
+about 1335 x 710 um. Both misses are open (the pending list).
 
 Chip top
 --------
@@ -510,7 +540,8 @@ The following cases were considered for this division of work.
   off in the middle leaves no stale slot. The serializer stops at once and
   sends idle bytes, as before.
 - All eight channels can complete a segment in the same cycle. Each channel
-  has its own slot, and the collector takes one word per cycle, so they queue
+  has its own slot, and the collector takes one word every other cycle, each
+  partition once in eight cycles, so they queue
   in the partitions' port registers and take at most two looks each.
 - With four committed slots a channel gets no take. Its word stays on the
   port, which stalls that channel's bits and the partition's other channel
@@ -556,6 +587,27 @@ core rows lie inside 2760 x 1350 um (x 340 to 3100, y 340 to 1690).
 
 Partition positions are snapped to the 0.48 um track grid, which leaves the
 channels between 29.6 and 29.8 um wide, within the 30 um limit.
+
+The layout as built differs from this plan in two heights. The partitions are
+640 um tall (Partition outline), and the spine is 260 um, because the planned
+170 um and a trial at 230 um overflowed in global routing along the spine's
+bottom rows and at the channel mouths, while 260 um routed with no violation.
+The rows are laid out from the partition's abstract and the spine setting, so
+the die is 3440 x 2261 um (7.78 mm^2), over the 7 mm^2 limit, which stays open.
+
+.. list-table:: Floorplan as built
+   :header-rows: 1
+
+   * - region
+     - y (um)
+   * - ``u_demod0``, ``u_demod1`` (R0)
+     - 361.7 to 1001.7
+   * - spine
+     - 1001.7 to 1262.5
+   * - ``u_demod2``, ``u_demod3`` (MX)
+     - 1262.5 to 1902.5
+   * - die
+     - 0 to 2261
 
 Each partition is 1335 x 570 um. Its two ring buffers (416.64 x 118.78 um) sit
 at its north corners with their pins facing the interior, and the tap table

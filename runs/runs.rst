@@ -4,7 +4,9 @@ Runs
 The table has one row for each run that decided something, at either level.
 The detailed records are the partition's runs table and the chip's runs
 table beside this file, with the records of synthesis, placement, floorplan
-capacity, closing steps, congestion, clock tree and the layout targets. Slacks are the flow's
+capacity, closing steps, congestion, clock tree and the layout targets, and the
+records Partition's first whole sign-off, Partition outline and its whole
+sign-off, Result path moved to the top and Chip's first whole sign-off. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -83,3 +85,48 @@ last stage reached.
      - not routed
      -
      - 235,515
+   * - partition, whole sign-off, 695 um trial
+     - aa3e96a, flow 7fdb630
+     - filled GDS, sign-off
+     - +0.151, sign-off
+     - 0
+     - +0.105, sign-off
+     - none
+     - 0, sign-off deck clean
+     - 534,240
+   * - partition, 610 and 625 um outlines
+     - 9d01dfc
+     - stopped in repair (88% and 86% of the rows)
+     -
+     -
+     -
+     -
+     -
+     - 431,346 with scan flops
+   * - partition, 640 um outline, whole sign-off
+     - 9d01dfc, flow d88d610
+     - filled GDS, sign-off OPEN (mutants)
+     - +0.285, sign-off
+     - 0
+     - +0.107, sign-off
+     - none
+     - 0, sign-off deck clean
+     - 493,080
+   * - chip, 695 um partitions, 230 um spine
+     - aa3e96a, flow 7fdb630
+     - stopped in global routing
+     -
+     -
+     -
+     - 2.4% of the die over capacity
+     -
+     -
+   * - chip, 640 um partitions, 260 um spine, whole sign-off
+     - 9d01dfc, flow ccda83e
+     - filled, merged GDS, sign-off FAIL
+     - -0.055 func, -0.94 at the test pads, sign-off
+     -
+     - -1.75 in shift, sign-off
+     - none
+     - 0 router, 3,469 deck markers in the top's fill
+     - 303,800

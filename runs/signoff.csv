@@ -1,15 +1,29 @@
 name,figure,value
+brx_chip,bench_channel_ksym_s,5120
+brx_chip,cell_area_um2,303805
+brx_chip,core_area_um2,4.35939e+06
+brx_chip,die_area_um2,7.77784e+06
+brx_chip,excepted_endpoints,10396
+brx_chip,exceptions,17
+brx_chip,hold_slack_ns,-1.74916
+brx_chip,max_delays_ns,7.692
+brx_chip,period_ns,7.692
+brx_chip,power_mw,130.144
+brx_chip,setup_slack_ns,-0.941276
+brx_chip,synth_cells,10024
+brx_chip,timed_endpoints,28381
+brx_chip,wire_length_um,1.58423e+06
 brx_demod,bench_channel_ksym_s,5120
-brx_demod,cell_area_um2,534245
-brx_demod,core_area_um2,909357
-brx_demod,die_area_um2,927825
-brx_demod,excepted_endpoints,7814
+brx_demod,cell_area_um2,493085
+brx_demod,core_area_um2,839020
+brx_demod,die_area_um2,854400
+brx_demod,excepted_endpoints,7078
 brx_demod,exceptions,6
-brx_demod,hold_slack_ns,0.104606
+brx_demod,hold_slack_ns,0.106526
 brx_demod,max_delays_ns,7.692
 brx_demod,period_ns,7.692
-brx_demod,power_mw,32.5462
-brx_demod,setup_slack_ns,0.150987
-brx_demod,synth_cells,28318
-brx_demod,timed_endpoints,48227
-brx_demod,wire_length_um,1.52363e+06
+brx_demod,power_mw,25.0519
+brx_demod,setup_slack_ns,0.284873
+brx_demod,synth_cells,25509
+brx_demod,timed_endpoints,43865
+brx_demod,wire_length_um,1.46529e+06

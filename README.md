@@ -9,59 +9,67 @@ sends the bits and a status segment on a byte-wide output bus. The core runs
 at 130 MHz. The chip is four copies of the hardened demodulator partition
 `brx_demod` and the top level `brx_chip` with the pad ring, 15 SRAMs in all.
 
-![routed chip trial](runs/brx_chip_routed.png)
+![routed chip](runs/brx_chip_routed.png)
 
-The picture is the chip trial routed with a 230 um spine and empty partition
-cells (Chip congestion record), not the planned floorplan.
+The picture is the routed chip with its four partitions (1335 x 640 um), the
+260 um spine with its three SRAMs and the pad ring. The routed partition is in
+`runs/brx_demod_routed.png`.
 
-The design is not signed off. No whole sign-off run has been made yet.
+The design is not signed off. Both levels have been taken to a filled GDS and
+through a whole run of the sign-off command `signoff`, which the project
+needs: the partition gives SIGNOFF OPEN (only its mutants are open), and the
+chip SIGNOFF FAIL, with every miss listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit 7c6a554 and the CI flow run on it (`make ci` on a
-clean checkout), unless the run record named in the last column says
-otherwise.
+Figures come from the whole sign-off runs on the RTL of commit 9d01dfc with
+the flow of commits d88d610 (partition) and ccda83e (chip), recorded in
+`runs/signoff.csv`, unless the last column names another source. CI (`make
+ci`) passed on a clean checkout of commit ccda83e.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, RTL, workload run | `signoff run --only bench`, both levels |
-| bench runs on the RTL | all pass | 10 of 10 pass, 13 to 16 s in all (343deaf) | same |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 80% of 30 (24), top 80% of 30 (24), control passes at both levels (343deaf) | `signoff run --only mutants` |
-| die area | <= 7 mm2 | 6.98 mm2 (3440 x 2030 um) | chip floorplan |
+| throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
+| bench runs on RTL and netlists | all pass | 10 of 10 runs on the RTL; gate-level runs pass at both levels | sign-off bench and gatesim |
+| coverage, lines and branches | 90% | partition 96.7% and 95.0%, chip passes | sign-off coverage |
+| mutants caught | 85% of 30 | partition 67% (20), chip 77% (23) | sign-off mutants, open |
+| die area | <= 7 mm2 | 7.78 mm2 (3440 x 2261 um) | chip sign-off goals, open |
+| partition cells at synthesis | about 270,000 um2 with scan | 380,000 um2 before scan, 431,000 with scan, 3,529 flops | runs/partition_outline.rst |
+| partition utilization at start | 64% | 75.5% in 1335 x 640 um; 92% of the planned 570 um outline | layout check, open |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
-| partition cells at synthesis | about 270,000 um2 with scan | 419,000 um2 before scan, 3,901 flops | runs/demod_synth.rst, CI synthesis |
-| partition utilization at start | 64% | does not place: 101% of the rows | runs/demod_runs.rst |
-| partition setup, placed, slow corner | within 5% of the period | not measured at the real outline; +0.05 ns after routing in a 1335 x 695 um trial | runs/demod_runs.rst |
-| top cells at synthesis | planned 30,000 cells | 9,365 cells, 182,000 um2 of standard cells | CI synthesis |
-| top placed utilization | 64% | 49.5% of all rows, 78% of the spine's rows | CI placement |
-| top setup, placed, slow corner | within 5% of the period | +1.33 ns against estimate partition views | CI gate |
-| top global route | no overflow | 8% of the die over capacity with the 170 um spine | runs/chip_congestion.rst |
+| partition setup, hold (slow, fast) | >= 0 | +0.285 ns, +0.107 ns | partition sign-off |
+| chip setup, hold | >= 0 | -0.055 ns func, -0.94 ns at the test pads, hold -1.75 ns in shift | chip sign-off, open |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.024%, top passes | sign-off ir |
+| decap | 4% of cells, in every 100 um square | partition 4.50%, 504 of 5,590 windows without | layout check, open |
+| spare cells | 1% of instances, within 200 um | partition 1.57%, 172 um | layout check |
+| DRC, LVS, antennas | clean | partition clean; chip LVS and antennas clean, 3,469 DRC markers in the top's fill | sign-off drc, lvs, antenna |
+| crossings | every one listed | partition passes; chip open on 372 reset crossings | sign-off crossings |
+| equivalence of the routed netlists | proved | both levels equivalent | `make eq-demod eq-chip` |
 
 ## Status
 
 Closed:
-- specification, interface, design review and verification plan in `doc/`
-- RTL of both levels, the reference model with its vectors, and the chip
-  testbench, which passes all ten runs on the RTL at both levels
-- synthesis of both levels, the chip floorplan with its pad ring and its
-  placement, the partition floorplan at its real outline
+- specification, interface, design review (R1 to R17, S1 to S7) and
+  verification plan in `doc/`
+- RTL of both levels, the reference model with its vectors, the chip
+  testbench (10 runs), unit tests, and gate-level scan, BIST and reset checks
+- both levels synthesized, placed, routed, filled and streamed to GDS, the
+  chip merged with the partitions' GDS and seal ring, with the partition's LEF
+  and Liberty views per corner
+- whole sign-off runs of both levels; CI takes both levels through detailed
+  routing and proves both routed netlists equal to the RTL
 
-Open (see `signoff/pending`):
-- The partition holds about 1.6 times the planned cell area and does not
-  place in its 1335 x 570 um outline. Its flow has been carried to a routed and
-  filled layout only in a taller trial outline.
-- The chip's spine overflows in global routing at its planned 170 um.
-- Placed-timing gate: 9 unconstrained endpoints at the top in func.
-- Mutants run in CI: 24 of 30 caught at the partition and 24 of 30 at the
-  top, against a bar of 85% (control mutants pass). The survivors left show
-  nothing at the pins that the documents define (verification plan, Mutants).
-- Gate-level simulation: the scan shift, BIST and four-state reset checks
-  pass on the placed netlists of both levels, except that `out_clk` stays
-  unknown after reset in the chip's netlist (`doc/verification.rst`,
-  Gate-level checks). The flow's final chip netlist is still the synthesized
-  one, so these checks are not yet on a final netlist.
-- Coverage, equivalence and every layout, timing and deck check of sign-off
-  have not been run yet.
+Open (`signoff/pending`):
+- The partition holds about 1.4 times the planned cell area, so it is laid
+  out in 1335 x 640 um instead of 1335 x 570 um, and the chip needs a 260 um
+  spine to route. The die is 7.78 mm2, over the 7 mm2 limit. This is the main
+  open item, which needs another cut of about 110,000 um2 per partition.
+- Chip timing at the test pins and in shift, the output divider's port skew,
+  the partitions' scan_in pins in the equivalence checks, the top's fill
+  against the deck, and 372 reset crossings into the sample side.
+- Mutants at both levels, decap in the partition's pin fronts, and out_clk
+  unknown after reset in the chip's netlist.
+- Not run: flat timing across the hierarchy. RTL freeze is not declared.
 
 ## Using it
 
@@ -74,22 +82,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the layout check's own cases,
-`signoff run --only lock,design,bench,mutants` at
-both levels, the flow of each level as far as it goes today (the partition to its
-floorplan, the top through placement against estimate views of the
-partition), the placed-timing gate against `signoff/pending`,
-`signoff run --early` on each level and the chip's floorplan check.
+It runs the model's tests, the layout check's own cases, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the flow of both levels
+through detailed routing, the routed-timing and router gate against
+`signoff/pending`, `signoff run --early` on each placed DEF, the floorplan and
+scan checks of both levels, and the equivalence proofs of both routed
+netlists. It takes about 35 minutes.
 
-`make demod-check-layout` and `make chip-check-layout` hold each level's final
-DEF to the utilization, channel, decap and spare-cell targets, and sum both
-levels' static drop from their sign-off reports (verification plan, Layout
-targets).
-
-The gate-level checks run outside CI, since CI makes no netlist after scan
-stitching: `make gate-demod gate-chip` on the final netlists, or with
-`GATE_DEMOD_NETLIST`, `GATE_CHIP_NETLIST` and the stitch reports given, and
-`make gate-faults` to see each check fail on a fault (`tools/README.rst`).
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
+whole sign-off of each with the project's own checks: the floorplan checks,
+`make demod-check-layout` and `make chip-check-layout` (utilization, channel,
+decap, spare cells and the IR-drop split, verification plan, Layout targets),
+the gate-level scan, BIST and reset simulations (`make gate-demod gate-chip`)
+and the equivalence proofs.
 
 ## Documents
 
