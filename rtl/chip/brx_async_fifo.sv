@@ -67,10 +67,10 @@ module brx_async_fifo #(
   end
 
   // STORAGE
-  // The words are cleared by the read side's reset. A reset of the write side
-  // then keeps the words that the read side may still take before it sees
-  // that reset. Each word's clock runs only for the write that fills it, so no
-  // edge reaches a word while the read side's reset releases.
+  // The words have no reset. A word is read only after the write pointer has
+  // passed it, and a reset of either side clears the pointers, so no reset
+  // needs to reach a word from the other clock domain. Each word's clock runs
+  // only for the write that fills it.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             word_write;
     logic             word_clk;
@@ -85,12 +85,8 @@ module brx_async_fifo #(
       .gated_clk (word_clk)
     );
 
-    always_ff @(posedge word_clk or negedge rd_rst_n) begin
-      if (!rd_rst_n) begin
-        word <= '0;
-      end else begin
-        word <= wr_data;
-      end
+    always_ff @(posedge word_clk) begin
+      word <= wr_data;
     end
 
     assign mem[e] = word;

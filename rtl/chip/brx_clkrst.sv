@@ -50,26 +50,13 @@ module brx_clkrst (
   );
 
   // OUTPUT CLOCK DIVIDER
-  // out_clk keeps running through a core reset, so the divider is reset only
-  // in test mode, from the core reset pad. Its phase is free otherwise. The
-  // toggle is written as an if, which a four-state simulation takes from an
-  // unknown start to a known value at the first edge.
-  logic divider_rst_n;
-
-  brx_clk_mux u_div_rst_mux (
-    .clk0    (1'b1),
-    .clk1    (core_rst_n_in),
-    .select  (test_mode),
-    .clk_out (divider_rst_n)
-  );
-
-  always_ff @(posedge core_clk or negedge divider_rst_n) begin
-    if (!divider_rst_n) begin
-      divider <= 1'b0;
-    end else if (divider) begin
+  // The divider is held by the core reset, so out_clk stays low while the
+  // core is in reset and starts with a known phase after its release.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       divider <= 1'b0;
     end else begin
-      divider <= 1'b1;
+      divider <= ~divider;
     end
   end
 

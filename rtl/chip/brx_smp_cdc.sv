@@ -64,8 +64,7 @@ module brx_smp_cdc (
   // at most 32 frames apart, since slot 0 pushes in every frame whose
   // timestamp is a multiple of 32, so the core counts on from these bits. The
   // full timestamp of the first word after the FIFO restarts is held here, and
-  // the core reads it with that word. It is loaded and cleared under the same
-  // rules as the FIFO words.
+  // the core reads it with that word. Like the FIFO words, it has no reset.
   logic base_loaded;
   logic base_load;
   logic base_clk;
@@ -89,12 +88,8 @@ module brx_smp_cdc (
     .gated_clk (base_clk)
   );
 
-  always_ff @(posedge base_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      sample_base <= '0;
-    end else begin
-      sample_base <= sample_ts;
-    end
+  always_ff @(posedge base_clk) begin
+    sample_base <= sample_ts;
   end
 
   // DESCRIPTOR FIFO
