@@ -184,8 +184,10 @@ foreach chain $chain_order group $groups {
 }
 
 # ORDER WITHIN A CHAIN
-# Each clock's flops stay together and follow the nearest neighbour from the
-# scan input pad onwards. The core clock's flops are cut into pieces that stand
+# The top's flops follow the chain's partitions, so that each partition's scan
+# input keeps the RTL's connection to its pad. Each clock's flops stay
+# together and follow the nearest neighbour back from the scan output pad, and
+# the runs are then taken in reverse, so the chain's last flop sits by its pad. The core clock's flops are cut into pieces that stand
 # between the other clocks' runs, so that every change of clock along a chain
 # is a crossing to or from core_clk, which the constraints already bound.
 proc nearest_order {items position} {
@@ -215,7 +217,7 @@ set core_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_cou
 
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
-    set position [centre [[pad_of scan_in\[$chain\]] getBBox]]
+    set position [centre [[pad_of scan_out\[$chain\]] getBBox]]
     set by_clock [dict create]
     foreach item [dict get $group_of $chain] {
         dict lappend by_clock [[[lindex $item 2 0] findITerm CLK] getNet] $item
@@ -224,18 +226,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set core_items [expr {[dict exists $by_clock $core_clock] ? [nearest_order [dict get $by_clock $core_clock] $position] : {}}]
     set pieces [expr {[llength $others] + 1}]
     set size [expr {([llength $core_items] + $pieces - 1) / $pieces}]
-    set order {}
+    set items {}
     for {set piece 0} {$piece < $pieces} {incr piece} {
         set run [lrange $core_items [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
         if {$piece > 0} {
             set run [concat [nearest_order [dict get $by_clock [lindex $others $piece-1]] $position] $run]
         }
-        foreach item $run {
-            lappend order {*}[lindex $item 2]
+        lappend items {*}$run
+        if {[llength $items]} {
+            set position [lrange [lindex $items end] 0 1]
         }
-        if {[llength $order]} {
-            set position [centre [[lindex $order end] getBBox]]
-        }
+    }
+    set order {}
+    foreach item [lreverse $items] {
+        lappend order {*}[lindex $item 2]
     }
     lappend chains $order
 }
@@ -248,9 +252,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[dict exists $first_stages $last]} {
         error "scan stitch: chain $chain ends on the first stage of [dict get $first_stages $last]"
     }
-    set previous [[[pad_of scan_in\[$chain\]] findITerm p2c] getNet]
     puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] top_flops [llength $order]"
     puts $report "  port scan_in\[$chain\]"
+    foreach crossing [lindex $partition_chains $chain] {
+        lassign $crossing partition bit
+        puts $report "  partition [$partition getName] scan_in\[$bit\] scan_out\[$bit\]"
+    }
+    lassign [lindex $partition_chains $chain end] partition bit
+    set previous [[$partition findITerm scan_out\[$bit\]] getNet]
     foreach flop $order {
         set scan_data [$flop findITerm SCD]
         detach $scan_data
@@ -258,14 +267,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set previous [output_net [$flop findITerm Q] [$flop getName]_q]
         puts $report "  flop [$flop getName]"
     }
-    lassign [lindex $partition_chains $chain 0] partition bit
-    set scan_input [$partition findITerm scan_in\[$bit\]]
-    $scan_input disconnect
-    $scan_input connect $previous
-    foreach crossing [lindex $partition_chains $chain] {
-        lassign $crossing partition bit
-        puts $report "  partition [$partition getName] scan_in\[$bit\] scan_out\[$bit\]"
-    }
+    set pad_input [[pad_of scan_out\[$chain\]] findITerm c2p]
+    $pad_input disconnect
+    $pad_input connect $previous
     puts $report "  port scan_out\[$chain\]"
 }
 close $report
