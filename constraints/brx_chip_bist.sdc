@@ -67,12 +67,15 @@ set_output_delay -clock spi_sclk -max 18.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # TEST AND BIST PINS
-# The scan pins are static here, and the tester reads bist_done and bist_fail
-# once the engines stop, so the whole period is inside the chip.
+# The scan inputs are static here, so the whole period is inside the chip.
 set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*] bist_done bist_fail}]
+
+# bist_done and bist_fail are status levels that the tester reads without
+# reference to core_clk once the engines stop, and scan_out carries data only
+# in test mode. Nothing samples these pins on a core_clk edge, so they have no
+# output delay, and each is bounded to one core period from its register.
+set_max_delay 7.692 -ignore_clock_latency -to [get_ports {scan_out[*] bist_done bist_fail}]
 
 # RESETS
 # Both pad resets only clear and release synchronizers, so each is bounded to

@@ -37,11 +37,13 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
-# The tester drives and samples every pin against core_clk at the pin, with 60% of the
-# shift period outside the chip.
+# The tester times every pin against core_clk at the pin. It changes the
+# inputs in the middle of the shift cycle, from 40% to 60% of the period after
+# the rising edge, and samples the outputs 60% of the period before the next
+# one.
 set inputs [get_ports {smp_i[*] smp_q[*] smp_frame smp_desc spi_mosi spi_cs_n scan_in[*] scan_en bist_en}]
 set_input_delay -clock core_clk -max [expr {0.60 * $period}] $inputs
-set_input_delay -clock core_clk -min 0.30 $inputs
+set_input_delay -clock core_clk -min [expr {0.40 * $period}] $inputs
 set outputs [get_ports {out_data[*] out_frame spi_miso scan_out[*] bist_done bist_fail}]
 set_output_delay -clock core_clk -max [expr {0.60 * $period}] $outputs
 set_output_delay -clock core_clk -min 0.0 $outputs

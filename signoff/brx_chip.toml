@@ -63,25 +63,17 @@ modes = ["func", "bist"]
 input_ns = [0.0, 0.0]
 
 [[timing.port]]
-name = "scan_out*"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "bist_done"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "bist_fail"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [4, 60]
+input_pct = [40, 60]
 output_pct = [0, 60]
+
+# The tree clocks the output clock divider about 1.6 ns ahead of the other port registers, to make up for the
+# divided clock's own tree to the output registers. In shift its output reaches out_clk only through the unselected
+# side of the test clock mux.
+[[timing.offset]]
+name = ["u_clkrst.divider*"]
+reason = "output clock divider clocked early on purpose, so that out_div_clk reaches the output registers in step with core_clk"
 
 # The board's 10 pF load on every output lies above the output pads' Liberty limits of slew and capacitance,
 # though within the range of their delay tables, so those pins are held to the constraints' own limits.
