@@ -73,7 +73,7 @@ CHIP_ROUTING_LAYERS = Metal2-TopMetal1
 
 # REPAIR SETTINGS
 CHIP_REPAIR_SETTINGS = CHIP_SETUP_MARGIN CHIP_MAX_UTILIZATION CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
-CHIP_SETUP_MARGIN = 0.0
+CHIP_SETUP_MARGIN = 0.1
 CHIP_MAX_UTILIZATION = 95
 
 # CLOCK TREE SETTINGS
@@ -96,7 +96,7 @@ CHIP_GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.
 # A read-data path from a west partition to the register file lost 0.15 ns
 # from global to detailed routes, but a margin of 0.15 ns at global routing
 # took enough cells into the spine's centre that detailed routing failed.
-CHIP_ROUTE_SETUP_MARGIN = 0.0
+CHIP_ROUTE_SETUP_MARGIN = 0.1
 # The test mode's capture paths need no margin for the SRAMs, and the full one
 # took 700 buffers into the spine's centre, where routing then failed.
 CHIP_TEST_HOLD_MARGIN = 0.03
