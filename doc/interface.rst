@@ -148,6 +148,32 @@ receiver on the next rising edge. SPI uses full-cycle timing in mode 0:
 ``spi_mosi`` and ``spi_cs_n`` are sampled on the rising edge, and ``spi_miso``
 changes after the rising edge and is sampled by the master on the next one.
 
+The test pins have the budgets below. In scan shift and capture
+(``test_mode`` high) every pin is timed against ``core_clk`` at its pin, with
+the 40 ns test period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - every input but ``test_mode`` and the resets
+     - test
+     - changes from 40% to 60% of the period after the rising edge
+   * - every output
+     - test
+     - sampled 60% of the period before the next rising edge
+   * - ``bist_done``, ``bist_fail``, ``scan_out``
+     - functional and BIST
+     - read without reference to a clock, valid one core period after
+       their register changes
+
+The tester therefore changes the inputs in the middle of the cycle, away from
+the clock edge. In functional operation and during BIST, ``bist_done`` and
+``bist_fail`` are status levels, each of which changes at most once per BIST
+run, and ``scan_out`` carries no data.
+
 Resets
 ------
 
