@@ -642,6 +642,20 @@ VSS pads feed the core from the north, east and west edges. Decap is at least
 and spare-cell clusters hold at least 1% of the instances, one within 200 um of
 any logic.
 
+In the partition, decap is placed in three steps:
+
+- before global placement, a decap cell every 60 um in every row, staggered
+  from row to row (3.2% of the row length), which the placer works round, so
+  that the rows in front of the SRAM pins keep some decap once the hold
+  buffers fill them,
+- after detailed placement, more decap in the gaps of each 50 um tile until
+  it holds 5% of the tile's logic area,
+- after the clock tree and hold repair, the same again in the gaps that are
+  left.
+
+The bands in front of the SRAM pins get no decap, because the hold buffers
+need their room.
+
 Clocks and modes
 ----------------
 

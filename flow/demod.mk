@@ -67,7 +67,7 @@ export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
 
 # PLACEMENT SETTINGS
 DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE \
-    DECAP_TILE DECAP_SHARE
+    DECAP_TILE DECAP_SHARE DECAP_PITCH
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
 # A grid of 190 um leaves every point of the core within 188 um of a cluster's centre, under the 200 um that
@@ -78,6 +78,7 @@ export SPARE_SHARE = 0.012
 # stands above the specification's 4% by the buffers that the tree and repairs add later.
 export DECAP_TILE = 50
 export DECAP_SHARE = 0.05
+export DECAP_PITCH = 60
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -133,6 +134,7 @@ demod-force: ;
 export DEMOD_BUILD = $(DEMOD)
 export DEMOD_NETLIST = $(DEMOD)/synth/$(DEMOD_TOP).v
 export DEMOD_SDC = $(DEMOD_FUNC_SDC)
+export DEMOD_SHIFT_SDC = constraints/brx_demod_shift.sdc
 DEMOD_LIBRARIES = $(DEMOD_SCRIPTS)/libraries.tcl
 
 $(DEMOD_NETLIST): $(call demod_stamp,$(DEMOD_RTL) $(DEMOD_FUNC_SDC) tools/synth.tcl $(DEMOD)/settings/synth.txt)
@@ -168,7 +170,7 @@ $(DEMOD)/5_scan_stitch.odb: $(call demod_stage_inputs,$(DEMOD)/4_global_place.od
 $(DEMOD)/6_repair.odb: $(call demod_stage_inputs,$(DEMOD)/5_scan_stitch.odb $(DEMOD_SCRIPTS)/repair.tcl,repair)
 	$(call demod_run,6_repair,repair.tcl)
 
-$(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_SCRIPTS)/detail_place.tcl,place)
+$(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_SCRIPTS)/detail_place.tcl $(DEMOD_SCRIPTS)/decap.tcl,place)
 	$(call demod_run,7_placed,detail_place.tcl)
 
 $(DEMOD)/7_placed.def: $(DEMOD)/7_placed.odb
@@ -178,7 +180,7 @@ $(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRI
 
 $(DEMOD)/8_cts.def: $(DEMOD)/8_cts.odb
 
-$(DEMOD)/9_global_route.odb: $(call demod_stage_inputs,$(DEMOD)/8_cts.odb $(DEMOD_SCRIPTS)/global_route.tcl,route)
+$(DEMOD)/9_global_route.odb: $(call demod_stage_inputs,$(DEMOD)/8_cts.odb $(DEMOD_SCRIPTS)/global_route.tcl $(DEMOD_SCRIPTS)/decap.tcl $(DEMOD_SHIFT_SDC),route)
 	$(call demod_run,9_global_route,global_route.tcl,DEMOD_CORNERS="slow typ fast")
 
 $(DEMOD)/10_route.odb: $(call demod_stage_inputs,$(DEMOD)/9_global_route.odb $(DEMOD_SCRIPTS)/detail_route.tcl,route)

@@ -100,78 +100,12 @@ optimize_mirroring
 check_placement -verbose
 
 # DECAP
-# Decap cells go into the gaps of each tile of rows until they hold DECAP_SHARE of the tile's logic area, so
-# that no 100 um square of logic lacks them. They go in ahead of the clock tree and the hold buffers, which
-# would fill the gaps in front of the SRAM pins, and the placer then keeps them where they are, as it keeps fill.
-# Before detailed routing they keep rule M1.b clean. The bands in front of the SRAM pins stay as they are, and
-# the narrow decap cell fits the gaps of full rows.
-set decap [$db findMaster sg13g2_decap_4]
-set decap_width [$decap getWidth]
-set decap_area [expr {$decap_width * [$decap getHeight] / double($dbu * $dbu)}]
-set tile [expr {round($::env(DECAP_TILE) * $dbu)}]
-
-set spans [dict create]
-set logic_area [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
-    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $tile}] [expr {([$box yMin] + [$box yMax]) / 2 / $tile}]]
-    dict incr logic_area $key [expr {[$box dx] * [$box dy]}]
-}
-set bands [lmap blockage [$block getBlockages] { $blockage getBBox }]
-
-# Free slots by tile
-set slots [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [$box yMin]
-    set taken {}
-    foreach span [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] {
-        if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} { lappend taken $span }
-    }
-    set taken [lsort -integer -index 0 $taken]
-    lappend taken [list [$box xMax] [$box xMax]]
-    set x [$box xMin]
-    foreach span $taken {
-        lassign $span start end
-        while {$x + $decap_width <= $start} {
-            set in_band 0
-            foreach band $bands {
-                if {$x < [$band xMax] && $x + $decap_width > [$band xMin] && $y < [$band yMax] && $y + [$decap getHeight] > [$band yMin]} { set in_band 1 }
-            }
-            if {!$in_band} {
-                dict lappend slots [list [expr {($x + $decap_width / 2) / $tile}] [expr {($y + [$decap getHeight] / 2) / $tile}]] [list $x $y [$row getOrient]]
-            }
-            incr x $decap_width
-        }
-        set x [expr {max($x, $end)}]
-    }
-}
-
-# Spread over each tile
-set placed 0
-set short 0
-dict for {key area} $logic_area {
-    set wanted [expr {int(ceil($::env(DECAP_SHARE) * $area / double($dbu * $dbu) / $decap_area))}]
-    set free [expr {[dict exists $slots $key] ? [dict get $slots $key] : {}}]
-    if {[llength $free] < $wanted} {
-        incr short [expr {$wanted - [llength $free]}]
-        set wanted [llength $free]
-    }
-    for {set index 0} {$index < $wanted} {incr index} {
-        lassign [lindex $free [expr {$index * [llength $free] / $wanted}]] x y orient
-        set inst [odb::dbInst_create $block $decap DECAP_$placed]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr placed
-    }
-}
-global_connect
-puts [format "decap cells: %d, %.0f um2; %d more were wanted where the rows are full" $placed [expr {$placed * $decap_area}] $short]
+# Decap goes in ahead of the clock tree and the hold buffers, which would fill the gaps in front of the SRAM
+# pins, and the placer then keeps it where it is, as it keeps fill. Before detailed routing it keeps rule M1.b
+# clean. The bands in front of the SRAM pins stay free for the hold buffers. The narrow decap cell fits the gaps
+# of full rows.
+source flow/demod/decap.tcl
+place_decap $::env(DECAP_SHARE) DECAP
 check_placement
 
 # RESULTS

@@ -20,10 +20,28 @@ global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 # is repaired again on the global routes at all three corners.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# In test mode core_rst_n reaches every flop's reset through the bypass within one functional period, which the
+# functional constraints do not ask, so setup is repaired once on the shift constraints before the functional
+# ones are read again.
+read_sdc $::env(DEMOD_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+read_sdc $::env(DEMOD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# DECAP
+# The tree and the hold buffers added logic to some tiles after the first decap went in, so every tile is
+# brought back to its share in the gaps that are left.
+source flow/demod/decap.tcl
+place_decap $::env(DECAP_SHARE) DECAP_LATE
 
 # ANTENNAS
 # The diodes keep a margin under the ratio limits, since the detailed routes differ from the global ones.
