@@ -59,3 +59,7 @@ set_output_delay -clock core_clk -min 0.0 $outputs
 set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n smp_rst_n}]
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
+
+# Each partition takes 60% of that bound from its core_rst_n pin to its flops,
+# which its timing view does not carry, so the top keeps 40% up to that pin.
+set_max_delay 3.077 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_demod*/core_rst_n}]

@@ -36,6 +36,7 @@ set_input_delay {*}$outside -max 0.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # In test mode core_rst_n reaches every flop's reset through the bypass multiplexer. It stays inactive through
-# shift and capture, so it is bounded to one functional period, as in functional operation, without a hold check.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports core_rst_n]
+# shift and capture, so it is bounded without a hold check. From the chip's pad to every flop the bound is one
+# functional period, of which the partition takes 60% and the top the rest.
+set_max_delay 4.615 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
