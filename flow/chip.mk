@@ -187,7 +187,7 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CH
 
 define chip_run
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports
-	$(CHIP_ENV) $(PNR_RUN) -log $(CHIP)/logs/$(1).log $(CHIP_SCRIPTS)/$(2) > /dev/null 2>&1 \
+	$(CHIP_ENV) $(3) $(PNR_RUN) -log $(CHIP)/logs/$(1).log $(CHIP_SCRIPTS)/$(2) > /dev/null 2>&1 \
 	    || (tail -30 $(CHIP)/logs/$(1).log; exit 1)
 endef
 
@@ -275,8 +275,17 @@ $(CHIP_FINAL)/brx_chip.def: $(CHIP)/10_route.def
 	cp $< $@
 	cp $(CHIP)/10_route.v $(CHIP_FINAL)/brx_chip.v
 
+# PARASITICS
+# Each corner's SPEF of the routed top stands beside its netlist, for hand-off and for flat timing. The kit's
+# extraction rules hold a single nominal model, so every corner is extracted with that one file.
+CHIP_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+$(CHIP_FINAL)/brx_chip_%.spef: $(call chip_inputs,$(CHIP)/10_route.odb $(CHIP_SCRIPTS)/spef.tcl,)
+	@mkdir -p $(dir $@)
+	$(call chip_run,13_spef_$*,spef.tcl,CHIP_SPEF_DB=$(CHIP)/10_route.odb CHIP_RCX_RULES=$(CHIP_RCX_RULES) CHIP_SPEF_OUT=$@)
+
 # CHECKS
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-check chip-check-route
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-spef chip-check chip-check-route
 chip-synth: $(CHIP_NETLIST)
 chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
 chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
@@ -284,6 +293,7 @@ chip-cts: $(CHIP)/8_cts.def
 chip-global-route: $(CHIP)/9_global_route.odb
 chip-route: $(CHIP)/10_route.def
 chip-gds: $(CHIP_FINAL)/brx_chip.def $(CHIP_FINAL)/brx_chip.gds
+chip-spef: $(foreach c,slow typ fast,$(CHIP_FINAL)/brx_chip_$(c).spef)
 chip-check: $(CHIP)/7_placed.def
 	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) --spine-height $(CHIP_SPINE_HEIGHT) --pending signoff/pending \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

@@ -237,10 +237,20 @@ $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.lib: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE
 	$(call demod_run,13_timing_view_$*,timing_view.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_CORNERS=$* \
 	    DEMOD_VIEW_SDC=$(DEMOD_VIEWS)/$(DEMOD_TOP).sdc DEMOD_LIB_OUT=$@ DEMOD_VIEW_ESTIMATE=$(DEMOD_VIEW_ESTIMATE))
 
+# PARASITICS
+# Each corner's SPEF is extracted from the same database as the views, for a top that is timed flat. The kit's
+# extraction rules hold a single nominal model, so every corner is extracted with that one file.
+DEMOD_RCX_RULES = $(RCX_RULES)
+
+$(DEMOD_VIEWS)/$(DEMOD_TOP)_%.spef: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURCE) $(DEMOD_SCRIPTS)/spef.tcl,)
+	@mkdir -p $(dir $@)
+	$(call demod_run,13_spef_$*,spef.tcl,DEMOD_VIEW_DB=$(DEMOD_VIEW_SOURCE) DEMOD_CORNERS=$* \
+	    DEMOD_RCX_RULES=$(DEMOD_RCX_RULES) DEMOD_SPEF_OUT=$@)
+
 # CHECKS
 $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
 
-.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-final demod-views demod-check
+.PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-final demod-views demod-spef demod-check
 demod-synth: $(DEMOD_NETLIST)
 demod-floorplan: $(DEMOD)/2_floorplan.odb $(DEMOD)/2_floorplan.png
 demod-place: $(DEMOD)/7_placed.def $(DEMOD)/7_placed.png
@@ -248,6 +258,7 @@ demod-cts: $(DEMOD)/8_cts.def
 demod-route: $(DEMOD)/10_route.def $(DEMOD)/10_route.png
 demod-final: $(DEMOD_FINAL_DEF) $(DEMOD_GDS)
 demod-views: $(DEMOD_VIEWS)/$(DEMOD_TOP).lef $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).lib)
+demod-spef: $(foreach c,slow typ fast,$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(c).spef)
 
 # The layout's own targets are read from whatever DEFs lie there, so that the check never starts a flow stage.
 DEMOD_LAYOUT_DEF ?= $(DEMOD_FINAL_DEF)
