@@ -88,3 +88,54 @@ eq-chip: chip-route
 	EQ_PAD_LIB=$(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib EQ_PAD_CELLS='sg13g2_IOPad\w*' \
 	EQ_DROP_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_IOPad*Vdd sg13g2_IOPad*Vss" \
 	$(EQ_RUN)
+
+# FLAT TIMING
+# The routed top and the partition's final netlist are timed together, each with its own SPEF, in one router
+# session for each mode and corner. The same sessions with the partition's timing view in place of its netlist
+# give the views' reading beside it. A session needs a single thread, so four run side by side. The reports are
+# written afresh on every call, and the check reads whatever sessions ended.
+FLAT = build/flat
+FLAT_MODES = func shift bist
+FLAT_CORNERS = slow fast
+FLAT_JOBS ?= 4
+FLAT_THREADS = 1
+FLAT_PATH_COUNT ?= 10
+FLAT_PARTITIONS = u_demod0 u_demod1 u_demod2 u_demod3
+FLAT_RUN = laypnr -no_init -no_splash -threads $(FLAT_THREADS) -exit
+flat_sessions = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT)/$(1)_$(m)_$(c).txt))
+
+# The top's Liberty without the partition's timing view, and the partition's own SRAMs.
+flat_libs = $(filter-out $(call CHIP_PARTITION_LIB,$(1)),$(2)) \
+    $(filter-out $(2),$(foreach m,$(DEMOD_MACROS),$(CHIP_SRAM_DIR)/lib/$(m)_$(3).lib))
+FLAT_LIBS_slow = $(call flat_libs,slow,$(CHIP_LIBS_SLOW),slow_1p08V_125C)
+FLAT_LIBS_fast = $(call flat_libs,fast,$(CHIP_LIBS_FAST),fast_1p32V_m55C)
+
+# A session's name is its reading, mode and corner.
+flat_word = $(word $(1),$(subst _, ,$*))
+
+$(FLAT)/%.txt:
+	@mkdir -p $(FLAT)
+	FLAT_MODE=$(call flat_word,2) FLAT_CORNER=$(call flat_word,3) FLAT_LIBS="$(FLAT_LIBS_$(call flat_word,3))" \
+	FLAT_PARTITION_VIEW=$(if $(filter views,$(call flat_word,1)),$(call CHIP_PARTITION_LIB,$(call flat_word,3))) \
+	FLAT_SDC=constraints/brx_chip_$(call flat_word,2).sdc FLAT_TOP=$(CHIP_TOP) FLAT_TOP_NETLIST=$(CHIP_FINAL)/brx_chip.v \
+	FLAT_PARTITION_NETLIST=$(DEMOD_FINAL)/$(DEMOD_TOP).v FLAT_TOP_SPEF=$(CHIP_FINAL)/brx_chip_$(call flat_word,3).spef \
+	FLAT_PARTITION_SPEF=$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(call flat_word,3).spef \
+	FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_EMPTY_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner" \
+	FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_REPORT=$@ \
+	$(FLAT_RUN) -log $(FLAT)/$*.log flow/flat_timing.tcl > /dev/null 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
+
+flat_join = for session in $(call flat_sessions,$(reading)); do if test -f $$session; then cat $$session; fi; done \
+    > $(FLAT)/$(reading)_timing.txt;
+
+# The inputs are made first, and a session that stops leaves its section out or cut short, which the check fails.
+.PHONY: flat-timing
+flat-timing:
+	$(MAKE) --no-print-directory $(CHIP_FINAL)/brx_chip.def $(DEMOD_FINAL_DEF) chip-spef demod-spef
+	@mkdir -p $(FLAT)
+	rm -f $(call flat_sessions,flat) $(call flat_sessions,views) $(FLAT)/flat_timing.txt $(FLAT)/views_timing.txt
+	status=0; \
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(call flat_sessions,flat) $(call flat_sessions,views) || status=1; \
+	$(foreach reading,flat views,$(flat_join)) \
+	python3 flow/check_flat_timing.py --report $(FLAT)/flat_timing.txt --views $(FLAT)/views_timing.txt \
+	    --pending signoff/pending --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" || status=1; \
+	exit $$status
