@@ -86,6 +86,7 @@ signoff-chip: signoff-demod
 	signoff run signoff/brx_chip.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) chip-check-route || status=1; \
 	$(MAKE) chip-check-layout || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	$(MAKE) gate-chip || status=1; \
 	$(MAKE) eq-chip || status=1; \
 	exit $$status
