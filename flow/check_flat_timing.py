@@ -5,8 +5,9 @@ import sys
 NUMBER = r"(-?\d+\.\d+)"
 SUMMARY = re.compile(r"summary mode=(\S+) corner=(\S+) setup_ns=" + NUMBER + r" setup_tns_ns=" + NUMBER
                      + r" setup_failing=(\d+) hold_ns=" + NUMBER + r" hold_tns_ns=" + NUMBER + r" hold_failing=(\d+)$")
-KIND = re.compile(r"-- (all|crossing|inside) (setup|hold) worst_ns=(" + NUMBER[1:-1] + r"|none) paths=(\d+)$")
+KIND = re.compile(r"-- (all|crossing|between|inside) (setup|hold) worst_ns=(" + NUMBER[1:-1] + r"|none) paths=(\d+)$")
 ANNOTATION = re.compile(r"Found (\d+) (unannotated|partially unannotated) drivers\.$")
+KINDS = ("all", "crossing", "between", "inside")
 WIRED = re.compile(r"unannotated drivers on a net: (\d+)( .*)?$")
 
 
@@ -90,7 +91,7 @@ def section_faults(sections, expected, reading):
             faults.append(f"no {reading} section for {mode} {corner}")
             continue
         missing = [name for name in ("setup", "hold") if name not in section]
-        missing += [f"{kind} {side}" for kind in ("all", "crossing", "inside") for side in ("setup", "hold")
+        missing += [f"{kind} {side}" for kind in KINDS for side in ("setup", "hold")
                     if (kind, side) not in section["kinds"]]
         missing += [f"{name} drivers" for name in ("unannotated", "partially unannotated", "on a net")
                     if name not in section["annotation"]]
@@ -168,13 +169,14 @@ def main():
         kinds = section["kinds"]
         rows.append([mode, corner, slack(section["setup"]), f"{section['setup_tns']:.3f}",
                      str(section["setup_failing"]), slack(section["hold"]), f"{section['hold_tns']:.3f}",
-                     str(section["hold_failing"]), slack(kinds.get(("crossing", "setup"))),
-                     slack(kinds.get(("inside", "setup"))), slack(kinds.get(("crossing", "hold"))),
-                     slack(kinds.get(("inside", "hold"))), str(bare), "/".join(verdicts)])
-    print_table(["mode", "corner", "setup", "TNS", "fail", "hold", "TNS", "fail", "x setup", "in setup", "x hold",
-                 "in hold", "bare", "setup/hold/wires"], rows)
-    print("slack in ns; x: through a partition's pins; in: from and to one partition; "
-          "bare: drivers on a net without full parasitics")
+                     str(section["hold_failing"])]
+                    + [slack(kinds.get((kind, side))) for side in ("setup", "hold")
+                       for kind in ("crossing", "between", "inside")]
+                    + [str(bare), "/".join(verdicts)])
+    print_table(["mode", "corner", "setup", "TNS", "fail", "hold", "TNS", "fail", "x setup", "b setup", "in setup",
+                 "x hold", "b hold", "in hold", "bare", "setup/hold/wires"], rows)
+    print("slack in ns; x: through a partition's pins; b: those from a register to a register; "
+          "in: from and to one partition; bare: drivers on a net without full parasitics")
 
     # VIEWS BESIDE FLAT
     if "views" in readings:
@@ -184,11 +186,12 @@ def main():
             views = readings["views"].get((mode, corner), {})
             rows.append([mode, corner] + [slack(reading.get(side)) for side in ("setup", "hold")
                                           for reading in (flat, views)]
-                        + [slack(reading.get("kinds", {}).get(("crossing", side))) for side in ("setup", "hold")
+                        + [slack(reading.get("kinds", {}).get((kind, side))) for kind, side in
+                           (("crossing", "setup"), ("between", "setup"), ("crossing", "hold"), ("between", "hold"))
                            for reading in (flat, views)])
         print()
         print_table(["mode", "corner", "setup flat", "views", "hold flat", "views", "x setup flat", "views",
-                     "x hold flat", "views"], rows)
+                     "b setup flat", "views", "x hold flat", "views", "b hold flat", "views"], rows)
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -90,7 +90,8 @@ close $report
 
 # PATHS
 # Each table lists the worst endpoints of one kind of path, and the worst path of each kind follows in full:
-# every path, those through a partition's pins, and those that start and end in one partition.
+# every path, those through a partition's pins, those among them that run from a register to a register, and
+# those that start and end in one partition.
 proc worst_ends {side args} {
     set rows {}
     foreach end [find_timing_paths -path_delay $side {*}$args -group_path_count $::path_count \
@@ -115,10 +116,13 @@ proc report_ends {kind side rows} {
 }
 
 set edge [get_pins [lmap partition $partitions { string cat $partition /* }]]
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
 sta::redirect_file_append_begin $::env(FLAT_REPORT)
 foreach side {max min} {
     report_ends all $side [worst_ends $side]
     report_ends crossing $side [worst_ends $side -through $edge]
+    report_ends between $side [worst_ends $side -from $launch -through $edge -to $capture]
     set inside {}
     if {$flat} {
         foreach partition $partitions {

@@ -18,7 +18,7 @@ def section(mode, corner, setup=0.120, hold=0.050, bare=0, reading="flat"):
              f"summary mode={mode} corner={corner} setup_ns={setup:.3f} setup_tns_ns={min(setup, 0):.3f} "
              f"setup_failing={failing_setup} hold_ns={hold:.3f} hold_tns_ns={min(hold, 0):.3f} hold_failing={failing_hold}"]
     for side, slack in (("setup", setup), ("hold", hold)):
-        for kind in ("all", "crossing", "inside"):
+        for kind in ("all", "crossing", "between", "inside"):
             lines += ["", f"-- {kind} {side} worst_ns={slack:.3f} paths=1",
                       f"{slack:9.3f}  u_demod0/a_reg/Q -> u_demod0/b_reg/D", "", "Startpoint: u_demod0/a_reg"]
     lines += ["", "-- parasitics", f"Found {bare + 12} unannotated drivers.", "Found 0 partially unannotated drivers.",
