@@ -104,11 +104,12 @@ FLAT_PARTITIONS = u_demod0 u_demod1 u_demod2 u_demod3
 FLAT_RUN = laypnr -no_init -no_splash -threads $(FLAT_THREADS) -exit
 flat_sessions = $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(FLAT)/$(1)_$(m)_$(c).txt))
 
-# The top's Liberty without the partition's timing view, and the partition's own SRAMs.
-flat_libs = $(filter-out $(call CHIP_PARTITION_LIB,$(1)),$(2)) \
-    $(filter-out $(2),$(foreach m,$(DEMOD_MACROS),$(CHIP_SRAM_DIR)/lib/$(m)_$(3).lib))
-FLAT_LIBS_slow = $(call flat_libs,slow,$(CHIP_LIBS_SLOW),slow_1p08V_125C)
-FLAT_LIBS_fast = $(call flat_libs,fast,$(CHIP_LIBS_FAST),fast_1p32V_m55C)
+# Cells come from the platform's copy of the kit's Liberty, which the partition's flow and sign-off read. The
+# top's flow reads the kit's later revision, whose worst path in the partition is 0.15 ns slower.
+flat_libs = $(STD_LIB_DIR)/sg13g2_stdcell_$(1).lib $(CHIP_IO_LIB_DIR)/sg13g2_io_$(2).lib \
+    $(foreach m,$(sort $(CHIP_SRAM) $(DEMOD_MACROS)),$(CHIP_SRAM_DIR)/lib/$(m)_$(3).lib)
+FLAT_LIBS_slow = $(call flat_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
+FLAT_LIBS_fast = $(call flat_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 
 # A session's name is its reading, mode and corner.
 flat_word = $(word $(1),$(subst _, ,$*))
