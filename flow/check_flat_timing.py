@@ -173,6 +173,7 @@ def main():
                     + [slack(kinds.get((kind, side))) for side in ("setup", "hold")
                        for kind in ("crossing", "between", "inside")]
                     + [str(bare), "/".join(verdicts)])
+    flat_rows = rows
     print_table(["mode", "corner", "setup", "TNS", "fail", "hold", "TNS", "fail", "x setup", "b setup", "in setup",
                  "x hold", "b hold", "in hold", "bare", "setup/hold/wires"], rows)
     print("slack in ns; x: through a partition's pins; b: those from a register to a register; "
@@ -195,7 +196,13 @@ def main():
 
     for fault in faults:
         print(f"FAIL {fault}")
-    print("flat timing: " + ("FAIL" if faults else "PASS"))
+    listed = sum(row[-1].split("/").count("pending") for row in flat_rows)
+    if faults:
+        print("flat timing: FAIL")
+    elif listed:
+        print(f"flat timing: OPEN, {listed} misses on the pending list")
+    else:
+        print("flat timing: PASS")
     return 1 if faults else 0
 
 

@@ -85,7 +85,7 @@ def test_listed_negative_slack_passes(tmp_path):
     code, out = run(tmp_path, all_sections({("shift", "fast"): {"hold": -0.210}}),
                     "flat-timing-shift-fast-hold  hold at the tester inputs\n")
     assert code == 0, out
-    assert "pending" in out
+    assert "flat timing: OPEN, 1 misses on the pending list" in out
 
 
 def test_listed_met_slack_fails(tmp_path):
