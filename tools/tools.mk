@@ -94,7 +94,7 @@ eq-chip: chip-route
 # session for each mode and corner. The same sessions with the partition's timing view in place of its netlist
 # give the views' reading beside it. A session needs a single thread, so four run side by side. The reports are
 # written afresh on every call, and the check reads whatever sessions ended.
-FLAT = build/flat
+FLAT ?= build/flat
 FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 FLAT_JOBS ?= 4
@@ -111,6 +111,13 @@ flat_libs = $(STD_LIB_DIR)/sg13g2_stdcell_$(1).lib $(CHIP_IO_LIB_DIR)/sg13g2_io_
 FLAT_LIBS_slow = $(call flat_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
 FLAT_LIBS_fast = $(call flat_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 
+# Each level's SPEF for a corner. Another extraction of the same layouts can stand in for either, with its own
+# FLAT folder.
+FLAT_TOP_SPEF_slow ?= $(CHIP_FINAL)/brx_chip_slow.spef
+FLAT_TOP_SPEF_fast ?= $(CHIP_FINAL)/brx_chip_fast.spef
+FLAT_PARTITION_SPEF_slow ?= $(DEMOD_VIEWS)/$(DEMOD_TOP)_slow.spef
+FLAT_PARTITION_SPEF_fast ?= $(DEMOD_VIEWS)/$(DEMOD_TOP)_fast.spef
+
 # A session's name is its reading, mode and corner.
 flat_word = $(word $(1),$(subst _, ,$*))
 
@@ -119,8 +126,8 @@ $(FLAT)/%.txt:
 	FLAT_MODE=$(call flat_word,2) FLAT_CORNER=$(call flat_word,3) FLAT_LIBS="$(FLAT_LIBS_$(call flat_word,3))" \
 	FLAT_PARTITION_VIEW=$(if $(filter views,$(call flat_word,1)),$(call CHIP_PARTITION_LIB,$(call flat_word,3))) \
 	FLAT_SDC=constraints/brx_chip_$(call flat_word,2).sdc FLAT_TOP=$(CHIP_TOP) FLAT_TOP_NETLIST=$(CHIP_FINAL)/brx_chip.v \
-	FLAT_PARTITION_NETLIST=$(DEMOD_FINAL)/$(DEMOD_TOP).v FLAT_TOP_SPEF=$(CHIP_FINAL)/brx_chip_$(call flat_word,3).spef \
-	FLAT_PARTITION_SPEF=$(DEMOD_VIEWS)/$(DEMOD_TOP)_$(call flat_word,3).spef \
+	FLAT_PARTITION_NETLIST=$(DEMOD_FINAL)/$(DEMOD_TOP).v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_word,3)) \
+	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(call flat_word,3)) \
 	FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_EMPTY_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner" \
 	FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_REPORT=$@ \
 	$(FLAT_RUN) -log $(FLAT)/$*.log flow/flat_timing.tcl > /dev/null 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
