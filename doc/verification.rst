@@ -448,6 +448,45 @@ The flow's names and the LEF classes give the kind of each cell:
 - macros are the LEF's blocks, the partitions among them,
 - every other core cell is logic, clock tree and repair buffers included.
 
+Flat timing
+-----------
+
+Sign-off reads the partitions at the top by their timing views. ``make
+flat-timing`` checks those views. It times the top's routed netlist and the
+partition's final netlist together, with each level's SPEF (``make chip-spef``
+and ``make demod-spef`` write one for each corner), in every mode at the slow
+and fast corners, for setup and hold, under each mode's constraints. The same
+sessions with the views in place of the partition's netlist give the views'
+reading beside it. ``flow/check_flat_timing.py`` prints both readings and
+fails when a mode or corner is missing or cut short, when a line that it
+looks for cannot be read, when a driver on a net has no parasitics, and on
+any negative slack whose key (``flat-timing-<mode>-<corner>-setup``,
+``-hold`` or ``-parasitics``) is not in the pending list. A listed key whose
+slack is met fails too, so that its row is removed. The chip's sign-off
+target runs it, and CI does not.
+
+On the layouts of commit 58ee032, with the flow of commit a9a2980, flat
+timing found the following (flat timing record):
+
+- Paths launched in a partition arrive 1.0 to 1.1 ns later than the views
+  say, because the views' clock-to-output arcs leave out the partition's own
+  clock tree. With sign-off's extraction, the output setup miss at the scan
+  and BIST pads grows from -0.94 ns to -2.08 ns, and the worst path from a
+  partition to a top register still meets, by +1.00 ns against +1.40 ns
+  with the views.
+- Hold into a partition is 0.12 ns worse than with the views, and +0.105 ns
+  remains at the fast corner.
+- In shift, the pad reset misses its bound of 7.692 ns by 3.38 ns at 5,489
+  flops of the partitions, on a path that the views, written for the
+  functional mode, do not hold.
+- Inside the partitions, flat timing agrees with each partition alone within
+  3 ps.
+
+Each miss stands in the pending list. The project's SPEF comes from the
+router's nominal extraction, which gives each bond pad 1.5 pF, so its
+figures at the pads are about 2 ns worse than with sign-off's extraction.
+The record gives both.
+
 Gate-level checks
 -----------------
 
@@ -890,5 +929,7 @@ Weaknesses
 - Screening keeps only channels on which the reference meets the tolerances
   with margin. It has redrawn no burst so far, but a change of seeds can make
   it redraw some.
+- Flat timing reads the project's nominal extraction at both corners, and
+  times neither the typical corner nor crosstalk.
 - ``rates`` and ``bist`` are longer than the others, because of the lead of
   a k = 5 descriptor and the assumed BIST time.

@@ -6,7 +6,8 @@ The detailed records are the partition's runs table and the chip's runs
 table beside this file, with the records of synthesis, placement, floorplan
 capacity, closing steps, congestion, clock tree and the layout targets, and the
 records Partition's first whole sign-off, Partition outline and its whole
-sign-off, Result path moved to the top and Chip's first whole sign-off. Slacks are the flow's
+sign-off, Result path moved to the top, Chip's first whole sign-off and Flat timing
+across the hierarchy. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -130,3 +131,13 @@ last stage reached.
      - none
      - 0 router, 3,469 deck markers in the top's fill
      - 303,800
+   * - chip, flat timing across the hierarchy
+     - 58ee032, flat timing a9a2980
+     - routed top and final partitions, timed flat
+     - -4.939 shift reset and -3.946 func at the test pads, or -3.377 and
+       -2.084 with sign-off's extraction
+     - -34.1 func
+     - -1.845 in shift, -1.749 with sign-off's extraction
+     -
+     -
+     -

@@ -1,0 +1,212 @@
+Flat timing across the hierarchy
+================================
+
+Sign-off times each level alone and reads the partitions at the top by their
+timing views. Flat timing reads the top's routed netlist and the partition's
+final netlist together, with each level's own SPEF, so that the views can be
+checked. We ran ``make flat-timing`` with the flow of commit a9a2980 on the
+layouts of commit 58ee032. A ``signoff run --only slack`` of each level on
+these layouts gave the figures of the last whole runs (chip -0.941 ns setup
+and -1.749 ns shift hold, partition +0.285 ns and +0.107 ns), so they are the
+same layouts.
+
+Each session reads the cells', pads' and SRAMs' Liberty of one corner, links
+``brx_chip`` with the four ``u_demodN`` from the partition's netlist, reads
+the top's SPEF and the partition's for each copy (``read_spef -path``), the
+mode's constraints with their 5% derates and locked uncertainties, and
+propagates the clocks. The same sessions with the partition's timing view in
+place of its netlist give the views' reading beside it. The twelve sessions
+took 16 s with four single-thread sessions at a time (7 s a flat session,
+1 s a view session), and each SPEF took under 2 s to extract.
+
+Parasitics
+----------
+
+The kit's extraction rules hold a single nominal model, so each level's SPEF
+of every corner comes from that one model. The top's three files are
+identical. The partition's differ on about 1,700 of 1.5 million lines, by
+under 1%, because the extraction takes the corner's Liberty loaded beside it
+into account. Sign-off extracts again with its own rules, at maximum RC for
+the slow corner and minimum RC for the fast one. To tell the hierarchy's
+effect from the extraction's, we ran the same target again with sign-off's
+SPEF of both levels (``FLAT_TOP_SPEF_slow`` and the like, from the two
+``--only slack`` runs).
+
+Results
+-------
+
+With the project's SPEF, on commit a9a2980:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - setup TNS (ns)
+     - failing
+     - hold (ns)
+     - hold TNS (ns)
+     - failing
+   * - func, bist
+     - slow
+     - -3.946
+     - -34.118
+     - 10
+     - +0.268
+     - 0
+     - 0
+   * - func, bist
+     - fast
+     - +2.640
+     - 0
+     - 0
+     - +0.105
+     - 0
+     - 0
+   * - shift
+     - slow
+     - -4.939
+     - -18,382.281
+     - 11,038
+     - -1.845
+     - -316.200
+     - 878
+   * - shift
+     - fast
+     - +2.519
+     - 0
+     - 0
+     - -0.649
+     - -52.273
+     - 440
+
+The four readings side by side. Sign-off's own figures are those of the
+views with sign-off's extraction, which our sessions matched within 2 ps at
+every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - flat, project SPEF
+     - views, project SPEF
+     - flat, sign-off's SPEF
+     - views, sign-off's SPEF
+     - sign-off
+   * - setup, func slow
+     - -3.946
+     - -2.947
+     - -2.084
+     - -0.943
+     - -0.941
+   * - setup, shift slow
+     - -4.939
+     - -1.044
+     - -3.377
+     - +1.202
+     - +1.202
+   * - hold, shift slow
+     - -1.845
+     - -1.845
+     - -1.749
+     - -1.749
+     - -1.749
+   * - hold, shift fast
+     - -0.649
+     - -0.649
+     - -0.590
+     - -0.590
+     - -0.590
+   * - register to register across a partition's pins, setup, func slow
+     - +1.455
+     - +1.807
+     - +0.995
+     - +1.402
+     -
+   * - the same, hold, func fast
+     - +0.135
+     - +0.206
+     - +0.105
+     - +0.221
+     -
+   * - inside a partition, setup, func slow
+     - +0.286
+     -
+     - +0.282
+     -
+     - +0.285 alone
+   * - inside a partition, hold, func fast
+     - +0.105
+     -
+     - +0.106
+     -
+     - +0.107 alone
+
+Worst paths
+-----------
+
+With sign-off's SPEF:
+
+- Output setup, func slow, -2.084 ns:
+  ``u_demod2/u_eq.table_word[31]`` to ``scan_out[4]``, the views' -0.943 ns.
+  The partition's scan outputs and the BIST flags make the 10 pad endpoints,
+  and the register file's read path (-0.057 ns) the eleventh.
+- Register to register out of a partition, func slow, +0.995 ns:
+  ``u_demod0/u_pack.res_data_q[0]`` to ``u_out_fifo.number[1][7]``, +1.402 ns
+  with the views.
+- Hold into a partition, func fast, +0.105 ns:
+  ``u_regs.prm_sym[2]`` to ``u_demod1/prm_sym_q[0]``, +0.221 ns with the views.
+- Reset bound in shift, slow, -3.377 ns on 5,489 endpoints: ``core_rst_n`` to
+  ``u_demod1/u_eq.g_line[0].delay_i[5][8]`` and the other flops of the
+  partitions, through the top's reset multiplexer and the partition's
+  ``u_rst_mux``. The reset arrives at 10.77 ns against 7.39 ns, the bound
+  less the recovery time. It reaches the partition's ``u_rst_mux`` at
+  5.94 ns, and the partition's buffers take the rest.
+
+Comparison with the views
+-------------------------
+
+The flat reading differs from the views' in three ways.
+
+- A partition's clock-to-output arcs hold the register and its output
+  buffers, 1.2 to 1.4 ns, but not the partition's own clock tree, which
+  flat timing puts 1.16 ns between the partition's ``core_clk`` pin and the
+  register. The views carry that tree only as clock-tree latency
+  (``max_clock_tree_path``, 0.87 to 0.93 ns), which does not enter the
+  data arcs. Every path launched in a partition is therefore 1.0 to 1.1 ns
+  later flat, and hold into a partition is about 0.1 ns worse.
+- The views are written from the functional constraints, with ``test_mode``
+  held low, so the test-mode reset path through each partition is absent
+  from them, and the shift mode's reset bound fails only flat.
+- Inside a partition, flat timing reads what the partition alone does, within
+  3 ps, because the partition's paths share its clock root.
+
+The project's SPEF also differs from sign-off's extraction. The router's
+extraction gives each bond pad's node 1.52 pF, because the pad's pin shapes on
+Metal2 to TopMetal2 are each counted to ground, while sign-off's leaves the
+61 pad nets to their pin loads. Behind the board's ``sg13g2_buf_4``,
+``core_clk`` then reaches its pad cell at 2.15 ns instead of 0.30 ns, and an
+output pad takes 0.28 ns more. Top wires read faster with the project's SPEF
+(the register file's read path +0.492 ns against -0.057 ns). The cells' Liberty is the
+platform's copy, as sign-off and the partition's flow read it. The kit's
+later revision, which the top's flow reads, put the partition's worst inner
+path 0.15 ns lower in a run of commit 639abcf.
+
+Checks
+------
+
+``flow/check_flat_timing.py`` failed (exit 1) on a copy of the report with the
+shift fast section cut out, on a pending list without
+``flat-timing-shift-fast-hold``, on a report cut short after 20,000
+characters, on a missing report, and on the run with sign-off's SPEF, whose 61
+pad nets carry no parasitics. The session stopped with exit 1 when the
+partition's netlist held no ``brx_demod``. Each negative slack stands in the
+pending list under its own ``flat-timing-`` key.
+
+Not run
+-------
+
+The typical corner, crosstalk, a repair of any miss, and flat timing of the
+top's later flow changes (scan stitching order, hold repair in shift). Flat
+timing is not part of CI.
