@@ -24,9 +24,11 @@ Parasitics
 
 The kit's extraction rules hold a single nominal model, so each level's SPEF
 of every corner comes from that one model. The top's three files are
-identical. The partition's differ on about 1,700 of 1.5 million lines, by
-under 1%, because the extraction takes the corner's Liberty loaded beside it
-into account. Sign-off extracts again with its own rules, at maximum RC for
+identical. The partition's differ on about 1,700 of 1.8 million lines, in
+the values or the node order of a few hundred nets, because the extraction
+takes the corner's Liberty loaded beside it into account. With the fast
+corner's file in place of the slow one, the func slow session gave the same
+figures to the picosecond. Sign-off extracts again with its own rules, at maximum RC for
 the slow corner and minimum RC for the fast one. To tell the hierarchy's
 effect from the extraction's, we ran the same target again with sign-off's
 SPEF of both levels (``FLAT_TOP_SPEF_slow`` and the like, from the two
