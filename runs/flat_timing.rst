@@ -172,9 +172,9 @@ Comparison with the views
 The flat reading differs from the views' in three ways.
 
 - A partition's clock-to-output arcs hold the register and its output
-  buffers, 1.2 to 1.4 ns, but not the partition's own clock tree, which
-  flat timing puts 1.16 ns between the partition's ``core_clk`` pin and the
-  register. The views carry that tree only as clock-tree latency
+  buffers, 1.2 to 1.5 ns, but not the partition's own clock tree, which
+  flat timing puts about 1.2 ns between the partition's ``core_clk`` pin and
+  the register. The views carry that tree only as clock-tree latency
   (``max_clock_tree_path``, 0.87 to 0.93 ns), which does not enter the
   data arcs. Every path launched in a partition is therefore 1.0 to 1.1 ns
   later flat, and hold into a partition is about 0.1 ns worse.
