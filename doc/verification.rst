@@ -468,9 +468,9 @@ target runs it, and CI does not.
 On the layouts of commit 58ee032, with the flow of commit a9a2980, flat
 timing found the following (flat timing record):
 
-- Paths launched in a partition arrive 1.0 to 1.1 ns later than the views
-  say, because the views' clock-to-output arcs leave out the partition's own
-  clock tree. With sign-off's extraction, the output setup miss at the scan
+- Paths launched in a partition arrive 0.4 to 1.1 ns later than the views
+  say, because the views' clock-to-output arcs leave out all or part of the
+  partition's own clock tree. With sign-off's extraction, the output setup miss at the scan
   and BIST pads grows from -0.94 ns to -2.08 ns, and the worst path from a
   partition to a top register still meets, by +1.00 ns against +1.40 ns
   with the views.

@@ -28,11 +28,13 @@ identical. The partition's differ on about 1,700 of 1.8 million lines, in
 the values or the node order of a few hundred nets, because the extraction
 takes the corner's Liberty loaded beside it into account. With the fast
 corner's file in place of the slow one, the func slow session gave the same
-figures to the picosecond. Sign-off extracts again with its own rules, at maximum RC for
-the slow corner and minimum RC for the fast one. To tell the hierarchy's
-effect from the extraction's, we ran the same target again with sign-off's
-SPEF of both levels (``FLAT_TOP_SPEF_slow`` and the like, from the two
-``--only slack`` runs).
+figures to the picosecond.
+
+Sign-off extracts the layouts again, at maximum RC for the slow corner and
+minimum RC for the fast one. To tell the hierarchy's effect from the
+extraction's, we ran the same target again with sign-off's SPEF of both
+levels (``FLAT_TOP_SPEF_slow`` and the like, from the two ``--only slack``
+runs).
 
 Results
 -------
@@ -83,8 +85,8 @@ With the project's SPEF, on commit a9a2980:
      - -52.273
      - 440
 
-The four readings side by side. Sign-off's own figures are those of the
-views with sign-off's extraction, which our sessions matched within 2 ps at
+The second table sets the four readings side by side. With sign-off's
+extraction, the views' reading matched sign-off's own figures within 2 ps at
 every mode and corner.
 
 .. list-table::
@@ -171,13 +173,15 @@ Comparison with the views
 
 The flat reading differs from the views' in three ways.
 
-- A partition's clock-to-output arcs hold the register and its output
-  buffers, 1.2 to 1.5 ns, but not the partition's own clock tree, which
-  flat timing puts about 1.2 ns between the partition's ``core_clk`` pin and
-  the register. The views carry that tree only as clock-tree latency
-  (``max_clock_tree_path``, 0.87 to 0.93 ns), which does not enter the
-  data arcs. Every path launched in a partition is therefore 1.0 to 1.1 ns
-  later flat, and hold into a partition is about 0.1 ns worse.
+- A partition's clock-to-output arcs leave out all or part of the
+  partition's own clock tree, which flat timing puts about 1.2 ns between the
+  partition's ``core_clk`` pin and its registers. At ``scan_out`` the arc
+  (1.2 to 1.5 ns) holds only the register and its output buffers, so the
+  flat path arrives 1.05 ns later. At ``res_data[0]``, whose register sits
+  behind the packer's clock gate, the flat path arrives 0.40 ns later. The
+  views carry the tree as clock-tree latency (``max_clock_tree_path``, 0.87
+  to 0.93 ns), which does not enter the data arcs. Hold into a partition
+  reads about 0.1 ns worse flat.
 - The views are written from the functional constraints, with ``test_mode``
   held low, so the test-mode reset path through each partition is absent
   from them, and the shift mode's reset bound fails only flat.
@@ -189,11 +193,13 @@ extraction gives each bond pad's node 1.52 pF, because the pad's pin shapes on
 Metal2 to TopMetal2 are each counted to ground, while sign-off's leaves the
 61 pad nets to their pin loads. Behind the board's ``sg13g2_buf_4``,
 ``core_clk`` then reaches its pad cell at 2.15 ns instead of 0.30 ns, and an
-output pad takes 0.28 ns more. Top wires read faster with the project's SPEF
-(the register file's read path +0.492 ns against -0.057 ns). The cells' Liberty is the
-platform's copy, as sign-off and the partition's flow read it. The kit's
-later revision, which the top's flow reads, put the partition's worst inner
-path 0.15 ns lower in a run of commit 639abcf.
+output pad takes 0.28 ns more. Top wires read faster with the project's
+nominal SPEF, and the register file's read path passes by +0.492 ns, against
+-0.057 ns with sign-off's.
+
+The cells' Liberty is the platform's copy, as sign-off and the partition's
+flow read it. The kit's later revision, which the top's flow reads, put the
+partition's worst inner path 0.15 ns lower in a run of commit 639abcf.
 
 Checks
 ------
