@@ -470,14 +470,14 @@ timing found the following (flat timing record):
 
 - Paths launched in a partition arrive 0.4 to 1.1 ns later than the views
   say, because the views' clock-to-output arcs leave out all or part of the
-  partition's own clock tree. With sign-off's extraction, the output setup miss at the scan
-  and BIST pads grows from -0.94 ns to -2.08 ns, and the worst path from a
-  partition to a top register still meets, by +1.00 ns against +1.40 ns
-  with the views.
+  partition's own clock tree. With sign-off's extraction, the output setup
+  miss at the scan and BIST pads grows from -0.94 ns to -2.08 ns, and the
+  worst path from a partition to a top register still meets, by +1.00 ns
+  against +1.40 ns with the views.
 - Hold into a partition is 0.12 ns worse than with the views, and +0.105 ns
   remains at the fast corner.
 - In shift, the pad reset misses its bound of 7.692 ns by 3.38 ns at 5,489
-  flops of the partitions, on a path that the views, written for the
+  endpoints in the partitions, on a path that the views, written for the
   functional mode, do not hold.
 - Inside the partitions, flat timing agrees with each partition alone within
   3 ps.

@@ -209,12 +209,14 @@ shift fast section cut out, on a pending list without
 ``flat-timing-shift-fast-hold``, on a report cut short after 20,000
 characters, on a missing report, and on the run with sign-off's SPEF, whose 61
 pad nets carry no parasitics. The session stopped with exit 1 when the
-partition's netlist held no ``brx_demod``. Each negative slack stands in the
-pending list under its own ``flat-timing-`` key.
+partition's netlist held no ``brx_demod``. ``tests/flat`` holds 13 cases of
+the check, which passed. On the run with the project's SPEF the check ended
+OPEN, with each of its five negative slacks in the pending list under its own
+``flat-timing-`` key.
 
 Not run
 -------
 
 The typical corner, crosstalk, a repair of any miss, and flat timing of the
 top's later flow changes (scan stitching order, hold repair in shift). Flat
-timing is not part of CI.
+timing and ``tests/flat`` are not part of CI.
