@@ -10,9 +10,9 @@ SIGNOFF_CORES ?= 8
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
-# The layout check on small layouts and reports that are built to pass or to miss one target each
+# The layout and flat timing checks on small layouts and reports that are built to pass or to miss one target each
 ci-layout-cases:
-	$(PYTHON) -m pytest -q tests/layout
+	$(PYTHON) -m pytest -q tests/layout tests/flat
 
 # Bench and its coverage on the RTL at each level, with its own output folder
 ci-bench:
