@@ -325,7 +325,10 @@ foreach {layer adjustment} $::env(CHIP_GRT_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
 # TIMING REPAIR
+# Load and slew are repaired once more on the global routes, with a margin
+# for the extracted wires.
 estimate_parasitics -global_routing
+repair_design -cap_margin $::env(CHIP_CAP_MARGIN) -max_utilization $::env(CHIP_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
 
