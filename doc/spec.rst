@@ -490,8 +490,16 @@ take the least height in which the cells pass repair under 85% of the rows and
 route. Outlines of 610 and 625 um stopped in repair at 88% and 86%, and 640 um
 routed with no violation at 88% final utilization, so the partition is
 1335 x 640 um. Its rows then hold 571,262 um^2, and the cells start at 75.5%
-of them, against the 64% of the requirements. At 64% the partition would need
-about 1335 x 710 um. Both misses are open (the pending list).
+of them, against the 64% of the requirements. Both misses are open (the
+pending list).
+
+At the RTL freeze we derive the outline that the 64% starting utilization
+gives. The cells need 431,346 / 0.64 = 673,978 um^2 of rows, 102,716 um^2
+more than the 640 um outline holds. The SRAMs stay at the north corners and
+the south edge, so added height gives whole rows across the core width of
+1329.2 um, and the outline grows by 77.3 um to 1335 x 718 um on the row grid
+(0.96 mm^2). With the spine at 260 um the die would be 3440 x 2417 um
+(8.31 mm^2), against 3440 x 2261 um (7.78 mm^2) as built and the 7 mm^2 limit.
 
 Chip top
 --------
