@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs the chip testbench in poppy, four-state, one log a run.
 # Usage: tools/run_bench.sh [-s SEED] [-c CASE_ROOT] [-r REVISION] [TEST...]; the default is every
-# case, on the RTL of the work tree, or with -r on that commit's RTL.
+# case, on the RTL of the work tree, or with -r on that commit's RTL. BENCH_RTL names another RTL folder (a
+# scratch copy), BENCH_OUT another log folder, and BENCH_THREADS pins the simulator's threads (default 4).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -17,11 +18,12 @@ while [ "$#" -gt 1 ]; do
   esac
 done
 
-out=build/bench/poppy
+out=${BENCH_OUT:-build/bench/poppy}
+threads=${BENCH_THREADS:-4}
 mkdir -p "$out"
 
 # A commit's RTL is unpacked beside the logs, so edits in progress stay out.
-rtl=rtl
+rtl=${BENCH_RTL:-rtl}
 if [ -n "$revision" ]; then
   rtl=$out/rtl_$(git rev-parse --short "$revision") || exit 1
   rm -rf "$rtl"
@@ -57,7 +59,7 @@ failed=0
 for test in "${tests[@]}"; do
   log="$out/$test.log"
   start=$(date +%s.%N)
-  poppy sim -f "$list" --top brx_chip_tb --seed "$seed" --threads 4 --build-threads 4 \
+  poppy sim -f "$list" --top brx_chip_tb --seed "$seed" --threads "$threads" --build-threads "$threads" \
     "+test=$test" "+case=$cases/$test" \
     +period_ns=7.692 > "$log" 2> "$out/$test.err"
   status=$?
