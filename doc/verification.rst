@@ -423,6 +423,76 @@ fix.
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants from all the RTL and
+20 from its control logic at each level, and a mutant counts as caught when
+a run fails. The partition's draw lies inside ``brx_demod``, tested where it
+stands in the chip. The ``edges`` run was added for the survivors of the first
+runs, and each of its checks was first seen to fail on a hand-made copy of
+the RTL with the survivor's change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (commit 7c6a554)
+     - after (commit 343deaf)
+     - bar
+   * - ``brx_demod``, all
+     - 21 of 30 (70%)
+     - 24 of 30 (80%)
+     - 85%
+   * - ``brx_chip``, all
+     - 21 of 30 (70%)
+     - 24 of 30 (80%)
+     - 85%
+
+The control draws passed before and after. The survivors left are these.
+We found no stimulus within the documents that shows them at the pins.
+
+- Chip, serializer's take without the advance term: the next word is then
+  taken a cycle later, still before it is needed. The byte stream of
+  ``workload`` and ``descriptors`` was identical, byte for byte and edge for
+  edge, on a copy with this change.
+- Chip, packer's full flag with ``fill[3]`` forced high in ``fill >= 32``:
+  for a 6-bit count the comparison depends on bit 5 alone, so the mutant is
+  equivalent. The proof did not finish at the chip's size.
+- Chip, partition BIST settle counter not cleared in its idle state: it is
+  cleared when ``bist_start`` rises, before it is used, so the mutant is
+  equivalent.
+- Chip, first stage of a partition's reset synchronizer stuck high: that
+  partition leaves reset one core cycle before the others, which no
+  handshake at the pins can see.
+- Chip (a ring) and partition (the tap table), a macro reading through on
+  writes (``A_REN`` high on a write): only the macro output in the cycle after a
+  write changes, which no read capture uses. With every ring reading
+  through on a copy, the byte streams of ``workload``, ``descriptors`` and
+  ``rates`` were identical. At the partition's pins this
+  reaches ``cfg_rdata`` only with the acknowledgement of a tap write, which
+  the interface does not define.
+- Chip, descriptor register of the queue cleared while BIST holds the
+  memories: it differs only for a descriptor that arrives in the cycle
+  before a BIST run starts, which the documents do not define.
+- Partition, bit 3 of lane 0's real product: the filter drops the four low
+  bits of every product, so the bit reaches only the rounding of a tap
+  update, by two units of 2^-16 at most. The chip's symbols differ from the reference's
+  by a few units, so no read-back or error figure resolves it.
+- Partition, lowest bit of one entry of the sine table: at most half a grid
+  unit on the symbols whose phase falls in that step.
+- Partition, bit 5 of the whole preamble sum's Q part forced low: a complex
+  error of 32 LSB in C, which moves phase and gain by at most 1.6% at the
+  40 to 50 LSB bursts of ``edges``. Weaker bursts bring the spread of
+  the frequency estimate close to its tolerance. A copy with this
+  change kept every estimate and error figure within its bound.
+- Partition, the test-mode input of the reset mux stuck high: it acts only
+  with ``test_mode`` high, which no run applies, since the documents define
+  test mode for scan alone and the RTL has no chains.
+- Partition, lane 0 taking delay-line positions from before the burst: the
+  specification leaves their content open, and the reference decodes with
+  both readings.
+
 Layout targets
 --------------
 
@@ -448,6 +518,72 @@ The flow's names and the LEF classes give the kind of each cell:
 - macros are the LEF's blocks, the partitions among them,
 - every other core cell is logic, clock tree and repair buffers included.
 
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - measure
+     - target
+   * - starting utilization
+     - partition
+     - area of the cells at the start of placement, each flop counted at its
+       scan flop's size, over the area of the core rows
+     - at most 64%
+   * - final utilization
+     - both
+     - area of all standard cells but fill over the rows
+     - recorded
+   * - channel
+     - top
+     - gap between the outlines of two facing partitions, or between a
+       partition and the core edge, where no macro lies in the gap
+     - at most 30 um
+   * - decap share
+     - both
+     - decap area over the area of the other standard cells without fill
+     - at least 4%
+   * - decap in every window
+     - both
+     - windows of 100 x 100 um on a 10 um step over the core, each cell in
+       the window that holds its centre, count of windows with logic and no
+       decap
+     - none
+   * - decap share by window
+     - both
+     - decap area over logic area in each window with logic
+     - at least 4%
+   * - spare share
+     - both
+     - spare cells, without their ties, over logic and spare cells
+     - at least 1%
+   * - spare reach
+     - both
+     - distance along x and y from each logic cell to the centre of the
+       nearest cluster
+     - at most 200 um
+   * - static drop
+     - both together
+     - 1.25 times the sum of both levels' drop on each rail, from the
+       ``drop/<rail>`` items of the ``ir`` check in each sign-off report
+     - at most 2%
+
+The spine between the lower and upper partitions holds SRAMs, so it is
+reported as no plain channel. The top's DEF holds the partitions as blocks,
+so at the top the decap and spare checks see only the top's own cells, and a
+window that crosses a partition's edge is judged on the top's cells in it.
+The drop figures are the workload's, so the factor 1.25 scales them to the
+target's power. Sign-off holds each level to its own share (0.6% and 1.0%).
+
+``make ci-layout-cases`` runs the script on small generated layouts and
+hand-written sign-off reports in ``tests/layout``. One case of each level
+passes, and each other case misses exactly the target it is made for:
+starting utilization over 64%, decap taken out of one corner, decap too thin
+in every window, spares taken out, spares in one corner only, a channel
+widened to 40 um, a top drop that takes VDD to 2.1%, a report whose ``ir``
+check measured nothing, a missing report, a missing DEF and an unreadable
+component line.
+
 Gate-level checks
 -----------------
 
@@ -458,15 +594,6 @@ netlist is simulated beside it. Cells, pads and SRAMs run from the kit's own
 Verilog models, four-state, without timing, and every register and memory
 word starts unknown. ``tools/`` holds the runner and says why these models
 were chosen.
-
-Coverage
---------
-
-CI runs the sign-off coverage check with the bench at both levels, and fails
-on a miss that the pending list does not name. The bar is 90% of the RTL's
-lines and of its branches over all runs together. The partition is measured
-where it stands in the chip testbench, with its four instances counted as
-one. On the RTL of commit aa3e96a:
 
 .. list-table::
    :header-rows: 1
@@ -536,82 +663,10 @@ netlists: the partition in the trial outline from an older RTL (A, md5
 ``ecd9d8a5``, 22 clock gates) and the chip (md5 ``d5c4fac9``, 57 clock gates
 in the top), which was run with each partition.
 
-Mutants
-~~~~~~~
-
-The sign-off command's mutant check draws 30 mutants from all the RTL and
-20 from its control logic at each level, and a mutant counts as caught when
-a run fails. The partition's draw lies inside ``brx_demod``, tested where it
-stands in the chip. The ``edges`` run was added for the survivors of the first
-runs, and each of its checks was first seen to fail on a hand-made copy of
-the RTL with the survivor's change.
-
 .. list-table::
    :header-rows: 1
 
    * - check
-     - level
-     - measure
-     - target
-   * - starting utilization
-     - partition
-     - area of the cells at the start of placement, each flop counted at its
-       scan flop's size, over the area of the core rows
-     - at most 64%
-   * - final utilization
-     - both
-     - area of all standard cells but fill over the rows
-     - recorded
-   * - channel
-     - top
-     - gap between the outlines of two facing partitions, or between a
-       partition and the core edge, where no macro lies in the gap
-     - at most 30 um
-   * - decap share
-     - both
-     - decap area over the area of the other standard cells without fill
-     - at least 4%
-   * - decap in every window
-     - both
-     - windows of 100 x 100 um on a 10 um step over the core, each cell in
-       the window that holds its centre, count of windows with logic and no
-       decap
-     - none
-   * - decap share by window
-     - both
-     - decap area over logic area in each window with logic
-     - at least 4%
-   * - spare share
-     - both
-     - spare cells, without their ties, over logic and spare cells
-     - at least 1%
-   * - spare reach
-     - both
-     - distance along x and y from each logic cell to the centre of the
-       nearest cluster
-     - at most 200 um
-   * - static drop
-     - both together
-     - 1.25 times the sum of both levels' drop on each rail, from the
-       ``drop/<rail>`` items of the ``ir`` check in each sign-off report
-     - at most 2%
-
-The spine between the lower and upper partitions holds SRAMs, so it is
-reported as no plain channel. The top's DEF holds the partitions as blocks,
-so at the top the decap and spare checks see only the top's own cells, and a
-window that crosses a partition's edge is judged on the top's cells in it.
-The drop figures are the workload's, so the factor 1.25 scales them to the
-target's power. Sign-off holds each level to its own share (0.6% and 1.0%).
-
-``make ci-layout-cases`` runs the script on small generated layouts and
-hand-written sign-off reports in ``tests/layout``. One case of each level
-passes, and each other case misses exactly the target it is made for:
-starting utilization over 64%, decap taken out of one corner, decap too thin
-in every window, spares taken out, spares in one corner only, a channel
-widened to 40 um, a top drop that takes VDD to 2.1%, a report whose ``ir``
-check measured nothing, a missing report, a missing DEF and an unreadable
-component line.
-
      - partition A
      - partition B
      - chip
@@ -701,6 +756,18 @@ was not seen at either level, because no segment starts while the word buffer
 is empty. Neither check can see such a fault, so the list above uses
 registers that hold their value.
 
+Coverage
+--------
+
+CI runs the sign-off coverage check with the bench at both levels, and fails
+on a miss that the pending list does not name. The bar is 90% of the RTL's
+lines and of its branches over all runs together. The partition is measured
+where it stands in the chip testbench, with its four instances counted as
+one. On the RTL of commit aa3e96a:
+
+.. list-table::
+   :header-rows: 1
+
    * - level
      - lines
      - branches
@@ -760,63 +827,6 @@ and loaded machine. The mutant runs took 30 min of it (543 s and 1,215 s),
 coverage ran beside the bench, and the proofs took 14 s. Each failed on a copy of its netlist with one AND gate
 changed to an OR. The proof's settings and the assumptions under which it
 holds are given in Tools, section Equivalence.
-
-   * - level
-     - before (commit 7c6a554)
-     - after (commit 343deaf)
-     - bar
-   * - ``brx_demod``, all
-     - 21 of 30 (70%)
-     - 24 of 30 (80%)
-     - 85%
-   * - ``brx_chip``, all
-     - 21 of 30 (70%)
-     - 24 of 30 (80%)
-     - 85%
-
-The control draws passed before and after. The survivors left are these.
-We found no stimulus within the documents that shows them at the pins.
-
-- Chip, serializer's take without the advance term: the next word is then
-  taken a cycle later, still before it is needed. The byte stream of
-  ``workload`` and ``descriptors`` was identical, byte for byte and edge for
-  edge, on a copy with this change.
-- Chip, packer's full flag with ``fill[3]`` forced high in ``fill >= 32``:
-  for a 6-bit count the comparison depends on bit 5 alone, so the mutant is
-  equivalent. The proof did not finish at the chip's size.
-- Chip, partition BIST settle counter not cleared in its idle state: it is
-  cleared when ``bist_start`` rises, before it is used, so the mutant is
-  equivalent.
-- Chip, first stage of a partition's reset synchronizer stuck high: that
-  partition leaves reset one core cycle before the others, which no
-  handshake at the pins can see.
-- Chip (a ring) and partition (the tap table), a macro reading through on
-  writes (``A_REN`` high on a write): only the macro output in the cycle after a
-  write changes, which no read capture uses. With every ring reading
-  through on a copy, the byte streams of ``workload``, ``descriptors`` and
-  ``rates`` were identical. At the partition's pins this
-  reaches ``cfg_rdata`` only with the acknowledgement of a tap write, which
-  the interface does not define.
-- Chip, descriptor register of the queue cleared while BIST holds the
-  memories: it differs only for a descriptor that arrives in the cycle
-  before a BIST run starts, which the documents do not define.
-- Partition, bit 3 of lane 0's real product: the filter drops the four low
-  bits of every product, so the bit reaches only the rounding of a tap
-  update, by two units of 2^-16 at most. The chip's symbols differ from the reference's
-  by a few units, so no read-back or error figure resolves it.
-- Partition, lowest bit of one entry of the sine table: at most half a grid
-  unit on the symbols whose phase falls in that step.
-- Partition, bit 5 of the whole preamble sum's Q part forced low: a complex
-  error of 32 LSB in C, which moves phase and gain by at most 1.6% at the
-  40 to 50 LSB bursts of ``edges``. Weaker bursts bring the spread of
-  the frequency estimate close to its tolerance. A copy with this
-  change kept every estimate and error figure within its bound.
-- Partition, the test-mode input of the reset mux stuck high: it acts only
-  with ``test_mode`` high, which no run applies, since the documents define
-  test mode for scan alone and the RTL has no chains.
-- Partition, lane 0 taking delay-line positions from before the burst: the
-  specification leaves their content open, and the reference decodes with
-  both readings.
 
 Readings and limits of the specification
 ----------------------------------------
