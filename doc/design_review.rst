@@ -49,7 +49,8 @@ none, and the test or run that covers it. Run names are those of the testbench
      - Each pad reset clears both sides of every sample FIFO. A side is cleared
        asynchronously only by its own reset, and by the other side's reset
        through a synchronizer that first blocks transfers (S3). Neither side
-       transfers before it has seen the other leave reset.
+       transfers before it has seen the other leave reset. The pointers alone
+       decide what is read, so the FIFO words have no reset.
      - ``core_reset``, ``smp_reset``, ``resets``
    * - R5
      - After ``smp_rst_n`` the timestamp restarts at zero, and descriptors

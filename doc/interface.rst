@@ -59,7 +59,7 @@ Chip ports
      - out
      - 1
      -
-     - forwarded output clock, ``core_clk`` / 2 (65 MHz)
+     - forwarded output clock, ``core_clk`` / 2 (65 MHz), low in a core reset
    * - ``out_data``
      - out
      - 8
@@ -165,7 +165,8 @@ transfer at any of its ports.
    * - ``core_rst_n``
      - 200 ns with ``core_clk`` and ``smp_clk`` running
      - all ``core_clk`` and ``out_div_clk`` logic, the four partitions, the
-       core side of the sample FIFOs, the SPI holding register and its toggle
+       core side of the sample FIFOs, the SPI holding register and its toggle,
+       and holds ``out_clk`` low
      - the sample domain drops samples and descriptors while the core side is
        in reset, and keeps its timestamp
    * - ``smp_rst_n``
@@ -179,16 +180,28 @@ transfer at any of its ports.
      - nothing
 
 200 ns covers 16 ``smp_clk`` and 26 ``core_clk`` cycles, which is more than the
-two-stage synchronizers, the one-cycle synchronous clear of each foreign side,
-the output clock divider and the longest internal handshake (8 cycles) need.
-The output bus sends idle bytes while the core is in reset, and ``out_clk``
-keeps running, because it is driven by the divider as soon as ``core_clk`` runs.
+two-stage synchronizers, the one-cycle synchronous clear of each foreign side
+and the longest internal handshake (8 cycles) need.
+
+The output clock divider is held by the core reset. While ``core_rst_n`` is
+low, ``out_clk`` is low and the output bus is idle (``out_data`` 0x00 and
+``out_frame`` low). An assertion during a high phase of ``out_clk`` cuts that
+phase short, and the byte launched on the edge before it is never sampled, so
+a segment in progress ends without its remaining bytes. After the release,
+``out_clk`` first rises more than two and at most four ``core_clk`` cycles
+later: the core reset synchronizer takes two cycles, the divider rises on the
+next edge, and a release close to an edge can cost one more. From then on
+``out_clk`` runs at ``core_clk`` / 2 with a known phase, and the first bytes
+are idle.
 
 A reset from the other domain never clears a FIFO pointer asynchronously. Each
 side of a sample FIFO is cleared asynchronously only by its own domain's reset.
 The other domain's reset reaches it through a synchronizer in its own clock,
 which first blocks transfers and then clears the pointers synchronously. Neither
 side transfers until its synchronizer shows that the other side has left reset.
+The FIFO words and the timestamp base that the sample FIFO sends with its first
+word have no reset. The pointers alone decide what is read, and a word is read
+only after a write has filled it.
 
 Timestamp zero
 ~~~~~~~~~~~~~~
@@ -314,6 +327,8 @@ words, each sent as four bytes, most significant byte first. ``out_frame`` is
 high on the first byte of the header. Between segments the bus carries at least
 one idle byte, 0x00 with ``out_frame`` low. A segment is started only when all
 its words are in the output memory, so its bytes follow each other without a gap.
+``out_clk`` runs whenever the core is out of reset, and the Resets section gives
+the bus in a core reset.
 
 .. list-table:: Header word
    :header-rows: 1

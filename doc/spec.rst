@@ -537,8 +537,8 @@ it is stored.
 The following cases were considered for this division of work.
 
 - A core reset clears the partitions and the top together, so a segment cut
-  off in the middle leaves no stale slot. The serializer stops at once and
-  sends idle bytes, as before.
+  off in the middle leaves no stale slot. The serializer's outputs fall to
+  idle at once, and ``out_clk`` stands low until the reset is released.
 - All eight channels can complete a segment in the same cycle. Each channel
   has its own slot, and the collector takes one word every other cycle, each
   partition once in eight cycles, so they queue
@@ -666,6 +666,14 @@ Clocks and modes
    * - ``spi_sclk``
      - 40 ns
      - pad, asynchronous
+
+The output clock divider is reset by the synchronized core reset (by the pad
+in test mode), so ``out_div_clk`` and ``out_clk`` stand low while the core is
+in reset and start with a known phase after its release. The
+``out_div_clk`` domain's own reset synchronizer therefore releases only once
+the divider runs. The words of the sample and descriptor FIFOs and the sample
+FIFO's timestamp base have no reset, because the pointers alone decide what is
+read, and the core reset then clears no register of the ``smp_clk`` domain.
 
 In ``shift`` and in scan capture every domain runs on ``core_clk`` through the
 test clock muxes at 40 ns. In ``bist`` the memories run at speed on

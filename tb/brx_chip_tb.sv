@@ -9,8 +9,8 @@ module brx_chip_tb;
   // CHIP PINS
 
   logic       core_clk   = 1'b0;
-  logic       core_rst_n = 1'b0;
-  logic       smp_rst_n  = 1'b0;
+  logic       core_rst_n = 1'b1;
+  logic       smp_rst_n  = 1'b1;
   logic       smp_clk    = 1'b0;
   logic [9:0] smp_i      = '0;
   logic [9:0] smp_q      = '0;
@@ -98,7 +98,6 @@ module brx_chip_tb;
   bit               script_ended = 1'b0;
   bit               spi_finished = 1'b0;
   bit               run_finished = 1'b0;
-  bit               output_armed = 1'b0;
   longint           smp_cycle    = -1;
   event             cycle_started;
   int               core_resets  = 0;
@@ -275,30 +274,26 @@ module brx_chip_tb;
 
   // RESETS
 
-  int out_clk_edges = 0;
+  // Both resets fall 1 ns after time zero, so that every reset input sees an
+  // edge, and the first scripted pulse of each releases it. An overlapping
+  // pulse extends the one in progress.
+  initial begin : reset_start
+    #1.0;
+    core_rst_n = 1'b0;
+    smp_rst_n  = 1'b0;
+  end
 
-  always @(posedge out_clk)
-    out_clk_edges++;
-
-  // Both resets are low from time zero, and the first scripted pulse of each
-  // releases it. An overlapping pulse extends the one in progress. out_clk
-  // must keep running in a core reset, so a pulse must see all but two of
-  // its edges.
   task automatic pulse_core_reset(real length_ns);
-    automatic int edges_before = out_clk_edges;
-    automatic int edges_due    = int'($floor(length_ns / (2.0 * core_period_ns))) - 2;
-
     if ($realtime + length_ns > core_reset_until)
       core_reset_until = $realtime + length_ns;
     core_rst_n = 1'b0;
     core_resets++;
     scoreboard.core_reset_begins();
     #(length_ns);
-    if (out_clk_edges - edges_before < edges_due)
-      report_failure($sformatf("out_clk rose %0d times in a %0.0f ns core reset, expected at least %0d",
-                               out_clk_edges - edges_before, length_ns, edges_due));
-    if ($realtime >= core_reset_until)
+    if ($realtime >= core_reset_until) begin
       core_rst_n = 1'b1;
+      watch_out_clk_start();
+    end
   endtask
 
   task automatic pulse_smp_reset(real length_ns);
@@ -310,12 +305,62 @@ module brx_chip_tb;
       smp_rst_n = 1'b1;
   endtask
 
+  // OUTPUT CLOCK IN A CORE RESET
+
+  localparam int OUT_CLK_START_CYCLES = 4;  // the interface's limit from the release to the first rise
+
+  bit  core_reset_acted  = 1'b0;
+  bit  core_released     = 1'b0;
+  bit  out_clk_start_due = 1'b0;
+  real core_release_ns   = 0.0;
+
+  // A reset is judged from the first falling core_clk edge after the pad
+  // falls, when the synchronizer has surely acted. The bus is judged only in
+  // resets after the first release, because in a run from random register
+  // values the output registers can keep theirs until out_clk first rises.
+  always @(negedge core_clk) begin
+    core_reset_acted = core_rst_n === 1'b0;
+    if (core_reset_acted && out_clk !== 1'b0)
+      report_failure($sformatf("out_clk is %b during a core reset, expected low", out_clk));
+    if (core_reset_acted && core_released && (out_frame !== 1'b0 || out_data !== 8'h00))
+      report_failure($sformatf("output bus not idle during core reset (out_frame %b, out_data 0x%02x)",
+                               out_frame, out_data));
+  end
+
+  always @(posedge out_clk) begin
+    automatic real delay_ns = $realtime - core_release_ns;
+
+    if (core_reset_acted && core_rst_n !== 1'b1)
+      report_failure("out_clk rose during a core reset");
+    if (out_clk_start_due && core_rst_n === 1'b1) begin
+      out_clk_start_due = 1'b0;
+      if (delay_ns <= 2.0 * core_period_ns || delay_ns > OUT_CLK_START_CYCLES * core_period_ns)
+        report_failure($sformatf("out_clk first rose %0.3f ns after the release of core_rst_n, expected more than 2 and at most %0d core_clk cycles",
+                                 delay_ns, OUT_CLK_START_CYCLES));
+    end
+  end
+
+  task automatic watch_out_clk_start();
+    automatic real released_ns = $realtime;
+
+    core_reset_acted  = 1'b0;
+    core_released     = 1'b1;
+    core_release_ns   = released_ns;
+    out_clk_start_due = 1'b1;
+    #((OUT_CLK_START_CYCLES + 0.5) * core_period_ns);
+    if (out_clk_start_due && core_release_ns == released_ns)
+      report_failure($sformatf("out_clk has not risen %0d core_clk cycles after the release of core_rst_n",
+                               OUT_CLK_START_CYCLES));
+  endtask
+
   // OUTPUT BUS
 
-  // Nothing is judged before the first release of core_rst_n. After a core
-  // reset asserts, the byte launched before it is still let through once.
-  int reset_grace = 0;
+  // A byte is taken at every rising edge of out_clk outside a core reset,
+  // but for the first after the first release. A run from random register
+  // values may clear the output registers only at that edge, because no
+  // clock reaches them in reset.
   bit trace_bytes = 1'b0;
+  bit first_byte_seen = 1'b0;
 
   initial
     trace_bytes = $test$plusargs("trace_bytes");
@@ -323,17 +368,10 @@ module brx_chip_tb;
   always @(posedge out_clk) begin
     if (trace_bytes)
       $display("BYTE %0.3f ns: out_frame %b out_data %h", $realtime, out_frame, out_data);
-    if (core_rst_n === 1'b1)
-      output_armed = 1'b1;
-    if (output_armed) begin
-      if (core_rst_n !== 1'b1 && reset_grace == 0) begin
-        reset_grace = 1;
-      end else if (core_rst_n !== 1'b1) begin
-        scoreboard.take_byte(out_frame, out_data, 1'b1);
-      end else begin
-        reset_grace = 0;
-        scoreboard.take_byte(out_frame, out_data, 1'b0);
-      end
+    if (core_released && core_rst_n === 1'b1) begin
+      if (first_byte_seen)
+        scoreboard.take_byte(out_frame, out_data);
+      first_byte_seen = 1'b1;
     end
   end
 

@@ -484,23 +484,13 @@ package brx_tb_pkg;
 
     // OUTPUT BUS
 
-    // One byte taken at a rising edge of out_clk. While the core is in reset
-    // the bus must idle.
-    function void take_byte(logic frame, logic [7:0] data, bit in_reset);
+    // One byte taken at a rising edge of out_clk.
+    function void take_byte(logic frame, logic [7:0] data);
       if ($isunknown({frame, data})) begin
         if (unknown_reports < 10)
           report_failure($sformatf("unknown value on the output bus (out_frame %b, out_data %b)",
                                    frame, data));
         unknown_reports++;
-        return;
-      end
-
-      if (in_reset) begin
-        if (frame || data != 8'h00)
-          report_failure($sformatf("output bus not idle during core reset (out_frame %b, out_data 0x%02x)",
-                                   frame, data));
-        in_segment    = 1'b0;
-        after_segment = 1'b0;
         return;
       end
 
