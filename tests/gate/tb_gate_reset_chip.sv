@@ -3,8 +3,8 @@ module tb_gate_reset_chip;
 
   logic       core_clk = 1'b0;
   logic       smp_clk = 1'b0;
-  logic       core_rst_n = 1'b0;
-  logic       smp_rst_n = 1'b0;
+  logic       core_rst_n = 1'b1;
+  logic       smp_rst_n = 1'b1;
   int         passed = 0;
   int         failed = 0;
 
@@ -72,8 +72,9 @@ module tb_gate_reset_chip;
   endfunction
 
   // RESET AND WATCH
-  // Everything starts unknown. Both resets are the specification's shortest, with both clocks running, and every
-  // control output must be known on both phases of every core cycle from their release on. SPI stays idle.
+  // Everything starts unknown. Both resets fall 1 ns after time zero, so that every reset input sees an edge, and
+  // last the specification's shortest, with both clocks running. Every control output must be known on both phases
+  // of every core cycle from their release on. SPI stays idle.
   localparam int WATCH = 256;
   int unknown_cycles [CONTROLS];
 
@@ -85,6 +86,9 @@ module tb_gate_reset_chip;
 
   initial begin
     unknown_cycles = '{default: 0};
+    #1ns;
+    core_rst_n <= 1'b0;
+    smp_rst_n  <= 1'b0;
     #200ns;
     core_rst_n <= 1'b1;
     smp_rst_n  <= 1'b1;
