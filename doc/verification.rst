@@ -181,9 +181,20 @@ sorted by cycle. Actions of one cycle are taken in the order of their lines.
      - the last cycle. The samples stop and the bench checks that every
        expected burst has been seen.
 
-Both resets are low from time zero, and every script begins with
-``0 core_reset 200`` and ``0 smp_reset 200``, which end them. Two resets on
-one cycle start together.
+Both resets fall 1 ns after time zero, so that every reset input sees an
+edge, and every script begins with ``0 core_reset 200`` and
+``0 smp_reset 200``, which end them. Two resets on one cycle start together.
+
+In every core reset the bench holds ``out_clk`` and the output bus to the
+interface's Resets section. From the first falling edge of ``core_clk`` after
+``core_rst_n`` falls until its release, ``out_clk`` must be low and must not
+rise. After each release its first rising edge must come within the
+interface's window. ``out_data`` and ``out_frame`` must be low in every reset
+but the first, and bytes are taken at the rising edges of ``out_clk`` outside
+a reset, all but the first after the first release. These two exceptions are
+made because no clock reaches the output registers in a reset, so in a run
+from random register values they may keep theirs until ``out_clk`` first
+rises. A four-state run clears them at the reset's edge.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
@@ -624,7 +635,8 @@ were chosen.
      - RTL and netlist
      - From an unknown start, with the clocks running and every other input
        idle, the core reset (and at the chip the sample reset) is held low for
-       the specification's minimum of 200 ns. On both phases of each of the
+       the specification's minimum of 200 ns, at the chip from 1 ns after time
+       zero, so that every reset input sees an edge. On both phases of each of the
        256 core cycles after the release, every control output must be 0 or
        1. At the partition these are ``dsc_ready``, ``dsc_done``,
        ``res_req``, ``res_valid``, ``res_last``, ``cfg_ack``, ``bist_done``
@@ -698,13 +710,22 @@ in the top), which was run with each partition.
      - under 3 s each
      - scan 79 to 104 s, BIST 7 to 13 s, reset 1 s
 
-``out_clk`` stays unknown in the chip's netlist because the output clock
-divider has a reset only in test mode. Its next state is the inverse of its
-own output, which a four-state simulation never resolves, while the RTL's
-``if`` form does. In silicon the divider simply starts in one of its two
-phases, but in a netlist simulation every ``out_div_clk`` register sees an
-unknown clock, so nothing behind it is checked there. This check is listed
-as open.
+``out_clk`` stayed unknown in that chip netlist because the output clock
+divider then had a reset only in test mode. Its next state is the inverse of
+its own output, which a four-state simulation never resolves, while the RTL's
+``if`` form did. From commit 797bf43 the core reset holds the divider.
+
+On commit 0aebd31 the chip's reset check passed on the RTL and on the
+synthesized netlist of that commit (md5 ``ab1f62f5``, no scan chains), run
+with the routed partition netlist of the partition's final stage (md5
+``c3d4d839``, whose RTL is unchanged since commit 9d01dfc). Every control
+output was known on all 512 samples, ``out_clk`` included, in 1 s each. The
+check's resets now fall 1 ns after time zero. With resets low from time
+zero the netlist passed too, but the RTL left ``out_frame`` and ``out_data``
+unknown on 5 of 512 samples, because no clock reaches the output registers
+in a reset and their reset then has no edge in the simulation. The SPI shift
+register without its reset still failed both checks. The routed chip netlist
+has not been run on the new RTL.
 
 In both partition netlists ``scan_out[1]`` and ``scan_out[2]`` are unknown
 after reset, because those chains end on registers that follow the tap
