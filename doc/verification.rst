@@ -188,13 +188,9 @@ edge, and every script begins with ``0 core_reset 200`` and
 In every core reset the bench holds ``out_clk`` and the output bus to the
 interface's Resets section. From the first falling edge of ``core_clk`` after
 ``core_rst_n`` falls until its release, ``out_clk`` must be low and must not
-rise. After each release its first rising edge must come within the
-interface's window. ``out_data`` and ``out_frame`` must be low in every reset
-but the first, and bytes are taken at the rising edges of ``out_clk`` outside
-a reset, all but the first after the first release. These two exceptions are
-made because no clock reaches the output registers in a reset, so in a run
-from random register values they may keep theirs until ``out_clk`` first
-rises. A four-state run clears them at the reset's edge.
+rise, and ``out_data`` and ``out_frame`` must be low. After each release the
+first rising edge of ``out_clk`` must come within the interface's window.
+Bytes are taken at the rising edges of ``out_clk`` outside a reset.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
@@ -460,8 +456,9 @@ the RTL with the survivor's change.
      - 24 of 30 (80%)
      - 85%
 
-The control draws passed before and after. The survivors left are these.
-We found no stimulus within the documents that shows them at the pins.
+The control draws passed before and after. The survivors left at commit
+343deaf are these. We found no stimulus within the documents that shows
+them at the pins.
 
 - Chip, serializer's take without the advance term: the next word is then
   taken a cycle later, still before it is needed. The byte stream of

@@ -315,14 +315,12 @@ module brx_chip_tb;
   real core_release_ns   = 0.0;
 
   // A reset is judged from the first falling core_clk edge after the pad
-  // falls, when the synchronizer has surely acted. The bus is judged only in
-  // resets after the first release, because in a run from random register
-  // values the output registers can keep theirs until out_clk first rises.
+  // falls, when the synchronizer has surely acted.
   always @(negedge core_clk) begin
     core_reset_acted = core_rst_n === 1'b0;
     if (core_reset_acted && out_clk !== 1'b0)
       report_failure($sformatf("out_clk is %b during a core reset, expected low", out_clk));
-    if (core_reset_acted && core_released && (out_frame !== 1'b0 || out_data !== 8'h00))
+    if (core_reset_acted && (out_frame !== 1'b0 || out_data !== 8'h00))
       report_failure($sformatf("output bus not idle during core reset (out_frame %b, out_data 0x%02x)",
                                out_frame, out_data));
   end
@@ -355,12 +353,9 @@ module brx_chip_tb;
 
   // OUTPUT BUS
 
-  // A byte is taken at every rising edge of out_clk outside a core reset,
-  // but for the first after the first release. A run from random register
-  // values may clear the output registers only at that edge, because no
-  // clock reaches them in reset.
+  // A byte is taken at every rising edge of out_clk after the first release
+  // and outside a core reset.
   bit trace_bytes = 1'b0;
-  bit first_byte_seen = 1'b0;
 
   initial
     trace_bytes = $test$plusargs("trace_bytes");
@@ -368,11 +363,8 @@ module brx_chip_tb;
   always @(posedge out_clk) begin
     if (trace_bytes)
       $display("BYTE %0.3f ns: out_frame %b out_data %h", $realtime, out_frame, out_data);
-    if (core_released && core_rst_n === 1'b1) begin
-      if (first_byte_seen)
-        scoreboard.take_byte(out_frame, out_data);
-      first_byte_seen = 1'b1;
-    end
+    if (core_released && core_rst_n === 1'b1)
+      scoreboard.take_byte(out_frame, out_data);
   end
 
   // SPI MASTER
