@@ -181,9 +181,16 @@ sorted by cycle. Actions of one cycle are taken in the order of their lines.
      - the last cycle. The samples stop and the bench checks that every
        expected burst has been seen.
 
-Both resets are low from time zero, and every script begins with
-``0 core_reset 200`` and ``0 smp_reset 200``, which end them. Two resets on
-one cycle start together.
+Both resets fall 1 ns after time zero, so that every reset input sees an
+edge, and every script begins with ``0 core_reset 200`` and
+``0 smp_reset 200``, which end them. Two resets on one cycle start together.
+
+In every core reset the bench holds ``out_clk`` and the output bus to the
+interface's Resets section. From the first falling edge of ``core_clk`` after
+``core_rst_n`` falls until its release, ``out_clk`` must be low and must not
+rise, and ``out_data`` and ``out_frame`` must be low. After each release the
+first rising edge of ``out_clk`` must come within the interface's window.
+Bytes are taken at the rising edges of ``out_clk`` outside a reset.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
@@ -423,6 +430,77 @@ fix.
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
 
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants from all the RTL and
+20 from its control logic at each level, and a mutant counts as caught when
+a run fails. The partition's draw lies inside ``brx_demod``, tested where it
+stands in the chip. The ``edges`` run was added for the survivors of the first
+runs, and each of its checks was first seen to fail on a hand-made copy of
+the RTL with the survivor's change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (commit 7c6a554)
+     - after (commit 343deaf)
+     - bar
+   * - ``brx_demod``, all
+     - 21 of 30 (70%)
+     - 24 of 30 (80%)
+     - 85%
+   * - ``brx_chip``, all
+     - 21 of 30 (70%)
+     - 24 of 30 (80%)
+     - 85%
+
+The control draws passed before and after. The survivors left at commit
+343deaf are these. We found no stimulus within the documents that shows
+them at the pins.
+
+- Chip, serializer's take without the advance term: the next word is then
+  taken a cycle later, still before it is needed. The byte stream of
+  ``workload`` and ``descriptors`` was identical, byte for byte and edge for
+  edge, on a copy with this change.
+- Chip, packer's full flag with ``fill[3]`` forced high in ``fill >= 32``:
+  for a 6-bit count the comparison depends on bit 5 alone, so the mutant is
+  equivalent. The proof did not finish at the chip's size.
+- Chip, partition BIST settle counter not cleared in its idle state: it is
+  cleared when ``bist_start`` rises, before it is used, so the mutant is
+  equivalent.
+- Chip, first stage of a partition's reset synchronizer stuck high: that
+  partition leaves reset one core cycle before the others, which no
+  handshake at the pins can see.
+- Chip (a ring) and partition (the tap table), a macro reading through on
+  writes (``A_REN`` high on a write): only the macro output in the cycle after a
+  write changes, which no read capture uses. With every ring reading
+  through on a copy, the byte streams of ``workload``, ``descriptors`` and
+  ``rates`` were identical. At the partition's pins this
+  reaches ``cfg_rdata`` only with the acknowledgement of a tap write, which
+  the interface does not define.
+- Chip, descriptor register of the queue cleared while BIST holds the
+  memories: it differs only for a descriptor that arrives in the cycle
+  before a BIST run starts, which the documents do not define.
+- Partition, bit 3 of lane 0's real product: the filter drops the four low
+  bits of every product, so the bit reaches only the rounding of a tap
+  update, by two units of 2^-16 at most. The chip's symbols differ from the reference's
+  by a few units, so no read-back or error figure resolves it.
+- Partition, lowest bit of one entry of the sine table: at most half a grid
+  unit on the symbols whose phase falls in that step.
+- Partition, bit 5 of the whole preamble sum's Q part forced low: a complex
+  error of 32 LSB in C, which moves phase and gain by at most 1.6% at the
+  40 to 50 LSB bursts of ``edges``. Weaker bursts bring the spread of
+  the frequency estimate close to its tolerance. A copy with this
+  change kept every estimate and error figure within its bound.
+- Partition, the test-mode input of the reset mux stuck high: it acts only
+  with ``test_mode`` high, which no run applies, since the documents define
+  test mode for scan alone and the RTL has no chains.
+- Partition, lane 0 taking delay-line positions from before the burst: the
+  specification leaves their content open, and the reference decodes with
+  both readings.
+
 Layout targets
 --------------
 
@@ -447,143 +525,6 @@ The flow's names and the LEF classes give the kind of each cell:
   ``spare_<cluster>_tie<n>``, so the name gives the cluster,
 - macros are the LEF's blocks, the partitions among them,
 - every other core cell is logic, clock tree and repair buffers included.
-
-Flat timing
------------
-
-Sign-off reads the partitions at the top by their timing views. ``make
-flat-timing`` checks those views. It times the top's routed netlist and the
-partition's final netlist together, with each level's SPEF (``make chip-spef``
-and ``make demod-spef`` write one for each corner), in every mode at the slow
-and fast corners, for setup and hold, under each mode's constraints. The same
-sessions with the views in place of the partition's netlist give the views'
-reading beside it. ``flow/check_flat_timing.py`` prints both readings and
-fails when a mode or corner is missing or cut short, when a line that it
-looks for cannot be read, when a driver on a net has no parasitics, and on
-any negative slack whose key (``flat-timing-<mode>-<corner>-setup``,
-``-hold`` or ``-parasitics``) is not in the pending list. A listed key whose
-slack is met fails too, so that its row is removed. The chip's sign-off
-target runs it, and CI does not.
-
-On the layouts of commit 58ee032, with the flow of commit a9a2980, flat
-timing found the following (flat timing record):
-
-- Paths launched in a partition arrive 0.4 to 1.1 ns later than the views
-  say, because the views' clock-to-output arcs leave out all or part of the
-  partition's own clock tree. With sign-off's extraction, the output setup
-  miss at the scan and BIST pads grows from -0.94 ns to -2.08 ns, and the
-  worst path from a partition to a top register still meets, by +1.00 ns
-  against +1.40 ns with the views.
-- Hold into a partition is 0.12 ns worse than with the views, and +0.105 ns
-  remains at the fast corner.
-- In shift, the pad reset misses its bound of 7.692 ns by 3.38 ns at 5,489
-  endpoints in the partitions, on a path that the views, written for the
-  functional mode, do not hold.
-- Inside the partitions, flat timing agrees with each partition alone within
-  3 ps.
-
-Each miss stands in the pending list. The project's SPEF comes from the
-router's nominal extraction, which gives each bond pad 1.5 pF, so its
-figures at the pads are about 2 ns worse than with sign-off's extraction.
-The record gives both.
-
-Gate-level checks
------------------
-
-Three short testbenches in ``tests/gate/`` run on the netlists that the flow
-writes after the scan chains are stitched, at each level. The chip's netlist
-holds the four partitions as instances of ``brx_demod``, so the partition's
-netlist is simulated beside it. Cells, pads and SRAMs run from the kit's own
-Verilog models, four-state, without timing, and every register and memory
-word starts unknown. ``tools/`` holds the runner and says why these models
-were chosen.
-
-Coverage
---------
-
-CI runs the sign-off coverage check with the bench at both levels, and fails
-on a miss that the pending list does not name. The bar is 90% of the RTL's
-lines and of its branches over all runs together. The partition is measured
-where it stands in the chip testbench, with its four instances counted as
-one. On the RTL of commit aa3e96a:
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - runs on
-     - checks
-   * - ``gate-scan-demod``, ``gate-scan-chip``
-     - netlist
-     - In shift mode (``test_mode`` and ``scan_en`` high, resets released,
-       40 ns clock) every chain is flushed with zeros, then takes a marker, a
-       walking zero, a ``0011`` pattern, an alternating pattern and a random
-       stream, each as long as the longest chain plus 64 bits. The marker must
-       come out after exactly the chain's length in the stitch report, and
-       every bit out must equal the bit in one length earlier and be known.
-       The chains shift side by side with different patterns, so a short
-       between two of them is seen.
-   * - ``gate-bist-demod``, ``gate-bist-chip``
-     - netlist
-     - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``
-       (chip) goes high. ``bist_done`` must rise within 700 us with
-       ``bist_fail`` low, both must hold for 100 cycles, and both must clear
-       after the enable falls. At every macro (3 in the partition, 15 in the
-       chip) the BIST enable must rise and fall, its controls must stay known
-       from 20 cycles after the reset, and no memory operation may fall in
-       the cycle before, of or after a change of the enable.
-   * - ``gate-reset-demod``, ``gate-reset-chip``
-     - RTL and netlist
-     - From an unknown start, with the clocks running and every other input
-       idle, the core reset (and at the chip the sample reset) is held low for
-       the specification's minimum of 200 ns. On both phases of each of the
-       256 core cycles after the release, every control output must be 0 or
-       1. At the partition these are ``dsc_ready``, ``dsc_done``,
-       ``res_req``, ``res_valid``, ``res_last``, ``cfg_ack``, ``bist_done``
-       and ``bist_fail``. At the chip they are ``out_clk``, ``out_frame``,
-       ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail``.
-   * - ``gate-faults``
-     - scratch copies
-     - Each check above is run once on a copy with one fault and must fail on
-       it, as listed below.
-
-The netlists are make variables: ``GATE_DEMOD_NETLIST`` (default
-``build/demod/final/brx_demod.v``, written by the partition's final stage),
-``GATE_CHIP_NETLIST`` (default ``build/chip/final/brx_chip.v``), and the
-stitch reports ``GATE_DEMOD_CHAINS`` and ``GATE_CHIP_CHAINS`` (default
-``reports/scan_chains.txt`` of each build). A chip chain's length is the
-top's flops in its report plus the two partition chains that it crosses.
-Note that the chip's final stage copies the synthesized netlist into
-``final/brx_chip.v``, which has neither scan flops nor chains, so the chip
-targets must be given ``GATE_CHIP_NETLIST=build/chip/10_route.v`` (or the
-placed ``7_placed.v``) until the final folder holds a netlist from after
-stitching. The SPI clock stands still in the reset check, and scan capture
-(``scan_en`` low) is not simulated.
-
-The BIST time is checked against 700 us because the specification gives no
-figure (see the readings below). The RTL reset check inherits the RTL's
-optimistic treatment of X in ``if`` conditions, so a register whose unknown
-value only reaches a condition can pass there. The netlist check is the
-stricter one.
-
-Results
-~~~~~~~
-
-These are the runs of the testbenches at commit ``1b7744e`` on three placed
-netlists: the partition in the trial outline from an older RTL (A, md5
-``608df6b5``, no clock gates), the partition of a later placement (B, md5
-``ecd9d8a5``, 22 clock gates) and the chip (md5 ``d5c4fac9``, 57 clock gates
-in the top), which was run with each partition.
-
-Mutants
-~~~~~~~
-
-The sign-off command's mutant check draws 30 mutants from all the RTL and
-20 from its control logic at each level, and a mutant counts as caught when
-a run fails. The partition's draw lies inside ``brx_demod``, tested where it
-stands in the chip. The ``edges`` run was added for the survivors of the first
-runs, and each of its checks was first seen to fail on a hand-made copy of
-the RTL with the survivor's change.
 
 .. list-table::
    :header-rows: 1
@@ -651,6 +592,129 @@ widened to 40 um, a top drop that takes VDD to 2.1%, a report whose ``ir``
 check measured nothing, a missing report, a missing DEF and an unreadable
 component line.
 
+Flat timing
+-----------
+
+Sign-off reads the partitions at the top by their timing views. ``make
+flat-timing`` checks those views. It times the top's routed netlist and the
+partition's final netlist together, with each level's SPEF (``make chip-spef``
+and ``make demod-spef`` write one for each corner), in every mode at the slow
+and fast corners, for setup and hold, under each mode's constraints. The same
+sessions with the views in place of the partition's netlist give the views'
+reading beside it. ``flow/check_flat_timing.py`` prints both readings and
+fails when a mode or corner is missing or cut short, when a line that it
+looks for cannot be read, when a driver on a net has no parasitics, and on
+any negative slack whose key (``flat-timing-<mode>-<corner>-setup``,
+``-hold`` or ``-parasitics``) is not in the pending list. A listed key whose
+slack is met fails too, so that its row is removed. The chip's sign-off
+target runs it, and CI does not.
+
+On the layouts of commit 58ee032, with the flow of commit a9a2980, flat
+timing found the following (flat timing record):
+
+- Paths launched in a partition arrive 0.4 to 1.1 ns later than the views
+  say, because the views' clock-to-output arcs leave out all or part of the
+  partition's own clock tree. With sign-off's extraction, the output setup
+  miss at the scan and BIST pads grows from -0.94 ns to -2.08 ns, and the
+  worst path from a partition to a top register still meets, by +1.00 ns
+  against +1.40 ns with the views.
+- Hold into a partition is 0.12 ns worse than with the views, and +0.105 ns
+  remains at the fast corner.
+- In shift, the pad reset misses its bound of 7.692 ns by 3.38 ns at 5,489
+  endpoints in the partitions, on a path that the views, written for the
+  functional mode, do not hold.
+- Inside the partitions, flat timing agrees with each partition alone within
+  3 ps.
+
+Each miss stands in the pending list. The project's SPEF comes from the
+router's nominal extraction, which gives each bond pad 1.5 pF, so its
+figures at the pads are about 2 ns worse than with sign-off's extraction.
+The record gives both.
+
+Gate-level checks
+-----------------
+
+Three short testbenches in ``tests/gate/`` run on the netlists that the flow
+writes after the scan chains are stitched, at each level. The chip's netlist
+holds the four partitions as instances of ``brx_demod``, so the partition's
+netlist is simulated beside it. Cells, pads and SRAMs run from the kit's own
+Verilog models, four-state, without timing, and every register and memory
+word starts unknown. ``tools/`` holds the runner and says why these models
+were chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs on
+     - checks
+   * - ``gate-scan-demod``, ``gate-scan-chip``
+     - netlist
+     - In shift mode (``test_mode`` and ``scan_en`` high, resets released,
+       40 ns clock) every chain is flushed with zeros, then takes a marker, a
+       walking zero, a ``0011`` pattern, an alternating pattern and a random
+       stream, each as long as the longest chain plus 64 bits. The marker must
+       come out after exactly the chain's length in the stitch report, and
+       every bit out must equal the bit in one length earlier and be known.
+       The chains shift side by side with different patterns, so a short
+       between two of them is seen.
+   * - ``gate-bist-demod``, ``gate-bist-chip``
+     - netlist
+     - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``
+       (chip) goes high. ``bist_done`` must rise within 700 us with
+       ``bist_fail`` low, both must hold for 100 cycles, and both must clear
+       after the enable falls. At every macro (3 in the partition, 15 in the
+       chip) the BIST enable must rise and fall, its controls must stay known
+       from 20 cycles after the reset, and no memory operation may fall in
+       the cycle before, of or after a change of the enable.
+   * - ``gate-reset-demod``, ``gate-reset-chip``
+     - RTL and netlist
+     - From an unknown start, with the clocks running and every other input
+       idle, the core reset (and at the chip the sample reset) is held low for
+       the specification's minimum of 200 ns, at the chip from 1 ns after time
+       zero, so that every reset input sees an edge. On both phases of each of the
+       256 core cycles after the release, every control output must be 0 or
+       1. At the partition these are ``dsc_ready``, ``dsc_done``,
+       ``res_req``, ``res_valid``, ``res_last``, ``cfg_ack``, ``bist_done``
+       and ``bist_fail``. At the chip they are ``out_clk``, ``out_frame``,
+       ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail``.
+   * - ``gate-faults``
+     - scratch copies
+     - Each check above is run once on a copy with one fault and must fail on
+       it, as listed below.
+
+The netlists are make variables: ``GATE_DEMOD_NETLIST`` (default
+``build/demod/final/brx_demod.v``, written by the partition's final stage),
+``GATE_CHIP_NETLIST`` (default ``build/chip/final/brx_chip.v``), and the
+stitch reports ``GATE_DEMOD_CHAINS`` and ``GATE_CHIP_CHAINS`` (default
+``reports/scan_chains.txt`` of each build). A chip chain's length is the
+top's flops in its report plus the two partition chains that it crosses.
+Note that the chip's final stage copies the synthesized netlist into
+``final/brx_chip.v``, which has neither scan flops nor chains, so the chip
+targets must be given ``GATE_CHIP_NETLIST=build/chip/10_route.v`` (or the
+placed ``7_placed.v``) until the final folder holds a netlist from after
+stitching. The SPI clock stands still in the reset check, and scan capture
+(``scan_en`` low) is not simulated.
+
+The BIST time is checked against 700 us because the specification gives no
+figure (see the readings below). The RTL reset check inherits the RTL's
+optimistic treatment of X in ``if`` conditions, so a register whose unknown
+value only reaches a condition can pass there. The netlist check is the
+stricter one.
+
+Results
+~~~~~~~
+
+These are the runs of the testbenches at commit ``1b7744e`` on three placed
+netlists: the partition in the trial outline from an older RTL (A, md5
+``608df6b5``, no clock gates), the partition of a later placement (B, md5
+``ecd9d8a5``, 22 clock gates) and the chip (md5 ``d5c4fac9``, 57 clock gates
+in the top), which was run with each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
      - partition A
      - partition B
      - chip
@@ -682,13 +746,22 @@ component line.
      - under 3 s each
      - scan 79 to 104 s, BIST 7 to 13 s, reset 1 s
 
-``out_clk`` stays unknown in the chip's netlist because the output clock
-divider has a reset only in test mode. Its next state is the inverse of its
-own output, which a four-state simulation never resolves, while the RTL's
-``if`` form does. In silicon the divider simply starts in one of its two
-phases, but in a netlist simulation every ``out_div_clk`` register sees an
-unknown clock, so nothing behind it is checked there. This check is listed
-as open.
+``out_clk`` stayed unknown in that chip netlist because the output clock
+divider then had a reset only in test mode. Its next state is the inverse of
+its own output, which a four-state simulation never resolves, while the RTL's
+``if`` form did. From commit 797bf43 the core reset holds the divider.
+
+On commit 0aebd31 the chip's reset check passed on the RTL and on the
+synthesized netlist of that commit (md5 ``ab1f62f5``, no scan chains), run
+with the routed partition netlist of the partition's final stage (md5
+``c3d4d839``, whose RTL is unchanged since commit 9d01dfc). Every control
+output was known on all 512 samples, ``out_clk`` included, in 1 s each. The
+check's resets now fall 1 ns after time zero. With resets low from time
+zero the netlist passed too, but the RTL left ``out_frame`` and ``out_data``
+unknown on 5 of 512 samples, because no clock reaches the output registers
+in a reset and their reset then has no edge in the simulation. The SPI shift
+register without its reset still failed both checks. The routed chip netlist
+has not been run on the new RTL.
 
 In both partition netlists ``scan_out[1]`` and ``scan_out[2]`` are unknown
 after reset, because those chains end on registers that follow the tap
@@ -739,6 +812,18 @@ index and count beside it. A reset removed from the serializer's segment flag
 was not seen at either level, because no segment starts while the word buffer
 is empty. Neither check can see such a fault, so the list above uses
 registers that hold their value.
+
+Coverage
+--------
+
+CI runs the sign-off coverage check with the bench at both levels, and fails
+on a miss that the pending list does not name. The bar is 90% of the RTL's
+lines and of its branches over all runs together. The partition is measured
+where it stands in the chip testbench, with its four instances counted as
+one. On the RTL of commit aa3e96a:
+
+.. list-table::
+   :header-rows: 1
 
    * - level
      - lines
@@ -799,63 +884,6 @@ and loaded machine. The mutant runs took 30 min of it (543 s and 1,215 s),
 coverage ran beside the bench, and the proofs took 14 s. Each failed on a copy of its netlist with one AND gate
 changed to an OR. The proof's settings and the assumptions under which it
 holds are given in Tools, section Equivalence.
-
-   * - level
-     - before (commit 7c6a554)
-     - after (commit 343deaf)
-     - bar
-   * - ``brx_demod``, all
-     - 21 of 30 (70%)
-     - 24 of 30 (80%)
-     - 85%
-   * - ``brx_chip``, all
-     - 21 of 30 (70%)
-     - 24 of 30 (80%)
-     - 85%
-
-The control draws passed before and after. The survivors left are these.
-We found no stimulus within the documents that shows them at the pins.
-
-- Chip, serializer's take without the advance term: the next word is then
-  taken a cycle later, still before it is needed. The byte stream of
-  ``workload`` and ``descriptors`` was identical, byte for byte and edge for
-  edge, on a copy with this change.
-- Chip, packer's full flag with ``fill[3]`` forced high in ``fill >= 32``:
-  for a 6-bit count the comparison depends on bit 5 alone, so the mutant is
-  equivalent. The proof did not finish at the chip's size.
-- Chip, partition BIST settle counter not cleared in its idle state: it is
-  cleared when ``bist_start`` rises, before it is used, so the mutant is
-  equivalent.
-- Chip, first stage of a partition's reset synchronizer stuck high: that
-  partition leaves reset one core cycle before the others, which no
-  handshake at the pins can see.
-- Chip (a ring) and partition (the tap table), a macro reading through on
-  writes (``A_REN`` high on a write): only the macro output in the cycle after a
-  write changes, which no read capture uses. With every ring reading
-  through on a copy, the byte streams of ``workload``, ``descriptors`` and
-  ``rates`` were identical. At the partition's pins this
-  reaches ``cfg_rdata`` only with the acknowledgement of a tap write, which
-  the interface does not define.
-- Chip, descriptor register of the queue cleared while BIST holds the
-  memories: it differs only for a descriptor that arrives in the cycle
-  before a BIST run starts, which the documents do not define.
-- Partition, bit 3 of lane 0's real product: the filter drops the four low
-  bits of every product, so the bit reaches only the rounding of a tap
-  update, by two units of 2^-16 at most. The chip's symbols differ from the reference's
-  by a few units, so no read-back or error figure resolves it.
-- Partition, lowest bit of one entry of the sine table: at most half a grid
-  unit on the symbols whose phase falls in that step.
-- Partition, bit 5 of the whole preamble sum's Q part forced low: a complex
-  error of 32 LSB in C, which moves phase and gain by at most 1.6% at the
-  40 to 50 LSB bursts of ``edges``. Weaker bursts bring the spread of
-  the frequency estimate close to its tolerance. A copy with this
-  change kept every estimate and error figure within its bound.
-- Partition, the test-mode input of the reset mux stuck high: it acts only
-  with ``test_mode`` high, which no run applies, since the documents define
-  test mode for scan alone and the RTL has no chains.
-- Partition, lane 0 taking delay-line positions from before the burst: the
-  specification leaves their content open, and the reference decodes with
-  both readings.
 
 Readings and limits of the specification
 ----------------------------------------
