@@ -90,7 +90,8 @@
       "+test=spi_taps",
       "+test=modulations",
       "+test=bist",
-      "+test=edges"
+      "+test=edges",
+      "+test=exact"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,7 +74,8 @@
       "+test=spi_taps",
       "+test=modulations",
       "+test=bist",
-      "+test=edges"
+      "+test=edges",
+      "+test=exact"
     ],
     "instance": "dut.u_demod0"
   },

@@ -3,7 +3,8 @@ import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RUNS = ["workload", "rates", "core_reset", "smp_reset", "resets", "descriptors", "spi_taps", "modulations", "bist", "edges"]
+RUNS = ["workload", "rates", "core_reset", "smp_reset", "resets", "descriptors", "spi_taps", "modulations",
+        "bist", "edges", "exact"]
 MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 
 

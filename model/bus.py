@@ -81,6 +81,16 @@ class Script:
     def read(self, address, expected=0, mask=0xFFFFFFFF, not_before=0):
         return self.spi(f"spi_read {address:04x} {expected:08x} {mask:08x}", not_before, slots=2)
 
+    def expect_read(self, address, expected, mask=0xFFFFFFFF):
+        """Sets what an earlier read of the address, which was scheduled before its value was
+        known, must return."""
+        for action in self.actions:
+            words = action.text.split()
+            if words[0] == "spi_read" and int(words[1], 16) == address:
+                action.text = f"spi_read {address:04x} {expected:08x} {mask:08x}"
+                return
+        raise ValueError(f"no read of {address:04x} to set")
+
     def dummy_read(self, not_before=0):
         return self.spi("spi_read 0000 00000000 00000000", not_before, ignored=True, slots=2)
 

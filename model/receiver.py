@@ -192,10 +192,11 @@ def equalize(inputs, preamble, modulation, entry, training_step, tracking_step):
 
 # WHOLE BURST
 
-def decode(stream, burst, profile, entry, edges="zero", steps=(TRAINING_STEP, TRACKING_STEP)):
+def decode(stream, burst, profile, entry, edges="zero", steps=(TRAINING_STEP, TRACKING_STEP),
+           threshold=DEFAULT_THRESHOLD):
     first_sample = burst.first_sample
     pattern = profile.symbols()
-    acquisition = acquire(stream, first_sample, pattern)
+    acquisition = acquire(stream, first_sample, pattern, threshold)
     if not acquisition.found:
         return Decoded(acquisition, None, 0.0, entry, None)
 

@@ -2,9 +2,9 @@ import numpy as np
 
 from . import bus, coding, receiver
 from .coding import QPSK, QAM16, QAM64
-from .scenario import (ABORTED, DECODED, DROPPED, EQ_STEP, FLAGS, FLUSHED, LATE, LOST, NOT_FOUND,
-                       PARTITION_SLOTS, PATTERN_SEQUENCES, TOP_PREAMBLE_LENGTH, Case, partition_of,
-                       partition_register, pattern_codes, tap_address)
+from .scenario import (ABORTED, DECODED, DETECT_THRESHOLD, DROPPED, EQ_STEP, FLAGS, FLUSHED, LATE,
+                       LOST, NOT_FOUND, PARTITION_SLOTS, PATTERN_SEQUENCES, TOP_PREAMBLE_LENGTH,
+                       Case, partition_of, partition_register, pattern_codes, tap_address)
 from .transmitter import Profile
 
 ID_VALUE = 0x42525801
@@ -489,6 +489,9 @@ def abort_at_smp_reset(case, reset):
                 burst.transmitted = False
 
 
+FAR_AHEAD_FRAMES = 600_000
+
+
 def smp_reset():
     rate_steps = {1: 1}
     profiles = {0: profile(2, 48, 0x0BAD)}
@@ -514,6 +517,12 @@ def smp_reset():
         burst = case.new_burst(0, 4, start, length, modulation, 0, case.tags(0))
         bursts.append(burst)
         start = next_start(case, burst, gap_symbols=5)
+
+    # one on channel 1 whose start lies more than 2^19 frames ahead, still within the window
+    # of 2^23 frames in which starts count as future, so it waits in the partition until the reset
+    far = case.new_burst(1, 4, (reset_timestamp + FAR_AHEAD_FRAMES) & ~1, 20, QPSK, 0,
+                         case.tags(1), transmitted=False)
+    bursts.append(far)
     send_in_order(case, bursts, ready)
     reset = case.segments[0].cycle(reset_timestamp, 3)
 
@@ -524,7 +533,7 @@ def smp_reset():
     abort_at_smp_reset(case, reset)
     flushed = [burst for burst in bursts if case.outcomes[burst] == FLUSHED]
     cut_short = [burst for burst in bursts if case.outcomes[burst] == ABORTED and burst.transmitted]
-    if len(flushed) != 3 or len(cut_short) != 3:
+    if len(flushed) != 3 or len(cut_short) != 3 or case.outcomes[far] != ABORTED:
         raise ValueError("smp_reset: the reset does not meet the bursts as planned")
     case.smp_reset(reset)
 
@@ -716,6 +725,111 @@ def edges():
     return case
 
 
+EXACT_STEPS = 0x2F  # training step 15, which holds the taps, and tracking step 2
+WEAK_THRESHOLD = 0x40
+WEAK_SAMPLE = 3 + 4j  # sample at the symbol instants of a +(1+j) preamble symbol
+SILENT_TAIL = 4  # preamble symbols, as many as the taps after the main one
+
+
+FROZEN_TRAINING = 0x7F  # training step 15, tracking step 7 as after reset
+LOUD_ENTRY = tuple(0x06660000 if tap == 2 else word for tap, word in enumerate(receiver.FLAT_ENTRY))
+LOUD_VALUE = 7 * (553 + 553j) / coding.GRID_RMS
+LOUD_SPACING = 8
+LOUD_SYMBOLS = 24
+PREAMBLE_SPREAD = 24  # grid units that the chip's preamble symbols may stray from the reference's
+
+
+def check_exact_taps(case, burst, payload_values, trials=64):
+    """Taps 0 to 3 after a burst whose payload symbols are exact, which stay the same when the
+    preamble's symbols, which the specification does not fix to the unit, move a little."""
+    profile = case.profiles[burst.profile]
+    stream = case.streams[burst.segment, burst.channel]["samples"]
+    acquisition = burst.decoded.acquisition
+    total = profile.length + burst.length
+    inputs = receiver.symbol_samples(stream, burst.first_sample, acquisition, np.arange(-4, total + 3))
+    inputs[:4] = 0
+    inputs[-3:] = 0
+    payload = inputs[4 + profile.length - SILENT_TAIL:]
+    if not set(np.unique(payload)) <= set(payload_values):
+        raise ValueError(f"exact: payload of channel {burst.channel} is not exact")
+    preamble = profile.symbols() * coding.PREAMBLE_LEVEL
+    results = set()
+    for _ in range(trials):
+        moved = inputs.copy()
+        count = profile.length - SILENT_TAIL
+        moved[4:4 + count] += (case.rng.integers(-PREAMBLE_SPREAD, PREAMBLE_SPREAD + 1, count)
+                               + 1j * case.rng.integers(-PREAMBLE_SPREAD, PREAMBLE_SPREAD + 1, count))
+        bits, _, taps = receiver.equalize(moved, preamble, burst.modulation,
+                                          burst.seed, *burst.steps)
+        results.add((tuple(bits.ravel()), taps[:receiver.MAIN_TAP + 1]))
+    if len(results) != 1:
+        raise ValueError(f"exact: taps of channel {burst.channel} depend on the preamble's rounding")
+    return results.pop()[1]
+
+
+def exact():
+    """Bursts whose results the specification fixes to the unit: taps that see only silence,
+    and a preamble whose sums are exact."""
+    profiles = {0: profile(1, 40, 0x2B6D)}
+    case, ready = open_case("exact", 1010, profiles)
+    case.quiet_channels = {0, 2, 4}
+    ready = max(ready, case.set_eq_step(0, EXACT_STEPS))
+    case.script.read(partition_register(0, EQ_STEP), EXACT_STEPS, 0xFF)
+    ready = max(ready, case.set_eq_step(2, FROZEN_TRAINING))
+    ready = max(ready, case.set_detect_threshold(1, WEAK_THRESHOLD))
+    case.script.read(partition_register(1, DETECT_THRESHOLD), WEAK_THRESHOLD, 0xFFFF)
+    loaded = load_entries(case, [(0, 3), (1, 4)])
+    loaded = case.load_entry(2, 5, LOUD_ENTRY, not_before=loaded)
+    first = timestamp_after(case, loaded) + 16
+
+    # Silence from four symbols before the payload on: every window of the payload and every
+    # update of taps 0 to 3 after the frozen training then holds only zeros, so these taps
+    # must come back exactly as loaded.
+    silent = case.new_burst(0, 3, first, 120, QPSK, 0, case.tags(0), offset=3, fraction=0.0)
+    silent.silent_from = -SILENT_TAIL
+    case.send(silent, ready)
+    done = finished_by(case, silent)[1] + bus.cycles_of_us(5)
+    for tap in range(receiver.MAIN_TAP + 1):
+        case.script.read(tap_address(0, 3, tap), receiver.FLAT_ENTRY[tap], 0xFFFFFFFF, done)
+
+    # A weak preamble on the integer grid with no frequency offset: C is 32 (1 - j) times the
+    # symbol-instant sample, so its phase and amplitude are exact.
+    turn = np.angle(WEAK_SAMPLE) / (2 * np.pi) - 1 / 8
+    weak = case.new_burst(2, 4, first + 64, 60, QPSK, 0, case.tags(1), offset=-4, fraction=0.0,
+                          frequency=(0, 0), amplitude=(abs(WEAK_SAMPLE),) * 2,
+                          phase=round(turn * 2**16) % 2**16)
+    case.send(weak, ready)
+
+    # Silence broken by single symbols so loud that z saturates at 2047 + 2047j. Tap 2 at 0.1
+    # puts the symbol before each loud one at 204 + 204j, in the slicer's step at 237, and the
+    # taps' updates from there on follow from exact values alone.
+    loud = case.new_burst(4, 5, first + 32, LOUD_SPACING * LOUD_SYMBOLS + SILENT_TAIL, QAM64, 0,
+                          case.tags(4), offset=-4, fraction=0.0, amplitude=(40, 40))
+    loud.silent_from = -SILENT_TAIL
+    loud.loud = {SILENT_TAIL + LOUD_SPACING * index: LOUD_VALUE for index in range(LOUD_SYMBOLS)}
+    case.send(loud, ready)
+    done = finished_by(case, loud)[1] + bus.cycles_of_us(5)
+    for tap in range(receiver.MAIN_TAP + 1):
+        case.script.read(tap_address(2, 5, tap), 0, 0, done)
+
+    read_burst_counters(case, end_reads_cycle(case), channels=(0, 2, 4))
+    case.finish()
+    for decoded in silent.decodes:
+        if decoded.taps[:receiver.MAIN_TAP + 1] != receiver.FLAT_ENTRY[:receiver.MAIN_TAP + 1]:
+            raise ValueError("exact: taps 0 to 3 of the silent burst move")
+    check_exact_taps(case, silent, {0})
+    expected = check_exact_taps(case, loud, {0, 2047 + 2047j})
+    for tap, value in enumerate(expected):
+        case.script.expect_read(tap_address(2, 5, tap), value)
+    stream = case.streams[weak.segment, weak.channel]["samples"]
+    positions = weak.first_sample + weak.draw["offset"] + 2 * np.arange(32)
+    pattern = case.profiles[weak.profile].symbols()[:32]
+    total = np.sum(np.conj(pattern) * stream[positions])
+    if total != 32 * (1 - 1j) * WEAK_SAMPLE or weak.decoded.acquisition.frequency != 0:
+        raise ValueError(f"exact: the weak preamble sums to {total}")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "rates": rates,
@@ -727,6 +841,7 @@ RUNS = {
     "modulations": modulations,
     "bist": bist,
     "edges": edges,
+    "exact": exact,
 }
 
 

@@ -31,6 +31,7 @@ TOP_PREAMBLE = 0x0010
 TOP_PREAMBLE_LENGTH = 0x0014
 TOP_SEED = 0x0015
 EQ_STEP = 0x800
+DETECT_THRESHOLD = 0x801
 DEFAULT_STEPS = (receiver.TRAINING_STEP, receiver.TRACKING_STEP)
 
 
@@ -75,6 +76,7 @@ class Case:
         self.redraws = 0
         self.streams = {}
         self.eq_steps = [DEFAULT_STEPS] * 4
+        self.thresholds = [receiver.DEFAULT_THRESHOLD] * 4
         self.quiet_channels = set()  # channels whose samples carry no noise
         self.script.add(0, f"core_reset {bus.RESET_NS}")
         self.script.add(0, f"smp_reset {bus.RESET_NS}")
@@ -109,6 +111,11 @@ class Case:
     def set_eq_step(self, partition, value, not_before=0):
         self.eq_steps[partition] = (value & 0xF, value >> 4 & 0xF)
         written = self.script.write(partition_register(partition, EQ_STEP), value, not_before)
+        return written + bus.SPI_WRITE_DONE
+
+    def set_detect_threshold(self, partition, value, not_before=0):
+        self.thresholds[partition] = value
+        written = self.script.write(partition_register(partition, DETECT_THRESHOLD), value, not_before)
         return written + bus.SPI_WRITE_DONE
 
     def load_entry(self, partition, modem, entry=receiver.FLAT_ENTRY, not_before=0):
@@ -155,7 +162,7 @@ class Case:
 
     def new_burst(self, channel, modem, start, length, modulation, profile, tag, segment=None,
                   offset=None, fraction=0.25, frequency=(700, 1500), amplitude=None, echo=0.0,
-                  transmitted=True, outcome=DECODED):
+                  phase=None, transmitted=True, outcome=DECODED):
         step = self.rate_steps[channel]
         if start % (1 << step):
             raise ValueError(f"start {start} of channel {channel} is not a multiple of 2^{step}")
@@ -163,10 +170,11 @@ class Case:
         burst.segment = len(self.segments) - 1 if segment is None else segment
         burst.transmitted = transmitted
         burst.steps = self.eq_steps[partition_of(channel)]
+        burst.threshold = self.thresholds[partition_of(channel)]
         if amplitude is None:
             amplitude = (140, 215) if modulation == coding.QAM64 else (140, 250)
         burst.draw = dict(offset=offset, fraction=fraction, frequency=frequency,
-                          amplitude=amplitude, echo=echo)
+                          amplitude=amplitude, echo=echo, phase=phase)
         self.draw(burst)
         burst.data = self.rng.integers(0, 2, burst.bits()).astype(np.uint8)
         self.bursts.append(burst)
@@ -186,6 +194,8 @@ class Case:
         low, high = rule["amplitude"]
         burst.amplitude = int(16 * self.rng.uniform(low, high))
         burst.phase = int(self.rng.integers(0, 2**16))
+        if rule["phase"] is not None:
+            burst.phase = rule["phase"]
         burst.echo = rule["echo"]
 
     def send(self, burst, not_before, latest=None, word=None, framed=True, at=None, lead=True):
@@ -336,7 +346,8 @@ class Case:
             if outcome == NOT_FOUND:
                 stream = self.streams[burst.segment, burst.channel]["samples"]
                 acquisition = receiver.acquire(stream, burst.first_sample,
-                                               self.profiles[burst.profile].symbols())
+                                               self.profiles[burst.profile].symbols(),
+                                               burst.threshold)
                 if acquisition.found:
                     raise ValueError(f"{self.name}: a burst meant to be missed is found")
                 burst.decoded = None
@@ -352,11 +363,12 @@ class Case:
             profile = self.profiles[burst.profile]
             known = len(burst.data)
             if burst.silent_from is not None:
-                known = burst.silent_from * coding.bits_per_symbol(burst.modulation)
+                known = max(burst.silent_from, 0) * coding.bits_per_symbol(burst.modulation)
             results = []
             for seed in candidates:
                 for edges in ("zero", "ring"):
-                    decoded = receiver.decode(stream, burst, profile, seed, edges, burst.steps)
+                    decoded = receiver.decode(stream, burst, profile, seed, edges, burst.steps,
+                                              burst.threshold)
                     if decoded.bits is None or np.any(decoded.bits[:known] != burst.data[:known]):
                         errors = "not found" if decoded.bits is None else \
                             f"{int(np.sum(decoded.bits[:known] != burst.data[:known]))} bit errors"
@@ -372,6 +384,7 @@ class Case:
                                      f"silent symbols slice differently between decodings")
                 burst.data[known:] = results[0][1].bits[known:]
             burst.decoded = next(decoded for is_nominal, decoded in results if is_nominal)
+            burst.seed = nominal
             burst.decodes = [decoded for _, decoded in results]
             end = self.end_window(burst, start)
             previous_end[burst.channel] = end

@@ -36,7 +36,8 @@ class Burst:
     data: np.ndarray = field(default=None, repr=False)
     transmitted: bool = True
     segment: int = 0
-    silent_from: int = None  # payload symbols from this one on are sent as zero
+    silent_from: int = None  # payload symbols from this one on are sent as zero, negative reaching into the preamble
+    loud: dict = None  # payload symbols sent instead as the given complex value, against the burst's RMS
 
     @property
     def first_sample(self):
@@ -59,9 +60,12 @@ def burst_symbols(burst, profile):
     preamble = profile.symbols() * coding.PREAMBLE_LEVEL / coding.GRID_RMS
     sent = coding.randomize(burst.data, profile.seed)
     payload = coding.symbol_bits_to_levels(sent, burst.modulation) / coding.GRID_RMS
+    symbols = np.concatenate([preamble, payload])
     if burst.silent_from is not None:
-        payload[burst.silent_from:] = 0
-    return np.concatenate([preamble, payload])
+        symbols[len(preamble) + burst.silent_from:] = 0
+    for index, value in (burst.loud or {}).items():
+        symbols[len(preamble) + index] = value
+    return symbols
 
 
 def burst_waveform(burst, profile):

@@ -37,6 +37,18 @@ def registers_written(script):
     return values
 
 
+def entry_loaded(script, partition, modem):
+    """The taps of an entry as first written, before any write in a burst's middle."""
+    taps = list(receiver.FLAT_ENTRY)
+    first = {}
+    for line in script:
+        if line[1] == "spi_write":
+            first.setdefault(int(line[2], 16), int(line[3], 16))
+    for tap in range(receiver.TAPS):
+        taps[tap] = first.get(0x4000 + 0x1000 * partition + 8 * modem + tap, taps[tap])
+    return tuple(taps)
+
+
 def signed10(values):
     return values - ((values & 0x200) << 1)
 
@@ -80,7 +92,7 @@ def case_bursts(samples, script, blocks, registers):
 
 @pytest.mark.parametrize("name", RUNS)
 def test_case_files_decode_on_their_own(name):
-    """Rebuild each burst from the written files alone and decode it with a flat entry."""
+    """Rebuild each burst from the written files alone and decode it with its entry as loaded."""
     samples, script, blocks = read_case(name)
     registers = registers_written(script)
     checked = 0
@@ -89,9 +101,11 @@ def test_case_files_decode_on_their_own(name):
         assert block["status"] & 0xFFF == fields["length"]
         if block["status"] >> 28 or fields["length"] > 1000:
             continue
-        steps = registers.get(0x4800 + 0x1000 * (burst.channel // 2), 0x74)
-        decoded = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY,
-                                  steps=(steps & 0xF, steps >> 4 & 0xF))
+        partition = burst.channel // 2
+        steps = registers.get(0x4800 + 0x1000 * partition, 0x74)
+        threshold = registers.get(0x4801 + 0x1000 * partition, receiver.DEFAULT_THRESHOLD)
+        decoded = receiver.decode(stream, burst, profile, entry_loaded(script, partition, burst.modem),
+                                  steps=(steps & 0xF, steps >> 4 & 0xF), threshold=threshold)
         assert coding.pack_words(decoded.bits) == block["words"], f"tag {block['tag']}"
         checked += 1
     assert checked > 0
