@@ -735,7 +735,7 @@ FROZEN_TRAINING = 0x7F  # training step 15, tracking step 7 as after reset
 LOUD_ENTRY = tuple(0x06660000 if tap == 2 else word for tap, word in enumerate(receiver.FLAT_ENTRY))
 LOUD_VALUE = 7 * (553 + 553j) / coding.GRID_RMS
 LOUD_SPACING = 8
-LOUD_SYMBOLS = 24
+LOUD_SYMBOLS = 16
 PREAMBLE_SPREAD = 24  # grid units that the chip's preamble symbols may stray from the reference's
 
 
