@@ -735,13 +735,16 @@ FROZEN_TRAINING = 0x7F  # training step 15, tracking step 7 as after reset
 LOUD_ENTRY = tuple(0x06660000 if tap == 2 else word for tap, word in enumerate(receiver.FLAT_ENTRY))
 LOUD_VALUE = 7 * (553 + 553j) / coding.GRID_RMS
 LOUD_SPACING = 8
+EVEN_TAP_ENTRY = tuple(0x04000000 if tap in (4, 6) else word
+                       for tap, word in enumerate(receiver.FLAT_ENTRY))
 LOUD_SYMBOLS = 16
 PREAMBLE_SPREAD = 24  # grid units that the chip's preamble symbols may stray from the reference's
 
 
-def check_exact_taps(case, burst, payload_values, trials=64):
-    """Taps 0 to 3 after a burst whose payload symbols are exact, which stay the same when the
-    preamble's symbols, which the specification does not fix to the unit, move a little."""
+def check_exact_taps(case, burst, payload_values, taps=receiver.MAIN_TAP + 1, trials=64):
+    """The first taps after a burst whose payload symbols are exact, which stay the same in every
+    decoding and when the preamble's symbols, which the specification does not fix to the unit,
+    move a little."""
     profile = case.profiles[burst.profile]
     stream = case.streams[burst.segment, burst.channel]["samples"]
     acquisition = burst.decoded.acquisition
@@ -759,27 +762,52 @@ def check_exact_taps(case, burst, payload_values, trials=64):
         count = profile.length - SILENT_TAIL
         moved[4:4 + count] += (case.rng.integers(-PREAMBLE_SPREAD, PREAMBLE_SPREAD + 1, count)
                                + 1j * case.rng.integers(-PREAMBLE_SPREAD, PREAMBLE_SPREAD + 1, count))
-        bits, _, taps = receiver.equalize(moved, preamble, burst.modulation,
-                                          burst.seed, *burst.steps)
-        results.add((tuple(bits.ravel()), taps[:receiver.MAIN_TAP + 1]))
+        bits, _, entry = receiver.equalize(moved, preamble, burst.modulation,
+                                           burst.seed, *burst.steps)
+        results.add((tuple(bits.ravel()), entry[:taps]))
+    results |= {(tuple(results)[0][0], decoded.taps[:taps]) for decoded in burst.decodes}
     if len(results) != 1:
         raise ValueError(f"exact: taps of channel {burst.channel} depend on the preamble's rounding")
     return results.pop()[1]
 
 
+def check_frozen_taps(case, burst, trials=64):
+    """Frozen taps that come back as loaded in every decoding and when every symbol moves a
+    little, since no update then reaches half a unit."""
+    profile = case.profiles[burst.profile]
+    stream = case.streams[burst.segment, burst.channel]["samples"]
+    total = profile.length + burst.length
+    inputs = receiver.symbol_samples(stream, burst.first_sample, burst.decoded.acquisition,
+                                     np.arange(-4, total + 3))
+    inputs[:4] = 0
+    inputs[-3:] = 0
+    preamble = profile.symbols() * coding.PREAMBLE_LEVEL
+    results = {decoded.taps for decoded in burst.decodes}
+    for _ in range(trials):
+        moved = inputs.copy()
+        moved[4:-3] += (case.rng.integers(-PREAMBLE_SPREAD, PREAMBLE_SPREAD + 1, total)
+                        + 1j * case.rng.integers(-PREAMBLE_SPREAD, PREAMBLE_SPREAD + 1, total))
+        results.add(receiver.equalize(moved, preamble, burst.modulation, burst.seed, *burst.steps)[2])
+    if results != {burst.seed}:
+        raise ValueError(f"exact: frozen taps of channel {burst.channel} move")
+
+
 def exact():
-    """Bursts whose results the specification fixes to the unit: taps that see only silence,
-    and a preamble whose sums are exact."""
+    """Bursts whose results the specification fixes to the unit: taps that see only silence or
+    saturated symbols, a preamble whose sums are exact, and frozen taps after another burst."""
     profiles = {0: profile(1, 40, 0x2B6D)}
     case, ready = open_case("exact", 1010, profiles)
-    case.quiet_channels = {0, 2, 4}
+    case.quiet_channels = {0, 2, 4, 6}
     ready = max(ready, case.set_eq_step(0, EXACT_STEPS))
     case.script.read(partition_register(0, EQ_STEP), EXACT_STEPS, 0xFF)
     ready = max(ready, case.set_eq_step(2, FROZEN_TRAINING))
+    ready = max(ready, case.set_eq_step(3, FROZEN_STEPS))
     ready = max(ready, case.set_detect_threshold(1, WEAK_THRESHOLD))
     case.script.read(partition_register(1, DETECT_THRESHOLD), WEAK_THRESHOLD, 0xFFFF)
     loaded = load_entries(case, [(0, 3), (1, 4)])
     loaded = case.load_entry(2, 5, LOUD_ENTRY, not_before=loaded)
+    loaded = load_entries(case, [(3, 7)], not_before=loaded)
+    loaded = case.load_entry(3, 6, EVEN_TAP_ENTRY, not_before=loaded)
     first = timestamp_after(case, loaded) + 16
 
     # Silence from four symbols before the payload on: every window of the payload and every
@@ -812,7 +840,21 @@ def exact():
     for tap in range(receiver.MAIN_TAP + 1):
         case.script.read(tap_address(2, 5, tap), 0, 0, done)
 
-    read_burst_counters(case, end_reads_cycle(case), channels=(0, 2, 4))
+    # A weak burst, then straight after it one whose entry has taps 4 and 6 at 1/16, both with
+    # frozen taps. The first reads the second's preamble beyond its end, at its own high gain.
+    # Positions before the second burst's first symbol hold zeros or the first's weak symbols,
+    # and the second's taps must come back exactly as loaded with either.
+    ended = case.new_burst(6, 7, first + 48, 12, QPSK, 0, case.tags(6), offset=3, fraction=0.0,
+                           amplitude=(40, 40))
+    case.send(ended, ready)
+    following = case.new_burst(6, 6, next_start(case, ended, gap_symbols=0), 40, QPSK, 0,
+                               case.tags(6), offset=3, fraction=0.0, amplitude=(240, 250))
+    case.send(following, ready)
+    done = finished_by(case, following)[1] + bus.cycles_of_us(5)
+    for tap, word in enumerate(EVEN_TAP_ENTRY):
+        case.script.read(tap_address(3, 6, tap), word, 0xFFFFFFFF, done)
+
+    read_burst_counters(case, end_reads_cycle(case), channels=(0, 2, 4, 6))
     case.finish()
     for decoded in silent.decodes:
         if decoded.taps[:receiver.MAIN_TAP + 1] != receiver.FLAT_ENTRY[:receiver.MAIN_TAP + 1]:
@@ -821,6 +863,7 @@ def exact():
     expected = check_exact_taps(case, loud, {0, 2047 + 2047j})
     for tap, value in enumerate(expected):
         case.script.expect_read(tap_address(2, 5, tap), value)
+    check_frozen_taps(case, following)
     stream = case.streams[weak.segment, weak.channel]["samples"]
     positions = weak.first_sample + weak.draw["offset"] + 2 * np.arange(32)
     pattern = case.profiles[weak.profile].symbols()[:32]
