@@ -278,7 +278,7 @@ Runs
 Every run starts with both resets, a dummy read, a read of ``ID`` and the
 configuration it needs. Most end with reads of the ``BURSTS`` counters, and
 some with reads of the error counters, all with exact values. The tap entries of the modems a
-run uses are loaded with the flat entry. Times are sample-bus time.
+run uses are loaded with the flat entry, except one entry of ``exact``. Times are sample-bus time.
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +315,16 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        are loaded again after each.
    * - ``smp_reset``
      - 0.30 ms
-     - 5 decoded, 5 aborted, 3 flushed
+     - 5 decoded, 6 aborted, 3 flushed
      - ``smp_rst_n`` alone in the middle of three bursts (one at k = 1) and
        of a descriptor. Channel 0 has five more descriptors whose starts lie
        far beyond those of the new timebase: two wait in its partition and
        end aborted, three are still in the top's queue and are flushed
-       without a status segment. The tail of the cut descriptor runs on until
-       the first frame pulse. Three bursts follow in the new timebase, the
-       first of each channel after the release.
+       without a status segment. Channel 1 has one whose start lies 600,000
+       frames ahead, more than 2^19 but less than 2^23, which waits in its
+       partition and ends aborted. The tail of the cut descriptor runs on
+       until the first frame pulse. Three bursts follow in the new timebase,
+       the first of each channel after the release.
    * - ``resets``
      - 0.53 ms
      - 8 decoded, 5 lost
@@ -376,8 +378,22 @@ run uses are loaded with the flat entry. Times are sample-bus time.
        tap 4 of a weak burst's entry in its middle with no other access to
        the partition until its write-back, after which the tap must read
        as the write-back.
+   * - ``exact``
+     - 0.25 ms
+     - 3 decoded
+     - Bursts whose results the specification fixes to the unit, each at the
+       window's edge and without noise or echo. A QPSK burst on partition 0
+       (``EQ_STEP`` 0x2F) silent from four symbols before its payload, whose
+       taps 0 to 3 must read back as loaded. A 5 LSB QPSK burst on partition
+       1 (``DETECT_THRESHOLD`` 0x40) on the integer grid without frequency
+       offset, whose phase and amplitude are exact. A 64-QAM burst on
+       partition 2 (``EQ_STEP`` 0x7F, tap 2 at 0.1) silent but for 16
+       symbols that saturate z, whose taps 0 to 3 are read back exactly. On
+       partition 3 (``EQ_STEP`` 0xFF) a weak burst followed at once by one
+       whose entry has taps 4 and 6 at 1/16, which must come back as
+       loaded.
 
-All runs together are 6.1 ms of sample-bus time and 3.6 MB of files.
+All runs together are 6.4 ms of sample-bus time and 3.8 MB of files.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -545,6 +561,126 @@ a run fails. The partition's draw lies inside ``brx_demod``, tested where it
 stands in the chip. The ``edges`` run was added for the survivors of the first
 runs, and each of its checks was first seen to fail on a hand-made copy of
 the RTL with the survivor's change.
+
+The whole sign-off run of the partition on the merged RTL (commit 58ee032)
+caught 20 of 30 in the draw over all modules. The draw follows the RTL, so
+most of its ten survivors were new. We answered five of them with the
+``exact`` run and one more descriptor in ``smp_reset``. Each new check was
+first seen to fail on a hand-made copy of the RTL with the survivor's change,
+kept in the build folder and never committed, and to pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+     - seen on the copy as
+   * - rate step of ring 1 with bit 2 stuck high (``brx_ring.sv`` line 70)
+     - ``smp_reset``: a descriptor of channel 1 (k = 1) whose start lies
+       600,000 frames ahead. Starts count as future within 2^23 frames, so
+       it must wait in its partition and end aborted at the reset. With the
+       bit set, the readiness check takes the sign of the index difference at
+       bit 18 instead of bit 22 and acquires the burst at once.
+     - status word 0 0x70080014 for 0x40080014
+   * - bit 3 of lane 0's real product inverted (``brx_eq_lane.sv`` line 18)
+     - ``exact``: a QPSK burst at the window's edge (so mu_t = 0), without
+       noise or echo, silent from four symbols before its payload, with
+       ``EQ_STEP`` at 0x2F (training step 15, tracking step 2). Every window
+       of the payload then holds zeros, and taps 0 to 3 must read back
+       exactly as loaded.
+     - taps 0 and 2 read 0x001e0000 for 0
+   * - bit 5 of the whole preamble sum's Q part stuck low (``brx_est.sv``
+       line 119)
+     - ``exact``: a 5 LSB preamble on the integer grid (3 + 4j at the
+       symbol instants of a +(1+j) symbol), without frequency offset, noise
+       or echo, with ``DETECT_THRESHOLD`` at 0x40. C is then exactly
+       224 + 32j, and the chip reports its phase (1480 x 2^-16 cycle) and
+       amplitude (80 x 1/16 LSB) to the unit.
+     - carrier phase 0 for 1480, outside the tolerance of 1200
+   * - 64-QAM level 237 of the Q slicer (``brx_slicer.sv`` line 91)
+     - ``exact``: a 64-QAM burst, silent like the one above but for 16 single
+       symbols so loud that z saturates at 2047 + 2047j, on an entry with
+       tap 2 at 0.1 (0x06660000) and ``EQ_STEP`` at 0x7F. The symbol before
+       each loud one equalizes to 204 + 204j, in the slicer's step at 237,
+       and from the first payload symbol on every value is exact, so taps 0
+       to 3 are read back exactly.
+     - tap 2 reads 0x07720010 for 0x076e0000 with the level at 239, and
+       0x07660000 with the level at 236
+   * - lane 0 taking delay-line positions from before the burst
+       (``brx_eq.sv`` line 654)
+     - ``exact``: a 40 LSB QPSK burst, then straight after it on the same
+       channel one at about 250 LSB whose entry has taps 4 and 6 at 1/16,
+       both with ``EQ_STEP`` at 0xFF. The first burst reads the second's
+       preamble beyond its end at its own high gain, so its delay line ends
+       near full scale. Before the second burst's first symbol the
+       positions hold zeros or the first burst's weak symbols, in either
+       reading, and the second burst's frozen taps must read back exactly
+       as loaded.
+     - taps 4 and 6 read 0x03ff0000 and 0x03fe0000 for 0x04000000
+
+The draw's slicer mutant inverts bit 0 of a constant after synthesis, which
+holds bit 1 of the level, so the level reads 239. The copy with 239 failed
+exactly as the mutant did in the sign-off bench. With 24 loud symbols the
+level at 236 was not seen, because tap 2 settled into the same limit cycle,
+so the run has 16.
+
+The generator checks what makes these values exact. Silent and loud symbols
+must come out as 0 and 2047 + 2047j in every decoding, the taps that are read
+must be the same in every decoding and when the preamble's symbols, which the
+specification does not fix to the unit, move by up to 24 grid units in each
+axis (64 trials, every symbol for the frozen taps), and the weak preamble must
+sum to 32 (1 - j)(3 + 4j) with a frequency estimate of zero. The taps are then
+set by the equalizer's arithmetic alone, which the specification gives to the
+bit. The specification leaves open what the delay line holds before a burst's
+first symbol. The last check holds for zeros and for the ring's samples there,
+the two readings that the reference decodes, and fails only for values of
+another burst. The slicer's level for a value on its threshold is our reading
+(see below); the silent bursts of ``edges`` already depend on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (commit 58ee032)
+     - after (commit 420254c)
+     - bar
+   * - ``brx_demod``, all
+     - 20 of 30 (67%)
+     - 25 of 30 (83%)
+     - 85%
+
+The check took 466 s with three jobs after the change (656 s before, on a
+loaded machine), and the bench runs in 29 s of its 40 s in sign-off. The
+control draw passed before and after, with 16 of 20. The check is still open,
+one mutant short of the bar. The survivors left in the draw over all modules
+are these.
+
+- Correlator's far sum with bit 1 forced high in the window passes
+  (``brx_corr.sv`` line 350). It adds up to 2 at each step to the real part
+  of C at the offsets -2, -1, +2 and +3, which moves the parabola's fraction
+  far less than the tolerance, and every estimate of the present runs stayed
+  within its bound. It would show only where it turns d* between +2 and +3,
+  which needs two metrics within a fraction of a percent, that is a timing
+  fraction near 1/2, where the amplitude reads 11% low. The specification
+  does not fix the metric's resolution (the RTL keeps the upper bits of
+  |C|^2), so no timing finer than the tolerance is defined.
+- Lowest bit of entry 226 of the sine table (``brx_sincos.sv`` line 36): at
+  most half a grid unit on the symbols whose phase falls in that step. The
+  specification fixes z to the unit only at zero and at saturation, where
+  the table does not matter, and the error bound allows 4 grid units.
+- Test enable of the interpolator's position clock gate stuck low
+  (``brx_clk_gate.sv`` line 9) and the test input of the reset mux stuck
+  high (``brx_clk_mux.sv`` line 11): both act only with ``test_mode`` high.
+  The documents define test mode for scan, which the RTL does not have, and
+  not what the pins show in functional operation with it.
+- Tap table reading through on writes (``brx_sram_512x64.sv`` line 24): as
+  in the earlier run, it reaches the pins only as ``cfg_rdata`` with the
+  acknowledgement of a tap write, and the interface defines SPI data only
+  after reads.
+
+None of these is equivalent. The four control survivors, in the BIST
+engine's guard, the equalizer's kill term, the packer's turn and the
+estimator's count, were not worked on, since that draw passes.
 
 .. list-table::
    :header-rows: 1
@@ -884,9 +1020,13 @@ Weaknesses
   a few units of rounding, not from a bit-exact model of the estimator,
   interpolator and derotator. The bound is loose on short bursts, several
   times the reference's error.
-- No run provokes the overrun flag, a misplaced ``smp_frame``
-  (``FRAME_ERRORS``), values of ``EQ_STEP`` other than the reset value and
-  0xFF, or other values of ``DETECT_THRESHOLD``.
+- No run provokes the overrun flag or a misplaced ``smp_frame``
+  (``FRAME_ERRORS``). ``EQ_STEP`` takes only 0x74, 0xFF, 0x2F and 0x7F, and
+  ``DETECT_THRESHOLD`` only 0x100 and 0x40.
+- The exact tap reads of ``exact`` hold only while the chip gives exactly 0
+  for silence and 2047 + 2047j for its loud symbols, and takes a value on the
+  slicer's threshold to the level above. The first two follow from the
+  specification, the third is our reading.
 - Screening keeps only channels on which the reference meets the tolerances
   with margin. It has redrawn no burst so far, but a change of seeds can make
   it redraw some.

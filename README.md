@@ -30,9 +30,9 @@ ci`) passed on a clean checkout of commit ccda83e.
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
-| bench runs on RTL and netlists | all pass | 10 of 10 runs on the RTL; gate-level runs pass at both levels | sign-off bench and gatesim |
+| bench runs on RTL and netlists | all pass | 11 of 11 runs on the RTL (commit 420254c); gate-level runs pass at both levels | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 96.7% and 95.0%, chip passes | sign-off coverage |
-| mutants caught | 85% of 30 | partition 67% (20), chip 77% (23) | sign-off mutants, open |
+| mutants caught | 85% of 30 | partition 83% (25, commit 420254c), chip 77% (23) | sign-off mutants, open |
 | die area | <= 7 mm2 | 7.78 mm2 (3440 x 2261 um) | chip sign-off goals, open |
 | partition cells at synthesis | about 270,000 um2 with scan | 380,000 um2 before scan, 431,000 with scan, 3,529 flops | runs/partition_outline.rst |
 | partition utilization at start | 64% | 75.5% in 1335 x 640 um; 92% of the planned 570 um outline | layout check, open |
@@ -52,7 +52,7 @@ Closed:
 - specification, interface, design review (R1 to R17, S1 to S7) and
   verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
-  testbench (10 runs), unit tests, and gate-level scan, BIST and reset checks
+  testbench (11 runs), unit tests, and gate-level scan, BIST and reset checks
 - both levels synthesized, placed, routed, filled and streamed to GDS, the
   chip merged with the partitions' GDS and seal ring, with the partition's LEF
   and Liberty views per corner
