@@ -650,7 +650,7 @@ another burst. The slicer's level for a value on its threshold is our reading
      - 85%
 
 The check took 466 s with three jobs after the change (656 s before, on a
-loaded machine), and the bench runs in 29 s of its 40 s in sign-off. The
+loaded machine), and the bench runs in 23 to 29 s of its 40 s in sign-off. The
 control draw passed before and after, with 16 of 20. The check is still open,
 one mutant short of the bar. The survivors left in the draw over all modules
 are these.
