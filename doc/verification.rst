@@ -1027,6 +1027,10 @@ Weaknesses
   for silence and 2047 + 2047j for its loud symbols, and takes a value on the
   slicer's threshold to the level above. The first two follow from the
   specification, the third is our reading.
+- The error bound assumes that the chip's deviations average out over a
+  burst. With a tracking step of 2 the loop amplifies the rounding of z, and a
+  noiseless burst whose reference error is zero gave 204 against a bound of
+  64, so ``exact`` keeps its weak burst on a partition with the reset steps.
 - Screening keeps only channels on which the reference meets the tolerances
   with margin. It has redrawn no burst so far, but a change of seeds can make
   it redraw some.
