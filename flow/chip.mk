@@ -92,7 +92,7 @@ CHIP_HOLD_MARGIN = 0.1
 # ROUTING SETTINGS
 CHIP_ROUTE_SETTINGS = CHIP_GRT_ADJUSTMENTS CHIP_ROUTE_SETUP_MARGIN CHIP_TEST_HOLD_MARGIN CHIP_MAX_UTILIZATION CHIP_DECAP_TILE CHIP_DECAP_SHARE CHIP_SPARE_REACH CHIP_SPARE_SHARE \
     CHIP_ANTENNA_MARGIN CHIP_FILL_CELLS CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS \
-    CHIP_CAP_MARGIN
+    CHIP_CAP_MARGIN CHIP_PIN_SPAN
 CHIP_GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.1
 # A read-data path from a west partition to the register file lost 0.15 ns
 # from global to detailed routes, but a margin of 0.15 ns at global routing
@@ -101,9 +101,11 @@ CHIP_ROUTE_SETUP_MARGIN = 0.1
 # The test mode's capture paths need no margin for the SRAMs, and the full one
 # took 700 buffers into the spine's centre, where routing then failed.
 CHIP_TEST_HOLD_MARGIN = 0.03
-# Two nets from the partitions' read-data pins came out 4% over their 300 fF
-# limit once extracted, with no margin on the global routes.
-CHIP_CAP_MARGIN = 15
+# Two nets, one of them from a partition's read-data pin, came out up to 5%
+# over their 300 fF limit once extracted, with 15% of margin on the global
+# routes.
+CHIP_CAP_MARGIN = 25
+CHIP_PIN_SPAN = 1000
 CHIP_DECAP_TILE = 25
 CHIP_DECAP_SHARE = 0.05
 CHIP_SPARE_REACH = 120
@@ -187,7 +189,7 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CH
     CHIP_DECAP_SHARE=$(CHIP_DECAP_SHARE) CHIP_SPARE_REACH=$(CHIP_SPARE_REACH) CHIP_SPARE_SHARE=$(CHIP_SPARE_SHARE) \
     CHIP_ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) CHIP_FILL_CELLS="$(CHIP_FILL_CELLS)" CHIP_MODE_SDCS="$(CHIP_SDCS)" \
     CHIP_SHIFT_SDC=constraints/brx_chip_shift.sdc CHIP_TEST_HOLD_MARGIN=$(CHIP_TEST_HOLD_MARGIN) \
-    CHIP_ROUTE_SETUP_MARGIN=$(CHIP_ROUTE_SETUP_MARGIN) CHIP_CAP_MARGIN=$(CHIP_CAP_MARGIN)
+    CHIP_ROUTE_SETUP_MARGIN=$(CHIP_ROUTE_SETUP_MARGIN) CHIP_CAP_MARGIN=$(CHIP_CAP_MARGIN) CHIP_PIN_SPAN=$(CHIP_PIN_SPAN)
 
 define chip_run
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports

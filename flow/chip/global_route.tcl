@@ -348,6 +348,42 @@ read_sdc $::env(CHIP_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
+
+# The timing repairs leave some new buffers far from their loads, so load and
+# slew are repaired again last.
+estimate_parasitics -global_routing
+repair_design -cap_margin $::env(CHIP_CAP_MARGIN) -max_utilization $::env(CHIP_MAX_UTILIZATION)
+
+# PARTITION OUTPUTS
+# The repair leaves the nets of the partitions' output pins as they are, and a
+# read-data net from a west partition to the register file came out over the
+# pins' 300 fF limit. Each net that spans more than CHIP_PIN_SPAN um gets a
+# buffer beside its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "brx_demod"} continue
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= $::env(CHIP_PIN_SPAN) * $dbu} continue
+        set loads [lmap load [$net getITerms] { expr {$load eq $iterm ? [continue] : "[[$load getInst] getName]/[[$load getMTerm] getName]"} }]
+        set name pin_buffer_$pin_buffers
+        # The diodes beside the loads stay with them, behind the buffer.
+        set diodes [get_cells -quiet -of_objects [get_pins $loads] -filter "ref_name == sg13g2_antennanp"]
+        if {[llength $diodes]} { unset_dont_touch $diodes }
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -buffer_name $name -net_name ${name}_net
+        if {[llength $diodes]} { set_dont_touch $diodes }
+        lassign [$iterm getAvgXY] found x y
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} { [$load getInst] setLocation [expr {int($x)}] [expr {int($y)}] }
+        }
+        incr pin_buffers
+    }
+}
+puts "partition output buffers: $pin_buffers"
 global_route -start_incremental
 take_sites
 set late_spares [add_spares [uncovered [logic_cells]] 1]
