@@ -118,11 +118,11 @@ Chip ports
 
 The test inputs are static in ``func``. Memory BIST overwrites the descriptor
 queues and the output memory, so ``bist_en`` may rise only while no descriptor
-is on the lane, queued or in progress and no segment waits to be sent. The
-south pad row holds, from west to
-east, ``smp_clk``, ``smp_i[9:0]``, ``smp_q[9:0]``, ``smp_frame``, ``smp_desc``,
-one ``IOVDD`` and ``IOVSS`` pair, ``out_clk``, ``out_data[7:0]`` and
-``out_frame``.
+is on the lane, queued or in progress and no segment waits to be sent.
+
+The south pad row holds, from west to east, ``smp_clk``, ``smp_i[9:0]``,
+``smp_q[9:0]``, ``smp_frame``, ``smp_desc``, one ``IOVDD`` and ``IOVSS`` pair,
+``out_clk``, ``out_data[7:0]`` and ``out_frame``.
 
 Port timing
 ~~~~~~~~~~~

@@ -501,6 +501,62 @@ them at the pins.
   specification leaves their content open, and the reference decodes with
   both readings.
 
+The draw follows the RTL, so commit 797bf43, which took the resets off the
+sample FIFO words and held the output clock divider in the core reset, gave
+the chip another draw. The whole sign-off run of the RTL before it had
+caught 23 of 30. On commit 797bf43 with the bench of commit 630c06c the
+check caught 23 of 30 (77%) again, the sign-off command proved 4 more
+equivalent, and the control draw passed with 16 of 20 (1,229 s with
+three jobs). We found no stimulus within the documents and the bench's
+length that shows any of the seven survivors at the pins, so no run was
+added for them.
+
+- Serializer's take without its advance term (``brx_out_tx.sv`` line 35):
+  the next word is taken one ``out_clk`` cycle after a word's last byte
+  instead of with it, and the output memory still shows the following word
+  before the next word's last byte. On a copy with this change every run
+  passed. In ``workload`` the 1,800 segments started on the same edges and
+  each channel's segments were the same and in the same order, but from
+  226 us on 319 of them changed places with segments of other channels,
+  since the reader picked its next channel at another time. The interface
+  leaves that order free, because which channels hold a complete segment at
+  each pick is not seen at the pins.
+- Partition 3's packer, ``fill[3]`` forced high in ``fill >= 32``: for the
+  6-bit count the comparison depends on bit 5 alone, so the mutant is
+  equivalent. The sign-off command's proof did not finish at the chip's
+  size.
+- The descriptor queue's intake flag cleared whenever no descriptor is
+  taken (``brx_dsc_queue.sv`` line 59, the condition ``write || overflow``
+  stuck high): the two differ only while BIST holds the memories with a
+  descriptor in the intake register, which the design writes to its ring
+  after BIST and the mutant drops. That needs a descriptor taken in the
+  cycle before BIST starts, and the interface lets ``bist_en`` rise only
+  with no descriptor on the lane or queued.
+- Bit 1 of the step register of partition 0's first ring stuck low
+  (``brx_ring.sv`` line 70): the step only sets which bit of a 24-bit
+  difference of ring indices the correlator's readiness and age checks take
+  as the sign (bit 23 - k). For k = 2 or 3 the mutant takes bit 23 or 22
+  instead of bit 21 or 20, and the two agree while the newest sample and the
+  burst's start lie within 2^23 frames of each other in plain 24-bit
+  arithmetic. Within the interface's window this fails only across the
+  timestamp's wrap, 2^24 frames (1.64 s) after timestamp zero, against the
+  6.1 ms of sample-bus time that the bench's runs take together.
+- Partition 1's BIST settle counter not cleared in its idle state: it is
+  cleared when ``bist_start`` rises, before it is used, so the mutant is
+  equivalent.
+- First stage of partition 1's reset synchronizer stuck high: the
+  partition leaves reset one core cycle before the others. After a core
+  reset the first sample reaches a partition only once the sample FIFO has
+  seen the core side's release in ``smp_clk`` and the write pointer has
+  crossed back, and the first descriptor later still, so no handshake at the
+  pins shows the cycle.
+- Partition 1's first ring reading through on writes (``A_REN`` high on a
+  write): only the macro output in the cycle after a write changes, and the
+  ring's read capture is used two cycles after its read, before written data
+  can reach it. With every ring reading through on a copy of an earlier RTL,
+  the byte streams of ``workload``, ``descriptors`` and ``rates`` were
+  identical.
+
 Layout targets
 --------------
 
