@@ -214,9 +214,53 @@ the check, which passed. On the run with the project's SPEF the check ended
 OPEN, with each of its five negative slacks in the pending list under its own
 ``flat-timing-`` key.
 
+After the fixes
+---------------
+
+The top's stitching order, the test pins' budgets, the split of the
+test-mode reset bound (60% in the partition, 40% in the top) and the repair
+of both flows on the shift constraints followed from these findings (chip's
+closing record). Flat timing of the layouts of commit 014ca13, with the
+partition's flow of commit d957f8f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, project's SPEF
+     - hold, project's SPEF
+     - setup, sign-off's SPEF
+     - hold, sign-off's SPEF
+   * - func and bist, slow
+     - +0.243
+     - +0.281
+     - +0.128
+     - +0.282
+   * - func and bist, fast
+     - +4.465
+     - +0.100
+     - +4.561
+     - +0.080
+   * - shift, slow
+     - -0.090 (4 endpoints)
+     - +0.281
+     - +2.476
+     - +0.282
+   * - shift, fast
+     - +4.464
+     - +0.107
+     - +5.522
+     - +0.080
+
+The one miss is the test-mode reset from the ``core_rst_n`` pad through a
+partition, with the project's own extraction, whose 1.5 pF on each bond pad
+slows the pad's input net. With sign-off's extraction every mode and corner
+meets. The check ends OPEN with that row in the pending list. The views still
+read paths launched in a partition earlier than flat timing does (func slow
++0.791 ns with the views against +0.243 ns flat on the project's SPEF).
+
 Not run
 -------
 
-The typical corner, crosstalk, a repair of any miss, and flat timing of the
-top's later flow changes (scan stitching order, hold repair in shift). Flat
-timing and ``tests/flat`` are not part of CI.
+The typical corner and crosstalk. Flat timing is not part of CI, and
+``tests/flat`` runs there with the layout check's cases.
