@@ -22,7 +22,7 @@ module tb_gate_reset_demod;
   logic [1:0]  dsc_ready;
   logic [1:0]  dsc_done;
   logic [7:0]  prm_addr;
-  logic        res_req;
+  logic        res_chan;
   logic        res_valid;
   logic        res_last;
   logic [31:0] res_data;
@@ -62,7 +62,7 @@ module tb_gate_reset_demod;
     .dsc_abort   (1'b0),
     .prm_addr    (prm_addr),
     .prm_sym     (2'd0),
-    .res_req     (res_req),
+    .res_chan    (res_chan),
     .res_ready   (1'b0),
     .res_valid   (res_valid),
     .res_last    (res_last),
@@ -80,14 +80,14 @@ module tb_gate_reset_demod;
 
   // CONTROL OUTPUTS
   localparam int CONTROLS = 8;
-  localparam string CONTROL_NAMES [CONTROLS] = '{"dsc_ready", "dsc_done", "res_req", "res_valid", "res_last",
+  localparam string CONTROL_NAMES [CONTROLS] = '{"dsc_ready", "dsc_done", "res_chan", "res_valid", "res_last",
                                                  "cfg_ack", "bist_done", "bist_fail"};
 
   function automatic bit control_known(int index);
     case (index)
       0: return !$isunknown(dsc_ready);
       1: return !$isunknown(dsc_done);
-      2: return !$isunknown(res_req);
+      2: return !$isunknown(res_chan);
       3: return !$isunknown(res_valid);
       4: return !$isunknown(res_last);
       5: return !$isunknown(cfg_ack);

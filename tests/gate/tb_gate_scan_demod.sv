@@ -39,7 +39,7 @@ module tb_gate_scan_demod;
     .dsc_abort   (1'b0),
     .prm_addr    (),
     .prm_sym     (2'd0),
-    .res_req     (),
+    .res_chan    (),
     .res_ready   (1'b0),
     .res_valid   (),
     .res_last    (),
