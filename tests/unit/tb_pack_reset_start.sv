@@ -35,7 +35,7 @@ module tb_pack_reset_start;
   logic [31:0] status_word2 [2];
   logic [1:0]  status_sent;
   logic        busy;
-  logic        res_req;
+  logic        res_chan;
   logic        res_ready;
   logic        res_valid;
   logic        res_last;
@@ -43,7 +43,7 @@ module tb_pack_reset_start;
   int          sink_errors;
   int          sink_segments;
   logic        res_ready_q;
-  logic        res_req_pin;
+  logic        res_chan_pin;
   logic        res_valid_pin;
   logic        res_last_pin;
   logic [31:0] res_data_pin;
@@ -53,15 +53,15 @@ module tb_pack_reset_start;
   // PORT REGISTERS
   always_ff @(posedge clk) begin
     res_ready_q   <= res_ready;
-    res_req_pin   <= res_req;
+    res_chan_pin  <= res_chan;
     res_valid_pin <= res_valid;
     res_last_pin  <= res_last;
     res_data_pin  <= res_data;
   end
 
-  tb_res_sink #(.GRANT_DELAY(2)) u_sink (
-    .clk(clk), .rst_n(rst_n), .res_req(res_req_pin), .res_ready(res_ready), .res_valid(res_valid_pin),
-    .res_last(res_last_pin), .res_data(res_data_pin), .errors(sink_errors), .segments(sink_segments)
+  tb_res_sink u_sink (
+    .clk(clk), .rst_n(rst_n), .res_ready(res_ready), .res_valid(res_valid_pin), .res_last(res_last_pin),
+    .res_chan(res_chan_pin), .res_data(res_data_pin), .errors(sink_errors), .segments(sink_segments)
   );
 
   task automatic check(input bit condition, input string what);
@@ -133,7 +133,7 @@ module tb_pack_reset_start;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
-    check(!busy && !res_req, "the packer is idle after reset");
+    check(!busy && !res_valid, "the packer is idle after reset");
 
     burst(0);
     burst(1);
