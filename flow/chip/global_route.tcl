@@ -223,89 +223,101 @@ detailed_placement
 # the wide cell first and the narrow one in the short gaps. What a full tile
 # still lacks goes in as narrow cells over its rows, and the legalizer makes
 # room for them. They go in before routing, where they keep rule M1.b clean.
-set tile [expr {round($::env(CHIP_DECAP_TILE) * $dbu)}]
-set decap_masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} { $db findMaster $name }]
-set narrow [lindex $decap_masters end]
-set narrow_area [expr {double([$narrow getWidth]) * [$narrow getHeight]}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# Decap already in a tile counts towards its share.
+proc place_decap {prefix} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set tile [expr {round($::env(CHIP_DECAP_TILE) * $dbu)}]
+    set decap_masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} { $db findMaster $name }]
+    set narrow [lindex $decap_masters end]
+    set narrow_area [expr {double([$narrow getWidth]) * [$narrow getHeight]}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-set logic_area [dict create]
-set taken [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    set key [list [expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]]
-    dict set logic_area $key [expr {([dict exists $logic_area $key] ? [dict get $logic_area $key] : 0) \
-        + double([$box dx]) * [$box dy]}]
-}
-
-# Free gaps and rows of each tile
-set gaps [dict create]
-set tile_rows [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [$box yMin]
-    for {set column [expr {[$box xMin] / $tile}]} {$column * $tile < [$box xMax]} {incr column} {
-        dict lappend tile_rows [list $column [expr {$y / $tile}]] $row
-    }
-    set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
-    lappend spans [list [$box xMax] [$box xMax]]
-    set x [$box xMin]
-    foreach span $spans {
-        lassign $span start end
-        set start [expr {min($start, [$box xMax])}]
-        while {$x < $start} {
-            set cut [expr {min($start, ($x / $tile + 1) * $tile)}]
-            set cut [expr {$cut - ($cut - [$box xMin]) % $site_width}]
-            if {$cut > $x} {
-                dict lappend gaps [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $cut $y [$row getOrient]]
-            }
-            set x [expr {max($cut, $x + $site_width)}]
+    set logic_area [dict create]
+    set present [dict create]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$master getType] eq "COVER"} continue
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        set key [list [expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]]
+        set area [expr {double([$box dx]) * [$box dy]}]
+        if {[string match sg13g2_decap* [$master getName]]} {
+            dict set present $key [expr {([dict exists $present $key] ? [dict get $present $key] : 0) + $area}]
+            continue
         }
-        set x [expr {max($x, $end)}]
+        dict set logic_area $key [expr {([dict exists $logic_area $key] ? [dict get $logic_area $key] : 0) + $area}]
     }
-}
 
-set decap_count 0
-set decap_area 0.0
-set pushed 0
-dict for {key area} $logic_area {
-    set wanted [expr {$::env(CHIP_DECAP_SHARE) * $area}]
-    set added 0.0
-    foreach gap [expr {[dict exists $gaps $key] ? [dict get $gaps $key] : {}}] {
-        lassign $gap x end y orient
-        foreach master $decap_masters {
-            set width [$master getWidth]
-            while {$added < $wanted && $x + $width <= $end} {
-                add_cell [$master getName] decap_$decap_count $x $y $orient
-                set added [expr {$added + double($width) * [$master getHeight]}]
-                incr x $width
-                incr decap_count
-            }
-        }
-    }
-    set rows [expr {[dict exists $tile_rows $key] ? [dict get $tile_rows $key] : {}}]
-    set missing [expr {int(ceil(($wanted - $added) / $narrow_area))}]
-    for {set index 0} {$index < $missing && [llength $rows]} {incr index} {
-        set row [lindex $rows [expr {$index % [llength $rows]}]]
+    # Free gaps and rows of each tile
+    set gaps [dict create]
+    set tile_rows [dict create]
+    foreach row [$block getRows] {
         set box [$row getBBox]
-        set x [expr {max([$box xMin], [lindex $key 0] * $tile) + ($index * 7919 % $tile)}]
-        set x [expr {min($x, [$box xMax] - [$narrow getWidth])}]
-        set x [expr {$x - ($x - [$box xMin]) % $site_width}]
-        add_cell [$narrow getName] decap_$decap_count $x [$box yMin] [$row getOrient]
-        set added [expr {$added + $narrow_area}]
-        incr decap_count
-        incr pushed
+        set y [$box yMin]
+        for {set column [expr {[$box xMin] / $tile}]} {$column * $tile < [$box xMax]} {incr column} {
+            dict lappend tile_rows [list $column [expr {$y / $tile}]] $row
+        }
+        set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+        lappend spans [list [$box xMax] [$box xMax]]
+        set x [$box xMin]
+        foreach span $spans {
+            lassign $span start end
+            set start [expr {min($start, [$box xMax])}]
+            while {$x < $start} {
+                set cut [expr {min($start, ($x / $tile + 1) * $tile)}]
+                set cut [expr {$cut - ($cut - [$box xMin]) % $site_width}]
+                if {$cut > $x} {
+                    dict lappend gaps [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $cut $y [$row getOrient]]
+                }
+                set x [expr {max($cut, $x + $site_width)}]
+            }
+            set x [expr {max($x, $end)}]
+        }
     }
-    set decap_area [expr {$decap_area + $added}]
+
+    set decap_count 0
+    set decap_area 0.0
+    set pushed 0
+    dict for {key area} $logic_area {
+        set wanted [expr {$::env(CHIP_DECAP_SHARE) * $area}]
+        set added [expr {[dict exists $present $key] ? [dict get $present $key] : 0.0}]
+        foreach gap [expr {[dict exists $gaps $key] ? [dict get $gaps $key] : {}}] {
+            lassign $gap x end y orient
+            foreach master $decap_masters {
+                set width [$master getWidth]
+                while {$added < $wanted && $x + $width <= $end} {
+                    add_cell [$master getName] ${prefix}_$decap_count $x $y $orient
+                    set added [expr {$added + double($width) * [$master getHeight]}]
+                    set decap_area [expr {$decap_area + double($width) * [$master getHeight]}]
+                    incr x $width
+                    incr decap_count
+                }
+            }
+        }
+        set rows [expr {[dict exists $tile_rows $key] ? [dict get $tile_rows $key] : {}}]
+        set missing [expr {int(ceil(($wanted - $added) / $narrow_area))}]
+        for {set index 0} {$index < $missing && [llength $rows]} {incr index} {
+            set row [lindex $rows [expr {$index % [llength $rows]}]]
+            set box [$row getBBox]
+            set x [expr {max([$box xMin], [lindex $key 0] * $tile) + ($index * 7919 % $tile)}]
+            set x [expr {min($x, [$box xMax] - [$narrow getWidth])}]
+            set x [expr {$x - ($x - [$box xMin]) % $site_width}]
+            add_cell [$narrow getName] ${prefix}_$decap_count $x [$box yMin] [$row getOrient]
+            set decap_area [expr {$decap_area + $narrow_area}]
+            incr decap_count
+            incr pushed
+        }
+    }
+    set total_logic [tcl::mathop::+ {*}[dict values $logic_area]]
+    puts [format "decap: %d cells, %.0f um2 added against %.0f um2 of logic, %d pushed into full tiles" \
+        $decap_count [expr {$decap_area / $dbu / $dbu}] [expr {$total_logic / $dbu / $dbu}] $pushed]
 }
+
+place_decap decap
 detailed_placement
-set total_logic [tcl::mathop::+ {*}[dict values $logic_area]]
-puts [format "decap: %d cells, %.0f um2, %.1f%% of %.0f um2 of logic, %d pushed into full tiles" \
-    $decap_count [expr {$decap_area / $dbu / $dbu}] [expr {100 * $decap_area / $total_logic}] \
-    [expr {$total_logic / $dbu / $dbu}] $pushed]
 
 # The cells that made room for decap moved, some far, so their nets are
 # repaired again for slew and load.
@@ -384,6 +396,9 @@ foreach partition [$block getInsts] {
     }
 }
 puts "partition output buffers: $pin_buffers"
+# The repairs added buffers to tiles that had their decap already, so every
+# tile is brought back to its share before the legalizer runs.
+place_decap late_decap
 global_route -start_incremental
 take_sites
 set late_spares [add_spares [uncovered [logic_cells]] 1]
