@@ -188,9 +188,21 @@ edge, and every script begins with ``0 core_reset 200`` and
 In every core reset the bench holds ``out_clk`` and the output bus to the
 interface's Resets section. From the first falling edge of ``core_clk`` after
 ``core_rst_n`` falls until its release, ``out_clk`` must be low and must not
-rise, and ``out_data`` and ``out_frame`` must be low. After each release the
+rise. In every core reset after the first release, ``out_data`` and
+``out_frame`` must also be low over the same time. After each release the
 first rising edge of ``out_clk`` must come within the interface's window.
-Bytes are taken at the rising edges of ``out_clk`` outside a reset.
+Bytes are taken at the rising edges of ``out_clk`` from the first release on,
+outside a reset.
+
+The bus is not judged in the first reset. The output registers are cleared
+by ``out_rst_n``, which is synchronized on the output clock, and the output
+clock stops in a core reset. From a random two-state start the synchronizer
+can already read low at time zero, so ``out_rst_n`` never falls, and the
+simulator clears the registers only at the first edges of the output clock
+after the release, before the first byte is taken. In silicon the
+asynchronous reset holds them from the start. ``out_clk`` is judged in the
+first reset as well, because the output clock divider runs on ``core_clk``
+and its reset acts at once.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
