@@ -191,18 +191,19 @@ interface's Resets section. From the first falling edge of ``core_clk`` after
 rise. In every core reset after the first release, ``out_data`` and
 ``out_frame`` must also be low over the same time. After each release the
 first rising edge of ``out_clk`` must come within the interface's window.
-Bytes are taken at the rising edges of ``out_clk`` from the first release on,
-outside a reset.
+Bytes are taken at the rising edges of ``out_clk`` outside a reset, from the
+second rising edge after the first release on.
 
-The bus is not judged in the first reset. The output registers are cleared
-by ``out_rst_n``, which is synchronized on the output clock, and the output
-clock stops in a core reset. From a random two-state start the synchronizer
-can already read low at time zero, so ``out_rst_n`` never falls, and the
-simulator clears the registers only at the first edges of the output clock
-after the release, before the first byte is taken. In silicon the
-asynchronous reset holds them from the start. ``out_clk`` is judged in the
-first reset as well, because the output clock divider runs on ``core_clk``
-and its reset acts at once.
+The bus is not judged in the first reset, nor at the first rising edge of
+``out_clk`` after it. The output registers are cleared by ``out_rst_n``, which
+is synchronized on the output clock, and the output clock stops in a core
+reset. From a random two-state start the synchronizer can already read low at
+time zero, so ``out_rst_n`` never falls, and the simulator clears the
+registers only at that first edge. The byte seen there is their start value,
+where the silicon's asynchronous reset gives an idle byte. ``out_clk`` is
+judged in the first reset as well, because the output clock divider runs on
+``core_clk`` and its reset acts at once. A wrong reset value of the output
+registers is still seen in every later core reset.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.

@@ -360,7 +360,12 @@ module brx_chip_tb;
 
   // A byte is taken at every rising edge of out_clk after the first release
   // and outside a core reset.
-  bit trace_bytes = 1'b0;
+  //
+  // The first rise after the first release is skipped. From a random start
+  // the output registers are first reset at that edge, so the byte there is
+  // their start value, where the silicon shows an idle byte.
+  bit trace_bytes    = 1'b0;
+  bit first_byte_due = 1'b1;
 
   initial
     trace_bytes = $test$plusargs("trace_bytes");
@@ -368,8 +373,12 @@ module brx_chip_tb;
   always @(posedge out_clk) begin
     if (trace_bytes)
       $display("BYTE %0.3f ns: out_frame %b out_data %h", $realtime, out_frame, out_data);
-    if (core_released && core_rst_n === 1'b1)
-      scoreboard.take_byte(out_frame, out_data);
+    if (core_released && core_rst_n === 1'b1) begin
+      if (first_byte_due)
+        first_byte_due = 1'b0;
+      else
+        scoreboard.take_byte(out_frame, out_data);
+    end
   end
 
   // SPI MASTER
