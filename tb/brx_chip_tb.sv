@@ -316,11 +316,16 @@ module brx_chip_tb;
 
   // A reset is judged from the first falling core_clk edge after the pad
   // falls, when the synchronizer has surely acted.
+  //
+  // The bus is judged only from the second reset on. From a random start the
+  // out_rst_n synchronizer can already read low, and with no falling edge and
+  // no out_div_clk edge in the first reset the simulator resets the output
+  // registers only at the first out_div_clk edges after its release.
   always @(negedge core_clk) begin
     core_reset_acted = core_rst_n === 1'b0;
     if (core_reset_acted && out_clk !== 1'b0)
       report_failure($sformatf("out_clk is %b during a core reset, expected low", out_clk));
-    if (core_reset_acted && (out_frame !== 1'b0 || out_data !== 8'h00))
+    if (core_reset_acted && core_released && (out_frame !== 1'b0 || out_data !== 8'h00))
       report_failure($sformatf("output bus not idle during core reset (out_frame %b, out_data 0x%02x)",
                                out_frame, out_data));
   end
@@ -355,7 +360,12 @@ module brx_chip_tb;
 
   // A byte is taken at every rising edge of out_clk after the first release
   // and outside a core reset.
-  bit trace_bytes = 1'b0;
+  //
+  // The first rise after the first release is skipped. From a random start
+  // the output registers are first reset at that edge, so the byte there is
+  // their start value, where the silicon shows an idle byte.
+  bit trace_bytes    = 1'b0;
+  bit first_byte_due = 1'b1;
 
   initial
     trace_bytes = $test$plusargs("trace_bytes");
@@ -363,8 +373,12 @@ module brx_chip_tb;
   always @(posedge out_clk) begin
     if (trace_bytes)
       $display("BYTE %0.3f ns: out_frame %b out_data %h", $realtime, out_frame, out_data);
-    if (core_released && core_rst_n === 1'b1)
-      scoreboard.take_byte(out_frame, out_data);
+    if (core_released && core_rst_n === 1'b1) begin
+      if (first_byte_due)
+        first_byte_due = 1'b0;
+      else
+        scoreboard.take_byte(out_frame, out_data);
+    end
   end
 
   // SPI MASTER
