@@ -243,17 +243,20 @@ $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 # GDS
 # The router's DEF is streamed with the cells', pads', SRAMs' and the
 # partition's own layouts, the kit's seal ring is placed around the die, and
-# fill is added in the top cell. Until the partition's GDS exists, the
-# partition stays an empty cell and the GDS is incomplete. The final folder
-# also keeps the routed netlist, with its scan chains and buffers. The cell
-# layouts go by absolute paths, because the DEF reader looks for relative ones
-# beside the DEF and leaves a macro empty where it finds none.
+# fill is added in the top cell, over the partitions' metal too, since they
+# bring none. Until the partition's GDS exists, the partition stays an empty
+# cell and the GDS is incomplete. The final folder also keeps the routed
+# netlist, with its scan chains and buffers. The cell layouts go by absolute
+# paths, because the DEF reader looks for relative ones beside the DEF and
+# leaves a macro empty where it finds none.
 CHIP_FINAL ?= $(CHIP)/final
 CHIP_PARTITION_GDS = build/demod/final/brx_demod.gds
 CHIP_GDS_FILES = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
     $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_DIR)/gds/$(CHIP_SRAM).gds $(wildcard $(CHIP_PARTITION_GDS))
 CHIP_KLAYOUT = KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
-CHIP_FILL_KEEP_OUT = brx_demod RM_IHPSG13 sg13g2_IOPad sg13g2_Corner bondpad
+CHIP_FILL_KEEP_OUT = RM_IHPSG13 sg13g2_IOPad sg13g2_Corner bondpad
+CHIP_FILL_OVER = brx_demod
+CHIP_FILL_THREADS = 4
 
 # The seal ring's PCell takes the die's height as its width.
 $(CHIP)/gds/sealring.gds: $(CHIP)/10_route.def
@@ -271,7 +274,8 @@ $(CHIP)/gds/brx_chip_unfilled.gds: $(CHIP)/10_route.def $(CHIP)/gds/sealring.gds
 
 $(CHIP_FINAL)/brx_chip.gds: $(CHIP)/gds/brx_chip_unfilled.gds $(call chip_stamp,$(CHIP_SCRIPTS)/fill.py)
 	@mkdir -p $(dir $@)
-	CHIP_FILL_IN=$< CHIP_FILL_OUT=$@ CHIP_FILL_KEEP_OUT="$(CHIP_FILL_KEEP_OUT)" \
+	CHIP_FILL_IN=$< CHIP_FILL_OUT=$@ CHIP_FILL_KEEP_OUT="$(CHIP_FILL_KEEP_OUT)" CHIP_FILL_OVER="$(CHIP_FILL_OVER)" \
+	CHIP_FILL_THREADS=$(CHIP_FILL_THREADS) \
 	klayout -zz -r $(CHIP_SCRIPTS)/fill.py > $(CHIP)/logs/12_fill.log 2>&1 || (tail -20 $(CHIP)/logs/12_fill.log; exit 1)
 
 $(CHIP_FINAL)/brx_chip.def: $(CHIP)/10_route.def
