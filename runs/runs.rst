@@ -6,8 +6,9 @@ The detailed records are the partition's runs table and the chip's runs
 table beside this file, with the records of synthesis, placement, floorplan
 capacity, closing steps, congestion, clock tree and the layout targets, and the
 records Partition's first whole sign-off, Partition outline and its whole
-sign-off, Result path moved to the top, Chip's first whole sign-off and Flat timing
-across the hierarchy. Slacks are the flow's
+sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
+across the hierarchy, Partition decap array and Chip's timing, crossings and
+equivalence closed. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -141,3 +142,12 @@ last stage reached.
      -
      -
      -
+   * - partition, decap array, whole sign-off
+     - RTL 797bf43, flow d957f8f, bench ca29c5b
+     - filled GDS, sign-off OPEN (mutants)
+     - +0.129, sign-off
+     - 0
+     - +0.097, sign-off
+     - none
+     - 0 router, deck clean
+     - 503,191
