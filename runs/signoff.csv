@@ -1,18 +1,18 @@
 name,figure,value
 brx_chip,bench_channel_ksym_s,5120
-brx_chip,cell_area_um2,303805
+brx_chip,cell_area_um2,305315
 brx_chip,core_area_um2,4.35939e+06
 brx_chip,die_area_um2,7.77784e+06
-brx_chip,excepted_endpoints,10396
-brx_chip,exceptions,17
-brx_chip,hold_slack_ns,-1.74916
-brx_chip,max_delays_ns,7.692
+brx_chip,excepted_endpoints,8176
+brx_chip,exceptions,20
+brx_chip,hold_slack_ns,0.090873
+brx_chip,max_delays_ns,10.769
 brx_chip,period_ns,7.692
-brx_chip,power_mw,130.144
-brx_chip,setup_slack_ns,-0.941276
-brx_chip,synth_cells,10024
-brx_chip,timed_endpoints,28381
-brx_chip,wire_length_um,1.58423e+06
+brx_chip,power_mw,136.953
+brx_chip,setup_slack_ns,0.147033
+brx_chip,synth_cells,9973
+brx_chip,timed_endpoints,27265
+brx_chip,wire_length_um,1.63935e+06
 brx_demod,bench_channel_ksym_s,5120
 brx_demod,cell_area_um2,503191
 brx_demod,core_area_um2,839020
