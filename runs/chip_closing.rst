@@ -90,4 +90,26 @@ Before and after
     PASS  clocks       27 of 27 items passed, 86 s
     figures: period_ns=7.692 setup_slack_ns=0.32206 hold_slack_ns=0.097927
 
-The whole run of the chip on this flow is recorded in the runs table.
+Whole run
+---------
+
+The top's fill was then redone against the deck (metal fill over the
+partitions and their gaps, poly fill across the Activ fill squares), and a
+late decap pass was added after the timing repairs. The whole run of the chip
+at commit c56fe72, with the partition's whole run of commit ca29c5b beside it::
+
+    PASS  slack        69 of 69 items passed, 122 s
+    PASS  crossings    19 of 19 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 62 s
+    PASS  lvs          26 of 26 items passed, 522 s
+    PASS  drc          3 of 3 items passed, 1813 s
+    OPEN  mutants      1 of 2 items passed, 1832 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+          fail die_area_um2: 7.7778e+06 (at most 7e+06)
+    SIGNOFF OPEN brx_chip (not signed off): 27 passed; open: mutants, levels, goals
+
+The late decap pass cost 0.175 ns of setup (+0.322 to +0.147 ns). The
+project's own gate still reads -0.379 ns at ``u_demod1/scan_in[2]`` on its
+placement estimate of the wires, where sign-off's extraction meets, and lists
+it. The die area, the mutants at both levels and the decap windows stay open.

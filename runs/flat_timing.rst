@@ -255,7 +255,10 @@ partition's flow of commit d957f8f:
 The one miss is the test-mode reset from the ``core_rst_n`` pad through a
 partition, with the project's own extraction, whose 1.5 pF on each bond pad
 slows the pad's input net. With sign-off's extraction every mode and corner
-meets. The check ends OPEN with that row in the pending list. The views still
+meets. The check ends OPEN with that row in the pending list. On the
+layouts of the whole sign-off runs (commit c56fe72) the figures moved by
+0.03 ns at most: shift slow -0.085 ns with the project's SPEF, and func setup
++0.128 ns, hold +0.077 ns and the shift reset +2.488 ns with sign-off's. The views still
 read paths launched in a partition earlier than flat timing does (func slow
 +0.791 ns with the views against +0.243 ns flat on the project's SPEF).
 

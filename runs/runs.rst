@@ -151,3 +151,12 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 503,191
+   * - chip, whole sign-off after the closing fixes
+     - RTL 797bf43, flow c56fe72
+     - filled, merged GDS, sign-off OPEN (mutants, die area)
+     - +0.147, sign-off
+     - 0
+     - +0.091, sign-off
+     - none
+     - 0 router, deck clean
+     - 305,310

@@ -17,36 +17,39 @@ The picture is the routed chip with its four partitions (1335 x 640 um), the
 
 The design is not signed off. Both levels have been taken to a filled GDS and
 through a whole run of the sign-off command `signoff`, which the project
-needs: the partition gives SIGNOFF OPEN (only its mutants are open), and the
-chip SIGNOFF FAIL, with every miss listed in `signoff/pending`.
+needs. The partition gives SIGNOFF OPEN, with only its mutants open. The chip
+also gives SIGNOFF OPEN, open on its mutants, the partition's mutants and the die area. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs on the RTL of commit 9d01dfc with
-the flow of commits d88d610 (partition) and ccda83e (chip), recorded in
-`runs/signoff.csv`, unless the last column names another source. CI (`make
-ci`) passed on a clean checkout of commit ccda83e.
+Figures come from the whole sign-off runs of the partition at commit
+ca29c5b and of the chip at commit c56fe72 (RTL frozen at 797bf43), recorded
+in `runs/signoff.csv`, unless the last column names another
+source.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
-| bench runs on RTL and netlists | all pass | 11 of 11 runs on the RTL (commit 420254c); gate-level runs pass at both levels | sign-off bench and gatesim |
-| coverage, lines and branches | 90% | partition 96.7% and 95.0%, chip passes | sign-off coverage |
-| mutants caught | 85% of 30 | partition 83% (25, commit 420254c), chip 77% (23) | sign-off mutants, open |
+| bench runs on RTL and netlists | all pass | 11 of 11 runs on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim |
+| coverage, lines and branches | 90% | partition 96.9% and 95.4%, chip 97.4% and 96.1% | sign-off coverage |
+| mutants caught | 85% of 30 | partition 83% (25), chip 77% (23) | sign-off mutants, open |
 | die area | <= 7 mm2 | 7.78 mm2 (3440 x 2261 um) | chip sign-off goals, open |
 | partition cells at synthesis | about 270,000 um2 with scan | 380,000 um2 before scan, 431,000 with scan, 3,529 flops | runs/partition_outline.rst |
-| partition utilization at start | 64% | 75.5% in 1335 x 640 um; 92% of the planned 570 um outline | layout check, open |
+| partition utilization at start | 64% | 75.5% in 1335 x 640 um; 64% needs 1335 x 718 um and a die of 8.31 mm2 | layout check, open |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
-| partition setup, hold (slow, fast) | >= 0 | +0.285 ns, +0.107 ns | partition sign-off |
-| chip setup, hold | >= 0 | -0.055 ns func, -0.94 ns at the test pads, hold -1.75 ns in shift | chip sign-off, open |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.024%, top passes | sign-off ir |
-| decap | 4% of cells, in every 100 um square | partition 4.50%, 504 of 5,590 windows without | layout check, open |
-| spare cells | 1% of instances, within 200 um | partition 1.57%, 172 um | layout check |
-| DRC, LVS, antennas | clean | partition clean; chip LVS and antennas clean, 3,469 DRC markers in the top's fill | sign-off drc, lvs, antenna |
-| crossings | every one listed | partition passes; chip open on 372 reset crossings | sign-off crossings |
-| equivalence of the routed netlists | proved | both levels equivalent | `make eq-demod eq-chip` |
+| setup, hold (slow, fast) | >= 0 | partition +0.129 ns, +0.097 ns; chip +0.147 ns, +0.091 ns | sign-off slack |
+| flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing`, open |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.034%, top 0.652%; 0.85% for both at 1.25 times the workload's power | sign-off ir |
+| decap | 4% of cells, in every 100 um square | partition 4.94%, 5 of 5,590 windows without; top 7.04%, 159 of 8,667 without | layout check, open |
+| spare cells | 1% of instances, within 200 um | partition 1.59%, 174 um; top 3.51%, 141 um | layout check |
+| DRC, LVS, antennas | clean | clean at both levels, the chip with its fill and the partitions merged | sign-off drc, lvs, antenna |
+| crossings | every one listed | both levels pass | sign-off crossings |
+| equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
 
 ## Status
+
+RTL freeze is declared at commit 797bf43. From there on an RTL change needs
+a reason from a report, a review finding or a failing test.
 
 Closed:
 - specification, interface, design review (R1 to R17, S1 to S7) and
@@ -54,22 +57,27 @@ Closed:
 - RTL of both levels, the reference model with its vectors, the chip
   testbench (11 runs), unit tests, and gate-level scan, BIST and reset checks
 - both levels synthesized, placed, routed, filled and streamed to GDS, the
-  chip merged with the partitions' GDS and seal ring, with the partition's LEF
-  and Liberty views per corner
-- whole sign-off runs of both levels; CI takes both levels through detailed
-  routing and proves both routed netlists equal to the RTL
+  chip merged with the partitions' GDS and seal ring, with the partition's LEF,
+  Liberty and SPEF per corner and the top's SPEF
+- whole sign-off runs of both levels, flat timing across the hierarchy, and
+  CI through detailed routing with both last netlists proved equal to the RTL
+- at the chip: timing in every mode and corner, port skew, equivalence and
+  structure at the partitions' scan pins, the reset crossings into the sample
+  side, the top's fill against the deck, and out_clk known after reset
 
 Open (`signoff/pending`):
 - The partition holds about 1.4 times the planned cell area, so it is laid
   out in 1335 x 640 um instead of 1335 x 570 um, and the chip needs a 260 um
-  spine to route. The die is 7.78 mm2, over the 7 mm2 limit. This is the main
-  open item, which needs another cut of about 110,000 um2 per partition.
-- Chip timing at the test pins and in shift, the output divider's port skew,
-  the partitions' scan_in pins in the equivalence checks, the top's fill
-  against the deck, and 372 reset crossings into the sample side.
-- Mutants at both levels, decap in the partition's pin fronts, and out_clk
-  unknown after reset in the chip's netlist.
-- Not run: flat timing across the hierarchy. RTL freeze is not declared.
+  spine to route. The die is 7.78 mm2, over the 7 mm2 limit, and the starting
+  utilization is 75.5% against 64%. Three passes on the RTL's area (equalizer,
+  acquisition and control, the result path) did not bring it within the
+  outline, so these targets stay listed with their best figures.
+- Mutants at both levels, short of 85%.
+- Decap windows at both levels, mostly at the SRAM pin fronts and in the
+  spine, and flat timing of the test-mode reset with the project's own
+  extraction.
+- The packer's reset unit test, which fails two checks on the segment
+  assembly that moved to the top.
 
 ## Using it
 
@@ -82,19 +90,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the layout check's own cases, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the flow of both levels
-through detailed routing, the routed-timing and router gate against
-`signoff/pending`, `signoff run --early` on each placed DEF, the floorplan and
-scan checks of both levels, and the equivalence proofs of both routed
-netlists. It takes about 35 minutes.
+It runs the model's tests, the layout and flat timing checks' own cases,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+flow of both levels through detailed routing, the routed-timing and router
+gate against `signoff/pending`, `signoff run --early` on each placed DEF, the
+floorplan and scan checks of both levels, and the equivalence proofs of both
+last netlists. It takes about CI_MINUTES minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each with the project's own checks: the floorplan checks,
 `make demod-check-layout` and `make chip-check-layout` (utilization, channel,
-decap, spare cells and the IR-drop split, verification plan, Layout targets),
-the gate-level scan, BIST and reset simulations (`make gate-demod gate-chip`)
-and the equivalence proofs.
+decap, spare cells and the IR-drop split), `make flat-timing`, the gate-level
+scan, BIST and reset simulations (`make gate-demod gate-chip`) and the
+equivalence proofs. `make demod-spef chip-spef` writes the SPEF views.
 
 ## Documents
 
