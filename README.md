@@ -95,7 +95,7 @@ It runs the model's tests, the layout and flat timing checks' own cases,
 flow of both levels through detailed routing, the routed-timing and router
 gate against `signoff/pending`, `signoff run --early` on each placed DEF, the
 floorplan and scan checks of both levels, and the equivalence proofs of both
-last netlists. It takes about CI_MINUTES minutes.
+last netlists. It took 18 minutes on a clean checkout of commit a64722b.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each with the project's own checks: the floorplan checks,
