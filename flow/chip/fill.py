@@ -233,11 +233,11 @@ print(report[-1], flush=True)
 # Shape, spacing to other fill and spacing to drawn shapes of each layer, in
 # um, after the kit's fill rules (MFil, TM1Fil, TM2Fil). The shapes fill open
 # areas on one grid, and from Metal2 up run along the layer's routing
-# direction. The partitions' wires leave mostly narrow gaps, too narrow for any grid, which
-# take fill of their own shape at the least fill width and spacing. Their
-# Metal2 and Metal3 gaps are filled so throughout, without the grid, because
-# the partitions' own Metal2 covers only a fifth of their area and the chip's
-# global density must reach 35%.
+# direction. The partitions' wires leave mostly narrow gaps, too narrow for
+# any grid, which take fill of their own shape at the least fill width and
+# spacing. Their Metal2 and Metal3 are filled so throughout, without the grid,
+# because the partitions' own Metal2 covers only a fifth of their area and the
+# chip's global density must reach 35%.
 METALS = [
     # layer, width, height, fill spacing, drawn spacing, partitions
     (8, 2.0, 5.0, 1.2, 0.42, "kept out"),
@@ -266,8 +266,8 @@ for number, width, height, fill_space, drawn_space, over in METALS:
     if over == "kept out":
         place(pieces, [pattern])
     else:
-        # Only gaps lie in the partitions: the grid keeps the least fill
-        # spacing off them, so that both fills can meet there.
+        # The grid keeps the least fill spacing off the partitions, whose
+        # gap fill may reach their edges.
         if over == "gaps":
             left_over = place([(tile, piece - near_partitions) for tile, piece in pieces], [pattern])
             left_over = [(tile, left + (piece & partitions)) for (tile, left), (_, piece) in zip(left_over, pieces)]
