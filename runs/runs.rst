@@ -6,8 +6,8 @@ The detailed records are the partition's runs table and the chip's runs
 table beside this file, with the records of synthesis, placement, floorplan
 capacity, closing steps, congestion, clock tree and the layout targets, and the
 records Partition's first whole sign-off, Partition outline and its whole
-sign-off, Result path moved to the top, Chip's first whole sign-off and Flat timing
-across the hierarchy. Slacks are the flow's
+sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
+across the hierarchy and Chip fill. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -140,4 +140,13 @@ last stage reached.
      - -1.845 in shift, -1.749 with sign-off's extraction
      -
      -
+     -
+   * - chip, new fill over the partitions
+     - 5fc7d59, fill 3718237
+     - filled, merged GDS, sign-off drc only
+     -
+     -
+     -
+     -
+     - 0, sign-off deck and density clean
      -
