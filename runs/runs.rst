@@ -7,8 +7,8 @@ table beside this file, with the records of synthesis, placement, floorplan
 capacity, closing steps, congestion, clock tree and the layout targets, and the
 records Partition's first whole sign-off, Partition outline and its whole
 sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
-across the hierarchy, Partition decap array and Chip's timing, crossings and
-equivalence closed. Slacks are the flow's
+across the hierarchy, Partition decap array, Chip fill and Chip's timing,
+crossings and equivalence closed. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -151,6 +151,15 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 503,191
+   * - chip, new fill over the partitions
+     - 5fc7d59, fill 3718237
+     - filled, merged GDS, sign-off drc only
+     -
+     -
+     -
+     -
+     - 0, sign-off deck and density clean
+     -
    * - chip, whole sign-off after the closing fixes
      - RTL 797bf43, flow c56fe72
      - filled, merged GDS, sign-off OPEN (mutants, die area)
