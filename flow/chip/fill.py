@@ -110,7 +110,7 @@ def free_area(name, pitch_x, pitch_y, program, inputs, variables):
 
         def put(self, ix, iy, tile, region, dbu, clip):
             if not region.is_empty():
-                self.pieces.append((tile, region.dup()))
+                self.pieces.append((tile.dup(), region.dup()))
 
     pieces = Pieces()
     processor.output("out", pieces)
