@@ -55,7 +55,12 @@ Only the fill script and the fill's variables in ``flow/chip.mk`` changed.
   the partitions keep their area as the top's do.
 
 The fill runs in tiles on four threads (``CHIP_FILL_THREADS``). It took
-1 min 47 s in all, where the old script's steps took 3 min 23 s.
+1 min 47 s in all, where the old script's steps took 3 min 23 s. The first
+version (commit 3718237) read each tile's box after the tiling had freed it,
+so in some runs the corner tile's gaps went unfilled: the GDS that the
+figures below were measured on lacks 202, 292, 253 and 250 gap pieces on
+Metal2 to Metal5 there (under 0.05% of the die each). Commit 67446fb keeps a
+copy of the box, and runs on one and four threads then give the same fill.
 
 Results
 -------
@@ -127,7 +132,9 @@ The run before it (26 min 53 s, same GDS) had failed only on the pending
 row, which it asked to remove. Both ran the kit's main and extra rules (863
 rules) and its density rules. A ``--only lvs`` run on the same GDS passed
 (26 of 26 items, 5 min 37 s), so the fill over the partitions shorts none of
-their metal.
+their metal. Both runs were on the fill of commit 3718237. A third ``--only drc``
+run on the fill of commit 67446fb passed as well (3 of 3 items, 24 min 47 s).
+LVS was not run again on that fill.
 
 Not checked
 -----------
