@@ -1172,5 +1172,13 @@ Weaknesses
   it redraw some.
 - Flat timing reads the project's nominal extraction at both corners, and
   times neither the typical corner nor crosstalk.
+- The deck's raw output on the chip's merged GDS holds markers inside the
+  partitions on drawn layers (1,568 M2.d, 522 M3.d, 96 M4.d, 390 NW.b1 and a
+  few more), which sign-off does not count, since it takes the partition as a
+  block. None lies within 0.5 um of fill, and the partition's own run passes
+  those rules on the same GDS, so the merged copy seems to lack some of the
+  partition's via metal there. This is not yet explained.
+- The top's Metal2 to Metal5 fill over the partitions stands 0.42 um from
+  their wires, and neither level's extraction, both from the DEF, sees it.
 - ``rates`` and ``bist`` are longer than the others, because of the lead of
   a k = 5 descriptor and the assumed BIST time.
