@@ -152,3 +152,10 @@ Not checked
   compare.
 - The old fill of commit 5fc7d59 went through the density run and the
   filler rules only, not through the whole deck.
+
+On the merged main line at commit b54bf0c's flow, with the corner tile's
+fix, the chip's GDS was streamed and filled again and sign-off ran its drc and
+lvs checks on it::
+
+    PASS  lvs          26 of 26 items passed, 420 s
+    PASS  drc          3 of 3 items passed, 1536 s

@@ -42,7 +42,7 @@ source.
 | static IR drop | 0.6% partition, 1.0% top | partition 0.034%, top 0.652%; 0.85% for both at 1.25 times the workload's power | sign-off ir |
 | decap | 4% of cells, in every 100 um square | partition 4.94%, 5 of 5,590 windows without; top 7.04%, 159 of 8,667 without | layout check, open |
 | spare cells | 1% of instances, within 200 um | partition 1.59%, 174 um; top 3.51%, 141 um | layout check |
-| DRC, LVS, antennas | clean | clean at both levels, the chip with its fill and the partitions merged | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | clean | clean at both levels, the chip with its fill and the partitions merged (drc and lvs run again on the fill's final version) | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
 | equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
 
