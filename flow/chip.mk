@@ -113,6 +113,16 @@ CHIP_SPARE_SHARE = 0.012
 CHIP_ANTENNA_MARGIN = 30
 CHIP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# FINAL SETTINGS
+# Windows short of decap after routing take more in the gaps that no Metal1
+# wire crosses. The window and step are the layout check's, and the share
+# stands half a point above the specification's 4%.
+CHIP_FINAL_SETTINGS = CHIP_DECAP_WINDOW CHIP_DECAP_WINDOW_STEP CHIP_DECAP_WINDOW_SHARE CHIP_DECAP_CLEARANCE CHIP_FILL_CELLS
+CHIP_DECAP_WINDOW = 100
+CHIP_DECAP_WINDOW_STEP = 10
+CHIP_DECAP_WINDOW_SHARE = 0.045
+CHIP_DECAP_CLEARANCE = 0.2
+
 # CONTENT STAMPS
 # A stamp changes only when its file's content does, so a stage is redone only
 # where an input really changed, whatever the file dates say.
@@ -136,6 +146,7 @@ $(eval $(call chip_settings,place,$(CHIP_PLACE_SETTINGS)))
 $(eval $(call chip_settings,repair,$(CHIP_REPAIR_SETTINGS)))
 $(eval $(call chip_settings,cts,$(CHIP_CTS_SETTINGS)))
 $(eval $(call chip_settings,route,$(CHIP_ROUTE_SETTINGS)))
+$(eval $(call chip_settings,final,$(CHIP_FINAL_SETTINGS)))
 
 # The partition's views are stamped where they lie, without a rule that would
 # rerun the partition flow from here. make demod-views writes them.
@@ -189,7 +200,9 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CH
     CHIP_DECAP_SHARE=$(CHIP_DECAP_SHARE) CHIP_SPARE_REACH=$(CHIP_SPARE_REACH) CHIP_SPARE_SHARE=$(CHIP_SPARE_SHARE) \
     CHIP_ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) CHIP_FILL_CELLS="$(CHIP_FILL_CELLS)" CHIP_MODE_SDCS="$(CHIP_SDCS)" \
     CHIP_SHIFT_SDC=constraints/brx_chip_shift.sdc CHIP_TEST_HOLD_MARGIN=$(CHIP_TEST_HOLD_MARGIN) \
-    CHIP_ROUTE_SETUP_MARGIN=$(CHIP_ROUTE_SETUP_MARGIN) CHIP_CAP_MARGIN=$(CHIP_CAP_MARGIN) CHIP_PIN_SPAN=$(CHIP_PIN_SPAN)
+    CHIP_ROUTE_SETUP_MARGIN=$(CHIP_ROUTE_SETUP_MARGIN) CHIP_CAP_MARGIN=$(CHIP_CAP_MARGIN) CHIP_PIN_SPAN=$(CHIP_PIN_SPAN) \
+    CHIP_DECAP_WINDOW=$(CHIP_DECAP_WINDOW) CHIP_DECAP_WINDOW_STEP=$(CHIP_DECAP_WINDOW_STEP) \
+    CHIP_DECAP_WINDOW_SHARE=$(CHIP_DECAP_WINDOW_SHARE) CHIP_DECAP_CLEARANCE=$(CHIP_DECAP_CLEARANCE)
 
 define chip_run
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports
@@ -227,10 +240,14 @@ $(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)
 $(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIPTS)/detail_route.tcl $(CHIP_MODE_INPUTS),route)
 	$(call chip_run,10_route,detail_route.tcl)
 
+$(CHIP)/11_final.odb: $(call chip_inputs,$(CHIP)/10_route.odb $(CHIP_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
+	$(call chip_run,11_final,final.tcl)
+
 $(CHIP)/2_floorplan.def: $(CHIP)/2_floorplan.odb
 $(CHIP)/7_placed.def: $(CHIP)/7_placed.odb
 $(CHIP)/8_cts.def: $(CHIP)/8_cts.odb
 $(CHIP)/10_route.def: $(CHIP)/10_route.odb
+$(CHIP)/11_final.def: $(CHIP)/11_final.odb
 $(CHIP)/reports/scan_chains.txt: $(CHIP)/5_scan_stitch.odb
 
 # The router draws no pictures, so the open viewer reads the DEF instead.
@@ -261,13 +278,13 @@ CHIP_FILL_OVER = brx_demod
 CHIP_FILL_THREADS = 4
 
 # The seal ring's PCell takes the die's height as its width.
-$(CHIP)/gds/sealring.gds: $(CHIP)/10_route.def
+$(CHIP)/gds/sealring.gds: $(CHIP)/11_final.def
 	@mkdir -p $(dir $@)
 	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 	    $$(awk '/^DIEAREA/ {printf "-rd width=%g -rd height=%g", ($$8 - $$4) / 1000, ($$7 - $$3) / 1000}' $<) \
 	    -rd output=$(abspath $@) > $(CHIP)/logs/11_sealring.log 2>&1 || (tail -20 $(CHIP)/logs/11_sealring.log; exit 1)
 
-$(CHIP)/gds/brx_chip_unfilled.gds: $(CHIP)/10_route.def $(CHIP)/gds/sealring.gds $(call chip_stamp,$(CHIP_SCRIPTS)/stream.py) \
+$(CHIP)/gds/brx_chip_unfilled.gds: $(CHIP)/11_final.def $(CHIP)/gds/sealring.gds $(call chip_stamp,$(CHIP_SCRIPTS)/stream.py) \
     $(CHIP_GDS_FILES)
 	CHIP_STREAM_DEF=$< CHIP_STREAM_LEFS="$(abspath $(CHIP_VIEW_LEFS))" CHIP_STREAM_GDS="$(abspath $(CHIP_GDS_FILES))" \
 	CHIP_STREAM_MAP=$(CHIP_PLATFORM)/sg13g2.map CHIP_SEAL_RING=$(CHIP)/gds/sealring.gds CHIP_STREAM_OUT=$@ \
@@ -280,19 +297,19 @@ $(CHIP_FINAL)/brx_chip.gds: $(CHIP)/gds/brx_chip_unfilled.gds $(call chip_stamp,
 	CHIP_FILL_THREADS=$(CHIP_FILL_THREADS) \
 	klayout -zz -r $(CHIP_SCRIPTS)/fill.py > $(CHIP)/logs/12_fill.log 2>&1 || (tail -20 $(CHIP)/logs/12_fill.log; exit 1)
 
-$(CHIP_FINAL)/brx_chip.def: $(CHIP)/10_route.def
+$(CHIP_FINAL)/brx_chip.def: $(CHIP)/11_final.def
 	@mkdir -p $(dir $@)
 	cp $< $@
-	cp $(CHIP)/10_route.v $(CHIP_FINAL)/brx_chip.v
+	cp $(CHIP)/11_final.v $(CHIP_FINAL)/brx_chip.v
 
 # PARASITICS
 # Each corner's SPEF of the routed top stands beside its netlist, for hand-off and for flat timing. The kit's
 # extraction rules hold a single nominal model, so every corner is extracted with that one file.
 CHIP_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(CHIP_FINAL)/brx_chip_%.spef: $(call chip_inputs,$(CHIP)/10_route.odb $(CHIP_SCRIPTS)/spef.tcl,)
+$(CHIP_FINAL)/brx_chip_%.spef: $(call chip_inputs,$(CHIP)/11_final.odb $(CHIP_SCRIPTS)/spef.tcl,)
 	@mkdir -p $(dir $@)
-	$(call chip_run,13_spef_$*,spef.tcl,CHIP_SPEF_DB=$(CHIP)/10_route.odb CHIP_RCX_RULES=$(CHIP_RCX_RULES) CHIP_SPEF_OUT=$@)
+	$(call chip_run,13_spef_$*,spef.tcl,CHIP_SPEF_DB=$(CHIP)/11_final.odb CHIP_RCX_RULES=$(CHIP_RCX_RULES) CHIP_SPEF_OUT=$@)
 
 # CHECKS
 .PHONY: chip-synth chip-floorplan chip-place chip-cts chip-global-route chip-route chip-gds chip-spef chip-check chip-check-route

@@ -102,6 +102,15 @@ DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_MARGIN = 30
 
+# FINAL SETTINGS
+# Windows short of decap after routing take more in the gaps that no Metal1 wire crosses. The window and step are
+# the layout check's, and the share stands half a point above the specification's 4%.
+DEMOD_FINAL_SETTINGS = DECAP_WINDOW DECAP_WINDOW_STEP DECAP_WINDOW_SHARE DECAP_CLEARANCE
+export DECAP_WINDOW = 100
+export DECAP_WINDOW_STEP = 10
+export DECAP_WINDOW_SHARE = 0.045
+export DECAP_CLEARANCE = 0.2
+
 # CONTENT STAMPS
 # Each input's stamp changes only when its content does, so a stage is redone only where an input really changed.
 demod_stamp = $(addprefix $(DEMOD_STAMPS)/,$(addsuffix .md5,$(1)))
@@ -126,6 +135,7 @@ $(eval $(call demod_settings,place,$(DEMOD_PLACE_SETTINGS)))
 $(eval $(call demod_settings,repair,$(DEMOD_REPAIR_SETTINGS)))
 $(eval $(call demod_settings,cts,$(DEMOD_CTS_SETTINGS)))
 $(eval $(call demod_settings,route,$(DEMOD_ROUTE_SETTINGS)))
+$(eval $(call demod_settings,final,$(DEMOD_FINAL_SETTINGS)))
 
 .PHONY: demod-force
 demod-force: ;
@@ -198,7 +208,7 @@ DEMOD_FINAL_DEF = $(DEMOD_FINAL)/$(DEMOD_TOP).def
 DEMOD_GDS = $(DEMOD_FINAL)/$(DEMOD_TOP).gds
 DEMOD_CELL_GDS = $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
-$(DEMOD)/11_final.odb: $(call demod_stage_inputs,$(DEMOD)/10_route.odb $(DEMOD_SCRIPTS)/final.tcl,)
+$(DEMOD)/11_final.odb: $(call demod_stage_inputs,$(DEMOD)/10_route.odb $(DEMOD_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
 	@mkdir -p $(DEMOD_FINAL)
 	$(call demod_run,11_final,final.tcl)
 

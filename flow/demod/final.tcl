@@ -1,6 +1,10 @@
 source flow/demod/libraries.tcl
 read_db $::env(DEMOD_BUILD)/10_route.odb
 
+# DECAP BY WINDOW
+source flow/decap_windows.tcl
+decap_windows $::env(DECAP_WINDOW) $::env(DECAP_WINDOW_STEP) $::env(DECAP_WINDOW_SHARE) $::env(DECAP_CLEARANCE) decap_window
+
 # FILL
 # Plain fill cells only: decap cells in the last gaps break rule M1.b on this kit.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
