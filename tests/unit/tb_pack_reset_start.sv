@@ -4,6 +4,7 @@ module tb_pack_reset_start;
 
   localparam int RESET_CYCLES = 8;
   localparam int SYMBOLS      = 8;
+  localparam int STATUS_WAIT  = 100;   // cycles from status_sent to the whole status segment
 
   // The reset is low from the start, so no register sees a falling reset
   // edge, and only a clock edge can apply the reset. The list starts the
@@ -107,22 +108,26 @@ module tb_pack_reset_start;
     status_req[c] = 1'b1;
     while (!status_sent[c]) @(negedge clk);
     status_req[c] = 1'b0;
-    repeat (4) @(negedge clk);
 
+    // status_sent rises as the header enters the port, and the segment is only whole once the
+    // sink has taken that header, so the queue is read every cycle until a status segment is in.
     mse = (sum * 16) / SYMBOLS;
     found = 1'b0;
-    while (u_sink.queue.size() != 0) begin
-      tb_res_pkg::segment_t s;
-      s = u_sink.queue.pop_front();
-      if (s.kind == 1) begin
-        found = 1'b1;
-        check(s.channel == c && s.tag == 16 + c, $sformatf("channel %0d status header", c));
-        check(s.payload[3] == {16'(mse), 4'b0, 12'(SYMBOLS)},
-              $sformatf("channel %0d first burst: status word 3 is %08x, expected MSE %04x over %0d symbols",
-                        c, s.payload[3], mse, SYMBOLS));
+    for (int cycle = 0; cycle < STATUS_WAIT && !found; cycle++) begin
+      @(negedge clk);
+      while (u_sink.queue.size() != 0) begin
+        tb_res_pkg::segment_t s;
+        s = u_sink.queue.pop_front();
+        if (s.kind == 1) begin
+          found = 1'b1;
+          check(s.channel == c && s.tag == 16 + c, $sformatf("channel %0d status header", c));
+          check(s.payload[3] == {16'(mse), 4'b0, 12'(SYMBOLS)},
+                $sformatf("channel %0d first burst: status word 3 is %08x, expected MSE %04x over %0d symbols",
+                          c, s.payload[3], mse, SYMBOLS));
+        end
       end
     end
-    check(found, $sformatf("channel %0d sent its status segment", c));
+    check(found, $sformatf("channel %0d sent its status segment within %0d cycles", c, STATUS_WAIT));
   endtask
 
   initial begin
