@@ -836,6 +836,47 @@ router's nominal extraction, which gives each bond pad 1.5 pF, so its
 figures at the pads are about 2 ns worse than with sign-off's extraction.
 The record gives both.
 
+Unit tests
+----------
+
+The blocks of both levels also have unit testbenches, the partition's in
+``tests/unit/`` and the top's in ``tests/unit/chip/``, each with its own file
+list. The scripts in ``tools/`` run them with seed 1, and the partition's
+script lints the partition's RTL first. A testbench passes when it reports no
+failed check and the simulator exits without an error. CI does not run them.
+On commit 1b0d45e every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - testbenches
+     - result
+   * - partition
+     - lint, ``brx_acq``, ``brx_ctl``, ``brx_demod``, ``brx_demod_bist``,
+       ``brx_descr``, ``brx_eq``, ``brx_mbist``, ``brx_pack``,
+       ``brx_slicer``, ``pack_reset_start``
+     - 11 of 11 passed
+   * - top
+     - ``chip_async_fifo``, ``chip_out_tx``, ``chip_reset_start``,
+       ``chip_sched``, ``chip_smp_cdc``, ``chip_smp_rx``, ``chip_spi_regs``
+     - 7 of 7 passed
+
+``pack_reset_start`` holds the packer's reset low from time zero, so no
+register sees a falling reset edge, and the packer's registers start from
+random values. One burst of eight symbols with known error powers is sent on
+each channel, and each status segment must carry the mean squared error of
+that burst alone. This holds only if the clock edges in reset cleared the
+error sums. A status segment is read once the sink has taken its header, up
+to 100 cycles after ``status_sent``, because the top assembles it from
+single result words.
+
+The test was seen to fail on a copy of the packer in which the reset term was
+removed from the enables of the two error-sum clock gates. Status word 3 then
+read ``ffff0008`` on both channels instead of ``46980008``, and 2 of 8 checks
+failed. A sink that almost never takes a word made it fail on the missing
+status segment of channel 0.
+
 Gate-level checks
 -----------------
 
