@@ -4,11 +4,15 @@ LEVELS = brx_demod brx_chip
 SIGNOFF_QUICK = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff-demod signoff-chip ci ci-model ci-bench ci-flow ci-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
+.PHONY: signoff-demod signoff-chip ci ci-model ci-unit ci-bench ci-flow ci-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
 
 # The model's own tests
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
+
+# Unit testbenches of both levels, and the partition's lint
+ci-unit:
+	status=0; tools/run_unit_demod.sh || status=1; tools/run_unit_chip.sh || status=1; exit $$status
 
 # The layout and flat timing checks on small layouts and reports that are built to pass or to miss one target each
 ci-layout-cases:
@@ -63,7 +67,7 @@ ci-equiv: ci-flow
 	    else echo "FAIL $$key"; status=1; fi; \
 	done; exit $$status
 
-ci: ci-model ci-layout-cases ci-bench ci-gate ci-early ci-floorplan ci-equiv
+ci: ci-model ci-unit ci-layout-cases ci-bench ci-gate ci-early ci-floorplan ci-equiv
 
 # SIGN-OFF
 # Both levels from a clean checkout to their GDS, the whole sign-off run of each and the project's own checks.

@@ -843,8 +843,8 @@ The blocks of both levels also have unit testbenches, the partition's in
 ``tests/unit/`` and the top's in ``tests/unit/chip/``, each with its own file
 list. The scripts in ``tools/`` run them with seed 1, and the partition's
 script lints the partition's RTL first. A testbench passes when it reports no
-failed check and the simulator exits without an error. CI does not run them.
-On commit 1b0d45e every one passed.
+failed check and the simulator exits without an error. CI runs them all
+(``make ci-unit``). On commit 1b0d45e every one passed.
 
 .. list-table::
    :header-rows: 1

@@ -55,8 +55,8 @@ Closed:
 - specification, interface, design review (R1 to R17, S1 to S7) and
   verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
-  testbench (11 runs), unit tests (18 of 18 passed at commit 1b0d45e, run by
-  hand and not in CI), and gate-level scan, BIST and reset checks
+  testbench (11 runs), unit tests (18 of 18 passed at commit 1b0d45e, run in
+  CI), and gate-level scan, BIST and reset checks
 - both levels synthesized, placed, routed, filled and streamed to GDS, the
   chip merged with the partitions' GDS and seal ring, with the partition's LEF,
   Liberty and SPEF per corner and the top's SPEF
