@@ -4,6 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The simulator's threads are pinned, so that runs repeat exactly.
+threads=${UNIT_THREADS:-2}
+
 out=${UNIT_LOG_DIR:-build/chip_rtl/unit}
 mkdir -p "$out"
 
@@ -20,7 +23,7 @@ passed=0
 failed=0
 for name in "${names[@]}"; do
   log="$out/$name.log"
-  if poppy sim -f "tests/unit/chip/$name.f" --top "tb_$name" --seed 1 > "$log" 2>&1 \
+  if poppy sim -f "tests/unit/chip/$name.f" --top "tb_$name" --seed 1 --threads "$threads" --build-threads "$threads" > "$log" 2>&1 \
      && grep -q "^tb_$name: [0-9]* passed, 0 failed" "$log"; then
     passed=$((passed + 1))
     echo "PASS $name"

@@ -4,6 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The simulator's threads are pinned, so that runs repeat exactly.
+threads=${UNIT_THREADS:-2}
+
 out=${UNIT_LOG_DIR:-build/demod_rtl/unit}
 mkdir -p "$out"
 
@@ -26,7 +29,7 @@ for name in "${names[@]}"; do
       -f tests/unit/brx_demod_rtl.f > "$log" 2>&1
     status=$?
   else
-    poppy sim -f "tests/unit/$name.f" --top "tb_$name" --seed 1 > "$log" 2>&1 \
+    poppy sim -f "tests/unit/$name.f" --top "tb_$name" --seed 1 --threads "$threads" --build-threads "$threads" > "$log" 2>&1 \
       && grep -q "^tb_$name: [0-9]* passed, 0 failed" "$log"
     status=$?
   fi
