@@ -659,10 +659,15 @@ In the partition, decap is placed in three steps:
 - after detailed placement, more decap in the gaps of each 50 um tile until
   it holds 5% of the tile's logic area,
 - after the clock tree and hold repair, the same again in the gaps that are
-  left.
+  left,
+- on the routed layout, before the fill cells, more decap in each 100 um
+  window (on the layout check's 10 um step) that holds under 4.5% of its logic
+  area, in gaps that no signal wire on Metal1 comes within 0.2 um of, so that
+  no wire moves.
 
 The bands in front of the SRAM pins get no decap, because the hold buffers
-need their room.
+need their room. The top takes the last step too, after its tile passes
+before detailed routing.
 
 Clocks and modes
 ----------------
