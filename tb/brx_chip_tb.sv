@@ -101,8 +101,10 @@ module brx_chip_tb;
   longint           smp_cycle    = -1;
   event             cycle_started;
   int               core_resets  = 0;
-  real              core_reset_until = 0.0;
-  real              smp_reset_until  = 0.0;
+  real              core_reset_until   = 0.0;
+  real              smp_reset_until    = 0.0;
+  bit               test_mode_changing = 1'b0;
+  real              smp_fall_ns        = 0.0;
 
   // VERDICT
 
@@ -244,6 +246,8 @@ module brx_chip_tb;
   end
 
   task automatic do_timed_action(brx_tb_action action);
+    if (test_mode_changing)
+      report_failure($sformatf("script line %0d: action while test_mode is still changing", action.line));
     case (action.kind)
       ACTION_CORE_RESET: begin
         automatic real length_ns = real'(action.first);
@@ -261,6 +265,14 @@ module brx_chip_tb;
       end
       ACTION_BIST_EN:
         bist_en = action.first[0];
+      ACTION_TEST_MODE: begin
+        automatic bit level = action.first[0];
+
+        test_mode_changing = 1'b1;
+        fork
+          change_test_mode(level);
+        join_none
+      end
       ACTION_EXPECT_BIST:
         if (bist_done !== action.first[0] || bist_fail !== action.second[0])
           report_failure($sformatf("script line %0d: bist_done %b bist_fail %b, expected %0d %0d",
@@ -292,8 +304,35 @@ module brx_chip_tb;
     #(length_ns);
     if ($realtime >= core_reset_until) begin
       core_rst_n = 1'b1;
-      watch_out_clk_start();
+      if (test_mode !== 1'b1)
+        watch_out_clk_start();
     end
+  endtask
+
+  // TEST MODE
+
+  // test_mode is static in the interface, so the bench changes it only while
+  // core_clk and smp_clk are both low. The test clock muxes then switch
+  // between two low clocks, and no domain sees a short pulse.
+  //
+  // A reset pin must be high at each change. A reset that starts or ends in
+  // functional operation clears the partitions through their synchronizers,
+  // which would hide a reset bypass that does not act.
+  always @(negedge smp_clk)
+    smp_fall_ns = $realtime;
+
+  task automatic change_test_mode(bit level);
+    forever begin
+      @(negedge core_clk);
+      #(0.5);
+      if (smp_clk === 1'b0 && $realtime - smp_fall_ns < SMP_LOW_NS - 1.0)
+        break;
+    end
+    if (core_rst_n !== 1'b1 || smp_rst_n !== 1'b1)
+      report_failure($sformatf("test_mode set to %0d with core_rst_n %b and smp_rst_n %b", level,
+                               core_rst_n, smp_rst_n));
+    test_mode          = level;
+    test_mode_changing = 1'b0;
   endtask
 
   task automatic pulse_smp_reset(real length_ns);
@@ -317,15 +356,22 @@ module brx_chip_tb;
   // A reset is judged from the first falling core_clk edge after the pad
   // falls, when the synchronizer has surely acted.
   //
+  // In test mode out_clk is core_clk itself, through the test clock mux, and
+  // the interface defines neither it nor the bus, so neither is judged. A
+  // release in test mode has no start window either. The divider then runs
+  // from the release on, so out_clk goes on at core_clk / 2 as soon as
+  // test_mode falls, and the bus must be idle from that edge.
+  //
   // The bus is judged only from the second reset on. From a random start the
   // out_rst_n synchronizer can already read low, and with no falling edge and
   // no out_div_clk edge in the first reset the simulator resets the output
   // registers only at the first out_div_clk edges after its release.
   always @(negedge core_clk) begin
     core_reset_acted = core_rst_n === 1'b0;
-    if (core_reset_acted && out_clk !== 1'b0)
+    if (core_reset_acted && test_mode !== 1'b1 && out_clk !== 1'b0)
       report_failure($sformatf("out_clk is %b during a core reset, expected low", out_clk));
-    if (core_reset_acted && core_released && (out_frame !== 1'b0 || out_data !== 8'h00))
+    if (core_reset_acted && test_mode !== 1'b1 && core_released
+        && (out_frame !== 1'b0 || out_data !== 8'h00))
       report_failure($sformatf("output bus not idle during core reset (out_frame %b, out_data 0x%02x)",
                                out_frame, out_data));
   end
@@ -333,7 +379,7 @@ module brx_chip_tb;
   always @(posedge out_clk) begin
     automatic real delay_ns = $realtime - core_release_ns;
 
-    if (core_reset_acted && core_rst_n !== 1'b1)
+    if (core_reset_acted && core_rst_n !== 1'b1 && test_mode !== 1'b1)
       report_failure("out_clk rose during a core reset");
     if (out_clk_start_due && core_rst_n === 1'b1) begin
       out_clk_start_due = 1'b0;
@@ -358,8 +404,8 @@ module brx_chip_tb;
 
   // OUTPUT BUS
 
-  // A byte is taken at every rising edge of out_clk after the first release
-  // and outside a core reset.
+  // A byte is taken at every rising edge of out_clk after the first release,
+  // outside a core reset and outside test mode.
   //
   // The first rise after the first release is skipped. From a random start
   // the output registers are first reset at that edge, so the byte there is
@@ -373,7 +419,7 @@ module brx_chip_tb;
   always @(posedge out_clk) begin
     if (trace_bytes)
       $display("BYTE %0.3f ns: out_frame %b out_data %h", $realtime, out_frame, out_data);
-    if (core_released && core_rst_n === 1'b1) begin
+    if (core_released && core_rst_n === 1'b1 && test_mode !== 1'b1) begin
       if (first_byte_due)
         first_byte_due = 1'b0;
       else
@@ -414,6 +460,8 @@ module brx_chip_tb;
 
     if ($realtime < spi_last_end_ns + SPI_GAP_NS)
       #(spi_last_end_ns + SPI_GAP_NS - $realtime);
+    if (test_mode !== 1'b0)
+      report_failure("SPI transaction with test_mode high, where spi_sclk is not the SPI clock");
     spi_transfer(command, response);
     spi_last_end_ns = $realtime;
     if (spi_resets_before == core_resets && response[47:32] !== 16'h0000)

@@ -128,6 +128,7 @@ package brx_tb_pkg;
     ACTION_SMP_RESET,
     ACTION_BIST_EN,
     ACTION_EXPECT_BIST,
+    ACTION_TEST_MODE,
     ACTION_END
   } action_kind_e;
 
@@ -150,6 +151,7 @@ package brx_tb_pkg;
     longint       end_cycle = -1;
     bit           has_core_reset = 1'b0;
     bit           has_smp_reset  = 1'b0;
+    longint       test_level     = 0;  // test_mode after the last line read
 
     function bit read(string path);
       int         file;
@@ -206,6 +208,10 @@ package brx_tb_pkg;
               action.kind = ACTION_EXPECT_BIST;
               arguments   = 2;
             end
+            "test_mode": begin
+              action.kind = ACTION_TEST_MODE;
+              arguments   = 1;
+            end
             "end": begin
               action.kind = ACTION_END;
               arguments   = 0;
@@ -228,7 +234,7 @@ package brx_tb_pkg;
             line_ok = parse_number(words[3], action.second);
           if (action.kind == ACTION_CORE_RESET || action.kind == ACTION_SMP_RESET)
             line_ok = line_ok && action.first > 0;
-          if (action.kind == ACTION_BIST_EN || action.kind == ACTION_EXPECT_BIST)
+          if (action.kind inside {ACTION_BIST_EN, ACTION_EXPECT_BIST, ACTION_TEST_MODE})
             line_ok = line_ok && action.first inside {0, 1} && action.second inside {0, 1};
         end
 
@@ -260,12 +266,18 @@ package brx_tb_pkg;
           has_core_reset = 1'b1;
         if (action.kind == ACTION_SMP_RESET)
           has_smp_reset = 1'b1;
+        if (action.kind == ACTION_TEST_MODE)
+          test_level = action.first;
       end
       $fclose(file);
 
       // Whole script
       if (end_cycle < 0) begin
         report_failure($sformatf("%s: no end action", path));
+        ok = 1'b0;
+      end
+      if (test_level != 0) begin
+        report_failure($sformatf("%s: test_mode is still high at the end", path));
         ok = 1'b0;
       end
       if (!has_core_reset || !has_smp_reset) begin
