@@ -16,6 +16,8 @@ SPI_WRITE_DONE = SPI_TRANSACTION + int(np.ceil(40 * CORE_PERIOD_NS / SMP_PERIOD_
 RESET_NS = 200
 RESET_CYCLES = int(np.ceil(RESET_NS / SMP_PERIOD_NS))
 LEAD_SYMBOLS = 64
+TEST_MODE_LEAD = 8  # from test_mode rising to the resets, which the bench's change must not meet
+TEST_MODE_SETTLE = 16  # from the release to test_mode falling, 25 core_clk cycles
 
 
 def cycles_of_ns(ns):
@@ -110,6 +112,37 @@ class Script:
                 if action.order not in self.ignored:
                     raise ValueError(f"'{action.text}' at cycle {action.cycle} meets the core "
                                      f"reset at {reset} without being meant to")
+
+    def check_test_mode(self):
+        """No SPI transaction meets a test-mode phase, in which core_clk clocks the SPI logic,
+        and every reset that starts in one ends in it, in time for the synchronizers."""
+        phases = []
+        for action in sorted(self.actions, key=lambda action: (action.cycle, action.order)):
+            if action.text == "test_mode 1":
+                phases.append([action.cycle, None])
+            elif action.text == "test_mode 0":
+                if not phases or phases[-1][1] is not None:
+                    raise ValueError(f"test_mode falls at cycle {action.cycle} without rising")
+                phases[-1][1] = action.cycle
+        for on, off in phases:
+            if off is None:
+                raise ValueError(f"test_mode rises at cycle {on} and never falls")
+            for action in self.actions:
+                words = action.text.split()
+                if words[0].startswith("spi"):
+                    end = action.cycle + (2 if words[0] == "spi_read" else 1) * SPI_SPACING
+                    if end > on and action.cycle < off + TEST_MODE_LEAD:
+                        raise ValueError(f"'{action.text}' at cycle {action.cycle} meets the "
+                                         f"test-mode phase from {on} to {off}")
+                elif words[0] in ("core_reset", "smp_reset"):
+                    release = action.cycle + cycles_of_ns(int(words[1]))
+                    if on <= action.cycle <= off and (action.cycle < on + TEST_MODE_LEAD
+                                                      or release + TEST_MODE_SETTLE > off):
+                        raise ValueError(f"'{action.text}' at cycle {action.cycle} is not inside "
+                                         f"the test-mode phase from {on} to {off}")
+                    if action.cycle < on <= release:
+                        raise ValueError(f"'{action.text}' at cycle {action.cycle} is still "
+                                         f"asserted when test_mode rises at {on}")
 
     def lines(self):
         ordered = sorted(self.actions, key=lambda action: (action.cycle, action.order))

@@ -873,6 +873,62 @@ def exact():
     return case
 
 
+TEST_EQ_STEPS = (0x21, 0x32, 0x43, 0x54)
+TEST_THRESHOLDS = (0x0180, 0x01C0, 0x0200, 0x0240)
+DETECT_THRESHOLD_RESET = 0x0100
+TEST_TOP_WRITES = (  # address, value written, reset value, mask
+    (REGISTER_RATE_STEP + 3, 2, 0, 0x7),
+    (TOP_PREAMBLE_LENGTH + 8, 40, 64, 0x7F),
+)
+
+
+def read_test_registers(case, eq_steps, thresholds, top_values):
+    for partition in range(4):
+        case.script.read(partition_register(partition, EQ_STEP), eq_steps[partition], 0xFF)
+        case.script.read(partition_register(partition, DETECT_THRESHOLD), thresholds[partition], 0xFFFF)
+    for (address, _, _, mask), value in zip(TEST_TOP_WRITES, top_values):
+        case.script.read(address, value, mask)
+
+
+def test_reset():
+    """Registers written away from their reset values, then both resets applied at the pins in
+    test mode, where they bypass the synchronizers, and the registers read back at their reset
+    values in functional operation, with no core reset there.
+
+    Only registers without a clock gate are read after test mode. Every gate passes the clock
+    there, so a gated register such as SEED or BURSTS loads its input on every edge after the
+    release, and the interface gives no value for it. The packer's error sums are gated too, so
+    a core reset in functional operation comes before the burst that shows the chip still
+    decodes."""
+    profiles = {0: profile(2, 48, 0x2C3D)}
+    case, _ = open_case("test_reset", 1111, {})
+    for partition in range(4):
+        case.set_eq_step(partition, TEST_EQ_STEPS[partition])
+        case.set_detect_threshold(partition, TEST_THRESHOLDS[partition])
+    for address, value, _, _ in TEST_TOP_WRITES:
+        case.script.write(address, value)
+    read_test_registers(case, TEST_EQ_STEPS, TEST_THRESHOLDS,
+                        [value for _, value, _, _ in TEST_TOP_WRITES])
+
+    after = case.test_mode_reset(case.script.spi_free)
+    case.after_core_reset(after)
+    read_test_registers(case, [EQ_STEP_RESET] * 4, [DETECT_THRESHOLD_RESET] * 4,
+                        [reset for _, _, reset, _ in TEST_TOP_WRITES])
+    case.script.read(REGISTER_STATUS, 0xC, 0xC)
+
+    # one burst on partition 0 after a core reset in functional operation
+    after = case.core_reset(case.script.spi_free)
+    case.after_core_reset(after)
+    ready = case.set_profile(0, profiles[0])
+    loaded = load_entries(case, [(0, 2)])
+    burst = case.new_burst(0, 2, timestamp_after(case, loaded) + 8, 120, QAM16, 0, case.tags(0),
+                           echo=ECHO)
+    case.send(burst, ready)
+    read_burst_counters(case, end_reads_cycle(case), channels=(0,))
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "rates": rates,
@@ -885,6 +941,7 @@ RUNS = {
     "bist": bist,
     "edges": edges,
     "exact": exact,
+    "test_reset": test_reset,
 }
 
 

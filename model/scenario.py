@@ -147,6 +147,31 @@ class Case:
         self.epoch_of_cycle.append((cycle, self.core_epoch))
         return cycle + bus.RESET_CYCLES
 
+    def test_mode_reset(self, cycle):
+        """test_mode high, both pad resets in it, which then bypass every synchronizer, and
+        test_mode low only after the synchronizers, clocked by core_clk in test mode, have
+        released. No core reset acts in functional operation. Returns the cycle from which SPI
+        transactions may follow.
+
+        In test mode every clock gate passes the clock, so the sample domain's state moves after
+        the release. An smp reset in functional operation then starts the timebase again. It
+        clears no partition register."""
+        self.script.add(cycle, "test_mode 1")
+        reset = cycle + bus.TEST_MODE_LEAD
+        after = self.core_reset(reset)
+        self.script.add(reset, f"smp_reset {bus.RESET_NS}")
+        low = after + bus.TEST_MODE_SETTLE
+        self.script.add(low, "test_mode 0")
+        self.smp_reset(low + bus.TEST_MODE_LEAD)
+        self.segments[-2].end = cycle
+
+        # Registers back at their reset values
+        self.rate_steps = [0] * 8
+        self.eq_steps = [DEFAULT_STEPS] * 4
+        self.thresholds = [receiver.DEFAULT_THRESHOLD] * 4
+        self.script.spi_free = max(self.script.spi_free, low + bus.TEST_MODE_LEAD)
+        return low + bus.TEST_MODE_LEAD
+
     def sample_cycle(self, burst, sample_index):
         segment = self.segments[burst.segment]
         return segment.cycle(int(sample_index) << burst.rate_step, burst.channel)
@@ -509,6 +534,7 @@ class Case:
         self.check_descriptors()
         self.check_traffic()
         self.script.check_core_resets()
+        self.script.check_test_mode()
         self.cycles = max(end or 0, self.drain_cycle())
         self.script.add(self.cycles, "end")
         self.run_reference()
