@@ -91,7 +91,8 @@
       "+test=modulations",
       "+test=bist",
       "+test=edges",
-      "+test=exact"
+      "+test=exact",
+      "+test=test_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,7 +75,8 @@
       "+test=modulations",
       "+test=bist",
       "+test=edges",
-      "+test=exact"
+      "+test=exact",
+      "+test=test_reset"
     ],
     "instance": "dut.u_demod0"
   },

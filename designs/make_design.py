@@ -4,7 +4,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RUNS = ["workload", "rates", "core_reset", "smp_reset", "resets", "descriptors", "spi_taps", "modulations",
-        "bist", "edges", "exact"]
+        "bist", "edges", "exact", "test_reset"]
 MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
 
 
