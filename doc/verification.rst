@@ -176,6 +176,10 @@ sorted by cycle. Actions of one cycle are taken in the order of their lines.
    * - ``expect_bist``
      - done, fail
      - ``bist_done`` and ``bist_fail`` in this cycle
+   * - ``test_mode``
+     - 0 or 1
+     - level of ``test_mode`` from this cycle on, changed at the first
+       point where ``core_clk`` and ``smp_clk`` are both low
    * - ``end``
      - none
      - the last cycle. The samples stop and the bench checks that every
@@ -204,6 +208,17 @@ where the silicon's asynchronous reset gives an idle byte. ``out_clk`` is
 judged in the first reset as well, because the output clock divider runs on
 ``core_clk`` and its reset acts at once. A wrong reset value of the output
 registers is still seen in every later core reset.
+
+In test mode ``out_clk`` is ``core_clk`` through the test clock mux, and the
+interface defines neither it nor the bus there, so the bench judges neither
+and takes no bytes while ``test_mode`` is high. A release in test mode has no
+start window. The divider runs from that release on, so ``out_clk`` goes on at
+``core_clk`` / 2 as soon as ``test_mode`` falls, and every byte from that edge
+on is taken. The bench changes ``test_mode`` only between two low clocks, so
+that no domain sees a short pulse at its test clock mux. It fails a change
+while a reset pin is low, any action due while a change waits, and an SPI
+transaction in test mode, where ``spi_sclk`` does not clock the SPI logic. A
+script that ends with ``test_mode`` high cannot be read.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
@@ -412,8 +427,45 @@ run uses are loaded with the flat entry, except one entry of ``exact``. Times ar
        partition 3 (``EQ_STEP`` 0xFF) a weak burst followed at once by one
        whose entry has taps 4 and 6 at 1/16, which must come back as
        loaded.
+   * - ``test_reset``
+     - 0.31 ms
+     - 1 decoded
+     - Every partition's ``EQ_STEP`` and ``DETECT_THRESHOLD`` and the top's
+       ``RATE_STEP`` 3 and ``PREAMBLE_LENGTH`` 1 written away from their
+       reset values and read back. Then ``test_mode`` rises, both resets are
+       applied at the pins for 200 ns and released with ``test_mode`` still
+       high, and ``test_mode`` falls 16 cycles (25 ``core_clk`` cycles) after
+       the release, once every synchronizer reads high. With no core reset
+       in functional operation, the ten registers must read their reset
+       values, which only the reset bypasses can give. An smp reset then
+       starts the timebase again, and a core reset comes before one 16-QAM
+       burst on channel 0.
 
-All runs together are 6.4 ms of sample-bus time and 3.8 MB of files.
+All runs together are 6.8 ms of sample-bus time and 4.0 MB of files.
+
+Test mode
+~~~~~~~~~
+
+In test mode every clock gate passes the clock, so after the release a
+gated register loads its input on every edge until ``test_mode`` falls. The
+interface gives no register values for that, so ``test_reset`` reads only
+registers without a clock gate after test mode, and resets the chip in
+functional operation before its burst. A variant of the run without the
+core reset before the burst, generated and run in the build folder only,
+failed on the RTL of commit 80ea7ca in three ways:
+
+- ``SEED`` 2 read 0 for its reset value 0x7FFF, a seed that the interface
+  does not allow, and ``BURSTS`` 0 read 0x1d for 0.
+- The burst's status word 3 gave a mean squared error of 3502 for a bound
+  of 300, with all 120 symbols right. The packer's error sums are gated, and
+  only a reset or a status segment clears them.
+- Before the smp reset was added after test mode, every burst that followed
+  decoded wrongly, also after a core reset in functional operation. We did
+  not find which register of the sample domain holds the fault.
+
+The documents do not say that a reset in functional operation must follow
+test mode. The run therefore relies on neither behaviour, and they are listed
+as findings.
 
 Review findings
 ~~~~~~~~~~~~~~~
@@ -524,8 +576,9 @@ them at the pins.
   the frequency estimate close to its tolerance. A copy with this
   change kept every estimate and error figure within its bound.
 - Partition, the test-mode input of the reset mux stuck high: it acts only
-  with ``test_mode`` high, which no run applies, since the documents define
-  test mode for scan alone and the RTL has no chains.
+  with ``test_mode`` high, which no run then applied, since the documents
+  define test mode for scan alone and the RTL has no chains. The
+  ``test_reset`` run, added later, answers it (see below).
 - Partition, lane 0 taking delay-line positions from before the burst: the
   specification leaves their content open, and the reference decodes with
   both readings.
@@ -638,9 +691,9 @@ are these.
   the table does not matter, and the error bound allows 4 grid units.
 - Test enable of the interpolator's position clock gate stuck low
   (``brx_clk_gate.sv`` line 9) and the test input of the reset mux stuck
-  high (``brx_clk_mux.sv`` line 11): both act only with ``test_mode`` high.
-  The documents define test mode for scan, which the RTL does not have, and
-  not what the pins show in functional operation with it.
+  high (``brx_clk_mux.sv`` line 11): both act only with ``test_mode`` high,
+  which no run then applied. The second is now answered by ``test_reset``
+  (below).
 - Tap table reading through on writes (``brx_sram_512x64.sv`` line 24): as
   in the earlier run, it reaches the pins only as ``cfg_rdata`` with the
   acknowledgement of a tap write, and the interface defines SPI data only
@@ -649,6 +702,39 @@ are these.
 None of these is equivalent. The four control survivors, in the BIST
 engine's guard, the equalizer's kill term, the packer's turn and the
 estimator's count, were not worked on, since that draw passes.
+
+The ``test_reset`` run answers the reset mux's test input stuck high. The
+interface gives ``test_mode`` as the reset bypass, and the run applies both
+resets at the pins in test mode, releases them there and lowers
+``test_mode`` with no reset in functional operation, so that only the bypass
+can bring the partitions' ``EQ_STEP`` and ``DETECT_THRESHOLD`` back from the
+values written before. On a hand-made copy of the RTL with the mux's
+``clk1`` input tied high in ``brx_demod``, kept in the build folder and never
+committed, the run failed on all eight reads (partition 0's ``EQ_STEP`` read
+0x21 for 0x74 and its ``DETECT_THRESHOLD`` 0x180 for 0x100, and so on), and
+it passes on the RTL. The interpolator's clock-gate survivor is not caught.
+The run reads no register behind a clock gate after test mode, and a core
+reset comes before its burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (commit 420254c)
+     - after (commit 26f1555)
+     - bar
+   * - ``brx_demod``, all
+     - 25 of 30 (83%)
+     - 26 of 30 (87%)
+     - 85%
+
+The check took 418 s with four jobs, the control draw passed with 16 of 20
+as before, and ``test_reset`` was the run that caught the mutant. The four
+survivors left in the draw over all modules are those above but the reset
+mux: the correlator's far sum, the sine table's entry 226, the
+interpolator's clock gate and the tap table's read-through. With twelve runs, sign-off's bench took
+28.7 s of simulation at the partition and 32.5 s at the chip, of the
+40 s allowed.
 
 The draw follows the RTL, so commit 797bf43, which took the resets off the
 sample FIFO words and held the output clock divider in the core reset, gave

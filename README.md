@@ -55,7 +55,7 @@ Closed:
 - specification, interface, design review (R1 to R17, S1 to S7) and
   verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
-  testbench (11 runs), unit tests, and gate-level scan, BIST and reset checks
+  testbench (12 runs), unit tests, and gate-level scan, BIST and reset checks
 - both levels synthesized, placed, routed, filled and streamed to GDS, the
   chip merged with the partitions' GDS and seal ring, with the partition's LEF,
   Liberty and SPEF per corner and the top's SPEF
