@@ -214,11 +214,12 @@ interface defines neither it nor the bus there, so the bench judges neither
 and takes no bytes while ``test_mode`` is high. A release in test mode has no
 start window. The divider runs from that release on, so ``out_clk`` goes on at
 ``core_clk`` / 2 as soon as ``test_mode`` falls, and every byte from that edge
-on is taken. The bench changes ``test_mode`` only between two low clocks, so
-that no domain sees a short pulse at its test clock mux. It fails a change
-while a reset pin is low, any action due while a change waits, and an SPI
-transaction in test mode, where ``spi_sclk`` does not clock the SPI logic. A
-script that ends with ``test_mode`` high cannot be read.
+on is taken. The bench changes ``test_mode`` only while ``core_clk`` and
+``smp_clk`` are both low, so that the sample and SPI domains see no short
+pulse at their test clock muxes. It fails a change while a reset pin is low,
+any action due while a change waits, and an SPI transaction in test mode,
+where ``spi_sclk`` does not clock the SPI logic. A script that ends with
+``test_mode`` high cannot be read.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.

@@ -312,8 +312,9 @@ module brx_chip_tb;
   // TEST MODE
 
   // test_mode is static in the interface, so the bench changes it only while
-  // core_clk and smp_clk are both low. The test clock muxes then switch
-  // between two low clocks, and no domain sees a short pulse.
+  // core_clk and smp_clk are both low. The sample and SPI clock muxes then
+  // switch between two low clocks. The output clock mux can still cut a high
+  // phase of the divider short, where neither out_clk nor the bus is judged.
   //
   // A reset pin must be high at each change. A reset that starts or ends in
   // functional operation clears the partitions through their synchronizers,
