@@ -451,22 +451,24 @@ In test mode every clock gate passes the clock, so after the release a
 gated register loads its input on every edge until ``test_mode`` falls. The
 interface gives no register values for that, so ``test_reset`` reads only
 registers without a clock gate after test mode, and resets the chip in
-functional operation before its burst. A variant of the run without the
-core reset before the burst, generated and run in the build folder only,
-failed on the RTL of commit 80ea7ca in three ways:
+functional operation before its burst. Variants of the run, generated and
+run in the build folder only, failed on the RTL of commit 80ea7ca as
+follows.
 
-- ``SEED`` 2 read 0 for its reset value 0x7FFF, a seed that the interface
-  does not allow, and ``BURSTS`` 0 read 0x1d for 0.
-- The burst's status word 3 gave a mean squared error of 3502 for a bound
-  of 300, with all 120 symbols right. The packer's error sums are gated, and
-  only a reset or a status segment clears them.
-- Before the smp reset was added after test mode, every burst that followed
-  decoded wrongly, also after a core reset in functional operation. We did
-  not find which register of the sample domain holds the fault.
+- Without the core reset before the burst, ``SEED`` 2 read 0 for its reset
+  value 0x7FFF, a seed that the interface does not allow, and ``BURSTS`` 0
+  read 0x1d for 0.
+- Without that core reset, the burst's status word 3 also gave a mean
+  squared error of 3502 for a bound of 300, with all 120 symbols right. The
+  packer's error sums are gated, and only a reset or a status segment clears
+  them.
+- Without the smp reset after test mode, every burst that followed decoded
+  wrongly, also after a core reset in functional operation. We did not find
+  which register of the sample domain holds the fault.
 
 The documents do not say that a reset in functional operation must follow
-test mode. The run therefore relies on neither behaviour, and they are listed
-as findings.
+test mode. The run therefore relies on none of these behaviours, which stand
+here as findings.
 
 Review findings
 ~~~~~~~~~~~~~~~
