@@ -739,6 +739,12 @@ interpolator's clock gate and the tap table's read-through. With twelve runs, si
 28.7 s of simulation at the partition and 32.5 s at the chip, of the
 40 s allowed.
 
+The chip's draw, run again with the twelve runs of commit 3bab4d7, caught
+23 of 30 (77%) as before, with 4 more proved equivalent and the same seven
+survivors, and the control draw passed with 16 of 20 (1,091 s with four
+jobs). ``test_reset`` caught ten of the caught mutants there first, among
+them partition 2's reset synchronizer output inverted at its reset mux.
+
 The draw follows the RTL, so commit 797bf43, which took the resets off the
 sample FIFO words and held the output clock divider in the core reset, gave
 the chip another draw. The whole sign-off run of the RTL before it had
