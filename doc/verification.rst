@@ -219,7 +219,11 @@ on is taken. The bench changes ``test_mode`` only while ``core_clk`` and
 pulse at their test clock muxes. It fails a change while a reset pin is low,
 any action due while a change waits, and an SPI transaction in test mode,
 where ``spi_sclk`` does not clock the SPI logic. A script that ends with
-``test_mode`` high cannot be read.
+``test_mode`` high cannot be read. Each of these failures was seen once on a
+hand-edited copy of the ``test_reset`` case in the build folder, as was a
+level other than 0 or 1. The generator refuses a script in which an SPI
+transaction meets a test-mode phase or a reset in one does not end in time
+for the synchronizers.
 
 SPI actions run in the order of the file. Each starts at its cycle, or when
 the previous transaction and the 1 us gap after it are over if that is later.
@@ -735,15 +739,16 @@ The check took 418 s with four jobs, the control draw passed with 16 of 20
 as before, and ``test_reset`` was the run that caught the mutant. The four
 survivors left in the draw over all modules are those above but the reset
 mux: the correlator's far sum, the sine table's entry 226, the
-interpolator's clock gate and the tap table's read-through. With twelve runs, sign-off's bench took
-28.7 s of simulation at the partition and 32.5 s at the chip, of the
-40 s allowed.
+interpolator's clock gate and the tap table's read-through. With the twelve
+runs of commit 26f1555, sign-off's bench took 28.7 s of simulation at the
+partition and 32.5 s at the chip, of the 40 s allowed.
 
 The chip's draw, run again with the twelve runs of commit 3bab4d7, caught
 23 of 30 (77%) as before, with 4 more proved equivalent and the same seven
 survivors, and the control draw passed with 16 of 20 (1,091 s with four
-jobs). ``test_reset`` caught ten of the caught mutants there first, among
-them partition 2's reset synchronizer output inverted at its reset mux.
+jobs). The check's list names ``test_reset`` as the catching run for ten of
+them, among them partition 2's reset synchronizer output inverted at its
+reset mux.
 
 The draw follows the RTL, so commit 797bf43, which took the resets off the
 sample FIFO words and held the output clock divider in the core reset, gave
