@@ -116,7 +116,11 @@ Chip ports
      - ``core_clk``
      - memory BIST result
 
-The test inputs are static in ``func``. Memory BIST overwrites the descriptor
+The test inputs are static in ``func``. In test mode every clock gate passes
+the clock, so registers behind a gate take whatever their inputs hold, and a
+reset applied in test mode reaches only the registers that have one. After
+test mode, ``core_rst_n`` and ``smp_rst_n`` must both be pulsed in ``func``
+before the chip is used. Memory BIST overwrites the descriptor
 queues and the output memory, so ``bist_en`` may rise only while no descriptor
 is on the lane, queued or in progress and no segment waits to be sent.
 

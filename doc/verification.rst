@@ -470,9 +470,11 @@ follows.
   wrongly, also after a core reset in functional operation. We did not find
   which register of the sample domain holds the fault.
 
-The documents do not say that a reset in functional operation must follow
-test mode. The run therefore relies on none of these behaviours, which stand
-here as findings.
+These findings led to a rule in the interface (Chip ports): after test mode,
+``core_rst_n`` and ``smp_rst_n`` must both be pulsed in functional operation
+before the chip is used. ``test_reset`` pulses both before its burst, and
+reads the registers without a clock gate before that, so its check of the
+bypass relies on none of these behaviours.
 
 Review findings
 ~~~~~~~~~~~~~~~
