@@ -7,8 +7,9 @@ table beside this file, with the records of synthesis, placement, floorplan
 capacity, closing steps, congestion, clock tree and the layout targets, and the
 records Partition's first whole sign-off, Partition outline and its whole
 sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
-across the hierarchy, Partition decap array, Chip fill and Chip's timing,
-crossings and equivalence closed. Slacks are the flow's
+across the hierarchy, Partition decap array, Chip fill, Chip's timing,
+crossings and equivalence closed, Decap by window on the routed layouts and
+Partition signed off. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -169,3 +170,12 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 305,310
+   * - partition, test_reset run and decap by window, whole sign-off
+     - RTL 797bf43, flow ae238d9, bench 26f1555 (60591a2)
+     - filled GDS, SIGNOFF PASS
+     - +0.129, sign-off
+     - 0
+     - +0.097, sign-off
+     - none
+     - 0 router, deck clean
+     - 503,191
