@@ -15,33 +15,34 @@ The picture is the routed chip with its four partitions (1335 x 640 um), the
 260 um spine with its three SRAMs and the pad ring. The routed partition is in
 `runs/brx_demod_routed.png`.
 
-The design is not signed off. Both levels have been taken to a filled GDS and
-through a whole run of the sign-off command `signoff`, which the project
-needs. The partition gives SIGNOFF OPEN, with only its mutants open. The chip
-also gives SIGNOFF OPEN, open on its mutants, the partition's mutants and the die area. Every miss is listed in `signoff/pending`.
+The partition `brx_demod` is signed off: its whole run of the sign-off
+command `signoff`, which the project needs, gives SIGNOFF PASS at commit
+60591a2. The chip `brx_chip` is not signed off. It has been taken to a
+filled, merged GDS and through a whole run, which gives SIGNOFF OPEN on its
+mutants and the die area. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of the partition at commit
-ca29c5b and of the chip at commit c56fe72 (RTL frozen at 797bf43), recorded
+60591a2 and of the chip at commit d9f989f (RTL frozen at 797bf43), recorded
 in `runs/signoff.csv`, unless the last column names another
 source.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
-| bench runs on RTL and netlists | all pass | 11 of 11 runs on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim |
+| bench runs on RTL and netlists | all pass | 12 of 12 runs on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 96.9% and 95.4%, chip 97.4% and 96.1% | sign-off coverage |
-| mutants caught | 85% of 30 | partition 83% (25), chip 77% (23) | sign-off mutants, open |
+| mutants caught | 85% of 30 | partition 87% (26), chip 77% (23) | sign-off mutants, chip open |
 | die area | <= 7 mm2 | 7.78 mm2 (3440 x 2261 um) | chip sign-off goals, open |
 | partition cells at synthesis | about 270,000 um2 with scan | 380,000 um2 before scan, 431,000 with scan, 3,529 flops | runs/partition_outline.rst |
 | partition utilization at start | 64% | 75.5% in 1335 x 640 um; 64% needs 1335 x 718 um and a die of 8.31 mm2 | layout check, open |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
 | setup, hold (slow, fast) | >= 0 | partition +0.129 ns, +0.097 ns; chip +0.147 ns, +0.091 ns | sign-off slack |
-| flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing`, open |
+| flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing` on the layouts of commit c56fe72, whose wiring is unchanged since, open |
 | static IR drop | 0.6% partition, 1.0% top | partition 0.034%, top 0.652%; 0.85% for both at 1.25 times the workload's power | sign-off ir |
-| decap | 4% of cells, in every 100 um square | partition 4.94%, 5 of 5,590 windows without; top 7.04%, 159 of 8,667 without | layout check, open |
-| spare cells | 1% of instances, within 200 um | partition 1.59%, 174 um; top 3.51%, 141 um | layout check |
+| decap | 4% of cells, in every 100 um square | partition 4.98%, 5 of 5,590 windows without, 878 under 4%; top 7.29%, 16 of 8,667 without, 91 under 4% | layout check of commit ae238d9, open |
+| spare cells | 1% of instances, within 200 um | partition 1.54%, 173 um; top 3.51%, 140 um | layout check of commit ae238d9 |
 | DRC, LVS, antennas | clean | clean at both levels, the chip with its fill and the partitions merged (drc and lvs run again on the fill's final version) | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
 | equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
@@ -60,8 +61,9 @@ Closed:
 - both levels synthesized, placed, routed, filled and streamed to GDS, the
   chip merged with the partitions' GDS and seal ring, with the partition's LEF,
   Liberty and SPEF per corner and the top's SPEF
-- whole sign-off runs of both levels, flat timing across the hierarchy, and
-  CI through detailed routing with both last netlists proved equal to the RTL
+- the partition's sign-off (SIGNOFF PASS at commit 60591a2), the chip's
+  whole run, flat timing across the hierarchy, and CI through detailed
+  routing with both last netlists proved equal to the RTL
 - at the chip: timing in every mode and corner, port skew, equivalence and
   structure at the partitions' scan pins, the reset crossings into the sample
   side, the top's fill against the deck, and out_clk known after reset
@@ -73,10 +75,13 @@ Open (`signoff/pending`):
   utilization is 75.5% against 64%. Three passes on the RTL's area (equalizer,
   acquisition and control, the result path) did not bring it within the
   outline, so these targets stay listed with their best figures.
-- Mutants at both levels, short of 85%.
-- Decap windows at both levels, mostly at the SRAM pin fronts and in the
-  spine, and flat timing of the test-mode reset with the project's own
-  extraction.
+- The chip's mutants, 23 of 30 (77%) against 26. The seven survivors show
+  no effect at the pins that the documents define within the bench's length.
+- Decap windows at both levels: 16 windows of the top without decap, each
+  with its logic in one row at the spine's lower edge, 5 in the partition's
+  SRAM pin bands, and windows under 4% mostly at the SRAM pin fronts. Flat
+  timing of the test-mode reset misses with the project's own extraction
+  only.
 
 ## Using it
 
@@ -89,7 +94,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the layout and flat timing checks' own cases,
+It runs the model's tests, the unit testbenches of both levels, the layout
+and flat timing checks' own cases,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow of both levels through detailed routing, the routed-timing and router
 gate against `signoff/pending`, `signoff run --early` on each placed DEF, the
