@@ -30,9 +30,12 @@ def read_case(name, root=CASES):
 
 
 def registers_written(script):
+    """The registers as the last core reset and the writes after it leave them."""
     values = {}
     for line in script:
-        if line[1] == "spi_write":
+        if line[1] == "core_reset":
+            values.clear()
+        elif line[1] == "spi_write":
             values[int(line[2], 16)] = int(line[3], 16)
     return values
 
