@@ -8,8 +8,8 @@ capacity, closing steps, congestion, clock tree and the layout targets, and the
 records Partition's first whole sign-off, Partition outline and its whole
 sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
-crossings and equivalence closed, Decap by window on the routed layouts and
-Partition signed off. Slacks are the flow's
+crossings and equivalence closed, Decap by window on the routed layouts,
+Partition signed off and Chip's whole sign-off on the signed-off partition. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -179,3 +179,13 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 503,191
+   * - chip, whole sign-off on the signed-off partition
+     - RTL 797bf43, flow ae238d9, bench 26f1555 (d9f989f)
+     - filled, merged GDS, SIGNOFF FAIL on a stale pending row (levels),
+       open on mutants and die area
+     - +0.147, sign-off
+     - 0
+     - +0.091, sign-off
+     - none
+     - 0 router, deck clean
+     - 305,315

@@ -100,7 +100,7 @@ and flat timing checks' own cases,
 flow of both levels through detailed routing, the routed-timing and router
 gate against `signoff/pending`, `signoff run --early` on each placed DEF, the
 floorplan and scan checks of both levels, and the equivalence proofs of both
-last netlists. It took 18 minutes on a clean checkout of commit a64722b.
+last netlists. It took 21 minutes on a clean checkout of commit 5b11812.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each with the project's own checks: the floorplan checks,
