@@ -52,4 +52,14 @@ the decap by window: the layout's wiring did not change, and the chip's
      - 7.78 mm2
      - 7.78 mm2
 
+A second whole run at commit d7d7606, with the row removed, gave SIGNOFF OPEN
+with the same figures::
+
+    PASS  lvs          26 of 26 items passed, 774 s
+    OPEN  mutants      1 of 2 items passed, 1114 s
+    PASS  drc          3 of 3 items passed, 2248 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN brx_chip (not signed off): 28 passed; open: mutants, goals; not applicable: frozen, rebuilt, faults, record
+
 The chip stays open on its mutants and the die area.

@@ -189,3 +189,12 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 305,315
+   * - chip, the same whole sign-off again without the levels row
+     - RTL 797bf43, flow ae238d9, bench 26f1555 (d7d7606)
+     - filled, merged GDS, SIGNOFF OPEN (mutants, die area)
+     - +0.147, sign-off
+     - 0
+     - +0.091, sign-off
+     - none
+     - 0 router, deck clean
+     - 305,315

@@ -18,13 +18,13 @@ The picture is the routed chip with its four partitions (1335 x 640 um), the
 The partition `brx_demod` is signed off: its whole run of the sign-off
 command `signoff`, which the project needs, gives SIGNOFF PASS at commit
 60591a2. The chip `brx_chip` is not signed off. It has been taken to a
-filled, merged GDS and through a whole run, which gives SIGNOFF OPEN on its
-mutants and the die area. Every miss is listed in `signoff/pending`.
+filled, merged GDS and through a whole run at commit d7d7606, which gives
+SIGNOFF OPEN on its mutants and the die area, with 28 checks passed. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of the partition at commit
-60591a2 and of the chip at commit d9f989f (RTL frozen at 797bf43), recorded
+60591a2 and of the chip at commit d7d7606 (RTL frozen at 797bf43), recorded
 in `runs/signoff.csv`, unless the last column names another
 source.
 
