@@ -262,6 +262,12 @@ layouts of the whole sign-off runs (commit c56fe72) the figures moved by
 read paths launched in a partition earlier than flat timing does (func slow
 +0.791 ns with the views against +0.243 ns flat on the project's SPEF).
 
+After the decap by window, ``make flat-timing`` on the final layouts of
+commit 9208008, with the project's SPEF extracted again, gave the same
+figures (func slow +0.243 ns setup and +0.293 ns hold, fast hold +0.107 ns,
+shift slow -0.085 ns on 4 endpoints) in 31 s, and ended OPEN on the same
+pending row.
+
 Not run
 -------
 

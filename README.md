@@ -39,7 +39,7 @@ source.
 | partition utilization at start | 64% | 75.5% in 1335 x 640 um; 64% needs 1335 x 718 um and a die of 8.31 mm2 | layout check, open |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
 | setup, hold (slow, fast) | >= 0 | partition +0.129 ns, +0.097 ns; chip +0.147 ns, +0.091 ns | sign-off slack |
-| flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing` on the layouts of commit c56fe72, whose wiring is unchanged since, open |
+| flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing`, sign-off's SPEF on the layouts of commit c56fe72 and the project's again on those of commit 9208008, open |
 | static IR drop | 0.6% partition, 1.0% top | partition 0.034%, top 0.652%; 0.85% for both at 1.25 times the workload's power | sign-off ir |
 | decap | 4% of cells, in every 100 um square | partition 4.98%, 5 of 5,590 windows without, 878 under 4%; top 7.29%, 16 of 8,667 without, 91 under 4% | layout check of commit ae238d9, open |
 | spare cells | 1% of instances, within 200 um | partition 1.54%, 173 um; top 3.51%, 140 um | layout check of commit ae238d9 |
