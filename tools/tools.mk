@@ -90,11 +90,14 @@ eq-chip: chip-route
 	$(EQ_RUN)
 
 # FLAT TIMING
-# The routed top and the partition's final netlist are timed together, each with its own SPEF, in one router
-# session for each mode and corner. The same sessions with the partition's timing view in place of its netlist
-# give the views' reading beside it. A session needs a single thread, so four run side by side. The reports are
-# written afresh on every call, and the check reads whatever sessions ended.
+# Each level's netlist and SPEF are taken from its whole sign-off run, so that flat timing reads the extraction that
+# sign-off judges: a corner's own RC, and no wire on the pad nets. The routed top and the partition are timed
+# together, in one router session for each mode and corner. The same sessions with the partition's timing view in
+# place of its netlist give the views' reading beside it. A session needs a single thread, so four run side by
+# side. The reports are written afresh on every call, and the check reads whatever sessions ended.
 FLAT ?= build/flat
+FLAT_SIGNOFF_TOP ?= build/signoff/brx_chip
+FLAT_SIGNOFF_PARTITION ?= build/signoff/brx_demod
 FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
 FLAT_JOBS ?= 4
@@ -111,12 +114,13 @@ flat_libs = $(STD_LIB_DIR)/sg13g2_stdcell_$(1).lib $(CHIP_IO_LIB_DIR)/sg13g2_io_
 FLAT_LIBS_slow = $(call flat_libs,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C)
 FLAT_LIBS_fast = $(call flat_libs,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C)
 
-# Each level's SPEF for a corner. Another extraction of the same layouts can stand in for either, with its own
-# FLAT folder.
-FLAT_TOP_SPEF_slow ?= $(CHIP_FINAL)/brx_chip_slow.spef
-FLAT_TOP_SPEF_fast ?= $(CHIP_FINAL)/brx_chip_fast.spef
-FLAT_PARTITION_SPEF_slow ?= $(DEMOD_VIEWS)/$(DEMOD_TOP)_slow.spef
-FLAT_PARTITION_SPEF_fast ?= $(DEMOD_VIEWS)/$(DEMOD_TOP)_fast.spef
+# A sign-off run leaves its netlist in layout/ and one SPEF for each corner in parasitics/.
+FLAT_SIGNOFF_CORNER_slow = slow_1p08V_125C
+FLAT_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+flat_netlist = $(FLAT_SIGNOFF_$(1))/layout/final.v
+flat_spef = $(FLAT_SIGNOFF_$(1))/parasitics/$(FLAT_SIGNOFF_CORNER_$(2)).spef
+FLAT_INPUTS = $(foreach level,TOP PARTITION,$(call flat_netlist,$(level)) \
+    $(foreach c,$(FLAT_CORNERS),$(call flat_spef,$(level),$(c))))
 
 # A session's name is its reading, mode and corner.
 flat_word = $(word $(1),$(subst _, ,$*))
@@ -125,20 +129,23 @@ $(FLAT)/%.txt:
 	@mkdir -p $(FLAT)
 	FLAT_MODE=$(call flat_word,2) FLAT_CORNER=$(call flat_word,3) FLAT_LIBS="$(FLAT_LIBS_$(call flat_word,3))" \
 	FLAT_PARTITION_VIEW=$(if $(filter views,$(call flat_word,1)),$(call CHIP_PARTITION_LIB,$(call flat_word,3))) \
-	FLAT_SDC=constraints/brx_chip_$(call flat_word,2).sdc FLAT_TOP=$(CHIP_TOP) FLAT_TOP_NETLIST=$(CHIP_FINAL)/brx_chip.v \
-	FLAT_PARTITION_NETLIST=$(DEMOD_FINAL)/$(DEMOD_TOP).v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_word,3)) \
-	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(call flat_word,3)) \
+	FLAT_SDC=constraints/brx_chip_$(call flat_word,2).sdc FLAT_TOP=$(CHIP_TOP) \
+	FLAT_TOP_NETLIST=$(call flat_netlist,TOP) FLAT_PARTITION_NETLIST=$(call flat_netlist,PARTITION) \
+	FLAT_TOP_SPEF=$(call flat_spef,TOP,$(call flat_word,3)) FLAT_PARTITION_SPEF=$(call flat_spef,PARTITION,$(call flat_word,3)) \
 	FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_EMPTY_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner" \
-	FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_REPORT=$@ \
+	FLAT_PAD_CELLS="bondpad_* sg13g2_IOPad*" FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) FLAT_REPORT=$@ \
 	$(FLAT_RUN) -log $(FLAT)/$*.log flow/flat_timing.tcl > /dev/null 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 
 flat_join = for session in $(call flat_sessions,$(reading)); do if test -f $$session; then cat $$session; fi; done \
     > $(FLAT)/$(reading)_timing.txt;
 
-# The inputs are made first, and a session that stops leaves its section out or cut short, which the check fails.
+# Both levels' sign-off runs must have ended first. A session that stops leaves its section out or cut short,
+# which the check fails.
 .PHONY: flat-timing
 flat-timing:
-	$(MAKE) --no-print-directory $(CHIP_FINAL)/brx_chip.def $(DEMOD_FINAL_DEF) chip-spef demod-spef
+	@for file in $(FLAT_INPUTS); do \
+	    test -s $$file || { echo "flat timing: FAIL, no $$file from a sign-off run"; exit 1; }; \
+	done
 	@mkdir -p $(FLAT)
 	rm -f $(call flat_sessions,flat) $(call flat_sessions,views) $(FLAT)/flat_timing.txt $(FLAT)/views_timing.txt
 	status=0; \
