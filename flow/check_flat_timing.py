@@ -9,6 +9,7 @@ KIND = re.compile(r"-- (all|crossing|between|inside) (setup|hold) worst_ns=(" + 
 ANNOTATION = re.compile(r"Found (\d+) (unannotated|partially unannotated) drivers\.$")
 KINDS = ("all", "crossing", "between", "inside")
 WIRED = re.compile(r"unannotated drivers on a net: (\d+)( .*)?$")
+PADS = re.compile(r"pad nets without parasitics: (\d+)$")
 
 
 def read_pending(path):
@@ -78,6 +79,12 @@ def read_sections(path, reading):
                     faults.append(f"{where}: unreadable annotation line: {line}")
                     continue
                 current["annotation"]["on a net"] = int(match.group(1))
+            elif line.startswith("pad nets without parasitics"):
+                match = PADS.match(line)
+                if not current or not match:
+                    faults.append(f"{where}: unreadable annotation line: {line}")
+                    continue
+                current["annotation"]["pad nets"] = int(match.group(1))
     if current:
         faults.append(f"{path}: section {current['mode']} {current['corner']} has no end line")
     return sections, faults
@@ -93,7 +100,10 @@ def section_faults(sections, expected, reading):
         missing = [name for name in ("setup", "hold") if name not in section]
         missing += [f"{kind} {side}" for kind in KINDS for side in ("setup", "hold")
                     if (kind, side) not in section["kinds"]]
-        missing += [f"{name} drivers" for name in ("unannotated", "partially unannotated", "on a net")
+        missing += [label for name, label in (("unannotated", "unannotated drivers"),
+                                              ("partially unannotated", "partially unannotated drivers"),
+                                              ("on a net", "unannotated drivers on a net"),
+                                              ("pad nets", "pad nets without parasitics"))
                     if name not in section["annotation"]]
         if not section["ended"]:
             missing.append("end line")
@@ -106,12 +116,10 @@ def section_faults(sections, expected, reading):
 
 
 def judge(key, failed, figure, pending, faults):
-    """A miss passes only when its key is listed, and a listed key that no longer misses must go."""
-    if failed and key not in pending:
-        faults.append(f"{key}: {figure}, not listed")
-        return "FAIL"
+    """Every miss fails, listed or not, and a listed key that no longer misses must go."""
     if failed:
-        return "pending"
+        faults.append(f"{key}: {figure}{', listed' if key in pending else ''}")
+        return "FAIL"
     if key in pending:
         faults.append(f"{key}: met, so its pending row must go")
         return "FAIL"
@@ -152,7 +160,7 @@ def main():
         faults += read_faults + section_faults(sections, expected, reading)
         readings[reading] = sections
 
-    # FLAT READING AGAINST THE PENDING LIST
+    # FLAT READING
     rows = []
     for mode, corner in expected:
         section = readings.get("flat", {}).get((mode, corner))
@@ -172,12 +180,12 @@ def main():
                      str(section["hold_failing"])]
                     + [slack(kinds.get((kind, side))) for side in ("setup", "hold")
                        for kind in ("crossing", "between", "inside")]
-                    + [str(bare), "/".join(verdicts)])
-    flat_rows = rows
+                    + [str(bare), str(annotation.get("pad nets", 0)), "/".join(verdicts)])
     print_table(["mode", "corner", "setup", "TNS", "fail", "hold", "TNS", "fail", "x setup", "b setup", "in setup",
-                 "x hold", "b hold", "in hold", "bare", "setup/hold/wires"], rows)
+                 "x hold", "b hold", "in hold", "bare", "pads", "setup/hold/wires"], rows)
     print("slack in ns; x: through a partition's pins; b: those from a register to a register; "
-          "in: from and to one partition; bare: drivers on a net without full parasitics")
+          "in: from and to one partition; bare: drivers on a net without full parasitics; pads: pad nets, "
+          "which carry no wire")
 
     # VIEWS BESIDE FLAT
     if "views" in readings:
@@ -196,13 +204,7 @@ def main():
 
     for fault in faults:
         print(f"FAIL {fault}")
-    listed = sum(row[-1].split("/").count("pending") for row in flat_rows)
-    if faults:
-        print("flat timing: FAIL")
-    elif listed:
-        print(f"flat timing: OPEN, {listed} misses on the pending list")
-    else:
-        print("flat timing: PASS")
+    print(f"flat timing: {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
 
 

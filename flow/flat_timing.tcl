@@ -134,11 +134,30 @@ foreach side {max min} {
 }
 
 # ANNOTATION
-# A driver on no net, such as a spare cell's output, needs no parasitics. Any other driver without them would
-# be timed as if it had no wire.
+# A driver on no net, such as a spare cell's output, needs no parasitics. A pad net, which joins a port to its
+# pad and bond pad by abutment, has no wire, and sign-off's extraction leaves it out, so its pins alone load it.
+# Any other driver without parasitics would be timed as if it had no wire.
+proc pad_net {net} {
+    if {![llength [get_ports -quiet -of_objects $net]]} {
+        return 0
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set listed 0
+        foreach pattern $::env(FLAT_PAD_CELLS) {
+            set listed [expr {$listed || [string match $pattern $master]}]
+        }
+        if {!$listed} {
+            return 0
+        }
+    }
+    return 1
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts "\n-- parasitics"
 set wired {}
+set pads {}
 set listing 0
 foreach line [split $annotation \n] {
     if {[string match "Found *" $line]} {
@@ -154,10 +173,14 @@ foreach line [split $annotation \n] {
     if {$driver eq ""} {
         set driver [get_ports -quiet $name]
     }
-    if {$driver eq "" || [get_nets -quiet -of_objects $driver] ne ""} {
+    set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+    if {$driver ne "" && $net ne "" && [pad_net $net]} {
+        lappend pads $name
+    } elseif {$driver eq "" || $net ne ""} {
         lappend wired $name
     }
 }
+puts "pad nets without parasitics: [llength $pads]"
 puts "unannotated drivers on a net: [llength $wired] [lrange $wired 0 9]"
 puts "\n== end $mode $corner"
 sta::redirect_file_end

@@ -10,7 +10,7 @@ MODES = "func shift"
 CORNERS = "slow fast"
 
 
-def section(mode, corner, setup=0.120, hold=0.050, bare=0, reading="flat"):
+def section(mode, corner, setup=0.120, hold=0.050, bare=0, pads=61, reading="flat"):
     """One session's report as flow/flat_timing.tcl writes it, with one path of each kind."""
     failing_setup = 1 if setup < 0 else 0
     failing_hold = 1 if hold < 0 else 0
@@ -22,6 +22,7 @@ def section(mode, corner, setup=0.120, hold=0.050, bare=0, reading="flat"):
             lines += ["", f"-- {kind} {side} worst_ns={slack:.3f} paths=1",
                       f"{slack:9.3f}  u_demod0/a_reg/Q -> u_demod0/b_reg/D", "", "Startpoint: u_demod0/a_reg"]
     lines += ["", "-- parasitics", f"Found {bare + 12} unannotated drivers.", "Found 0 partially unannotated drivers.",
+              f"pad nets without parasitics: {pads}",
               f"unannotated drivers on a net: {bare} {' '.join(f'u_top/n{index}' for index in range(bare))}",
               "", f"== end {mode} {corner}"]
     return "\n".join(lines) + "\n"
@@ -75,17 +76,24 @@ def test_unreadable_summary_fails(tmp_path):
     assert "unreadable summary line" in out
 
 
-def test_unlisted_negative_slack_fails(tmp_path):
+def test_negative_slack_fails(tmp_path):
     code, out = run(tmp_path, all_sections({("shift", "fast"): {"hold": -0.210}}))
     assert code == 1
-    assert "flat-timing-shift-fast-hold: -0.210 ns on 1 endpoints, not listed" in out
+    assert "FAIL flat-timing-shift-fast-hold: -0.210 ns on 1 endpoints" in out
 
 
-def test_listed_negative_slack_passes(tmp_path):
+def test_listed_negative_slack_still_fails(tmp_path):
     code, out = run(tmp_path, all_sections({("shift", "fast"): {"hold": -0.210}}),
                     "flat-timing-shift-fast-hold  hold at the tester inputs\n")
-    assert code == 0, out
-    assert "flat timing: OPEN, 1 misses on the pending list" in out
+    assert code == 1
+    assert "flat-timing-shift-fast-hold: -0.210 ns on 1 endpoints, listed" in out
+    assert "flat timing: FAIL" in out
+
+
+def test_negative_slack_of_one_kind_fails(tmp_path):
+    code, out = run(tmp_path, all_sections({("func", "slow"): {"setup": -0.001}}))
+    assert code == 1
+    assert "flat-timing-func-slow-setup: -0.001 ns" in out
 
 
 def test_listed_met_slack_fails(tmp_path):
@@ -111,7 +119,20 @@ def test_missing_report_fails(tmp_path):
 def test_driver_on_a_net_without_parasitics_fails(tmp_path):
     code, out = run(tmp_path, all_sections({("func", "slow"): {"bare": 3}}))
     assert code == 1
-    assert "flat-timing-func-slow-parasitics: 3 drivers on a net without full parasitics, not listed" in out
+    assert "flat-timing-func-slow-parasitics: 3 drivers on a net without full parasitics" in out
+
+
+def test_pad_nets_without_parasitics_pass(tmp_path):
+    code, out = run(tmp_path, all_sections({("func", "slow"): {"pads": 65}}))
+    assert code == 0, out
+
+
+def test_missing_pad_count_fails(tmp_path):
+    sections = all_sections()
+    sections[3] = sections[3].replace("pad nets without parasitics: 61\n", "")
+    code, out = run(tmp_path, sections)
+    assert code == 1
+    assert "flat section shift fast lacks: pad nets without parasitics" in out
 
 
 def test_views_reading_is_shown_beside_flat(tmp_path):
