@@ -268,6 +268,92 @@ figures (func slow +0.243 ns setup and +0.293 ns hold, fast hold +0.107 ns,
 shift slow -0.085 ns on 4 endpoints) in 31 s, and ended OPEN on the same
 pending row.
 
+Sign-off's parasitics
+---------------------
+
+The one miss above came from the project's own extraction and not from the
+layout. Its SPEF gives each bond pad's node 1.52 pF (the pad's pin shapes on
+every metal, each counted to ground), which the pad's input net then drives
+at the board driver's slew. Sign-off's extraction leaves the 61 pad nets out,
+so their pins alone load them, and it reads the slow corner at maximum RC and
+the fast one at minimum RC (capacitance 1.12 and 0.88 times nominal). Flat
+timing is meant to check the views that sign-off judges, so it now reads
+sign-off's parasitics. ``make flat-timing`` takes each level's netlist
+(``layout/final.v``) and each corner's SPEF (``parasitics/CORNER.spef``) from
+the sign-off output folders that ``FLAT_SIGNOFF_TOP`` and
+``FLAT_SIGNOFF_PARTITION`` name (``build/signoff/brx_chip`` and
+``build/signoff/brx_demod`` by default), and stops before any session when one
+of the eight files is absent or empty. The pad nets are counted on their own
+line of the report and are not faults; any other driver on a net without
+parasitics still fails. The check now fails on every negative setup or hold
+figure of the flat reading, whether or not the pending list names it, and on
+a pending ``flat-timing-`` row whose figure meets. The views' reading is
+printed beside it and is not judged.
+
+We ran it on the layouts of commit e6e8873, with the whole sign-off runs of
+the chip at commit d7d7606 and of the partition at commit 60591a2, the check
+of commit adf373f and three sessions at a time (13 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, project's SPEF
+     - hold, project's SPEF
+     - setup, sign-off's SPEF
+     - hold, sign-off's SPEF
+   * - func and bist, slow
+     - +0.243
+     - +0.293
+     - +0.128
+     - +0.297
+   * - func and bist, fast
+     - +4.465
+     - +0.107
+     - +4.561
+     - +0.077
+   * - shift, slow
+     - -0.085 (4 endpoints)
+     - +0.293
+     - +2.488
+     - +0.297
+   * - shift, fast
+     - +4.467
+     - +0.107
+     - +5.529
+     - +0.077
+
+Every mode and corner meets with sign-off's parasitics, so the
+``flat-timing-shift-slow-setup`` row was removed and the check passes
+(``flat timing: PASS``). The worst setup is inside a partition
+(``u_demod0/u_eq.turn[1]`` to ``u_eq.g_lane[0].u_lane.re[17]``, +0.128 ns,
+the partition's own sign-off figure), the worst hold runs into a partition
+(``u_regs.prm_sym[2]`` to ``u_demod1/prm_sym_q[0]``, +0.077 ns at the fast
+corner), and the test-mode reset through the partitions meets by +2.488 ns::
+
+   func slow   Found 2659 unannotated drivers.
+               pad nets without parasitics: 61
+               unannotated drivers on a net: 0
+
+The check was seen to fail on two bad inputs. With ``FLAT_SIGNOFF_TOP``
+naming a folder without a run, the target stopped with ``flat timing: FAIL,
+no build/exp/absent/layout/final.v from a sign-off run``. With folders that
+held the project's own netlists and SPEF in place of sign-off's, the sessions
+gave the left-hand columns above and the check failed on ``FAIL
+flat-timing-shift-slow-setup: -0.085 ns on 4 endpoints, listed``, with the row
+still in the pending list. The first run on sign-off's files failed on that
+row (``met, so its pending row must go``) until it was removed.
+``tests/flat`` holds 16 cases, which passed.
+
+The views' reading with sign-off's parasitics matches sign-off's own figures
+in func and bist at both corners (+0.147 and +4.948 ns setup). In shift it
+reads the test-mode reset into a partition's ``core_rst_n`` pin lower
+(+0.104 ns slow and +1.850 ns fast, against sign-off's +0.926 and +2.215 ns).
+The router reports that path falling, with 0.25 ns of external delay and
+0.82 ns through the input pad, where sign-off's worst is rising from zero
+external delay. We have not traced the difference. It lies in the views'
+reading alone, which is shown and not judged, and on the safe side.
+
 Not run
 -------
 
