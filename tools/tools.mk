@@ -13,6 +13,9 @@ export FLOW_HOOK_WIRES = tools/hooks/wires.tcl
 export FLOW_HOOK_CONSTRAINTS = tools/hooks/constraints.tcl
 FLOW_HOOKS = $(FLOW_HOOK_WIRES) $(FLOW_HOOK_CONSTRAINTS)
 
+# The routed timing gate's own hook, which no flow stage reads
+export FLOW_HOOK_TIMING = tools/hooks/timing.tcl
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; klayout -v
 
 # GATE-LEVEL SIMULATION
