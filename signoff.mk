@@ -4,7 +4,7 @@ LEVELS = brx_demod brx_chip
 SIGNOFF_QUICK = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff-demod signoff-chip ci ci-model ci-unit ci-bench ci-flow ci-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
+.PHONY: signoff-demod signoff-chip ci ci-model ci-unit ci-bench ci-flow ci-gate timing-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
 
 # The model's own tests
 ci-model:
@@ -30,15 +30,29 @@ ci-flow:
 	$(MAKE) demod-route demod-final demod-views
 	$(MAKE) chip-route
 
-# Routed timing and the router's violations against the pending list
+# Routed timing and the router's violations against the pending list. Each level's routed database is timed on
+# its extracted wires. Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, 1.12 and 0.88
+# times the kit's nominal capacitance, and the cells' Liberty from the platform's copy, whose paths read about 1%
+# faster than the kit's later revision that the top's flow loads, so the gate does the same.
 GATE = build/gate
-demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/10_route.odb GATE_SDC=$(DEMOD_FUNC_SDC)
-chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb GATE_SDC=$(CHIP_FUNC_SDC)
+GATE_RC_SCALES = slow 1.12 fast 0.88
+gate_env = GATE_RCX_RULES=$(CHIP_RCX_RULES) GATE_BOND_CELLS='bondpad_*' GATE_SPEF_DIR=$(GATE)/$(1)_spef \
+    GATE_REPORT=$(GATE)/$(1).txt
+demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/10_route.odb GATE_SDC=$(DEMOD_FUNC_SDC) \
+    GATE_RC_SCALES="$(wordlist 1,2,$(GATE_RC_SCALES))" $(call gate_env,brx_demod)
+chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb GATE_SDC=$(CHIP_FUNC_SDC) \
+    CHIP_LIBS_SLOW="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_SLOW))" \
+    CHIP_LIBS_FAST="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_FAST))" \
+    GATE_RC_SCALES="$(GATE_RC_SCALES)" $(call gate_env,brx_chip)
 
 ci-gate: ci-flow
+	$(MAKE) timing-gate
+
+# The gate on whatever routed databases lie in DEMOD and CHIP, without a flow stage
+timing-gate:
 	@mkdir -p $(GATE)
-	$(demod_gate_env) GATE_REPORT=$(GATE)/brx_demod.txt $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_demod.log 2>&1
-	$(chip_gate_env) GATE_REPORT=$(GATE)/brx_chip.txt $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_chip.log 2>&1
+	$(demod_gate_env) $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_demod.log 2>&1
+	$(chip_gate_env) $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_chip.log 2>&1
 	status=0; \
 	python3 flow/check_gate.py --level brx_demod --stage route --log $(GATE)/brx_demod.log \
 	    --route-log $(DEMOD)/logs/10_route.log --report $(GATE)/brx_demod.txt --pending signoff/pending || status=1; \

@@ -63,13 +63,20 @@ def main():
         findings.append(("setup", f"worst setup slack {figures['setup_slack_ns']:.3f} ns, TNS {figures.get('setup_tns_ns', 0):.3f} ns"))
 
     # VERDICT
+    # A listed row whose finding is gone fails too, so that it is removed.
     keys = pending_keys(args.pending)
     failed = False
+    found = set()
     for name, text in findings:
         key = f"gate-{args.level}-{args.stage}-{name}"
+        found.add(key)
         state = "pending" if listed(key, keys) else "FAIL"
         failed |= state == "FAIL"
         print(f"{state} {key}: {text}")
+    for key in keys:
+        if key.startswith(f"gate-{args.level}-{args.stage}-") and key not in found:
+            failed = True
+            print(f"FAIL {key}: nothing found, so its pending row must go")
     print(f"{args.level} {args.stage} setup slack {figures['setup_slack_ns']:.3f} ns, {len(findings)} findings")
     sys.exit(1 if failed else 0)
 

@@ -1,17 +1,85 @@
 source $::env(GATE_LOADER)
 read_db $::env(GATE_DB)
+
+# The database is routed, so the clocks are timed through the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(GATE_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(FLOW_HOOK_TIMING)]} {
+    source $::env(FLOW_HOOK_TIMING)
+}
 
 # CONSTRAINTS
 # Unconstrained endpoints and clocking faults are listed one per line for the gate script.
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
 
+# PAD NETS
+# A pad net joins a port to its pad and bond pad by abutment and has no wire. Extraction would count the bond
+# pad's pin shapes on every metal as 1.5 pF to ground, and sign-off leaves these nets to their pin loads, so
+# their SPEF entries keep the connections alone.
+set pad_nets [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    foreach term [$net getITerms] {
+        if {[string match $::env(GATE_BOND_CELLS) [[[$term getInst] getMaster] getName]]} {
+            dict set pad_nets [$net getName] 1
+        }
+    }
+}
+
+# PARASITICS
+# The routed wires are extracted once with the kit's nominal rules. Each corner reads a copy whose capacitance
+# unit is scaled to that corner's RC, as sign-off reads it.
+file mkdir $::env(GATE_SPEF_DIR)
+set nominal $::env(GATE_SPEF_DIR)/nominal.spef
+extract_parasitics -ext_model_file $::env(GATE_RCX_RULES)
+write_spef $nominal
+
+proc corner_spef {nominal spef scale pad_nets} {
+    set in [open $nominal]
+    set out [open $spef w]
+    set names [dict create]
+    set pad 0
+    set skip 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            set line "*C_UNIT [expr {$scale * [lindex $line 1]}] [lindex $line 2]"
+        } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+            dict set names $key [string map {\\ {}} $name]
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+            set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+            set pad [dict exists $pad_nets $name]
+            if {$pad} {
+                set line "*D_NET $key 0"
+            }
+        } elseif {$pad && ($line eq "*CAP" || $line eq "*RES")} {
+            set skip 1
+        } elseif {$line eq "*END"} {
+            set pad 0
+            set skip 0
+        }
+        if {!$skip} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+}
+
+set scales $::env(GATE_RC_SCALES)
+dict for {corner scale} $scales {
+    set spef $::env(GATE_SPEF_DIR)/$corner.spef
+    corner_spef $nominal $spef $scale $pad_nets
+    read_spef {*}[expr {[dict size $scales] > 1 ? [list -corner $corner] : {}}] $spef
+}
+
 # SLACK
-estimate_parasitics -placement
 set report [open $::env(GATE_REPORT) w]
 # Internal times are in seconds.
 puts $report "setup_slack_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]]"
 puts $report "setup_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_cmd max]}]]"
+puts $report "pad_nets [dict size $pad_nets]"
 close $report
 report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay max
+report_parasitic_annotation
