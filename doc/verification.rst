@@ -904,17 +904,22 @@ Flat timing
 
 Sign-off reads the partitions at the top by their timing views. ``make
 flat-timing`` checks those views. It times the top's routed netlist and the
-partition's final netlist together, with each level's SPEF (``make chip-spef``
-and ``make demod-spef`` write one for each corner), in every mode at the slow
-and fast corners, for setup and hold, under each mode's constraints. The same
-sessions with the views in place of the partition's netlist give the views'
-reading beside it. ``flow/check_flat_timing.py`` prints both readings and
-fails when a mode or corner is missing or cut short, when a line that it
-looks for cannot be read, when a driver on a net has no parasitics, and on
-any negative slack whose key (``flat-timing-<mode>-<corner>-setup``,
-``-hold`` or ``-parasitics``) is not in the pending list. A listed key whose
-slack is met fails too, so that its row is removed. The chip's sign-off
-target runs it, and CI does not.
+partition's final netlist together, in every mode at the slow and fast
+corners, for setup and hold, under each mode's constraints. Both netlists
+and each corner's SPEF are taken from the levels' whole sign-off runs
+(``FLAT_SIGNOFF_TOP`` and ``FLAT_SIGNOFF_PARTITION``), so flat timing reads
+the extraction that sign-off judges, at maximum RC for the slow corner and
+minimum RC for the fast one, and the target fails at once when a run's files
+are missing. The same sessions with the views in place of the partition's
+netlist give the views' reading beside it. ``flow/check_flat_timing.py``
+prints both readings and fails when a mode or corner is missing or cut
+short, when a line that it looks for cannot be read, when a driver on a net
+has no parasitics, and on any negative setup or hold slack of the flat
+reading, whether the pending list names it or not. The pad nets, which
+sign-off's extraction leaves out, are counted apart and pass. A pending
+``flat-timing-`` row whose slack is met fails too, so that it is removed.
+The views' reading is shown and not judged. The chip's sign-off target runs
+the check after both whole runs, and CI does not.
 
 On the layouts of commit 58ee032, with the flow of commit a9a2980, flat
 timing found the following (flat timing record):
@@ -933,10 +938,30 @@ timing found the following (flat timing record):
 - Inside the partitions, flat timing agrees with each partition alone within
   3 ps.
 
-Each miss stands in the pending list. The project's SPEF comes from the
-router's nominal extraction, which gives each bond pad 1.5 pF, so its
-figures at the pads are about 2 ns worse than with sign-off's extraction.
-The record gives both.
+These misses were closed in the top's flow. The last one, the test-mode
+reset at the shift mode's slow corner (-0.085 ns), came from the router's own
+extraction, which gives each bond pad 1.5 pF. On the layouts of commit
+e6e8873 with sign-off's parasitics, every mode and corner meets: func setup
++0.128 ns, fast hold +0.077 ns and the shift reset +2.488 ns (flat timing
+record). The check failed on the router's SPEF in place of sign-off's and on
+a missing run.
+
+Routed timing gate
+------------------
+
+CI times each level's routed database in the functional mode (``make
+ci-gate``, or ``make timing-gate`` on databases that lie there already) and
+fails on negative setup slack, unconstrained endpoints, unclocked registers
+and router violations that the pending list does not name, and on a listed
+``gate-`` row under which nothing is found. The gate extracts the routed
+wires with the kit's rules, scales each corner's capacitance as sign-off
+does (1.12 and 0.88), leaves the pad nets without wire and propagates the
+clocks, and the top reads the same cell Liberty as sign-off. On the layouts
+of commit e6e8873 the top read +0.163 ns against sign-off's +0.147 ns, where
+the placement estimate with ideal clocks had read -0.379 ns. The partition
+reads +0.034 ns against +0.129 ns, because the router's extraction gives
+its nets 4.0% more capacitance than sign-off's (routed timing gate record).
+The gate does not time hold, the test modes or the typical corner.
 
 Unit tests
 ----------
@@ -1313,8 +1338,12 @@ Weaknesses
 - Screening keeps only channels on which the reference meets the tolerances
   with margin. It has redrawn no burst so far, but a change of seeds can make
   it redraw some.
-- Flat timing reads the project's nominal extraction at both corners, and
-  times neither the typical corner nor crosstalk.
+- Flat timing times neither the typical corner nor crosstalk. Its views'
+  reading gives the test-mode reset into a partition's ``core_rst_n`` pin
+  0.82 ns less slack in shift than sign-off does (+0.104 against
+  +0.926 ns), which is not yet explained.
+- The routed gate reads the partition 95 ps under sign-off, since the
+  router's extraction is not sign-off's.
 - The deck's raw output on the chip's merged GDS holds markers inside the
   partitions on drawn layers (1,568 M2.d, 522 M3.d, 96 M4.d, 390 NW.b1 and a
   few more), which sign-off does not count, since it takes the partition as a

@@ -110,8 +110,8 @@ Checks
 (``FAIL gate-brx_chip-route-setup: worst setup slack -0.379 ns``) once the
 row was gone, and on the new report while the row was still listed
 (``nothing found, so its pending row must go``). ``make timing-gate`` with
-``CHIP`` naming a folder without a database stopped with exit 2 (``ORD-0007
-... 10_route.odb does not exist``).
+``CHIP`` naming a folder without a database stopped with exit 2 when the
+top's session could not read it.
 
 Not run
 -------

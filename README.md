@@ -39,7 +39,7 @@ source.
 | partition utilization at start | 64% | 75.5% in 1335 x 640 um; 64% needs 1335 x 718 um and a die of 8.31 mm2 | layout check, open |
 | channel between partitions | <= 30 um | 29.6 to 29.8 um | chip floorplan check |
 | setup, hold (slow, fast) | >= 0 | partition +0.129 ns, +0.097 ns; chip +0.147 ns, +0.091 ns | sign-off slack |
-| flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing`, sign-off's SPEF on the layouts of commit c56fe72 and the project's again on those of commit 9208008, open |
+| flat timing across the hierarchy | >= 0 | every mode and corner met (func setup +0.128 ns, hold +0.077 ns, shift reset +2.488 ns) | `make flat-timing` on both levels' sign-off netlists and SPEF, layouts of commit e6e8873, check of commit adf373f |
 | static IR drop | 0.6% partition, 1.0% top | partition 0.034%, top 0.652%; 0.85% for both at 1.25 times the workload's power | sign-off ir |
 | decap | 4% of cells, in every 100 um square | partition 4.98%, 5 of 5,590 windows without, 878 under 4%; top 7.29%, 16 of 8,667 without, 91 under 4% | layout check of commit ae238d9, open |
 | spare cells | 1% of instances, within 200 um | partition 1.54%, 173 um; top 3.51%, 140 um | layout check of commit ae238d9 |
@@ -79,9 +79,7 @@ Open (`signoff/pending`):
   no effect at the pins that the documents define within the bench's length.
 - Decap windows at both levels: 16 windows of the top without decap, each
   with its logic in one row at the spine's lower edge, 5 in the partition's
-  SRAM pin bands, and windows under 4% mostly at the SRAM pin fronts. Flat
-  timing of the test-mode reset misses with the project's own extraction
-  only.
+  SRAM pin bands, and windows under 4% mostly at the SRAM pin fronts.
 
 ## Using it
 
@@ -90,7 +88,8 @@ place-and-route, simulation and equivalence tools listed in
 `tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3 with numpy and
 pytest.
 
-The test command, which CI runs, is
+The test command, which CI runs after `tools/check_tools.sh` has found
+every tool on the path, is
 
     make ci
 
@@ -98,14 +97,16 @@ It runs the model's tests, the unit testbenches of both levels, the layout
 and flat timing checks' own cases,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow of both levels through detailed routing, the routed-timing and router
-gate against `signoff/pending`, `signoff run --early` on each placed DEF, the
+gate against `signoff/pending` on extracted wires (`make timing-gate` runs
+it alone on the routed databases), `signoff run --early` on each placed DEF, the
 floorplan and scan checks of both levels, and the equivalence proofs of both
 last netlists. It took 21 minutes on a clean checkout of commit 5b11812.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of each with the project's own checks: the floorplan checks,
 `make demod-check-layout` and `make chip-check-layout` (utilization, channel,
-decap, spare cells and the IR-drop split), `make flat-timing`, the gate-level
+decap, spare cells and the IR-drop split), `make flat-timing` on both
+levels' sign-off netlists and SPEF, the gate-level
 scan, BIST and reset simulations (`make gate-demod gate-chip`) and the
 equivalence proofs. `make demod-spef chip-spef` writes the SPEF views.
 
