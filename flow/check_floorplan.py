@@ -8,10 +8,11 @@ import check_layout
 # TARGETS
 # The architecture's partition frame, floorplan and scan plan, and the specification's routing layers.
 DIE_UM = (0.0, 0.0, 1335.0, 570.0)
-# The routed trials put the SRAM pins' fan-out within 8 um of the pin edge, and cells need 2 um beside a macro wall.
-HALO_PINS_RANGE_UM = (8.0, 40.0)
+# With the SRAMs clocked ahead of their input registers, rows 4 um from their pin edges routed without a band,
+# and cells need 2 um beside a macro wall.
+HALO_PINS_RANGE_UM = (4.0, 40.0)
 HALO_SIDE_RANGE_UM = (2.0, 40.0)
-PIN_BAND_MIN_UM = 10.0
+PIN_BAND_MIN_UM = 0.0
 PIN_LAYERS = {"Metal2", "Metal3"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]

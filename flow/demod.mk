@@ -32,21 +32,22 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 s
 export SYNTH_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
-# The outline keeps the architecture's 1335 um width. Its height of 640 um is the least in which the RTL's cells
-# pass repair under 85% of the rows and route (the partition floorplan record); the architecture's 570 um held
-# 92% of the rows before any buffer. Core rows stop one row short of the north and south edges.
+# The outline is the height that the chip's 7 mm2 die leaves each partition row and the width that the side
+# corridors leave (the specification's floorplan section). Core rows stop one row short of the north and south
+# edges.
 DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_SIDE MACRO_HALO_PINS MACRO_PIN_BAND \
     PIN_LAYER PIN_WINDOW_MARGIN \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
     PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
-export DIE_AREA = 0 0 1335 640
+export DIE_AREA = 0 0 1359.36 589.68
 export CORE_MARGIN_X = 2.88
 export CORE_MARGIN_Y = 3.78
-# The SRAM pins' routes spread on Metal3 and Metal5 within 8 um of the pin edge, so the rows stop 8 um short of
-# it, and a band of 10 um beyond stays half empty. The sides carry no pins and keep 5 um.
+# With the SRAMs clocked ahead of their input registers, few hold buffers stand in front of their pins, and
+# rows 4 um from the pin edge routed without a band kept half empty (partition area record). The sides carry
+# no pins and keep 5 um.
 export MACRO_HALO_SIDE = 5
-export MACRO_HALO_PINS = 8
-export MACRO_PIN_BAND = 10
+export MACRO_HALO_PINS = 4
+export MACRO_PIN_BAND = 0
 export PIN_LAYER = Metal2
 export PIN_WINDOW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
@@ -70,9 +71,10 @@ DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER
     DECAP_TILE DECAP_SHARE DECAP_PITCH
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
-# A grid of 190 um leaves every point of the core within 188 um of a cluster's centre, under the 200 um that
-# the specification allows. Clock and hold buffers come later, so the clusters take 1.2% of the instances here.
-export SPARE_PITCH = 190
+# A grid of 196 um gives seven columns and three lines of clusters, which leave every point of the core within
+# 195 um of a cluster's centre, under the 200 um that the specification allows. Clock and hold buffers come
+# later, so the clusters take 1.2% of the instances here.
+export SPARE_PITCH = 196
 export SPARE_SHARE = 0.012
 # Every 100 um square holds a whole tile of 50 um, so the share in each tile holds in every square. The share
 # stands above the specification's 4% by the buffers that the tree and repairs add later.
@@ -81,20 +83,25 @@ export DECAP_SHARE = 0.05
 export DECAP_PITCH = 60
 
 # REPAIR SETTINGS
-DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION
 export SETUP_SLACK_MARGIN = 0.0
+# The electrical repair may fill the rows to 95%: the outline routed at 93% (partition area record).
+export MAX_UTILIZATION = 95
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
 
 # CLOCK TREE SETTINGS
 # Hold into the SRAMs' inputs needs a tenth of a nanosecond in hand at sign-off.
 DEMOD_CTS_SETTINGS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN DONT_USE_CELLS
+    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN DONT_USE_CELLS SRAM_CLOCK_ADVANCE
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
+# The SRAMs' clock pins join a branch of the tree that arrives this much ahead of the registers at the slow
+# corner, which covers most of their input hold and gives the read paths as much again.
+export SRAM_CLOCK_ADVANCE = 0.6
 
 # ROUTING SETTINGS
 DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS \

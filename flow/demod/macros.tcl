@@ -60,7 +60,7 @@ cut_rows -halo_width_x $halo_side -halo_width_y $halo_pins
 # The band in front of each macro's pins is kept half empty for the hold buffers on its inputs and for the routes
 # into its pins.
 set band $::env(MACRO_PIN_BAND)
-foreach inst [concat $rings $table] {
+foreach inst [expr {$band > 0 ? [concat $rings $table] : {}}] {
     set box [$inst getBBox]
     set margin [expr {round($halo_pins * $dbu)}]
     set depth [expr {round(($halo_pins + $band) * $dbu)}]

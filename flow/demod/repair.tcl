@@ -10,7 +10,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # ELECTRICAL REPAIR
 # The fanout limit also gives scan_en and the synchronized reset their buffer trees.
 estimate_parasitics -placement
-repair_design -max_utilization 85
+repair_design -max_utilization $::env(MAX_UTILIZATION)
 
 # SETUP REPAIR
 # Hold waits for the clock tree, since the clocks are still ideal here.
