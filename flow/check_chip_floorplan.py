@@ -3,41 +3,55 @@
 to its row fill."""
 
 import argparse
+import math
 import re
 import sys
 import tomllib
 from collections import defaultdict
 
-DIE = [3440.0, 2030.0]
+DIE = [0.0, 0.0]
 MAX_DIE_AREA_UM2 = 7.0e6
 TOLERANCE = 0.5
 MAX_CHANNEL = 30.0
-SPINE = [930.0, 1100.0]
+SPINE = [0.0, 0.0]
 ROW_HEIGHT = 3.78
-CORE_BOTTOM = 340.2
+PAD_DEPTH = 180.0
+BOND_PAD = 70.0
+PAD_EDGE = [0.0]
 
-# Lower left corner and orientation of each partition in the floorplan, for partitions of 570 um and a spine of
-# 170 um. The heights of the rows follow from the partition's abstract and the spine setting (set_heights).
-PARTITIONS = {
-    "u_demod0": (370.0, 360.0, "N"),
-    "u_demod1": (1735.0, 360.0, "N"),
-    "u_demod2": (370.0, 1100.0, "FS"),
-    "u_demod3": (1735.0, 1100.0, "FS"),
-}
+# Lower left corner and orientation of each partition. The positions follow from the floorplan settings and the
+# partition's abstract (set_floorplan), computed here on their own from the same rules as the floorplan script.
+PARTITIONS = {"u_demod0": None, "u_demod1": None, "u_demod2": None, "u_demod3": None}
 
 
-def on_rows(value):
-    return CORE_BOTTOM + ROW_HEIGHT * round((value - CORE_BOTTOM) / ROW_HEIGHT + 1e-9)
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        if "=" in line:
+            name, value = line.strip().split("=", 1)
+            settings[name] = float(value)
+    return settings
 
 
-# The core holds the south and north strips of 20 um, two partition rows and the spine, on the row grid.
-def set_heights(partition_height, spine_height):
-    core_top = CORE_BOTTOM + ROW_HEIGHT * round((40.0 + 2 * partition_height + spine_height) / ROW_HEIGHT)
-    DIE[1] = float(round(core_top + 340.34))
-    SPINE[0] = on_rows(CORE_BOTTOM + 20.0 + partition_height)
-    SPINE[1] = on_rows(SPINE[0] + spine_height)
-    for name, (x, _, orient) in PARTITIONS.items():
-        PARTITIONS[name] = (x, SPINE[0] - partition_height if orient == "N" else SPINE[1], orient)
+def set_floorplan(settings, partition_width, partition_height):
+    pad_offset = settings["CHIP_SEAL_SPACE"] + BOND_PAD
+    inner = pad_offset + PAD_DEPTH + settings["CHIP_RING_GAP"]
+    PAD_EDGE[0] = pad_offset + PAD_DEPTH
+    DIE[0] = 35 * 80.0 + 2 * (PAD_DEPTH + pad_offset)
+    core_left = 0.48 * math.ceil(inner / 0.48 - 1e-9)
+    core_bottom = ROW_HEIGHT * math.ceil(inner / ROW_HEIGHT - 1e-9)
+    core_width = 0.48 * math.floor((DIE[0] - 2 * core_left) / 0.48 + 1e-9)
+    SPINE[0] = core_bottom + ROW_HEIGHT * math.ceil((settings["CHIP_SOUTH_STRIP"] + partition_height) / ROW_HEIGHT - 1e-9)
+    SPINE[1] = SPINE[0] + ROW_HEIGHT * round(settings["CHIP_SPINE_HEIGHT"] / ROW_HEIGHT)
+    core_top = ROW_HEIGHT * math.ceil((SPINE[1] + partition_height) / ROW_HEIGHT - 1e-9)
+    DIE[1] = float(math.ceil(core_top + settings["CHIP_RING_GAP"] + PAD_DEPTH + pad_offset))
+    corridor = (core_width - 2 * partition_width - settings["CHIP_CHANNEL"]) / 2
+    west = 0.48 * round((core_left + corridor) / 0.48)
+    east = 0.48 * round((west + partition_width + settings["CHIP_CHANNEL"]) / 0.48)
+    PARTITIONS["u_demod0"] = (west, SPINE[0] - partition_height, "N")
+    PARTITIONS["u_demod1"] = (east, SPINE[0] - partition_height, "N")
+    PARTITIONS["u_demod2"] = (west, SPINE[1], "FS")
+    PARTITIONS["u_demod3"] = (east, SPINE[1], "FS")
 
 SOUTH_ROW = (["smp_clk"] + [f"smp_i[{b}]" for b in range(9, -1, -1)]
              + [f"smp_q[{b}]" for b in range(9, -1, -1)]
@@ -257,13 +271,13 @@ def pad_of_port(design):
 
 def side_of(design, sizes, name):
     x0, y0, x1, y1, _ = placed_box(design, sizes, name)
-    if y1 <= 320.0 + TOLERANCE:
+    if y1 <= PAD_EDGE[0] + TOLERANCE:
         return "south"
-    if y0 >= DIE[1] - 320.0 - TOLERANCE:
+    if y0 >= DIE[1] - PAD_EDGE[0] - TOLERANCE:
         return "north"
-    if x1 <= 320.0 + TOLERANCE:
+    if x1 <= PAD_EDGE[0] + TOLERANCE:
         return "west"
-    if x0 >= DIE[0] - 320.0 - TOLERANCE:
+    if x0 >= DIE[0] - PAD_EDGE[0] - TOLERANCE:
         return "east"
     return "core"
 
@@ -445,7 +459,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--max-utilization", type=float, default=80.0)
     parser.add_argument("--routed", action="store_true", help="also hold the row fill of a routed DEF")
-    parser.add_argument("--spine-height", type=float, required=True)
+    parser.add_argument("--settings", required=True, help="the chip flow's floorplan settings")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
@@ -456,7 +470,7 @@ def main():
     if "brx_demod" not in sizes:
         fail("no abstract of brx_demod among the LEFs")
     else:
-        set_heights(sizes["brx_demod"][1], args.spine_height)
+        set_floorplan(read_settings(args.settings), *sizes["brx_demod"])
     design = read_def(args.def_file)
     limits = tomllib.load(open(args.limits, "rb"))
     if not failures:

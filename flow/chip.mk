@@ -53,11 +53,17 @@ CHIP_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_si
 CHIP_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
-# The die's height follows from the spine and the partition's abstract. The
-# architecture's spine of 170 um overflowed in global routing, and 260 um
-# routed with the partitions' abstracts (chip congestion record).
-CHIP_FLOORPLAN_SETTINGS = CHIP_SPINE_HEIGHT
-CHIP_SPINE_HEIGHT = 260
+# The seal ring as the kit draws it ends 36.4 um inside the die edge, and the
+# deck keeps bond pads 7.5 um clear of it (Pad.d), so the bond pads stand
+# 44 um in. The core ring of 16 um stands 2 um clear of the pad cells. The
+# south strip holds one row of repeaters for the buses that run along it, and
+# the spine's height is derived in the specification's floorplan section.
+CHIP_FLOORPLAN_SETTINGS = CHIP_SEAL_SPACE CHIP_RING_GAP CHIP_SOUTH_STRIP CHIP_CHANNEL CHIP_SPINE_HEIGHT
+CHIP_SEAL_SPACE = 44
+CHIP_RING_GAP = 18
+CHIP_SOUTH_STRIP = 0
+CHIP_CHANNEL = 29.76
+CHIP_SPINE_HEIGHT = 257.04
 
 # SCAN SETTINGS
 CHIP_SCAN_SETTINGS = CHIP_SCAN_FLOPS
@@ -187,7 +193,8 @@ CHIP_LOAD = $(CHIP_SCRIPTS)/load.tcl
 chip_inputs = $(call chip_stamp,$(1) $(CHIP_LOAD) $(CHIP_FUNC_SDC)) $(CHIP_VIEW_STAMPS) \
     $(addprefix $(CHIP)/settings/,$(addsuffix .txt,$(2)))
 
-CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CHIP_SPINE_HEIGHT) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
+CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CHIP_SPINE_HEIGHT) \
+    CHIP_SEAL_SPACE=$(CHIP_SEAL_SPACE) CHIP_RING_GAP=$(CHIP_RING_GAP) CHIP_SOUTH_STRIP=$(CHIP_SOUTH_STRIP) CHIP_CHANNEL=$(CHIP_CHANNEL) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
     PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_SRAM_LEF=$(CHIP_SRAM_LEF) CHIP_PARTITION_LEF=$(CHIP_PARTITION_LEF) \
     CHIP_LIBS_SLOW="$(CHIP_LIBS_SLOW)" CHIP_LIBS_FAST="$(CHIP_LIBS_FAST)" \
     CHIP_SCAN_FLOPS="$(CHIP_SCAN_FLOPS)" CHIP_PLACE_DENSITY=$(CHIP_PLACE_DENSITY) CHIP_PLACE_SEED=$(CHIP_PLACE_SEED) \
@@ -321,8 +328,8 @@ chip-global-route: $(CHIP)/9_global_route.odb
 chip-route: $(CHIP)/10_route.def
 chip-gds: $(CHIP_FINAL)/brx_chip.def $(CHIP_FINAL)/brx_chip.gds
 chip-spef: $(foreach c,slow typ fast,$(CHIP_FINAL)/brx_chip_$(c).spef)
-chip-check: $(CHIP)/7_placed.def
-	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) --spine-height $(CHIP_SPINE_HEIGHT) --pending signoff/pending \
+chip-check: $(CHIP)/7_placed.def $(CHIP)/settings/floorplan.txt
+	python3 flow/check_chip_floorplan.py --def $(CHIP)/7_placed.def --netlist $(CHIP_NETLIST) --settings $(CHIP)/settings/floorplan.txt --pending signoff/pending \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))
 
 # The layout's own targets are read from whatever DEF and sign-off reports lie there, so that the check never
@@ -342,6 +349,6 @@ chip-check-layout:
 	exit $$status
 
 # The routed layout is also held to its row fill.
-chip-check-route: $(CHIP_FINAL)/brx_chip.def
-	python3 flow/check_chip_floorplan.py --def $< --netlist $(CHIP_NETLIST) --spine-height $(CHIP_SPINE_HEIGHT) --pending signoff/pending --routed \
+chip-check-route: $(CHIP_FINAL)/brx_chip.def $(CHIP)/settings/floorplan.txt
+	python3 flow/check_chip_floorplan.py --def $(CHIP_FINAL)/brx_chip.def --netlist $(CHIP_NETLIST) --settings $(CHIP)/settings/floorplan.txt --pending signoff/pending --routed \
 	    --limits signoff/brx_chip.limits.toml $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef))

@@ -5,18 +5,29 @@ read_sdc $::env(CHIP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # DIE AND CORE
-# The core's edges sit on the site and row grid near 340 um from the die edge,
-# so that cells, partition pins and tracks share one grid. The east edge stays
-# one site short of 3100 um, which keeps both corridors and both channels
-# under 30 um beside partitions of 1335 um.
-# The core holds the south and north strips of 20 um, two partition rows and
-# the spine, so its height follows the partition's abstract. Partitions of
-# 570 um and a spine of 170 um give the planned die of 3440 x 2030 um.
+# Outward from the core: the gap that holds the core ring, the 180 um pad
+# cells, the 70 um bond pads and the space to the die edge that the seal ring
+# and its clearance to the bond pads take. The south row of 35 pads of 80 um
+# between two corners sets the width. The core holds the south strip, two
+# partition rows and the spine, and the die ends one ring gap above the upper
+# partitions. The core's edges keep to the 0.48 um site pitch across and the
+# 3.78 um rows, so that cells, partition pins and tracks share one grid.
+set pad_depth 180
+set bond_pad 70
+set pad_offset [expr {$::env(CHIP_SEAL_SPACE) + $bond_pad}]
+set die_width [expr {35 * 80.0 + 2 * ($pad_depth + $pad_offset)}]
+set core_left [expr {0.48 * ceil(($pad_offset + $pad_depth + $::env(CHIP_RING_GAP)) / 0.48 - 1e-9)}]
+set core_bottom [expr {3.78 * ceil(($pad_offset + $pad_depth + $::env(CHIP_RING_GAP)) / 3.78 - 1e-9)}]
+set core_right [expr {$core_left + 0.48 * floor(($die_width - 2 * $core_left) / 0.48 + 1e-9)}]
 set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster brx_demod] getHeight]]
-set core_rows [expr {round((40.0 + 2 * $partition_height + $::env(CHIP_SPINE_HEIGHT)) / 3.78)}]
-set core_top [expr {340.2 + 3.78 * $core_rows}]
-set die_height [expr {round($core_top + 340.34)}]
-initialize_floorplan -die_area [list 0 0 3440 $die_height] -core_area [list 340.32 340.2 3099.36 $core_top] -site CoreSite
+set spine_bottom [expr {$core_bottom + 3.78 * ceil(($::env(CHIP_SOUTH_STRIP) + $partition_height) / 3.78 - 1e-9)}]
+set spine_top [expr {$spine_bottom + 3.78 * round($::env(CHIP_SPINE_HEIGHT) / 3.78)}]
+set core_top [expr {3.78 * ceil(($spine_top + $partition_height) / 3.78 - 1e-9)}]
+set die_height [expr {int(ceil($core_top + $::env(CHIP_RING_GAP) + $pad_depth + $pad_offset))}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_left $core_bottom $core_right $core_top] \
+    -site CoreSite
+puts [format "die %.2f x %.2f um, %.0f um2; core %.2f %.2f to %.2f %.2f; spine %.2f to %.2f um" $die_width $die_height \
+    [expr {$die_width * $die_height}] $core_left $core_bottom $core_right $core_top $spine_bottom $spine_top]
 
 # TRACKS
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

@@ -47,12 +47,18 @@ proc on_grid {value origin pitch rounding} {
 
 # PARTITIONS
 # Lower row at R0 and upper row at MX, so that every partition's port edge
-# faces the spine. The channel between the two of a row stays under 30 um.
-set spine_bottom [on_grid [expr {$core_bottom + 20 + $demod_height}] $core_bottom 3.78 round]
+# faces the spine. The two of a row stand CHIP_CHANNEL apart, and the side
+# corridors share what is left of the core's width.
+set spine_bottom [on_grid [expr {$core_bottom + $::env(CHIP_SOUTH_STRIP) + $demod_height - 1e-6}] $core_bottom 3.78 ceil]
 set spine_top [on_grid [expr {$spine_bottom + $::env(CHIP_SPINE_HEIGHT)}] $core_bottom 3.78 round]
-set west_x [on_grid 370 0 0.48 round]
-set east_x [on_grid [expr {$west_x + $demod_width + 30}] 0 0.48 floor]
-
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set corridor [expr {($core_width - 2 * $demod_width - $::env(CHIP_CHANNEL)) / 2}]
+if {$corridor < 0} {
+    error "floorplan: two partitions of $demod_width um and a channel of $::env(CHIP_CHANNEL) um exceed the core's $core_width um"
+}
+set west_x [on_grid [expr {$core_left + $corridor}] 0 0.48 round]
+set east_x [on_grid [expr {$west_x + $demod_width + $::env(CHIP_CHANNEL)}] 0 0.48 round]
 foreach name $partitions {
     set number [string index $name end]
     set x [expr {$number % 2 ? $east_x : $west_x}]

@@ -1,8 +1,9 @@
 # PAD SITES
-# The ring sits 140 um inside the die edge: 70 um of seal ring, then the 70 um bond pads.
-make_fake_io_site -name IOLibSite -width 1 -height 180
-make_fake_io_site -name IOLibCSite -width 180 -height 180
-make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
+# The pad cells stand inside the bond pads, which stand inside the seal ring
+# and its clearance (floorplan.tcl).
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $pad_offset
 
 # PAD SUPPLIES
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
@@ -84,8 +85,11 @@ proc pad_instance {port} {
 }
 
 # PAD PLACEMENT
-foreach {row pads start length} [list IO_SOUTH $south_pads 320 2800 IO_NORTH $north_pads 320 2800 \
-                                                                            IO_WEST $west_pads 320 1390 IO_EAST $east_pads 320 1390] {
+set row_start [expr {$pad_offset + $pad_depth}]
+set across [expr {int($die_width - 2 * $row_start)}]
+set along [expr {int($die_height - 2 * $row_start)}]
+foreach {row pads start length} [list IO_SOUTH $south_pads $row_start $across IO_NORTH $north_pads $row_start $across \
+                                     IO_WEST $west_pads $row_start $along IO_EAST $east_pads $row_start $along] {
     set count [llength $pads]
     set gap [expr {($length - 80 * $count) / ($count + 1)}]
     set margin [expr {($length - 80 * $count - $gap * ($count - 1)) / 2}]
@@ -95,7 +99,7 @@ foreach {row pads start length} [list IO_SOUTH $south_pads 320 2800 IO_NORTH $no
             set mirror [expr {$row eq "IO_SOUTH" && $port in $south_mirrored ? "-mirror" : ""}]
             place_pad -row $row -location $location {*}$mirror [pad_instance $port]
         }
-        incr location [expr {80 + $gap}]
+        set location [expr {$location + 80 + $gap}]
     }
 }
 foreach {supply names} [array get supply_pads] {

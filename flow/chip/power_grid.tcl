@@ -8,16 +8,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE RING AND CORE GRID
-# The ring fills the 20 um between the pad ring and the core rows and takes
-# the pads' core supply rails. TopMetal1 pairs are 75.82 um apart, so that one
-# pair lands in each side corridor and in both channels; over the partitions
-# they give way to the partitions' own TopMetal1. TopMetal2 crosses the whole
-# core.
+# The ring fills the gap between the pad ring and the core rows, 2 um clear of
+# the pad cells, and takes the pads' core supply rails. TopMetal1 pairs stand
+# 75.82 um apart, one of them centred in the channel between the partitions of
+# a row; over the partitions they give way to the partitions' own TopMetal1.
+# The narrow side corridors take their supply from the ring. TopMetal2
+# crosses the whole core.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 7 -spacings 2 -core_offsets 2 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 6 -spacings 2 -core_offsets 2 \
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4 -spacing 4 -pitch 75.82 -offset 8.88 \
+set tm1_pitch 75.82
+set channel_middle [expr {$west_x + $demod_width + $::env(CHIP_CHANNEL) / 2.0 - $core_left}]
+set tm1_offset [expr {round(100 * fmod($channel_middle - 6.0, $tm1_pitch)) / 100.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4 -spacing 4 -pitch $tm1_pitch -offset $tm1_offset \
     -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10 -spacing 10 -pitch 40 -offset 10 \
     -extend_to_core_ring
