@@ -276,15 +276,10 @@ def check_final_utilization(check, design):
                f"{area:.0f} um2 over {rows:.0f} um2 of rows), recorded only")
 
 
-def check_decap(check, design):
+def decap_windows(design):
+    """Logic and decap of every window, each array indexed by the window's lower-left bin."""
     decaps = standard_cells(design, ("decap",))
     logic = standard_cells(design, ("logic",))
-    cell_area = sum(c["area"] for c in standard_cells(design, ("logic", "spare", "spare tie", "physical")))
-    decap_area = sum(c["area"] for c in decaps)
-    share = decap_area / cell_area if cell_area else 0.0
-    check.item("decap share", share >= DECAP_SHARE,
-               f"{100 * share:.2f}% ({len(decaps)} cells, {decap_area:.0f} um2 against {cell_area:.0f} um2 of other "
-               f"standard cells), target at least {100 * DECAP_SHARE:.0f}%")
 
     # Cells count in a window by their centres, on bins of the window's step.
     core = core_box(design)
@@ -312,6 +307,23 @@ def check_decap(check, design):
     holding = logic_count > 0.5
     lacking = holding & (decap_count < 0.5)
     ratio = numpy.where(holding, numpy.clip(decap_area, 0, None) / numpy.where(holding, logic_area, 1.0), numpy.inf)
+    return {"core": core, "logic_count": logic_count, "decap_count": decap_count, "logic_area": logic_area,
+            "decap_area": decap_area, "holding": holding, "lacking": lacking, "ratio": ratio}
+
+
+def check_decap(check, design):
+    decaps = standard_cells(design, ("decap",))
+    logic = standard_cells(design, ("logic",))
+    cell_area = sum(c["area"] for c in standard_cells(design, ("logic", "spare", "spare tie", "physical")))
+    decap_area = sum(c["area"] for c in decaps)
+    share = decap_area / cell_area if cell_area else 0.0
+    check.item("decap share", share >= DECAP_SHARE,
+               f"{100 * share:.2f}% ({len(decaps)} cells, {decap_area:.0f} um2 against {cell_area:.0f} um2 of other "
+               f"standard cells), target at least {100 * DECAP_SHARE:.0f}%")
+
+    windows = decap_windows(design)
+    core, logic_count, decap_count = windows["core"], windows["logic_count"], windows["decap_count"]
+    logic_area, holding, lacking, ratio = windows["logic_area"], windows["holding"], windows["lacking"], windows["ratio"]
     if not holding.any():
         check.item("decap in every window", False, "no window holds logic")
         return
