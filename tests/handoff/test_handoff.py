@@ -1,0 +1,190 @@
+import argparse
+import hashlib
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
+import handoff  # noqa: E402
+
+CELLS_LEF = """MACRO inv
+  PIN A
+    USE SIGNAL ;
+  END A
+  PIN VDD
+    USE POWER ;
+  END VDD
+END inv
+MACRO fill
+  PIN VDD
+    USE POWER ;
+  END VDD
+END fill
+"""
+
+PARTITION_LEF = """MACRO brx_demod
+  CLASS BLOCK ;
+  PIN a
+    ANTENNAGATEAREA 0.1 LAYER Metal2 ;
+  END a
+END brx_demod
+"""
+
+DEMOD_NETLIST = """module brx_demod (a);
+ input a;
+ wire n1;
+ inv u1 (.A(a));
+ fill f1 ();
+endmodule
+"""
+
+CHIP_NETLIST = """module brx_chip (a);
+ input a;
+ wire n2;
+ brx_demod u_demod0 (.a(a));
+ inv u2 (.A(n2));
+endmodule
+"""
+
+SPEF = """*SPEF "ieee 1481-1999"
+*DESIGN "{design}"
+*NAME_MAP
+*1 {name}
+*2 a
+*PORTS
+"""
+
+
+def write(path, text):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    return path
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+@pytest.fixture
+def tree(tmp_path):
+    build = tmp_path / "build"
+    demod, chip, views = build / "demod", build / "chip", build / "demod/views"
+    constraints = tmp_path / "constraints"
+    signoff = {level: build / f"signoff/brx_{level}" for level in ("demod", "chip")}
+    lef = write(tmp_path / "cells.lef", CELLS_LEF)
+
+    write(demod / "final/brx_demod.gds", "partition layout")
+    write(demod / "final/brx_demod.def", "partition DEF")
+    write(demod / "final/brx_demod.v", DEMOD_NETLIST)
+    write(chip / "final/brx_chip.gds", "chip layout")
+    write(chip / "final/brx_chip.def", "chip DEF")
+    write(chip / "final/brx_chip.v", CHIP_NETLIST)
+    write(views / "brx_demod.lef", PARTITION_LEF)
+    for corner, (volts, degrees) in handoff.CORNERS.items():
+        write(views / f"brx_demod_{corner}.lib",
+              f"library (brx_demod_{corner}) {{\n  nom_temperature : {degrees};\n  nom_voltage : {volts};\n}}\n")
+        write(views / f"brx_demod_{corner}.spef", SPEF.format(design="brx_demod", name="u1"))
+        write(chip / f"final/brx_chip_{corner}.spef", SPEF.format(design="brx_chip", name="u_demod0"))
+    for name in ("brx_demod.lef", "brx_demod_slow.lib", "brx_demod_fast.lib"):
+        stamp = hashlib.md5((views / name).read_bytes()).hexdigest()
+        write(chip / f"stamps/views/{name}", f"{stamp}  -\n")
+    for level in ("demod", "chip"):
+        for mode in handoff.MODES:
+            write(constraints / f"brx_{level}_{mode}.sdc", f"# {level} {mode}\n")
+
+    write(signoff["demod"] / "layout/final.pg.v", "module brx_demod (VDD, VSS, a);\nendmodule\n")
+    write(signoff["chip"] / "layout/final.pg.v",
+          "module brx_chip (VDD, VSS, a);\n" + "".join(
+              f" brx_demod u_demod{n} (.a(a),\n    .VDD(VDD),\n    .VSS(VSS));\n" for n in range(4)) + "endmodule\n")
+    write(signoff["demod"] / "layout/final.v", "module brx_demod (a);\n inv u1 (.A(a));\nendmodule\n")
+    write(signoff["chip"] / "layout/final.v", CHIP_NETLIST)
+    for level in ("demod", "chip"):
+        write(signoff[level] / "layout/export.tcl", f'set ::so::def "/x/build/{level}/final/brx_{level}.def"\n')
+        for rail in ("VDD", "VSS"):
+            write(signoff[level] / f"ir/{rail}.voltage.csv", "Instance,Voltage\nu1,1.19\n")
+            write(signoff[level] / f"ir/{rail}.tcl", 'set ::so::volts "1.2"\n')
+
+    # Sign-off's records of what it read
+    checks = {"lvs": {"status": "pass"}, "drc": {"status": "pass"}}
+    demod_inputs = {"build/demod/final/brx_demod.gds": digest(demod / "final/brx_demod.gds"),
+                    "build/demod/final/brx_demod.def": digest(demod / "final/brx_demod.def")}
+    demod_inputs.update({f"constraints/brx_demod_{m}.sdc": digest(constraints / f"brx_demod_{m}.sdc")
+                         for m in handoff.MODES})
+    write(signoff["demod"] / "report.json", json.dumps({"verdict": "PASS", "inputs": demod_inputs, "checks": checks}))
+    chip_inputs = {"build/chip/final/brx_chip.gds": digest(chip / "final/brx_chip.gds"),
+                   "build/chip/final/brx_chip.def": digest(chip / "final/brx_chip.def"),
+                   "build/demod/final/brx_demod.gds": digest(demod / "final/brx_demod.gds"),
+                   "build/demod/views/brx_demod.lef": digest(views / "brx_demod.lef"),
+                   "build/signoff/brx_demod/report.json": digest(signoff["demod"] / "report.json")}
+    chip_inputs.update({f"build/demod/views/brx_demod_{c}.lib": digest(views / f"brx_demod_{c}.lib")
+                        for c in handoff.CORNERS})
+    chip_inputs.update({f"constraints/brx_chip_{m}.sdc": digest(constraints / f"brx_chip_{m}.sdc")
+                        for m in handoff.MODES})
+    write(signoff["chip"] / "report.json", json.dumps({"verdict": "OPEN", "inputs": chip_inputs, "checks": checks}))
+
+    args = argparse.Namespace(out=str(tmp_path / "handoff"), demod=str(demod), chip=str(chip), demod_views=str(views),
+                              demod_signoff=str(signoff["demod"]), chip_signoff=str(signoff["chip"]),
+                              constraints=str(constraints), demod_lef=[str(lef)], chip_lef=[str(lef)],
+                              commit="0000000", demod_run_commit="0000000", chip_run_commit="0000000")
+    handoff.collect(args)
+    for name in ("brx_demod_spares.csv", "brx_chip_spares.csv", "brx_demod_spares.txt", "brx_chip_spares.txt",
+                 "brx_demod_ir.txt", "brx_chip_ir.txt", "ir_split.txt", "brx_demod_decap.txt", "brx_chip_decap.txt",
+                 "brx_demod_decap.png", "brx_chip_decap.png"):
+        write(tmp_path / "handoff/reports" / name, "report\n")
+    return args
+
+
+def edit(tree, source, target, old, new):
+    """Edits a source and its copy alike, as a hand-off of a changed source would hold it."""
+    for path in (Path(source), Path(tree.out) / target):
+        path.write_text(path.read_text().replace(old, new) if old else path.read_text() + new)
+    manifest = Path(tree.out) / "manifest.csv"
+    lines = [f"{target},{digest(Path(tree.out) / target)},{source}" if line.startswith(target + ",") else line
+             for line in manifest.read_text().splitlines()]
+    manifest.write_text("\n".join(lines) + "\n")
+
+
+def test_consistent_views_pass(tree):
+    assert handoff.check(tree) == 0
+
+
+def test_changed_view_fails(tree, capsys):
+    copy = Path(tree.out) / "partition/brx_demod.lef"
+    copy.write_text(copy.read_text().replace("0.1", "0.2"))
+    assert handoff.check(tree) == 1
+    assert "FAIL partition/brx_demod.lef differs from its source" in capsys.readouterr().out
+
+
+def test_source_unlike_signoff_fails(tree, capsys):
+    edit(tree, Path(tree.demod_views) / "brx_demod_slow.lib", "partition/brx_demod_slow.lib", None, "\n")
+    assert handoff.check(tree) == 1
+    output = capsys.readouterr().out
+    assert "FAIL partition/brx_demod_slow.lib" in output and "brx_chip's sign-off read" in output
+    assert "the view that the chip flow used" in output
+
+
+def test_wrong_corner_fails(tree, capsys):
+    edit(tree, Path(tree.demod_views) / "brx_demod_fast.lib", "partition/brx_demod_fast.lib", "1.32", "1.08")
+    assert handoff.check(tree) == 1
+    assert "FAIL partition/brx_demod_fast.lib is characterized at (1.08" in capsys.readouterr().out
+
+
+def test_missing_view_fails(tree, capsys):
+    (Path(tree.out) / "lvs/brx_chip.pg.v").unlink()
+    assert handoff.check(tree) == 1
+    assert "FAIL lvs/brx_chip.pg.v is missing" in capsys.readouterr().out
+
+
+def test_extra_logic_in_netlist_fails(tree, capsys):
+    edit(tree, Path(tree.demod) / "final/brx_demod.v", "netlist/brx_demod.v", " fill f1 ();",
+         " fill f1 ();\n inv u9 (.A(a));")
+    assert handoff.check(tree) == 1
+    assert "1 other extra" in capsys.readouterr().out
+
+
+def test_missing_input_stops_collection(tree):
+    (Path(tree.chip_signoff) / "ir/VSS.voltage.csv").unlink()
+    with pytest.raises(handoff.HandoffError, match="VSS.voltage.csv"):
+        handoff.collect(tree)
