@@ -1,11 +1,13 @@
 // Shifts test patterns through parallel scan chains and checks what comes out.
 module gate_scan_driver #(
-  parameter int    CHAINS = 4,
-  parameter string NAME   = "scan"
+  parameter int    CHAINS       = 4,
+  parameter int    ORDER_LENGTH = 1,
+  parameter string NAME         = "scan"
 ) (
-  input  logic              clk,
-  output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic                    clk,
+  output logic [CHAINS-1:0]       scan_in,
+  input  logic [CHAINS-1:0]       scan_out,
+  input  wire  [ORDER_LENGTH-1:0] order_q [CHAINS]  // each chain's flops from scan_in on
 );
 
   int passed = 0;
@@ -78,12 +80,25 @@ module gate_scan_driver #(
   // the bit driven at falling edge n is seen at falling edge n + length.
   logic seen [CHAINS][$];
 
+  // Every flop's output is also taken on a few falling edges once the chains are full of random bits. The flop at
+  // position k from scan_in then holds the bit driven k + 1 edges earlier, so a flop that is not where its stitch
+  // report puts it disagrees on about half of these snapshots.
+  localparam int SNAPSHOTS = 24;
+  int snapshot_cycle [SNAPSHOTS];
+  logic [ORDER_LENGTH-1:0] snapshot [CHAINS][SNAPSHOTS];
+
   task automatic shift_all();
     int cycles;
+    int first_snapshot;
     cycles = stream[0].size();
+    first_snapshot = RANDOM * segment_length + longest + 1;
     for (int chain = 0; chain < CHAINS; chain++) seen[chain].delete();
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
+      if (cycle >= first_snapshot && cycle < first_snapshot + SNAPSHOTS) begin
+        snapshot_cycle[cycle - first_snapshot] = cycle;
+        for (int chain = 0; chain < CHAINS; chain++) snapshot[chain][cycle - first_snapshot] = order_q[chain];
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain].push_back(scan_out[chain]);
         scan_in[chain] <= stream[chain][cycle];
@@ -126,12 +141,42 @@ module gate_scan_driver #(
                     chain, errors, first_error, first_error / segment_length));
   endtask
 
+  // Each flop named by the stitch report, in its place.
+  task automatic check_order(int chain);
+    int wrong;
+    int first_wrong;
+    bit bad;
+    wrong = 0;
+    first_wrong = -1;
+    if (expected[chain] > ORDER_LENGTH) begin
+      $fatal(1, "%s: chain %0d is %0d flops long, and the probes name %0d", NAME, chain, expected[chain], ORDER_LENGTH);
+    end
+    for (int position = 0; position < expected[chain]; position++) begin
+      bad = 0;
+      for (int index = 0; index < SNAPSHOTS; index++) begin
+        if (snapshot[chain][index][position] !== stream[chain][snapshot_cycle[index] - 1 - position]) bad = 1;
+      end
+      if (bad) begin
+        if (wrong == 0) first_wrong = position;
+        wrong++;
+      end
+    end
+    $display("%s: chain %0d order of %0d flops against the stitch report, %0d out of place", NAME, chain,
+             expected[chain], wrong);
+    check(wrong == 0,
+          $sformatf("%s: chain %0d has %0d flops out of their place or unknown, the first at position %0d from scan_in",
+                    NAME, chain, wrong, first_wrong));
+  endtask
+
   task automatic run();
     scan_in = '0;
     read_lengths();
     build_streams();
     shift_all();
-    for (int chain = 0; chain < CHAINS; chain++) check_chain(chain);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_chain(chain);
+      check_order(chain);
+    end
     $display("%s: %0d shifts a chain", NAME, stream[0].size());
   endtask
 

@@ -35,13 +35,19 @@ module tb_gate_scan_chip;
     .bist_fail  ()
   );
 
+  // FLOP PROBES
+  // The runner writes them from the stitch reports.
+  `include "scan_order.svh"
+
   gate_scan_driver #(
-    .CHAINS (8),
-    .NAME   ("tb_gate_scan_chip")
+    .CHAINS       (8),
+    .ORDER_LENGTH (ORDER_LENGTH),
+    .NAME         ("tb_gate_scan_chip")
   ) u_driver (
     .clk      (clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .order_q  (order_q)
   );
 
   initial begin

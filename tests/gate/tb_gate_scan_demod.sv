@@ -55,13 +55,19 @@ module tb_gate_scan_demod;
     .bist_fail   ()
   );
 
+  // FLOP PROBES
+  // The runner writes them from the stitch reports.
+  `include "scan_order.svh"
+
   gate_scan_driver #(
-    .CHAINS (4),
-    .NAME   ("tb_gate_scan_demod")
+    .CHAINS       (4),
+    .ORDER_LENGTH (ORDER_LENGTH),
+    .NAME         ("tb_gate_scan_demod")
   ) u_driver (
     .clk      (clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .order_q  (order_q)
   );
 
   initial begin
