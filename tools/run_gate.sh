@@ -70,6 +70,21 @@ else
 fi
 [ "$level" = chip ] && echo tests/gate/gate_bondpad.sv >> "$list"
 [ "$check" = scan ] && echo tests/gate/gate_scan_driver.sv >> "$list"
+
+# FLOP PROBES
+# The scan testbenches read every chain flop's output by its name in the stitch reports.
+if [ "$check" = scan ]; then
+  need "$demod_chains"
+  if [ "$level" = demod ]; then
+    python3 tests/gate/make_scan_order.py --partition-chains "$demod_chains" --dut u_demod --out "$out/scan_order.svh" \
+      || fail "no flop probes"
+  else
+    need "$chip_chains"
+    python3 tests/gate/make_scan_order.py --partition-chains "$demod_chains" --top-chains "$chip_chains" --dut u_chip \
+      --out "$out/scan_order.svh" || fail "no flop probes"
+  fi
+  echo "+incdir+$out" >> "$list"
+fi
 [ "$check" = bist ] && echo tests/gate/gate_bist_guard.sv >> "$list"
 echo "tests/gate/$top.sv" >> "$list"
 

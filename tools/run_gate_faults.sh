@@ -68,6 +68,28 @@ else
   echo "MISSED scan-chip-broken: no scratch netlist"
 fi
 
+# STITCH REPORTS WITH TWO NEIGHBOURING FLOPS SWAPPED
+# The chains shift as before, so only the flop order check sees these.
+swap_members() {
+  local report=$1 chain=$2 index=$3
+  awk -v chain="$chain" -v index_="$index" '
+    /^chain / { current = $2; count = 0; print; next }
+    current == chain && /^  / && $1 != "port" && $1 != "partition" {
+      count++
+      if (count == index_) { held = $0; next }
+      if (count == index_ + 1) { print; print held; next }
+    }
+    { print }' "$report"
+}
+
+swap_members "$demod_chains" 1 100 > "$scratch/demod_chains_swapped.txt"
+expect_fail scan-demod-order "chain 1 has 2 flops out of their place" \
+  env GATE_DEMOD_CHAINS="$scratch/demod_chains_swapped.txt" tools/run_gate.sh scan demod
+
+swap_members "$chip_chains" 3 50 > "$scratch/chip_chains_swapped.txt"
+expect_fail scan-chip-order "chain 3 has 2 flops out of their place" \
+  env GATE_CHIP_CHAINS="$scratch/chip_chains_swapped.txt" tools/run_gate.sh scan chip
+
 # STUCK MEMORY OUTPUTS
 if make_fault "$demod_netlist" "$scratch/demod_memory.v" --stuck u_acq.u_ring1.u_sram.u_macro A_DOUT 29 1; then
   expect_fail bist-demod-stuck "bist_fail is 1" env GATE_DEMOD_NETLIST="$scratch/demod_memory.v" \
@@ -95,9 +117,9 @@ else
 fi
 
 # CONTROL REGISTERS WITHOUT RESET
-# The packer's sender drives res_valid and res_last. The SPI shift register drives spi_miso, and its clock stands
-# still while SPI is idle, so nothing but its reset makes it known.
-if make_fault "$demod_netlist" "$scratch/demod_reset.v" --tie 'u_pack.send*' RESET_B 1 --every; then
+# The packer's port register drives res_valid, and its clock is gated, so nothing but its reset makes it known. The
+# SPI shift register drives spi_miso, and its clock stands still while SPI is idle.
+if make_fault "$demod_netlist" "$scratch/demod_reset.v" --tie 'u_pack.res_valid_q$*' RESET_B 1; then
   expect_fail reset-demod-netlist "res_valid unknown" env GATE_DEMOD_NETLIST="$scratch/demod_reset.v" \
     tools/run_gate.sh reset demod
 else
@@ -116,7 +138,7 @@ fi
 rm -rf "$scratch/rtl"
 cp -r rtl "$scratch/rtl"
 if make_fault rtl/demod/brx_pack.sv "$scratch/rtl/demod/brx_pack.sv" \
-     --replace '      sending     <= 1'"'"'b0;\n      send_chan' '      send_chan'; then
+     --replace '      res_valid_q <= 1'"'"'b0;\n      res_last_q  <= 1'"'"'b0;' '      res_last_q  <= 1'"'"'b0;'; then
   expect_fail reset-demod-rtl "res_valid unknown" env GATE_RTL_DIR="$scratch/rtl" tools/run_gate.sh reset demod rtl
 else
   missed=$((missed + 1))
