@@ -30,6 +30,8 @@ HANDOFF_ARGS = --out $(HANDOFF) --demod $(HANDOFF_DEMOD) --chip $(HANDOFF_CHIP) 
 handoff:
 	rm -rf $(HANDOFF)
 	python3 flow/handoff.py build $(HANDOFF_ARGS)
+	python3 flow/pinout.py --def $(HANDOFF)/def/brx_chip.def --pad-ring flow/chip/pad_ring.tcl --commit $(HANDOFF_COMMIT) \
+	    --csv $(HANDOFF)/reports/brx_chip_pinout.csv
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-check:
@@ -37,3 +39,25 @@ handoff-check:
 
 handoff-cases:
 	python3 -m pytest -q tests/handoff
+
+# GATE-LEVEL CHECKS ON THE HAND-OFF
+# Scan, BIST and reset run on the hand-off's own netlists and stitch reports, then each check once on a copy with
+# a fault, which it must fail.
+HANDOFF_GATE = GATE_DEMOD_NETLIST=$(HANDOFF)/netlist/brx_demod.v GATE_CHIP_NETLIST=$(HANDOFF)/netlist/brx_chip.v \
+    GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CHIP_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt
+
+.PHONY: handoff-gate
+handoff-gate:
+	status=0; \
+	$(MAKE) --no-print-directory gate-demod gate-chip $(HANDOFF_GATE) || status=1; \
+	$(MAKE) --no-print-directory gate-faults $(HANDOFF_GATE) || status=1; \
+	exit $$status
+
+# PINOUT
+# The integration notes' tables of pads and partition pins are written from the layouts and the ring script, and
+# are written again whenever the floorplan changes.
+.PHONY: pinout
+pinout:
+	python3 flow/pinout.py --def $(HANDOFF_CHIP)/final/brx_chip.def --pad-ring flow/chip/pad_ring.tcl \
+	    --commit $(HANDOFF_COMMIT) --rst doc/pinout.rst \
+	    --partition-lef $(HANDOFF_DEMOD_VIEWS)/brx_demod.lef --partition-rst doc/partition_pins.rst

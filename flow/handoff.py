@@ -73,6 +73,8 @@ def view_table(args):
         ("partition/brx_demod.lef", views / "brx_demod.lef", [("chip", "build/demod/views/brx_demod.lef")], "lef"),
         ("netlist/brx_chip.v", chip / "final/brx_chip.v", [], "netlist:chip"),
         ("netlist/brx_demod.v", demod / "final/brx_demod.v", [], "netlist:demod"),
+        ("scan/brx_chip_scan_chains.txt", chip / "reports/scan_chains.txt", [], "chains:chip"),
+        ("scan/brx_demod_scan_chains.txt", demod / "reports/scan_chains.txt", [], "chains:demod"),
     ]
     for corner in CORNERS:
         table.append((f"partition/brx_demod_{corner}.lib", views / f"brx_demod_{corner}.lib",
@@ -448,7 +450,7 @@ def check(args):
     # Reports
     for name in ("brx_demod_spares.csv", "brx_chip_spares.csv", "brx_demod_spares.txt", "brx_chip_spares.txt",
                  "brx_demod_ir.txt", "brx_chip_ir.txt", "ir_split.txt", "brx_demod_decap.txt", "brx_chip_decap.txt",
-                 "brx_demod_decap.png", "brx_chip_decap.png"):
+                 "brx_demod_decap.png", "brx_chip_decap.png", "brx_chip_pinout.csv"):
         path = out / "reports" / name
         result.item(path.is_file() and path.stat().st_size > 0, f"report {name} written")
     return finish(result, out)
@@ -505,6 +507,23 @@ def check_kind(result, args, target, copy, kind):
                     f"{target}: {len(theirs)} instances as in the netlist that sign-off exported from the DEF, "
                     f"{len(ours) - len(theirs)} more without signal pins; {len(differ)} missing or of another master, "
                     f"{len(extra)} other extra" + (f", first {(differ + extra)[0]}" if differ or extra else ""))
+    elif kind.startswith("chains:"):
+        level = kind.split(":")[1]
+        instances = netlist_instances(Path(getattr(args, level)) / f"final/brx_{level}.v")
+        chains, flops = 0, []
+        for line in copy.read_text().splitlines():
+            words = line.split()
+            if line.startswith("chain "):
+                chains += 1
+            elif level == "demod" and len(words) == 1:
+                flops.append(words[0])
+            elif level == "chip" and words[:1] == ["flop"]:
+                flops.append(words[1])
+        absent = [flop for flop in flops if flop.replace("\\", "") not in instances]
+        wanted = 8 if level == "chip" else 4
+        result.item(chains == wanted and flops and not absent,
+                    f"{target}: {chains} chains, {len(flops)} flops of this level, {len(absent)} of them not in "
+                    f"the final netlist" + (f" (first {absent[0]})" if absent else ""))
     elif kind.startswith("spef:"):
         level = kind.split(":")[1]
         design, names = None, set()

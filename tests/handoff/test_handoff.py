@@ -82,6 +82,9 @@ def tree(tmp_path):
     write(chip / "final/brx_chip.def", "chip DEF")
     write(chip / "final/brx_chip.v", CHIP_NETLIST)
     write(views / "brx_demod.lef", PARTITION_LEF)
+    write(demod / "reports/scan_chains.txt", "".join(f"chain {n} length 1 first u1 last u1\n  u1\n" for n in range(4)))
+    write(chip / "reports/scan_chains.txt", "".join(
+        f"chain {n} scan_in[{n}] scan_out[{n}] top_flops 1\n  port scan_in[{n}]\n  flop u2\n" for n in range(8)))
     for corner, (volts, degrees) in handoff.CORNERS.items():
         write(views / f"brx_demod_{corner}.lib",
               f"library (brx_demod_{corner}) {{\n  nom_temperature : {degrees};\n  nom_voltage : {volts};\n}}\n")
@@ -131,7 +134,7 @@ def tree(tmp_path):
     handoff.collect(args)
     for name in ("brx_demod_spares.csv", "brx_chip_spares.csv", "brx_demod_spares.txt", "brx_chip_spares.txt",
                  "brx_demod_ir.txt", "brx_chip_ir.txt", "ir_split.txt", "brx_demod_decap.txt", "brx_chip_decap.txt",
-                 "brx_demod_decap.png", "brx_chip_decap.png"):
+                 "brx_demod_decap.png", "brx_chip_decap.png", "brx_chip_pinout.csv"):
         write(tmp_path / "handoff/reports" / name, "report\n")
     return args
 
@@ -182,6 +185,12 @@ def test_extra_logic_in_netlist_fails(tree, capsys):
          " fill f1 ();\n inv u9 (.A(a));")
     assert handoff.check(tree) == 1
     assert "1 other extra" in capsys.readouterr().out
+
+
+def test_stitch_report_of_another_netlist_fails(tree, capsys):
+    edit(tree, Path(tree.chip) / "reports/scan_chains.txt", "scan/brx_chip_scan_chains.txt", "flop u2", "flop u7")
+    assert handoff.check(tree) == 1
+    assert "8 of them not in the final netlist (first u7)" in capsys.readouterr().out
 
 
 def test_missing_input_stops_collection(tree):
