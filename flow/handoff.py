@@ -219,7 +219,7 @@ def spare_map(args, level, def_path, netlist_path, lefs, out):
                              tie_cell, value])
 
     with open(out / f"brx_{level}_spares.csv", "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["cluster", "cluster_x_um", "cluster_y_um", "cell", "master", "kind", "x_um", "y_um",
                          "orient", "pin", "net", "tie_cell", "tie"])
         writer.writerows(rows)
