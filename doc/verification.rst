@@ -1005,7 +1005,11 @@ were chosen.
        come out after exactly the chain's length in the stitch report, and
        every bit out must equal the bit in one length earlier and be known.
        The chains shift side by side with different patterns, so a short
-       between two of them is seen.
+       between two of them is seen. On 24 edges once the random stream fills
+       the chains, the output of every flop that the stitch reports name is
+       compared with the bit that entered the chain as many edges earlier as
+       the flop's place from ``scan_in``, so every flop must stand where its
+       report puts it.
    * - ``gate-bist-demod``, ``gate-bist-chip``
      - netlist
      - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``
@@ -1036,13 +1040,13 @@ The netlists are make variables: ``GATE_DEMOD_NETLIST`` (default
 ``GATE_CHIP_NETLIST`` (default ``build/chip/final/brx_chip.v``), and the
 stitch reports ``GATE_DEMOD_CHAINS`` and ``GATE_CHIP_CHAINS`` (default
 ``reports/scan_chains.txt`` of each build). A chip chain's length is the
-top's flops in its report plus the two partition chains that it crosses.
-Note that the chip's final stage copies the synthesized netlist into
-``final/brx_chip.v``, which has neither scan flops nor chains, so the chip
-targets must be given ``GATE_CHIP_NETLIST=build/chip/10_route.v`` (or the
-placed ``7_placed.v``) until the final folder holds a netlist from after
-stitching. The SPI clock stands still in the reset check, and scan capture
-(``scan_en`` low) is not simulated.
+top's flops in its report plus the two partition chains that it crosses, and
+its order is the report's, with each partition chain's flops taken from the
+partition's report and reached through the partition's instance. The chip's final folder holds the routed netlist with its
+scan chains. ``make handoff-gate`` runs every check and the fault run on the
+netlists and stitch reports of the hand-off folder. The SPI clock stands
+still in the reset check, and scan capture (``scan_en`` low) is not
+simulated.
 
 The BIST time is checked against 700 us because the specification gives no
 figure (see the readings below). The RTL reset check inherits the RTL's
@@ -1117,8 +1121,10 @@ table's unwritten read data. These are data, not control outputs. No chain
 at either level ends on a synchronizer's first stage, and every
 synchronizer's stages follow each other in the chains.
 
-The faults that ``gate-faults`` puts in, all of which were caught with
-either partition:
+The faults that ``gate-faults`` puts in. All of them were caught with
+either partition at commit 1b7744e, and all again on the final netlists of
+the layouts of commit e6e8873 at commit 3151b16, with the two order faults
+and the partition's reset faults as they now stand (hand-off run record).
 
 .. list-table::
    :header-rows: 1
@@ -1132,6 +1138,14 @@ either partition:
    * - scan, chip
      - the scan input of the 100th top flop of chain 5 tied low
      - chain 5 gives no marker back
+   * - scan order, partition
+     - the 100th and 101st flops of chain 1 swapped in a copy of the stitch
+       report
+     - 2 flops of chain 1 out of place, the first at position 99
+   * - scan order, chip
+     - the 50th and 51st top flops of chain 3 swapped in a copy of the stitch
+       report
+     - 2 flops of chain 3 out of place, the first at position 1814
    * - BIST, partition
      - bit 29 of ring buffer 1's read data held high
      - ``bist_fail`` high
@@ -1142,14 +1156,14 @@ either partition:
      - ring buffer 0's BIST enable wired to its BIST memory enable
      - memory operations next to a change of the enable
    * - reset, partition netlist
-     - the packer's sender registers lose their reset
-     - ``res_req``, ``res_valid`` and ``res_last`` unknown
+     - the packer's ``res_valid_q`` register loses its reset
+     - ``res_valid`` unknown
    * - reset, chip netlist
      - bit 47 of the SPI shift register loses its reset
      - ``spi_miso`` unknown
    * - reset, partition RTL
-     - the packer's ``sending`` flag loses its reset
-     - ``res_valid`` and ``res_last`` unknown
+     - the packer's ``res_valid_q`` register loses its reset
+     - ``res_valid`` unknown
    * - reset, chip RTL
      - the SPI shift register loses its reset
      - ``spi_miso`` unknown
