@@ -1,0 +1,422 @@
+Horsforth-BRX integration notes
+===============================
+
+Horsforth-BRX is delivered as the chip ``brx_chip``, four copies of the
+hardened demodulator partition ``brx_demod`` inside a pad ring of 79 pads,
+and as the partition on its own for reuse in another top. These notes are for
+the engineer who puts the chip on the board and the one who places the
+partition in a new top. Ports, formats and registers are in the interface
+document, which these notes do not repeat.
+
+Unless a figure names another source, it comes from the layouts of commit
+e6e8873, judged by the chip's whole sign-off run at commit d7d7606 (SIGNOFF
+OPEN) and the partition's at commit 60591a2 (SIGNOFF PASS). A new floorplan
+is being built, so the die size (3440 x 2261 um in these layouts) and every
+pad position will change. The pad and pin tables are generated, and
+``make pinout`` writes them again from the new layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views into ``build/handoff/`` from the layouts
+that ``make signoff`` judged and from the output folders of the two whole
+sign-off runs. It starts no flow stage. A missing input stops it with the
+input's name. The input folders are make variables (``HANDOFF_BUILD`` sets
+them all), so the same target can be pointed at another build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+     - source
+   * - ``gds/``
+     - ``brx_chip.gds`` (filled, with the seal ring and the partitions
+       merged), ``brx_demod.gds``
+     - the final folders of both levels
+   * - ``lvs/``
+     - ``brx_chip.pg.v`` and ``brx_demod.pg.v``, the power-aware Verilog
+       that sign-off's LVS compared, the partition a cell ``brx_demod`` in the
+       chip's
+     - each sign-off run's ``layout/`` folder
+   * - ``partition/``
+     - ``brx_demod.lef`` with its antenna data, ``brx_demod_slow.lib``,
+       ``brx_demod_typ.lib``, ``brx_demod_fast.lib``
+     - the partition's views, each Liberty file written in a session with only
+       its own corner loaded
+   * - ``netlist/``, ``def/``
+     - the final netlist and DEF of each level
+     - the final folders
+   * - ``spef/``
+     - each level's SPEF at the slow, typical and fast corners
+     - the project's extraction (``make demod-spef chip-spef``)
+   * - ``sdc/``
+     - the ``func``, ``shift`` and ``bist`` constraints of each level
+     - ``constraints/``
+   * - ``scan/``
+     - the stitch report of each level, every chain's flops from
+       ``scan_in`` on
+     - the flows' reports
+   * - ``reports/``
+     - spare-cell maps (CSV) with their summaries, IR and decap reports with
+       a picture of the decap windows, the pinout (CSV)
+     - written from the final DEFs and the sign-off runs
+
+The check at the end of ``make handoff`` (also ``make handoff-check``) fails
+on any missing or wrong view. It compares each view with its source and with
+the SHA-256 that the sign-off report recorded for the same file (GDS, DEF,
+LEF, Liberty, constraints), and the LEF and slow and fast Liberty with the
+MD5 stamps of the views that the chip flow read. It also requires sign-off's
+DRC and LVS to have passed at both levels and the chip's run to have read the
+partition's report. Each Liberty file must be characterized at its own
+corner, each final netlist must hold exactly the instances of the netlist
+that sign-off exported from the same DEF (plus cells without signal pins),
+each SPEF must name only instances, nets and ports of its netlist, and every
+flop of a stitch report must be in the final netlist. ``make handoff-gate``
+runs the scan, BIST and reset simulations and their fault runs on the
+hand-off's own netlists.
+
+Chip on the board
+-----------------
+
+Pinout
+~~~~~~
+
+The south row keeps the previous board's order, with the sample and output
+buses and one I/O supply pair. The core supplies come in on the other three
+edges. Sites are counted from the west end of the north and south rows and
+from the south end of the east and west rows. The bond pads are 70 um
+squares, and the coordinates are their centres in the die's frame.
+
+.. include:: pinout.rst
+
+Inputs use ``sg13g2_IOPadIn``. The output bus and ``out_clk`` use
+``sg13g2_IOPadOut30mA``, and ``spi_miso``, ``scan_out``, ``bist_done`` and
+``bist_fail`` use ``sg13g2_IOPadOut16mA``. Every output is timed into a
+10 pF board load.
+
+Supplies
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - nominal
+     - range timed
+   * - ``VDD``, ``VSS``
+     - 5 each, north, east and west
+     - 1.2 V
+     - 1.08 V (slow, 125 C) to 1.32 V (fast, -40 C)
+   * - ``IOVDD``, ``IOVSS``
+     - 4 each, one pair on every edge
+     - 3.3 V
+     - 3.0 V (slow) to 3.6 V (fast)
+
+Static IR drop was analysed by sign-off with ideal supplies at the pads and
+the workload's power, and scaled by 1.25 for the specification's limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition
+     - top
+     - both at 1.25 times (limit 2%)
+   * - ``VDD``
+     - 0.027%
+     - 0.652% (7.8 mV)
+     - 0.848%
+   * - ``VSS``
+     - 0.034%
+     - 0.364% (4.4 mV)
+     - 0.497%
+
+The top's worst ``VDD`` point lies in the sample capture at the south edge,
+about (898, 359) um. The pads' own current is not in these figures, and the
+I/O supplies were not analysed, since they feed no logic cell.
+
+Power-up and reset
+~~~~~~~~~~~~~~~~~~
+
+The design sets no order between ``VDD`` and ``IOVDD``, and no power-up
+sequence has been simulated or analysed. Both resets must be held low until
+both supplies and both clocks are stable, and then for at least the
+interface's minimum with the clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - condition
+   * - ``core_rst_n``
+     - 200 ns
+     - ``core_clk`` and ``smp_clk`` running
+   * - ``smp_rst_n``
+     - 200 ns
+     - ``core_clk`` and ``smp_clk`` running
+   * - ``spi_cs_n`` high
+     - 40 ns
+     - between transactions
+
+``out_clk`` stays low in a core reset and first rises two to four
+``core_clk`` cycles after the release. After ``smp_rst_n`` the front end
+holds ``smp_frame`` low for at least 16 ``smp_clk`` cycles and the descriptor
+lane low for 65 cycles after its first ``smp_frame`` pulse, as the
+interface's Timestamp zero and Descriptor lane sections require.
+
+Board timing
+~~~~~~~~~~~~
+
+The three buses are timed against their own clocks at the pins, as the
+functional constraints give them. Each figure is at the chip's pin, so board
+skew between a clock and its data must fit inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - clock at the pin
+     - the chip needs or gives
+   * - ``smp_i``, ``smp_q``, ``smp_frame``, ``smp_desc``
+     - ``smp_clk`` in, 81.92 MHz (12.207 ns)
+     - data held at least 1.0 ns after each rising edge and settled no
+       later than 5.5 ns after it
+   * - ``out_data``, ``out_frame``
+     - ``out_clk`` out, ``core_clk`` / 2 (15.384 ns)
+     - launched on a rising edge, valid 6.2 ns before the next rising edge
+       and held past it (0 ns), for a receiver that samples on the next
+       rising edge
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` in, 25 MHz at most (40 ns), mode 0
+     - data changes after a rising edge and settles within 18 ns of it, and
+       the chip samples it on the next rising edge
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - changes after a rising edge, valid 18 ns before the next rising edge,
+       so the master samples it there
+
+The input figures are the external delays of the constraints (sample bus
+1.0 ns min, 5.5 ns max; SPI 0 ns min, 18 ns max), and the output figures
+their output delays (output bus 6.2 ns max, 0 ns min; ``spi_miso`` 18 ns max,
+0 ns min). ``core_clk`` (130 MHz, 7.692 ns) has no bus of its own in
+functional operation. The resets are asynchronous and are timed only to
+their synchronizers.
+
+Test mode and BIST
+~~~~~~~~~~~~~~~~~~
+
+Scan runs with ``test_mode`` high, which sends every clock through the test
+clock muxes to ``core_clk`` and hands every reset to its pad. With
+``scan_en`` high the eight chains shift from ``scan_in`` to ``scan_out`` on
+rising ``core_clk`` at the 40 ns test period, and with ``scan_en`` low they
+capture. The tester changes inputs between 40% and 60% of the period after
+the rising edge and samples outputs 60% of the period before the next one.
+Each chain holds 2,078 or 2,079 flops (the top's own and two partition
+chains), and ``build/handoff/scan/`` lists them in order. To leave test mode,
+``test_mode`` and ``scan_en`` go low, and then ``core_rst_n`` and
+``smp_rst_n`` must both be pulsed in functional operation before the chip is
+used, because gated registers take their inputs on every edge in test mode.
+
+Memory BIST runs at speed on ``core_clk`` in functional mode. With the
+result traffic idle (no descriptor on the lane, queued or in progress, and no
+segment waiting), ``bist_en`` is raised and held high. ``bist_done`` rises
+when all five engines have finished, with ``bist_fail`` high if any memory
+failed. Both hold while ``bist_en`` is high and clear after it falls. The
+final netlists took 20,516 ``core_clk`` cycles (157.8 us) from ``bist_en``,
+in the simulation of the next section. The same results are in the
+``STATUS`` register and each partition's ``DEMOD_STATUS``. BIST overwrites
+the descriptor queues, the output memory, the ring buffers and the tap
+tables, so the tap tables must be loaded again afterwards.
+
+SPI access
+~~~~~~~~~~
+
+A transaction is 48 bits, most significant first, with ``spi_cs_n`` low:
+bit 47 is 1 for a write, bits 46:32 the register address and bits 31:0 the
+write data. The interface's Registers section gives the map. A bring-up
+follows this order:
+
+1. Release both resets as above.
+2. Send one dummy read, because the first transaction after a core reset is
+   always ignored.
+3. Read ``ID`` (address 0x0000): the data, 0x42525801, comes out on
+   ``spi_miso`` during bits 31:0 of the next transaction.
+4. Load the tap table of every modem in use in each partition (addresses
+   0x4000 + 0x1000 x N onwards), then the rate steps, thresholds and
+   equalizer steps.
+5. Start the sample stream and the descriptor lane.
+
+A write takes effect within 40 ``core_clk`` cycles of its last bit. After a
+read, the next transaction must start no earlier than 1 us later.
+
+Gate-level checks of the final netlists
+---------------------------------------
+
+The scan, BIST and reset testbenches of the verification plan were run on the
+final netlists of both levels, the chip's with the partition's final netlist
+in its four instances, from the layouts of commit e6e8873 at commit 3151b16.
+Cells, pads and SRAMs run from the kit's Verilog models, in four states and
+without timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - chip
+   * - scan shift, length and order
+     - 4 chains of 882, 882, 883, 882 flops, every flop in its place
+     - 8 chains of 2,079 or 2,078 flops, every flop in its place
+   * - BIST at 130 MHz
+     - done, no fail, after 20,512 cycles
+     - done, no fail, after 20,516 cycles, every macro's BIST enable
+       clean
+   * - four-state reset
+     - every control output known after 200 ns
+     - every control output known after 200 ns
+
+The fault runs (``make gate-faults``) showed each check failing on a copy
+with one fault: a broken chain, a swapped pair in a stitch report, a memory
+output stuck at the partition and at the top, a BIST enable moving with the
+memory's operations and a control register without its reset. The run
+records list the results.
+
+Partition in another top
+------------------------
+
+``brx_demod`` is a hard macro of 1335 x 640 um with two channels, signed off
+on its own. Every port is registered inside it and synchronous to
+``core_clk`` at 130 MHz. The interface's Partition ports and Handshakes
+sections give the protocol.
+
+Views
+~~~~~
+
+The top reads ``partition/brx_demod.lef`` for placement and routing, and the
+Liberty file of each corner for timing. The Liberty files carry the
+partition's own clock latency and extracted wires, and were written from a
+constraint file without ``set_driving_cell``, which would otherwise put the
+slow library's driver into every arc. A top that is timed with them leaves
+out paths inside the partition. The chip was also timed flat with the final
+netlists and SPEF of both levels (flat timing record, layouts of commit
+c56fe72), and met in every mode and corner with sign-off's extraction. The GDS of the partition is merged into the top's at
+streaming, and its LVS netlist is a cell of the top's.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+Every signal pin is a Metal2 pin of 0.2 x 0.72 um on the north edge, within
+x 439.58 to 895.30 um of the partition's frame, so that a partition mirrored
+about x (``FS``) faces south with the same order. Power and ground are
+TopMetal1 straps of 4 um across the whole height, ``VDD`` and ``VSS`` each on
+a 30 um pitch. The top must strap over them on TopMetal2 and drop vias onto
+every strap, as the chip's grid does.
+
+.. include:: partition_pins.rst
+
+Keep-outs
+~~~~~~~~~
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top
+may route across the partition only on TopMetal2. The partition brings no
+metal fill, and the top's fill covers it. In the chip the partitions stand
+29.6 to 29.8 um apart and the channels between them carry the top's wires.
+The test-mode reset from ``core_rst_n`` reaches the partition's pin within
+3.077 ns of the pad in the chip's shift constraints, and a new top needs a
+bound of its own for that path.
+
+Spare cells and ECOs
+--------------------
+
+Spare cells stand in clusters at both levels. Each partition holds 28
+clusters (504 cells, 1.54% of its instances), and the top 97 clusters
+(582 cells, 3.51%). The farthest logic cell is 173 um from a cluster's
+centre in the partition and 140 um at the top, within the specification's
+200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
+``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
+and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
+``mux2_1``, ``nand2_2``, ``nor2_2`` and ``sdfrbpq_1``.
+
+``build/handoff/reports/brx_<level>_spares.csv`` has a row for every pin of
+every spare and tie cell: the cluster and its centre, the cell, its master,
+its lower-left corner and orientation, the pin, its net, the tie cell that
+drives the net and the tie value. The top's coordinates are in the die's
+frame, the partition's in its own, and the summary beside the map gives
+each partition's placement in the chip. Every free input is tied low,
+except the spare flops' ``RESET_B``, which is tied high. The partition's
+spare flops are clocked by the nearest leaf of the clock tree, and the
+top's have their clocks tied low, so that they do not load the tree.
+
+An ECO with spare cells goes this way:
+
+1. Choose the nearest cluster with the cells needed from the map.
+2. Write the ECO as a script on the final database of that level, so that
+   the frozen RTL and scripts still rebuild it, and keep any RTL change as a
+   patch beside it.
+3. Disconnect each used input from its tie net and connect it to the net
+   it needs. Connect a top spare flop's ``CLK`` to a leaf net of
+   ``core_clk``. A used spare flop joins no scan chain.
+4. Route the changed nets incrementally, extract again and run sign-off
+   with the ECO's own configuration (the same limits and a frozen table).
+5. Run ``make handoff`` on the new layouts.
+
+Tie cells stay in place when their last load goes, since a tie cell with no
+load is harmless.
+
+Decap
+-----
+
+Decap is 4.98% of the partition's standard-cell area and 7.29% of the
+top's, against 4%. The specification also asks for 4% in every 100 um
+window, which neither level meets. The decap report of each level has a
+picture of the windows on the layout check's 10 um step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows with logic
+     - without decap
+     - under 4%
+   * - partition
+     - 5,590
+     - 5
+     - 878
+   * - top
+     - 8,667
+     - 16
+     - 91
+
+Known limitations
+-----------------
+
+The chip is not signed off. These misses are listed in ``signoff/pending``
+with their figures and causes:
+
+- The die is 7.78 mm2 against 7 mm2, and the partition's starting
+  utilization is 75.5% against 64%, because the partition is laid out in
+  1335 x 640 um instead of 1335 x 570 um.
+- The chip's mutants: 23 of 30 caught (77%) against 85%.
+- Decap by window at both levels, as in the table above.
+- Flat timing of the test-mode reset misses by 0.085 ns at the slow corner
+  with the project's own extraction, and meets with sign-off's.
+- The top's 97 spare flops are unclocked registers in the router's timing
+  check, because their clocks are tied low.
+- The router's own timing of the routed top, on its wire estimate, misses
+  setup by 0.379 ns from the ``scan_in`` pad to a partition pin, which
+  sign-off's extraction meets (``scan_in`` is static in functional
+  operation), and counts ``out_clk`` as an unconstrained endpoint, since it
+  carries the forwarded clock.
+
+The gate-level checks leave these untested:
+
+- Scan capture (``scan_en`` low) is not simulated, and neither is any
+  pattern set for a tester.
+- The simulations run without timing, so at-speed BIST rests on static timing
+  for its margins.
+- The reset check holds both chip resets together, with SPI idle, and checks
+  only the control outputs.
+- No power-up sequence, I/O supply drop or pad current was analysed.
