@@ -48,8 +48,10 @@ them all), so the same target can be pointed at another build folder.
      - the final netlist and DEF of each level
      - the final folders
    * - ``spef/``
-     - each level's SPEF at the slow, typical and fast corners
-     - the project's extraction (``make demod-spef chip-spef``)
+     - each level's SPEF at the slow, typical and fast corners, and in
+       ``spef/signoff/`` those that sign-off timed
+     - the project's extraction (``make demod-spef chip-spef``) and each
+       sign-off run's ``parasitics/`` folder
    * - ``sdc/``
      - the ``func``, ``shift`` and ``bist`` constraints of each level
      - ``constraints/``
@@ -71,7 +73,7 @@ DRC and LVS to have passed at both levels and the chip's run to have read the
 partition's report. Each Liberty file must be characterized at its own
 corner, each final netlist must hold exactly the instances of the netlist
 that sign-off exported from the same DEF (plus cells without signal pins),
-each SPEF must name only instances, nets and ports of its netlist, and every
+each SPEF must name only instances, nets and ports of its final netlist, and every
 flop of a stitch report must be in the final netlist. ``make handoff-gate``
 runs the scan, BIST and reset simulations and their fault runs on the
 hand-off's own netlists.

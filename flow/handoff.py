@@ -82,6 +82,11 @@ def view_table(args):
     for corner in CORNERS:
         table.append((f"spef/brx_chip_{corner}.spef", chip / f"final/brx_chip_{corner}.spef", [], "spef:chip"))
         table.append((f"spef/brx_demod_{corner}.spef", views / f"brx_demod_{corner}.spef", [], "spef:demod"))
+    signoff_corners = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+    for corner, name in signoff_corners.items():
+        for level, folder in (("chip", chip_signoff), ("demod", demod_signoff)):
+            table.append((f"spef/signoff/brx_{level}_{corner}.spef", folder / f"parasitics/{name}.spef", [],
+                          f"spef-signoff:{level}"))
     for level in ("chip", "demod"):
         for mode in MODES:
             name = f"brx_{level}_{mode}.sdc"
@@ -524,7 +529,7 @@ def check_kind(result, args, target, copy, kind):
         result.item(chains == wanted and flops and not absent,
                     f"{target}: {chains} chains, {len(flops)} flops of this level, {len(absent)} of them not in "
                     f"the final netlist" + (f" (first {absent[0]})" if absent else ""))
-    elif kind.startswith("spef:"):
+    elif kind.startswith("spef"):
         level = kind.split(":")[1]
         design, names = None, set()
         with open(copy) as handle:

@@ -103,6 +103,9 @@ def tree(tmp_path):
               f" brx_demod u_demod{n} (.a(a),\n    .VDD(VDD),\n    .VSS(VSS));\n" for n in range(4)) + "endmodule\n")
     write(signoff["demod"] / "layout/final.v", "module brx_demod (a);\n inv u1 (.A(a));\nendmodule\n")
     write(signoff["chip"] / "layout/final.v", CHIP_NETLIST)
+    for name in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
+        write(signoff["demod"] / f"parasitics/{name}.spef", SPEF.format(design="brx_demod", name="u1"))
+        write(signoff["chip"] / f"parasitics/{name}.spef", SPEF.format(design="brx_chip", name="u2"))
     for level in ("demod", "chip"):
         write(signoff[level] / "layout/export.tcl", f'set ::so::def "/x/build/{level}/final/brx_{level}.def"\n')
         for rail in ("VDD", "VSS"):
