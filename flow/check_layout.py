@@ -323,7 +323,8 @@ def check_decap(check, design):
 
     windows = decap_windows(design)
     core, logic_count, decap_count = windows["core"], windows["logic_count"], windows["decap_count"]
-    logic_area, holding, lacking, ratio = windows["logic_area"], windows["holding"], windows["lacking"], windows["ratio"]
+    logic_area, holding, ratio = windows["logic_area"], windows["holding"], windows["ratio"]
+    lacking = windows["lacking"]
     if not holding.any():
         check.item("decap in every window", False, "no window holds logic")
         return

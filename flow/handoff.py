@@ -232,7 +232,8 @@ def spare_map(args, level, def_path, netlist_path, lefs, out):
     check = layout.Checker(f"spare cells of brx_{level}")
     check.lines += [provenance(args, level),
                     f"layout {def_path}, netlist {netlist_path}",
-                    f"map brx_{level}_spares.csv: {len(clusters)} clusters, one row per pin of each spare and tie cell; "
+                    f"map brx_{level}_spares.csv: {len(clusters)} clusters, one row per pin of each spare and tie "
+                    "cell; "
                     "cell positions are the lower-left corners, cluster positions the centres of the spare cells"]
     layout.check_spares(check, design)
     kinds = defaultdict(int)

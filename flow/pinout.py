@@ -98,7 +98,8 @@ def rst(rows, die, source, commit):
              "and do not edit by hand.", "",
              ".. list-table:: Pads by edge",
              "   :header-rows: 1", "",
-             "   * - edge", "     - site", "     - pad", "     - pad cell", "     - instance", "     - bond pad x, y (um)"]
+             "   * - edge", "     - site", "     - pad", "     - pad cell", "     - instance",
+             "     - bond pad x, y (um)"]
     for row in rows:
         lines += [f"   * - {row['edge']}", f"     - {row['site']}", f"     - ``{row['signal']}``",
                   f"     - ``{row['master']}``", f"     - ``{row['cell']}``",
@@ -108,7 +109,9 @@ def rst(rows, die, source, commit):
 
 def csv_text(rows):
     lines = ["edge,site,pad,cell_master,instance,bond_x_um,bond_y_um"]
-    lines += [f"{r['edge']},{r['site']},{r['signal']},{r['master']},{r['cell']},{r['x']:.1f},{r['y']:.1f}" for r in rows]
+    for row in rows:
+        lines.append(f"{row['edge']},{row['site']},{row['signal']},{row['master']},{row['cell']},"
+                     f"{row['x']:.1f},{row['y']:.1f}")
     return "\n".join(lines) + "\n"
 
 

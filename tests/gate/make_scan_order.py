@@ -46,7 +46,8 @@ def read_top(path, partition):
                 bit = re.fullmatch(r"scan_in\[(\d+)\]", words[2])
                 if not bit or int(bit.group(1)) not in partition:
                     fail(f"{path}: unparsed partition chain {line.strip()!r}")
-                chains[current]["flops"] += [(f"{words[1]}.", name) for _, name in partition[int(bit.group(1))]["flops"]]
+                flops = partition[int(bit.group(1))]["flops"]
+                chains[current]["flops"] += [(f"{words[1]}.", name) for _, name in flops]
             elif words[:1] == ["port"]:
                 continue
             elif line.strip():
@@ -82,7 +83,8 @@ def main():
     for number in numbers:
         # Every flop is named in its escaped form, which holds for plain names too.
         for position, (instance, name) in enumerate(chains[number]["flops"]):
-            lines.append(f"assign order_q[{number}][{position}] = {args.dut}.{instance}\\{name.replace(chr(92), '')} .Q;")
+            plain = name.replace("\\", "")
+            lines.append(f"assign order_q[{number}][{position}] = {args.dut}.{instance}\\{plain} .Q;")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"make_scan_order: {len(numbers)} chains, {sum(len(c['flops']) for c in chains.values())} flops")
