@@ -28,6 +28,7 @@ HANDOFF_ARGS = --out $(HANDOFF) --demod $(HANDOFF_DEMOD) --chip $(HANDOFF_CHIP) 
 # The folder is emptied first, so that no view of an earlier hand-off stays behind.
 .PHONY: handoff handoff-check handoff-cases
 handoff:
+	$(if $(filter-out $(abspath .) / $(abspath ..),$(abspath $(HANDOFF))),,$(error HANDOFF=$(HANDOFF) must be a folder of its own))
 	rm -rf $(HANDOFF)
 	python3 flow/handoff.py build $(HANDOFF_ARGS)
 	python3 flow/pinout.py --def $(HANDOFF)/def/brx_chip.def --pad-ring flow/chip/pad_ring.tcl --commit $(HANDOFF_COMMIT) \
