@@ -109,6 +109,18 @@ decap, spare cells and the IR-drop split), `make flat-timing`, the gate-level
 scan, BIST and reset simulations (`make gate-demod gate-chip`) and the
 equivalence proofs. `make demod-spef chip-spef` writes the SPEF views.
 
+## Hand-off
+
+`make handoff` gathers the views that sign-off judged into `build/handoff/`
+(filled GDS, LVS netlists, LEF, Liberty, netlists, SPEF, constraints and
+stitch reports), writes the spare-cell maps and the IR and decap reports, and
+fails on any view that differs from what sign-off or the chip flow read. It
+builds nothing, and `HANDOFF_BUILD` points it at another build folder.
+`make handoff-gate` runs the scan, BIST and reset simulations and their fault
+runs on those netlists. `doc/integration.rst` is written for board and
+integration work, and `runs/handoff.rst` records the hand-off of the layouts
+of commit e6e8873.
+
 ## Documents
 
 - `doc/spec.rst`: the specification with its floorplan and clocking
