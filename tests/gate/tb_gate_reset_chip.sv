@@ -106,6 +106,35 @@ module tb_gate_reset_chip;
                       unknown_cycles[index], 2 * WATCH));
     end
     $display("tb_gate_reset_chip: scan_out after reset %b", scan_out);
+
+    // EACH RESET ALONE
+    // From the known state, the sample reset and then the core reset are pulsed alone for the shortest length,
+    // away from the clock edges. The control outputs must stay known during each pulse, sampled every 10 ns, and
+    // after it.
+    for (int reset = 0; reset < 2; reset++) begin
+      unknown_cycles = '{default: 0};
+      #3.3ns;
+      if (reset == 0) smp_rst_n <= 1'b0;
+      else core_rst_n <= 1'b0;
+      repeat (20) begin
+        #10ns;
+        sample();
+      end
+      smp_rst_n  <= 1'b1;
+      core_rst_n <= 1'b1;
+      for (int cycle = 0; cycle < WATCH; cycle++) begin
+        @(negedge core_clk);
+        sample();
+        @(posedge core_clk);
+        #1ns;
+        sample();
+      end
+      for (int index = 0; index < CONTROLS; index++) begin
+        check(unknown_cycles[index] == 0,
+              $sformatf("tb_gate_reset_chip: %s unknown on %0d samples after %s alone", CONTROL_NAMES[index],
+                        unknown_cycles[index], reset == 0 ? "smp_rst_n" : "core_rst_n"));
+      end
+    end
     $display("tb_gate_reset_chip: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $error("tb_gate_reset_chip failed");
     $finish;
