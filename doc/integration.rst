@@ -278,7 +278,8 @@ without timing.
        clean
    * - four-state reset
      - every control output known after 200 ns
-     - every control output known after 200 ns
+     - every control output known after both resets for 200 ns, and during
+       and after each reset alone
 
 The fault runs (``make gate-faults``) showed each check failing on a copy
 with one fault: a broken chain, a swapped pair in a stitch report, a memory
@@ -419,6 +420,5 @@ The gate-level checks leave these untested:
   pattern set for a tester.
 - The simulations run without timing, so at-speed BIST rests on static timing
   for its margins.
-- The reset check holds both chip resets together, with SPI idle, and checks
-  only the control outputs.
+- The reset check keeps SPI idle and checks only the control outputs.
 - No power-up sequence, I/O supply drop or pad current was analysed.

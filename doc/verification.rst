@@ -1029,7 +1029,11 @@ were chosen.
        1. At the partition these are ``dsc_ready``, ``dsc_done``,
        ``res_req``, ``res_valid``, ``res_last``, ``cfg_ack``, ``bist_done``
        and ``bist_fail``. At the chip they are ``out_clk``, ``out_frame``,
-       ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail``.
+       ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail``. The chip
+       check then pulses ``smp_rst_n`` alone and then ``core_rst_n`` alone
+       for 200 ns each, away from the clock edges, and the same outputs must
+       stay known during each pulse (every 10 ns) and for 256 cycles after
+       it.
    * - ``gate-faults``
      - scratch copies
      - Each check above is run once on a copy with one fault and must fail on

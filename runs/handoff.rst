@@ -145,14 +145,17 @@ reports, with the same results:
        8 of 8, 18 to 21 s
    * - reset, RTL and netlist
      - 8 of 8 each
-     - 6 of 6 each
+     - 6 of 6 each, and 18 of 18 with each reset alone added
    * - faults
      - 11 caught, 0 missed (both levels)
      -
 
 Before the change the same netlists passed the length and shift checks (8 of 8
-and 16 of 16) and the fault run caught 7 and missed the 2 above. The order
-faults were seen as intended:
+and 16 of 16) and the fault run caught 7 and missed the 2 above. We also added each chip reset alone, pulsed for 200 ns from the known state,
+to the chip's reset check. On a scratch RTL in which the serializer's reset
+loads an unknown ``out_frame``, it failed with ``out_frame unknown on 31
+samples after core_rst_n alone``, beside the first reset's 11 of 512. The
+order faults were seen as intended:
 
 ::
 
@@ -161,7 +164,7 @@ faults were seen as intended:
 
 Still unchecked at gate level: scan capture (``scan_en`` low) and any tester
 pattern set, timing in simulation (the BIST runs at 130 MHz without delays,
-so its margins rest on static timing), each chip reset alone and with SPI
-active, and internal state after reset beyond the control outputs. The BIST
+so its margins rest on static timing), resets with SPI active, and internal
+state after reset beyond the control outputs. The BIST
 fault cases are part of ``make gate-faults`` and ``make handoff-gate``, not of
 ``make signoff``, which runs only the passing checks.
