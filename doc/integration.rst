@@ -36,8 +36,8 @@ them all), so the same target can be pointed at another build folder.
      - the final folders of both levels
    * - ``lvs/``
      - ``brx_chip.pg.v`` and ``brx_demod.pg.v``, the power-aware Verilog
-       that sign-off's LVS compared, the partition a cell ``brx_demod`` in the
-       chip's
+       that sign-off's LVS compared, with the partition as the cell
+       ``brx_demod`` in the chip's
      - each sign-off run's ``layout/`` folder
    * - ``partition/``
      - ``brx_demod.lef`` with its antenna data, ``brx_demod_slow.lib``,
@@ -73,8 +73,8 @@ DRC and LVS to have passed at both levels and the chip's run to have read the
 partition's report. Each Liberty file must be characterized at its own
 corner, each final netlist must hold exactly the instances of the netlist
 that sign-off exported from the same DEF (plus cells without signal pins),
-each SPEF must name only instances, nets and ports of its final netlist, and every
-flop of a stitch report must be in the final netlist. ``make handoff-gate``
+each SPEF must name only instances, nets and ports of its final netlist,
+and every flop of a stitch report must be in the final netlist. ``make handoff-gate``
 runs the scan, BIST and reset simulations and their fault runs on the
 hand-off's own netlists.
 
@@ -108,13 +108,13 @@ Supplies
      - nominal
      - range timed
    * - ``VDD``, ``VSS``
-     - 5 each, north, east and west
+     - 5 each: 3 on the north edge, 1 on the east, 1 on the west
      - 1.2 V
      - 1.08 V (slow, 125 C) to 1.32 V (fast, -40 C)
    * - ``IOVDD``, ``IOVSS``
-     - 4 each, one pair on every edge
+     - 4 each: 2 on the north edge, 1 on the south, 1 on the east
      - 3.3 V
-     - 3.0 V (slow) to 3.6 V (fast)
+     - 3.0 V (slow) to 3.6 V (fast), the I/O cells' Liberty corners
 
 Static IR drop was analysed by sign-off with ideal supplies at the pads and
 the workload's power, and scaled by 1.25 for the specification's limit:
@@ -164,10 +164,11 @@ interface's minimum with the clocks running.
      - between transactions
 
 ``out_clk`` stays low in a core reset and first rises two to four
-``core_clk`` cycles after the release. After ``smp_rst_n`` the front end
-holds ``smp_frame`` low for at least 16 ``smp_clk`` cycles and the descriptor
-lane low for 65 cycles after its first ``smp_frame`` pulse, as the
-interface's Timestamp zero and Descriptor lane sections require.
+``core_clk`` cycles after the release. The front end must hold ``smp_frame``
+low from before the release of ``smp_rst_n`` until at least 16 ``smp_clk``
+cycles after it, and the descriptor lane low for 65 cycles after its first
+``smp_frame`` pulse, as the interface's Timestamp zero and Descriptor lane
+sections require.
 
 Board timing
 ~~~~~~~~~~~~
@@ -259,7 +260,8 @@ Gate-level checks of the final netlists
 
 The scan, BIST and reset testbenches of the verification plan were run on the
 final netlists of both levels, the chip's with the partition's final netlist
-in its four instances, from the layouts of commit e6e8873 at commit 3151b16.
+in its four instances, from the layouts of commit e6e8873 with the
+testbenches of commit efe067a.
 Cells, pads and SRAMs run from the kit's Verilog models, in four states and
 without timing.
 
@@ -274,8 +276,8 @@ without timing.
      - 8 chains of 2,079 or 2,078 flops, every flop in its place
    * - BIST at 130 MHz
      - done, no fail, after 20,512 cycles
-     - done, no fail, after 20,516 cycles, every macro's BIST enable
-       clean
+     - done, no fail, after 20,516 cycles, no memory operation next to a
+       change of any of the 15 macros' BIST enables
    * - four-state reset
      - every control output known after 200 ns
      - every control output known after both resets for 200 ns, and during
@@ -305,8 +307,9 @@ constraint file without ``set_driving_cell``, which would otherwise put the
 slow library's driver into every arc. A top that is timed with them leaves
 out paths inside the partition. The chip was also timed flat with the final
 netlists and SPEF of both levels (flat timing record, layouts of commit
-c56fe72), and met in every mode and corner with sign-off's extraction. The GDS of the partition is merged into the top's at
-streaming, and its LVS netlist is a cell of the top's.
+c56fe72), and met in every mode and corner with sign-off's extraction. The
+partition's GDS is merged into the top's at streaming, and its LVS netlist is
+a cell of the top's.
 
 Pins and power
 ~~~~~~~~~~~~~~
@@ -315,8 +318,8 @@ Every signal pin is a Metal2 pin of 0.2 x 0.72 um on the north edge, within
 x 439.58 to 895.30 um of the partition's frame, so that a partition mirrored
 about x (``FS``) faces south with the same order. Power and ground are
 TopMetal1 straps of 4 um across the whole height, ``VDD`` and ``VSS`` each on
-a 30 um pitch. The top must strap over them on TopMetal2 and drop vias onto
-every strap, as the chip's grid does.
+a 30 um pitch. The top must join them with TopMetal2 straps across the
+partition, as the chip's grid does.
 
 .. include:: partition_pins.rst
 
@@ -350,8 +353,9 @@ drives the net and the tie value. The top's coordinates are in the die's
 frame, the partition's in its own, and the summary beside the map gives
 each partition's placement in the chip. Every free input is tied low,
 except the spare flops' ``RESET_B``, which is tied high. The partition's
-spare flops are clocked by the nearest leaf of the clock tree, and the
-top's have their clocks tied low, so that they do not load the tree.
+spare flops are clocked by a leaf net of the clock tree, and the top's have
+their clocks tied low, because on the tree's leaves they slowed 47 clock pins
+past the 150 ps limit.
 
 An ECO with spare cells goes this way:
 

@@ -123,10 +123,11 @@ of every flop named in the stitch reports on 24 edges of the random stream,
 two fault cases with two neighbouring flops swapped in a copy of a stitch
 report, and aimed the partition's reset faults at ``res_valid_q``.
 
-On the final netlists of commit e6e8873, with the testbenches of commit
-3151b16, at two simulator threads, first from the build folder's copy and
-then by ``make handoff-gate`` on the hand-off's own netlists and stitch
-reports, with the same results:
+On the final netlists of commit e6e8873, at two simulator threads, with the
+testbenches of commit 3151b16 from the build folder's copy, then by ``make
+handoff-gate`` on the hand-off's own netlists and stitch reports, and again
+by ``make handoff-gate`` with the testbenches of commit efe067a, which add
+each chip reset alone. The results were the same each time:
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +139,7 @@ reports, with the same results:
      - chains of 882, 882, 883, 882 flops, every flop in its place, 12 of 12
        checks, 2 s
      - chains of 2,079 (six) and 2,078 (two) flops, every flop in its place,
-       24 of 24 checks, 109 to 110 s
+       24 of 24 checks, 109 to 120 s
    * - BIST at 130 MHz
      - done, no fail, 20,512 cycles (157.8 us), 8 of 8, 1 s
      - done, no fail, 20,516 cycles (157.8 us), 15 macros' enables clean,
