@@ -14,9 +14,10 @@ ci-model:
 ci-unit:
 	status=0; tools/run_unit_demod.sh || status=1; tools/run_unit_chip.sh || status=1; exit $$status
 
-# The layout and flat timing checks on small layouts and reports that are built to pass or to miss one target each
+# The layout, flat timing and hand-off checks on small layouts and reports that are built to pass or to miss one
+# target each
 ci-layout-cases:
-	$(PYTHON) -m pytest -q tests/layout tests/flat
+	$(PYTHON) -m pytest -q tests/layout tests/flat tests/handoff
 
 # Bench and its coverage on the RTL at each level, with its own output folder
 ci-bench:
