@@ -32,3 +32,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+[[goal]]
+figure = "die_area_um2"
+max = 958530
