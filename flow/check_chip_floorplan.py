@@ -245,9 +245,9 @@ def check_srams(design, sizes, lef_pins, partitions):
     if len(queue) != 2 or len(fifo) != 1:
         fail(f"spine SRAMs by unit: queue {queue}, FIFO {fifo}")
     elif partitions:
-        west, east = sorted((placed_box(design, sizes, n) for n in queue), key=lambda b: b[0])
-        if not near(west[2], partitions["u_demod0"][2]) or not near(east[0], partitions["u_demod1"][0]):
-            fail("the queue SRAMs do not flank the channel mouth")
+        west, centre = sorted((placed_box(design, sizes, n) for n in queue), key=lambda b: b[0])
+        if not near(west[0], partitions["u_demod0"][0]) or not near(centre[2], partitions["u_demod0"][2]):
+            fail("the queue SRAMs are not at the spine's west end and west of the channel mouth")
         if not near(placed_box(design, sizes, fifo[0])[2], partitions["u_demod1"][2]):
             fail("the output-FIFO SRAM does not end the spine in line with the east partitions")
 

@@ -192,7 +192,7 @@ $(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_S
 
 $(DEMOD)/7_placed.def: $(DEMOD)/7_placed.odb
 
-$(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRIPTS)/cts.tcl,cts)
+$(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRIPTS)/cts.tcl flow/memory_clocks.tcl,cts)
 	$(call demod_run,8_cts,cts.tcl,DEMOD_CORNERS="slow fast")
 
 $(DEMOD)/8_cts.def: $(DEMOD)/8_cts.odb

@@ -6,6 +6,10 @@ set_dont_use $::env(CHIP_DONT_USE)
 set_routing_layers -signal $::env(CHIP_ROUTING_LAYERS) -clock $::env(CHIP_ROUTING_LAYERS)
 estimate_parasitics -placement
 
+# SRAM CLOCKS
+source flow/memory_clocks.tcl
+set memory_clocks [detach_memory_clocks]
+
 # CLOCK TREES
 # core_clk comes down the upper channel from its north pad and its trunk runs
 # along the spine to the top's registers, the SRAMs and the four partition
@@ -16,6 +20,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CHIP_CTS_ROOT_BUFFER) -buf_list $::env(CHIP_CTS_BUFFERS) \
     -sink_clustering_size $::env(CHIP_CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CHIP_CTS_CLUSTER_DIAMETER) -max_skew $::env(CHIP_CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+attach_memory_clocks $memory_clocks $::env(CHIP_SRAM_CLOCK_ADVANCE)
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once it stands.

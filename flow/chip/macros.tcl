@@ -71,14 +71,15 @@ foreach name $partitions {
 
 # SPINE SRAMS
 # Each SRAM sits against the top edge of the spine with its pins facing down
-# into the logic strip. The queue SRAMs fill the slots between the upper
-# partitions' port windows and the channel mouth. The FIFO closes the east end
-# of the spine in line with the partitions' east edges, which keeps the east
-# corridor open from the south strip to the north strip for the pad nets.
+# into the logic strip, outside the partitions' port windows. One queue SRAM
+# closes the west end of the spine and the other stands west of the channel
+# mouth, so that the spine east of the mouth keeps its full height for the
+# traffic between the partitions and the centre. The FIFO closes the east end,
+# near the output pads.
 set sram_y [expr {$spine_top - $sram_height}]
-place_macro -macro_name [lindex $queue_srams 0] \
+place_macro -macro_name [lindex $queue_srams 0] -location [list $west_x $sram_y] -orientation R0 -exact
+place_macro -macro_name [lindex $queue_srams 1] \
     -location [list [expr {$west_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
-place_macro -macro_name [lindex $queue_srams 1] -location [list $east_x $sram_y] -orientation R0 -exact
 place_macro -macro_name [lindex $fifo_srams 0] \
     -location [list [expr {$east_x + $demod_width - $sram_width}] $sram_y] -orientation R0 -exact
 
