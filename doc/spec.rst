@@ -482,24 +482,30 @@ flops. We keep ``LANES`` = 2, since ``LANES`` = 1 reaches only about
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition holds 380,000 um^2 of synthesized cells, 431,000 um^2 with scan
-flops. In the architecture's 1335 x 570 um outline the rows offer
-467,716 um^2, so the cells take 92% of them before the tree, repair, decap and
-spare cells, and the flow cannot place them. We keep the width of 1335 um and
-take the least height in which the cells pass repair under 85% of the rows and
-route. Outlines of 610 and 625 um stopped in repair at 88% and 86%, and 640 um
-routed with no violation at 88% final utilization, so the partition is
-1335 x 640 um. Its rows then hold 571,262 um^2, and the cells start at 75.5%
-of them, against the 64% of the requirements. Both misses are open (the
-pending list).
+The partition holds 380,000 um^2 of synthesized cells, 431,346 um^2 with scan
+flops. The 7 mm^2 die leaves each partition 589.68 um of height and
+1359.36 um of width (Floorplan), so the partition is 1359.36 x 589.68 um
+(0.80 mm^2). Its rows hold 526,396 um^2, and the cells start at 81.9% of
+them, against the 64% of the requirements. The die is the limit that holds,
+so the starting utilization stays open (the pending list).
 
-At the RTL freeze we derive the outline that the 64% starting utilization
-gives. The cells need 431,346 / 0.64 = 673,978 um^2 of rows, 102,716 um^2
-more than the 640 um outline holds. The SRAMs stay at the north corners and
-the south edge, so added height gives whole rows across the core width of
-1329.2 um, and the outline grows by 77.3 um to 1335 x 718 um on the row grid
-(0.96 mm^2). With the spine at 260 um the die would be 3440 x 2417 um
-(8.31 mm^2), against 3440 x 2261 um (7.78 mm^2) as built and the 7 mm^2 limit.
+Three things let the cells fit:
+
+- The SRAMs are clocked from an early branch of the tree, 0.7 to 0.9 ns ahead
+  of their input registers at the slow corner. That covers most of their
+  input hold of up to 0.9 ns, so the hold buffers in front of their pins fall
+  from about 1,700 to about 450, and the read paths gain as much.
+- The rows stop 4 um from the SRAM pin edges, with no band kept half empty.
+- The electrical repair may fill the rows to 95%.
+
+The routed partition then holds about 505,000 um^2 of standard cells without
+fill, 93 to 94% of the rows' sites with decap included (Partition area and
+outline for the 7 mm2 die, a run record).
+
+At 64% the cells would need 431,346 / 0.64 = 673,978 um^2 of rows, about
+1359 x 750 um, and the die would be near 8.9 mm^2. The largest named state is
+the equalizer's taps and delay lines and the descriptor contexts (table
+above), where a later change could move waiting state into memory.
 
 Chip top
 --------
@@ -565,11 +571,21 @@ The following cases were considered for this division of work.
 Floorplan
 ---------
 
-The south pad row sets the die width. It holds 35 pads of 80 um, two corners
-of 180 um and, on each side, 140 um for the seal ring and the 70 um bond pads,
-so the die is 3440 um wide. The 7 mm2 ceiling then allows 2034 um of height,
-and we take 3440 x 2030 um (6.98 mm2). The pad cells are 180 um deep, so the
-core rows lie inside 2760 x 1350 um (x 340 to 3100, y 340 to 1690).
+The south pad row sets the die width. It holds 35 pads of 80 um between two
+corners of 180 um. Outside the pad cells stand the 70 um bond pads, and
+outside those the seal ring. The kit's seal ring generator draws the ring
+within 36.4 um of the die edge (a 25 um edge box, then the ring), and the
+deck keeps a bond pad 7.5 um from the seal ring (Pad.d), so the bond pads
+stand 44 um inside the die edge. That gives a die width of
+35 x 80 + 2 x (180 + 70 + 44) = 3388 um, and a height of at most
+7,000,000 / 3388 = 2066 um. We assume ball bonding. The deck recommends
+25 um to the seal ring for wedge bonding (Pad.dR), which would cost 35 um of
+width and of height.
+
+Inside the pad cells, a core ring of two 6 um rings with 2 um spaces stands
+2 um clear of them, so the core rows start 18 um inside the pad cells, on the
+3.78 um row grid. The core then spans x 312.00 to 3075.84 um and
+y 313.74 to 1750.14 um.
 
 .. list-table::
    :header-rows: 1
@@ -577,63 +593,57 @@ core rows lie inside 2760 x 1350 um (x 340 to 3100, y 340 to 1690).
    * - region
      - x (um)
      - y (um)
-   * - south routing strip
-     - 340 to 3100
-     - 340 to 360
    * - ``u_demod0``, ``u_demod1`` (R0)
-     - 370 to 1705, 1735 to 3070
-     - 360 to 930
+     - 319.68 to 1679.04, 1708.80 to 3068.16
+     - 313.74 to 903.42
    * - spine
-     - 340 to 3100
-     - 930 to 1100
+     - 312.00 to 3075.84
+     - 903.42 to 1160.46
    * - ``u_demod2``, ``u_demod3`` (MX)
-     - 370 to 1705, 1735 to 3070
-     - 1100 to 1670
+     - 319.68 to 1679.04, 1708.80 to 3068.16
+     - 1160.46 to 1750.14
    * - side corridors
-     - 340 to 370, 3070 to 3100
-     - 360 to 1670
-
-Partition positions are snapped to the 0.48 um track grid, which leaves the
-channels between 29.6 and 29.8 um wide, within the 30 um limit.
-
-The layout as built differs from this plan in two heights. The partitions are
-640 um tall (Partition outline), and the spine is 260 um, because the planned
-170 um and a trial at 230 um overflowed in global routing along the spine's
-bottom rows and at the channel mouths, while 260 um routed with no violation.
-The rows are laid out from the partition's abstract and the spine setting, so
-the die is 3440 x 2261 um (7.78 mm^2), over the 7 mm^2 limit, which stays open.
-
-.. list-table:: Floorplan as built
-   :header-rows: 1
-
-   * - region
-     - y (um)
-   * - ``u_demod0``, ``u_demod1`` (R0)
-     - 361.7 to 1001.7
-   * - spine
-     - 1001.7 to 1262.5
-   * - ``u_demod2``, ``u_demod3`` (MX)
-     - 1262.5 to 1902.5
+     - 312.00 to 319.68, 3068.16 to 3075.84
+     - 313.74 to 1750.14
    * - die
-     - 0 to 2261
+     - 0 to 3388
+     - 0 to 2063
 
-Each partition is 1335 x 570 um. Its two ring buffers (416.64 x 118.78 um) sit
-at its north corners with their pins facing the interior, and the tap table
-(784.48 x 191.34 um) is centred on its south edge, mirrored so that its pins
-face up. The ports lie on the north edge in the 501.7 um between the ring
-buffers, so the lower row's ports face the spine directly and the upper row,
-mirrored, faces it too. The data path runs from the rings down to the
-equalizer beside the tap table and back up to the result ports.
+The die is 3388 x 2063 um, 6,989,444 um^2. The vertical budget is
+44 + 70 + 180 + 19.74 um below the core, two partitions of 589.68 um and the
+spine of 257.04 um, and 18 + 180 + 70 + 44 um above it, rounded up to the
+micron. The partitions of a row stand 29.76 um apart, within the 30 um limit
+for channels. The side corridors are 7.68 um wide, since the pad nets of the
+west and east edges reach the spine in the 18 um between the pad cells and
+the core, where only the ring's TopMetal1 and TopMetal2 stand. The lower
+partitions stand on the core's south edge: the sample and output buses run
+in the gap between the south pads and the core to the lower channel.
 
-The spine is 170 um tall. Its two centre slots, one each side of the lower
-channel's mouth, hold the descriptor-queue memories with their pins facing
-down into a 51 um strip of logic (12 rows). The output memory sits at the east
-end of the spine. The sample capture and FIFO write side sit at the lower
-channel's mouth, and the scheduler and result collector along the strip beside
-them. Beside an SRAM slot the spine offers 496 free horizontal tracks (121 on
-Metal3 and 375 on Metal5), 475 where a TopMetal1 strap's vias cross, and 808
-elsewhere. The first placements put 493 to 665 nets across the busiest cut,
-most of them the top's own, which is why the top's area is held down.
+Each partition's ring buffers (416.64 x 118.78 um) sit at its north corners
+with their pins facing the interior, and the tap table (784.48 x 191.34 um) is
+centred on its south edge, mirrored so that its pins face up. The ports lie on
+the north edge between the ring buffers, 20 um clear of them, at x 439.5 to
+919.6 um in the partition's frame. The lower row's ports face the spine
+directly and the upper row, mirrored, faces it too. The data path runs from
+the rings down to the equalizer beside the tap table and back up to the result
+ports.
+
+The spine's SRAMs stand against its top edge with their pins facing down,
+outside the port windows: one descriptor-queue memory at the west end, the
+other west of the channel mouth, and the output memory at the east end, near
+the output pads. The spine east of the channel mouth then has no memory, and
+the traffic between the partitions and the top's centre has the spine's full
+height there.
+
+The spine's height follows from the narrowest cut, through the queue memory
+west of the mouth. There the cut offers the Metal5 tracks over the memory
+(537 after its straps) and the Metal3 tracks in the strip below it,
+(S - 118.78 - 2) / 0.42 for a spine of S um. The placed top puts about 560
+nets through that cut, and routes that fill a cut to 65% or less finished in
+global routing, while 75 to 82% failed. So the cut needs about 860 tracks,
+323 on Metal3, and S at least 256.5 um: 257.04 um on the row grid. The same
+cut through the east queue memory, with both memories beside the mouth,
+carried 743 nets on 910 tracks and failed (top congestion record).
 
 Power
 -----

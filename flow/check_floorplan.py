@@ -257,7 +257,12 @@ def check_keepouts(check, design, sizes, settings):
         if any(b[0] <= box[0] + 1 and b[2] >= box[2] - 1 and min(abs(b[1] - front_y), abs(b[3] - front_y)) <= pins + 1
                and b[3] - b[1] >= band - 1 for b in design["blockages"]):
             fronts += 1
-    check.item("pin-front blockages", fronts == len(macros), f"{fronts} of {len(macros)} macros have a placement blockage before their pins")
+    if band > 0:
+        check.item("pin-front blockages", fronts == len(macros),
+                   f"{fronts} of {len(macros)} macros have a placement blockage before their pins")
+    else:
+        check.item("pin-front blockages", not design["blockages"],
+                   f"MACRO_PIN_BAND = 0, {len(design['blockages'])} placement blockages, target none")
 
 
 def check_pins(check, design, sizes, settings):

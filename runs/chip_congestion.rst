@@ -271,3 +271,41 @@ result streams before they cross it. Otherwise the spine must grow, which
 takes height from the partitions, or the partition's abstract must leave
 tracks over the partitions to the top. Until then the flow stops at global
 routing on the planned floorplan.
+
+Spine on the 7 mm2 die
+----------------------
+
+The die of 3388 x 2063 um (specification, Floorplan) leaves the spine 257 um
+with partitions of 589.68 um. We judged each arrangement at the global route
+that ends the top's routing stage, with the partition's views of the new
+outline and the top's RTL unchanged (freeze 797bf43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine (um), SRAMs
+     - busiest cut at placement
+     - global route
+   * - 238.14, both queue memories beside the channel mouth
+     - 820 tracks through a memory
+     - failed: 4% of the die over capacity, 1,183 nets across the edge of the
+       strip under the memories against 1,227 tracks
+   * - 257.04, both queue memories beside the mouth
+     - 743 nets on 910 tracks (81.6%), at x 2042 um
+     - failed: 3% of the die over, 2,882 tracks of overflow after the last
+       round
+   * - 257.04, as above, SRAMs clocked from an early branch
+     - as above
+     - failed: hold buffers at the tree 983 where they were 1,497, overflow
+       as above
+   * - 257.04, one queue memory at the spine's west end
+     - 814 nets on 1,222 tracks (66.6%) at x 2122 um, 557 nets on 856 tracks
+       (65.1%) through the memory west of the mouth
+     - 19 tracks of overflow on 19 gcell edges after the last round, passed
+
+The overflow of the failing runs lay in the strip under the east queue memory
+(x 1900 to 2100 um) and up the channel mouth between the two memories. With
+the east memory moved to the spine's west end, the spine east of the mouth has
+its full height for the traffic from the east partitions' port windows, and
+the mouth is open on its east side. The queue's two memories now stand
+940 um apart, and the paths between them are judged by the routed timing.
