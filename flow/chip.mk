@@ -253,12 +253,21 @@ $(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIP
 $(CHIP)/11_final.odb: $(call chip_inputs,$(CHIP)/10_route.odb $(CHIP_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
 	$(call chip_run,11_final,final.tcl)
 
+# Each stage writes its DEF beside its database. The check below gives these
+# rules a recipe, so that make reads the DEF's new date and redoes what
+# depends on it.
 $(CHIP)/2_floorplan.def: $(CHIP)/2_floorplan.odb
+	@test -f $@
 $(CHIP)/7_placed.def: $(CHIP)/7_placed.odb
+	@test -f $@
 $(CHIP)/8_cts.def: $(CHIP)/8_cts.odb
+	@test -f $@
 $(CHIP)/10_route.def: $(CHIP)/10_route.odb
+	@test -f $@
 $(CHIP)/11_final.def: $(CHIP)/11_final.odb
+	@test -f $@
 $(CHIP)/reports/scan_chains.txt: $(CHIP)/5_scan_stitch.odb
+	@test -f $@
 
 # The router draws no pictures, so the open viewer reads the DEF instead.
 CHIP_VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit

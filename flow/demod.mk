@@ -191,11 +191,13 @@ $(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_S
 	$(call demod_run,7_placed,detail_place.tcl)
 
 $(DEMOD)/7_placed.def: $(DEMOD)/7_placed.odb
+	@test -f $@
 
 $(DEMOD)/8_cts.odb: $(call demod_stage_inputs,$(DEMOD)/7_placed.odb $(DEMOD_SCRIPTS)/cts.tcl flow/memory_clocks.tcl,cts)
 	$(call demod_run,8_cts,cts.tcl,DEMOD_CORNERS="slow fast")
 
 $(DEMOD)/8_cts.def: $(DEMOD)/8_cts.odb
+	@test -f $@
 
 $(DEMOD)/9_global_route.odb: $(call demod_stage_inputs,$(DEMOD)/8_cts.odb $(DEMOD_SCRIPTS)/global_route.tcl $(DEMOD_SCRIPTS)/decap.tcl $(DEMOD_SHIFT_SDC),route)
 	$(call demod_run,9_global_route,global_route.tcl,DEMOD_CORNERS="slow typ fast")
@@ -204,8 +206,10 @@ $(DEMOD)/10_route.odb: $(call demod_stage_inputs,$(DEMOD)/9_global_route.odb $(D
 	$(call demod_run,10_route,detail_route.tcl,DEMOD_CORNERS="slow fast")
 
 $(DEMOD)/10_route.def: $(DEMOD)/10_route.odb
+	@test -f $@
 
 $(DEMOD)/2_floorplan.def: $(DEMOD)/2_floorplan.odb
+	@test -f $@
 
 # FINAL
 # The final database gets its fill, and the GDS is streamed from its DEF with the kit's layer map and the cells'
@@ -220,6 +224,7 @@ $(DEMOD)/11_final.odb: $(call demod_stage_inputs,$(DEMOD)/10_route.odb $(DEMOD_S
 	$(call demod_run,11_final,final.tcl)
 
 $(DEMOD_FINAL_DEF): $(DEMOD)/11_final.odb
+	@test -f $@
 
 $(DEMOD_GDS): $(call demod_stamp,$(DEMOD_FINAL_DEF) $(DEMOD_SCRIPTS)/stream.py)
 	klayout -zz -r $(DEMOD_SCRIPTS)/stream.py -rd design=$(DEMOD_FINAL_DEF) -rd out=$@ \
@@ -268,6 +273,7 @@ $(DEMOD_VIEWS)/$(DEMOD_TOP)_%.spef: $(call demod_stage_inputs,$(DEMOD_VIEW_SOURC
 
 # CHECKS
 $(DEMOD)/3_scan_swap.def: $(DEMOD)/3_scan_swap.odb
+	@test -f $@
 
 .PHONY: demod-synth demod-floorplan demod-place demod-cts demod-route demod-final demod-views demod-spef demod-check
 demod-synth: $(DEMOD_NETLIST)
