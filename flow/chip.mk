@@ -84,7 +84,8 @@ CHIP_MAX_UTILIZATION = 95
 
 # CLOCK TREE SETTINGS
 CHIP_CTS_SETTINGS = CHIP_CTS_ROOT_BUFFER CHIP_CTS_BUFFERS CHIP_CTS_CLUSTER_SIZE CHIP_CTS_CLUSTER_DIAMETER \
-    CHIP_CTS_MAX_SKEW CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS CHIP_SRAM_CLOCK_ADVANCE
+    CHIP_CTS_MAX_SKEW CHIP_SETUP_MARGIN CHIP_HOLD_MARGIN CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS CHIP_SRAM_CLOCK_ADVANCE \
+    CHIP_SPARE_REACH
 CHIP_CTS_ROOT_BUFFER = sg13g2_buf_16
 CHIP_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CHIP_CTS_CLUSTER_SIZE = 8
@@ -241,10 +242,10 @@ $(CHIP)/7_placed.odb: $(call chip_inputs,$(CHIP)/6_repair.odb $(addprefix $(CHIP
 # From the clock tree on, each stage also reports every mode.
 CHIP_MODE_INPUTS = $(CHIP_SCRIPTS)/modes.tcl $(CHIP_SDCS)
 
-$(CHIP)/8_cts.odb: $(call chip_inputs,$(CHIP)/7_placed.odb $(CHIP_SCRIPTS)/cts.tcl flow/memory_clocks.tcl $(CHIP_MODE_INPUTS),cts)
+$(CHIP)/8_cts.odb: $(call chip_inputs,$(CHIP)/7_placed.odb $(CHIP_SCRIPTS)/cts.tcl $(CHIP_SCRIPTS)/spares.tcl flow/memory_clocks.tcl $(CHIP_MODE_INPUTS),cts)
 	$(call chip_run,8_cts,cts.tcl)
 
-$(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)/global_route.tcl $(CHIP_MODE_INPUTS),route)
+$(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)/global_route.tcl $(CHIP_SCRIPTS)/spares.tcl $(CHIP_MODE_INPUTS),route)
 	$(call chip_run,9_global_route,global_route.tcl)
 
 $(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIPTS)/detail_route.tcl $(CHIP_MODE_INPUTS),route)

@@ -39,6 +39,28 @@ if {[llength $scan_loads]} {
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $scan_loads -buffer_name divider_scan -net_name divider_scan
 }
 
+# CORRIDOR SPARES
+# The ends of the side corridors lie far from the spine's spare clusters, and
+# the output pads' hold buffers fill the lowest rows of the east corridor, so
+# each corridor end gets a cluster before hold repair takes its sites.
+source $::env(CHIP_FLOW)/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set partition_boxes [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] eq "brx_demod" ? [$inst getBBox] : [continue]}
+}]
+set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
+set corridor_ends {}
+foreach x [list [expr {([$core xMin] + $west_edge) / 2}] [expr {($east_edge + [$core xMax]) / 2}]] {
+    foreach y [list [expr {[$core yMin] + 20 * $dbu}] [expr {[$core yMax] - 20 * $dbu}]] {
+        lappend corridor_ends [list $x $y]
+    }
+}
+take_sites
+puts "corridor spare cells: [add_spares $corridor_ends 1]"
+global_connect
+detailed_placement
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN)
