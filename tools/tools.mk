@@ -89,6 +89,41 @@ eq-chip: chip-route
 	EQ_DROP_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_IOPad*Vdd sg13g2_IOPad*Vss" \
 	$(EQ_RUN)
 
+# MUTANTS EQUAL BY THEIR LOGIC
+# Sign-off's own proof of these mutants of the chip's draw does not end at the chip's size, so each is proved on its
+# unit instead. Sign-off names the packer's bit without its channel, so both channels are proved.
+EQ_MUTANTS = build/eq/mutants
+MUT_RUN = MUT_LIB=$(EQ_STD_LIB) MUT_THREADS=$(EQ_THREADS) tools/eq/prove_mutant.sh
+MUT_PACK = MUT_TOP=brx_pack MUT_RTL="rtl/common/brx_clk_gate.sv rtl/demod/brx_pack.sv" MUT_FILE=rtl/demod/brx_pack.sv \
+    MUT_CLOCKS=clk MUT_RESET="rst_n: 0" MUT_OLD="full[c]         = fill[c] >= 6'd32;"
+MUT_BIST = MUT_TOP=brx_demod_bist MUT_RTL="rtl/common/brx_mbist.sv rtl/demod/brx_demod_bist.sv" \
+    MUT_FILE=rtl/demod/brx_demod_bist.sv MUT_CLOCKS=clk MUT_RESET="rst_n: 0"
+
+# The settle counter's hold term: 'state != IDLE' stuck at 1 for settle alone, while state keeps the whole condition.
+MUT_BIST_SETTLE_OLD = end else if (!bist_start && (state != IDLE)) begin\n      state <= engine_busy ? STOP : IDLE;
+MUT_BIST_SETTLE_NEW = end else if (!bist_start) begin\n      if (state != IDLE) state <= engine_busy ? STOP : IDLE;
+
+.PHONY: eq-mutants eq-mutants-faults
+eq-mutants:
+	status=0; \
+	for chan in 0 1; do \
+	    $(MUT_PACK) MUT_NEW="full[c]         = (fill[c] | ((c == $$chan) ? 6'd8 : 6'd0)) >= 6'd32;" \
+	        MUT_OUT=$(EQ_MUTANTS)/pack_fill3_chan$$chan $(MUT_RUN) || status=1; \
+	done; \
+	$(MUT_BIST) MUT_OLD='$(MUT_BIST_SETTLE_OLD)' MUT_NEW='$(MUT_BIST_SETTLE_NEW)' \
+	    MUT_OUT=$(EQ_MUTANTS)/bist_settle $(MUT_RUN) || status=1; \
+	exit $$status
+
+# Each proof must fail on a change of the same line that does reach the outputs: bit 5 of the fill, and the settle
+# counter never cleared in its idle state.
+eq-mutants-faults:
+	status=0; \
+	if $(MUT_PACK) MUT_NEW="full[c]         = (fill[c] | ((c == 0) ? 6'd32 : 6'd0)) >= 6'd32;" \
+	    MUT_OUT=$(EQ_MUTANTS)/fault_pack_fill5 $(MUT_RUN); then echo "FAIL fill bit 5 proved equal"; status=1; fi; \
+	if $(MUT_BIST) MUT_OLD="IDLE: begin\n          settle <= '0;" MUT_NEW="IDLE: begin" \
+	    MUT_OUT=$(EQ_MUTANTS)/fault_bist_settle $(MUT_RUN); then echo "FAIL settle never cleared proved equal"; status=1; fi; \
+	exit $$status
+
 # FLAT TIMING
 # The routed top and the partition's final netlist are timed together, each with its own SPEF, in one router
 # session for each mode and corner. The same sessions with the partition's timing view in place of its netlist

@@ -73,6 +73,8 @@ libraries=$(for lib in $EQ_LIBS; do printf "'%s', " "$lib"; done)
   echo "coarse_cells: true"
   echo "clock: [$clocks]"
   [ -z "$constants" ] || echo "constants: {${constants%, }}"
+  # A named reset is held for one tick at the start, in both designs.
+  [ -z "${EQ_RESET:-}" ] || printf 'reset: {%s}\nreset_cycles: 1\n' "$EQ_RESET"
   echo "hints: ['in/stages']"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
