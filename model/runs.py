@@ -607,6 +607,10 @@ def resets():
 
 
 BIST_ALLOWANCE_US = 700
+BIST_HELD_END = -4  # sample cycles from bist_en rising to the held descriptor's last bit
+BIST_KEPT_LEAD = 1000  # frames from the held descriptor to its start, inside the run
+BIST_ARRIVAL_US = 50
+BIST_DRAIN_US = 20
 REGISTER_DEMOD_STATUS = 0x802
 
 
@@ -621,6 +625,21 @@ def bist():
     begin = finished_by(case, burst)[1] + bus.cycles_of_us(20)
     case.script.add(begin - 1, "expect_bist 0 0")
     case.script.add(begin, "bist_en 1")
+
+    # Descriptors at the start of the run: one in the queue's intake register as the memories are
+    # taken, two that arrive during the run and wait in the crossing FIFO, and one that finds the
+    # FIFO full. The kept ones enter the queue after the run, when their windows have opened.
+    held_end = begin + BIST_HELD_END
+    start = case.segments[-1].timestamp(held_end) + BIST_KEPT_LEAD
+    held = case.new_burst(3, 2, start, 40, QPSK, 0, case.tags(3), transmitted=False, outcome=LATE)
+    case.send(held, 0, at=held_end - bus.DESCRIPTOR_CYCLES + 1)
+    cycle = begin + bus.cycles_of_us(BIST_ARRIVAL_US)
+    for channel, outcome in ((4, LATE), (6, LATE), (5, DROPPED)):
+        waiting = case.new_burst(channel, 2, start + 8 * channel, 40, QPSK, 0, case.tags(channel),
+                                 transmitted=False, outcome=outcome)
+        case.send(waiting, cycle, at=cycle)
+        cycle += bus.DESCRIPTOR_CYCLES
+
     done = begin + bus.cycles_of_us(BIST_ALLOWANCE_US)
     case.script.add(done, "expect_bist 1 0")
     case.script.read(REGISTER_STATUS, 0x1, 0x3, done)
@@ -629,7 +648,9 @@ def bist():
     release = case.script.spi_free
     case.script.add(release, "bist_en 0")
     case.script.read(REGISTER_ID, ID_VALUE, not_before=release + 8)
-    case.finish()
+    read_counters(case, [(REGISTER_CRC_ERRORS, 0), (REGISTER_MALFORMED, 0),
+                         (REGISTER_QUEUE_OVERFLOWS, 0), (REGISTER_LATE_COUNT, 3)], case.script.spi_free)
+    case.finish(end=release + bus.cycles_of_us(BIST_DRAIN_US))
     return case
 
 
