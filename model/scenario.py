@@ -9,6 +9,7 @@ READY_SAMPLES = 65
 START_LATEST_SAMPLES = 130
 EQUALIZER_CYCLES_PER_SYMBOL = 18
 TAIL_SAMPLES = 12
+STATUS_ALLOWANCE_US = 11  # the output memory's 32 segments of 21 bytes, 10.3 us, and the result path
 
 # SCREENING LIMITS, SHARE OF THE INTERFACE'S TOLERANCES
 TIMING_SHARE = 0.75
@@ -485,8 +486,16 @@ class Case:
             if outcome == DECODED:
                 estimates = (round(256 * burst.offset), burst.frequency, burst.amplitude,
                              burst.phase % 2**16)
-            blocks.append((burst, self.status_word(burst), words, estimates, mse_max))
+            blocks.append((burst, self.status_word(burst), words, estimates, mse_max,
+                           self.status_deadline(burst)))
         return blocks
+
+    def status_deadline(self, burst):
+        """Last sample cycle by which a decoded burst's status segment has left the bus, or -1
+        for other outcomes, whose status the bench does not time."""
+        if self.outcomes[burst] != DECODED:
+            return -1
+        return burst.end_window[1] + bus.cycles_of_us(STATUS_ALLOWANCE_US)
 
     # CASE FILES
 

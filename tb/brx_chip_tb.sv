@@ -132,6 +132,9 @@ module brx_chip_tb;
         end
       $display("INFO %0d segments, %0d status segments of %0d expected bursts",
                scoreboard.segment_count, scoreboard.status_count, scoreboard.bursts.size());
+      if (scoreboard.timed_count > 0)
+        $display("INFO %0d decoded bursts' status segments within their bounds, by %0d sample cycles at least",
+                 scoreboard.timed_count, scoreboard.least_margin);
       if (test_name == "workload")
         $display("FIGURE channel_ksym_s %0d", (worst < 0) ? 0 : worst);
     end
@@ -423,8 +426,10 @@ module brx_chip_tb;
     if (core_released && core_rst_n === 1'b1 && test_mode !== 1'b1) begin
       if (first_byte_due)
         first_byte_due = 1'b0;
-      else
+      else begin
+        scoreboard.cycle = smp_cycle;
         scoreboard.take_byte(out_frame, out_data);
+      end
     end
   end
 

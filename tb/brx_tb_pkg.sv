@@ -301,6 +301,7 @@ package brx_tb_pkg;
     longint      amplitude;
     longint      phase;
     longint      mse_max;
+    longint      deadline;  // sample cycle by which the status segment has left, or -1
     logic [31:0] payload[];
 
     // Progress on the output bus
@@ -378,6 +379,9 @@ package brx_tb_pkg;
     int          segment_count = 0;
     int          status_count = 0;
     int          unknown_reports = 0;
+    longint      cycle = 0;             // sample cycle of the byte being taken
+    longint      timed_count = 0;
+    longint      least_margin = -1;
 
     // READING
 
@@ -417,7 +421,7 @@ package brx_tb_pkg;
           end
 
         // Block header
-        end else if (words[0] == "burst" && words.size() == 10) begin
+        end else if (words[0] == "burst" && words.size() == 11) begin
           longint channel;
           longint tag;
           longint count;
@@ -432,7 +436,8 @@ package brx_tb_pkg;
                     && parse_number(words[6], burst.frequency)
                     && parse_number(words[7], burst.amplitude)
                     && parse_number(words[8], burst.phase)
-                    && parse_number(words[9], burst.mse_max);
+                    && parse_number(words[9], burst.mse_max)
+                    && parse_number(words[10], burst.deadline) && burst.deadline >= -1;
           if (line_ok) begin
             burst.line      = line_number;
             burst.channel   = int'(channel);
@@ -683,7 +688,17 @@ package brx_tb_pkg;
         return;
       end
 
-      // Decoded burst
+      // Decoded burst, whose status has a latest sample cycle
+      if (burst.deadline < 0) begin
+        report_failure($sformatf("%s: decoded burst without a status deadline", burst.name()));
+      end else begin
+        if (cycle > burst.deadline)
+          report_failure($sformatf("%s: status segment ended at sample cycle %0d, after its bound %0d",
+                                   burst.name(), cycle, burst.deadline));
+        if (least_margin < 0 || burst.deadline - cycle < least_margin)
+          least_margin = burst.deadline - cycle;
+        timed_count++;
+      end
       if (burst.words_seen != burst.words)
         report_failure($sformatf("%s: %0d payload words before its status, expected %0d",
                                  burst.name(), burst.words_seen, burst.words));

@@ -117,7 +117,7 @@ def test_written_case_is_consistent(tmp_path):
     position = 0
     while position < len(lines):
         fields = lines[position].split()
-        assert fields[0] == "burst" and len(fields) == 10
+        assert fields[0] == "burst" and len(fields) == 11
         status = int(fields[4], 16)
         length = status & 0xFFF
         bits = 2 * ((status >> 26 & 3) + 1)
