@@ -122,7 +122,8 @@ reset applied in test mode reaches only the registers that have one. After
 test mode, ``core_rst_n`` and ``smp_rst_n`` must both be pulsed in ``func``
 before the chip is used. Memory BIST overwrites the descriptor
 queues and the output memory, so ``bist_en`` may rise only while no descriptor
-is on the lane, queued or in progress and no segment waits to be sent.
+is queued or in progress and no segment waits to be sent. Descriptors that
+have not reached a queue by then are kept (see Descriptors and memory BIST).
 
 The south pad row holds, from west to east, ``smp_clk``, ``smp_i[9:0]``,
 ``smp_q[9:0]``, ``smp_frame``, ``smp_desc``, one ``IOVDD`` and ``IOVSS`` pair,
@@ -352,6 +353,31 @@ the preamble of the next burst may start right after the last payload symbol
 of the previous one. The shortest spacing that is always carried is given in
 the specification's acquisition budget.
 
+Descriptors and memory BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue takes a descriptor from the crossing FIFO into an intake register
+and writes it to its channel's memory in the next ``core_clk`` cycle. BIST
+takes the queue memories at the second ``core_clk`` edge after ``bist_en``
+rises at its pin, and holds them until ``bist_en`` has fallen and the engines
+have stopped. A descriptor that is not yet in its memory at that edge is kept:
+
+- one in the intake register stays there through the run,
+- the first two that reach the crossing FIFO before the run ends wait there,
+- a further one finds the FIFO full and is lost, and no counter shows it.
+
+After the run the kept descriptors enter their queues in the order of
+arrival and are passed on as usual. One whose search window opened during
+the run therefore ends in a status segment with the late flag and is counted
+in ``LATE_COUNT``.
+
+At the pins, a descriptor whose last bit is on the lane two ``smp_clk``
+cycles or less before the cycle in which ``bist_en`` rises, or later, is
+kept. One whose last bit comes six cycles or more before it is queued before
+the run, which the rule above excludes. For three to five cycles either can
+happen, depending on the clocks' phases and the synchronizers, so the lane
+should be idle then.
+
 Output bus
 ----------
 
@@ -456,10 +482,35 @@ different bursts are told apart by channel and tag, and their order is free.
 A channel's segments leave in the order in which its partition completed them,
 and the top sends one whole segment at a time, taking the channels with a
 complete segment in turn, partitions first (channels 0, 2, 4, 6, 1, 3, 5, 7).
+The turn is taken when the last word of the segment before has been read
+from the output memory, which the pins do not show, so the order of
+different channels' segments is free.
 
 The measured fields of a decoded burst are held to these tolerances by the
 testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
 symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle.
+
+Result latency
+~~~~~~~~~~~~~~
+
+The status segment of a decoded burst has left the bus by a bound that
+follows from the specification's rates. Samples are counted in the channel's
+own samples (one every 2^k frames) from s0, the sample at the descriptor's
+start time, and N is the burst's preamble and payload symbols.
+
+- The equalizer starts the burst no later than 130 samples after s0, or at
+  the previous burst's end bound on the channel if that is later. The window
+  ends 65 samples after s0, and two acquisitions of at most 354 cycles each
+  take 56 samples more, 121 in all.
+- It then takes 18 ``core_clk`` cycles a symbol and is never ahead of the
+  samples, so the last symbol is done by the later of sample s0 + 2N + 4 and
+  the start plus 18N cycles. With 12 samples and 1 us for the last
+  symbols' pipeline and the tap write-back, this is the burst's end bound.
+- The status segment has left the bus 11 us after the end bound. A full
+  output memory, 32 segments of 21 bytes at two cycles a byte, drains in
+  10.3 us, and the result path takes the rest.
+
+The bound holds at the loads that this note allows.
 
 Registers
 ---------
