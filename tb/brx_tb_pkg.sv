@@ -367,6 +367,7 @@ package brx_tb_pkg;
     brx_tb_burst bursts[$];
     brx_tb_burst open_bursts[$];
     int          orphan_segments[int];  // data segments of no expected burst, by channel and tag
+    brx_tb_burst sending[8];            // each channel's burst that has sent data but not its status
     bit          trace = 1'b0;
 
     // Segment parser
@@ -587,6 +588,12 @@ package brx_tb_pkg;
         return;
       end
 
+      // A channel's bursts do not interleave: the next sends nothing before the status of the one before.
+      if (sending[channel] != null && sending[channel] != burst)
+        report_failure($sformatf("%s: segment while %s has sent data but not its status", burst.name(),
+                                 sending[channel].name()));
+      sending[channel] = (kind == 0) ? burst : null;
+
       if (kind == 0)
         take_data(burst, sequence_number, count);
       else
@@ -741,6 +748,8 @@ package brx_tb_pkg;
       in_segment    = 1'b0;
       after_segment = 1'b0;
       orphan_segments.delete();
+      foreach (sending[c])
+        sending[c] = null;
       foreach (open_bursts[i])
         if (open_bursts[i].next_sequence > 0) begin
           open_bursts[i].clear_progress();
