@@ -244,7 +244,7 @@ Expected output
 ``expect.txt`` holds one block per descriptor that the chip accepts. The block
 starts with a line
 
-``burst <channel> <tag> <payload_words> <status_w0> <timing> <freq> <amp> <phase> <mse_max>``
+``burst <channel> <tag> <payload_words> <status_w0> <timing> <freq> <amp> <phase> <mse_max> <deadline>``
 
 followed by ``<payload_words>`` lines of eight hex digits, the payload bits in
 the order sent, packed from bit 31 of the first word and zero-filled.
@@ -279,6 +279,10 @@ the order sent, packed from bit 31 of the first word and zero-filled.
    * - ``mse_max``
      - 1/16 grid LSB^2
      - upper bound on word 3's mean squared error
+   * - ``deadline``
+     - sample cycle
+     - for a decoded burst, the last cycle in which its status segment may
+       end, by the interface's result latency; -1 for other outcomes
 
 Estimates are the true values applied by the channel, and the bench compares
 them with the interface's tolerances. ``mse_max`` is in the unit of status
@@ -302,6 +306,25 @@ deviating by D can give, and it falls with the root of N as independent
 deviations average. The equalizer itself adds no margin, since the reference
 computes it as the chip must. Flagged bursts have zero in status words 1 to 3,
 so their ``mse_max`` is 0.
+
+The bench takes the sample-bus cycle in which the status segment's last byte
+arrives and fails a decoded burst whose segment ends after its deadline. The
+model computes the deadline as the interface gives it, from the same end
+window that it uses for tap write-backs, plus 11 us. Over the twelve runs at
+commit 685eadb the tightest margin was 623 sample cycles (7.6 us), in
+``workload``, whose long bursts end together, and 935 cycles or more in the
+other runs. With the 11 us cut to 3 us on a copy of the model, ``workload``
+failed on two bursts (channel 6 tag 0x11 ended at cycle 87,640 against
+87,638) and ``descriptors`` passed, so the check acts, and the bound has
+about 8 us to spare at our loads. Flagged bursts are not timed.
+
+The bench also keeps the interface's order within a channel. A segment of
+one of a channel's bursts fails while another burst of that channel has sent
+data but not yet its status. No run of the chip was found that breaks this
+order, so the check was shown to fail on the scoreboard alone, fed a
+hand-made byte stream (kept in the build folder) in which two bursts of
+channel 2 each sent a data segment before the first status: it reported both
+out-of-order segments, and the same segments in order gave no failure.
 
 A burst that ends flagged has zero estimates in its block. A late or not found
 burst has no payload words and must send no data segment. An aborted burst
@@ -397,11 +420,18 @@ run uses are loaded with the flat entry, except one entry of ``exact``. Times ar
        48, 40 and 56 symbols and four seeds, on two channels with echoes of
        opposite sign.
    * - ``bist``
-     - 0.87 ms
-     - 1 decoded
+     - 0.90 ms
+     - 1 decoded, 3 late, 1 dropped
      - One burst, then ``bist_en`` high. ``bist_done`` is checked low before,
        and done without fail 700 us later, with ``STATUS`` and each
        partition's ``DEMOD_STATUS``. ``ID`` is read after ``bist_en`` falls.
+       A descriptor of channel 3 ends on the lane four cycles before
+       ``bist_en`` rises, which in simulation puts it in the queue's intake
+       register as BIST takes the memories, and three more arrive 50 us into
+       the run. The first, and the next two, which wait in the crossing
+       FIFO, must end late after the run, and the fourth finds the FIFO full
+       and is lost. The error counters are read at the end, with
+       ``LATE_COUNT`` at 3 and ``QUEUE_OVERFLOWS`` at 0.
    * - ``edges``
      - 0.43 ms
      - 8 decoded
@@ -807,6 +837,50 @@ added for them.
   can reach it. With every ring reading through on a copy of an earlier RTL,
   the byte streams of ``workload``, ``descriptors`` and ``rates`` were
   identical.
+
+We then gave each of the seven a test, a proof or a stated reason, without
+changing the RTL.
+
+- The descriptor queue's intake flag (``brx_dsc_queue.sv`` line 59) is
+  caught by ``bist``. The interface now states what happens to descriptors
+  that have not reached a queue when BIST takes the memories, and ``bist``
+  starts its run with one in the intake register (see Runs).
+- The packer's ``fill[3]`` and the partition BIST's settle term are proved
+  equal to the RTL on their units by ``make eq-mutants``, with the
+  equivalence checker (tools' README, Mutants equal by their logic). Sign-off
+  still counts them, since its own proof does not end at the chip's size.
+- For the survivors that change only internal timing, the interface now
+  gives the status segment's latency and the order within a channel, and the
+  bench checks both (see Expected output). The serializer's take changes
+  neither. On ``workload`` it moved 319 of 1,800 segments against those of
+  other channels and nothing else, an order that the interface leaves free.
+  The partition reset synchronizer's stage and the ring's read-through show
+  at no pin.
+- The ring's step still acts only across the timestamp's wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (whole run at commit d7d7606)
+     - after (mutants check at commit 685eadb)
+     - bar
+   * - ``brx_chip``, all
+     - 23 of 30 (77%)
+     - 24 of 30 (80%)
+     - 85%
+   * - ``brx_chip``, control
+     - 16 of 20
+     - 16 of 20
+     - 70%
+
+The check took 1,336 s with three jobs, drew the same mutants and proved the
+same four equivalent. ``bist`` caught the intake flag. Each all-draw
+survivor, run with sign-off's mutated netlist against the bench of commit
+479b379, which adds the order check, passed every run, and the intake flag
+failed ``bist`` again. The check stays open, two mutants short of the bar,
+with two of its six survivors proved equal. The chip mutants record gives
+the details.
 
 Layout targets
 --------------
@@ -1233,6 +1307,11 @@ coverage ran beside the bench, and the proofs took 14 s. Each failed on a copy o
 changed to an OR. The proof's settings and the assumptions under which it
 holds are given in Tools, section Equivalence.
 
+``make eq-mutants`` proves two mutants of the chip's draw equal to the RTL
+on their units, and ``make eq-mutants-faults`` shows that each proof fails
+on a change of the same line that reaches the outputs (see Mutants). Both
+take under 20 s and are not part of CI, since they concern a fixed draw.
+
 Readings and limits of the specification
 ----------------------------------------
 
@@ -1325,3 +1404,14 @@ Weaknesses
   their wires, and neither level's extraction, both from the DEF, sees it.
 - ``rates`` and ``bist`` are longer than the others, because of the lead of
   a k = 5 descriptor and the assumed BIST time.
+- The descriptor that ``bist`` holds in the queue's intake register gets
+  there only through the simulated phases of the two clocks. Its last bit
+  comes four cycles before ``bist_en`` rises, inside the interface's window
+  where either outcome may happen. If a change of the deserializer or a
+  synchronizer moved it, the descriptor would be queued before the run and
+  overwritten, which fails the run, or wait in the FIFO, which passes without
+  reaching the intake register. A probe of the intake register, kept in the
+  build folder and never committed, showed it held from the run's first
+  cycle at commit 685eadb.
+- Only decoded bursts are timed against a latency bound. Late, not found and
+  aborted bursts have none in the interface.
