@@ -9,7 +9,8 @@ records Partition's first whole sign-off, Partition outline and its whole
 sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
-Partition signed off and Chip's whole sign-off on the signed-off partition. Slacks are the flow's
+Partition signed off, Chip's whole sign-off on the signed-off partition and
+Chip mutants, whose mutant check has no row here since it builds no layout. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 

@@ -1,0 +1,165 @@
+Chip mutants
+============
+
+The chip's mutant check caught 23 of the 30 mutants drawn over all modules
+(77%, bar 85%) in the whole run at commit d7d7606, on the RTL of commit
+797bf43 with the twelve runs of commit 26f1555. Sign-off proved four more
+equivalent and replaced them. These seven survived, as its
+``mutants/mutants.csv`` gives them::
+
+    0,all,survived,,"rtl/chip/brx_out_tx.sv:35: u_out_tx.advance stuck at 0 in '!next_valid || start || advance', ..."
+    6,all,survived,,"rtl/demod/brx_pack.sv:111: u_demod3.u_pack.fill[3] stuck at 1 in 'fill[c] >= 6'd32', ..."
+    10,all,survived,,"rtl/chip/brx_dsc_queue.sv:59: 'write || overflow' stuck at 1, in the logic of u_dsc_queue.pending"
+    14,all,survived,,"rtl/demod/brx_ring.sv:70: u_demod0.u_acq.u_ring0.step[1] stuck at 0 ..."
+    20,all,survived,,"rtl/demod/brx_demod_bist.sv:63: 'state != IDLE' stuck at 1, in the logic of u_demod1.u_bist.settle"
+    24,all,survived,,rtl/common/brx_sync.sv:13: u_demod1.u_rst_sync.meta stuck at 1
+    32,all,survived,,"rtl/common/brx_sram_256x32.sv:24: u_demod1.u_acq.u_ring0.u_sram.write stuck at 0 in '~write', ..."
+
+The RTL was not changed. Each survivor got a test, a proof or a written
+reason.
+
+Descriptor held through BIST
+----------------------------
+
+Mutant 10 clears the queue's intake flag in any cycle without a new
+descriptor, so a descriptor that waits in the intake register while BIST
+holds the memories is dropped. The RTL keeps it and writes it to its queue
+after the run. The interface excluded a descriptor on the lane at the start
+of BIST, so no run had one there. The interface now states what happens to
+descriptors that have not reached a queue when BIST takes the memories (kept
+in the intake register, two more in the crossing FIFO, a further one lost
+and counted nowhere), and the ``bist`` run does each of these. Its first
+descriptor ends on the lane four sample cycles before ``bist_en`` rises. A
+probe of the queue in a copy of the bench showed it taken into the intake
+register one core cycle before the memories were held, and held there
+through the run. With the last bit one cycle earlier the descriptor was
+written before the run (and then overwritten), and one cycle later it waited
+in the FIFO.
+
+The mutant itself, run with the mutated netlist of sign-off's whole run at
+commit d7d7606 (the same RTL) and this bench, failed ``bist``::
+
+    FAIL 891907.374 ns: script line 32: read of 0x0006 gave 0x00000002, expected 0x00000003 under mask 0x0000ffff
+    FAIL 896402.350 ns: burst channel 3 tag 0x01 (expect line 41): no status segment, 0 data segments and 0 payload words seen
+
+Latency and order at the pins
+-----------------------------
+
+Mutants 0, 24 and 32 change only internal timing. We stated in the
+interface what a user can rely on and made the bench check it, without
+looking at the mutants for the figures.
+
+- Result latency: every decoded burst's status segment must end by a
+  deadline that the model writes into ``expect.txt``, from the
+  specification's equalizer start (130 samples), its 18 cycles a symbol and
+  11 us for a full output memory. The tightest margin was 623 sample cycles,
+  in ``workload``. With 3 us in place of 11 us ``workload`` failed on two
+  bursts::
+
+      FAIL 1069830.282 ns: burst channel 6 tag 0x11 (expect line 4872): status segment ended at sample cycle 87640, after its bound 87638
+
+- Order within a channel: a burst's segments must not interleave with those
+  of the channel's next burst. Sequence numbers within a burst were already
+  checked. No chip run breaks the order, so the check was shown to fail on
+  the scoreboard alone, fed a hand-made byte stream.
+- Serializer (mutant 0): on ``workload`` with and without the mutant, the
+  1,800 segments started on the same edges, the idle gaps between them were
+  the same (1 byte in 1,575 of them), and each channel's segments were the
+  same and in the same order. Only 319 changed places with segments of
+  other channels, an order that the interface leaves free, because the
+  turn is taken when the last word of the previous segment has been read,
+  which the pins do not show.
+
+Mutant 24 lets partition 1 leave reset one core cycle before the others,
+and mutant 32 changes a ring macro's output only in the cycle after a write,
+which no read capture uses. Neither shows at any pin, and no bound that the
+interface can give depends on them.
+
+Equal by their logic
+--------------------
+
+Mutants 6 and 20 change nothing at their units' outputs, and sign-off's own
+proof did not end at the chip's size. ``make eq-mutants`` proves each on its
+unit with the equivalence checker, the mutated copy's netlist against both
+the mutated and the original RTL (the tools' README gives the method). The
+packer's mutant was proved for each channel, since sign-off names the bit
+without its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, change
+     - against the mutated RTL
+     - against the original RTL
+   * - ``brx_pack``, fill bit 3 high in ``fill[c] >= 32``, channel 0
+     - equivalent
+     - equivalent
+   * - ``brx_pack``, the same, channel 1
+     - equivalent
+     - equivalent
+   * - ``brx_demod_bist``, ``state != IDLE`` high in the settle hold term
+     - equivalent
+     - equivalent, 9 s
+   * - ``brx_pack``, fill bit 5 high (fault)
+     - equivalent
+     - not equivalent
+   * - ``brx_demod_bist``, settle never cleared in ``IDLE`` (fault)
+     - equivalent
+     - not equivalent
+
+The mutant of the ring's step (14) still needs the timestamp to wrap, 1.64 s
+after timestamp zero, against 6.8 ms of sample-bus time in all runs.
+
+Result
+------
+
+The mutants check ran alone (``signoff run signoff/brx_chip.toml --only
+mutants -j 3``) at commit 685eadb, on the RTL of commit 797bf43, and took
+1,336 s. It drew the same mutants and proved the same four equivalent::
+
+    OPEN  mutants      1 of 2 items passed, 1336 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+    10,all,caught,test=bist,"rtl/chip/brx_dsc_queue.sv:59: 'write || overflow' stuck at 1, in the logic of u_dsc_queue.pending"
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (whole run, d7d7606)
+     - after (mutants check, 685eadb)
+     - bar
+   * - all modules
+     - 23 of 30 (77%)
+     - 24 of 30 (80%)
+     - 26 of 30
+   * - control logic
+     - 16 of 20
+     - 16 of 20
+     - 14 of 20
+   * - survivors, all modules
+     - 0, 6, 10, 14, 20, 24, 32
+     - 0, 6 (proved), 14, 20 (proved), 24, 32
+     -
+
+Commit 479b379 then added the order check. Each of the six survivors, run
+with sign-off's mutated netlist and that bench, passed all twelve runs, and
+mutant 10 failed ``bist`` again.
+
+Sign-off's bench passed all twelve runs at commit 479b379 (``signoff run
+signoff/brx_chip.toml --only lock,design,bench -j 3``) with 26.1 s of
+simulation. That time follows the machine's load more than the bench: at
+load averages of 7 to 9.5 the bench of commit 685eadb took 24.2 s and 37.9 s,
+and the bench of commit e6e8873, run between them, 41.9 s and 25.0 s. The
+``bist`` run grew by 2,048 sample cycles (2.9%) and the bench by 0.4%. The
+lock check had no lock file to compare in this work tree.
+
+What failed or went unchecked:
+
+- The check stays open at 24 of 30. Six survivors are left: two proved
+  equal on their units, and four that nothing at the pins within the
+  documents and the bench's length can show.
+- The intake case in ``bist`` rests on the simulated phases of the two
+  clocks, inside the window where the interface allows either outcome.
+- Flagged bursts are not timed, and the cross-channel order is not checked.
+- The probes, the hand-made byte stream and the faulty unit copies live in
+  the build folder only.

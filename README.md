@@ -33,7 +33,7 @@ source.
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
 | bench runs on RTL and netlists | all pass | 12 of 12 runs on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 96.9% and 95.4%, chip 97.4% and 96.1% | sign-off coverage |
-| mutants caught | 85% of 30 | partition 87% (26), chip 77% (23) | sign-off mutants, chip open |
+| mutants caught | 85% of 30 | partition 87% (26), chip 80% (24) | sign-off mutants, chip open, chip's figure from its mutants check at commit 685eadb (runs/chip_mutants.rst) |
 | die area | <= 7 mm2 | 7.78 mm2 (3440 x 2261 um) | chip sign-off goals, open |
 | partition cells at synthesis | about 270,000 um2 with scan | 380,000 um2 before scan, 431,000 with scan, 3,529 flops | runs/partition_outline.rst |
 | partition utilization at start | 64% | 75.5% in 1335 x 640 um; 64% needs 1335 x 718 um and a die of 8.31 mm2 | layout check, open |
@@ -75,8 +75,9 @@ Open (`signoff/pending`):
   utilization is 75.5% against 64%. Three passes on the RTL's area (equalizer,
   acquisition and control, the result path) did not bring it within the
   outline, so these targets stay listed with their best figures.
-- The chip's mutants, 23 of 30 (77%) against 26. The seven survivors show
-  no effect at the pins that the documents define within the bench's length.
+- The chip's mutants, 24 of 30 (80%) against 26. Two of the six survivors
+  are proved equal to the RTL on their units, and the other four show no
+  effect at the pins that the documents define within the bench's length.
 - Decap windows at both levels: 16 windows of the top without decap, each
   with its logic in one row at the spine's lower edge, 5 in the partition's
   SRAM pin bands, and windows under 4% mostly at the SRAM pin fronts. Flat
