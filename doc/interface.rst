@@ -371,12 +371,12 @@ arrival and are passed on as usual. One whose search window opened during
 the run therefore ends in a status segment with the late flag and is counted
 in ``LATE_COUNT``.
 
-At the pins, a descriptor whose last bit is on the lane two ``smp_clk``
+At the pins, a descriptor whose last bit is on the lane three ``smp_clk``
 cycles or less before the cycle in which ``bist_en`` rises, or later, is
 kept. One whose last bit comes six cycles or more before it is queued before
-the run, which the rule above excludes. For three to five cycles either can
-happen, depending on the clocks' phases and the synchronizers, so the lane
-should be idle then.
+the run, which the rule above excludes. For four and five cycles either can
+happen, depending on where in its cycle ``bist_en`` rises and on the
+synchronizers, so the lane should be idle then.
 
 Output bus
 ----------

@@ -1405,13 +1405,16 @@ Weaknesses
 - ``rates`` and ``bist`` are longer than the others, because of the lead of
   a k = 5 descriptor and the assumed BIST time.
 - The descriptor that ``bist`` holds in the queue's intake register gets
-  there only through the simulated phases of the two clocks. Its last bit
-  comes four cycles before ``bist_en`` rises, inside the interface's window
-  where either outcome may happen. If a change of the deserializer or a
-  synchronizer moved it, the descriptor would be queued before the run and
-  overwritten, which fails the run, or wait in the FIFO, which passes without
-  reaching the intake register. A probe of the intake register, kept in the
-  build folder and never committed, showed it held from the run's first
-  cycle at commit 685eadb.
+  there through the latencies of the deserializer and the synchronizers. Its
+  last bit comes four cycles before ``bist_en`` rises, inside the interface's
+  window where either outcome may happen. In the bench the two paths differ
+  by 1.98 core cycles, so the outcome was the same with ``bist_en`` moved by
+  0 to 10 sample cycles (11 phases of the two clocks): written before the run
+  at five cycles or more, held in the intake register at four, waiting in
+  the FIFO at three or less. If a change of the RTL moved these latencies,
+  the descriptor would be queued before the run and overwritten, which fails
+  the run, or wait in the FIFO, which passes without reaching the intake
+  register. The probe of the queue that showed this is kept in the build
+  folder and was never committed.
 - Only decoded bursts are timed against a latency bound. Late, not found and
   aborted bursts have none in the interface.

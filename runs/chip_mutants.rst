@@ -34,7 +34,12 @@ probe of the queue in a copy of the bench showed it taken into the intake
 register one core cycle before the memories were held, and held there
 through the run. With the last bit one cycle earlier the descriptor was
 written before the run (and then overwritten), and one cycle later it waited
-in the FIFO.
+in the FIFO. With ``bist_en`` moved by 0 to 10 sample cycles, so that the
+two clocks met at 11 phases, the last bit at seven to one cycles before gave
+the same outcomes every time: written before the run at five or more, the
+intake register at four and the FIFO at three or less. The two paths differ
+by 1.98 core cycles, so only a core edge within 0.18 ns of the boundary
+could move it.
 
 The mutant itself, run with the mutated netlist of sign-off's whole run at
 commit d7d7606 (the same RTL) and this bench, failed ``bist``::
