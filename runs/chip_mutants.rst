@@ -47,6 +47,11 @@ commit d7d7606 (the same RTL) and this bench, failed ``bist``::
     FAIL 891907.374 ns: script line 32: read of 0x0006 gave 0x00000002, expected 0x00000003 under mask 0x0000ffff
     FAIL 896402.350 ns: burst channel 3 tag 0x01 (expect line 41): no status segment, 0 data segments and 0 payload words seen
 
+A copy of the model that expected the fourth descriptor to be kept as well
+failed on the RTL, so the FIFO's limit is what the chip does::
+
+    FAIL 896402.350 ns: burst channel 5 tag 0x01 (expect line 44): no status segment, 0 data segments and 0 payload words seen
+
 Latency and order at the pins
 -----------------------------
 
