@@ -428,7 +428,7 @@ run uses are loaded with the flat entry, except one entry of ``exact``. Times ar
        A descriptor of channel 3 ends on the lane four cycles before
        ``bist_en`` rises, which in simulation puts it in the queue's intake
        register as BIST takes the memories, and three more arrive 50 us into
-       the run. The first, and the next two, which wait in the crossing
+       the run. The held one and the next two, which wait in the crossing
        FIFO, must end late after the run, and the fourth finds the FIFO full
        and is lost. The error counters are read at the end, with
        ``LATE_COUNT`` at 3 and ``QUEUE_OVERFLOWS`` at 0.
@@ -847,7 +847,7 @@ changing the RTL.
   starts its run with one in the intake register (see Runs).
 - The packer's ``fill[3]`` and the partition BIST's settle term are proved
   equal to the RTL on their units by ``make eq-mutants``, with the
-  equivalence checker (tools' README, Mutants equal by their logic). Sign-off
+  equivalence checker (Tools, section Mutants equal by their logic). Sign-off
   still counts them, since its own proof does not end at the chip's size.
 - For the survivors that change only internal timing, the interface now
   gives the status segment's latency and the order within a channel, and the
@@ -863,7 +863,7 @@ changing the RTL.
 
    * - level
      - before (whole run at commit d7d7606)
-     - after (mutants check at commit 685eadb)
+     - after (mutants check at commit 3439b13)
      - bar
    * - ``brx_chip``, all
      - 23 of 30 (77%)
@@ -874,13 +874,11 @@ changing the RTL.
      - 16 of 20
      - 70%
 
-The check took 1,336 s with three jobs, drew the same mutants and proved the
-same four equivalent. ``bist`` caught the intake flag. Each all-draw
-survivor, run with sign-off's mutated netlist against the bench of commit
-479b379, which adds the order check, passed every run, and the intake flag
-failed ``bist`` again. The check stays open, two mutants short of the bar,
-with two of its six survivors proved equal. The chip mutants record gives
-the details.
+The check gave the same result at commit 685eadb (1,336 s with three jobs)
+and at commit 3439b13, whose bench adds the order check (1,288 s). It drew
+the same mutants, proved the same four equivalent, and ``bist`` caught the
+intake flag. The check stays open, two mutants short of the bar, with two of
+its six survivors proved equal. The chip mutants record gives the details.
 
 Layout targets
 --------------

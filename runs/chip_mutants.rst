@@ -91,7 +91,7 @@ Equal by their logic
 Mutants 6 and 20 change nothing at their units' outputs, and sign-off's own
 proof did not end at the chip's size. ``make eq-mutants`` proves each on its
 unit with the equivalence checker, the mutated copy's netlist against both
-the mutated and the original RTL (the tools' README gives the method). The
+the mutated and the original RTL (Tools, section Mutants equal by their logic). The
 packer's mutant was proved for each channel, since sign-off names the bit
 without its channel.
 
@@ -124,8 +124,10 @@ Result
 ------
 
 The mutants check ran alone (``signoff run signoff/brx_chip.toml --only
-mutants -j 3``) at commit 685eadb, on the RTL of commit 797bf43, and took
-1,336 s. It drew the same mutants and proved the same four equivalent::
+mutants -j 3``) on the RTL of commit 797bf43, at commit 685eadb in 1,336 s
+and at commit 3439b13, whose bench adds the order check, in 1,288 s. Both
+drew the same mutants, proved the same four equivalent and gave the same
+verdicts::
 
     OPEN  mutants      1 of 2 items passed, 1336 s
             fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
@@ -136,7 +138,7 @@ mutants -j 3``) at commit 685eadb, on the RTL of commit 797bf43, and took
 
    * - draw
      - before (whole run, d7d7606)
-     - after (mutants check, 685eadb)
+     - after (mutants checks, 685eadb and 3439b13)
      - bar
    * - all modules
      - 23 of 30 (77%)
@@ -150,10 +152,6 @@ mutants -j 3``) at commit 685eadb, on the RTL of commit 797bf43, and took
      - 0, 6, 10, 14, 20, 24, 32
      - 0, 6 (proved), 14, 20 (proved), 24, 32
      -
-
-Commit 479b379 then added the order check. Each of the six survivors, run
-with sign-off's mutated netlist and that bench, passed all twelve runs, and
-mutant 10 failed ``bist`` again.
 
 Sign-off's bench passed all twelve runs at commit 479b379 (``signoff run
 signoff/brx_chip.toml --only lock,design,bench -j 3``) with 26.1 s of

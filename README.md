@@ -33,7 +33,7 @@ source.
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
 | bench runs on RTL and netlists | all pass | 12 of 12 runs on the RTL; every run on the synthesized and final netlists from three random starts and all ones | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 96.9% and 95.4%, chip 97.4% and 96.1% | sign-off coverage |
-| mutants caught | 85% of 30 | partition 87% (26), chip 80% (24) | sign-off mutants, chip open, chip's figure from its mutants check at commit 685eadb (runs/chip_mutants.rst) |
+| mutants caught | 85% of 30 | partition 87% (26), chip 80% (24) | sign-off mutants, chip open, chip's figure from its mutants check at commit 3439b13 (runs/chip_mutants.rst) |
 | die area | <= 7 mm2 | 7.78 mm2 (3440 x 2261 um) | chip sign-off goals, open |
 | partition cells at synthesis | about 270,000 um2 with scan | 380,000 um2 before scan, 431,000 with scan, 3,529 flops | runs/partition_outline.rst |
 | partition utilization at start | 64% | 75.5% in 1335 x 640 um; 64% needs 1335 x 718 um and a die of 8.31 mm2 | layout check, open |
