@@ -159,6 +159,8 @@ simulation. That time follows the machine's load more than the bench: at
 load averages of 7 to 9.5 the bench of commit 685eadb took 24.2 s and 37.9 s,
 and the bench of commit e6e8873, run between them, 41.9 s and 25.0 s. The
 ``bist`` run grew by 2,048 sample cycles (2.9%) and the bench by 0.4%. The
+twelve runs also passed in four states in the simulator at commit 60e2979,
+``bist`` in 34 s and all of them in 4.5 min with three threads. The
 lock check had no lock file to compare in this work tree.
 
 What failed or went unchecked:
