@@ -81,8 +81,9 @@ looking at the mutants for the figures.
   which the pins do not show.
 
 Mutant 24 lets partition 1 leave reset one core cycle before the others,
-and mutant 32 changes a ring macro's output only in the cycle after a write,
-which no read capture uses. Neither shows at any pin, and no bound that the
+and mutant 32 lets a ring macro's output change on a write, while the ring's
+read capture is used only two cycles after a read, before written data can
+reach it. Neither shows at any pin, and no bound that the
 interface can give depends on them.
 
 Equal by their logic
@@ -91,9 +92,9 @@ Equal by their logic
 Mutants 6 and 20 change nothing at their units' outputs, and sign-off's own
 proof did not end at the chip's size. ``make eq-mutants`` proves each on its
 unit with the equivalence checker, the mutated copy's netlist against both
-the mutated and the original RTL (Tools, section Mutants equal by their logic). The
-packer's mutant was proved for each channel, since sign-off names the bit
-without its channel.
+the mutated and the original RTL (Tools, section Mutants equal by their
+logic). The packer's mutant was proved for each channel, since sign-off
+names the bit without its channel.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +158,7 @@ Sign-off's bench passed all twelve runs at commit 479b379 (``signoff run
 signoff/brx_chip.toml --only lock,design,bench -j 3``) with 26.1 s of
 simulation. That time follows the machine's load more than the bench: at
 load averages of 7 to 9.5 the bench of commit 685eadb took 24.2 s and 37.9 s,
-and the bench of commit e6e8873, run between them, 41.9 s and 25.0 s. The
+and the bench of commit e6e8873, run in turn with it, 41.9 s and 25.0 s. The
 ``bist`` run grew by 2,048 sample cycles (2.9%) and the bench by 0.4%. The
 twelve runs also passed in four states in the simulator at commit 60e2979,
 ``bist`` in 34 s and all of them in 4.5 min with three threads. The
@@ -168,8 +169,9 @@ What failed or went unchecked:
 - The check stays open at 24 of 30. Six survivors are left: two proved
   equal on their units, and four that nothing at the pins within the
   documents and the bench's length can show.
-- The intake case in ``bist`` rests on the simulated phases of the two
-  clocks, inside the window where the interface allows either outcome.
+- The intake case in ``bist`` rests on the RTL's latencies, inside the
+  window where the interface allows either outcome, though it held at 11
+  phases of the clocks.
 - Flagged bursts are not timed, and the cross-channel order is not checked.
 - The probes, the hand-made byte stream and the faulty unit copies live in
   the build folder only.
