@@ -301,6 +301,7 @@ package brx_tb_pkg;
     longint      amplitude;
     longint      phase;
     longint      mse_max;
+    longint      deadline;  // sample cycle by which the status segment has left, or -1
     logic [31:0] payload[];
 
     // Progress on the output bus
@@ -366,6 +367,7 @@ package brx_tb_pkg;
     brx_tb_burst bursts[$];
     brx_tb_burst open_bursts[$];
     int          orphan_segments[int];  // data segments of no expected burst, by channel and tag
+    brx_tb_burst sending[8];            // each channel's burst that has sent data but not its status
     bit          trace = 1'b0;
 
     // Segment parser
@@ -378,6 +380,9 @@ package brx_tb_pkg;
     int          segment_count = 0;
     int          status_count = 0;
     int          unknown_reports = 0;
+    longint      cycle = 0;             // sample cycle of the byte being taken
+    longint      timed_count = 0;
+    longint      least_margin = -1;
 
     // READING
 
@@ -417,7 +422,7 @@ package brx_tb_pkg;
           end
 
         // Block header
-        end else if (words[0] == "burst" && words.size() == 10) begin
+        end else if (words[0] == "burst" && words.size() == 11) begin
           longint channel;
           longint tag;
           longint count;
@@ -432,7 +437,8 @@ package brx_tb_pkg;
                     && parse_number(words[6], burst.frequency)
                     && parse_number(words[7], burst.amplitude)
                     && parse_number(words[8], burst.phase)
-                    && parse_number(words[9], burst.mse_max);
+                    && parse_number(words[9], burst.mse_max)
+                    && parse_number(words[10], burst.deadline) && burst.deadline >= -1;
           if (line_ok) begin
             burst.line      = line_number;
             burst.channel   = int'(channel);
@@ -582,6 +588,12 @@ package brx_tb_pkg;
         return;
       end
 
+      // A channel's bursts do not interleave: the next sends nothing before the status of the one before.
+      if (sending[channel] != null && sending[channel] != burst)
+        report_failure($sformatf("%s: segment while %s has sent data but not its status", burst.name(),
+                                 sending[channel].name()));
+      sending[channel] = (kind == 0) ? burst : null;
+
       if (kind == 0)
         take_data(burst, sequence_number, count);
       else
@@ -683,7 +695,17 @@ package brx_tb_pkg;
         return;
       end
 
-      // Decoded burst
+      // Decoded burst, whose status has a latest sample cycle
+      if (burst.deadline < 0) begin
+        report_failure($sformatf("%s: decoded burst without a status deadline", burst.name()));
+      end else begin
+        if (cycle > burst.deadline)
+          report_failure($sformatf("%s: status segment ended at sample cycle %0d, after its bound %0d",
+                                   burst.name(), cycle, burst.deadline));
+        if (least_margin < 0 || burst.deadline - cycle < least_margin)
+          least_margin = burst.deadline - cycle;
+        timed_count++;
+      end
       if (burst.words_seen != burst.words)
         report_failure($sformatf("%s: %0d payload words before its status, expected %0d",
                                  burst.name(), burst.words_seen, burst.words));
@@ -726,6 +748,8 @@ package brx_tb_pkg;
       in_segment    = 1'b0;
       after_segment = 1'b0;
       orphan_segments.delete();
+      foreach (sending[c])
+        sending[c] = null;
       foreach (open_bursts[i])
         if (open_bursts[i].next_sequence > 0) begin
           open_bursts[i].clear_progress();
