@@ -33,6 +33,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold buffers that find room only far from their load can leave a weak cell on a long wire, as one did in
+# front of a ring buffer's address pin (0.88 ns against its 0.60 ns limit at sign-off), so slew and load are
+# repaired once more on the global routes.
+estimate_parasitics -global_routing
+repair_design -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
