@@ -65,9 +65,14 @@ CHIP_SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbp
     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 
 # PLACEMENT SETTINGS
-CHIP_PLACE_SETTINGS = CHIP_PLACE_DENSITY CHIP_PLACE_SEED CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
+CHIP_PLACE_SETTINGS = CHIP_PLACE_DENSITY CHIP_PLACE_SEED CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS \
+    CHIP_DECAP_PITCH CHIP_DECAP_ARRAY_SHARE CHIP_DECAP_WINDOW CHIP_DECAP_WINDOW_STEP
 CHIP_PLACE_DENSITY = 0.80
 CHIP_PLACE_SEED = 1
+# The decap array's grid of 41.28 um gives 4.7% of the row length. Each window of the layout check holds at
+# least 4.5% of the row area that logic could still take.
+CHIP_DECAP_PITCH = 41.28
+CHIP_DECAP_ARRAY_SHARE = 0.045
 CHIP_PLACE_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
 CHIP_ROUTING_LAYERS = Metal2-TopMetal1
 
@@ -202,7 +207,8 @@ CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CH
     CHIP_SHIFT_SDC=constraints/brx_chip_shift.sdc CHIP_TEST_HOLD_MARGIN=$(CHIP_TEST_HOLD_MARGIN) \
     CHIP_ROUTE_SETUP_MARGIN=$(CHIP_ROUTE_SETUP_MARGIN) CHIP_CAP_MARGIN=$(CHIP_CAP_MARGIN) CHIP_PIN_SPAN=$(CHIP_PIN_SPAN) \
     CHIP_DECAP_WINDOW=$(CHIP_DECAP_WINDOW) CHIP_DECAP_WINDOW_STEP=$(CHIP_DECAP_WINDOW_STEP) \
-    CHIP_DECAP_WINDOW_SHARE=$(CHIP_DECAP_WINDOW_SHARE) CHIP_DECAP_CLEARANCE=$(CHIP_DECAP_CLEARANCE)
+    CHIP_DECAP_WINDOW_SHARE=$(CHIP_DECAP_WINDOW_SHARE) CHIP_DECAP_CLEARANCE=$(CHIP_DECAP_CLEARANCE) \
+    CHIP_DECAP_PITCH=$(CHIP_DECAP_PITCH) CHIP_DECAP_ARRAY_SHARE=$(CHIP_DECAP_ARRAY_SHARE)
 
 define chip_run
 	@mkdir -p $(CHIP)/logs $(CHIP)/reports
@@ -216,7 +222,7 @@ $(CHIP)/2_floorplan.odb: $(call chip_inputs,$(CHIP_NETLIST) $(addprefix $(CHIP_S
 $(CHIP)/3_scan_swap.odb: $(call chip_inputs,$(CHIP)/2_floorplan.odb $(CHIP_SCRIPTS)/scan_swap.tcl,scan)
 	$(call chip_run,3_scan_swap,scan_swap.tcl)
 
-$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(CHIP_SCRIPTS)/global_place.tcl,place)
+$(CHIP)/4_global_place.odb: $(call chip_inputs,$(CHIP)/3_scan_swap.odb $(CHIP_SCRIPTS)/global_place.tcl flow/decap_array.tcl,place)
 	$(call chip_run,4_global_place,global_place.tcl)
 
 $(CHIP)/5_scan_stitch.odb: $(call chip_inputs,$(CHIP)/4_global_place.odb $(CHIP_NETLIST) $(addprefix $(CHIP_SCRIPTS)/,scan_stitch.tcl synchronizers.tcl),scan)

@@ -67,7 +67,7 @@ export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
 
 # PLACEMENT SETTINGS
 DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE \
-    DECAP_TILE DECAP_SHARE DECAP_PITCH
+    DECAP_TILE DECAP_SHARE DECAP_PITCH DECAP_ARRAY_SHARE DECAP_WINDOW DECAP_WINDOW_STEP
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
 # A grid of 190 um leaves every point of the core within 188 um of a cluster's centre, under the 200 um that
@@ -78,7 +78,10 @@ export SPARE_SHARE = 0.012
 # stands above the specification's 4% by the buffers that the tree and repairs add later.
 export DECAP_TILE = 50
 export DECAP_SHARE = 0.05
-export DECAP_PITCH = 60
+# The array's grid of 41.28 um gives 4.7% of the row length, so that few windows need more. Each window of the
+# layout check holds at least 4.5% of the row area that logic could still take.
+export DECAP_PITCH = 41.28
+export DECAP_ARRAY_SHARE = 0.045
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -171,7 +174,7 @@ $(DEMOD)/2_floorplan.odb: $(call demod_stage_inputs,$(DEMOD_NETLIST) $(addprefix
 $(DEMOD)/3_scan_swap.odb: $(call demod_stage_inputs,$(DEMOD)/2_floorplan.odb $(DEMOD_SCRIPTS)/scan_swap.tcl,scan)
 	$(call demod_run,3_scan_swap,scan_swap.tcl)
 
-$(DEMOD)/4_global_place.odb: $(call demod_stage_inputs,$(DEMOD)/3_scan_swap.odb $(DEMOD_SCRIPTS)/global_place.tcl,place)
+$(DEMOD)/4_global_place.odb: $(call demod_stage_inputs,$(DEMOD)/3_scan_swap.odb $(DEMOD_SCRIPTS)/global_place.tcl flow/decap_array.tcl,place)
 	$(call demod_run,4_global_place,global_place.tcl)
 
 $(DEMOD)/5_scan_stitch.odb: $(call demod_stage_inputs,$(DEMOD)/4_global_place.odb $(DEMOD_NETLIST) $(DEMOD_SCRIPTS)/scan_stitch.tcl,scan)

@@ -5,36 +5,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # DECAP ARRAY
-# Every row holds a decap cell every DECAP_PITCH um, staggered from row to row, so that no 100 um square of
-# logic lacks decap, even in front of the SRAM pins, where the hold buffers fill the rows later. The placer
-# works round the array, and each tile gets the rest of its share after placement.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set decap [[ord::get_db] findMaster sg13g2_decap_4]
-set pitch [expr {round($::env(DECAP_PITCH) * $dbu)}]
-set bands [lmap blockage [$block getBlockages] { $blockage getBBox }]
-set core [$block getCoreArea]
-set arrayed 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site_width [[$row getSite] getWidth]
-    set line [expr {([$box yMin] - [$core yMin]) / [$box dy]}]
-    set offset [expr {($line * 3 * $pitch / 8) % $pitch}]
-    for {set x [expr {[$box xMin] + $offset - $offset % $site_width}]} {$x + [$decap getWidth] <= [$box xMax]} {incr x $pitch} {
-        set in_band 0
-        foreach band $bands {
-            if {$x < [$band xMax] && $x + [$decap getWidth] > [$band xMin] && [$box yMin] < [$band yMax] && [$box yMax] > [$band yMin]} { set in_band 1 }
-        }
-        if {$in_band} continue
-        set inst [odb::dbInst_create $block $decap DECAP_ARRAY_$arrayed]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus FIRM
-        incr arrayed
-    }
-}
-global_connect
-puts "decap array: $arrayed cells"
+# The array goes in before the placer and the repairs fill the rows, so that the pin fronts of the SRAMs keep
+# their decap. Each window then holds its share of all the logic that its rows could take.
+source flow/decap_array.tcl
+decap_array $::env(DECAP_PITCH) $::env(DECAP_ARRAY_SHARE) $::env(DECAP_WINDOW) $::env(DECAP_WINDOW_STEP) DECAP_ARRAY
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
