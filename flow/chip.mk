@@ -69,10 +69,9 @@ CHIP_PLACE_SETTINGS = CHIP_PLACE_DENSITY CHIP_PLACE_SEED CHIP_PLACE_DONT_USE CHI
     CHIP_DECAP_PITCH CHIP_DECAP_ARRAY_SHARE CHIP_DECAP_WINDOW CHIP_DECAP_WINDOW_STEP
 CHIP_PLACE_DENSITY = 0.80
 CHIP_PLACE_SEED = 1
-# The decap array's grid of 41.28 um gives 4.7% of the row length. Each window of the layout check holds at
-# least 4.5% of the row area that logic could still take.
-CHIP_DECAP_PITCH = 41.28
-CHIP_DECAP_ARRAY_SHARE = 0.045
+# The decap array's grid and share are the partition's.
+CHIP_DECAP_PITCH = 48.96
+CHIP_DECAP_ARRAY_SHARE = 0.043
 CHIP_PLACE_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
 CHIP_ROUTING_LAYERS = Metal2-TopMetal1
 

@@ -27,11 +27,11 @@ proc decap_array {pitch share window step prefix} {
     set bins_x [expr {int(ceil(($core_x1 - $core_x0) / double($step)))}]
     set bins_y [expr {int(ceil(($core_y1 - $core_y0) / double($step)))}]
 
-    # Closed spans by row line: blockages, placed cells and macros
+    # Closed spans by row line: blockages and fixed cells and macros
     set closed [dict create]
     set shapes [lmap blockage [$block getBlockages] { $blockage getBBox }]
     foreach inst [$block getInsts] {
-        if {[$inst isPlaced]} {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
             lappend shapes [$inst getBBox]
         }
     }
@@ -108,8 +108,8 @@ proc decap_array {pitch share window step prefix} {
     set grid_cells $placed
 
     # Window pass
-    # A short window takes its next cell in the bin with the most free area for its decap, in that bin's row
-    # with the fewest cells so far.
+    # A short window takes its next cell in a bin that is itself short, as far on in the scan as possible so that
+    # the next windows share it, and in that bin's row with the fewest cells so far.
     set short 0
     set row_cells [dict create]
     set full [dict create]
@@ -133,9 +133,13 @@ proc decap_array {pitch share window step prefix} {
                 set best {}
                 set best_score -1.0
                 foreach key $bins {
+                    if {[dict exists $full $key]} continue
+                    lassign $key i j
+                    set bin_free [dict get $free_area $key]
                     set bin_held [expr {[dict exists $held $key] ? [dict get $held $key] : 0.0}]
-                    set score [expr {[dict get $free_area $key] / ($bin_held + $decap_area)}]
-                    if {$score > $best_score && ![dict exists $full $key]} {
+                    set score [expr {($bin_held < $share * ($bin_free - $bin_held) ? 1000 : 0) + ($i - $i0) + ($j - $j0) \
+                                         + $bin_free / ($bin_held + $decap_area) / 1e6}]
+                    if {$score > $best_score} {
                         set best $key
                         set best_score $score
                     }

@@ -74,14 +74,15 @@ export PLACE_SEED = 1
 # the specification allows. Clock and hold buffers come later, so the clusters take 1.2% of the instances here.
 export SPARE_PITCH = 190
 export SPARE_SHARE = 0.012
-# Every 100 um square holds a whole tile of 50 um, so the share in each tile holds in every square. The share
-# stands above the specification's 4% by the buffers that the tree and repairs add later.
+# The decap array's grid of 48.96 um gives 3.9% of the row length, and the windows short of 4.3% of the row area
+# still free take the rest, 4.5% of the free rows in all. Decap that stands in the rows ahead of the repairs
+# costs setup slack where the rows fill, so the share stands only a little above the specification's 4%, for
+# the cells that stand across a window's edge. The passes by tile of 50 um after placement top up to the same
+# share and take few gaps from the tree and the hold buffers.
 export DECAP_TILE = 50
-export DECAP_SHARE = 0.05
-# The array's grid of 41.28 um gives 4.7% of the row length, so that few windows need more. Each window of the
-# layout check holds at least 4.5% of the row area that logic could still take.
-export DECAP_PITCH = 41.28
-export DECAP_ARRAY_SHARE = 0.045
+export DECAP_SHARE = 0.043
+export DECAP_PITCH = 48.96
+export DECAP_ARRAY_SHARE = 0.043
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
