@@ -650,24 +650,25 @@ VSS pads feed the core from the north, east and west edges. Decap is at least
 and spare-cell clusters hold at least 1% of the instances, one within 200 um of
 any logic.
 
-In the partition, decap is placed in three steps:
+Decap is placed in steps at both levels:
 
-- before global placement, a decap cell every 60 um in every row, staggered
-  from row to row (3.2% of the row length), which the placer works round, so
-  that the rows in front of the SRAM pins keep some decap once the hold
-  buffers fill them,
-- after detailed placement, more decap in the gaps of each 50 um tile until
-  it holds 5% of the tile's logic area,
-- after the clock tree and hold repair, the same again in the gaps that are
-  left,
+- before global placement, on the empty rows, a decap cell near every point
+  of a grid of 48.96 um in each row, staggered from row to row (3.9% of the
+  row length), and then more in every 100 um window (on the layout check's
+  10 um step) until its decap holds 4.3% of the row area still free, which
+  bounds the logic that can stand there; the placer, the tree and the
+  repairs work round these cells, so every window keeps its share,
+- in the partition, after detailed placement, more decap in the gaps of each
+  50 um tile until it holds 5% of the tile's logic area, and the same again
+  after the clock tree and hold repair; at the top, one such pass on 25 um
+  tiles before detailed routing,
 - on the routed layout, before the fill cells, more decap in each 100 um
-  window (on the layout check's 10 um step) that holds under 4.5% of its logic
-  area, in gaps that no signal wire on Metal1 comes within 0.2 um of, so that
-  no wire moves.
+  window that holds under 4.5% of its logic area, in gaps that no signal wire
+  on Metal1 comes within 0.2 um of, so that no wire moves.
 
-The bands in front of the SRAM pins get no decap, because the hold buffers
-need their room. The top takes the last step too, after its tile passes
-before detailed routing.
+The bands in front of the SRAM pins are placement blockages, which the
+detailed placer takes as closed to every cell whatever their density, so
+they hold neither decap nor logic. The array fills the rows beside them.
 
 Clocks and modes
 ----------------
