@@ -69,9 +69,11 @@ CHIP_PLACE_SETTINGS = CHIP_PLACE_DENSITY CHIP_PLACE_SEED CHIP_PLACE_DONT_USE CHI
     CHIP_DECAP_PITCH CHIP_DECAP_ARRAY_SHARE CHIP_DECAP_WINDOW CHIP_DECAP_WINDOW_STEP
 CHIP_PLACE_DENSITY = 0.80
 CHIP_PLACE_SEED = 1
-# The decap array's grid and share are the partition's.
-CHIP_DECAP_PITCH = 48.96
-CHIP_DECAP_ARRAY_SHARE = 0.043
+# The top's rows are less than half full outside the spine, so its decap array keeps the denser grid of
+# 41.28 um and a share of 4.5%. With the partition's 48.96 um and 4.3%, the spine's test-mode hold repair took
+# 4,501 buffers in one run and global routing stopped on congestion.
+CHIP_DECAP_PITCH = 41.28
+CHIP_DECAP_ARRAY_SHARE = 0.045
 CHIP_PLACE_DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
 CHIP_ROUTING_LAYERS = Metal2-TopMetal1
 
