@@ -99,9 +99,9 @@ placement and after routing stay as they were. In the partition, the tile
 passes now aim at the array's 4.3%, so they take few gaps from the tree and
 the hold buffers.
 
-Both levels were run on the snapshot's inputs (netlists and floorplans of
-commit e6e8873), the partition through the final stage and the top through
-global routing, with the partition's views of that snapshot. The figures
+Both levels were run through the final stage on the snapshot's inputs
+(netlists and floorplans of commit e6e8873), the top with the partition's
+views of that snapshot. The figures
 below come from the layout check::
 
     PASS decap in every window: 0 of 5588 windows of 100 um on a 10 um step hold logic and no decap, target none;
@@ -187,6 +187,16 @@ below come from the layout check::
      - 0
      - 4.44%
      - 14.83%
+   * - top, final, before (ae238d9)
+     - 16
+     - 91
+     - 0.00%
+     - 7.29%
+   * - top, final, after (0235050)
+     - 0
+     - 0
+     - 4.44%
+     - 14.83%
 
 The partition's array holds 3,395 cells (24,640 um2, 4.46% of the free
 rows), and its final layout 25,358 um2 of decap against 25,053 um2 before.
@@ -231,6 +241,10 @@ tap table read path. Seed 1 of commit 205eb35 also passed ``routing``,
 At the top, the flow's own figures after global routing are -21.71 ns for
 setup (the same scan output path as before, -21.69 ns) and +0.07 ns for
 hold, against +0.10 ns before, with an overflow of 726 tracks against 1,087.
+The detailed routes have no router violation, and the flow reads +1.25 ns
+for setup and +0.07 ns for hold on them, against +0.83 ns and +0.10 ns
+before. The final window pass found only 2 windows under its 4.5% and added
+no cell.
 The partition's thinner array (48.96 um, 4.3%) stopped the top's global
 routing in one run: a read path from the descriptor queue's SRAM came out
 2.2 ns short, and the test-mode hold repair then took 4,501 buffers into the
@@ -238,5 +252,4 @@ spine. With that array, a second seed and a tile share of 4.3% each routed,
 so the top keeps the denser array.
 
 Not run: the partition's DRC and LVS decks and its whole sign-off run, and
-the top's detailed routing and final stage, whose window counts stay those
-of the old flow until they are run.
+every sign-off check of the top, whose slack above is the flow's own.
