@@ -41,7 +41,7 @@ source.
 | setup, hold (slow, fast) | >= 0 | partition +0.129 ns, +0.097 ns; chip +0.147 ns, +0.091 ns | sign-off slack |
 | flat timing across the hierarchy | >= 0 | every mode and corner met with sign-off's extraction (func setup +0.128 ns, hold +0.077 ns); -0.085 ns on the test-mode reset with the project's own | `make flat-timing`, sign-off's SPEF on the layouts of commit c56fe72 and the project's again on those of commit 9208008, open |
 | static IR drop | 0.6% partition, 1.0% top | partition 0.034%, top 0.652%; 0.85% for both at 1.25 times the workload's power | sign-off ir |
-| decap | 4% of cells, in every 100 um square | partition 4.98%, 5 of 5,590 windows without, 878 under 4%; top 7.29%, 16 of 8,667 without, 91 under 4% | layout check of commit ae238d9, open |
+| decap | 4% of cells, in every 100 um square | partition 5.09%, no window of 5,588 without or under 4% (lowest 4.19%); top 14.83%, none of 8,334 (lowest 4.44%) | layout check of the flow of commit 0235050 on the layouts' inputs of commit e6e8873 |
 | spare cells | 1% of instances, within 200 um | partition 1.54%, 173 um; top 3.51%, 140 um | layout check of commit ae238d9 |
 | DRC, LVS, antennas | clean | clean at both levels, the chip with its fill and the partitions merged (drc and lvs run again on the fill's final version) | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
@@ -77,11 +77,8 @@ Open (`signoff/pending`):
   outline, so these targets stay listed with their best figures.
 - The chip's mutants, 23 of 30 (77%) against 26. The seven survivors show
   no effect at the pins that the documents define within the bench's length.
-- Decap windows at both levels: 16 windows of the top without decap, each
-  with its logic in one row at the spine's lower edge, 5 in the partition's
-  SRAM pin bands, and windows under 4% mostly at the SRAM pin fronts. Flat
-  timing of the test-mode reset misses with the project's own extraction
-  only.
+- Flat timing of the test-mode reset misses with the project's own
+  extraction only.
 
 ## Using it
 
