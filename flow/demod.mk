@@ -68,7 +68,7 @@ export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
 
 # PLACEMENT SETTINGS
 DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE \
-    DECAP_TILE DECAP_SHARE DECAP_PITCH
+    DECAP_TILE DECAP_SHARE DECAP_PITCH DECAP_ARRAY_SHARE DECAP_WINDOW DECAP_WINDOW_STEP
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
 # A grid of 196 um gives seven columns and three lines of clusters, which leave every point of the core within
@@ -76,11 +76,15 @@ export PLACE_SEED = 1
 # later, so the clusters take 1.2% of the instances here.
 export SPARE_PITCH = 196
 export SPARE_SHARE = 0.012
-# Every 100 um square holds a whole tile of 50 um, so the share in each tile holds in every square. The share
-# stands above the specification's 4% by the buffers that the tree and repairs add later.
+# The decap array's grid of 48.96 um gives 3.9% of the row length, and the windows short of 4.3% of the row area
+# still free take the rest, 4.5% of the free rows in all. Decap that stands in the rows ahead of the repairs
+# costs setup slack where the rows fill, so the share stands only a little above the specification's 4%, for
+# the cells that stand across a window's edge. The passes by tile of 50 um after placement top up to the same
+# share and take few gaps from the tree and the hold buffers.
 export DECAP_TILE = 50
-export DECAP_SHARE = 0.05
-export DECAP_PITCH = 60
+export DECAP_SHARE = 0.043
+export DECAP_PITCH = 48.96
+export DECAP_ARRAY_SHARE = 0.043
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION
@@ -178,7 +182,7 @@ $(DEMOD)/2_floorplan.odb: $(call demod_stage_inputs,$(DEMOD_NETLIST) $(addprefix
 $(DEMOD)/3_scan_swap.odb: $(call demod_stage_inputs,$(DEMOD)/2_floorplan.odb $(DEMOD_SCRIPTS)/scan_swap.tcl,scan)
 	$(call demod_run,3_scan_swap,scan_swap.tcl)
 
-$(DEMOD)/4_global_place.odb: $(call demod_stage_inputs,$(DEMOD)/3_scan_swap.odb $(DEMOD_SCRIPTS)/global_place.tcl,place)
+$(DEMOD)/4_global_place.odb: $(call demod_stage_inputs,$(DEMOD)/3_scan_swap.odb $(DEMOD_SCRIPTS)/global_place.tcl flow/decap_array.tcl,place)
 	$(call demod_run,4_global_place,global_place.tcl)
 
 $(DEMOD)/5_scan_stitch.odb: $(call demod_stage_inputs,$(DEMOD)/4_global_place.odb $(DEMOD_NETLIST) $(DEMOD_SCRIPTS)/scan_stitch.tcl,scan)
