@@ -39,7 +39,7 @@ GATE = build/gate
 GATE_RC_SCALES = slow 1.12 fast 0.88
 gate_env = GATE_RCX_RULES=$(CHIP_RCX_RULES) GATE_BOND_CELLS='bondpad_*' GATE_SPEF_DIR=$(GATE)/$(1)_spef \
     GATE_REPORT=$(GATE)/$(1).txt
-demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/10_route.odb GATE_SDC=$(DEMOD_FUNC_SDC) \
+demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/10_eco.odb GATE_SDC=$(DEMOD_FUNC_SDC) \
     GATE_RC_SCALES="$(wordlist 1,2,$(GATE_RC_SCALES))" $(call gate_env,brx_demod)
 chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb GATE_SDC=$(CHIP_FUNC_SDC) \
     CHIP_LIBS_SLOW="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_SLOW))" \

@@ -76,15 +76,14 @@ export PLACE_SEED = 1
 # later, so the clusters take 1.2% of the instances here.
 export SPARE_PITCH = 196
 export SPARE_SHARE = 0.012
-# The decap array's grid of 48.96 um gives 3.9% of the row length, and the windows short of 4.3% of the row area
-# still free take the rest, 4.5% of the free rows in all. Decap that stands in the rows ahead of the repairs
-# costs setup slack where the rows fill, so the share stands only a little above the specification's 4%, for
-# the cells that stand across a window's edge. The passes by tile of 50 um after placement top up to the same
-# share and take few gaps from the tree and the hold buffers.
+# The decap array's grid of 72 um gives 2.7% of the row length, and the windows short of 3% of the row area still
+# free take the rest. In the 589.68 um outline the rows end 97% full, and an array at 4.5% of the free rows left
+# the routed partition 0.5 ns short of setup where one at 3% met (partition area record). The passes by tile of
+# 50 um after placement and by window after routing top up towards 4.3% of the logic area where gaps remain.
 export DECAP_TILE = 50
 export DECAP_SHARE = 0.043
-export DECAP_PITCH = 48.96
-export DECAP_ARRAY_SHARE = 0.043
+export DECAP_PITCH = 72
+export DECAP_ARRAY_SHARE = 0.03
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION
@@ -112,6 +111,14 @@ DEMOD_ROUTE_SETTINGS = GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ANTENNA_MARGIN
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_MARGIN = 30
+
+# ECO SETTINGS
+# The routed repair aims a little past zero, since sign-off's extraction read the routed partition up to 0.1 ns
+# better than the flow's (routed gate record). Each corner's RC is sign-off's.
+DEMOD_ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_RC_SCALES MAX_UTILIZATION DONT_USE_CELLS
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05
+export ECO_RC_SCALES = slow 1.12 fast 0.88
 
 # FINAL SETTINGS
 # Windows short of decap after routing take more in the gaps that no Metal1 wire crosses. The window and step are
@@ -146,6 +153,7 @@ $(eval $(call demod_settings,place,$(DEMOD_PLACE_SETTINGS)))
 $(eval $(call demod_settings,repair,$(DEMOD_REPAIR_SETTINGS)))
 $(eval $(call demod_settings,cts,$(DEMOD_CTS_SETTINGS)))
 $(eval $(call demod_settings,route,$(DEMOD_ROUTE_SETTINGS)))
+$(eval $(call demod_settings,eco,$(DEMOD_ECO_SETTINGS)))
 $(eval $(call demod_settings,final,$(DEMOD_FINAL_SETTINGS)))
 
 .PHONY: demod-force
@@ -212,6 +220,15 @@ $(DEMOD)/10_route.odb: $(call demod_stage_inputs,$(DEMOD)/9_global_route.odb $(D
 $(DEMOD)/10_route.def: $(DEMOD)/10_route.odb
 	@test -f $@
 
+# ECO
+# The routed database is timed on its extracted wires and repaired where it misses, and only the nets whose
+# cells changed are routed again.
+$(DEMOD)/10_eco.odb: $(call demod_stage_inputs,$(DEMOD)/10_route.odb $(DEMOD_SCRIPTS)/eco.tcl flow/corner_spef.tcl,route eco)
+	$(call demod_run,10_eco,eco.tcl,DEMOD_CORNERS="slow fast")
+
+$(DEMOD)/10_eco.def: $(DEMOD)/10_eco.odb
+	@test -f $@
+
 $(DEMOD)/2_floorplan.def: $(DEMOD)/2_floorplan.odb
 	@test -f $@
 
@@ -223,7 +240,7 @@ DEMOD_FINAL_DEF = $(DEMOD_FINAL)/$(DEMOD_TOP).def
 DEMOD_GDS = $(DEMOD_FINAL)/$(DEMOD_TOP).gds
 DEMOD_CELL_GDS = $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
-$(DEMOD)/11_final.odb: $(call demod_stage_inputs,$(DEMOD)/10_route.odb $(DEMOD_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
+$(DEMOD)/11_final.odb: $(call demod_stage_inputs,$(DEMOD)/10_eco.odb $(DEMOD_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
 	@mkdir -p $(DEMOD_FINAL)
 	$(call demod_run,11_final,final.tcl)
 

@@ -1,5 +1,5 @@
 source flow/demod/libraries.tcl
-read_db $::env(DEMOD_BUILD)/10_route.odb
+read_db $::env(DEMOD_BUILD)/10_eco.odb
 
 # DECAP BY WINDOW
 source flow/decap_windows.tcl
