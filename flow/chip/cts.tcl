@@ -40,9 +40,10 @@ if {[llength $scan_loads]} {
 }
 
 # CORRIDOR SPARES
-# The ends of the side corridors lie far from the spine's spare clusters, and
-# the output pads' hold buffers fill the lowest rows of the east corridor, so
-# each corridor end gets a cluster before hold repair takes its sites.
+# The side corridors lie far from the spine's spare clusters, and the output
+# pads' hold buffers fill the east corridor's rows, so each corridor gets a
+# cluster every 180 um or less of its length before hold repair takes its
+# sites.
 source $::env(CHIP_FLOW)/spares.tcl
 set core [[ord::get_db_block] getCoreArea]
 set partition_boxes [lmap inst [[ord::get_db_block] getInsts] {
@@ -52,12 +53,29 @@ set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
 set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
 set corridor_ends {}
 foreach x [list [expr {([$core xMin] + $west_edge) / 2}] [expr {($east_edge + [$core xMax]) / 2}]] {
-    foreach y [list [expr {[$core yMin] + 20 * $dbu}] [expr {[$core yMax] - 20 * $dbu}]] {
-        lappend corridor_ends [list $x $y]
+    set span [expr {[$core dy] - 40 * $dbu}]
+    set count [expr {int(ceil($span / (180.0 * $dbu)))}]
+    for {set step 0} {$step <= $count} {incr step} {
+        lappend corridor_ends [list $x [expr {[$core yMin] + 20 * $dbu + round($step * $span / double($count))}]]
+    }
+}
+# The decap array's cells at the corridor ends make way, since the corridors
+# are too narrow to hold a cluster beside them; the final stage tops the
+# windows' decap up again.
+set cleared 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match decap_array* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach end $corridor_ends {
+        if {abs($x - [lindex $end 0]) + abs($y - [lindex $end 1]) <= 40 * $dbu} {
+            odb::dbInst_destroy $inst
+            incr cleared
+            break
+        }
     }
 }
 take_sites
-puts "corridor spare cells: [add_spares $corridor_ends 1]"
+puts "corridor spare cells: [add_spares $corridor_ends 1], in place of $cleared decap cells"
 global_connect
 detailed_placement
 
