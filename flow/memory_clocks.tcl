@@ -65,6 +65,9 @@ proc attach_memory_clocks {detached advance} {
         foreach branch $branches {
             lassign $branch driver net arrival
             if {$arrival > $median - $advance} continue
+            # The kit's fanout limit of 8 holds on clock nets too.
+            set loads [llength [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+            if {$loads >= 8} continue
             lassign [$driver getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq {} || $distance < [lindex $best 0]} {
