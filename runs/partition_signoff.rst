@@ -63,3 +63,44 @@ does not judge them. The mutant of the interpolator's clock-gate test enable
 still survives, and the variants of ``test_reset`` showed that gated
 registers take their inputs on every edge in test mode, so the interface now
 asks for both resets in functional operation after test mode.
+
+Sign-off on the 7 mm2 die's outline
+-----------------------------------
+
+The partition was laid out again in 1359.36 x 589.68 um (partition area
+record) with the SRAMs clocked from early branches, the decap array at 3% of
+the free rows and the ECO stage on the routed database, at the flow of commit
+eaff3e1. Two whole runs before it failed only in electrical: a hold buffer far
+from a ring buffer's address pin left 0.88 ns of slew against 0.60 ns, which
+a repair of slew and load after hold repair on the global routes cured, and
+an SRAM clock pin joined a leaf that already drove 8 loads, which the
+attachment now avoids. The third run passed::
+
+    PASS  slack        60 of 60 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS brx_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1335 x 640 um, 60591a2
+     - 1359.36 x 589.68 um, eaff3e1
+   * - setup, hold (ns)
+     - +0.129, +0.097
+     - +0.173, +0.101
+   * - cell area at sign-off (um2)
+     - 493,080
+     - 484,910
+   * - power at the workload (mW)
+     - 26.0
+     - 25.0
+
+The routed gate read +0.055 ns on the same layout, under the ECO stage's
+margin of 0.05 ns plus nothing to mend, so the ECO stage changed no cell in
+this run. Its repair did act on an earlier layout with the denser decap
+array, where the routed layout missed by 0.82 ns and the repair took it only
+to -0.49 ns, since the rows were 98% full.

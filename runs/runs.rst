@@ -199,3 +199,12 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 305,315
+   * - partition, 1359.36 x 589.68 um outline for the 7 mm2 die, whole sign-off
+     - RTL 797bf43, flow eaff3e1
+     - filled GDS, SIGNOFF PASS
+     - +0.173, sign-off
+     - 0
+     - +0.101, sign-off
+     - none
+     - 0 router, deck clean
+     - 484,910
