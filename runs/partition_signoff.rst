@@ -99,8 +99,10 @@ attachment now avoids. The third run passed::
      - 26.0
      - 25.0
 
-The routed gate read +0.055 ns on the same layout, under the ECO stage's
-margin of 0.05 ns plus nothing to mend, so the ECO stage changed no cell in
-this run. Its repair did act on an earlier layout with the denser decap
-array, where the routed layout missed by 0.82 ns and the repair took it only
-to -0.49 ns, since the rows were 98% full.
+The routed gate read +0.055 ns on the same layout, over the ECO stage's
+margin of 0.05 ns, so the ECO stage changed no cell in this run. On an
+earlier layout with the denser decap array, which missed by 0.82 ns, its
+repair changed no cell either: the rows were 98% full and the repair judged
+that further steps cost more than they gained. The stage is therefore no
+closing step at this density, and the margin was won by the decap array and
+the SRAM clocks instead.
