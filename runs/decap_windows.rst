@@ -253,3 +253,39 @@ so the top keeps the denser array.
 
 Not run: the partition's DRC and LVS decks and its whole sign-off run, and
 every sign-off check of the top, whose slack above is the flow's own.
+
+On the 7 mm2 die's layouts
+--------------------------
+
+The same procedure on the 1359.36 x 589.68 um partition, whose rows end 97%
+full, lifted every window of the routed partition over 4% at an array of
+4.5% of the free rows (pitch 48.96 um), but the routed partition then missed
+setup by 0.82 ns at the routed gate. At 3% (pitch 72 um) it met by
++0.055 ns at the gate and +0.173 ns at sign-off, and windows under 4% came
+back (layout check of the final layouts of the partition's sign-off record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows without decap
+     - windows under 4%, lowest
+     - decap share
+   * - partition, array 4.5% of free rows
+     - 0 of 5,386
+     - 0, 4.22%
+     - 4.92%
+   * - partition, array 3% (kept)
+     - 0 of 5,386
+     - 309, lowest 3.18%
+     - 5.03%
+   * - top, array 4.5%, spare clusters along the corridors
+     - 0 of 8,934
+     - 0, 5.42%
+     - 11.66%
+
+Every window with logic holds decap at both levels, and the partition's
+windows under 4% stay listed with their count (pending row
+``layout-brx_demod-decap-windows``). At the top, the spare clusters along the
+side corridors take the place of the array's cells there, and the final
+window pass tops those windows up.
