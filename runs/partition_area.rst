@@ -163,6 +163,34 @@ count those of the clock tree and global routing stages.
      - 0
      - 436
      - +0.377
+   * - 1359.36 x 589.68
+     - decap array at 4.5% of the free rows before placement, ECO stage
+     - 526,396
+     - routed, 98%
+     - 0
+     -
+     - -0.815, -0.486 after the ECO stage's reroute
+   * - 1359.36 x 589.68
+     - decap array at 3.6% (pitch 60 um)
+     - 526,396
+     - routed, 98%
+     - 0
+     -
+     - -0.256
+   * - 1359.36 x 589.68
+     - decap array at 3% (pitch 72 um)
+     - 526,396
+     - routed, 97%
+     - 0
+     -
+     - +0.078
+   * - 1359.36 x 589.68
+     - as above, SRAM clocks kept off nets with 8 loads (the signed-off layout)
+     - 526,396
+     - routed, 97%
+     - 0
+     -
+     - +0.055, sign-off +0.173
 
 Removing the placer's own buffers at global placement saved no area, since
 the electrical repair put most of them back, and it cost timing, so the
