@@ -63,3 +63,65 @@ with the same figures::
     SIGNOFF OPEN brx_chip (not signed off): 28 passed; open: mutants, goals; not applicable: frozen, rebuilt, faults, record
 
 The chip stays open on its mutants and the die area.
+
+Whole run on the 7 mm2 die
+--------------------------
+
+The chip was laid out on the die of 3388 x 2063 um (6,989,444 um2) with the
+partitions of 1359.36 x 589.68 um (their whole run passed first), the spine
+of 257.04 um with one queue memory at its west end, the SRAMs of both levels
+clocked from early branches, spare clusters along the side corridors and the
+decap array (flow of commit eaff3e1). The whole run gave SIGNOFF FAIL on two
+rules of the deck, with mutants open as listed::
+
+    PASS  slack        69 of 69 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  drc          3 of 5 items passed
+          fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+          fail rule/Pad.dR: 79 of 'Min. recommended Pad to EdgeSeal space ...'
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL brx_chip (not signed off): 28 passed; failed: drc; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3440 x 2261 um, d7d7606
+     - 3388 x 2063 um, eaff3e1
+   * - die area (um2)
+     - 7,777,840
+     - 6,989,444
+   * - setup, hold (ns)
+     - +0.147, +0.091
+     - +1.226, +0.107
+   * - static IR drop, VDD at the top
+     - 0.652%
+     - 0.525%
+   * - power at the workload (mW)
+     -
+     - 133.1
+   * - global GatPoly density
+     - 16.14%
+     - 13.96%
+
+Pad.dR is the deck's recommendation of 25 um between a bond pad and the seal
+ring for wedge bonding. The bond pads stand 44 um in, 7.6 um from the seal
+ring, which meets the rule Pad.d (7.5 um) for the ball bonding that the
+specification assumes. Keeping 25 um costs 35 um of die width and height: the
+die would be 3423 x 2098 um (7.18 mm2) with these partitions, and the
+partitions cannot lose the height, since their rows end 96.8% full. The
+first full pass met Pad.dR with its bond pads 140 um in.
+
+GFil.g is the merged chip's global gate poly density. The strips and the
+30 um corridors of the first pass held filler cells, which are rich in poly,
+and the partitions' rows now hold logic where they held fill. The top's
+front-end fill covers all of its own free area; the 72,600 um2 of poly still
+needed would come from front-end fill in the partitions' SRAM halos and core
+margins, which the fill script keeps out of the partitions today. Both rules
+stay listed (signoff/pending).
+
+Flat timing on both levels' sign-off netlists and SPEF meets in every mode
+and corner: func setup +0.172 ns at the slow corner, hold +0.098 ns at the
+fast one, shift setup +1.617 ns (make flat-timing, flat timing: PASS).

@@ -208,3 +208,13 @@ last stage reached.
      - none
      - 0 router, deck clean
      - 484,910
+   * - chip, 3388 x 2063 um die, whole sign-off
+     - RTL 797bf43, flow eaff3e1
+     - filled, merged GDS, SIGNOFF FAIL (drc: Pad.dR, GFil.g), open on
+       mutants
+     - +1.226, sign-off
+     - 0
+     - +0.107, sign-off
+     - 32 tracks after the last round
+     - 0 router; deck fails Pad.dR (79) and GFil.g (1)
+     - 292,812

@@ -1,18 +1,18 @@
 name,figure,value
 brx_chip,bench_channel_ksym_s,5120
-brx_chip,cell_area_um2,305315
-brx_chip,core_area_um2,4.35939e+06
-brx_chip,die_area_um2,7.77784e+06
-brx_chip,excepted_endpoints,8176
+brx_chip,cell_area_um2,292812
+brx_chip,core_area_um2,3.96998e+06
+brx_chip,die_area_um2,6.98944e+06
+brx_chip,excepted_endpoints,8208
 brx_chip,exceptions,20
-brx_chip,hold_slack_ns,0.090873
+brx_chip,hold_slack_ns,0.107478
 brx_chip,max_delays_ns,10.769
 brx_chip,period_ns,7.692
-brx_chip,power_mw,136.953
-brx_chip,setup_slack_ns,0.147033
-brx_chip,synth_cells,9973
+brx_chip,power_mw,133.129
+brx_chip,setup_slack_ns,1.22592
+brx_chip,synth_cells,9996
 brx_chip,timed_endpoints,27265
-brx_chip,wire_length_um,1.63935e+06
+brx_chip,wire_length_um,1.5415e+06
 brx_demod,bench_channel_ksym_s,5120
 brx_demod,cell_area_um2,484913
 brx_demod,core_area_um2,787958
