@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, and a review of the floorplan for the 7 mm^2 die found F1 to F5. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -197,3 +197,51 @@ none, and the test or run that covers it. Run names are those of the testbench
        The partition's outline is derived from the measured cells (Floorplan),
        and the die then exceeds its 7 mm^2, which stays listed as open.
      - partition synthesis, result path record
+   * - F1
+     - The 7 mm^2 die leaves the partition 589.68 um, where its cells start
+       at 81.9% of the rows against 64%. The specification's figure for 64%
+       (about 1359 x 750 um and 8.9 mm^2) was wrong: 673,978 um^2 of rows
+       need a partition about 699 um tall and a die of 3388 x 2282 um
+       (7.73 mm^2).
+     - serious
+     - The die limit holds and the starting utilization stays open with its
+       figure. The specification gives the corrected figures and the routed
+       row fill, 96.8% with decap.
+     - partition layout check, pending list
+   * - F2
+     - The queue memory moved to the spine's west end sends its nets across
+       the cut through its partner memory, which may fill the cut past the
+       65% that routed.
+     - serious
+     - None needed: the cut counts were taken on the placement with the
+       memory at the west end. The busiest cut through the partner memory
+       carries 552 nets on 910 tracks (60.7%), the busiest in the spine 829
+       nets on 1,222 tracks (67.8%), and the top routes with no violation.
+     - top global and detailed routing, chip sign-off routing
+   * - F3
+     - The SRAMs' early clock is shown at the slow corner only, and every SRAM
+       input setup path loses the advance, also in BIST at speed.
+     - moderate
+     - The specification states the advance as measured (0.68 to 0.70 ns
+       before the median leaf at the slow corner in the partition). Setup and
+       hold are judged by sign-off in every mode at both corners.
+     - sign-off slack of both levels, modes func, shift and bist
+   * - F4
+     - The bond pads stand 7.6 um from the seal ring against the 7.5 um of
+       Pad.d, and wedge bonding (Pad.dR, 25 um) would push the die to
+       7.18 mm^2.
+     - moderate
+     - Ball bonding is assumed and stated in the integration notes, with the
+       bond pads' positions. The kit's deck in sign-off judges Pad.d.
+     - chip sign-off drc
+   * - F5
+     - At 97% full rows, spare clusters, the ECO stage and the last decap
+       compete for the last free sites, and an ECO cell could displace routed
+       cells.
+     - moderate
+     - Spare clusters stand before placement in the partition and before hold
+       repair in the top's corridors, and are held in place. The ECO stage
+       changed no cell on the signed-off layout, and the decap windows under
+       4% stay listed with their count.
+     - layout checks of both levels (spare share and reach, decap by window)
+

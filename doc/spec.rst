@@ -491,19 +491,21 @@ so the starting utilization stays open (the pending list).
 
 Three things let the cells fit:
 
-- The SRAMs are clocked from an early branch of the tree, 0.7 to 0.9 ns ahead
-  of their input registers at the slow corner. That covers most of their
+- The SRAMs are clocked from an early branch of the tree, about 0.7 ns ahead
+  of the median leaf at the slow corner (0.68 to 0.70 ns in the signed-off
+  partition). That covers most of their
   input hold of up to 0.9 ns, so the hold buffers in front of their pins fall
   from about 1,700 to about 450, and the read paths gain as much.
 - The rows stop 4 um from the SRAM pin edges, with no band kept half empty.
 - The electrical repair may fill the rows to 95%.
 
-The routed partition then holds about 505,000 um^2 of standard cells without
-fill, 93 to 94% of the rows' sites with decap included (Partition area and
-outline for the 7 mm2 die, a run record).
+The routed partition then holds 509,320 um^2 of standard cells without fill,
+decap included, 96.8% of its rows (Partition area and outline for the 7 mm2
+die, a run record).
 
-At 64% the cells would need 431,346 / 0.64 = 673,978 um^2 of rows, about
-1359 x 750 um, and the die would be near 8.9 mm^2. The largest named state is
+At 64% the cells would need 431,346 / 0.64 = 673,978 um^2 of rows. The
+outline's area outside the rows (275,191 um^2) stays, so the partition would
+be about 1359.36 x 699 um and the die 3388 x 2282 um (7.73 mm^2). The largest named state is
 the equalizer's taps and delay lines and the descriptor contexts (table
 above), where a later change could move waiting state into memory.
 
