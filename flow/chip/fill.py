@@ -58,6 +58,9 @@ FILLED = (1, 5, 8, 10, 30, 50, 67, 126, 134)
 blocks = {number: absent.dup() for number in FILLED}
 partitions = pya.Region()
 outlines = pya.Region()
+DFPAD = (41, 0)
+FRONT_END = (1, 5, 6, 7, 14, 31, 44, 46)
+pads = pya.Region()
 
 
 def keep_out(cell, box):
@@ -73,6 +76,9 @@ for instance in top.each_inst():
         continue
     if any(name.startswith(prefix) for prefix in kept_out):
         keep_out(cell, instance.bbox())
+        if not cell.bbox_per_layer(layer(*DFPAD)).empty() and \
+                all(cell.bbox_per_layer(layer(number)).empty() for number in FRONT_END):
+            pads.insert(instance.bbox())
     elif any(name.startswith(prefix) for prefix in filled_over):
         partitions.insert(instance.bbox())
         for child in cell.each_inst():
@@ -226,6 +232,25 @@ pieces = free_area("Activ", 5.0, 5.0, "_output(out, (_tile & inside) - blocks)",
 place(pieces, patterns)
 counts = count([active_cell, poly_cell])
 report.append(f"fill: Activ and GatPoly, {counts[0]} squares with bars and {counts[1]} poly squares, "
+              f"{time.time() - start:.0f} s")
+print(report[-1], flush=True)
+
+# GATPOLY UNDER THE BOND PADS
+# The bond pads draw no front-end layer. The deck recommends no device under
+# a pad (Pad.jR) and no Activ within 11.2 um of its opening (Pad.d1R), so they
+# take GatPoly squares alone, 1 um inside their edges, where the fill around
+# them stays 1 um outside. The squares take the largest width the fill rules
+# allow short of GFil.a (5 um) at the least spacing (GFil.c, 0.8 um), which
+# brings the merged die over the global poly density (GFil.g) that the
+# partitions' full rows leave short.
+start = time.time()
+pad_cell = fill_cell("FILL_GATPOLY_PAD", [(5, (0.4, 0.4, 4.6, 4.6))])
+pad_pattern = Pattern(pad_cell, 5.0, 5.0, 5.0, 5.0)
+under_pads = (pads.sized(-um(1.0)) & inside) - absent
+under_pads.merge()
+top.fill_region(under_pads, pad_cell.cell_index(), pad_pattern.footprint, pad_pattern.rows, pad_pattern.columns,
+                pad_pattern.origin, None, pad_pattern.margin, None, pya.Box())
+report.append(f"fill: GatPoly under {pads.count()} bond pads, {count([pad_cell])[0]} squares, "
               f"{time.time() - start:.0f} s")
 print(report[-1], flush=True)
 
