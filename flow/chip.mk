@@ -279,10 +279,13 @@ $(CHIP)/reports/scan_chains.txt: $(CHIP)/5_scan_stitch.odb
 
 # The router draws no pictures, so the open viewer reads the DEF instead.
 CHIP_VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
+# um per pixel of the whole-die pictures, about 850 pixels across
+CHIP_PICTURE_RESOLUTION = 4.0
 CHIP_VIEW_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef $(CHIP_LEFS)
 
 $(CHIP)/%.png: $(call chip_stamp,$(CHIP)/%.def $(CHIP_SCRIPTS)/picture.tcl)
 	CHIP_VIEW_LEFS="$(CHIP_VIEW_LEFS)" CHIP_PICTURE_DEF=$(CHIP)/$*.def CHIP_PICTURE=$@ \
+	CHIP_PICTURE_RESOLUTION=$(CHIP_PICTURE_RESOLUTION) \
 	$(CHIP_VIEW_RUN) -log $(CHIP)/logs/$*_picture.log $(CHIP_SCRIPTS)/picture.tcl > /dev/null 2>&1 \
 	    || (tail -20 $(CHIP)/logs/$*_picture.log; exit 1)
 
