@@ -3,6 +3,8 @@ PYTHON ?= python3
 LEVELS = brx_demod brx_chip
 SIGNOFF_QUICK = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
+# Extra options of the whole runs, such as --record for a release run
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-demod signoff-chip ci ci-model ci-unit ci-bench ci-flow ci-gate timing-gate ci-early ci-floorplan ci-layout-cases ci-equiv signoff
 
@@ -92,7 +94,7 @@ signoff: signoff-demod signoff-chip
 signoff-demod:
 	$(MAKE) demod-route demod-final demod-views
 	status=0; \
-	signoff run signoff/brx_demod.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/brx_demod.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) demod-check || status=1; \
 	$(MAKE) demod-check-layout || status=1; \
 	$(MAKE) gate-demod || status=1; \
@@ -102,7 +104,7 @@ signoff-demod:
 signoff-chip: signoff-demod
 	$(MAKE) chip-route chip-gds
 	status=0; \
-	signoff run signoff/brx_chip.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/brx_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) chip-check-route || status=1; \
 	$(MAKE) chip-check-layout || status=1; \
 	$(MAKE) flat-timing || status=1; \
