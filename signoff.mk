@@ -88,8 +88,13 @@ ci: ci-model ci-unit ci-layout-cases ci-bench ci-gate ci-early ci-floorplan ci-e
 
 # SIGN-OFF
 # Both levels from a clean checkout to their GDS, the whole sign-off run of each and the project's own checks.
-# Every check runs even after a failure, and the target fails at the end if any did.
-signoff: signoff-demod signoff-chip
+# Every check runs even after a failure, at either level, and the target fails at the end if any did. The chip
+# comes second, since its levels check reads the partition's whole run.
+signoff:
+	status=0; \
+	$(MAKE) signoff-demod || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	exit $$status
 
 signoff-demod:
 	$(MAKE) demod-route demod-final demod-views
@@ -101,8 +106,8 @@ signoff-demod:
 	$(MAKE) eq-demod || status=1; \
 	exit $$status
 
-signoff-chip: signoff-demod
-	$(MAKE) chip-route chip-gds
+signoff-chip:
+	$(MAKE) demod-route demod-final demod-views chip-route chip-gds
 	status=0; \
 	signoff run signoff/brx_chip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) chip-check-route || status=1; \
