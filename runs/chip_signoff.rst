@@ -125,3 +125,31 @@ stay listed (signoff/pending).
 Flat timing on both levels' sign-off netlists and SPEF meets in every mode
 and corner: func setup +0.172 ns at the slow corner, hold +0.098 ns at the
 fast one, shift setup +1.617 ns (make flat-timing, flat timing: PASS).
+
+Poly density from fill under the bond pads
+------------------------------------------
+
+The partitions leave no room for front-end fill: their free area, less the
+fill's 1.1 um from every cell, is 6,457 um2 in each. Nor does the top: fill
+cells in two or more empty rows, given up to the stream's fill, returned less
+poly than they held, because the decap array leaves no empty area over 15 um
+across (8,029 fill cells, 116,432 um2, removed for 6,460 um2 more fill poly
+and 42,000 um2 less cell poly; not kept). The bond pads, 79 of 4,900 um2, draw
+no front-end layer, so the fill script (commit 9c3358f) now puts GatPoly
+squares of 4.2 um at a 5 um pitch under each of them, 1 um inside the pad's
+edge, and no Activ, after the deck's Pad.jR (no device under a pad) and
+Pad.d1R (Activ 11.2 um from the pad's opening). The same 600 x 420 um corner
+of the old and the new GDS, taken through the deck's front-end and extra rule
+files, gave the same markers, all from the cut at the clip's edge.
+
+The chip's drc alone on the new GDS (``signoff run signoff/brx_chip.toml
+--only drc``, commit 9c3358f, 30 minutes) then read::
+
+    GatPoly    Density % = 17.31%  [Min = 15.00%]
+    Activ      Density % = 39.59%  [Min = 35.00%,  Max = 55.00%]
+    FAIL  drc          3 of 5 items passed, 1803 s
+          fail pending/rule/GFil.g: nothing fails under the pending row brx_chip:drc:rule/GFil.g: remove the row
+          fail rule/Pad.dR: 79 of 'Min. recommended Pad to EdgeSeal space ...'
+
+GFil.g passes (13.96% before), and its pending row is removed (commit
+254b423). Pad.dR stays listed.
