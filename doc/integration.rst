@@ -8,12 +8,12 @@ the engineer who puts the chip on the board and the one who places the
 partition in a new top. Ports, formats and registers are in the interface
 document, which these notes do not repeat.
 
-Unless a figure names another source, it comes from the layouts of commit
-e6e8873, judged by the chip's whole sign-off run at commit d7d7606 (SIGNOFF
-OPEN) and the partition's at commit 60591a2 (SIGNOFF PASS). A new floorplan
-is being built, so the die size (3440 x 2261 um in these layouts) and every
-pad position will change. The pad and pin tables are generated, and
-``make pinout`` writes them again from the new layouts.
+Unless a figure names another source, it comes from release 1.0: the
+layouts that ``make signoff`` built from a clean checkout of commit 784e9d7,
+judged by the partition's whole sign-off run (SIGNOFF PASS) and the chip's
+(SIGNOFF OPEN, not signed off; see Known limitations). The die is 3388 x
+2063 um. The pad and pin tables are generated, and ``make pinout`` writes
+them again from the layouts.
 
 Hand-off views
 --------------
@@ -260,8 +260,7 @@ Gate-level checks of the final netlists
 
 The scan, BIST and reset testbenches of the verification plan were run on the
 final netlists of both levels, the chip's with the partition's final netlist
-in its four instances, from the layouts of commit e6e8873 with the
-testbenches of commit efe067a.
+in its four instances, from the layouts of release 1.0 (commit 784e9d7).
 Cells, pads and SRAMs run from the kit's Verilog models, in four states and
 without timing.
 
@@ -292,7 +291,7 @@ records list the results.
 Partition in another top
 ------------------------
 
-``brx_demod`` is a hard macro of 1335 x 640 um with two channels, signed off
+``brx_demod`` is a hard macro of 1359.36 x 589.68 um with two channels, signed off
 on its own. Every port is registered inside it and synchronous to
 ``core_clk`` at 130 MHz. The interface's Partition ports and Handshakes
 sections give the protocol.
@@ -306,8 +305,8 @@ partition's own clock latency and extracted wires, and were written from a
 constraint file without ``set_driving_cell``, which would otherwise put the
 slow library's driver into every arc. A top that is timed with them leaves
 out paths inside the partition. The chip was also timed flat with the final
-netlists and SPEF of both levels (flat timing record, layouts of commit
-c56fe72), and met in every mode and corner with sign-off's extraction. The
+netlists and SPEF of both levels (``make flat-timing``, layouts of release
+1.0), and met in every mode and corner with sign-off's extraction. The
 partition's GDS is merged into the top's at streaming, and its LVS netlist is
 a cell of the top's.
 
@@ -315,7 +314,7 @@ Pins and power
 ~~~~~~~~~~~~~~
 
 Every signal pin is a Metal2 pin of 0.2 x 0.72 um on the north edge, within
-x 439.58 to 895.30 um of the partition's frame, so that a partition mirrored
+x 439.58 to 919.78 um of the partition's frame, so that a partition mirrored
 about x (``FS``) faces south with the same order. Power and ground are
 TopMetal1 straps of 4 um across the whole height, ``VDD`` and ``VSS`` each on
 a 30 um pitch. The top must join them with TopMetal2 straps across the
@@ -329,7 +328,8 @@ Keep-outs
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top
 may route across the partition only on TopMetal2. The partition brings no
 metal fill, and the top's fill covers it. In the chip the partitions stand
-29.6 to 29.8 um apart and the channels between them carry the top's wires.
+29.76 um apart, 7.68 um from the core's side edges, and the channels
+between them carry the top's wires.
 The test-mode reset from ``core_rst_n`` reaches the partition's pin within
 3.077 ns of the pad in the chip's shift constraints, and a new top needs a
 bound of its own for that path.
@@ -337,10 +337,10 @@ bound of its own for that path.
 Spare cells and ECOs
 --------------------
 
-Spare cells stand in clusters at both levels. Each partition holds 28
-clusters (504 cells, 1.54% of its instances), and the top 97 clusters
-(582 cells, 3.51%). The farthest logic cell is 173 um from a cluster's
-centre in the partition and 140 um at the top, within the specification's
+Spare cells stand in clusters at both levels. Each partition holds 21
+clusters (378 cells, 1.23% of its instances), and the top 98 clusters
+(588 cells, 3.94%). The farthest logic cell is 193 um from a cluster's
+centre in the partition and 120 um at the top, within the specification's
 200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
 ``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
 and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
@@ -376,10 +376,12 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.98% of the partition's standard-cell area and 7.29% of the
+Decap is 5.03% of the partition's standard-cell area and 11.66% of the
 top's, against 4%. The specification also asks for 4% in every 100 um
-window, which neither level meets. The decap report of each level has a
-picture of the windows on the layout check's 10 um step.
+window. The top meets it in every window; the partition has decap in every
+window with logic, but 309 windows hold under 4% (the lowest 3.18%). The
+decap report of each level has a picture of the windows on the layout
+check's 10 um step.
 
 .. list-table::
    :header-rows: 1
@@ -389,13 +391,13 @@ picture of the windows on the layout check's 10 um step.
      - without decap
      - under 4%
    * - partition
-     - 5,590
-     - 5
-     - 878
+     - 5,386
+     - 0
+     - 309
    * - top
-     - 8,667
-     - 16
-     - 91
+     - 8,934
+     - 0
+     - 0
 
 Known limitations
 -----------------
@@ -403,20 +405,20 @@ Known limitations
 The chip is not signed off. These misses are listed in ``signoff/pending``
 with their figures and causes:
 
-- The die is 7.78 mm2 against 7 mm2, and the partition's starting
-  utilization is 75.5% against 64%, because the partition is laid out in
-  1335 x 640 um instead of 1335 x 570 um.
-- The chip's mutants: 23 of 30 caught (77%) against 85%.
-- Decap by window at both levels, as in the table above.
-- Flat timing of the test-mode reset misses by 0.085 ns at the slow corner
-  with the project's own extraction, and meets with sign-off's.
-- The top's 97 spare flops are unclocked registers in the router's timing
-  check, because their clocks are tied low.
-- The router's own timing of the routed top, on its wire estimate, misses
-  setup by 0.379 ns from the ``scan_in`` pad to a partition pin, which
-  sign-off's extraction meets (``scan_in`` is static in functional
-  operation), and counts ``out_clk`` as an unconstrained endpoint, since it
-  carries the forwarded clock.
+- The bond pads stand 7.6 um from the seal ring. That meets the deck's rule
+  Pad.d (7.5 um) and suits ball bonding, which the specification assumes,
+  but not the deck's recommended 25 um for wedge bonding (Pad.dR). Wedge
+  bonding needs a die 35 um wider and taller, over 7 mm2.
+- The chip's mutants: 24 of 30 caught (80%) against 85%. Two survivors are
+  proved equal to the RTL on their units, and four act only on the order
+  across channels that the interface leaves free, on internal timing or
+  across the timestamp's wrap after 1.64 s.
+- The partition is laid out in 1359.36 x 589.68 um instead of 1335 x 570 um,
+  and its starting utilization is 81.9% against 64%.
+- Decap by window in the partition, as in the table above.
+- The top's 98 spare flops are unclocked registers in the router's timing
+  check, because their clocks are tied low, and ``out_clk`` is an
+  unconstrained endpoint there, since it carries the forwarded clock.
 
 The gate-level checks leave these untested:
 

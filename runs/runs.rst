@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires and Chip mutants, whose mutant check has no row here since it builds no layout. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0 and Chip mutants, whose mutant check has no row here since it builds no layout. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -217,4 +217,24 @@ last stage reached.
      - +0.107, sign-off
      - 32 tracks after the last round
      - 0 router; deck fails Pad.dR (79) and GFil.g (1)
+     - 292,812
+   * - partition, release 1.0, make signoff from a clean checkout
+     - RTL 797bf43, flow 784e9d7
+     - filled GDS, SIGNOFF PASS
+     - +0.173, sign-off
+     - 0
+     - +0.101, sign-off
+     - none
+     - 0 router, deck clean
+     - 484,913
+   * - chip, release 1.0, make signoff from a clean checkout, fill under
+       the bond pads
+     - RTL 797bf43, flow 784e9d7
+     - filled, merged GDS, SIGNOFF OPEN (drc: Pad.dR; mutants), not
+       signed off
+     - +1.226, sign-off
+     - 0
+     - +0.107, sign-off
+     - 32 tracks after the last round
+     - 0 router; deck fails only Pad.dR (79, listed); poly density 17.31%
      - 292,812
