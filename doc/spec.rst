@@ -584,6 +584,13 @@ stand 44 um inside the die edge. That gives a die width of
 25 um to the seal ring for wedge bonding (Pad.dR), which would cost 35 um of
 width and of height.
 
+The partitions' rows end nearly full of logic, which holds less gate poly
+than fill cells, so the merged die reaches the deck's global poly density
+(GFil.g, 15%) only with front-end fill beyond the top's free area. The bond
+pads draw no front-end layer, and each takes GatPoly fill squares without
+Activ under it (no device under a pad, Pad.jR; no Activ near its opening,
+Pad.d1R). The die then holds 17.3% poly.
+
 Inside the pad cells, a core ring of two 6 um rings with 2 um spaces stands
 2 um clear of them, so the core rows start 18 um inside the pad cells, on the
 3.78 um row grid. The core then spans x 312.00 to 3075.84 um and
