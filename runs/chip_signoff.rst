@@ -153,3 +153,21 @@ The chip's drc alone on the new GDS (``signoff run signoff/brx_chip.toml
 
 GFil.g passes (13.96% before), and its pending row is removed (commit
 254b423). Pad.dR stays listed.
+
+Pad.dR against the 7 mm2 limit
+------------------------------
+
+The requirements keep the previous part's south row of 35 pads, so with
+25 um from each bond pad to the seal ring (61.4 um from the die edge to the
+bond pad) the die is 35 x 80 + 2 x (180 + 70 + 61.4) = 3423 um wide and may
+be at most 2045 um high. The stack is 2 x (61.4 + 70 + 180 + 18) for the
+ring, the 257.04 um spine and two partition rows, which leaves each
+partition about 565 um instead of 589.68 um. At 1359.36 x 565 um the
+partition's rows shrink by about 34,000 um2 to about 492,000 um2, while the
+routed partition holds 509,320 um2 of standard cells without fill (96.8% of
+today's rows). Pad.dR at 7 mm2 therefore needs the partition's cells cut by
+about a tenth, which is an architecture change with its own review, and it
+was not begun. Moving bond pads over the pad cells is no way out: the pad
+cells draw devices and their supply buses in their outer 20 um (Pad.jR).
+The row stays listed, and the specification assumes ball bonding, for which
+the deck's Pad.d (7.5 um) holds.
