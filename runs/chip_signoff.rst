@@ -167,7 +167,8 @@ partition's rows shrink by about 34,000 um2 to about 492,000 um2, while the
 routed partition holds 509,320 um2 of standard cells without fill (96.8% of
 today's rows). Pad.dR at 7 mm2 therefore needs the partition's cells cut by
 about a tenth, which is an architecture change with its own review, and it
-was not begun. Moving bond pads over the pad cells is no way out: the pad
-cells draw devices and their supply buses in their outer 20 um (Pad.jR).
+was not begun. Moving the bond pads 17.4 um over the pad cells is no way out
+either: the output pad cells draw Activ from 6 um and GatPoly from 8.4 um
+inside their outer edge, which would put devices under the pad (Pad.jR).
 The row stays listed, and the specification assumes ball bonding, for which
 the deck's Pad.d (7.5 um) holds.
