@@ -35,19 +35,19 @@ def read_settings(path):
 
 def set_floorplan(settings, partition_width, partition_height):
     pad_offset = settings["CHIP_SEAL_SPACE"] + BOND_PAD
-    inner = pad_offset + PAD_DEPTH + settings["CHIP_RING_GAP"]
     PAD_EDGE[0] = pad_offset + PAD_DEPTH
     DIE[0] = 35 * 80.0 + 2 * (PAD_DEPTH + pad_offset)
-    core_left = 0.48 * math.ceil(inner / 0.48 - 1e-9)
-    core_bottom = ROW_HEIGHT * math.ceil(inner / ROW_HEIGHT - 1e-9)
+    core_left = 0.48 * math.ceil((PAD_EDGE[0] + settings["CHIP_RING_GAP"]) / 0.48 - 1e-9)
+    band = settings["CHIP_RING_BAND"]
+    lower_bottom = ROW_HEIGHT * math.ceil((PAD_EDGE[0] + settings["CHIP_SOUTH_GAP"]) / ROW_HEIGHT - 1e-9)
     core_width = 0.48 * math.floor((DIE[0] - 2 * core_left) / 0.48 + 1e-9)
-    SPINE[0] = core_bottom + ROW_HEIGHT * math.ceil((settings["CHIP_SOUTH_STRIP"] + partition_height) / ROW_HEIGHT - 1e-9)
+    SPINE[0] = lower_bottom + band + ROW_HEIGHT * math.ceil((partition_height - band) / ROW_HEIGHT - 1e-9)
     SPINE[1] = SPINE[0] + ROW_HEIGHT * round(settings["CHIP_SPINE_HEIGHT"] / ROW_HEIGHT)
-    core_top = ROW_HEIGHT * math.ceil((SPINE[1] + partition_height) / ROW_HEIGHT - 1e-9)
-    DIE[1] = float(math.ceil(core_top + settings["CHIP_RING_GAP"] + PAD_DEPTH + pad_offset))
+    DIE[1] = float(math.ceil(SPINE[1] + partition_height + settings["CHIP_NORTH_GAP"] + PAD_EDGE[0] - 1e-6))
     corridor = (core_width - 2 * partition_width - settings["CHIP_CHANNEL"]) / 2
-    west = 0.48 * round((core_left + corridor) / 0.48)
-    east = 0.48 * round((west + partition_width + settings["CHIP_CHANNEL"]) / 0.48)
+    # Halves round up, as Tcl's round does in the floorplan script.
+    west = 0.48 * math.floor((core_left + corridor) / 0.48 + 0.5)
+    east = 0.48 * math.floor((west + partition_width + settings["CHIP_CHANNEL"]) / 0.48 + 0.5)
     PARTITIONS["u_demod0"] = (west, SPINE[0] - partition_height, "N")
     PARTITIONS["u_demod1"] = (east, SPINE[0] - partition_height, "N")
     PARTITIONS["u_demod2"] = (west, SPINE[1], "FS")

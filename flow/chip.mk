@@ -54,14 +54,19 @@ CHIP_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
 # The seal ring as the kit draws it ends 36.4 um inside the die edge, and the
-# deck keeps bond pads 7.5 um clear of it (Pad.d), so the bond pads stand
-# 44 um in. The core ring of 16 um stands 2 um clear of the pad cells. The
-# south strip holds one row of repeaters for the buses that run along it, and
-# the spine's height is derived in the specification's floorplan section.
-CHIP_FLOORPLAN_SETTINGS = CHIP_SEAL_SPACE CHIP_RING_GAP CHIP_SOUTH_STRIP CHIP_CHANNEL CHIP_SPINE_HEIGHT
-CHIP_SEAL_SPACE = 44
+# deck recommends 25 um from it to a bond pad (Pad.dR), so the bond pads stand
+# 61.5 um in. The core ring of 16 um stands 2 um clear of the pad cells on the
+# west and east. On the south the gap carries the 33 pad nets of the sample
+# and output buses to the lower channel, and on the north the three clock and
+# reset nets to the upper one; the ring's TopMetal2 there lies over the
+# partitions' outer 15.12 um (four rows' height), which holds no rows. The
+# spine's height is derived in the specification's floorplan section.
+CHIP_FLOORPLAN_SETTINGS = CHIP_SEAL_SPACE CHIP_RING_GAP CHIP_SOUTH_GAP CHIP_NORTH_GAP CHIP_RING_BAND CHIP_CHANNEL CHIP_SPINE_HEIGHT
+CHIP_SEAL_SPACE = 61.5
 CHIP_RING_GAP = 18
-CHIP_SOUTH_STRIP = 0
+CHIP_SOUTH_GAP = 9.8
+CHIP_NORTH_GAP = 4
+CHIP_RING_BAND = 15.12
 CHIP_CHANNEL = 29.76
 CHIP_SPINE_HEIGHT = 257.04
 
@@ -204,7 +209,7 @@ chip_inputs = $(call chip_stamp,$(1) $(CHIP_LOAD) $(CHIP_FUNC_SDC)) $(CHIP_VIEW_
     $(addprefix $(CHIP)/settings/,$(addsuffix .txt,$(2)))
 
 CHIP_ENV = CHIP_RESULTS=$(CHIP) CHIP_FLOW=$(CHIP_SCRIPTS) CHIP_SPINE_HEIGHT=$(CHIP_SPINE_HEIGHT) \
-    CHIP_SEAL_SPACE=$(CHIP_SEAL_SPACE) CHIP_RING_GAP=$(CHIP_RING_GAP) CHIP_SOUTH_STRIP=$(CHIP_SOUTH_STRIP) CHIP_CHANNEL=$(CHIP_CHANNEL) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
+    CHIP_SEAL_SPACE=$(CHIP_SEAL_SPACE) CHIP_RING_GAP=$(CHIP_RING_GAP) CHIP_SOUTH_GAP=$(CHIP_SOUTH_GAP) CHIP_NORTH_GAP=$(CHIP_NORTH_GAP) CHIP_RING_BAND=$(CHIP_RING_BAND) CHIP_CHANNEL=$(CHIP_CHANNEL) CHIP_NETLIST=$(CHIP_NETLIST) CHIP_SDC=$(CHIP_FUNC_SDC) \
     PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_SRAM_LEF=$(CHIP_SRAM_LEF) CHIP_PARTITION_LEF=$(CHIP_PARTITION_LEF) \
     CHIP_LIBS_SLOW="$(CHIP_LIBS_SLOW)" CHIP_LIBS_FAST="$(CHIP_LIBS_FAST)" \
     CHIP_SCAN_FLOPS="$(CHIP_SCAN_FLOPS)" CHIP_PLACE_DENSITY=$(CHIP_PLACE_DENSITY) CHIP_PLACE_SEED=$(CHIP_PLACE_SEED) \

@@ -33,15 +33,16 @@ export SYNTH_KEEP_MODULES = brx_sync* brx_clk_gate*
 
 # FLOORPLAN SETTINGS
 # The outline is the height that the chip's 7 mm2 die leaves each partition row and the width that the side
-# corridors leave (the specification's floorplan section). Core rows stop one row short of the north and south
-# edges.
-DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_SIDE MACRO_HALO_PINS MACRO_PIN_BAND \
+# corridors leave (the specification's floorplan section). Core rows stop one row short of the north edge, which
+# meets the spine's rows, and reach the south edge, which faces the pad ring's gap.
+DEMOD_FLOORPLAN_SETTINGS = DIE_AREA CORE_MARGIN_X CORE_MARGIN_Y CORE_MARGIN_SOUTH MACRO_HALO_SIDE MACRO_HALO_PINS MACRO_PIN_BAND \
     PIN_LAYER PIN_WINDOW_MARGIN \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH \
     PDN_SRAM_M5_WIDTH PDN_SRAM_M5_PITCH
-export DIE_AREA = 0 0 1359.36 589.68
+export DIE_AREA = 0 0 1364.64 574.56
 export CORE_MARGIN_X = 2.88
 export CORE_MARGIN_Y = 3.78
+export CORE_MARGIN_SOUTH = 0
 # With the SRAMs clocked ahead of their input registers, few hold buffers stand in front of their pins, and
 # rows 4 um from the pin edge routed without a band kept half empty (partition area record). The sides carry
 # no pins and keep 5 um.
@@ -76,18 +77,22 @@ export PLACE_SEED = 1
 # later, so the clusters take 1.2% of the instances here.
 export SPARE_PITCH = 196
 export SPARE_SHARE = 0.012
-# The decap array's grid of 72 um gives 2.7% of the row length, and the windows short of 3% of the row area still
-# free take the rest. In the 589.68 um outline the rows end 97% full, and an array at 4.5% of the free rows left
-# the routed partition 0.5 ns short of setup where one at 3% met (partition area record). The passes by tile of
-# 50 um after placement and by window after routing top up towards 4.3% of the logic area where gaps remain.
+# The decap array's grid of 86 um gives 2.3% of the row length, and the windows short of 2.5% of the row area
+# still free take the rest. The rows end 97% full, and an array at 4.5% of the free rows left the routed
+# partition 0.5 ns short of setup where one at 3% met (partition area record); in the 574.56 um outline the
+# array takes 2.5%. The passes by tile of 50 um after placement and by window after routing top up towards 4.1%
+# of the logic area where gaps remain.
 export DECAP_TILE = 50
-export DECAP_SHARE = 0.043
-export DECAP_PITCH = 72
-export DECAP_ARRAY_SHARE = 0.03
+export DECAP_SHARE = 0.041
+export DECAP_PITCH = 86
+export DECAP_ARRAY_SHARE = 0.025
 
 # REPAIR SETTINGS
-DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION
+DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION RECOVER_AREA
 export SETUP_SLACK_MARGIN = 0.0
+# After setup repair on the placement, cells on paths with slack to spare are made smaller, for all of them
+# (percent of the paths): that gave back about 3,000 um2 of rows in the 574.56 um outline (partition area record).
+export RECOVER_AREA = 100
 # The electrical repair may fill the rows to 95%: the outline routed at 93% (partition area record).
 export MAX_UTILIZATION = 95
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*

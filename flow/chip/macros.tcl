@@ -47,9 +47,9 @@ proc on_grid {value origin pitch rounding} {
 
 # PARTITIONS
 # Lower row at R0 and upper row at MX, so that every partition's port edge
-# faces the spine. The two of a row stand CHIP_CHANNEL apart, and the side
+# faces the spine, and the outer edges stand the ring's band beyond the core. The two of a row stand CHIP_CHANNEL apart, and the side
 # corridors share what is left of the core's width.
-set spine_bottom [on_grid [expr {$core_bottom + $::env(CHIP_SOUTH_STRIP) + $demod_height - 1e-6}] $core_bottom 3.78 ceil]
+set spine_bottom [on_grid [expr {$core_bottom - $::env(CHIP_RING_BAND) + $demod_height - 1e-6}] $core_bottom 3.78 ceil]
 set spine_top [on_grid [expr {$spine_bottom + $::env(CHIP_SPINE_HEIGHT)}] $core_bottom 3.78 round]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
@@ -59,13 +59,25 @@ if {$corridor < 0} {
 }
 set west_x [on_grid [expr {$core_left + $corridor}] 0 0.48 round]
 set east_x [on_grid [expr {$west_x + $demod_width + $::env(CHIP_CHANNEL)}] 0 0.48 round]
+# place_macro keeps a macro inside the core, so the partitions, whose outer
+# band lies outside it, are placed through the database.
+proc place_partition {name x y orient} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {abs([ord::dbu_to_microns [$box xMin]] - $x) > 1e-3 || abs([ord::dbu_to_microns [$box yMin]] - $y) > 1e-3} {
+        error "floorplan: $name stands at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]], not $x $y"
+    }
+}
 foreach name $partitions {
     set number [string index $name end]
     set x [expr {$number % 2 ? $east_x : $west_x}]
     if {$number < 2} {
-        place_macro -macro_name $name -location [list $x [expr {$spine_bottom - $demod_height}]] -orientation R0 -exact
+        place_partition $name $x [expr {$spine_bottom - $demod_height}] R0
     } else {
-        place_macro -macro_name $name -location [list $x $spine_top] -orientation MX -exact
+        place_partition $name $x $spine_top MX
     }
 }
 

@@ -9,7 +9,8 @@ if {[info exists ::env(FLOW_HOOK_CONSTRAINTS)]} {
 
 # OUTLINE
 lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
-set core_area [list [expr {$die_x0 + $::env(CORE_MARGIN_X)}] [expr {$die_y0 + $::env(CORE_MARGIN_Y)}] \
+set south_margin [expr {[info exists ::env(CORE_MARGIN_SOUTH)] ? $::env(CORE_MARGIN_SOUTH) : $::env(CORE_MARGIN_Y)}]
+set core_area [list [expr {$die_x0 + $::env(CORE_MARGIN_X)}] [expr {$die_y0 + $south_margin}] \
     [expr {$die_x1 - $::env(CORE_MARGIN_X)}] [expr {$die_y1 - $::env(CORE_MARGIN_Y)}]]
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $core_area -site CoreSite
 

@@ -16,6 +16,10 @@ repair_design -max_utilization $::env(MAX_UTILIZATION)
 # Hold waits for the clock tree, since the clocks are still ideal here.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# Cells on paths with slack to spare are made smaller, which gives rows back for the clock tree and the repairs
+# to come.
+estimate_parasitics -placement
+repair_timing -recover_power $::env(RECOVER_AREA)
 
 # RESULTS
 estimate_parasitics -placement
