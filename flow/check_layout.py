@@ -390,6 +390,7 @@ def check_channels(check, design, partition_master):
     if not boxes:
         check.item("channels", False, f"no instance of {partition_master}")
         return
+    pads = [c["box"] for c in design["components"].values() if c["lef_class"].startswith("PAD")]
     core = core_box(design)
     tolerance = 1e-3
     seen = set()
@@ -416,6 +417,14 @@ def check_channels(check, design, partition_master):
                 gap = sign * ((core[axis + 2] if sign > 0 else core[axis]) - edge)
                 low, high = box[across], box[across + 2]
                 label = f"{name} {side} to the core edge"
+                # A partition may reach past the core's edge into the gap before the pad cells, where the ring
+                # runs over it; the gap is then measured to the pad cells it faces.
+                facing_pads = [sign * ((pad[axis] if sign > 0 else pad[axis + 2]) - edge) for pad in pads
+                               if min(high, pad[across + 2]) - max(low, pad[across]) > tolerance
+                               and sign * ((pad[axis + 2] if sign > 0 else pad[axis]) - edge) > tolerance]
+                if gap < -tolerance and facing_pads:
+                    gap = min(facing_pads)
+                    label = f"{name} {side} to the pad cells"
             strip = [0.0] * 4
             strip[axis], strip[axis + 2] = sorted((edge, edge + sign * gap))
             strip[across], strip[across + 2] = low, high

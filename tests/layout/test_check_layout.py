@@ -20,6 +20,11 @@ MACRO blk
   ORIGIN 0 0 ;
   SIZE 100 BY 100 ;
 END blk
+MACRO pad
+  CLASS PAD ;
+  ORIGIN 0 0 ;
+  SIZE 80 BY 15 ;
+END pad
 END LIBRARY
 """
 
@@ -188,6 +193,32 @@ def test_channel_widened(tmp_path):
     assert code == 1
     assert line_of(output, "channel u_part0 east to u_part1").startswith("FAIL")
     assert line_of(output, "channel u_part1 east to the core edge").startswith("PASS")
+
+
+def check_top_with_pads(tmp_path, partition_y):
+    """Two partitions of 100 x 130 um in a core 140 um high, the first reaching south past the core's edge
+    towards a pad cell."""
+    block = tmp_path / "blk.lef"
+    block.write_text(BLOCK_LEF.replace("SIZE 100 BY 100", "SIZE 100 BY 130"))
+    cells = top_cells()
+    cells[0] = ("u_part0", "blk", 50, partition_y)
+    cells[1] = ("u_part1", "blk", 180, 25)
+    cells.append(("u_pad0", "pad", 60, 2))
+    final = write_def(tmp_path / "top.def", (0, 0, 330, 180), (20, 20, 310, 160), cells)
+    return run("top", "--def", final, "--partition-master", "blk", "--report", tmp_path / "report.txt",
+               *lefs(block))
+
+
+def test_partition_past_the_core_to_the_pads(tmp_path):
+    code, output = check_top_with_pads(tmp_path, 19)
+    assert code == 0, output
+    assert line_of(output, "channel u_part0 south to the pad cells").startswith("PASS")
+
+
+def test_partition_on_the_pads(tmp_path):
+    code, output = check_top_with_pads(tmp_path, 10)
+    assert code == 1
+    assert line_of(output, "channel u_part0 south to the pad cells").startswith("FAIL")
 
 
 # IR DROP
