@@ -59,7 +59,7 @@ CHIP_KEEP_MODULES = brx_sync* brx_clk_gate*
 # west and east. On the south the gap carries the 33 pad nets of the sample
 # and output buses to the lower channel, and on the north the three clock and
 # reset nets to the upper one; the ring's TopMetal2 there lies over the
-# partitions' outer 15.12 um (four rows' height), which holds no rows. The
+# partitions' outer 15.12 um (four rows' height), where the top has no rows. The
 # spine's height is derived in the specification's floorplan section.
 CHIP_FLOORPLAN_SETTINGS = CHIP_SEAL_SPACE CHIP_RING_GAP CHIP_SOUTH_GAP CHIP_NORTH_GAP CHIP_RING_BAND CHIP_CHANNEL CHIP_SPINE_HEIGHT
 CHIP_SEAL_SPACE = 61.5

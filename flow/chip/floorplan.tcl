@@ -11,8 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # between two corners sets the width. On the west and east the ring stands in
 # a gap of its own. On the south and north the partitions reach out to a
 # narrow gap that carries only the pad nets to the channels, and the ring's
-# TopMetal2 runs over their outer band, which holds no rows, so the core ends
-# that band short of the partitions' outer edges. The core's edges keep to the
+# TopMetal2 runs over their outer band, where the top has no rows, so the
+# core ends that band short of the partitions' outer edges. The core's edges keep to the
 # 0.48 um site pitch across and the 3.78 um rows upward (the floorplan snaps
 # the core to them), so that cells, partition pins and tracks share one grid.
 set pad_depth 180
