@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, and a review of the floorplan for the 7 mm^2 die found F1 to F5. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, and a review of the floorplan for 25 um bond pad spacing found G1 to G3. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -244,4 +244,42 @@ none, and the test or run that covers it. Run names are those of the testbench
        changed no cell on the signed-off layout, and the decap windows under
        4% stay listed with their count.
      - layout checks of both levels (spare share and reach, decap by window)
-
+   * - G1
+     - The north core supply pads stand 4 um from the upper partitions, with
+       the ring's north side over the partitions, so no strap of the ring
+       reaches their core rails (VDD on TopMetal2 23.5 um inside the pad
+       cell, VSS on TopMetal1 2 um inside). Their current would reach the
+       core only along the pad ring's own supply bus to the west and east
+       straps, about 1 mm away. The 7 mm^2 die before this change had the
+       same gap: its ring stood 2 um from the pad cells with no strap into
+       the north pads.
+     - serious
+     - Not fixed. A TopMetal2 strap from the outer ring (VDD) to each VDD
+       pad's rail routed clean, but VSS can reach a pad only on TopMetal1
+       through the partitions' own VSS straps, and the router flags each such
+       strap as a short with the partition's abstract (7 on the routed top),
+       so neither was kept. Wider north gaps cost die height that the 7 mm^2
+       limit does not leave. The chip's sign-off ir, with its sources on the
+       bond pads, passes (VDD 0.659% at 1.25 times the workload's power), but
+       how its grid reaches a north pad through the pad cell was not
+       examined, so the drop along the pad ring's bus is not measured.
+     - chip sign-off ir and lvs; open
+   * - G2
+     - The lighter decap array in the partition (2.5% of the row length, from
+       3%) leaves 764 windows of 100 um under 4% of their logic area, the
+       lowest at 2.61%, against 309 and 3.18% before.
+     - moderate
+     - None in this outline: with the 3% array the routed partition read
+       0.22 ns worse (-0.34 against -0.12 ns on the flow's RC after routing)
+       at 97.5% of the rows on the global routes. No window of logic is
+       without decap, the share is 4.81%, and the window count stays listed.
+     - partition layout check, floorplan record for 25 um bond pad spacing
+   * - G3
+     - The specification's text promised TopMetal1 straps in side corridors
+       now about 2 um wide, said that the partitions' outer band holds no
+       rows where the partition's own rows reach it, and quoted Pad.dR for
+       ball bonding too.
+     - minor
+     - The text names the channels for the straps, says that the top has no
+       rows in the band, and quotes Pad.dR for wedge bonding.
+     - none needed

@@ -8,11 +8,12 @@ the engineer who puts the chip on the board and the one who places the
 partition in a new top. Ports, formats and registers are in the interface
 document, which these notes do not repeat.
 
-Unless a figure names another source, it comes from release 1.0: the
-layouts that ``make signoff`` built from a clean checkout of commit 784e9d7,
-judged by the partition's whole sign-off run (SIGNOFF PASS) and the chip's
-(SIGNOFF OPEN, not signed off; see Known limitations). The die is 3388 x
-2063 um. The pad and pin tables are generated, and ``make pinout`` writes
+Unless a figure names another source, it comes from the layouts that
+``make signoff`` built from a clean checkout of commit 54e2c24 (the floorplan
+for 25 um bond pad spacing), judged by the partition's whole sign-off run
+(SIGNOFF PASS) and the chip's (SIGNOFF OPEN, not signed off; see Known
+limitations). The die is 3423 x 2043 um, and the bond pads stand 25.1 um from
+the seal ring, as the deck recommends for wedge bonding. The pad and pin tables are generated, and ``make pinout`` writes
 them again from the layouts.
 
 Hand-off views
@@ -260,7 +261,7 @@ Gate-level checks of the final netlists
 
 The scan, BIST and reset testbenches of the verification plan were run on the
 final netlists of both levels, the chip's with the partition's final netlist
-in its four instances, from the layouts of release 1.0 (commit 784e9d7).
+in its four instances, from the layouts of commit 54e2c24.
 Cells, pads and SRAMs run from the kit's Verilog models, in four states and
 without timing.
 
@@ -291,7 +292,7 @@ records list the results.
 Partition in another top
 ------------------------
 
-``brx_demod`` is a hard macro of 1359.36 x 589.68 um with two channels, signed off
+``brx_demod`` is a hard macro of 1364.64 x 574.56 um with two channels, signed off
 on its own. Every port is registered inside it and synchronous to
 ``core_clk`` at 130 MHz. The interface's Partition ports and Handshakes
 sections give the protocol.
@@ -328,7 +329,7 @@ Keep-outs
 The abstract blocks Metal1 to TopMetal1 over the whole outline, so the top
 may route across the partition only on TopMetal2. The partition brings no
 metal fill, and the top's fill covers it. In the chip the partitions stand
-29.76 um apart, 7.68 um from the core's side edges, and the channels
+29.76 um apart, 1.92 and 2.40 um from the core's side edges, and the channels
 between them carry the top's wires.
 The test-mode reset from ``core_rst_n`` reaches the partition's pin within
 3.077 ns of the pad in the chip's shift constraints, and a new top needs a
@@ -376,10 +377,10 @@ load is harmless.
 Decap
 -----
 
-Decap is 5.03% of the partition's standard-cell area and 11.66% of the
+Decap is 4.81% of the partition's standard-cell area and 10.87% of the
 top's, against 4%. The specification also asks for 4% in every 100 um
 window. The top meets it in every window; the partition has decap in every
-window with logic, but 309 windows hold under 4% (the lowest 3.18%). The
+window with logic, but 764 windows hold under 4% (the lowest 2.61%). The
 decap report of each level has a picture of the windows on the layout
 check's 10 um step.
 
@@ -391,11 +392,11 @@ check's 10 um step.
      - without decap
      - under 4%
    * - partition
-     - 5,386
+     - 5,269
      - 0
-     - 309
+     - 764
    * - top
-     - 8,934
+     - 8,492
      - 0
      - 0
 
@@ -405,20 +406,22 @@ Known limitations
 The chip is not signed off. These misses are listed in ``signoff/pending``
 with their figures and causes:
 
-- The bond pads stand 7.6 um from the seal ring. That meets the deck's rule
-  Pad.d (7.5 um) and suits ball bonding, which the specification assumes,
-  but not the deck's recommended 25 um for wedge bonding (Pad.dR). Wedge
-  bonding needs a die 35 um wider and taller, over 7 mm2.
 - The chip's mutants: 24 of 30 caught (80%) against 85%. Two survivors are
   proved equal to the RTL on their units, and four act only on the order
   across channels that the interface leaves free, on internal timing or
   across the timestamp's wrap after 1.64 s.
-- The partition is laid out in 1359.36 x 589.68 um instead of 1335 x 570 um,
-  and its starting utilization is 81.9% against 64%.
+- The partition is laid out in 1364.64 x 574.56 um instead of 1335 x 570 um,
+  and its starting utilization is 83.9% against 64%.
 - Decap by window in the partition, as in the table above.
 - The top's 98 spare flops are unclocked registers in the router's timing
   check, because their clocks are tied low, and ``out_clk`` is an
   unconstrained endpoint there, since it carries the forwarded clock.
+
+No strap joins the north core supply pads to the core ring, which lies over
+the upper partitions there. Their current reaches the core grid along the pad
+ring's own supply bus at the west and east straps, and the drop along that
+bus was not measured (design review, G1). It is no row of the pending list,
+since no check fails on it.
 
 The gate-level checks leave these untested:
 

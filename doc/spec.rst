@@ -483,31 +483,38 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition holds 380,000 um^2 of synthesized cells, 431,346 um^2 with scan
-flops. The 7 mm^2 die leaves each partition 589.68 um of height and
-1359.36 um of width (Floorplan), so the partition is 1359.36 x 589.68 um
-(0.80 mm^2). Its rows hold 526,396 um^2, and the cells start at 81.9% of
-them, against the 64% of the requirements. The die is the limit that holds,
-so the starting utilization stays open (the pending list).
+flops. The 7 mm^2 die, with 25 um from each bond pad to the seal ring, leaves
+each partition 574.56 um of height and 1364.64 um of width (Floorplan), so the
+partition is 1364.64 x 574.56 um (0.78 mm^2). Its rows run from its south
+edge, which faces the pad ring's gap, to one row short of its north edge,
+which meets the spine's rows. They hold 514,059 um^2, and the cells start at
+83.9% of them, against the 64% of the requirements. The die is the limit that
+holds, so the starting utilization stays open (the pending list).
 
-Three things let the cells fit:
+Four things let the cells fit:
 
 - The SRAMs are clocked from an early branch of the tree, about 0.7 ns ahead
-  of the median leaf at the slow corner (0.68 to 0.70 ns in the signed-off
-  partition). That covers most of their
-  input hold of up to 0.9 ns, so the hold buffers in front of their pins fall
-  from about 1,700 to about 450, and the read paths gain as much.
+  of the median leaf at the slow corner. That covers most of their input hold
+  of up to 0.9 ns, so the hold buffers in front of their pins fall from about
+  1,700 to about 450, and the read paths gain as much.
 - The rows stop 4 um from the SRAM pin edges, with no band kept half empty.
-- The electrical repair may fill the rows to 95%.
+- After setup repair on the placement, cells on paths with slack to spare are
+  made smaller, which gives back about 3,000 um^2 of rows.
+- The electrical repair may fill the rows to 95%, and the decap array placed
+  before placement takes 2.5% of the row length (3% in the earlier
+  1359.36 x 589.68 um outline), with the later passes topping up towards
+  4.1% of the logic area.
 
-The routed partition then holds 509,320 um^2 of standard cells without fill,
-decap included, 96.8% of its rows (Partition area and outline for the 7 mm2
-die, a run record).
+The routed partition then holds 501,261 um^2 of standard cells without fill,
+decap included, 97.5% of its rows (Floorplan for 25 um bond pad spacing, a run
+record).
 
 At 64% the cells would need 431,346 / 0.64 = 673,978 um^2 of rows. The
-outline's area outside the rows (275,191 um^2) stays, so the partition would
-be about 1359.36 x 699 um and the die 3388 x 2282 um (7.73 mm^2). The largest named state is
-the equalizer's taps and delay lines and the descriptor contexts (table
-above), where a later change could move waiting state into memory.
+outline's area outside the rows (270,009 um^2) stays, so the partition would
+be about 1364.64 x 692 um and the die 3423 x 2278 um (7.80 mm^2). The largest
+named state is the equalizer's taps and delay lines and the descriptor
+contexts (table above), where a later change could move waiting state into
+memory.
 
 Chip top
 --------
@@ -577,24 +584,43 @@ The south pad row sets the die width. It holds 35 pads of 80 um between two
 corners of 180 um. Outside the pad cells stand the 70 um bond pads, and
 outside those the seal ring. The kit's seal ring generator draws the ring
 within 36.4 um of the die edge (a 25 um edge box, then the ring), and the
-deck keeps a bond pad 7.5 um from the seal ring (Pad.d), so the bond pads
-stand 44 um inside the die edge. That gives a die width of
-35 x 80 + 2 x (180 + 70 + 44) = 3388 um, and a height of at most
-7,000,000 / 3388 = 2066 um. We assume ball bonding. The deck recommends
-25 um to the seal ring for wedge bonding (Pad.dR), which would cost 35 um of
-width and of height.
+deck recommends 25 um from the seal ring to a bond pad for wedge bonding
+(Pad.dR; the rule Pad.d asks 7.5 um), so the bond pads stand 61.5 um inside
+the die edge, which leaves either bonding open. That gives a die width of
+35 x 80 + 2 x (180 + 70 + 61.5) = 3423 um, and a height of at most
+7,000,000 / 3423 = 2044 um.
+
+The ring of pad cells is 311.5 um deep on every side, which leaves 1421 um of
+height for the core: two partition rows, the spine, and a gap at the south
+and the north. Each micron of gap counts once; the partitions take what the
+spine and the gaps leave.
+
+- On the west and east, a core ring of two 6 um rings with 2 um spaces
+  (TopMetal1 upright, TopMetal2 across) stands 2 um clear of the pad cells,
+  so the core rows start 18 um inside them. The west and east pad nets reach
+  the spine under it.
+- On the south and north no ring stands between the pad cells and the
+  partitions. The ring's TopMetal2 runs over the partitions' outer 15.12 um
+  instead, since a partition's abstract ends at TopMetal1; the top's core,
+  and with it the ring, ends that band short of the partitions' outer edges.
+  No strap reaches the north supply pads' core rails, as in the earlier
+  floorplan, so their current joins the core grid along the pad ring's own
+  supply bus at the west and east straps (design review, G1). The south gap of 9.8 um carries the 33 pad nets
+  of the sample and output buses on Metal3 and Metal5 (23 tracks each) to the
+  lower channel; the north gap of 4 um carries the three clock and reset nets
+  to the upper one. The core rows, and the partitions' edges, keep to the
+  3.78 um row grid of the die.
+- The spine keeps 257.04 um (below).
+- The partitions get (1421 - 9.8 - 4 - 257.04) / 2, 575 um, on the row grid
+  574.56 um. Their width is the core's less the 29.76 um channel and two side
+  corridors of about 2 um: 1364.64 um.
 
 The partitions' rows end nearly full of logic, which holds less gate poly
 than fill cells, so the merged die reaches the deck's global poly density
 (GFil.g, 15%) only with front-end fill beyond the top's free area. The bond
 pads draw no front-end layer, and each takes GatPoly fill squares without
 Activ under it (no device under a pad, Pad.jR; no Activ near its opening,
-Pad.d1R). The die then holds 17.3% poly.
-
-Inside the pad cells, a core ring of two 6 um rings with 2 um spaces stands
-2 um clear of them, so the core rows start 18 um inside the pad cells, on the
-3.78 um row grid. The core then spans x 312.00 to 3075.84 um and
-y 313.74 to 1750.14 um.
+Pad.d1R). The die then holds 18.3% poly.
 
 .. list-table::
    :header-rows: 1
@@ -603,36 +629,36 @@ y 313.74 to 1750.14 um.
      - x (um)
      - y (um)
    * - ``u_demod0``, ``u_demod1`` (R0)
-     - 319.68 to 1679.04, 1708.80 to 3068.16
-     - 313.74 to 903.42
+     - 332.16 to 1696.80, 1726.56 to 3091.20
+     - 321.30 to 895.86
    * - spine
-     - 312.00 to 3075.84
-     - 903.42 to 1160.46
+     - 329.76 to 3093.12
+     - 895.86 to 1152.90
    * - ``u_demod2``, ``u_demod3`` (MX)
-     - 319.68 to 1679.04, 1708.80 to 3068.16
-     - 1160.46 to 1750.14
+     - 332.16 to 1696.80, 1726.56 to 3091.20
+     - 1152.90 to 1727.46
+   * - core (rows)
+     - 329.76 to 3093.12
+     - 336.42 to 1712.34
    * - side corridors
-     - 312.00 to 319.68, 3068.16 to 3075.84
-     - 313.74 to 1750.14
+     - 329.76 to 332.16, 3091.20 to 3093.12
+     - 336.42 to 1712.34
    * - die
-     - 0 to 3388
-     - 0 to 2063
+     - 0 to 3423
+     - 0 to 2043
 
-The die is 3388 x 2063 um, 6,989,444 um^2. The vertical budget is
-44 + 70 + 180 + 19.74 um below the core, two partitions of 589.68 um and the
-spine of 257.04 um, and 18 + 180 + 70 + 44 um above it, rounded up to the
-micron. The partitions of a row stand 29.76 um apart, within the 30 um limit
-for channels. The side corridors are 7.68 um wide, since the pad nets of the
-west and east edges reach the spine in the 18 um between the pad cells and
-the core, where only the ring's TopMetal1 and TopMetal2 stand. The lower
-partitions stand on the core's south edge: the sample and output buses run
-in the gap between the south pads and the core to the lower channel.
+The die is 3423 x 2043 um, 6,993,189 um^2. The vertical budget is
+61.5 + 70 + 180 + 9.8 um below the lower partitions, two partitions of
+574.56 um and the spine of 257.04 um, and 4.04 + 180 + 70 + 61.5 um above the
+upper ones. The partitions of a row stand 29.76 um apart, within the 30 um
+limit for channels. The lower partitions stand on the south gap: the sample
+and output buses run in it to the lower channel.
 
 Each partition's ring buffers (416.64 x 118.78 um) sit at its north corners
 with their pins facing the interior, and the tap table (784.48 x 191.34 um) is
 centred on its south edge, mirrored so that its pins face up. The ports lie on
-the north edge between the ring buffers, 20 um clear of them, at x 439.5 to
-919.6 um in the partition's frame. The lower row's ports face the spine
+the north edge between the ring buffers, 20 um clear of them, at x 439.6 to
+925.1 um in the partition's frame. The lower row's ports face the spine
 directly and the upper row, mirrored, faces it too. The data path runs from
 the rings down to the equalizer beside the tap table and back up to the result
 ports.
@@ -663,7 +689,7 @@ so at the workload's power the two levels share 1.6%: 1.0% for the top and
 SRAMs' Metal4 supply pins and TopMetal1 straps, which are also their supply
 pins. The top has a core ring inside the pad ring and TopMetal2 straps across
 the whole core that join the partitions' TopMetal1 pins, with its own
-TopMetal1 and Metal5 straps in the spine and the corridors. Five VDD and five
+TopMetal1 and Metal5 straps in the spine and the channels. Five VDD and five
 VSS pads feed the core from the north, east and west edges. Decap is at least
 4% of the standard-cell area at each level and in every 100 um square of logic,
 and spare-cell clusters hold at least 1% of the instances, one within 200 um of
@@ -672,18 +698,23 @@ any logic.
 Decap is placed in steps at both levels:
 
 - before global placement, on the empty rows, a decap cell near every point
-  of a grid of 48.96 um in each row, staggered from row to row (3.9% of the
-  row length), and then more in every 100 um window (on the layout check's
-  10 um step) until its decap holds 4.3% of the row area still free, which
-  bounds the logic that can stand there; the placer, the tree and the
-  repairs work round these cells, so every window keeps its share,
+  of a grid in each row, staggered from row to row (41.28 um and 4.5% of the
+  free rows at the top, 86 um and 2.5% in the partition), and then more in
+  every 100 um window (on the layout check's 10 um step) until its decap
+  holds that share of the row area still free, which bounds the logic that
+  can stand there; the placer, the tree and the repairs work round these
+  cells,
 - in the partition, after detailed placement, more decap in the gaps of each
-  50 um tile until it holds 5% of the tile's logic area, and the same again
-  after the clock tree and hold repair; at the top, one such pass on 25 um
-  tiles before detailed routing,
+  50 um tile until it holds 4.1% of the tile's logic area, and the same again
+  after the clock tree and hold repair; at the top, one such pass at 5% on
+  25 um tiles before detailed routing,
 - on the routed layout, before the fill cells, more decap in each 100 um
   window that holds under 4.5% of its logic area, in gaps that no signal wire
   on Metal1 comes within 0.2 um of, so that no wire moves.
+
+In the partition, whose rows end 97.5% full, the array stays light, since a
+heavier one cost the routed partition setup (partition area record), so some
+windows end under 4% (the pending list).
 
 The bands in front of the SRAM pins are placement blockages, which the
 detailed placer takes as closed to every cell whatever their density, so

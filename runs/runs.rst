@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0 and Chip mutants, whose mutant check has no row here since it builds no layout. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing and Chip mutants, whose mutant check has no row here since it builds no layout. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -238,3 +238,23 @@ last stage reached.
      - 32 tracks after the last round
      - 0 router; deck fails only Pad.dR (79, listed); poly density 17.31%
      - 292,812
+   * - partition, 1364.64 x 574.56 um for 25 um bond pad spacing, make
+       signoff from a clean checkout
+     - RTL 797bf43, flow 54e2c24
+     - filled GDS, SIGNOFF PASS
+     - +0.189, sign-off
+     - 0
+     - +0.108, sign-off
+     - none
+     - 0 router, deck clean
+     - 478,269
+   * - chip, 3423 x 2043 um, bond pads 25.1 um from the seal ring, make
+       signoff from a clean checkout
+     - RTL 797bf43, flow 54e2c24
+     - filled, merged GDS, SIGNOFF OPEN (mutants), not signed off
+     - +1.249, sign-off
+     - 0
+     - +0.122, sign-off
+     - 68 gcell edges within their free tracks
+     - 0 router, deck clean (Pad.dR met); poly density 18.29%
+     - 286,946

@@ -1,29 +1,29 @@
 name,figure,value
 brx_chip,bench_channel_ksym_s,5120
-brx_chip,cell_area_um2,292812
-brx_chip,core_area_um2,3.96998e+06
-brx_chip,die_area_um2,6.98944e+06
+brx_chip,cell_area_um2,286946
+brx_chip,core_area_um2,3.80216e+06
+brx_chip,die_area_um2,6.99319e+06
 brx_chip,excepted_endpoints,8208
 brx_chip,exceptions,20
-brx_chip,hold_slack_ns,0.107478
+brx_chip,hold_slack_ns,0.122412
 brx_chip,max_delays_ns,10.769
 brx_chip,period_ns,7.692
-brx_chip,power_mw,133.129
-brx_chip,setup_slack_ns,1.22592
-brx_chip,synth_cells,9996
+brx_chip,power_mw,130.011
+brx_chip,setup_slack_ns,1.24853
+brx_chip,synth_cells,9991
 brx_chip,timed_endpoints,27265
-brx_chip,wire_length_um,1.5415e+06
+brx_chip,wire_length_um,1.51124e+06
 brx_demod,bench_channel_ksym_s,5120
-brx_demod,cell_area_um2,484913
-brx_demod,core_area_um2,787958
-brx_demod,die_area_um2,801587
+brx_demod,cell_area_um2,478269
+brx_demod,core_area_um2,775622
+brx_demod,die_area_um2,784068
 brx_demod,excepted_endpoints,7078
 brx_demod,exceptions,6
-brx_demod,hold_slack_ns,0.101124
+brx_demod,hold_slack_ns,0.108071
 brx_demod,max_delays_ns,12.307
 brx_demod,period_ns,7.692
-brx_demod,power_mw,24.9925
-brx_demod,setup_slack_ns,0.173137
+brx_demod,power_mw,24.4847
+brx_demod,setup_slack_ns,0.189201
 brx_demod,synth_cells,25509
 brx_demod,timed_endpoints,43865
-brx_demod,wire_length_um,1.38041e+06
+brx_demod,wire_length_um,1.31071e+06

@@ -1,0 +1,194 @@
+Floorplan for 25 um bond pad spacing
+====================================
+
+The 7 mm2 die of release 1.0 (3388 x 2063 um) kept its bond pads 7.6 um from
+the seal ring, which meets the deck's Pad.d (7.5 um) but not its recommended
+25 um (Pad.dR), so the chip's drc failed on 79 bond pads. With 25 um the south
+row makes the die 3423 um wide and at most 2044 um high, 19 um less than
+release 1.0 and 35 um less than its layout would need with the same ring,
+spine and partitions.
+
+Where the height comes from
+---------------------------
+
+The spine stays at 257.04 um. Its global route already ends with about 30
+gcell edges over the adjusted capacity (tightest 117 to 118% beside the
+queue memory west of the mouth), so it has nothing to give. The height comes
+from the ring and the partitions instead:
+
+- The core ring's north and south parts lie on TopMetal2 over the
+  partitions' outer 15.12 um, which the partition's abstract leaves free above
+  TopMetal1, and the gaps between the pad cells and the partitions shrink to
+  what the pad nets need: 9.8 um on the south for the 33 sample and output
+  nets, 4 um on the north for three. That returns 2 x 18 um less 13.8 um.
+- The partition's rows reach its south edge, which faces the pad gap, where
+  they stopped one row short (one more row), and the side corridors shrink
+  from 7.68 to about 2 um, which widens it by 5.28 um.
+- The partition is 574.56 um high (152 rows of 3.78 um), 15.12 um less than
+  release 1.0. Its rows hold 514,059 um2 against 526,396 um2.
+
+The core rows must stay on the die's 3.78 um grid, since the floorplan snaps
+the core to it: the first chip trial put the lower partitions 0.42 um off
+that grid, the core moved 3.36 um up, and the chip's floorplan check caught
+every partition 3.36 um from where the settings put it. The south gap is
+therefore 9.8 um, which sets the lower partitions on the grid, rather than 10.
+
+Partition trials
+----------------
+
+Each trial ran the partition flow of commit a6f9b02 with the change named, in
+the 1364.64 x 574.56 um outline, from the synthesized netlist of release 1.0.
+Slacks are the flow's estimates at the slow corner on its own RC; the signed-off
+partition of release 1.0 read +0.15 ns at global route and -0.05 ns after
+detailed routing, 96.3% of the rows at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - rows at global route
+     - setup at global route (ns)
+     - setup routed (ns)
+   * - A
+     - outline alone
+     - 98.1%
+     - -0.87
+     - -0.95
+   * - T1
+     - decap by tile to 4.1% of logic (4.3%)
+     - 97.0%
+     - -0.38
+     - -0.67
+   * - T2
+     - T1, placer's own buffering left out
+     - stopped after the tree, 97.2% (placement unrepaired at -104 ns)
+     -
+     -
+   * - T3
+     - T1, area recovery after placement repair
+     - 97.5%
+     - -0.13
+     - -0.34
+   * - T4
+     - T3, decap array at 2.5% on an 86 um grid (3% on 72 um)
+     - 96.8%
+     - +0.02
+     - -0.12
+
+In trial A the last electrical repair on the global routes found the rows
+full (room for 1 um2 of buffers) and left weak drivers on long wires, which
+cost 0.84 ns after the repair had met timing. Removing the placer's own
+buffers (T2) cost more area than it saved, as in the partition area record.
+The area recovery gives back 2,900 um2 at placement, and the lighter array
+the rest. T4 is kept: its ECO stage on sign-off's RC ends at +0.051 ns with
+0 router violations, and rebuilding it from the committed settings gives the
+same DEF.
+
+Sign-off's timing of T4 (``signoff run --only slack,electrical``)::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        60 of 60 items passed
+    figures: period_ns=7.692 setup_slack_ns=0.1892 hold_slack_ns=0.10807
+
+The layout check of T4::
+
+    FAIL starting utilization: 83.9% (431346 um2 of cells with scan flops over 514059 um2 of rows)
+    NOTE final utilization: 97.5% (33899 standard cells without fill, 501261 um2 over 514059 um2 of rows)
+    PASS decap share: 4.81% (3168 cells, 22992 um2 against 478269 um2 of other standard cells)
+    FAIL decap share by window: 764 of 5269 windows with logic hold under 4% of its area in decap
+    PASS spare reach: the largest distance is 194 um
+
+The lighter array leaves 764 windows under 4% (309 in release 1.0), the
+lowest at 2.61%, and no window of logic without decap. Both misses stay
+listed.
+
+Chip
+----
+
+The chip flow of the same commit on T4's views routed with 0 violations. The
+flow's estimates at detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, 3388 x 2063 um
+     - 3423 x 2043 um
+   * - die area (um2)
+     - 6,989,444
+     - 6,993,189
+   * - bond pad to seal ring (um)
+     - 7.6
+     - 25.1
+   * - func setup, hold (ns)
+     - +1.137, +0.096 at global route
+     - +1.573, +0.098
+   * - shift setup, hold (ns)
+     - +0.485, +0.096 at global route
+     - +0.250, +0.098
+   * - global route over adjusted capacity
+     - 33 gcell edges
+     - 28 gcell edges
+
+The chip's floorplan check passes on the routed DEF.
+
+Sign-off
+--------
+
+On a clean clone of commit 54e2c24 with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--record`` built both levels from the committed
+files and ran both whole sign-offs and the project's checks::
+
+    SIGNOFF PASS brx_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 1900 s
+    OPEN  mutants      1 of 2 items passed, 1441 s
+          fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent) [open: tool: ...]
+    SIGNOFF OPEN brx_chip (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record
+
+The chip's drc now passes, Pad.dR included, with global densities of 18.29%
+GatPoly and 40.09% Activ, and its pending row is gone. The chip is still not
+signed off, since its mutants stay open on the listed ``tool:`` row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition whole run
+     - SIGNOFF PASS, setup +0.189 ns (slow), hold +0.108 ns (fast), IR
+       0.027%, 0 DRC, LVS clean
+   * - chip whole run
+     - SIGNOFF OPEN (mutants), setup +1.249 ns, hold +0.122 ns, IR 0.501%,
+       0 DRC, LVS clean, die 6,993,189 um2
+   * - floorplan and scan checks, both levels
+     - pass
+   * - partition layout targets
+     - miss (listed): starting utilization 83.9%; 764 of 5,269 windows
+       under 4% decap, none without decap
+   * - chip layout targets and IR split
+     - miss in that run: the channel check took each partition's outer edge,
+       which now stands past the core's edge, as an overlap (-15.12 um). The
+       check now measures that side to the pad cells (commit after 54e2c24,
+       with cases that pass and fail), and on the same DEF it passes: 9.80 um
+       south, 4.04 um north. IR at 1.25 times the workload's power 0.659%
+       (VDD), 0.475% (VSS)
+   * - flat timing, every mode and corner
+     - pass; func setup +0.189 ns (slow), hold +0.075 ns (fast), shift
+       setup +1.740 ns (slow)
+   * - scan, BIST and reset on the final netlists, both levels
+     - pass (partition 12, 8, 8 and 8; chip 24, 8, 18 and 18 checks)
+   * - equivalence of the last netlists
+     - both equivalent
+
+``make demod-spef chip-spef`` and ``make handoff`` then gathered the views
+into ``build/handoff/`` (620 MB), and every hand-off item passed, the chip's
+drc included (``PASS: 0 hand-off items wrong or missing``).
+
+Flat timing's worst hold at the fast corner, 0.075 ns, is the chip's
+``scan_in[2]`` pad into the scan data pin of a partition flop; the paths
+inside the partition read 0.108 ns and more, as alone.
+
+What stays open: the chip's mutants (``tool:`` row), the partition's outline
+and starting utilization, its decap windows, and the north supply pads'
+straps (design review, G1).

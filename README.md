@@ -8,31 +8,34 @@ with an 8-tap LMS equalizer seeded per modem, slices and derandomizes it, and
 sends the bits and a status segment on a byte-wide output bus. The core runs
 at 130 MHz. The chip `brx_chip` is four copies of the hardened demodulator
 partition `brx_demod` and the top level with the pad ring, 15 SRAMs in all,
-on a die of 3388 x 2063 um (6.99 mm2).
+on a die of 3423 x 2043 um (6.99 mm2).
 
 ![routed chip](runs/brx_chip_routed.png)
 
-The routed chip: four partitions of 1359.36 x 589.68 um in two rows, the upper
+The routed chip: four partitions of 1364.64 x 574.56 um in two rows, the upper
 row mirrored, about the 257.04 um spine with its three SRAMs, and 79 pads.
 The routed partition is in `runs/brx_demod_routed.png`.
 
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
-which the project needs; only SIGNOFF PASS is signed off. Release 1.0 (tag
-`v1.0`, record `runs/release_1.0.rst`) comes from `make signoff` on a clean
-checkout of commit 784e9d7:
+which the project needs; only SIGNOFF PASS is signed off. The figures below
+come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+54e2c24, the floorplan that keeps the deck's recommended 25 um from each bond
+pad to the seal ring within 7 mm2 (record `runs/floorplan_pad_spacing.rst`):
 
-- `brx_demod`: **SIGNOFF PASS** (29 checks passed).
-- `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes but two,
-  which are listed in `signoff/pending`: the deck's recommended 25 um from
-  bond pad to seal ring for wedge bonding (Pad.dR; the pads keep the rule
-  Pad.d of 7.5 um, for ball bonding), and the chip's mutants (24 of 30
-  caught, a row whose reason starts with `tool:`).
+- `brx_demod`: **SIGNOFF PASS** (28 checks passed).
+- `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
+  included, but the chip's mutants (24 of 30 caught), a row of
+  `signoff/pending` whose reason starts with `tool:`.
+
+Release 1.0 (tag `v1.0`, record `runs/release_1.0.rst`) is the earlier
+3388 x 2063 um die, whose bond pads kept only the deck's 7.5 um rule.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of that release run, commit
-784e9d7 (RTL frozen at 797bf43), recorded in `runs/signoff.csv`, unless the
-last column names another source.
+Figures come from the whole sign-off runs of commit 54e2c24 (RTL frozen at
+797bf43), recorded in `runs/signoff.csv`, unless the last column names
+another source. Later commits change documents, comments and the project's
+own checks, not the layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -40,45 +43,51 @@ last column names another source.
 | bench runs on RTL and netlists | all pass | every run on the RTL, the synthesized and the final netlists | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 96.9% and 95.4%, chip 97.4% and 96.2% | sign-off coverage |
 | mutants caught | 85% of 30 | partition 86.7% (26), chip 80% (24; 2 more proved equal on their units) | sign-off mutants; chip open (`tool:` row, runs/chip_mutants.rst) |
-| die area | <= 7 mm2 | 6,989,444 um2 (3388 x 2063 um) | chip sign-off goals |
-| partition outline | 1335 x 570 um | 1359.36 x 589.68 um | listed; specification, Floorplan |
-| partition utilization at start | 64% | 81.9% (96.8% of the rows at the end) | layout check, listed |
-| channel between partitions | <= 30 um | 29.76 um; side corridors 7.68 um | layout check |
-| setup, hold (slow, fast) | >= 0 | partition +0.173 ns, +0.101 ns; chip +1.226 ns, +0.107 ns | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.172 ns, hold +0.098 ns | `make flat-timing` on both levels' sign-off netlists and SPEF |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.038%, top 0.525%; 0.684% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
-| decap | 4% of cells, in every 100 um square | partition 5.03%, no window without decap, 309 of 5,386 under 4% (lowest 3.18%, listed); top 11.66%, none under 4% | layout check |
-| spare cells | 1% of instances, within 200 um | partition 1.23%, 193 um; top 3.94%, 120 um | layout check |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC clean but Pad.dR (listed), global poly density 17.31% | sign-off drc, lvs, antenna |
+| die area | <= 7 mm2 | 6,993,189 um2 (3423 x 2043 um) | chip sign-off goals |
+| bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
+| partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Floorplan |
+| partition utilization at start | 64% | 83.9% (97.5% of the rows at the end) | layout check, listed |
+| channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check of commit after 54e2c24 on its DEF |
+| setup, hold (slow, fast) | >= 0 | partition +0.189 ns, +0.108 ns; chip +1.249 ns, +0.122 ns | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.189 ns, hold +0.075 ns | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.027%, top 0.501%; 0.659% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
+| decap | 4% of cells, in every 100 um square | partition 4.81%, no window without decap, 764 of 5,269 under 4% (lowest 2.61%, listed); top 10.87%, none under 4% | layout check |
+| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.94%, 113 um | layout check |
+| DRC, LVS, antennas | clean | clean; global poly density 18.29% | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
 | equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
 
 ## Status
 
 Closed:
-- specification, interface, design review (R1 to R17, S1 to S7, F1 to F5)
-  and verification plan in `doc/`
+- specification, interface, design review (R1 to R17, S1 to S7, F1 to F5,
+  G1 to G3) and verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
   testbench, unit tests, and gate-level scan, BIST and reset checks on the
   final netlists
-- both levels laid out on the 7 mm2 die, filled, streamed and merged with
-  the seal ring; the partition signed off; the chip passing every check but
-  the two below
-- the hand-off (`make handoff`) and the integration notes
+- both levels laid out on the 7 mm2 die with 25 um from bond pad to seal
+  ring, filled, streamed and merged with the seal ring; the partition signed
+  off; the chip passing every check but its mutants
+- the hand-off (`make handoff`, every item passing) and the integration notes
 
 Open (`signoff/pending`, each row with its figure and cause):
-- Pad.dR at the chip: 25 um from bond pad to seal ring costs 35 um of die
-  width and height, which the 7 mm2 limit does not leave (runs/chip_signoff.rst).
 - The chip's mutants, 24 of 30 (80%) against 26: two survivors are proved
   equal to the RTL on their units, where sign-off's own proof does not end at
-  the chip's size; four act only on order the interface leaves free, on
-  internal timing or across the timestamp's wrap.
-- The partition's outline and starting utilization (81.9% against 64%): its
+  the chip's size (tried again with sign-off 1.6d, same result); four act
+  only on order the interface leaves free, on internal timing or across the
+  timestamp's wrap.
+- The partition's outline and starting utilization (83.9% against 64%): its
   RTL holds about 1.4 times the planned cell area.
-- The partition's decap by window: 309 windows under 4%, none without decap.
+- The partition's decap by window: 764 windows under 4%, none without decap.
 - The router's timing gate at the top: `out_clk` unconstrained (it carries
   the forwarded clock) and 98 spare flops unclocked (their clocks are tied
   low until an ECO uses one).
+
+Open and not in the pending list, since no check fails on it: no strap joins
+the north core supply pads to the core ring, which lies over the upper
+partitions there, so their current reaches the core along the pad ring's own
+bus (design review, G1; a strap onto the partitions' VSS straps was flagged by
+the router and not kept).
 
 ## Using it
 
@@ -118,8 +127,9 @@ constraints and stitch reports), writes the spare-cell maps and the IR and
 decap reports, and fails on any view that differs from what sign-off or the
 chip flow read. `make handoff-gate` runs the scan, BIST and reset
 simulations and their fault runs on those netlists. `doc/integration.rst` is
-written for board and integration work, and `runs/handoff.rst` records the
-hand-off of release 1.0.
+written for board and integration work; `runs/handoff.rst` records the
+hand-off of release 1.0 and `runs/floorplan_pad_spacing.rst` that of
+commit 54e2c24.
 
 ## Documents
 
