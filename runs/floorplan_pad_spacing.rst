@@ -183,7 +183,9 @@ signed off, since its mutants stay open on the listed ``tool:`` row.
 
 ``make demod-spef chip-spef`` and ``make handoff`` then gathered the views
 into ``build/handoff/`` (620 MB), and every hand-off item passed, the chip's
-drc included (``PASS: 0 hand-off items wrong or missing``).
+drc included (``PASS: 0 hand-off items wrong or missing``), and
+``make handoff-gate`` ran the scan, BIST and reset checks on the hand-off's
+netlists with their fault runs (``gate faults: 11 caught, 0 missed``).
 
 Flat timing's worst hold at the fast corner, 0.075 ns, is the chip's
 ``scan_in[2]`` pad into the scan data pin of a partition flop; the paths
