@@ -46,29 +46,3 @@ add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
-
-# NORTH VDD PADS
-# The ring's north side lies over the upper partitions, 4 um from the north
-# pad cells, so no ring strap reaches their core rails. Each VDD pad takes
-# TopMetal2 from the outer ring (VDD) to its TopMetal2 rail, 23.5 um inside
-# its core edge. A VSS pad's rail is on TopMetal1 alone, which the VDD ring
-# does not let reach the inner ring.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set pad_row [expr {$die_height - $pad_inner}]
-set north_straps 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd" || abs([$box yMin] - round($pad_row * $dbu)) > 1} {
-        continue
-    }
-    set pad_x [expr {[$box xMin] / double($dbu)}]
-    set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
-    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer TopMetal2] \
-        [expr {round(($pad_x + 10) * $dbu)}] [expr {round(($core_top + 10) * $dbu)}] \
-        [expr {round(($pad_x + 70) * $dbu)}] [expr {round(($pad_row + 38.5) * $dbu)}] STRIPE
-    incr north_straps
-}
-if {$north_straps != 3} {
-    error "power grid: $north_straps straps to the three north VDD pads"
-}
