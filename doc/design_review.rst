@@ -258,7 +258,11 @@ none, and the test or run that covers it. Run names are those of the testbench
        pad's rail routed clean, but VSS can reach a pad only on TopMetal1
        through the partitions' own VSS straps, and the router flags each such
        strap as a short with the partition's abstract (7 on the routed top),
-       so neither was kept. Wider north gaps cost die height that the 7 mm^2
+       so it was not kept. The VDD straps alone, 60 um wide, routed clean and
+       passed every check of the chip's whole run but drc, where they broke
+       the slit rule Slt.c.TM2 (wider than 30 um without a slit, 3 markers,
+       commit a39be8c); they were taken out, and two straps of under 30 um
+       each per pad remain to be tried. Wider north gaps cost die height that the 7 mm^2
        limit does not leave. The chip's sign-off ir, with its sources on the
        bond pads, passes (VDD 0.659% at 1.25 times the workload's power), but
        how its grid reaches a north pad through the pad cell was not

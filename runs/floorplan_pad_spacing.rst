@@ -191,6 +191,28 @@ Flat timing's worst hold at the fast corner, 0.075 ns, is the chip's
 ``scan_in[2]`` pad into the scan data pin of a partition flop; the paths
 inside the partition read 0.108 ns and more, as alone.
 
+North supply pads
+-----------------
+
+No strap joins the north core supply pads to the ring, whose north side lies
+over the upper partitions (design review, G1). Two attempts:
+
+- VSS straps on TopMetal1 from the partitions' own VSS straps to each VSS
+  pad's rail, and VDD straps on TopMetal2 from the outer ring to each VDD
+  pad's rail: the router flagged each VSS strap as a short with the
+  partition's abstract, 7 left after its last round
+  (``Violations left: 7 Short on TopMetal1``). Not kept.
+- VDD straps alone, 60 um wide (commit a39be8c): 0 router violations, and
+  ``make signoff`` from a clean checkout passed every check of both levels
+  but the chip's drc and mutants::
+
+      SIGNOFF PASS brx_demod: 28 passed
+      FAIL  drc          3 of 4 items passed, 1901 s
+            fail rule/Slt.c.TM2: 3 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (2831.50, 1746.17), (591.50, 1746.17), (1391.50, 1746.17)
+
+  The straps were taken out again, so the layouts are those of commit
+  54e2c24. Two straps of under 30 um per pad were not tried.
+
 What stays open: the chip's mutants (``tool:`` row), the partition's outline
 and starting utilization, its decap windows, and the north supply pads'
 straps (design review, G1).

@@ -86,8 +86,9 @@ Open (`signoff/pending`, each row with its figure and cause):
 Open and not in the pending list, since no check fails on it: no strap joins
 the north core supply pads to the core ring, which lies over the upper
 partitions there, so their current reaches the core along the pad ring's own
-bus (design review, G1; a strap onto the partitions' VSS straps was flagged by
-the router and not kept).
+bus (design review, G1). A strap onto the partitions' VSS straps was flagged
+by the router, and 60 um VDD straps broke the deck's slit rule on TopMetal2;
+neither was kept, and narrower VDD straps remain to be tried.
 
 ## Using it
 
