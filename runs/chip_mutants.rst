@@ -164,6 +164,10 @@ twelve runs also passed in four states in the simulator at commit 60e2979,
 ``bist`` in 34 s and all of them in 4.5 min with three threads. The
 lock check had no lock file to compare in this work tree.
 
+The check ran again with sign-off 1.6d at commit 8551931 (``signoff run
+signoff/brx_chip.toml --only mutants``, 472 s): 24 of 30, with the same six
+survivors (0, 6, 14, 20, 24, 32), and 16 of 20 in control logic.
+
 What failed or went unchecked:
 
 - The check stays open at 24 of 30. Six survivors are left: two proved
