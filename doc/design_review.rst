@@ -254,20 +254,21 @@ none, and the test or run that covers it. Run names are those of the testbench
        same gap: its ring stood 2 um from the pad cells with no strap into
        the north pads.
      - serious
-     - Not fixed. A TopMetal2 strap from the outer ring (VDD) to each VDD
-       pad's rail routed clean, but VSS can reach a pad only on TopMetal1
-       through the partitions' own VSS straps, and the router flags each such
-       strap as a short with the partition's abstract (7 on the routed top),
-       so it was not kept. The VDD straps alone, 60 um wide, routed clean and
-       passed every check of the chip's whole run but drc, where they broke
-       the slit rule Slt.c.TM2 (wider than 30 um without a slit, 3 markers,
-       commit a39be8c); they were taken out, and two straps of under 30 um
-       each per pad remain to be tried. Wider north gaps cost die height that the 7 mm^2
-       limit does not leave. The chip's sign-off ir, with its sources on the
-       bond pads, passes (VDD 0.659% at 1.25 times the workload's power), but
-       how its grid reaches a north pad through the pad cell was not
-       examined, so the drop along the pad ring's bus is not measured.
-     - chip sign-off ir and lvs; open
+     - Each north pad is strapped to the ring's north side on TopMetal2.
+       The pad ring carries the core supply through every pad as two
+       buses, VSS on TopMetal1 2 to 20 um inside the pad cells and VDD on
+       TopMetal1 22 to 40 um inside, with a TopMetal2 pin over the latter in
+       each VDD pad. The ring's outer side is VDD: each VDD pad takes two
+       straps of 26 um from it to that pin, under the deck's 30 um width
+       without a slit (Slt.c.TM2). The inner side is VSS: each VSS pad takes
+       one 20 um strap from it through a 26 um window in the outer ring, with
+       9 x 8 TopVia2 cuts onto the VSS bus. The outer ring's pieces either
+       side of a window stay joined to the partitions' VDD straps beneath
+       them. Two earlier attempts failed: TopMetal1 straps onto the
+       partitions' VSS straps were flagged by the router as shorts with the
+       partition's abstract, and single 60 um VDD straps broke Slt.c.TM2.
+     - chip sign-off drc, lvs and ir; floorplan record for 25 um bond pad
+       spacing
    * - G2
      - The lighter decap array in the partition (2.5% of the row length, from
        3%) leaves 764 windows of 100 um under 4% of their logic area, the

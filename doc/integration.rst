@@ -9,8 +9,8 @@ partition in a new top. Ports, formats and registers are in the interface
 document, which these notes do not repeat.
 
 Unless a figure names another source, it comes from the layouts that
-``make signoff`` built from a clean checkout of commit 54e2c24 (the floorplan
-for 25 um bond pad spacing), judged by the partition's whole sign-off run
+``make signoff`` built from a clean checkout of commit 81252da (the floorplan
+for 25 um bond pad spacing, with the north supply pads strapped), judged by the partition's whole sign-off run
 (SIGNOFF PASS) and the chip's (SIGNOFF OPEN, not signed off; see Known
 limitations). The die is 3423 x 2043 um, and the bond pads stand 25.1 um from
 the seal ring, as the deck recommends for wedge bonding. The pad and pin tables are generated, and ``make pinout`` writes
@@ -128,16 +128,17 @@ the workload's power, and scaled by 1.25 for the specification's limit:
      - top
      - both at 1.25 times (limit 2%)
    * - ``VDD``
-     - 0.027%
-     - 0.652% (7.8 mV)
-     - 0.848%
+     - 0.027% (0.32 mV)
+     - 0.426% (5.1 mV)
+     - 0.565%
    * - ``VSS``
-     - 0.034%
-     - 0.364% (4.4 mV)
-     - 0.497%
+     - 0.021% (0.25 mV)
+     - 0.322% (3.9 mV)
+     - 0.429%
 
-The top's worst ``VDD`` point lies in the sample capture at the south edge,
-about (898, 359) um. The pads' own current is not in these figures, and the
+The top's worst points lie on the lower partitions' supply pins, ``VDD`` at
+about (1018, 609) um on ``u_demod0`` and ``VSS`` at about (2412, 609) um on
+``u_demod1``, the farthest from the pads. The pads' own current is not in these figures, and the
 I/O supplies were not analysed, since they feed no logic cell.
 
 Power-up and reset
@@ -261,7 +262,7 @@ Gate-level checks of the final netlists
 
 The scan, BIST and reset testbenches of the verification plan were run on the
 final netlists of both levels, the chip's with the partition's final netlist
-in its four instances, from the layouts of commit 54e2c24.
+in its four instances, from the layouts of commit 81252da.
 Cells, pads and SRAMs run from the kit's Verilog models, in four states and
 without timing.
 
@@ -339,9 +340,9 @@ Spare cells and ECOs
 --------------------
 
 Spare cells stand in clusters at both levels. Each partition holds 21
-clusters (378 cells, 1.23% of its instances), and the top 98 clusters
-(588 cells, 3.94%). The farthest logic cell is 193 um from a cluster's
-centre in the partition and 120 um at the top, within the specification's
+clusters (378 cells, 1.23% of its instances), and the top 97 clusters
+(582 cells, 3.97%). The farthest logic cell is 193 um from a cluster's
+centre in the partition and 98 um at the top, within the specification's
 200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
 ``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
 and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
@@ -377,7 +378,7 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.81% of the partition's standard-cell area and 10.87% of the
+Decap is 4.81% of the partition's standard-cell area and 10.86% of the
 top's, against 4%. The specification also asks for 4% in every 100 um
 window. The top meets it in every window; the partition has decap in every
 window with logic, but 764 windows hold under 4% (the lowest 2.61%). The
@@ -396,7 +397,7 @@ check's 10 um step.
      - 0
      - 764
    * - top
-     - 8,492
+     - 8,547
      - 0
      - 0
 
@@ -413,15 +414,15 @@ with their figures and causes:
 - The partition is laid out in 1364.64 x 574.56 um instead of 1335 x 570 um,
   and its starting utilization is 83.9% against 64%.
 - Decap by window in the partition, as in the table above.
-- The top's 98 spare flops are unclocked registers in the router's timing
+- The top's 97 spare flops are unclocked registers in the router's timing
   check, because their clocks are tied low, and ``out_clk`` is an
   unconstrained endpoint there, since it carries the forwarded clock.
 
-No strap joins the north core supply pads to the core ring, which lies over
-the upper partitions there. Their current reaches the core grid along the pad
-ring's own supply bus at the west and east straps, and the drop along that
-bus was not measured (design review, G1). It is no row of the pending list,
-since no check fails on it.
+Every core supply pad is strapped to the core ring: the west and east pads
+by the ring's own pad connections, the north pads by TopMetal2 straps across
+the 4 um gap to the upper partitions, with a window in the ring's outer side
+for each VSS strap (design review, G1). The south side has no core supply
+pad.
 
 The gate-level checks leave these untested:
 

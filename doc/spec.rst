@@ -603,9 +603,12 @@ spine and the gaps leave.
   partitions. The ring's TopMetal2 runs over the partitions' outer 15.12 um
   instead, since a partition's abstract ends at TopMetal1; the top's core,
   and with it the ring, ends that band short of the partitions' outer edges.
-  No strap reaches the north supply pads' core rails, as in the earlier
-  floorplan, so their current joins the core grid along the pad ring's own
-  supply bus at the west and east straps (design review, G1). The south gap of 9.8 um carries the 33 pad nets
+  The north supply pads take TopMetal2 straps across the 4 um gap: each
+  VDD pad two of 26 um from the ring's outer (VDD) side to its TopMetal2
+  pin, each VSS pad one of 20 um from the inner (VSS) side, through a window
+  in the outer side, with TopVia2 cuts onto the pad ring's VSS bus on
+  TopMetal1 (design review, G1). The deck allows 30 um of TopMetal2 without
+  a slit (Slt.c.TM2). The south gap of 9.8 um carries the 33 pad nets
   of the sample and output buses on Metal3 and Metal5 (23 tracks each) to the
   lower channel; the north gap of 4 um carries the three clock and reset nets
   to the upper one. The core rows, and the partitions' edges, keep to the

@@ -194,14 +194,17 @@ inside the partition read 0.108 ns and more, as alone.
 North supply pads
 -----------------
 
-No strap joins the north core supply pads to the ring, whose north side lies
-over the upper partitions (design review, G1). Two attempts:
+No strap joined the north core supply pads to the ring, whose north side lies
+over the upper partitions (design review, G1). Three attempts:
 
 - VSS straps on TopMetal1 from the partitions' own VSS straps to each VSS
   pad's rail, and VDD straps on TopMetal2 from the outer ring to each VDD
   pad's rail: the router flagged each VSS strap as a short with the
   partition's abstract, 7 left after its last round
-  (``Violations left: 7 Short on TopMetal1``). Not kept.
+  (``Violations left: 7 Short on TopMetal1``). Not kept. The abstract blocks
+  TopMetal1 over the whole partition and 0.63 um past its edge, and only 20
+  of a partition's 46 VSS straps reach that far (where the bottom row's
+  cuts stand), so no TopMetal1 strap can abut them from outside either.
 - VDD straps alone, 60 um wide (commit a39be8c): 0 router violations, and
   ``make signoff`` from a clean checkout passed every check of both levels
   but the chip's drc and mutants::
@@ -210,9 +213,96 @@ over the upper partitions (design review, G1). Two attempts:
       FAIL  drc          3 of 4 items passed, 1901 s
             fail rule/Slt.c.TM2: 3 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (2831.50, 1746.17), (591.50, 1746.17), (1391.50, 1746.17)
 
-  The straps were taken out again, so the layouts are those of commit
-  54e2c24. Two straps of under 30 um per pad were not tried.
+  The straps were taken out again (commit 49d4d4a).
+- TopMetal2 alone (commit f41dfde). The pad ring carries the core supply
+  through every pad cell as two buses, VSS on TopMetal1 2 to 20 um inside
+  the cells' core edge and VDD on TopMetal1 22 to 40 um inside, with a
+  TopMetal2 pin over VDD in each VDD pad (the kit's pad abstract). Each VDD
+  pad takes two 26 um straps from the ring's outer (VDD) side to that pin;
+  each VSS pad takes one 20 um strap from the inner (VSS) side through a
+  26 um window in the outer side, with 9 x 8 TopVia2 cuts onto the VSS bus.
+  Each window takes out one cut from the outer side onto a partition's VDD
+  strap; the pieces either side stay on the partitions' VDD straps. The top
+  routed with 0 violations (``Number of violations = 0``), and the chip's
+  run of the layout groups on that layout passed
+  (``signoff run signoff/brx_chip.toml --only
+  drc,lvs,ir,grid,power,routing,antenna,slack,electrical``)::
+
+      PASS  ir           2 of 2 items passed, 368 s
+      PASS  lvs          26 of 26 items passed, 492 s
+      PASS  drc          3 of 3 items passed, 1824 s
+      figures: ... setup_slack_ns=1.462 hold_slack_ns=0.10009
+
+  The drop fell from 0.501% to 0.43% on VDD and from 0.359% to 0.32% on
+  VSS, since sign-off's sources at the north bond pads now reach the grid
+  (its log: ``Percentage drop : 0.43 %`` and ``0.32 %``). The whole run
+  with the straps follows.
+
+Whole run with the north straps
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 81252da
+(layout flow of f41dfde) built both levels and ran both whole sign-offs and
+the project's checks::
+
+    SIGNOFF PASS brx_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  lvs          26 of 26 items passed, 514 s
+    OPEN  mutants      1 of 2 items passed, 1538 s
+    PASS  drc          3 of 3 items passed, 1969 s
+    SIGNOFF OPEN brx_chip (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record
+
+The partition's layout is that of commit 54e2c24 again (its figures in
+``runs/signoff.csv`` did not change). The chip's changed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 54e2c24
+     - 81252da
+   * - setup, slow (ns, sign-off)
+     - +1.249
+     - +1.462
+   * - hold, fast (ns, sign-off)
+     - +0.122
+     - +0.100
+   * - IR drop, VDD and VSS (sign-off)
+     - 0.501%, 0.359%
+     - 0.426%, 0.322%
+   * - IR at 1.25 times the power, both levels (layout check)
+     - 0.659%, 0.475%
+     - 0.565%, 0.429%
+   * - standard-cell area (um2)
+     - 286,946
+     - 287,401
+   * - top decap share, lowest window
+     - 10.87%
+     - 10.86%, 5.31%
+   * - top spares, farthest logic cell
+     - 3.94% (98 clusters), 113 um
+     - 3.97% (97 clusters), 98 um
+   * - flat timing, func, worst hold at fast
+     - +0.075 ns (``scan_in[2]``)
+     - +0.036 ns (``scan_in[3]`` into a partition flop's scan data pin)
+   * - global densities, GatPoly and Activ
+     - 18.29%, 40.09%
+     - 18.29%, 40.09%
+
+The chip's floorplan, layout and IR split checks, flat timing in every mode
+and corner, the scan, BIST and reset checks on the final netlists and both
+levels' equivalence passed; the partition's layout check misses only its two
+listed targets (starting utilization 83.9%, 764 windows under 4% decap).
+``make demod-spef chip-spef handoff handoff-gate`` then passed every
+hand-off item (``PASS: 0 hand-off items wrong or missing``, 614 MB) and
+caught every fault run (``gate faults: 11 caught, 0 missed``). The router's
+timing gate (``make timing-gate``) read setup +1.411 ns at the top and
++0.053 ns in the partition, with the two listed findings at the top
+(``out_clk`` unconstrained, 97 spare flops unclocked).
+
+Flat timing's worst hold, +0.036 ns at the fast corner in the func mode, is
+the ``scan_in[3]`` pad into the scan data pin of a partition flop, as at
+commit 54e2c24 with ``scan_in[2]`` (+0.075 ns); the paths inside the
+partition read +0.108 ns and more, as alone.
 
 What stays open: the chip's mutants (``tool:`` row), the partition's outline
-and starting utilization, its decap windows, and the north supply pads'
-straps (design review, G1).
+and starting utilization, and its decap windows.

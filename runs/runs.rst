@@ -258,3 +258,13 @@ last stage reached.
      - 68 gcell edges within their free tracks
      - 0 router, deck clean (Pad.dR met); poly density 18.29%
      - 286,946
+   * - chip, north supply pads strapped to the core ring on TopMetal2,
+       make signoff from a clean checkout
+     - RTL 797bf43, flow f41dfde (checkout 81252da)
+     - filled, merged GDS, SIGNOFF OPEN (mutants), not signed off
+     - +1.462, sign-off
+     - 0
+     - +0.100, sign-off
+     - 71 gcell edges within their free tracks
+     - 0 router, deck clean; poly density 18.29%
+     - 287,401

@@ -1,18 +1,18 @@
 name,figure,value
 brx_chip,bench_channel_ksym_s,5120
-brx_chip,cell_area_um2,286946
+brx_chip,cell_area_um2,287401
 brx_chip,core_area_um2,3.80216e+06
 brx_chip,die_area_um2,6.99319e+06
 brx_chip,excepted_endpoints,8208
 brx_chip,exceptions,20
-brx_chip,hold_slack_ns,0.122412
+brx_chip,hold_slack_ns,0.100094
 brx_chip,max_delays_ns,10.769
 brx_chip,period_ns,7.692
-brx_chip,power_mw,130.011
-brx_chip,setup_slack_ns,1.24853
+brx_chip,power_mw,130.01
+brx_chip,setup_slack_ns,1.46204
 brx_chip,synth_cells,9991
 brx_chip,timed_endpoints,27265
-brx_chip,wire_length_um,1.51124e+06
+brx_chip,wire_length_um,1.5056e+06
 brx_demod,bench_channel_ksym_s,5120
 brx_demod,cell_area_um2,478269
 brx_demod,core_area_um2,775622

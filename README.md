@@ -19,8 +19,9 @@ The routed partition is in `runs/brx_demod_routed.png`.
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
 which the project needs; only SIGNOFF PASS is signed off. The figures below
 come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-54e2c24, the floorplan that keeps the deck's recommended 25 um from each bond
-pad to the seal ring within 7 mm2 (record `runs/floorplan_pad_spacing.rst`):
+81252da, the floorplan that keeps the deck's recommended 25 um from each bond
+pad to the seal ring within 7 mm2, with every core supply pad strapped to the
+core ring (record `runs/floorplan_pad_spacing.rst`):
 
 - `brx_demod`: **SIGNOFF PASS** (28 checks passed).
 - `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
@@ -32,10 +33,10 @@ Release 1.0 (tag `v1.0`, record `runs/release_1.0.rst`) is the earlier
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit 54e2c24 (RTL frozen at
-797bf43), recorded in `runs/signoff.csv`, unless the last column names
-another source. Later commits change documents, comments and the project's
-own checks, not the layouts.
+Figures come from the whole sign-off runs and the project's checks of
+`make signoff` on commit 81252da (RTL frozen at 797bf43, layout flow of
+f41dfde), recorded in `runs/signoff.csv`, unless the last column names
+another source. Later commits change documents only, not the layouts.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -47,12 +48,12 @@ own checks, not the layouts.
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
 | partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Floorplan |
 | partition utilization at start | 64% | 83.9% (97.5% of the rows at the end) | layout check, listed |
-| channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check of commit after 54e2c24 on its DEF |
-| setup, hold (slow, fast) | >= 0 | partition +0.189 ns, +0.108 ns; chip +1.249 ns, +0.122 ns | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.189 ns, hold +0.075 ns | `make flat-timing` on both levels' sign-off netlists and SPEF |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.027%, top 0.501%; 0.659% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
-| decap | 4% of cells, in every 100 um square | partition 4.81%, no window without decap, 764 of 5,269 under 4% (lowest 2.61%, listed); top 10.87%, none under 4% | layout check |
-| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.94%, 113 um | layout check |
+| channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check |
+| setup, hold (slow, fast) | >= 0 | partition +0.189 ns, +0.108 ns; chip +1.462 ns, +0.100 ns | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.189 ns, hold +0.036 ns (the `scan_in[3]` pad into a partition flop's scan data pin) | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.027%, top 0.426%; 0.565% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
+| decap | 4% of cells, in every 100 um square | partition 4.81%, no window without decap, 764 of 5,269 under 4% (lowest 2.61%, listed); top 10.86%, none under 4% (lowest 5.31%) | layout check |
+| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.97%, 98 um | layout check |
 | DRC, LVS, antennas | clean | clean; global poly density 18.29% | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
 | equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
@@ -69,26 +70,21 @@ Closed:
   ring, filled, streamed and merged with the seal ring; the partition signed
   off; the chip passing every check but its mutants
 - the hand-off (`make handoff`, every item passing) and the integration notes
+- every core supply pad strapped to the core ring, the north ones by
+  TopMetal2 straps across the 4 um gap (design review, G1)
 
 Open (`signoff/pending`, each row with its figure and cause):
 - The chip's mutants, 24 of 30 (80%) against 26: two survivors are proved
   equal to the RTL on their units, where sign-off's own proof does not end at
-  the chip's size (tried again with sign-off 1.6d, same result); four act
-  only on order the interface leaves free, on internal timing or across the
-  timestamp's wrap.
+  the chip's size (tried again with sign-off 1.6d at commit 8551931, same
+  result); four act only on order the interface leaves free, on internal
+  timing or across the timestamp's wrap.
 - The partition's outline and starting utilization (83.9% against 64%): its
   RTL holds about 1.4 times the planned cell area.
 - The partition's decap by window: 764 windows under 4%, none without decap.
 - The router's timing gate at the top: `out_clk` unconstrained (it carries
-  the forwarded clock) and 98 spare flops unclocked (their clocks are tied
+  the forwarded clock) and 97 spare flops unclocked (their clocks are tied
   low until an ECO uses one).
-
-Open and not in the pending list, since no check fails on it: no strap joins
-the north core supply pads to the core ring, which lies over the upper
-partitions there, so their current reaches the core along the pad ring's own
-bus (design review, G1). A strap onto the partitions' VSS straps was flagged
-by the router, and 60 um VDD straps broke the deck's slit rule on TopMetal2;
-neither was kept, and narrower VDD straps remain to be tried.
 
 ## Using it
 
@@ -129,8 +125,8 @@ decap reports, and fails on any view that differs from what sign-off or the
 chip flow read. `make handoff-gate` runs the scan, BIST and reset
 simulations and their fault runs on those netlists. `doc/integration.rst` is
 written for board and integration work; `runs/handoff.rst` records the
-hand-off of release 1.0 and `runs/floorplan_pad_spacing.rst` that of
-commit 54e2c24.
+hand-off of release 1.0 and `runs/floorplan_pad_spacing.rst` those of
+commits 54e2c24 and 81252da.
 
 ## Documents
 
