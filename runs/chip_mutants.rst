@@ -166,7 +166,10 @@ lock check had no lock file to compare in this work tree.
 
 The check ran again with sign-off 1.6d at commit 8551931 (``signoff run
 signoff/brx_chip.toml --only mutants``, 472 s): 24 of 30, with the same six
-survivors (0, 6, 14, 20, 24, 32), and 16 of 20 in control logic.
+survivors (0, 6, 14, 20, 24, 32), and 16 of 20 in control logic. It ran
+once more, the same way, at commit 32eb863 with sign-off 1.6d (449 s): 24 of
+30 caught, 4 others proved equivalent by sign-off, the same six survivors,
+and the same four control survivors (95, 100, 101, 110).
 
 What failed or went unchecked:
 
