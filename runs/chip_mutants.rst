@@ -171,6 +171,16 @@ once more, the same way, at commit 32eb863 with sign-off 1.6d (449 s): 24 of
 30 caught, 4 others proved equivalent by sign-off, the same six survivors,
 and the same four control survivors (95, 100, 101, 110).
 
+A third attempt gave the check more time: with ``patience = 10`` added to a
+copy of the chip's configuration at commit 02f170f (``signoff run
+signoff/brx_chip.toml --only mutants -j 4``, 1,059 s against 449 s), it drew
+the same 30 and 20 mutants, proved the same four equivalent and left the same
+survivors (0, 6, 14, 20, 24, 32; control 95, 100, 101, 110): 24 of 30. The
+command lines in its proof folder carry the same processor limit of 20 s for
+each mutant's proof as without the setting, so the setting does not reach
+the proof that ends undecided on mutants 6 and 20. The committed
+configuration sets no patience.
+
 What failed or went unchecked:
 
 - The check stays open at 24 of 30. Six survivors are left: two proved

@@ -77,7 +77,7 @@ Open (`signoff/pending`, each row with its figure and cause):
 - The chip's mutants, 24 of 30 (80%) against 26: two survivors are proved
   equal to the RTL on their units, where sign-off's own proof does not end at
   the chip's size (tried again with sign-off 1.6d at commits 8551931 and
-  32eb863, same result); four act only on order the interface leaves free, on internal
+  32eb863, and with `patience = 10` at 02f170f, same result); four act only on order the interface leaves free, on internal
   timing or across the timestamp's wrap.
 - The partition's outline and starting utilization (83.9% against 64%): its
   RTL holds about 1.4 times the planned cell area.
