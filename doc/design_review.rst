@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, and a review of the floorplan for 25 um bond pad spacing found G1 to G3. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -287,4 +287,36 @@ none, and the test or run that covers it. Run names are those of the testbench
      - minor
      - The text names the channels for the straps, says that the top has no
        rows in the band, and quotes Pad.dR for wedge bonding.
+     - none needed
+   * - E1
+     - The five spare flops of the lost-descriptor count are on no scan chain
+       and keep clocking in shift. A toggle flipped by shift data four cycles
+       before the last shift edge reaches ``seen`` at that edge, so in the
+       capture cycle the event can change ``QUEUE_OVERFLOWS`` bit 0 as shift
+       history dictates. Capture patterns of release 1.1 then mispredict that
+       bit (40 of 2,000 capture cycles in a cell-level model of the cone).
+     - moderate
+     - The event is held off while ``test_mode`` is high, by a spare NOR and
+       inverter, so capture sees the counter as in release 1.1. The interface
+       states it.
+     - chip ECO sign-off equiv and rtl with ``test_mode`` free; no capture
+       simulation is run
+   * - E2
+     - The interface said that a loss not yet at the counter when a reset
+       comes is not counted. A loss sampled 10 ns before ``smp_rst_n`` falls
+       is counted 15 ns after it, because ``smp_alive`` falls one register
+       after the toggle's change is seen.
+     - low
+     - The interface now says that a loss whose toggle has reached the first
+       synchronizer stage is still counted, and one that has not is lost with
+       the reset.
+     - not by the bench, whose resets can't be placed within that window;
+       a unit simulation of the crossing swept it
+   * - E3
+     - The interface gave the outcome of a loss and a queue overflow in one
+       cycle, but ``bist_en`` rises only while no descriptor is queued and at
+       most three are kept, so no kept descriptor finds its queue full.
+     - low
+     - The interface says that under its rules a loss meets no other event on
+       the counter, and that such a pair would count once.
      - none needed

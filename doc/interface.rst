@@ -364,12 +364,43 @@ have stopped. A descriptor that is not yet in its memory at that edge is kept:
 
 - one in the intake register stays there through the run,
 - the first two that reach the crossing FIFO before the run ends wait there,
-- a further one finds the FIFO full and is lost, and no counter shows it.
+- a further one finds the FIFO full and is lost, and is counted in
+  ``QUEUE_OVERFLOWS`` (from release 1.2; release 1.1 counts it nowhere).
 
 After the run the kept descriptors enter their queues in the order of
 arrival and are passed on as usual. One whose search window opened during
 the run therefore ends in a status segment with the late flag and is counted
 in ``LATE_COUNT``.
+
+Only a descriptor that passes its CRC and field checks reaches the FIFO, so a
+lost one is counted once, in ``QUEUE_OVERFLOWS`` alone. The FIFO's full flag is
+sampled on the ``smp_clk`` edge at which the descriptor would enter it, the
+second rising edge after the one that samples its last bit at the pin. The
+count travels to ``core_clk`` as a toggle through a two-stage synchronizer,
+like the CRC and framing events, and reaches ``QUEUE_OVERFLOWS`` four or five
+``core_clk`` cycles later. The count is therefore made within 65 ns of the
+``smp_clk`` edge that samples the last bit. The FIFO is full from the second
+waiting descriptor until the queue has taken one after the run and the FIFO's
+read pointer has crossed back, at most 6 ``smp_clk`` cycles after the hold
+ends. Descriptors are at least 65 ``smp_clk`` cycles apart, so two losses never
+reach the counter in one cycle.
+
+A loss meets no other event of ``QUEUE_OVERFLOWS`` under these rules, since
+``bist_en`` rises only while no descriptor is queued, so no kept descriptor
+finds its queue full after the run. Where a loss and a queue overflow do reach
+the counter in one cycle, they count once. A write to ``QUEUE_OVERFLOWS`` in the
+cycle in which a loss reaches it leaves the counter at 1, and at 0xFFFF the
+counter stays, as for every counter. A write takes effect within 40
+``core_clk`` cycles of its last SPI bit, so a loss in that window reads as 0 or
+1 after the write.
+
+A loss whose toggle has reached the first synchronizer stage when ``smp_rst_n``
+falls is still counted, because ``smp_alive`` falls one register later than the
+toggle's change is seen, and one that has not is lost with the reset. A core
+reset clears the counter itself. While ``core_rst_n`` is low the FIFO accepts
+nothing, so descriptors that arrive then are not counted, as before. The
+lost-descriptor flops are not on the scan chains, and their event is held off
+while ``test_mode`` is high.
 
 At the pins, a descriptor whose last bit is on the lane three ``smp_clk``
 cycles or less before the cycle in which ``bist_en`` rises, or later, is
@@ -580,7 +611,8 @@ Top registers
      - ``QUEUE_OVERFLOWS``
      - R, write clears
      - 0
-     - bits 15:0, saturating
+     - bits 15:0, saturating; descriptors dropped at a full queue, and from
+       release 1.2 those lost at a full crossing FIFO
    * - 0x0006
      - ``LATE_COUNT``
      - R, write clears

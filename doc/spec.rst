@@ -756,6 +756,13 @@ the divider runs. The words of the sample and descriptor FIFOs and the sample
 FIFO's timestamp base have no reset, because the pointers alone decide what is
 read, and the core reset then clears no register of the ``smp_clk`` domain.
 
+From release 1.2 a descriptor that finds the descriptor FIFO full flips a
+fourth event toggle beside the CRC, malformed and framing ones. It crosses
+through its own two-stage synchronizer and is counted in ``QUEUE_OVERFLOWS``
+with the queue's overflows (interface, Descriptors and memory BIST). The
+change is a metal-only ECO on release 1.1's routed top, so its five flops are
+spare flops on no scan chain, and its event is held off in test mode.
+
 In ``shift`` and in scan capture every domain runs on ``core_clk`` through the
 test clock muxes at 40 ns. In ``bist`` the memories run at speed on
 ``core_clk``.
@@ -763,7 +770,7 @@ test clock muxes at 40 ns. In ``bist`` the memories run at speed on
 Test
 ----
 
-Every flop is a scan flop. The chip has eight chains at the pins, each through
+Every flop is a scan flop, and all but the spare flops are on the chains. The chip has eight chains at the pins, each through
 the top's flops and two partition chains. Clock gates are ``sg13g2_slgcp_1``
 with their test enable on ``test_mode``. ``bist_en`` starts all five BIST
 engines, which run March C- with LFSR data backgrounds through the macros' own
