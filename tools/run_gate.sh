@@ -2,7 +2,8 @@
 # Runs one gate-level check in poppy, four-state, with the kit's cell models and no specify blocks.
 # Usage: tools/run_gate.sh scan|bist|reset demod|chip [netlist|rtl]
 # GATE_DEMOD_NETLIST, GATE_CHIP_NETLIST, GATE_DEMOD_CHAINS and GATE_CHIP_CHAINS name the inputs, GATE_RTL_DIR
-# replaces rtl/ and GATE_OUT moves the logs.
+# replaces rtl/ and GATE_OUT moves the logs. GATE_DEMOD_UNCHAINED and GATE_CHIP_UNCHAINED name the lists of flops
+# allowed off the chains (tests/gate/unchained_demod.txt and unchained_chip.txt).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -73,15 +74,21 @@ fi
 
 # FLOP PROBES
 # The scan testbenches read every chain flop's output by its name in the stitch reports.
+# Every flop that no chain holds must match a row of the level's list of unchained flops.
 if [ "$check" = scan ]; then
   need "$demod_chains"
   if [ "$level" = demod ]; then
     python3 tests/gate/make_scan_order.py --partition-chains "$demod_chains" --dut u_demod --out "$out/scan_order.svh" \
       || fail "no flop probes"
+    python3 tests/gate/count_unchained.py --netlist "$demod_netlist" --partition-chains "$demod_chains" \
+      --unchained "${GATE_DEMOD_UNCHAINED:-tests/gate/unchained_demod.txt}" || fail "flops off the chains"
   else
     need "$chip_chains"
     python3 tests/gate/make_scan_order.py --partition-chains "$demod_chains" --top-chains "$chip_chains" --dut u_chip \
       --out "$out/scan_order.svh" || fail "no flop probes"
+    python3 tests/gate/count_unchained.py --netlist "$chip_netlist" --partition-chains "$demod_chains" \
+      --top-chains "$chip_chains" --unchained "${GATE_CHIP_UNCHAINED:-tests/gate/unchained_chip.txt}" \
+      || fail "flops off the chains"
   fi
   echo "+incdir+$out" >> "$list"
 fi

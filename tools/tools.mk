@@ -92,6 +92,17 @@ eq-chip: chip-route
 	EQ_DROP_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_IOPad*Vdd sg13g2_IOPad*Vss" \
 	$(EQ_RUN)
 
+# The ECO's netlist is proved against the patched copy of the RTL, from the stages of that copy's own synthesis.
+.PHONY: eq-eco
+eq-eco: eco-route eco-synth
+	$(EQ_SCAN) EQ_TOP=$(CHIP_TOP) EQ_DESIGN=$(ECO_JSON) EQ_RTL="$(addprefix $(ECO_SRC)/,$(CHIP_DESIGN_FILES))" \
+	EQ_NETLIST=$(ECO_FINAL)/brx_chip.v EQ_STAGES=$(ECO)/synth/stages EQ_OUT=$(EQ)/brx_chip_eco \
+	EQ_LIBS="$(EQ_STD_LIB) $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib" \
+	EQ_BOXES=$(DEMOD_TOP) EQ_BOX_SCAN_PINS=$(DEMOD_TOP)/scan_in \
+	EQ_PAD_LIB=$(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib EQ_PAD_CELLS='sg13g2_IOPad\w*' \
+	EQ_DROP_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_IOPad*Vdd sg13g2_IOPad*Vss" \
+	$(EQ_RUN)
+
 # MUTANTS EQUAL BY THEIR LOGIC
 # Sign-off's own proof of these mutants of the chip's draw does not end at the chip's size, so each is proved on its
 # unit instead. Sign-off names the packer's bit without its channel, so both channels are proved.
