@@ -16,22 +16,28 @@ ci-model:
 ci-unit:
 	status=0; tools/run_unit_demod.sh || status=1; tools/run_unit_chip.sh || status=1; exit $$status
 
-# The layout, flat timing and hand-off checks on small layouts and reports that are built to pass or to miss one
+# The layout, flat timing, hand-off and unchained-flop checks on small inputs that are built to pass or to miss one
 # target each
 ci-layout-cases:
-	$(PYTHON) -m pytest -q tests/layout tests/flat tests/handoff
+	$(PYTHON) -m pytest -q tests/layout tests/flat tests/handoff tests/gate
 
 # Bench and its coverage on the RTL at each level, with its own output folder
+# The ECO's patched bench runs on its patched RTL too, without mutants, which its whole run draws.
 ci-bench:
 	status=0; for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) -j $(SIGNOFF_CORES) --out build/signoff/$$level-quick || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) eco-src || status=1; \
+	signoff run signoff/brx_chip_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+	    --out build/signoff/brx_chip_eco-quick || status=1; \
+	exit $$status
 
 # Full-size flow of both levels through detailed routing. The top takes the partition's views from its routed
-# and filled database.
+# and filled database. The ECO of release 1.2 is routed on the top's final database.
 ci-flow:
 	$(MAKE) demod-route demod-final demod-views
 	$(MAKE) chip-route
+	$(MAKE) eco-route
 
 # Routed timing and the router's violations against the pending list. Each level's routed database is timed on
 # its extracted wires. Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, 1.12 and 0.88
@@ -73,7 +79,7 @@ ci-floorplan: ci-flow
 
 # Equivalence of each level's last netlist in CI with its RTL. A proof that does not end equivalent fails unless
 # the pending list names it, and a listed proof that passes fails too, so that its row is removed.
-EQ_LEVELS = demod:brx_demod chip:brx_chip
+EQ_LEVELS = demod:brx_demod chip:brx_chip eco:brx_chip_eco
 
 ci-equiv: ci-flow
 	status=0; for pair in $(EQ_LEVELS); do \
@@ -89,11 +95,12 @@ ci: ci-model ci-unit ci-layout-cases ci-bench ci-gate ci-early ci-floorplan ci-e
 # SIGN-OFF
 # Both levels from a clean checkout to their GDS, the whole sign-off run of each and the project's own checks.
 # Every check runs even after a failure, at either level, and the target fails at the end if any did. The chip
-# comes second, since its levels check reads the partition's whole run.
+# comes second, since its levels check reads the partition's whole run. The chip of the release is release 1.1's
+# top with the ECO of release 1.2 (flow/eco.mk); make signoff-chip still signs off release 1.1's top alone.
 signoff:
 	status=0; \
 	$(MAKE) signoff-demod || status=1; \
-	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 signoff-demod:

@@ -365,15 +365,16 @@ chip-check: $(CHIP)/7_placed.def $(CHIP)/settings/floorplan.txt
 CHIP_LAYOUT_DEF ?= $(CHIP_FINAL)/brx_chip.def
 CHIP_IR_PARTITION ?= build/signoff/brx_demod/report.json
 CHIP_IR_TOP ?= build/signoff/brx_chip/report.json
+CHIP_LAYOUT_REPORTS ?= $(CHIP)/reports
 
 .PHONY: chip-check-layout
 chip-check-layout:
-	@mkdir -p $(CHIP)/reports
+	@mkdir -p $(CHIP_LAYOUT_REPORTS)
 	status=0; \
-	python3 flow/check_layout.py top --def $(CHIP_LAYOUT_DEF) --report $(CHIP)/reports/layout_targets.txt \
+	python3 flow/check_layout.py top --def $(CHIP_LAYOUT_DEF) --report $(CHIP_LAYOUT_REPORTS)/layout_targets.txt \
 	    $(foreach lef,$(CHIP_VIEW_LEFS),--lef $(lef)) || status=1; \
 	python3 flow/check_layout.py ir --partition-report $(CHIP_IR_PARTITION) --top-report $(CHIP_IR_TOP) \
-	    --report $(CHIP)/reports/ir_split.txt || status=1; \
+	    --report $(CHIP_LAYOUT_REPORTS)/ir_split.txt || status=1; \
 	exit $$status
 
 # The routed layout is also held to its row fill.
