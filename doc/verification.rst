@@ -420,8 +420,8 @@ run uses are loaded with the flat entry, except one entry of ``exact``. Times ar
        48, 40 and 56 symbols and four seeds, on two channels with echoes of
        opposite sign.
    * - ``bist``
-     - 0.90 ms
-     - 1 decoded, 3 late, 1 dropped
+     - 0.91 ms
+     - 1 decoded, 3 late, 3 dropped
      - One burst, then ``bist_en`` high. ``bist_done`` is checked low before,
        and done without fail 700 us later, with ``STATUS`` and each
        partition's ``DEMOD_STATUS``. ``ID`` is read after ``bist_en`` falls.
@@ -430,8 +430,17 @@ run uses are loaded with the flat entry, except one entry of ``exact``. Times ar
        register as BIST takes the memories, and three more arrive 50 us into
        the run. The held one and the next two, which wait in the crossing
        FIFO, must end late after the run, and the fourth finds the FIFO full
-       and is lost. The error counters are read at the end, with
-       ``LATE_COUNT`` at 3 and ``QUEUE_OVERFLOWS`` at 0.
+       and is lost. Two more, 100 and 150 us into the run, are lost the same
+       way. Each loss must be counted in ``QUEUE_OVERFLOWS``, which is read
+       after each one at 1, 2 and 3 by a read whose last bit comes 105 ns
+       after the lost descriptor's, 30 ns after the interface's bound. In
+       variants kept out of the cases, the reads passed on the release 1.2
+       RTL with their last bit 57 ns after the descriptor's and failed at
+       32 ns. The error counters are read at the end, with ``LATE_COUNT`` at
+       3 and ``QUEUE_OVERFLOWS`` at 3, and ``QUEUE_OVERFLOWS`` is then
+       cleared by a write and read as 0. On the released 1.1 RTL the four
+       reads of 1, 2, 3 and 3 give 0, so 1.1 is checked with the bench before
+       this change, which expects ``QUEUE_OVERFLOWS`` at 0.
    * - ``edges``
      - 0.43 ms
      - 8 decoded
@@ -1106,7 +1115,12 @@ were chosen.
        the chains, the output of every flop that the stitch reports name is
        compared with the bit that entered the chain as many edges earlier as
        the flop's place from ``scan_in``, so every flop must stand where its
-       report puts it.
+       report puts it. Before the simulation, every flop and latch of the
+       level's own netlist that no chain holds (clock gates aside) must match
+       a row of the level's list, ``tests/gate/unchained_demod.txt`` or
+       ``tests/gate/unchained_chip.txt`` unless ``GATE_DEMOD_UNCHAINED`` or
+       ``GATE_CHIP_UNCHAINED`` names another, and each row gives its reason
+       and must match at least one such flop and no chained one.
    * - ``gate-bist-demod``, ``gate-bist-chip``
      - netlist
      - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``
