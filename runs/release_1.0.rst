@@ -6,9 +6,10 @@ partition ``brx_demod`` is signed off, and the chip ``brx_chip`` is **not
 signed off**. The chip's whole run ends SIGNOFF OPEN on two listed items, the
 deck's recommended bond pad spacing for wedge bonding (Pad.dR) and the chip's
 mutants. The release goes out from these routed layouts, which are the best
-the project has, with the misses below. The tag ``v1.0`` stands on the commit
-that adds this record; between commit 784e9d7 and the tag only documents and
-records changed, no flow, constraint, RTL or check input.
+the project has, with the misses below. The release is named by commit
+1708230, which adds this record, since no tag travels with a clone of main.
+Between commits 784e9d7 and 1708230 only documents and records changed, no
+flow, constraint, RTL or check input.
 
 What was run
 ------------
