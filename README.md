@@ -19,24 +19,29 @@ The routed partition is in `runs/brx_demod_routed.png`.
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
 which the project needs; only SIGNOFF PASS is signed off. The figures below
 come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-81252da, the floorplan that keeps the deck's recommended 25 um from each bond
-pad to the seal ring within 7 mm2, with every core supply pad strapped to the
-core ring (record `runs/floorplan_pad_spacing.rst`):
+7b63e9d with the locked files beside it, the release 1.1 run, whose layouts
+are those of commit 81252da: the floorplan that keeps the deck's recommended
+25 um from each bond pad to the seal ring within 7 mm2, with every core supply
+pad strapped to the core ring (record `runs/floorplan_pad_spacing.rst`):
 
-- `brx_demod`: **SIGNOFF PASS** (28 checks passed).
+- `brx_demod`: **SIGNOFF PASS** (29 checks passed, and 30 with `--release`).
 - `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
   included, but the chip's mutants (24 of 30 caught), a row of
   `signoff/pending` whose reason starts with `tool:`.
 
-Release 1.0 (tag `v1.0`, record `runs/release_1.0.rst`) is the earlier
-3388 x 2063 um die, whose bond pads kept only the deck's 7.5 um rule.
+Releases are named by the commit of their record, since no tag travels with
+a clone of main. Release 1.1 (commit 69180fe, record `runs/release_1.1.rst`)
+is the design above, with `rtl/` locked as released. Release 1.0 (commit
+1708230, record `runs/release_1.0.rst`) is the earlier 3388 x 2063 um die,
+whose bond pads kept only the deck's 7.5 um rule.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's checks of
-`make signoff` on commit 81252da (RTL frozen at 797bf43, layout flow of
-f41dfde), recorded in `runs/signoff.csv`, unless the last column names
-another source. Later commits change documents only, not the layouts.
+`make signoff` on a clean checkout of commit 7b63e9d (release 1.1; RTL frozen
+at 797bf43, layout flow of f41dfde, layouts equal to those of 81252da),
+recorded in `runs/signoff.csv`, unless the last column names another
+source.
 
 | target | specification | measured | source |
 |---|---|---|---|
