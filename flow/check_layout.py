@@ -346,18 +346,25 @@ def check_decap(check, design):
                f"({core[0] + lowest[0] * DECAP_STEP_UM:.0f}, {core[1] + lowest[1] * DECAP_STEP_UM:.0f}) um")
 
 
-def check_spares(check, design):
+def check_spares(check, design, used=()):
+    # Spares that an ECO has taken count as logic.
     clusters = defaultdict(list)
+    taken = 0
     for name, component in design["components"].items():
         if kind_of(name, component) == "spare":
+            if name in used:
+                taken += 1
+                continue
             clusters[spare_cluster(name)[0]].append(centre(component["box"]))
     logic = [(name, centre(c["box"])) for name, c in design["components"].items() if kind_of(name, c) == "logic"]
     spares = sum(len(cells) for cells in clusters.values())
-    instances = len(logic) + spares
+    instances = len(logic) + taken + spares
     share = spares / instances if instances else 0.0
     check.item("spare share", share >= SPARE_SHARE,
-               f"{100 * share:.2f}% ({spares} spare cells in {len(clusters)} clusters, of {instances} instances "
-               f"without ties, fill, decap or diodes), target at least {100 * SPARE_SHARE:.0f}%")
+               f"{100 * share:.2f}% ({spares} spare cells in {len(clusters)} clusters"
+               + (f", and {taken} used ones counted as logic" if taken else "")
+               + f", of {instances} instances without ties, fill, decap or diodes), target at least "
+               f"{100 * SPARE_SHARE:.0f}%")
     if not clusters or not logic:
         check.item("spare reach", False, f"{len(clusters)} spare clusters for {len(logic)} logic cells")
         return

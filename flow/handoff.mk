@@ -2,13 +2,20 @@
 # The views are taken from the layouts that the whole sign-off runs judged, and from those runs' own folders. The
 # target starts no flow stage: a missing input fails it by name. HANDOFF_BUILD=/path/to/another/build takes every
 # input from another build folder, and each folder can also be set on its own.
+# The top is release 1.2's metal-only ECO. Release 1.1's top is handed off with
+# HANDOFF_CHIP=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/brx_chip HANDOFF_CHIP_KEY=build/chip.
 HANDOFF ?= build/handoff
 HANDOFF_BUILD ?= build
 HANDOFF_DEMOD ?= $(HANDOFF_BUILD)/demod
-HANDOFF_CHIP ?= $(HANDOFF_BUILD)/chip
+HANDOFF_CHIP ?= $(HANDOFF_BUILD)/eco
 HANDOFF_DEMOD_VIEWS ?= $(HANDOFF_DEMOD)/views
 HANDOFF_DEMOD_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/brx_demod
-HANDOFF_CHIP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/brx_chip
+HANDOFF_CHIP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/brx_chip_eco
+
+# The top's folder as its sign-off configuration names it, which keys the report's inputs. The ECO reuses the
+# partition views of release 1.1's top flow, so their stamps stay in that flow's folder.
+HANDOFF_CHIP_KEY ?= build/eco
+HANDOFF_CHIP_STAMPS ?= $(HANDOFF_BUILD)/chip/stamps/views
 
 # The commit of the layouts and of each whole run, as the reports name them.
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -21,7 +28,8 @@ HANDOFF_CHIP_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg
     $(HANDOFF_DEMOD_VIEWS)/brx_demod.lef
 
 HANDOFF_ARGS = --out $(HANDOFF) --demod $(HANDOFF_DEMOD) --chip $(HANDOFF_CHIP) --demod-views $(HANDOFF_DEMOD_VIEWS) \
-    --demod-signoff $(HANDOFF_DEMOD_SIGNOFF) --chip-signoff $(HANDOFF_CHIP_SIGNOFF) --constraints constraints \
+    --demod-signoff $(HANDOFF_DEMOD_SIGNOFF) --chip-signoff $(HANDOFF_CHIP_SIGNOFF) \
+    --chip-key $(HANDOFF_CHIP_KEY) --chip-stamps $(HANDOFF_CHIP_STAMPS) --constraints constraints \
     $(foreach lef,$(HANDOFF_DEMOD_LEFS),--demod-lef $(lef)) $(foreach lef,$(HANDOFF_CHIP_LEFS),--chip-lef $(lef)) \
     --commit $(HANDOFF_COMMIT) --demod-run-commit $(HANDOFF_DEMOD_RUN_COMMIT) --chip-run-commit $(HANDOFF_CHIP_RUN_COMMIT)
 
@@ -43,9 +51,14 @@ handoff-cases:
 
 # GATE-LEVEL CHECKS ON THE HAND-OFF
 # Scan, BIST and reset run on the hand-off's own netlists and stitch reports, then each check once on a copy with
-# a fault, which it must fail.
+# a fault, which it must fail. The ECO's top keeps its used spare flops off the chains by its own list, and its
+# reset check on RTL reads the patched copy. Release 1.1's take HANDOFF_CHIP_UNCHAINED=tests/gate/unchained_chip.txt
+# and HANDOFF_RTL=rtl.
+HANDOFF_CHIP_UNCHAINED ?= eco/unchained_chip.txt
+HANDOFF_RTL ?= build/eco/src/rtl
 HANDOFF_GATE = GATE_DEMOD_NETLIST=$(HANDOFF)/netlist/brx_demod.v GATE_CHIP_NETLIST=$(HANDOFF)/netlist/brx_chip.v \
-    GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CHIP_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt
+    GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CHIP_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt \
+    GATE_CHIP_UNCHAINED=$(HANDOFF_CHIP_UNCHAINED) GATE_RTL_DIR=$(HANDOFF_RTL)
 
 .PHONY: handoff-gate
 handoff-gate:

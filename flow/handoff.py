@@ -62,11 +62,12 @@ def read_report(path):
 def view_table(args):
     demod, chip, views = Path(args.demod), Path(args.chip), Path(args.demod_views)
     demod_signoff, chip_signoff, constraints = Path(args.demod_signoff), Path(args.chip_signoff), Path(args.constraints)
+    key = args.chip_key.rstrip("/")
     table = [
-        ("gds/brx_chip.gds", chip / "final/brx_chip.gds", [("chip", "build/chip/final/brx_chip.gds")], "gds"),
+        ("gds/brx_chip.gds", chip / "final/brx_chip.gds", [("chip", f"{key}/final/brx_chip.gds")], "gds"),
         ("gds/brx_demod.gds", demod / "final/brx_demod.gds",
          [("demod", "build/demod/final/brx_demod.gds"), ("chip", "build/demod/final/brx_demod.gds")], "gds"),
-        ("def/brx_chip.def", chip / "final/brx_chip.def", [("chip", "build/chip/final/brx_chip.def")], "def"),
+        ("def/brx_chip.def", chip / "final/brx_chip.def", [("chip", f"{key}/final/brx_chip.def")], "def"),
         ("def/brx_demod.def", demod / "final/brx_demod.def", [("demod", "build/demod/final/brx_demod.def")], "def"),
         ("lvs/brx_chip.pg.v", chip_signoff / "layout/final.pg.v", [], "lvs:chip"),
         ("lvs/brx_demod.pg.v", demod_signoff / "layout/final.pg.v", [], "lvs:demod"),
@@ -181,6 +182,85 @@ def provenance(args, level):
 
 
 # SPARE CELLS
+def pin_directions(lef_paths):
+    directions = defaultdict(dict)
+    for path in lef_paths:
+        macro, pin = None, None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                elif words[0] == "PIN" and macro and len(words) > 1:
+                    pin = words[1].split("[")[0]
+                elif words[0] == "DIRECTION" and pin and len(words) > 1:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1].split("[")[0] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions
+
+
+def net_readers(netlist_path, nets, directions):
+    """Input pins and output ports on each of the given nets."""
+    readers = defaultdict(list)
+    for name, cell in netlist_statements(netlist_path, "").items():
+        if cell["master"] == "module":
+            continue
+        for pin, text in cell["pins"].items():
+            for net in re.split(r"[{},\s]+", text):
+                net = net.lstrip("\\")
+                if net not in nets:
+                    continue
+                direction = directions.get(cell["master"], {}).get(pin)
+                if direction is None:
+                    raise HandoffError(f"{netlist_path}: no LEF direction for pin {pin} of {cell['master']} {name}")
+                if direction != "OUTPUT":
+                    readers[net].append(f"{name}/{pin}")
+    with open(netlist_path) as handle:
+        for declared in re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", handle.read(), re.M):
+            for port in re.split(r"[,\s]+", declared.strip()):
+                if port in nets:
+                    readers[port].append(f"port {port}")
+    return readers
+
+
+def spare_use(netlist_path, cells, ties, directions):
+    """Spares with an input off the ties (CLK aside) or an output connected. A used spare may keep inputs on the
+    ties, as a used flop keeps SCD and SCE low, but it must take a signal and drive a reader."""
+    taken = {}
+    for name, cell in cells.items():
+        if layout.spare_cluster(name)[1]:
+            continue
+        pins = directions.get(cell["master"])
+        if not pins:
+            raise HandoffError(f"no LEF pin directions for the spare master {cell['master']} of {name}")
+        unknown = sorted(set(cell["pins"]) - set(pins))
+        if unknown:
+            raise HandoffError(f"pin {unknown[0]} of spare cell {name} is not a pin of {cell['master']} in the LEF")
+        inputs = {pin: net for pin, net in cell["pins"].items() if pins.get(pin) != "OUTPUT"}
+        outputs = {pin: net for pin, net in cell["pins"].items() if pins.get(pin) == "OUTPUT"}
+        signals = {pin: net for pin, net in inputs.items() if net not in ties and pin != "CLK"}
+        if signals or outputs:
+            taken[name] = {"signals": signals, "outputs": outputs}
+    readers = net_readers(netlist_path, {net for use in taken.values() for net in use["outputs"].values()},
+                          directions)
+    for name, use in sorted(taken.items()):
+        use["readers"] = {net: readers.get(net, []) for net in use["outputs"].values()}
+        if not use["signals"]:
+            raise HandoffError(f"spare cell {name} drives {', '.join(use['outputs'].values())} with every input on "
+                               "a spare tie")
+        if not any(use["readers"].values()):
+            pin, net = sorted(use["signals"].items())[0]
+            driven = ", ".join(use["outputs"].values()) or "no net"
+            raise HandoffError(f"input {pin} of spare cell {name} is on {net}, which no spare tie drives, and the "
+                               f"cell's output drives nothing ({driven})")
+    return taken
+
+
 def spare_map(args, level, def_path, netlist_path, lefs, out):
     masters, sites = layout.read_lefs(lefs)
     design = layout.read_def(def_path, masters, sites)
@@ -193,6 +273,7 @@ def spare_map(args, level, def_path, netlist_path, lefs, out):
                 raise HandoffError(f"{netlist_path}: spare tie {name} is a {cell['master']}")
             for net in cell["pins"].values():
                 ties[net] = (name, value)
+    used = spare_use(netlist_path, cells, ties, pin_directions(lefs))
 
     clusters = defaultdict(list)
     for name, component in design["components"].items():
@@ -215,13 +296,11 @@ def spare_map(args, level, def_path, netlist_path, lefs, out):
                 raise HandoffError(f"{name} is a {component['master']} in the DEF, a {cell['master']} in the netlist")
             x, y = component["box"][0], component["box"][1]
             tie = layout.spare_cluster(name)[1]
+            kind = "tie" if tie else ("used" if name in used else "spare")
             for pin, net in sorted(cell["pins"].items()):
                 tie_cell, value = ties.get(net, ("", "clock" if pin == "CLK" else ""))
-                if not tie and not tie_cell and pin != "CLK":
-                    raise HandoffError(f"input {pin} of spare cell {name} is on {net}, which no spare tie drives")
-                rows.append([key, f"{centre_x:.2f}", f"{centre_y:.2f}", name, cell["master"],
-                             "tie" if tie else "spare", f"{x:.2f}", f"{y:.2f}", component["orient"], pin, net,
-                             tie_cell, value])
+                rows.append([key, f"{centre_x:.2f}", f"{centre_y:.2f}", name, cell["master"], kind, f"{x:.2f}",
+                             f"{y:.2f}", component["orient"], pin, net, tie_cell, value])
 
     with open(out / f"brx_{level}_spares.csv", "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
@@ -233,14 +312,22 @@ def spare_map(args, level, def_path, netlist_path, lefs, out):
     check.lines += [provenance(args, level),
                     f"layout {def_path}, netlist {netlist_path}",
                     f"map brx_{level}_spares.csv: {len(clusters)} clusters, one row per pin of each spare and tie "
-                    "cell; "
+                    "cell, kind spare, used or tie; "
                     "cell positions are the lower-left corners, cluster positions the centres of the spare cells"]
-    layout.check_spares(check, design)
-    kinds = defaultdict(int)
+    layout.check_spares(check, design, used)
+    kinds, taken = defaultdict(int), defaultdict(int)
     for name, cell in cells.items():
         if not layout.spare_cluster(name)[1]:
-            kinds[cell["master"]] += 1
-    check.lines.append("spare cells by master: " + ", ".join(f"{m} {n}" for m, n in sorted(kinds.items())))
+            (taken if name in used else kinds)[cell["master"]] += 1
+    check.lines.append("unused spare cells by master: " + ", ".join(f"{m} {n}" for m, n in sorted(kinds.items())))
+    check.lines.append(f"used spare cells: {len(used)}"
+                       + (" (" + ", ".join(f"{m} {n}" for m, n in sorted(taken.items())) + ")" if used else ""))
+    for name, use in sorted(used.items()):
+        inputs = ", ".join(f"{pin} {net}" for pin, net in sorted(use["signals"].items()))
+        loads = {net: len(use["readers"][net]) for net in use["outputs"].values()}
+        outputs = ", ".join(f"{pin} {net} ({loads[net]} load{'s' * (loads[net] != 1)})"
+                            for pin, net in sorted(use["outputs"].items()))
+        check.lines.append(f"  used {name} {cells[name]['master']}: inputs {inputs}; outputs {outputs}")
     if level == "chip":
         for name, component in sorted(design["components"].items()):
             if component["master"] == "brx_demod":
@@ -466,7 +553,7 @@ def check_kind(result, args, target, copy, kind):
     if kind == "lef":
         text = copy.read_text()
         antenna = len(re.findall(r"^\s*ANTENNA(GATE|DIFF)AREA", text, re.M))
-        stamp = Path(args.chip) / "stamps/views/brx_demod.lef"
+        stamp = Path(args.chip_stamps) / "brx_demod.lef"
         result.item(antenna > 0, f"{target} holds antenna data ({antenna} gate and diffusion areas)")
         check_stamp(result, target, copy, stamp)
     elif kind.startswith("lib:"):
@@ -478,7 +565,7 @@ def check_kind(result, args, target, copy, kind):
         seen = (float(voltage.group(1)), float(temperature.group(1))) if voltage and temperature else None
         result.item(seen == wanted, f"{target} is characterized at {seen}, its corner {wanted} (V, C)")
         if corner != "typ":
-            check_stamp(result, target, copy, Path(args.chip) / f"stamps/views/brx_demod_{corner}.lib")
+            check_stamp(result, target, copy, Path(args.chip_stamps) / f"brx_demod_{corner}.lib")
     elif kind.startswith("lvs:"):
         level = kind.split(":")[1]
         export = Path(getattr(args, f"{level}_signoff")) / "layout/export.tcl"
@@ -499,7 +586,8 @@ def check_kind(result, args, target, copy, kind):
                         f"{'each' if powered else 'not each'} on VDD and VSS")
         if export.is_file():
             named = re.search(r'set ::so::def "([^"]+)"', export.read_text())
-            result.item(bool(named) and named.group(1).endswith(f"build/{level}/final/brx_{level}.def"),
+            folder = args.chip_key.rstrip("/") if level == "chip" else "build/demod"
+            result.item(bool(named) and named.group(1).endswith(f"{folder}/final/brx_{level}.def"),
                         f"{target} was exported from {named.group(1) if named else 'no DEF'}")
     elif kind.startswith("netlist:"):
         level = kind.split(":")[1]
@@ -589,6 +677,8 @@ def main():
     parser.add_argument("--demod-views", required=True)
     parser.add_argument("--demod-signoff", required=True)
     parser.add_argument("--chip-signoff", required=True)
+    parser.add_argument("--chip-key", default="build/eco")
+    parser.add_argument("--chip-stamps", required=True)
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--demod-lef", action="append", required=True)
     parser.add_argument("--chip-lef", action="append", required=True)

@@ -1,13 +1,20 @@
 import argparse
+import csv
 import hashlib
 import json
+import os
 import sys
 from pathlib import Path
 
 import pytest
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "flow"))
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "flow"))
 import handoff  # noqa: E402
+
+CASES = ROOT / "tests/cases"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
+KIT_LEFS = [str(PLATFORM / "sg13g2_tech.lef"), str(PLATFORM / "sg13g2_stdcell.lef")]
 
 CELLS_LEF = """MACRO inv
   PIN A
@@ -132,6 +139,7 @@ def tree(tmp_path):
 
     args = argparse.Namespace(out=str(tmp_path / "handoff"), demod=str(demod), chip=str(chip), demod_views=str(views),
                               demod_signoff=str(signoff["demod"]), chip_signoff=str(signoff["chip"]),
+                              chip_key="build/chip", chip_stamps=str(chip / "stamps/views"),
                               constraints=str(constraints), demod_lef=[str(lef)], chip_lef=[str(lef)],
                               commit="0000000", demod_run_commit="0000000", chip_run_commit="0000000")
     handoff.collect(args)
@@ -200,3 +208,68 @@ def test_missing_input_stops_collection(tree):
     (Path(tree.chip_signoff) / "ir/VSS.voltage.csv").unlink()
     with pytest.raises(handoff.HandoffError, match="VSS.voltage.csv"):
         handoff.collect(tree)
+
+
+def test_top_of_another_folder_fails(tree, capsys):
+    tree.chip_key = "build/eco"
+    assert handoff.check(tree) == 1
+    output = capsys.readouterr().out
+    assert "FAIL gds/brx_chip.gds" in output and "build/eco/final/brx_chip.gds that brx_chip's sign-off read" in output
+    assert "FAIL def/brx_chip.def" in output
+
+
+def test_stamps_elsewhere_fail(tree, capsys):
+    tree.chip_stamps = str(Path(tree.chip_signoff) / "stamps")
+    assert handoff.check(tree) == 1
+    assert "FAIL partition/brx_demod.lef: the chip flow's stamp" in capsys.readouterr().out
+
+
+# SPARE MAP
+@pytest.fixture
+def spares(tmp_path):
+    signoff = write(tmp_path / "signoff/report.json", "{}")
+    args = argparse.Namespace(chip_signoff=str(signoff.parent), commit="0000000", chip_run_commit="0000000")
+    out = tmp_path / "reports"
+    out.mkdir()
+
+    def run(old=None, new=None):
+        netlist = tmp_path / "case_top.v"
+        text = (CASES / "handoff_spares.v").read_text()
+        if old:
+            assert old in text
+            text = text.replace(old, new)
+        netlist.write_text(text)
+        return handoff.spare_map(args, "chip", CASES / "handoff_spares.def", netlist, KIT_LEFS, out)
+
+    run.out = out
+    return run
+
+
+def test_used_spares_are_mapped(spares):
+    failures, _ = spares()
+    assert failures == 0
+    with open(spares.out / "brx_chip_spares.csv") as handle:
+        kinds = {row["cell"]: row["kind"] for row in csv.DictReader(handle)}
+    assert kinds["spare_1_0_nand2_2"] == kinds["spare_1_0_sdfrbpq_1"] == "used"
+    assert kinds["spare_1_0_inv_2"] == kinds["spare_2_0_nand2_2"] == "spare"
+    assert kinds["spare_1_tie2"] == "tie"
+    summary = (spares.out / "brx_chip_spares.txt").read_text()
+    assert "3 spare cells in 2 clusters, and 2 used ones counted as logic, of 7 instances" in summary
+    assert "used spare cells: 2" in summary
+    assert "used spare_1_0_nand2_2 sg13g2_nand2_2: inputs A n_a; outputs Y n_eco (1 load)" in summary
+
+
+def test_used_spare_driving_nothing_fails(spares):
+    with pytest.raises(handoff.HandoffError, match="spare cell spare_1_0_nand2_2 is on n_a, .* drives nothing"):
+        spares(" sg13g2_inv_1 u_b (.A(n_eco),", " sg13g2_inv_1 u_b (.A(n_a),")
+
+
+def test_spare_input_on_a_signal_without_output_fails(spares):
+    with pytest.raises(handoff.HandoffError, match="input A of spare cell spare_2_0_inv_2 is on n_a, which no spare "
+                                                  "tie drives, and the cell's output drives nothing"):
+        spares("spare_2_0_inv_2 (.A(spare_2_tie1_out))", "spare_2_0_inv_2 (.A(n_a))")
+
+
+def test_spare_driving_from_ties_fails(spares):
+    with pytest.raises(handoff.HandoffError, match="spare_1_0_nand2_2 drives n_eco with every input on a spare tie"):
+        spares("spare_1_0_nand2_2 (.A(n_a),", "spare_1_0_nand2_2 (.A(spare_1_tie1_out),")
