@@ -20,10 +20,21 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views into ``build/handoff/`` from the layouts
-that ``make signoff`` judged and from the output folders of the two whole
-sign-off runs. It starts no flow stage. A missing input stops it with the
-input's name. The input folders are make variables (``HANDOFF_BUILD`` sets
-them all), so the same target can be pointed at another build folder.
+that the whole sign-off runs judged and from those runs' output folders. The
+top is release 1.2's metal-only ECO, from ``build/eco`` and its run in
+``build/signoff/brx_chip_eco`` (``make signoff-eco``), and the partition is
+the one that release 1.1's top was built with. It starts no flow stage. A
+missing input stops it with the input's name. The input folders are make
+variables (``HANDOFF_BUILD`` sets them all), so the same target can be
+pointed at another build folder. Release 1.1's top is handed off with::
+
+    make handoff HANDOFF_CHIP=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/brx_chip HANDOFF_CHIP_KEY=build/chip
+
+``HANDOFF_CHIP_KEY`` is the top's folder as its sign-off configuration names
+it, because the report keys its inputs by those paths. The ECO reuses the
+partition views of release 1.1's top flow, so the MD5 stamps of those views
+are read from ``build/chip/stamps/views`` (``HANDOFF_CHIP_STAMPS``) for both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -346,31 +357,67 @@ centre in the partition and 98 um at the top, within the specification's
 200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
 ``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
 and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
-``mux2_1``, ``nand2_2``, ``nor2_2`` and ``sdfrbpq_1``.
+``mux2_1``, ``nand2_2``, ``nor2_2`` and ``sdfrbpq_1``. Release 1.2's ECO
+uses 16 of the top's spares, among them all six of one cluster, which leaves
+566 in 96 clusters (3.86%) with the farthest logic cell 122 um from a
+cluster's centre.
 
 ``build/handoff/reports/brx_<level>_spares.csv`` has a row for every pin of
 every spare and tie cell: the cluster and its centre, the cell, its master,
-its lower-left corner and orientation, the pin, its net, the tie cell that
-drives the net and the tie value. The top's coordinates are in the die's
-frame, the partition's in its own, and the summary beside the map gives
-each partition's placement in the chip. Every free input is tied low,
-except the spare flops' ``RESET_B``, which is tied high. The partition's
-spare flops are clocked by a leaf net of the clock tree, and the top's have
-their clocks tied low, because on the tree's leaves they slowed 47 clock pins
-past the 150 ps limit.
+its kind (``spare``, ``used`` or ``tie``), its lower-left corner and
+orientation, the pin, its net, the tie cell that drives the net and the tie
+value. The top's coordinates are in the die's frame, the partition's in its
+own, and the summary beside the map gives each partition's placement in the
+chip. Every free input is tied low, except the spare flops' ``RESET_B``,
+which is tied high. The partition's spare flops are clocked by a leaf net of
+the clock tree, and the top's have their clocks tied low, because on the
+tree's leaves they slowed 47 clock pins past the 150 ps limit.
 
-An ECO with spare cells goes this way:
+A spare is marked ``used`` when an input other than ``CLK`` is on a net that
+no spare tie drives, or when an output is connected. Every pin of a used
+spare has its row, and the summary names each used spare with its input and
+output nets. A used spare may keep inputs on its ties (a used flop keeps
+``SCD`` and ``SCE`` low). The spare share and reach in the summary count
+only the unused spares, and the used ones count as logic in the share. The hand-off stops with an error when a spare has an
+input on a signal net but its output reaches no input pin or output port,
+or when a spare drives a net with every input on its ties.
 
-1. Choose the nearest cluster with the cells needed from the map.
-2. Write the ECO as a script on the final database of that level, so that
-   the frozen RTL and scripts still rebuild it, and keep any RTL change as a
-   patch beside it.
-3. Disconnect each used input from its tie net and connect it to the net
-   it needs. Connect a top spare flop's ``CLK`` to a leaf net of
-   ``core_clk``. A used spare flop joins no scan chain.
-4. Route the changed nets incrementally, extract again and run sign-off
-   with the ECO's own configuration (the same limits and a frozen table).
-5. Run ``make handoff`` on the new layouts.
+An ECO with spare cells goes this way. Release 1.2's change (ECO record)
+was made so, and corrected the earlier form of these steps where it showed
+them wrong.
+
+1. Keep the frozen RTL and scripts as they are, so that make still rebuilds
+   the released database, and put the RTL and bench changes in patches in
+   ``eco/``, which the build applies to a copy. Synthesize the copy for the
+   equivalence proof of the rewired netlist.
+2. Write the ECO as a script on the level's final database. Find the nets to
+   tap by query and check each one's driver before anything changes, since
+   synthesis named them. Take each gate from the nearest cluster whose
+   needed gates are all free, and each flop from the nearest free spare, as
+   a top cluster holds one flop.
+3. Clear a used spare's dont_touch, disconnect each used input from its tie
+   net and connect it to the net it needs. A flop's ``RESET_B`` leaves its
+   tie for a reset net of its domain, or equivalence fails on the resets.
+4. Connect a spare flop's ``CLK`` to a leaf net of its own domain's tree
+   (``smp_clk`` or ``core_clk``) that stays within the fanout limit of 8. Put
+   flops with short paths between them on one leaf: two synchronizer stages
+   on two leaves missed hold by 0.037 ns. Four far sinks on one leaf took its
+   clock slew to 160 ps against 150, so two a leaf served.
+5. A used spare flop joins no scan chain. Hold any event that it drives off
+   in test mode, so that capture sees the rest of the chip as before, and
+   list it with its reason among the flops left off the chains.
+6. Route only the nets whose pins changed. The router moves other nets'
+   wires to make room, whatever their dont_touch, so hold every other net as
+   special wiring of its own shapes while the changed nets route, and give
+   it its wire back after. Where a held wire covers a used pin, let that net
+   go and route it with the rest.
+7. Extract again and run sign-off with the ECO's own configuration: the same
+   limits, a frozen table that keeps at least the base layers and excepts
+   the used spare flops as new clock sinks, and goals of no cell added,
+   removed or moved and the nets rerouted.
+8. Run ``make handoff`` on the new layouts, with ``HANDOFF_CHIP``,
+   ``HANDOFF_CHIP_SIGNOFF`` and ``HANDOFF_CHIP_KEY`` set to the ECO's
+   folders as under Hand-off views.
 
 Tie cells stay in place when their last load goes, since a tie cell with no
 load is harmless.
