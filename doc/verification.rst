@@ -1367,6 +1367,28 @@ on their units, and ``make eq-mutants-faults`` shows that each proof fails
 on a change of the same line that reaches the outputs (see Mutants). Both
 take under 20 s and are not part of CI, since they concern a fixed draw.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the chip by a metal-only ECO on release 1.1's routed top
+(ECO record), so its checks run on a patched copy of the RTL, bench and model
+in the build folder, and the released files stay as they are:
+
+- The patched ``bist`` run loses three descriptors while BIST holds the
+  queues and reads ``QUEUE_OVERFLOWS`` after each loss and at the end. It
+  fails on the released RTL, and the released bench fails on the patched
+  RTL. CI runs the patched bench and its coverage on the patched RTL; the
+  mutants of the patched RTL are drawn in the ECO's whole run.
+- Sign-off's ``equiv`` and ``rtl`` checks and ``make eq-eco`` prove the
+  rewired netlist equal to the patched RTL, with ``test_mode`` free, so the
+  spare-cell logic is proved gate by gate.
+- The gate-level scan, BIST and reset checks run on the ECO's netlist, and
+  the scan check holds its five used spare flops to their own rows in
+  ``eco/unchained_chip.txt``.
+- Not run: a scan capture simulation (design review, E1), a reset of the
+  sample domain with a loss in flight (E2), and the counter's saturation
+  through this event.
+
 Readings and limits of the specification
 ----------------------------------------
 

@@ -346,6 +346,26 @@ def check_decap(check, design):
                f"({core[0] + lowest[0] * DECAP_STEP_UM:.0f}, {core[1] + lowest[1] * DECAP_STEP_UM:.0f}) um")
 
 
+def used_spares(path):
+    """Spare cells of a DEF that an ECO has wired in: a pin other than CLK on a net that no spare tie drives."""
+    used = set()
+    with open(path) as text:
+        body = text.read()
+    start = re.search(r"^NETS\s+\d+\s*;", body, re.M)
+    if not start:
+        return used
+    end = body.find("\nEND NETS", start.end())
+    if end < 0:
+        raise CheckError(f"{path}: NETS has no end")
+    for statement in body[start.end():end].split(";"):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        spares = [(inst, pin) for inst, pin in pins if inst.startswith(SPARE_PREFIX)]
+        if any(spare_cluster(inst)[1] for inst, _ in spares):
+            continue
+        used.update(inst for inst, pin in spares if pin != "CLK")
+    return used
+
+
 def check_spares(check, design, used=()):
     # Spares that an ECO has taken count as logic.
     clusters = defaultdict(list)
@@ -532,7 +552,7 @@ def main():
                 check_channels(check, design, args.partition_master)
             check_final_utilization(check, design)
             check_decap(check, design)
-            check_spares(check, design)
+            check_spares(check, design, used_spares(args.final))
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         check.item("layout check", False, f"could not run: {error}")
     verdict = f"{'PASS' if check.failures == 0 else 'FAIL'}: {check.failures} layout targets missed or not measured"

@@ -188,6 +188,41 @@ def test_top_passes(tmp_path):
     assert line_of(output, "channel u_part0 east to u_part1").startswith("PASS")
 
 
+def with_nets(path, nets):
+    """Adds a NETS section of (name, [(instance, pin), ...]) to a DEF written by write_def."""
+    lines = [f"NETS {len(nets)} ;"]
+    for name, pins in nets:
+        lines.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;")
+    lines.append("END NETS")
+    text = path.read_text().replace("END DESIGN", "\n".join(lines) + "\nEND DESIGN")
+    path.write_text(text)
+
+
+def test_spare_taken_by_an_eco(tmp_path):
+    # The only spare of the west cluster drives logic, so the west cells lose their cluster.
+    block = tmp_path / "blk.lef"
+    block.write_text(BLOCK_LEF)
+    final = write_def(tmp_path / "top.def", (0, 0, 330, 180), (20, 20, 310, 160), top_cells())
+    with_nets(final, [("tied", [("spare_1_tie1", "L_LO"), ("spare_2_0_inv_2", "A")]),
+                      ("rewired", [("u_top_0", "Y"), ("spare_1_0_inv_2", "A")])])
+    code, output = run("top", "--def", final, "--partition-master", "blk", "--report", tmp_path / "report.txt",
+                       *lefs(block))
+    assert code == 1
+    assert "1 used ones counted as logic" in line_of(output, "spare share")
+    assert line_of(output, "spare reach").startswith("FAIL")
+
+
+def test_spare_on_its_tie_stays_free(tmp_path):
+    block = tmp_path / "blk.lef"
+    block.write_text(BLOCK_LEF)
+    final = write_def(tmp_path / "top.def", (0, 0, 330, 180), (20, 20, 310, 160), top_cells())
+    with_nets(final, [("tied", [("spare_1_tie1", "L_LO"), ("spare_1_0_inv_2", "A")])])
+    code, output = run("top", "--def", final, "--partition-master", "blk", "--report", tmp_path / "report.txt",
+                       *lefs(block))
+    assert code == 0, output
+    assert "used" not in line_of(output, "spare share")
+
+
 def test_channel_widened(tmp_path):
     code, output = check_top(tmp_path, top_cells(shift=10))
     assert code == 1
