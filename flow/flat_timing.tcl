@@ -134,9 +134,15 @@ foreach side {max min} {
 }
 
 # ANNOTATION
-# A driver on no net, such as a spare cell's output, needs no parasitics. A pad net, which joins a port to its
-# pad and bond pad by abutment, has no wire, and sign-off's extraction leaves it out, so its pins alone load it.
-# Any other driver without parasitics would be timed as if it had no wire.
+# A driver on no net, such as a spare cell's output, needs no parasitics, and nor does one on a net with no load,
+# such as a spare tie whose last input an ECO took. A pad net, which joins a port to its pad and bond pad by
+# abutment, has no wire, and sign-off's extraction leaves it out, so its pins alone load it. Any other driver
+# without parasitics would be timed as if it had no wire.
+proc loadless {net} {
+    expr {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
 proc pad_net {net} {
     if {![llength [get_ports -quiet -of_objects $net]]} {
         return 0
@@ -158,6 +164,7 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 puts "\n-- parasitics"
 set wired {}
 set pads {}
+set unloaded {}
 set listing 0
 foreach line [split $annotation \n] {
     if {[string match "Found *" $line]} {
@@ -176,11 +183,14 @@ foreach line [split $annotation \n] {
     set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
     if {$driver ne "" && $net ne "" && [pad_net $net]} {
         lappend pads $name
+    } elseif {$driver ne "" && $net ne "" && [loadless $net]} {
+        lappend unloaded $name
     } elseif {$driver eq "" || $net ne ""} {
         lappend wired $name
     }
 }
 puts "pad nets without parasitics: [llength $pads]"
+puts "drivers on a net without load: [llength $unloaded] [lrange $unloaded 0 9]"
 puts "unannotated drivers on a net: [llength $wired] [lrange $wired 0 9]"
 puts "\n== end $mode $corner"
 sta::redirect_file_end
