@@ -81,7 +81,7 @@ Views
 -----
 
 ``make handoff`` collected 32 views (614 MB) into ``build/handoff/`` and
-wrote the reports. Its check passed all 71 items, and the reports note the
+wrote the reports. Its check passed all 62 items, and the reports note the
 partition's listed decap windows as their one missed target. ``make
 handoff-gate`` then ran the scan, BIST and reset checks on the hand-off's
 netlists (partition 12, 8, 8 and 8 checks, chip 24, 8, 18 and 18, all

@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing and Chip mutants, whose mutant check has no row here since it builds no layout. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1 and the ECO of release 1.2. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -267,4 +267,71 @@ last stage reached.
      - +0.100, sign-off
      - 71 gcell edges within their free tracks
      - 0 router, deck clean; poly density 18.29%
+     - 287,401
+   * - chip, release 1.1, make signoff from a clean checkout with the lock
+       compared
+     - 7b63e9d (layouts of 81252da)
+     - filled, merged GDS, SIGNOFF OPEN (mutants), not signed off
+     - +1.462, sign-off
+     - 0
+     - +0.100, sign-off
+     - 71 gcell edges within their free tracks
+     - 0 router, deck clean; poly density 18.29%
+     - 287,401
+   * - chip ECO of release 1.2, trial with every net free to move
+     - trial before 72b99b1
+     - incremental detailed route
+     - not timed
+     -
+     -
+     - incremental
+     - 0 router, but 48 nets rerouted for 39 changed
+     - 287,401
+   * - chip ECO trial, unchanged nets held as special wiring
+     - trial before 72b99b1
+     - stopped in detailed route
+     -
+     -
+     -
+     - incremental
+     - 5 router violations at two used spare pins
+     - 287,401
+   * - chip ECO trial, synchronizer stages on two clock leaves
+     - trial before 72b99b1
+     - routed, sign-off slack only
+     - +1.461, sign-off
+     - 0
+     - -0.037, sign-off (``spare_60_0`` to ``spare_59_0``)
+     - incremental
+     - 0 router
+     - 287,401
+   * - chip ECO trial, four core flops on one clock leaf
+     - trial before 72b99b1
+     - routed, sign-off clocks only
+     - met
+     - 0
+     - met
+     - incremental
+     - 0 router; clock slew 160 ps against 150
+     - 287,401
+   * - chip ECO, two flops a leaf, whole run on the release 1.1 build
+     - 72b99b1
+     - filled, merged GDS, SIGNOFF FAIL (bench, coverage, gatesim on case
+       files written again during the run; mutants open)
+     - +1.461, sign-off
+     - 0
+     - +0.093, sign-off
+     - incremental
+     - 0 router, deck clean; 44 nets rerouted, no cell added, moved or
+       removed
+     - 287,401
+   * - chip ECO of release 1.2, make signoff from a clean checkout
+     - 21cec91
+     - filled, merged GDS, SIGNOFF OPEN (mutants), not signed off
+     - +1.461, sign-off
+     - 0
+     - +0.093, sign-off
+     - incremental
+     - 0 router, deck clean; 44 nets rerouted, no cell added, moved or
+       removed
      - 287,401

@@ -13,6 +13,20 @@ brx_chip,setup_slack_ns,1.46204
 brx_chip,synth_cells,9991
 brx_chip,timed_endpoints,27265
 brx_chip,wire_length_um,1.5056e+06
+brx_chip_eco,bench_channel_ksym_s,5120
+brx_chip_eco,cell_area_um2,287401
+brx_chip_eco,core_area_um2,3.80216e+06
+brx_chip_eco,die_area_um2,6.99319e+06
+brx_chip_eco,excepted_endpoints,8222
+brx_chip_eco,exceptions,20
+brx_chip_eco,hold_slack_ns,0.092925
+brx_chip_eco,max_delays_ns,10.769
+brx_chip_eco,period_ns,7.692
+brx_chip_eco,power_mw,130.053
+brx_chip_eco,setup_slack_ns,1.46094
+brx_chip_eco,synth_cells,9970
+brx_chip_eco,timed_endpoints,27295
+brx_chip_eco,wire_length_um,1.50776e+06
 brx_demod,bench_channel_ksym_s,5120
 brx_demod,cell_area_um2,478269
 brx_demod,core_area_um2,775622
