@@ -17,31 +17,38 @@ row mirrored, about the 257.04 um spine with its three SRAMs, and 79 pads.
 The routed partition is in `runs/brx_demod_routed.png`.
 
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
-which the project needs; only SIGNOFF PASS is signed off. The figures below
-come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-7b63e9d with the locked files beside it, the release 1.1 run, whose layouts
-are those of commit 81252da: the floorplan that keeps the deck's recommended
-25 um from each bond pad to the seal ring within 7 mm2, with every core supply
-pad strapped to the core ring (record `runs/floorplan_pad_spacing.rst`):
+which the project needs; only SIGNOFF PASS is signed off. The current
+release is 1.2: release 1.1's layouts, with one change made as a metal-only
+ECO on the routed top, which counts in `QUEUE_OVERFLOWS` the descriptors
+lost at the full crossing FIFO while BIST holds the queues (record
+`runs/eco_descriptor_count.rst`). The figures below come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 21cec91 with the locked
+files beside it (record `runs/release_1.2.rst`):
 
-- `brx_demod`: **SIGNOFF PASS** (29 checks passed, and 30 with `--release`).
-- `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
+- `brx_demod`: **SIGNOFF PASS** (29 checks passed, and 30 with `--release`
+  at release 1.1).
+- `brx_chip_eco`, the chip's top of release 1.2: **not signed off**, SIGNOFF
+  OPEN. Every check passes, drc and the frozen comparison with release 1.1
   included, but the chip's mutants (24 of 30 caught), a row of
-  `signoff/pending` whose reason starts with `tool:`.
+  `signoff/pending` whose reason starts with `tool:`, as for release 1.1's
+  `brx_chip`.
 
 Releases are named by the commit of their record, since no tag travels with
-a clone of main. Release 1.1 (commit 69180fe, record `runs/release_1.1.rst`)
-is the design above, with `rtl/` locked as released. Release 1.0 (commit
-1708230, record `runs/release_1.0.rst`) is the earlier 3388 x 2063 um die,
-whose bond pads kept only the deck's 7.5 um rule.
+a clone of main. Release 1.2 is commit 0456f1f (record
+`runs/release_1.2.rst`). Release 1.1 (commit 69180fe, record
+`runs/release_1.1.rst`) is the 7 mm2 die with the deck's recommended 25 um
+from each bond pad to the seal ring, with `rtl/` locked as released, and its
+patches for 1.2 in `eco/`. Release 1.0 (commit 1708230, record
+`runs/release_1.0.rst`) is the earlier 3388 x 2063 um die, whose bond pads
+kept only the deck's 7.5 um rule.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's checks of
-`make signoff` on a clean checkout of commit 7b63e9d (release 1.1; RTL frozen
-at 797bf43, layout flow of f41dfde, layouts equal to those of 81252da),
-recorded in `runs/signoff.csv`, unless the last column names another
-source.
+`make signoff` on a clean checkout of commit 21cec91 (release 1.2: RTL
+frozen at 797bf43 with the patches in `eco/`, layouts of release 1.1 with the
+ECO), recorded in `runs/signoff.csv`, unless the last column names another
+source. Release 1.1's own figures are in its record.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -54,20 +61,21 @@ source.
 | partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Floorplan |
 | partition utilization at start | 64% | 83.9% (97.5% of the rows at the end) | layout check, listed |
 | channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check |
-| setup, hold (slow, fast) | >= 0 | partition +0.189 ns, +0.108 ns; chip +1.462 ns, +0.100 ns | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.189 ns, hold +0.036 ns (the `scan_in[3]` pad into a partition flop's scan data pin) | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| setup, hold (slow, fast) | >= 0 | partition +0.189 ns, +0.108 ns; chip +1.461 ns, +0.093 ns | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.189 ns, hold +0.036 ns (the `scan_in[3]` pad into a partition flop's scan data pin) | `make eco-flat-timing` on both levels' sign-off netlists and SPEF, commit 324add3 on the same build |
 | static IR drop | 0.6% partition, 1.0% top | partition 0.027%, top 0.426%; 0.565% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
 | decap | 4% of cells, in every 100 um square | partition 4.81%, no window without decap, 764 of 5,269 under 4% (lowest 2.61%, listed); top 10.86%, none under 4% (lowest 5.31%) | layout check |
-| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.97%, 98 um | layout check |
+| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.86% free after the ECO took 16, 122 um | layout check |
 | DRC, LVS, antennas | clean | clean; global poly density 18.29% | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
-| equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
+| metal-only ECO (release 1.2) | no cell added, removed or moved; base layers kept | 0, 0, 0; base layers, placement and clock tree kept; 44 nets rerouted (42 changed, 2 over used pins) | sign-off frozen and goals |
+| equivalence of the last netlists | proved | both levels equivalent, the ECO's top against the patched RTL | sign-off equiv, `make eq-demod eq-eco` |
 
 ## Status
 
 Closed:
 - specification, interface, design review (R1 to R17, S1 to S7, F1 to F5,
-  G1 to G3) and verification plan in `doc/`
+  G1 to G3, E1 to E3) and verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
   testbench, unit tests, and gate-level scan, BIST and reset checks on the
   final netlists
@@ -77,9 +85,14 @@ Closed:
 - the hand-off (`make handoff`, every item passing) and the integration notes
 - every core supply pad strapped to the core ring, the north ones by
   TopMetal2 straps across the 4 um gap (design review, G1)
+- releases 1.1 and 1.2 recorded from clean checkouts, the RTL locked as
+  released, and release 1.2's change made as a metal-only ECO of 16 spare
+  cells on release 1.1's routed top (`flow/eco/`, patches in `eco/`, sign-off
+  configuration `signoff/brx_chip_eco.toml` with its frozen table)
 
 Open (`signoff/pending`, each row with its figure and cause):
-- The chip's mutants, 24 of 30 (80%) against 26: two survivors are proved
+- The chip's mutants, 24 of 30 (80%) against 26, at release 1.1 and in the
+  ECO's run of release 1.2, with the same six survivors: two are proved
   equal to the RTL on their units, where sign-off's own proof does not end at
   the chip's size (tried again with sign-off 1.6d at commits 8551931 and
   32eb863, and with `patience = 10` at 02f170f, same result); four act only on order the interface leaves free, on internal
@@ -90,6 +103,9 @@ Open (`signoff/pending`, each row with its figure and cause):
 - The router's timing gate at the top: `out_clk` unconstrained (it carries
   the forwarded clock) and 97 spare flops unclocked (their clocks are tied
   low until an ECO uses one).
+- Not run for release 1.2: a scan capture simulation of the ECO's netlist,
+  a reset of the sample domain with a loss in flight, and the counter's
+  saturation through the new event.
 
 ## Using it
 
@@ -104,34 +120,38 @@ every tool on the path, is
     make ci
 
 It runs the model's tests, the unit testbenches of both levels, the layout,
-flat timing and hand-off checks' own cases,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-flow of both levels through detailed routing, the routed-timing and router
-gate against `signoff/pending` on extracted wires, `signoff run --early` on
-each placed DEF, the floorplan and scan checks of both levels, and the
-equivalence proofs of both last netlists. It took 20 minutes on a clean
-checkout of commit 382e889.
+flat timing, hand-off and unchained-flop checks' own cases,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels and
+`--only lock,design,bench,coverage` on the ECO's patched RTL, the flow of
+both levels through detailed routing and the ECO on the top, the
+routed-timing and router gate against `signoff/pending` on extracted wires,
+`signoff run --early` on each placed DEF, the floorplan and scan checks of
+both levels, and the equivalence proofs of both last netlists and of the
+ECO's. It took 20 minutes on a clean checkout of commit 7e770c7.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-whole sign-off of each with the project's own checks: the floorplan checks,
-`make demod-check-layout` and `make chip-check-layout` (utilization, channel,
-decap, spare cells and the IR-drop split), `make flat-timing` on both
+`make signoff` rebuilds release 1.1's levels from a clean checkout to GDS,
+applies the ECO of release 1.2 and runs the whole sign-off of the partition
+and of the ECO's top with the project's own checks: the floorplan checks,
+`make demod-check-layout` and `make eco-check-layout` (utilization, channel,
+decap, spare cells and the IR-drop split), `make eco-flat-timing` on both
 levels' sign-off netlists and SPEF, the gate-level scan, BIST and reset
-simulations (`make gate-demod gate-chip`) and the equivalence proofs.
-`SIGNOFF_FLAGS=--record` records the whole runs' figures. It fails while
-any listed miss stands.
+simulations on the final netlists and the equivalence proofs. `make
+signoff-chip` signs off release 1.1's top alone. `SIGNOFF_FLAGS=--record`
+records the whole runs' figures. It fails while any listed miss stands.
 
 ## Hand-off
 
 `make handoff` gathers the views that sign-off judged into `build/handoff/`
 (filled GDS, LVS netlists, LEF, Liberty per corner, netlists, SPEF,
-constraints and stitch reports), writes the spare-cell maps and the IR and
-decap reports, and fails on any view that differs from what sign-off or the
-chip flow read. `make handoff-gate` runs the scan, BIST and reset
-simulations and their fault runs on those netlists. `doc/integration.rst` is
-written for board and integration work; `runs/handoff.rst` records the
-hand-off of release 1.0 and `runs/floorplan_pad_spacing.rst` those of
-commits 54e2c24 and 81252da.
+constraints and stitch reports), writes the spare-cell maps, with the spares
+that the ECO used marked, and the IR and decap reports, and fails on any view
+that differs from what sign-off or the chip flow read. It takes release
+1.2's top; `doc/integration.rst` gives the variables for release 1.1's. `make
+handoff-gate` runs the scan, BIST and reset simulations and their fault runs
+on those netlists. `doc/integration.rst` is written for board and
+integration work; the release records hold the hand-offs of releases 1.0,
+1.1 and 1.2, and `runs/floorplan_pad_spacing.rst` those of commits 54e2c24
+and 81252da.
 
 ## Documents
 
