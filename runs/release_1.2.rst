@@ -25,11 +25,11 @@ synthesized that copy, ran the ECO stage on release 1.1's final top, and ran
 the whole sign-off of the partition and of the ECO's top with the project's
 own checks, in 50 minutes. It exited 2: the partition's layout check missed
 its two listed targets, and flat timing failed on six spare tie cells whose
-nets the ECO had left with no load, and hence no wire and no parasitics. We
-taught flat timing that such a driver needs no parasitics (commit 324add3,
-no flow input changed) and ran it again on the same build, with a SPEF copy
-missing one loaded net to see it still fail. Then, at commit 324add3 on the
-same build::
+nets the ECO had left with no load, and hence no wire and no parasitics.
+Commit 324add3 lets flat timing pass such a driver, as one on no net, and
+changes no flow input. We ran it again on the same build, and once on a SPEF
+copy missing one loaded net, where it still failed. Then, at commit 324add3
+on the same build::
 
     make eco-flat-timing
     make demod-spef
