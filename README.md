@@ -127,7 +127,7 @@ both levels through detailed routing and the ECO on the top, the
 routed-timing and router gate against `signoff/pending` on extracted wires,
 `signoff run --early` on each placed DEF, the floorplan and scan checks of
 both levels, and the equivalence proofs of both last netlists and of the
-ECO's. It took 20 minutes on a clean checkout of commit 7e770c7.
+ECO's. It took 18 minutes on a clean checkout of commit cb77f9e.
 
 `make signoff` rebuilds release 1.1's levels from a clean checkout to GDS,
 applies the ECO of release 1.2 and runs the whole sign-off of the partition
