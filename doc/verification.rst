@@ -1120,7 +1120,10 @@ were chosen.
        a row of the level's list, ``tests/gate/unchained_demod.txt`` or
        ``tests/gate/unchained_chip.txt`` unless ``GATE_DEMOD_UNCHAINED`` or
        ``GATE_CHIP_UNCHAINED`` names another, and each row gives its reason
-       and must match at least one such flop and no chained one.
+       and must match at least one such flop and no chained one. A row of
+       spares with a wildcard covers only idle spares, whose data input is on
+       a tie cell's net, so a spare that an ECO wired in needs a row of its
+       own.
    * - ``gate-bist-demod``, ``gate-bist-chip``
      - netlist
      - After a 200 ns reset, ``bist_start`` (partition) or ``bist_en``

@@ -209,6 +209,7 @@ Checks of the ECO
 
 Not checked: a scan capture simulation of the ECO's netlist (design review,
 E1), a reset of the sample domain with a loss in flight (E2), and the
-counter's saturation through this event. The scan check counts unchained
-flops by name, so a used spare that a list leaves under the unused spares'
-row would pass it: the ECO names its five one by one.
+counter's saturation through this event. The scan check lets a row of
+spares with a wildcard cover only idle spares, whose data input is on a tie
+cell's net, so release 1.1's list fails on the ECO's netlist with the five
+used flops named as wired, and the ECO's own list names them one by one.

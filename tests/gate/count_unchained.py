@@ -54,6 +54,7 @@ def read_netlist(path):
 
     modules = []
     instances = []
+    connections = {}
     names = set()
     for words in statements:
         head = words[0]
@@ -68,11 +69,32 @@ def read_netlist(path):
                 raise ListError(f"{path}: instance {name} appears twice")
             names.add(name)
             instances.append((head, name))
+            connections[name] = pin_nets(words[3:-1])
         else:
             raise ListError(f"{path}: unparsed statement: {' '.join(words[:6])}")
     if len(modules) != 1:
         raise ListError(f"{path}: holds {len(modules)} modules, not one")
-    return modules[0], instances
+    return modules[0], instances, connections
+
+
+def pin_nets(words):
+    """Pin to net text of named connections such as .D(net), .Q(\\a[0] )."""
+    nets = {}
+    position = 0
+    while position < len(words):
+        if words[position] == "." and position + 2 < len(words) and words[position + 2] == "(":
+            depth = 0
+            end = position + 2
+            while end < len(words):
+                depth += {"(": 1, ")": -1}.get(words[end], 0)
+                if depth == 0:
+                    break
+                end += 1
+            nets[words[position + 1]] = " ".join(words[position + 3:end])
+            position = end + 1
+        else:
+            position += 1
+    return nets
 
 
 def balanced(words):
@@ -135,7 +157,8 @@ def read_list(path):
             raise ListError(f"{path}:{number}: pattern {fields[0]} {error}")
         if any(row["pattern"] == fields[0] for row in rows):
             raise ListError(f"{path}:{number}: pattern {fields[0]} is listed twice")
-        rows.append({"pattern": fields[0], "regex": regex, "count": 0})
+        spares = fields[0].startswith("spare_") and any(char in fields[0] for char in "*?[")
+        rows.append({"pattern": fields[0], "regex": regex, "count": 0, "spares": spares})
     return rows
 
 
@@ -164,7 +187,7 @@ def main(argv=None):
 
     try:
         rows = read_list(args.unchained)
-        module, instances = read_netlist(args.netlist)
+        module, instances, connections = read_netlist(args.netlist)
         chained = chained_flops(args.partition_chains, args.top_chains)
     except (ListError, OSError) as error:
         print(f"unchained: {error}")
@@ -201,15 +224,21 @@ def main(argv=None):
         errors += 1
 
     # UNCHAINED FLOPS
-    # Each flop is counted under the first row that it matches, so named flops go above a broader row.
+    # Each flop is counted under the first row that it matches, so named flops go above a broader row. A row of
+    # spares with a wildcard covers only idle spares, whose data input is on a tie cell's net, so that a spare that
+    # an ECO has wired in must be named on a row of its own.
+    ties = {net for master, name in instances if master.startswith("sg13g2_tie") for net in connections[name].values()}
     unlisted = []
+    taken = []
     unchained = [name for name in flops if name not in on_chain]
     for name in unchained:
         row = next((row for row in rows if row["regex"].fullmatch(name)), None)
-        if row:
-            row["count"] += 1
-        else:
+        if row is None:
             unlisted.append(f"{name} ({flops[name]})")
+        elif row["spares"] and connections[name].get("D") not in ties:
+            taken.append(f"{name} (D on {connections[name].get('D') or 'no net'}, row {row['pattern']})")
+        else:
+            row["count"] += 1
     print(f"unchained: {len(flops) - len(unchained)} of {len(flops)} flops on the chains")
     for row in rows:
         print(f"unchained: row {row['pattern']}: {row['count']}")
@@ -222,7 +251,11 @@ def main(argv=None):
         print(f"unchained: unchained flops that match no row of {args.unchained}: {len(unlisted)}")
         show("unlisted", unlisted)
         errors += 1
-    print(f"unchained flops: {len(unchained)} ({len(unchained) - len(unlisted)} listed)")
+    if taken:
+        print(f"unchained: wired spares under a row of idle spares in {args.unchained}: {len(taken)}")
+        show("wired", taken)
+        errors += 1
+    print(f"unchained flops: {len(unchained)} ({len(unchained) - len(unlisted) - len(taken)} listed)")
     return 1 if errors else 0
 
 

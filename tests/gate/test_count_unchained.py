@@ -74,8 +74,19 @@ def test_row_without_reason_fails(capsys):
 def test_named_row_below_broader_row_fails(capsys):
     status, out = run(capsys, CHIP, "unchained_chip_order.txt")
     assert status == 1
-    assert "unchained: row spare_*_sdfrbpq_1: 2\n" in out
+    assert "unchained: row spare_*_sdfrbpq_1: 1\n" in out
+    assert "  wired spare_1_0_sdfrbpq_1 (D on \\u_smp.sample[1], row spare_*_sdfrbpq_1)\n" in out
     assert "  stale spare_1_0_sdfrbpq_1\n" in out
+
+
+def test_wired_spare_under_the_idle_row_fails(capsys, tmp_path):
+    # The list of a release before the change, on the changed netlist.
+    (tmp_path / "list.txt").write_text("spare_*_sdfrbpq_1  Unused spare scan flop with its inputs tied off.\n")
+    status = count_unchained.main(CHIP + ["--unchained", str(tmp_path / "list.txt")])
+    out = capsys.readouterr().out
+    assert status == 1
+    assert "wired spares under a row of idle spares" in out
+    assert out.endswith("unchained flops: 2 (1 listed)\n")
 
 
 def test_report_flop_missing_from_netlist_fails(capsys, tmp_path):
