@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Runs one gate-level check in poppy, four-state, with the kit's cell models and no specify blocks.
-# Usage: tools/run_gate.sh scan|bist|reset demod|chip [netlist|rtl]
+# Usage: tools/run_gate.sh scan|bist|reset demod|chip [netlist|rtl], or tools/run_gate.sh capture chip
 # GATE_DEMOD_NETLIST, GATE_CHIP_NETLIST, GATE_DEMOD_CHAINS and GATE_CHIP_CHAINS name the inputs, GATE_RTL_DIR
 # replaces rtl/ and GATE_OUT moves the logs. GATE_DEMOD_UNCHAINED and GATE_CHIP_UNCHAINED name the lists of flops
-# allowed off the chains (tests/gate/unchained_demod.txt and unchained_chip.txt).
+# allowed off the chains (tests/gate/unchained_demod.txt and unchained_chip.txt). Capture takes its start from
+# GATE_CAPTURE_START (ones or random:SEED), its counts of drawn and event patterns from GATE_CAPTURE_PATTERNS and
+# GATE_CAPTURE_EVENTS and their seed from GATE_CAPTURE_SEED, and writes its unloaded bits to capture.txt beside its
+# log.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,7 +17,9 @@ case "$check/$level/$source" in
   scan/demod/netlist | scan/chip/netlist) ;;
   bist/demod/netlist | bist/chip/netlist | bist/demod/rtl | bist/chip/rtl) ;;
   reset/demod/netlist | reset/chip/netlist | reset/demod/rtl | reset/chip/rtl) ;;
-  *) echo "usage: tools/run_gate.sh scan|bist|reset demod|chip [netlist|rtl] (scan needs a netlist)"; exit 2 ;;
+  capture/chip/netlist) ;;
+  *) echo "usage: tools/run_gate.sh scan|bist|reset demod|chip [netlist|rtl], capture chip (scan and capture need a netlist)"
+     exit 2 ;;
 esac
 
 demod_netlist=${GATE_DEMOD_NETLIST:-build/demod/final/brx_demod.v}
@@ -71,6 +76,8 @@ else
 fi
 [ "$level" = chip ] && echo tests/gate/gate_bondpad.sv >> "$list"
 [ "$check" = scan ] && echo tests/gate/gate_scan_driver.sv >> "$list"
+shifts=
+[ "$check" = scan ] || [ "$check" = capture ] && shifts=1
 
 # FLOP PROBES
 # The scan testbenches read every chain flop's output by its name in the stitch reports.
@@ -92,6 +99,15 @@ if [ "$check" = scan ]; then
   fi
   echo "+incdir+$out" >> "$list"
 fi
+
+# The capture testbench reads the chain flops only at its load and capture edges, and also the flops off the chains.
+if [ "$check" = capture ]; then
+  need "$demod_chains" "$chip_chains"
+  python3 tests/gate/make_capture_probes.py --netlist "$chip_netlist" --partition-netlist "$demod_netlist" \
+    --partition-chains "$demod_chains" --top-chains "$chip_chains" --holds tests/gate/capture_event_holds.txt \
+    --dut u_chip --out "$out/capture_probes.svh" || fail "no flop probes"
+  echo "+incdir+$out" >> "$list"
+fi
 [ "$check" = bist ] && echo tests/gate/gate_bist_guard.sv >> "$list"
 echo "tests/gate/$top.sv" >> "$list"
 
@@ -99,7 +115,7 @@ echo "tests/gate/$top.sv" >> "$list"
 # The partition's stitch report gives each chain's length. The chip's gives the top's flops of each chain and the
 # partition chains that it crosses, whose lengths come from the partition's report.
 args=()
-if [ "$check" = scan ]; then
+if [ -n "$shifts" ]; then
   need "$demod_chains"
   mapfile -t demod_lengths < <(awk '/^chain [0-9]+ length [0-9]+ / { print $2, $4 }' "$demod_chains")
   [ "${#demod_lengths[@]}" -eq 4 ] || fail "$demod_chains lists ${#demod_lengths[@]} chains, not 4"
@@ -129,13 +145,28 @@ if [ "$check" = scan ]; then
   done
 fi
 
+# CAPTURE START
+# Every sequential cell starts from the simulator's -initreg, drawn from the seed by instance path, so that a flop
+# that stands in both netlists starts alike in both. The memories' start is the testbench's own.
+if [ "$check" = capture ]; then
+  capture_start=${GATE_CAPTURE_START:-random:1}
+  case "$capture_start" in
+    ones) args+=(-initreg 1 +start_ones) ;;
+    random:[0-9]*) args+=(-initreg "$capture_start" "+start_seed=${capture_start#random:}") ;;
+    *) fail "GATE_CAPTURE_START=$capture_start is neither ones nor random:SEED" ;;
+  esac
+  rm -f "$out/capture.txt"
+  args+=("+patterns=${GATE_CAPTURE_PATTERNS:-2}" "+event_patterns=${GATE_CAPTURE_EVENTS:-1}"
+    "+pattern_seed=${GATE_CAPTURE_SEED:-1}" "+capture_out=$out/capture.txt")
+fi
+
 # RUN
 start=$(date +%s)
 timeout "${GATE_TIMEOUT:-900}" poppy sim -f "$list" --top "$top" -nospecify --seed 1 --threads 2 --build-threads 2 \
   "${args[@]}" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E "^$top: (chain|done|data|scan_out|BIST enable)" "$log"
+grep -E "^$top: (chain|done|data|scan_out|BIST enable|start|QUEUE_OVERFLOWS|[0-9]+ patterns)" "$log"
 [ "$status" -eq 124 ] && fail "no end within ${GATE_TIMEOUT:-900} s (see $log)"
 summary=$(grep -E "^$top: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
 [ -n "$summary" ] || fail "no result line, exit $status (see $log)"

@@ -57,6 +57,31 @@ gate-faults:
 	GATE_DEMOD_NETLIST=$(GATE_DEMOD_NETLIST) GATE_DEMOD_CHAINS=$(GATE_DEMOD_CHAINS) \
 	GATE_CHIP_NETLIST=$(GATE_CHIP_NETLIST) GATE_CHIP_CHAINS=$(GATE_CHIP_CHAINS) tools/run_gate_faults.sh
 
+# SCAN CAPTURE
+# Release 1.2's top is captured against release 1.1's, whose chains it keeps, with the same partition netlist. Each
+# start runs both tops side by side with two simulator threads each. gate-capture-fault takes the test-mode hold-off
+# of the lost-descriptor event out of a copy and passes only if that copy unloads other bits.
+GATE_CAPTURE_NETLIST ?= build/eco/final/brx_chip.v
+GATE_CAPTURE_CHAINS ?= build/eco/reports/scan_chains.txt
+GATE_CAPTURE_REFERENCE ?= build/chip/final/brx_chip.v
+GATE_CAPTURE_REFERENCE_CHAINS ?= build/chip/reports/scan_chains.txt
+GATE_CAPTURE_STARTS ?= random:1 random:2 random:3 ones
+GATE_CAPTURE_PATTERNS ?= 2
+GATE_CAPTURE_EVENTS ?= 1
+GATE_CAPTURE_HOLDOFF ?= spare_58_0_nor2_2 B
+GATE_CAPTURE_RUN = GATE_DEMOD_NETLIST=$(GATE_DEMOD_NETLIST) GATE_DEMOD_CHAINS=$(GATE_DEMOD_CHAINS) \
+    GATE_CAPTURE_NETLIST=$(GATE_CAPTURE_NETLIST) GATE_CAPTURE_CHAINS=$(GATE_CAPTURE_CHAINS) \
+    GATE_CAPTURE_REFERENCE=$(GATE_CAPTURE_REFERENCE) GATE_CAPTURE_REFERENCE_CHAINS=$(GATE_CAPTURE_REFERENCE_CHAINS) \
+    GATE_CAPTURE_STARTS="$(GATE_CAPTURE_STARTS)" GATE_CAPTURE_PATTERNS=$(GATE_CAPTURE_PATTERNS) \
+    GATE_CAPTURE_EVENTS=$(GATE_CAPTURE_EVENTS) GATE_CAPTURE_HOLDOFF="$(GATE_CAPTURE_HOLDOFF)" tools/run_gate_capture.sh
+
+.PHONY: gate-capture gate-capture-fault
+gate-capture:
+	$(GATE_CAPTURE_RUN) compare
+
+gate-capture-fault:
+	$(GATE_CAPTURE_RUN) fault
+
 # EQUIVALENCE
 # Each level's last netlist is proved against its RTL from the stages that synthesis keeps. Scan is held off and
 # its outputs are taken off both sides.
