@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -299,8 +299,9 @@ none, and the test or run that covers it. Run names are those of the testbench
      - The event is held off while ``test_mode`` is high, by a spare NOR and
        inverter, so capture sees the counter as in release 1.1. The interface
        states it.
-     - chip ECO sign-off equiv and rtl with ``test_mode`` free; no capture
-       simulation is run
+     - chip ECO sign-off equiv and rtl with ``test_mode`` free; ``make
+       gate-capture``, which compares every unloaded bit with release 1.1's
+       top and fails on a copy without the hold-off (scan capture record)
    * - E2
      - The interface said that a loss not yet at the counter when a reset
        comes is not counted. A loss sampled 10 ns before ``smp_rst_n`` falls
@@ -311,7 +312,8 @@ none, and the test or run that covers it. Run names are those of the testbench
        synchronizer stage is still counted, and one that has not is lost with
        the reset.
      - not by the bench, whose resets can't be placed within that window;
-       a unit simulation of the crossing swept it
+       the unit test ``eco_reset_loss`` sweeps it and finds the fix one
+       register short (E4)
    * - E3
      - The interface gave the outcome of a loss and a queue overflow in one
        cycle, but ``bist_en`` rises only while no descriptor is queued and at
@@ -320,3 +322,15 @@ none, and the test or run that covers it. Run names are those of the testbench
      - The interface says that under its rules a loss meets no other event on
        the counter, and that such a pair would count once.
      - none needed
+   * - E4
+     - The unit test of E2 places a loss at each ``smp_clk`` cycle around the
+       fall of ``smp_rst_n``, at 64 ``core_clk`` phases. A loss whose toggle
+       is in the first synchronizer stage alone at the fall is not counted,
+       in 52 of 1,152 cases. ``smp_alive`` falls at the ``core_clk`` edge at
+       which that change reaches ``seen``, which gates its event off, so E2's
+       fix holds from the second stage on.
+     - low
+     - None in release 1.2, whose RTL is released. The interface states the
+       rule of E2 and notes that release 1.2 counts such a loss only from the
+       second stage. The test stays as a listed miss.
+     - ``eco_reset_loss`` (unit checks record)

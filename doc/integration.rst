@@ -30,6 +30,12 @@ pointed at another build folder. Release 1.1's top is handed off with::
 
     make handoff HANDOFF_CHIP=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/brx_chip HANDOFF_CHIP_KEY=build/chip
 
+``make handoff-gate`` runs the gate-level checks on the hand-off's
+netlists. Its scan capture check compares the hand-off's top with release
+1.1's top from the build folder, which the hand-off does not hold. For
+release 1.1's own hand-off, which has no ECO to compare, give
+``HANDOFF_CAPTURE=`` empty, and the target says that it left capture out.
+
 ``HANDOFF_CHIP_KEY`` is the top's folder as its sign-off configuration names
 it, because the report keys its inputs by those paths. The ECO reuses the
 partition views of release 1.1's top flow, so the MD5 stamps of those views

@@ -396,7 +396,10 @@ counter stays, as for every counter. A write takes effect within 40
 
 A loss whose toggle has reached the first synchronizer stage when ``smp_rst_n``
 falls is still counted, because ``smp_alive`` falls one register later than the
-toggle's change is seen, and one that has not is lost with the reset. A core
+toggle's change is seen, and one that has not is lost with the reset. Release
+1.2 misses this rule by one register: a loss whose toggle is in the first stage
+alone at the fall is lost too, and only one that has reached the second stage
+is counted (design review, E4). A core
 reset clears the counter itself. While ``core_rst_n`` is low the FIFO accepts
 nothing, so descriptors that arrive then are not counted, as before. The
 lost-descriptor flops are not on the scan chains, and their event is held off

@@ -1163,8 +1163,8 @@ its order is the report's, with each partition chain's flops taken from the
 partition's report and reached through the partition's instance. The chip's final folder holds the routed netlist with its
 scan chains. ``make handoff-gate`` runs every check and the fault run on the
 netlists and stitch reports of the hand-off folder. The SPI clock stands
-still in the reset check, and scan capture (``scan_en`` low) is not
-simulated.
+still in the reset check. Scan capture (``scan_en`` low) is simulated only
+for the ECO of release 1.2, as below.
 
 The BIST time is checked against 700 us because the specification gives no
 figure (see the readings below). The RTL reset check inherits the RTL's
@@ -1388,9 +1388,37 @@ in the build folder, and the released files stay as they are:
 - The gate-level scan, BIST and reset checks run on the ECO's netlist, and
   the scan check holds its five used spare flops to their own rows in
   ``eco/unchained_chip.txt``.
-- Not run: a scan capture simulation (design review, E1), a reset of the
-  sample domain with a loss in flight (E2), and the counter's saturation
-  through this event.
+- Two unit testbenches in ``tests/unit/chip/eco/`` run on the patched copy
+  that ``make eco-src`` writes, from ``tools/run_unit_eco.sh`` in ``make
+  ci-unit``. ``eco_reset_loss`` fills the descriptor crossing FIFO and places
+  a lost descriptor at each ``smp_clk`` cycle from five before to three after
+  the one in which ``smp_rst_n`` falls, with ``core_clk`` at 64 phases 0.120 ns
+  apart and the toggle low and high, and checks each count against the
+  interface's rule. It misses 52 of 1,152 cases (design review, E4), which
+  ``signoff/pending`` lists, and the runner fails on any other count.
+  ``eco_loss_saturation`` forces the two inputs of the patched OR in the whole
+  top and reads ``QUEUE_OVERFLOWS`` over SPI while losses alone, losses
+  alternating with queue overflows and both in one cycle take it to 0xFFFF and
+  beyond, and again after a clearing write, with a model of the counter
+  checked in every cycle. It passes. With ``--faults`` the runner runs each on
+  a copy with one edit that must make it miss (unit checks record).
+- ``make gate-capture`` loads the same patterns into release 1.2's top and
+  release 1.1's, each with its four partitions, gives each pattern one
+  capture edge with ``scan_en`` low, and fails on any unloaded bit that
+  differs or is unknown (scan capture record). Both tops start every flop
+  from the same two-state values, three drawn starts and all ones, and the
+  testbench fills every SRAM word and read register, so no unloaded bit is
+  left unknown. Each start loads a drawn pattern, its complement and an event
+  pattern, which keeps the lost-descriptor toggle flipping over the last
+  eight shift edges and holds a write of ``QUEUE_OVERFLOWS`` in the command
+  register, since test mode opens the counter's clock gate and only a clear
+  takes the count input into bit 0. ``make gate-capture-fault`` ties the
+  hold-off gate's test-mode input low in a copy of the ECO's netlist and
+  passes only if that copy unloads other bits, which it does in bit 0 of
+  ``QUEUE_OVERFLOWS``. Both run in ``make eco-gate``, and so in ``make
+  signoff``, and in ``make handoff-gate``, and together take about 7
+  minutes. The testbench names cells of these netlists, so a new synthesis
+  or ECO fails it at elaboration until the names are updated.
 
 Readings and limits of the specification
 ----------------------------------------

@@ -91,10 +91,13 @@ eco-spef: $(foreach c,slow typ fast,$(ECO_FINAL)/brx_chip_$(c).spef)
 # SIGN-OFF
 # Release 1.1's levels are built first, then the ECO, its whole sign-off run and the project's own checks on its
 # layout: the routed floorplan, layout targets and IR split, flat timing, the gate-level checks on its netlist with
-# the patched RTL beside it, and equivalence with the patched RTL.
+# the patched RTL beside it, scan capture against release 1.1's top, and equivalence with the patched RTL.
 ECO_SIGNOFF = build/signoff/brx_chip_eco
 ECO_GATE = GATE_CHIP_NETLIST=$(ECO_FINAL)/brx_chip.v GATE_CHIP_CHAINS=$(ECO)/reports/scan_chains.txt \
     GATE_CHIP_UNCHAINED=eco/unchained_chip.txt GATE_RTL_DIR=$(ECO_SRC)/rtl GATE_OUT=$(ECO)/gate
+ECO_CAPTURE = GATE_CAPTURE_NETLIST=$(ECO_FINAL)/brx_chip.v GATE_CAPTURE_CHAINS=$(ECO)/reports/scan_chains.txt \
+    GATE_CAPTURE_REFERENCE=$(CHIP_FINAL)/brx_chip.v GATE_CAPTURE_REFERENCE_CHAINS=$(CHIP)/reports/scan_chains.txt \
+    GATE_OUT=$(ECO)/gate
 
 .PHONY: signoff-eco eco-check-route eco-check-layout eco-flat-timing eco-gate
 signoff-eco:
@@ -122,5 +125,10 @@ eco-check-layout:
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT=$(ECO)/flat FLAT_SIGNOFF_TOP=$(ECO_SIGNOFF)
 
+# Capture runs on the ECO's netlist and on release 1.1's top from the same build, and the copy without the test-mode
+# hold-off must fail it.
 eco-gate:
-	$(MAKE) --no-print-directory gate-chip $(ECO_GATE)
+	status=0; \
+	$(MAKE) --no-print-directory gate-chip $(ECO_GATE) || status=1; \
+	$(MAKE) --no-print-directory gate-capture gate-capture-fault $(ECO_CAPTURE) || status=1; \
+	exit $$status

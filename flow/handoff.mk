@@ -60,11 +60,24 @@ HANDOFF_GATE = GATE_DEMOD_NETLIST=$(HANDOFF)/netlist/brx_demod.v GATE_CHIP_NETLI
     GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CHIP_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt \
     GATE_CHIP_UNCHAINED=$(HANDOFF_CHIP_UNCHAINED) GATE_RTL_DIR=$(HANDOFF_RTL)
 
+# The hand-off holds one top. Scan capture holds it to release 1.1's top, which the hand-off leaves out, so that top
+# and its stitch report come from the build of the layouts. Release 1.1's own hand-off has no hold-off to take out
+# and sets HANDOFF_CAPTURE empty, which leaves both capture checks out and says so.
+HANDOFF_CAPTURE ?= yes
+HANDOFF_CAPTURE_REFERENCE ?= $(HANDOFF_BUILD)/chip/final/brx_chip.v
+HANDOFF_CAPTURE_REFERENCE_CHAINS ?= $(HANDOFF_BUILD)/chip/reports/scan_chains.txt
+HANDOFF_CAPTURE_GATE = GATE_DEMOD_NETLIST=$(HANDOFF)/netlist/brx_demod.v \
+    GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CAPTURE_NETLIST=$(HANDOFF)/netlist/brx_chip.v \
+    GATE_CAPTURE_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt GATE_CAPTURE_REFERENCE=$(HANDOFF_CAPTURE_REFERENCE) \
+    GATE_CAPTURE_REFERENCE_CHAINS=$(HANDOFF_CAPTURE_REFERENCE_CHAINS)
+
 .PHONY: handoff-gate
 handoff-gate:
 	status=0; \
 	$(MAKE) --no-print-directory gate-demod gate-chip $(HANDOFF_GATE) || status=1; \
 	$(MAKE) --no-print-directory gate-faults $(HANDOFF_GATE) || status=1; \
+	$(if $(HANDOFF_CAPTURE),$(MAKE) --no-print-directory gate-capture gate-capture-fault $(HANDOFF_CAPTURE_GATE) || status=1;,\
+	echo "handoff-gate: scan capture left out, HANDOFF_CAPTURE is empty";) \
 	exit $$status
 
 # PINOUT
