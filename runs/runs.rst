@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1 and the ECO of release 1.2. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2 and the Partition re-implementation for setup margin and decap, whose variants were not committed. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -335,3 +335,39 @@ last stage reached.
      - 0 router, deck clean; 44 nets rerouted, no cell added, moved or
        removed
      - 287,401
+   * - partition, copies of the lane selects
+     - dffd053 and a variant
+     - routed, filled
+     - -0.007; +0.074 sign-off, shift recovery -0.408
+     -
+     - +0.091
+     - incremental
+     - 0 router
+     - 508,645
+   * - partition, lane line word read a cycle early, seed 2
+     - dffd053 and a variant
+     - routed, filled
+     - -0.616
+     -
+     - +0.095
+     - incremental
+     - 0 router
+     - 509,329
+   * - partition, copies, decap array at 4.2%, every window at 4.11% or more
+     - dffd053 and a variant
+     - routed, filled
+     - -0.655; -0.539 sign-off
+     -
+     - +0.105
+     - incremental
+     - 0 router
+     - 510,652
+   * - partition, release 1.2 RTL, decap array at 3.3%, 517 windows short
+     - dffd053 and a setting
+     - routed, filled
+     - -0.379
+     -
+     - +0.096
+     - incremental
+     - 0 router
+     - 505,847

@@ -75,7 +75,7 @@ source. Release 1.1's own figures are in its record.
 
 Closed:
 - specification, interface, design review (R1 to R17, S1 to S7, F1 to F5,
-  G1 to G3, E1 to E3) and verification plan in `doc/`
+  G1 to G3, E1 to E4) and verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
   testbench, unit tests, and gate-level scan, BIST and reset checks on the
   final netlists
@@ -89,6 +89,13 @@ Closed:
   released, and release 1.2's change made as a metal-only ECO of 16 spare
   cells on release 1.1's routed top (`flow/eco/`, patches in `eco/`, sign-off
   configuration `signoff/brx_chip_eco.toml` with its frozen table)
+- release 1.2's scan capture: the same patterns through the ECO's netlist and
+  release 1.1's top unload 49,890 equal bits from each of four starts, and a
+  copy without the test-mode hold-off differs in bit 0 of `QUEUE_OVERFLOWS`
+  (`make gate-capture`, in `make signoff` and `make handoff-gate`; record
+  `runs/scan_capture.rst`)
+- the counter's saturation through the new event, in a unit test of the
+  patched top (`make ci-unit`; record `runs/eco_unit_checks.rst`)
 
 Open (`signoff/pending`, each row with its figure and cause):
 - The chip's mutants, 24 of 30 (80%) against 26, at release 1.1 and in the
@@ -100,12 +107,21 @@ Open (`signoff/pending`, each row with its figure and cause):
 - The partition's outline and starting utilization (83.9% against 64%): its
   RTL holds about 1.4 times the planned cell area.
 - The partition's decap by window: 764 windows under 4%, none without decap.
+  A re-implementation of the partition for setup margin and decap did not
+  close: copies of the equalizer's operand selects gained 0.19 to 0.25 ns on
+  the lane products in synthesis and none after layout, where some 26 groups
+  of paths end within 0.4 ns of the worst in rows 97 to 99% full, and an
+  array that gives every window 4% left the partition 0.54 ns short of setup
+  (record `runs/partition_release_1_3.rst`). Release 1.2's partition stays.
+- A release 1.2 fault found by the unit test of design review E2: a
+  descriptor lost as `smp_rst_n` falls, whose toggle is in the first
+  synchronizer stage alone, is not counted, against the interface's rule
+  (52 of 1,152 cases, row `unit-eco_reset_loss`; design review E4). The RTL
+  is released, so the interface states the difference and the test stays a
+  listed miss.
 - The router's timing gate at the top: `out_clk` unconstrained (it carries
   the forwarded clock) and 97 spare flops unclocked (their clocks are tied
   low until an ECO uses one).
-- Not run for release 1.2: a scan capture simulation of the ECO's netlist,
-  a reset of the sample domain with a loss in flight, and the counter's
-  saturation through the new event.
 
 ## Using it
 
