@@ -101,8 +101,8 @@ Open (`signoff/pending`, each row with its figure and cause):
 - The chip's mutants, 24 of 30 (80%) against 26, at release 1.1 and in the
   ECO's run of release 1.2, with the same six survivors: two are proved
   equal to the RTL on their units, where sign-off's own proof does not end at
-  the chip's size (tried again with sign-off 1.6d at commits 8551931 and
-  32eb863, and with `patience = 10` at 02f170f, same result); four act only on order the interface leaves free, on internal
+  the chip's size (tried again with sign-off 1.6d at commits 8551931,
+  32eb863 and 540c458, and with `patience = 10` at 02f170f, same result); four act only on order the interface leaves free, on internal
   timing or across the timestamp's wrap.
 - The partition's outline and starting utilization (83.9% against 64%): its
   RTL holds about 1.4 times the planned cell area.
