@@ -243,6 +243,12 @@ What was read and what was not
   and deficits were read. The layout pictures of these runs were not drawn.
 - No sign-off run other than slack, and no top, was built on any of these
   partitions.
-- The copies were not proved equal to release 1.2's RTL by the equivalence
-  checker before they were set aside. The unit testbenches of the equalizer
-  were their only check.
+- The equivalence checker proved the copies equal to release 1.2's RTL, on
+  ``brx_eq`` in 5 s and on the whole partition in 9 s, with registers free
+  and the copies joined into their original by a synthesis that merges equal
+  registers. With the copies kept apart, as the flow keeps them, it found no
+  partner for them and gave no answer. For the re-timed line word it gave no
+  answer in 900 s: a read a cycle early is no copy of any release 1.2
+  register. A copy of lane 1's channel select loaded inverted was found not
+  equivalent in 7 s. The scripts of these proofs were scratch and are not
+  kept, since the RTL stays as released.
