@@ -143,7 +143,9 @@ both levels through detailed routing and the ECO on the top, the
 routed-timing and router gate against `signoff/pending` on extracted wires,
 `signoff run --early` on each placed DEF, the floorplan and scan checks of
 both levels, and the equivalence proofs of both last netlists and of the
-ECO's. It took 18 minutes on a clean checkout of commit cb77f9e.
+ECO's. The unit testbenches include those of release 1.2's patched copy, one
+of which stays a listed miss (`unit-eco_reset_loss`). It took 23 minutes on a
+clean checkout of commit 540c458.
 
 `make signoff` rebuilds release 1.1's levels from a clean checkout to GDS,
 applies the ECO of release 1.2 and runs the whole sign-off of the partition
@@ -151,7 +153,8 @@ and of the ECO's top with the project's own checks: the floorplan checks,
 `make demod-check-layout` and `make eco-check-layout` (utilization, channel,
 decap, spare cells and the IR-drop split), `make eco-flat-timing` on both
 levels' sign-off netlists and SPEF, the gate-level scan, BIST and reset
-simulations on the final netlists and the equivalence proofs. `make
+simulations on the final netlists, the scan capture of the ECO's netlist
+against release 1.1's top, and the equivalence proofs. `make
 signoff-chip` signs off release 1.1's top alone. `SIGNOFF_FLAGS=--record`
 records the whole runs' figures. It fails while any listed miss stands.
 
@@ -164,7 +167,8 @@ that the ECO used marked, and the IR and decap reports, and fails on any view
 that differs from what sign-off or the chip flow read. It takes release
 1.2's top; `doc/integration.rst` gives the variables for release 1.1's. `make
 handoff-gate` runs the scan, BIST and reset simulations and their fault runs
-on those netlists. `doc/integration.rst` is written for board and
+on those netlists, and the scan capture of the hand-off's top against release
+1.1's top from the build folder. `doc/integration.rst` is written for board and
 integration work; the release records hold the hand-offs of releases 1.0,
 1.1 and 1.2, and `runs/floorplan_pad_spacing.rst` those of commits 54e2c24
 and 81252da.
