@@ -220,3 +220,24 @@ What the capture does not show
   ``_01267_`` and the spare cells). A new synthesis or ECO needs them named
   again, and a name that is missing stops the run at elaboration.
 - The queue's own overflow into the counter was never high at a capture.
+
+On a clean checkout
+-------------------
+
+``make signoff`` on a clean checkout of commit 34321e6, with an empty build
+folder and the locked files beside it, took 66 minutes and ended with exit 2
+from the partition's two listed layout targets alone. ``brx_demod`` signed
+off (SIGNOFF PASS, 30 checks) and ``brx_chip_eco`` was open on its mutants
+alone (31 checks passed). Its ``eco-gate`` printed:
+
+::
+
+    capture random:1: 3 patterns, 49890 bits compared, 0 differ, 0 unknown
+    capture random:2: 3 patterns, 49890 bits compared, 0 differ, 0 unknown
+    capture random:3: 3 patterns, 49890 bits compared, 0 differ, 0 unknown
+    capture ones: 3 patterns, 49890 bits compared, 0 differ, 0 unknown
+    PASS capture-compare: 4 of 4 starts in 340 s
+    capture random:1: 3 patterns, 49890 bits compared, 1 differ, 0 unknown
+      pattern 2 chain 5 position 1847 u_regs.g_counter\[2\].value\[0\]$_DFF_PN0_: reference 0, netlist 1
+    CAUGHT capture-fault: the copy without the hold-off unloads other bits
+    PASS capture-fault: 1 of 1 starts in 75 s
