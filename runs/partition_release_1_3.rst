@@ -25,9 +25,9 @@ The RTL
 Sign-off's worst path at release 1.2 spends 1.73 to 3.0 ns from ``u_eq.op[2]``
 to the lane operand, through inverters and buffers that fan the select out to
 every lane's multiplexers, and 5.1 ns in the product and its sum. Two
-variants of ``brx_eq.sv`` were built, both cycle-exact at the ports (the
+variants of ``brx_eq.sv`` were built to be cycle-exact at the ports. The
 equalizer's unit testbenches passed on both, at all lane counts, and failed
-on a variant with the shifted line word left out):
+on a variant with the shifted line word left out:
 
 - Copies: each operand of each lane, in phase and quadrature apart, reads its
   own copy of the filter, square and channel bits and of ``turn``, loaded
@@ -37,7 +37,7 @@ on a variant with the shifted line word left out):
   read a cycle early, from the line as it will stand after the edge (moved
   on where its channel shifts or ``test_mode`` is high), so only the live
   bit and the square select stand between register and product. That adds
-  36 flops over release 1.2.
+  60 flops over release 1.2.
 
 Synthesis times the four lane products as follows:
 
@@ -133,8 +133,8 @@ buffer's read and the tap updates. The repairs bring each of them to about
 the same slack in rows that end 97 to 99% full, so the select's fan-out was
 only the first of many. Run B also failed sign-off's recovery check in shift
 mode, by -0.408 ns from ``core_rst_n`` to ``u_acq.u_corr.fetch_index[1]``.
-The re-timed line word took the lane products off the wall, but its 36 flops
-(2,300 um2) pushed the rows over the electrical repair's 95% bound at global
+The re-timed line word took the lane products off the wall, but its 60 flops
+(3,800 um2) pushed the rows over the electrical repair's 95% bound at global
 routing with seed 1, and with seed 2 they left the derotator, the filter sum
 and the tap updates up to 0.62 ns short.
 
