@@ -22,8 +22,8 @@ both. Windows, row fill and decap come from ``make demod-check-layout``.
 The RTL
 -------
 
-Sign-off's worst path at release 1.2 spends 1.73 to 3.0 ns from ``u_eq.op[2]``
-to the lane operand, through inverters and buffers that fan the select out to
+Sign-off's worst path at release 1.2 takes 1.28 ns from ``u_eq.op[2]``'s
+output to the lane operand, through inverters and buffers that fan the select out to
 every lane's multiplexers, and 5.1 ns in the product and its sum. Two
 variants of ``brx_eq.sv`` were built to be cycle-exact at the ports. The
 equalizer's unit testbenches passed on both, at all lane counts, and failed
