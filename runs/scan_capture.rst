@@ -241,3 +241,8 @@ alone (31 checks passed). Its ``eco-gate`` printed:
       pattern 2 chain 5 position 1847 u_regs.g_counter\[2\].value\[0\]$_DFF_PN0_: reference 0, netlist 1
     CAUGHT capture-fault: the copy without the hold-off unloads other bits
     PASS capture-fault: 1 of 1 starts in 75 s
+
+On the same build, ``make demod-spef chip-spef handoff`` found no hand-off
+item wrong or missing, and ``make handoff-gate`` passed in 15 minutes with
+11 of 11 faults caught, ``PASS capture-compare: 4 of 4 starts in 435 s`` and
+``PASS capture-fault: 1 of 1 starts in 106 s``.
