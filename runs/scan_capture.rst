@@ -243,6 +243,6 @@ alone (31 checks passed). Its ``eco-gate`` printed:
     PASS capture-fault: 1 of 1 starts in 75 s
 
 On the same build, ``make demod-spef chip-spef handoff`` found no hand-off
-item wrong or missing, and ``make handoff-gate`` passed in 15 minutes with
-11 of 11 faults caught, ``PASS capture-compare: 4 of 4 starts in 435 s`` and
+item wrong or missing, and ``make handoff-gate`` passed with 11 of 11 faults
+caught, 15 minutes for the two together, ``PASS capture-compare: 4 of 4 starts in 435 s`` and
 ``PASS capture-fault: 1 of 1 starts in 106 s``.
