@@ -176,6 +176,7 @@ module brx_chip (
   logic        crc_event;
   logic        malformed_event;
   logic        frame_event;
+  logic        dsc_lost_event;
 
   brx_smp_cdc u_smp_cdc (
     .smp_clk         (smp_clk_int),
@@ -201,7 +202,8 @@ module brx_chip (
     .dsc_pop         (fifo_dsc_pop),
     .crc_event       (crc_event),
     .malformed_event (malformed_event),
-    .frame_event     (frame_event)
+    .frame_event     (frame_event),
+    .dsc_lost_event  (dsc_lost_event)
   );
 
   // SAMPLE DISTRIBUTION
@@ -244,6 +246,7 @@ module brx_chip (
 
   // DESCRIPTOR QUEUE
   logic        overflow_event;
+  logic        queue_drop_event;
   logic [7:0]  queue_nonempty;
   logic        queue_rd_req;
   logic [2:0]  queue_rd_chan;
@@ -275,6 +278,10 @@ module brx_chip (
     .bist_addr   (mem_bist_addr[1:0]),
     .bist_wdata  (mem_bist_wdata[1:0])
   );
+
+  // A descriptor lost at the crossing FIFO counts as a queue overflow. Both
+  // in one cycle count once.
+  assign queue_drop_event = overflow_event || dsc_lost_event;
 
   assign mem_bist_rdata[0] = queue_rd_data[31:0];
   assign mem_bist_rdata[1] = queue_rd_data[63:32];
@@ -455,7 +462,7 @@ module brx_chip (
     .timestamp       (timestamp),
     .crc_event       (crc_event),
     .malformed_event (malformed_event),
-    .overflow_event  (overflow_event),
+    .overflow_event  (queue_drop_event),
     .late_event      (late_event),
     .frame_event     (frame_event),
     .burst_event     (burst_event),

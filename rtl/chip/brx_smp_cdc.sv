@@ -26,13 +26,14 @@ module brx_smp_cdc (
   input  logic        dsc_pop,
   output logic        crc_event,
   output logic        malformed_event,
-  output logic        frame_event
+  output logic        frame_event,
+  output logic        dsc_lost_event
 );
 
   // The sample FIFO drops a sample only when full, which the core's steady
   // draining at one word a cycle never lets happen.
   logic sample_full;
-  logic unused_dsc_full;
+  logic dsc_full;
 
   // SAMPLE FIFO
   // A word written in one sample clock is read by the core within four core
@@ -104,7 +105,7 @@ module brx_smp_cdc (
     .wr_peer_alive (core_alive),
     .wr_push       (dsc_push),
     .wr_data       (dsc_word),
-    .wr_full       (unused_dsc_full),
+    .wr_full       (dsc_full),
     .rd_clk        (core_clk),
     .rd_rst_n      (core_rst_n),
     .rd_peer_alive (smp_alive),
@@ -117,11 +118,15 @@ module brx_smp_cdc (
   // One toggle per event kind. A toggle can change every sample clock, and
   // each of its levels lasts longer than a core clock, so no change is missed.
   // The toggles follow the FIFO pointers' reset rules: cleared while the core
-  // is in reset, and read one register after their synchronizer.
-  logic [2:0] event_toggle;
-  logic [2:0] event_sync;
-  logic [2:0] event_seen;
-  logic [2:0] event_prev;
+  // is in reset, and read one register after their synchronizer. The fourth
+  // marks a descriptor that found the descriptor FIFO full.
+  logic       dsc_lost;
+  logic [3:0] event_toggle;
+  logic [3:0] event_sync;
+  logic [3:0] event_seen;
+  logic [3:0] event_prev;
+
+  assign dsc_lost = dsc_push && dsc_full;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
@@ -129,11 +134,11 @@ module brx_smp_cdc (
     end else if (!core_alive) begin
       event_toggle <= '0;
     end else begin
-      event_toggle <= event_toggle ^ {frame_error, malformed, crc_error};
+      event_toggle <= event_toggle ^ {dsc_lost, frame_error, malformed, crc_error};
     end
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_event_sync
+  for (genvar k = 0; k < 4; k++) begin : g_event_sync
     brx_sync u_sync (
       .clk   (core_clk),
       .rst_n (core_rst_n),
@@ -155,5 +160,9 @@ module brx_smp_cdc (
   assign crc_event       = smp_alive && (event_seen[0] != event_prev[0]);
   assign malformed_event = smp_alive && (event_seen[1] != event_prev[1]);
   assign frame_event     = smp_alive && (event_seen[2] != event_prev[2]);
+
+  // The lost-descriptor flops are not on the scan chains, so their event is
+  // held off in test mode and capture sees the counter as before.
+  assign dsc_lost_event  = smp_alive && !test_mode && (event_seen[3] != event_prev[3]);
 
 endmodule
