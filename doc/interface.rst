@@ -316,9 +316,9 @@ any slot, so the lane carries at most one descriptor per 65 ``smp_clk`` cycles.
 
 The CRC has the polynomial x^6 + x + 1, an initial value of zero, no
 reflection and no final inversion, and is computed over bits 63 to 6 in order.
-A descriptor whose CRC fails is dropped and counted in ``CRC_ERRORS``. A
-descriptor with a length of 0 or modulation 3 is dropped and counted in
-``MALFORMED``.
+A descriptor whose CRC fails is dropped and counted in ``CRC_ERRORS`` alone,
+whatever its fields. A descriptor with a length of 0 or modulation 3 is dropped
+and counted in ``MALFORMED``.
 
 Framing is found again after a reset and after every CRC failure in the same
 way. The deserializer accepts a start bit only after it has seen 65
@@ -347,8 +347,9 @@ window has already opened when it is passed on (timestamp later than its start
 less 8 x 2^k) is marked late. A late descriptor produces only a status segment
 with the late flag, and is counted in ``LATE_COUNT``.
 
-A partition holds up to three descriptors per channel: one being equalized,
-one being acquired and one waiting. Bursts of one channel must not overlap, and
+A partition takes up to three descriptors of each channel, whatever their
+phase, so a channel holds 35 with its queue before a further one is counted in
+``QUEUE_OVERFLOWS``. Bursts of one channel must not overlap, and
 the preamble of the next burst may start right after the last payload symbol
 of the previous one. The shortest spacing that is always carried is given in
 the specification's acquisition budget.
@@ -470,7 +471,7 @@ are these.
      - aborted by ``smp_rst_n``
    * - 0
      - 29
-     - not found: no correlation peak above ``DETECT_THRESHOLD``
+     - not found: the preamble amplitude is below ``DETECT_THRESHOLD``
    * - 0
      - 28
      - overrun: the burst's first sample was overwritten before equalization
@@ -508,6 +509,11 @@ are these.
      - 15:0
      - payload symbols delivered
 
+The flags add up. ``smp_rst_n`` adds the aborted flag to every descriptor in
+a partition except one whose status segment already waits to be sent, so a
+late descriptor still waiting behind its channel's previous burst has both the
+late and the aborted flag.
+
 A burst that is late or not found has no data segments. A burst that is
 aborted or overruns after it has sent data segments keeps them, and ends with
 its status segment at once. A flagged burst has zero in status words 1 to 3.
@@ -522,7 +528,12 @@ different channels' segments is free.
 
 The measured fields of a decoded burst are held to these tolerances by the
 testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
-symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle.
+symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle. They
+hold for carrier offsets up to 5000 x 2^-20 cycle a symbol (24 kHz at
+5.12 Msym/s) with the burst's timing on a whole sample. Timing between samples
+lowers the amplitude further and moves the frequency and phase with the
+preamble pattern (verification plan, Readings and limits of the
+specification).
 
 Result latency
 ~~~~~~~~~~~~~~
@@ -536,10 +547,12 @@ start time, and N is the burst's preamble and payload symbols.
   the previous burst's end bound on the channel if that is later. The window
   ends 65 samples after s0, and two acquisitions of at most 354 cycles each
   take 56 samples more, 121 in all.
-- It then takes 18 ``core_clk`` cycles a symbol and is never ahead of the
-  samples, so the last symbol is done by the later of sample s0 + 2N + 4 and
-  the start plus 18N cycles. With 12 samples and 1 us for the last
-  symbols' pipeline and the tap write-back, this is the burst's end bound.
+- It then takes L = 4 x ceil(8 / ``LANES``) + 2 ``core_clk`` cycles a symbol,
+  18 at ``LANES`` = 2, and is never ahead of the samples, so the last symbol
+  is done by the later of sample s0 + 2N + 4 and the start plus L x N cycles.
+  With 12 samples and 1 us for the last symbols' pipeline and the tap
+  write-back, this is the burst's end bound. By then the partition has put
+  the status segment on its result port.
 - The status segment has left the bus 11 us after the end bound. A full
   output memory, 32 segments of 21 bytes at two cycles a byte, drains in
   10.3 us, and the result path takes the rest.
@@ -548,6 +561,9 @@ The bound holds at the loads that this note allows.
 
 Registers
 ---------
+
+An unmapped address reads 0 and ignores writes, and so do the bits outside a
+register's fields.
 
 SPI transactions
 ~~~~~~~~~~~~~~~~
@@ -568,10 +584,12 @@ A transaction is 48 bits with ``spi_cs_n`` low, most significant bit first.
 
 A write takes effect within 40 ``core_clk`` cycles of the last bit. A read is
 carried out after the last bit, and its data is shifted out on ``spi_miso``
-during bits 31:0 of the next transaction. ``spi_miso`` is low during bits 47:32.
+during bits 31:0 of the next transaction that gets past bit 32, of whatever
+kind. ``spi_miso`` is low during bits 47:32, and during bits 31:0 of any other
+transaction, such as one after a write or after a transaction cut short.
 The next transaction must start at least 1 us after a read, which is more than
-the longest register access. A transaction cut short by ``spi_cs_n`` does
-nothing.
+the longest register access. A transaction cut short by ``spi_cs_n`` is not
+carried out.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -654,6 +672,10 @@ Top registers
      - 0
      - bits 15:0, status segments sent for channel c, wrapping
 
+``PREAMBLE``, ``PREAMBLE_LENGTH`` and ``SEED`` of a profile may be written only
+while no descriptor of that profile is queued or in progress, as for
+``RATE_STEP``.
+
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -687,9 +709,8 @@ Partition N (``u_demodN``, channels 2N and 2N+1) has the addresses 0x4000 +
      - ``DEMOD_STATUS``
      - R
      - 0
-     - bit 0 BIST done, bit 1 BIST failed, bits 3:2 channel busy
-
-An unmapped address reads 0 and ignores writes.
+     - bit 0 BIST done, bit 1 BIST failed, bit 2 + c high while the
+       partition holds a descriptor of its local channel c
 
 The tap table is not reset and must be loaded over SPI before a burst uses
 its entry. An entry for a flat channel has tap 3 at 0x40000000 (I = 1.0) and
@@ -798,7 +819,8 @@ inside it. Its ports lie on its north edge, in its own frame.
    * - ``dsc_done``
      - out
      - 2
-     - per channel: one-cycle pulse when a status segment is queued
+     - per channel: one-cycle pulse in the cycle in which the channel's
+       status header first shows on the result port
    * - ``dsc_abort``
      - in
      - 1
@@ -867,7 +889,9 @@ All times are in ``core_clk`` cycles at the partition pins.
   high. After sending one, the top ignores that channel's ``dsc_ready`` for 4
   cycles, since the partition lowers it two cycles after the ``dsc_valid``
   cycle. ``dsc_abort`` empties every slot. ``dsc_ready`` is low while the
-  partition is in reset.
+  partition is in reset. The partition leaves reset when ``dsc_ready`` rises,
+  and the top sends no descriptor or ``cfg_req`` before then. A ``cfg_req``
+  before then is ignored and never answered.
 - ``prm_sym`` answers ``prm_addr`` with a latency of two cycles: the symbol of
   the address that the partition drives in cycle t is at ``prm_sym`` in cycle
   t + 2.
@@ -884,9 +908,11 @@ All times are in ``core_clk`` cycles at the partition pins.
   channel's segments from 0, starting again after a status segment. A header
   with a count of zero carries no segment and tells the top to drop the
   payload words taken since the channel's last header. The partition sends one
-  after a flagged burst's drop, before its status segment. The two channels'
-  words may interleave, but a channel's next burst sends nothing until its
-  status header has left.
+  before the status segment of every flagged burst, whether or not it has
+  open words. The two channels' words may interleave, but a channel's next
+  burst sends nothing until its status header has left.
 - The top sends one ``cfg_req`` and waits for ``cfg_ack`` before the next. A
   tap access is answered within 24 cycles and a register within 4.
-- BIST runs while ``bist_start`` is high and the partition's traffic is idle.
+- BIST starts once ``bist_start`` is high, no descriptor is held, no result
+  word waits and no register access is open, and runs until ``bist_start``
+  falls. Samples may keep coming during the run, and they are not stored.
