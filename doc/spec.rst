@@ -37,8 +37,8 @@ the output bus.
      - 12.7
    * - core cycles per symbol at 5.12 Msym/s
      - 25.4
-   * - equalizer loop per symbol and channel (``LANES`` = 2)
-     - 18 cycles
+   * - equalizer loop per symbol and channel, 4 x ceil(8 / ``LANES``) + 2
+     - 18 cycles at ``LANES`` = 2
    * - lane cycles per symbol, 2 x ceil(8 / ``LANES``)
      - 8
    * - payload at peak load, 8 x 5.12 Msym/s x 6 bits
@@ -215,7 +215,8 @@ w_3.
 - Filter: y_n = sum over k of w_k z(n + 3 - k). Each complex product is exact.
   The sum starts at 32 and adds each product's real and imaginary parts
   divided by 16 (floor), and y_n is the sum divided by 64 (floor), saturated to
-  12 bits.
+  12 bits. z(n) is zero for n < 0. For a burst of N symbols, z(N) to z(N + 2)
+  come from the ring as for any symbol.
 - Reference: d_n is the preamble symbol (plus or minus 362 on each axis) for
   n below the preamble length, and the slicer's decision after it.
 - Error: e_n = d_n - y_n, saturated to plus or minus 2047. The error power of

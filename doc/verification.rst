@@ -90,10 +90,11 @@ The equalizer is the specification's fixed-point loop, bit for bit: 18-bit
 taps in 2.16 format seeded from the table word, the filter with the taps'
 upper 12 bits and its rounded sum, the error saturated to plus or minus 2047,
 the update rounded half up to 2^-16 with steps 2^-4 and 2^-7, and the rounded
-write-back. The slicer and the derandomizer follow. The specification does
-not say what the delay line holds before the first and after the last symbol
-of a burst, so every burst is decoded twice, once with zeros there and once
-with the ring's samples, and both must be error-free.
+write-back. The slicer and the derandomizer follow. Every burst is decoded
+twice, once with zeros in the delay line before the first and after the last
+symbol and once with the ring's samples there, and both must be error-free.
+The specification's equalizer takes zeros before the first symbol and the
+ring's samples after the last, which neither decoding follows at both ends.
 
 The receiver also follows each tap-table entry through SPI writes and
 write-backs. Where the chip's timing could put another write-back or SPI
