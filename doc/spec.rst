@@ -131,8 +131,11 @@ order in which bursts become ready.
 - Four accumulators: two passes of four offsets each, each pass reading the 66
   consecutive samples from s0 + d0 to s0 + d0 + 65. Every sample feeds the two
   accumulators of its parity.
-- The metric is |C_d|^2. The best offset d* is the largest metric. A peak
-  inside the window is refined by a parabola through its neighbours to a
+- The metric is |C_d|^2 / 2^10, floored and held to 20 bits, so that a burst
+  of one LSB a component (|C| = 64) stands above its other offsets (|C| of
+  45 or less). It saturates only for |C| of 2^15 or more, beyond a full-scale
+  burst. The best offset d* is the largest metric, the first of equal ones. A
+  peak inside the window is refined by a parabola through its neighbours to a
   fraction mu_t between -1/2 and 1/2. A peak at the window's edge keeps mu_t = 0.
 - A further pass at d* reads 32 samples and forms the half sums C1 (symbols 0
   to 15) and C2 (16 to 31).

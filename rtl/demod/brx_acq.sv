@@ -135,7 +135,7 @@ module brx_acq (
   // ACQUISITION
   logic               est_clear;
   logic               metric_valid;
-  logic [17:0]        metric;
+  logic [19:0]        metric;
   logic [2:0]         best_offset;
   logic               half1_valid;
   logic               halves_valid;

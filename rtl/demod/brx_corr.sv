@@ -33,7 +33,7 @@ module brx_corr (
 
   output logic               est_clear,
   output logic               metric_valid,
-  output logic [17:0]        metric,            // |C|^2 / 2^14
+  output logic [19:0]        metric,            // |C|^2 / 2^10, saturated
   input  logic [2:0]         best_offset,
   output logic               half1_valid,
   output logic               halves_valid,
@@ -266,20 +266,27 @@ module brx_corr (
   assign far_valid         = half_mode ? current_next_valid : previous_next_valid;
 
   // METRIC
-  // One squarer on position 0: I^2 first, parked in its I sum, then I^2 + Q^2 into the free
-  // position 3 (its top bits in the Q sum) as the accumulators move down by one, and from there to
-  // the estimator. The sums are cleared after the last metric.
+  // One squarer on position 0: I^2 first, parked in its I sum and the square's top register, then
+  // I^2 + Q^2 into the free position 3 (its top bits in the Q sum) as the accumulators move down by
+  // one, and from there to the estimator. The sums are cleared after the last metric. The metric
+  // keeps |C|^2 / 2^10, so that a burst of one LSB a component (|C| = 64) still stands above its
+  // neighbours, and it saturates only for |C| of 2^15 or more, beyond a full-scale burst.
   logic signed [15:0] square_input;
   logic signed [31:0] square;
-  logic [16:0]        square_scaled;
-  logic [17:0]        metric_sum;
+  logic [20:0]        square_scaled;
+  logic [19:0]        square_limited;
+  logic [3:0]         square_high;
+  logic [20:0]        metric_sum;
+  logic [19:0]        metric_limited;
 
-  assign metric_step   = read_count[2:0];
-  assign square_input  = metric_step[0] ? acc_q[0] : acc_i[0];
-  assign square        = square_input * square_input;
-  assign square_scaled = 17'(unsigned'(square) >> 14);
-  assign metric_sum    = {2'd0, unsigned'(acc_i[0])} + {1'b0, square_scaled};
-  assign metric        = {acc_q[3][1:0], unsigned'(acc_i[3])};
+  assign metric_step    = read_count[2:0];
+  assign square_input   = metric_step[0] ? acc_q[0] : acc_i[0];
+  assign square         = square_input * square_input;
+  assign square_scaled  = 21'(unsigned'(square) >> 10);
+  assign square_limited = square_scaled[20] ? 20'hfffff : square_scaled[19:0];
+  assign metric_sum     = {1'b0, square_high, unsigned'(acc_i[0])} + {1'b0, square_limited};
+  assign metric_limited = metric_sum[20] ? 20'hfffff : metric_sum[19:0];
+  assign metric         = {acc_q[3][3:0], unsigned'(acc_i[3])};
 
   assign half1_i      = acc_i[0];
   assign half1_q      = acc_q[0];
@@ -348,14 +355,14 @@ module brx_corr (
       acc_i3_next = '0;
       acc_q3_next = '0;
     end else if (state == METRIC) begin
-      acc_i0_next = metric_step[0] ? acc_i[1] : ((square_scaled[16] == 1'b1) ? 16'hffff : signed'(square_scaled[15:0]));
+      acc_i0_next = metric_step[0] ? acc_i[1] : signed'(square_limited[15:0]);
       acc_q0_next = acc_q[1];
       acc_i1_next = acc_i[2];
       acc_q1_next = acc_q[2];
       acc_i2_next = acc_i[3];
       acc_q2_next = acc_q[3];
-      acc_i3_next = signed'(metric_sum[15:0]);
-      acc_q3_next = 16'(metric_sum[17:16]);
+      acc_i3_next = signed'(metric_limited[15:0]);
+      acc_q3_next = 16'(metric_limited[19:16]);
     end else begin
       acc_i0_next = half_mode ? near_sum_i : acc_i[1];
       acc_q0_next = half_mode ? near_sum_q : acc_q[1];
@@ -388,9 +395,11 @@ module brx_corr (
 
   always_ff @(posedge acc_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      acc_i0_q <= '0;
+      acc_i0_q    <= '0;
+      square_high <= '0;
     end else begin
-      acc_i0_q <= acc_i0_next;
+      acc_i0_q    <= acc_i0_next;
+      square_high <= square_limited[19:16];
     end
   end
 

@@ -7,7 +7,7 @@ module brx_est (
   input  logic               clear,
   input  logic               chan,
   input  logic               metric_valid,
-  input  logic [17:0]        metric,
+  input  logic [19:0]        metric,
   output logic [2:0]         best_offset,       // d* + 4
   input  logic               half1_valid,
   input  logic               halves_valid,
@@ -151,7 +151,7 @@ module brx_est (
   end
 
   // X AND Y ADDERS
-  // One adder on work0: the search's comparison, the spreads from the best metric, the CORDIC's x
+  // One adder on work0: the spreads from the best metric, the CORDIC's x
   // and the scaling; one on work1: the parabola's divisor and the CORDIC's y.
   logic [19:0] x_operand;
   logic        x_subtract;
@@ -161,10 +161,7 @@ module brx_est (
   logic [21:0] y_sum;
 
   always_comb begin
-    if (state == TRACK) begin
-      x_operand  = {2'd0, metric};
-      x_subtract = 1'b1;
-    end else if (state == SPREAD_LEFT) begin
+    if (state == SPREAD_LEFT) begin
       x_operand  = work1[19:0];
       x_subtract = 1'b1;
     end else if (state == SPREAD_RIGHT) begin
@@ -228,6 +225,15 @@ module brx_est (
   assign z_sum = z_subtract ? trial - z_operand : trial + z_operand;
   assign fits  = ~z_sum[20];
 
+  // SPREADS
+  // A peak metric of 2^18 or more takes both spreads down by four, so that the parabola's divisor
+  // stays within the divider's 20 bits. The quotient is a ratio and keeps its value.
+  logic        spread_scaled;
+  logic [19:0] spread;
+
+  assign spread_scaled = work0[19] | work0[18];
+  assign spread        = spread_scaled ? (x_sum >> 2) : x_sum;
+
   // GAIN AND AMPLITUDE
   // x = 8 G |C| is shifted up until its top bit is set; the gain shift is 12 less that shift,
   // never below zero (|C| < 19). Two steps of x - x / 8 and x - x / 64 bring x / 32 within 0.4%
@@ -264,16 +270,16 @@ module brx_est (
       case (state)
         TRACK: begin
           if (metric_valid) begin
-            if ((count == 5'd0) | x_sum[19]) begin
-              work0         <= {2'd0, metric};
+            if ((count == 5'd0) | (metric > work0)) begin
+              work0         <= metric;
               work1         <= {2'b00, work3};
               best_offset   <= count[2:0];
               right_pending <= 1'b1;
             end else if (right_pending) begin
-              work2         <= {2'd0, metric};
+              work2         <= metric;
               right_pending <= 1'b0;
             end
-            work3 <= {2'd0, metric};
+            work3 <= metric;
             count <= count + 5'd1;
             if (count == 5'd7) begin
               state <= SPREAD_LEFT;
@@ -289,13 +295,13 @@ module brx_est (
             run    <= 2'd0;
             state  <= CORDIC_INIT;
           end else begin
-            work1    <= {2'b00, x_sum};
+            work1    <= {2'b00, spread};
             negative <= work2 < work1[19:0];
             state    <= SPREAD_RIGHT;
           end
         end
         SPREAD_RIGHT: begin
-          work2 <= x_sum;
+          work2 <= spread;
           state <= PARABOLA_SETUP;
         end
         PARABOLA_SETUP: begin

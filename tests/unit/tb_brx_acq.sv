@@ -2,7 +2,8 @@
 module tb_brx_acq;
 
   localparam int  FRAME_CYCLES = 13;          // a sample frame is 12.7 core cycles
-  localparam int  SAMPLES      = 1100;        // per channel
+  localparam int  SAMPLES      = 1560;        // per channel
+  localparam int  QUIET_FROM   = 1050;        // samples from here on are noise-free
   localparam int  PREAMBLE     = 64;
   localparam real PI           = 3.14159265358979;
   localparam real ROLL_OFF     = 0.25;
@@ -224,9 +225,9 @@ module tb_brx_acq;
     end
   endtask
 
-  function automatic logic [9:0] quantize(input real value);
+  function automatic logic [9:0] quantize(input real value, input int index);
     int level;
-    level = int'(value + noise_sigma * gaussian());
+    level = int'(value + ((index < QUIET_FROM) ? noise_sigma * gaussian() : 0.0));
     if (level > 511) begin
       level = 511;
     end else if (level < -512) begin
@@ -497,6 +498,19 @@ module tb_brx_acq;
     check((wrap16(r.phase - m.phase) <= 6) && (wrap16(r.phase - m.phase) >= -6), $sformatf("burst %0d phase against the model", b));
   endtask
 
+  // A weak burst's samples are +-1 at the symbol instants, so |C| is 64 at its own offset and A
+  // is 64 / (32 sqrt 2) LSB, 22 in 1/16 LSB, whatever its nominal amplitude. The peak must be
+  // found at that offset and the timing held to the tolerance.
+  task automatic check_weak(input int b, input result_t r);
+    int timing;
+    timing = int'($floor(bursts[b].offset * 256.0 + 0.5));
+    $display("burst %0d: weak, timing %0d (%0d), amp %0d (22), threshold %0d", b, r.timing, timing, r.amp,
+             detect_threshold);
+    check(r.found && !r.overrun, $sformatf("weak burst %0d found", b));
+    check((r.timing - timing <= 64) && (timing - r.timing <= 64), $sformatf("weak burst %0d timing", b));
+    check((r.amp >= 20) && (r.amp <= 24), $sformatf("weak burst %0d amplitude", b));
+  endtask
+
   // SYMBOLS
   // The specified interpolation and derotation in floating point, from the written samples and
   // the reported estimates.
@@ -541,7 +555,8 @@ module tb_brx_acq;
   int rate_first [2];
   int rate_last [2];
 
-  task automatic run_symbols(input int b, input int count, input int fast, input int pace, input result_t r);
+  task automatic run_symbols(input int b, input int count, input int fast, input int pace, input result_t r,
+                             input bit decisions_only = 1'b0);
     int  c;
     int  sent;
     int  received;
@@ -598,8 +613,13 @@ module tb_brx_acq;
         limit = 4.0 + 0.015 * $sqrt(model_re * model_re + model_im * model_im);
         error = $sqrt((real'(s.z_i) - model_re) ** 2 + (real'(s.z_q) - model_im) ** 2);
         worst_model = (error > worst_model) ? error : worst_model;
-        check(error <= limit, $sformatf("burst %0d symbol %0d: %0d %0d against the model's %0.1f %0.1f", b, received,
-                                        s.z_i, s.z_q, model_re, model_im));
+        if (decisions_only) begin
+          check(((s.z_i < 0) == codes[b][received][1]) && ((s.z_q < 0) == codes[b][received][0]),
+                $sformatf("burst %0d symbol %0d: %0d %0d in its quadrant", b, received, s.z_i, s.z_q));
+        end else begin
+          check(error <= limit, $sformatf("burst %0d symbol %0d: %0d %0d against the model's %0.1f %0.1f", b,
+                                          received, s.z_i, s.z_q, model_re, model_im));
+        end
         ready = write_cycle[c][base + 2 * received + 2];
         latency = s.cycle - ((request_cycle[0] > ready) ? request_cycle[0] : ready);
         if ((received < fast) && (request_cycle[0] >= ready) && !fast_done) begin
@@ -620,7 +640,8 @@ module tb_brx_acq;
     noise = 1.41421 * noise_sigma * 512.0 / bursts[b].amplitude;
     $display("burst %0d: %0d symbols, error RMS %0.1f (model %0.1f, noise %0.1f), peak %0.1f, from model %0.1f grid units, latency %0d cycles",
              b, count, $sqrt(sum / real'(count)), $sqrt(model_sum / real'(count)), noise, peak, worst_model, worst);
-    check($sqrt(sum / real'(count)) < 1.05 * $sqrt(model_sum / real'(count)) + 2.0, $sformatf("burst %0d symbol error RMS", b));
+    check(decisions_only || ($sqrt(sum / real'(count)) < 1.05 * $sqrt(model_sum / real'(count)) + 2.0),
+          $sformatf("burst %0d symbol error RMS", b));
     check(peak < 181.0, $sformatf("burst %0d symbol error peak", b));
     check(worst <= LATENCY, $sformatf("burst %0d symbol latency %0d", b, worst));
     if (fast > 0) begin
@@ -657,6 +678,8 @@ module tb_brx_acq;
     bursts[1] = '{0, 680, 3.10, -0.0016, -0.20, 150.0, 72, 2};
     bursts[2] = '{1, 118, -2.00, -0.0035, -0.15, 120.0, 120, 1};
     bursts[3] = '{1, 560, -0.20, 0.0030, 0.45, 60.0, 72, 3};
+    bursts[4] = '{0, 1100, 2.00, 0.0, 0.0, 1.7, 72, 1};
+    bursts[5] = '{0, 1340, -3.00, 0.0, 0.0, 1.5, 72, 1};
     if ($test$plusargs("half_sample")) begin
       bursts[3].offset = 0.45;
     end
@@ -701,13 +724,13 @@ module tb_brx_acq;
         write_cycle[c][index] = 0;
       end
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 6; b++) begin
       add_burst(b);
     end
     for (int c = 0; c < 2; c++) begin
       for (int index = 0; index < SAMPLES; index++) begin
-        ring_i[c][index] = quantize(wave_re[c][index]);
-        ring_q[c][index] = quantize(wave_im[c][index]);
+        ring_i[c][index] = quantize(wave_re[c][index], index);
+        ring_q[c][index] = quantize(wave_im[c][index], index);
       end
     end
 
@@ -790,6 +813,22 @@ module tb_brx_acq;
     request_acquisition(0, 960, 0);
     wait_result(0, r);
     check(!r.found && !r.overrun, "noise not found");
+
+    // Weak bursts: noise-free QPSK of one LSB a component at whole-sample offsets, at the legal
+    // threshold of 0 and at 16, below their amplitude of 22.
+    detect_threshold = 16'h0000;
+    request_acquisition(0, bursts[4].s0, bursts[4].profile);
+    wait_result(0, r);
+    check_weak(4, r);
+    pulse_eq_start(0);
+    run_symbols(4, bursts[4].symbols, 0, 2, r, 1'b1);
+    detect_threshold = 16'h0010;
+    request_acquisition(0, bursts[5].s0, bursts[5].profile);
+    wait_result(0, r);
+    check_weak(5, r);
+    pulse_eq_start(0);
+    run_symbols(5, bursts[5].symbols, 0, 2, r, 1'b1);
+    detect_threshold = 16'h0100;
     check(acq_busy == 2'b00, "idle after the last result");
     channel0_finished = 1'b1;
   endtask
