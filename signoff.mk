@@ -42,33 +42,41 @@ ci-flow:
 	$(MAKE) eco-route
 
 # Routed timing and the router's violations against the pending list. Each level's routed database is timed on
-# its extracted wires. Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, 1.12 and 0.88
-# times the kit's nominal capacitance, and the cells' Liberty from the platform's copy, whose paths read about 1%
-# faster than the kit's later revision that the top's flow loads, so the gate does the same.
+# its extracted wires, in one session for each mode that its constraints define, setup and hold at both corners.
+# Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, 1.12 and 0.88 times the kit's
+# nominal capacitance, and the cells' Liberty from the platform's copy, whose paths read about 1% faster than the
+# kit's later revision that the top's flow loads, so the gate does the same.
 GATE = build/gate
+GATE_MODES = func shift bist
 GATE_RC_SCALES = slow 1.12 fast 0.88
-gate_env = GATE_RCX_RULES=$(CHIP_RCX_RULES) GATE_BOND_CELLS='bondpad_*' GATE_SPEF_DIR=$(GATE)/$(1)_spef \
-    GATE_REPORT=$(GATE)/$(1).txt
-demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl GATE_DB=$(DEMOD)/10_eco.odb GATE_SDC=$(DEMOD_FUNC_SDC) \
-    GATE_RC_SCALES="$(wordlist 1,2,$(GATE_RC_SCALES))" $(call gate_env,brx_demod)
-chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb GATE_SDC=$(CHIP_FUNC_SDC) \
+gate_mode = $(lastword $(subst _, ,$(basename $(notdir $(1)))))
+gate_env = GATE_RCX_RULES=$(CHIP_RCX_RULES) GATE_BOND_CELLS='bondpad_*' GATE_RC_SCALES="$(GATE_RC_SCALES)" \
+    GATE_SDC=$(2) GATE_MODE=$(call gate_mode,$(2)) GATE_SPEF_DIR=$(GATE)/$(1)_$(call gate_mode,$(2))_spef \
+    GATE_REPORT=$(GATE)/$(1)_$(call gate_mode,$(2)).txt
+demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl DEMOD_CORNERS="slow fast" GATE_DB=$(DEMOD)/10_eco.odb \
+    $(call gate_env,brx_demod,$(1))
+chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb \
     CHIP_LIBS_SLOW="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_SLOW))" \
     CHIP_LIBS_FAST="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_FAST))" \
-    GATE_RC_SCALES="$(GATE_RC_SCALES)" $(call gate_env,brx_chip)
+    $(call gate_env,brx_chip,$(1))
+gate_session = $(call $(2)_gate_env,$(3)) $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/$(1)_$(call gate_mode,$(3)).log 2>&1
+gate_modes = $(foreach mode,$(GATE_MODES),--mode $(mode) $(GATE)/$(1)_$(mode).log $(GATE)/$(1)_$(mode).txt)
 
 ci-gate: ci-flow
 	$(MAKE) timing-gate
 
-# The gate on whatever routed databases lie in DEMOD and CHIP, without a flow stage
+# The gate on whatever routed databases lie in DEMOD and CHIP, without a flow stage. Reports of an earlier call
+# are removed first, so that a session that stops leaves its mode without one, which the gate script fails.
 timing-gate:
 	@mkdir -p $(GATE)
-	$(demod_gate_env) $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_demod.log 2>&1
-	$(chip_gate_env) $(PNR_RUN) flow/timing_gate.tcl > $(GATE)/brx_chip.log 2>&1
+	rm -f $(foreach level,$(LEVELS),$(foreach mode,$(GATE_MODES),$(GATE)/$(level)_$(mode).txt))
 	status=0; \
-	python3 flow/check_gate.py --level brx_demod --stage route --log $(GATE)/brx_demod.log \
-	    --route-log $(DEMOD)/logs/10_route.log --report $(GATE)/brx_demod.txt --pending signoff/pending || status=1; \
-	python3 flow/check_gate.py --level brx_chip --stage route --log $(GATE)/brx_chip.log \
-	    --route-log $(CHIP)/logs/10_route.log --report $(GATE)/brx_chip.txt --pending signoff/pending || status=1; \
+	$(foreach sdc,$(DEMOD_SDCS),$(call gate_session,brx_demod,demod,$(sdc)) || status=1; ) \
+	$(foreach sdc,$(CHIP_SDCS),$(call gate_session,brx_chip,chip,$(sdc)) || status=1; ) \
+	python3 flow/check_gate.py --level brx_demod --stage route --modes "$(GATE_MODES)" $(call gate_modes,brx_demod) \
+	    --route-log $(DEMOD)/logs/10_route.log --pending signoff/pending || status=1; \
+	python3 flow/check_gate.py --level brx_chip --stage route --modes "$(GATE_MODES)" $(call gate_modes,brx_chip) \
+	    --route-log $(CHIP)/logs/10_route.log --pending signoff/pending || status=1; \
 	exit $$status
 
 # Constraints and taps of each placed level

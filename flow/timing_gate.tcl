@@ -11,8 +11,11 @@ if {[info exists ::env(FLOW_HOOK_TIMING)]} {
 }
 
 # CONSTRAINTS
-# Unconstrained endpoints and clocking faults are listed one per line for the gate script.
+# Unconstrained endpoints and clocking faults are listed one per line, between two marks that the gate script
+# looks for, so that a check that did not run is not read as a clean one.
+puts "CONSTRAINTS CHECK $::env(GATE_MODE)"
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+puts "END OF CONSTRAINTS CHECK"
 
 # PAD NETS
 # A pad net joins a port to its pad and bond pad by abutment and has no wire. Extraction would count the bond
@@ -45,12 +48,17 @@ dict for {corner scale} $scales {
 }
 
 # SLACK
+# Setup and hold are each the worst over both corners. Internal times are in seconds.
 set report [open $::env(GATE_REPORT) w]
-# Internal times are in seconds.
-puts $report "setup_slack_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]]"
-puts $report "setup_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_cmd max]}]]"
+puts $report "mode $::env(GATE_MODE)"
+foreach {side path} {setup max hold min} {
+    puts $report "${side}_slack_ns [format %.3f [expr {1e9 * [sta::worst_slack_cmd $path]}]]"
+    puts $report "${side}_tns_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_cmd $path]}]]"
+}
 puts $report "pad_nets [dict size $pad_nets]"
 close $report
 report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
 report_checks -path_delay max
+report_checks -path_delay min
 report_parasitic_annotation
