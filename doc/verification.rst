@@ -1030,11 +1030,18 @@ a missing run.
 Routed timing gate
 ------------------
 
-CI times each level's routed database in the functional mode (``make
-ci-gate``, or ``make timing-gate`` on databases that lie there already) and
-fails on negative setup slack, unconstrained endpoints, unclocked registers
-and router violations that the pending list does not name, and on a listed
-``gate-`` row under which nothing is found. The gate extracts the routed
+CI times each level's routed database in every mode of its constraints
+(func, shift and bist), one session each (``make ci-gate``, or ``make
+timing-gate`` on databases that lie there already). Each session writes the
+worst setup and hold slack over the slow and fast corners. The gate fails on
+negative slack, unconstrained endpoints, unclocked registers, inputs without
+input delay and router violations that the pending list does not hold with
+their figures. A ``gate-`` row opens with a clause for each group of modes, a
+count with its unit and names (``*`` the only wildcard) or a slack in ns,
+such as ``1 endpoint out_clk in func, shift and bist:``, and any other count,
+slack, name or mode fails, as does a row under which nothing is found. A
+missing mode, log, report or figure, a constraints check cut short and an
+unparsed line fail too. The gate extracts the routed
 wires with the kit's rules, scales each corner's capacitance as sign-off
 does (1.12 and 0.88), leaves the pad nets without wire and propagates the
 clocks, and the top reads the same cell Liberty as sign-off. On the layouts
@@ -1042,7 +1049,9 @@ of commit e6e8873 the top read +0.163 ns against sign-off's +0.147 ns, where
 the placement estimate with ideal clocks had read -0.379 ns. The partition
 reads +0.034 ns against +0.129 ns, because the router's extraction gives
 its nets 4.0% more capacitance than sign-off's (routed timing gate record).
-The gate does not time hold, the test modes or the typical corner.
+On the layouts of commit 59871c3 the worst hold was +0.117 ns in the
+partition and +0.096 ns at the top, in every mode (routed gate in every mode
+record). The gate does not time the typical corner.
 
 Unit tests
 ----------

@@ -119,9 +119,11 @@ Open (`signoff/pending`, each row with its figure and cause):
   (52 of 1,152 cases, row `unit-eco_reset_loss`; design review E4). The RTL
   is released, so the interface states the difference and the test stays a
   listed miss.
-- The router's timing gate at the top: `out_clk` unconstrained (it carries
-  the forwarded clock) and 97 spare flops unclocked (their clocks are tied
-  low until an ECO uses one).
+- The router's timing gate at the top, in every mode: `out_clk`
+  unconstrained (it carries the forwarded clock) and 94 spare flops
+  unclocked (their clocks are tied low until an ECO uses one), and in shift
+  `smp_clk` and `spi_sclk` without input delay (they reach only the test
+  clock muxes' unselected inputs).
 
 ## Using it
 
@@ -136,11 +138,12 @@ every tool on the path, is
     make ci
 
 It runs the model's tests, the unit testbenches of both levels, the layout,
-flat timing, hand-off and unchained-flop checks' own cases,
+flat timing, hand-off, unchained-flop and routed gate checks' own cases,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels and
 `--only lock,design,bench,coverage` on the ECO's patched RTL, the flow of
 both levels through detailed routing and the ECO on the top, the
 routed-timing and router gate against `signoff/pending` on extracted wires,
+setup and hold in every mode,
 `signoff run --early` on each placed DEF, the floorplan and scan checks of
 both levels, and the equivalence proofs of both last netlists and of the
 ECO's. The unit testbenches include those of release 1.2's patched copy, one
