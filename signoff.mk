@@ -12,11 +12,10 @@ SIGNOFF_FLAGS ?=
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
-# Unit testbenches of both levels, the partition's lint, and the unit testbenches of release 1.2's patched copy
-# with their fault copies, each of which must miss
+# Unit testbenches of both levels, the partition's lint, and the top's fault copies, each of which must miss
 ci-unit:
 	status=0; tools/run_unit_demod.sh || status=1; tools/run_unit_chip.sh || status=1; \
-	tools/run_unit_eco.sh || status=1; tools/run_unit_eco.sh --faults || status=1; exit $$status
+	tools/run_unit_chip.sh --faults || status=1; exit $$status
 
 # The layout, flat timing, hand-off and unchained-flop checks on small inputs that are built to pass or to miss one
 # target each

@@ -612,7 +612,7 @@ BIST_KEPT_LEAD = 1000  # frames from the held descriptor to its start, inside th
 BIST_ARRIVAL_US = 50
 BIST_LOSS_US = (50, 100, 150)  # the descriptors lost at the full crossing FIFO, into the run
 BIST_LOSSES = (5, 7, 1)  # their channels
-BIST_COUNT_NS = 75  # a loss is counted in QUEUE_OVERFLOWS within 75 ns of its last bit (release 1.2)
+BIST_COUNT_NS = 75  # a loss is counted in QUEUE_OVERFLOWS within 75 ns of its last bit
 BIST_READ_MARGIN_NS = 25
 SPI_LAST_BIT_NS = 47.5 * 40  # from the start of a transaction to its last rising spi_sclk edge
 BIST_DRAIN_US = 20
@@ -645,9 +645,9 @@ def bist():
         case.send(waiting, cycle, at=cycle)
         cycle += bus.DESCRIPTOR_CYCLES
 
-    # Every later descriptor of the run finds the FIFO full and is lost, and from release 1.2 it
-    # is counted in QUEUE_OVERFLOWS within 75 ns of its last bit. A read is carried out after its
-    # last bit, so each read ends just after that bound and must see the count.
+    # Every later descriptor of the run finds the FIFO full and is lost, and it is counted in
+    # QUEUE_OVERFLOWS within 75 ns of its last bit. A read is carried out after its last bit, so
+    # each read ends just after that bound and must see the count.
     for count, (us, channel) in enumerate(zip(BIST_LOSS_US, BIST_LOSSES), 1):
         at = max(cycle, begin + bus.cycles_of_us(us))
         last_bit = at + bus.DESCRIPTOR_CYCLES - 1

@@ -117,10 +117,14 @@ module brx_smp_cdc (
   // ERROR EVENTS
   // One toggle per event kind. A toggle can change every sample clock, and
   // each of its levels lasts longer than a core clock, so no change is missed.
-  // The toggles follow the FIFO pointers' reset rules: cleared while the core
-  // is in reset, and read one register after their synchronizer. The fourth
-  // marks a descriptor that found the descriptor FIFO full.
+  // The fourth marks a descriptor that found the descriptor FIFO full.
+  // The toggles keep their level through a sample reset, so a change made
+  // before smp_rst_n falls still reaches the core once and the reset makes
+  // none. They are cleared only while the core is in reset, as seen through
+  // a synchronizer that the core reset clears. core_alive cannot serve here,
+  // since the sample reset clears it too.
   logic       dsc_lost;
+  logic       core_running;
   logic [3:0] event_toggle;
   logic [3:0] event_sync;
   logic [3:0] event_seen;
@@ -128,10 +132,15 @@ module brx_smp_cdc (
 
   assign dsc_lost = dsc_push && dsc_full;
 
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
-      event_toggle <= '0;
-    end else if (!core_alive) begin
+  brx_sync u_core_running_sync (
+    .clk   (smp_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_running)
+  );
+
+  always_ff @(posedge smp_clk) begin
+    if (!core_running) begin
       event_toggle <= '0;
     end else begin
       event_toggle <= event_toggle ^ {dsc_lost, frame_error, malformed, crc_error};
@@ -157,12 +166,9 @@ module brx_smp_cdc (
     end
   end
 
-  assign crc_event       = smp_alive && (event_seen[0] != event_prev[0]);
-  assign malformed_event = smp_alive && (event_seen[1] != event_prev[1]);
-  assign frame_event     = smp_alive && (event_seen[2] != event_prev[2]);
-
-  // The lost-descriptor flops are not on the scan chains, so their event is
-  // held off in test mode and capture sees the counter as before.
-  assign dsc_lost_event  = smp_alive && !test_mode && (event_seen[3] != event_prev[3]);
+  assign crc_event       = event_seen[0] != event_prev[0];
+  assign malformed_event = event_seen[1] != event_prev[1];
+  assign frame_event     = event_seen[2] != event_prev[2];
+  assign dsc_lost_event  = event_seen[3] != event_prev[3];
 
 endmodule

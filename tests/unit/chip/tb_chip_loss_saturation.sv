@@ -1,6 +1,6 @@
-// Unit test of QUEUE_OVERFLOWS in the patched top: saturation and clearing through losses and queue overflows.
+// Unit test of QUEUE_OVERFLOWS in the top: saturation and clearing through losses and queue overflows.
 `timescale 1ns/1ps
-module tb_eco_loss_saturation;
+module tb_chip_loss_saturation;
 
   localparam real         CORE_HALF_NS = 3.846;
   localparam real         SMP_HALF_NS  = 6.1035;
@@ -34,7 +34,7 @@ module tb_eco_loss_saturation;
     forever #(SMP_HALF_NS) smp_clk = ~smp_clk;
   end
 
-  // PATCHED TOP
+  // TOP
   brx_chip u_chip (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -70,7 +70,7 @@ module tb_eco_loss_saturation;
   endtask
 
   // EVENT SOURCES
-  // Both inputs of the patched OR are forced at their nets, the crossing's
+  // Both inputs of the OR into the counter are forced at their nets, the crossing's
   // loss event and the queue's overflow, so that the counter sees any
   // pattern of them, one in every cycle included.
   logic loss = 1'b0;
@@ -203,8 +203,8 @@ module tb_eco_loss_saturation;
 
     tracking = 1'b0;
     check(model_misses == 0, $sformatf("QUEUE_OVERFLOWS follows the model in every cycle (%0d misses)", model_misses));
-    $display("tb_eco_loss_saturation: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) $error("tb_eco_loss_saturation failed");
+    $display("tb_chip_loss_saturation: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $error("tb_chip_loss_saturation failed");
     $finish;
   end
 

@@ -1,6 +1,6 @@
-// Unit test of the patched crossing: a lost descriptor at each sample clock around the fall of smp_rst_n.
+// Unit test of the crossing's four error events at each sample clock around the fall of smp_rst_n.
 `timescale 1ns/1ps
-module tb_eco_reset_loss;
+module tb_chip_reset_events;
 
   localparam real CORE_HALF_NS = 3.846;
   localparam real SMP_HALF_NS  = 6.1035;
@@ -9,6 +9,9 @@ module tb_eco_reset_loss;
   localparam int  FIRST_OFFSET = -5;
   localparam int  LAST_OFFSET  = 3;
   localparam int  SPACING      = 65;     // smp_clk cycles between descriptors
+  localparam int  EVENTS       = 4;
+
+  localparam string EVENT_NAME [EVENTS] = '{"crc", "malformed", "frame", "loss"};
 
   logic core_clk = 1'b0;
   logic smp_clk_pad = 1'b0;
@@ -67,18 +70,28 @@ module tb_eco_reset_loss;
     .core_alive     (core_alive)
   );
 
+  // EVENT SOURCES
+  // In the top each source is a register that the sample reset clears at
+  // once, so a request here is dropped as smp_rst_n falls.
+  logic [EVENTS-1:0] request = '0;
+  logic [57:0]       dsc_word = '0;
+  logic              crc_error;
+  logic              malformed;
+  logic              frame_error;
+  logic              dsc_push;
+
+  assign crc_error   = request[0] && smp_rst_n;
+  assign malformed   = request[1] && smp_rst_n;
+  assign frame_error = request[2] && smp_rst_n;
+  assign dsc_push    = request[3] && smp_rst_n;
+
   // CROSSING UNDER TEST
-  logic        dsc_push = 1'b0;
-  logic [57:0] dsc_word = '0;
-  logic        unused_sample_valid;
-  logic [28:0] unused_sample_data;
-  logic [23:0] unused_sample_base;
-  logic        unused_dsc_valid;
-  logic [57:0] unused_dsc_data;
-  logic        unused_crc_event;
-  logic        unused_malformed_event;
-  logic        unused_frame_event;
-  logic        dsc_lost_event;
+  logic              unused_sample_valid;
+  logic [28:0]       unused_sample_data;
+  logic [23:0]       unused_sample_base;
+  logic              unused_dsc_valid;
+  logic [57:0]       unused_dsc_data;
+  logic [EVENTS-1:0] event_pulse;
 
   brx_smp_cdc u_smp_cdc (
     .smp_clk         (smp_clk),
@@ -90,9 +103,9 @@ module tb_eco_reset_loss;
     .sample_ts       ('0),
     .dsc_push        (dsc_push),
     .dsc_word        (dsc_word),
-    .crc_error       (1'b0),
-    .malformed       (1'b0),
-    .frame_error     (1'b0),
+    .crc_error       (crc_error),
+    .malformed       (malformed),
+    .frame_error     (frame_error),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .smp_alive       (smp_alive),
@@ -102,10 +115,10 @@ module tb_eco_reset_loss;
     .dsc_valid       (unused_dsc_valid),
     .dsc_data        (unused_dsc_data),
     .dsc_pop         (1'b0),
-    .crc_event       (unused_crc_event),
-    .malformed_event (unused_malformed_event),
-    .frame_event     (unused_frame_event),
-    .dsc_lost_event  (dsc_lost_event)
+    .crc_event       (event_pulse[0]),
+    .malformed_event (event_pulse[1]),
+    .frame_event     (event_pulse[2]),
+    .dsc_lost_event  (event_pulse[3])
   );
 
   task automatic check(input bit condition, input string what);
@@ -118,10 +131,10 @@ module tb_eco_reset_loss;
   endtask
 
   // MONITORS
-  // The events are taken at the core clock edge, as the counter takes them.
+  // The events are taken at the core clock edge, as the counters take them.
   int        smp_cycle = 0;
   bit        counting = 1'b0;
-  int        lost_events = 0;
+  int        counts [EVENTS];
   realtime   core_edges [$];
 
   always @(posedge smp_clk_pad) begin
@@ -131,36 +144,47 @@ module tb_eco_reset_loss;
   always @(posedge core_clk) begin
     if (counting) begin
       core_edges.push_back($realtime);
-      if (dsc_lost_event) lost_events++;
+      for (int k = 0; k < EVENTS; k++) begin
+        if (event_pulse[k]) counts[k]++;
+      end
     end
   end
 
-  // DESCRIPTOR DRIVER
-  // A descriptor is driven between falling edges, so the rising edge of cycle
-  // n samples it.
+  // DRIVERS
+  // A request is driven between falling edges, so the rising edge of cycle
+  // n samples it. Each request pushes a descriptor, and the three error
+  // events fire beside it only where asked.
   int word_number = 0;
 
-  task automatic push_at(input int cycle);
+  task automatic request_at(input int cycle, input bit errors);
     wait (smp_cycle == cycle - 1);
     @(negedge smp_clk_pad);
     word_number++;
-    dsc_push = 1'b1;
     dsc_word = 58'(word_number);
+    request = {1'b1, {(EVENTS - 1){errors}}};
     @(negedge smp_clk_pad);
-    dsc_push = 1'b0;
+    request = '0;
+  endtask
+
+  task automatic push_at(input int cycle);
+    request_at(cycle, 1'b0);
+  endtask
+
+  task automatic events_at(input int cycle);
+    request_at(cycle, 1'b1);
   endtask
 
   // ONE CASE
-  // The rule is the interface's, section "Descriptors and memory BIST": a loss
-  // whose toggle has reached the first synchronizer stage when smp_rst_n falls
-  // is still counted, once, and one that has not is lost with the reset. The
-  // reset itself is never counted. Here the first stage holds the toggle when a
-  // core_clk rising edge lies between the smp_clk edge that flips it and the
-  // fall, and a loss sampled after the fall never flips it.
-  task automatic run_case(input int phase_index, input bit prior_loss, input int offset);
+  // The rule is the interface's, section "Descriptors and memory BIST": an
+  // event whose toggle has changed before smp_rst_n falls is counted, once,
+  // and one that has not is lost with the reset. The reset itself is never
+  // counted. Here every toggle changes at the rising edge that samples its
+  // request, so the events sampled at or before the window's edge count, and
+  // those sampled after the fall do not.
+  task automatic run_case(input int phase_index, input bit prior, input int offset);
     int      base;
     int      window;
-    realtime loss_time;
+    realtime event_time;
     realtime fall_time;
     realtime window_edge;
     realtime phase;
@@ -182,36 +206,39 @@ module tb_eco_reset_loss;
     core_running = 1'b1;
     wait (smp_cycle == base + 20);
     @(negedge smp_clk_pad);
+    counting = 1'b1;
     core_rst_pad = 1'b1;
     smp_rst_pad  = 1'b1;
 
-    // Two descriptors fill the crossing FIFO, which is never read here, and a
-    // third, when asked for, is lost before the window and leaves the toggle high.
+    // Two descriptors fill the crossing FIFO, which is never read here. When
+    // asked for, a third is lost before the window, with one event of each
+    // other kind, and leaves every toggle high.
     push_at(base + 60);
     push_at(base + 60 + SPACING);
-    counting = 1'b1;
-    if (prior_loss) push_at(base + 60 + 2 * SPACING);
+    if (prior) events_at(base + 60 + 2 * SPACING);
     window = base + 60 + 3 * SPACING;
     wait (smp_cycle == window - 10);
-    check(lost_events == int'(prior_loss),
-          $sformatf("phase %0d toggle %0d: %0d counted before the window", phase_index, prior_loss, lost_events));
-    lost_events = 0;
+    for (int k = 0; k < EVENTS; k++) begin
+      check(counts[k] == int'(prior),
+            $sformatf("%s phase %0d toggle %0d: %0d counted from the release to the window", EVENT_NAME[k], phase_index, prior, counts[k]));
+      counts[k] = 0;
+    end
     core_edges.delete();
 
     // The window: smp_rst_n falls a quarter cycle after the rising edge of
-    // cycle window, and the loss is sampled at the edge of cycle window + offset.
+    // cycle window, and the events are sampled at the edge of cycle window + offset.
     // The phase is the time from that first edge to the next core_clk edge.
-    loss_time = 0.0;
+    event_time = 0.0;
     fall_time = 0.0;
     full_at_loss = 1'b0;
     fork
       begin
-        push_at(window + offset);
+        events_at(window + offset);
       end
       begin
         wait (smp_cycle == window + offset - 1);
         @(posedge smp_clk_pad);
-        loss_time = $realtime;
+        event_time = $realtime;
         full_at_loss = u_smp_cdc.dsc_full;
       end
       begin
@@ -228,29 +255,68 @@ module tb_eco_reset_loss;
     wait (smp_alive);
     repeat (40) @(posedge core_clk);
     counting = 1'b0;
-    seen = lost_events;
-    lost_events = 0;
 
-    // Expected outcome from the recorded edges. An edge at the same time as
-    // the flip or the fall leaves the race to the simulator, so such a case
-    // is not decided and fails.
+    // An edge at the same time as the flip or the fall leaves the order to
+    // the simulator, so such a case is no clean sample of its phase and fails.
     expected = 1'b0;
     undecided = 1'b0;
     phase = -1.0;
+    if (offset <= 0) expected = 1'b1;
     foreach (core_edges[k]) begin
-      if (core_edges[k] == loss_time || core_edges[k] == fall_time) undecided = 1'b1;
-      if (core_edges[k] > loss_time && core_edges[k] < fall_time && offset <= 0) expected = 1'b1;
+      if (core_edges[k] == event_time || core_edges[k] == fall_time) undecided = 1'b1;
       if (phase < 0.0 && core_edges[k] > window_edge) phase = core_edges[k] - window_edge;
     end
 
-    $display("offset %2d phase %5.3f ns toggle %0d: expected %0d, seen %0d%s", offset, phase, prior_loss, expected, seen,
-             (seen == int'(expected)) ? "" : ", miss");
+    for (int k = 0; k < EVENTS; k++) begin
+      seen = counts[k];
+      counts[k] = 0;
+      $display("%s offset %2d phase %5.3f ns toggle %0d: expected %0d, seen %0d%s", EVENT_NAME[k], offset, phase, prior,
+               expected, seen, (seen == int'(expected)) ? "" : ", miss");
+      check(seen == int'(expected),
+            $sformatf("%s offset %0d phase %.3f ns toggle %0d: %0d counted, %0d expected", EVENT_NAME[k], offset, phase,
+                      prior, seen, expected));
+    end
     check(!undecided, $sformatf("offset %0d phase %.3f ns: a core_clk edge meets the flip or the fall", offset, phase));
     if (offset <= 0) begin
       check(full_at_loss, $sformatf("offset %0d phase %.3f ns: the crossing FIFO is full at the loss", offset, phase));
     end
-    check(seen == int'(expected),
-          $sformatf("offset %0d phase %.3f ns toggle %0d: %0d counted, %0d expected", offset, phase, prior_loss, seen, expected));
+  endtask
+
+  // CORE RESET ALONE
+  // Every toggle is left high, then the core alone is reset. The core side
+  // starts again from low registers, so a toggle that kept its level would
+  // show as one false event of each kind.
+  task automatic run_core_reset();
+    int base;
+
+    core_rst_pad = 1'b0;
+    smp_rst_pad  = 1'b0;
+    #(RESET_NS);
+    core_rst_pad = 1'b1;
+    smp_rst_pad  = 1'b1;
+    wait (smp_alive);
+    base = smp_cycle;
+    push_at(base + 40);
+    push_at(base + 40 + SPACING);
+    counting = 1'b1;
+    events_at(base + 40 + 2 * SPACING);
+    wait (smp_cycle == base + 40 + 3 * SPACING);
+    for (int k = 0; k < EVENTS; k++) begin
+      check(counts[k] == 1, $sformatf("%s: %0d counted before the core reset, 1 expected", EVENT_NAME[k], counts[k]));
+      counts[k] = 0;
+    end
+
+    core_rst_pad = 1'b0;
+    #(RESET_NS);
+    core_rst_pad = 1'b1;
+    wait (core_alive);
+    repeat (40) @(posedge core_clk);
+    counting = 1'b0;
+    for (int k = 0; k < EVENTS; k++) begin
+      $display("%s core reset alone: expected 0, seen %0d%s", EVENT_NAME[k], counts[k], (counts[k] == 0) ? "" : ", miss");
+      check(counts[k] == 0, $sformatf("%s: %0d counted from the core reset", EVENT_NAME[k], counts[k]));
+      counts[k] = 0;
+    end
   endtask
 
   initial begin
@@ -267,9 +333,10 @@ module tb_eco_reset_loss;
         end
       end
     end
+    run_core_reset();
 
-    $display("tb_eco_reset_loss: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) $error("tb_eco_reset_loss failed");
+    $display("tb_chip_reset_events: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $error("tb_chip_reset_events failed");
     $finish;
   end
 
