@@ -23,22 +23,17 @@ ci-layout-cases:
 	$(PYTHON) -m pytest -q tests/layout tests/flat tests/handoff tests/gate
 
 # Bench and its coverage on the RTL at each level, with its own output folder
-# The ECO's patched bench runs on its patched RTL too, without mutants, which its whole run draws.
 ci-bench:
 	status=0; for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --only $(SIGNOFF_QUICK) -j $(SIGNOFF_CORES) --out build/signoff/$$level-quick || status=1; \
 	done; \
-	$(MAKE) eco-src || status=1; \
-	signoff run signoff/brx_chip_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
-	    --out build/signoff/brx_chip_eco-quick || status=1; \
 	exit $$status
 
 # Full-size flow of both levels through detailed routing. The top takes the partition's views from its routed
-# and filled database. The ECO of release 1.2 is routed on the top's final database.
+# and filled database.
 ci-flow:
 	$(MAKE) demod-route demod-final demod-views
 	$(MAKE) chip-route
-	$(MAKE) eco-route
 
 # Routed timing and the router's violations against the pending list. Each level's routed database is timed on
 # its extracted wires. Sign-off reads the slow corner at maximum RC and the fast one at minimum RC, 1.12 and 0.88
@@ -80,7 +75,7 @@ ci-floorplan: ci-flow
 
 # Equivalence of each level's last netlist in CI with its RTL. A proof that does not end equivalent fails unless
 # the pending list names it, and a listed proof that passes fails too, so that its row is removed.
-EQ_LEVELS = demod:brx_demod chip:brx_chip eco:brx_chip_eco
+EQ_LEVELS = demod:brx_demod chip:brx_chip
 
 ci-equiv: ci-flow
 	status=0; for pair in $(EQ_LEVELS); do \
@@ -96,12 +91,11 @@ ci: ci-model ci-unit ci-layout-cases ci-bench ci-gate ci-early ci-floorplan ci-e
 # SIGN-OFF
 # Both levels from a clean checkout to their GDS, the whole sign-off run of each and the project's own checks.
 # Every check runs even after a failure, at either level, and the target fails at the end if any did. The chip
-# comes second, since its levels check reads the partition's whole run. The chip of the release is release 1.1's
-# top with the ECO of release 1.2 (flow/eco.mk); make signoff-chip still signs off release 1.1's top alone.
+# comes second, since its levels check reads the partition's whole run.
 signoff:
 	status=0; \
 	$(MAKE) signoff-demod || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-chip || status=1; \
 	exit $$status
 
 signoff-demod:

@@ -2,19 +2,16 @@
 # The views are taken from the layouts that the whole sign-off runs judged, and from those runs' own folders. The
 # target starts no flow stage: a missing input fails it by name. HANDOFF_BUILD=/path/to/another/build takes every
 # input from another build folder, and each folder can also be set on its own.
-# The top is release 1.2's metal-only ECO. Release 1.1's top is handed off with
-# HANDOFF_CHIP=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/brx_chip HANDOFF_CHIP_KEY=build/chip.
 HANDOFF ?= build/handoff
 HANDOFF_BUILD ?= build
 HANDOFF_DEMOD ?= $(HANDOFF_BUILD)/demod
-HANDOFF_CHIP ?= $(HANDOFF_BUILD)/eco
+HANDOFF_CHIP ?= $(HANDOFF_BUILD)/chip
 HANDOFF_DEMOD_VIEWS ?= $(HANDOFF_DEMOD)/views
 HANDOFF_DEMOD_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/brx_demod
-HANDOFF_CHIP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/brx_chip_eco
+HANDOFF_CHIP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/brx_chip
 
-# The top's folder as its sign-off configuration names it, which keys the report's inputs. The ECO reuses the
-# partition views of release 1.1's top flow, so their stamps stay in that flow's folder.
-HANDOFF_CHIP_KEY ?= build/eco
+# The top's folder as its sign-off configuration names it, which keys the report's inputs
+HANDOFF_CHIP_KEY ?= build/chip
 HANDOFF_CHIP_STAMPS ?= $(HANDOFF_BUILD)/chip/stamps/views
 
 # The commit of the layouts and of each whole run, as the reports name them.
@@ -51,33 +48,18 @@ handoff-cases:
 
 # GATE-LEVEL CHECKS ON THE HAND-OFF
 # Scan, BIST and reset run on the hand-off's own netlists and stitch reports, then each check once on a copy with
-# a fault, which it must fail. The ECO's top keeps its used spare flops off the chains by its own list, and its
-# reset check on RTL reads the patched copy. Release 1.1's take HANDOFF_CHIP_UNCHAINED=tests/gate/unchained_chip.txt
-# and HANDOFF_RTL=rtl.
-HANDOFF_CHIP_UNCHAINED ?= eco/unchained_chip.txt
-HANDOFF_RTL ?= build/eco/src/rtl
+# a fault, which it must fail.
+HANDOFF_CHIP_UNCHAINED ?= tests/gate/unchained_chip.txt
+HANDOFF_RTL ?= rtl
 HANDOFF_GATE = GATE_DEMOD_NETLIST=$(HANDOFF)/netlist/brx_demod.v GATE_CHIP_NETLIST=$(HANDOFF)/netlist/brx_chip.v \
     GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CHIP_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt \
     GATE_CHIP_UNCHAINED=$(HANDOFF_CHIP_UNCHAINED) GATE_RTL_DIR=$(HANDOFF_RTL)
-
-# The hand-off holds one top. Scan capture holds it to release 1.1's top, which the hand-off leaves out, so that top
-# and its stitch report come from the build of the layouts. Release 1.1's own hand-off has no hold-off to take out
-# and sets HANDOFF_CAPTURE empty, which leaves both capture checks out and says so.
-HANDOFF_CAPTURE ?= yes
-HANDOFF_CAPTURE_REFERENCE ?= $(HANDOFF_BUILD)/chip/final/brx_chip.v
-HANDOFF_CAPTURE_REFERENCE_CHAINS ?= $(HANDOFF_BUILD)/chip/reports/scan_chains.txt
-HANDOFF_CAPTURE_GATE = GATE_DEMOD_NETLIST=$(HANDOFF)/netlist/brx_demod.v \
-    GATE_DEMOD_CHAINS=$(HANDOFF)/scan/brx_demod_scan_chains.txt GATE_CAPTURE_NETLIST=$(HANDOFF)/netlist/brx_chip.v \
-    GATE_CAPTURE_CHAINS=$(HANDOFF)/scan/brx_chip_scan_chains.txt GATE_CAPTURE_REFERENCE=$(HANDOFF_CAPTURE_REFERENCE) \
-    GATE_CAPTURE_REFERENCE_CHAINS=$(HANDOFF_CAPTURE_REFERENCE_CHAINS)
 
 .PHONY: handoff-gate
 handoff-gate:
 	status=0; \
 	$(MAKE) --no-print-directory gate-demod gate-chip $(HANDOFF_GATE) || status=1; \
 	$(MAKE) --no-print-directory gate-faults $(HANDOFF_GATE) || status=1; \
-	$(if $(HANDOFF_CAPTURE),$(MAKE) --no-print-directory gate-capture gate-capture-fault $(HANDOFF_CAPTURE_GATE) || status=1;,\
-	echo "handoff-gate: scan capture left out, HANDOFF_CAPTURE is empty";) \
 	exit $$status
 
 # PINOUT

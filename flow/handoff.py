@@ -677,7 +677,7 @@ def main():
     parser.add_argument("--demod-views", required=True)
     parser.add_argument("--demod-signoff", required=True)
     parser.add_argument("--chip-signoff", required=True)
-    parser.add_argument("--chip-key", default="build/eco")
+    parser.add_argument("--chip-key", default="build/chip")
     parser.add_argument("--chip-stamps", required=True)
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--demod-lef", action="append", required=True)
