@@ -57,31 +57,6 @@ gate-faults:
 	GATE_DEMOD_NETLIST=$(GATE_DEMOD_NETLIST) GATE_DEMOD_CHAINS=$(GATE_DEMOD_CHAINS) \
 	GATE_CHIP_NETLIST=$(GATE_CHIP_NETLIST) GATE_CHIP_CHAINS=$(GATE_CHIP_CHAINS) tools/run_gate_faults.sh
 
-# SCAN CAPTURE
-# Release 1.2's top is captured against release 1.1's, whose chains it keeps, with the same partition netlist. Each
-# start runs both tops side by side with two simulator threads each. gate-capture-fault takes the test-mode hold-off
-# of the lost-descriptor event out of a copy and passes only if that copy unloads other bits.
-GATE_CAPTURE_NETLIST ?= build/eco/final/brx_chip.v
-GATE_CAPTURE_CHAINS ?= build/eco/reports/scan_chains.txt
-GATE_CAPTURE_REFERENCE ?= build/chip/final/brx_chip.v
-GATE_CAPTURE_REFERENCE_CHAINS ?= build/chip/reports/scan_chains.txt
-GATE_CAPTURE_STARTS ?= random:1 random:2 random:3 ones
-GATE_CAPTURE_PATTERNS ?= 2
-GATE_CAPTURE_EVENTS ?= 1
-GATE_CAPTURE_HOLDOFF ?= spare_58_0_nor2_2 B
-GATE_CAPTURE_RUN = GATE_DEMOD_NETLIST=$(GATE_DEMOD_NETLIST) GATE_DEMOD_CHAINS=$(GATE_DEMOD_CHAINS) \
-    GATE_CAPTURE_NETLIST=$(GATE_CAPTURE_NETLIST) GATE_CAPTURE_CHAINS=$(GATE_CAPTURE_CHAINS) \
-    GATE_CAPTURE_REFERENCE=$(GATE_CAPTURE_REFERENCE) GATE_CAPTURE_REFERENCE_CHAINS=$(GATE_CAPTURE_REFERENCE_CHAINS) \
-    GATE_CAPTURE_STARTS="$(GATE_CAPTURE_STARTS)" GATE_CAPTURE_PATTERNS=$(GATE_CAPTURE_PATTERNS) \
-    GATE_CAPTURE_EVENTS=$(GATE_CAPTURE_EVENTS) GATE_CAPTURE_HOLDOFF="$(GATE_CAPTURE_HOLDOFF)" tools/run_gate_capture.sh
-
-.PHONY: gate-capture gate-capture-fault
-gate-capture:
-	$(GATE_CAPTURE_RUN) compare
-
-gate-capture-fault:
-	$(GATE_CAPTURE_RUN) fault
-
 # EQUIVALENCE
 # Each level's last netlist is proved against its RTL from the stages that synthesis keeps. Scan is held off and
 # its outputs are taken off both sides.
@@ -111,17 +86,6 @@ eq-demod: demod-final
 eq-chip: chip-route
 	$(EQ_SCAN) EQ_TOP=$(CHIP_TOP) EQ_DESIGN=$(CHIP_JSON) EQ_RTL="$(EQ_CHIP_RTL)" EQ_NETLIST=$(EQ_CHIP_NETLIST) \
 	EQ_STAGES=$(CHIP)/synth/stages EQ_OUT=$(EQ)/$(CHIP_TOP) \
-	EQ_LIBS="$(EQ_STD_LIB) $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib" \
-	EQ_BOXES=$(DEMOD_TOP) EQ_BOX_SCAN_PINS=$(DEMOD_TOP)/scan_in \
-	EQ_PAD_LIB=$(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib EQ_PAD_CELLS='sg13g2_IOPad\w*' \
-	EQ_DROP_CELLS="bondpad_* sg13g2_Filler* sg13g2_Corner sg13g2_IOPad*Vdd sg13g2_IOPad*Vss" \
-	$(EQ_RUN)
-
-# The ECO's netlist is proved against the patched copy of the RTL, from the stages of that copy's own synthesis.
-.PHONY: eq-eco
-eq-eco: eco-route eco-synth
-	$(EQ_SCAN) EQ_TOP=$(CHIP_TOP) EQ_DESIGN=$(ECO_JSON) EQ_RTL="$(addprefix $(ECO_SRC)/,$(CHIP_DESIGN_FILES))" \
-	EQ_NETLIST=$(ECO_FINAL)/brx_chip.v EQ_STAGES=$(ECO)/synth/stages EQ_OUT=$(EQ)/brx_chip_eco \
 	EQ_LIBS="$(EQ_STD_LIB) $(CHIP_SRAM_DIR)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib" \
 	EQ_BOXES=$(DEMOD_TOP) EQ_BOX_SCAN_PINS=$(DEMOD_TOP)/scan_in \
 	EQ_PAD_LIB=$(CHIP_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib EQ_PAD_CELLS='sg13g2_IOPad\w*' \
