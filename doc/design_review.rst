@@ -296,9 +296,10 @@ none, and the test or run that covers it. Run names are those of the testbench
        history dictates. Capture patterns of release 1.1 then mispredict that
        bit (40 of 2,000 capture cycles in a cell-level model of the cone).
      - moderate
-     - The event is held off while ``test_mode`` is high, by a spare NOR and
-       inverter, so capture sees the counter as in release 1.1. The interface
-       states it.
+     - Release 1.2 holds the event off while ``test_mode`` is high, by a
+       spare NOR and inverter, so capture sees the counter as in release
+       1.1. A top laid out from the RTL has the count's flops on the chains
+       like every other flop, and no hold-off.
      - chip ECO sign-off equiv and rtl with ``test_mode`` free; ``make
        gate-capture``, which compares every unloaded bit with release 1.1's
        top and fails on a copy without the hold-off (scan capture record)
@@ -312,8 +313,7 @@ none, and the test or run that covers it. Run names are those of the testbench
        synchronizer stage is still counted, and one that has not is lost with
        the reset.
      - not by the bench, whose resets can't be placed within that window;
-       the unit test ``eco_reset_loss`` sweeps it and finds the fix one
-       register short (E4)
+       the unit test ``chip_reset_events`` sweeps it (E4)
    * - E3
      - The interface gave the outcome of a loss and a queue overflow in one
        cycle, but ``bist_en`` rises only while no descriptor is queued and at
@@ -328,9 +328,14 @@ none, and the test or run that covers it. Run names are those of the testbench
        is in the first synchronizer stage alone at the fall is not counted,
        in 52 of 1,152 cases. ``smp_alive`` falls at the ``core_clk`` edge at
        which that change reaches ``seen``, which gates its event off, so E2's
-       fix holds from the second stage on.
+       fix holds from the second stage on. The CRC, malformed and framing
+       events share the gate and lose their counts the same way.
      - low
-     - None in release 1.2, whose RTL is released. The interface states the
-       rule of E2 and notes that release 1.2 counts such a loss only from the
-       second stage. The test stays as a listed miss.
-     - ``eco_reset_loss`` (unit checks record)
+     - The four event toggles keep their level through a sample reset and
+       are cleared only while the core is in reset, so the reset makes no
+       change and the ``smp_alive`` gate goes. An event whose toggle has
+       changed before ``smp_rst_n`` falls is counted once, and the interface
+       gives this one rule for all four events (Resets).
+     - ``chip_reset_events`` with all four events, which misses 520 of 4,608
+       counts on the RTL of commit 59871c3 and none on the fix (verification
+       plan, Unit tests)

@@ -21,26 +21,19 @@ Hand-off views
 
 ``make handoff`` gathers the views into ``build/handoff/`` from the layouts
 that the whole sign-off runs judged and from those runs' output folders. The
-top is release 1.2's metal-only ECO, from ``build/eco`` and its run in
-``build/signoff/brx_chip_eco`` (``make signoff-eco``), and the partition is
-the one that release 1.1's top was built with. It starts no flow stage. A
-missing input stops it with the input's name. The input folders are make
+top is laid out from its RTL in ``build/chip`` and judged by its run in
+``build/signoff/brx_chip`` (``make signoff-chip``). It starts no flow stage.
+A missing input stops it with the input's name. The input folders are make
 variables (``HANDOFF_BUILD`` sets them all), so the same target can be
-pointed at another build folder. Release 1.1's top is handed off with::
+pointed at another build folder.
 
-    make handoff HANDOFF_CHIP=build/chip HANDOFF_CHIP_SIGNOFF=build/signoff/brx_chip HANDOFF_CHIP_KEY=build/chip
-
-``make handoff-gate`` runs the gate-level checks on the hand-off's
-netlists. Its scan capture check compares the hand-off's top with release
-1.1's top from the build folder, which the hand-off does not hold. For
-release 1.1's own hand-off, which has no ECO to compare, give
-``HANDOFF_CAPTURE=`` empty, and the target says that it left capture out.
+``make handoff-gate`` runs the gate-level checks on the hand-off's netlists.
+Scan capture is not simulated.
 
 ``HANDOFF_CHIP_KEY`` is the top's folder as its sign-off configuration names
-it, because the report keys its inputs by those paths. The ECO reuses the
-partition views of release 1.1's top flow, so the MD5 stamps of those views
-are read from ``build/chip/stamps/views`` (``HANDOFF_CHIP_STAMPS``) for both
-releases.
+it, because the report keys its inputs by those paths. The MD5 stamps of the
+partition views that the top's flow used are read from
+``build/chip/stamps/views`` (``HANDOFF_CHIP_STAMPS``).
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +356,7 @@ centre in the partition and 98 um at the top, within the specification's
 200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
 ``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
 and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
-``mux2_1``, ``nand2_2``, ``nor2_2`` and ``sdfrbpq_1``. Release 1.2's ECO
-uses 16 of the top's spares, among them all six of one cluster, which leaves
-566 in 96 clusters (3.86%) with the farthest logic cell 122 um from a
-cluster's centre.
+``mux2_1``, ``nand2_2``, ``nor2_2`` and ``sdfrbpq_1``.
 
 ``build/handoff/reports/brx_<level>_spares.csv`` has a row for every pin of
 every spare and tie cell: the cluster and its centre, the cell, its master,
@@ -393,9 +383,9 @@ was made so, and corrected the earlier form of these steps where it showed
 them wrong.
 
 1. Keep the frozen RTL and scripts as they are, so that make still rebuilds
-   the released database, and put the RTL and bench changes in patches in
-   ``eco/``, which the build applies to a copy. Synthesize the copy for the
-   equivalence proof of the rewired netlist.
+   the released database, and put the RTL and bench changes in patches that
+   the ECO's make include applies to a copy in the build folder. Synthesize
+   the copy for the equivalence proof of the rewired netlist.
 2. Write the ECO as a script on the level's final database. Find the nets to
    tap by query and check each one's driver before anything changes, since
    synthesis named them. Take each gate from the nearest cluster whose
@@ -423,7 +413,7 @@ them wrong.
    removed or moved and the nets rerouted.
 8. Run ``make handoff`` on the new layouts, with ``HANDOFF_CHIP``,
    ``HANDOFF_CHIP_SIGNOFF`` and ``HANDOFF_CHIP_KEY`` set to the ECO's
-   folders as under Hand-off views.
+   folders.
 
 Tie cells stay in place when their last load goes, since a tie cell with no
 load is harmless.

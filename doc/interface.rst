@@ -200,12 +200,13 @@ transfer at any of its ports.
      - 200 ns with ``core_clk`` and ``smp_clk`` running
      - all ``core_clk`` and ``out_div_clk`` logic, the four partitions, the
        core side of the sample FIFOs, the SPI holding register and its toggle,
-       and holds ``out_clk`` low
+       the error event toggles, and holds ``out_clk`` low
      - the sample domain drops samples and descriptors while the core side is
        in reset, and keeps its timestamp
    * - ``smp_rst_n``
      - 200 ns with ``core_clk`` and ``smp_clk`` running
-     - all ``smp_clk`` logic, the timestamp and the descriptor framing
+     - all ``smp_clk`` logic but the error event toggles, the timestamp and
+       the descriptor framing
      - the core flushes the descriptor queue, aborts every burst in the
        partitions with a status segment, and clears its side of the FIFOs
    * - ``spi_cs_n`` high
@@ -216,6 +217,17 @@ transfer at any of its ports.
 200 ns covers 16 ``smp_clk`` and 26 ``core_clk`` cycles, which is more than the
 two-stage synchronizers, the one-cycle synchronous clear of each foreign side
 and the longest internal handshake (8 cycles) need.
+
+The sample domain detects four error events: a CRC failure, a malformed
+descriptor, a framing error and a descriptor lost at the full crossing FIFO.
+Each crosses to ``core_clk`` as a toggle through a two-stage synchronizer. A
+toggle changes on the second rising ``smp_clk`` edge after the one that
+samples, at the pin, the descriptor's last bit or the ``smp_frame`` pulse
+behind the event. An event whose toggle has changed before ``smp_rst_n``
+falls is counted once, however close the fall, and one whose toggle has not
+is lost with the reset. The sample reset itself is never counted. The toggles
+keep their level through it, and only ``core_rst_n`` clears them, with the
+counters.
 
 The output clock divider is held by the core reset. While ``core_rst_n`` is
 low, ``out_clk`` is low and the output bus is idle (``out_data`` 0x00 and
@@ -365,7 +377,7 @@ have stopped. A descriptor that is not yet in its memory at that edge is kept:
 - one in the intake register stays there through the run,
 - the first two that reach the crossing FIFO before the run ends wait there,
 - a further one finds the FIFO full and is lost, and is counted in
-  ``QUEUE_OVERFLOWS`` (from release 1.2; release 1.1 counts it nowhere).
+  ``QUEUE_OVERFLOWS``.
 
 After the run the kept descriptors enter their queues in the order of
 arrival and are passed on as usual. One whose search window opened during
@@ -394,16 +406,9 @@ counter stays, as for every counter. A write takes effect within 40
 ``core_clk`` cycles of its last SPI bit, so a loss in that window reads as 0 or
 1 after the write.
 
-A loss whose toggle has reached the first synchronizer stage when ``smp_rst_n``
-falls is still counted, because ``smp_alive`` falls one register later than the
-toggle's change is seen, and one that has not is lost with the reset. Release
-1.2 misses this rule by one register: a loss whose toggle is in the first stage
-alone at the fall is lost too, and only one that has reached the second stage
-is counted (design review, E4). A core
-reset clears the counter itself. While ``core_rst_n`` is low the FIFO accepts
-nothing, so descriptors that arrive then are not counted, as before. The
-lost-descriptor flops are not on the scan chains, and their event is held off
-while ``test_mode`` is high.
+A loss at a sample reset follows the rule for every error event (see
+Resets). A core reset clears the counter itself. While ``core_rst_n`` is low
+the FIFO accepts nothing, so descriptors that arrive then are not counted.
 
 At the pins, a descriptor whose last bit is on the lane three ``smp_clk``
 cycles or less before the cycle in which ``bist_en`` rises, or later, is
@@ -614,8 +619,8 @@ Top registers
      - ``QUEUE_OVERFLOWS``
      - R, write clears
      - 0
-     - bits 15:0, saturating; descriptors dropped at a full queue, and from
-       release 1.2 those lost at a full crossing FIFO
+     - bits 15:0, saturating; descriptors dropped at a full queue or lost at
+       a full crossing FIFO
    * - 0x0006
      - ``LATE_COUNT``
      - R, write clears

@@ -1052,7 +1052,8 @@ The blocks of both levels also have unit testbenches, the partition's in
 list. The scripts in ``tools/`` run them with seed 1, and the partition's
 script lints the partition's RTL first. A testbench passes when it reports no
 failed check and the simulator exits without an error. CI runs them all
-(``make ci-unit``). On commit 1b0d45e every one passed.
+(``make ci-unit``), and then the top's fault copies. On commit e13f7b6 every
+one passed, and every fault copy missed, in 105 s.
 
 .. list-table::
    :header-rows: 1
@@ -1066,9 +1067,10 @@ failed check and the simulator exits without an error. CI runs them all
        ``brx_slicer``, ``pack_reset_start``
      - 11 of 11 passed
    * - top
-     - ``chip_async_fifo``, ``chip_out_tx``, ``chip_reset_start``,
-       ``chip_sched``, ``chip_smp_cdc``, ``chip_smp_rx``, ``chip_spi_regs``
-     - 7 of 7 passed
+     - ``chip_async_fifo``, ``chip_loss_saturation``, ``chip_out_tx``,
+       ``chip_reset_events``, ``chip_reset_start``, ``chip_sched``,
+       ``chip_smp_cdc``, ``chip_smp_rx``, ``chip_spi_regs``
+     - 9 of 9 passed
 
 ``pack_reset_start`` holds the packer's reset low from time zero, so no
 register sees a falling reset edge, and the packer's registers start from
@@ -1084,6 +1086,76 @@ removed from the enables of the two error-sum clock gates. Status word 3 then
 read ``ffff0008`` on both channels instead of ``46980008``, and 2 of 8 checks
 failed. A sink that almost never takes a word made it fail on the missing
 status segment of channel 0.
+
+``chip_reset_events`` checks the interface's rule for the error events at a
+sample reset (Resets). It runs the top's clock and reset unit with the
+crossing, whose registers start from random two-state values. Two
+descriptors fill the descriptor crossing FIFO, which is never read. In each
+case a CRC failure, a malformed descriptor, a framing error and a lost
+descriptor are sampled together at one ``smp_clk`` edge, from five cycles
+before to three after the one in which ``smp_rst_n`` falls, a quarter cycle
+after its rising edge. ``core_clk`` is started again at one of 64 phases,
+0.120 ns apart, and each case runs with every toggle low and again high
+after one earlier event of each kind. The events are counted from each
+release until 40 ``core_clk`` cycles after ``smp_alive`` rises again. Each
+event sampled at or before the edge of the fall's cycle must count once, and
+none sampled later may count. A case in which a ``core_clk`` edge meets the
+toggles' change or the fall fails, since the simulator then picks the order.
+The run ends with a core reset alone while every toggle is high, after which
+nothing may count. That is 1,152 cases of four counts each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - counts missed
+     - closing line
+   * - commit 59871c3
+     - 520 of 4,608, 130 of each event: all 128 at offset 0 and 2 at offset -1
+     - 10,624 passed, 520 failed
+   * - commit e13f7b6
+     - none
+     - 11,144 passed, 0 failed
+
+The same test failed on two scratch copies of the crossing: toggles cleared
+while ``core_alive`` is low, which the sample reset also clears (2,304
+misses), and toggles never cleared, which leaves a false event at a core
+release (2,306 failed checks). Three more runs, with random starts 1 to 3
+drawn for the clock and reset unit, the synchronizers and the FIFOs as well,
+passed.
+
+``chip_loss_saturation`` runs the whole top. The two inputs of the OR into
+``QUEUE_OVERFLOWS``, the crossing's lost-descriptor event and the queue's
+overflow, are forced at their nets, and the counter is read over SPI while
+losses alone, losses alternating with queue overflows and both in one cycle
+take it to 0xFFFF and beyond, and again after a clearing write. A model of
+the counter is compared with it in every cycle. It passes.
+
+With ``--faults`` the top's runner runs a copy of one of these testbenches
+with one edit and passes only where the copy prints the miss that the edit
+must cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - edit
+     - miss seen
+   * - ``chip_reset_events``
+     - the loss at offset -3 expected not to count
+     - that loss counted against the expectation
+   * - ``chip_reset_events``
+     - no sample reset in the window
+     - a CRC failure at offset +1 counted
+   * - ``chip_reset_events``
+     - one descriptor short of a full FIFO
+     - the FIFO not full at the loss
+   * - ``chip_reset_events``
+     - the fall on a ``core_clk`` edge
+     - a ``core_clk`` edge meets the fall
+   * - ``chip_loss_saturation``
+     - the maximum taken as 0xFFFE
+     - the counter reads 0xFFFF after 1000 further losses
 
 Gate-level checks
 -----------------
@@ -1163,8 +1235,7 @@ its order is the report's, with each partition chain's flops taken from the
 partition's report and reached through the partition's instance. The chip's final folder holds the routed netlist with its
 scan chains. ``make handoff-gate`` runs every check and the fault run on the
 netlists and stitch reports of the hand-off folder. The SPI clock stands
-still in the reset check. Scan capture (``scan_en`` low) is simulated only
-for the ECO of release 1.2, as below.
+still in the reset check. Scan capture (``scan_en`` low) is not simulated.
 
 The BIST time is checked against 700 us because the specification gives no
 figure (see the readings below). The RTL reset check inherits the RTL's
@@ -1369,56 +1440,6 @@ holds are given in Tools, section Equivalence.
 on their units, and ``make eq-mutants-faults`` shows that each proof fails
 on a change of the same line that reaches the outputs (see Mutants). Both
 take under 20 s and are not part of CI, since they concern a fixed draw.
-
-Release 1.2 ECO
----------------
-
-Release 1.2 changes the chip by a metal-only ECO on release 1.1's routed top
-(ECO record), so its checks run on a patched copy of the RTL, bench and model
-in the build folder, and the released files stay as they are:
-
-- The patched ``bist`` run loses three descriptors while BIST holds the
-  queues and reads ``QUEUE_OVERFLOWS`` after each loss and at the end. It
-  fails on the released RTL, and the released bench fails on the patched
-  RTL. CI runs the patched bench and its coverage on the patched RTL; the
-  mutants of the patched RTL are drawn in the ECO's whole run.
-- Sign-off's ``equiv`` and ``rtl`` checks and ``make eq-eco`` prove the
-  rewired netlist equal to the patched RTL, with ``test_mode`` free, so the
-  spare-cell logic is proved gate by gate.
-- The gate-level scan, BIST and reset checks run on the ECO's netlist, and
-  the scan check holds its five used spare flops to their own rows in
-  ``eco/unchained_chip.txt``.
-- Two unit testbenches in ``tests/unit/chip/eco/`` run on the patched copy
-  that ``make eco-src`` writes, from ``tools/run_unit_eco.sh`` in ``make
-  ci-unit``. ``eco_reset_loss`` fills the descriptor crossing FIFO and places
-  a lost descriptor at each ``smp_clk`` cycle from five before to three after
-  the one in which ``smp_rst_n`` falls, with ``core_clk`` at 64 phases 0.120 ns
-  apart and the toggle low and high, and checks each count against the
-  interface's rule. It misses 52 of 1,152 cases (design review, E4), which
-  ``signoff/pending`` lists, and the runner fails on any other count.
-  ``eco_loss_saturation`` forces the two inputs of the patched OR in the whole
-  top and reads ``QUEUE_OVERFLOWS`` over SPI while losses alone, losses
-  alternating with queue overflows and both in one cycle take it to 0xFFFF and
-  beyond, and again after a clearing write, with a model of the counter
-  checked in every cycle. It passes. With ``--faults`` the runner runs each on
-  a copy with one edit that must make it miss (unit checks record).
-- ``make gate-capture`` loads the same patterns into release 1.2's top and
-  release 1.1's, each with its four partitions, gives each pattern one
-  capture edge with ``scan_en`` low, and fails on any unloaded bit that
-  differs or is unknown (scan capture record). Both tops start every flop
-  from the same two-state values, three drawn starts and all ones, and the
-  testbench fills every SRAM word and read register, so no unloaded bit is
-  left unknown. Each start loads a drawn pattern, its complement and an event
-  pattern, which keeps the lost-descriptor toggle flipping over the last
-  eight shift edges and holds a write of ``QUEUE_OVERFLOWS`` in the command
-  register, since test mode opens the counter's clock gate and only a clear
-  takes the count input into bit 0. ``make gate-capture-fault`` ties the
-  hold-off gate's test-mode input low in a copy of the ECO's netlist and
-  passes only if that copy unloads other bits, which it does in bit 0 of
-  ``QUEUE_OVERFLOWS``. Both run in ``make eco-gate``, and so in ``make
-  signoff``, and in ``make handoff-gate``, and together take about 7
-  minutes. The testbench names cells of these netlists, so a new synthesis
-  or ECO fails it at elaboration until the names are updated.
 
 Readings and limits of the specification
 ----------------------------------------
