@@ -93,9 +93,10 @@ reason = "test_mode selects the pad resets for every flop and core_clk for every
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clkrst.u_core_rst_sync.meta", "u_clkrst.u_core_rst_sync.q", "u_clkrst.u_out_rst_sync.meta", "u_clkrst.u_out_rst_sync.q",
-      "u_clkrst.u_spi_rst_sync.meta", "u_clkrst.u_spi_rst_sync.q"]
+      "u_clkrst.u_spi_rst_sync.meta", "u_clkrst.u_spi_rst_sync.q",
+      "u_smp_cdc.u_core_running_sync.meta", "u_smp_cdc.u_core_running_sync.q"]
 modes = ["func", "bist"]
-reason = "asynchronous assert, release through a two-stage synchronizer in each domain that core_rst_n clears, which are core_clk, out_div_clk and the SPI clock"
+reason = "asynchronous assert, release through a two-stage synchronizer in each domain that core_rst_n clears, which are core_clk, out_div_clk, the SPI clock and smp_clk, where it clears the error event toggles"
 
 [[crossing]]
 scheme = "reset"
@@ -120,7 +121,7 @@ reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit i
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_smp_cdc.event_toggle"]
-reason = "CRC, malformed and frame error toggles, each into a two-stage synchronizer. A toggle changes at most once per smp_clk cycle, which is longer than a core_clk cycle."
+reason = "CRC, malformed, frame error and lost-descriptor toggles, each into a two-stage synchronizer. A toggle changes at most once per smp_clk cycle, which is longer than a core_clk cycle."
 
 [[crossing]]
 scheme = "qualified"
