@@ -754,14 +754,17 @@ in reset and start with a known phase after its release. The
 ``out_div_clk`` domain's own reset synchronizer therefore releases only once
 the divider runs. The words of the sample and descriptor FIFOs and the sample
 FIFO's timestamp base have no reset, because the pointers alone decide what is
-read, and the core reset then clears no register of the ``smp_clk`` domain.
+read.
 
-From release 1.2 a descriptor that finds the descriptor FIFO full flips a
-fourth event toggle beside the CRC, malformed and framing ones. It crosses
-through its own two-stage synchronizer and is counted in ``QUEUE_OVERFLOWS``
-with the queue's overflows (interface, Descriptors and memory BIST). The
-change is a metal-only ECO on release 1.1's routed top, so its five flops are
-spare flops on no scan chain, and its event is held off in test mode.
+A descriptor that finds the descriptor FIFO full flips a fourth event toggle
+beside the CRC, malformed and framing ones. It crosses through its own
+two-stage synchronizer and is counted in ``QUEUE_OVERFLOWS`` with the queue's
+overflows (interface, Descriptors and memory BIST). The four toggles have no
+reset of their own. They keep their level through a sample reset and are
+cleared while the core is in reset. A two-stage synchronizer in ``smp_clk``,
+cleared by the core reset, tells them so, and it is the only ``smp_clk``
+logic that the core reset clears. The toggles and this synchronizer are on
+the scan chains like every other flop.
 
 In ``shift`` and in scan capture every domain runs on ``core_clk`` through the
 test clock muxes at 40 ns. In ``bist`` the memories run at speed on
