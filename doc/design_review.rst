@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -339,3 +339,36 @@ none, and the test or run that covers it. Run names are those of the testbench
      - ``chip_reset_events`` with all four events, which misses 520 of 4,608
        counts on the RTL of commit 59871c3 and none on the fix (verification
        plan, Unit tests)
+   * - A1
+     - A burst whose symbols fall half-way between samples is summed at the
+       whole offset d*, where each sample takes in its neighbours by the
+       pattern's autocorrelation in each half. On profile 3 with the pattern
+       0x2a6f5366, 0x9ce3f2b8, 0x456b5b14, 0x0e6ab628, a clean 16-QAM burst
+       2.5 samples early reads frequency -4027 x 2^-20 against 0, and every
+       payload word is wrong. A reads 10 to 14% low.
+     - high
+     - Open. Sums interpolated at d* + mu_t, with the parabola on both halves'
+       metrics, decode such bursts in the model and in simulation, but add
+       about 20,000 um^2, which the partition's rows do not hold
+       (acquisition between samples record).
+     - none in this release; the record's unit test fails 36 checks on this
+       RTL
+   * - A2
+     - The metric kept |C|^2 / 2^14, so every offset of a burst with |C|
+       under 128 read 0 and the search kept the window's edge. A noise-free
+       QPSK burst of one LSB a component was timed at -1024 and, at a
+       threshold of 16, not found.
+     - medium
+     - The metric keeps |C|^2 / 2^10 in 20 bits, saturating only beyond a
+       full-scale burst.
+     - ``tb_brx_acq``, two such bursts at thresholds 0 and 16, which fail 86
+       checks on the RTL of commit 11e99b0
+   * - A3
+     - CI's routed gate read setup in func alone and matched a pending row by
+       its key, so 40 unconstrained endpoints or 350 unclocked registers
+       passed as the listed 1 and 94, and no hold miss after routing was read.
+     - medium
+     - The gate writes setup and hold at both corners in func, shift and bist,
+       and each gate row holds the count and names it stands for.
+     - ``tests/gate/test_check_gate.py`` and the routed gate record, with both
+       cases failing

@@ -1082,6 +1082,12 @@ one passed, and every fault copy missed, in 105 s.
        ``chip_smp_cdc``, ``chip_smp_rx``, ``chip_spi_regs``
      - 9 of 9 passed
 
+``brx_acq`` also sends two noise-free QPSK bursts of one LSB a component at
+whole-sample offsets +2 and -3, at ``DETECT_THRESHOLD`` 0 and 16. Each must be
+found at its own offset with an amplitude of 20 to 24 (1/16 LSB), and every
+symbol must fall in its quadrant. On the RTL of commit 11e99b0, whose metric
+kept |C|^2 / 2^14, 86 of its checks failed.
+
 ``pack_reset_start`` holds the packer's reset low from time zero, so no
 register sees a falling reset edge, and the packer's registers start from
 random values. One burst of eight symbols with known error powers is sent on
