@@ -349,7 +349,7 @@ none, and the test or run that covers it. Run names are those of the testbench
      - high
      - Open. Sums interpolated at d* + mu_t, with the parabola on both halves'
        metrics, decode such bursts in the model and in simulation, but add
-       about 20,000 um^2, which the partition's rows do not hold
+       about 16,000 um^2, which the partition's rows do not hold
        (acquisition between samples record).
      - none in this release; the record's unit test fails 36 checks on this
        RTL

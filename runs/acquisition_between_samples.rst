@@ -38,8 +38,8 @@ repository.
    * - as above, the parabola on |C1|^2 + |C2|^2, mapped through the pulse
      - 0 of 48, 0 of 52
      - 0 of 54, 1 of 46
-   * - the patch below: the search on symbols 0 to 15, weights in 1/256 for
-       mu in 1/16 sample
+   * - the patch below: the search on symbols 0 to 15, weights in 1/64 for
+       mu in 1/16 sample, the phase from C1 and the amplitude from 2 |C2|
      - 0 of 48, 1 of 52
      - 0 of 54, 4 of 46
 
@@ -66,24 +66,32 @@ model. In short:
   parabola runs on the sums, its quotient is mapped back through the pulse's
   curve, and a quotient of 6/256 or less is taken as 0.
 - Two passes at b - 1 to b + 2 about b = floor(d* + mu_t) give the sums of
-  each half, which one multiplier combines with the cubic weights for mu in
-  1/16 sample, scaled back to the pulse's interpolated peak. C is C1 + C2.
-- A burst is ready when n_w >= s0 + 68. One acquisition took 326 to 404
-  cycles in the unit test and two together 609 to 654.
+  each half, which one 16 x 8 multiplier combines with the cubic weights for
+  mu in 1/16 sample, in 1/64 and scaled back to the pulse's interpolated
+  peak. The estimator turns C1 and C2 alone: the phase is angle(C1) - 7.5 f
+  and the amplitude takes 2 |C2|, which also loses less to a carrier offset
+  than |C|.
+- A burst is ready when n_w >= s0 + 68. One acquisition took 315 to 394
+  cycles in the unit test and two together 576.
 
 With it the acquisition unit tests pass, the half-sample one included, and
-the chip bench passed all twelve runs on the RTL at the partition's level,
-six new noise-free half-sample bursts of the edges run included (see the
-table below for the state of each check).
+the bench at the partition's level passed all twelve runs on the RTL, with
+the case folders written again from its model and six new noise-free
+half-sample bursts in the edges run.
 
 Why it is not in release 1.3
 ----------------------------
 
-The interpolation and the passes add about 20,000 um^2 to the partition's
-synthesized 630,000 um^2. The rows are already 97.5% full at the end of the
-flow, and the change stopped at the global-route repair's 95% bound (96.1 to
-96.3% with the decap array at 2.5% or 1.5% of the row length) and, with the
-bound at 97%, in detailed placement, 1,891 sites short.
+The candidate adds about 16,000 um^2 to the partition's synthesized
+630,000 um^2, and the rows are already 97.5% full at the end of the flow. At
+high synthesis effort, which takes about 5,000 um^2 off either RTL, and with
+placement seed 2, the global-route repair stopped at 95.66% of the rows
+against its 95% bound, with setup at +0.075 ns there. With the tile decap at
+3.5% of the logic and the bound at 96%, the partition routed, but its routed
+repair started at -1.088 ns in rows 98.7% full and stopped at the bound.
+Earlier forms of the change stopped at the same repair (96.1 to 96.3%, also
+with the decap array at 1.5% of the row length) and, with the bound at 97%,
+in detailed placement, 1,891 sites short.
 
 .. list-table:: Synthesized partition area (medium effort unless marked)
    :header-rows: 1
@@ -96,17 +104,20 @@ bound at 97%, in detailed placement, 1,891 sites short.
      - 630,520; 625,541 at high effort
    * - candidate, a 23 x 10 multiplier in Newton form, a third sum pass
      - 660,183
-   * - candidate as in the patch, a 16 x 10 multiplier and weights
+   * - a 16 x 10 multiplier and weights, C = C1 + C2 kept
      - 650,299; 644,956 at high effort
+   * - the patch: a 16 x 8 multiplier, two rotations, no C kept
+     - 646,066; 639,908 at high effort
    * - the same with the squarer shared as the multiplier
      - 659,271
    * - the same with radix-4 digits of the weights on all four sums at once
      - 652,099
 
-Of the candidate's growth, the interpolation takes about 12,900 um^2, keeping
-C1 for C = C1 + C2 3,600, the parabola's mapping 1,200 and the passes and
-half metrics 3,300. A fit needs about 10,000 um^2 less, from this change or
-from the rest of the partition.
+Of the 16 x 10 form's growth, the interpolation took about 12,900 um^2,
+keeping C1 for C = C1 + C2 3,600, the parabola's mapping 1,200 and the passes
+and half metrics 3,300. A fit with the margin that the flow's repairs need
+takes about 10,000 um^2 less than the patch, from this change or from the
+rest of the partition.
 
-Not done: no layout of the candidate reached routing, and no sign-off check
-past the bench ran on it.
+Not done: no layout of the candidate closed, and no sign-off check past the
+bench ran on it.
