@@ -93,10 +93,16 @@ reason = "test_mode selects the pad resets for every flop and core_clk for every
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clkrst.u_core_rst_sync.meta", "u_clkrst.u_core_rst_sync.q", "u_clkrst.u_out_rst_sync.meta", "u_clkrst.u_out_rst_sync.q",
-      "u_clkrst.u_spi_rst_sync.meta", "u_clkrst.u_spi_rst_sync.q",
-      "u_smp_cdc.u_core_running_sync.meta", "u_smp_cdc.u_core_running_sync.q"]
+      "u_clkrst.u_spi_rst_sync.meta", "u_clkrst.u_spi_rst_sync.q"]
 modes = ["func", "bist"]
-reason = "asynchronous assert, release through a two-stage synchronizer in each domain that core_rst_n clears, which are core_clk, out_div_clk, the SPI clock and smp_clk, where it clears the error event toggles"
+reason = "asynchronous assert, release through a two-stage synchronizer in each domain that core_rst_n clears, which are core_clk, out_div_clk and the SPI clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst.u_core_rst_sync.q"]
+to = ["u_smp_cdc.u_core_running_sync.meta", "u_smp_cdc.u_core_running_sync.q"]
+modes = ["func", "bist"]
+reason = "the core domain's reset clears the smp_clk synchronizer that holds the error event toggles cleared while the core is in reset: asynchronous assert, release through its two stages in smp_clk"
 
 [[crossing]]
 scheme = "reset"
