@@ -421,10 +421,10 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.81% of the partition's standard-cell area and 10.86% of the
+Decap is 4.77% of the partition's standard-cell area and 10.75% of the
 top's, against 4%. The specification also asks for 4% in every 100 um
 window. The top meets it in every window; the partition has decap in every
-window with logic, but 764 windows hold under 4% (the lowest 2.61%). The
+window with logic, but 899 windows hold under 4% (the lowest 2.61%). The
 decap report of each level has a picture of the windows on the layout
 check's 10 um step.
 
@@ -455,9 +455,9 @@ with their figures and causes:
   across channels that the interface leaves free, on internal timing or
   across the timestamp's wrap after 1.64 s.
 - The partition is laid out in 1364.64 x 574.56 um instead of 1335 x 570 um,
-  and its starting utilization is 83.9% against 64%.
+  and its starting utilization is 84.2% against 64%.
 - Decap by window in the partition, as in the table above.
-- The top's 97 spare flops are unclocked registers in the router's timing
+- The top's 98 spare flops are unclocked registers in the router's timing
   check, because their clocks are tied low, and ``out_clk`` is an
   unconstrained endpoint there, since it carries the forwarded clock.
 

@@ -486,13 +486,13 @@ flops. We keep ``LANES`` = 2, since ``LANES`` = 1 reaches only about
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition holds 380,000 um^2 of synthesized cells, 431,346 um^2 with scan
+The partition holds 381,000 um^2 of synthesized cells, 432,852 um^2 with scan
 flops. The 7 mm^2 die, with 25 um from each bond pad to the seal ring, leaves
 each partition 574.56 um of height and 1364.64 um of width (Floorplan), so the
 partition is 1364.64 x 574.56 um (0.78 mm^2). Its rows run from its south
 edge, which faces the pad ring's gap, to one row short of its north edge,
 which meets the spine's rows. They hold 514,059 um^2, and the cells start at
-83.9% of them, against the 64% of the requirements. The die is the limit that
+84.2% of them, against the 64% of the requirements. The die is the limit that
 holds, so the starting utilization stays open (the pending list).
 
 Four things let the cells fit:
@@ -513,9 +513,9 @@ The routed partition then holds 501,261 um^2 of standard cells without fill,
 decap included, 97.5% of its rows (Floorplan for 25 um bond pad spacing, a run
 record).
 
-At 64% the cells would need 431,346 / 0.64 = 673,978 um^2 of rows. The
+At 64% the cells would need 432,852 / 0.64 = 676,331 um^2 of rows. The
 outline's area outside the rows (270,009 um^2) stays, so the partition would
-be about 1364.64 x 692 um and the die 3423 x 2278 um (7.80 mm^2). The largest
+be about 1364.64 x 694 um and the die 3423 x 2281 um (7.81 mm^2). The largest
 named state is the equalizer's taps and delay lines and the descriptor
 contexts (table above), where a later change could move waiting state into
 memory.
