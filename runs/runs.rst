@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, and the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, whose candidate did not fit, and Release 1.3. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -371,3 +371,66 @@ last stage reached.
      - incremental
      - 0 router
      - 505,847
+   * - partition, 20-bit acquisition metric, seed 1
+     - 30162a1
+     - routed, filled
+     - -0.227
+     -
+     - +0.075
+     - incremental
+     - 0 router
+     -
+   * - partition, 20-bit acquisition metric, seed 2 (release 1.3)
+     - 27d9fb4
+     - routed, filled, signed off
+     - +0.014; +0.154 sign-off
+     - 0
+     - +0.104 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 481,852
+   * - top from its RTL (release 1.3)
+     - 27d9fb4
+     - routed, filled
+     - +0.614 func, +0.478 shift (gate); +0.678 sign-off
+     - 0
+     - +0.108 (gate); +0.104 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 289,707
+   * - partition, acquisition between samples, 23 x 10 multiplier
+     - 6558d8b
+     - stopped in the tree's placement, 3,432 sites short
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partition, acquisition candidate, 16 x 10 multiplier, decap array at 1.5%
+     - 6f1e247 and a setting
+     - stopped at the global-route repair, 96.3% against 95%
+     -
+     -
+     -
+     -
+     -
+     - 497,672
+   * - partition, acquisition candidate of the patch, high effort, seed 2
+     - 61a0e27 and settings
+     - stopped at the global-route repair, 95.66% against 95%
+     - +0.075 at global route
+     -
+     -
+     -
+     -
+     - 486,232
+   * - same, tile decap at 3.5%, repair bound 96%
+     - 61a0e27 and settings
+     - routed, repair stopped at 96%
+     - -1.088 before the repair
+     -
+     - +0.106
+     - incremental
+     -
+     -

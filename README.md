@@ -18,109 +18,104 @@ The routed partition is in `runs/brx_demod_routed.png`.
 
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
 which the project needs; only SIGNOFF PASS is signed off. The current
-release is 1.2: release 1.1's layouts, with one change made as a metal-only
-ECO on the routed top, which counts in `QUEUE_OVERFLOWS` the descriptors
-lost at the full crossing FIFO while BIST holds the queues (record
-`runs/eco_descriptor_count.rst`). The figures below come from `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 21cec91 with the locked
-files beside it (record `runs/release_1.2.rst`):
+release is 1.3: the partition laid out again with the acquisition's 20-bit
+metric (design review A2), and the top laid out from its own RTL, which now
+holds the count of descriptors lost at the full crossing FIFO that release
+1.2 made as an ECO, and one rule for the error events at a sample reset
+(E4). The figures below come from `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 27d9fb4 with the locked files beside it, and for
+the top from `make signoff-chip SIGNOFF_FLAGS=--record` at commit 72c5ae8 on
+the same build, which corrects one crossing entry of the top's sign-off
+configuration (record `runs/release_1.3.rst`):
 
-- `brx_demod`: **SIGNOFF PASS** (29 checks passed, and 30 with `--release`
-  at release 1.1).
-- `brx_chip_eco`, the chip's top of release 1.2: **not signed off**, SIGNOFF
-  OPEN. Every check passes, drc and the frozen comparison with release 1.1
-  included, but the chip's mutants (24 of 30 caught), a row of
-  `signoff/pending` whose reason starts with `tool:`, as for release 1.1's
-  `brx_chip`.
+- `brx_demod`: **SIGNOFF PASS** (29 checks passed).
+- `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
+  and crossings included, but the chip's mutants (24 of 30 caught), a row of
+  `signoff/pending` whose reason starts with `tool:`, as at releases 1.1 and
+  1.2.
+
+Release 1.3 does not mend the serious fault A1: a burst whose symbols fall
+half-way between samples can decode with wrong bits, since the acquisition
+sums are taken at the whole offset d*. A candidate change decodes such
+bursts in simulation but does not fit the partition's rows (record
+`runs/acquisition_between_samples.rst`, with the change as a patch).
 
 Releases are named by the commit of their record, since no tag travels with
-a clone of main. Release 1.2 is commit 0456f1f (record
-`runs/release_1.2.rst`). Release 1.1 (commit 69180fe, record
-`runs/release_1.1.rst`) is the 7 mm2 die with the deck's recommended 25 um
-from each bond pad to the seal ring, with `rtl/` locked as released, and its
-patches for 1.2 in `eco/`. Release 1.0 (commit 1708230, record
-`runs/release_1.0.rst`) is the earlier 3388 x 2063 um die, whose bond pads
-kept only the deck's 7.5 um rule.
+a clone of main. Release 1.3 is the commit that adds `runs/release_1.3.rst`.
+Release 1.2 (commit 0456f1f, record `runs/release_1.2.rst`) is release 1.1's
+layouts with a metal-only ECO on the routed top. Its scripts and patches
+(`flow/eco.mk`, `flow/eco/`, `flow/eco_design.py`, `eco/`,
+`signoff/brx_chip_eco.toml`, `tools/run_unit_eco.sh`,
+`tools/run_gate_capture.sh` and the scan capture testbench in `tests/gate/`)
+stay in the tree outside the build and CI, and run at commit 2da6500.
+Release 1.1 (commit 69180fe, record `runs/release_1.1.rst`) is the 7 mm2 die
+with the deck's recommended 25 um from each bond pad to the seal ring.
+Release 1.0 (commit 1708230, record `runs/release_1.0.rst`) is the earlier
+3388 x 2063 um die, whose bond pads kept only the deck's 7.5 um rule.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs and the project's checks of
-`make signoff` on a clean checkout of commit 21cec91 (release 1.2: RTL
-frozen at 797bf43 with the patches in `eco/`, layouts of release 1.1 with the
-ECO), recorded in `runs/signoff.csv`, unless the last column names another
-source. Release 1.1's own figures are in its record.
+Figures come from the whole sign-off runs and the project's checks of the
+release 1.3 runs above, recorded in `runs/signoff.csv`, unless the last
+column names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
 | bench runs on RTL and netlists | all pass | every run on the RTL, the synthesized and the final netlists | sign-off bench and gatesim |
-| coverage, lines and branches | 90% | partition 96.9% and 95.4%, chip 97.4% and 96.2% | sign-off coverage |
+| coverage, lines and branches | 90% | partition 96.9% and 95.3%, chip 97.6% and 96.2% | sign-off coverage |
 | mutants caught | 85% of 30 | partition 86.7% (26), chip 80% (24; 2 more proved equal on their units) | sign-off mutants; chip open (`tool:` row, runs/chip_mutants.rst) |
+| acquisition of bursts between samples | every timing in the window | not met: estimates taken at the whole offset d* (design review A1) | acquisition record |
 | die area | <= 7 mm2 | 6,993,189 um2 (3423 x 2043 um) | chip sign-off goals |
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
-| partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Floorplan |
-| partition utilization at start | 64% | 83.9% (97.5% of the rows at the end) | layout check, listed |
+| partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Partition outline |
+| partition utilization at start | 64% | 84.2% (97.5% of the rows at the end) | layout check, listed |
 | channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check |
-| setup, hold (slow, fast) | >= 0 | partition +0.189 ns, +0.108 ns; chip +1.461 ns, +0.093 ns | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.189 ns, hold +0.036 ns (the `scan_in[3]` pad into a partition flop's scan data pin) | `make eco-flat-timing` on both levels' sign-off netlists and SPEF, commit 324add3 on the same build |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.027%, top 0.426%; 0.565% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
-| decap | 4% of cells, in every 100 um square | partition 4.81%, no window without decap, 764 of 5,269 under 4% (lowest 2.61%, listed); top 10.86%, none under 4% (lowest 5.31%) | layout check |
-| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.86% free after the ECO took 16, 122 um | layout check |
-| DRC, LVS, antennas | clean | clean; global poly density 18.29% | sign-off drc, lvs, antenna |
+| setup, hold (slow, fast) | >= 0 | partition +0.154 ns, +0.104 ns; chip +0.678 ns, +0.104 ns | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.154 ns, hold +0.048 ns | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.024% (VDD) and 0.031% (VSS), top 0.435% and 0.329%; 0.573% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
+| decap | 4% of cells, in every 100 um square | partition 4.77%, no window without decap, 899 of 5,269 under 4% (lowest 2.61%, listed); top 10.75%, none under 4% (lowest 5.46%) | layout check |
+| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.99%, 120 um | layout check |
+| DRC, LVS, antennas | clean | clean at both levels | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
-| metal-only ECO (release 1.2) | no cell added, removed or moved; base layers kept | 0, 0, 0; base layers, placement and clock tree kept; 44 nets rerouted (42 changed, 2 over used pins) | sign-off frozen and goals |
-| equivalence of the last netlists | proved | both levels equivalent, the ECO's top against the patched RTL | sign-off equiv, `make eq-demod eq-eco` |
+| equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
 
 ## Status
 
 Closed:
 - specification, interface, design review (R1 to R17, S1 to S7, F1 to F5,
-  G1 to G3, E1 to E4) and verification plan in `doc/`
+  G1 to G3, E1 to E4, A2 and A3) and verification plan in `doc/`
 - RTL of both levels, the reference model with its vectors, the chip
   testbench, unit tests, and gate-level scan, BIST and reset checks on the
   final netlists
 - both levels laid out on the 7 mm2 die with 25 um from bond pad to seal
   ring, filled, streamed and merged with the seal ring; the partition signed
   off; the chip passing every check but its mutants
+- the acquisition metric at |C|^2 / 2^10, so that bursts of one LSB a
+  component are timed at their own offset (A2; the acquisition unit test)
+- the error events at a sample reset, counted once when their toggle has
+  changed before `smp_rst_n` falls, for all four events (E4; the unit test
+  `chip_reset_events`, which missed 520 of 4,608 counts on release 1.2)
+- CI's routed gate, which reads setup and hold at both corners in every mode
+  and holds each listed gate row to its count and names (A3; routed gate
+  record `runs/gate_modes.rst`)
 - the hand-off (`make handoff`, every item passing) and the integration notes
-- every core supply pad strapped to the core ring, the north ones by
-  TopMetal2 straps across the 4 um gap (design review, G1)
-- releases 1.1 and 1.2 recorded from clean checkouts, the RTL locked as
-  released, and release 1.2's change made as a metal-only ECO of 16 spare
-  cells on release 1.1's routed top (`flow/eco/`, patches in `eco/`, sign-off
-  configuration `signoff/brx_chip_eco.toml` with its frozen table)
-- release 1.2's scan capture: the same patterns through the ECO's netlist and
-  release 1.1's top unload 49,890 equal bits from each of four starts, and a
-  copy without the test-mode hold-off differs in bit 0 of `QUEUE_OVERFLOWS`
-  (`make gate-capture`, in `make signoff` and `make handoff-gate`; record
-  `runs/scan_capture.rst`)
-- the counter's saturation through the new event, in a unit test of the
-  patched top (`make ci-unit`; record `runs/eco_unit_checks.rst`)
+- releases 1.1, 1.2 and 1.3 recorded from clean checkouts
 
-Open (`signoff/pending`, each row with its figure and cause):
-- The chip's mutants, 24 of 30 (80%) against 26, at release 1.1 and in the
-  ECO's run of release 1.2, with the same six survivors: two are proved
-  equal to the RTL on their units, where sign-off's own proof does not end at
-  the chip's size (tried again with sign-off 1.6d at commits 8551931,
-  32eb863 and 540c458, and with `patience = 10` at 02f170f, same result); four act only on order the interface leaves free, on internal
-  timing or across the timestamp's wrap.
-- The partition's outline and starting utilization (83.9% against 64%): its
+Open (`signoff/pending`, each row with its figure and cause, and A1):
+- A1, the acquisition of bursts between samples (above).
+- The chip's mutants, 24 of 30 (80%) against 26, at releases 1.1, 1.2 and
+  1.3 with the same six survivors: two are proved equal to the RTL on their
+  units, where sign-off's own proof does not end at the chip's size; four
+  act only on order the interface leaves free, on internal timing or across
+  the timestamp's wrap.
+- The partition's outline and starting utilization (84.2% against 64%): its
   RTL holds about 1.4 times the planned cell area.
-- The partition's decap by window: 764 windows under 4%, none without decap.
-  A re-implementation of the partition for setup margin and decap did not
-  close: copies of the equalizer's operand selects gained 0.19 to 0.25 ns on
-  the lane products in synthesis and none after layout, where some 26 groups
-  of paths end within 0.4 ns of the worst in rows 97 to 99% full, and an
-  array that gives every window 4% left the partition 0.54 ns short of setup
-  (record `runs/partition_release_1_3.rst`). Release 1.2's partition stays.
-- A release 1.2 fault found by the unit test of design review E2: a
-  descriptor lost as `smp_rst_n` falls, whose toggle is in the first
-  synchronizer stage alone, is not counted, against the interface's rule
-  (52 of 1,152 cases, row `unit-eco_reset_loss`; design review E4). The RTL
-  is released, so the interface states the difference and the test stays a
-  listed miss.
+- The partition's decap by window: 899 windows under 4%, none without decap
+  (record `runs/partition_release_1_3.rst` for the attempts that closed it
+  at the cost of setup).
 - The router's timing gate at the top, in every mode: `out_clk`
-  unconstrained (it carries the forwarded clock) and 94 spare flops
+  unconstrained (it carries the forwarded clock) and 98 spare flops
   unclocked (their clocks are tied low until an ECO uses one), and in shift
   `smp_clk` and `spi_sclk` without input delay (they reach only the test
   clock muxes' unselected inputs).
@@ -137,44 +132,37 @@ every tool on the path, is
 
     make ci
 
-It runs the model's tests, the unit testbenches of both levels, the layout,
-flat timing, hand-off, unchained-flop and routed gate checks' own cases,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels and
-`--only lock,design,bench,coverage` on the ECO's patched RTL, the flow of
-both levels through detailed routing and the ECO on the top, the
-routed-timing and router gate against `signoff/pending` on extracted wires,
-setup and hold in every mode,
-`signoff run --early` on each placed DEF, the floorplan and scan checks of
-both levels, and the equivalence proofs of both last netlists and of the
-ECO's. The unit testbenches include those of release 1.2's patched copy, one
-of which stays a listed miss (`unit-eco_reset_loss`). It took 23 minutes on a
-clean checkout of commit 540c458.
+It runs the model's tests, the unit testbenches of both levels with the
+top's fault copies, the layout, flat timing, hand-off, unchained-flop and
+routed gate checks' own cases, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the flow of both levels
+through detailed routing, the routed-timing and router gate against
+`signoff/pending` on extracted wires, setup and hold at both corners in
+every mode, `signoff run --early` on each placed DEF, the floorplan and scan
+checks of both levels, and the equivalence proofs of both last netlists. It
+took 24 minutes on a clean checkout of commit bb8d497.
 
-`make signoff` rebuilds release 1.1's levels from a clean checkout to GDS,
-applies the ECO of release 1.2 and runs the whole sign-off of the partition
-and of the ECO's top with the project's own checks: the floorplan checks,
-`make demod-check-layout` and `make eco-check-layout` (utilization, channel,
-decap, spare cells and the IR-drop split), `make eco-flat-timing` on both
-levels' sign-off netlists and SPEF, the gate-level scan, BIST and reset
-simulations on the final netlists, the scan capture of the ECO's netlist
-against release 1.1's top, and the equivalence proofs. `make
-signoff-chip` signs off release 1.1's top alone. `SIGNOFF_FLAGS=--record`
-records the whole runs' figures. It fails while any listed miss stands.
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
+whole sign-off of the partition and of the top with the project's own
+checks: the floorplan checks, `make demod-check-layout` and `make
+chip-check-layout` (utilization, channel, decap, spare cells and the IR-drop
+split), `make flat-timing` on both levels' sign-off netlists and SPEF, the
+gate-level scan, BIST and reset simulations on the final netlists, and the
+equivalence proofs. `make signoff-chip` runs the top's part alone.
+`SIGNOFF_FLAGS=--record` records the whole runs' figures. It fails while any
+listed miss stands.
 
 ## Hand-off
 
 `make handoff` gathers the views that sign-off judged into `build/handoff/`
 (filled GDS, LVS netlists, LEF, Liberty per corner, netlists, SPEF,
-constraints and stitch reports), writes the spare-cell maps, with the spares
-that the ECO used marked, and the IR and decap reports, and fails on any view
-that differs from what sign-off or the chip flow read. It takes release
-1.2's top; `doc/integration.rst` gives the variables for release 1.1's. `make
-handoff-gate` runs the scan, BIST and reset simulations and their fault runs
-on those netlists, and the scan capture of the hand-off's top against release
-1.1's top from the build folder. `doc/integration.rst` is written for board and
-integration work; the release records hold the hand-offs of releases 1.0,
-1.1 and 1.2, and `runs/floorplan_pad_spacing.rst` those of commits 54e2c24
-and 81252da.
+constraints and stitch reports), writes the spare-cell maps and the IR and
+decap reports, and fails on any view that differs from what sign-off or the
+chip flow read. `make handoff-gate` runs the scan, BIST and reset simulations
+and their fault runs on those netlists. `doc/integration.rst` is written for
+board and integration work; the release records hold the hand-offs of
+releases 1.0 to 1.3, and `runs/floorplan_pad_spacing.rst` those of commits
+54e2c24 and 81252da.
 
 ## Documents
 
