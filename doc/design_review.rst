@@ -347,12 +347,15 @@ none, and the test or run that covers it. Run names are those of the testbench
        2.5 samples early reads frequency -4027 x 2^-20 against 0, and every
        payload word is wrong. A reads 10 to 14% low.
      - high
-     - Open. Sums interpolated at d* + mu_t, with the parabola on both halves'
-       metrics, decode such bursts in the model and in simulation, but add
-       about 16,000 um^2, which the partition's rows do not hold
-       (acquisition between samples record).
-     - none in this release; the record's unit test fails 36 checks on this
-       RTL
+     - C1 and C2 are interpolated at d* + mu_t from the sums at b - 1 to
+       b + 2, the search runs on the first half's metrics and the parabola on
+       the sum of both halves', mapped through the pulse's curve
+       (specification, Acquisition). On the reference model with random
+       patterns, 1 of 52 64-QAM bursts of 300 symbols half-way between
+       samples, and 4 of 46 at timings across the window, still decode with
+       wrong bits. That part stays open.
+     - ``brx_acq_half`` unit test (random patterns, half-sample bursts at the
+       window's edges), ``edges``
    * - A2
      - The metric kept |C|^2 / 2^14, so every offset of a burst with |C|
        under 128 read 0 and the search kept the window's edge. A noise-free

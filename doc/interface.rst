@@ -533,12 +533,11 @@ different channels' segments is free.
 
 The measured fields of a decoded burst are held to these tolerances by the
 testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
-symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle. They
-hold for carrier offsets up to 5000 x 2^-20 cycle a symbol (24 kHz at
-5.12 Msym/s) with the burst's timing on a whole sample. Timing between samples
-lowers the amplitude further and moves the frequency and phase with the
-preamble pattern (verification plan, Readings and limits of the
-specification).
+symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle. The
+estimates are taken at the burst's own symbol instants, wherever they fall
+between samples. The verification plan gives the carrier offsets and
+patterns on which they are held, and the estimators' limits (Readings and
+limits of the specification).
 
 Result latency
 ~~~~~~~~~~~~~~
@@ -548,10 +547,10 @@ follows from the specification's rates. Samples are counted in the channel's
 own samples (one every 2^k frames) from s0, the sample at the descriptor's
 start time, and N is the burst's preamble and payload symbols.
 
-- The equalizer starts the burst no later than 130 samples after s0, or at
-  the previous burst's end bound on the channel if that is later. The window
-  ends 65 samples after s0, and two acquisitions of at most 354 cycles each
-  take 56 samples more, 121 in all.
+- The equalizer starts the burst no later than 140 samples after s0, or at
+  the previous burst's end bound on the channel if that is later. The burst
+  is ready 68 samples after s0, and two acquisitions of at most 420 cycles
+  each take 67 samples more, 135 in all.
 - It then takes L = 4 x ceil(8 / ``LANES``) + 2 ``core_clk`` cycles a symbol,
   18 at ``LANES`` = 2, and is never ahead of the samples, so the last symbol
   is done by the later of sample s0 + 2N + 4 and the start plus L x N cycles.

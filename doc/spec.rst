@@ -118,63 +118,110 @@ Acquisition
 ~~~~~~~~~~~
 
 One correlator and estimator serve both channels, one burst at a time in the
-order in which bursts become ready.
+order in which bursts become ready. The estimates are taken at the burst's own
+symbol instants d* + mu_t, wherever they fall between samples. Sums taken at a
+whole offset take in the neighbouring symbols, weighted by the pattern's
+autocorrelation, as soon as the burst lies between two samples. The two halves
+of the preamble then differ, and the frequency and the amplitude read wrong.
 
 - Search window: the 8 offsets d = -4 to +3 samples around s0.
 - Part of the preamble used: its first 32 symbols (a profile's preamble has 32
-  to 64 symbols).
-- A burst is ready when n_w >= s0 + 65, that is when every sample of the window
-  has been written.
-- Correlation: C_d = sum over n = 0..31 of conj(p_n) x r(s0 + d + 2n), where
+  to 64 symbols), in two halves, symbols 0 to 15 and 16 to 31.
+- Correlation: C_d = sum over the half's n of conj(p_n) x r(s0 + d + 2n), where
   p_n = (sI + j sQ) with signs from the preamble pattern. This needs only
   additions.
-- Four accumulators: two passes of four offsets each, each pass reading the 66
-  consecutive samples from s0 + d0 to s0 + d0 + 65. Every sample feeds the two
-  accumulators of its parity.
-- The metric is |C_d|^2 / 2^10, floored and held to 20 bits, so that a burst
-  of one LSB a component (|C| = 64) stands above its other offsets (|C| of
-  45 or less). It saturates only for |C| of 2^15 or more, beyond a full-scale
-  burst. The best offset d* is the largest metric, the first of equal ones. A
-  peak inside the window is refined by a parabola through its neighbours to a
-  fraction mu_t between -1/2 and 1/2. A peak at the window's edge keeps mu_t = 0.
-- A further pass at d* reads 32 samples and forms the half sums C1 (symbols 0
-  to 15) and C2 (16 to 31).
-- A CORDIC in vectoring mode gives the angles and magnitudes. The frequency
-  offset is f = (angle(C2) - angle(C1)) / 16 per symbol. The carrier phase at
-  the first symbol is angle(C) - 15.5 f. The amplitude is
-  A = |C| / (32 sqrt 2), the complex RMS amplitude of the burst in input LSBs.
+- Passes: four accumulators, each pass reading 34 consecutive samples for one
+  half at four consecutive offsets. Every sample feeds the two accumulators of
+  its parity.
+- A burst is ready when n_w >= s0 + 68. The last sample that the passes read
+  is at most s0 + 67.
+- Metric: |C_d|^2 / 2^10 of one half, floored and held to 20 bits, so that a
+  burst of one LSB a component (|C| = 32 for a half) still gives a metric of 1.
+  It saturates only for |C| of 2^15 or more, beyond a full-scale
+  burst.
+- Search: two passes of the first half at offsets -4 to -1 and 0 to +3. The
+  best offset d* is the largest metric, the first of equal ones.
+- Refinement: a pass of the second half at d* - 1 to d* + 2 adds its metrics to
+  the first half's, saturating at 20 bits, which gives M at d* - 1, d* and
+  d* + 1. A peak at the window's edge first takes a pass of the first half at
+  d* - 1 to d* + 2, since one neighbour lies outside the search. The sum of the
+  halves' metrics is tilted far less by a carrier offset than |C|^2 of all 32
+  symbols.
+- Fraction: where a neighbour's M exceeds M(d*), mu_t is 1/2 towards the larger
+  neighbour (-1/2 where they are equal). Otherwise the parabola through the
+  three gives q = floor(256 |M(d* + 1) - M(d* - 1)| / (2 (2 M(d*) - M(d* - 1)
+  - M(d* + 1)))), at most 128. The parabola reads a raised-cosine peak up to
+  0.07 sample short, so q is mapped back through the pulse's own curve: a table
+  of 17 points, one every 1/32 sample (0, 12, 24, 35, 46, 56, 66, 74, 83, 90,
+  97, 103, 109, 114, 119, 124, 128), with straight lines between them, rounded
+  down. A q of 6 or less is taken as 0, since the silence before the preamble,
+  the symbols after it and the metric's rounding tilt a peak on a whole sample
+  by that much. The sign is that of M(d* + 1) - M(d* - 1). The timing is
+  d* + mu_t in 1/256 sample.
+- Interpolated sums: d* + mu_t is rounded to 1/16 sample as b + mu/16, with
+  b whole and mu from 0 to 15. Two passes, one for each half, give the sums S_k
+  at b - 1 to b + 2, and C1 and C2 are sum over k of w_k(mu) S_k / 64. The
+  weights are the cubic interpolation's, divided by the raised cosine's peak as
+  that interpolation gives it, so that |C| reads true at every fraction, and
+  rounded to 1/64. The outer two are never positive and at most 4 in size. The
+  products are formed by shift and add over radix-4 digits of the weights,
+  lowest digit first, each shift by two bits rounding down, and the result is
+  saturated to 16 bits.
+- A CORDIC in vectoring mode gives the angles of C1 and C2 and the magnitude of
+  C2. The frequency offset is f = (angle(C2) - angle(C1)) / 16 per symbol. The
+  carrier phase at the first symbol is angle(C1) - 7.5 f, since C1 is centred
+  on symbol 7.5. The amplitude is A = 2 |C2| / (32 sqrt 2), the complex RMS
+  amplitude of the burst in input LSBs. C2 is taken because a carrier offset
+  has turned the payload's phase less away from its sum's centre.
 - The burst is found when A is at least ``DETECT_THRESHOLD``.
 - Gain: K = 512 / A, by a sequential divider, as a 12-bit mantissa and a shift.
+
+.. list-table:: Weights w_k(mu) in 1/64, for the sums at b - 1, b, b + 1 and b + 2
+   :header-rows: 1
+
+   * - mu
+     - weights
+   * - 0 to 3
+     - (0, 64, 0, 0), (-1, 62, 4, -1), (-2, 60, 9, -1), (-3, 57, 13, -2)
+   * - 4 to 7
+     - (-4, 54, 18, -3), (-4, 50, 23, -3), (-4, 46, 28, -4), (-4, 42, 32, -4)
+   * - 8 to 11
+     - (-4, 37, 37, -4), (-4, 32, 42, -4), (-4, 28, 46, -4), (-3, 23, 50, -4)
+   * - 12 to 15
+     - (-3, 18, 54, -4), (-2, 13, 57, -3), (-1, 9, 60, -2), (-1, 4, 62, -1)
 
 .. list-table:: Acquisition cycle budget, one burst
    :header-rows: 1
 
    * - step
      - cycles
-   * - two passes of 66 reads
-     - 132
-   * - half-sum pass, one preamble symbol every 2 cycles
-     - 64
-   * - three CORDIC runs of 18 iterations
-     - 54
+   * - four passes of 34 reads (five for a peak at the window's edge)
+     - 136 (170)
+   * - metrics, 8 steps after each pass of the search and refinement
+     - 24 (32)
+   * - interpolation of C1 and C2, 24 steps each
+     - 48
+   * - two CORDIC runs of 18 iterations, the first beside the pass for C2
+     - 18
    * - parabola, divider and control
-     - 46
+     - 60
    * - ring writes taking the port, one in 8
-     - 33
+     - 22
    * - total
-     - about 300 (291 to 308 measured in the unit test, 354 while the
+     - about 310 (348 to 362 measured in the unit tests, 410 to 418 while the
        interpolator shares the ring)
 
 The architecture's bound is that a burst's first sample is at most 224 samples
-old when its equalization starts, with both channels acquiring at once. The
-last window sample is 65 samples after s0. The other channel's acquisition can
-come first, so acquisition ends at most 2 x 300 cycles later, which is 47
-samples. The equalizer starts at most 112 samples after s0 when it is idle. When
-it is still busy with the channel's previous burst it is ahead of that burst's
-real time by 7.4 cycles a symbol, so it is free by then too. The bound is met
-with 112 samples to spare. Bursts of a channel may follow each other with no
-gap. The lane limits the average burst with its gap to 33 symbols at full load
-on all channels.
+old when its equalization starts, with both channels acquiring at once. A
+burst is ready 68 samples after s0. The other channel's acquisition can come
+first, so acquisition ends at most 2 x 420 cycles later, which is 67 samples
+(678 cycles were measured for the second of two). The equalizer starts at
+most 135 samples after s0 when it is idle. When it is still
+busy with the channel's previous burst it is ahead of that burst's real time
+by 7.4 cycles a symbol, so it is free by then too. The bound is met with 89
+samples to spare. Bursts of a channel may follow each other with no gap. The
+lane limits the average burst with its gap to 33 symbols at full load on all
+channels.
 
 Interpolator and derotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

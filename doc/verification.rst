@@ -62,30 +62,36 @@ With the rounding noise this is a signal-to-noise ratio of 47 to 53 dB.
 The ``edges`` run departs from this where it tests a limit: some of its
 bursts sit at the window's edge (-4 or +3 samples, no fraction), are as weak
 as 40 to 50 LSB (about 38 dB), or lie on channels without noise, and their
-payload may fall silent after its first symbols.
+payload may fall silent after its first symbols. Six more lie half-way between
+two samples, anywhere in the window, on channels without noise, with carrier
+offsets of 1000 to 3000 x 2^-20 cycle a symbol: 16-QAM bursts of 200 symbols
+and 64-QAM bursts of 300, on two patterns outside the periodic set below, one
+drawn at random and one typed in (``PREAMBLE`` words 0x2a6f5366, 0x9ce3f2b8,
+0x456b5b14, 0x0e6ab628).
 
 Lower rates use the same description in the channel's own samples, placed in
 the frames whose timestamp is a multiple of 2^k. Slots that a channel does not
 use, and every slot outside a timebase, carry random values that the chip must
 ignore.
 
-The preamble patterns repeat a 16-symbol sequence whose periodic
+The other preamble patterns repeat a 16-symbol sequence whose periodic
 autocorrelation is zero at lags 1 to 7, with every symbol +(1+j) or -(1+j).
-The interference that a fractional timing offset or a real echo adds to the
-two half sums then lies in phase with the burst and leaves the frequency
-estimate unbiased, and the equalizer's training input is white over the
-eight taps.
+The interference that a real echo adds to the two half sums then lies in phase
+with the burst and leaves the frequency estimate unbiased, and the equalizer's
+training input is white over the eight taps.
 
 Receiver
 ~~~~~~~~
 
 The reference receiver is the specification's. Up to the equalizer it works
-in floating point: the correlation over the window -4 to +3 with the first 32
-preamble symbols, the parabola on the squared magnitudes (fraction rounded to
-1/256), the half sums and their angles, the gain to a complex RMS of 512, the
-cubic Farrow interpolator and the derotator, whose result is rounded and
-saturated to 12 bits. The specification does not fix the arithmetic of these
-units, so the chip's symbols may differ from the reference's by a few units.
+in floating point: the search on the first half's metrics over the window -4
+to +3, the parabola on the sum of both halves' metrics mapped through the
+pulse's curve (fraction in 1/256), the half sums C1 and C2 interpolated with
+the specification's weights at d* + mu_t rounded to 1/16 sample, their angles,
+the gain to a complex RMS of 512, the cubic Farrow interpolator and the
+derotator, whose result is rounded and saturated to 12 bits. The chip rounds
+the metrics, the products of the weights and the angles, so its estimates and
+symbols may differ from the reference's by a few units.
 The equalizer is the specification's fixed-point loop, bit for bit: 18-bit
 taps in 2.16 format seeded from the table word, the filter with the taps'
 upper 12 bits and its rounded sum, the error saturated to plus or minus 2047,
@@ -100,7 +106,7 @@ The receiver also follows each tap-table entry through SPI writes and
 write-backs. Where the chip's timing could put another write-back or SPI
 write before a burst's start, the burst is decoded from every entry it could
 see. The windows come from the specification's acquisition budget: a burst
-starts equalizing 65 to 130 samples after its start, and ends between its
+starts equalizing 68 to 140 samples after its start, and ends between its
 last sample and the latest start plus 18 core cycles a symbol.
 
 Screening
@@ -1468,9 +1474,14 @@ receiver meets the tolerances:
   preamble symbols at 35 dB the half-sum estimate has a standard deviation of
   about 46 x 2^-20, so we add noise for 46 to 50 dB and keep offsets at 700 or
   more.
-- The amplitude is measured at the whole-sample offset d*. At a fraction of
-  1/2 sample it reads 11% low against a tolerance of 6%, so fractions stay
-  within 1/4 sample.
+- The estimates are interpolated at d* + mu_t, so they hold at every
+  fraction. Most runs keep fractions within 1/4 sample, and the ``edges`` run
+  has six bursts half-way between samples. On the reference model, with
+  noise-free bursts of 150 LSB on random patterns and carrier offsets of 700
+  to 5000 x 2^-20, 0 of 48 16-QAM bursts of 200 symbols and 1 of 52 64-QAM
+  bursts of 300 symbols decoded with wrong bits half-way between samples, and
+  0 of 54 and 4 of 46 at timings drawn across the window. The vectors keep
+  to draws that the reference decodes without error (see Receiver).
 - The half sums take in the symbols before the burst and after symbol 31.
   With a fractional offset or an echo, the previous burst's payload or the
   payload after a 32-symbol preamble moves the frequency estimate by up to

@@ -58,6 +58,47 @@ def angle_cycles(value):
 
 # ACQUISITION
 
+# The parabola's fraction, in 1/256 up to 1/2 sample, mapped back through the raised cosine's curve
+# at every 1/32 sample, with straight lines between.
+FRACTION_POINTS = (0, 12, 24, 35, 46, 56, 66, 74, 83, 90, 97, 103, 109, 114, 119, 124, 128, 128)
+# A quotient of 6/256 or less is taken as 0. The preamble's neighbours, silence before it and
+# symbols after it, and the metric's rounding tilt a whole-sample peak by up to that much, and a
+# burst on a whole sample is then taken at its own samples.
+FRACTION_DEAD_ZONE = 6
+
+
+def corrected_fraction(quotient):
+    if quotient <= FRACTION_DEAD_ZONE:
+        return 0
+    index, step = divmod(quotient, 8)
+    return FRACTION_POINTS[index] + (FRACTION_POINTS[index + 1] - FRACTION_POINTS[index]) * step // 8
+
+
+# Weights of the sums at b - 1 to b + 2, in 1/64, for mu in steps of 1/16 sample: the cubic
+# interpolation over the raised cosine's peak as that interpolation gives it, so that the amplitude
+# reads true at every fraction.
+FRACTION_STEPS = 16
+
+
+def lagrange_weights(mu):
+    return (-mu * (mu - 1) * (mu - 2) / 6, (mu + 1) * (mu - 1) * (mu - 2) / 2,
+            -(mu + 1) * mu * (mu - 2) / 2, (mu + 1) * mu * (mu - 1) / 6)
+
+
+def interpolation_table():
+    from .transmitter import raised_cosine
+    table = []
+    for index in range(FRACTION_STEPS):
+        mu = index / FRACTION_STEPS
+        weights = lagrange_weights(mu)
+        peak = sum(weight * raised_cosine((k - 1 - mu) / 2) for k, weight in enumerate(weights))
+        table.append(tuple(int(round(64 * weight / peak)) for weight in weights))
+    return table
+
+
+INTERPOLATION_WEIGHTS = interpolation_table()
+
+
 def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
     pattern = pattern_symbols[:CORRELATED_SYMBOLS]
 
@@ -65,29 +106,44 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
         positions = first_sample + offset + 2 * np.arange(symbols.start, symbols.stop)
         return np.sum(np.conj(pattern[symbols]) * stream[positions])
 
-    metric = np.array([abs(correlate(d, slice(0, 32))) ** 2 for d in WINDOW])
-    peak = int(np.argmax(metric))
-    best = WINDOW[peak]
+    # The peak is searched with the metric of symbols 0 to 15. The parabola then takes the sum of
+    # both halves' metrics, |C1|^2 + |C2|^2, at d* and its neighbours, which a carrier offset tilts
+    # far less than |C|^2 where the pattern's neighbours enter unevenly.
+    def metric(offset, symbols):
+        return min(np.floor(abs(correlate(offset, symbols)) ** 2 / 2**10), 2**20 - 1)
 
-    # parabola through the neighbours
-    fraction = 0.0
-    if 0 < peak < len(metric) - 1:
-        left, middle, right = metric[peak - 1], metric[peak], metric[peak + 1]
+    search = [metric(d, slice(0, 16)) for d in WINDOW]
+    best = WINDOW[int(np.argmax(search))]
+    left, middle, right = (min(metric(d, slice(0, 16)) + metric(d, slice(16, 32)), 2**20 - 1)
+                           for d in (best - 1, best, best + 1))
+    if left > middle or right > middle:
+        fraction = 128 if right > left else -128
+    else:
         curvature = left - 2 * middle + right
+        fraction = 0
         if curvature < 0:
-            fraction = float(np.clip((left - right) / (2 * curvature), -0.5, 0.5))
-        fraction = round(fraction * 256) / 256
+            quotient = int(np.floor(256 * abs(left - right) / (-2 * curvature)))
+            fraction = int(np.sign(right - left)) * corrected_fraction(min(quotient, 128))
+    position = best + fraction / 256
 
-    # half sums at the best offset
-    first_half = correlate(best, slice(0, 16))
-    second_half = correlate(best, slice(16, 32))
-    total = first_half + second_half
+    # C1 and C2 at d* + mu_t, mu rounded to 1/16. The cubic interpolation is linear, so each is the
+    # interpolation of the sums at the whole offsets b - 1 to b + 2. The phase is C1's at its centre,
+    # symbol 7.5, taken back to symbol 0, and the amplitude takes 2 |C2| for |C|.
+    step = int(np.floor((256 * position + 8) / 16))
+    base, index = divmod(step, FRACTION_STEPS)
+    weights = [weight / 64 for weight in INTERPOLATION_WEIGHTS[index]]
+
+    def interpolated(symbols):
+        return sum(w * correlate(base + k, symbols) for k, w in zip(range(-1, 3), weights))
+
+    first_half = interpolated(slice(0, 16))
+    second_half = interpolated(slice(16, 32))
     turn = angle_cycles(second_half) - angle_cycles(first_half)
     turn = (turn + 0.5) % 1.0 - 0.5
     frequency = turn / 16
-    phase = angle_cycles(total) - 15.5 * frequency
-    amplitude = abs(total) / (32 * np.sqrt(2))
-    return Acquisition(amplitude * 16 >= threshold, best, fraction, frequency, phase, amplitude)
+    phase = angle_cycles(first_half) - 7.5 * frequency
+    amplitude = 2 * abs(second_half) / (32 * np.sqrt(2))
+    return Acquisition(amplitude * 16 >= threshold, best, fraction / 256, frequency, phase, amplitude)
 
 
 # INTERPOLATION AND DEROTATION

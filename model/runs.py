@@ -698,6 +698,17 @@ def fall_silent(case, burst):
     burst.data[end - len(LEAD_OUT):end] = np.array(LEAD_OUT, dtype=np.uint8) ^ lfsr[end - len(LEAD_OUT):]
 
 
+def pattern_of_words(words):
+    """Two-bit codes of the 64 preamble symbols, from the four PREAMBLE words."""
+    return [(word >> (30 - 2 * k)) & 3 for word in words for k in range(16)]
+
+
+# A pattern from outside the model's periodic set, whose half sums at a whole sample take in its
+# neighbours unevenly.
+UNEVEN_PATTERN_WORDS = (0x2A6F5366, 0x9CE3F2B8, 0x456B5B14, 0x0E6AB628)
+HALF_SAMPLE_AMPLITUDE = (140, 160)
+
+
 def check_silence(case, burst):
     sliced = coding.randomize(burst.data, case.profiles[burst.profile].seed)
     second = sliced[2 * SPOKEN_SYMBOLS + 2:2 * SPOKEN_SYMBOLS + 4]
@@ -760,6 +771,24 @@ def edges():
                                frequency=(1300, 1500))
         case.send(burst, ready)
         start = next_start(case, burst, gap_symbols=6)
+
+    # Random patterns, one of them typed in, on the quiet channels after their silent bursts: every
+    # burst lies half-way between two samples, in 16- and 64-QAM. Their partitions adapt again with
+    # the steps from reset once the silent bursts have ended.
+    uneven = {1: Profile(pattern_of_words(UNEVEN_PATTERN_WORDS), 64, 0x2D4B),
+              2: Profile([int(code) for code in case.rng.integers(0, 4, 64)], 64, 0x6A1C)}
+    written = max(case.set_profile(number, settings, not_before=ready) for number, settings in uneven.items())
+    silent_end = max(finished_by(case, silent[channel])[1] for channel in (2, 4, 6))
+    for partition in (1, 2, 3):
+        written = max(written, case.set_eq_step(partition, EQ_STEP_RESET, not_before=silent_end))
+    for channel, bursts in ((2, [(QAM16, 1, 200), (QAM64, 2, 300)]), (4, [(QAM64, 1, 300), (QAM16, 2, 200)]),
+                            (6, [(QAM16, 2, 200), (QAM64, 1, 300)])):
+        start = max(next_start(case, silent[channel], gap_symbols=6), timestamp_after(case, written) + 200)
+        for modulation, number, length in bursts:
+            burst = case.new_burst(channel, 1, start, length, modulation, number, case.tags(channel),
+                                   amplitude=HALF_SAMPLE_AMPLITUDE, frequency=(1000, 3000), half_sample=True)
+            case.send(burst, written)
+            start = next_start(case, burst, gap_symbols=6)
 
     read_burst_counters(case, end_reads_cycle(case))
     case.finish()

@@ -5,8 +5,8 @@ from .transmitter import Burst, burst_waveform
 
 NOISE_SIGMA = 0.3  # input LSB per axis
 FULL_SCALE = 511
-READY_SAMPLES = 65
-START_LATEST_SAMPLES = 130
+READY_SAMPLES = 68
+START_LATEST_SAMPLES = 140
 EQUALIZER_CYCLES_PER_SYMBOL = 18
 TAIL_SAMPLES = 12
 STATUS_ALLOWANCE_US = 11  # the output memory's 32 segments of 21 bytes, 10.3 us, and the result path
@@ -188,7 +188,7 @@ class Case:
 
     def new_burst(self, channel, modem, start, length, modulation, profile, tag, segment=None,
                   offset=None, fraction=0.25, frequency=(700, 1500), amplitude=None, echo=0.0,
-                  phase=None, transmitted=True, outcome=DECODED):
+                  phase=None, transmitted=True, outcome=DECODED, half_sample=False):
         step = self.rate_steps[channel]
         if start % (1 << step):
             raise ValueError(f"start {start} of channel {channel} is not a multiple of 2^{step}")
@@ -200,7 +200,7 @@ class Case:
         if amplitude is None:
             amplitude = (140, 215) if modulation == coding.QAM64 else (140, 250)
         burst.draw = dict(offset=offset, fraction=fraction, frequency=frequency,
-                          amplitude=amplitude, echo=echo, phase=phase)
+                          amplitude=amplitude, echo=echo, phase=phase, half_sample=half_sample)
         self.draw(burst)
         burst.data = self.rng.integers(0, 2, burst.bits()).astype(np.uint8)
         self.bursts.append(burst)
@@ -212,8 +212,13 @@ class Case:
 
     def draw(self, burst):
         rule = burst.draw
-        whole = rule["offset"] if rule["offset"] is not None else int(self.rng.integers(-3, 3))
-        fraction = self.rng.uniform(-rule["fraction"], rule["fraction"]) if rule["fraction"] else 0.0
+        if rule["half_sample"]:
+            # half-way between two samples, anywhere in the window
+            whole = rule["offset"] if rule["offset"] is not None else int(self.rng.integers(-4, 3))
+            fraction = 0.5
+        else:
+            whole = rule["offset"] if rule["offset"] is not None else int(self.rng.integers(-3, 3))
+            fraction = self.rng.uniform(-rule["fraction"], rule["fraction"]) if rule["fraction"] else 0.0
         burst.offset = round((whole + fraction) * 256) / 256
         low, high = rule["frequency"]
         burst.frequency = int(self.rng.choice([-1, 1]) * self.rng.integers(low, high + 1))

@@ -137,19 +137,16 @@ module brx_acq (
   logic               metric_valid;
   logic [19:0]        metric;
   logic [2:0]         best_offset;
-  logic               half1_valid;
-  logic               halves_valid;
-  logic signed [15:0] half1_i;
-  logic signed [15:0] half1_q;
-  logic signed [15:0] half2_i;
-  logic signed [15:0] half2_q;
+  logic               timing_ready;
+  logic               sum_valid;
+  logic               sum_taken;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
   logic               est_done;
   logic               est_found;
   logic [15:0]        amplitude;
   logic [1:0][23:0]   position;
   logic [11:0]        timing;
-  logic signed [15:0] whole_i;
-  logic signed [15:0] whole_q;
   logic [1:0][11:0]   gain_mant;
   logic [1:0][3:0]    gain_shift;
   logic [1:0][15:0]   phase;
@@ -187,14 +184,11 @@ module brx_acq (
     .metric_valid   (metric_valid),
     .metric         (metric),
     .best_offset    (best_offset),
-    .half1_valid    (half1_valid),
-    .halves_valid   (halves_valid),
-    .half1_i        (half1_i),
-    .half1_q        (half1_q),
-    .half2_i        (half2_i),
-    .half2_q        (half2_q),
-    .whole_i        (whole_i),
-    .whole_q        (whole_q),
+    .timing_ready   (timing_ready),
+    .sum_valid      (sum_valid),
+    .sum_taken      (sum_taken),
+    .sum_i          (sum_i),
+    .sum_q          (sum_q),
     .timing         (timing),
     .est_done       (est_done),
     .est_found      (est_found)
@@ -209,14 +203,11 @@ module brx_acq (
     .metric_valid     (metric_valid),
     .metric           (metric),
     .best_offset      (best_offset),
-    .half1_valid      (half1_valid),
-    .halves_valid     (halves_valid),
-    .half1_i          (half1_i),
-    .half1_q          (half1_q),
-    .half2_i          (half2_i),
-    .half2_q          (half2_q),
-    .whole_i          (whole_i),
-    .whole_q          (whole_q),
+    .timing_ready     (timing_ready),
+    .sum_valid        (sum_valid),
+    .sum_taken        (sum_taken),
+    .sum_i            (sum_i),
+    .sum_q            (sum_q),
     .detect_threshold (detect_threshold),
     .done             (est_done),
     .found            (est_found),

@@ -1,4 +1,4 @@
-// Preamble correlator: acquisition requests, two window passes and the half-sum pass over the ring.
+// Preamble correlator: acquisition requests, half-metric and interpolated sum passes over the ring.
 module brx_corr (
   input  logic               clk,
   input  logic               rst_n,
@@ -34,26 +34,25 @@ module brx_corr (
   output logic               est_clear,
   output logic               metric_valid,
   output logic [19:0]        metric,            // |C|^2 / 2^10, saturated
-  input  logic [2:0]         best_offset,
-  output logic               half1_valid,
-  output logic               halves_valid,
-  output logic signed [15:0] half1_i,
-  output logic signed [15:0] half1_q,
-  output logic signed [15:0] half2_i,
-  output logic signed [15:0] half2_q,
-  output logic signed [15:0] whole_i,
-  output logic signed [15:0] whole_q,
+  input  logic [2:0]         best_offset,       // d* + 4
+  input  logic               timing_ready,
+  output logic               sum_valid,
+  input  logic               sum_taken,
+  output logic signed [16:0] sum_i,             // C1 and then C2 at d* + mu_t
+  output logic signed [16:0] sum_q,
   input  logic [11:0]        timing,            // d* + mu_t, 1/256 sample
   input  logic               est_done,
   input  logic               est_found
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     PASS,
     METRIC,
-    HALF_SETUP,
-    HALF,
+    SETUP,
+    WAIT_TIMING,
+    INTERPOLATE,
+    OFFER,
     ESTIMATE
   } state_t;
 
@@ -67,7 +66,7 @@ module brx_corr (
   logic              check_chan;
   logic              first;              // channel that became ready first
 
-  logic              pass;
+  logic [2:0]        pass;               // see PASSES
   logic [6:0]        read_count;         // reads of a pass, then steps of its metrics
   logic [2:0]        metric_step;        // offset, then I or Q
   logic [5:0]        fetch_index;
@@ -119,10 +118,10 @@ module brx_corr (
 
   // READINESS AND AGE
   // One adder serves both: the age of a pass's first read while that read waits, and otherwise
-  // the readiness of each channel in turn (n_w >= s0 + 65, every window sample written). A
+  // the readiness of each channel in turn (n_w >= s0 + 68, every sample of the passes written,
+  // the last at d* + 2 + 62 <= s0 + 67). A
   // request is compared only with a sample written after it, since n_w is not an index of the
   // request's timebase after a reset or a change of rate step.
-  logic        half_mode;
   logic        age_check;
   logic        check;
   logic [23:0] first_offset;
@@ -133,21 +132,34 @@ module brx_corr (
   logic        pick;
   logic        take;
 
-  assign half_mode = (state == HALF);
-  assign age_check = (state == PASS | half_mode) & (read_count == 7'd0);
+  assign age_check = (state == PASS) & (read_count == 7'd0);
   assign check     = age_check ? chan : check_chan;
 
+  // PASSES
+  // Every pass reads 34 samples for 16 symbols at four offsets.
+  // 0 and 1: symbols 0 to 15 at offsets -4 to -1 and 0 to +3, for the search.
+  // 2: symbols 0 to 15 at d* - 1 to d* + 2, only for a peak at the window's edge, which lacks a
+  //    neighbour.
+  // 3: symbols 16 to 31 at d* - 1 to d* + 2, for the half metrics.
+  // 4 and 5: symbols 0 to 15 and 16 to 31 at b - 1 to b + 2, for C1 and C2.
+  logic metric_pass;
+  logic second_half;
+
+  assign metric_pass = ~pass[2];
+  assign second_half = (pass == 3'd3) | (pass == 3'd5);
+
   always_comb begin
-    if (half_mode) begin
-      first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd4);
-    end else if (pass) begin
-      first_offset = 24'd0;
-    end else begin
-      first_offset = -24'd4;
-    end
+    case (pass)
+      3'd0:    first_offset = -24'd4;
+      3'd1:    first_offset = 24'd0;
+      3'd2:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5);
+      3'd3:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5) + 24'd32;
+      3'd4:    first_offset = 24'(signed'(base) - 4'sd1);
+      default: first_offset = 24'(signed'(base) - 4'sd1) + 24'd32;
+    endcase
   end
 
-  assign check_margin   = age_check ? first_offset + 24'd256 : 24'd65;
+  assign check_margin   = age_check ? first_offset + 24'd256 : 24'd68;
   assign check_negative = index_negative((check ? newest1 : newest0) - start_index[check] - check_margin,
                                          check ? step1 : step0);
   assign overrun_stop   = age_check & ~check_negative;
@@ -192,14 +204,13 @@ module brx_corr (
   logic       symbol_ready;
   logic       pass_end;
 
-  assign reads_left   = half_mode ? (read_count != 7'd32) : (read_count != 7'd66);
-  assign needs_pop    = half_mode | (~read_count[0] & (read_count <= 7'd62));
+  assign reads_left   = (read_count != 7'd34);
+  assign needs_pop    = ~read_count[0] & (read_count <= 7'd30);
   assign pops_pending = {1'b0, tag1_valid & tag1_pop} + {1'b0, tag2_valid & tag2_pop};
   assign symbol_ready = ~needs_pop | (fifo_count > {1'b0, pops_pending});
-  assign read         = (state == PASS | half_mode) & reads_left & symbol_ready & ~overrun_stop;
-  assign read_addr    = start_index[chan][7:0] + first_offset[7:0]
-                        + (half_mode ? {read_count, 1'b0} : {1'b0, read_count});
-  assign pass_end     = (state == PASS | half_mode) & ~reads_left & ~tag1_valid & ~tag2_valid;
+  assign read         = (state == PASS) & reads_left & symbol_ready & ~overrun_stop;
+  assign read_addr    = start_index[chan][7:0] + first_offset[7:0] + {1'b0, read_count};
+  assign pass_end     = (state == PASS) & ~reads_left & ~tag1_valid & ~tag2_valid;
 
   // PREAMBLE LOOKUP
   logic [2:0] in_flight;
@@ -210,7 +221,10 @@ module brx_corr (
   logic [1:0] head;
 
   assign in_flight      = 3'(lookup[0]) + 3'(lookup[1]) + 3'(lookup[2]) + 3'(lookup[3]);
-  assign fetch_active   = (state == PASS | state == METRIC | state == HALF_SETUP | half_mode) & ~fetch_index[5];
+  // The pass after the search is known only once the estimator has d*, so nothing is fetched
+  // ahead of it.
+  assign fetch_active   = (state != IDLE) & (state != ESTIMATE) & ~fetch_index[5]
+                          & ~(~second_half & fetch_index[4]) & ~((pass == 3'd2) & (state != PASS));
   assign lookup_issue   = ~prm_slot & fetch_active & (fifo_count + in_flight < 3'd4);
   assign prm_front_addr = {profile[chan], fetch_index};
   assign push           = lookup[3];
@@ -240,8 +254,8 @@ module brx_corr (
   end
 
   // SAMPLE TERMS
-  // Sample i of a window pass feeds the accumulator of its parity with p(i/2) and the one two
-  // offsets later with p(i/2 - 1). The half-sum pass feeds one accumulator per half and one for C.
+  // Sample i of a pass feeds the accumulator of its parity with p(i/2) and the one two offsets
+  // later with p(i/2 - 1).
   logic [19:0]        sample;
   logic               shift;
   logic [1:0]         current_next;
@@ -254,23 +268,58 @@ module brx_corr (
   logic               far_valid;
 
   assign sample              = chan ? data1 : data0;
-  assign shift               = half_mode | ~tag2_parity;
+  assign shift               = ~tag2_parity;
   assign current_next        = shift ? head : current;
   assign current_next_valid  = shift ? tag2_pop : current_valid;
   assign previous_next       = shift ? current : previous;
-  assign previous_next_valid = ~half_mode & (shift ? current_valid : previous_valid);
+  assign previous_next_valid = shift ? current_valid : previous_valid;
 
   assign sample_sum        = 11'(signed'(sample[19:10])) + 11'(signed'(sample[9:0]));
   assign sample_difference = 11'(signed'(sample[19:10])) - 11'(signed'(sample[9:0]));
-  assign far_symbol        = half_mode ? current_next : previous_next;
-  assign far_valid         = half_mode ? current_next_valid : previous_next_valid;
+  assign far_symbol        = previous_next;
+  assign far_valid         = previous_next_valid;
+
+  // TIMING FOR THE SUMS
+  // mu is taken to 1/16 sample, and b carries the rounding.
+  logic [7:0] rounded;
+  logic [3:0] base;
+  logic [3:0] fraction;
+
+  assign rounded  = 8'((timing + 12'd8) >> 4);
+  assign base     = rounded[7:4];
+  assign fraction = rounded[3:0];
+
+  // Weights of the sums at b + 2 down to b - 1 in 1/64, the cubic interpolation at mu over the
+  // raised cosine's interpolated peak, so that A reads true at every fraction. The outer two are
+  // never positive and the inner two never negative, so only their sizes are kept.
+  function automatic logic [3:0][6:0] weight_sizes(input logic [3:0] index);
+    case (index)
+      4'd0:    return '{7'd0, 7'd0, 7'd64, 7'd0};
+      4'd1:    return '{7'd1, 7'd4, 7'd62, 7'd1};
+      4'd2:    return '{7'd1, 7'd9, 7'd60, 7'd2};
+      4'd3:    return '{7'd2, 7'd13, 7'd57, 7'd3};
+      4'd4:    return '{7'd3, 7'd18, 7'd54, 7'd4};
+      4'd5:    return '{7'd3, 7'd23, 7'd50, 7'd4};
+      4'd6:    return '{7'd4, 7'd28, 7'd46, 7'd4};
+      4'd7:    return '{7'd4, 7'd32, 7'd42, 7'd4};
+      4'd8:    return '{7'd4, 7'd37, 7'd37, 7'd4};
+      4'd9:    return '{7'd4, 7'd42, 7'd32, 7'd4};
+      4'd10:   return '{7'd4, 7'd46, 7'd28, 7'd4};
+      4'd11:   return '{7'd4, 7'd50, 7'd23, 7'd3};
+      4'd12:   return '{7'd4, 7'd54, 7'd18, 7'd3};
+      4'd13:   return '{7'd3, 7'd57, 7'd13, 7'd2};
+      4'd14:   return '{7'd2, 7'd60, 7'd9, 7'd1};
+      4'd15:   return '{7'd1, 7'd62, 7'd4, 7'd1};
+      default: return '{7'd0, 7'd0, 7'd64, 7'd0};
+    endcase
+  endfunction
 
   // METRIC
-  // One squarer on position 0: I^2 first, parked in its I sum and the square's top register, then
-  // I^2 + Q^2 into the free position 3 (its top bits in the Q sum) as the accumulators move down by
-  // one, and from there to the estimator. The sums are cleared after the last metric. The metric
-  // keeps |C|^2 / 2^10, so that a burst of one LSB a component (|C| = 64) still stands above its
-  // neighbours, and it saturates only for |C| of 2^15 or more, beyond a full-scale burst.
+  // A squarer on position 0 squares I, parked in its I sum and the top register, then Q, and
+  // I^2 + Q^2 goes to the free position 3 (its top bits in the Q sum) as the accumulators move
+  // down by one, and from there to the estimator. The sums are cleared after the last metric. The
+  // metric keeps |C|^2 / 2^10, so that a burst of one LSB a component (|C| = 32 for 16 symbols) still
+  // gives 1, and it saturates only for |C| of 2^15 or more, beyond a full-scale burst.
   logic signed [15:0] square_input;
   logic signed [31:0] square;
   logic [20:0]        square_scaled;
@@ -288,34 +337,97 @@ module brx_corr (
   assign metric_limited = metric_sum[20] ? 20'hfffff : metric_sum[19:0];
   assign metric         = {acc_q[3][3:0], unsigned'(acc_i[3])};
 
-  assign half1_i      = acc_i[0];
-  assign half1_q      = acc_q[0];
-  assign half2_i      = acc_i[1];
-  assign half2_q      = acc_q[1];
-  assign whole_i      = acc_i[2];
-  assign whole_q      = acc_q[2];
-  assign halves_valid = (state == ESTIMATE);
-  assign half1_valid  = halves_valid | (half_mode & (read_count >= 7'd16) & ~(tag1_valid & ~tag1_parity)
-                                        & ~(tag2_valid & ~tag2_parity));
-  assign est_clear    = take | acq_abort | overrun_stop;
+  // INTERPOLATION
+  // Shift and add by radix-4 digits of the weights, lowest first: each step adds one sum times its
+  // digit (0, +-1 or +-2), and each new digit first takes the total down by 4, so that after digit
+  // 3 it holds sum(w_k S_k) / 64, each step down rounded down. The outer weights, 4 at most, have
+  // no digits 2 and 3. I takes steps 0 to 11 and Q steps 16 to 27, and the last of each puts the
+  // saturated total in position 0.
+  logic               interpolating;
+  logic [3:0]         step;
+  logic [1:0]         tap;
+  logic [1:0]         digit;
+  logic               digit_start;
+  logic               quadrature;
+  logic               component_end;
+  logic [3:0][6:0]    sizes;
+  logic [8:0]         size_bits;
+  logic [2:0]         digit_bits;
+  logic               digit_one;
+  logic               digit_two;
+  logic               digit_negative;
+  logic signed [15:0] tap_sum;
+  logic signed [19:0] total;
+  logic signed [19:0] total_base;
+  logic signed [19:0] total_term;
+  logic signed [19:0] total_next;
+  logic signed [15:0] interp_value;
+
+  assign interpolating = (state == INTERPOLATE);
+  assign step          = read_count[3:0];
+  assign quadrature    = read_count[4];
+  assign tap           = step[3] ? (step[0] ? 2'd2 : 2'd1) : step[1:0];
+  assign digit         = step[3] ? {1'b1, step[1]} : {1'b0, step[2]};
+  assign digit_start   = step[3] ? ~step[0] : (step[1:0] == 2'd0);
+  assign component_end = (step == 4'd11);
+  assign sizes         = weight_sizes(fraction);
+  assign tap_sum       = quadrature ? acc_q[tap] : acc_i[tap];
+
+  // Bits 2i + 1, 2i and 2i - 1 of the size give digit i.
+  assign size_bits      = {1'b0, sizes[tap], 1'b0};
+  assign digit_bits     = size_bits[{1'b0, digit, 1'b0} +: 3];
+  assign digit_one      = digit_bits[1] ^ digit_bits[0];
+  assign digit_two      = (digit_bits == 3'b011) | (digit_bits == 3'b100);
+  assign digit_negative = (digit_bits[2] & ~(digit_bits[1] & digit_bits[0])) ^ ((tap == 2'd0) | (tap == 2'd3));
+
+  always_comb begin
+    if (!digit_start) begin
+      total_base = total;
+    end else if (step == 4'd0) begin
+      total_base = '0;
+    end else begin
+      total_base = total >>> 2;
+    end
+    if (digit_one) begin
+      total_term = 20'(tap_sum);
+    end else if (digit_two) begin
+      total_term = 20'(tap_sum) <<< 1;
+    end else begin
+      total_term = '0;
+    end
+    if (digit_negative) begin
+      total_term = -total_term;
+    end
+  end
+
+  assign total_next   = total_base + total_term;
+  assign interp_value = (total_next > 20'sd32767) ? 16'sh7fff
+                        : ((total_next < -20'sd32768) ? -16'sh8000 : 16'(total_next));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+    end else if (interpolating) begin
+      total <= total_next;
+    end
+  end
+
+  assign est_clear = take | acq_abort | overrun_stop;
+
+  assign sum_i     = 17'(acc_i[0]);
+  assign sum_q     = 17'(acc_q[0]);
+  assign sum_valid = (state == OFFER);
 
   // ACCUMULATORS
-  // A window sample adds its near term to position 0 and its far term to position 2, and the
-  // parities change places. A half-sum sample adds to position 0 or 1 by its half, and to
-  // position 2 for C.
-  logic               second_half;
-  logic signed [15:0] near_base_i;
-  logic signed [15:0] near_base_q;
+  // A sample adds its near term to position 0 and its far term to position 2, and the parities
+  // change places. After an even number of samples position k holds the pass's offset k.
   logic signed [15:0] near_sum_i;
   logic signed [15:0] near_sum_q;
   logic signed [15:0] far_sum_i;
   logic signed [15:0] far_sum_q;
 
-  assign second_half = half_mode & tag2_parity;
-  assign near_base_i = second_half ? acc_i[1] : acc_i[0];
-  assign near_base_q = second_half ? acc_q[1] : acc_q[0];
-  assign near_sum_i  = accumulate(near_base_i, current_next, 1'b0, current_next_valid, sample_sum, sample_difference);
-  assign near_sum_q  = accumulate(near_base_q, current_next, 1'b1, current_next_valid, sample_sum, sample_difference);
+  assign near_sum_i  = accumulate(acc_i[0], current_next, 1'b0, current_next_valid, sample_sum, sample_difference);
+  assign near_sum_q  = accumulate(acc_q[0], current_next, 1'b1, current_next_valid, sample_sum, sample_difference);
   assign far_sum_i   = accumulate(acc_i[2], far_symbol, 1'b0, far_valid, sample_sum, sample_difference);
   assign far_sum_q   = accumulate(acc_q[2], far_symbol, 1'b1, far_valid, sample_sum, sample_difference);
 
@@ -334,15 +446,15 @@ module brx_corr (
   logic signed [15:0] acc_i3_next;
   logic signed [15:0] acc_q3_next;
 
-  assign acc_clear    = take | (metric_valid & (state != METRIC));
+  assign acc_clear    = take | (metric_valid & (state != METRIC)) | ((state == OFFER) & (pass == 3'd5) & sum_taken);
   assign metric_shift = (state == METRIC) & metric_step[0];
   assign sample_step  = (state != METRIC) & tag2_valid;
 
-  assign acc_load[0] = acc_clear | (state == METRIC) | (sample_step & ~second_half);
-  assign acc_load[1] = acc_clear | metric_shift | (sample_step & ~second_half);
-  assign acc_load[2] = acc_clear | metric_shift | (sample_step & (~half_mode | second_half));
+  assign acc_load[0] = acc_clear | (state == METRIC) | sample_step | (interpolating & component_end & ~quadrature);
+  assign acc_load[1] = acc_clear | metric_shift | sample_step | (interpolating & component_end & quadrature);
+  assign acc_load[2] = acc_clear | metric_shift | sample_step;
   assign acc_load[3] = acc_clear | metric_shift | sample_step;
-  assign acc_load[4] = acc_clear | metric_shift | (sample_step & ~half_mode);
+  assign acc_load[4] = acc_clear | metric_shift | sample_step;
 
   always_comb begin
     if (acc_clear) begin
@@ -363,13 +475,22 @@ module brx_corr (
       acc_q2_next = acc_q[3];
       acc_i3_next = signed'(metric_limited[15:0]);
       acc_q3_next = 16'(metric_limited[19:16]);
+    end else if (interpolating) begin
+      acc_i0_next = interp_value;
+      acc_q0_next = interp_value;
+      acc_i1_next = acc_i[1];
+      acc_q1_next = acc_q[1];
+      acc_i2_next = acc_i[2];
+      acc_q2_next = acc_q[2];
+      acc_i3_next = acc_i[3];
+      acc_q3_next = acc_q[3];
     end else begin
-      acc_i0_next = half_mode ? near_sum_i : acc_i[1];
-      acc_q0_next = half_mode ? near_sum_q : acc_q[1];
+      acc_i0_next = acc_i[1];
+      acc_q0_next = acc_q[1];
       acc_i1_next = near_sum_i;
       acc_q1_next = near_sum_q;
-      acc_i2_next = half_mode ? far_sum_i : acc_i[3];
-      acc_q2_next = half_mode ? far_sum_q : acc_q[3];
+      acc_i2_next = acc_i[3];
+      acc_q2_next = acc_q[3];
       acc_i3_next = far_sum_i;
       acc_q3_next = far_sum_q;
     end
@@ -465,7 +586,7 @@ module brx_corr (
     end else begin
       metric_valid <= (state == METRIC) & metric_step[0];
       tag1_valid   <= read & read_grant;
-      tag1_parity  <= half_mode ? read_count[4] : read_count[0];
+      tag1_parity  <= read_count[0];
       tag1_pop     <= needs_pop;
       tag2_valid   <= tag1_valid;
       tag2_parity  <= tag1_parity;
@@ -487,7 +608,7 @@ module brx_corr (
     if (!rst_n) begin
       state       <= IDLE;
       chan        <= 1'b0;
-      pass        <= 1'b0;
+      pass        <= '0;
       read_count  <= '0;
       fetch_index <= '0;
     end else if (acq_abort) begin
@@ -505,43 +626,69 @@ module brx_corr (
           if (take) begin
             state       <= PASS;
             chan        <= pick;
-            pass        <= 1'b0;
+            pass        <= '0;
             read_count  <= '0;
             fetch_index <= '0;
           end
         end
+
+        // The next pass is set at the end of one, so that its symbols are fetched meanwhile.
+        // Pass 3 and pass 5 read from symbol 16.
         PASS: begin
           if (overrun_stop) begin
             state <= IDLE;
           end else if (pass_end) begin
-            state       <= METRIC;
+            state       <= metric_pass ? METRIC : INTERPOLATE;
+            pass        <= pass + 3'd1;
             read_count  <= '0;
-            fetch_index <= '0;
+            fetch_index <= ((pass == 3'd2) | (pass == 3'd4)) ? 6'd16 : 6'd0;
           end
         end
         METRIC: begin
           read_count <= read_count + 7'd1;
           if (metric_step == 3'd7) begin
             read_count <= '0;
-            if (pass) begin
-              state <= HALF_SETUP;
+            if (pass == 3'd2) begin
+              state <= SETUP;
+            end else if (pass == 3'd4) begin
+              state <= WAIT_TIMING;
             end else begin
               state <= PASS;
-              pass  <= 1'b1;
             end
           end
         end
-        // The estimator takes the last metric in the first cycle here, and d* in the next.
-        HALF_SETUP: begin
+
+        // The estimator takes the last search metric in the first cycle here, and d* in the
+        // next. Only a peak at the window's edge takes pass 2.
+        SETUP: begin
           if (!metric_valid) begin
-            state <= HALF;
+            state <= PASS;
+            if ((best_offset != 3'd0) & (best_offset != 3'd7)) begin
+              pass        <= 3'd3;
+              fetch_index <= 6'd16;
+            end
           end
         end
-        HALF: begin
-          if (overrun_stop) begin
-            state <= IDLE;
-          end else if (pass_end) begin
-            state <= ESTIMATE;
+
+        // The estimator's parabola gives b and mu before the first sum pass.
+        WAIT_TIMING: begin
+          if (timing_ready) begin
+            state <= PASS;
+          end
+        end
+        INTERPOLATE: begin
+          read_count <= read_count + 7'd1;
+          if (component_end) begin
+            read_count <= 7'd16;
+            if (quadrature) begin
+              read_count <= '0;
+              state      <= OFFER;
+            end
+          end
+        end
+        OFFER: begin
+          if (sum_taken) begin
+            state <= (pass == 3'd5) ? PASS : ESTIMATE;
           end
         end
         ESTIMATE: begin
@@ -562,13 +709,13 @@ module brx_corr (
   assign finish = overrun_stop | ((state == ESTIMATE) & est_done);
 
   // The start index loads s0 with a request and the position with the result, on a gated clock.
-  logic [23:0] acquired_position;
-
-  assign acquired_position = {start_index[chan][15:0] + 16'(signed'(timing[11:8])), timing[7:0]};
-
+  // Each channel adds the timing to its own index, which keeps the channel select off the adder.
   for (genvar c = 0; c < 2; c++) begin : g_start
     logic        start_clk;
     logic [23:0] start_index_q;
+    logic [23:0] acquired_position;
+
+    assign acquired_position = {start_index_q[15:0] + 16'(signed'(timing[11:8])), timing[7:0]};
 
     brx_clk_gate u_start_gate (
       .clk       (clk),

@@ -9,14 +9,11 @@ module brx_est (
   input  logic               metric_valid,
   input  logic [19:0]        metric,
   output logic [2:0]         best_offset,       // d* + 4
-  input  logic               half1_valid,
-  input  logic               halves_valid,
-  input  logic signed [15:0] half1_i,
-  input  logic signed [15:0] half1_q,
-  input  logic signed [15:0] half2_i,
-  input  logic signed [15:0] half2_q,
-  input  logic signed [15:0] whole_i,
-  input  logic signed [15:0] whole_q,
+  output logic               timing_ready,
+  input  logic               sum_valid,
+  output logic               sum_taken,
+  input  logic signed [16:0] sum_i,             // C1 and then C2 at d* + mu_t
+  input  logic signed [16:0] sum_q,
   input  logic [15:0]        detect_threshold,
 
   output logic               done,
@@ -40,8 +37,9 @@ module brx_est (
   localparam logic [30:0] GAIN_DIVIDEND     = 31'd1668700166;
   localparam logic [11:0] GAIN_DIVIDEND_LOW = GAIN_DIVIDEND[11:0];
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     TRACK,
+    REFINE,
     SPREAD_LEFT,
     SPREAD_RIGHT,
     PARABOLA_SETUP,
@@ -50,6 +48,8 @@ module brx_est (
     CORDIC_INIT,
     CORDIC_STEP,
     CORDIC_END,
+    TURN_BACK,
+    HALF_BACK,
     PHASE,
     NORMALIZE,
     SCALE,
@@ -59,7 +59,7 @@ module brx_est (
 
   state_t state;
 
-  // Working registers: best, left, right and previous metric in the search; x, y and z of the
+  // Working registers: the best metric in the search, then the half metrics; x, y and z of the
   // CORDIC; the divisor in work1 and the remainder in work2 of both divisions, the parabola's
   // quotient, angle(C1) and then the frequency in work3, and last the amplitude.
   logic [19:0] work0;
@@ -68,9 +68,11 @@ module brx_est (
   logic [19:0] work3;
 
   logic [4:0]  count;
-  logic [1:0]  run;
+  logic        run;
   logic        right_pending;
+  logic        edge_peak;
   logic        negative;
+  logic        above;
 
   logic [1:0][11:0] gain_mant;
   logic [1:0][3:0]  gain_shift;
@@ -110,22 +112,8 @@ module brx_est (
   logic signed [16:0] turned_i;
   logic signed [16:0] turned_q;
 
-  always_comb begin
-    case (run)
-      2'd0: begin
-        input_i = 17'(half1_i);
-        input_q = 17'(half1_q);
-      end
-      2'd1: begin
-        input_i = 17'(half2_i);
-        input_q = 17'(half2_q);
-      end
-      default: begin
-        input_i = 17'(whole_i);
-        input_q = 17'(whole_q);
-      end
-    endcase
-  end
+  assign input_i = sum_i;
+  assign input_q = sum_q;
 
   assign flip     = input_i[16];
   assign turned_i = flip ? -input_i : input_i;
@@ -155,7 +143,9 @@ module brx_est (
   // and the scaling; one on work1: the parabola's divisor and the CORDIC's y.
   logic [19:0] x_operand;
   logic        x_subtract;
+  logic [20:0] x_wide;
   logic [19:0] x_sum;
+  logic        x_borrow;
   logic [21:0] y_operand;
   logic        y_subtract;
   logic [21:0] y_sum;
@@ -183,7 +173,9 @@ module brx_est (
     end
   end
 
-  assign x_sum = x_subtract ? work0 - x_operand : work0 + x_operand;
+  assign x_wide   = x_subtract ? {1'b0, work0} - {1'b0, x_operand} : {1'b0, work0} + {1'b0, x_operand};
+  assign x_sum    = x_wide[19:0];
+  assign x_borrow = x_wide[20];
   assign y_sum = y_subtract ? work1 - y_operand : work1 + y_operand;
 
   // Z ADDER
@@ -195,6 +187,7 @@ module brx_est (
   // bit is mu_t >= 1/2.
   logic        divide;
   logic        dividend_bit;
+  logic [19:0] angle_step;
   logic        remainder_negative;
   logic [20:0] trial;
   logic [20:0] z_operand;
@@ -211,11 +204,14 @@ module brx_est (
       z_operand  = {1'b0, work1[19:0]};
       z_subtract = ~remainder_negative;
     end else if (state == CORDIC_STEP) begin
-      z_operand  = {1'b0, arctangent(count)};
+      z_operand  = {1'b0, angle_step};
       z_subtract = ~rotate_down;
     end else if (state == PHASE) begin
       z_operand  = 21'(signed'(work3) >>> 5);
       z_subtract = 1'b0;
+    end else if (state == HALF_BACK) begin
+      z_operand  = 21'(signed'(work3) >>> 1);
+      z_subtract = 1'b1;
     end else begin
       z_operand  = 21'(signed'(work3));
       z_subtract = 1'b1;
@@ -223,7 +219,75 @@ module brx_est (
   end
 
   assign z_sum = z_subtract ? trial - z_operand : trial + z_operand;
+
+  // The angle of the next micro-rotation is looked up a cycle ahead, which keeps the table off the
+  // adder's paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_step <= '0;
+    end else begin
+      angle_step <= arctangent((state == CORDIC_STEP) ? count + 5'd1 : 5'd0);
+    end
+  end
   assign fits  = ~z_sum[20];
+
+  // PARABOLA CORRECTION
+  // The parabola through |C|^2 at whole offsets reads a raised-cosine peak up to 0.07 sample
+  // short of its fraction. Its quotient is mapped back through the pulse's own curve, 17 points
+  // over 0 to 1/2 sample with straight lines between them. A quotient of 6/256 or less is taken
+  // as 0: the preamble's neighbours, silence before it and symbols after it, and the metric's
+  // rounding tilt a whole-sample peak by that much, and such a burst is then taken at its own
+  // samples.
+  function automatic logic [7:0] parabola_point(input logic [4:0] index);
+    case (index)
+      5'd0:  return 8'd0;
+      5'd1:  return 8'd12;
+      5'd2:  return 8'd24;
+      5'd3:  return 8'd35;
+      5'd4:  return 8'd46;
+      5'd5:  return 8'd56;
+      5'd6:  return 8'd66;
+      5'd7:  return 8'd74;
+      5'd8:  return 8'd83;
+      5'd9:  return 8'd90;
+      5'd10: return 8'd97;
+      5'd11: return 8'd103;
+      5'd12: return 8'd109;
+      5'd13: return 8'd114;
+      5'd14: return 8'd119;
+      5'd15: return 8'd124;
+      5'd16: return 8'd128;
+      default: return 8'd128;
+    endcase
+  endfunction
+
+  logic [7:0] fraction_low;
+  logic [7:0] fraction_high;
+  logic [7:0] fraction_step;
+  logic [7:0] fraction;
+
+  assign fraction_low  = parabola_point(work3[7:3]);
+  assign fraction_high = parabola_point(work3[7:3] + 5'd1);
+  assign fraction_step = 8'((11'(fraction_high - fraction_low) * 11'(work3[2:0])) >> 3);
+  assign fraction      = (work3[7:0] <= 8'd6) ? 8'd0 : fraction_low + fraction_step;
+
+  // HALF METRICS
+  // The second half's metric adds to the first's, saturating like the metric itself.
+  logic [19:0] half_base;
+  logic [20:0] half_total;
+  logic [19:0] half_sum;
+
+  always_comb begin
+    case (count[1:0])
+      2'd0:    half_base = work1[19:0];
+      2'd1:    half_base = work0;
+      default: half_base = work2;
+    endcase
+  end
+
+  assign edge_peak  = (best_offset == 3'd0) | (best_offset == 3'd7);
+  assign half_total = {1'b0, (edge_peak & ~count[2]) ? 20'd0 : half_base} + {1'b0, metric};
+  assign half_sum   = half_total[20] ? 20'hfffff : half_total[19:0];
 
   // SPREADS
   // A peak metric of 2^18 or more takes both spreads down by four, so that the parabola's divisor
@@ -245,6 +309,7 @@ module brx_est (
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      right_pending      <= 1'b0;
       state              <= TRACK;
       work0              <= '0;
       work1              <= '0;
@@ -253,16 +318,16 @@ module brx_est (
       count              <= '0;
       run                <= '0;
       best_offset        <= '0;
-      right_pending      <= 1'b0;
       negative           <= 1'b0;
+      above              <= 1'b0;
       remainder_negative <= 1'b0;
       done               <= 1'b0;
       found              <= 1'b0;
       timing             <= '0;
     end else if (clear) begin
+      right_pending <= 1'b0;
       state         <= TRACK;
       count         <= '0;
-      right_pending <= 1'b0;
       done          <= 1'b0;
       found         <= 1'b0;
     end else begin
@@ -282,27 +347,48 @@ module brx_est (
             work3 <= metric;
             count <= count + 5'd1;
             if (count == 5'd7) begin
+              state <= REFINE;
+            end
+          end
+        end
+
+        // The search's metrics are those of symbols 0 to 15. The second half's at d* - 1 to
+        // d* + 1 add to them, in work1, work0 and work2; the pass's fourth, at d* + 2, is not
+        // kept. A peak at the window's edge first takes the first half's again, since one
+        // neighbour is outside the search.
+        REFINE: begin
+          if (metric_valid) begin
+            case (count[1:0])
+              2'd0:    work1 <= {2'b00, half_sum};
+              2'd1:    work0 <= half_sum;
+              2'd2:    work2 <= half_sum;
+              default: ;
+            endcase
+            count <= count + 5'd1;
+            if (count == (edge_peak ? 5'd15 : 5'd11)) begin
               state <= SPREAD_LEFT;
             end
           end
         end
 
         // mu_t = (right - left) / (2 (2 best - left - right)), in 1/256 sample, from the spreads
-        // best - left and best - right.
+        // best - left and best - right. A neighbour above d* puts the peak half a sample its way,
+        // which the borrow of either spread shows.
         SPREAD_LEFT: begin
-          if ((best_offset == 3'd0) | (best_offset == 3'd7)) begin
-            timing <= {1'b0, best_offset, 8'd0} - 12'd1024;
-            run    <= 2'd0;
-            state  <= CORDIC_INIT;
-          end else begin
-            work1    <= {2'b00, spread};
-            negative <= work2 < work1[19:0];
-            state    <= SPREAD_RIGHT;
-          end
+          work1    <= {2'b00, spread};
+          negative <= ~(work2 > work1[19:0]);
+          above    <= x_borrow;
+          state    <= SPREAD_RIGHT;
         end
         SPREAD_RIGHT: begin
           work2 <= spread;
-          state <= PARABOLA_SETUP;
+          if (above | x_borrow) begin
+            timing <= {1'b0, best_offset, 8'd0} - 12'd1024 + (negative ? -12'd128 : 12'd128);
+            run    <= 1'b0;
+            state  <= CORDIC_INIT;
+          end else begin
+            state <= PARABOLA_SETUP;
+          end
         end
         PARABOLA_SETUP: begin
           work1              <= y_sum << 1;
@@ -323,19 +409,19 @@ module brx_est (
         end
         PARABOLA_END: begin
           timing <= {1'b0, best_offset, 8'd0} - 12'd1024
-                    + (negative ? -{4'd0, work3[7:0]} : {4'd0, work3[7:0]});
-          run          <= 2'd0;
+                    + (negative ? -{4'd0, fraction} : {4'd0, fraction});
+          run          <= 1'b0;
           state        <= CORDIC_INIT;
         end
 
         // Vectoring: 18 micro-rotations take y to zero, z gathers the angle. C1 is turned while
-        // the half-sum pass still gathers C2. The angle of C2 starts at the frequency's rounding,
-        // 8, and that of C at twice it, since the phase takes away the difference.
+        // the correlator sums C2. The angles start at 12 and 20, so that the frequency keeps a
+        // rounding of 8 and the phase about 8.
         CORDIC_INIT: begin
-          if ((run == 2'd0) ? half1_valid : halves_valid) begin
+          if (sum_valid) begin
             work0 <= 20'(unsigned'(turned_i)) << 3;
             work1 <= 22'(turned_q) << 3;
-            work2 <= {flip, 14'd0, run, 3'd0};
+            work2 <= {flip, 14'd0, run ? 5'd20 : 5'd12};
             count <= '0;
             state <= CORDIC_STEP;
           end
@@ -351,24 +437,30 @@ module brx_est (
         end
 
         // The frequency is delta / 16 with delta = angle(C2) - angle(C1), and the phase at symbol 0
-        // is angle(C) - 15.5 f = angle(C) - delta + delta / 32.
+        // is angle(C1) - 7.5 f = angle(C2) - delta - delta / 2 + delta / 32. The amplitude takes
+        // 2 |C2| for |C|.
         CORDIC_END: begin
-          run <= run + 2'd1;
+          run <= 1'b1;
           case (run)
-            2'd0: begin
+            1'b0: begin
               work3 <= work2;
               state <= CORDIC_INIT;
             end
-            2'd1: begin
-              work3 <= z_sum[19:0];
-              state <= CORDIC_INIT;
-            end
             default: begin
-              work1 <= {2'b00, work0};
-              work2 <= z_sum[19:0];
-              state <= PHASE;
+              work0 <= {work0[18:0], 1'b0};
+              work1 <= {1'b0, work0, 1'b0};
+              work3 <= z_sum[19:0];
+              state <= TURN_BACK;
             end
           endcase
+        end
+        TURN_BACK: begin
+          work2 <= z_sum[19:0];
+          state <= HALF_BACK;
+        end
+        HALF_BACK: begin
+          work2 <= z_sum[19:0];
+          state <= PHASE;
         end
         PHASE: begin
           count <= '0;
@@ -422,17 +514,21 @@ module brx_est (
     end
   end
 
+  // The correlator starts its sum passes once the timing is set, and hands each sum over in the
+  // cycle in which a rotation starts.
+  assign timing_ready = (state == CORDIC_INIT) & ~run;
+  assign sum_taken    = (state == CORDIC_INIT) & sum_valid;
+
   // RESULTS
   // Each channel's results load on gated clocks, so that they hold without a multiplexer. The
-  // angles also load in the cycle before the phase, in which work3 already holds the frequency
-  // and the phase is not yet read, so one gate serves both.
+  // frequency and the phase load together, from work3 and the phase step's sum.
   logic [1:0] angles_load;
   logic [1:0] shift_load;
   logic [1:0] mant_load;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      angles_load[c] = ~clear & (chan == 1'(c)) & (((state == CORDIC_END) & run[1]) | (state == PHASE));
+      angles_load[c] = ~clear & (chan == 1'(c)) & (state == PHASE);
       shift_load[c]  = ~clear & (chan == 1'(c)) & (state == NORMALIZE) & (work1[19] | (count == 5'd19));
       mant_load[c]   = ~clear & (chan == 1'(c)) & (state == DIVIDE);
     end

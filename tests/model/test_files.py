@@ -29,10 +29,12 @@ def read_case(name, root=CASES):
     return samples, script, blocks
 
 
-def registers_written(script):
-    """The registers as the last core reset and the writes after it leave them."""
+def registers_written(script, until=None):
+    """The registers as the last core reset and the writes after it leave them, up to a cycle."""
     values = {}
     for line in script:
+        if until is not None and int(line[0]) > until:
+            break
         if line[1] == "core_reset":
             values.clear()
         elif line[1] == "spi_write":
@@ -73,10 +75,10 @@ def case_bursts(samples, script, blocks, registers):
             since = max(boundary for boundary in boundaries if boundary <= cycle)
             first_pulse = pulses[pulses >= since][0]
             end = min([reset for reset in resets if reset > cycle] + [len(samples)])
-            descriptors[fields["channel"], fields["tag"]] = (fields, first_pulse, end)
+            descriptors[fields["channel"], fields["tag"]] = (fields, first_pulse, end, cycle)
 
     for block in blocks:
-        fields, first_pulse, end = descriptors[block["channel"], block["tag"]]
+        fields, first_pulse, end, arrival = descriptors[block["channel"], block["tag"]]
         number = fields["profile"]
         pattern = []
         for w in range(4):
@@ -90,7 +92,7 @@ def case_bursts(samples, script, blocks, registers):
         count = (len(samples) - first_pulse) // (8 << step)
         cycles = first_pulse + (np.arange(count) << step) * 8 + fields["channel"]
         stream = complex_samples[cycles[cycles < len(samples)]]
-        yield block, fields, burst, profile, stream, cycles, end
+        yield block, fields, burst, profile, stream, cycles, end, arrival
 
 
 @pytest.mark.parametrize("name", RUNS)
@@ -99,13 +101,14 @@ def test_case_files_decode_on_their_own(name):
     samples, script, blocks = read_case(name)
     registers = registers_written(script)
     checked = 0
-    for block, fields, burst, profile, stream, _, _ in case_bursts(samples, script, blocks,
-                                                                    registers):
+    for block, fields, burst, profile, stream, _, _, arrival in case_bursts(samples, script, blocks,
+                                                                             registers):
         assert block["status"] & 0xFFF == fields["length"]
         if block["status"] >> 28 or fields["length"] > 1000:
             continue
         partition = burst.channel // 2
-        steps = registers.get(0x4800 + 0x1000 * partition, 0x74)
+        # the steps as written when the descriptor arrived, since a run may change them between bursts
+        steps = registers_written(script, arrival).get(0x4800 + 0x1000 * partition, 0x74)
         threshold = registers.get(0x4801 + 0x1000 * partition, receiver.DEFAULT_THRESHOLD)
         decoded = receiver.decode(stream, burst, profile, entry_loaded(script, partition, burst.modem),
                                   steps=(steps & 0xF, steps >> 4 & 0xF), threshold=threshold)
@@ -120,8 +123,8 @@ def aborted_bursts_in_flight(root, name):
     samples, script, blocks = read_case(name, root)
     registers = registers_written(script)
     aborted = 0
-    for block, fields, burst, profile, stream, cycles, end in case_bursts(samples, script, blocks,
-                                                                          registers):
+    for block, fields, burst, profile, stream, cycles, end, _ in case_bursts(samples, script, blocks,
+                                                                             registers):
         if not block["status"] >> 30 & 1:
             continue
         aborted += 1

@@ -1,5 +1,8 @@
 // Unit test of the acquisition side: synthetic bursts through the rings, estimates and symbols.
-module tb_brx_acq;
+module tb_brx_acq #(
+  parameter bit    HALF_SAMPLE = 1'b0,           // random patterns, bursts half-way between samples
+  parameter string NAME        = "tb_brx_acq"
+);
 
   localparam int  FRAME_CYCLES = 13;          // a sample frame is 12.7 core cycles
   localparam int  SAMPLES      = 1560;        // per channel
@@ -335,9 +338,9 @@ module tb_brx_acq;
 
   always @(posedge clk) begin
     if (rst_n && dut.u_corr.take) begin
-      check(newest[dut.u_corr.pick] >= requested_s0[dut.u_corr.pick] + 65,
+      check(newest[dut.u_corr.pick] >= requested_s0[dut.u_corr.pick] + 68,
             $sformatf("channel %0d acquired with sample %0d of %0d written", dut.u_corr.pick,
-                      newest[dut.u_corr.pick], requested_s0[dut.u_corr.pick] + 65));
+                      newest[dut.u_corr.pick], requested_s0[dut.u_corr.pick] + 68));
     end
     if (rst_n && dut.u_interp.begin_symbol) begin
       check(16'((TS_BASE >> steps[dut.u_interp.select]) + newest[dut.u_interp.select] - 2)
@@ -421,8 +424,66 @@ module tb_brx_acq;
     end
   endfunction
 
+  // The parabola's quotient in 1/256, mapped back through the raised cosine's curve as the
+  // specification gives it: 17 points over 0 to 1/2 sample, straight lines between them.
+  function automatic int corrected_fraction(input int quotient);
+    int points [18] = '{0, 12, 24, 35, 46, 56, 66, 74, 83, 90, 97, 103, 109, 114, 119, 124, 128, 128};
+    int index;
+    if (quotient <= 6) begin
+      return 0;
+    end
+    index = quotient / 8;
+    return points[index] + ((points[index + 1] - points[index]) * (quotient % 8)) / 8;
+  endfunction
+
+  // The specification's weights of the sums at b - 1 to b + 2, in 1/64, for mu in 1/16.
+  int interpolation_weights [16][4] = '{
+    '{0, 64, 0, 0},
+    '{-1, 62, 4, -1},
+    '{-2, 60, 9, -1},
+    '{-3, 57, 13, -2},
+    '{-4, 54, 18, -3},
+    '{-4, 50, 23, -3},
+    '{-4, 46, 28, -4},
+    '{-4, 42, 32, -4},
+    '{-4, 37, 37, -4},
+    '{-4, 32, 42, -4},
+    '{-4, 28, 46, -4},
+    '{-3, 23, 50, -4},
+    '{-3, 18, 54, -4},
+    '{-2, 13, 57, -3},
+    '{-1, 9, 60, -2},
+    '{-1, 4, 62, -1}
+  };
+
+
+  function automatic void interpolated_sum(input int b, input int base, input int index, input int first,
+                                           input int count, output real re, output real im);
+    real part_re;
+    real part_im;
+    re = 0.0;
+    im = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      correlate(b, base - 1 + k, first, count, part_re, part_im);
+      re += real'(interpolation_weights[index][k]) * part_re / 64.0;
+      im += real'(interpolation_weights[index][k]) * part_im / 64.0;
+    end
+  endfunction
+
+  function automatic real half_metric(input int b, input int offset);
+    real re;
+    real im;
+    real total;
+    correlate(b, offset, 0, 16, re, im);
+    total = $floor((re * re + im * im) / 1024.0);
+    correlate(b, offset, 16, 16, re, im);
+    total += $floor((re * re + im * im) / 1024.0);
+    return (total > 1048575.0) ? 1048575.0 : total;
+  endfunction
+
   function automatic void model_estimates(input int b, output result_t m);
     real metric [8];
+    real side [3];
     real re;
     real im;
     real half1_re;
@@ -430,38 +491,56 @@ module tb_brx_acq;
     real half2_re;
     real half2_im;
     real fraction;
+    int  quotient;
+    int  shift;
+    real position;
+    int  step;
+    int  base;
+    int  index;
     real turn;
     real freq;
     int  best;
     best = 0;
     for (int k = 0; k < 8; k++) begin
-      correlate(b, k - 4, 0, 32, re, im);
-      metric[k] = re * re + im * im;
+      correlate(b, k - 4, 0, 16, re, im);
+      metric[k] = $floor((re * re + im * im) / 1024.0);
       best = (metric[k] > metric[best]) ? k : best;
     end
-    fraction = 0.0;
-    if ((best > 0) && (best < 7)) begin
-      fraction = (metric[best + 1] - metric[best - 1])
-               / (2.0 * (2.0 * metric[best] - metric[best - 1] - metric[best + 1]));
+    for (int k = 0; k < 3; k++) begin
+      side[k] = half_metric(b, best - 5 + k);
     end
-    correlate(b, best - 4, 0, 16, half1_re, half1_im);
-    correlate(b, best - 4, 16, 16, half2_re, half2_im);
+    if ((side[0] > side[1]) || (side[2] > side[1])) begin
+      shift = (side[2] > side[0]) ? 128 : -128;
+    end else begin
+      fraction = 0.0;
+      if (2.0 * side[1] - side[0] - side[2] > 0.0) begin
+        fraction = (side[2] - side[0]) / (2.0 * (2.0 * side[1] - side[0] - side[2]));
+      end
+      quotient = int'($floor(256.0 * ((fraction < 0.0) ? -fraction : fraction)));
+      shift    = (fraction < 0.0) ? -corrected_fraction(quotient) : corrected_fraction(quotient);
+    end
+    position = real'(best - 4) + real'(shift) / 256.0;
+    step     = int'($floor((256.0 * position + 8.0) / 16.0));
+    base     = int'($floor(real'(step) / 16.0));
+    index    = step - 16 * base;
+    interpolated_sum(b, base, index, 0, 16, half1_re, half1_im);
+    interpolated_sum(b, base, index, 16, 16, half2_re, half2_im);
     turn = angle_of(half2_re, half2_im) - angle_of(half1_re, half1_im);
     turn = turn - $floor(turn + 0.5);
     freq = turn / 16.0;
-    re   = half1_re + half2_re;
-    im   = half1_im + half2_im;
-    m.timing = int'($floor(256.0 * (real'(best - 4) + fraction) + 0.5));
+    m.timing = int'($floor(256.0 * position + 0.5));
     m.freq   = int'($floor(freq * 1048576.0 + 0.5));
-    m.amp    = int'($floor($sqrt(re * re + im * im) / (32.0 * 1.41421356) * 16.0 + 0.5));
-    m.phase  = int'($floor((angle_of(re, im) - 15.5 * freq) * 65536.0 + 0.5));
+    m.amp    = int'($floor(2.0 * $sqrt(half2_re * half2_re + half2_im * half2_im) / (32.0 * 1.41421356) * 16.0 + 0.5));
+    m.phase  = int'($floor((angle_of(half1_re, half1_im) - 7.5 * freq) * 65536.0 + 0.5));
   endfunction
 
   // Each estimate is held to the interface tolerance against the burst as sent, and closely to
-  // the model: timing within 4/256 sample, frequency within 4 (the CORDIC's rounding on the
-  // weakest burst reaches 3), amplitude within 0.5% and 2, phase within 6 units. A result comes within two acquisitions of the later of the request and
-  // the last window sample, since both channels may become ready together; 350 cycles an
-  // acquisition leaves room for ring reads of a symbol stream.
+  // the model: timing within 4/256 sample, frequency within 8 and phase within 12 units (the
+  // interpolated sums are rounded to whole units, and with the CORDIC's rounding that reaches 5
+  // and 7 on the weakest burst), amplitude within 0.5% and 2. A result comes within two
+  // acquisitions of the later of the request and the last sample of the passes, since both
+  // channels may become ready together; 575 cycles an acquisition leaves room for ring reads of a
+  // symbol stream.
   task automatic check_estimates(input int b, input result_t r);
     int      delay;
     result_t m;
@@ -475,12 +554,12 @@ module tb_brx_acq;
     amp    = int'($floor(bursts[b].amplitude * 16.0 + 0.5));
     phase  = int'($floor(bursts[b].phase * 65536.0 + 0.5));
     freq_limit = 4.0 + 0.05 * real'((freq < 0) ? -freq : freq);
-    delay      = r.cycle - write_cycle[bursts[b].chan][bursts[b].s0 + 65];
-    if (requested_cycle[bursts[b].chan] > write_cycle[bursts[b].chan][bursts[b].s0 + 65]) begin
+    delay      = r.cycle - write_cycle[bursts[b].chan][bursts[b].s0 + 68];
+    if (requested_cycle[bursts[b].chan] > write_cycle[bursts[b].chan][bursts[b].s0 + 68]) begin
       delay = r.cycle - requested_cycle[bursts[b].chan];
     end
     $display("burst %0d: result %0d cycles after the request and the last window sample", b, delay);
-    check(delay <= 700, $sformatf("burst %0d result in %0d cycles", b, delay));
+    check(delay <= 1150, $sformatf("burst %0d result in %0d cycles", b, delay));
     $display("burst %0d: timing %0d (%0d), freq %0d (%0d), amp %0d (%0d), phase %0d (%0d)", b,
              r.timing, timing, r.freq, freq, r.amp, amp, r.phase, phase & 32'hFFFF);
     check(r.found && !r.overrun, $sformatf("burst %0d found", b));
@@ -492,10 +571,10 @@ module tb_brx_acq;
     model_estimates(b, m);
     $display("burst %0d: model timing %0d, freq %0d, amp %0d, phase %0d", b, m.timing, m.freq, m.amp, m.phase & 32'hFFFF);
     check((r.timing - m.timing <= 4) && (m.timing - r.timing <= 4), $sformatf("burst %0d timing against the model", b));
-    check((r.freq - m.freq <= 4) && (m.freq - r.freq <= 4), $sformatf("burst %0d frequency against the model", b));
+    check((r.freq - m.freq <= 8) && (m.freq - r.freq <= 8), $sformatf("burst %0d frequency against the model", b));
     check(real'((r.amp > m.amp) ? r.amp - m.amp : m.amp - r.amp) <= 2.0 + 0.005 * real'(m.amp),
           $sformatf("burst %0d amplitude against the model", b));
-    check((wrap16(r.phase - m.phase) <= 6) && (wrap16(r.phase - m.phase) >= -6), $sformatf("burst %0d phase against the model", b));
+    check((wrap16(r.phase - m.phase) <= 12) && (wrap16(r.phase - m.phase) >= -12), $sformatf("burst %0d phase against the model", b));
   endtask
 
   // A weak burst's samples are +-1 at the symbol instants, so |C| is 64 at its own offset and A
@@ -663,12 +742,11 @@ module tb_brx_acq;
   // SCENARIO
   // Channel 0 at the full rate, channel 1 at half rate; bursts 0 and 2 become ready together,
   // and both are equalized behind real time at the same time, with requests at pace 0.
-  // Burst 1 peaks at the window's edge, burst 3 has a negative fraction. Fractions stay within
-  // a quarter sample: beyond it the half sums, taken at a whole sample, lose more than the
-  // amplitude tolerance (6%) to the pulse shape (+half_sample shows this on burst 3).
-  // The frequency tolerance (4 units and 5%) is near the estimator's own noise: with 0.5 LSB of
-  // noise and the input rounding its standard deviation is about 2100 / A units, so the weakest
-  // burst has the largest offset.
+  // Burst 1 peaks at the window's edge, burst 3 has a negative fraction. The frequency
+  // tolerance (4 units and 5%) is near the estimator's own noise: with 0.5 LSB of noise and the
+  // input rounding its standard deviation is about 2100 / A units, so the weakest burst has the
+  // largest offset. With HALF_SAMPLE every burst lies half-way between two samples, the first
+  // three at the window's edges, and every profile has a random pattern of all four symbols.
   bit started;
   bit channel0_finished;
   bit channel1_finished;
@@ -680,8 +758,11 @@ module tb_brx_acq;
     bursts[3] = '{1, 560, -0.20, 0.0030, 0.45, 60.0, 72, 3};
     bursts[4] = '{0, 1100, 2.00, 0.0, 0.0, 1.7, 72, 1};
     bursts[5] = '{0, 1340, -3.00, 0.0, 0.0, 1.5, 72, 1};
-    if ($test$plusargs("half_sample")) begin
-      bursts[3].offset = 0.45;
+    if (HALF_SAMPLE) begin
+      bursts[0].offset = 2.50;
+      bursts[1].offset = -3.50;
+      bursts[2].offset = 2.50;
+      bursts[3].offset = -0.50;
     end
   end
 
@@ -709,12 +790,10 @@ module tb_brx_acq;
     burst1_requested  = 1'b0;
     started           = 1'b0;
 
-    // Profile 1 has all four symbols and serves the burst at a whole-sample offset. The others
-    // have +-(1+j) only: the interference that a fractional offset adds to the half sums is then
-    // in phase with the burst and leaves the frequency estimate unbiased.
+    // Profile 1 has all four symbols. The others have +-(1+j) only, unless HALF_SAMPLE.
     for (int p = 0; p < 4; p++) begin
       for (int n = 0; n < PREAMBLE; n++) begin
-        pattern[p][n] = (p == 1) ? 2'($urandom_range(3, 0)) : {2{1'($urandom_range(1, 0))}};
+        pattern[p][n] = ((p == 1) || HALF_SAMPLE) ? 2'($urandom_range(3, 0)) : {2{1'($urandom_range(1, 0))}};
       end
     end
     for (int c = 0; c < 2; c++) begin
@@ -743,7 +822,7 @@ module tb_brx_acq;
     check(((rate_last[0] < rate_last[1]) ? rate_last[0] : rate_last[1])
           - ((rate_first[0] > rate_first[1]) ? rate_first[0] : rate_first[1]) >= 360,
           "both channels at the full rate together");
-    $display("tb_brx_acq: %0d passed, %0d failed", passed, failed);
+    $display("%s: %0d passed, %0d failed", NAME, passed, failed);
     $finish;
   end
 
@@ -772,7 +851,7 @@ module tb_brx_acq;
   initial begin
     #2000000;
     $display("FAIL: timeout");
-    $display("tb_brx_acq: %0d passed, %0d failed", passed, failed + 1);
+    $display("%s: %0d passed, %0d failed", NAME, passed, failed + 1);
     $finish;
   end
 
