@@ -1,6 +1,9 @@
 # SYNTHESIS
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
+# The partition fills its rows and misses its clock before repair. The longest search takes 0.5% of its area off
+# high effort's netlist, and high 0.2% off medium's, which the rows need (partition release 1.4 record).
+DEMOD_SYNTH_EFFORT ?= max
 SYNTH_RUN = gatesyn tools/synth.tcl
 
 # LAYOUT
@@ -11,7 +14,8 @@ PNR_RUN = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # Hooks hold the router's own commands, which the stage scripts source where these variables are set.
 export FLOW_HOOK_WIRES = tools/hooks/wires.tcl
 export FLOW_HOOK_CONSTRAINTS = tools/hooks/constraints.tcl
-FLOW_HOOKS = $(FLOW_HOOK_WIRES) $(FLOW_HOOK_CONSTRAINTS)
+export FLOW_HOOK_REPAIR = tools/hooks/repair.tcl
+FLOW_HOOKS = $(FLOW_HOOK_WIRES) $(FLOW_HOOK_CONSTRAINTS) $(FLOW_HOOK_REPAIR)
 
 # The routed timing gate's own hook, which no flow stage reads
 export FLOW_HOOK_TIMING = tools/hooks/timing.tcl
