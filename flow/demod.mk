@@ -27,7 +27,7 @@ DEMOD_FUNC_SDC = constraints/brx_demod_func.sdc
 DEMOD_SDCS = $(DEMOD_FUNC_SDC) constraints/brx_demod_shift.sdc constraints/brx_demod_bist.sdc
 
 # SYNTHESIS SETTINGS
-DEMOD_SYNTH_SETTINGS = SYNTH_DONT_USE SYNTH_KEEP_MODULES SYNTH_EFFORT
+DEMOD_SYNTH_SETTINGS = SYNTH_DONT_USE SYNTH_KEEP_MODULES DEMOD_SYNTH_EFFORT
 export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export SYNTH_KEEP_MODULES = brx_sync* brx_clk_gate*
 
@@ -80,15 +80,16 @@ export PLACE_SEED = 2
 # later, so the clusters take 1.2% of the instances here.
 export SPARE_PITCH = 196
 export SPARE_SHARE = 0.012
-# The decap array's grid of 86 um gives 2.3% of the row length, and the windows short of 2.5% of the row area
+# The decap array's grid of 86 um gives 2.3% of the row length, and the windows short of 2.0% of the row area
 # still free take the rest. The rows end 97% full, and an array at 4.5% of the free rows left the routed
-# partition 0.5 ns short of setup where one at 3% met (partition area record); in the 574.56 um outline the
-# array takes 2.5%. The passes by tile of 50 um after placement and by window after routing top up towards 4.1%
-# of the logic area where gaps remain.
+# partition 0.5 ns short of setup where one at 3% met (partition area record). With the acquisition's
+# interpolation the array takes 2.0%: at 2.5% the electrical repair on the global routes found the rows 95.5%
+# full in every attempt (partition release 1.4 record). The passes by tile of 50 um after placement and by
+# window after routing top up towards 4.1% of the logic area where gaps remain.
 export DECAP_TILE = 50
 export DECAP_SHARE = 0.041
 export DECAP_PITCH = 86
-export DECAP_ARRAY_SHARE = 0.025
+export DECAP_ARRAY_SHARE = 0.020
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION RECOVER_AREA
@@ -181,7 +182,7 @@ $(DEMOD_NETLIST): $(call demod_stamp,$(DEMOD_RTL) $(DEMOD_FUNC_SDC) tools/synth.
 	SYNTH_MACRO_LIBS="$(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_STD_LEF=$(STD_LEF) \
 	SYNTH_MACRO_LEFS="$(foreach m,$(DEMOD_MACROS),$(SRAM_DIR)/lef/$(m).lef)" \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FILES="$(DEMOD_RTL)" SYNTH_SDC=$(DEMOD_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(DEMOD_SYNTH_EFFORT) SYNTH_FILES="$(DEMOD_RTL)" SYNTH_SDC=$(DEMOD_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_RUN) > $(DEMOD)/logs/1_synth.log 2>&1 || (tail -20 $(DEMOD)/logs/1_synth.log; exit 1)
 
 demod_stage_inputs = $(call demod_stamp,$(1) $(DEMOD_LIBRARIES) $(DEMOD_FUNC_SDC) $(FLOW_HOOKS)) $(addprefix $(DEMOD)/settings/,$(addsuffix .txt,$(2)))
@@ -204,7 +205,7 @@ $(DEMOD)/4_global_place.odb: $(call demod_stage_inputs,$(DEMOD)/3_scan_swap.odb 
 $(DEMOD)/5_scan_stitch.odb: $(call demod_stage_inputs,$(DEMOD)/4_global_place.odb $(DEMOD_NETLIST) $(DEMOD_SCRIPTS)/scan_stitch.tcl,scan)
 	$(call demod_run,5_scan_stitch,scan_stitch.tcl)
 
-$(DEMOD)/6_repair.odb: $(call demod_stage_inputs,$(DEMOD)/5_scan_stitch.odb $(DEMOD_SCRIPTS)/repair.tcl,repair)
+$(DEMOD)/6_repair.odb: $(call demod_stage_inputs,$(DEMOD)/5_scan_stitch.odb $(DEMOD_SCRIPTS)/repair.tcl $(DEMOD_SCRIPTS)/reset_tree.tcl,repair)
 	$(call demod_run,6_repair,repair.tcl)
 
 $(DEMOD)/7_placed.odb: $(call demod_stage_inputs,$(DEMOD)/6_repair.odb $(DEMOD_SCRIPTS)/detail_place.tcl $(DEMOD_SCRIPTS)/decap.tcl,place)

@@ -23,11 +23,17 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # In test mode core_rst_n reaches every flop's reset through the bypass within one functional period, which the
 # functional constraints do not ask, so setup is repaired once on the shift constraints before the functional
-# ones are read again.
+# ones are read again. Shift mode leaves the functional data paths untimed, so this repair sizes no cell down,
+# and the hook keeps it from moving cells: either cost those paths up to 0.85 ns, more than the functional repair
+# after it won back.
+set ::shift_repair_options {}
+if {[info exists ::env(FLOW_HOOK_REPAIR)]} {
+    source $::env(FLOW_HOOK_REPAIR)
+}
 read_sdc $::env(DEMOD_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down {*}$::shift_repair_options
 read_sdc $::env(DEMOD_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -7,6 +7,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+source flow/demod/reset_tree.tcl
+reset_tree u_rst_mux.u_cell
+
 # ELECTRICAL REPAIR
 # The fanout limit also gives scan_en and the synchronized reset their buffer trees.
 estimate_parasitics -placement
