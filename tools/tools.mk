@@ -106,6 +106,13 @@ MUT_PACK = MUT_TOP=brx_pack MUT_RTL="rtl/common/brx_clk_gate.sv rtl/demod/brx_pa
 MUT_BIST = MUT_TOP=brx_demod_bist MUT_RTL="rtl/common/brx_mbist.sv rtl/demod/brx_demod_bist.sv" \
     MUT_FILE=rtl/demod/brx_demod_bist.sv MUT_CLOCKS=clk MUT_RESET="rst_n: 0"
 
+# The partition's draw of release 1.4: bit 2 of the tap update's sum inverted where it is compared with 131071.
+MUT_EQ_RUN = MUT_LIB="$(EQ_STD_LIB) $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+    MUT_THREADS=$(EQ_THREADS) tools/eq/prove_mutant.sh
+MUT_EQ = MUT_TOP=brx_eq MUT_RTL="rtl/common/brx_clk_gate.sv rtl/common/brx_sram_512x64.sv rtl/demod/brx_eq_lane.sv \
+    rtl/demod/brx_slicer.sv rtl/demod/brx_eq.sv" MUT_FILE=rtl/demod/brx_eq.sv MUT_CLOCKS=clk MUT_RESET="rst_n: 0" \
+    MUT_OLD="    if (sum > 26'sd131071) begin"
+
 # The settle counter's hold term: 'state != IDLE' stuck at 1 for settle alone, while state keeps the whole condition.
 MUT_BIST_SETTLE_OLD = end else if (!bist_start && (state != IDLE)) begin\n      state <= engine_busy ? STOP : IDLE;
 MUT_BIST_SETTLE_NEW = end else if (!bist_start) begin\n      if (state != IDLE) state <= engine_busy ? STOP : IDLE;
@@ -119,16 +126,19 @@ eq-mutants:
 	done; \
 	$(MUT_BIST) MUT_OLD='$(MUT_BIST_SETTLE_OLD)' MUT_NEW='$(MUT_BIST_SETTLE_NEW)' \
 	    MUT_OUT=$(EQ_MUTANTS)/bist_settle $(MUT_RUN) || status=1; \
+	$(MUT_EQ) MUT_NEW="    if ((sum ^ 26'sd4) > 26'sd131071) begin" MUT_OUT=$(EQ_MUTANTS)/eq_tap_bit2 $(MUT_EQ_RUN) || status=1; \
 	exit $$status
 
-# Each proof must fail on a change of the same line that does reach the outputs: bit 5 of the fill, and the settle
-# counter never cleared in its idle state.
+# Each proof must fail on a change of the same line that does reach the outputs: bit 5 of the fill, the settle
+# counter never cleared in its idle state, and bit 17 of the tap update's sum.
 eq-mutants-faults:
 	status=0; \
 	if $(MUT_PACK) MUT_NEW="full[c]         = (fill[c] | ((c == 0) ? 6'd32 : 6'd0)) >= 6'd32;" \
 	    MUT_OUT=$(EQ_MUTANTS)/fault_pack_fill5 $(MUT_RUN); then echo "FAIL fill bit 5 proved equal"; status=1; fi; \
 	if $(MUT_BIST) MUT_OLD="IDLE: begin\n          settle <= '0;" MUT_NEW="IDLE: begin" \
 	    MUT_OUT=$(EQ_MUTANTS)/fault_bist_settle $(MUT_RUN); then echo "FAIL settle never cleared proved equal"; status=1; fi; \
+	if $(MUT_EQ) MUT_NEW="    if ((sum ^ 26'sd131072) > 26'sd131071) begin" MUT_OUT=$(EQ_MUTANTS)/fault_eq_tap_bit17 \
+	    $(MUT_EQ_RUN); then echo "FAIL tap sum bit 17 proved equal"; status=1; fi; \
 	exit $$status
 
 # FLAT TIMING

@@ -30,7 +30,9 @@ fi
 
 # MUTANT NETLIST
 # Registers keep their names and polarity, as in the flow's synthesis, so the proof can pair most of them.
-gatesyn --top "$MUT_TOP" --lib "$MUT_LIB" --registers keep --same-polarity --period 7692 --threads 2 \
+lib_args=()
+for lib in $MUT_LIB; do lib_args+=(--lib "$lib"); done
+gatesyn --top "$MUT_TOP" "${lib_args[@]}" --registers keep --same-polarity --period 7692 --threads 2 \
   --stages "$out/stages" -o "$out/mutant.v" "${mutated[@]}" > "$out/synth.log" 2>&1 \
   || { tail -20 "$out/synth.log"; echo "$MUT_TOP: the mutant did not synthesize"; exit 4; }
 
