@@ -896,6 +896,32 @@ the same mutants, proved the same four equivalent, and ``bist`` caught the
 intake flag. The check stays open, two mutants short of the bar, with two of
 its six survivors proved equal. The chip mutants record gives the details.
 
+The acquisition's interpolation (release 1.4) changed the partition's RTL,
+and with it the partition's draw. The mutants check at commit 8bb89b6 caught
+25 of 30 in the draw over all modules and proved one more equivalent (an
+interpolator fraction that is never reset), one short of the bar, where
+release 1.3's draw caught 26. The control draw caught 17 of 20. None of the
+five survivors shows at the pins in functional operation, so no run of the
+bench can catch it:
+
+- The equalizer's tap update compares its sum with 131071 to saturate
+  (``brx_eq.sv`` line 171), and the mutant inverts bit 2 of the sum there.
+  The threshold's bits 0 to 16 are all set, so the result is the same for
+  every sum. ``make eq-mutants`` proves it equal to the RTL on ``brx_eq``,
+  and fails on bit 17 (Tools, section Mutants equal by their logic).
+- The correlator's hold value for position 3 while it interpolates
+  (``brx_corr.sv`` line 478) is loaded only when the position's clock gate
+  passes an edge, which it does there only with ``test_mode`` high.
+- One clock gate's ``test_mode`` pin at 0 acts only in test mode.
+- The lowest bit of one entry of the sine table and the tap table reading
+  through on writes are the survivors of the earlier draws above.
+
+Sign-off leaves the mutants it proves equivalent out of the count, so with
+the tap update's survivor proved the draw would stand at 25 of 29 (86.2%).
+Its own proof leaves that one open, and the check stays open in
+``signoff/pending`` under a reason that starts with ``tool:``. The partition
+is not signed off while it does.
+
 Layout targets
 --------------
 
@@ -1078,10 +1104,10 @@ one passed, and every fault copy missed, in 105 s.
      - testbenches
      - result
    * - partition
-     - lint, ``brx_acq``, ``brx_ctl``, ``brx_demod``, ``brx_demod_bist``,
-       ``brx_descr``, ``brx_eq``, ``brx_mbist``, ``brx_pack``,
-       ``brx_slicer``, ``pack_reset_start``
-     - 11 of 11 passed
+     - lint, ``brx_acq``, ``brx_acq_half``, ``brx_ctl``, ``brx_demod``,
+       ``brx_demod_bist``, ``brx_descr``, ``brx_eq``, ``brx_mbist``,
+       ``brx_pack``, ``brx_slicer``, ``pack_reset_start``
+     - 12 of 12 passed
    * - top
      - ``chip_async_fifo``, ``chip_loss_saturation``, ``chip_out_tx``,
        ``chip_reset_events``, ``chip_reset_start``, ``chip_sched``,
@@ -1093,6 +1119,13 @@ whole-sample offsets +2 and -3, at ``DETECT_THRESHOLD`` 0 and 16. Each must be
 found at its own offset with an amplitude of 20 to 24 (1/16 LSB), and every
 symbol must fall in its quadrant. On the RTL of commit 11e99b0, whose metric
 kept |C|^2 / 2^14, 86 of its checks failed.
+
+``brx_acq_half`` is the same testbench with random preamble patterns and every
+burst half-way between two samples, three of them at the window's edges. Each
+estimate must meet the interface's tolerances against the burst as sent and
+stay close to the model's. On release 1.3's RTL, which took the sums at the
+whole offset d*, 36 of its 1,647 checks failed (timing at the edges,
+frequency, amplitude and phase).
 
 ``pack_reset_start`` holds the packer's reset low from time zero, so no
 register sees a falling reset edge, and the packer's registers start from
