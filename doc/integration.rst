@@ -8,11 +8,11 @@ the engineer who puts the chip on the board and the one who places the
 partition in a new top. Ports, formats and registers are in the interface
 document, which these notes do not repeat.
 
-Unless a figure names another source, it comes from the layouts that
-``make signoff`` built from a clean checkout of commit 81252da (the floorplan
-for 25 um bond pad spacing, with the north supply pads strapped), judged by the partition's whole sign-off run
-(SIGNOFF PASS) and the chip's (SIGNOFF OPEN, not signed off; see Known
-limitations). The die is 3423 x 2043 um, and the bond pads stand 25.1 um from
+Unless a figure names another source, it comes from the layouts of release
+1.4, which ``make signoff`` built from a clean checkout of commit 8bb89b6
+(the floorplan for 25 um bond pad spacing, with the north supply pads
+strapped), judged by the partition's whole sign-off run and the chip's (both
+SIGNOFF OPEN, not signed off; see Known limitations). The die is 3423 x 2043 um, and the bond pads stand 25.1 um from
 the seal ring, as the deck recommends for wedge bonding. The pad and pin tables are generated, and ``make pinout`` writes
 them again from the layouts.
 
@@ -421,10 +421,10 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.77% of the partition's standard-cell area and 10.75% of the
+Decap is 4.21% of the partition's standard-cell area and CHIP_DECAP_SHARE of the
 top's, against 4%. The specification also asks for 4% in every 100 um
 window. The top meets it in every window; the partition has decap in every
-window with logic, but 899 windows hold under 4% (the lowest 2.61%). The
+window with logic, but 2,580 windows hold under 4% (the lowest 2.21%). The
 decap report of each level has a picture of the windows on the layout
 check's 10 um step.
 
@@ -438,7 +438,7 @@ check's 10 um step.
    * - partition
      - 5,269
      - 0
-     - 764
+     - 2,580
    * - top
      - 8,547
      - 0
@@ -447,19 +447,29 @@ check's 10 um step.
 Known limitations
 -----------------
 
-The chip is not signed off. These misses are listed in ``signoff/pending``
-with their figures and causes:
+Neither level is signed off. These misses are listed in
+``signoff/pending`` with their figures and causes:
 
+- The partition's mutants: 25 of 30 caught (83.3%) against 85% in the draw
+  over release 1.4's RTL. One survivor is proved equal to the RTL on its
+  unit, and four act only in test mode, below the bench's symbol bound or on
+  a read capture that nothing uses.
 - The chip's mutants: 24 of 30 caught (80%) against 85%. Two survivors are
   proved equal to the RTL on their units, and four act only on the order
   across channels that the interface leaves free, on internal timing or
   across the timestamp's wrap after 1.64 s.
 - The partition is laid out in 1364.64 x 574.56 um instead of 1335 x 570 um,
-  and its starting utilization is 84.2% against 64%.
+  and its starting utilization is 85.4% against 64%.
 - Decap by window in the partition, as in the table above.
 - The top's 98 spare flops are unclocked registers in the router's timing
   check, because their clocks are tied low, and ``out_clk`` is an
   unconstrained endpoint there, since it carries the forwarded clock.
+
+The acquisition takes its estimates at each burst's own symbol instants,
+wherever they fall between samples. On the reference model with random
+preamble patterns, 1 of 52 64-QAM bursts of 300 symbols half-way between
+samples, and 4 of 46 at timings across the window, still decode with wrong
+bits (design review A1).
 
 Every core supply pad is strapped to the core ring: the west and east pads
 by the ring's own pad connections, the north pads by TopMetal2 straps across

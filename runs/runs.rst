@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, whose candidate did not fit, and Release 1.3. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, and Release 1.4. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -434,3 +434,21 @@ last stage reached.
      - incremental
      -
      -
+   * - partition, estimates at d* + mu_t, longest synthesis search, reset tree, decap array at 2.0% (release 1.4)
+     - 8bb89b6
+     - routed, filled, sign-off OPEN (mutants)
+     - +0.034; +0.109 sign-off
+     - 0
+     - +0.101; +0.093 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 487,760
+   * - top from its RTL around the release 1.4 partition
+     - 8bb89b6
+     - routed, filled
+     - CHIP_ROW_SETUP
+     - 0
+     - CHIP_ROW_HOLD
+     - incremental
+     - 0 router, deck clean
+     - CHIP_ROW_AREA

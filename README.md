@@ -18,30 +18,29 @@ The routed partition is in `runs/brx_demod_routed.png`.
 
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
 which the project needs; only SIGNOFF PASS is signed off. The current
-release is 1.3: the partition laid out again with the acquisition's 20-bit
-metric (design review A2), and the top laid out from its own RTL, which now
-holds the count of descriptors lost at the full crossing FIFO that release
-1.2 made as an ECO, and one rule for the error events at a sample reset
-(E4). The figures below come from `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 27d9fb4 with the locked files beside it, and for
-the top from `make signoff-chip SIGNOFF_FLAGS=--record` at commit 72c5ae8 on
-the same build, which corrects one crossing entry of the top's sign-off
-configuration (record `runs/release_1.3.rst`):
+release is 1.4: the partition laid out again, behind its released abstract,
+with the acquisition's estimates taken at each burst's own symbol instants
+d* + mu_t, so that bursts whose symbols fall between samples decode (design
+review A1), and the top laid out again around it. The figures below come
+from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+8bb89b6 with the locked files beside it (record `runs/release_1.4.rst`):
 
-- `brx_demod`: **SIGNOFF PASS** (29 checks passed).
-- `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
-  and crossings included, but the chip's mutants (24 of 30 caught), a row of
-  `signoff/pending` whose reason starts with `tool:`, as at releases 1.1 and
-  1.2.
+- `brx_demod`: **not signed off**, SIGNOFF OPEN with the row listed at
+  commit 37dca1d. Every check passes but its mutants: 25 of 30 caught in the
+  draw over the new RTL, one short of the bar, with a survivor that `make
+  eq-mutants` proves equal and sign-off's own proof leaves open, a row of
+  `signoff/pending` whose reason starts with `tool:`.
+- `brx_chip`: **not signed off**, SIGNOFF OPEN. CHIP_VERDICT
 
-Release 1.3 does not mend the serious fault A1: a burst whose symbols fall
-half-way between samples can decode with wrong bits, since the acquisition
-sums are taken at the whole offset d*. A candidate change decodes such
-bursts in simulation but does not fit the partition's rows (record
-`runs/acquisition_between_samples.rst`, with the change as a patch).
+A1 stays open in part: on the reference model with random patterns, 1 of 52
+64-QAM bursts of 300 symbols half-way between samples and 4 of 46 at timings
+across the window still decode with wrong bits (record
+`runs/acquisition_between_samples.rst`).
 
 Releases are named by the commit of their record, since no tag travels with
-a clone of main. Release 1.3 is the commit that adds `runs/release_1.3.rst`.
+a clone of main. Release 1.4 is the commit that adds `runs/release_1.4.rst`.
+Release 1.3 (commit 67ea28c, record `runs/release_1.3.rst`) took the sums at
+the whole offset d*, and signed off the partition.
 Release 1.2 (commit 0456f1f, record `runs/release_1.2.rst`) is release 1.1's
 layouts with a metal-only ECO on the routed top. Its scripts and patches
 (`flow/eco.mk`, `flow/eco/`, `flow/eco_design.py`, `eco/`,
@@ -56,7 +55,7 @@ Release 1.0 (commit 1708230, record `runs/release_1.0.rst`) is the earlier
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's checks of the
-release 1.3 runs above, recorded in `runs/signoff.csv`, unless the last
+release 1.4 runs above, recorded in `runs/signoff.csv`, unless the last
 column names another source.
 
 | target | specification | measured | source |
@@ -64,17 +63,17 @@ column names another source.
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
 | bench runs on RTL and netlists | all pass | every run on the RTL, the synthesized and the final netlists | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 96.9% and 95.3%, chip 97.6% and 96.2% | sign-off coverage |
-| mutants caught | 85% of 30 | partition 86.7% (26), chip 80% (24; 2 more proved equal on their units) | sign-off mutants; chip open (`tool:` row, runs/chip_mutants.rst) |
-| acquisition of bursts between samples | every timing in the window | not met: estimates taken at the whole offset d* (design review A1) | acquisition record |
+| mutants caught | 85% of 30 | partition 83.3% (25; 1 more proved equal on its unit), chip CHIP_MUTANTS | sign-off mutants; both open (`tool:` rows, verification plan and runs/chip_mutants.rst) |
+| acquisition of bursts between samples | every timing in the window | estimates at d* + mu_t; on the model 1 of 52 long 64-QAM bursts at half-sample timing still fails (design review A1) | acquisition record, bench `edges` |
 | die area | <= 7 mm2 | 6,993,189 um2 (3423 x 2043 um) | chip sign-off goals |
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
 | partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Partition outline |
-| partition utilization at start | 64% | 84.2% (97.5% of the rows at the end) | layout check, listed |
+| partition utilization at start | 64% | 85.4% (98.9% of the rows at the end) | layout check, listed |
 | channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check |
-| setup, hold (slow, fast) | >= 0 | partition +0.154 ns, +0.104 ns; chip +0.678 ns, +0.104 ns | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.154 ns, hold +0.048 ns | `make flat-timing` on both levels' sign-off netlists and SPEF |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.024% (VDD) and 0.031% (VSS), top 0.435% and 0.329%; 0.573% for both at 1.25 times the workload's power | sign-off ir, layout check's split |
-| decap | 4% of cells, in every 100 um square | partition 4.77%, no window without decap, 899 of 5,269 under 4% (lowest 2.61%, listed); top 10.75%, none under 4% (lowest 5.46%) | layout check |
+| setup, hold (slow, fast) | >= 0 | partition +0.109 ns, +0.093 ns; chip CHIP_SLACK | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | FLAT_TIMING | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.034% (VDD) and 0.020% (VSS), top CHIP_IR | sign-off ir, layout check's split |
+| decap | 4% of cells, in every 100 um square | partition 4.21%, no window without decap, 2,580 of 5,269 under 4% (lowest 2.21%, listed); top CHIP_DECAP | layout check |
 | spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.99%, 120 um | layout check |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
@@ -89,8 +88,12 @@ Closed:
   testbench, unit tests, and gate-level scan, BIST and reset checks on the
   final netlists
 - both levels laid out on the 7 mm2 die with 25 um from bond pad to seal
-  ring, filled, streamed and merged with the seal ring; the partition signed
-  off; the chip passing every check but its mutants
+  ring, filled, streamed and merged with the seal ring; each passing every
+  check but its mutants
+- the acquisition's estimates taken at d* + mu_t, so that bursts between
+  samples decode on random patterns (A1, in part; the unit test
+  `brx_acq_half`, which failed 36 checks on release 1.3, and six half-sample
+  bursts in `edges`)
 - the acquisition metric at |C|^2 / 2^10, so that bursts of one LSB a
   component are timed at their own offset (A2; the acquisition unit test)
 - the error events at a sample reset, counted once when their toggle has
@@ -100,20 +103,30 @@ Closed:
   and holds each listed gate row to its count and names (A3; routed gate
   record `runs/gate_modes.rst`)
 - the hand-off (`make handoff`, every item passing) and the integration notes
-- releases 1.1, 1.2 and 1.3 recorded from clean checkouts
+- releases 1.1 to 1.4 recorded from clean checkouts
 
 Open (`signoff/pending`, each row with its figure and cause, and A1):
-- A1, the acquisition of bursts between samples (above).
+- A1's remainder: 1 of 52 long 64-QAM bursts half-way between samples, and
+  4 of 46 at timings across the window, still decode with wrong bits on the
+  reference model with random patterns, and the 4-unit part of the
+  frequency tolerance is not met near zero offset.
+- The partition's mutants, 25 of 30 (83.3%) in the draw over release 1.4's
+  RTL: one survivor is proved equal to the RTL on its unit, where
+  sign-off's own proof leaves it open, and four act only in test mode, below
+  the bench's symbol bound or on a read capture that nothing uses. The
+  partition is therefore not signed off, where release 1.3's was.
 - The chip's mutants, 24 of 30 (80%) against 26, at releases 1.1, 1.2 and
   1.3 with the same six survivors: two are proved equal to the RTL on their
   units, where sign-off's own proof does not end at the chip's size; four
   act only on order the interface leaves free, on internal timing or across
   the timestamp's wrap.
-- The partition's outline and starting utilization (84.2% against 64%): its
+- The partition's outline and starting utilization (85.4% against 64%): its
   RTL holds about 1.4 times the planned cell area.
-- The partition's decap by window: 899 windows under 4%, none without decap
-  (record `runs/partition_release_1_3.rst` for the attempts that closed it
-  at the cost of setup).
+- The partition's decap by window: 2,580 windows under 4%, none without
+  decap, since the decap array gave 0.5% of the rows to the acquisition's
+  interpolation (records `runs/partition_release_1_4.rst`, and
+  `runs/partition_release_1_3.rst` for the attempts that closed it at the
+  cost of setup).
 - The router's timing gate at the top, in every mode: `out_clk`
   unconstrained (it carries the forwarded clock) and 98 spare flops
   unclocked (their clocks are tied low until an ECO uses one), and in shift
@@ -161,7 +174,7 @@ decap reports, and fails on any view that differs from what sign-off or the
 chip flow read. `make handoff-gate` runs the scan, BIST and reset simulations
 and their fault runs on those netlists. `doc/integration.rst` is written for
 board and integration work; the release records hold the hand-offs of
-releases 1.0 to 1.3, and `runs/floorplan_pad_spacing.rst` those of commits
+releases 1.0 to 1.4, and `runs/floorplan_pad_spacing.rst` those of commits
 54e2c24 and 81252da.
 
 ## Documents
