@@ -70,9 +70,7 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # TEST AND BIST PINS
 # The scan inputs are static here, so the whole period is inside the chip.
 set_input_delay -clock core_clk -max 0.0 [get_ports {scan_in[*]}]
-# Their hold is taken 0.3 ns early. The partitions' timing views read the hold at their scan inputs 0.23 ns
-# better than flat timing does, which then found scan_in[2] 0.066 ns short at the fast corner (release 1.4 record).
-set_input_delay -clock core_clk -min -0.3 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 
 # bist_done and bist_fail are status levels that the tester reads without
 # reference to core_clk once the engines stop, and scan_out carries data only

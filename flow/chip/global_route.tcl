@@ -1,7 +1,15 @@
 source $::env(CHIP_FLOW)/load.tcl
 read_db $::env(CHIP_RESULTS)/8_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(CHIP_SDC)
+
+# The repairs time the partitions by their views, which read the hold at the partitions' scan inputs about 0.23 ns
+# better than flat timing does: flat timing found scan_in[2] 0.066 ns short at the fast corner. The flow therefore
+# repairs the scan inputs' hold as if they came 0.3 ns early, which the constraints themselves do not ask.
+proc read_functional_sdc {} {
+    read_sdc $::env(CHIP_SDC)
+    set_input_delay -clock core_clk -min -0.3 [get_ports {scan_in[*]}]
+}
+read_functional_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(CHIP_DONT_USE)
 set_routing_layers -signal $::env(CHIP_ROUTING_LAYERS) -clock $::env(CHIP_ROUTING_LAYERS)
@@ -199,7 +207,7 @@ read_sdc $::env(CHIP_SHIFT_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_TEST_HOLD_MARGIN)
-read_sdc $::env(CHIP_SDC)
+read_functional_sdc
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(CHIP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_HOLD_MARGIN)
