@@ -421,7 +421,7 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.21% of the partition's standard-cell area and CHIP_DECAP_SHARE of the
+Decap is 4.21% of the partition's standard-cell area and 10.67% of the
 top's, against 4%. The specification also asks for 4% in every 100 um
 window. The top meets it in every window; the partition has decap in every
 window with logic, but 2,580 windows hold under 4% (the lowest 2.21%). The

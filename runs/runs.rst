@@ -444,11 +444,11 @@ last stage reached.
      - 0 router, deck clean
      - 487,760
    * - top from its RTL around the release 1.4 partition
-     - 8bb89b6
+     - 91862ba
      - routed, filled
-     - CHIP_ROW_SETUP
+     - +0.949 func, +0.507 shift (gate); +0.994 sign-off
      - 0
-     - CHIP_ROW_HOLD
+     - +0.112 (gate); +0.114 sign-off
      - incremental
      - 0 router, deck clean
-     - CHIP_ROW_AREA
+     - 291,521

@@ -23,14 +23,20 @@ with the acquisition's estimates taken at each burst's own symbol instants
 d* + mu_t, so that bursts whose symbols fall between samples decode (design
 review A1), and the top laid out again around it. The figures below come
 from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-8bb89b6 with the locked files beside it (record `runs/release_1.4.rst`):
+8bb89b6 with the locked files beside it, then on the same build `make
+signoff-demod` at commit 04d9d87, which lists the partition's mutants row,
+and `make signoff-chip` at commit 91862ba, whose top flow pads the scan
+inputs' hold (record `runs/release_1.4.rst`):
 
-- `brx_demod`: **not signed off**, SIGNOFF OPEN with the row listed at
-  commit 37dca1d. Every check passes but its mutants: 25 of 30 caught in the
-  draw over the new RTL, one short of the bar, with a survivor that `make
-  eq-mutants` proves equal and sign-off's own proof leaves open, a row of
-  `signoff/pending` whose reason starts with `tool:`.
-- `brx_chip`: **not signed off**, SIGNOFF OPEN. CHIP_VERDICT
+- `brx_demod`: **not signed off**, SIGNOFF OPEN. Every check passes but its
+  mutants: 25 of 30 caught in the draw over the new RTL, one short of the
+  bar, with a survivor that `make eq-mutants` proves equal and sign-off's
+  own proof leaves open, a row of `signoff/pending` whose reason starts with
+  `tool:`.
+- `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
+  and crossings included, but its mutants (24 of 30 caught, the same six
+  survivors as at releases 1.1 to 1.3, a `tool:` row), and its levels check
+  stays open while the partition's run is.
 
 A1 stays open in part: on the reference model with random patterns, 1 of 52
 64-QAM bursts of 300 symbols half-way between samples and 4 of 46 at timings
@@ -62,19 +68,19 @@ column names another source.
 |---|---|---|---|
 | throughput per channel (bench) | 5120 ksym/s | 5120 ksym/s, workload run | sign-off bench, both levels |
 | bench runs on RTL and netlists | all pass | every run on the RTL, the synthesized and the final netlists | sign-off bench and gatesim |
-| coverage, lines and branches | 90% | partition 96.9% and 95.3%, chip 97.6% and 96.2% | sign-off coverage |
-| mutants caught | 85% of 30 | partition 83.3% (25; 1 more proved equal on its unit), chip CHIP_MUTANTS | sign-off mutants; both open (`tool:` rows, verification plan and runs/chip_mutants.rst) |
+| coverage, lines and branches | 90% | partition 96.9% and 95.3%, chip 97.6% and 96.3% | sign-off coverage |
+| mutants caught | 85% of 30 | partition 83.3% (25; 1 more proved equal on its unit), chip 80% (24; 2 more proved equal on their units) | sign-off mutants; both open (`tool:` rows, verification plan and runs/chip_mutants.rst) |
 | acquisition of bursts between samples | every timing in the window | estimates at d* + mu_t; on the model 1 of 52 long 64-QAM bursts at half-sample timing still fails (design review A1) | acquisition record, bench `edges` |
 | die area | <= 7 mm2 | 6,993,189 um2 (3423 x 2043 um) | chip sign-off goals |
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
 | partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Partition outline |
 | partition utilization at start | 64% | 85.4% (98.9% of the rows at the end) | layout check, listed |
 | channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check |
-| setup, hold (slow, fast) | >= 0 | partition +0.109 ns, +0.093 ns; chip CHIP_SLACK | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | FLAT_TIMING | `make flat-timing` on both levels' sign-off netlists and SPEF |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.034% (VDD) and 0.020% (VSS), top CHIP_IR | sign-off ir, layout check's split |
-| decap | 4% of cells, in every 100 um square | partition 4.21%, no window without decap, 2,580 of 5,269 under 4% (lowest 2.21%, listed); top CHIP_DECAP | layout check |
-| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.99%, 120 um | layout check |
+| setup, hold (slow, fast) | >= 0 | partition +0.109 ns, +0.093 ns; chip +0.994 ns, +0.114 ns | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.108 ns, hold +0.039 ns | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.034% (VDD) and 0.020% (VSS), top 0.436% and 0.330%; 0.588% (VDD) and 0.437% (VSS) at 1.25 times the workload's power | sign-off ir, layout check's split |
+| decap | 4% of cells, in every 100 um square | partition 4.21%, no window without decap, 2,580 of 5,269 under 4% (lowest 2.21%, listed); top 10.67%, none under 4% (lowest 5.43%) | layout check |
+| spare cells | 1% of instances, within 200 um | partition 1.24%, 194 um; top 3.91%, 107 um | layout check |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off drc, lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
 | equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
@@ -89,7 +95,8 @@ Closed:
   final netlists
 - both levels laid out on the 7 mm2 die with 25 um from bond pad to seal
   ring, filled, streamed and merged with the seal ring; each passing every
-  check but its mutants
+  check but its mutants, and the top's levels check, which follows the
+  partition's run
 - the acquisition's estimates taken at d* + mu_t, so that bursts between
   samples decode on random patterns (A1, in part; the unit test
   `brx_acq_half`, which failed 36 checks on release 1.3, and six half-sample
@@ -115,8 +122,8 @@ Open (`signoff/pending`, each row with its figure and cause, and A1):
   sign-off's own proof leaves it open, and four act only in test mode, below
   the bench's symbol bound or on a read capture that nothing uses. The
   partition is therefore not signed off, where release 1.3's was.
-- The chip's mutants, 24 of 30 (80%) against 26, at releases 1.1, 1.2 and
-  1.3 with the same six survivors: two are proved equal to the RTL on their
+- The chip's mutants, 24 of 30 (80%) against 26, at releases 1.1 to 1.4
+  with the same six survivors: two are proved equal to the RTL on their
   units, where sign-off's own proof does not end at the chip's size; four
   act only on order the interface leaves free, on internal timing or across
   the timestamp's wrap.
@@ -153,7 +160,7 @@ through detailed routing, the routed-timing and router gate against
 `signoff/pending` on extracted wires, setup and hold at both corners in
 every mode, `signoff run --early` on each placed DEF, the floorplan and scan
 checks of both levels, and the equivalence proofs of both last netlists. It
-took 24 minutes on a clean checkout of commit bb8d497.
+took 26 minutes on a clean checkout of commit 37dca1d.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of the partition and of the top with the project's own
