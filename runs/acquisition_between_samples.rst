@@ -84,7 +84,8 @@ edges. ``tb_brx_acq`` fails on release 1.3 because its readiness check and
 the model's estimates follow the new estimator. The chip bench passes all
 twelve runs on the RTL, with every case folder written again from the model,
 whose ``edges`` run now holds six noise-free half-sample bursts on two
-random patterns, the issue's among them.
+patterns outside the model's periodic set, one drawn at random and the
+pattern 0x2a6f5366, 0x9ce3f2b8, 0x456b5b14, 0x0e6ab628.
 
 The layout runs that fitted the change into the partition's rows are in the
 partition release 1.4 record.
