@@ -1507,9 +1507,9 @@ receiver meets the tolerances:
   preamble symbols at 35 dB the half-sum estimate has a standard deviation of
   about 46 x 2^-20, so we add noise for 46 to 50 dB and keep offsets at 700 or
   more.
-- The estimates are interpolated at d* + mu_t, so they hold at every
-  fraction. Most runs keep fractions within 1/4 sample, and the ``edges`` run
-  has six bursts half-way between samples. On the reference model, with
+- The estimates are interpolated at d* + mu_t, so the amplitude no longer
+  reads low between samples. Most runs keep fractions within 1/4 sample, and
+  the ``edges`` run has six bursts half-way between samples. On the reference model, with
   noise-free bursts of 150 LSB on random patterns and carrier offsets of 700
   to 5000 x 2^-20, 0 of 48 16-QAM bursts of 200 symbols and 1 of 52 64-QAM
   bursts of 300 symbols decoded with wrong bits half-way between samples, and
