@@ -362,8 +362,8 @@ none, and the test or run that covers it. Run names are those of the testbench
        QPSK burst of one LSB a component was timed at -1024 and, at a
        threshold of 16, not found.
      - medium
-     - The metric keeps |C|^2 / 2^10 in 20 bits, saturating only beyond a
-       full-scale burst.
+     - The metric keeps the squares of I and Q over 2^10 in 20 bits,
+       saturating only beyond a full-scale burst.
      - ``tb_brx_acq``, two such bursts at thresholds 0 and 16, which fail 86
        checks on the RTL of commit 11e99b0
    * - A3

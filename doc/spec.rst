@@ -135,10 +135,10 @@ of the preamble then differ, and the frequency and the amplitude read wrong.
   its parity.
 - A burst is ready when n_w >= s0 + 68. The last sample that the passes read
   is at most s0 + 67.
-- Metric: |C_d|^2 / 2^10 of one half, floored and held to 20 bits, so that a
-  burst of one LSB a component (|C| = 32 for a half) still gives a metric of 1.
-  It saturates only for |C| of 2^15 or more, beyond a full-scale
-  burst.
+- Metric: floor(I^2 / 2^10) + floor(Q^2 / 2^10) of one half's C_d = I + jQ,
+  held to 20 bits, so that a burst of one LSB a component (|C| = 32 for a
+  half) still gives a metric of 1. It saturates only for |C| of 2^15 or more,
+  beyond a full-scale burst.
 - Search: two passes of the first half at offsets -4 to -1 and 0 to +3. The
   best offset d* is the largest metric, the first of equal ones.
 - Refinement: a pass of the second half at d* - 1 to d* + 2 adds its metrics to
@@ -149,8 +149,10 @@ of the preamble then differ, and the frequency and the amplitude read wrong.
   symbols.
 - Fraction: where a neighbour's M exceeds M(d*), mu_t is 1/2 towards the larger
   neighbour (-1/2 where they are equal). Otherwise the parabola through the
-  three gives q = floor(256 |M(d* + 1) - M(d* - 1)| / (2 (2 M(d*) - M(d* - 1)
-  - M(d* + 1)))), at most 128. The parabola reads a raised-cosine peak up to
+  three gives, with the spreads s- = M(d*) - M(d* - 1) and s+ = M(d*) -
+  M(d* + 1), each divided by 4 and floored first where M(d*) is 2^18 or more,
+  q = floor(256 |s- - s+| / (2 (s- + s+))), at most 128. The division keeps
+  the divisor within the divider's 20 bits. The parabola reads a raised-cosine peak up to
   0.07 sample short, so q is mapped back through the pulse's own curve: a table
   of 17 points, one every 1/32 sample (0, 12, 24, 35, 46, 56, 66, 74, 83, 90,
   97, 103, 109, 114, 119, 124, 128), with straight lines between them, rounded

@@ -110,7 +110,8 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
     # both halves' metrics, |C1|^2 + |C2|^2, at d* and its neighbours, which a carrier offset tilts
     # far less than |C|^2 where the pattern's neighbours enter unevenly.
     def metric(offset, symbols):
-        return min(np.floor(abs(correlate(offset, symbols)) ** 2 / 2**10), 2**20 - 1)
+        value = correlate(offset, symbols)
+        return min(np.floor(value.real ** 2 / 2**10) + np.floor(value.imag ** 2 / 2**10), 2**20 - 1)
 
     search = [metric(d, slice(0, 16)) for d in WINDOW]
     best = WINDOW[int(np.argmax(search))]
@@ -119,10 +120,12 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
     if left > middle or right > middle:
         fraction = 128 if right > left else -128
     else:
-        curvature = left - 2 * middle + right
+        lower, upper = middle - left, middle - right
+        if middle >= 2**18:
+            lower, upper = lower // 4, upper // 4
         fraction = 0
-        if curvature < 0:
-            quotient = int(np.floor(256 * abs(left - right) / (-2 * curvature)))
+        if lower + upper > 0:
+            quotient = int(np.floor(256 * abs(lower - upper) / (2 * (lower + upper))))
             fraction = int(np.sign(right - left)) * corrected_fraction(min(quotient, 128))
     position = best + fraction / 256
 

@@ -475,15 +475,17 @@ module tb_brx_acq #(
     real im;
     real total;
     correlate(b, offset, 0, 16, re, im);
-    total = $floor((re * re + im * im) / 1024.0);
+    total = $floor(re * re / 1024.0) + $floor(im * im / 1024.0);
     correlate(b, offset, 16, 16, re, im);
-    total += $floor((re * re + im * im) / 1024.0);
+    total += $floor(re * re / 1024.0) + $floor(im * im / 1024.0);
     return (total > 1048575.0) ? 1048575.0 : total;
   endfunction
 
   function automatic void model_estimates(input int b, output result_t m);
     real metric [8];
     real side [3];
+    real lower;
+    real upper;
     real re;
     real im;
     real half1_re;
@@ -503,7 +505,7 @@ module tb_brx_acq #(
     best = 0;
     for (int k = 0; k < 8; k++) begin
       correlate(b, k - 4, 0, 16, re, im);
-      metric[k] = $floor((re * re + im * im) / 1024.0);
+      metric[k] = $floor(re * re / 1024.0) + $floor(im * im / 1024.0);
       best = (metric[k] > metric[best]) ? k : best;
     end
     for (int k = 0; k < 3; k++) begin
@@ -512,9 +514,15 @@ module tb_brx_acq #(
     if ((side[0] > side[1]) || (side[2] > side[1])) begin
       shift = (side[2] > side[0]) ? 128 : -128;
     end else begin
+      lower = side[1] - side[0];
+      upper = side[1] - side[2];
+      if (side[1] >= 262144.0) begin
+        lower = $floor(lower / 4.0);
+        upper = $floor(upper / 4.0);
+      end
       fraction = 0.0;
-      if (2.0 * side[1] - side[0] - side[2] > 0.0) begin
-        fraction = (side[2] - side[0]) / (2.0 * (2.0 * side[1] - side[0] - side[2]));
+      if (lower + upper > 0.0) begin
+        fraction = (lower - upper) / (2.0 * (lower + upper));
       end
       quotient = int'($floor(256.0 * ((fraction < 0.0) ? -fraction : fraction)));
       shift    = (fraction < 0.0) ? -corrected_fraction(quotient) : corrected_fraction(quotient);
