@@ -33,7 +33,7 @@ module brx_corr (
 
   output logic               est_clear,
   output logic               metric_valid,
-  output logic [19:0]        metric,            // |C|^2 / 2^10, saturated
+  output logic [19:0]        metric,            // I^2 / 2^9 + Q^2 / 2^9, saturated
   input  logic [2:0]         best_offset,       // d* + 4
   input  logic               timing_ready,
   output logic               sum_valid,
@@ -136,27 +136,47 @@ module brx_corr (
   assign check     = age_check ? chan : check_chan;
 
   // PASSES
-  // Every pass reads 34 samples for 16 symbols at four offsets.
-  // 0 and 1: symbols 0 to 15 at offsets -4 to -1 and 0 to +3, for the search.
-  // 2: symbols 0 to 15 at d* - 1 to d* + 2, only for a peak at the window's edge, which lacks a
+  // A pass reads 2 n + 2 samples for n symbols at four offsets. Its first offset counts from the
+  // sample of its first symbol.
+  // 0 and 1: symbols 3 to 15 at offsets -4 to -1 and 0 to +3, for the search.
+  // 2: symbols 3 to 15 at d* - 1 to d* + 2, only for a peak at the window's edge, which lacks a
   //    neighbour.
   // 3: symbols 16 to 31 at d* - 1 to d* + 2, for the half metrics.
-  // 4 and 5: symbols 0 to 15 and 16 to 31 at b - 1 to b + 2, for C1 and C2.
-  logic metric_pass;
-  logic second_half;
+  // 4 and 5: symbols 3 to 12 and 16 to 31 at b - 1 to b + 2, for C1 and C2.
+  // A previous burst of the channel that ends right before the preamble puts its last symbols
+  // into symbols 0 to 2 at the early offsets, and they stay out of the search and of C1, so that a
+  // weak burst after a loud one is found at its own offset. C1 keeps its centre at symbol 7.5.
+  logic       metric_pass;
+  logic       second_half;
+  logic [6:0] pass_reads;
+  logic [6:0] last_pop;
+  logic [5:0] fetch_end;
 
   assign metric_pass = ~pass[2];
   assign second_half = (pass == 3'd3) | (pass == 3'd5);
 
   always_comb begin
     case (pass)
-      3'd0:    first_offset = -24'd4;
-      3'd1:    first_offset = 24'd0;
-      3'd2:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5);
+      3'd0:    first_offset = 24'd2;
+      3'd1:    first_offset = 24'd6;
+      3'd2:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5) + 24'd6;
       3'd3:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5) + 24'd32;
-      3'd4:    first_offset = 24'(signed'(base) - 4'sd1);
+      3'd4:    first_offset = 24'(signed'(base) - 4'sd1) + 24'd6;
       default: first_offset = 24'(signed'(base) - 4'sd1) + 24'd32;
     endcase
+    if (second_half) begin
+      pass_reads = 7'd34;
+      last_pop   = 7'd30;
+      fetch_end  = 6'd32;
+    end else if (pass == 3'd4) begin
+      pass_reads = 7'd22;
+      last_pop   = 7'd18;
+      fetch_end  = 6'd13;
+    end else begin
+      pass_reads = 7'd28;
+      last_pop   = 7'd24;
+      fetch_end  = 6'd16;
+    end
   end
 
   assign check_margin   = age_check ? first_offset + 24'd256 : 24'd68;
@@ -204,8 +224,8 @@ module brx_corr (
   logic       symbol_ready;
   logic       pass_end;
 
-  assign reads_left   = (read_count != 7'd34);
-  assign needs_pop    = ~read_count[0] & (read_count <= 7'd30);
+  assign reads_left   = (read_count != pass_reads);
+  assign needs_pop    = ~read_count[0] & (read_count <= last_pop);
   assign pops_pending = {1'b0, tag1_valid & tag1_pop} + {1'b0, tag2_valid & tag2_pop};
   assign symbol_ready = ~needs_pop | (fifo_count > {1'b0, pops_pending});
   assign read         = (state == PASS) & reads_left & symbol_ready & ~overrun_stop;
@@ -223,8 +243,8 @@ module brx_corr (
   assign in_flight      = 3'(lookup[0]) + 3'(lookup[1]) + 3'(lookup[2]) + 3'(lookup[3]);
   // The pass after the search is known only once the estimator has d*, so nothing is fetched
   // ahead of it.
-  assign fetch_active   = (state != IDLE) & (state != ESTIMATE) & ~fetch_index[5]
-                          & ~(~second_half & fetch_index[4]) & ~((pass == 3'd2) & (state != PASS));
+  assign fetch_active   = (state != IDLE) & (state != ESTIMATE) & (fetch_index != fetch_end)
+                          & ~((pass == 3'd2) & (state != PASS));
   assign lookup_issue   = ~prm_slot & fetch_active & (fifo_count + in_flight < 3'd4);
   assign prm_front_addr = {profile[chan], fetch_index};
   assign push           = lookup[3];
@@ -318,11 +338,11 @@ module brx_corr (
   // A squarer on position 0 squares I, parked in its I sum and the top register, then Q, and
   // I^2 + Q^2 goes to the free position 3 (its top bits in the Q sum) as the accumulators move
   // down by one, and from there to the estimator. The sums are cleared after the last metric. The
-  // metric keeps |C|^2 / 2^10, so that a burst of one LSB a component (|C| = 32 for 16 symbols) still
-  // gives 1, and it saturates only for |C| of 2^15 or more, beyond a full-scale burst.
+  // metric keeps the squares over 2^9, so that a burst of one LSB a component (|C| = 26 for the 13
+  // symbols of the search) still gives 1, and it saturates only beyond a full-scale burst.
   logic signed [15:0] square_input;
   logic signed [31:0] square;
-  logic [20:0]        square_scaled;
+  logic [21:0]        square_scaled;
   logic [19:0]        square_limited;
   logic [3:0]         square_high;
   logic [20:0]        metric_sum;
@@ -331,8 +351,8 @@ module brx_corr (
   assign metric_step    = read_count[2:0];
   assign square_input   = metric_step[0] ? acc_q[0] : acc_i[0];
   assign square         = square_input * square_input;
-  assign square_scaled  = 21'(unsigned'(square) >> 10);
-  assign square_limited = square_scaled[20] ? 20'hfffff : square_scaled[19:0];
+  assign square_scaled  = 22'(unsigned'(square) >> 9);
+  assign square_limited = (square_scaled[21:20] != 2'b00) ? 20'hfffff : square_scaled[19:0];
   assign metric_sum     = {1'b0, square_high, unsigned'(acc_i[0])} + {1'b0, square_limited};
   assign metric_limited = metric_sum[20] ? 20'hfffff : metric_sum[19:0];
   assign metric         = {acc_q[3][3:0], unsigned'(acc_i[3])};
@@ -628,12 +648,12 @@ module brx_corr (
             chan        <= pick;
             pass        <= '0;
             read_count  <= '0;
-            fetch_index <= '0;
+            fetch_index <= 6'd3;
           end
         end
 
         // The next pass is set at the end of one, so that its symbols are fetched meanwhile.
-        // Pass 3 and pass 5 read from symbol 16.
+        // Pass 3 and pass 5 read from symbol 16, the others from symbol 3.
         PASS: begin
           if (overrun_stop) begin
             state <= IDLE;
@@ -641,7 +661,7 @@ module brx_corr (
             state       <= metric_pass ? METRIC : INTERPOLATE;
             pass        <= pass + 3'd1;
             read_count  <= '0;
-            fetch_index <= ((pass == 3'd2) | (pass == 3'd4)) ? 6'd16 : 6'd0;
+            fetch_index <= ((pass == 3'd2) | (pass == 3'd4)) ? 6'd16 : 6'd3;
           end
         end
         METRIC: begin

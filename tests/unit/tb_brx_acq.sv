@@ -474,10 +474,10 @@ module tb_brx_acq #(
     real re;
     real im;
     real total;
-    correlate(b, offset, 0, 16, re, im);
-    total = $floor(re * re / 1024.0) + $floor(im * im / 1024.0);
+    correlate(b, offset, 3, 13, re, im);
+    total = $floor(re * re / 512.0) + $floor(im * im / 512.0);
     correlate(b, offset, 16, 16, re, im);
-    total += $floor(re * re / 1024.0) + $floor(im * im / 1024.0);
+    total += $floor(re * re / 512.0) + $floor(im * im / 512.0);
     return (total > 1048575.0) ? 1048575.0 : total;
   endfunction
 
@@ -504,8 +504,8 @@ module tb_brx_acq #(
     int  best;
     best = 0;
     for (int k = 0; k < 8; k++) begin
-      correlate(b, k - 4, 0, 16, re, im);
-      metric[k] = $floor(re * re / 1024.0) + $floor(im * im / 1024.0);
+      correlate(b, k - 4, 3, 13, re, im);
+      metric[k] = $floor(re * re / 512.0) + $floor(im * im / 512.0);
       best = (metric[k] > metric[best]) ? k : best;
     end
     for (int k = 0; k < 3; k++) begin
@@ -531,7 +531,7 @@ module tb_brx_acq #(
     step     = int'($floor((256.0 * position + 8.0) / 16.0));
     base     = int'($floor(real'(step) / 16.0));
     index    = step - 16 * base;
-    interpolated_sum(b, base, index, 0, 16, half1_re, half1_im);
+    interpolated_sum(b, base, index, 3, 10, half1_re, half1_im);
     interpolated_sum(b, base, index, 16, 16, half2_re, half2_im);
     turn = angle_of(half2_re, half2_im) - angle_of(half1_re, half1_im);
     turn = turn - $floor(turn + 0.5);
@@ -543,9 +543,10 @@ module tb_brx_acq #(
   endfunction
 
   // Each estimate is held to the interface tolerance against the burst as sent, and closely to
-  // the model: timing within 4/256 sample, frequency within 8 and phase within 12 units (the
-  // interpolated sums are rounded to whole units, and with the CORDIC's rounding that reaches 5
-  // and 7 on the weakest burst), amplitude within 0.5% and 2. A result comes within two
+  // the model: timing within 4/256 sample, frequency within 14 and phase within 20 units (the
+  // interpolated sums are rounded down at each radix-4 digit and C1 sums only symbols 3 to 12, so
+  // that with the CORDIC's rounding this reaches 11 and 17 on the weakest burst), amplitude within
+  // 0.5% and 2. A result comes within two
   // acquisitions of the later of the request and the last sample of the passes, since both
   // channels may become ready together; 575 cycles an acquisition leaves room for ring reads of a
   // symbol stream.
@@ -579,10 +580,10 @@ module tb_brx_acq #(
     model_estimates(b, m);
     $display("burst %0d: model timing %0d, freq %0d, amp %0d, phase %0d", b, m.timing, m.freq, m.amp, m.phase & 32'hFFFF);
     check((r.timing - m.timing <= 4) && (m.timing - r.timing <= 4), $sformatf("burst %0d timing against the model", b));
-    check((r.freq - m.freq <= 8) && (m.freq - r.freq <= 8), $sformatf("burst %0d frequency against the model", b));
+    check((r.freq - m.freq <= 14) && (m.freq - r.freq <= 14), $sformatf("burst %0d frequency against the model", b));
     check(real'((r.amp > m.amp) ? r.amp - m.amp : m.amp - r.amp) <= 2.0 + 0.005 * real'(m.amp),
           $sformatf("burst %0d amplitude against the model", b));
-    check((wrap16(r.phase - m.phase) <= 12) && (wrap16(r.phase - m.phase) >= -12), $sformatf("burst %0d phase against the model", b));
+    check((wrap16(r.phase - m.phase) <= 20) && (wrap16(r.phase - m.phase) >= -20), $sformatf("burst %0d phase against the model", b));
   endtask
 
   // A weak burst's samples are +-1 at the symbol instants, so |C| is 64 at its own offset and A
