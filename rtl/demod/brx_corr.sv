@@ -159,10 +159,10 @@ module brx_corr (
     case (pass)
       3'd0:    first_offset = 24'd2;
       3'd1:    first_offset = 24'd6;
-      3'd2:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5) + 24'd6;
-      3'd3:    first_offset = 24'(signed'({1'b0, best_offset}) - 4'sd5) + 24'd32;
-      3'd4:    first_offset = 24'(signed'(base) - 4'sd1) + 24'd6;
-      default: first_offset = 24'(signed'(base) - 4'sd1) + 24'd32;
+      3'd2:    first_offset = {21'd0, best_offset} + 24'd1;
+      3'd3:    first_offset = {21'd0, best_offset} + 24'd27;
+      3'd4:    first_offset = 24'(signed'(base)) + 24'd5;
+      default: first_offset = 24'(signed'(base)) + 24'd31;
     endcase
     if (second_half) begin
       pass_reads = 7'd34;
