@@ -1,11 +1,14 @@
 // Unit test of the acquisition side: synthetic bursts through the rings, estimates and symbols.
 module tb_brx_acq #(
   parameter bit    HALF_SAMPLE = 1'b0,           // random patterns, bursts half-way between samples
+  parameter string SCENARIO    = "standard",     // "standard" or "after"
   parameter string NAME        = "tb_brx_acq"
 );
 
   localparam int  FRAME_CYCLES = 13;          // a sample frame is 12.7 core cycles
-  localparam int  SAMPLES      = 1560;        // per channel
+  localparam int  BURSTS       = (SCENARIO == "after") ? 30 : 6;
+  localparam int  SAMPLES      = (SCENARIO == "after") ? 8000 : 1560;  // per channel
+  localparam int  TIMEOUT      = 2000000 + 400 * SAMPLES;  // ns
   localparam int  QUIET_FROM   = 1050;        // samples from here on are noise-free
   localparam int  PREAMBLE     = 64;
   localparam real PI           = 3.14159265358979;
@@ -158,8 +161,8 @@ module tb_brx_acq #(
     int  profile;
   } burst_t;
 
-  burst_t     bursts [6];
-  logic [1:0] codes [6][256];
+  burst_t     bursts [BURSTS];
+  logic [1:0] codes [BURSTS][256];
   real        wave_re [2][SAMPLES];
   real        wave_im [2][SAMPLES];
   logic [9:0] ring_i [2][SAMPLES];
@@ -205,8 +208,8 @@ module tb_brx_acq #(
     real base_im;
     real turn;
     c = bursts[b].chan;
-    for (int n = 0; n < bursts[b].symbols; n++) begin
-      codes[b][n] = (n < PREAMBLE) ? pattern[bursts[b].profile][n] : 2'($urandom_range(3, 0));
+    for (int n = PREAMBLE; n < bursts[b].symbols; n++) begin
+      codes[b][n] = 2'($urandom_range(3, 0));
     end
     center = real'(bursts[b].s0) + bursts[b].offset;
     for (int index = 0; index < SAMPLES; index++) begin
@@ -283,13 +286,14 @@ module tb_brx_acq #(
 
   // RESULT MONITORS
   typedef struct {
-    int cycle;
-    bit found;
-    bit overrun;
-    int timing;
-    int freq;
-    int amp;
-    int phase;
+    int  cycle;
+    bit  found;
+    bit  overrun;
+    int  timing;
+    int  freq;
+    int  amp;
+    int  phase;
+    real first_size;   // |C1| of the model
   } result_t;
 
   typedef struct {
@@ -315,7 +319,7 @@ module tb_brx_acq #(
     for (int c = 0; c < 2; c++) begin
       if (acq_done[c]) begin
         results[c].push_back('{cycle, acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq[c])),
-                               int'(acq_amp), int'(acq_phase[c])});
+                               int'(acq_amp), int'(acq_phase[c]), 0.0});
       end
       if (sym_valid[c]) begin
         symbols[c].push_back('{cycle, 1'b0, int'(signed'(sym_i)), int'(signed'(sym_q))});
@@ -404,6 +408,13 @@ module tb_brx_acq #(
   // The specified estimator in floating point, from the written samples.
   function automatic real angle_of(input real re, input real im);
     return $atan2(im, re) / (2.0 * PI);
+  endfunction
+
+  function automatic real code_value(input int b, input int n, input bit imaginary);
+    if ((n < 0) || (n >= bursts[b].symbols)) begin
+      return 0.0;
+    end
+    return codes[b][n][imaginary ? 0 : 1] ? -1.0 : 1.0;
   endfunction
 
   function automatic void correlate(input int b, input int offset, input int first, input int count,
@@ -540,19 +551,26 @@ module tb_brx_acq #(
     m.freq   = int'($floor(freq * 1048576.0 + 0.5));
     m.amp    = int'($floor(2.0 * $sqrt(half2_re * half2_re + half2_im * half2_im) / (32.0 * 1.41421356) * 16.0 + 0.5));
     m.phase  = int'($floor((angle_of(half1_re, half1_im) - 7.5 * freq) * 65536.0 + 0.5));
+    m.first_size = $sqrt(half1_re * half1_re + half1_im * half1_im);
   endfunction
 
   // Each estimate is held to the interface tolerance against the burst as sent, and closely to
-  // the model: timing within 4/256 sample, frequency within 14 and phase within 20 units (the
-  // interpolated sums are rounded down at each radix-4 digit and C1 sums only symbols 3 to 12, so
-  // that with the CORDIC's rounding this reaches 11 and 17 on the weakest burst), amplitude within
-  // 0.5% and 2. A result comes within two
+  // the model: timing within 4/256 sample, frequency and phase as check_model gives, amplitude
+  // within 0.5% and 2. A result comes within two
   // acquisitions of the later of the request and the last sample of the passes, since both
   // channels may become ready together; 575 cycles an acquisition leaves room for ring reads of a
   // symbol stream.
-  task automatic check_estimates(input int b, input result_t r);
-    int      delay;
-    result_t m;
+  task automatic check_delay(input int b, input result_t r);
+    int delay;
+    delay = r.cycle - write_cycle[bursts[b].chan][bursts[b].s0 + 68];
+    if (requested_cycle[bursts[b].chan] > write_cycle[bursts[b].chan][bursts[b].s0 + 68]) begin
+      delay = r.cycle - requested_cycle[bursts[b].chan];
+    end
+    $display("burst %0d: result %0d cycles after the request and the last window sample", b, delay);
+    check(delay <= 1150, $sformatf("burst %0d result in %0d cycles", b, delay));
+  endtask
+
+  task automatic check_sent(input int b, input result_t r);
     int  timing;
     int  freq;
     int  amp;
@@ -563,12 +581,7 @@ module tb_brx_acq #(
     amp    = int'($floor(bursts[b].amplitude * 16.0 + 0.5));
     phase  = int'($floor(bursts[b].phase * 65536.0 + 0.5));
     freq_limit = 4.0 + 0.05 * real'((freq < 0) ? -freq : freq);
-    delay      = r.cycle - write_cycle[bursts[b].chan][bursts[b].s0 + 68];
-    if (requested_cycle[bursts[b].chan] > write_cycle[bursts[b].chan][bursts[b].s0 + 68]) begin
-      delay = r.cycle - requested_cycle[bursts[b].chan];
-    end
-    $display("burst %0d: result %0d cycles after the request and the last window sample", b, delay);
-    check(delay <= 1150, $sformatf("burst %0d result in %0d cycles", b, delay));
+    check_delay(b, r);
     $display("burst %0d: timing %0d (%0d), freq %0d (%0d), amp %0d (%0d), phase %0d (%0d)", b,
              r.timing, timing, r.freq, freq, r.amp, amp, r.phase, phase & 32'hFFFF);
     check(r.found && !r.overrun, $sformatf("burst %0d found", b));
@@ -576,14 +589,55 @@ module tb_brx_acq #(
     check(real'((r.freq > freq) ? r.freq - freq : freq - r.freq) <= freq_limit, $sformatf("burst %0d frequency", b));
     check(real'((r.amp > amp) ? r.amp - amp : amp - r.amp) <= 0.06 * real'(amp), $sformatf("burst %0d amplitude", b));
     check((wrap16(r.phase - phase) <= 1200) && (wrap16(r.phase - phase) >= -1200), $sformatf("burst %0d phase", b));
+  endtask
 
+  // The interpolated sums are rounded down at each radix-4 digit, by at most 4/3 of a unit a
+  // component, which turns C1 and C2 by up to 1.9 / |C| radian. C1 sums only symbols 3 to 12, so
+  // this reaches 32000 / |C1| units of frequency and 35000 / |C1| of phase, on top of the 8 and 12
+  // that the CORDIC's rounding takes.
+  task automatic check_model(input int b, input result_t r);
+    result_t m;
+    real     freq_limit;
+    real     phase_limit;
     model_estimates(b, m);
-    $display("burst %0d: model timing %0d, freq %0d, amp %0d, phase %0d", b, m.timing, m.freq, m.amp, m.phase & 32'hFFFF);
+    freq_limit  = 8.0 + 32000.0 / m.first_size;
+    phase_limit = 12.0 + 35000.0 / m.first_size;
+    $display("burst %0d: model timing %0d, freq %0d, amp %0d, phase %0d, |C1| %0.0f", b, m.timing, m.freq, m.amp,
+             m.phase & 32'hFFFF, m.first_size);
     check((r.timing - m.timing <= 4) && (m.timing - r.timing <= 4), $sformatf("burst %0d timing against the model", b));
-    check((r.freq - m.freq <= 14) && (m.freq - r.freq <= 14), $sformatf("burst %0d frequency against the model", b));
+    check(real'((r.freq > m.freq) ? r.freq - m.freq : m.freq - r.freq) <= freq_limit,
+          $sformatf("burst %0d frequency against the model (%0.0f)", b, freq_limit));
     check(real'((r.amp > m.amp) ? r.amp - m.amp : m.amp - r.amp) <= 2.0 + 0.005 * real'(m.amp),
           $sformatf("burst %0d amplitude against the model", b));
-    check((wrap16(r.phase - m.phase) <= 20) && (wrap16(r.phase - m.phase) >= -20), $sformatf("burst %0d phase against the model", b));
+    check((real'(wrap16(r.phase - m.phase)) <= phase_limit) && (real'(wrap16(r.phase - m.phase)) >= -phase_limit),
+          $sformatf("burst %0d phase against the model (%0.0f)", b, phase_limit));
+  endtask
+
+  task automatic check_estimates(input int b, input result_t r);
+    check_sent(b, r);
+    check_model(b, r);
+  endtask
+
+  // A loud burst clips at full scale between its symbols, which moves its estimates a little from
+  // the burst as sent, so it is held to the model alone. The weak burst after it must be found and
+  // its timing held to a quarter sample.
+  task automatic check_loud(input int b, input result_t r);
+    check_delay(b, r);
+    $display("burst %0d: loud, timing %0d, freq %0d, amp %0d (%0.0f)", b, r.timing, r.freq, r.amp,
+             bursts[b].amplitude * 16.0);
+    check(r.found && !r.overrun, $sformatf("loud burst %0d found", b));
+    check_model(b, r);
+  endtask
+
+  task automatic check_after(input int b, input result_t r);
+    int timing;
+    timing = int'($floor(bursts[b].offset * 256.0 + 0.5));
+    check_delay(b, r);
+    $display("burst %0d: weak after a loud one, found %0d, timing %0d (%0d), freq %0d, amp %0d (384)", b, r.found,
+             r.timing, timing, r.freq, r.amp);
+    check(r.found && !r.overrun, $sformatf("weak burst %0d found", b));
+    check((r.timing - timing <= 64) && (timing - r.timing <= 64), $sformatf("weak burst %0d timing", b));
+    check_model(b, r);
   endtask
 
   // A weak burst's samples are +-1 at the symbol instants, so |C| is 64 at its own offset and A
@@ -761,26 +815,101 @@ module tb_brx_acq #(
   bit channel1_finished;
 
   initial begin
-    bursts[0] = '{0, 300, 1.22, 0.0021, 0.30, 200.0, 180, 0};
-    bursts[1] = '{0, 680, 3.10, -0.0016, -0.20, 150.0, 72, 2};
-    bursts[2] = '{1, 118, -2.00, -0.0035, -0.15, 120.0, 120, 1};
-    bursts[3] = '{1, 560, -0.20, 0.0030, 0.45, 60.0, 72, 3};
-    bursts[4] = '{0, 1100, 2.00, 0.0, 0.0, 1.7, 72, 1};
-    bursts[5] = '{0, 1340, -3.00, 0.0, 0.0, 1.5, 72, 1};
-    if (HALF_SAMPLE) begin
-      bursts[0].offset = 2.50;
-      bursts[1].offset = -3.50;
-      bursts[2].offset = 2.50;
-      bursts[3].offset = -0.50;
+    if (SCENARIO == "standard") begin
+      bursts[0] = '{0, 300, 1.22, 0.0021, 0.30, 200.0, 180, 0};
+      bursts[1] = '{0, 680, 3.10, -0.0016, -0.20, 150.0, 72, 2};
+      bursts[2] = '{1, 118, -2.00, -0.0035, -0.15, 120.0, 120, 1};
+      bursts[3] = '{1, 560, -0.20, 0.0030, 0.45, 60.0, 72, 3};
+      bursts[4] = '{0, 1100, 2.00, 0.0, 0.0, 1.7, 72, 1};
+      bursts[5] = '{0, 1340, -3.00, 0.0, 0.0, 1.5, 72, 1};
+      if (HALF_SAMPLE) begin
+        bursts[0].offset = 2.50;
+        bursts[1].offset = -3.50;
+        bursts[2].offset = 2.50;
+        bursts[3].offset = -0.50;
+      end
     end
   end
+
+  function automatic void plan_standard();
+    // Profile 1 has all four symbols. The others have +-(1+j) only, unless HALF_SAMPLE.
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < PREAMBLE; n++) begin
+        pattern[p][n] = ((p == 1) || HALF_SAMPLE) ? 2'($urandom_range(3, 0)) : {2{1'($urandom_range(1, 0))}};
+      end
+    end
+    for (int b = 0; b < BURSTS; b++) begin
+      for (int n = 0; n < PREAMBLE; n++) begin
+        codes[b][n] = pattern[bursts[b].profile][n];
+      end
+    end
+  endfunction
+
+  // A pattern is taken when its correlation with itself shifted by one or two symbols either way
+  // stays within 10 over symbols 3 to 15 and over 16 to 31, against peaks of 26 and 32.
+  function automatic real sidelobe(input int b, input int first, input int count, input int shift);
+    real re;
+    real im;
+    real a_i;
+    real a_q;
+    real b_i;
+    real b_q;
+    re = 0.0;
+    im = 0.0;
+    for (int n = first; n < first + count; n++) begin
+      a_i = code_value(b, n, 1'b0);
+      a_q = code_value(b, n, 1'b1);
+      b_i = code_value(b, n + shift, 1'b0);
+      b_q = code_value(b, n + shift, 1'b1);
+      re += a_i * b_i + a_q * b_q;
+      im += a_i * b_q - a_q * b_i;
+    end
+    return $sqrt(re * re + im * im);
+  endfunction
+
+  function automatic void draw_conditioned_pattern(input int b);
+    bit good;
+    do begin
+      for (int n = 0; n < PREAMBLE; n++) begin
+        codes[b][n] = 2'($urandom_range(3, 0));
+      end
+      good = 1'b1;
+      for (int shift = -2; shift <= 2; shift++) begin
+        if (shift != 0) begin
+          good &= (sidelobe(b, 3, 13, shift) <= 10.0) && (sidelobe(b, 16, 16, shift) <= 10.0);
+        end
+      end
+    end while (!good);
+  endfunction
+
+  // With SCENARIO "after", fifteen pairs on channel 0: a loud QPSK burst of 400 to 470 LSB with
+  // 20 to 60 payload symbols and its first symbol on its start sample, and 2N samples later (N its
+  // symbols) the next descriptor's start, with a weak QPSK burst of 24 LSB whose first symbol
+  // comes 1, 2 or 3 samples after that start. No noise, no carrier offset.
+  function automatic void plan_after();
+    int start;
+    int loud_burst;
+    int weak_burst;
+    start = 120;
+    for (int pair = 0; pair < BURSTS / 2; pair++) begin
+      loud_burst = 2 * pair;
+      weak_burst = loud_burst + 1;
+      bursts[loud_burst] = '{0, start, 0.0, 0.0, real'($urandom_range(65535, 0)) / 65536.0,
+                             400.0 + real'($urandom_range(700, 0)) / 10.0, PREAMBLE + $urandom_range(60, 20), 0};
+      bursts[weak_burst] = '{0, start + 2 * bursts[loud_burst].symbols, real'(1 + pair % 3), 0.0,
+                             real'($urandom_range(65535, 0)) / 65536.0, 24.0, PREAMBLE + 40, 1};
+      draw_conditioned_pattern(loud_burst);
+      draw_conditioned_pattern(weak_burst);
+      start = bursts[weak_burst].s0 + 2 * bursts[weak_burst].symbols + 60;
+    end
+  endfunction
 
   initial begin
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    noise_sigma      = 0.5;
+    noise_sigma      = (SCENARIO == "standard") ? 0.5 : 0.0;
     steps            = '{0, 1};
     passed           = 0;
     failed           = 0;
@@ -799,11 +928,10 @@ module tb_brx_acq #(
     burst1_requested  = 1'b0;
     started           = 1'b0;
 
-    // Profile 1 has all four symbols. The others have +-(1+j) only, unless HALF_SAMPLE.
-    for (int p = 0; p < 4; p++) begin
-      for (int n = 0; n < PREAMBLE; n++) begin
-        pattern[p][n] = ((p == 1) || HALF_SAMPLE) ? 2'($urandom_range(3, 0)) : {2{1'($urandom_range(1, 0))}};
-      end
+    if (SCENARIO == "after") begin
+      plan_after();
+    end else begin
+      plan_standard();
     end
     for (int c = 0; c < 2; c++) begin
       for (int index = 0; index < SAMPLES; index++) begin
@@ -812,7 +940,7 @@ module tb_brx_acq #(
         write_cycle[c][index] = 0;
       end
     end
-    for (int b = 0; b < 6; b++) begin
+    for (int b = 0; b < BURSTS; b++) begin
       add_burst(b);
     end
     for (int c = 0; c < 2; c++) begin
@@ -828,16 +956,23 @@ module tb_brx_acq #(
     started = 1'b1;
 
     wait (channel0_finished && channel1_finished);
-    check(((rate_last[0] < rate_last[1]) ? rate_last[0] : rate_last[1])
-          - ((rate_first[0] > rate_first[1]) ? rate_first[0] : rate_first[1]) >= 360,
-          "both channels at the full rate together");
+    if (SCENARIO == "standard") begin
+      check(((rate_last[0] < rate_last[1]) ? rate_last[0] : rate_last[1])
+            - ((rate_first[0] > rate_first[1]) ? rate_first[0] : rate_first[1]) >= 360,
+            "both channels at the full rate together");
+    end
     $display("%s: %0d passed, %0d failed", NAME, passed, failed);
     $finish;
   end
 
   initial begin
     wait (started);
-    channel0();
+    if (SCENARIO == "after") begin
+      acquire_after();
+    end else begin
+      channel0();
+    end
+    channel0_finished = 1'b1;
   end
 
   // Burst 1's request goes in while burst 0's symbols stream.
@@ -853,16 +988,44 @@ module tb_brx_acq #(
 
   initial begin
     wait (started);
-    channel1();
+    if (SCENARIO == "standard") begin
+      channel1();
+    end
     channel1_finished = 1'b1;
   end
 
   initial begin
-    #2000000;
+    #(TIMEOUT);
     $display("FAIL: timeout");
     $display("%s: %0d passed, %0d failed", NAME, passed, failed + 1);
     $finish;
   end
+
+  // A channel's bursts in turn: the burst's pattern goes into its profile, the request goes in
+  // 100 samples ahead of its window, and the result passes to the equalizing slot before the
+  // next request, as the control does.
+  task automatic load_pattern(input int b);
+    for (int n = 0; n < PREAMBLE; n++) begin
+      pattern[bursts[b].profile][n] = codes[b][n];
+    end
+  endtask
+
+  task automatic acquire_after();
+    result_t r;
+    for (int b = 0; b < BURSTS; b++) begin
+      wait_sample(0, bursts[b].s0 - 100);
+      load_pattern(b);
+      request_acquisition(0, bursts[b].s0, bursts[b].profile);
+      wait_result(0, r);
+      if (b % 2 == 0) begin
+        check_loud(b, r);
+      end else begin
+        check_after(b, r);
+      end
+      pulse_eq_start(0);
+    end
+    check(acq_busy == 2'b00, "idle after the last result");
+  endtask
 
   task automatic channel0();
     result_t r;
