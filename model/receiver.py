@@ -108,9 +108,9 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
 
     # The peak is searched with the metric of symbols 3 to 15. The parabola then adds the second
     # half's metric, symbols 16 to 31, at d* and its neighbours, which a carrier offset tilts far
-    # less than |C|^2 where the pattern's neighbours enter unevenly. Symbols 0 to 2 stay out of the
-    # search and of C1: a previous burst that ends right before the preamble reaches them at the
-    # early offsets, and a loud one would outweigh a weak burst's own sum there.
+    # less than |C|^2 where the pattern's neighbours enter unevenly. Symbols 0 to 2 stay out of
+    # both: a previous burst that ends right before the preamble reaches them at the early offsets,
+    # and a loud one would outweigh a weak burst's own sum there.
     def metric(offset, symbols):
         value = correlate(offset, symbols)
         return min(np.floor(value.real ** 2 / 2**9) + np.floor(value.imag ** 2 / 2**9), 2**20 - 1)
@@ -132,9 +132,8 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
     position = best + fraction / 256
 
     # C1 and C2 at d* + mu_t, mu rounded to 1/16. The cubic interpolation is linear, so each is the
-    # interpolation of the sums at the whole offsets b - 1 to b + 2. C1 takes symbols 3 to 12, so
-    # that it keeps its centre at symbol 7.5. The phase is C1's there, taken back to symbol 0, and
-    # the amplitude takes 2 |C2| for |C|.
+    # interpolation of the sums at the whole offsets b - 1 to b + 2. The phase is C1's at its centre,
+    # symbol 7.5, taken back to symbol 0, and the amplitude takes 2 |C2| for |C|.
     step = int(np.floor((256 * position + 8) / 16))
     base, index = divmod(step, FRACTION_STEPS)
     weights = [weight / 64 for weight in INTERPOLATION_WEIGHTS[index]]
@@ -142,7 +141,7 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
     def interpolated(symbols):
         return sum(w * correlate(base + k, symbols) for k, w in zip(range(-1, 3), weights))
 
-    first_half = interpolated(slice(3, 13))
+    first_half = interpolated(slice(0, 16))
     second_half = interpolated(slice(16, 32))
     turn = angle_cycles(second_half) - angle_cycles(first_half)
     turn = (turn + 0.5) % 1.0 - 0.5

@@ -142,10 +142,10 @@ module brx_corr (
   // 2: symbols 3 to 15 at d* - 1 to d* + 2, only for a peak at the window's edge, which lacks a
   //    neighbour.
   // 3: symbols 16 to 31 at d* - 1 to d* + 2, for the half metrics.
-  // 4 and 5: symbols 3 to 12 and 16 to 31 at b - 1 to b + 2, for C1 and C2.
+  // 4 and 5: symbols 0 to 15 and 16 to 31 at b - 1 to b + 2, for C1 and C2.
   // A previous burst of the channel that ends right before the preamble puts its last symbols
-  // into symbols 0 to 2 at the early offsets, and they stay out of the search and of C1, so that a
-  // weak burst after a loud one is found at its own offset. C1 keeps its centre at symbol 7.5.
+  // into symbols 0 to 2 at the early offsets, and they stay out of the search, so that a weak
+  // burst after a loud one is found at its own offset.
   logic       metric_pass;
   logic       second_half;
   logic [6:0] pass_reads;
@@ -161,7 +161,7 @@ module brx_corr (
       3'd1:    first_offset = 24'd6;
       3'd2:    first_offset = {21'd0, best_offset} + 24'd1;
       3'd3:    first_offset = {21'd0, best_offset} + 24'd27;
-      3'd4:    first_offset = 24'(signed'(base)) + 24'd5;
+      3'd4:    first_offset = 24'(signed'(base)) - 24'd1;
       default: first_offset = 24'(signed'(base)) + 24'd31;
     endcase
     if (second_half) begin
@@ -169,9 +169,9 @@ module brx_corr (
       last_pop   = 7'd30;
       fetch_end  = 6'd32;
     end else if (pass == 3'd4) begin
-      pass_reads = 7'd22;
-      last_pop   = 7'd18;
-      fetch_end  = 6'd13;
+      pass_reads = 7'd34;
+      last_pop   = 7'd30;
+      fetch_end  = 6'd16;
     end else begin
       pass_reads = 7'd28;
       last_pop   = 7'd24;
@@ -653,7 +653,7 @@ module brx_corr (
         end
 
         // The next pass is set at the end of one, so that its symbols are fetched meanwhile.
-        // Pass 3 and pass 5 read from symbol 16, the others from symbol 3.
+        // Passes 3 and 5 read from symbol 16, pass 4 from symbol 0 and the others from symbol 3.
         PASS: begin
           if (overrun_stop) begin
             state <= IDLE;
@@ -661,7 +661,7 @@ module brx_corr (
             state       <= metric_pass ? METRIC : INTERPOLATE;
             pass        <= pass + 3'd1;
             read_count  <= '0;
-            fetch_index <= ((pass == 3'd2) | (pass == 3'd4)) ? 6'd16 : 6'd3;
+            fetch_index <= ((pass == 3'd2) | (pass == 3'd4)) ? 6'd16 : ((pass == 3'd3) ? 6'd0 : 6'd3);
           end
         end
         METRIC: begin

@@ -542,7 +542,7 @@ module tb_brx_acq #(
     step     = int'($floor((256.0 * position + 8.0) / 16.0));
     base     = int'($floor(real'(step) / 16.0));
     index    = step - 16 * base;
-    interpolated_sum(b, base, index, 3, 10, half1_re, half1_im);
+    interpolated_sum(b, base, index, 0, 16, half1_re, half1_im);
     interpolated_sum(b, base, index, 16, 16, half2_re, half2_im);
     turn = angle_of(half2_re, half2_im) - angle_of(half1_re, half1_im);
     turn = turn - $floor(turn + 0.5);
@@ -592,7 +592,7 @@ module tb_brx_acq #(
   endtask
 
   // The interpolated sums are rounded down at each radix-4 digit, by at most 4/3 of a unit a
-  // component, which turns C1 and C2 by up to 1.9 / |C| radian. C1 sums only symbols 3 to 12, so
+  // component, which turns C1 and C2 by up to 1.9 / |C| radian. With |C2| no smaller than |C1|,
   // this reaches 32000 / |C1| units of frequency and 35000 / |C1| of phase, on top of the 8 and 12
   // that the CORDIC's rounding takes.
   task automatic check_model(input int b, input result_t r);
