@@ -71,10 +71,10 @@ export SCAN_FLOPS = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfr
 DEMOD_PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SPARE_PITCH SPARE_SHARE \
     DECAP_TILE DECAP_SHARE DECAP_PITCH DECAP_ARRAY_SHARE DECAP_WINDOW DECAP_WINDOW_STEP
 export PLACE_DENSITY = 0.70
-# The placer's seed moves paths within about 0.3 ns in rows this full. With the acquisition metric of
-# 20 bits, seed 1 left the routed repair 0.227 ns short and seed 2 0.014 ns over (partition release 1.3
-# record).
-export PLACE_SEED = 2
+# The placer's seed moves paths within about 0.3 ns in rows this full. With the search over symbols 3 to
+# 15, seeds 2 and 3 filled the rows past the global-route repair's bound of 95%, and seed 1 ended the
+# routed repair 0.09 ns over (partition release 1.5 record).
+export PLACE_SEED = 1
 # A grid of 196 um gives seven columns and three lines of clusters, which leave every point of the core within
 # 195 um of a cluster's centre, under the 200 um that the specification allows. Clock and hold buffers come
 # later, so the clusters take 1.2% of the instances here.
