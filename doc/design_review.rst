@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3, and a review of release 1.4's acquisition found A4. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -348,12 +348,18 @@ none, and the test or run that covers it. Run names are those of the testbench
        payload word is wrong. A reads 10 to 14% low.
      - high
      - C1 and C2 are interpolated at d* + mu_t from the sums at b - 1 to
-       b + 2, the search runs on the first half's metrics and the parabola on
-       the sum of both halves', mapped through the pulse's curve
-       (specification, Acquisition). On the reference model with random
-       patterns, 1 of 52 64-QAM bursts of 300 symbols half-way between
-       samples, and 4 of 46 at timings across the window, still decode with
-       wrong bits. That part stays open.
+       b + 2, and the parabola runs on the sum of both halves' metrics,
+       mapped through the pulse's curve (specification, Acquisition). Open:
+       on random patterns the parabola's timing is still off by up to 0.07
+       sample, and each half's phase moves with the timing by a share that
+       depends on the pattern, so the frequency reads up to about 650 x
+       2^-20 off. On the reference model 60 of 400 noise-free 64-QAM bursts
+       of 300 symbols at timings across the window decode with wrong bits
+       (48 with release 1.4's search, which took symbols 0 to 2 into the
+       parabola).
+       An estimator that removes this needs about 20,000 um2 or 60 cycles an
+       acquisition more than the partition's rows and the full-load rate
+       leave (partition release 1.5 record).
      - ``brx_acq_half`` unit test (random patterns, half-sample bursts at the
        window's edges), ``edges``
    * - A2
@@ -362,10 +368,28 @@ none, and the test or run that covers it. Run names are those of the testbench
        QPSK burst of one LSB a component was timed at -1024 and, at a
        threshold of 16, not found.
      - medium
-     - The metric keeps the squares of I and Q over 2^10 in 20 bits,
-       saturating only beyond a full-scale burst.
+     - The metric keeps the squares of I and Q over 2^9 in 20 bits, so that
+       13 symbols of one LSB still read 1, saturating only beyond a
+       full-scale burst.
      - ``tb_brx_acq``, two such bursts at thresholds 0 and 16, which fail 86
        checks on the RTL of commit 11e99b0
+   * - A4
+     - The search ran on symbols 0 to 15, which a previous burst of the
+       channel reaches at the early offsets when it ends right before the
+       preamble. With the first symbol of a 24 LSB QPSK burst 1 to 3 samples
+       after its start, right after a 400 to 470 LSB QPSK burst, the loud
+       burst's last symbols times the pattern outweighed the weak burst's
+       own sum, d* fell at -4 to -1, and 12 of 12 such bursts were reported
+       not found (5 of 12 after one of 300 LSB).
+     - high
+     - Symbols 0 to 2 stay out of the search, its edge pass and the
+       parabola. Open: C1 still sums symbols 0 to 15, so a weak burst one
+       sample late takes the loud burst's tail into its phase, and on the
+       reference model 7 of 100 such bursts after a 400 to 470 LSB burst
+       decode with wrong bits, although every one is found. Leaving symbols
+       0 to 2 out of C1 as well decodes 99 of 100, but makes A1 worse.
+     - ``brx_acq_after`` unit test (15 pairs), which fails 87 checks on
+       release 1.4's RTL, 14 of the weak bursts not found
    * - A3
      - CI's routed gate read setup in func alone and matched a pending row by
        its key, so 40 unconstrained endpoints or 350 unclocked registers

@@ -130,23 +130,27 @@ of the preamble then differ, and the frequency and the amplitude read wrong.
 - Correlation: C_d = sum over the half's n of conj(p_n) x r(s0 + d + 2n), where
   p_n = (sI + j sQ) with signs from the preamble pattern. This needs only
   additions.
-- Passes: four accumulators, each pass reading 34 consecutive samples for one
-  half at four consecutive offsets. Every sample feeds the two accumulators of
-  its parity.
+- Passes: four accumulators, each pass reading 2 n + 2 consecutive samples
+  for n symbols of one half at four consecutive offsets. Every sample feeds
+  the two accumulators of its parity.
+- Symbols 0 to 2 stay out of the search and the parabola. A previous burst of
+  the channel that ends right before the preamble puts its last symbols there
+  at the early offsets, and a loud one would outweigh a weak burst's own
+  sum.
 - A burst is ready when n_w >= s0 + 68. The last sample that the passes read
   is at most s0 + 67.
-- Metric: floor(I^2 / 2^10) + floor(Q^2 / 2^10) of one half's C_d = I + jQ,
-  held to 20 bits, so that a burst of one LSB a component (|C| = 32 for a
-  half) still gives a metric of 1. It saturates only for |C| of 2^15 or more,
+- Metric: floor(I^2 / 2^9) + floor(Q^2 / 2^9) of C_d = I + jQ, held to 20
+  bits, so that a burst of one LSB a component (|C| = 26 over symbols 3 to
+  15) still gives a metric of 1. It saturates only for |C| of 2^15 or more,
   beyond a full-scale burst.
-- Search: two passes of the first half at offsets -4 to -1 and 0 to +3. The
+- Search: two passes of symbols 3 to 15 at offsets -4 to -1 and 0 to +3. The
   best offset d* is the largest metric, the first of equal ones.
 - Refinement: a pass of the second half at d* - 1 to d* + 2 adds its metrics to
-  the first half's, saturating at 20 bits, which gives M at d* - 1, d* and
-  d* + 1. A peak at the window's edge first takes a pass of the first half at
-  d* - 1 to d* + 2, since one neighbour lies outside the search. The sum of the
-  halves' metrics is tilted far less by a carrier offset than |C|^2 of all 32
-  symbols.
+  those of symbols 3 to 15, saturating at 20 bits, which gives M at d* - 1, d*
+  and d* + 1. A peak at the window's edge first takes a pass of symbols 3 to 15
+  at d* - 1 to d* + 2, since one neighbour lies outside the search. The sum of
+  the halves' metrics is tilted far less by a carrier offset than |C|^2 of all
+  32 symbols.
 - Fraction: where a neighbour's M exceeds M(d*), mu_t is 1/2 towards the larger
   neighbour (-1/2 where they are equal). Otherwise the parabola through the
   three gives, with the spreads s- = M(d*) - M(d* - 1) and s+ = M(d*) -
@@ -197,8 +201,9 @@ of the preamble then differ, and the frequency and the amplitude read wrong.
 
    * - step
      - cycles
-   * - four passes of 34 reads (five for a peak at the window's edge)
-     - 136 (170)
+   * - passes of 28, 28, 34, 34 and 34 reads (another 28 for a peak at the
+       window's edge)
+     - 158 (186)
    * - metrics, 8 steps after each pass of the search and refinement
      - 24 (32)
    * - interpolation of C1 and C2, 24 steps each
@@ -208,16 +213,16 @@ of the preamble then differ, and the frequency and the amplitude read wrong.
    * - parabola, divider and control
      - 60
    * - ring writes taking the port, one in 8
-     - 22
+     - 20
    * - total
-     - about 310 (348 to 362 measured in the unit tests, 410 to 418 while the
-       interpolator shares the ring)
+     - about 330 (332 to 342 measured in the unit tests, 390 to 400 while
+       the interpolator shares the ring)
 
 The architecture's bound is that a burst's first sample is at most 224 samples
 old when its equalization starts, with both channels acquiring at once. A
 burst is ready 68 samples after s0. The other channel's acquisition can come
 first, so acquisition ends at most 2 x 420 cycles later, which is 67 samples
-(678 cycles were measured for the second of two). The equalizer starts at
+(635 cycles were measured for the second of two). The equalizer starts at
 most 135 samples after s0 when it is idle. When it is still
 busy with the channel's previous burst it is ahead of that burst's real time
 by 7.4 cycles a symbol, so it is free by then too. The bound is met with 89

@@ -1104,10 +1104,10 @@ one passed, and every fault copy missed, in 105 s.
      - testbenches
      - result
    * - partition
-     - lint, ``brx_acq``, ``brx_acq_half``, ``brx_ctl``, ``brx_demod``,
-       ``brx_demod_bist``, ``brx_descr``, ``brx_eq``, ``brx_mbist``,
-       ``brx_pack``, ``brx_slicer``, ``pack_reset_start``
-     - 12 of 12 passed
+     - lint, ``brx_acq``, ``brx_acq_after``, ``brx_acq_half``, ``brx_ctl``,
+       ``brx_demod``, ``brx_demod_bist``, ``brx_descr``, ``brx_eq``,
+       ``brx_mbist``, ``brx_pack``, ``brx_slicer``, ``pack_reset_start``
+     - 13 of 13 passed
    * - top
      - ``chip_async_fifo``, ``chip_loss_saturation``, ``chip_out_tx``,
        ``chip_reset_events``, ``chip_reset_start``, ``chip_sched``,
@@ -1126,6 +1126,15 @@ estimate must meet the interface's tolerances against the burst as sent and
 stay close to the model's. On release 1.3's RTL, which took the sums at the
 whole offset d*, 36 of its 1,647 checks failed (timing at the edges,
 frequency, amplitude and phase).
+
+``brx_acq_after`` is the same testbench with fifteen pairs on channel 0 at
+``DETECT_THRESHOLD`` 0x100: a QPSK burst of 400 to 470 LSB with its first
+symbol on its start, and on the next descriptor, right after its last symbol,
+a QPSK burst of 24 LSB whose first symbol is 1, 2 or 3 samples late. Each weak
+burst must be found, with its timing within 1/4 sample of the burst as sent
+and its estimates close to the model's. On release 1.4's RTL, whose search
+took symbols 0 to 2, 14 of the 15 weak bursts were not found and 87 checks
+failed.
 
 ``pack_reset_start`` holds the packer's reset low from time zero, so no
 register sees a falling reset edge, and the packer's registers start from
@@ -1509,12 +1518,13 @@ receiver meets the tolerances:
   more.
 - The estimates are interpolated at d* + mu_t, so the amplitude no longer
   reads low between samples. Most runs keep fractions within 1/4 sample, and
-  the ``edges`` run has six bursts half-way between samples. On the reference model, with
-  noise-free bursts of 150 LSB on random patterns and carrier offsets of 700
-  to 5000 x 2^-20, 0 of 48 16-QAM bursts of 200 symbols and 1 of 52 64-QAM
-  bursts of 300 symbols decoded with wrong bits half-way between samples, and
-  0 of 54 and 4 of 46 at timings drawn across the window. The vectors keep
-  to draws that the reference decodes without error (see Receiver).
+  the ``edges`` run has six bursts half-way between samples. On the reference
+  model, with noise-free 64-QAM bursts of 300 symbols at 150 LSB on random
+  64-symbol patterns, carrier offsets of 700 to 5000 x 2^-20 and timings
+  across the window, 60 of 400 decoded with wrong bits (seed 201), because the
+  parabola's timing error turns the two halves' phases by different amounts
+  (design review A1). The vectors keep to draws that the reference decodes
+  without error (see Receiver).
 - The half sums take in the symbols before the burst and after symbol 31.
   With a fractional offset or an echo, the previous burst's payload or the
   payload after a 32-symbol preamble moves the frequency estimate by up to
