@@ -350,9 +350,9 @@ Spare cells and ECOs
 --------------------
 
 Spare cells stand in clusters at both levels. Each partition holds 21
-clusters (378 cells, 1.23% of its instances), and the top 97 clusters
-(582 cells, 3.97%). The farthest logic cell is 193 um from a cluster's
-centre in the partition and 98 um at the top, within the specification's
+clusters (378 cells, 1.23% of its instances), and the top 96 clusters
+(576 cells, 3.85%). The farthest logic cell is 195 um from a cluster's
+centre in the partition and 99 um at the top, within the specification's
 200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
 ``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
 and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
@@ -421,10 +421,10 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.21% of the partition's standard-cell area and 10.67% of the
+Decap is 4.30% of the partition's standard-cell area and 10.67% of the
 top's, against 4%. The specification also asks for 4% in every 100 um
 window. The top meets it in every window; the partition has decap in every
-window with logic, but 2,580 windows hold under 4% (the lowest 2.21%). The
+window with logic, but 2,351 windows hold under 4% (the lowest 2.46%). The
 decap report of each level has a picture of the windows on the layout
 check's 10 um step.
 
@@ -438,9 +438,9 @@ check's 10 um step.
    * - partition
      - 5,269
      - 0
-     - 2,580
+     - 2,351
    * - top
-     - 8,547
+     - 8,465
      - 0
      - 0
 
@@ -451,7 +451,7 @@ Neither level is signed off. These misses are listed in
 ``signoff/pending`` with their figures and causes:
 
 - The partition's mutants: 25 of 30 caught (83.3%) against 85% in the draw
-  over release 1.4's RTL. One survivor is proved equal to the RTL on its
+  over release 1.5's RTL. One survivor is proved equal to the RTL on its
   unit, and four act only in test mode, below the bench's symbol bound or on
   a read capture that nothing uses.
 - The chip's mutants: 24 of 30 caught (80%) against 85%. Two survivors are
@@ -459,17 +459,19 @@ Neither level is signed off. These misses are listed in
   across channels that the interface leaves free, on internal timing or
   across the timestamp's wrap after 1.64 s.
 - The partition is laid out in 1364.64 x 574.56 um instead of 1335 x 570 um,
-  and its starting utilization is 85.4% against 64%.
+  and its starting utilization is 85.3% against 64%.
 - Decap by window in the partition, as in the table above.
-- The top's 98 spare flops are unclocked registers in the router's timing
+- The top's 96 spare flops are unclocked registers in the router's timing
   check, because their clocks are tied low, and ``out_clk`` is an
   unconstrained endpoint there, since it carries the forwarded clock.
 
 The acquisition takes its estimates at each burst's own symbol instants,
 wherever they fall between samples. On the reference model with random
-preamble patterns, 1 of 52 64-QAM bursts of 300 symbols half-way between
-samples, and 4 of 46 at timings across the window, still decode with wrong
-bits (design review A1).
+preamble patterns, 60 of 400 noise-free 64-QAM bursts of 300 symbols at
+timings across the window still decode with wrong bits (design review A1).
+A weak burst right after a loud one of its channel is found at its own
+timing, but one that lies one sample late can still decode with wrong bits,
+7 of 100 on the model after bursts of 400 to 470 LSB (design review A4).
 
 Every core supply pad is strapped to the core ring: the west and east pads
 by the ring's own pad connections, the north pads by TopMetal2 straps across

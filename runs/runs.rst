@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, and Release 1.4. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, Release 1.4, Acquisition: a weak burst right after a loud one, Partition release 1.5, and Release 1.5. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -452,3 +452,48 @@ last stage reached.
      - incremental
      - 0 router, deck clean
      - 291,521
+   * - partition, search without symbols 0 to 2, C1 over symbols 3 to 12, seed 2
+     - e395f8a
+     - routed, stopped at the ECO's repair, 95.00% against 95%
+     - -0.380
+     -
+     -
+     -
+     -
+     -
+   * - same, pass offsets folded
+     - e58efb7
+     - routed, stopped at the ECO's repair, 95.00% against 95%
+     - -0.227
+     -
+     -
+     -
+     -
+     -
+   * - partition, C1 over symbols 0 to 15, seeds 2 and 3
+     - fbdcaae and a setting
+     - stopped at the global-route repair, 95.33% and 95.17% against 95%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - partition, search without symbols 0 to 2, seed 1 (release 1.5)
+     - 73204da
+     - routed, filled, sign-off OPEN (mutants)
+     - +0.09; +0.128 sign-off
+     - 0
+     - +0.100 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 487,760
+   * - top from its RTL around the release 1.5 partition
+     - 73204da
+     - routed, filled, sign-off OPEN (mutants, levels)
+     - +1.583 sign-off
+     - 0
+     - +0.100 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 291,186
