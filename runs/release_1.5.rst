@@ -81,3 +81,59 @@ from +0.114 to +0.100 ns, and flat timing's func hold from +0.039 to
 +0.099 ns, with the scan inputs' early hold repair at the top of release 1.4
 still in the flow. The top's spare clusters went from 98 to 96, and the
 routed gate's row of unclocked spare flops follows.
+
+Views
+-----
+
+``make demod-spef chip-spef`` wrote the project's SPEF of both levels, which
+the hand-off takes beside sign-off's. ``make handoff`` then collected 32
+views (642 MB) from both levels into ``build/handoff/``, and its check passed
+all 62 items. ``make handoff-gate`` ran the scan, BIST and reset checks on
+the hand-off's netlists (partition 12, 8, 8 and 8 checks, chip 24, 8, 18 and
+18, all passing) and the fault runs, which caught 11 of 11. The three
+commands took 7 minutes. Checksums (sha256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - sha256
+   * - gds/brx_chip.gds (filled, seal ring, partitions merged)
+     - d606fb2de70869bf
+   * - gds/brx_demod.gds
+     - ac1a209a6c888e4f
+   * - def/brx_chip.def
+     - cd5b536d78b199ef
+   * - lvs/brx_chip.pg.v
+     - cce14cd229d075bf
+   * - lvs/brx_demod.pg.v
+     - 534f7a14f3800a4d
+   * - netlist/brx_chip.v
+     - 9bcc49faceab1ae0
+   * - netlist/brx_demod.v
+     - 5344b992d2bceab6
+   * - partition/brx_demod.lef
+     - 94a0ffc61890aeac
+   * - partition/brx_demod_slow.lib
+     - 2dd92f89e7815d58
+   * - partition/brx_demod_typ.lib
+     - 0757f2d00b125609
+   * - partition/brx_demod_fast.lib
+     - 11f8987f17539277
+
+The whole list is ``build/handoff/manifest.csv``. The views are never
+committed; the same commands rebuild them. The pin tables of the
+specification and the integration notes are generated again from these
+layouts (``make pinout``); only their source commit changes.
+
+What is open
+------------
+
+A1 (60 of 400 long 64-QAM bursts at random timings still decode with wrong
+bits on the reference model; the estimator that mends it needs area and
+cycles the partition does not have), A4's remainder (7 of 100 weak bursts one
+sample late after a loud one decode with wrong bits, although every one is
+found), and the rows of ``signoff/pending``: both levels' mutants (``tool:``),
+the partition's outline, setting and starting utilization, its decap by
+window, and the routed gate's three rows at the top. Release 1.2's ECO and
+its checks are outside the build; its scripts run at commit 2da6500.
