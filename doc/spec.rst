@@ -141,8 +141,8 @@ of the preamble then differ, and the frequency and the amplitude read wrong.
   is at most s0 + 67.
 - Metric: floor(I^2 / 2^9) + floor(Q^2 / 2^9) of C_d = I + jQ, held to 20
   bits, so that a burst of one LSB a component (|C| = 26 over symbols 3 to
-  15) still gives a metric of 1. It saturates only for |C| of 2^15 or more,
-  beyond a full-scale burst.
+  15) still gives a metric of 1. Each term of C_d is at most 1024 in size, so
+  the sum of the two halves' metrics stays under 2^20 for any samples.
 - Search: two passes of symbols 3 to 15 at offsets -4 to -1 and 0 to +3. The
   best offset d* is the largest metric, the first of equal ones.
 - Refinement: a pass of the second half at d* - 1 to d* + 2 adds its metrics to

@@ -1094,8 +1094,8 @@ The blocks of both levels also have unit testbenches, the partition's in
 list. The scripts in ``tools/`` run them with seed 1, and the partition's
 script lints the partition's RTL first. A testbench passes when it reports no
 failed check and the simulator exits without an error. CI runs them all
-(``make ci-unit``), and then the top's fault copies. On commit e13f7b6 every
-one passed, and every fault copy missed, in 105 s.
+(``make ci-unit``), and then the top's fault copies. On commit 24c9463 every
+one passed, and every fault copy missed, in 97 s.
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,7 @@ on a clean checkout of commit 73204da with the locked files beside it
   of `signoff/pending` whose reason starts with `tool:`.
 - `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
   and crossings included, but its mutants (24 of 30 caught, the same six
-  survivors as at releases 1.1 to 1.4, a `tool:` row), and its levels check
+  survivors as at releases 1.1 to 1.5, a `tool:` row), and its levels check
   stays open while the partition's run is.
 
 A1 stays open: on the reference model with random patterns, 60 of 400
@@ -170,7 +170,7 @@ through detailed routing, the routed-timing and router gate against
 `signoff/pending` on extracted wires, setup and hold at both corners in
 every mode, `signoff run --early` on each placed DEF, the floorplan and scan
 checks of both levels, and the equivalence proofs of both last netlists. It
-took 26 minutes on a clean checkout of commit 37dca1d.
+took 23 minutes on a clean checkout of commit 24c9463.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of the partition and of the top with the project's own
