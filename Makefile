@@ -6,3 +6,9 @@ include flow/handoff.mk
 
 .PHONY: all
 all: demod-place
+
+# The reference model's estimate survey on random noise-free bursts (runs, Estimate survey). Not part of CI; it takes
+# about a minute with eight jobs.
+.PHONY: estimate-survey
+estimate-survey:
+	OMP_NUM_THREADS=1 $(PYTHON) -m model.survey --jobs 8 --commit $$(git rev-parse --short HEAD) > runs/estimate_survey.rst
