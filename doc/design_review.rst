@@ -350,13 +350,17 @@ none, and the test or run that covers it. Run names are those of the testbench
      - C1 and C2 are interpolated at d* + mu_t from the sums at b - 1 to
        b + 2, and the parabola runs on the sum of both halves' metrics,
        mapped through the pulse's curve (specification, Acquisition). Open:
-       on random patterns the parabola's timing is still off by up to 0.07
-       sample, and each half's phase moves with the timing by a share that
-       depends on the pattern, so the frequency reads up to about 650 x
-       2^-20 off. On the reference model 60 of 400 noise-free 64-QAM bursts
-       of 300 symbols at timings across the window decode with wrong bits
-       (48 with release 1.4's search, which took symbols 0 to 2 into the
-       parabola).
+       on random patterns the timing is still off by up to 0.18 sample, and
+       each half's phase moves with the timing by a share that depends on
+       the pattern. In the estimate survey of commit fd9be7a (12,027
+       noise-free bursts on random patterns, carrier offsets up to 8,000 x
+       2^-20), 14% read their frequency outside its tolerance, by up to
+       1,110 x 2^-20, and their phase up to 1,599 x 2^-16 off, and 130 of
+       4,069 64-QAM bursts of 100 symbols decode with wrong bits. Of 400
+       64-QAM bursts of 300 symbols with offsets of 700 to 5000 x 2^-20, 60
+       decode with wrong bits (48 with release 1.4's search, which took
+       symbols 0 to 2 into the parabola). The interface states the
+       tolerances that hold on every pattern and these misses (Status).
        An estimator that removes this needs about 20,000 um2 or 60 cycles an
        acquisition more than the partition's rows and the full-load rate
        leave (partition release 1.5 record).

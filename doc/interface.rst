@@ -531,13 +531,28 @@ The turn is taken when the last word of the segment before has been read
 from the output memory, which the pins do not show, so the order of
 different channels' segments is free.
 
-The measured fields of a decoded burst are held to these tolerances by the
-testbench: timing within 1/4 sample, frequency within 4 x 2^-20 cycle per
-symbol plus 5%, amplitude within 6%, phase within 2^-16 x 1200 cycle. The
-estimates are taken at the burst's own symbol instants, wherever they fall
-between samples. The verification plan gives the carrier offsets and
-patterns on which they are held, and the estimators' limits (Readings and
-limits of the specification).
+The measured fields of a decoded burst are the design's estimates of the
+burst as sent, taken at its own symbol instants wherever they fall between
+samples. On every preamble pattern, at every timing in the search window and
+for carrier offsets up to 8,000 x 2^-20 cycle per symbol, the timing is within
+1/4 sample and the amplitude within 6%. Beyond that offset the amplitude reads
+low by the carrier's turn over the 16 symbols of C2, more than 6% low from
+about 9,000 x 2^-20.
+
+The frequency's tolerance, 4 x 2^-20 cycle per symbol plus 5%, and the
+phase's, 2^-16 x 1200 cycle, hold on most patterns but not on every one. The
+timing is off by up to 0.18 sample, and each half's phase turns with it by a
+share that the pattern sets. Over random patterns 14% of the bursts read their
+frequency outside its tolerance, by up to 1,110 x 2^-20 off, and the phase,
+which is taken from C1 and the frequency, up to 1,599 x 2^-16 off. Where the
+frequency is within its tolerance, the phase is within 670 x 2^-16. Without
+noise, 130 of 4,069 such 64-QAM bursts and 6 of 4,024 16-QAM bursts decoded
+with wrong bits, and no QPSK burst (design review A1, open).
+
+These figures are the reference model's, whose estimates the RTL follows
+within a few units, in the estimate survey of commit fd9be7a: 12,027
+noise-free bursts of 40 to 200 LSB with carrier offsets up to 8,000 x 2^-20
+(runs, Estimate survey). Noise adds its own spread to each field.
 
 Result latency
 ~~~~~~~~~~~~~~

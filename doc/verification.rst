@@ -1525,6 +1525,13 @@ receiver meets the tolerances:
   parabola's timing error turns the two halves' phases by different amounts
   (design review A1). The vectors keep to draws that the reference decodes
   without error (see Receiver).
+- ``make estimate-survey`` decodes 18,000 noise-free bursts on random
+  patterns of 32 to 64 symbols, of all three modulations and with carrier
+  offsets up to 12,000 x 2^-20, on the reference model, and tabulates each
+  field's largest error by band of carrier offset (runs, Estimate survey).
+  The interface's Status segment takes its figures from the run at commit
+  fd9be7a. It takes about a minute with eight jobs and CI does not run it;
+  ``tests/model/test_survey.py`` checks its tables on set rows in CI.
 - The half sums take in the symbols before the burst and after symbol 31.
   With a fractional offset or an echo, the previous burst's payload or the
   payload after a 32-symbol preamble moves the frequency estimate by up to

@@ -38,7 +38,13 @@ on a clean checkout of commit 73204da with the locked files beside it
 
 A1 stays open: on the reference model with random patterns, 60 of 400
 noise-free 64-QAM bursts of 300 symbols at timings across the window still
-decode with wrong bits. An estimator that mends it on the model needs about
+decode with wrong bits. In the estimate survey of commit fd9be7a (record
+`runs/estimate_survey.rst`, `make estimate-survey`), 14% of 12,027
+noise-free bursts on random patterns with carrier offsets up to 8,000 x
+2^-20 read their frequency outside its tolerance, by up to 1,110 x 2^-20,
+and 130 of 4,069 64-QAM bursts of 100 symbols decode with wrong bits. The
+interface's Status segment states these figures beside the tolerances that
+hold on every pattern. An estimator that mends it on the model needs about
 20,000 um2 or 60 cycles a burst more than the partition's rows and the
 full-load rate leave (record `runs/acquisition_after_loud.rst`).
 
@@ -72,6 +78,7 @@ column names another source.
 | coverage, lines and branches | 90% | partition 97.1% and 95.7%, chip 97.7% and 96.5% | sign-off coverage |
 | mutants caught | 85% of 30 | partition 83.3% (25; 1 more proved equal on its unit), chip 80% (24; 2 more proved equal on their units) | sign-off mutants; both open (`tool:` rows, verification plan and runs/chip_mutants.rst) |
 | acquisition of bursts between samples | every timing in the window | estimates at d* + mu_t; on the model 60 of 400 long 64-QAM bursts at random timings still fail (design review A1) | acquisition records, bench `edges` |
+| estimates of a decoded burst, every pattern and timing | timing 1/4 sample, frequency 4 x 2^-20 + 5%, amplitude 6%, phase 1200 x 2^-16 | up to 8,000 x 2^-20: timing within 47/256 sample, amplitude -5.2% to +2.6%; frequency outside in 14.2%, by up to 1,110 x 2^-20 off, phase up to 1,599 (670 where the frequency holds) (A1) | estimate survey at commit fd9be7a, reference model |
 | weak burst right after a loud one | found at its own offset | 15 of 15 in `brx_acq_after`; on the model 100 of 100 found after 400 to 470 LSB, 93 decoded (A4) | unit test, model |
 | die area | <= 7 mm2 | 6,993,189 um2 (3423 x 2043 um) | chip sign-off goals |
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
@@ -114,6 +121,10 @@ Closed:
 - CI's routed gate, which reads setup and hold at both corners in every mode
   and holds each listed gate row to its count and names (A3; routed gate
   record `runs/gate_modes.rst`)
+- the interface's statement of where the estimates' tolerances hold: timing
+  and amplitude on every pattern and timing up to 8,000 x 2^-20 of carrier
+  offset, and the frequency's and phase's misses beside them (estimate
+  survey at commit fd9be7a)
 - the hand-off (`make handoff`, every item passing) and the integration notes
 - releases 1.1 to 1.5 recorded from clean checkouts
 
@@ -121,7 +132,9 @@ Open (`signoff/pending`, each row with its figure and cause, and A1):
 - A1's remainder: 60 of 400 long 64-QAM bursts at timings across the window
   still decode with wrong bits on the reference model with random patterns,
   and the 4-unit part of the frequency tolerance is not met near zero
-  offset. The estimator that mends it on the model does not fit the
+  offset. In the estimate survey 14% of random bursts miss the frequency
+  tolerance, by up to 1,110 x 2^-20, and the phase can miss its tolerance
+  with it (up to 1,599 x 2^-16). The estimator that mends it on the model does not fit the
   partition's rows or the full-load rate (record
   `runs/acquisition_after_loud.rst`).
 - A4's remainder: a weak burst one sample late after a loud one is found,
