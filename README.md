@@ -183,7 +183,7 @@ through detailed routing, the routed-timing and router gate against
 `signoff/pending` on extracted wires, setup and hold at both corners in
 every mode, `signoff run --early` on each placed DEF, the floorplan and scan
 checks of both levels, and the equivalence proofs of both last netlists. It
-took 23 minutes on a clean checkout of commit 24c9463.
+took 25 minutes on a clean checkout of commit 13d46b9 with an empty HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of the partition and of the top with the project's own
