@@ -50,7 +50,7 @@ if [ "$#" -gt 0 ]; then
 else
   tests=()
   for dir in "$cases"/*/; do
-    tests+=("$(basename "$dir")")
+    [ -f "$dir/script.txt" ] && tests+=("$(basename "$dir")")
   done
 fi
 

@@ -74,6 +74,14 @@ else
     echo "$chip_netlist" >> "$list"
   fi
 fi
+
+# The result packer stands at the top beside the partition, so a partition testbench takes it as RTL on either source.
+if [ "$level" = demod ]; then
+  for file in "$rtl_dir/common/brx_clk_gate.sv" "$rtl_dir/chip/brx_pack.sv"; do
+    grep -qxF "$file" "$list" || echo "$file" >> "$list"
+  done
+  need "$rtl_dir/common/brx_clk_gate.sv" "$rtl_dir/chip/brx_pack.sv"
+fi
 [ "$level" = chip ] && echo tests/gate/gate_bondpad.sv >> "$list"
 [ "$check" = scan ] && echo tests/gate/gate_scan_driver.sv >> "$list"
 shifts=

@@ -117,10 +117,13 @@ else
 fi
 
 # CONTROL REGISTERS WITHOUT RESET
-# The packer's port register drives res_valid, and its clock is gated, so nothing but its reset makes it known. The
-# SPI shift register drives spi_miso, and its clock stands still while SPI is idle.
-if make_fault "$demod_netlist" "$scratch/demod_reset.v" --tie 'u_pack.res_valid_q$*' RESET_B 1; then
-  expect_fail reset-demod-netlist "res_valid unknown" env GATE_DEMOD_NETLIST="$scratch/demod_reset.v" \
+# The equalizing slot's valid and status flops drive pk_status_req through an AND. They load only as a burst moves
+# through the slots, so in an idle partition nothing but their reset makes them known. Both lose their reset, because
+# either one's reset alone holds the AND low. The SPI shift register drives spi_miso, and its clock stands still while
+# SPI is idle.
+if make_fault "$demod_netlist" "$scratch/demod_reset.v" --tie 'u_ctl.e_valid[*]$*' RESET_B 1 --every \
+   && make_fault "$scratch/demod_reset.v" "$scratch/demod_reset.v" --tie 'u_ctl.e_status[*]$*' RESET_B 1 --every; then
+  expect_fail reset-demod-netlist "pk_status_req unknown" env GATE_DEMOD_NETLIST="$scratch/demod_reset.v" \
     tools/run_gate.sh reset demod
 else
   missed=$((missed + 1))
@@ -137,14 +140,14 @@ fi
 
 rm -rf "$scratch/rtl"
 cp -r rtl "$scratch/rtl"
-if make_fault rtl/demod/brx_pack.sv "$scratch/rtl/demod/brx_pack.sv" \
-     --replace '      res_valid_q <= 1'"'"'b0;\n      res_last_q  <= 1'"'"'b0;' '      res_last_q  <= 1'"'"'b0;'; then
-  expect_fail reset-demod-rtl "res_valid unknown" env GATE_RTL_DIR="$scratch/rtl" tools/run_gate.sh reset demod rtl
+if make_fault rtl/demod/brx_ctl.sv "$scratch/rtl/demod/brx_ctl.sv" \
+     --replace '      a_valid   <= '"'"'0;\n      e_valid   <= '"'"'0;\n      e_status  <= '"'"'0;' '      a_valid   <= '"'"'0;'; then
+  expect_fail reset-demod-rtl "pk_status_req unknown" env GATE_RTL_DIR="$scratch/rtl" tools/run_gate.sh reset demod rtl
 else
   missed=$((missed + 1))
   echo "MISSED reset-demod-rtl: no scratch RTL"
 fi
-cp rtl/demod/brx_pack.sv "$scratch/rtl/demod/brx_pack.sv"
+cp rtl/demod/brx_ctl.sv "$scratch/rtl/demod/brx_ctl.sv"
 
 if make_fault rtl/chip/brx_spi.sv "$scratch/rtl/chip/brx_spi.sv" \
      --replace '      bit_count <= '"'"'0;\n      shift     <= '"'"'0;' '      bit_count <= '"'"'0;'; then

@@ -101,7 +101,7 @@ eq-chip: chip-route
 # unit instead. Sign-off names the packer's bit without its channel, so both channels are proved.
 EQ_MUTANTS = build/eq/mutants
 MUT_RUN = MUT_LIB=$(EQ_STD_LIB) MUT_THREADS=$(EQ_THREADS) tools/eq/prove_mutant.sh
-MUT_PACK = MUT_TOP=brx_pack MUT_RTL="rtl/common/brx_clk_gate.sv rtl/demod/brx_pack.sv" MUT_FILE=rtl/demod/brx_pack.sv \
+MUT_PACK = MUT_TOP=brx_pack MUT_RTL="rtl/common/brx_clk_gate.sv rtl/chip/brx_pack.sv" MUT_FILE=rtl/chip/brx_pack.sv \
     MUT_CLOCKS=clk MUT_RESET="rst_n: 0" MUT_OLD="full[c]         = fill[c] >= 6'd32;"
 MUT_BIST = MUT_TOP=brx_demod_bist MUT_RTL="rtl/common/brx_mbist.sv rtl/demod/brx_demod_bist.sv" \
     MUT_FILE=rtl/demod/brx_demod_bist.sv MUT_CLOCKS=clk MUT_RESET="rst_n: 0"
