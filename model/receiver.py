@@ -74,51 +74,85 @@ def corrected_fraction(quotient):
     return FRACTION_POINTS[index] + (FRACTION_POINTS[index + 1] - FRACTION_POINTS[index]) * step // 8
 
 
-# Weights of the sums at b - 1 to b + 2, in 1/64, for mu in steps of 1/16 sample: the cubic
-# interpolation over the raised cosine's peak as that interpolation gives it, so that the amplitude
-# reads true at every fraction.
+# Weights of the sums at b - 1 to b + 2, in 1/256, for mu in steps of 1/16 sample. A raised-cosine
+# burst whose symbol lies at b + mu gives, with these weights, its own symbol at 1 and the symbols
+# one symbol either side at exactly 0, and the weights' one remaining freedom takes the symbols two
+# and three symbols either side as near 0 as it can (least squares). The derivative weights are
+# those weights' slope against mu, per sample, in 1/256.
 FRACTION_STEPS = 16
+NULLED_NEIGHBOURS = 3
+WEIGHT_ONE = 256
 
 
-def lagrange_weights(mu):
-    return (-mu * (mu - 1) * (mu - 2) / 6, (mu + 1) * (mu - 1) * (mu - 2) / 2,
-            -(mu + 1) * mu * (mu - 2) / 2, (mu + 1) * mu * (mu - 1) / 6)
-
-
-def interpolation_table():
+def nulling_weights(mu):
     from .transmitter import raised_cosine
-    table = []
+    taps = np.arange(4) - 1 - mu
+    rows = np.array([raised_cosine((taps - 2 * m) / 2) for m in range(-NULLED_NEIGHBOURS, NULLED_NEIGHBOURS + 1)])
+    centre = NULLED_NEIGHBOURS
+    exact = rows[[centre, centre - 1, centre + 1]]
+    outer = np.delete(rows, [centre, centre - 1, centre + 1], axis=0)
+    base = np.linalg.lstsq(exact, np.array([1.0, 0.0, 0.0]), rcond=None)[0]
+    free = np.linalg.svd(exact)[2][-1]
+    return base - np.dot(outer @ base, outer @ free) / np.dot(outer @ free, outer @ free) * free
+
+
+def interpolation_tables():
+    """The weights and their derivative in 1/256, at mu = 0 to 16 sixteenths of a sample. At a whole
+    sample the exact conditions leave the weights at one sum alone but not their slope, which is taken
+    on both sides there; the row at 16/16 is that of mu = 0 mirrored."""
+    step = 1e-4
+    weights, slopes = [], []
     for index in range(FRACTION_STEPS):
         mu = index / FRACTION_STEPS
-        weights = lagrange_weights(mu)
-        peak = sum(weight * raised_cosine((k - 1 - mu) / 2) for k, weight in enumerate(weights))
-        table.append(tuple(int(round(64 * weight / peak)) for weight in weights))
-    return table
+        weights.append(tuple(int(round(WEIGHT_ONE * value)) for value in nulling_weights(mu)))
+        low, high = (mu - step, mu + step) if index else (-4 * step, 4 * step)
+        slope = (nulling_weights(high) - nulling_weights(low)) / (high - low)
+        slopes.append(tuple(int(round(WEIGHT_ONE * value)) for value in slope))
+    weights.append(tuple(reversed(weights[0])))
+    slopes.append(tuple(-value for value in reversed(slopes[0])))
+    return tuple(weights), tuple(slopes)
 
 
-INTERPOLATION_WEIGHTS = interpolation_table()
+INTERPOLATION_WEIGHTS, DERIVATIVE_WEIGHTS = interpolation_tables()
+
+# The first half's sums leave out symbols 0 to 2, the second half's are symbols 16 to 31.
+FIRST_HALF = slice(3, 16)
+SECOND_HALF = slice(16, 32)
+FIRST_CENTRE = 9.0
+SECOND_CENTRE = 23.5
+CORRECTION_LIMIT = 127  # 1/256 sample
+CORRECTION_DEAD_ZONE = 2  # 1/256 sample, around a whole sample
+
+
+def discriminator_coefficients(pattern, symbols):
+    """t_n of the second half: the real part of conj(p_n) (p_n+1 - p_n-1) / 2, with the pattern taken
+    as zero outside the half, so that the t_n sum to zero."""
+    inside = np.zeros(len(pattern) + 2, dtype=complex)
+    inside[symbols.start + 1:symbols.stop + 1] = pattern[symbols]
+    shifted = inside[2:] - inside[:-2]
+    return np.real(np.conj(pattern) * shifted) / 2
 
 
 def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
     pattern = pattern_symbols[:CORRELATED_SYMBOLS]
 
-    def correlate(offset, symbols):
-        positions = first_sample + offset + 2 * np.arange(symbols.start, symbols.stop)
-        return np.sum(np.conj(pattern[symbols]) * stream[positions])
+    def correlate(offset, symbols, coefficients=None):
+        indices = np.arange(symbols.start, symbols.stop)
+        positions = first_sample + offset + 2 * indices
+        weights = np.conj(pattern[symbols]) if coefficients is None else coefficients[symbols] * np.conj(pattern[symbols])
+        return np.sum(weights * stream[positions])
 
-    # The peak is searched with the metric of symbols 3 to 15. The parabola then adds the second
-    # half's metric, symbols 16 to 31, at d* and its neighbours, which a carrier offset tilts far
-    # less than |C|^2 where the pattern's neighbours enter unevenly. Symbols 0 to 2 stay out of
-    # both: a previous burst that ends right before the preamble reaches them at the early offsets,
-    # and a loud one would outweigh a weak burst's own sum there.
+    # The peak is searched with the metric of symbols 3 to 15, and the parabola is taken through the
+    # same metric at d* and its neighbours. Symbols 0 to 2 stay out: a previous burst that ends right
+    # before the preamble reaches them at the early offsets, and a loud one would outweigh a weak
+    # burst's own sum there.
     def metric(offset, symbols):
         value = correlate(offset, symbols)
         return min(np.floor(value.real ** 2 / 2**9) + np.floor(value.imag ** 2 / 2**9), 2**20 - 1)
 
-    search = [metric(d, slice(3, 16)) for d in WINDOW]
+    search = [metric(d, FIRST_HALF) for d in WINDOW]
     best = WINDOW[int(np.argmax(search))]
-    left, middle, right = (min(metric(d, slice(3, 16)) + metric(d, slice(16, 32)), 2**20 - 1)
-                           for d in (best - 1, best, best + 1))
+    left, middle, right = (metric(d, FIRST_HALF) for d in (best - 1, best, best + 1))
     if left > middle or right > middle:
         fraction = 128 if right > left else -128
     else:
@@ -131,24 +165,58 @@ def acquire(stream, first_sample, pattern_symbols, threshold=DEFAULT_THRESHOLD):
             fraction = int(np.sign(right - left)) * corrected_fraction(min(quotient, 128))
     position = best + fraction / 256
 
-    # C1 and C2 at d* + mu_t, mu rounded to 1/16. The cubic interpolation is linear, so each is the
-    # interpolation of the sums at the whole offsets b - 1 to b + 2. The phase is C1's at its centre,
-    # symbol 7.5, taken back to symbol 0, and the amplitude takes 2 |C2| for |C|.
+    # The sums at b - 1 to b + 2 around d* + mu_t, mu rounded to 1/16. The interpolation is linear, so
+    # each interpolated sum and its slope are the weighted sums at the whole offsets.
     step = int(np.floor((256 * position + 8) / 16))
     base, index = divmod(step, FRACTION_STEPS)
-    weights = [weight / 64 for weight in INTERPOLATION_WEIGHTS[index]]
+    weights = np.array(INTERPOLATION_WEIGHTS[index]) / WEIGHT_ONE
+    slopes = np.array(DERIVATIVE_WEIGHTS[index]) / WEIGHT_ONE
+    offsets = range(base - 1, base + 3)
 
-    def interpolated(symbols):
-        return sum(w * correlate(base + k, symbols) for k, w in zip(range(-1, 3), weights))
+    def sums(symbols, coefficients=None):
+        return np.array([correlate(offset, symbols, coefficients) for offset in offsets])
 
-    first_half = interpolated(slice(0, 16))
-    second_half = interpolated(slice(16, 32))
+    # Timing discriminator: the second half's sums weighted by t_n are zero at the burst's own
+    # timing whatever the symbols around the preamble are, since there each sample is the symbol
+    # itself and the t_n sum to zero. One Newton step on its part in phase with C2 corrects the
+    # timing, and C1 and C2 are taken at the corrected timing along their slopes.
+    t = discriminator_coefficients(pattern, SECOND_HALF)
+    discriminator = sums(SECOND_HALF, t)
+    second = sums(SECOND_HALF)
+    first = sums(FIRST_HALF)
+    reference = np.dot(weights, second)
+    error = np.real(np.conj(reference) * np.dot(weights, discriminator))
+    slope = np.real(np.conj(reference) * np.dot(slopes, discriminator))
+    correction = 0
+    if slope > 0:
+        size = min((int(np.floor(512 * abs(error) / slope)) + 1) // 2, CORRECTION_LIMIT)
+        correction = -size if error > 0 else size
+
+    # A corrected timing within 2/256 of a whole sample is taken as that sample, so that a burst on
+    # the sample grid keeps its own samples exactly despite the samples' rounding.
+    target = 16 * index + correction
+    for whole in (0, 256):
+        if abs(target - whole) <= CORRECTION_DEAD_ZONE and abs(whole - 16 * index) <= CORRECTION_LIMIT:
+            correction = whole - 16 * index
+    target = 16 * index + correction
+
+    # C1 and C2 at the corrected timing, from the nearest sixteenth's weights along their slopes.
+    # A sixteenth of 16 is the sum at b + 1 alone.
+    near = min(max((target + 8) // 16, 0), FRACTION_STEPS)
+    shift = (target - 16 * near) / 256
+    near_weights = np.array(INTERPOLATION_WEIGHTS[near]) / WEIGHT_ONE
+    near_slopes = np.array(DERIVATIVE_WEIGHTS[near]) / WEIGHT_ONE
+    first_half = np.dot(near_weights, first) + shift * np.dot(near_slopes, first)
+    second_half = np.dot(near_weights, second) + shift * np.dot(near_slopes, second)
+
     turn = angle_cycles(second_half) - angle_cycles(first_half)
     turn = (turn + 0.5) % 1.0 - 0.5
-    frequency = turn / 16
-    phase = angle_cycles(first_half) - 7.5 * frequency
+    frequency = turn / (SECOND_CENTRE - FIRST_CENTRE)
+    phase = angle_cycles(first_half) - FIRST_CENTRE * frequency
     amplitude = 2 * abs(second_half) / (32 * np.sqrt(2))
-    return Acquisition(amplitude * 16 >= threshold, best, fraction / 256, frequency, phase, amplitude)
+    timing = 16 * step + correction
+    best_out, fraction_out = divmod(timing, 256)
+    return Acquisition(amplitude * 16 >= threshold, best_out, fraction_out / 256, frequency, phase, amplitude)
 
 
 # INTERPOLATION AND DEROTATION

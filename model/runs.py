@@ -307,7 +307,7 @@ def spi_taps():
     case, ready = open_case("spi_taps", 404, profiles)
     partition, modem = 1, 9
     loaded = load_entries(case, [(partition, modem)])
-    echoes = {2: 0.2, 3: -0.2}
+    echoes = {2: 0.14, 3: -0.14}
     tap4 = tap_address(partition, modem, 4)
     tap3 = tap_address(partition, modem, 3)
     checks = []

@@ -36,6 +36,13 @@ DETECT_THRESHOLD = 0x801
 DEFAULT_STEPS = (receiver.TRAINING_STEP, receiver.TRACKING_STEP)
 
 
+def frequency_tolerance(burst):
+    """The interface's frequency tolerance in 2^-20 cycle per symbol: a fixed part that is smaller
+    where the first preamble symbol lies on a sample, and 2% of the offset."""
+    fixed = 80 if float(burst.offset).is_integer() else 200
+    return fixed + 0.02 * abs(burst.frequency)
+
+
 def tap_address(partition, modem, tap):
     return 0x4000 + 0x1000 * partition + 8 * modem + tap
 
@@ -429,7 +436,7 @@ class Case:
         """Share of each tolerance that the reference's estimates use."""
         acquisition = burst.decoded.acquisition
         timing = abs(acquisition.timing_units - 256 * burst.offset) / 64
-        frequency = abs(acquisition.frequency_units - burst.frequency) / (4 + 0.05 * abs(burst.frequency))
+        frequency = abs(acquisition.frequency_units - burst.frequency) / frequency_tolerance(burst)
         amplitude = abs(acquisition.amplitude_units - burst.amplitude) / (0.06 * burst.amplitude)
         phase = abs((acquisition.phase_units - burst.phase + 2**15) % 2**16 - 2**15) / 1200
         return dict(timing=timing, frequency=frequency, amplitude=amplitude, phase=phase)

@@ -142,6 +142,7 @@ module brx_acq (
   logic               sum_taken;
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
+  logic signed [7:0]  correction;
   logic               est_done;
   logic               est_found;
   logic [15:0]        amplitude;
@@ -189,6 +190,7 @@ module brx_acq (
     .sum_taken      (sum_taken),
     .sum_i          (sum_i),
     .sum_q          (sum_q),
+    .correction     (correction),
     .timing         (timing),
     .est_done       (est_done),
     .est_found      (est_found)
@@ -208,6 +210,7 @@ module brx_acq (
     .sum_taken        (sum_taken),
     .sum_i            (sum_i),
     .sum_q            (sum_q),
+    .correction       (correction),
     .detect_threshold (detect_threshold),
     .done             (est_done),
     .found            (est_found),

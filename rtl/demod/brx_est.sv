@@ -12,15 +12,16 @@ module brx_est (
   output logic               timing_ready,
   input  logic               sum_valid,
   output logic               sum_taken,
-  input  logic signed [16:0] sum_i,             // C1 and then C2 at d* + mu_t
+  input  logic signed [16:0] sum_i,             // C2 and then C1 at the corrected timing
   input  logic signed [16:0] sum_q,
+  input  logic signed [7:0]  correction,        // the correlator's timing correction, 1/256 sample
   input  logic [15:0]        detect_threshold,
 
   output logic               done,
   output logic               found,
   output logic [15:0]        amplitude,         // 1/16 input LSB
 
-  output logic [11:0]        timing,            // d* + mu_t, 1/256 sample, of the last acquisition
+  output logic [11:0]        timing,            // d* + mu_t, then the corrected timing, 1/256 sample
   output logic [11:0]        gain_mant0,
   output logic [11:0]        gain_mant1,
   output logic [3:0]         gain_shift0,
@@ -48,8 +49,8 @@ module brx_est (
     CORDIC_INIT,
     CORDIC_STEP,
     CORDIC_END,
-    TURN_BACK,
-    HALF_BACK,
+    FREQUENCY,
+    PHASE_HALF,
     PHASE,
     NORMALIZE,
     SCALE,
@@ -59,13 +60,15 @@ module brx_est (
 
   state_t state;
 
-  // Working registers: the best metric in the search, then the half metrics; x, y and z of the
+  // Working registers: the best metric in the search and its neighbours; x, y and z of the
   // CORDIC; the divisor in work1 and the remainder in work2 of both divisions, the parabola's
-  // quotient, angle(C1) and then the frequency in work3, and last the amplitude.
+  // quotient, angle(C2) and then the angle difference in work3, 16 f in work1, and last the
+  // amplitude. C2's CORDIC x waits in its own register through C1's run.
   logic [19:0] work0;
   logic [21:0] work1;
   logic [19:0] work2;
   logic [19:0] work3;
+  logic [19:0] magnitude;
 
   logic [4:0]  count;
   logic        run;
@@ -149,6 +152,17 @@ module brx_est (
   logic [21:0] y_operand;
   logic        y_subtract;
   logic [21:0] y_sum;
+  logic [3:0]  frequency_shift;
+
+  // 16 f = delta (1 + 2^-4 + 2^-5 + 2^-7 + 2^-9), f = delta / 14.5 to within 0.01%.
+  always_comb begin
+    case (count[1:0])
+      2'd0:    frequency_shift = 4'd4;
+      2'd1:    frequency_shift = 4'd5;
+      2'd2:    frequency_shift = 4'd7;
+      default: frequency_shift = 4'd9;
+    endcase
+  end
 
   always_comb begin
     if (state == SPREAD_LEFT) begin
@@ -167,6 +181,9 @@ module brx_est (
     if (state == CORDIC_STEP) begin
       y_operand  = {2'b00, work0};
       y_subtract = rotate_down;
+    end else if (state == FREQUENCY) begin
+      y_operand  = 22'(signed'(work3)) >>> frequency_shift;
+      y_subtract = 1'b0;
     end else begin
       y_operand  = {2'b00, work2};
       y_subtract = 1'b0;
@@ -207,10 +224,10 @@ module brx_est (
       z_operand  = {1'b0, angle_step};
       z_subtract = ~rotate_down;
     end else if (state == PHASE) begin
-      z_operand  = 21'(signed'(work3) >>> 5);
-      z_subtract = 1'b0;
-    end else if (state == HALF_BACK) begin
-      z_operand  = 21'(signed'(work3) >>> 1);
+      z_operand  = 21'(signed'(work1) >>> 4);
+      z_subtract = 1'b1;
+    end else if (state == PHASE_HALF) begin
+      z_operand  = 21'(signed'(work1) >>> 1);
       z_subtract = 1'b1;
     end else begin
       z_operand  = 21'(signed'(work3));
@@ -271,23 +288,7 @@ module brx_est (
   assign fraction_step = 8'((11'(fraction_high - fraction_low) * 11'(work3[2:0])) >> 3);
   assign fraction      = (work3[7:0] <= 8'd6) ? 8'd0 : fraction_low + fraction_step;
 
-  // HALF METRICS
-  // The second half's metric adds to the first's, saturating like the metric itself.
-  logic [19:0] half_base;
-  logic [20:0] half_total;
-  logic [19:0] half_sum;
-
-  always_comb begin
-    case (count[1:0])
-      2'd0:    half_base = work1[19:0];
-      2'd1:    half_base = work0;
-      default: half_base = work2;
-    endcase
-  end
-
-  assign edge_peak  = (best_offset == 3'd0) | (best_offset == 3'd7);
-  assign half_total = {1'b0, (edge_peak & ~count[2]) ? 20'd0 : half_base} + {1'b0, metric};
-  assign half_sum   = half_total[20] ? 20'hfffff : half_total[19:0];
+  assign edge_peak = (best_offset == 3'd0) | (best_offset == 3'd7);
 
   // SPREADS
   // A peak metric of 2^18 or more takes both spreads down by four, so that the parabola's divisor
@@ -297,6 +298,11 @@ module brx_est (
 
   assign spread_scaled = work0[19] | work0[18];
   assign spread        = spread_scaled ? (x_sum >> 2) : x_sum;
+
+  // The first timing rounded to 1/16 sample, as the correlator takes it for its sums.
+  logic [7:0] rounded_timing;
+
+  assign rounded_timing = 8'((timing + 12'd8) >> 4);
 
   // GAIN AND AMPLITUDE
   // x = 8 G |C| is shifted up until its top bit is set; the gain shift is 12 less that shift,
@@ -315,6 +321,7 @@ module brx_est (
       work1              <= '0;
       work2              <= '0;
       work3              <= '0;
+      magnitude          <= '0;
       count              <= '0;
       run                <= '0;
       best_offset        <= '0;
@@ -352,20 +359,21 @@ module brx_est (
           end
         end
 
-        // The search's metrics are those of symbols 0 to 15. The second half's at d* - 1 to
-        // d* + 1 add to them, in work1, work0 and work2; the pass's fourth, at d* + 2, is not
-        // kept. A peak at the window's edge first takes the first half's again, since one
-        // neighbour is outside the search.
+        // The search's metrics are those of symbols 3 to 15, and the parabola runs through d* and
+        // its neighbours. A peak at the window's edge takes them from the edge pass at d* - 1 to
+        // d* + 2 into work1, work0 and work2; the pass's fourth, at d* + 2, is not kept.
         REFINE: begin
-          if (metric_valid) begin
+          if (!edge_peak) begin
+            state <= SPREAD_LEFT;
+          end else if (metric_valid) begin
             case (count[1:0])
-              2'd0:    work1 <= {2'b00, half_sum};
-              2'd1:    work0 <= half_sum;
-              2'd2:    work2 <= half_sum;
+              2'd0:    work1 <= {2'b00, metric};
+              2'd1:    work0 <= metric;
+              2'd2:    work2 <= metric;
               default: ;
             endcase
             count <= count + 5'd1;
-            if (count == (edge_peak ? 5'd15 : 5'd11)) begin
+            if (count == 5'd11) begin
               state <= SPREAD_LEFT;
             end
           end
@@ -414,16 +422,20 @@ module brx_est (
           state        <= CORDIC_INIT;
         end
 
-        // Vectoring: 18 micro-rotations take y to zero, z gathers the angle. C1 is turned while
-        // the correlator sums C2. The angles start at 12 and 20, so that the frequency keeps a
-        // rounding of 8 and the phase about 8.
+        // Vectoring: 18 micro-rotations take y to zero, z gathers the angle. C2 is turned while
+        // the correlator sums C1, whose sums take the corrected timing; the estimator's timing
+        // takes the correction when C1 arrives. The angles start at 19 and 12, so that the
+        // frequency and the phase keep a rounding of about 8.
         CORDIC_INIT: begin
           if (sum_valid) begin
             work0 <= 20'(unsigned'(turned_i)) << 3;
             work1 <= 22'(turned_q) << 3;
-            work2 <= {flip, 14'd0, run ? 5'd20 : 5'd12};
+            work2 <= {flip, 14'd0, run ? 5'd12 : 5'd19};
             count <= '0;
             state <= CORDIC_STEP;
+            if (run) begin
+              timing <= {rounded_timing, 4'd0} + 12'(signed'(correction));
+            end
           end
         end
         CORDIC_STEP: begin
@@ -436,33 +448,39 @@ module brx_est (
           end
         end
 
-        // The frequency is delta / 16 with delta = angle(C2) - angle(C1), and the phase at symbol 0
-        // is angle(C1) - 7.5 f = angle(C2) - delta - delta / 2 + delta / 32. The amplitude takes
-        // 2 |C2| for |C|.
+        // delta = angle(C2) - angle(C1); 16 f = delta x 16 / 14.5 in work1 over four steps, and
+        // the phase at symbol 0 is angle(C1) - 9 f = angle(C1) - 16 f / 2 - 16 f / 16. The
+        // amplitude takes 2 |C2| for |C|.
         CORDIC_END: begin
           run <= 1'b1;
           case (run)
             1'b0: begin
-              work3 <= work2;
-              state <= CORDIC_INIT;
+              work3     <= work2;
+              magnitude <= work0;
+              state     <= CORDIC_INIT;
             end
             default: begin
-              work0 <= {work0[18:0], 1'b0};
-              work1 <= {1'b0, work0, 1'b0};
-              work3 <= z_sum[19:0];
-              state <= TURN_BACK;
+              work3 <= 20'(work3 - work2);
+              work1 <= 22'(signed'(20'(work3 - work2)));
+              count <= '0;
+              state <= FREQUENCY;
             end
           endcase
         end
-        TURN_BACK: begin
-          work2 <= z_sum[19:0];
-          state <= HALF_BACK;
+        FREQUENCY: begin
+          work1 <= y_sum;
+          count <= count + 5'd1;
+          if (count == 5'd3) begin
+            state <= PHASE_HALF;
+          end
         end
-        HALF_BACK: begin
+        PHASE_HALF: begin
           work2 <= z_sum[19:0];
           state <= PHASE;
         end
         PHASE: begin
+          work0 <= {magnitude[18:0], 1'b0};
+          work1 <= {1'b0, magnitude, 1'b0};
           count <= '0;
           state <= NORMALIZE;
         end
@@ -521,10 +539,15 @@ module brx_est (
 
   // RESULTS
   // Each channel's results load on gated clocks, so that they hold without a multiplexer. The
-  // frequency and the phase load together, from work3 and the phase step's sum.
-  logic [1:0] angles_load;
-  logic [1:0] shift_load;
-  logic [1:0] mant_load;
+  // frequency and the phase load together, from 16 f in work1, saturated, and the phase step's
+  // sum.
+  logic [1:0]  angles_load;
+  logic [1:0]  shift_load;
+  logic [1:0]  mant_load;
+  logic [15:0] frequency_limited;
+
+  assign frequency_limited = (signed'(work1[21:4]) > 18'sd32767) ? 16'h7fff
+                             : ((signed'(work1[21:4]) < -18'sd32768) ? 16'h8000 : work1[19:4]);
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -570,7 +593,7 @@ module brx_est (
         freq_q  <= '0;
         phase_q <= '0;
       end else begin
-        freq_q  <= work3[19:4];
+        freq_q  <= frequency_limited;
         phase_q <= z_sum[19:4];
       end
     end

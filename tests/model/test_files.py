@@ -7,7 +7,7 @@ from model import bus, coding, receiver
 from model.transmitter import Burst, Profile
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
-RUNS = sorted(folder.name for folder in CASES.iterdir() if folder.is_dir())
+RUNS = sorted(folder.name for folder in CASES.iterdir() if (folder / "script.txt").is_file())
 
 
 def read_case(name, root=CASES):

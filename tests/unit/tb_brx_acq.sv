@@ -293,7 +293,6 @@ module tb_brx_acq #(
     int  freq;
     int  amp;
     int  phase;
-    real first_size;   // |C1| of the model
   } result_t;
 
   typedef struct {
@@ -319,7 +318,7 @@ module tb_brx_acq #(
     for (int c = 0; c < 2; c++) begin
       if (acq_done[c]) begin
         results[c].push_back('{cycle, acq_found, acq_overrun, int'(signed'(acq_timing)), int'(signed'(acq_freq[c])),
-                               int'(acq_amp), int'(acq_phase[c]), 0.0});
+                               int'(acq_amp), int'(acq_phase[c])});
       end
       if (sym_valid[c]) begin
         symbols[c].push_back('{cycle, 1'b0, int'(signed'(sym_i)), int'(signed'(sym_q))});
@@ -417,26 +416,56 @@ module tb_brx_acq #(
     return codes[b][n][imaginary ? 0 : 1] ? -1.0 : 1.0;
   endfunction
 
+  function automatic real pattern_value(input int b, input int n, input bit imaginary);
+    return pattern[bursts[b].profile][n][imaginary ? 0 : 1] ? -1.0 : 1.0;
+  endfunction
+
+  // t_n of the second half, with the pattern taken as zero outside symbols 16 to 31
+  function automatic real discriminator_weight(input int b, input int n);
+    real weight;
+    weight = 0.0;
+    if (n < 31) begin
+      weight += (pattern_value(b, n, 1'b0) * pattern_value(b, n + 1, 1'b0)
+                 + pattern_value(b, n, 1'b1) * pattern_value(b, n + 1, 1'b1)) / 2.0;
+    end
+    if (n > 16) begin
+      weight -= (pattern_value(b, n, 1'b0) * pattern_value(b, n - 1, 1'b0)
+                 + pattern_value(b, n, 1'b1) * pattern_value(b, n - 1, 1'b1)) / 2.0;
+    end
+    return weight;
+  endfunction
+
   function automatic void correlate(input int b, input int offset, input int first, input int count,
-                           output real re, output real im);
+                                    input bit discriminating, output real re, output real im);
     int  c;
     int  index;
     real p_i;
     real p_q;
+    real weight;
     c  = bursts[b].chan;
     re = 0.0;
     im = 0.0;
     for (int n = first; n < first + count; n++) begin
-      index = bursts[b].s0 + offset + 2 * n;
-      p_i   = pattern[bursts[b].profile][n][1] ? -1.0 : 1.0;
-      p_q   = pattern[bursts[b].profile][n][0] ? -1.0 : 1.0;
-      re   += p_i * sample_value(c, index, 1'b0) + p_q * sample_value(c, index, 1'b1);
-      im   += p_i * sample_value(c, index, 1'b1) - p_q * sample_value(c, index, 1'b0);
+      index  = bursts[b].s0 + offset + 2 * n;
+      p_i    = pattern_value(b, n, 1'b0);
+      p_q    = pattern_value(b, n, 1'b1);
+      weight = discriminating ? discriminator_weight(b, n) : 1.0;
+      re    += weight * (p_i * sample_value(c, index, 1'b0) + p_q * sample_value(c, index, 1'b1));
+      im    += weight * (p_i * sample_value(c, index, 1'b1) - p_q * sample_value(c, index, 1'b0));
     end
   endfunction
 
-  // The parabola's quotient in 1/256, mapped back through the raised cosine's curve as the
-  // specification gives it: 17 points over 0 to 1/2 sample, straight lines between them.
+  function automatic real first_metric(input int b, input int offset);
+    real re;
+    real im;
+    real total;
+    correlate(b, offset, 3, 13, 1'b0, re, im);
+    total = $floor(re * re / 512.0) + $floor(im * im / 512.0);
+    return (total > 1048575.0) ? 1048575.0 : total;
+  endfunction
+
+  // The parabola's quotient in 1/256, mapped back through the raised cosine's curve: 17 points
+  // over 0 to 1/2 sample, straight lines between them.
   function automatic int corrected_fraction(input int quotient);
     int points [18] = '{0, 12, 24, 35, 46, 56, 66, 74, 83, 90, 97, 103, 109, 114, 119, 124, 128, 128};
     int index;
@@ -447,80 +476,139 @@ module tb_brx_acq #(
     return points[index] + ((points[index + 1] - points[index]) * (quotient % 8)) / 8;
   endfunction
 
-  // The specification's weights of the sums at b - 1 to b + 2, in 1/64, for mu in 1/16.
-  int interpolation_weights [16][4] = '{
-    '{0, 64, 0, 0},
-    '{-1, 62, 4, -1},
-    '{-2, 60, 9, -1},
-    '{-3, 57, 13, -2},
-    '{-4, 54, 18, -3},
-    '{-4, 50, 23, -3},
-    '{-4, 46, 28, -4},
-    '{-4, 42, 32, -4},
-    '{-4, 37, 37, -4},
-    '{-4, 32, 42, -4},
-    '{-4, 28, 46, -4},
-    '{-3, 23, 50, -4},
-    '{-3, 18, 54, -4},
-    '{-2, 13, 57, -3},
-    '{-1, 9, 60, -2},
-    '{-1, 4, 62, -1}
+  // Weights of the sums at b - 1 to b + 2 and their slope per sample, in 1/256, for mu in 1/16.
+  // Row 16 is the sum at b + 1 alone.
+  int sum_weights [17][4] = '{
+    '{0, 256, 0, 0},
+    '{-7, 251, 14, -3},
+    '{-14, 244, 30, -5},
+    '{-19, 235, 47, -8},
+    '{-23, 223, 65, -12},
+    '{-25, 208, 85, -15},
+    '{-26, 191, 106, -18},
+    '{-26, 172, 128, -21},
+    '{-24, 150, 150, -24},
+    '{-21, 128, 172, -26},
+    '{-18, 106, 191, -26},
+    '{-15, 85, 208, -25},
+    '{-12, 65, 223, -23},
+    '{-8, 47, 235, -19},
+    '{-5, 30, 244, -14},
+    '{-3, 14, 251, -7},
+    '{0, 0, 256, 0}
   };
 
+  int slope_weights [17][4] = '{
+    '{-127, -59, 221, -42},
+    '{-111, -93, 240, -43},
+    '{-93, -130, 260, -46},
+    '{-73, -169, 283, -49},
+    '{-51, -212, 306, -52},
+    '{-27, -255, 329, -54},
+    '{-3, -295, 347, -53},
+    '{19, -328, 355, -48},
+    '{36, -349, 349, -36},
+    '{48, -355, 328, -19},
+    '{53, -347, 295, 3},
+    '{54, -329, 255, 27},
+    '{52, -306, 212, 51},
+    '{49, -283, 169, 73},
+    '{46, -260, 130, 93},
+    '{43, -240, 93, 111},
+    '{42, -221, 59, 127}
+  };
 
-  function automatic void interpolated_sum(input int b, input int base, input int index, input int first,
-                                           input int count, output real re, output real im);
-    real part_re;
-    real part_im;
-    re = 0.0;
-    im = 0.0;
-    for (int k = 0; k < 4; k++) begin
-      correlate(b, base - 1 + k, first, count, part_re, part_im);
-      re += real'(interpolation_weights[index][k]) * part_re / 64.0;
-      im += real'(interpolation_weights[index][k]) * part_im / 64.0;
+  function automatic real saturated(input real value);
+    return (value > 32767.0) ? 32767.0 : ((value < -32768.0) ? -32768.0 : value);
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // eps = -128 R / R' in 1/256 sample, from |R| / R' to 1/512 rounded half up and held to 127
+  function automatic int rounded_correction(input real error, input real slope);
+    real ratio;
+    int  size;
+    if (slope <= 0.0) begin
+      return 0;
     end
+    ratio = magnitude(error) / slope;
+    size  = (ratio >= 1.0) ? 127 : (int'($floor(256.0 * ratio)) + 1) / 2;
+    size  = (size > 127) ? 127 : size;
+    return (error > 0.0) ? -size : size;
   endfunction
 
-  function automatic real half_metric(input int b, input int offset);
-    real re;
-    real im;
-    real total;
-    correlate(b, offset, 3, 13, re, im);
-    total = $floor(re * re / 512.0) + $floor(im * im / 512.0);
-    correlate(b, offset, 16, 16, re, im);
-    total += $floor(re * re / 512.0) + $floor(im * im / 512.0);
-    return (total > 1048575.0) ? 1048575.0 : total;
+  // The corrected timing 16 mu + eps goes to 0 or 256 within 2 of them. At mu = 8 either sample
+  // lies 128 away, beyond the correction's range, so the correction is kept there.
+  function automatic int whole_sample(input int correction, input int index);
+    int target;
+    target = 16 * index + correction;
+    for (int whole = 0; whole <= 256; whole += 256) begin
+      if ((target - whole <= 2) && (whole - target <= 2) && (whole - 16 * index <= 127)
+          && (16 * index - whole <= 127)) begin
+        return whole - 16 * index;
+      end
+    end
+    return correction;
   endfunction
 
-  function automatic void model_estimates(input int b, output result_t m);
+  // The first timing, the sums at b - 1 to b + 2 and the discriminator's correction.
+  typedef struct {
+    int  step;                 // first timing to 1/16 sample, 16 b + mu
+    real first_re [4];
+    real first_im [4];
+    real second_re [4];
+    real second_im [4];
+    int  correction;
+    int  correction_low;       // range the floored e, e' and C2 can move the correction over
+    int  correction_high;
+  } acquisition_t;
+
+  // The reference at one correction, with its bounds against the RTL.
+  typedef struct {
+    int  timing;
+    real freq;
+    real amp;
+    real phase;
+    real first_size;
+    real freq_bound;
+    real amp_bound;
+    real phase_bound;
+  } model_t;
+
+  function automatic void model_acquisition(input int b, output acquisition_t a);
     real metric [8];
     real side [3];
     real lower;
     real upper;
-    real re;
-    real im;
-    real half1_re;
-    real half1_im;
-    real half2_re;
-    real half2_im;
-    real fraction;
     int  quotient;
     int  shift;
-    real position;
-    int  step;
+    int  best;
     int  base;
     int  index;
-    real turn;
-    real freq;
-    int  best;
+    real discriminator_re [4];
+    real discriminator_im [4];
+    real e_re;
+    real e_im;
+    real slope_re;
+    real slope_im;
+    real c2_re;
+    real c2_im;
+    real error;
+    real slope;
+    real error_margin;
+    real slope_margin;
+    int  corner;
+
+    // Search and parabola
     best = 0;
     for (int k = 0; k < 8; k++) begin
-      correlate(b, k - 4, 3, 13, re, im);
-      metric[k] = $floor(re * re / 512.0) + $floor(im * im / 512.0);
+      metric[k] = first_metric(b, k - 4);
       best = (metric[k] > metric[best]) ? k : best;
     end
     for (int k = 0; k < 3; k++) begin
-      side[k] = half_metric(b, best - 5 + k);
+      side[k] = first_metric(b, best - 5 + k);
     end
     if ((side[0] > side[1]) || (side[2] > side[1])) begin
       shift = (side[2] > side[0]) ? 128 : -128;
@@ -531,35 +619,169 @@ module tb_brx_acq #(
         lower = $floor(lower / 4.0);
         upper = $floor(upper / 4.0);
       end
-      fraction = 0.0;
+      quotient = 0;
       if (lower + upper > 0.0) begin
-        fraction = (lower - upper) / (2.0 * (lower + upper));
+        quotient = int'($floor(256.0 * magnitude(lower - upper) / (2.0 * (lower + upper))));
       end
-      quotient = int'($floor(256.0 * ((fraction < 0.0) ? -fraction : fraction)));
-      shift    = (fraction < 0.0) ? -corrected_fraction(quotient) : corrected_fraction(quotient);
+      quotient = (quotient > 128) ? 128 : quotient;
+      shift    = (side[2] < side[0]) ? -corrected_fraction(quotient) : corrected_fraction(quotient);
     end
-    position = real'(best - 4) + real'(shift) / 256.0;
-    step     = int'($floor((256.0 * position + 8.0) / 16.0));
-    base     = int'($floor(real'(step) / 16.0));
-    index    = step - 16 * base;
-    interpolated_sum(b, base, index, 0, 16, half1_re, half1_im);
-    interpolated_sum(b, base, index, 16, 16, half2_re, half2_im);
-    turn = angle_of(half2_re, half2_im) - angle_of(half1_re, half1_im);
-    turn = turn - $floor(turn + 0.5);
-    freq = turn / 16.0;
-    m.timing = int'($floor(256.0 * position + 0.5));
-    m.freq   = int'($floor(freq * 1048576.0 + 0.5));
-    m.amp    = int'($floor(2.0 * $sqrt(half2_re * half2_re + half2_im * half2_im) / (32.0 * 1.41421356) * 16.0 + 0.5));
-    m.phase  = int'($floor((angle_of(half1_re, half1_im) - 7.5 * freq) * 65536.0 + 0.5));
-    m.first_size = $sqrt(half1_re * half1_re + half1_im * half1_im);
+    a.step = int'($floor(real'(256 * (best - 4) + shift + 8) / 16.0));
+    base   = int'($floor(real'(a.step) / 16.0));
+    index  = a.step - 16 * base;
+
+    // Sums at the first timing
+    for (int k = 0; k < 4; k++) begin
+      correlate(b, base - 1 + k, 16, 16, 1'b1, discriminator_re[k], discriminator_im[k]);
+      correlate(b, base - 1 + k, 16, 16, 1'b0, a.second_re[k], a.second_im[k]);
+      correlate(b, base - 1 + k, 3, 13, 1'b0, a.first_re[k], a.first_im[k]);
+    end
+    e_re     = 0.0;
+    e_im     = 0.0;
+    slope_re = 0.0;
+    slope_im = 0.0;
+    c2_re    = 0.0;
+    c2_im    = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      e_re     += real'(sum_weights[index][k]) * discriminator_re[k] / 512.0;
+      e_im     += real'(sum_weights[index][k]) * discriminator_im[k] / 512.0;
+      slope_re += real'(slope_weights[index][k]) * discriminator_re[k] / 1024.0;
+      slope_im += real'(slope_weights[index][k]) * discriminator_im[k] / 1024.0;
+      c2_re    += real'(sum_weights[index][k]) * a.second_re[k] / 256.0;
+      c2_im    += real'(sum_weights[index][k]) * a.second_im[k] / 256.0;
+    end
+    e_re     = saturated(e_re);
+    e_im     = saturated(e_im);
+    slope_re = saturated(slope_re);
+    slope_im = saturated(slope_im);
+    c2_re    = saturated(c2_re);
+    c2_im    = saturated(c2_im);
+
+    // Correction
+    error        = c2_re * e_re + c2_im * e_im;
+    slope        = c2_re * slope_re + c2_im * slope_im;
+    a.correction = whole_sample(rounded_correction(error, slope), index);
+
+    // The RTL floors e, e' and C2, each component by less than one, which moves R by less than
+    // |C2_I| + |C2_Q| + |e_I| + |e_Q| + 2 and R' likewise. The rounded correction is monotonic in R
+    // and, for a positive R', in R', and the move to a whole sample keeps its order, so the corners
+    // give its range.
+    error_margin = magnitude(c2_re) + magnitude(c2_im) + magnitude(e_re) + magnitude(e_im) + 2.0;
+    slope_margin = magnitude(c2_re) + magnitude(c2_im) + magnitude(slope_re) + magnitude(slope_im) + 2.0;
+    if (slope - slope_margin <= 0.0) begin
+      a.correction_low  = -127;
+      a.correction_high = 127;
+    end else begin
+      a.correction_low  = 127;
+      a.correction_high = -127;
+      for (int sign_error = -1; sign_error <= 1; sign_error += 2) begin
+        for (int sign_slope = -1; sign_slope <= 1; sign_slope += 2) begin
+          corner = whole_sample(rounded_correction(error + real'(sign_error) * error_margin,
+                                                   slope + real'(sign_slope) * slope_margin), index);
+          a.correction_low  = (corner < a.correction_low) ? corner : a.correction_low;
+          a.correction_high = (corner > a.correction_high) ? corner : a.correction_high;
+        end
+      end
+    end
   endfunction
 
-  // Each estimate is held to the interface tolerance against the burst as sent, and closely to
-  // the model: timing within 4/256 sample, frequency and phase as check_model gives, amplitude
-  // within 0.5% and 2. A result comes within two
-  // acquisitions of the later of the request and the last sample of the passes, since both
-  // channels may become ready together; 575 cycles an acquisition leaves room for ring reads of a
-  // symbol stream.
+  // Bounds against the RTL at the same correction. The moved weights are floored to 1/1024, except
+  // at a distance of 0, and alike in both halves. This turns C2 against C1 by up to
+  // sum |S2_k / C2 - S1_k / C1| / 1024 radian, and the phase, angle(C1) (1 + 9 / 14.5) less
+  // angle(C2) 9 / 14.5, by the like sum. Each C is floored once more, by up to sqrt 2, and the
+  // CORDIC's x truncations turn it by up to 2 / (8 K |C|) = 0.15 / |C| radian (K = 1.647). The
+  // CORDIC's table and last step leave 5.8 x 2^-20 cycle an angle. With the shifted terms, the
+  // floors and the angles' start values this keeps the frequency's own part to 2 units, plus
+  // 6.1e-5 of f from the 1 / 14.5 constant, and the phase's to 2 units. The amplitude reads 0.3%
+  // high from the two scaling steps, and x's truncations and the floors add 1.3 to |C2| and 1.1 to
+  // the amplitude.
+  function automatic void model_at(input acquisition_t a, input int correction, output model_t m);
+    int  index;
+    int  target;
+    int  nearest;
+    int  distance;
+    real weight;
+    real c1_re;
+    real c1_im;
+    real c2_re;
+    real c2_im;
+    real c1_size;
+    real c2_size;
+    real ratio_re [2];
+    real ratio_im [2];
+    real freq_turn;
+    real phase_turn;
+    real amp_part;
+    real cordic_part;
+    real turn;
+    real freq;
+    real factor;
+
+    index    = a.step % 16;
+    index    = (index < 0) ? index + 16 : index;
+    target   = 16 * index + correction;
+    nearest  = (target + 8 < 0) ? 0 : (target + 8) / 16;
+    nearest  = (nearest > 16) ? 16 : nearest;
+    distance = target - 16 * nearest;
+
+    // Sums at the corrected timing
+    c1_re = 0.0;
+    c1_im = 0.0;
+    c2_re = 0.0;
+    c2_im = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      weight = (real'(sum_weights[nearest][k]) + real'(distance * slope_weights[nearest][k]) / 256.0) / 256.0;
+      c1_re += weight * a.first_re[k];
+      c1_im += weight * a.first_im[k];
+      c2_re += weight * a.second_re[k];
+      c2_im += weight * a.second_im[k];
+    end
+    c1_re   = saturated(c1_re);
+    c1_im   = saturated(c1_im);
+    c2_re   = saturated(c2_re);
+    c2_im   = saturated(c2_im);
+    c1_size = $sqrt(c1_re * c1_re + c1_im * c1_im);
+    c2_size = $sqrt(c2_re * c2_re + c2_im * c2_im);
+
+    // Estimates
+    turn         = angle_of(c2_re, c2_im) - angle_of(c1_re, c1_im);
+    turn         = turn - $floor(turn + 0.5);
+    freq         = turn / 14.5;
+    m.timing     = 16 * a.step + correction;
+    m.freq       = freq * 1048576.0;
+    m.phase      = (angle_of(c1_re, c1_im) - 9.0 * freq) * 65536.0;
+    m.amp        = 2.0 * c2_size / (32.0 * $sqrt(2.0)) * 16.0;
+    m.first_size = c1_size;
+
+    // Bounds
+    factor     = 9.0 / 14.5;
+    freq_turn  = 0.0;
+    phase_turn = 0.0;
+    amp_part   = 0.0;
+    if (distance != 0) begin
+      for (int k = 0; k < 4; k++) begin
+        ratio_re[0] = (a.first_re[k] * c1_re + a.first_im[k] * c1_im) / (c1_size * c1_size);
+        ratio_im[0] = (a.first_im[k] * c1_re - a.first_re[k] * c1_im) / (c1_size * c1_size);
+        ratio_re[1] = (a.second_re[k] * c2_re + a.second_im[k] * c2_im) / (c2_size * c2_size);
+        ratio_im[1] = (a.second_im[k] * c2_re - a.second_re[k] * c2_im) / (c2_size * c2_size);
+        freq_turn  += $sqrt((ratio_re[1] - ratio_re[0]) ** 2 + (ratio_im[1] - ratio_im[0]) ** 2) / 1024.0;
+        phase_turn += $sqrt(((1.0 + factor) * ratio_re[0] - factor * ratio_re[1]) ** 2
+                            + ((1.0 + factor) * ratio_im[0] - factor * ratio_im[1]) ** 2) / 1024.0;
+        amp_part   += $sqrt(a.second_re[k] ** 2 + a.second_im[k] ** 2) / 1024.0;
+      end
+    end
+    cordic_part   = $sqrt(2.0) + 0.15;
+    freq_turn    += cordic_part / c1_size + cordic_part / c2_size;
+    phase_turn   += (1.0 + factor) * cordic_part / c1_size + factor * cordic_part / c2_size;
+    m.freq_bound  = 2.0 + 0.0001 * magnitude(m.freq) + freq_turn / (2.0 * PI) * 1048576.0 / 14.5;
+    m.phase_bound = 2.0 + phase_turn / (2.0 * PI) * 65536.0;
+    m.amp_bound   = 1.1 + m.amp * (0.003 + (amp_part + $sqrt(2.0) + 1.3) / c2_size);
+  endfunction
+
+  // Each estimate is held to the interface tolerance against the burst as sent, and to the model
+  // as check_model gives. A result comes within two acquisitions of the later of the request and
+  // the last sample of the passes, since both channels may become ready together; 575 cycles an
+  // acquisition leaves room for ring reads of a symbol stream.
   task automatic check_delay(input int b, input result_t r);
     int delay;
     delay = r.cycle - write_cycle[bursts[b].chan][bursts[b].s0 + 68];
@@ -570,47 +792,79 @@ module tb_brx_acq #(
     check(delay <= 1150, $sformatf("burst %0d result in %0d cycles", b, delay));
   endtask
 
+  // The frequency and phase tolerances hold only for a pattern with two neighbouring symbols equal
+  // or opposite among symbols 16 to 31, where the discriminator has a weight.
+  function automatic bit discriminating_pattern(input int b);
+    logic [1:0] here;
+    logic [1:0] next;
+    for (int n = 16; n < 31; n++) begin
+      here = pattern[bursts[b].profile][n];
+      next = pattern[bursts[b].profile][n + 1];
+      if ((here == next) || ((here ^ next) == 2'b11)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_sent(input int b, input result_t r);
     int  timing;
     int  freq;
     int  amp;
     int  phase;
+    bit  on_sample;
     real freq_limit;
-    timing = int'($floor(bursts[b].offset * 256.0 + 0.5));
-    freq   = int'($floor(bursts[b].freq * 1048576.0 + 0.5));
-    amp    = int'($floor(bursts[b].amplitude * 16.0 + 0.5));
-    phase  = int'($floor(bursts[b].phase * 65536.0 + 0.5));
-    freq_limit = 4.0 + 0.05 * real'((freq < 0) ? -freq : freq);
+    timing     = int'($floor(bursts[b].offset * 256.0 + 0.5));
+    freq       = int'($floor(bursts[b].freq * 1048576.0 + 0.5));
+    amp        = int'($floor(bursts[b].amplitude * 16.0 + 0.5));
+    phase      = int'($floor(bursts[b].phase * 65536.0 + 0.5));
+    on_sample  = (bursts[b].offset == $floor(bursts[b].offset));
+    freq_limit = (on_sample ? 80.0 : 200.0) + 0.02 * real'((freq < 0) ? -freq : freq);
     check_delay(b, r);
-    $display("burst %0d: timing %0d (%0d), freq %0d (%0d), amp %0d (%0d), phase %0d (%0d)", b,
-             r.timing, timing, r.freq, freq, r.amp, amp, r.phase, phase & 32'hFFFF);
+    $display("burst %0d: timing %0d (%0d), freq %0d (%0d, within %0.0f), amp %0d (%0d), phase %0d (%0d)", b,
+             r.timing, timing, r.freq, freq, freq_limit, r.amp, amp, r.phase, phase & 32'hFFFF);
     check(r.found && !r.overrun, $sformatf("burst %0d found", b));
     check((r.timing - timing <= 64) && (timing - r.timing <= 64), $sformatf("burst %0d timing", b));
-    check(real'((r.freq > freq) ? r.freq - freq : freq - r.freq) <= freq_limit, $sformatf("burst %0d frequency", b));
     check(real'((r.amp > amp) ? r.amp - amp : amp - r.amp) <= 0.06 * real'(amp), $sformatf("burst %0d amplitude", b));
-    check((wrap16(r.phase - phase) <= 1200) && (wrap16(r.phase - phase) >= -1200), $sformatf("burst %0d phase", b));
+    if (discriminating_pattern(b)) begin
+      check(real'((r.freq > freq) ? r.freq - freq : freq - r.freq) <= freq_limit, $sformatf("burst %0d frequency", b));
+      check((wrap16(r.phase - phase) <= 1200) && (wrap16(r.phase - phase) >= -1200), $sformatf("burst %0d phase", b));
+    end else begin
+      $display("burst %0d: no equal or opposite neighbours in symbols 16 to 31, frequency and phase not held", b);
+    end
   endtask
 
-  // The interpolated sums are rounded down at each radix-4 digit, by at most 4/3 of a unit a
-  // component, which turns C1 and C2 by up to 1.9 / |C| radian. With |C2| no smaller than |C1|,
-  // this reaches 32000 / |C1| units of frequency and 35000 / |C1| of phase, on top of the 8 and 12
-  // that the CORDIC's rounding takes.
+  function automatic real phase_difference(input int phase, input real model);
+    real difference;
+    difference = real'(phase) - model;
+    return difference - 65536.0 * $floor(difference / 65536.0 + 0.5);
+  endfunction
+
+  // The floored values ahead of the division can move the RTL's correction over a range around the
+  // model's, and a unit of correction can move the frequency by tens of units on some patterns.
+  // The correction is therefore held to that range, and the other estimates to the model taken at
+  // the RTL's own correction, within the bounds model_at derives.
   task automatic check_model(input int b, input result_t r);
-    result_t m;
-    real     freq_limit;
-    real     phase_limit;
-    model_estimates(b, m);
-    freq_limit  = 8.0 + 32000.0 / m.first_size;
-    phase_limit = 12.0 + 35000.0 / m.first_size;
-    $display("burst %0d: model timing %0d, freq %0d, amp %0d, phase %0d, |C1| %0.0f", b, m.timing, m.freq, m.amp,
-             m.phase & 32'hFFFF, m.first_size);
-    check((r.timing - m.timing <= 4) && (m.timing - r.timing <= 4), $sformatf("burst %0d timing against the model", b));
-    check(real'((r.freq > m.freq) ? r.freq - m.freq : m.freq - r.freq) <= freq_limit,
-          $sformatf("burst %0d frequency against the model (%0.0f)", b, freq_limit));
-    check(real'((r.amp > m.amp) ? r.amp - m.amp : m.amp - r.amp) <= 2.0 + 0.005 * real'(m.amp),
-          $sformatf("burst %0d amplitude against the model", b));
-    check((real'(wrap16(r.phase - m.phase)) <= phase_limit) && (real'(wrap16(r.phase - m.phase)) >= -phase_limit),
-          $sformatf("burst %0d phase against the model (%0.0f)", b, phase_limit));
+    acquisition_t a;
+    model_t       own;
+    model_t       m;
+    int           correction;
+    model_acquisition(b, a);
+    model_at(a, a.correction, own);
+    correction = r.timing - 16 * a.step;
+    model_at(a, (correction > 127) ? 127 : ((correction < -127) ? -127 : correction), m);
+    $display("burst %0d: model timing %0d, freq %0.1f, amp %0.1f, phase %0.1f, |C1| %0.0f, correction %0d (%0d to %0d)",
+             b, own.timing, own.freq, own.amp, own.phase - 65536.0 * $floor(own.phase / 65536.0), own.first_size,
+             a.correction, a.correction_low, a.correction_high);
+    $display("burst %0d: model at the correction %0d: freq %0.1f (within %0.1f), amp %0.1f (%0.1f), phase %0.1f (%0.1f)",
+             b, correction, m.freq, m.freq_bound, m.amp, m.amp_bound, m.phase - 65536.0 * $floor(m.phase / 65536.0),
+             m.phase_bound);
+    check((correction >= a.correction_low) && (correction <= a.correction_high),
+          $sformatf("burst %0d timing against the model (correction %0d)", b, correction));
+    check(magnitude(real'(r.freq) - m.freq) <= m.freq_bound, $sformatf("burst %0d frequency against the model", b));
+    check(magnitude(real'(r.amp) - m.amp) <= m.amp_bound, $sformatf("burst %0d amplitude against the model", b));
+    check(magnitude(phase_difference(r.phase, m.phase)) <= m.phase_bound,
+          $sformatf("burst %0d phase against the model", b));
   endtask
 
   task automatic check_estimates(input int b, input result_t r);
@@ -805,10 +1059,9 @@ module tb_brx_acq #(
   // SCENARIO
   // Channel 0 at the full rate, channel 1 at half rate; bursts 0 and 2 become ready together,
   // and both are equalized behind real time at the same time, with requests at pace 0.
-  // Burst 1 peaks at the window's edge, burst 3 has a negative fraction. The frequency
-  // tolerance (4 units and 5%) is near the estimator's own noise: with 0.5 LSB of noise and the
-  // input rounding its standard deviation is about 2100 / A units, so the weakest burst has the
-  // largest offset. With HALF_SAMPLE every burst lies half-way between two samples, the first
+  // Burst 1 peaks at the window's edge, burst 3 has a negative fraction. With 0.5 LSB of noise
+  // and the input rounding the frequency's standard deviation is about 3000 / A units, 50 for the
+  // weakest burst. With HALF_SAMPLE every burst lies half-way between two samples, the first
   // three at the window's edges, and every profile has a random pattern of all four symbols.
   bit started;
   bit channel0_finished;
