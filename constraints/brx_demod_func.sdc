@@ -23,7 +23,8 @@ set_load 0.030 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
-# Every port is registered inside the partition. A plain registered port leaves 60% of the period outside.
+# Every port but the packer's is registered inside the partition. A plain registered port leaves 60% of the
+# period outside.
 set outside [at_mean_arrival core_clk]
 set plain_in [expr {0.60 * $period}]
 set plain_out [expr {0.60 * $period}]
@@ -46,12 +47,17 @@ set_output_delay {*}$outside -min 0.0 [get_ports prm_addr*]
 set_input_delay {*}$outside -max $plain_in [get_ports prm_sym*]
 set_input_delay {*}$outside -min $hold_in [get_ports prm_sym*]
 
-# Result stream: the collector checks the slot room of res_chan and steers res_data into the output memory, so
-# outputs leave 70%.
-set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {res_valid res_last res_chan res_data*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_last res_chan res_data*}]
-set_input_delay {*}$outside -max $plain_in [get_ports res_ready]
-set_input_delay {*}$outside -min $hold_in [get_ports res_ready]
+# Result packer: it stands at the top beside the partition and takes the bits, tags and status words straight
+# from registers here, so they leave 35% of the period outside for the spine's wire and its shift and selection. Its stall and busy flag
+# come from its registers through a compare, and its status-sent answer through its port arbitration; they reach
+# the logic here without a register.
+set packer_out [get_ports {pk_bit_valid pk_bit_chan pk_bit_data* pk_bit_count* pk_bit_last pk_bit_err2* pk_burst_*
+    pk_tag* pk_status_req* pk_status_flagged* pk_status_word*}]
+set_output_delay {*}$outside -max [expr {0.35 * $period}] $packer_out
+set_output_delay {*}$outside -min 0.0 $packer_out
+set_input_delay {*}$outside -max [expr {0.30 * $period}] [get_ports {pk_bit_stall* pk_busy}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports pk_status_sent*]
+set_input_delay {*}$outside -min $hold_in [get_ports {pk_bit_stall* pk_busy pk_status_sent*}]
 
 # Register bus: the read data passes the top's read multiplexer, so cfg_ack and cfg_rdata leave 70%.
 set_input_delay {*}$outside -max $plain_in [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]

@@ -19,7 +19,6 @@
     "rtl/demod/brx_eq_lane.sv",
     "rtl/demod/brx_est.sv",
     "rtl/demod/brx_interp.sv",
-    "rtl/demod/brx_pack.sv",
     "rtl/demod/brx_ring.sv",
     "rtl/demod/brx_sincos.sv",
     "rtl/demod/brx_slicer.sv",
@@ -30,6 +29,7 @@
     "rtl/chip/brx_dsc_queue.sv",
     "rtl/chip/brx_out_fifo.sv",
     "rtl/chip/brx_out_tx.sv",
+    "rtl/chip/brx_pack.sv",
     "rtl/chip/brx_pads.sv",
     "rtl/chip/brx_regs.sv",
     "rtl/chip/brx_res_arb.sv",

@@ -25,7 +25,7 @@ lef = "build/demod/views/brx_demod.lef"
 gds = "build/demod/final/brx_demod.gds"
 lib = { slow = "build/demod/views/brx_demod_slow.lib", typical = "build/demod/views/brx_demod_typ.lib", fast = "build/demod/views/brx_demod_fast.lib" }
 report = "build/signoff/brx_demod/report.json"
-model = ["rtl/common/brx_mbist.sv", "rtl/demod/brx_acq.sv", "rtl/demod/brx_corr.sv", "rtl/demod/brx_ctl.sv", "rtl/demod/brx_demod.sv", "rtl/demod/brx_demod_bist.sv", "rtl/demod/brx_derot.sv", "rtl/demod/brx_descr.sv", "rtl/demod/brx_eq.sv", "rtl/demod/brx_eq_lane.sv", "rtl/demod/brx_est.sv", "rtl/demod/brx_interp.sv", "rtl/demod/brx_pack.sv", "rtl/demod/brx_ring.sv", "rtl/demod/brx_sincos.sv", "rtl/demod/brx_slicer.sv"]
+model = ["rtl/common/brx_mbist.sv", "rtl/demod/brx_acq.sv", "rtl/demod/brx_corr.sv", "rtl/demod/brx_ctl.sv", "rtl/demod/brx_demod.sv", "rtl/demod/brx_demod_bist.sv", "rtl/demod/brx_derot.sv", "rtl/demod/brx_descr.sv", "rtl/demod/brx_eq.sv", "rtl/demod/brx_eq_lane.sv", "rtl/demod/brx_est.sv", "rtl/demod/brx_interp.sv", "rtl/demod/brx_ring.sv", "rtl/demod/brx_sincos.sv", "rtl/demod/brx_slicer.sv"]
 
 [[mode]]
 name = "func"

@@ -68,9 +68,87 @@ output_ns = [0.0, 5.769]
 against = "mean"
 
 [[timing.port]]
-name = "res_*"
+name = "pk_bit_valid"
 modes = ["func", "bist"]
-output_ns = [0.0, 5.384]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_chan"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_count*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_last"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_err2*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_burst_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_tag*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_req*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_flagged*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_word*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_stall*"
+modes = ["func", "bist"]
+input_ns = [0.3, 2.308]
+against = "mean"
+
+[[timing.port]]
+name = "pk_busy"
+modes = ["func", "bist"]
+input_ns = [0.3, 2.308]
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_sent*"
+modes = ["func", "bist"]
+input_ns = [0.3, 3.077]
 against = "mean"
 
 [[timing.port]]

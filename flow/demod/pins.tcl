@@ -5,10 +5,10 @@ set window_x1 [expr {[[$ring_east getBBox] xMin] / double($dbu) - $::env(PIN_WIN
 set centre [expr {($window_x0 + $window_x1) / 2}]
 
 # PORT GROUPS
-# West of the clock come the test ports and the descriptor and sample inputs, east of it the lookup, result and
+# West of the clock come the test ports and the descriptor and sample inputs, east of it the lookup, packer and
 # register buses, so that each group faces the units it serves and the top's matching spine logic.
 set west_groups {scan_in* scan_en test_mode bist_* dsc_* smp_*}
-set east_groups {core_rst_n prm_* res_* cfg_* scan_out*}
+set east_groups {core_rst_n prm_* pk_* cfg_* scan_out*}
 
 set ports {}
 foreach bterm [$block getBTerms] {

@@ -516,6 +516,80 @@ module brx_chip (
   // as they leave.
   logic [3:0][1:0] unused_dsc_done;
 
+  // RESULT PACKERS
+  // Each partition's packer stands here beside it. The arbiter's take reaches it through a
+  // register, as it reached the packer inside the partition.
+  logic [3:0]            pk_bit_valid;
+  logic [3:0]            pk_bit_chan;
+  logic [3:0][5:0]       pk_bit_data;
+  logic [3:0][2:0]       pk_bit_count;
+  logic [3:0]            pk_bit_last;
+  logic [3:0][23:0]      pk_bit_err2;
+  logic [3:0][1:0]       pk_bit_stall;
+  logic [3:0][1:0]       pk_burst_start;
+  logic [3:0]            pk_burst_abort;
+  logic [3:0][1:0][7:0]  pk_tag;
+  logic [3:0][1:0]       pk_status_req;
+  logic [3:0][1:0]       pk_status_flagged;
+  logic [3:0][1:0][31:0] pk_status_word0;
+  logic [3:0][1:0][31:0] pk_status_word1;
+  logic [3:0][1:0][31:0] pk_status_word2;
+  logic [3:0][1:0]       pk_status_sent;
+  logic [3:0]            pk_busy;
+  logic [3:0]            res_ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_ready_q <= '0;
+    end else begin
+      res_ready_q <= res_ready;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pack
+    logic [7:0]  tag [2];
+    logic [31:0] status_word0 [2];
+    logic [31:0] status_word1 [2];
+    logic [31:0] status_word2 [2];
+
+    always_comb begin
+      for (int c = 0; c < 2; c++) begin
+        tag[c]          = pk_tag[p][c];
+        status_word0[c] = pk_status_word0[p][c];
+        status_word1[c] = pk_status_word1[p][c];
+        status_word2[c] = pk_status_word2[p][c];
+      end
+    end
+
+    brx_pack u_pack (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode_p2c),
+      .bit_valid      (pk_bit_valid[p]),
+      .bit_chan       (pk_bit_chan[p]),
+      .bit_data       (pk_bit_data[p]),
+      .bit_count      (pk_bit_count[p]),
+      .bit_last       (pk_bit_last[p]),
+      .bit_err2       (pk_bit_err2[p]),
+      .bit_stall      (pk_bit_stall[p]),
+      .burst_start    (pk_burst_start[p]),
+      .burst_abort    (pk_burst_abort[p]),
+      .tag            (tag),
+      .status_req     (pk_status_req[p]),
+      .status_flagged (pk_status_flagged[p]),
+      .status_word0   (status_word0),
+      .status_word1   (status_word1),
+      .status_word2   (status_word2),
+      .status_sent    (pk_status_sent[p]),
+      .busy           (pk_busy[p]),
+      .res_ready      (res_ready_q[p]),
+      .res_valid      (res_valid[p]),
+      .res_last       (res_last[p]),
+      .res_chan       (res_chan[p]),
+      .res_data       (res_data[p])
+    );
+  end
+
   brx_demod u_demod0 (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
@@ -546,11 +620,23 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[0]),
     .prm_sym     (prm_sym[0]),
-    .res_ready   (res_ready[0]),
-    .res_valid   (res_valid[0]),
-    .res_last    (res_last[0]),
-    .res_chan    (res_chan[0]),
-    .res_data    (res_data[0]),
+    .pk_bit_valid      (pk_bit_valid[0]),
+    .pk_bit_chan       (pk_bit_chan[0]),
+    .pk_bit_data       (pk_bit_data[0]),
+    .pk_bit_count      (pk_bit_count[0]),
+    .pk_bit_last       (pk_bit_last[0]),
+    .pk_bit_err2       (pk_bit_err2[0]),
+    .pk_bit_stall      (pk_bit_stall[0]),
+    .pk_burst_start    (pk_burst_start[0]),
+    .pk_burst_abort    (pk_burst_abort[0]),
+    .pk_tag            (pk_tag[0]),
+    .pk_status_req     (pk_status_req[0]),
+    .pk_status_flagged (pk_status_flagged[0]),
+    .pk_status_word0   (pk_status_word0[0]),
+    .pk_status_word1   (pk_status_word1[0]),
+    .pk_status_word2   (pk_status_word2[0]),
+    .pk_status_sent    (pk_status_sent[0]),
+    .pk_busy           (pk_busy[0]),
     .cfg_req     (cfg_req[0]),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
@@ -592,11 +678,23 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[1]),
     .prm_sym     (prm_sym[1]),
-    .res_ready   (res_ready[1]),
-    .res_valid   (res_valid[1]),
-    .res_last    (res_last[1]),
-    .res_chan    (res_chan[1]),
-    .res_data    (res_data[1]),
+    .pk_bit_valid      (pk_bit_valid[1]),
+    .pk_bit_chan       (pk_bit_chan[1]),
+    .pk_bit_data       (pk_bit_data[1]),
+    .pk_bit_count      (pk_bit_count[1]),
+    .pk_bit_last       (pk_bit_last[1]),
+    .pk_bit_err2       (pk_bit_err2[1]),
+    .pk_bit_stall      (pk_bit_stall[1]),
+    .pk_burst_start    (pk_burst_start[1]),
+    .pk_burst_abort    (pk_burst_abort[1]),
+    .pk_tag            (pk_tag[1]),
+    .pk_status_req     (pk_status_req[1]),
+    .pk_status_flagged (pk_status_flagged[1]),
+    .pk_status_word0   (pk_status_word0[1]),
+    .pk_status_word1   (pk_status_word1[1]),
+    .pk_status_word2   (pk_status_word2[1]),
+    .pk_status_sent    (pk_status_sent[1]),
+    .pk_busy           (pk_busy[1]),
     .cfg_req     (cfg_req[1]),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
@@ -638,11 +736,23 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[2]),
     .prm_sym     (prm_sym[2]),
-    .res_ready   (res_ready[2]),
-    .res_valid   (res_valid[2]),
-    .res_last    (res_last[2]),
-    .res_chan    (res_chan[2]),
-    .res_data    (res_data[2]),
+    .pk_bit_valid      (pk_bit_valid[2]),
+    .pk_bit_chan       (pk_bit_chan[2]),
+    .pk_bit_data       (pk_bit_data[2]),
+    .pk_bit_count      (pk_bit_count[2]),
+    .pk_bit_last       (pk_bit_last[2]),
+    .pk_bit_err2       (pk_bit_err2[2]),
+    .pk_bit_stall      (pk_bit_stall[2]),
+    .pk_burst_start    (pk_burst_start[2]),
+    .pk_burst_abort    (pk_burst_abort[2]),
+    .pk_tag            (pk_tag[2]),
+    .pk_status_req     (pk_status_req[2]),
+    .pk_status_flagged (pk_status_flagged[2]),
+    .pk_status_word0   (pk_status_word0[2]),
+    .pk_status_word1   (pk_status_word1[2]),
+    .pk_status_word2   (pk_status_word2[2]),
+    .pk_status_sent    (pk_status_sent[2]),
+    .pk_busy           (pk_busy[2]),
     .cfg_req     (cfg_req[2]),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
@@ -684,11 +794,23 @@ module brx_chip (
     .dsc_abort   (dsc_abort),
     .prm_addr    (prm_addr[3]),
     .prm_sym     (prm_sym[3]),
-    .res_ready   (res_ready[3]),
-    .res_valid   (res_valid[3]),
-    .res_last    (res_last[3]),
-    .res_chan    (res_chan[3]),
-    .res_data    (res_data[3]),
+    .pk_bit_valid      (pk_bit_valid[3]),
+    .pk_bit_chan       (pk_bit_chan[3]),
+    .pk_bit_data       (pk_bit_data[3]),
+    .pk_bit_count      (pk_bit_count[3]),
+    .pk_bit_last       (pk_bit_last[3]),
+    .pk_bit_err2       (pk_bit_err2[3]),
+    .pk_bit_stall      (pk_bit_stall[3]),
+    .pk_burst_start    (pk_burst_start[3]),
+    .pk_burst_abort    (pk_burst_abort[3]),
+    .pk_tag            (pk_tag[3]),
+    .pk_status_req     (pk_status_req[3]),
+    .pk_status_flagged (pk_status_flagged[3]),
+    .pk_status_word0   (pk_status_word0[3]),
+    .pk_status_word1   (pk_status_word1[3]),
+    .pk_status_word2   (pk_status_word2[3]),
+    .pk_status_sent    (pk_status_sent[3]),
+    .pk_busy           (pk_busy[3]),
     .cfg_req     (cfg_req[3]),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),

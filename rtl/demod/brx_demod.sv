@@ -1,4 +1,4 @@
-// Demodulator partition for two channels, with every port registered.
+// Demodulator partition for two channels, its ports registered but those to and from the result packer.
 module brx_demod #(
   parameter int LANES = 2
 ) (
@@ -35,11 +35,23 @@ module brx_demod #(
   output logic [7:0]  prm_addr,
   input  logic [1:0]  prm_sym,
 
-  input  logic        res_ready,
-  output logic        res_valid,
-  output logic        res_last,
-  output logic        res_chan,
-  output logic [31:0] res_data,
+  output logic        pk_bit_valid,
+  output logic        pk_bit_chan,
+  output logic [5:0]  pk_bit_data,
+  output logic [2:0]  pk_bit_count,
+  output logic        pk_bit_last,
+  output logic [23:0] pk_bit_err2,
+  input  logic [1:0]  pk_bit_stall,
+  output logic [1:0]  pk_burst_start,
+  output logic        pk_burst_abort,
+  output logic [1:0][7:0]  pk_tag,
+  output logic [1:0]  pk_status_req,
+  output logic [1:0]  pk_status_flagged,
+  output logic [1:0][31:0] pk_status_word0,
+  output logic [1:0][31:0] pk_status_word1,
+  output logic [1:0][31:0] pk_status_word2,
+  input  logic [1:0]  pk_status_sent,
+  input  logic        pk_busy,
 
   input  logic        cfg_req,
   input  logic        cfg_we,
@@ -97,7 +109,6 @@ module brx_demod #(
   logic        dsc_late_q;
   logic        dsc_abort_q;
   logic [1:0]  prm_sym_q;
-  logic        res_ready_q;
   logic        cfg_req_q;
   logic        cfg_we_q;
   logic [11:0] cfg_addr_q;
@@ -126,7 +137,6 @@ module brx_demod #(
       dsc_late_q    <= 1'b0;
       dsc_abort_q   <= 1'b0;
       prm_sym_q     <= '0;
-      res_ready_q   <= 1'b0;
       cfg_req_q     <= 1'b0;
       bist_start_q  <= 1'b0;
     end else begin
@@ -150,7 +160,6 @@ module brx_demod #(
       dsc_late_q    <= dsc_late;
       dsc_abort_q   <= dsc_abort;
       prm_sym_q     <= prm_sym;
-      res_ready_q   <= res_ready;
       cfg_req_q     <= cfg_req;
       bist_start_q  <= bist_start;
     end
@@ -504,34 +513,33 @@ module brx_demod #(
     .out_err2  (bit_err2)
   );
 
-  // PACKER
-  brx_pack u_pack (
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .bit_valid      (bit_valid),
-    .bit_chan       (bit_chan),
-    .bit_data       (bit_data),
-    .bit_count      (bit_count),
-    .bit_last       (bit_last),
-    .bit_err2       (bit_err2),
-    .bit_stall      (bit_stall),
-    .burst_start    (eq_start),
-    .burst_abort    (burst_abort),
-    .tag            (tag),
-    .status_req     (status_req),
-    .status_flagged (status_flagged),
-    .status_word0   (status_word0),
-    .status_word1   (status_word1),
-    .status_word2   (status_word2),
-    .status_sent    (status_sent),
-    .busy           (pack_busy),
-    .res_ready      (res_ready_q),
-    .res_valid      (res_valid),
-    .res_last       (res_last),
-    .res_chan       (res_chan),
-    .res_data       (res_data)
-  );
+  // RESULT PACKER
+  // The packer stands at the top beside the partition. Its ports keep the packer's own timing:
+  // the bits, the status words and the tags come from registers through a gate at most, and its
+  // stall, its status-sent answer and its busy flag reach the logic here without a register, as
+  // the handshakes between the two need their cycle.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pk_tag[c]          = tag[c];
+      pk_status_word0[c] = status_word0[c];
+      pk_status_word1[c] = status_word1[c];
+      pk_status_word2[c] = status_word2[c];
+    end
+  end
+
+  assign pk_bit_valid      = bit_valid;
+  assign pk_bit_chan       = bit_chan;
+  assign pk_bit_data       = bit_data;
+  assign pk_bit_count      = bit_count;
+  assign pk_bit_last       = bit_last;
+  assign pk_bit_err2       = bit_err2;
+  assign bit_stall         = pk_bit_stall;
+  assign pk_burst_start    = eq_start;
+  assign pk_burst_abort    = burst_abort;
+  assign pk_status_req     = status_req;
+  assign pk_status_flagged = status_flagged;
+  assign status_sent       = pk_status_sent;
+  assign pack_busy         = pk_busy;
 
   // BIST
   logic traffic_idle;

@@ -22,6 +22,24 @@ module tb_gate_bist_demod;
   endtask
 
   // DUT
+  logic             pk_bit_valid;
+  logic             pk_bit_chan;
+  logic [5:0]       pk_bit_data;
+  logic [2:0]       pk_bit_count;
+  logic             pk_bit_last;
+  logic [23:0]      pk_bit_err2;
+  logic [1:0]       pk_bit_stall;
+  logic [1:0]       pk_burst_start;
+  logic             pk_burst_abort;
+  logic [1:0][7:0]  pk_tag;
+  logic [1:0]       pk_status_req;
+  logic [1:0]       pk_status_flagged;
+  logic [1:0][31:0] pk_status_word0;
+  logic [1:0][31:0] pk_status_word1;
+  logic [1:0][31:0] pk_status_word2;
+  logic [1:0]       pk_status_sent;
+  logic             pk_busy;
+
   brx_demod u_demod (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
@@ -52,11 +70,23 @@ module tb_gate_bist_demod;
     .dsc_abort   (1'b0),
     .prm_addr    (),
     .prm_sym     (2'd0),
-    .res_chan    (),
-    .res_ready   (1'b0),
-    .res_valid   (),
-    .res_last    (),
-    .res_data    (),
+    .pk_bit_valid      (pk_bit_valid),
+    .pk_bit_chan       (pk_bit_chan),
+    .pk_bit_data       (pk_bit_data),
+    .pk_bit_count      (pk_bit_count),
+    .pk_bit_last       (pk_bit_last),
+    .pk_bit_err2       (pk_bit_err2),
+    .pk_bit_stall      (pk_bit_stall),
+    .pk_burst_start    (pk_burst_start),
+    .pk_burst_abort    (pk_burst_abort),
+    .pk_tag            (pk_tag),
+    .pk_status_req     (pk_status_req),
+    .pk_status_flagged (pk_status_flagged),
+    .pk_status_word0   (pk_status_word0),
+    .pk_status_word1   (pk_status_word1),
+    .pk_status_word2   (pk_status_word2),
+    .pk_status_sent    (pk_status_sent),
+    .pk_busy           (pk_busy),
     .cfg_req     (1'b0),
     .cfg_we      (1'b0),
     .cfg_addr    (12'd0),
@@ -66,6 +96,61 @@ module tb_gate_bist_demod;
     .bist_start  (bist_start),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail)
+  );
+
+  // RESULT PACKER
+  // Wired as the top wires it, with the arbiter's take through a register on the packer's reset.
+  // It stays RTL beside a netlist. No word is taken, but the BIST waits for its busy flag to fall.
+  logic        res_ready = 1'b0;
+  logic        res_ready_q;
+  logic [7:0]  pack_tag [2];
+  logic [31:0] pack_status_word0 [2];
+  logic [31:0] pack_status_word1 [2];
+  logic [31:0] pack_status_word2 [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_ready_q <= 1'b0;
+    end else begin
+      res_ready_q <= res_ready;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pack_tag[c]          = pk_tag[c];
+      pack_status_word0[c] = pk_status_word0[c];
+      pack_status_word1[c] = pk_status_word1[c];
+      pack_status_word2[c] = pk_status_word2[c];
+    end
+  end
+
+  brx_pack u_pack (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .bit_valid      (pk_bit_valid),
+    .bit_chan       (pk_bit_chan),
+    .bit_data       (pk_bit_data),
+    .bit_count      (pk_bit_count),
+    .bit_last       (pk_bit_last),
+    .bit_err2       (pk_bit_err2),
+    .bit_stall      (pk_bit_stall),
+    .burst_start    (pk_burst_start),
+    .burst_abort    (pk_burst_abort),
+    .tag            (pack_tag),
+    .status_req     (pk_status_req),
+    .status_flagged (pk_status_flagged),
+    .status_word0   (pack_status_word0),
+    .status_word1   (pack_status_word1),
+    .status_word2   (pack_status_word2),
+    .status_sent    (pk_status_sent),
+    .busy           (pk_busy),
+    .res_ready      (res_ready_q),
+    .res_valid      (),
+    .res_last       (),
+    .res_chan       (),
+    .res_data       ()
   );
 
   // GUARDS AT THE MACROS

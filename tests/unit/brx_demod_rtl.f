@@ -22,6 +22,6 @@ rtl/demod/brx_slicer.sv
 rtl/demod/brx_eq.sv
 rtl/demod/brx_descr.sv
 rtl/demod/brx_ctl.sv
-rtl/demod/brx_pack.sv
+rtl/chip/brx_pack.sv
 rtl/demod/brx_demod_bist.sv
 rtl/demod/brx_demod.sv

@@ -58,6 +58,24 @@ module tb_brx_demod;
   logic        bist_fail;
   logic [3:0]  scan_out;
 
+  logic             pk_bit_valid;
+  logic             pk_bit_chan;
+  logic [5:0]       pk_bit_data;
+  logic [2:0]       pk_bit_count;
+  logic             pk_bit_last;
+  logic [23:0]      pk_bit_err2;
+  logic [1:0]       pk_bit_stall;
+  logic [1:0]       pk_burst_start;
+  logic             pk_burst_abort;
+  logic [1:0][7:0]  pk_tag;
+  logic [1:0]       pk_status_req;
+  logic [1:0]       pk_status_flagged;
+  logic [1:0][31:0] pk_status_word0;
+  logic [1:0][31:0] pk_status_word1;
+  logic [1:0][31:0] pk_status_word2;
+  logic [1:0]       pk_status_sent;
+  logic             pk_busy;
+
   brx_demod u_demod (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
@@ -88,11 +106,23 @@ module tb_brx_demod;
     .dsc_abort   (1'b0),
     .prm_addr    (prm_addr),
     .prm_sym     (prm_sym),
-    .res_ready   (res_ready),
-    .res_valid   (res_valid),
-    .res_last    (res_last),
-    .res_chan    (res_chan),
-    .res_data    (res_data),
+    .pk_bit_valid      (pk_bit_valid),
+    .pk_bit_chan       (pk_bit_chan),
+    .pk_bit_data       (pk_bit_data),
+    .pk_bit_count      (pk_bit_count),
+    .pk_bit_last       (pk_bit_last),
+    .pk_bit_err2       (pk_bit_err2),
+    .pk_bit_stall      (pk_bit_stall),
+    .pk_burst_start    (pk_burst_start),
+    .pk_burst_abort    (pk_burst_abort),
+    .pk_tag            (pk_tag),
+    .pk_status_req     (pk_status_req),
+    .pk_status_flagged (pk_status_flagged),
+    .pk_status_word0   (pk_status_word0),
+    .pk_status_word1   (pk_status_word1),
+    .pk_status_word2   (pk_status_word2),
+    .pk_status_sent    (pk_status_sent),
+    .pk_busy           (pk_busy),
     .cfg_req     (cfg_req),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
@@ -104,6 +134,59 @@ module tb_brx_demod;
     .bist_fail   (bist_fail)
   );
 
+  // RESULT PACKER
+  // Wired as the top wires it, with the arbiter's take through a register on the packer's reset.
+  logic        res_ready_q;
+  logic [7:0]  pack_tag [2];
+  logic [31:0] pack_status_word0 [2];
+  logic [31:0] pack_status_word1 [2];
+  logic [31:0] pack_status_word2 [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_ready_q <= 1'b0;
+    end else begin
+      res_ready_q <= res_ready;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pack_tag[c]          = pk_tag[c];
+      pack_status_word0[c] = pk_status_word0[c];
+      pack_status_word1[c] = pk_status_word1[c];
+      pack_status_word2[c] = pk_status_word2[c];
+    end
+  end
+
+  brx_pack u_pack (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .bit_valid      (pk_bit_valid),
+    .bit_chan       (pk_bit_chan),
+    .bit_data       (pk_bit_data),
+    .bit_count      (pk_bit_count),
+    .bit_last       (pk_bit_last),
+    .bit_err2       (pk_bit_err2),
+    .bit_stall      (pk_bit_stall),
+    .burst_start    (pk_burst_start),
+    .burst_abort    (pk_burst_abort),
+    .tag            (pack_tag),
+    .status_req     (pk_status_req),
+    .status_flagged (pk_status_flagged),
+    .status_word0   (pack_status_word0),
+    .status_word1   (pack_status_word1),
+    .status_word2   (pack_status_word2),
+    .status_sent    (pk_status_sent),
+    .busy           (pk_busy),
+    .res_ready      (res_ready_q),
+    .res_valid      (res_valid),
+    .res_last       (res_last),
+    .res_chan       (res_chan),
+    .res_data       (res_data)
+  );
+
   int sink_errors;
   int sink_segments;
 
@@ -111,6 +194,29 @@ module tb_brx_demod;
     .clk(clk), .rst_n(rst_n), .res_ready(res_ready), .res_valid(res_valid), .res_last(res_last),
     .res_chan(res_chan), .res_data(res_data), .errors(sink_errors), .segments(sink_segments)
   );
+
+  // TAKE DELAY
+  // The take reaches the packer a cycle late through res_ready_q, so a word taken is still on the port at the next
+  // falling edge. The sink looks again only three cycles on and cannot see this.
+  int          takes = 0;
+  int          early_leaves = 0;
+  logic        seen_valid = 1'b0;
+  logic        seen_last;
+  logic        seen_chan;
+  logic [31:0] seen_data;
+
+  always @(negedge clk) begin
+    if (rst_n && res_ready) begin
+      takes++;
+      if (!(seen_valid && res_valid && res_last == seen_last && res_chan == seen_chan && res_data == seen_data)) begin
+        early_leaves++;
+      end
+    end
+    seen_valid = res_valid;
+    seen_last  = res_last;
+    seen_chan  = res_chan;
+    seen_data  = res_data;
+  end
 
   // PREAMBLE LOOKUP
   // Two cycles from prm_addr to prm_sym, as the top answers.
@@ -310,6 +416,8 @@ module tb_brx_demod;
     check(s.payload[2][31:16] > 16'(int'(AXIS * 1.414 * 16.0 * 0.94))
           && s.payload[2][31:16] < 16'(int'(AXIS * 1.414 * 16.0 * 1.06)), "amplitude within 6%");
     check(sink_errors == 0, "result port timing and format");
+    check(takes > 0 && early_leaves == 0,
+          $sformatf("a word stays on the port a cycle after its take (%0d of %0d left early)", early_leaves, takes));
 
     // Payload bits against the derandomized slicer bits
     begin

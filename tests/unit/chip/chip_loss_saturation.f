@@ -22,7 +22,7 @@ rtl/demod/brx_eq.sv
 rtl/demod/brx_eq_lane.sv
 rtl/demod/brx_est.sv
 rtl/demod/brx_interp.sv
-rtl/demod/brx_pack.sv
+rtl/chip/brx_pack.sv
 rtl/demod/brx_ring.sv
 rtl/demod/brx_sincos.sv
 rtl/demod/brx_slicer.sv
