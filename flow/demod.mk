@@ -77,19 +77,22 @@ export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
 # A grid of 196 um gives seven columns and three lines of clusters, which leave every point of the core within
 # 195 um of a cluster's centre, under the 200 um that the specification allows. Clock and hold buffers come
-# later, so the clusters take 1.2% of the instances here.
+# later, so the clusters take 1.1% of the instances here, which two sets a cluster give; at 1.2% the partition's
+# 32,000 instances took a third set, 1.8% (partition release 1.6 record).
 export SPARE_PITCH = 196
-export SPARE_SHARE = 0.012
+export SPARE_SHARE = 0.011
 # The decap array's grid of 86 um gives 2.3% of the row length, and the windows short of 2.0% of the row area
 # still free take the rest. The rows end 97% full, and an array at 4.5% of the free rows left the routed
 # partition 0.5 ns short of setup where one at 3% met (partition area record). With the acquisition's
 # interpolation the array takes 2.0%: at 2.5% the electrical repair on the global routes found the rows 95.5%
 # full in every attempt (partition release 1.4 record). The passes by tile of 50 um after placement and by
-# window after routing top up towards 4.1% of the logic area where gaps remain.
+# window after routing top up towards 4.1% of the logic area where gaps remain. With the timing discriminator of
+# release 1.6 the logic grew by about 12,000 um2, and the array goes to a grid of 172 um and 1.0%: at 2.0% the
+# placement's repair found no room (partition release 1.6 record).
 export DECAP_TILE = 50
 export DECAP_SHARE = 0.041
-export DECAP_PITCH = 86
-export DECAP_ARRAY_SHARE = 0.020
+export DECAP_PITCH = 172
+export DECAP_ARRAY_SHARE = 0.010
 
 # REPAIR SETTINGS
 DEMOD_REPAIR_SETTINGS = SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_UTILIZATION RECOVER_AREA
@@ -97,8 +100,10 @@ export SETUP_SLACK_MARGIN = 0.0
 # After setup repair on the placement, cells on paths with slack to spare are made smaller, for all of them
 # (percent of the paths): that gave back about 3,000 um2 of rows in the 574.56 um outline (partition area record).
 export RECOVER_AREA = 100
-# The electrical repair may fill the rows to 95%: the outline routed at 93% (partition area record).
-export MAX_UTILIZATION = 95
+# The electrical repair may fill the rows to 97%: the outline routed at 93% (partition area record), and at
+# release 1.6 at 97%, where a limit of 95% or 96% left the repair on the global routes short of room
+# (partition release 1.6 record).
+export MAX_UTILIZATION = 97
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate*
 
 # CLOCK TREE SETTINGS

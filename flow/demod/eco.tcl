@@ -49,6 +49,65 @@ foreach net [$block getNets] {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_design -max_utilization $::env(MAX_UTILIZATION)
+
+# SIZING ALONG THE WORST PATH
+# Where the repair leaves a path short, each cell along it, the clock buffers of its launch included, is tried
+# at every drive strength of its function, and the one that gains most setup slack stays, if the worst hold
+# slack keeps at least what it had, up to the margin. At release 1.6 the repair left one product of the
+# derotator 0.05 ns short, as its launch clock came 0.23 ns after its capture clock, and only the clock
+# buffers' sizes moved it (partition release 1.6 record).
+proc worst_setup {} { expr {1e9 * [sta::worst_slack_cmd max]} }
+proc worst_hold {} { expr {1e9 * [sta::worst_slack_cmd min]} }
+proc size_along_worst_path {hold_floor} {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set insts {}
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        set cell [$inst liberty_cell]
+        if {$cell ne "NULL" && $cell ne "" && [lsearch $insts $inst] < 0} {
+            lappend insts $inst
+        }
+    }
+    set gained 0
+    foreach inst $insts {
+        set cell [$inst liberty_cell]
+        set best [get_name $cell]
+        set best_slack [worst_setup]
+        regsub {_[0-9]+$} $best {} function
+        foreach candidate [get_lib_cells */${function}_*] {
+            set name [get_name $candidate]
+            if {$name eq [get_name $cell] || ![sta::equiv_cells $candidate $cell]} {
+                continue
+            }
+            set excluded 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set excluded 1
+                }
+            }
+            if {$excluded} {
+                continue
+            }
+            replace_cell $inst $candidate
+            if {[worst_setup] > $best_slack + 0.001 && [worst_hold] >= $hold_floor} {
+                set best $name
+                set best_slack [worst_setup]
+            }
+        }
+        replace_cell $inst [get_lib_cell $best]
+        if {$best ne [get_name $cell]} {
+            puts "eco: [get_full_name $inst] [get_name $cell] to $best, setup [format %.3f [worst_setup]] ns"
+            set gained 1
+        }
+    }
+    return $gained
+}
+set hold_floor [expr {min([worst_hold], 0.1)}]
+for {set round 0} {$round < 8 && [worst_setup] < $::env(ECO_SETUP_MARGIN)} {incr round} {
+    if {![size_along_worst_path $hold_floor]} {
+        break
+    }
+}
 detailed_placement
 check_placement
 

@@ -15,6 +15,19 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 set reports $::env(DEMOD_BUILD)/reports
 global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
+# DECAP MAKES WAY
+# The placement's pass by tile filled the gaps with decap, which the repairs below need for their buffers and
+# larger cells: at release 1.6 the rows were 96% full here and the electrical repair refused to start. Those
+# cells go, and the late pass below takes the gaps that are left again. The array of the global placement stays.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^DECAP_[0-9]+$} [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "decap: $removed cells of the placement's pass removed before the repairs"
+
 # TIMING REPAIR
 # Hold into the SRAMs moves with the routes, and the typical corner binds there as well as the fast one, so hold
 # is repaired again on the global routes at all three corners.
