@@ -721,9 +721,7 @@ package brx_tb_pkg;
         report_failure($sformatf("%s: timing offset %0d, expected %0d within 64 (1/256 sample)",
                                  burst.name(), timing, burst.timing));
 
-      // The fixed part is smaller for a burst whose first symbol lies on a sample.
-      limit = (((burst.timing % 256) == 0) ? 80.0 : 200.0)
-              + 0.02 * ((burst.frequency < 0) ? -burst.frequency : burst.frequency);
+      limit = 4.0 + 0.05 * ((burst.frequency < 0) ? -burst.frequency : burst.frequency);
       difference = frequency - int'(burst.frequency);
       if (real'(difference) > limit || real'(difference) < -limit)
         report_failure($sformatf("%s: frequency offset %0d, expected %0d within %0.1f (2^-20 cycle a symbol)",
