@@ -6,6 +6,13 @@ synth = "build/demod/synth/brx_demod.v"
 def = "build/demod/final/brx_demod.def"
 gds = "build/demod/final/brx_demod.gds"
 
+# The status words' reserved bits are zero by the interface's Status segment: bits 16:12 of word 0 and bits 31:30
+# of word 2 of each channel. They go out as the packer at the top sends them, now that it stands outside.
+[[allow]]
+what = "constant_output"
+names = ["pk_status_word0[12]", "pk_status_word0[13]", "pk_status_word0[14]", "pk_status_word0[15]", "pk_status_word0[16]", "pk_status_word0[44]", "pk_status_word0[45]", "pk_status_word0[46]", "pk_status_word0[47]", "pk_status_word0[48]", "pk_status_word2[30]", "pk_status_word2[31]", "pk_status_word2[62]", "pk_status_word2[63]"]
+reason = "reserved bits of status words 0 and 2, zero by the interface (Status segment), passed to the result packer in the top"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -43,6 +50,123 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# The result packer's ports come first, so that their budgets bind before the catch-all's. The packer stands in
+# the top beside the partition (design review A5): the outputs leave registers through a gate at most and keep
+# 35% of the period for the spine's wire and the packer's shift and selection, the stall and busy flag come from
+# the packer's registers through a compare (30%), and the status answer through its port arbitration (40%),
+# as the interface's Handshakes section gives them. Every other port is registered and keeps 60% outside.
+[[timing.port]]
+name = "pk_bit_valid"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_chan"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_count*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_last"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_err2*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_burst_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_tag*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_req*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_flagged*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_word*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.692]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_bit_stall*"
+modes = ["func", "bist"]
+input_ns = [0.3, 2.308]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_busy"
+modes = ["func", "bist"]
+input_ns = [0.3, 2.308]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
+[[timing.port]]
+name = "pk_status_sent*"
+modes = ["func", "bist"]
+input_ns = [0.3, 3.077]
+driver = "sg13g2_buf_4"
+load_ff = 30
+against = "mean"
+
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
@@ -65,90 +189,6 @@ against = "mean"
 name = "prm_addr*"
 modes = ["func", "bist"]
 output_ns = [0.0, 5.769]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_valid"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_chan"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_data*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_count*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_last"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_err2*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_burst_*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_tag*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_status_req*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_status_flagged*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_status_word*"
-modes = ["func", "bist"]
-output_ns = [0.0, 2.692]
-against = "mean"
-
-[[timing.port]]
-name = "pk_bit_stall*"
-modes = ["func", "bist"]
-input_ns = [0.3, 2.308]
-against = "mean"
-
-[[timing.port]]
-name = "pk_busy"
-modes = ["func", "bist"]
-input_ns = [0.3, 2.308]
-against = "mean"
-
-[[timing.port]]
-name = "pk_status_sent*"
-modes = ["func", "bist"]
-input_ns = [0.3, 3.077]
 against = "mean"
 
 [[timing.port]]
