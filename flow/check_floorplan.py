@@ -25,7 +25,7 @@ MAX_FANOUT = 8
 CLOCK_CENTRE_TOLERANCE = 0.05
 SPARE = re.compile(r"^spare_")
 PORT_GROUPS = ["scan_in", "scan_en", "test_mode", "bist_", "dsc_", "smp_", "core_clk", "core_rst_n",
-               "prm_", "res_", "cfg_", "scan_out"]
+               "prm_", "pk_", "cfg_", "scan_out"]
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")

@@ -91,7 +91,11 @@ CHIP_ROUTING_LAYERS = Metal2-TopMetal1
 # REPAIR SETTINGS
 CHIP_REPAIR_SETTINGS = CHIP_SETUP_MARGIN CHIP_MAX_UTILIZATION CHIP_PLACE_DONT_USE CHIP_ROUTING_LAYERS
 CHIP_SETUP_MARGIN = 0.1
-CHIP_MAX_UTILIZATION = 95
+# The repairs' utilization counts the partitions and the SRAMs with the top's cells against the whole core. With
+# the four result packers of release 1.6 in the top, placement left it at 96.1%, and the repairs found no room
+# under 95% after placement and under 97% on the global routes. At 98% the top routed with the rows 96.6% full
+# (chip release 1.6 record).
+CHIP_MAX_UTILIZATION = 98
 
 # CLOCK TREE SETTINGS
 CHIP_CTS_SETTINGS = CHIP_CTS_ROOT_BUFFER CHIP_CTS_BUFFERS CHIP_CTS_CLUSTER_SIZE CHIP_CTS_CLUSTER_DIAMETER \
