@@ -74,11 +74,18 @@ def draw(arguments):
             acquisition.timing_units - round(256 * offset),
             acquisition.frequency_units - frequency,
             acquisition.amplitude / amplitude - 1.0,
-            phase, modulation)
+            phase, modulation, float(offset).is_integer())
+
+
+def frequency_over(found):
+    """How far each found burst's frequency lies outside the interface's tolerance: 80 x 2^-20 where
+    the first symbol lies on a sample and 200 x 2^-20 between samples, plus 2% of the offset."""
+    fixed = np.where(found[:, 8] == 1, 80.0, 200.0)
+    return np.abs(found[:, 4]) - (fixed + 0.02 * found[:, 0])
 
 
 def table(name, where, amplitude, rows):
-    heads = ("carrier", "draws", "not", "wrong", "timing", "frequency", "over 4 + 5%",
+    heads = ("carrier", "draws", "not", "wrong", "timing", "frequency", "over tolerance",
              "amplitude", "phase")
     units = ("2^-20", "", "found", "bits", "1/256", "2^-20", "count, by up to",
              "%", "2^-16")
@@ -91,7 +98,7 @@ def table(name, where, amplitude, rows):
         counts = (f"{low}-{high - 1}", f"{len(band)}", f"{int((band[:, 1] == 0).sum())}",
                   f"{int(((band[:, 1] == 1) & (band[:, 2] == 0)).sum())}")
         if len(found):
-            over = np.abs(found[:, 4]) - (4 + 0.05 * found[:, 0])
+            over = frequency_over(found)
             body.append(counts + (
                 f"{np.abs(found[:, 3]).max():.0f}", f"{np.abs(found[:, 4]).max():.0f}",
                 f"{int((over > 0).sum())}, {max(over.max(), 0):.0f}",
@@ -112,7 +119,7 @@ def summary(rows, limit):
     data = np.array(rows, dtype=float)
     data = data[data[:, 0] <= limit]
     found = data[data[:, 1] == 1]
-    over = np.abs(found[:, 4]) - (4 + 0.05 * found[:, 0])
+    over = frequency_over(found)
     within = found[over <= 0]
     names = ("QPSK", "16-QAM", "64-QAM")
     wrong = ", ".join(
@@ -124,7 +131,7 @@ def summary(rows, limit):
         f"- draws: {len(data)}, found: {len(found)}",
         f"- timing: within {np.abs(found[:, 3]).max():.0f}/256 sample",
         f"- amplitude: {100 * found[:, 5].min():+.1f}% to {100 * found[:, 5].max():+.1f}%",
-        f"- frequency: outside 4 x 2^-20 plus 5% in {int((over > 0).sum())} draws "
+        f"- frequency: outside its tolerance in {int((over > 0).sum())} draws "
         f"({100 * (over > 0).mean():.1f}%), off by up to {np.abs(found[:, 4]).max():.0f} x 2^-20",
         f"- phase: within {np.abs(found[:, 6]).max():.0f} x 2^-16 cycle, and within "
         f"{np.abs(within[:, 6]).max():.0f} where the frequency is within its tolerance",
@@ -146,9 +153,10 @@ def main(arguments=None):
     lines.append("The generator's header says what each draw is. The tables give, by band of")
     lines.append("carrier offset, the largest errors of the found bursts' measured fields and")
     lines.append("the bursts that decode with wrong bits. The timing is in 1/256 sample, the")
-    lines.append("frequency in 2^-20 cycle per symbol, the phase in 2^-16 cycle; \"over 4 + 5%\"")
-    lines.append("counts the found bursts whose frequency misses that tolerance, and by how much")
-    lines.append("at most.")
+    lines.append("frequency in 2^-20 cycle per symbol, the phase in 2^-16 cycle; \"over")
+    lines.append("tolerance\" counts the found bursts whose frequency misses the interface's")
+    lines.append("tolerance (80 x 2^-20 on a sample, 200 between samples, plus 2% of the offset),")
+    lines.append("and by how much at most.")
     if options.commit:
         lines.append("")
         lines.append(f"Run on the model of commit {options.commit}.")
