@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3, and a review of release 1.4's acquisition found A4. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3, and a review of release 1.4's acquisition found A4. The partition boundary that release 1.6 changed for its acquisition estimator is entered as A5, as the requirements ask for an architecture change. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -347,25 +347,20 @@ none, and the test or run that covers it. Run names are those of the testbench
        2.5 samples early reads frequency -4027 x 2^-20 against 0, and every
        payload word is wrong. A reads 10 to 14% low.
      - high
-     - C1 and C2 are interpolated at d* + mu_t from the sums at b - 1 to
-       b + 2, and the parabola runs on the sum of both halves' metrics,
-       mapped through the pulse's curve (specification, Acquisition). Open:
-       on random patterns the timing is still off by up to 0.18 sample, and
-       each half's phase moves with the timing by a share that depends on
-       the pattern. In the estimate survey of commit fd9be7a (12,027
-       noise-free bursts on random patterns, carrier offsets up to 8,000 x
-       2^-20), 14% read their frequency outside its tolerance, by up to
-       1,110 x 2^-20, and their phase up to 1,599 x 2^-16 off, and 130 of
-       4,069 64-QAM bursts of 100 symbols decode with wrong bits. Of 400
-       64-QAM bursts of 300 symbols with offsets of 700 to 5000 x 2^-20, 60
-       decode with wrong bits (48 with release 1.4's search, which took
-       symbols 0 to 2 into the parabola). The interface states the
-       tolerances that hold on every pattern and these misses (Status).
-       An estimator that removes this needs about 20,000 um2 or 60 cycles an
-       acquisition more than the partition's rows and the full-load rate
-       leave (partition release 1.5 record).
+     - The search and the parabola run on the first half's metrics alone
+       (symbols 3 to 15), and give a first timing. A timing discriminator
+       over symbols 16 to 31, with coefficients t_n conj(p_n), is zero at
+       the burst's own timing on any pattern and corrects that timing by one
+       Newton step. C1 (symbols 3 to 15) and C2 (16 to 31) are then taken at
+       the corrected timing, with weights that null the neighbouring symbols
+       moved along their slope, and the frequency is (angle(C2) -
+       angle(C1)) / 14.5 (specification, Acquisition). The interface gives
+       the tolerances and the patterns on which they hold (Status segment).
      - ``brx_acq_half`` unit test (random patterns, half-sample bursts at the
-       window's edges), ``edges``
+       window's edges) and ``brx_acq``, with the new estimator as their
+       reference and the interface's tolerances, ``brx_demod_cases`` (four
+       64-QAM bursts that release 1.5's RTL decoded with 12 to 44 wrong
+       payload words each) and ``edges``
    * - A2
      - The metric kept |C|^2 / 2^14, so every offset of a burst with |C|
        under 128 read 0 and the search kept the window's edge. A noise-free
@@ -386,14 +381,37 @@ none, and the test or run that covers it. Run names are those of the testbench
        own sum, d* fell at -4 to -1, and 12 of 12 such bursts were reported
        not found (5 of 12 after one of 300 LSB).
      - high
-     - Symbols 0 to 2 stay out of the search, its edge pass and the
-       parabola. Open: C1 still sums symbols 0 to 15, so a weak burst one
-       sample late takes the loud burst's tail into its phase, and on the
-       reference model 7 of 100 such bursts after a 400 to 470 LSB burst
-       decode with wrong bits, although every one is found. Leaving symbols
-       0 to 2 out of C1 as well decodes 99 of 100, but makes A1 worse.
-     - ``brx_acq_after`` unit test (15 pairs), which fails 87 checks on
-       release 1.4's RTL, 14 of the weak bursts not found
+     - Symbols 0 to 2 stay out of every sum: the search, its edge pass, the
+       parabola and C1, which sums symbols 3 to 15 (specification,
+       Acquisition).
+     - ``brx_acq_after`` unit test (15 pairs, with the new estimator as its
+       reference), which failed 87 checks on release 1.4's RTL with 14 of
+       the weak bursts not found, and ``brx_demod_cases`` (a 24 LSB 16-QAM
+       burst one sample after a 452 LSB QPSK burst that ends right before it)
+   * - A5
+     - The acquisition estimator of A1 and A4, with its timing discriminator
+       and the weights' slopes, needs about 20,000 um2 of cells that the
+       partition's rows do not have. With the result packer inside, the
+       partition's synthesized netlist is 697,566 um2, and without it
+       654,115 um2.
+     - high
+     - The result packer moves to the top, one beside each partition
+       (``g_pack[p].u_pack``), behind the partition's ``pk_`` ports. Their
+       outputs come from registers through a gate at most, and the stall,
+       status answer and busy flag reach the partition's logic without a
+       register, so every handshake keeps its cycle. The arbiter's take
+       reaches the packer through a register as before. The packers'
+       port budgets are 30% to 40% of the period where every other port
+       keeps 60% (partition sign-off configuration). The top's rows hold
+       the four packers, about 43,000 um2 each, and end 96.6% full after
+       global routing, where release 1.5's top held 291,186 um2 of cells;
+       the top's repairs may fill the core to 98% (release 1.6 record).
+       The partition's other ports stay registered and the chip's pins do
+       not change
+       (specification, Chip top, and interface, Partition ports).
+     - the chip testbench's runs, and the partition's unit tests and its
+       gate-level reset check, each with an RTL packer beside the partition
+       (``brx_demod_cases`` among them)
    * - A3
      - CI's routed gate read setup in func alone and matched a pending row by
        its key, so 40 unconstrained endpoints or 350 unclocked registers

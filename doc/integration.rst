@@ -304,9 +304,24 @@ Partition in another top
 ------------------------
 
 ``brx_demod`` is a hard macro of 1364.64 x 574.56 um with two channels, signed off
-on its own. Every port is registered inside it and synchronous to
-``core_clk`` at 130 MHz. The interface's Partition ports and Handshakes
-sections give the protocol.
+on its own. It is synchronous to ``core_clk`` at 130 MHz, and every port is
+registered inside it except the ``pk_`` ports to and from its result packer.
+The interface's Partition ports and Handshakes sections give the protocol.
+
+The result packer is not part of the macro. The top must place one
+``brx_pack`` beside each partition and wire it as ``brx_chip`` does
+(``g_pack[p].u_pack``):
+
+- the packer's bit, burst, tag and status ports to the partition's ``pk_``
+  ports of the same name (``bit_valid`` to ``pk_bit_valid`` and so on),
+- its clock from ``core_clk`` and its reset from the synchronized core reset
+  that the partition also receives, and its test mode from the top's,
+- the collector's take into its ``res_ready`` through a register, and its
+  result port to the collector (specification, Output path).
+
+The packer's stall, status answer and busy flag reach the partition's logic
+without a register, so the top must time the paths between the two against
+the budgets of the interface's Handshakes section.
 
 Views
 ~~~~~
@@ -466,12 +481,19 @@ Neither level is signed off. These misses are listed in
   unconstrained endpoint there, since it carries the forwarded clock.
 
 The acquisition takes its estimates at each burst's own symbol instants,
-wherever they fall between samples. On the reference model with random
-preamble patterns, 60 of 400 noise-free 64-QAM bursts of 300 symbols at
-timings across the window still decode with wrong bits (design review A1).
-A weak burst right after a loud one of its channel is found at its own
-timing, but one that lies one sample late can still decode with wrong bits,
-7 of 100 on the model after bursts of 400 to 470 LSB (design review A4).
+wherever they fall between samples: a timing discriminator over symbols 16 to
+31 corrects the parabola's timing before C1 and C2 are taken (design review
+A1). In the estimate survey of release 1.6 (runs, Estimate survey), all
+12,027 noise-free bursts on random patterns with carrier offsets up to 8,000
+x 2^-20 met the interface's tolerances and decoded with no wrong bits; above
+that offset the amplitude reads low, and 2 of 482 bursts of 11,000 to 12,000
+x 2^-20 in its window set decoded with wrong bits. On a pattern whose
+neighbouring symbols among symbols 16 to 31 are all a quarter turn apart the
+discriminator gives no correction (interface, Status segment). A weak burst
+right after a loud one of its channel is found and estimated on symbols 3
+onwards, clear of the loud burst's tail (design review A4). The survey and
+these figures are the reference model's; the RTL follows the model within
+the unit tests' few units, and the survey was not run on the RTL.
 
 Every core supply pad is strapped to the core ring: the west and east pads
 by the ring's own pad connections, the north pads by TopMetal2 straps across

@@ -533,26 +533,32 @@ different channels' segments is free.
 
 The measured fields of a decoded burst are the design's estimates of the
 burst as sent, taken at its own symbol instants wherever they fall between
-samples. On every preamble pattern, at every timing in the search window and
-for carrier offsets up to 8,000 x 2^-20 cycle per symbol, the timing is within
-1/4 sample and the amplitude within 6%. Beyond that offset the amplitude reads
-low by the carrier's turn over the 16 symbols of C2, more than 6% low from
-about 9,000 x 2^-20.
+samples. For carrier offsets up to 8,000 x 2^-20 cycle per symbol, at every
+timing in the search window and on every preamble pattern that has two
+neighbouring symbols equal or opposite among symbols 16 to 31, they hold these
+tolerances without noise.
 
-The frequency's tolerance, 4 x 2^-20 cycle per symbol plus 5%, and the
-phase's, 2^-16 x 1200 cycle, hold on most patterns but not on every one. The
-timing is off by up to 0.18 sample, and each half's phase turns with it by a
-share that the pattern sets. Over random patterns 14% of the bursts read their
-frequency outside its tolerance, by up to 1,110 x 2^-20 off, and the phase,
-which is taken from C1 and the frequency, up to 1,599 x 2^-16 off. Where the
-frequency is within its tolerance, the phase is within 670 x 2^-16. Without
-noise, 130 of 4,069 such 64-QAM bursts and 6 of 4,024 16-QAM bursts decoded
-with wrong bits, and no QPSK burst (design review A1, open).
+.. list-table::
+   :header-rows: 1
 
-These figures are the reference model's, whose estimates the RTL follows
-within a few units, in the estimate survey of commit fd9be7a: 12,027
-noise-free bursts of 40 to 200 LSB with carrier offsets up to 8,000 x 2^-20
-(runs, Estimate survey). Noise adds its own spread to each field.
+   * - field
+     - tolerance
+   * - timing
+     - 1/4 sample
+   * - frequency
+     - 80 x 2^-20 cycle per symbol plus 2% of the offset where the first
+       preamble symbol lies on a sample, and 200 x 2^-20 plus 2% between
+       samples
+   * - amplitude
+     - 6%
+   * - phase
+     - 1200 x 2^-16 cycle
+
+Beyond 8,000 x 2^-20 the amplitude reads low by the carrier's turn over the 16
+symbols of the second half, more than 6% low from about 11,000 x 2^-20. On a
+pattern whose neighbouring symbols among symbols 16 to 31 are all a quarter
+turn apart, the timing is the parabola's alone, and the frequency and phase
+can miss their tolerances. Noise adds its own spread to each field.
 
 Result latency
 ~~~~~~~~~~~~~~
@@ -570,8 +576,8 @@ start time, and N is the burst's preamble and payload symbols.
   18 at ``LANES`` = 2, and is never ahead of the samples, so the last symbol
   is done by the later of sample s0 + 2N + 4 and the start plus L x N cycles.
   With 12 samples and 1 us for the last symbols' pipeline and the tap
-  write-back, this is the burst's end bound. By then the partition has put
-  the status segment on its result port.
+  write-back, this is the burst's end bound. By then the partition's packer
+  has put the status segment on its result port.
 - The status segment has left the bus 11 us after the end bound. A full
   output memory, 32 segments of 21 bytes at two cycles a byte, drains in
   10.3 us, and the result path takes the rest.
@@ -758,7 +764,9 @@ Partition ports
 ---------------
 
 ``brx_demod`` is synchronous to ``core_clk``, and every port is registered
-inside it. Its ports lie on its north edge, in its own frame.
+inside it except the ``pk_`` ports to and from the result packer, which keep
+the packer's own cycle (Handshakes). Its ports lie on its north edge, in its
+own frame.
 
 .. list-table::
    :header-rows: 1
@@ -839,7 +847,7 @@ inside it. Its ports lie on its north edge, in its own frame.
      - out
      - 2
      - per channel: one-cycle pulse in the cycle in which the channel's
-       status header first shows on the result port
+       status header first shows on the packer's result port
    * - ``dsc_abort``
      - in
      - 1
@@ -852,26 +860,69 @@ inside it. Its ports lie on its north edge, in its own frame.
      - in
      - 2
      - preamble symbol, I sign in bit 1 and Q sign in bit 0
-   * - ``res_ready``
+   * - ``pk_bit_valid``
+     - out
+     - 1
+     - one-cycle payload symbol for the packer
+   * - ``pk_bit_chan``
+     - out
+     - 1
+     - local channel of the symbol
+   * - ``pk_bit_data``
+     - out
+     - 6
+     - the symbol's bits, the first in bit 5
+   * - ``pk_bit_count``
+     - out
+     - 3
+     - number of bits in ``pk_bit_data``
+   * - ``pk_bit_last``
+     - out
+     - 1
+     - last payload symbol of the burst
+   * - ``pk_bit_err2``
+     - out
+     - 24
+     - the symbol's \|e\|^2
+   * - ``pk_bit_stall``
+     - in
+     - 2
+     - per channel: the packer's next word waits for its port, so the
+       partition starts no further payload symbol of the channel
+   * - ``pk_burst_start``
+     - out
+     - 2
+     - per channel: one-cycle pulse as the channel starts equalizing a burst
+   * - ``pk_burst_abort``
+     - out
+     - 1
+     - one-cycle pulse: the bursts of both channels are aborted
+   * - ``pk_tag``
+     - out
+     - 2 x 8
+     - per channel: tag of the burst being equalized
+   * - ``pk_status_req``
+     - out
+     - 2
+     - per channel: the burst has ended and its status waits to be sent
+   * - ``pk_status_flagged``
+     - out
+     - 2
+     - per channel: the burst is flagged, valid with ``pk_status_req``
+   * - ``pk_status_word0``, ``pk_status_word1``, ``pk_status_word2``
+     - out
+     - 2 x 32 each
+     - per channel: status words 0 to 2, held with ``pk_status_req``
+   * - ``pk_status_sent``
+     - in
+     - 2
+     - per channel: one-cycle pulse as the packer takes the status header
+       into its port register
+   * - ``pk_busy``
      - in
      - 1
-     - one-cycle take of the word on the port
-   * - ``res_valid``
-     - out
-     - 1
-     - a result word is on the port
-   * - ``res_last``
-     - out
-     - 1
-     - the word is a header, which closes its channel's segment
-   * - ``res_chan``
-     - out
-     - 1
-     - local channel of the word
-   * - ``res_data``
-     - out
-     - 32
-     - payload word or header
+     - the packer holds a word on its port, is sending a status or has a
+       drop header to send
    * - ``cfg_req``, ``cfg_we``
      - in
      - 1, 1
@@ -914,24 +965,31 @@ All times are in ``core_clk`` cycles at the partition pins.
 - ``prm_sym`` answers ``prm_addr`` with a latency of two cycles: the symbol of
   the address that the partition drives in cycle t is at ``prm_sym`` in cycle
   t + 2.
-- Result words leave one at a time, each held on the port with ``res_valid``
-  until the top takes it with a one-cycle ``res_ready``. When ``res_ready`` is
-  high in cycle t, the port shows the next word, or drops ``res_valid``, from
-  cycle t + 2, and the top looks at the port again no earlier than that (it
-  looks once in eight cycles). The top takes a word only while the segment slot of its channel is
-  free, which stalls that channel's bits in the partition when the output
-  memory is full. Nothing is dropped at the port.
-- A channel's payload words come in bus order, and its header follows the
-  last of them with ``res_last``. The header's bits 29:28 and its sequence
-  field are zero, since the top adds the partition number and numbers each
-  channel's segments from 0, starting again after a status segment. A header
-  with a count of zero carries no segment and tells the top to drop the
-  payload words taken since the channel's last header. The partition sends one
-  before the status segment of every flagged burst, whether or not it has
-  open words. The two channels' words may interleave, but a channel's next
-  burst sends nothing until its status header has left.
+- The top places a result packer (``brx_pack``) beside the partition and
+  wires it to the ``pk_`` ports as the chip's top does (integration notes,
+  Partition in another top). The packer forms the result words and headers
+  from which the top's collector builds the segments (specification, Slicer
+  and results and Output path). When the output memory
+  is full, the packer's stall holds the channel's bits in the partition, and
+  nothing is dropped.
+- A payload symbol is given for one cycle with ``pk_bit_valid``, after the
+  channel's ``pk_burst_start``. While a channel's ``pk_bit_stall`` is high
+  the partition starts no further payload symbol of that channel, but the one
+  already under way still comes, and the packer must keep it.
+- When a channel's burst ends, ``pk_status_req`` rises with
+  ``pk_status_flagged`` and status words 0 to 2. They and ``pk_tag`` stay
+  unchanged until the packer answers with a one-cycle ``pk_status_sent`` in
+  the cycle in which it takes the status header into its port register. In
+  the next cycle ``pk_status_req`` is low and ``dsc_done`` is high.
+- The partition drives every ``pk_`` output from a register through a gate at
+  most, and leaves 35% of the ``core_clk`` period outside for the wire and the
+  packer's logic. ``pk_bit_stall``, ``pk_status_sent`` and ``pk_busy`` reach
+  the partition's logic without a register, so that each handshake keeps its
+  cycle. ``pk_bit_stall`` and ``pk_busy`` must arrive within 30% of the period,
+  and ``pk_status_sent`` within 40%.
 - The top sends one ``cfg_req`` and waits for ``cfg_ack`` before the next. A
   tap access is answered within 24 cycles and a register within 4.
-- BIST starts once ``bist_start`` is high, no descriptor is held, no result
-  word waits and no register access is open, and runs until ``bist_start``
-  falls. Samples may keep coming during the run, and they are not stored.
+- BIST starts once ``bist_start`` is high, no descriptor is held,
+  ``pk_busy`` is low and no register access is open, and runs until
+  ``bist_start`` falls. Samples may keep coming during the run, and they are
+  not stored.

@@ -10,8 +10,8 @@ status segment on a byte-wide output bus. The core runs at 130 MHz.
 
 The chip is four copies of one hardened demodulator partition ``brx_demod``
 and a top level ``brx_chip`` with the pad ring, the sample capture, the
-descriptor queue and scheduler, the result collector and output memory, SPI and
-the register file. The pins, formats and registers are given in the interface
+descriptor queue and scheduler, a result packer beside each partition, the
+result collector and output memory, SPI and the register file. The pins, formats and registers are given in the interface
 document. This note gives the plan behind them: the units and their cycle
 budgets, memories, clocks, resets, floorplan, power and test.
 
@@ -23,10 +23,11 @@ Samples and descriptors are captured in the ``smp_clk`` domain and cross to
 descriptors for each channel and hands each channel's oldest descriptor to the
 partition serving it. Each partition writes its two channels' samples into one
 ring buffer per channel, acquires each burst from the ring, and equalizes it
-from the ring at up to 1.41 times real time. Results come back one word at a
-time. The top takes them from the four partitions in turn, builds segments of
-at most four payload words in the output memory and sends whole segments on
-the output bus.
+from the ring at up to 1.41 times real time. Each partition hands the
+derandomized bits and every burst's status to the result packer beside it in
+the top, which forms result words one at a time. The top takes them from the
+four packers in turn, builds segments of at most four payload words in the
+output memory and sends whole segments on the output bus.
 
 .. list-table:: Main rates
    :header-rows: 1
@@ -119,116 +120,191 @@ Acquisition
 
 One correlator and estimator serve both channels, one burst at a time in the
 order in which bursts become ready. The estimates are taken at the burst's own
-symbol instants d* + mu_t, wherever they fall between samples. Sums taken at a
-whole offset take in the neighbouring symbols, weighted by the pattern's
-autocorrelation, as soon as the burst lies between two samples. The two halves
-of the preamble then differ, and the frequency and the amplitude read wrong.
+symbol instants, wherever they fall between samples. Two things stand in the
+way. A sum of the preamble taken off the burst's own timing takes in the
+neighbouring symbols, weighted by the pattern, so each half's phase turns with
+the timing error by a share that the pattern sets, and the frequency then
+reads wrong by up to several hundred units. And a parabola through the
+correlation's metric is itself biased by those neighbours. The search and the
+parabola therefore give only a first timing, and a timing discriminator, which
+is zero at the burst's own timing whatever the neighbouring symbols are,
+corrects it before the two halves' sums are taken.
 
 - Search window: the 8 offsets d = -4 to +3 samples around s0.
 - Part of the preamble used: its first 32 symbols (a profile's preamble has 32
-  to 64 symbols), in two halves, symbols 0 to 15 and 16 to 31.
-- Correlation: C_d = sum over the half's n of conj(p_n) x r(s0 + d + 2n), where
-  p_n = (sI + j sQ) with signs from the preamble pattern. This needs only
-  additions.
-- Passes: four accumulators, each pass reading 2 n + 2 consecutive samples
-  for n symbols of one half at four consecutive offsets. Every sample feeds
-  the two accumulators of its parity.
-- Symbols 0 to 2 stay out of the search and the parabola. A previous burst of
-  the channel that ends right before the preamble puts its last symbols there
-  at the early offsets, and a loud one would outweigh a weak burst's own
-  sum.
+  to 64 symbols). The first half is symbols 3 to 15 and the second half
+  symbols 16 to 31. Symbols 0 to 2 stay out of every sum: a previous burst of
+  the channel that ends right before the preamble puts its last symbols there,
+  and a loud one would outweigh a weak burst's own sum.
+- Correlation: C_d = sum over the half's n of c_n x r(s0 + d + 2n), where
+  c_n = conj(p_n) and p_n = (sI + j sQ) with signs from the preamble pattern.
+  This needs only additions.
+- Discriminator coefficients: over the second half, c_n = t_n conj(p_n) with
+  t_n = Re(conj(p_n) (p_n+1 - p_n-1)) / 2, where p is taken as zero outside
+  symbols 16 to 31. Each t_n is -2 to +2, which needs only additions and a
+  shift, and the t_n sum to zero. At the burst's own timing every sample at a
+  symbol instant is that symbol alone, so the discriminator sums to zero there
+  on any pattern and with any symbols around the preamble; off it, it grows in
+  proportion to the timing error. A pattern whose neighbouring symbols are
+  never equal or opposite has every t_n zero, and its timing is the
+  parabola's alone.
+- Passes: four accumulators, each pass reading 2 n + 2 consecutive samples for
+  n symbols of one half at four consecutive offsets. Every sample feeds the two
+  accumulators of its parity.
 - A burst is ready when n_w >= s0 + 68. The last sample that the passes read
   is at most s0 + 67.
 - Metric: floor(I^2 / 2^9) + floor(Q^2 / 2^9) of C_d = I + jQ, held to 20
   bits, so that a burst of one LSB a component (|C| = 26 over symbols 3 to
-  15) still gives a metric of 1. Each term of C_d is at most 1024 in size, so
-  the sum of the two halves' metrics stays under 2^20 for any samples.
-- Search: two passes of symbols 3 to 15 at offsets -4 to -1 and 0 to +3. The
-  best offset d* is the largest metric, the first of equal ones.
-- Refinement: a pass of the second half at d* - 1 to d* + 2 adds its metrics to
-  those of symbols 3 to 15, saturating at 20 bits, which gives M at d* - 1, d*
-  and d* + 1. A peak at the window's edge first takes a pass of symbols 3 to 15
-  at d* - 1 to d* + 2, since one neighbour lies outside the search. The sum of
-  the halves' metrics is tilted far less by a carrier offset than |C|^2 of all
-  32 symbols.
-- Fraction: where a neighbour's M exceeds M(d*), mu_t is 1/2 towards the larger
-  neighbour (-1/2 where they are equal). Otherwise the parabola through the
-  three gives, with the spreads s- = M(d*) - M(d* - 1) and s+ = M(d*) -
-  M(d* + 1), each divided by 4 and floored first where M(d*) is 2^18 or more,
-  q = floor(256 |s- - s+| / (2 (s- + s+))), at most 128. The division keeps
-  the divisor within the divider's 20 bits. The parabola reads a raised-cosine peak up to
-  0.07 sample short, so q is mapped back through the pulse's own curve: a table
-  of 17 points, one every 1/32 sample (0, 12, 24, 35, 46, 56, 66, 74, 83, 90,
-  97, 103, 109, 114, 119, 124, 128), with straight lines between them, rounded
-  down. A q of 6 or less is taken as 0, since the silence before the preamble,
-  the symbols after it and the metric's rounding tilt a peak on a whole sample
-  by that much. The sign is that of M(d* + 1) - M(d* - 1). The timing is
-  d* + mu_t in 1/256 sample.
-- Interpolated sums: d* + mu_t is rounded to 1/16 sample as b + mu/16, with
-  b whole and mu from 0 to 15. Two passes, one for each half, give the sums S_k
-  at b - 1 to b + 2, and C1 and C2 are sum over k of w_k(mu) S_k / 64. The
-  weights are the cubic interpolation's, divided by the raised cosine's peak as
-  that interpolation gives it, so that |C| reads true at every fraction, and
-  rounded to 1/64. The outer two are never positive and at most 4 in size. The
-  products are formed by shift and add over radix-4 digits of the weights,
-  lowest digit first, each shift by two bits rounding down, and the result is
+  15) still gives a metric of 1. Each term of C_d is at most 1024 in size.
+- Search: two passes of the first half at offsets -4 to -1 and 0 to +3. The
+  best offset d* is the largest metric, the first of equal ones. A peak at the
+  window's edge then takes a pass of the first half at d* - 1 to d* + 2, since
+  one neighbour lies outside the search.
+- Fraction: the parabola runs through the first half's metrics M at d* - 1,
+  d* and d* + 1. Where a neighbour's M exceeds M(d*), mu_t is 1/2 towards the
+  larger neighbour (-1/2 where they are equal). Otherwise, with the spreads
+  s- = M(d*) - M(d* - 1) and s+ = M(d*) - M(d* + 1), each divided by 4 and
+  floored first where M(d*) is 2^18 or more, q = floor(256 |s- - s+| / (2 (s-
+  + s+))), at most 128. The division keeps the divisor within the divider's 20
+  bits. The parabola reads a raised-cosine peak up to 0.07 sample short, so q
+  is mapped back through the pulse's own curve: a table of 17 points, one
+  every 1/32 sample (0, 12, 24, 35, 46, 56, 66, 74, 83, 90, 97, 103, 109, 114,
+  119, 124, 128), with straight lines between them, rounded down. A q of 6 or
+  less is taken as 0. The sign is that of M(d* + 1) - M(d* - 1). The first
+  timing is d* + mu_t in 1/256 sample.
+- Sums at the first timing: d* + mu_t is rounded to 1/16 sample as b + mu/16,
+  with b whole and mu from 0 to 15. Three passes at b - 1 to b + 2 give the
+  discriminator's sums E_k over the second half, the second half's sums S2_k
+  and then the first half's S1_k. The first two read the same samples.
+- Weights: w_k(m) and their slope w'_k(m) per sample, in 1/256, for m from 0
+  to 16 sixteenths of a sample (table below; m = 16 takes the sum at b + 1
+  alone). A raised-cosine pulse at b + m/16 gives, with w, its own symbol at
+  one and the symbols one symbol either side at zero; the weights' remaining
+  freedom takes the symbols two and three symbols away as near zero as it
+  can, by least squares. A cubic interpolation left those neighbours in, and
+  took a burst half-way between samples off by a hundred units of frequency
+  and more on some patterns. Weights in 1/64 cost 40 units more.
+- Values at the first timing, with the weights of m = mu, each a sum over k
+  of a weight times a sum, the products exact and each total floored: e = sum
+  w_k E_k / 512 and e' = sum w'_k E_k / 1024, and C2 = sum w_k S2_k / 256, each
   saturated to 16 bits.
-- A CORDIC in vectoring mode gives the angles of C1 and C2 and the magnitude of
-  C2. The frequency offset is f = (angle(C2) - angle(C1)) / 16 per symbol. The
-  carrier phase at the first symbol is angle(C1) - 7.5 f, since C1 is centred
-  on symbol 7.5. The amplitude is A = 2 |C2| / (32 sqrt 2), the complex RMS
-  amplitude of the burst in input LSBs. C2 is taken because a carrier offset
-  has turned the payload's phase less away from its sum's centre.
+- Correction: with R = Re(conj(C2) e) and R' = Re(conj(C2) e'), each exact,
+  the timing error is eps = -128 R / R' in 1/256 sample (e and e' are the
+  discriminator's value over 2 and its slope over 4), by a division of |R| by
+  R' to 1/256, rounded half up, at most 127 in size, and 127 where |R| is R'
+  or more. It is 0 where R' is not positive. The corrected timing t = 16 mu +
+  eps, in 1/256 sample from b, is taken as 0 or 256 where it lies within 2 of
+  them, so that a burst on the sample grid keeps its own samples exactly
+  despite their rounding.
+- C1 and C2 at the corrected timing, from the nearest sixteenth n (t / 16
+  rounded, 0 to 16) and the distance d = t - 16 n: each weight moves along
+  its slope, v_k = 4 w_k(n) + floor(d w'_k(n) / 64) in 1/1024, and C = sum v_k
+  S_k / 1024, floored and saturated to 16 bits, with the second half's sums
+  for C2 and the first half's for C1. The timing is 256 b + t in 1/256 sample
+  against s0.
+- A CORDIC in vectoring mode gives the angles of C2 and C1 and the magnitude
+  of C2. C1 is centred on symbol 9 and C2 on symbol 23.5, so the frequency
+  offset is f = (angle(C2) - angle(C1)) / 14.5 per symbol, formed as
+  (angle(C2) - angle(C1)) x 2 x (2^-5 + 2^-9 + 2^-10 + 2^-12 + 2^-14), and the
+  carrier phase at the first symbol is angle(C1) - 9 f. The amplitude is A = 2
+  |C2| / (32 sqrt 2), the complex RMS amplitude of the burst in input LSBs.
 - The burst is found when A is at least ``DETECT_THRESHOLD``.
 - Gain: K = 512 / A, by a sequential divider, as a 12-bit mantissa and a shift.
 
-.. list-table:: Weights w_k(mu) in 1/64, for the sums at b - 1, b, b + 1 and b + 2
+.. list-table:: Weights w_k(m) and slopes w'_k(m) in 1/256, for the sums at b - 1, b, b + 1 and b + 2
    :header-rows: 1
 
-   * - mu
-     - weights
-   * - 0 to 3
-     - (0, 64, 0, 0), (-1, 62, 4, -1), (-2, 60, 9, -1), (-3, 57, 13, -2)
-   * - 4 to 7
-     - (-4, 54, 18, -3), (-4, 50, 23, -3), (-4, 46, 28, -4), (-4, 42, 32, -4)
-   * - 8 to 11
-     - (-4, 37, 37, -4), (-4, 32, 42, -4), (-4, 28, 46, -4), (-3, 23, 50, -4)
-   * - 12 to 15
-     - (-3, 18, 54, -4), (-2, 13, 57, -3), (-1, 9, 60, -2), (-1, 4, 62, -1)
+   * - m
+     - w
+     - w'
+   * - 0
+     - 0, 256, 0, 0
+     - -127, -59, 221, -42
+   * - 1
+     - -7, 251, 14, -3
+     - -111, -93, 240, -43
+   * - 2
+     - -14, 244, 30, -5
+     - -93, -130, 260, -46
+   * - 3
+     - -19, 235, 47, -8
+     - -73, -169, 283, -49
+   * - 4
+     - -23, 223, 65, -12
+     - -51, -212, 306, -52
+   * - 5
+     - -25, 208, 85, -15
+     - -27, -255, 329, -54
+   * - 6
+     - -26, 191, 106, -18
+     - -3, -295, 347, -53
+   * - 7
+     - -26, 172, 128, -21
+     - 19, -328, 355, -48
+   * - 8
+     - -24, 150, 150, -24
+     - 36, -349, 349, -36
+   * - 9
+     - -21, 128, 172, -26
+     - 48, -355, 328, -19
+   * - 10
+     - -18, 106, 191, -26
+     - 53, -347, 295, 3
+   * - 11
+     - -15, 85, 208, -25
+     - 54, -329, 255, 27
+   * - 12
+     - -12, 65, 223, -23
+     - 52, -306, 212, 51
+   * - 13
+     - -8, 47, 235, -19
+     - 49, -283, 169, 73
+   * - 14
+     - -5, 30, 244, -14
+     - 46, -260, 130, 93
+   * - 15
+     - -3, 14, 251, -7
+     - 43, -240, 93, 111
+   * - 16
+     - 0, 0, 256, 0
+     - 42, -221, 59, 127
 
 .. list-table:: Acquisition cycle budget, one burst
    :header-rows: 1
 
    * - step
      - cycles
-   * - passes of 28, 28, 34, 34 and 34 reads (another 28 for a peak at the
+   * - passes of 28, 28, 34, 34 and 28 reads (another 28 for a peak at the
        window's edge)
-     - 158 (186)
-   * - metrics, 8 steps after each pass of the search and refinement
-     - 24 (32)
-   * - interpolation of C1 and C2, 24 steps each
-     - 48
-   * - two CORDIC runs of 18 iterations, the first beside the pass for C2
+     - 152 (180)
+   * - metrics, 8 steps after each pass of the search
+     - 16 (24)
+   * - the discriminator's values, 16 products
+     - 18
+   * - C2, R and R', the division and C2 at the corrected timing
+     - 35
+   * - C1 at the corrected timing, 18 products
+     - 20
+   * - two CORDIC runs of 18 iterations, the first beside the pass for C1
      - 18
    * - parabola, divider and control
      - 60
    * - ring writes taking the port, one in 8
      - 20
    * - total
-     - about 330 (332 to 342 measured in the unit tests, 390 to 400 while
-       the interpolator shares the ring)
+     - 329 to 346 in the acquisition's unit test (377 to 403 with the edge
+       pass)
 
 The architecture's bound is that a burst's first sample is at most 224 samples
 old when its equalization starts, with both channels acquiring at once. A
 burst is ready 68 samples after s0. The other channel's acquisition can come
-first, so acquisition ends at most 2 x 420 cycles later, which is 67 samples
-(635 cycles were measured for the second of two). The equalizer starts at
-most 135 samples after s0 when it is idle. When it is still
-busy with the channel's previous burst it is ahead of that burst's real time
-by 7.4 cycles a symbol, so it is free by then too. The bound is met with 89
-samples to spare. Bursts of a channel may follow each other with no gap. The
-lane limits the average burst with its gap to 33 symbols at full load on all
-channels.
+first, so acquisition ends at most 2 x 420 cycles later, which is 67 samples.
+The equalizer starts at most 135 samples after s0 when it is idle. When it is
+still busy with the channel's previous burst it is ahead of that burst's real
+time by 7.4 cycles a symbol, so it is free by then too. The bound is met with
+89 samples to spare. Bursts of a channel may follow each other with no gap.
+The lane limits the average burst with its gap to 33 symbols at full load on
+all channels.
 
 Interpolator and derotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,20 +410,24 @@ Slicer and results
 The slicer takes the nearest grid level on each axis, clipped to the outer
 levels, and gives the Gray-coded bits and the error. The mean squared error of
 the status segment is the sum of |e_n|^2 over the payload symbols divided by
-their number. ``u_pack`` gathers the derandomized bits of each channel into
-words and puts each complete word on the result port. A segment's header
-follows its last payload word, with the count of words sent. The port register
-is the packer's only word buffer, so a channel's equalizer waits while that
-channel's next word is complete but the port still holds a word. The stall
-reaches the equalizer one symbol late, and that symbol is kept aside until the
-word leaves. The two channels take the port in turn.
+their number. The partition hands each payload symbol's derandomized bits and
+each burst's status to the result packer ``u_pack``, which stands in the top
+beside the partition (Chip top). The packer gathers the bits of each channel
+into words and puts each complete word on its result port. A segment's header
+follows its last payload word, with the count of words sent. The packer forms
+status word 3 itself, from its sums of the squared errors and the length in status word
+0, and sends zero in words 1 to 3 of a flagged burst. The port register is the
+packer's only word buffer, so a channel's equalizer waits while that channel's
+next word is complete but the port still holds a word. The stall reaches the
+equalizer one symbol late, and that symbol is kept aside until the word
+leaves. The two channels take the port in turn.
 
 Partition internal interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The acquisition side (rings, correlator, estimator, interpolator, derotator)
-and the equalization side (context control, equalizer, slicer, derandomizer,
-packer) meet at these signals, all in ``core_clk``.
+and the equalization side (context control, equalizer, slicer, derandomizer)
+meet at these signals, all in ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -412,15 +492,62 @@ the equalizing slot's frequency, so it keeps no step of its own.
 outstanding beyond the one being served, and symbols come back within 40 cycles
 of their request when their samples are present.
 
+The equalization side meets the packer in the top at the partition's ``pk_``
+ports. Their timing at the pins is given in the interface (Partition ports,
+Handshakes).
+
+.. list-table:: Packer signals, the ``pk_`` ports of the partition
+   :header-rows: 1
+
+   * - signal
+     - from
+     - function
+   * - ``pk_bit_valid``, ``pk_bit_chan``, ``pk_bit_data[5:0]``,
+       ``pk_bit_count[2:0]``, ``pk_bit_last``, ``pk_bit_err2[23:0]``
+     - derandomizer
+     - one-cycle payload symbol of channel ``pk_bit_chan``: its bits, the first
+       in bit 5, their number, last symbol of the burst, \|e\|^2
+   * - ``pk_bit_stall[1:0]``
+     - packer
+     - channel c's next word is complete and waits for the port, so the
+       equalizer starts no payload symbol of c
+   * - ``pk_burst_start[1:0]``
+     - control
+     - one-cycle: channel c starts equalizing a burst, whose bits the packer
+       takes from then on
+   * - ``pk_burst_abort``
+     - control
+     - one-cycle: the packer takes no more bits of either channel's burst
+   * - ``pk_tag[1:0][7:0]``
+     - control
+     - tag of the burst that channel c equalizes, for its headers
+   * - ``pk_status_req[1:0]``, ``pk_status_flagged[1:0]``
+     - control
+     - channel c's burst has ended and its status waits, flagged if late,
+       aborted, not found or overrun; held until ``pk_status_sent``
+   * - ``pk_status_word0[1:0][31:0]``, ``pk_status_word1[1:0][31:0]``,
+       ``pk_status_word2[1:0][31:0]``
+     - control
+     - status words 0 to 2 of channel c's burst, held with ``pk_status_req``
+   * - ``pk_status_sent[1:0]``
+     - packer
+     - one-cycle: channel c's status header enters the packer's port register,
+       and the control frees the channel's equalizing slot
+   * - ``pk_busy``
+     - packer
+     - a word is on the packer's port, a status is being sent, or a header
+       that drops an open segment waits to be sent
+
 Partition hierarchy
 ~~~~~~~~~~~~~~~~~~~
 
 ``brx_demod`` holds the control ``u_ctl``, the acquisition side ``u_acq``
 (with ``u_ring0``, ``u_ring1``, ``u_corr``, ``u_est``, ``u_interp`` and
 ``u_derot``), the equalizer ``u_eq`` (with the tap table and ``u_slicer``),
-the derandomizer ``u_descr``, the packer ``u_pack`` and the BIST engine
-``u_bist``. The acquisition units sit one level down because they share the
-rings and the estimate store, and the slicer sits inside the equalizer's loop.
+the derandomizer ``u_descr`` and the BIST engine ``u_bist``. The acquisition
+units sit one level down because they share the rings and the estimate store,
+and the slicer sits inside the equalizer's loop. The result packer is not part
+of the partition. It stands in the top beside it (Chip top).
 
 Register groups that load only in known steps run on clock gates
 (``brx_clk_gate``) instead of hold multiplexers. These are the slots' fields,
@@ -522,7 +649,7 @@ in the runs table.
    * - lanes, slicer, derandomizer
      - 200
      - 128
-   * - packer and result port
+   * - packer and result port, in the top since release 1.6
      - 320
      - 267
    * - BIST engines
@@ -537,17 +664,27 @@ and result-path area passes. The named state alone exceeds the plan's 2,400
 flops. We keep ``LANES`` = 2, since ``LANES`` = 1 reaches only about
 4 Msym/s and does not carry the full rate.
 
+The acquisition's timing discriminator and its weights with their slopes
+(Acquisition) need about 20,000 um^2 of cells that the partition's rows do not
+have. With the packer the partition's synthesized netlist was 697,566 um^2,
+and without it 654,115 um^2, in trial syntheses; the netlist of release 1.6
+is 644,929 um^2. The packer has therefore moved to the top (Chip top), so its
+row above no longer counts against the partition. The column keeps the
+figures of commit ccda83e.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition holds 381,000 um^2 of synthesized cells, 432,852 um^2 with scan
-flops. The 7 mm^2 die, with 25 um from each bond pad to the seal ring, leaves
-each partition 574.56 um of height and 1364.64 um of width (Floorplan), so the
+At release 1.6 the partition holds 446,979 um^2 of cells with scan flops at
+the start of placement (644,929 um^2 of synthesized netlist with the SRAMs).
+The 7 mm^2 die, with 25 um from each bond pad to the seal ring, leaves each
+partition 574.56 um of height and 1364.64 um of width (Floorplan), so the
 partition is 1364.64 x 574.56 um (0.78 mm^2). Its rows run from its south
 edge, which faces the pad ring's gap, to one row short of its north edge,
 which meets the spine's rows. They hold 514,059 um^2, and the cells start at
-84.2% of them, against the 64% of the requirements. The die is the limit that
-holds, so the starting utilization stays open (the pending list).
+87.0% of them (85.3% at release 1.5), against the 64% of the requirements.
+The die is the limit that holds, so the starting utilization stays open (the
+pending list).
 
 Four things let the cells fit:
 
@@ -558,14 +695,16 @@ Four things let the cells fit:
 - The rows stop 4 um from the SRAM pin edges, with no band kept half empty.
 - After setup repair on the placement, cells on paths with slack to spare are
   made smaller, which gives back about 3,000 um^2 of rows.
-- The electrical repair may fill the rows to 95%, and the decap array placed
-  before placement takes 2.5% of the row length (3% in the earlier
-  1359.36 x 589.68 um outline), with the later passes topping up towards
-  4.1% of the logic area.
+- The electrical repair may fill the rows to 97%, and the decap array placed
+  before placement takes 1.0% of the free rows on a 172 um grid (2.0% on an
+  86 um grid at release 1.5), with the later passes topping up where gaps
+  remain. The cells that the placement's pass by tile puts in the gaps make
+  way again before the repairs on the global routes.
 
-The routed partition then holds 501,261 um^2 of standard cells without fill,
-decap included, 97.5% of its rows (Floorplan for 25 um bond pad spacing, a run
-record).
+The routed partition then holds 512,316 um^2 of standard cells without fill,
+decap included, 99.7% of its rows (partition release 1.6 record), and its
+decap is 2.13% of the other cells' area, short of the 4% target (the pending
+list).
 
 At 64% the cells would need 432,852 / 0.64 = 676,331 um^2 of rows. The
 outline's area outside the rows (270,009 um^2) stays, so the partition would
@@ -577,16 +716,35 @@ memory.
 Chip top
 --------
 
-The top units are those of the architecture. Their behaviour at the pins is
-in the interface document.
+The top units are those of the architecture, with one result packer beside
+each partition. Their behaviour at the pins is in the interface document.
+
+Result packers
+~~~~~~~~~~~~~~
+
+Each partition's packer (``g_pack[p].u_pack``) stands in the top and is wired
+to the partition's ``pk_`` ports (Partition internal interfaces). The
+arbiter's take reaches the packer through a register, as it reached the packer
+inside the partition, so the packer shows its next word on the same cycle as
+before. The partition drives its ``pk_`` outputs from registers through a
+gate at most. The packer's stall, status answer and busy flag reach the
+partition's logic without a register, so that the handshakes keep their
+cycle, and every other port of the partition stays registered.
+
+The packer moved out of the partition because the acquisition's
+discriminator did not fit the partition's rows (Partition area budget). The
+top's rows, which held 291,186 um^2 of cells at release 1.5, now hold the
+four packers of about 43,000 um^2 each and the wires of their ports, and end
+96.6% full after global routing (release 1.6 record). The chip's pins do not
+change.
 
 Output path
 ~~~~~~~~~~~
 
 Segments are assembled in the top, so that no partition holds a segment
-buffer. ``u_res_arb`` looks at one partition's result port on every even
-cycle, each partition once in eight cycles, and takes the word there if the
-word's channel has a free slot. The partition shows its next word three cycles
+buffer. ``u_res_arb`` looks at one packer's result port on every even
+cycle, each packer once in eight cycles, and takes the word there if the
+word's channel has a free slot. The packer shows its next word three cycles
 after a take, so the five cycles left over keep each look exact. The odd
 cycles leave the memory port to the reader.
 
@@ -622,11 +780,11 @@ The following cases were considered for this division of work.
   idle at once, and ``out_clk`` stands low until the reset is released.
 - All eight channels can complete a segment in the same cycle. Each channel
   has its own slot, and the collector takes one word every other cycle, each
-  partition once in eight cycles, so they queue
-  in the partitions' port registers and take at most two looks each.
-- With four committed slots a channel gets no take. Its word stays on the
-  port, which stalls that channel's bits and the partition's other channel
-  too, since they share the port. Nothing is lost, and the reader frees a
+  packer once in eight cycles, so they queue in the packers' port registers
+  and take at most two looks each.
+- With four committed slots a channel gets no take. Its word stays on its
+  packer's port, which stalls that channel's bits and the partition's other
+  channel too, since they share the packer. Nothing is lost, and the reader frees a
   slot within eight segments. The slots hold 32 segments where a FIFO of the
   same memory held 51, but the bus drains twice the peak rate, so a channel
   fills its slots only in a long run of short segments.
@@ -721,8 +879,8 @@ centred on its south edge, mirrored so that its pins face up. The ports lie on
 the north edge between the ring buffers, 20 um clear of them, at x 439.6 to
 925.1 um in the partition's frame. The lower row's ports face the spine
 directly and the upper row, mirrored, faces it too. The data path runs from
-the rings down to the equalizer beside the tap table and back up to the result
-ports.
+the rings down to the equalizer beside the tap table and back up to the
+packer ports.
 
 The spine's SRAMs stand against its top edge with their pins facing down,
 outside the port windows: one descriptor-queue memory at the west end, the

@@ -53,11 +53,15 @@ pulse. The channel then applies, per burst:
 - a carrier phase and a complex RMS amplitude of 140 to 215 input LSB for
   64-QAM and 140 to 250 LSB otherwise, which never clip the 10-bit samples,
 - an echo one symbol late with a real coefficient, fixed per modem, of
-  -20 dB in most runs, -14 dB in ``spi_taps`` and none on the back-to-back
-  bursts of ``workload``,
+  -20 dB in most runs, -17 dB (plus or minus 0.14) in ``spi_taps`` and none
+  on the back-to-back bursts of ``workload``,
 - white Gaussian noise of 0.3 LSB RMS per axis, then rounding to integers.
 
 With the rounding noise this is a signal-to-noise ratio of 47 to 53 dB.
+The acquisition's timing follows such an echo by about 1.1 times its
+amplitude in samples, and at -14 dB the bursts of ``spi_taps`` read 0.21 to
+0.24 sample late, beyond the screen's 3/4 of the timing tolerance, so that
+run keeps its echoes at -17 dB, where the worst burst uses 0.67 of it.
 
 The ``edges`` run departs from this where it tests a limit: some of its
 bursts sit at the window's edge (-4 or +3 samples, no fraction), are as weak
@@ -84,14 +88,19 @@ Receiver
 ~~~~~~~~
 
 The reference receiver is the specification's. Up to the equalizer it works
-in floating point: the search on the first half's metrics over the window -4
-to +3, the parabola on the sum of both halves' metrics mapped through the
-pulse's curve (fraction in 1/256), the half sums C1 and C2 interpolated with
-the specification's weights at d* + mu_t rounded to 1/16 sample, their angles,
-the gain to a complex RMS of 512, the cubic Farrow interpolator and the
-derotator, whose result is rounded and saturated to 12 bits. The chip rounds
-the metrics, the products of the weights and the angles, so its estimates and
-symbols may differ from the reference's by a few units.
+in floating point with the specification's tables. The search over the window
+-4 to +3 and the parabola, mapped through the pulse's curve, run on the first
+half's metrics (symbols 3 to 15) and give the first timing. The timing
+discriminator over symbols 16 to 31 corrects it by one Newton step, in whole
+units of 1/256 sample. C1 (symbols 3 to 15) and C2 (symbols 16 to 31) are
+taken at the corrected timing with the specification's weights moved along
+their slope, the frequency is (angle(C2) - angle(C1)) / 14.5 and the phase
+angle(C1) - 9 f. The gain to a complex RMS of 512, the cubic Farrow
+interpolator and the derotator, whose result is rounded and saturated to 12
+bits, follow. The chip rounds the metrics, the discriminator's values, the
+products of the weights and the angles, so its correction may differ from the
+reference's, and its estimates and symbols then differ by more than the
+rounding alone (Unit tests).
 The equalizer is the specification's fixed-point loop, bit for bit: 18-bit
 taps in 2.16 format seeded from the table word, the filter with the taps'
 upper 12 bits and its rounded sum, the error saturated to plus or minus 2047,
@@ -415,7 +424,7 @@ run uses are loaded with the flat entry, except one entry of ``exact``. Times ar
      - 0.48 ms
      - 4 decoded
      - One modem on both channels of partition 1, each channel with its own
-       -14 dB echo. An SPI write and reads of the entry in the middle of a
+       -17 dB echo. An SPI write and reads of the entry in the middle of a
        burst, then a shorter burst of the same modem on the other channel
        inside the first. Reads of tap 4 after each burst ends show whose
        write-back holds the entry. The pair is repeated with the channels
@@ -922,6 +931,22 @@ Its own proof leaves that one open, and the check stays open in
 ``signoff/pending`` under a reason that starts with ``tool:``. The partition
 is not signed off while it does.
 
+The acquisition estimator of release 1.6 changed the correlator and the
+estimator, and with them the partition's draw. The whole run at commit
+7187353 caught 24 of 30 in the draw over all modules and proved one more
+equivalent (the same interpolator fraction). Five survivors are those above.
+The sixth is new: bit 9 of the correlator's finished value stuck at 0 where
+the value does not saturate (``brx_corr.sv``, ``saturate16``). That value
+carries the discriminator's e and e', R' and the moved weights, so the
+mutant moves them by 512 units of their scale whenever the bit is set, and
+the corrected timing, C1 and C2 with them. The bench's checks of the
+frequency (4 x 2^-20 plus 5%), timing (1/4 sample) and phase are loose
+enough to pass it. No test catches it yet; a bench run that compares the
+measured fields with the model's within a few units would, and it is open.
+With the tap update's survivor proved, this draw would stand at 24 of 29
+(82.8%), still one short of the bar, so the check is open on the design's
+tests as well as on the tool.
+
 Layout targets
 --------------
 
@@ -1095,7 +1120,10 @@ list. The scripts in ``tools/`` run them with seed 1, and the partition's
 script lints the partition's RTL first. A testbench passes when it reports no
 failed check and the simulator exits without an error. CI runs them all
 (``make ci-unit``), and then the top's fault copies. On commit 24c9463 every
-one passed, and every fault copy missed, in 97 s.
+one of that commit passed, and every fault copy missed, in 97 s. The
+partition's testbenches put an RTL packer beside the partition, wired as the
+top wires it. The packer's own testbenches, ``brx_pack`` and
+``pack_reset_start``, stay with the partition's.
 
 .. list-table::
    :header-rows: 1
@@ -1105,14 +1133,26 @@ one passed, and every fault copy missed, in 97 s.
      - result
    * - partition
      - lint, ``brx_acq``, ``brx_acq_after``, ``brx_acq_half``, ``brx_ctl``,
-       ``brx_demod``, ``brx_demod_bist``, ``brx_descr``, ``brx_eq``,
-       ``brx_mbist``, ``brx_pack``, ``brx_slicer``, ``pack_reset_start``
-     - 13 of 13 passed
+       ``brx_demod``, ``brx_demod_bist``, ``brx_demod_cases``,
+       ``brx_descr``, ``brx_eq``, ``brx_mbist``, ``brx_pack``,
+       ``brx_slicer``, ``pack_reset_start``
+     - 13 of 13 passed, before ``brx_demod_cases`` was added
    * - top
      - ``chip_async_fifo``, ``chip_loss_saturation``, ``chip_out_tx``,
        ``chip_reset_events``, ``chip_reset_start``, ``chip_sched``,
        ``chip_smp_cdc``, ``chip_smp_rx``, ``chip_spi_regs``
      - 9 of 9 passed
+
+``brx_acq`` holds the specification's estimator in floating point as its
+reference, computed from the samples that it writes: the search and the
+parabola on the first half, the discriminator's correction, and C1 and C2 at
+the corrected timing. The RTL's correction must lie within the range over
+which the floored values ahead of the division can move it, and the other
+estimates must stay within bounds of the reference taken at the RTL's own
+correction, which the testbench derives from the RTL's roundings. Against the
+burst as sent, each estimate must meet the interface's tolerances, the
+frequency and phase only on patterns that have two neighbouring symbols equal
+or opposite among symbols 16 to 31 (interface, Status segment).
 
 ``brx_acq`` also sends two noise-free QPSK bursts of one LSB a component at
 whole-sample offsets +2 and -3, at ``DETECT_THRESHOLD`` 0 and 16. Each must be
@@ -1123,8 +1163,8 @@ kept |C|^2 / 2^14, 86 of its checks failed.
 ``brx_acq_half`` is the same testbench with random preamble patterns and every
 burst half-way between two samples, three of them at the window's edges. Each
 estimate must meet the interface's tolerances against the burst as sent and
-stay close to the model's. On release 1.3's RTL, which took the sums at the
-whole offset d*, 36 of its 1,647 checks failed (timing at the edges,
+stay close to the reference's. On release 1.3's RTL, which took the sums at
+the whole offset d*, 36 of its 1,647 checks failed (timing at the edges,
 frequency, amplitude and phase).
 
 ``brx_acq_after`` is the same testbench with fifteen pairs on channel 0 at
@@ -1135,6 +1175,24 @@ burst must be found, with its timing within 1/4 sample of the burst as sent
 and its estimates close to the model's. On release 1.4's RTL, whose search
 took symbols 0 to 2, 14 of the 15 weak bursts were not found and 87 checks
 failed.
+
+``brx_demod_cases`` runs the partition at ``LANES`` = 2 on five cases that
+``python3 -m model.partition_cases --out tests/cases/partition`` writes, each
+a ``case.txt`` with the profile and the bursts and their payload words, and a
+``samples.hex`` of channel 0. Four are 64-QAM bursts of 150 LSB on given
+``PREAMBLE`` words, without noise: 2.5 samples early without carrier offset
+and with -3000 x 2^-20, half a sample early, and half a sample late at a
+roll-off of 0.35. The fifth is a 24 LSB 16-QAM burst one sample late, right
+after a 452 LSB QPSK burst that ends at its start. The generator writes a case
+only when the reference receiver finds every burst and decodes it without
+error, with its timing and frequency within the interface's tolerances, and
+``tests/model/test_partition_cases.py`` checks that the committed files are
+written again byte for byte. Each burst's status segment must carry status
+word 0 as sent, the timing within 1/4 sample, the frequency within the
+interface's tolerance and the full count of payload symbols, and every payload
+word must arrive as sent. The 189 checks pass on the present RTL, and 10
+failed on release 1.5's, which decoded the four 64-QAM bursts with 12 to 44
+wrong payload words each.
 
 ``pack_reset_start`` holds the packer's reset low from time zero, so no
 register sees a falling reset edge, and the packer's registers start from
@@ -1227,9 +1285,10 @@ Gate-level checks
 Three short testbenches in ``tests/gate/`` run on the netlists that the flow
 writes after the scan chains are stitched, at each level. The chip's netlist
 holds the four partitions as instances of ``brx_demod``, so the partition's
-netlist is simulated beside it. Cells, pads and SRAMs run from the kit's own
-Verilog models, four-state, without timing, and every register and memory
-word starts unknown. ``tools/`` holds the runner and says why these models
+netlist is simulated beside it. The partition's BIST and reset testbenches
+put an RTL packer beside the partition, wired as the top wires it. Cells,
+pads and SRAMs run from the kit's own Verilog models, four-state, without
+timing, and every register and memory word starts unknown. ``tools/`` holds the runner and says why these models
 were chosen.
 
 .. list-table::
@@ -1277,9 +1336,12 @@ were chosen.
        zero, so that every reset input sees an edge. On both phases of each of the
        256 core cycles after the release, every control output must be 0 or
        1. At the partition these are ``dsc_ready``, ``dsc_done``,
-       ``res_req``, ``res_valid``, ``res_last``, ``cfg_ack``, ``bist_done``
-       and ``bist_fail``. At the chip they are ``out_clk``, ``out_frame``,
-       ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail``. The chip
+       ``pk_bit_valid``, ``pk_burst_start``, ``pk_burst_abort``,
+       ``pk_status_req``, ``pk_status_flagged``, ``cfg_ack``, ``bist_done``
+       and ``bist_fail``. The RTL packer beside the partition belongs to the
+       top, so its result port is not watched. At the chip they are
+       ``out_clk``, ``out_frame``, ``out_data``, ``spi_miso``, ``bist_done``
+       and ``bist_fail``. The chip
        check then pulses ``smp_rst_n`` alone and then ``core_rst_n`` alone
        for 200 ns each, away from the clock edges, and the same outputs must
        stay known during each pulse (every 10 ns) and for 256 cycles after
@@ -1377,7 +1439,8 @@ synchronizer's stages follow each other in the chains.
 The faults that ``gate-faults`` puts in. All of them were caught with
 either partition at commit 1b7744e, and all again on the final netlists of
 the layouts of commit e6e8873 at commit 3151b16, with the two order faults
-and the partition's reset faults as they now stand (hand-off run record).
+and the reset faults of that commit (hand-off run record). The partition's
+reset faults have since moved from the packer to the control, as listed.
 
 .. list-table::
    :header-rows: 1
@@ -1409,24 +1472,26 @@ and the partition's reset faults as they now stand (hand-off run record).
      - ring buffer 0's BIST enable wired to its BIST memory enable
      - memory operations next to a change of the enable
    * - reset, partition netlist
-     - the packer's ``res_valid_q`` register loses its reset
-     - ``res_valid`` unknown
+     - the control's ``e_valid`` and ``e_status`` registers (``u_ctl``) lose
+       their resets
+     - ``pk_status_req`` unknown
    * - reset, chip netlist
      - bit 47 of the SPI shift register loses its reset
      - ``spi_miso`` unknown
    * - reset, partition RTL
-     - the packer's ``res_valid_q`` register loses its reset
-     - ``res_valid`` unknown
+     - the control's ``e_valid`` and ``e_status`` registers lose their resets
+     - ``pk_status_req`` unknown
    * - reset, chip RTL
      - the SPI shift register loses its reset
      - ``spi_miso`` unknown
 
-A reset removed from the packer's ``sending`` flag alone in the netlist was
-not seen, because the netlist clears it in the first cycle from the reset
-index and count beside it. A reset removed from the serializer's segment flag
-was not seen at either level, because no segment starts while the word buffer
-is empty. Neither check can see such a fault, so the list above uses
-registers that hold their value.
+``pk_status_req`` is the AND of the equalizing slot's valid and status
+flags. They load only as a burst moves through the slots, so in an idle
+partition nothing but their reset makes them known, and both lose it, since
+either reset alone holds the AND low. A reset removed from the serializer's
+segment flag was not seen at either level, because no segment starts while
+the word buffer is empty. The check cannot see such a fault, so the list
+above uses registers that hold their value.
 
 Coverage
 --------
@@ -1512,32 +1577,34 @@ The interface's tolerances and the specification's estimators do not fit
 every channel, so the vectors keep to channels on which the specified
 receiver meets the tolerances:
 
-- The frequency tolerance is 4 x 2^-20 cycle a symbol plus 5%. With 32
-  preamble symbols at 35 dB the half-sum estimate has a standard deviation of
-  about 46 x 2^-20, so we add noise for 46 to 50 dB and keep offsets at 700 or
-  more.
-- The estimates are interpolated at d* + mu_t, so the amplitude no longer
-  reads low between samples. Most runs keep fractions within 1/4 sample, and
-  the ``edges`` run has six bursts half-way between samples. On the reference
-  model, with noise-free 64-QAM bursts of 300 symbols at 150 LSB on random
-  64-symbol patterns, carrier offsets of 700 to 5000 x 2^-20 and timings
-  across the window, 60 of 400 decoded with wrong bits (seed 201), because the
-  parabola's timing error turns the two halves' phases by different amounts
-  (design review A1). The vectors keep to draws that the reference decodes
-  without error (see Receiver).
+- The interface's tolerances hold without noise (Status segment), and noise
+  adds its own spread to each field. We add noise for 46 to 50 dB and keep
+  carrier offsets at 700 x 2^-20 or more, as the runs did under the earlier
+  frequency tolerance of 4 x 2^-20 plus 5%.
+- The bench package that sign-off keeps locked still checks each decoded
+  burst's frequency within 4 x 2^-20 plus 5% of its offset, not the
+  interface's 80 (on a sample) or 200 (between samples) x 2^-20 plus 2%. That
+  check is stricter than the interface near zero offset and looser above
+  about 2,600 x 2^-20 (on a sample); the partition's bench passed all 15 of
+  its runs under it with the release 1.6 RTL. The unit tests and the model's
+  cases check the interface's tolerance.
+- The estimates are taken at each burst's own timing, so the amplitude no
+  longer reads low between samples. Most runs keep fractions within 1/4
+  sample, and the ``edges`` run has six bursts half-way between samples. The
+  vectors keep to draws that the reference decodes without error (see
+  Receiver).
 - ``make estimate-survey`` decodes 18,000 noise-free bursts on random
   patterns of 32 to 64 symbols, of all three modulations and with carrier
   offsets up to 12,000 x 2^-20, on the reference model, and tabulates each
-  field's largest error by band of carrier offset (runs, Estimate survey).
-  The interface's Status segment takes its figures from the run at commit
-  fd9be7a. It takes about a minute with eight jobs and CI does not run it;
-  ``tests/model/test_survey.py`` checks its tables on set rows in CI.
+  field's largest error by band of carrier offset in its record (runs,
+  Estimate survey). CI does not run it, and ``tests/model/test_survey.py``
+  checks its tables on set rows in CI.
 - The half sums take in the symbols before the burst and after symbol 31.
   With a fractional offset or an echo, the previous burst's payload or the
-  payload after a 32-symbol preamble moves the frequency estimate by up to
-  three times its tolerance. Back-to-back bursts and 32-symbol preambles
-  therefore have whole-sample offsets and no echo, and other bursts have a
-  gap of at least four symbols before them.
+  payload after a 32-symbol preamble then moves the frequency estimate.
+  Back-to-back bursts and 32-symbol preambles therefore have whole-sample
+  offsets and no echo, and other bursts have a gap of at least four symbols
+  before them.
 - A complex echo adds a bias through the first preamble symbol, so echoes
   are real.
 

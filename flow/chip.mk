@@ -94,7 +94,7 @@ CHIP_SETUP_MARGIN = 0.1
 # The repairs' utilization counts the partitions and the SRAMs with the top's cells against the whole core. With
 # the four result packers of release 1.6 in the top, placement left it at 96.1%, and the repairs found no room
 # under 95% after placement and under 97% on the global routes. At 98% the top routed with the rows 96.6% full
-# (chip release 1.6 record).
+# (release 1.6 record).
 CHIP_MAX_UTILIZATION = 98
 
 # CLOCK TREE SETTINGS
