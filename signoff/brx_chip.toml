@@ -84,6 +84,12 @@ reason = "the board load of the specification exceeds the pad cells' own limits,
 # RESETS
 # In test mode the reset muxes pass both pads straight to every flop, and all domains run on core_clk.
 [[crossing]]
+scheme = "static"
+from = ["u_demod*.pk_status_word0[12]", "u_demod*.pk_status_word0[13]", "u_demod*.pk_status_word0[14]", "u_demod*.pk_status_word0[15]", "u_demod*.pk_status_word0[16]", "u_demod*.pk_status_word0[44]", "u_demod*.pk_status_word0[45]", "u_demod*.pk_status_word0[46]", "u_demod*.pk_status_word0[47]", "u_demod*.pk_status_word0[48]", "u_demod*.pk_status_word2[30]", "u_demod*.pk_status_word2[31]", "u_demod*.pk_status_word2[62]", "u_demod*.pk_status_word2[63]"]
+to = ["g_pack[*].u_pack.res_data_q"]
+reason = "the status words' reserved bits, bits 16:12 of word 0 and 31:30 of word 2 of each channel, are constant zero in the partition (its configuration lists them as constant outputs), so its timing view gives them no clock; the packer passes them into its result word"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "smp_rst_n"]
 modes = ["shift"]
