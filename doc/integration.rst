@@ -365,10 +365,10 @@ Spare cells and ECOs
 --------------------
 
 Spare cells stand in clusters at both levels. Each partition holds 21
-clusters (378 cells, 1.23% of its instances), and the top 96 clusters
-(576 cells, 3.85%). The farthest logic cell is 195 um from a cluster's
-centre in the partition and 99 um at the top, within the specification's
-200 um. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
+clusters (378 cells, 1.18% of its instances), and the top 107 clusters
+(642 cells, 2.72%). The farthest logic cell is 204 um from a cluster's
+centre in the partition, 5 cells lie beyond the specification's 200 um
+there (the pending list), and 131 um at the top. A partition cluster holds two each of ``a21oi_1``, ``buf_2``,
 ``inv_2``, ``mux2_1``, ``nand2_2``, ``nor2_2``, ``o21ai_1``, ``sdfrbpq_1``
 and ``xor2_1``, and a top cluster one each of ``a21oi_1``, ``inv_2``,
 ``mux2_1``, ``nand2_2``, ``nor2_2`` and ``sdfrbpq_1``.
@@ -436,10 +436,11 @@ load is harmless.
 Decap
 -----
 
-Decap is 4.30% of the partition's standard-cell area and 10.67% of the
-top's, against 4%. The specification also asks for 4% in every 100 um
-window. The top meets it in every window; the partition has decap in every
-window with logic, but 2,351 windows hold under 4% (the lowest 2.46%). The
+Decap is 2.13% of the partition's standard-cell area, short of 4% (the
+pending list), and 7.40% of the top's. The specification also asks for 4% in
+every 100 um window. The top meets it in every window (the lowest 4.88%); the
+partition has decap in every window with logic, but 5,065 windows hold under
+4% (the lowest 0.99%), since its rows end 99.7% full. The
 decap report of each level has a picture of the windows on the layout
 check's 10 um step.
 
@@ -453,9 +454,9 @@ check's 10 um step.
    * - partition
      - 5,269
      - 0
-     - 2,351
+     - 5,065
    * - top
-     - 8,465
+     - 9,184
      - 0
      - 0
 
@@ -465,18 +466,24 @@ Known limitations
 Neither level is signed off. These misses are listed in
 ``signoff/pending`` with their figures and causes:
 
-- The partition's mutants: 25 of 30 caught (83.3%) against 85% in the draw
-  over release 1.5's RTL. One survivor is proved equal to the RTL on its
-  unit, and four act only in test mode, below the bench's symbol bound or on
-  a read capture that nothing uses.
-- The chip's mutants: 24 of 30 caught (80%) against 85%. Two survivors are
-  proved equal to the RTL on their units, and four act only on the order
+- The partition's mutants: 24 of 30 caught (80%) against 85% in the draw
+  over release 1.6's RTL. One survivor, bit 9 of the correlator's finished
+  value stuck at 0 where it does not saturate, is new and no test catches it
+  yet; one is proved equal to the RTL on its unit, and four act only in test
+  mode, below the bench's symbol bound or on a read capture that nothing
+  uses.
+- The chip's mutants: 25 of 30 caught (83.3%) against 85%. One survivor is
+  proved equal to the RTL on its unit, and four act only on the order
   across channels that the interface leaves free, on internal timing or
   across the timestamp's wrap after 1.64 s.
 - The partition is laid out in 1364.64 x 574.56 um instead of 1335 x 570 um,
-  and its starting utilization is 85.3% against 64%.
-- Decap by window in the partition, as in the table above.
-- The top's 96 spare flops are unclocked registers in the router's timing
+  and its starting utilization is 87.0% against 64%.
+- The partition's decap is 2.13% of its cells' area against 4%, with 5,065
+  of 5,269 windows under 4% but none without decap, and 5 of its cells lie
+  up to 204 um from a spare cluster against 200 um: its rows end 99.7% full.
+- The top's routed rows are 82.3% full, over the chip floorplan check's
+  80%, since the four result packers stand in the top.
+- The top's 107 spare flops are unclocked registers in the router's timing
   check, because their clocks are tied low, and ``out_clk`` is an
   unconstrained endpoint there, since it carries the forwarded clock.
 

@@ -947,6 +947,15 @@ With the tap update's survivor proved, this draw would stand at 24 of 29
 (82.8%), still one short of the bar, so the check is open on the design's
 tests as well as on the tool.
 
+The top's draw over release 1.6's RTL, in the whole run at commit 408b33d,
+caught 25 of 30 and proved four more equivalent. Its five survivors are
+among those of the earlier draws: the serializer's take, a partition reset
+synchronizer's stage, a ring's read-through on writes, a ring's step, which
+acts only across the timestamp's wrap, and the partition BIST's settle hold
+term, which ``make eq-mutants`` proves equal on its unit. With that one left
+out the draw would stand at 25 of 29 (86.2%), over the bar, so the top's
+check is open on the tool alone (``tool:`` row).
+
 Layout targets
 --------------
 
