@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, Release 1.4, Acquisition: a weak burst right after a loud one, Partition release 1.5, Release 1.5, and the Estimate survey of the reference model, which has no row here since it builds no layout. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, Release 1.4, Acquisition: a weak burst right after a loud one, Partition release 1.5, Release 1.5, the Estimate survey of the reference model, which has no row here since it builds no layout, Partition release 1.6 and Release 1.6. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -497,3 +497,21 @@ last stage reached.
      - incremental
      - 0 router, deck clean
      - 291,186
+   * - partition with the timing discriminator, packer in the top, ECO sized along the worst path (release 1.6)
+     - df2a1fb
+     - routed, filled, sign-off OPEN (mutants)
+     - +0.062; +0.119 sign-off
+     - 0
+     - +0.102 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 501,640
+   * - top from its RTL with the four packers, around the release 1.6 partition
+     - f194c28
+     - routed, filled, sign-off OPEN (mutants, levels)
+     - +0.644 sign-off
+     - 0
+     - +0.111 sign-off
+     - incremental
+     - 0 router, deck clean
+     - 436,260
