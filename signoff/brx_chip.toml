@@ -13,6 +13,11 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
+# The kit's deck checks TopMetal2 beside its wide lines with shielding, which hides two wide lines side by
+# side, so the same rule runs again with transparent edges.
+[decks]
+own = ["signoff/decks/topmetal2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
