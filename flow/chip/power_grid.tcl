@@ -9,14 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE RING AND CORE GRID
 # The ring fills the gap between the pad ring and the core rows, 2 um clear of
-# the pad cells, and takes the pads' core supply rails. TopMetal1 pairs stand
+# the pad cells, and takes the pads' core supply rails. Its sides on TopMetal1
+# are 6 um wide and 2 um apart. Its sides on TopMetal2 take the same 16 um as
+# 4.5 um lines 5 um apart, since a line wider than 5 um needs 5 um of space
+# beside it over a run of more than 50 um (TM2.bR). TopMetal1 pairs stand
 # 75.82 um apart, one of them centred in the channel between the partitions of
 # a row; over the partitions they give way to the partitions' own TopMetal1.
 # The narrow side corridors take their supply from the ring. TopMetal2
 # crosses the whole core.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 6 -spacings 2 -core_offsets 2 \
-    -connect_to_pads
+set ring_offset 2
+set ring_tm2_width 4.5
+set ring_tm2_spacing 5
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths [list $ring_tm2_width 6] \
+    -spacings [list $ring_tm2_spacing 2] -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 set tm1_pitch 75.82
 set channel_middle [expr {$west_x + $demod_width + $::env(CHIP_CHANNEL) / 2.0 - $core_left}]
@@ -75,7 +81,8 @@ proc north_dbu {value} {
     return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 # The outer ring's north side, VDD on TopMetal2.
-set ring_y0 [north_dbu [expr {$core_top + 10}]]
+set ring_north [expr {$core_top + $ring_offset + $ring_tm2_width + $ring_tm2_spacing}]
+set ring_y0 [north_dbu $ring_north]
 set vdd_ring ""
 foreach swire [[$block findNet VDD] getSWires] {
     foreach sbox [$swire getWires] {
@@ -85,7 +92,7 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
 }
 if {$vdd_ring eq ""} {
-    error "power grid: the outer ring's north side is not VDD on TopMetal2 at [expr {$core_top + 10}] um"
+    error "power grid: the outer ring's north side is not VDD on TopMetal2 at $ring_north um"
 }
 set windows {}
 set north_vdd 0
@@ -110,7 +117,7 @@ foreach inst [$block getInsts] {
         set x1 [expr {$pad_x + $x1}]
         lappend windows [list [north_dbu [expr {$x0 - $window_space}]] [north_dbu [expr {$x1 + $window_space}]]]
         set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-        odb::dbSBox_create $wire $tm2 [north_dbu $x0] [north_dbu [expr {$core_top + 2}]] \
+        odb::dbSBox_create $wire $tm2 [north_dbu $x0] [north_dbu [expr {$core_top + $ring_offset}]] \
             [north_dbu $x1] [north_dbu [expr {$pad_row + 20}]] STRIPE
         # TopVia2 cuts, 1 um inside the strap and the bus.
         set columns [expr {int(floor(($x1 - $x0 - 2 - 1.9) / $via_pitch)) + 1}]
