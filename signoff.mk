@@ -49,7 +49,7 @@ gate_env = GATE_RCX_RULES=$(CHIP_RCX_RULES) GATE_BOND_CELLS='bondpad_*' GATE_RC_
     GATE_REPORT=$(GATE)/$(1)_$(call gate_mode,$(2)).txt
 demod_gate_env = GATE_LOADER=flow/demod/libraries.tcl DEMOD_CORNERS="slow fast" GATE_DB=$(DEMOD)/10_eco.odb \
     $(call gate_env,brx_demod,$(1))
-chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_route.odb \
+chip_gate_env = $(CHIP_ENV) GATE_LOADER=flow/chip/load.tcl GATE_DB=$(CHIP)/10_eco.odb \
     CHIP_LIBS_SLOW="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_SLOW))" \
     CHIP_LIBS_FAST="$(subst $(CHIP_STD_LIB_DIR),$(STD_LIB_DIR),$(CHIP_LIBS_FAST))" \
     $(call gate_env,brx_chip,$(1))
@@ -70,7 +70,7 @@ timing-gate:
 	python3 flow/check_gate.py --level brx_demod --stage route --modes "$(GATE_MODES)" $(call gate_modes,brx_demod) \
 	    --route-log $(DEMOD)/logs/10_route.log --pending signoff/pending || status=1; \
 	python3 flow/check_gate.py --level brx_chip --stage route --modes "$(GATE_MODES)" $(call gate_modes,brx_chip) \
-	    --route-log $(CHIP)/logs/10_route.log --pending signoff/pending || status=1; \
+	    --route-log $(CHIP)/logs/10_eco.log --pending signoff/pending || status=1; \
 	exit $$status
 
 # Constraints and taps of each placed level

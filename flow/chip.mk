@@ -138,6 +138,15 @@ CHIP_SPARE_SHARE = 0.012
 CHIP_ANTENNA_MARGIN = 30
 CHIP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# ECO SETTINGS
+# The routed repair aims a little past zero on the extracted wires, as in the partition. Each corner's RC is
+# sign-off's.
+CHIP_ECO_SETTINGS = CHIP_ECO_SETUP_MARGIN CHIP_ECO_HOLD_MARGIN CHIP_ECO_RC_SCALES CHIP_DONT_USE CHIP_ROUTING_LAYERS \
+    CHIP_ANTENNA_MARGIN CHIP_FILL_CELLS
+CHIP_ECO_SETUP_MARGIN = 0.05
+CHIP_ECO_HOLD_MARGIN = 0.05
+CHIP_ECO_RC_SCALES = slow 1.12 fast 0.88
+
 # FINAL SETTINGS
 # Windows short of decap after routing take more in the gaps that no Metal1
 # wire crosses. The window and step are the layout check's, and the share
@@ -171,6 +180,7 @@ $(eval $(call chip_settings,place,$(CHIP_PLACE_SETTINGS)))
 $(eval $(call chip_settings,repair,$(CHIP_REPAIR_SETTINGS)))
 $(eval $(call chip_settings,cts,$(CHIP_CTS_SETTINGS)))
 $(eval $(call chip_settings,route,$(CHIP_ROUTE_SETTINGS)))
+$(eval $(call chip_settings,eco,$(CHIP_ECO_SETTINGS)))
 $(eval $(call chip_settings,final,$(CHIP_FINAL_SETTINGS)))
 
 # The partition's views are stamped where they lie, without a rule that would
@@ -267,7 +277,11 @@ $(CHIP)/9_global_route.odb: $(call chip_inputs,$(CHIP)/8_cts.odb $(CHIP_SCRIPTS)
 $(CHIP)/10_route.odb: $(call chip_inputs,$(CHIP)/9_global_route.odb $(CHIP_SCRIPTS)/detail_route.tcl $(CHIP_MODE_INPUTS),route)
 	$(call chip_run,10_route,detail_route.tcl)
 
-$(CHIP)/11_final.odb: $(call chip_inputs,$(CHIP)/10_route.odb $(CHIP_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
+$(CHIP)/10_eco.odb: $(call chip_inputs,$(CHIP)/10_route.odb $(CHIP_SCRIPTS)/eco.tcl flow/corner_spef.tcl $(FLOW_HOOK_TIMING),eco)
+	$(call chip_run,10_eco,eco.tcl,CHIP_RCX_RULES=$(CHIP_RCX_RULES) CHIP_ECO_SETUP_MARGIN=$(CHIP_ECO_SETUP_MARGIN) \
+	    CHIP_ECO_HOLD_MARGIN=$(CHIP_ECO_HOLD_MARGIN) CHIP_ECO_RC_SCALES="$(CHIP_ECO_RC_SCALES)")
+
+$(CHIP)/11_final.odb: $(call chip_inputs,$(CHIP)/10_eco.odb $(CHIP_SCRIPTS)/final.tcl flow/decap_windows.tcl,final)
 	$(call chip_run,11_final,final.tcl)
 
 # Each stage writes its DEF beside its database. The check below gives these
@@ -280,6 +294,8 @@ $(CHIP)/7_placed.def: $(CHIP)/7_placed.odb
 $(CHIP)/8_cts.def: $(CHIP)/8_cts.odb
 	@test -f $@
 $(CHIP)/10_route.def: $(CHIP)/10_route.odb
+	@test -f $@
+$(CHIP)/10_eco.def: $(CHIP)/10_eco.odb
 	@test -f $@
 $(CHIP)/11_final.def: $(CHIP)/11_final.odb
 	@test -f $@
@@ -357,7 +373,7 @@ chip-floorplan: $(CHIP)/2_floorplan.odb $(CHIP)/2_floorplan.png
 chip-place: $(CHIP)/7_placed.def $(CHIP)/7_placed.png
 chip-cts: $(CHIP)/8_cts.def
 chip-global-route: $(CHIP)/9_global_route.odb
-chip-route: $(CHIP)/10_route.def
+chip-route: $(CHIP)/10_route.def $(CHIP)/10_eco.def
 chip-gds: $(CHIP_FINAL)/brx_chip.def $(CHIP_FINAL)/brx_chip.gds
 chip-spef: $(foreach c,slow typ fast,$(CHIP_FINAL)/brx_chip_$(c).spef)
 chip-check: $(CHIP)/7_placed.def $(CHIP)/settings/floorplan.txt

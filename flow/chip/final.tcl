@@ -1,5 +1,5 @@
 source $::env(CHIP_FLOW)/load.tcl
-read_db $::env(CHIP_RESULTS)/10_route.odb
+read_db $::env(CHIP_RESULTS)/10_eco.odb
 
 # DECAP BY WINDOW
 # The routed top's fill cells give way first. Decap cells share the fill's
