@@ -62,8 +62,13 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The fill cells give way while the repair places its cells.
-remove_fillers
+# The fill cells give way while the repair places its cells. Decap cells share
+# the fill's spacer class, so they are told apart by name and stay.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
 repair_timing -setup -setup_margin $::env(CHIP_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CHIP_ECO_HOLD_MARGIN)
 detailed_placement
