@@ -17,8 +17,8 @@ ci-unit:
 	status=0; tools/run_unit_demod.sh || status=1; tools/run_unit_chip.sh || status=1; \
 	tools/run_unit_chip.sh --faults || status=1; exit $$status
 
-# The layout, flat timing, hand-off and unchained-flop checks on small inputs that are built to pass or to miss one
-# target each
+# The layout checks and the top's TopMetal2 deck, flat timing, hand-off and unchained-flop checks on small inputs
+# that are built to pass or to miss one target each
 ci-layout-cases:
 	$(PYTHON) -m pytest -q tests/layout tests/flat tests/handoff tests/gate
 

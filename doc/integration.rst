@@ -506,7 +506,10 @@ Every core supply pad is strapped to the core ring: the west and east pads
 by the ring's own pad connections, the north pads by TopMetal2 straps across
 the 4 um gap to the upper partitions, with a window in the ring's outer side
 for each VSS strap (design review, G1). The south side has no core supply
-pad.
+pad. The ring's TopMetal1 sides are 6 um lines 2 um apart, and its TopMetal2
+sides 4.5 um lines 5 um apart, so that no TopMetal2 line wider than 5 um runs
+within 5 um of another over more than 50 um (TM2.bR). A new top that runs its
+own TopMetal2 over the partitions must keep that space too.
 
 The gate-level checks leave these untested:
 

@@ -811,10 +811,12 @@ height for the core: two partition rows, the spine, and a gap at the south
 and the north. Each micron of gap counts once; the partitions take what the
 spine and the gaps leave.
 
-- On the west and east, a core ring of two 6 um rings with 2 um spaces
-  (TopMetal1 upright, TopMetal2 across) stands 2 um clear of the pad cells,
-  so the core rows start 18 um inside them. The west and east pad nets reach
-  the spine under it.
+- On the west and east, a core ring of 16 um stands 2 um clear of the pad
+  cells, so the core rows start 18 um inside them. Its upright sides are
+  TopMetal1 lines of 6 um with 2 um spaces. Its sides across are TopMetal2
+  lines of 4.5 um with a 5 um space in the same 16 um, because a TopMetal2
+  line wider than 5 um needs 5 um of space beside it over a run of more than
+  50 um (TM2.bR). The west and east pad nets reach the spine under it.
 - On the south and north no ring stands between the pad cells and the
   partitions. The ring's TopMetal2 runs over the partitions' outer 15.12 um
   instead, since a partition's abstract ends at TopMetal1; the top's core,

@@ -1047,6 +1047,26 @@ widened to 40 um, a top drop that takes VDD to 2.1%, a report whose ``ir``
 check measured nothing, a missing report, a missing DEF and an unreadable
 component line.
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+Sign-off's drc runs the kit's DRC deck. Its TM2.bR check (5 um of space
+beside a TopMetal2 line wider than 5 um, over a parallel run of more than
+50 um) measures TopMetal2 against its wide lines with shielding, so the wide
+line's own edge shields every other wide line beside it. Only a narrow line
+beside a wide one is reported, and two wide lines side by side never are. The
+top's sign-off configuration therefore runs the same rule again as an own
+deck, ``signoff/decks/topmetal2_wide_space.drc``, with transparent edges. Its
+markers count under drc as ``own/topmetal2_wide_space/TM2.bR``, a pair of wide
+lines once from each side. The partition draws no TopMetal2.
+
+``make ci-layout-cases`` runs the deck on small generated layouts
+(``tests/layout/test_topmetal2_deck.py``). Two 6 um lines 2 um apart over
+80 um, as the core ring's sides were drawn up to release 1.6, and a 4 um line
+2 um from a 6 um one fail. The ring's sides now (4.5 um lines 5 um apart), 6 um
+lines 5 um apart, 5 um lines 2 um apart, a run of 50 um and a pair inside the
+inductor layer pass. A missing top cell stops the deck with an error.
+
 Flat timing
 -----------
 
@@ -1099,7 +1119,11 @@ Routed timing gate
 
 CI times each level's routed database in every mode of its constraints
 (func, shift and bist), one session each (``make ci-gate``, or ``make
-timing-gate`` on databases that lie there already). Each session writes the
+timing-gate`` on databases that lie there already). At both levels that is
+the database of the ECO stage, which repairs setup and hold on the extracted
+wires and routes the changed nets again. The router's violations are counted
+in the partition's detailed routing and in the top's ECO stage, which routes
+last there. Each session writes the
 worst setup and hold slack over the slow and fast corners. The gate fails on
 negative slack, unconstrained endpoints, unclocked registers, inputs without
 input delay and router violations that the pending list does not hold with
@@ -1686,6 +1710,14 @@ Weaknesses
   block. None lies within 0.5 um of fill, and the partition's own run passes
   those rules on the same GDS, so the merged copy seems to lack some of the
   partition's via metal there. This is not yet explained.
+- The kit's deck checks the wide-line spaces of Metal1 to Metal5 (M1.e,
+  M1.f, Mn.e and Mn.f) with the same shielding as TM2.bR, so two wide lines
+  side by side are not reported there either. A probe of those rules with
+  transparent edges found no marker on the chip's merged GDS of commit
+  a49ab3a, partitions included, where it marked both pairs of a small case
+  with two wide lines on Metal1 and on Metal5. The probe is not part of
+  sign-off or CI and was not committed, so a later layout is not held to
+  these rules beyond the kit's deck.
 - The top's Metal2 to Metal5 fill over the partitions stands 0.42 um from
   their wires, and neither level's extraction, both from the DEF, sees it.
 - ``rates`` and ``bist`` are longer than the others, because of the lead of

@@ -10,7 +10,7 @@ sign-off, Result path moved to the top, Chip's first whole sign-off, Flat timing
 across the hierarchy, Partition decap array, Chip fill, Chip's timing,
 crossings and equivalence closed, Decap by window on the routed layouts,
 Partition signed off, Chip's whole sign-off on the signed-off partition and
-Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, Release 1.4, Acquisition: a weak burst right after a loud one, Partition release 1.5, Release 1.5, the Estimate survey of the reference model, which has no row here since it builds no layout, Partition release 1.6 and Release 1.6. Slacks are the flow's
+Routed timing gate on extracted wires, Release 1.0, Floorplan for 25 um bond pad spacing, Chip mutants, whose mutant check has no row here since it builds no layout, Release 1.1, the ECO of release 1.2, the Partition re-implementation for setup margin and decap, whose variants were not committed, the Routed gate in every mode, with hold and counted rows, whose gate has no row here since it changes no layout, Acquisition between samples, Release 1.3, Partition release 1.4, whose variants were not committed but the last, Release 1.4, Acquisition: a weak burst right after a loud one, Partition release 1.5, Release 1.5, the Estimate survey of the reference model, which has no row here since it builds no layout, Partition release 1.6, Release 1.6 and Release 1.7. Slacks are the flow's
 estimates unless marked as sign-off's. Area is the standard-cell area at the
 last stage reached.
 
@@ -515,3 +515,30 @@ last stage reached.
      - incremental
      - 0 router, deck clean
      - 436,260
+   * - top with the core ring's TopMetal2 sides as 4.5 um lines 5 um apart (TM2.bR), release 1.6's RTL
+     - a49ab3a
+     - routed, filled, sign-off slack FAIL, run stopped
+     - -0.003 sign-off
+     - -0.003
+     - met
+     - 14 gcell edges over their free tracks
+     - 0 router, deck clean, TM2.bR clean
+     -
+   * - top with an ECO stage on the extracted wires, which took the decap out with the fill
+     - 810e651
+     - routed, filled, sign-off OPEN (mutants, levels), layout check missed 27 decap windows
+     - +0.429 sign-off
+     - 0
+     - +0.106 sign-off
+     - incremental
+     - 0 router, deck clean, TM2.bR clean
+     - 435,177
+   * - top with the ECO stage keeping the decap (release 1.7)
+     - f1b98d9
+     - routed, filled, sign-off OPEN (mutants, levels)
+     - +0.424 sign-off
+     - 0
+     - +0.106 sign-off
+     - incremental
+     - 0 router, deck clean, TM2.bR clean
+     - 435,177

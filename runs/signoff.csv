@@ -1,18 +1,18 @@
 name,figure,value
 brx_chip,bench_channel_ksym_s,5120
-brx_chip,cell_area_um2,436260
+brx_chip,cell_area_um2,435177
 brx_chip,core_area_um2,3.80216e+06
 brx_chip,die_area_um2,6.99319e+06
 brx_chip,excepted_endpoints,10554
 brx_chip,exceptions,20
-brx_chip,hold_slack_ns,0.11134
+brx_chip,hold_slack_ns,0.10629
 brx_chip,max_delays_ns,10.769
 brx_chip,period_ns,7.692
-brx_chip,power_mw,137.987
-brx_chip,setup_slack_ns,0.643898
+brx_chip,power_mw,138.362
+brx_chip,setup_slack_ns,0.424044
 brx_chip,synth_cells,17007
 brx_chip,timed_endpoints,38196
-brx_chip,wire_length_um,2.04668e+06
+brx_chip,wire_length_um,2.07616e+06
 brx_chip_eco,bench_channel_ksym_s,5120
 brx_chip_eco,cell_area_um2,287401
 brx_chip_eco,core_area_um2,3.80216e+06

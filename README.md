@@ -18,29 +18,35 @@ The routed partition is in `runs/brx_demod_routed.png`.
 
 **Sign-off.** The project's sign-off is the machine's `signoff` command,
 which the project needs; only SIGNOFF PASS is signed off. The current
-release is 1.6: the acquisition takes a first timing from the search and
-parabola over preamble symbols 3 to 15, corrects it with a timing
-discriminator over symbols 16 to 31, and takes C1 and C2 at the corrected
-timing with weights that null the neighbouring symbols (design review A1 and
-A4). To make room for it the result packer moved out of the partition into
-the top, one beside each partition, behind new `pk_` ports (design review
-A5, interface, Partition ports). Both levels are laid out and signed off
-again. The figures below come from `make signoff SIGNOFF_FLAGS=--record` on
-a clean checkout of commit df2a1fb with the locked files beside it, the
-top's part run again on that build at commit f194c28, which lists the
-partitions' constant status bits into the packers as static crossings
-(record `runs/release_1.6.rst`):
+release is 1.7. It is release 1.6's design, whose acquisition takes a first
+timing from the search and parabola over preamble symbols 3 to 15, corrects
+it with a timing discriminator over symbols 16 to 31, and takes C1 and C2 at
+the corrected timing (design review A1 and A4), with the result packer in
+the top beside each partition (design review A5). Release 1.7 redraws the
+core ring's TopMetal2 sides as 4.5 um lines 5 um apart, since its 6 um lines
+2 um apart broke the kit's rule TM2.bR in five places, which the kit's deck
+in sign-off does not report. The top's sign-off now runs that rule again as
+an own deck with transparent edges (verification plan, TopMetal2 space
+beside wide lines). The redrawn top missed setup by 0.003 ns on one register
+file path, so the top's flow gained an ECO stage that repairs on the
+extracted wires. The figures below come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 810e651 with the
+locked files beside it, and the top's part run again on that build at commit
+f1b98d9, whose ECO stage keeps the decap cells (record
+`runs/release_1.7.rst`):
 
 - `brx_demod`: **not signed off**, SIGNOFF OPEN. Every check passes but its
-  mutants: 24 of 30 caught in the draw over the new RTL. One survivor is new,
-  in the correlator, and no test catches it yet; one `make eq-mutants`
+  mutants: 24 of 30 caught in the draw over release 1.6's RTL. One survivor
+  is in the correlator, and no test catches it yet; one `make eq-mutants`
   proves equal where sign-off's own proof leaves it open (a `tool:` part of
-  its row in `signoff/pending`). Setup +0.119 ns, hold +0.102 ns.
+  its row in `signoff/pending`). Setup +0.119 ns, hold +0.102 ns, as at
+  release 1.6.
 - `brx_chip`: **not signed off**, SIGNOFF OPEN. Every check passes, drc
-  and crossings included, but its mutants (25 of 30 caught, 25 of 29 with
-  the survivor that its unit proof closes, a `tool:` row), and its levels
-  check stays open while the partition's run is. Setup +0.644 ns, hold
-  +0.111 ns; flat timing across both levels +0.095 ns and +0.102 ns.
+  with the own TM2.bR deck and crossings included, but its mutants (25 of 30
+  caught, 25 of 29 with the survivor that its unit proof closes, a `tool:`
+  row), and its levels check stays open while the partition's run is. Setup
+  +0.424 ns, hold +0.106 ns; flat timing across both levels +0.119 ns and
+  +0.102 ns.
 
 A1 is closed on the reference model in the estimate survey of
 commit 04bcef0 (`make estimate-survey`, record `runs/estimate_survey.rst`):
@@ -59,7 +65,10 @@ package that sign-off keeps locked still checks 4 x 2^-20 plus 5%, which
 the bench passes at both levels.
 
 Releases are named by the commit of their record, since no tag travels with
-a clone of main. Release 1.6 is the commit that adds `runs/release_1.6.rst`.
+a clone of main. Release 1.7 is the commit that adds `runs/release_1.7.rst`.
+Release 1.6 (commit 3ab6a48, record `runs/release_1.6.rst`) and every
+earlier release drew the core ring's TopMetal2 sides as 6 um lines 2 um
+apart, which break TM2.bR.
 Release 1.5 (commit 24c9463, record `runs/release_1.5.rst`) left the first
 three preamble symbols out of the search and the parabola but kept the
 estimator whose frequency missed its tolerance on 14% of random patterns.
@@ -81,7 +90,7 @@ Release 1.0 (commit 1708230, record `runs/release_1.0.rst`) is the earlier
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's checks of the
-release 1.6 run above, recorded in `runs/signoff.csv`, unless the last
+release 1.7 runs above, recorded in `runs/signoff.csv`, unless the last
 column names another source.
 
 | target | specification | measured | source |
@@ -96,14 +105,14 @@ column names another source.
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
 | partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Partition outline |
 | partition utilization at start | 64% | 87.0% (99.7% of the rows at the end) | layout check, listed |
-| top's routed rows | the project's floorplan bound, 80% | 82.3% | chip floorplan check, listed |
+| top's routed rows | the project's floorplan bound, 80% | 82.1% | chip floorplan check, listed |
 | channel between partitions | <= 30 um | 29.76 um; side corridors 1.92 and 2.40 um; pad gaps 9.80 um south, 4.04 um north | layout check |
-| setup, hold (slow, fast) | >= 0 | partition +0.119 ns, +0.102 ns; chip +0.644 ns, +0.111 ns | sign-off slack, every mode |
-| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.095 ns (slow, on a path through the partitions' `pk_` pins), hold +0.102 ns (fast) | `make flat-timing` on both levels' sign-off netlists and SPEF |
-| static IR drop | 0.6% partition, 1.0% top | partition 0.029%, top 0.460% (VDD) and 0.345% (VSS); 0.611% (VDD) and 0.458% (VSS) at 1.25 times the workload's power | sign-off ir, layout check's split |
-| decap | 4% of cells, in every 100 um square | partition 2.13%, no window without decap, 5,065 of 5,269 under 4% (lowest 0.99%, listed); top 7.40%, none under 4% (lowest 4.88%) | layout check |
-| spare cells | 1% of instances, within 200 um | partition 1.18%, 204 um (5 cells over 200, listed); top 2.72%, 131 um | layout check |
-| DRC, LVS, antennas | clean | clean at both levels | sign-off drc, lvs, antenna |
+| setup, hold (slow, fast) | >= 0 | partition +0.119 ns, +0.102 ns; chip +0.424 ns, +0.106 ns | sign-off slack, every mode |
+| flat timing across the hierarchy | >= 0 | every mode and corner met: func setup +0.119 ns (slow, inside a partition; +0.296 ns through the partitions' pins), hold +0.102 ns (fast) | `make flat-timing` on both levels' sign-off netlists and SPEF |
+| static IR drop | 0.6% partition, 1.0% top | partition 0.029%, top 0.471% (VDD) and 0.350% (VSS); 0.625% (VDD) and 0.464% (VSS) at 1.25 times the workload's power | sign-off ir, layout check's split |
+| decap | 4% of cells, in every 100 um square | partition 2.13%, no window without decap, 5,065 of 5,269 under 4% (lowest 0.99%, listed); top 7.41%, none under 4% (lowest 5.06%) | layout check |
+| spare cells | 1% of instances, within 200 um | partition 1.18%, 204 um (5 cells over 200, listed); top 2.74%, 132 um | layout check |
+| DRC, LVS, antennas | clean | clean at both levels; TM2.bR with transparent edges clean at the top (5 places at release 1.6) | sign-off drc (the kit's deck and the top's own deck), lvs, antenna |
 | crossings | every one listed | both levels pass | sign-off crossings |
 | equivalence of the last netlists | proved | both levels equivalent | sign-off equiv, `make eq-demod eq-chip` |
 
@@ -135,7 +144,10 @@ Closed:
 - the acquisition metric at the squares over 2^9 (A2), the error events at
   a sample reset (E4), CI's routed gate in every mode (A3)
 - the hand-off (`make handoff`) and the integration notes
-- releases 1.1 to 1.6 recorded from clean checkouts
+- the core ring's TopMetal2 sides within TM2.bR (4.5 um lines 5 um apart),
+  held by the top's own deck in sign-off's drc, and the top's ECO stage on
+  the extracted wires
+- releases 1.1 to 1.7 recorded from clean checkouts
 
 Open (`signoff/pending`, each row with its figure and cause):
 - The partition's mutants, 24 of 30 (80%) in the draw over release 1.6's
@@ -179,14 +191,14 @@ every tool on the path, is
     make ci
 
 It runs the model's tests, the unit testbenches of both levels with the
-top's fault copies, the layout, flat timing, hand-off, unchained-flop and
+top's fault copies, the layout (the top's TopMetal2 deck among them), flat timing, hand-off, unchained-flop and
 routed gate checks' own cases, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of both levels
-through detailed routing, the routed-timing and router gate against
+through detailed routing and the top's ECO stage, the routed-timing and router gate against
 `signoff/pending` on extracted wires, setup and hold at both corners in
 every mode, `signoff run --early` on each placed DEF, the floorplan and scan
 checks of both levels, and the equivalence proofs of both last netlists. It
-took 39 minutes on a clean checkout of commit b9377cd with an empty HOME,
+took 31 minutes on a clean checkout of commit f1b98d9 with an empty HOME,
 beside the release run on the same machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
@@ -208,7 +220,7 @@ decap reports, and fails on any view that differs from what sign-off or the
 chip flow read. `make handoff-gate` runs the scan, BIST and reset simulations
 and their fault runs on those netlists. `doc/integration.rst` is written for
 board and integration work; the release records hold the hand-offs of
-releases 1.0 to 1.6, and `runs/floorplan_pad_spacing.rst` those of commits
+releases 1.0 to 1.7, and `runs/floorplan_pad_spacing.rst` those of commits
 54e2c24 and 81252da.
 
 ## Documents
