@@ -177,6 +177,11 @@ Open (`signoff/pending`, each row with its figure and cause):
   within 4 x 2^-20 plus 5% of the offset, not the interface's tolerance;
   the bench passes it at both levels (verification plan, Readings and
   limits).
+- The kit's deck checks the wide-line spaces of Metal1 to Metal5 with the
+  same shielding that hid the core ring's TM2.bR breaks. A probe of those
+  rules with transparent edges found no marker on the GDS of commit
+  a49ab3a, but no check holds later layouts to them (verification plan,
+  Weaknesses).
 
 ## Using it
 
