@@ -322,10 +322,12 @@ def equalize(inputs, preamble, modulation, entry, training_step, tracking_step):
 # WHOLE BURST
 
 def decode(stream, burst, profile, entry, edges="zero", steps=(TRAINING_STEP, TRACKING_STEP),
-           threshold=DEFAULT_THRESHOLD):
+           threshold=DEFAULT_THRESHOLD, acquisition=None):
+    """Acquires and decodes a burst, or decodes it on the estimates given."""
     first_sample = burst.first_sample
     pattern = profile.symbols()
-    acquisition = acquire(stream, first_sample, pattern, threshold)
+    if acquisition is None:
+        acquisition = acquire(stream, first_sample, pattern, threshold)
     if not acquisition.found:
         return Decoded(acquisition, None, 0.0, entry, None)
 

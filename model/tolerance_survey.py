@@ -1,20 +1,34 @@
-"""Survey of the acquisition's estimates against the burst's amplitude and its preamble pattern.
+"""Survey of where the acquisition's estimates hold the interface's tolerances.
 
-Each draw is one noise-free QPSK burst alone on its channel: a random 64-symbol
-preamble pattern of which the profile uses 32 to 64 symbols, 40 payload
-symbols, a raised-cosine roll-off drawn evenly from 0.25 to 0.35, a random
-carrier phase and a complex RMS amplitude drawn log-evenly from 6 to 192 LSB.
-Half of the draws take a carrier offset drawn evenly from -400 to +400 x 2^-20
-cycle per symbol, where the samples' rounding can hide the carrier's turn, and
-the other half one from -8,000 to +8,000. The grid set puts the first preamble
-symbol on a sample of the search window, the window set anywhere in it. The
-pairs set takes bursts of 150 LSB anywhere in the window, on patterns whose
-symbols 16 to 31 hold a given number of neighbouring pairs that are equal or
-opposite, the other neighbours a quarter turn apart, and random symbols
-elsewhere. The tables give, for each band of amplitude or number of pairs,
-the largest error of each measured field over the found bursts. The
-frequency's error is given less 2% of the offset, which is the fixed part that
-the interface's tolerance bounds.
+Every draw is noise-free. A burst has a random 64-symbol preamble pattern of
+which the profile uses 32 to 64 symbols, and a random carrier phase.
+
+- grid and window: one QPSK burst of 40 payload symbols alone on its channel,
+  a raised-cosine roll-off drawn evenly from 0.25 to 0.35 and a complex RMS
+  amplitude drawn log-evenly from 6 to 192 LSB. Half of the draws take a
+  carrier offset drawn evenly from -400 to +400 x 2^-20 cycle per symbol,
+  where the samples' rounding can hide the carrier's turn, and the other half
+  one from -8,000 to +8,000. The grid set puts the first preamble symbol on a
+  sample of the search window, the window set anywhere in it. Banded by
+  amplitude.
+- pairs: as the window set at 150 LSB, on patterns whose symbols 16 to 31 hold
+  a given number of neighbouring pairs that are equal or opposite, the other
+  neighbours a quarter turn apart. Banded by that number.
+- echo: QPSK and 16-QAM bursts of 100 to 400 payload symbols, 100 to 200 LSB,
+  on a sample, no carrier offset, roll-off 0.25, and one echo one symbol late
+  of 0.05 to 0.2 at a random angle. Banded by the echo's size.
+- after: a QPSK burst of 400 to 470 LSB with 24 to 60 payload symbols, then on
+  the same profile a 16-QAM burst of 24 payload symbols one sample late, whose
+  descriptor starts right after the loud burst's last symbol or 20 symbols
+  later. Roll-off 0.25, no carrier offset. Banded by the weak burst's
+  amplitude and the gap. The weak burst is the one measured.
+
+The tables give, for each band, the bursts decoded with wrong bits on the
+design's estimates and on the burst's own timing, carrier and gain, and the
+largest error of each measured field over the found bursts. The frequency's
+error is given less 2% of the offset, which is the fixed part that the
+interface's tolerance bounds. The summaries take the grid and window sets on
+patterns with at least PAIRS_HELD pairs.
 
 Every draw has its own seed, so the tables do not depend on the number of
 jobs.
@@ -30,31 +44,41 @@ from . import coding, receiver, transmitter
 from .partition_cases import pulse_roll_off
 
 COMMAND = "python3 -m model.tolerance_survey"
-PAYLOAD = 40
 FULL_SCALE = 511
-AMPLITUDE_LOW = 6.0
-AMPLITUDE_HIGH = 192.0
-BANDS = (6, 8, 12, 16, 24, 32, 48, 64, 96, 128, 160, 192)
-NEAR_CARRIER = 400
-CARRIER_MAX = 8000
+START = 2000
 
-# interface tolerances: timing 1/256 sample, fixed part of the frequency 2^-20 on a sample and
-# between samples, amplitude, phase 2^-16 cycle
+# interface tolerances: timing 1/256 sample, fixed part of the frequency in 2^-20 on a sample and
+# between samples and its term over the amplitude, amplitude, phase in 2^-16 cycle
 TIMING_LIMIT = 64
 FIXED_ON_SAMPLE = 80
 FIXED_BETWEEN = 200
+FIXED_OVER_AMPLITUDE = 12500
 AMPLITUDE_LIMIT = 0.06
 PHASE_LIMIT = 1200
 
+AMPLITUDE_LOW = 6.0
+AMPLITUDE_HIGH = 192.0
+AMPLITUDE_BANDS = (6, 8, 12, 16, 24, 32, 48, 64, 96, 128, 160, 192)
+NEAR_CARRIER = 400
+CARRIER_MAX = 8000
 PAIRS_AMPLITUDE = 150
 PAIR_COUNTS = 7  # 0 to 6 pairs among the 15 neighbours of symbols 16 to 31
+PAIRS_HELD = 4
+ECHO_BANDS = (0.05, 0.1, 0.15, 0.2)
+AFTER_AMPLITUDES = (24, 100, 150)
+AFTER_GAPS = (0, 20)  # symbols between the loud burst's last symbol and the weak burst's start
 
-# name, where the first symbol falls, what the tables are banded by, draws
+# name, draws
 SETS = (
-    ("grid", "grid", "amplitude", 60000),
-    ("window", "window", "amplitude", 60000),
-    ("pairs", "window", "pairs", 42000),
+    ("grid", 60000),
+    ("window", 60000),
+    ("pairs", 42000),
+    ("echo", 3000),
+    ("after", 6000),
 )
+
+# row fields
+AMPLITUDE, FOUND, RIGHT, TIMING, FREQUENCY, GAIN, PHASE, CARRIER, ON_SAMPLE, PAIRS, BAND, EXACT = range(12)
 
 
 def pairs_of(pattern):
@@ -77,136 +101,201 @@ def pattern_with_pairs(rng, count):
     return codes
 
 
-def draw(arguments):
-    set_index, index = arguments
-    name, where, banded, _ = SETS[set_index]
-    rng = np.random.default_rng([101, set_index, index])
-    length = int(rng.integers(32, 65))
-    if banded == "pairs":
-        pattern = pattern_with_pairs(rng, index % PAIR_COUNTS)
-        amplitude = float(PAIRS_AMPLITUDE)
-    else:
-        pattern = list(rng.integers(0, 4, 64))
-        amplitude = float(np.exp(rng.uniform(np.log(AMPLITUDE_LOW), np.log(AMPLITUDE_HIGH))))
-    profile = transmitter.Profile(pattern=pattern, length=length, seed=0x7FFF)
-    roll_off = float(rng.uniform(0.25, 0.35))
-    limit = NEAR_CARRIER if index % 2 == 0 else CARRIER_MAX
-    frequency = float(rng.uniform(-limit, limit))
-    if where == "grid":
-        offset = float(rng.integers(-4, 4))
-    else:
-        offset = -4.0 + 7.5 * rng.random()
+def new_burst(rng, start, length, modulation, amplitude, offset, frequency, echo=0j):
     burst = transmitter.Burst(
-        channel=0, modem=0, start=2000, length=PAYLOAD, modulation=0, profile=0, tag=0,
+        channel=0, modem=0, start=start, length=length, modulation=modulation, profile=0, tag=0,
         offset=offset, frequency=frequency, amplitude=16 * amplitude,
-        phase=int(rng.integers(0, 65536)),
-        data=rng.integers(0, 2, PAYLOAD * 2))
-    stream = np.zeros(3000, complex)
+        phase=int(rng.integers(0, 65536)), echo=echo)
+    burst.data = rng.integers(0, 2, burst.bits())
+    return burst
+
+
+def samples(name, index, bursts, profile, roll_off):
+    """Rounded samples. A loud burst before the measured one clips between its symbols, as the
+    converter would; any other clipping is refused."""
+    stream = np.zeros(START + 1600, complex)
     with pulse_roll_off(roll_off):
-        first, values = transmitter.burst_waveform(burst, profile)
-    stream[first:first + len(values)] += values
+        for burst in bursts:
+            first, values = transmitter.burst_waveform(burst, profile)
+            stream[first:first + len(values)] += values
     stream = np.round(stream.real) + 1j * np.round(stream.imag)
+    if len(bursts) > 1:
+        return np.clip(stream.real, -FULL_SCALE - 1, FULL_SCALE) + 1j * np.clip(stream.imag, -FULL_SCALE - 1, FULL_SCALE)
     peak = max(np.abs(stream.real).max(), np.abs(stream.imag).max())
     if peak > FULL_SCALE:
         raise ValueError(f"set {name} draw {index}: samples clip at {peak:.0f}")
+    return stream
+
+
+def exact(burst):
+    """The burst's own timing, carrier, phase and direct path's amplitude as estimates."""
+    best = int(np.floor(burst.offset))
+    return receiver.Acquisition(True, best, burst.offset - best, burst.frequency / 2**20,
+                                burst.phase / 2**16, burst.amplitude / 16)
+
+
+def right_bits(decoded, burst):
+    return decoded.bits is not None and np.array_equal(decoded.bits[:len(burst.data)], burst.data)
+
+
+def draw(arguments):
+    set_index, index = arguments
+    name, _ = SETS[set_index]
+    rng = np.random.default_rng([101, set_index, index])
+    length = int(rng.integers(32, 65))
+    pattern = list(rng.integers(0, 4, 64))
+    roll_off = 0.25
+    before = []
+    if name in ("grid", "window", "pairs"):
+        if name == "pairs":
+            pattern = pattern_with_pairs(rng, index % PAIR_COUNTS)
+            amplitude = float(PAIRS_AMPLITUDE)
+        else:
+            amplitude = float(np.exp(rng.uniform(np.log(AMPLITUDE_LOW), np.log(AMPLITUDE_HIGH))))
+        roll_off = float(rng.uniform(0.25, 0.35))
+        limit = NEAR_CARRIER if index % 2 == 0 else CARRIER_MAX
+        frequency = float(rng.uniform(-limit, limit))
+        offset = float(rng.integers(-4, 4)) if name == "grid" else -4.0 + 7.5 * rng.random()
+        burst = new_burst(rng, START, 40, coding.QPSK, amplitude, offset, frequency)
+        band = pairs_of(pattern) if name == "pairs" else amplitude
+    elif name == "echo":
+        amplitude = float(rng.uniform(100, 200))
+        size = float(rng.uniform(ECHO_BANDS[0], ECHO_BANDS[-1]))
+        echo = size * np.exp(2j * np.pi * rng.random())
+        modulation = coding.QPSK if index % 2 == 0 else coding.QAM16
+        burst = new_burst(rng, START, int(rng.integers(100, 401)), modulation, amplitude,
+                          float(rng.integers(-4, 3)), 0.0, echo)
+        band = size
+    else:
+        amplitude = float(AFTER_AMPLITUDES[index % len(AFTER_AMPLITUDES)])
+        gap = AFTER_GAPS[index // len(AFTER_AMPLITUDES) % len(AFTER_GAPS)]
+        loud = new_burst(rng, START, int(rng.integers(24, 61)), coding.QPSK,
+                         float(rng.uniform(400, 470)), 0.0, 0.0)
+        before = [loud]
+        start = START + 2 * (length + loud.length + gap)
+        burst = new_burst(rng, start, 24, coding.QAM16, amplitude, 1.0, 0.0)
+        band = len(AFTER_GAPS) * AFTER_AMPLITUDES.index(amplitude) + AFTER_GAPS.index(gap)
+    profile = transmitter.Profile(pattern=pattern, length=length, seed=0x7FFF)
+    stream = samples(name, index, before + [burst], profile, roll_off)
     decoded = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY, threshold=0)
+    own = receiver.decode(stream, burst, profile, receiver.FLAT_ENTRY, acquisition=exact(burst))
     acquisition = decoded.acquisition
-    found = acquisition.found
-    right = found and np.array_equal(decoded.bits[:len(burst.data)], burst.data)
     phase = (round(acquisition.phase * 2**16) - burst.phase) % 65536
     phase = phase - 65536 if phase >= 32768 else phase
-    return (amplitude, found, right,
-            acquisition.timing_units - round(256 * offset),
-            acquisition.frequency_units - frequency,
+    return (amplitude, acquisition.found, right_bits(decoded, burst),
+            acquisition.timing_units - round(256 * burst.offset),
+            acquisition.frequency_units - burst.frequency,
             acquisition.amplitude / amplitude - 1.0,
-            phase, frequency, float(offset).is_integer(), pairs_of(pattern))
+            phase, burst.frequency, float(burst.offset).is_integer(), pairs_of(pattern), band,
+            right_bits(own, burst))
 
 
 def fixed_part(rows):
     """Each found burst's frequency error less 2% of its offset."""
-    return np.abs(rows[:, 4]) - 0.02 * np.abs(rows[:, 7])
+    return np.abs(rows[:, FREQUENCY]) - 0.02 * np.abs(rows[:, CARRIER])
+
+
+def fixed_limit(rows):
+    """The interface's fixed part: by where the first symbol lies, and over the amplitude."""
+    base = np.where(rows[:, ON_SAMPLE] == 1, FIXED_ON_SAMPLE, FIXED_BETWEEN)
+    return np.maximum(base, FIXED_OVER_AMPLITUDE / rows[:, AMPLITUDE])
 
 
 def within(rows):
     """Whether each found burst holds every tolerance of the interface."""
-    fixed = np.where(rows[:, 8] == 1, FIXED_ON_SAMPLE, FIXED_BETWEEN)
-    return ((np.abs(rows[:, 3]) <= TIMING_LIMIT) & (fixed_part(rows) <= fixed)
-            & (np.abs(rows[:, 5]) <= AMPLITUDE_LIMIT) & (np.abs(rows[:, 6]) <= PHASE_LIMIT))
+    return ((np.abs(rows[:, TIMING]) <= TIMING_LIMIT) & (fixed_part(rows) <= fixed_limit(rows))
+            & (np.abs(rows[:, GAIN]) <= AMPLITUDE_LIMIT) & (np.abs(rows[:, PHASE]) <= PHASE_LIMIT))
 
 
-def table(name, where, banded, rows):
-    heads = (banded, "draws", "not", "wrong", "timing", "frequency", "outside",
+def bands_of(name, data):
+    band = data[:, BAND]
+    if name in ("grid", "window"):
+        edges = AMPLITUDE_BANDS
+        return [(f"{low}-{high} LSB", (band >= low) & (band < high)) for low, high in zip(edges[:-1], edges[1:])]
+    if name == "pairs":
+        return [(f"{count} pairs", band == count) for count in range(PAIR_COUNTS)]
+    if name == "echo":
+        edges = ECHO_BANDS
+        return [(f"{low:.2f}-{high:.2f}", (band >= low) & (band < high)) for low, high in zip(edges[:-1], edges[1:])]
+    return [(f"{amplitude} LSB, gap {gap}", band == len(AFTER_GAPS) * a + g)
+            for a, amplitude in enumerate(AFTER_AMPLITUDES) for g, gap in enumerate(AFTER_GAPS)]
+
+
+def table(name, rows):
+    heads = ("band", "draws", "not", "wrong", "wrong on", "timing", "frequency", "outside",
              "amplitude", "phase")
-    units = ("LSB" if banded == "amplitude" else "16 to 31", "", "found", "bits", "1/256",
-             "fixed, 2^-20", "a tolerance", "%", "2^-16")
+    units = ("", "", "found", "bits", "own", "1/256", "fixed, 2^-20", "a tolerance", "%", "2^-16")
     body = []
     data = np.array(rows, dtype=float)
-    if banded == "amplitude":
-        bands = [(f"{low}-{high}", (data[:, 0] >= low) & (data[:, 0] < high))
-                 for low, high in zip(BANDS[:-1], BANDS[1:])]
-    else:
-        bands = [(f"{count}", data[:, 9] == count) for count in range(PAIR_COUNTS)]
-    for label, chosen in bands:
+    for label, chosen in bands_of(name, data):
         band = data[chosen]
-        found = band[band[:, 1] == 1]
-        counts = (label, f"{len(band)}", f"{int((band[:, 1] == 0).sum())}",
-                  f"{int(((band[:, 1] == 1) & (band[:, 2] == 0)).sum())}")
+        found = band[band[:, FOUND] == 1]
+        counts = (label, f"{len(band)}", f"{int((band[:, FOUND] == 0).sum())}",
+                  f"{int(((band[:, FOUND] == 1) & (band[:, RIGHT] == 0)).sum())}",
+                  f"{int((band[:, EXACT] == 0).sum())}")
         if len(found):
             body.append(counts + (
-                f"{np.abs(found[:, 3]).max():.0f}", f"{fixed_part(found).max():.0f}",
+                f"{np.abs(found[:, TIMING]).max():.0f}", f"{fixed_part(found).max():.0f}",
                 f"{int((~within(found)).sum())}",
-                f"{100 * found[:, 5].min():+.1f} {100 * found[:, 5].max():+.1f}",
-                f"{np.abs(found[:, 6]).max():.0f}"))
+                f"{100 * found[:, GAIN].min():+.1f} {100 * found[:, GAIN].max():+.1f}",
+                f"{np.abs(found[:, PHASE]).max():.0f}"))
         else:
             body.append(counts + ("-",) * 5)
     widths = [max(len(row[column]) for row in (heads, units) + tuple(body)) for column in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
     form = lambda row: "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
-    lines = [f"Set {name}: first symbol {where}, {len(rows)} draws, by {banded}", ""]
+    lines = [f"Set {name}: {len(rows)} draws", ""]
     lines += [rule, form(heads), form(units), rule] + [form(row) for row in body] + [rule, ""]
     return lines
 
 
 def floor(rows):
-    """The lowest band edge from which every found burst holds every tolerance and decodes."""
+    """The lowest amplitude band edge from which every found burst holds the tolerances of the
+    interface's table, without its term over the amplitude, and decodes."""
     data = np.array(rows, dtype=float)
-    bad = data[(data[:, 1] == 0) | (data[:, 2] == 0)]
-    found = data[data[:, 1] == 1]
-    bad = np.concatenate([bad, found[~within(found)]])
+    found = data[data[:, FOUND] == 1]
+    base = np.where(found[:, ON_SAMPLE] == 1, FIXED_ON_SAMPLE, FIXED_BETWEEN)
+    table_miss = ~within(found) | (fixed_part(found) > base)
+    bad = np.concatenate([data[(data[:, FOUND] == 0) | (data[:, RIGHT] == 0)], found[table_miss]])
     if len(bad) == 0:
-        return BANDS[0]
-    worst = bad[:, 0].max()
-    edges = [edge for edge in BANDS[:-1] if edge > worst]
+        return AMPLITUDE_BANDS[0]
+    worst = bad[:, AMPLITUDE].max()
+    edges = [edge for edge in AMPLITUDE_BANDS[:-1] if edge > worst]
     if not edges:
         raise ValueError(f"a burst of {worst:.1f} LSB misses a tolerance in the top band")
     return edges[0]
 
 
+def largest(values, form="{:.0f}"):
+    return form.format(values.max()) if len(values) else "-"
+
+
 def summary(rows):
+    """The grid and window sets on patterns with PAIRS_HELD pairs or more."""
     data = np.array(rows, dtype=float)
-    found = data[data[:, 1] == 1]
+    held = data[data[:, PAIRS] >= PAIRS_HELD]
+    found = held[held[:, FOUND] == 1]
+    grid = found[found[:, ON_SAMPLE] == 1]
+    between = found[found[:, ON_SAMPLE] == 0]
     outside = found[~within(found)]
-    lines = [f"The sets by amplitude together: {len(data)} draws, {len(found)} found.", ""]
-    lines.append(f"- every found burst holds every tolerance from {floor(rows)} LSB up")
-    if len(outside):
-        lines.append(f"- the loudest burst outside a tolerance: {outside[:, 0].max():.1f} LSB")
-    grid = found[found[:, 8] == 1]
-    between = found[found[:, 8] == 0]
+    lines = [f"Sets grid and window on patterns with {PAIRS_HELD} pairs or more: {len(held)} of "
+             f"{len(data)} draws, {len(found)} found.", ""]
+    lines.append(f"- every found burst holds the interface's table from {floor(held)} LSB up")
+    lines.append(f"- outside a tolerance with its term of {FIXED_OVER_AMPLITUDE} / A: {len(outside)}")
     lines.append(f"- the frequency's fixed part times the amplitude in LSB: up to "
-                 f"{(fixed_part(grid) * grid[:, 0]).max():.0f} x 2^-20 on a sample and "
-                 f"{(fixed_part(between) * between[:, 0]).max():.0f} between samples")
-    lines.append(f"- the amplitude's error times the amplitude in LSB: up to "
-                 f"{(np.abs(found[:, 5]) * found[:, 0]).max():.2f}, and the phase's: up to "
-                 f"{(np.abs(found[:, 6]) * found[:, 0]).max():.0f} x 2^-16")
-    for low in (BANDS[0], 12, 16, 24, 32, 64, 128):
-        part = found[found[:, 0] >= low]
-        on_sample = part[part[:, 8] == 1]
-        off_sample = part[part[:, 8] == 0]
-        lines.append(f"- from {low} LSB: frequency's fixed part up to {fixed_part(on_sample).max():.0f} x 2^-20 "
-                     f"on a sample and {fixed_part(off_sample).max():.0f} between samples, amplitude "
-                     f"{100 * part[:, 5].min():+.1f}% to {100 * part[:, 5].max():+.1f}%, phase within "
-                     f"{np.abs(part[:, 6]).max():.0f} x 2^-16, timing within {np.abs(part[:, 3]).max():.0f}/256")
-    lines.append(f"- wrong bits: {int(((data[:, 1] == 1) & (data[:, 2] == 0)).sum())} of {len(found)} found")
+                 f"{largest(fixed_part(grid) * grid[:, AMPLITUDE])} x 2^-20 on a sample and "
+                 f"{largest(fixed_part(between) * between[:, AMPLITUDE])} between samples")
+    for low in (AMPLITUDE_BANDS[0], 8, 12, 16, 32, 64, 128, 160):
+        part = found[found[:, AMPLITUDE] >= low]
+        on_sample = part[part[:, ON_SAMPLE] == 1]
+        off_sample = part[part[:, ON_SAMPLE] == 0]
+        if not len(part):
+            continue
+        lines.append(f"- from {low} LSB: frequency's fixed part up to {largest(fixed_part(on_sample))} x 2^-20 "
+                     f"on a sample and {largest(fixed_part(off_sample))} between samples, amplitude "
+                     f"{100 * part[:, GAIN].min():+.1f}% to {100 * part[:, GAIN].max():+.1f}%, phase within "
+                     f"{np.abs(part[:, PHASE]).max():.0f} x 2^-16, timing within {np.abs(part[:, TIMING]).max():.0f}/256")
+    lines.append(f"- wrong bits: {int(((held[:, FOUND] == 1) & (held[:, RIGHT] == 0)).sum())} of {len(found)} found")
     lines.append("")
     return lines
 
@@ -220,26 +309,27 @@ def main(arguments=None):
     command = COMMAND + "".join(f" --{key} {value}" for key, value in
                                 (("draws", options.draws), ("commit", options.commit)) if value)
     lines = [f".. generated by {command}", "", "Tolerance survey", "================", ""]
-    lines.append("The generator's header says what each draw is. The tables give, by band of")
-    lines.append("amplitude or by the pattern's pairs, the largest errors of the found bursts'")
-    lines.append("measured fields, and the summary those of the two sets by amplitude: the timing")
-    lines.append("in 1/256 sample, the frequency's error less 2% of the offset in 2^-20 cycle per")
-    lines.append("symbol, and the phase in 2^-16 cycle. \"Outside a tolerance\" counts the found")
-    lines.append("bursts that miss any of the interface's tolerances.")
+    lines.append("The generator's header says what each draw is. The tables give, by band, the")
+    lines.append("bursts decoded with wrong bits on the design's estimates and on the burst's own")
+    lines.append("timing, carrier and gain, and the largest errors of the found bursts' measured")
+    lines.append("fields: the timing in 1/256 sample, the frequency's error less 2% of the offset")
+    lines.append("in 2^-20 cycle per symbol, and the phase in 2^-16 cycle. \"Outside a tolerance\"")
+    lines.append("counts the found bursts that miss any of the interface's tolerances, the")
+    lines.append(f"frequency's fixed part taken as the larger of the table's and {FIXED_OVER_AMPLITUDE} / A.")
     if options.commit:
         lines.append("")
         lines.append(f"Run on the model of commit {options.commit}.")
     lines.append("")
-    every = []
+    by_amplitude = []
     tables = []
     with multiprocessing.Pool(options.jobs) as pool:
-        for set_index, (name, where, banded, count) in enumerate(SETS):
+        for set_index, (name, count) in enumerate(SETS):
             count = options.draws or count
-            rows = pool.map(draw, [(set_index, index) for index in range(count)], chunksize=50)
-            if banded == "amplitude":
-                every.extend(rows)
-            tables.extend(table(name, where, banded, rows))
-    lines.extend(summary(every))
+            rows = pool.map(draw, [(set_index, index) for index in range(count)], chunksize=20)
+            if name in ("grid", "window"):
+                by_amplitude.extend(rows)
+            tables.extend(table(name, rows))
+    lines.extend(summary(by_amplitude))
     lines.extend(tables)
     sys.stdout.write("\n".join(lines))
     return 0
