@@ -13,7 +13,7 @@ which the profile uses 32 to 64 symbols, and a random carrier phase.
   amplitude.
 - pairs: as the window set at 150 LSB, on patterns whose symbols 16 to 31 hold
   a given number of neighbouring pairs that are equal or opposite, the other
-  neighbours a quarter turn apart. Banded by that number.
+  neighbours a quarter turn apart, for 0 to 6 pairs.
 - echo: QPSK and 16-QAM bursts of 100 to 400 payload symbols, 100 to 200 LSB,
   on a sample, no carrier offset, roll-off 0.25, and one echo one symbol late
   of 0.05 to 0.2 at a random angle. Banded by the echo's size.
@@ -27,8 +27,10 @@ The tables give, for each band, the bursts decoded with wrong bits on the
 design's estimates and on the burst's own timing, carrier and gain, and the
 largest error of each measured field over the found bursts. The frequency's
 error is given less 2% of the offset, which is the fixed part that the
-interface's tolerance bounds. The summaries take the grid and window sets on
-patterns with at least PAIRS_HELD pairs.
+interface's tolerance bounds. The pairs set is tabulated by the discriminator's
+terms, the symbols among 16 to 31 whose coefficient t_n is not zero, and the
+summary takes the grid and window sets on patterns with at least TERMS_HELD
+of them.
 
 Every draw has its own seed, so the tables do not depend on the number of
 jobs.
@@ -63,7 +65,8 @@ NEAR_CARRIER = 400
 CARRIER_MAX = 8000
 PAIRS_AMPLITUDE = 150
 PAIR_COUNTS = 7  # 0 to 6 pairs among the 15 neighbours of symbols 16 to 31
-PAIRS_HELD = 4
+TERMS_HELD = 6
+TERM_BANDS = (0, 1, 2, 3, 4, 5, 6, 8, 17)
 ECHO_BANDS = (0.05, 0.1, 0.15, 0.2)
 AFTER_AMPLITUDES = (24, 100, 150)
 AFTER_GAPS = (0, 20)  # symbols between the loud burst's last symbol and the weak burst's start
@@ -78,7 +81,7 @@ SETS = (
 )
 
 # row fields
-AMPLITUDE, FOUND, RIGHT, TIMING, FREQUENCY, GAIN, PHASE, CARRIER, ON_SAMPLE, PAIRS, BAND, EXACT = range(12)
+AMPLITUDE, FOUND, RIGHT, TIMING, FREQUENCY, GAIN, PHASE, CARRIER, ON_SAMPLE, TERMS, BAND, EXACT = range(12)
 
 
 def pairs_of(pattern):
@@ -86,6 +89,13 @@ def pairs_of(pattern):
     symbols = coding.preamble_symbols(pattern, 32)
     turns = symbols[17:32] * np.conj(symbols[16:31])
     return int(np.sum(np.abs(turns.imag) < 0.5))
+
+
+def terms_of(pattern):
+    """Symbols among 16 to 31 whose discriminator coefficient t_n is not zero."""
+    symbols = coding.preamble_symbols(pattern, 32)
+    coefficients = receiver.discriminator_coefficients(symbols, receiver.SECOND_HALF)
+    return int(np.count_nonzero(coefficients[receiver.SECOND_HALF]))
 
 
 def pattern_with_pairs(rng, count):
@@ -157,7 +167,7 @@ def draw(arguments):
         frequency = float(rng.uniform(-limit, limit))
         offset = float(rng.integers(-4, 4)) if name == "grid" else -4.0 + 7.5 * rng.random()
         burst = new_burst(rng, START, 40, coding.QPSK, amplitude, offset, frequency)
-        band = pairs_of(pattern) if name == "pairs" else amplitude
+        band = terms_of(pattern) if name == "pairs" else amplitude
     elif name == "echo":
         amplitude = float(rng.uniform(100, 200))
         size = float(rng.uniform(ECHO_BANDS[0], ECHO_BANDS[-1]))
@@ -186,7 +196,7 @@ def draw(arguments):
             acquisition.timing_units - round(256 * burst.offset),
             acquisition.frequency_units - burst.frequency,
             acquisition.amplitude / amplitude - 1.0,
-            phase, burst.frequency, float(burst.offset).is_integer(), pairs_of(pattern), band,
+            phase, burst.frequency, float(burst.offset).is_integer(), terms_of(pattern), band,
             right_bits(own, burst))
 
 
@@ -213,7 +223,9 @@ def bands_of(name, data):
         edges = AMPLITUDE_BANDS
         return [(f"{low}-{high} LSB", (band >= low) & (band < high)) for low, high in zip(edges[:-1], edges[1:])]
     if name == "pairs":
-        return [(f"{count} pairs", band == count) for count in range(PAIR_COUNTS)]
+        edges = TERM_BANDS
+        return [(f"terms {low}" if high == low + 1 else f"terms {low}-{high - 1}", (band >= low) & (band < high))
+                for low, high in zip(edges[:-1], edges[1:])]
     if name == "echo":
         edges = ECHO_BANDS
         return [(f"{low:.2f}-{high:.2f}", (band >= low) & (band < high)) for low, high in zip(edges[:-1], edges[1:])]
@@ -271,14 +283,14 @@ def largest(values, form="{:.0f}"):
 
 
 def summary(rows):
-    """The grid and window sets on patterns with PAIRS_HELD pairs or more."""
+    """The grid and window sets on patterns with TERMS_HELD discriminator terms or more."""
     data = np.array(rows, dtype=float)
-    held = data[data[:, PAIRS] >= PAIRS_HELD]
+    held = data[data[:, TERMS] >= TERMS_HELD]
     found = held[held[:, FOUND] == 1]
     grid = found[found[:, ON_SAMPLE] == 1]
     between = found[found[:, ON_SAMPLE] == 0]
     outside = found[~within(found)]
-    lines = [f"Sets grid and window on patterns with {PAIRS_HELD} pairs or more: {len(held)} of "
+    lines = [f"Sets grid and window on patterns with {TERMS_HELD} discriminator terms or more: {len(held)} of "
              f"{len(data)} draws, {len(found)} found.", ""]
     lines.append(f"- every found burst holds the interface's table from {floor(held)} LSB up")
     lines.append(f"- outside a tolerance with its term of {FIXED_OVER_AMPLITUDE} / A: {len(outside)}")

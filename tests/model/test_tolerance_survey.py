@@ -19,6 +19,12 @@ def test_pairs_of_a_constant_pattern():
     assert survey.pairs_of([0] * 64) == 15
 
 
+def test_terms():
+    # a constant pattern has terms only at the half's ends, where it meets the zeros outside
+    assert survey.terms_of([0] * 64) == 2
+    assert survey.terms_of(survey.pattern_with_pairs(np.random.default_rng(3), 0)) == 0
+
+
 # amplitude, found, right, timing, frequency error, amplitude error, phase error, carrier, on a
 # sample, pairs, band, right on the burst's own estimates
 ROWS = [(7.0, 1, 1, 10, 1900, -0.08, 100, 100, 1, 7, 7.0, 1),
@@ -58,12 +64,13 @@ def test_bands():
     top = next(line for line in lines if line.startswith("128-160 LSB"))
     assert top.split()[2:7] == ["1", "0", "0", "1", "0"]
     assert top.split()[8] == "0"
-    lines = survey.table("pairs", [row[:10] + (row[9], row[11]) for row in ROWS])
-    none = next(line for line in lines if line.startswith("0 pairs"))
+    lines = survey.table("pairs", [row[:10] + (row[9], row[11]) for row in ROWS[:1]])
+    none = next(line for line in lines if line.startswith("terms 6-7"))
     assert none.split()[2:4] == ["1", "0"]
+    assert next(line for line in lines if line.startswith("terms 0 ")).split()[2] == "0"
 
 
-def test_summary_leaves_out_patterns_with_few_pairs():
+def test_summary_leaves_out_patterns_with_few_terms():
     text = "\n".join(survey.summary(ROWS[:3]))
     assert "3 of 3 draws, 3 found" in text
     text = "\n".join(survey.summary(ROWS[:3] + [ROWS[3][:9] + (1, 150.0, 1)]))
