@@ -533,10 +533,13 @@ different channels' segments is free.
 
 The measured fields of a decoded burst are the design's estimates of the
 burst as sent, taken at its own symbol instants wherever they fall between
-samples. For carrier offsets up to 8,000 x 2^-20 cycle per symbol, at every
-timing in the search window and on every preamble pattern that has two
-neighbouring symbols equal or opposite among symbols 16 to 31, they hold these
-tolerances without noise.
+samples. Without noise they hold the tolerances below for bursts of 128 LSB
+or more, for carrier offsets up to 8,000 x 2^-20 cycle per symbol, at every
+timing in the search window, on a channel without echo and when the
+channel's previous burst ended at least 20 symbols before the start. The
+pattern must give the timing discriminator at least six terms, that is six of
+symbols 16 to 31 whose coefficient t_n is not zero (specification,
+Acquisition).
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +557,35 @@ tolerances without noise.
    * - phase
      - 1200 x 2^-16 cycle
 
-Beyond 8,000 x 2^-20 the amplitude reads low by the carrier's turn over the 16
-symbols of the second half, more than 6% low from about 11,000 x 2^-20. On a
-pattern whose neighbouring symbols among symbols 16 to 31 are all a quarter
-turn apart, the timing is the parabola's alone, and the frequency and phase
-can miss their tolerances. Noise adds its own spread to each field.
+Below 128 LSB the samples' rounding to whole LSBs hides part of the
+carrier's turn between the two halves of the preamble. The fixed part of the
+frequency's tolerance is then 12,500 / A x 2^-20 where that is more than the
+table's, A being the burst's amplitude in input LSB. At the default
+``DETECT_THRESHOLD`` of 16 LSB this is 780 x 2^-20. The timing, amplitude and
+phase hold their tolerances from 12 LSB, and below that the amplitude read
+up to 10.3% off and the phase up to 1,861 x 2^-16 in the survey.
+
+Outside these conditions the estimates can miss their tolerances, and a
+burst can then decode with wrong bits. The figures come from the tolerance
+survey of the reference model (runs, Tolerance survey):
+
+- Beyond 8,000 x 2^-20 the amplitude reads low by the carrier's turn over the
+  16 symbols of the second half, more than 6% low from about 11,000 x 2^-20.
+- An echo one symbol late turns the two halves' sums apart by the pattern's
+  lag-one products, and moves the timing. With echoes of 0.05 to 0.2 the
+  frequency read up to 2,000 x 2^-20 off, and about one in ten 16-QAM and
+  QPSK bursts of 100 to 400 symbols decoded with wrong bits, though each
+  decoded on its own timing, carrier and gain.
+- On a pattern with fewer than six discriminator terms the correction has
+  few terms or none, and the timing stays near the parabola's. With two
+  terms or none the timing read up to 132/256 sample off, the frequency up
+  to 1,950 x 2^-20 and the phase up to 1,940 x 2^-16.
+- A burst that starts right after a loud burst of its channel, on the other
+  sample phase, takes in the loud burst's pulse tails. After a burst of 400 to
+  470 LSB its frequency read up to 800 x 2^-20 off at 24 LSB and 180 x 2^-20
+  at 100 LSB, outside the tolerance in about 3% of such pairs.
+
+Noise adds its own spread to each field.
 
 Result latency
 ~~~~~~~~~~~~~~
