@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3, and a review of release 1.4's acquisition found A4. The partition boundary that release 1.6 changed for its acquisition estimator is entered as A5, as the requirements ask for an architecture change. The table keeps each
+the plan and the requirements found the cases S1 to S6, and a review of the result path moved into the top found S7, a review of the floorplan for the 7 mm^2 die found F1 to F5, a review of the floorplan for 25 um bond pad spacing found G1 to G3, and a review of the release 1.2 ECO, which counts the descriptors lost at a full crossing FIFO, found E1 to E3, and its unit test found E4. A review of release 1.2's acquisition and CI gate against the requirements and the interface found A1 to A3, and a review of release 1.4's acquisition found A4. The partition boundary that release 1.6 changed for its acquisition estimator is entered as A5, as the requirements ask for an architecture change. A review of release 1.7's acquisition found A6 to A8, which stand without a fix. The table keeps each
 failing case, its severity, the fix now in the specification or the reason for
 none, and the test or run that covers it. Run names are those of the testbench
 (the verification plan, Runs).
@@ -412,6 +412,71 @@ none, and the test or run that covers it. Run names are those of the testbench
      - the chip testbench's runs, and the partition's unit tests and its
        gate-level reset check, each with an RTL packer beside the partition
        (``brx_demod_cases`` among them)
+   * - A6
+     - An echo one symbol late, as a micro-reflection of -14 to -26 dB
+       gives, adds h1 times the pattern's lag-one products to each half's
+       sum. These products differ between the halves on most patterns, so
+       the halves turn apart and the frequency reads hundreds of units off.
+       On the pattern 1361cf64 a1cfefc6 ea0713c9 1d0a869a, a 16-QAM burst of
+       228 symbols at 150 LSB with an echo of 0.111 at -63 degrees reads
+       timing 36/256 and frequency -816 x 2^-20 on the RTL, both 0 in the
+       signal, and 22 of its 29 payload words are wrong. With echoes of
+       0.05 to 0.2, about one in ten 16-QAM and QPSK bursts of 100 to 400
+       symbols decodes with wrong bits, though each decodes on its own
+       estimates.
+     - high
+     - No fix in release 1.7. A least-squares fit of each half over the lags
+       -1 to +1 decodes the four listed bursts on the model, but reads up to
+       770 x 2^-20 off at carrier offsets up to 8,000, because the carrier's
+       turn within each half leaks into the lag terms. Taking that turn out
+       first needs a complex product for every sample of the passes, about
+       250 products a burst on the correlator's one multiplier against about
+       70 cycles to spare at the full-load rate, or eight more complex
+       accumulators of 16 bits (256 flops) and a second pair of CORDIC
+       runs. The partition's rows end 99.7% full and the die is at its 7 mm2
+       (runs, Acquisition misses). The interface states where the estimates
+       hold.
+     - ``tests/model/test_acquisition_misses.py``, four bursts held as
+       strict expected failures; the tolerance survey's echo set; a probe of
+       the partition's case bench on the RTL, which gave the same status
+       words
+   * - A7
+     - The discriminator's coefficient t_n is zero wherever both neighbours
+       of p_n are a quarter turn from it, so a pattern whose symbols 16 to
+       31 turn by quarters gives the correction no term, and one with few
+       terms a weak one. The timing then stays near the parabola's, and each
+       half's phase turns with its error. On the pattern 593375b3 44788484
+       5a1f2102 a33b6661, a 64-QAM burst of 300 symbols 2.996 samples early
+       reads timing -752/256 against -767 and frequency -388 x 2^-20 against
+       0, and 46 of its 57 payload words are wrong.
+     - high
+     - No fix in release 1.7. A discriminator that is linear in the samples
+       and immune to the carrier's phase and turn needs terms in phase with
+       each symbol, and these patterns have none. Their quadrature terms
+       need a first frequency to be told from the carrier's turn, which
+       takes the same products as A6. The interface holds the tolerances on
+       patterns with six terms or more.
+     - ``tests/model/test_acquisition_misses.py`` (strict expected failure);
+       the tolerance survey's pairs set, where 1,206 of 12,491 bursts on
+       patterns with two terms or none miss a tolerance and none of 20,761
+       with six or more
+   * - A8
+     - On the other sample phase, a previous burst's pulse tails are not
+       zero at the next burst's symbol instants, and with the interface's
+       back-to-back bursts they reach its sums. With a raised cosine of
+       roll-off 0.25 they fall off slowly enough to reach symbols 16 to 31.
+       After a 440 LSB QPSK burst whose payload alternates -(1+j) and
+       +(1+j), a 24 LSB 16-QAM burst one sample late on the pattern 6123dc35
+       456460c8 67cec3f9 90131ce9 reads frequency 295 x 2^-20 against 0.
+     - medium
+     - No fix in release 1.7. Leaving more of the first symbols out of C1
+       (C1 from symbol 5, 6 or 7) still leaves 55% to 59% of such pairs of
+       24 LSB outside the frequency tolerance of 80 x 2^-20, against 77%,
+       since the tails reach C2 as well. A mend needs the tails estimated
+       and taken out of each half's sum. The interface gives the errors seen
+       and holds the tolerances from 20 symbols after the previous burst.
+     - ``tests/model/test_acquisition_misses.py``, two pairs held as strict
+       expected failures; the tolerance survey's after set
    * - A3
      - CI's routed gate read setup in func alone and matched a pending row by
        its key, so 40 unconstrained endpoints or 350 unclocked registers

@@ -490,17 +490,32 @@ Neither level is signed off. These misses are listed in
 The acquisition takes its estimates at each burst's own symbol instants,
 wherever they fall between samples: a timing discriminator over symbols 16 to
 31 corrects the parabola's timing before C1 and C2 are taken (design review
-A1). In the estimate survey of release 1.6 (runs, Estimate survey), all
-12,027 noise-free bursts on random patterns with carrier offsets up to 8,000
-x 2^-20 met the interface's tolerances and decoded with no wrong bits; above
-that offset the amplitude reads low, and 2 of 482 bursts of 11,000 to 12,000
-x 2^-20 in its window set decoded with wrong bits. On a pattern whose
-neighbouring symbols among symbols 16 to 31 are all a quarter turn apart the
-discriminator gives no correction (interface, Status segment). A weak burst
-right after a loud one of its channel is found and estimated on symbols 3
-onwards, clear of the loud burst's tail (design review A4). The survey and
-these figures are the reference model's; the RTL follows the model within
-the unit tests' few units, and the survey was not run on the RTL.
+A1). The interface's Status segment gives where the estimates hold their
+tolerances, from the tolerance survey of the reference model (runs,
+Tolerance survey). Three limits matter on a plant:
+
+- Weak bursts. Below 128 LSB the samples' rounding widens the frequency's
+  fixed part to 12,500 / A x 2^-20, 780 x 2^-20 at the default
+  ``DETECT_THRESHOLD`` of 16 LSB.
+- Echoes. An echo one symbol late moves the frequency, and about one in ten
+  16-QAM and QPSK bursts with an echo of 0.05 to 0.2 decodes with wrong bits
+  (design review A6). A modem's tap-table entry does not help here, since
+  the estimates are taken before the equalizer.
+- Patterns. A preamble pattern should give the discriminator at least six
+  terms among symbols 16 to 31 (interface, Status segment), which about 98%
+  of random patterns do. Patterns whose symbols 16 to 31 turn by quarters
+  give it none (design review A7).
+
+A weak burst right after a loud one of its channel is found, since the
+search leaves symbols 0 to 2 out (design review A4). On the other sample
+phase the loud burst's tails still reach its sums, and after a burst of 400
+to 470 LSB about 3% of such bursts read the frequency outside its tolerance
+(design review A8). With 20 symbols between the bursts, none did in the
+survey. The survey and these figures are the reference model's. The RTL
+follows the model within the unit tests' few units, and on the listed bursts
+read the model's timing and frequency within 12 units but on one pattern
+with a single pair (runs, Acquisition misses). The survey was not run on the
+RTL.
 
 Every core supply pad is strapped to the core ring: the west and east pads
 by the ring's own pad connections, the north pads by TopMetal2 straps across

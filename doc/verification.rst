@@ -31,6 +31,7 @@ every committed case from its three files alone, with the steps that its
 script writes to ``EQ_STEP``, which checks the writer, the framing and the
 placement of the lower rates' samples, and another checks
 from the files that every aborted burst was still in flight at its reset.
+The acquisition's listed misses are model tests too (Listed misses).
 
 Reference model
 ---------------
@@ -574,6 +575,40 @@ fix.
    * - R7 hand-off waiting for done
      - ``workload``
      - The back-to-back 33-symbol bursts come out late.
+
+Listed misses
+~~~~~~~~~~~~~
+
+``tests/model/test_acquisition_misses.py`` holds the bursts of design review
+A6 to A8 on the reference model. Each is a strict expected failure: it fails
+on the estimator as it stands, and a pass fails the test run, so a mend must
+take its mark off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - bursts
+     - what it asks
+   * - ``test_one_symbol_echo``
+     - four 16-QAM and QPSK bursts at 150 LSB with an echo of 0.111 to 0.177
+       one symbol late (A6)
+     - frequency within 80 x 2^-20 of 0 and no wrong bit
+   * - ``test_pattern_that_blinds_the_discriminator``
+     - a 64-QAM burst 2.996 samples early whose symbols 16 to 31 turn by
+       quarters (A7)
+     - no wrong bit
+   * - ``test_weak_burst_one_sample_after_a_loud_one``
+     - two 24 LSB 16-QAM bursts one sample late right after a 440 LSB QPSK
+       burst with an alternating payload (A8)
+     - timing within 1/4 sample and frequency within 80 x 2^-20
+
+``test_pattern_with_one_pair`` is a plain test of a burst whose correction
+has two terms, which decodes. The RTL read these bursts once, through
+``brx_demod_cases`` with the generator's reference check taken out, and
+missed as the model does (runs, Acquisition misses). That probe is not
+committed, since the generator refuses cases that the reference decodes
+wrong and the bench has no form for an expected failure.
 
 Mutants
 ~~~~~~~
@@ -1185,7 +1220,9 @@ estimates must stay within bounds of the reference taken at the RTL's own
 correction, which the testbench derives from the RTL's roundings. Against the
 burst as sent, each estimate must meet the interface's tolerances, the
 frequency and phase only on patterns that have two neighbouring symbols equal
-or opposite among symbols 16 to 31 (interface, Status segment).
+or opposite among symbols 16 to 31. That condition is weaker than the six
+discriminator terms on which the interface's Status segment holds them, and
+the test's draws meet the tolerances under it.
 
 ``brx_acq`` also sends two noise-free QPSK bursts of one LSB a component at
 whole-sample offsets +2 and -3, at ``DETECT_THRESHOLD`` 0 and 16. Each must be
@@ -1638,8 +1675,17 @@ receiver meets the tolerances:
   Back-to-back bursts and 32-symbol preambles therefore have whole-sample
   offsets and no echo, and other bursts have a gap of at least four symbols
   before them.
-- A complex echo adds a bias through the first preamble symbol, so echoes
-  are real.
+- A complex echo adds a bias through the pattern's lag-one products (design
+  review A6), so the runs' echoes are real and their patterns those of the
+  model's periodic set, whose autocorrelation is zero at lags 1 to 7. These
+  runs therefore do not meet A6, A7 or A8, which the listed misses and the
+  tolerance survey hold.
+- ``make tolerance-survey`` measures where the estimates hold their
+  tolerances on the reference model, by amplitude, by the discriminator's
+  terms, with a one-symbol echo and after a loud burst (runs, Tolerance
+  survey), and the interface's Status segment takes its conditions from it.
+  CI does not run it, and ``tests/model/test_tolerance_survey.py`` checks
+  its tables, its draws and its refusal of clipped samples in CI.
 
 Where the documents leave a choice, we read them as follows:
 
@@ -1736,3 +1782,7 @@ Weaknesses
   folder and was never committed.
 - Only decoded bursts are timed against a latency bound. Late, not found and
   aborted bursts have none in the interface.
+- The acquisition's listed misses and the tolerance survey run on the
+  reference model. No committed run holds the RTL to them, and the RTL's
+  rounding moves the correction of a pattern with few discriminator terms
+  by tens of units against the model's.

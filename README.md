@@ -48,21 +48,35 @@ f1b98d9, whose ECO stage keeps the decap cells (record
   +0.424 ns, hold +0.106 ns; flat timing across both levels +0.119 ns and
   +0.102 ns.
 
-A1 is closed on the reference model in the estimate survey of
-commit 04bcef0 (`make estimate-survey`, record `runs/estimate_survey.rst`):
-all 12,027 noise-free bursts on random patterns with carrier offsets up to
-8,000 x 2^-20, at every timing in the window, meet the interface's
-tolerances and decode with no wrong bits, where release 1.5's estimator
-missed the frequency in 14% and decoded 130 of 4,069 64-QAM bursts with
-wrong bits. The survey was run on the model, not on the RTL, which follows
-the model within the unit tests' few units. The earlier model counts of 400
-long 64-QAM bursts and of 100 weak-after-loud pairs were not run again; A4's
-weak burst after a loud one is held by the unit test `brx_acq_after` and a
-case of `brx_demod_cases`, which pass on the RTL. The
-interface's frequency tolerance now has a fixed part of 80 x 2^-20 on a
-sample and 200 x 2^-20 between samples, plus 2% of the offset; the bench
-package that sign-off keeps locked still checks 4 x 2^-20 plus 5%, which
-the bench passes at both levels.
+The acquisition's estimates hold the interface's tolerances on random
+patterns at every timing in the window (design review A1): the estimate
+survey of commit 04bcef0 found no miss and no wrong bit in 12,027 noise-free
+bursts of 40 to 200 LSB with carrier offsets up to 8,000 x 2^-20 (`make
+estimate-survey`, record `runs/estimate_survey.rst`). Three kinds of burst
+are not mended and stand as listed misses (design review A6 to A8,
+`tests/model/test_acquisition_misses.py`, record
+`runs/acquisition_misses.rst`):
+
+- an echo one symbol late, with which about one in ten 16-QAM and QPSK
+  bursts decodes with wrong bits;
+- a pattern with fewer than six discriminator terms among symbols 16 to 31,
+  about 2% of random patterns;
+- a weak burst on the other sample phase right after a loud burst of its
+  channel.
+
+Mending the first needs the carrier's turn taken out of each half before a
+fit over the echo's lags, and the correlator's cycles at the full-load rate
+and the partition's full rows leave no room for it. The tolerance survey of
+commit a63bce7 (`make tolerance-survey`, record `runs/tolerance_survey.rst`)
+measures where the estimates hold, and the interface's Status segment states
+it: from 128 LSB, and below that with the frequency's fixed part at 12,500 /
+A x 2^-20. The surveys run on the model, not on the RTL, which follows the
+model within the unit tests' few units and read the listed bursts' timing and
+frequency within 12 units of the model's, but for one pattern with a single
+pair. The interface's frequency tolerance has a fixed part of 80 x
+2^-20 on a sample and 200 x 2^-20 between samples, plus 2% of the offset;
+the bench package that sign-off keeps locked still checks 4 x 2^-20 plus 5%,
+which the bench passes at both levels.
 
 Releases are named by the commit of their record, since no tag travels with
 a clone of main. Release 1.7 is the commit that adds `runs/release_1.7.rst`.
@@ -99,8 +113,8 @@ column names another source.
 | bench runs on RTL and netlists | all pass | every run on the RTL, the synthesized and the final netlists | sign-off bench and gatesim |
 | coverage, lines and branches | 90% | partition 97.2% and 95.7%, chip 97.7% and 96.7% | sign-off coverage |
 | mutants caught | 85% of 30 | partition 80% (24; 1 more proved equal on its unit, one new survivor without a test), chip 83.3% (25; 1 more proved equal on its unit) | sign-off mutants; both open (verification plan, runs/chip_mutants.rst) |
-| estimates of a decoded burst, every pattern and timing | timing 1/4 sample, frequency 80 x 2^-20 on a sample or 200 between samples + 2%, amplitude 6%, phase 1200 x 2^-16 | up to 8,000 x 2^-20: timing within 23/256 sample, amplitude -3.6% to +1.3%, frequency within its tolerance in every draw (up to 190 x 2^-20 off), phase within 217; no wrong bit in 12,027 bursts | estimate survey at commit 04bcef0, reference model |
-| acquisition of bursts between samples, and after a loud one | every timing in the window | unit tests `brx_acq`, `brx_acq_half`, `brx_acq_after` and the cases of `brx_demod_cases` pass on the RTL | unit tests |
+| estimates of a decoded burst, every pattern and timing | timing 1/4 sample, frequency 80 x 2^-20 on a sample or 200 between samples + 2%, amplitude 6%, phase 1200 x 2^-16 | random patterns up to 8,000 x 2^-20: no wrong bit in 12,027 bursts; from 128 LSB on patterns with six discriminator terms or more and without echo, every field within its tolerance, and from 12 LSB with the frequency's fixed part at 12,500 / A (117,332 bursts of 6 to 192 LSB); not met with a one-symbol echo, on patterns with fewer terms, or right after a loud burst on the other sample phase (A6 to A8, listed misses) | estimate survey at commit 04bcef0 and tolerance survey at commit a63bce7, reference model |
+| acquisition of bursts between samples, and after a loud one | every timing in the window | unit tests `brx_acq`, `brx_acq_half`, `brx_acq_after` and the cases of `brx_demod_cases` pass on the RTL; right after a loud burst, on the other sample phase, about 3% of weak bursts read the frequency outside its tolerance (A8, listed miss) | unit tests; tolerance survey |
 | die area | <= 7 mm2 | 6,993,189 um2 (3423 x 2043 um) | chip sign-off goals |
 | bond pad to seal ring | 25 um (deck's Pad.dR) | 25.1 um | chip sign-off drc |
 | partition outline | 1335 x 570 um | 1364.64 x 574.56 um | listed; specification, Partition outline |
@@ -128,9 +142,12 @@ Closed:
   2^-20 (model), and the unit tests `brx_acq`, `brx_acq_half` and the
   partition's case runs `brx_demod_cases` (four 64-QAM bursts that release
   1.5's RTL decoded with 12 to 44 wrong payload words each) pass on the RTL
-- a weak burst right after a loud one of its channel (A4): symbols 0 to 2
-  stay out of every sum, C1 included (`brx_acq_after` and a case of
+- a weak burst right after a loud one of its channel is found (A4): symbols 0
+  to 2 stay out of every sum, C1 included (`brx_acq_after` and a case of
   `brx_demod_cases`)
+- the amplitude from which the interface's tolerances hold (128 LSB) and the
+  frequency's fixed part below it (12,500 / A x 2^-20), measured by the
+  tolerance survey of commit a63bce7
 - the result packer in the top beside each partition, behind the
   partition's `pk_` ports (A5), with the chip testbench, the partition's unit
   tests and its gate-level checks run with an RTL packer beside it
@@ -149,19 +166,39 @@ Closed:
   the extracted wires
 - releases 1.1 to 1.7 recorded from clean checkouts
 
+Open, not mended (design review A6 to A8, held on the model by strict
+expected failures in `tests/model/test_acquisition_misses.py`, record
+`runs/acquisition_misses.rst`):
+- An echo one symbol late turns the two halves' sums apart by the pattern's
+  lag-one products: about one in ten 16-QAM and QPSK bursts with an echo of
+  0.05 to 0.2 decodes with wrong bits, and the frequency reads up to 2,000 x
+  2^-20 off. A fit of each half over the echo's lags mends it only with the
+  carrier's turn taken out of every sample first, which the correlator's
+  cycles and the partition's rows do not leave room for.
+- A pattern with fewer than six discriminator terms among symbols 16 to 31
+  (about 2% of random patterns) leaves the timing near the parabola's: with
+  two terms or none, 1,206 of 12,491 survey bursts missed a tolerance.
+- A weak burst on the other sample phase right after a loud burst of its
+  channel takes in the loud burst's tails: after 400 to 470 LSB, about 3% of
+  such bursts read the frequency outside its tolerance, up to 792 x 2^-20 off
+  at 24 LSB.
+
 Open (`signoff/pending`, each row with its figure and cause):
 - The partition's mutants, 24 of 30 (80%) in the draw over release 1.6's
   RTL. One survivor is new: bit 9 of the correlator's finished value stuck
   at 0 where it does not saturate, which the bench's loose estimate checks
   pass; no test catches it yet. One is proved equal to the RTL on its unit,
   where sign-off's own proof leaves it open (`tool:`); with it the draw
-  would stand at 24 of 29, still under the bar. The partition is therefore
-  not signed off.
+  would stand at 24 of 29, still under the bar. A run of the check alone on
+  the RTL of commit d85a8e2 gave the same survivors. The partition is
+  therefore not signed off.
 - The chip's mutants: 25 of 30 (83.3%) in the draw over release 1.6's RTL:
   one survivor is proved equal to the RTL on its unit, where sign-off's own
   proof does not end at the chip's size (`tool:`), and with it left out the
   draw would stand at 25 of 29 (86.2%); the other four act only on order the
   interface leaves free, on internal timing or across the timestamp's wrap.
+  A run of the check alone on the RTL of commit d85a8e2 gave the same
+  survivors.
 - The partition's outline and starting utilization (87.0% against 64%):
   its cells with scan take 446,979 um2, 1.66 times the planned 270,000.
 - The partition's decap: 2.13% of the cells' area against 4%, 5,065 of
