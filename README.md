@@ -190,14 +190,14 @@ Open (`signoff/pending`, each row with its figure and cause):
   pass; no test catches it yet. One is proved equal to the RTL on its unit,
   where sign-off's own proof leaves it open (`tool:`); with it the draw
   would stand at 24 of 29, still under the bar. A run of the check alone on
-  the RTL of commit d85a8e2 gave the same survivors. The partition is
+  the RTL of commit f1b98d9 gave the same survivors. The partition is
   therefore not signed off.
 - The chip's mutants: 25 of 30 (83.3%) in the draw over release 1.6's RTL:
   one survivor is proved equal to the RTL on its unit, where sign-off's own
   proof does not end at the chip's size (`tool:`), and with it left out the
   draw would stand at 25 of 29 (86.2%); the other four act only on order the
   interface leaves free, on internal timing or across the timestamp's wrap.
-  A run of the check alone on the RTL of commit d85a8e2 gave the same
+  A run of the check alone on the RTL of commit f1b98d9 gave the same
   survivors.
 - The partition's outline and starting utilization (87.0% against 64%):
   its cells with scan take 446,979 um2, 1.66 times the planned 270,000.
