@@ -971,13 +971,20 @@ estimator, and with them the partition's draw. The whole run at commit
 7187353 caught 24 of 30 in the draw over all modules and proved one more
 equivalent (the same interpolator fraction). Five survivors are those above.
 The sixth is new: bit 9 of the correlator's finished value stuck at 0 where
-the value does not saturate (``brx_corr.sv``, ``saturate16``). That value
-carries the discriminator's e and e', R' and the moved weights, so the
-mutant moves them by 512 units of their scale whenever the bit is set, and
-the corrected timing, C1 and C2 with them. The bench's checks of the
-frequency (4 x 2^-20 plus 5%), timing (1/4 sample) and phase are loose
-enough to pass it. No test catches it yet; a bench run that compares the
-measured fields with the model's within a few units would, and it is open.
+the value does not saturate (``brx_corr.sv``, ``saturate16``). The function
+is inlined at four uses, and a copy of the RTL with the bit cleared at one
+use at a time located it. At the moved weights, at e and at the sums at the
+corrected timing, the ``edges`` run fails and so do the acquisition's unit
+tests. At C2 at the first timing, which is only the reference of the
+projections R and R', every run of the bench passes with segments identical
+to the RTL's. R and R' move together with their reference, so the correction
+R / R' moves only by the part of e that is out of proportion with its slope,
+and ``brx_acq_after`` saw two timings of its 286 checks move past its model
+bounds. Twelve bursts added to ``edges`` on partition 0, weak 16-QAM and QPSK
+bursts half-way between samples with carrier offsets of 3,000 to 6,000 x
+2^-20 and 64-QAM bursts of 300 symbols with offsets of 6,000 to 8,000, left
+every segment the same as well. That probe was not committed. We know of no
+bench run that this mutant changes, and the row stays open.
 With the tap update's survivor proved, this draw would stand at 24 of 29
 (82.8%), still one short of the bar, so the check is open on the design's
 tests as well as on the tool.

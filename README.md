@@ -186,8 +186,9 @@ expected failures in `tests/model/test_acquisition_misses.py`, record
 Open (`signoff/pending`, each row with its figure and cause):
 - The partition's mutants, 24 of 30 (80%) in the draw over release 1.6's
   RTL. One survivor is new: bit 9 of the correlator's finished value stuck
-  at 0 where it does not saturate, which the bench's loose estimate checks
-  pass; no test catches it yet. One is proved equal to the RTL on its unit,
+  at 0 where it does not saturate, at C2 at the first timing, the reference
+  of the discriminator's projections; they move with it, so every bench run
+  gives the RTL's segments, and no test catches it yet. One is proved equal to the RTL on its unit,
   where sign-off's own proof leaves it open (`tool:`); with it the draw
   would stand at 24 of 29, still under the bar. A run of the check alone on
   the RTL of commit f1b98d9 gave the same survivors. The partition is
