@@ -48,11 +48,11 @@ f1b98d9, whose ECO stage keeps the decap cells (record
   +0.424 ns, hold +0.106 ns; flat timing across both levels +0.119 ns and
   +0.102 ns.
 
-The acquisition's estimates hold the interface's tolerances on random
-patterns at every timing in the window (design review A1): the estimate
-survey of commit 04bcef0 found no miss and no wrong bit in 12,027 noise-free
-bursts of 40 to 200 LSB with carrier offsets up to 8,000 x 2^-20 (`make
-estimate-survey`, record `runs/estimate_survey.rst`). Three kinds of burst
+In the estimate survey of commit 04bcef0 (`make estimate-survey`, record
+`runs/estimate_survey.rst`), all 12,027 noise-free bursts of 40 to 200 LSB on
+random patterns, at every timing in the window and with carrier offsets up
+to 8,000 x 2^-20, met the interface's tolerances and decoded with no wrong
+bit (design review A1). Three kinds of burst
 are not mended and stand as listed misses (design review A6 to A8,
 `tests/model/test_acquisition_misses.py`, record
 `runs/acquisition_misses.rst`):
