@@ -241,8 +241,8 @@ through detailed routing and the top's ECO stage, the routed-timing and router g
 `signoff/pending` on extracted wires, setup and hold at both corners in
 every mode, `signoff run --early` on each placed DEF, the floorplan and scan
 checks of both levels, and the equivalence proofs of both last netlists. It
-took 31 minutes on a clean checkout of commit f1b98d9 with an empty HOME,
-beside the release run on the same machine.
+took 32 minutes on a clean checkout of commit c0f8488 with an empty HOME,
+beside runs of the sign-off bench on the same machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 whole sign-off of the partition and of the top with the project's own
